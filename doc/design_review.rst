@@ -1,0 +1,181 @@
+===============================================================================
+Honesty-JTB Design Review
+===============================================================================
+
+1 Findings
+===============================================================================
+
+The plan was reviewed twice against the requirements by reading concrete cases
+through it. The first review gave findings DR-1 to DR-11 and the second gave
+cases R2-1 to R2-5, which changed the tape window, the port constraints and the
+resets. Each row below gives the failing case, its severity, the fix in the
+design or the reason for none, and the test or run that covers it. A run marked
+planned is not yet in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Documents of 16 ``[`` then 16 ``]``, back to back. Every beat fills a
+       row, so every tape bank write port commits a row each cycle and the
+       patches of committed rows find no free cycle, giving 6.4 indexes a
+       cycle. Repeats of 7 opens, three siblings of 8 opens and 8 closes, and 7
+       closes, inside an array, give 7.5.
+     - High
+     - A patch for a committed row waits in a per-bank completion buffer and is
+       written in a free cycle or merged into the row when it drains, so it
+       never needs a write cycle (see R2-1 and R2-2 for the write-once scheme
+       that came first).
+     - Bench runs of both cases at 8.0 indexes a cycle (planned). Pipeline
+       model.
+   * - DR-2
+     - 16 opens, 1,100 numbers, 16 closes. The 16 starts drained long before
+       the closes, so 16 records arrive in two or three beats against an
+       8-record buffer and a queue that takes a write every other cycle,
+       costing about 14 stall cycles.
+     - Medium
+     - The record buffer holds ``STACK_WINDOW`` records and queue writes have
+       priority over reads. With the hold at fewer than 8 free places, about 7
+       stall cycles remain after such a burst (*Honesty-JTB Specification and
+       Plan*, section 9.4).
+     - Bench run of the case with ``STALL_COUNT`` checked (planned).
+   * - DR-3
+     - An empty queue, ``m_patch_tready`` high and a drained target. Eight
+       stages to the buffer, a macro write, a macro read, an output buffer and
+       the output register take 12 cycles, 13 with a refill.
+     - Medium
+     - A record bypasses the macros when the queue is empty. The plan derives
+       the bound stage by stage for the three paths (section 9.7).
+     - RTL assertion on every uncontended patch. Workload figure
+       ``patch_latency_max``. Bench run with drained targets (planned).
+   * - DR-4
+     - Short documents of 17 indexes take 3 beats, 5.7 indexes a cycle.
+     - Medium
+     - None. Each document is sent in its own beats and costs at most one
+       partial beat. Packing documents into one beat would put a restart of
+       depth, stack and tape inside the same-beat forwarding, which is the
+       critical path. The throughput target applies inside a document.
+     - Bench run of short documents, checking one partial beat per document at
+       most (planned).
+   * - DR-5
+     - Two configuration writes leave the toggle at its reset value. A core
+       reset alone clears the copy and the seen toggle, so nothing reloads and
+       the core runs on defaults while ``CTRL`` reads back the written value.
+     - High
+     - After its reset the core requests a fresh copy until it has loaded one.
+       After its own reset the register side sends one update.
+     - Bench runs of a core reset after one and after two writes, a register
+       reset alone, and a write while the core is in reset (planned).
+   * - DR-6
+     - The core loads the status hold register and acknowledges, and ``rst_n``
+       falls just before the ``reg_clk`` edge that samples the data. The reset
+       clears the hold register inside the sampling window, and the read
+       returns a mix of old and zero bits without READ_ABORTED.
+     - Medium
+     - The hold register has no reset and loads only outside reset. The
+       interface specification gives the outcome of a read acknowledged before
+       the reset and of one that was not.
+     - Bench run with a core reset in each cycle of a status read (planned).
+   * - DR-7
+     - A window of 12 levels, full. A beat ``[]]]]]]]`` spills a level and the
+       next beat of 8 closes needs it back. Its refill read meets the spill
+       write on the same single-port bank in the same cycle.
+     - Medium
+     - ``STACK_WINDOW`` is at least 16, where the two cannot meet (plan,
+       section 9.1), so no spill forwarding is built.
+     - Pipeline model at a window of 8 (collision) and 16 (none). RTL assertion
+       on the stack banks. Bench run of spill-then-refill beats (planned).
+   * - DR-8
+     - ``[true,{}]`` sends no descriptor and no last transfer, so the
+       converters credit the next document's scalars to it. A document whose
+       record trails its last tape beat cannot be told from one without
+       records.
+     - Medium
+     - Both links end each document with a last transfer, empty where nothing
+       is left. The last tape beat waits until the records of its document are
+       accepted. Records carry the document number.
+     - Bench runs of a scalar-free document before one with scalars, and of a
+       document with records before one without, under ``m_patch_tready``
+       back-pressure (planned).
+   * - DR-9
+     - A 40 ps SRAM clock lead built from tree buffers at SS is about 24 ps at
+       FF. SRAM hold slack is then +5 ps for A and 0 for B, and a lead large
+       enough for B breaks the 80 ps skew cap.
+     - High
+     - No intended SRAM clock lead. One delay cell on each of the 1,372 SRAM
+       inputs, sized for B (*Honesty-JTB Specification and Plan*, section 6).
+     - Sign-off hold at FF on the routed A database. Hold-buffer area and skew
+       scripts.
+   * - DR-10
+     - Port buffers, the clock tree, SRAM hold cells and timing repair take a
+       netlist of 50,000 cells to 55,000 to 60,000 placed cells. Tap cells add
+       about a point of utilization that the outline left out.
+     - Medium
+     - The growth is measured at the first placement and ``STACK_WINDOW`` is
+       set for the placed count. Utilization counts cells, taps and macros.
+     - First placement run record in ``runs/`` (planned).
+   * - DR-11
+     - After a finished document, a ``]`` at depth 0 reads a stack entry of the
+       earlier document, and its patch can rewrite an entry of that document.
+     - Low
+     - An underflow is flagged and pops nothing.
+     - Bench run of an underflow after a complete document (planned).
+   * - R2-1
+     - Lap bit. A start is still open when its row drains in two laps in a row.
+       Its slot is skipped in both, so in the later of the two laps the read
+       side finds the word of two laps before, whose one-bit lap flag matches,
+       and sends a stale entry as completed.
+     - High
+     - Every commit writes the whole row, with placeholders for open starts, so
+       every slot is rewritten in every lap and no lap flag is kept.
+     - Bench run of three laps of one slot with an open start (planned).
+       Message model.
+   * - R2-2
+     - Blocked drain. A document of 16 opens and 16 closes followed by one-beat
+       documents ``[[[[]]]]`` for hundreds of beats. Every beat commits a full
+       row, so a completion in a bank buffer finds no free write cycle, and the
+       rule that a row waits for its buffered completion stops every drain
+       until the window fills and holds the input.
+     - High
+     - A buffered completion is merged into its row on the read side when the
+       row drains, so a row never waits for one.
+     - Bench run of the case at 8.0 indexes a cycle (planned). Pipeline model.
+   * - R2-3
+     - Port timing against insertion delay. Budgets taken from the clock pin
+       ignore up to 350 ps of insertion at SS and less at FF. A tape output
+       then has 1,176 - 35 - 650 - 350 = 141 ps for clock to output and the
+       wire to the east edge, and no fixed latency is right at both corners.
+     - High
+     - Port delays are referenced to the mean clock arrival at the registers,
+       which carries the insertion delay at every corner (*Honesty-JTB
+       Specification and Plan*, section 4.2).
+     - Sign-off port budget and port register skew checks at every corner on
+       the routed A database.
+   * - R2-4
+     - A core reset of a few ``clk`` cycles during a status read. The core
+       acknowledge is cleared before the register side sees it, and the reset
+       is too short to show in CORE_IN_RESET. The core then answers the still
+       raised request again, and the read returns values taken after the reset
+       without READ_ABORTED.
+     - Medium
+     - The core reset must last at least 100 ns, which covers the synchronizers
+       and a full four-phase round trip (*Honesty-JTB Specification and Plan*,
+       section 4.3).
+     - Bench run of a core reset at the minimum length in each ``reg_clk``
+       cycle of a status read (planned).
+   * - R2-5
+     - The first documents after a core reset run on the reset configuration.
+       The copy returns to its reset value and the input opens at once, while
+       the fresh copy requested after the reset arrives some ``reg_clk`` cycles
+       later. With ENABLE written 0, documents are still accepted in that time.
+     - Medium
+     - The input stays closed during the core reset and until a fresh copy is
+       loaded (CONFIG_LOADED). The same holds after a register reset.
+     - Bench run of the input after a core reset with ENABLE written 0
+       (planned).

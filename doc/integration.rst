@@ -1,0 +1,143 @@
+===============================================================================
+Honesty-JTB Integration Notes
+===============================================================================
+
+1 Placement in the chip
+===============================================================================
+
+Honesty-JTB is one of the four tape builders of the parse accelerator, each
+behind one structural-index stage. It is delivered as one flat hard block in
+ASAP7 with GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, for
+stepping A and for stepping B. The index stage abuts its west edge and the
+scalar converters its north edge. DMA lies across the die to the east. The
+register master, the clock entry and the scan pins are at the south edge near
+the southwest corner. Ports and formats are given in the *Honesty-JTB
+Interface Specification*, and the floorplan in the *Honesty-JTB Specification
+and Plan*, section 5.
+
+2 Clocks and resets
+===============================================================================
+
+The chip must provide the clocks and resets below.
+
+==============  ==========================  ======================================
+Port            Provide                     Notes
+==============  ==========================  ======================================
+``clk``         850 MHz, from the end of    Enters at the southwest corner.
+                the chip clock spine        Insertion inside the block at most
+                                            350 ps and skew at most 80 ps at SS
+``reg_clk``     100 MHz, asynchronous to    Must run whenever ``reg_rst_n`` is
+                ``clk``                     low
+``rst_n``       Active low, any phase       At least 100 ns low with ``clk``
+                                            running
+``reg_rst_n``   Active low, any phase       At least 100 ns low with
+                                            ``reg_clk`` running
+``scan_en``     0 in functional mode        Shift at 100 MHz on both clocks
+==============  ==========================  ======================================
+
+A reset pulse shorter than 100 ns is not allowed, because a short core reset
+can leave a status read with a value taken after the reset and no abort flag.
+The two resets are independent, and either may be applied alone while the
+other domain runs.
+
+3 Port timing
+===============================================================================
+
+The external delays below are taken from the mean clock arrival at the
+registers of the block, at every corner. The neighbours must balance their own
+trees to the same insertion delay, so that a budget read at their registers is
+the one given here. The minimum external delay is 0 on every port, and the
+reverse handshake signals take the budget of their interface.
+
+==================  ======  ==============  =======================  ========
+Interface           Edge    External (ps)   Driver assumed           Load
+==================  ======  ==============  =======================  ========
+``s_idx_``          west    470             ``BUFx4_ASAP7_75t_R``    4 fF
+``m_tape_``         east    650             ``BUFx4_ASAP7_75t_R``    10 fF
+``m_patch_``        east    650             ``BUFx4_ASAP7_75t_R``    10 fF
+``m_desc0_``,       north   530             ``BUFx4_ASAP7_75t_R``    4 fF
+``m_desc1_``
+``reg_``            south   5,000           ``BUFx4_ASAP7_75t_R``    5 fF
+==================  ======  ==============  =======================  ========
+
+Clock, reset and scan ports assume the same driver and 5 fF. In scan shift
+every port assumes 10 fF. Every data and handshake output leaves a flop next
+to its pin, and every input enters a flop next to its pin.
+
+4 Rules for DMA
+===============================================================================
+
+DMA rebuilds each document from the tape stream and the patch records as
+follows.
+
+* Documents are numbered from 0 after each core reset, in the order of their
+  ``m_tape_tlast`` beats, wrapping at 2\ :sup:`16`.
+* The first beat after a ``m_tape_tlast`` beat starts the next document. Entry
+  *k* of beat *b* of a document is written at tape index 8\ *b*\ +\ *k* if its
+  ``m_tape_tkeep`` bytes are set.
+* A record writes its entry, bits [63:0], at the tape index in bits [95:64]
+  of the document in bits [111:96]. Its target beat has always been accepted
+  before the record is sent.
+* The document is complete once its ``m_tape_tlast`` beat is accepted, because
+  every record of the document was accepted before that beat was sent.
+
+``m_tape_tready`` and ``m_patch_tready`` must not wait for each other's
+traffic. A record waits for its target beat to be accepted, and the last beat
+of a document waits for its records, so holding either ready until the other
+stream delivers can deadlock.
+
+An error document is not marked on the tape. Its entries carry their classes
+and scalar offsets, while its counts, links and OPEN flags are not specified,
+and a placeholder may remain without a record. Software learns of it from
+``ERR_DOC_COUNT`` and ``FIRST_ERR``. A core reset drops the document that was
+partly sent and restarts the document numbers, so DMA must be reset with the
+core or must discard the open document when ``CORE_IN_RESET`` is seen.
+
+5 Rules for the converters
+===============================================================================
+
+The converters restore scalar order from the two links as follows.
+
+* In every document, pair *p* of scalars is carried on link *p* mod 2, link 0
+  first. Taking transfers alternately from link 0 and link 1 gives the scalars
+  in tape order.
+* ``keep`` = 11 marks two offsets, 01 one offset at [31:0], and 00 none.
+* Each link ends each document with one transfer with ``last`` = 1, possibly
+  empty. After both links have ended a document, the next transfer on link 0
+  belongs to the next document.
+* Only strings and numbers are sent. The kind of scalar is read from the text
+  at the offset.
+
+A converter must not make its ``ready`` depend on the other link, because the
+order between the two links is free.
+
+6 Power
+===============================================================================
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their block pins
+lie on the top strap layer (TBD from the power grid script) and must be joined
+by the chip grid over their whole length. The macros are taken at 4 mW for
+each of the two 256x64 patch-queue macros and 2.5 mW for each of the sixteen
+128x64 banks, 48 mW in all. The power of the logic and clock tree is TBD from
+the workload run at sign-off.
+
+The static IR drop is limited to 3% of the supply on each rail. The block
+figure is measured from its own pins (TBD from sign-off). Drops add down the
+hierarchy, so the chip grid must keep its drop to these pins within the part
+of the limit that remains after the block figure.
+
+7 Expectations of the neighbours
+===============================================================================
+
+The block relies on the following.
+
+* The index stage holds ``s_idx_tdata`` and ``s_idx_tlast`` stable while
+  ``s_idx_tvalid`` is 1 and ``s_idx_tready`` is 0, and starts each document on
+  a new beat.
+* The register master follows the protocol of the interface specification,
+  section 7.1, and raises no new request before the previous acknowledge.
+* DMA and the converters keep their ready signals independent of each other,
+  as sections 4 and 5 state.
+* The clocks run during each reset, and ``scan_en`` is 0 outside scan.
+* Throughput of 8 indexes a cycle holds only while the outputs are ready and
+  nesting stays inside the 16-level stack window.

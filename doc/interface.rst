@@ -1,0 +1,542 @@
+===============================================================================
+Honesty-JTB Interface Specification
+===============================================================================
+
+1 Interfaces
+===============================================================================
+
+The tape builder takes structural indexes on a 288-bit AXI4-Stream and sends
+the tape on a 512-bit AXI4-Stream, patch records on a 128-bit AXI4-Stream and
+string and number offsets on two 64-bit valid and ready links. A request and
+acknowledge register port in its own clock domain carries configuration,
+status and counters. Every port of an interface starts with its prefix.
+
+Handshakes follow AXI4-Stream. A transfer takes place at a rising edge of
+``clk`` at which valid and ready are both 1. A valid output, once raised, stays
+raised with its payload unchanged until the transfer, except when the core
+reset withdraws it (section 8). Every data and handshake output is driven
+directly by a flop.
+
+2 Ports
+===============================================================================
+
+2.1 Core clock and index stream
+-------------------------------------------------------------------------------
+
+The core clock, its reset and the index input are listed below.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Description
+==================  ===  =====  ==============================================
+``clk``             in   1      Core clock, 850 MHz
+``rst_n``           in   1      Core reset, active low, synchronized inside
+``s_idx_tdata``     in   288    Eight index lanes (section 3.1)
+``s_idx_tvalid``    in   1      Beat valid
+``s_idx_tready``    out  1      Beat accepted, driven directly by a flop
+``s_idx_tlast``     in   1      Beat ends a document
+==================  ===  =====  ==============================================
+
+2.2 Tape and patch records
+-------------------------------------------------------------------------------
+
+The two output streams to DMA are listed below.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Description
+==================  ===  =====  ==============================================
+``m_tape_tdata``    out  512    Eight tape entries (section 4.2)
+``m_tape_tkeep``    out  64     Byte enables, 8 for each entry
+``m_tape_tlast``    out  1      Last beat of a document
+``m_tape_tvalid``   out  1      Beat valid
+``m_tape_tready``   in   1      Beat accepted
+``m_patch_tdata``   out  128    Patch record (section 5)
+``m_patch_tvalid``  out  1      Record valid
+``m_patch_tready``  in   1      Record accepted
+==================  ===  =====  ==============================================
+
+2.3 Descriptor links
+-------------------------------------------------------------------------------
+
+The two links have the same ports, with *N* equal to 0 or 1.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Description
+==================  ===  =====  ==============================================
+``m_descN_data``    out  64     Two byte offsets, first at [31:0], second at
+                                [63:32]
+``m_descN_keep``    out  2      Bit 0 first offset valid, bit 1 second offset
+                                valid
+``m_descN_last``    out  1      Last transfer of a document on this link
+``m_descN_valid``   out  1      Transfer valid
+``m_descN_ready``   in   1      Transfer accepted
+==================  ===  =====  ==============================================
+
+2.4 Register port
+-------------------------------------------------------------------------------
+
+The register port runs on ``reg_clk``, which is asynchronous to ``clk``.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Description
+==================  ===  =====  ==============================================
+``reg_clk``         in   1      Register clock, 100 MHz
+``reg_rst_n``       in   1      Register reset, active low, synchronized
+                                inside
+``reg_req``         in   1      Access request
+``reg_we``          in   1      1 for a write, 0 for a read
+``reg_addr``        in   16     Byte address, bits [1:0] ignored
+``reg_wdata``       in   32     Write data
+``reg_ack``         out  1      Access complete, 1 for one cycle
+``reg_rdata``       out  32     Read data, valid while ``reg_ack`` is 1
+==================  ===  =====  ==============================================
+
+2.5 Scan
+-------------------------------------------------------------------------------
+
+The scan ports are listed below. Chain 0 holds the ``reg_clk`` flops and
+chains 1 to 15 the core flops.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Description
+==================  ===  =====  ==============================================
+``scan_en``         in   1      Shift enable, and test enable of every clock
+                                gate
+``scan_in``         in   16     Chain inputs
+``scan_out``        out  16     Chain outputs, 0 in the RTL, stitched after
+                                placement
+==================  ===  =====  ==============================================
+
+In functional mode ``scan_en`` must be 0.
+
+3 Index stream
+===============================================================================
+
+3.1 Lanes and classes
+-------------------------------------------------------------------------------
+
+Lane *i* (0 to 7) of a beat carries a 32-bit byte offset at
+[36\ *i*\ +31:36\ *i*] and a 4-bit class at [36\ *i*\ +35:36\ *i*\ +32]. The
+classes are given below.
+
+========  ================  ===========  ==========
+Code      Class             Tape entry   Descriptor
+========  ================  ===========  ==========
+0         empty lane        no           no
+1         ``{`` open        yes          no
+2         ``}`` close       yes          no
+3         ``[`` open        yes          no
+4         ``]`` close       yes          no
+5         ``:`` colon       no           no
+6         ``,`` comma       no           no
+7         string            yes          yes
+8         number            yes          yes
+9         true              yes          no
+10        false             yes          no
+11        null              yes          no
+12 to 15  reserved          no           no
+========  ================  ===========  ==========
+
+Lanes are taken in order 0 to 7. An empty lane may stand anywhere and is
+ignored. The order of tokens in a document is the beat order, then the lane
+order. A beat with ``s_idx_tlast`` set ends the document, and it may hold any
+number of empty lanes, all eight included. Beats are accepted only while the
+input is open (``CORE_STATUS.INPUT_OPEN``).
+
+3.2 Depth
+-------------------------------------------------------------------------------
+
+The depth of a token is the number of containers that enclose it. An open at
+depth *d* creates stack entry *d*, its matching close also has depth *d*, and
+the tokens inside have depth *d*\ +1. The running depth starts at 0 in every
+document. It rises by one after an open and falls by one before a close. A
+close at depth 0 is an underflow, pops nothing and leaves the depth at 0.
+Opens at depth 1,024 or more raise the overflow error. Nesting deeper than
+4,095 is outside the specification.
+
+3.3 Grammar
+-------------------------------------------------------------------------------
+
+The expected next token depends on the previous token of the document, as
+listed below.
+
+===================================  ======================================
+After                                Expected
+===================================  ======================================
+Document start                       a value
+``{``                                a key (string) or ``}``
+``[``                                a value or ``]``
+A key                                ``:``
+``:``                                a value
+A complete value inside an object    ``,`` or ``}``
+A complete value inside an array     ``,`` or ``]``
+A complete value at depth 0          nothing, the document is complete
+``,`` inside an object               a key
+``,`` inside an array                a value
+===================================  ======================================
+
+A value is a string, number, true, false, null, ``{`` or ``[``. A key is a
+string that follows ``{`` or a comma inside an object. A complete value is a
+scalar that is not a key, or a close.
+
+3.4 Errors
+-------------------------------------------------------------------------------
+
+The error flags are given below.
+
+===  ============  ============================================================
+Bit  Name          Raised by
+===  ============  ============================================================
+0    OVERFLOW      An open at depth 1,024 or more
+1    UNDERFLOW     A close at depth 0
+2    MISMATCH      ``}`` closing an array or ``]`` closing an object, which
+                   still closes the container
+3    SYNTAX        Any other token outside the expected set, a reserved class,
+                   an empty document, a token after the root value
+4    UNCLOSED      ``s_idx_tlast`` with a depth other than 0
+===  ============  ============================================================
+
+A document with an error is an error document. For an error document only the
+following is specified.
+
+* The flag of its first error is recorded in ``CORE_STATUS``, and in
+  ``FIRST_ERR`` if it is the first error document since the core reset.
+* ``ERR_DOC_COUNT`` counts the document once.
+* The tape holds one entry for each entry-producing index, with its class and,
+  for a scalar, its offset.
+* The document ends with ``m_tape_tlast`` and with a last transfer on each
+  link.
+* No patch record or in-place patch touches a slot of another document.
+* The next document is processed correctly.
+
+Counts, indexes, OPEN flags and which records appear are unspecified for an
+error document. An underflow close never produces a patch.
+
+4 Tape
+===============================================================================
+
+4.1 Entries
+-------------------------------------------------------------------------------
+
+Each entry-producing index gives one 64-bit entry, in document order. The tape
+index of an entry is its 0-based position in the document. The entry formats
+are given below.
+
+=========  ==========================  ==========================  ===========
+Bits       Start (``{``, ``[``)        Close (``}``, ``]``)        Scalar
+=========  ==========================  ==========================  ===========
+[63:60]    class                       class                       class
+[59]       OPEN, 1 for a placeholder   0                           0
+[58:32]    element count               element count               0
+[31:0]     tape index of the           tape index of the           byte offset
+           matching close              matching start
+=========  ==========================  ==========================  ===========
+
+A placeholder is a start entry sent while its container was still open. It
+holds the class, OPEN = 1 and zeros elsewhere. The element count is the number
+of array values or object members directly inside the container (for valid
+JSON the commas directly inside plus one, or 0 when empty). It saturates at
+2\ :sup:`27`\ -1.
+
+4.2 Tape stream
+-------------------------------------------------------------------------------
+
+A beat carries a row of 8 entries. Entry *k* of beat *b* of a document lies at
+``m_tape_tdata`` [64\ *k*\ +63:64\ *k*], holds tape index 8\ *b*\ +\ *k* and
+is valid when ``m_tape_tkeep`` bytes 8\ *k* to 8\ *k*\ +7 are set. Every
+document starts on a new beat. Its last beat has ``m_tape_tlast`` set and
+``m_tape_tkeep`` marking entries 0 to *n*\ -1 of that beat, all 64 bytes when
+the entry count is a multiple of 8. Every other beat has all 64 bytes kept. A
+document without entries is sent as one beat with ``m_tape_tkeep`` = 0 and
+``m_tape_tlast`` = 1.
+
+A start entry reaches DMA in one of two ways. It is completed in its tape
+beat, or it is a placeholder in its tape beat and one patch record follows. A
+valid document always gets its records, because every container closes. Which
+way a start takes depends on timing and configuration and is not specified.
+
+5 Patch records
+===============================================================================
+
+A patch record carries one completed start entry. Its fields are given below.
+
+=========  ====================================================================
+Bits       Field
+=========  ====================================================================
+[63:0]     Completed start entry, OPEN = 0
+[95:64]    Target tape index, relative to its document
+[111:96]   Document number, counted from 0 after the core reset, wrapping
+[127:112]  0
+=========  ====================================================================
+
+Records obey three order rules.
+
+1. A record is sent only after the tape beat that holds its target placeholder
+   has been accepted.
+2. The ``m_tape_tlast`` beat of a document is sent only after every record of
+   that document has been accepted.
+3. Records leave in the order of their closes.
+
+6 Descriptor links
+===============================================================================
+
+Strings and numbers are the scalars. Within a document, scalars are grouped in
+tape order into pairs (*s*\ 0, *s*\ 1), (*s*\ 2, *s*\ 3) and so on. Pair *p*
+goes to link *p* mod 2, with link 0 first in every document, as a transfer with
+the first offset at [31:0], the second at [63:32], keep = 11 and last = 0.
+
+At the end of the document, the link that would carry the next pair sends a
+last transfer, holding the leftover scalar (keep = 01, offset at [31:0]) or
+nothing (keep = 00). The other link sends a last transfer with keep = 00. Each
+link thus sends one transfer with last = 1 for every document, and a document
+without scalars is still marked on both links. Data bits that keep marks
+invalid are not specified.
+
+On valid JSON at most 4 scalars arrive in a beat, so the links never limit
+throughput. A beat of invalid JSON with more scalars may hold the input.
+
+7 Register port
+===============================================================================
+
+7.1 Protocol
+-------------------------------------------------------------------------------
+
+The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+stable and holds them until the cycle in which ``reg_ack`` is 1. That cycle
+completes the access, and ``reg_rdata`` is valid in it (0 for a write).
+``reg_ack`` is 1 for one cycle for each access. The master may start the next
+access in the cycle after the acknowledge. The access times are given below.
+
+=====================================  ======================================
+Access                                 Acknowledge
+=====================================  ======================================
+Register of the ``reg_clk`` domain     in the cycle after ``reg_req`` is
+                                       first seen
+Core register, core running            several ``reg_clk`` cycles, TBD from
+                                       the RTL
+Core register, core in reset           in the cycle after ``reg_req`` is
+                                       first seen, with data 0
+=====================================  ======================================
+
+Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
+ignored. Both are acknowledged normally.
+
+7.2 Register map
+-------------------------------------------------------------------------------
+
+The registers are listed below. Registers of the core domain are cleared only
+by the core reset, and their counters wrap.
+
+=========  ======================  ======  ===========  ============
+Address    Name                    Domain  Access       Reset
+=========  ======================  ======  ===========  ============
+0x0000     ``ID``                  reg     RO           0x4A54_4201
+0x0004     ``CTRL``                reg     RW           0x0000_4001
+0x0008     ``REG_STATUS``          reg     RO, bit 2    0
+                                           W1C
+0x0100     ``CORE_STATUS``         core    RO           0
+0x0104     ``DOC_COUNT``           core    RO           0
+0x0108     ``ERR_DOC_COUNT``       core    RO           0
+0x010C     ``FIRST_ERR``           core    RO           0
+0x0110     ``INDEX_COUNT``         core    RO           0
+0x0114     ``ENTRY_COUNT``         core    RO           0
+0x0118     ``RECORD_COUNT``        core    RO           0
+0x011C     ``STALL_COUNT``         core    RO           0
+0x0120     ``PATCH_LATENCY_MAX``   core    RO           0
+0x0124     ``MAX_DEPTH``           core    RO           0
+0x0128     ``REFILL_COUNT``        core    RO           0
+0x012C     ``SPILL_COUNT``         core    RO           0
+=========  ======================  ======  ===========  ============
+
+7.3 Fields
+-------------------------------------------------------------------------------
+
+The fields of each register are given below. Bits not listed read 0.
+
+=====================  =======  ==============================================
+Register               Bits     Field
+=====================  =======  ==============================================
+``CTRL``               [0]      ENABLE, input accepted when 1
+``CTRL``               [14:8]   DRAIN_LEVEL in rows, read back as written. The
+                                core uses 1 for 0 and 120 for any value
+                                above 120
+``REG_STATUS``         [0]      CORE_IN_RESET, the core reset synchronized
+                                into ``reg_clk``, live
+``REG_STATUS``         [1]      CONFIG_PENDING, an update not yet taken by the
+                                core
+``REG_STATUS``         [2]      READ_ABORTED, sticky, set when a core register
+                                read was answered with 0 because the core was
+                                in reset, cleared by writing 1
+``CORE_STATUS``        [4:0]    Error flags of section 3.4, sticky
+``CORE_STATUS``        [8]      INPUT_OPEN, configuration loaded, ENABLE = 1
+                                and the register side out of reset
+``CORE_STATUS``        [9]      CONFIG_LOADED, a configuration copy loaded
+                                since the last reset of either domain
+``DOC_COUNT``          [31:0]   Documents ended at the input (``s_idx_tlast``
+                                beats accepted)
+``ERR_DOC_COUNT``      [31:0]   Error documents
+``FIRST_ERR``          [15:0]   Document number of the first error document
+                                since the core reset
+``FIRST_ERR``          [20:16]  Its first error flag, one-hot in the bit order
+                                of section 3.4
+``FIRST_ERR``          [31]     Valid
+``INDEX_COUNT``        [31:0]   Non-empty lanes accepted, low 32 bits
+``ENTRY_COUNT``        [31:0]   Tape entries sent
+``RECORD_COUNT``       [31:0]   Patch records sent
+``STALL_COUNT``        [31:0]   Cycles with ``s_idx_tvalid`` = 1 and
+                                ``s_idx_tready`` = 0 while the input is open
+``PATCH_LATENCY_MAX``  [7:0]    Largest uncontended patch latency in cycles
+``MAX_DEPTH``          [11:0]   Deepest running depth seen
+``REFILL_COUNT``       [31:0]   Stack refills
+``SPILL_COUNT``        [31:0]   Beats that spilled
+=====================  =======  ==============================================
+
+Patch latency is counted from the edge at which the input beat of a close is
+accepted to the edge at which its start entry is merged in staging, written to
+its bank, merged into a draining row, or becomes valid in the ``m_patch``
+output register. Only patches without contention update
+``PATCH_LATENCY_MAX``, and its limit is 10 cycles. The *Honesty-JTB
+Specification and Plan*, section 9.7, derives the bound and defines
+contention.
+
+7.4 Configuration transfer
+-------------------------------------------------------------------------------
+
+``CTRL`` lives in the ``reg_clk`` domain, and the core works from a copy of
+ENABLE and DRAIN_LEVEL. The register side sends an update after each ``CTRL``
+write, after its own reset and when the core requests one. It sends a new
+update only after the previous one was acknowledged. After the core reset the
+core requests a copy until it has loaded one, so the copy never depends on the
+number of writes before the reset. ``CONFIG_PENDING`` is 1 from a ``CTRL``
+write until the core has taken the update that carries it.
+
+8 Resets
+===============================================================================
+
+8.1 Minimum lengths
+-------------------------------------------------------------------------------
+
+``rst_n`` and ``reg_rst_n`` may be asserted and released at any time relative
+to their clocks. ``rst_n`` must stay low for at least 100 ns with ``clk``
+running, and ``reg_rst_n`` for at least 100 ns with ``reg_clk`` running. Both
+may be low at the same time. The *Honesty-JTB Specification and Plan*, section
+4.3, derives the length.
+
+8.2 Core reset alone
+-------------------------------------------------------------------------------
+
+The core reset takes effect two to three ``clk`` cycles after ``rst_n`` falls,
+and transfers may still complete in those cycles. From then on every core
+register, queue, window and counter is cleared, and anything in flight is
+lost, including a document that was partly sent. After the reset the core
+requests a fresh configuration copy, and the input stays closed until it is
+loaded. The register side keeps running.
+
+8.3 Register reset alone
+-------------------------------------------------------------------------------
+
+The ``reg_clk`` registers return to their reset values, and a pending access
+is dropped without an acknowledge. The core keeps running and draining, but
+its input closes while the register side is in reset and stays closed until
+the update sent after that reset has been loaded. That update carries the
+reset value of ``CTRL``, so ENABLE is 1 and DRAIN_LEVEL is 64 afterwards.
+
+8.4 Ports during and after each reset
+-------------------------------------------------------------------------------
+
+What each port shows is given below. Payload outputs are not specified while
+their valid signal is 0.
+
+==================  ================================  ============================
+Port                Core reset                        Register reset
+==================  ================================  ============================
+``s_idx_tready``    0 during the reset, and after it  0 during the reset, and
+                    until INPUT_OPEN is 1             after it until INPUT_OPEN
+                                                      is 1
+``m_tape_tvalid``   0 during the reset, and after it  unaffected
+                    until the first beat of a new
+                    document is ready
+``m_patch_tvalid``  0 during the reset, and after it  unaffected
+                    until a record is ready
+``m_descN_valid``   0 during the reset, and after it  unaffected
+                    until a transfer is ready
+``reg_ack``,        unaffected, and a core register   0 during the reset. An
+``reg_rdata``       read is answered with 0 and       access raised in the first
+                    READ_ABORTED                      cycle after the reset is
+                                                      acknowledged once the
+                                                      synchronized reset has
+                                                      ended
+``REG_STATUS``      CORE_IN_RESET is 1 from two or    0 during the reset
+                    three ``reg_clk`` cycles after
+                    the reset starts until as long
+                    after it ends
+``CORE_STATUS``     0 during the reset                CONFIG_LOADED and
+                                                      INPUT_OPEN are 0 until the
+                                                      update after the reset is
+                                                      loaded
+==================  ================================  ============================
+
+When both resets are asserted together, each behaves as it does alone. After
+both end, the core loads one copy, which holds the reset value of ``CTRL`` or
+a later write.
+
+9 Colliding requests
+===============================================================================
+
+The outcome is given below wherever two requests can meet on one address or
+resource. Where the order is free, either order is correct and a testbench
+must accept both.
+
+=====================================  ==========================================
+Case                                   Outcome
+=====================================  ==========================================
+Two register accesses                  Cannot overlap, because the master holds
+                                       an access until its acknowledge.
+``CTRL`` write, then a                 Order free. The read shows the core state
+``CORE_STATUS`` read                   when the core sampled it, before or after
+                                       the update was loaded. Once
+                                       CONFIG_PENDING reads 0, a later read
+                                       shows the update.
+``CTRL`` write while an update is      ``CTRL`` takes the value at once and reads
+pending                                it back. The next update leaves when the
+                                       pending one is acknowledged and carries
+                                       the latest value. A value overwritten in
+                                       between may never reach the core, and the
+                                       last value always does.
+``CTRL`` write while the core is in    Accepted. The core loads the latest value
+reset                                  after its reset ends.
+Core register read while the core is   Acknowledged in the next cycle with 0, and
+in reset                               READ_ABORTED is set.
+Core reset during a core register      Answered with the value if the core
+read                                   acknowledge reached the register side
+                                       first, otherwise with 0 and READ_ABORTED.
+                                       The access always completes.
+Register reset during a core register  The access is dropped. The first read
+read                                   after the reset returns a current value.
+READ_ABORTED clear and a new abort     Cannot meet, because an abort happens
+                                       only inside a read access.
+ENABLE cleared within a document       The input closes once the core loads the
+                                       update. The document stays open, beats
+                                       already accepted are processed, and it
+                                       resumes when ENABLE is 1 again.
+DRAIN_LEVEL changed during traffic     Takes effect when loaded. It changes only
+                                       which starts arrive completed and which
+                                       by record.
+Tape beats and patch records           Both streams run at the same time. Order
+                                       rules 1 to 3 of section 5 hold, and any
+                                       other order between them is free.
+Records of two documents               In order of their closes, so every record
+                                       of a document precedes those of the next.
+Link 0 and link 1                      Order between the links is free, within a
+                                       document and across documents. Each link
+                                       keeps document and pair order.
+Links and tape                         Order free.
+Last beat of a document and the first  The next document may follow in the next
+beat of the next on ``s_idx``          cycle, and it starts a new tape beat.
+Counters read one after another        Each read is a separate sample, so values
+                                       of different counters need not agree.
+``DOC_COUNT`` and the tape             ``DOC_COUNT`` counts at the input, ahead
+                                       of the tape output.
+Core reset during a tape, record or    The valid output falls without a
+descriptor transfer                    transfer, and the partly sent document is
+                                       lost.
+=====================================  ==========================================

@@ -1,0 +1,608 @@
+===============================================================================
+Honesty-JTB Tape Builder: Specification and Plan
+===============================================================================
+
+1 Design
+===============================================================================
+
+Honesty-JTB builds the tape of a stream of JSON documents. It sits behind one
+structural-index stage of the parse accelerator and takes eight structural
+indexes a cycle. Each index is given its nesting depth, the grammar is checked
+against the enclosing container, brackets are matched on a stack of up to 1,024
+levels, and a tape of 64-bit entries leaves on a 512-bit stream to DMA. Every
+container start entry is back-patched with the tape index of its matching close
+and its element count. Strings and numbers are announced to the converters on
+two descriptor links. Configuration, error status and counters are reached over
+a request and acknowledge register port.
+
+The block is built as one flat level, module ``jtb``, in ASAP7. It runs at 850
+MHz (1.176 ns) at the slow corner. Two steppings are delivered. Stepping A is
+the signed-off database, and stepping B is an ECO script on the A database with
+tighter hold and transition limits (section 10). The ports, formats and
+registers are given in the *Honesty-JTB Interface Specification*.
+
+The performance targets below are judged by the testbench and by an RTL
+assertion.
+
+=====================================  ==========================================
+Target                                 Value
+=====================================  ==========================================
+Sustained throughput                   8 indexes a cycle while nesting stays
+                                       inside the stack window
+Stack refill                           at most 1 stall cycle per refill
+Running depth                          updated every cycle from its last value
+Patch latency, uncontended             at most 10 cycles (section 9.7)
+=====================================  ==========================================
+
+A document always starts on a new input beat and a new tape beat, so a document
+costs at most one partial beat at each end. The throughput target applies to
+traffic inside a document.
+
+2 Units and pipeline
+===============================================================================
+
+2.1 Units
+-------------------------------------------------------------------------------
+
+The units are listed below in data-flow order. The first four form the front
+end, which delivers one event beat for each accepted input beat. The tape
+writer and the scalar router form the back end, which may hold the front end.
+
+=============  ================  ==================================================
+Instance       Module            Function
+=============  ================  ==================================================
+``u_in``       ``jtb_in``        Two-entry input skid buffer, cycle stamp counter
+``u_depth``    ``jtb_depth``     Lane decode, depth prefix, running depth, running
+                                 tape index and slot
+``u_bracket``  ``jtb_bracket``   Stack window, same-beat forwarding, spill and
+                                 refill, completed start entries
+``u_grammar``  ``jtb_grammar``   Transition table per lane, error flags
+``u_tape``     ``jtb_tape``      Staging, lane-to-bank crossbar, tape window,
+                                 completion buffers, drain, record path
+``u_router``   ``jtb_router``    Descriptor queue and the two links
+``u_regs``     ``jtb_regs``      Register port, configuration and status
+                                 crossings, counters
+=============  ================  ==================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``jtb_stack_bank``, ``jtb_tape_bank``, ``jtb_patch_ram``, ``jtb_clock_gate``,
+``jtb_sync`` and ``jtb_reset_sync``.
+
+2.2 State loops and forwarding
+-------------------------------------------------------------------------------
+
+Three state loops must close in one cycle, because each beat starts from the
+result of the previous one. They set the critical paths of the front end.
+
+* The running depth. Each lane adds one for an open and subtracts one for a
+  close, and a parallel prefix over the eight lanes gives every lane its depth.
+  A close at depth 0 leaves the depth at 0 (clamped walk). The depth is 12 bits.
+* The running tape index and the global slot. A prefix over the lanes that
+  produce entries gives each entry its index. At a document start the slot is
+  rounded up to a multiple of 8.
+* The stack window with its element counts. A lane that starts an element adds
+  one to the count of the enclosing container, and a close pops its entry.
+
+Inside one beat a later lane may close, or add an element to, a container
+opened by an earlier lane of the same beat. This same-beat forwarding is
+resolved by a prefix match over the eight lanes, in three levels of logic, and
+not by a chain from lane to lane. Everything outside the loops is pipelined
+forward, and long paths are cut in the RTL rather than left to synthesis.
+
+2.3 Stack window, spill and refill
+-------------------------------------------------------------------------------
+
+Stack entry *d* is created by an open at depth *d* and holds the container
+type, the element count and the tape index of the start entry, in the low 60
+bits of a 64-bit word. The innermost ``STACK_WINDOW`` levels are held in flops.
+Outer levels live in eight depth-interleaved stack banks, level *d* in bank *d*
+mod 8 at row *d* div 8.
+
+A beat whose deepest open would pass the window top spills the outermost levels
+(up to 8, one to each bank) in the same cycle, without a stall. A beat whose
+shallowest close would fall below the window bottom stalls the front end for
+one cycle while up to 8 levels are read from the 8 banks at once. The read is
+issued one cycle ahead, so the refill costs one cycle. A beat never needs both.
+
+The window is emptied at every document start. Bank words are never cleared,
+because a bank word is read only after it was spilled in the same document.
+Opens at depth 1,024 or more raise the overflow error and are not stored, while
+the running depth keeps counting. Nesting beyond 4,095 levels is outside the
+specification. A close at depth 0 raises the underflow error and pops nothing.
+
+2.4 Tape window
+-------------------------------------------------------------------------------
+
+Tape entries pass through a 1,024-entry window of 128 rows in 8 tape banks. Row
+*r* holds global slots 8\ *r* to 8\ *r*\ +7 modulo 1,024, slot *j* of a row in
+bank *j*. The rules below decide where the completed start entry of a close
+goes.
+
+* Staging holds the row being filled and the previous full row, which stays at
+  least one cycle before its commit. A start closed while its slot is in
+  staging is completed there (staging merge).
+* A commit writes the whole row to all 8 banks. A start that is still open is
+  written as a placeholder.
+* A start closed after its row committed and before the row drained goes to
+  the completion buffer of its bank (``BANK_BUFFER_DEPTH`` entries). The entry
+  is written to the bank in any cycle in which no commit uses that write port,
+  or it is merged into the row on the read side when the row drains.
+* A completion that finds its bank buffer full, or whose row has drained, goes
+  to the record path as a patch record.
+* Rows drain in order through one output register. The oldest committed row
+  drains when its document has ended, or when the window holds more than
+  ``DRAIN_LEVEL`` rows. A drain reads all 8 banks at once, so the read side
+  needs no crossbar.
+
+The window is not written once per slot. A write-once scheme leaves an open
+start out of its row commit and writes the completed entry later in the bank
+cycle that the omission freed. It fails in two ways. A row that drains while a
+start is open must tell a skipped slot from a written one, and a one-bit lap
+flag repeats every second lap, so a slot skipped in two laps in a row reads the
+word of two laps before as valid. The freed write cycle also lies in the past,
+so under full rows the completion finds no free cycle and its row cannot drain
+(*Honesty-JTB Design Review*, R2-1 and R2-2). Writing the whole row with
+placeholders rewrites every slot in every lap, and the read-side merge lets a
+row drain while its completion still waits in a buffer.
+
+2.5 Record path, back-pressure and descriptor links
+-------------------------------------------------------------------------------
+
+Records enter a record buffer that holds ``STACK_WINDOW`` records and takes up
+to 8 a cycle. It feeds a patch queue of two 256x64 macros, which hold the low
+and high halves of a record at one address. The macros are single-ported, so
+reads and writes alternate, and writes have priority. When the queue is empty a
+record bypasses the macros into the ``m_patch`` output register.
+
+The front end is held, and no token moves, while the record buffer has fewer
+than 8 free places, while the window has fewer than 2 free rows beyond those in
+flight, or while the descriptor queue cannot take a full beat. The hold is
+computed from back-end state flops through a few gates, because it fans out to
+the whole front end.
+
+Strings and numbers are paired in tape order and the pairs alternate between
+the two links. On valid JSON at most 4 scalars arrive in a beat, so the two
+links, which carry 2 scalars each a cycle, never limit throughput.
+
+3 Memories
+===============================================================================
+
+Eighteen kit macros of the ASAP7 platform are used. They are listed below.
+
+===========  =====  ======================  ==============  ===================
+Use          Count  Macro                   Size (um)       Ports
+===========  =====  ======================  ==============  ===================
+Stack banks  8      ``fakeram7_128x64``     16.72 x 21.60   1 read-write
+Tape banks   8      ``fakeregfile_128x64``  8.36 x 33.60    1 read, 1 write
+Patch queue  2      ``fakeram_256x64``      16.72 x 42.00   1 read-write
+===========  =====  ======================  ==============  ===================
+
+The macros cover 6,541 um2. Their signal pins lie on M4 along one vertical
+edge. The tape banks write whole entries, so their write mask is tied high. The
+kit ships no usable behavioural model of these macros, so the project keeps its
+own models in ``macros/``. The models register read data at the clock edge of a
+read and hold it otherwise, and the single-port macros read before they write.
+The Liberty views give 218 ps clock to output and 50 ps setup and hold on the
+inputs, and they are typical views only, so the macros are timed with a 10%
+derate and every figure that rests on them is an estimate.
+
+4 Clocks, resets and modes
+===============================================================================
+
+4.1 Clocks and modes
+-------------------------------------------------------------------------------
+
+Timing is signed off at SS, 0.63 V, 100 C for setup and at SS and FF for hold,
+with 5% early and late derates on cells and nets. The clocks of each mode are
+given below.
+
+=====  ===========  ==========  ================  ===========  ===========
+Mode   Clock        Port        Period            Setup unc.   Hold unc.
+=====  ===========  ==========  ================  ===========  ===========
+func   ``clk``      clk         1,176 ps          35 ps        5 ps (A)
+func   ``reg_clk``  reg_clk     10,000 ps         35 ps        5 ps (A)
+shift  both         clk,        10,000 ps each    35 ps        5 ps (A)
+                    reg_clk
+=====  ===========  ==========  ================  ===========  ===========
+
+Stepping B raises the hold uncertainty to 10 ps in every mode. The two
+functional clocks are asynchronous. Paths between them exist only at
+synchronizer inputs and at held data qualified by a synchronized toggle or
+level, and each such path keeps a maximum-delay bound. In shift mode
+``scan_en`` is held at 1 by case analysis, and it is also the test enable of
+every clock gate. The maximum transition is 140 ps for A and 100 ps for B.
+
+4.2 Port budgets
+-------------------------------------------------------------------------------
+
+The external delays below are referenced to the mean clock arrival at the
+registers of the block, not to the clock pin. The mean arrival carries the
+insertion delay of the tree at every corner, and the neighbouring builders
+balance their trees to the same insertion, so the budget seen at the port is
+the one the neighbour uses (*Honesty-JTB Design Review*, R2-3). The time left
+inside the block is the period less the external delay and the setup
+uncertainty.
+
+=================  ============  ==========  ===============  ================
+Interface          Prefix        Edge        Outside (ps)     Inside (ps)
+=================  ============  ==========  ===============  ================
+Index stream       ``s_idx_``    west        470              671
+Tape               ``m_tape_``   east        650              491
+Patch records      ``m_patch_``  east        650              491
+Descriptor links   ``m_desc``    north       530              611
+Register port      ``reg_``      south       5,000            4,965
+=================  ============  ==========  ===============  ================
+
+The reverse handshake signals take the budget of their interface. The minimum
+external delay is 0 on every port. Every data and handshake output comes
+straight from a flop placed next to its pin, and every input goes first into a
+flop, so the inside budget holds one flop, its clock-to-output and the wire to
+the pin. Clocks, resets and scan ports are not budgeted.
+
+4.3 Resets
+-------------------------------------------------------------------------------
+
+``rst_n`` and ``reg_rst_n`` are active low and may be asserted and released at
+any time. Each passes a two-stage synchronizer in its own domain, and every
+register is reset synchronously from the synchronized reset, because the scan
+flops of ASAP7 have no asynchronous reset. The effect of each reset alone is
+given in the *Honesty-JTB Interface Specification*, section 7.
+
+Both resets must stay low for at least 100 ns with their clocks running, which
+is 85 ``clk`` cycles and 10 ``reg_clk`` cycles. The length is set by the
+longest handshake that a reset must clear, shown below for the core reset.
+
+==================================================  ============  ==========
+Step                                                Cycles        Time (ns)
+==================================================  ============  ==========
+Reset synchronizer in the core                      2 clk         2.4
+Core reset seen by the register side                3 reg_clk     30
+Status read in flight, four phases each crossing    2 x (3 clk    67
+into a receiver of 2 stages plus one cycle          + 3 reg_clk)
+Required, rounded up                                              100
+==================================================  ============  ==========
+
+A read in flight when the core reset starts is thus answered, with its value or
+with 0 and ``READ_ABORTED``, before the reset ends, and ``CORE_IN_RESET`` is
+seen by the register side for at least 7 of its cycles (*Honesty-JTB Design
+Review*, R2-4). The same 100 ns covers the register reset, its synchronization
+into ``clk`` and the configuration request.
+
+5 Floorplan
+===============================================================================
+
+5.1 Outline
+-------------------------------------------------------------------------------
+
+The outline is a rectangle at 52% utilization, counting cells, taps and macros
+over the core area, and it is fixed at RTL freeze. It is derived below. The
+cell area is the estimate of the plan until the first placement replaces it.
+
+==================================  ==============  ===========================
+Item                                Area (um2)      Source
+==================================  ==============  ===========================
+Macros                              6,541           section 3
+Standard cells, placed              7,500           estimate, TBD (first
+                                                    placement)
+Tap cells                           about 270       estimate, 1% of the core
+Total                               14,311
+Core at 52%                         27,520
+==================================  ==============  ===========================
+
+The height is set by the macro columns on the north and south edges and by the
+middle band that carries the datapath. With tape banks 33.6 um high on both
+edges, a core height of 130 um leaves a middle band of 62.8 um in the east
+half. The width then follows from the area at about 212 um. The outline is TBD
+until the first placement, which sets the final figure.
+
+5.2 Regions
+-------------------------------------------------------------------------------
+
+Data flows from west to east along the middle band, and the macros line the
+north and south edges beside the unit that uses them. The regions are given
+below, west to east.
+
+===============================  ============================================
+Region                           Contents
+===============================  ============================================
+West strip                       Input skid buffer, lane decode, depth unit,
+                                 next to the ``s_idx_`` pins
+Southwest corner                 Clock entry, register port, reset
+                                 synchronizers, scan pins
+West half, middle band           Stack window, bracket matcher, grammar checker
+West half, north and south       Stack banks, four on each edge
+Middle, north edge               Scalar router and descriptor queue, next to
+                                 the ``m_desc`` pins
+East half, middle band           Staging, lane-to-bank crossbar, completion
+                                 buffers, record buffer
+East half, north and south       Tape banks, four on each edge
+East end, north and south        Patch queue macros, one on each edge
+East strip, 15 um                Tape and patch output registers
+===============================  ============================================
+
+5.3 Macros and pins
+-------------------------------------------------------------------------------
+
+Macros on one edge stand in facing pairs, one in orientation N and its
+neighbour in FN, so that their pin edges face each other across a channel of
+about 10 um. No pin edge faces the die edge. Macros sit flush with the core
+edge, because rows narrower than 14 um beside a macro get no tap cells. Every
+macro gets power straps over its M4 supply pins.
+
+A pair of stack banks then takes 2 x 16.72 + 10 = 43.4 um of an edge and a pair
+of tape banks 2 x 8.36 + 10 = 26.7 um. The four pairs of a half take 86.9 um
+(stack) and 53.4 um (tape) of each edge, which fits the widths of section 5.1
+with the router and the patch queue beside them.
+
+Pins are placed by interface as follows. The east edge carries 709 pins (tape
+and patch), spread over M4 and M6 along its whole length, which uses about one
+track in four on either layer. The west edge carries the 291 index pins on M4
+and M6, and the north edge the 138 descriptor pins on M5 and M7. The register
+port, clocks, resets and scan pins lie on the south edge near the southwest
+corner, with ``clk`` at the corner itself. Signals route on M1 to M7.
+
+6 Clock tree
+===============================================================================
+
+``clk`` enters at the southwest corner, where the chip clock spine ends. A
+trunk on M6 and M7 with a double-width rule runs from the pin to the die
+centre, and a balanced tree spreads from there to every flop and macro clock
+pin. At the slow corner the insertion delay must stay at or below 350 ps and
+the skew at or below 80 ps, to balance with the neighbouring builders.
+``reg_clk`` drives a small tree of its own in the southwest corner. Clock gates
+are ICGs behind ``jtb_clock_gate``, with their test enable on ``scan_en``.
+
+The SRAM clock pins hang on leaves of the register tree with no intended
+offset. The 50 ps hold time of the macros is met by one delay cell on each SRAM
+input and not by a clock lead. A lead built from tree buffers shrinks from the
+slow to the fast corner, and the ECO cannot change it with the tree frozen. The
+hold check at an SRAM input at FF is worked below (*Honesty-JTB Design Review*,
+DR-9).
+
+=======================================  =========  =========  =========  =========
+Term at FF (ps)                          Lead, A    Lead, B    None, A    None, B
+=======================================  =========  =========  =========  =========
+SRAM clock lead (40 ps at SS)            +24        +24        0          0
+Flop clock to output                     +43        +43        +43        +43
+SRAM hold time                           -50        -50        -50        -50
+Hold uncertainty                         -5         -10        -5         -10
+Clock derate                             -7         -7         -7         -7
+Hold slack before repair                 +5         0          -19        -24
+=======================================  =========  =========  =========  =========
+
+A lead large enough for B would break the 80 ps skew cap. The SRAM inputs
+number 1,372 (584 on the stack banks, 640 driven inputs on the tape banks and
+148 on the patch queue), 2.5% of the placed instances. The delay cells are
+therefore sized in the A database for the 24 ps that B needs, so that the ECO
+does not have to touch them. The HB delay cells are released for this, and they
+take about 1 to 2% of the cell area.
+
+7 Power grid and IR drop
+===============================================================================
+
+The grid uses M1 and M2 rails with straps up to M7. The block pins of ``VDD``
+and ``VSS`` lie on the top strap layer. The static IR drop must stay under 3%
+of the supply on each rail, at the power of the workload run, with 4 mW added
+in each 256x64 macro and 2.5 mW in each 128x64 macro. The power estimate is
+given below.
+
+==============================  =============  ================================
+Consumer                        Power (mW)     Source
+==============================  =============  ================================
+Patch queue, 2 x 4.0            8.0            specification limit
+Stack and tape banks, 16 x 2.5  40.0           specification limit
+Logic and clock tree            TBD            workload run at sign-off
+==============================  =============  ================================
+
+The macros alone draw 69 mA at the typical 0.7 V, and the 3% limit is 21 mV on
+each rail. Drops add down a hierarchy, so when this block sits in a chip the
+limit is shared between the chip grid that feeds the block pins and the block
+grid below them. The block figure is measured from its own pins, and the chip
+grid must keep its own drop to those pins within what the chip leaves for it.
+
+8 Budgets
+===============================================================================
+
+The first figures are estimates. They are replaced by the first synthesis and
+placement runs, which are recorded in ``runs/``.
+
+=======================  ====================================  =================
+Item                     Budget                                Measured
+=======================  ====================================  =================
+Cells                    about 50,000 placed                   TBD (first
+                                                               placement)
+Standard-cell area       about 7,500 um2 after scan, tree and  TBD
+                         repair
+Core area                (cells, taps and macros) / 0.52       TBD
+Setup at SS              1,176 ps less 35 ps uncertainty and   TBD
+                         5% derates, placed paths within
+                         59 ps before routing
+SLVT cells               at most 32% of cells, LVT for flops   TBD
+                         and the clock tree
+Hold buffers             under 10% of cell area, SRAM inputs   TBD
+                         included
+=======================  ====================================  =================
+
+Port buffers (about 1,250), the clock tree (about 500), SRAM hold cells (1,372)
+and timing repair take a netlist of 50,000 cells to between 55,000 and 60,000
+placed cells (*Honesty-JTB Design Review*, DR-10). The growth is measured at
+the first placement, and ``STACK_WINDOW`` is chosen so that the placed count
+comes nearest to the target.
+
+9 Sizes and margins
+===============================================================================
+
+9.1 Stack window
+-------------------------------------------------------------------------------
+
+``STACK_WINDOW`` is 16. It must be a multiple of 8, because a spill or a refill
+moves up to 8 levels, one to each bank. It must be at least 16 so that a
+refill never reads a level that the previous beat is spilling. Levels spilled
+by a beat lie at least ``STACK_WINDOW`` levels below its deepest open. At most
+7 closes follow that open in the same beat and 8 in the next, so the next beat
+reaches at most 15 levels below it, which is inside a window of 16. With a
+window of 8 the two meet on one single-port bank in one cycle, which the
+protocol model shows (*Honesty-JTB Design Review*, DR-7). No spill forwarding is needed at
+16. Each further 8 levels would add 480 flops of entries and widen the
+forwarding match, so 16 is kept as long as the placed cell count allows.
+
+9.2 Staging
+-------------------------------------------------------------------------------
+
+A beat of up to 8 entries touches at most 2 rows, the end of the row being
+filled and the start of the next. Staging therefore holds 2 rows, the row being
+filled and the previous full row. The full row stays at least one cycle, so a
+close in the following beat can still complete a start in it by a staging
+merge. Without that cycle, a container of up to 8 entries that straddles a row
+boundary would always pass through a bank buffer.
+
+9.3 Completion buffers
+-------------------------------------------------------------------------------
+
+A completion enters the buffer of its bank only when its row has committed and
+not drained. It leaves when the bank write port is free of commits, or at the
+latest when its row drains, because the read-side merge needs no write port.
+The need for buffer places is therefore the number of completions a bank
+receives while its rows wait to drain, less those written in commit-free
+cycles.
+
+Rows commit in every cycle only while every lane carries an entry. In valid
+JSON that happens only in runs of nested brackets, because a comma or a colon
+takes a lane without making an entry. A bank holds one slot of each row, so it
+receives at most one completion for each row of the window. In the first
+failing case of DR-1 (16 opens then 16 closes, repeated) each bank receives one
+completion a document, and its row drains at the document end, so one place
+suffices. Inside a long document the rows stay until the window holds
+``DRAIN_LEVEL`` rows, so the need grows with ``DRAIN_LEVEL``.
+
+``BANK_BUFFER_DEPTH`` is 4. A completion that finds the buffer full is not lost
+but goes to the record path, where order rule 1 holds it until its row drains.
+The required depth for the second failing case of DR-1 at the default
+``DRAIN_LEVEL`` is TBD from the bench run of that case.
+
+9.4 Record buffer
+-------------------------------------------------------------------------------
+
+The record buffer holds ``STACK_WINDOW`` (16) records, because the closes of
+every window level can arrive within two beats when their starts have drained
+(*Honesty-JTB Design Review*, DR-2). It takes up to 8 records a cycle and
+passes one a cycle to the queue or the bypass. The front end is held while
+fewer than 8 places are free, so a consumed beat always fits.
+
+After a burst of 16 records in two beats, the buffer holds 15 records and needs
+7 cycles to free 8 places. An input that keeps arriving is therefore held for
+about 7 cycles after such a burst. Holding the input without any stall would
+need 16 + 8 - 1 = 23 places.
+
+9.5 Descriptor queue
+-------------------------------------------------------------------------------
+
+A beat holds at most 8 scalars, which make 4 pairs, 2 for each link. A beat
+that ends a document adds one last transfer on each link. The descriptor queue
+must therefore take 3 transfers for each link from a beat, and the front end is
+held while it has less room. The queue depth is TBD from the RTL.
+
+9.6 Drain level
+-------------------------------------------------------------------------------
+
+``DRAIN_LEVEL`` is set in ``CTRL`` and defaults to 64 rows, half the window. A
+row that stays longer lets more starts complete in place rather than as
+records, at the cost of buffer places (section 9.3). A setting of 0 acts as 1
+and a setting above 120 acts as 120. The cap leaves 8 of the 128 rows for the 2
+staging rows, the 2 free rows kept for a consumed beat and the rows of the
+beats still in the pipeline.
+
+9.7 Patch latency
+-------------------------------------------------------------------------------
+
+Patch latency is counted from the clock edge at which the close's input beat is
+accepted on ``s_idx`` to the edge at which its completed start entry is merged
+in staging, written to its bank, merged into a draining row, or becomes valid
+in the ``m_patch`` output register. The table counts each path stage by stage
+without contention. A refill needed by the close's own beat adds one cycle and
+is counted. A hold of the beat by the back end, or by a refill of an earlier
+beat, counts as contention.
+
+The stage counts below are derived from the specification and are TBD against
+the RTL.
+
+=====================================  ===========  ===========  ===========
+Stage (cycle at which it is done)      Staging      Bank write   Record
+=====================================  ===========  ===========  ===========
+Beat accepted into the skid buffer     0            0            0
+Lane decode and lane deltas            1            1            1
+Depth prefix and slot                  2            2            2
+Stack window and forwarding            3            3            3
+Event beat register                    4            4            4
+Slot compared with commit and drain    5            5            5
+Merge, buffer or record buffer         6            6            6
+Bank write or bypass register          --           7            7
+Refill of the close's beat             +1           +1           +1
+Total, at most                         7            8            8
+=====================================  ===========  ===========  ===========
+
+Every path stays within 10 cycles. The largest uncontended latency is kept in
+``PATCH_LATENCY_MAX``, and an RTL assertion checks every uncontended patch
+against 10 cycles.
+
+10 B-stepping ECO
+===============================================================================
+
+10.1 Targets and limits
+-------------------------------------------------------------------------------
+
+Stepping B takes a hold uncertainty of 10 ps and a transition limit of 100 ps.
+The ECO is a script on the signed-off A database with no RTL change. The clock
+tree, the macros and the pins stay as they are. At most 3% of the instances may
+be added, resized or moved, which is about 1,650 to 1,800 at the placed count
+of section 8. The B netlist must be proved equivalent to the A netlist, setup
+must stay met, and B has its own sign-off configuration with the same limits
+and a frozen table.
+
+10.2 Hold repair by setup budget
+-------------------------------------------------------------------------------
+
+Hold delay is placed where setup slack can pay for it. Adding delay at one pin
+lowers the setup slack of every path through it, so the pins on a hold path do
+not each own their full setup slack. The budget is found with the method of
+*Budget Management with Applications* (Chen, Bozorgzadeh, Srivastava and
+Sarrafzadeh, Algorithmica 34, 2002). Section 2.2 of that paper defines how an
+added delay changes the slack of the other vertices, and section 3.1 assigns
+the budget over a maximum independent set of the transitive slack-sensitive
+graph, which gives more total delay than spreading slack evenly along the
+worst path. The weighted form of section 3.4 is used, with each pin weighted by
+the number of failing hold endpoints that it feeds, so that one cell can mend
+several short paths.
+
+The repair works on the fan-in cone of each failing hold endpoint. A pin is a
+candidate when its budget covers the delay needed. Among candidates, the pin
+closest to the capture flop is preferred, because its delay reaches the fewest
+other paths. The depth loop and the stack forwarding have little setup slack,
+so their hold fixes go on capture-side branches that feed only the failing
+flop.
+
+10.3 Transition repair
+-------------------------------------------------------------------------------
+
+Nets with a transition between 100 and 140 ps in A must be mended. Most lie on
+the long crossbar nets of the tape writer. Such a net is first split by a
+buffer near its far loads, and only then is its driver upsized, because an
+upsized driver loads its own fan-in further.
+
+10.4 Changes by region
+-------------------------------------------------------------------------------
+
+The changes are counted by the floorplan regions of section 5.2. The counts are
+TBD from the ECO run.
+
+===============================  ========  ========  ========  ========
+Region                           Added     Resized   Moved     Total
+===============================  ========  ========  ========  ========
+West strip                       TBD       TBD       TBD       TBD
+Southwest corner                 TBD       TBD       TBD       TBD
+West half, middle band           TBD       TBD       TBD       TBD
+Middle, north edge               TBD       TBD       TBD       TBD
+East half, middle band           TBD       TBD       TBD       TBD
+East strip                       TBD       TBD       TBD       TBD
+Total (limit 3%)                 TBD       TBD       TBD       TBD
+===============================  ========  ========  ========  ========

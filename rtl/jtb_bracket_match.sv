@@ -1,0 +1,210 @@
+// ============================================================================
+// jtb_bracket_match.sv : same-beat bracket matching ahead of the window
+// ============================================================================
+
+module jtb_bracket_match
+  import jtb_pkg::*;
+#(
+  parameter int STACK_WINDOW = 16
+) (
+  input  logic                                      clk,
+  input  logic                                      core_rst,
+  input  logic                                      advance,
+
+  // ---------------------------------------------------------------- beat from the depth unit
+  input  logic                                      beat_valid,
+  input  logic                                      beat_doc_start,
+  input  logic                                      beat_doc_end,
+  input  logic [STAMP_BITS-1:0]                     beat_stamp,
+  input  logic [DOC_BITS-1:0]                       beat_doc_number,
+  input  logic [SLOT_BITS-1:0]                      beat_doc_base,
+  input  logic [3:0]                                beat_entry_count,
+  input  logic [DEPTH_BITS-1:0]                     beat_depth_max,
+  input  logic [LANES-1:0][CLASS_BITS-1:0]          token_class,
+  input  logic [LANES-1:0][OFFSET_BITS-1:0]         token_offset,
+  input  logic [LANES-1:0][DEPTH_BITS-1:0]          token_depth,
+  input  logic [LANES-1:0][INDEX_BITS-1:0]          token_index,
+  input  logic [LANES-1:0][SLOT_BITS-1:0]           token_slot,
+  input  logic [LANES-1:0]                          token_element,
+
+  // ---------------------------------------------------------------- container levels of the beat
+  output logic [LANES-1:0]                          container_present,
+  output logic [LANES-1:0][4:0]                     container_relative,
+
+  // ---------------------------------------------------------------- beat and lanes
+  output logic                                      match_valid,
+  output logic                                      match_doc_start,
+  output logic                                      match_doc_end,
+  output logic [STAMP_BITS-1:0]                     match_stamp,
+  output logic [DOC_BITS-1:0]                       match_doc_number,
+  output logic [SLOT_BITS-1:0]                      match_doc_base,
+  output logic [3:0]                                match_entry_count,
+  output logic [DEPTH_BITS-1:0]                     match_top,
+  output logic [LANES-1:0][CLASS_BITS-1:0]          match_class,
+  output logic [LANES-1:0][OFFSET_BITS-1:0]         match_offset,
+  output logic [LANES-1:0][INDEX_BITS-1:0]          match_index,
+  output logic [LANES-1:0][SLOT_BITS-1:0]           match_slot,
+  output logic [LANES-1:0]                          match_pop,
+  output logic [LANES-1:0]                          match_local_type,
+  output logic [LANES-1:0][INDEX_BITS-1:0]          match_local_start,
+  output logic [LANES-1:0][2:0]                     match_increment,
+  output logic [LANES-1:0][STACK_WINDOW-1:0]        match_read,
+
+  // ---------------------------------------------------------------- window slots
+  output logic [STACK_WINDOW-1:0]                   match_opened,
+  output logic [STACK_WINDOW-1:0]                   match_opener_type,
+  output logic [STACK_WINDOW-1:0][INDEX_BITS-1:0]   match_opener_start,
+  output logic [STACK_WINDOW-1:0][3:0]              match_added
+);
+
+  localparam logic [DEPTH_BITS-1:0] LEVELS = DEPTH_BITS'(STACK_LEVELS);
+
+  // ---------------------------------------------------------------- token kinds
+  // A token's container is the level just below its running depth. Only levels
+  // below STACK_LEVELS are stored, so deeper opens push nothing.
+  logic [LANES-1:0]                 object_opens;
+  logic [LANES-1:0]                 pushes;
+  logic [LANES-1:0]                 pops;
+  logic [LANES-1:0]                 contained;
+  logic [LANES-1:0][DEPTH_BITS-1:0] container;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      object_opens[k] = token_class[k] == CLASS_OBJECT_OPEN;
+      pushes[k]       = is_open(token_class[k]) & (token_depth[k] < LEVELS);
+      contained[k]    = (token_class[k] != CLASS_EMPTY) & (token_depth[k] != '0) & (token_depth[k] <= LEVELS);
+      pops[k]         = is_close(token_class[k]) & contained[k];
+      container[k]    = token_depth[k] - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------- same-beat opener
+  // Depths inside one beat span at most nine levels, so four depth bits tell
+  // them apart. Every lane compares its container with every earlier push in
+  // parallel and keeps the latest hit.
+  logic [LANES-1:0][LANES-1:0]      source_hit;
+  logic [LANES-1:0][LANES-1:0]      source_above;
+  logic [LANES-1:0][LANES-1:0]      source_pick;
+  logic [LANES-1:0]                 local_found;
+  logic [LANES-1:0]                 local_type;
+  logic [LANES-1:0][INDEX_BITS-1:0] local_start;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int j = 0; j < LANES; j++) begin
+        source_hit[k][j] = (j < k) & pushes[j] & (token_depth[j][3:0] == container[k][3:0]);
+      end
+      for (int j = 0; j < LANES; j++) begin
+        source_above[k][j] = |(source_hit[k] >> (j + 1));
+        source_pick[k][j]  = source_hit[k][j] & ~source_above[k][j];
+      end
+      local_found[k] = contained[k] & (|source_hit[k]);
+      local_type[k]  = |(source_pick[k] & object_opens);
+      local_start[k] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        local_start[k] = local_start[k] | (source_pick[k][j] ? token_index[j] : '0);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- elements before each close
+  logic [LANES-1:0][LANES-1:0] close_counted;
+  logic [LANES-1:0][2:0]       increment;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      increment[k] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        close_counted[k][i] = (i < k) & pops[k] & token_element[i] & contained[i]
+                            & (token_depth[i][3:0] == token_depth[k][3:0])
+                            & ~source_hit[k][i] & ~source_above[k][i];
+        increment[k] = increment[k] + {2'b0, close_counted[k][i]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- window reads
+  logic [LANES-1:0][STACK_WINDOW-1:0] read_slot;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int s = 0; s < STACK_WINDOW; s++) begin
+        read_slot[k][s] = contained[k] & ~local_found[k] & (32'(container[k]) % STACK_WINDOW == s);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- window slot updates
+  logic [STACK_WINDOW-1:0][LANES-1:0]      push_at;
+  logic [STACK_WINDOW-1:0][LANES-1:0]      push_above;
+  logic [STACK_WINDOW-1:0][LANES-1:0]      element_at;
+  logic [STACK_WINDOW-1:0]                 opened;
+  logic [STACK_WINDOW-1:0]                 opener_type;
+  logic [STACK_WINDOW-1:0][INDEX_BITS-1:0] opener_start;
+  logic [STACK_WINDOW-1:0][3:0]            added;
+
+  always_comb begin
+    for (int s = 0; s < STACK_WINDOW; s++) begin
+      for (int k = 0; k < LANES; k++) begin
+        push_at[s][k]    = pushes[k] & (32'(token_depth[k]) % STACK_WINDOW == s);
+        element_at[s][k] = token_element[k] & contained[k] & (32'(container[k]) % STACK_WINDOW == s);
+      end
+      opened[s]       = |push_at[s];
+      opener_type[s]  = 1'b0;
+      opener_start[s] = '0;
+      added[s]        = '0;
+      for (int k = 0; k < LANES; k++) begin
+        push_above[s][k] = |(push_at[s] >> (k + 1));
+        opener_type[s]   = opener_type[s] | (push_at[s][k] & ~push_above[s][k] & object_opens[k]);
+        opener_start[s]  = opener_start[s] | ((push_at[s][k] & ~push_above[s][k]) ? token_index[k] : '0);
+        added[s]         = added[s] + {3'b0, element_at[s][k] & ~push_above[s][k]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- container levels for the refill
+  // The refill decision is taken in this cycle, so each lane gives its
+  // container level relative to the starting depth (lane 0) in five bits, and
+  // the window tests every lane at once instead of searching for a minimum.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      container_present[k]  = contained[k];
+      container_relative[k] = container[k][4:0] - token_depth[0][4:0];
+    end
+  end
+
+  // ---------------------------------------------------------------- registers
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      match_valid <= 1'b0;
+    end else if (advance) begin
+      match_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      match_doc_start    <= beat_doc_start;
+      match_doc_end      <= beat_doc_end;
+      match_stamp        <= beat_stamp;
+      match_doc_number   <= beat_doc_number;
+      match_doc_base     <= beat_doc_base;
+      match_entry_count  <= beat_entry_count;
+      match_top          <= (beat_depth_max > LEVELS) ? LEVELS : beat_depth_max;
+      match_class        <= token_class;
+      match_offset       <= token_offset;
+      match_index        <= token_index;
+      match_slot         <= token_slot;
+      match_pop          <= pops;
+      match_local_type   <= local_type;
+      match_local_start  <= local_start;
+      match_increment    <= increment;
+      match_read         <= read_slot;
+      match_opened       <= opened;
+      match_opener_type  <= opener_type;
+      match_opener_start <= opener_start;
+      match_added        <= added;
+    end
+  end
+
+endmodule

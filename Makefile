@@ -1,0 +1,127 @@
+# ============================================================================
+# Makefile : build of the jtb block from RTL to hand-off views
+# ============================================================================
+
+THREADS ?= 8
+CPUS    ?= 0-$(shell expr $(THREADS) - 1)
+BUILD   ?= build/jtb
+DESIGN  ?= design.json
+
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
+FUNC_SDC   = constraints/jtb_func.sdc
+SHIFT_SDC  = constraints/jtb_shift.sdc
+SDC_FILES  = $(FUNC_SDC) $(SHIFT_SDC) constraints/jtb_common.sdc
+SIGNOFF    = signoff/jtb.toml
+
+# ---------------------------------------------------------------- stage inputs
+SETTINGS          = flow/settings.tcl flow/libraries.tcl
+SYNTH_INPUTS      = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+FLOORPLAN_INPUTS  = $(BUILD)/synth.hash $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl \
+                    flow/macros.tcl flow/pins.tcl flow/power.tcl
+GLOBAL_INPUTS     = $(BUILD)/floorplan.hash $(SETTINGS) flow/global_place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS      = $(BUILD)/global.hash $(SETTINGS) flow/place.tcl
+CTS_INPUTS        = $(BUILD)/place.hash $(SETTINGS) flow/cts.tcl
+ROUTE_INPUTS      = $(BUILD)/cts.hash $(SETTINGS) flow/route.tcl
+FINISH_INPUTS     = $(BUILD)/route.hash $(SETTINGS) flow/finish.tcl
+VIEWS_INPUTS      = $(BUILD)/finish.hash $(SETTINGS) flow/views.tcl
+
+include tools/flow.mk
+-include tools/sim.mk
+
+.PHONY: all synth floorplan global place cts route finish views ci-flow equiv early \
+        check-floorplan signoff model picture clean FORCE
+
+all: views
+
+# ---------------------------------------------------------------- content stamps
+# A stamp holds the hash of its stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on a change of content, never of a date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+$(BUILD)/synth.hash: FORCE
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files: $(DESIGN) names none"; exit 1; }
+	$(call content_stamp,$(SYNTH_INPUTS))
+$(BUILD)/floorplan.hash: $(BUILD)/synth.hash FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+$(BUILD)/global.hash: $(BUILD)/floorplan.hash FORCE
+	$(call content_stamp,$(GLOBAL_INPUTS))
+$(BUILD)/place.hash: $(BUILD)/global.hash FORCE
+	$(call content_stamp,$(PLACE_INPUTS))
+$(BUILD)/cts.hash: $(BUILD)/place.hash FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+$(BUILD)/route.hash: $(BUILD)/cts.hash FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+$(BUILD)/finish.hash: $(BUILD)/route.hash FORCE
+	$(call content_stamp,$(FINISH_INPUTS))
+$(BUILD)/views.hash: $(BUILD)/finish.hash FORCE
+	$(call content_stamp,$(VIEWS_INPUTS))
+
+# ---------------------------------------------------------------- stages
+$(BUILD)/synth/jtb.v: $(BUILD)/synth.hash
+	$(call run_synthesis,$(BUILD)/synth)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.hash | $(BUILD)/synth/jtb.v
+	$(call run_layout,floorplan)
+
+$(BUILD)/3_1_global.odb: $(BUILD)/global.hash | $(BUILD)/2_floorplan.odb
+	$(call run_layout,global_place)
+
+$(BUILD)/3_place.odb: $(BUILD)/place.hash | $(BUILD)/3_1_global.odb
+	$(call run_layout,place)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash | $(BUILD)/3_place.odb
+	$(call run_layout,cts)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.hash | $(BUILD)/4_cts.odb
+	$(call run_layout,route)
+
+$(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(BUILD)/5_route.odb
+	$(call run_layout,finish)
+	klayout -zz -r scripts/merge_gds.py -rd def=$(BUILD)/6_final.def -rd gds=$@ > $(BUILD)/logs/merge_gds.log 2>&1
+
+$(BUILD)/views/jtb.lef: $(BUILD)/views.hash | $(BUILD)/6_final.gds
+	$(call run_layout,views)
+
+synth:     $(BUILD)/synth/jtb.v
+floorplan: $(BUILD)/2_floorplan.odb
+global:    $(BUILD)/3_1_global.odb
+place:     $(BUILD)/3_place.odb
+cts:       $(BUILD)/4_cts.odb
+route:     $(BUILD)/5_route.odb
+finish:    $(BUILD)/6_final.gds
+views:     $(BUILD)/views/jtb.lef
+
+# ---------------------------------------------------------------- checks
+PLACED_DEF ?= $(BUILD)/3_1_global.def
+
+check-floorplan: $(BUILD)/3_1_global.odb
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
+
+early: $(BUILD)/3_1_global.odb
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+
+equiv: $(BUILD)/3_1_global.odb
+	$(call run_equivalence,$(BUILD)/3_1_global.v,$(BUILD)/equiv)
+
+ci-flow: $(BUILD)/3_1_global.odb
+	$(MAKE) check-floorplan early
+
+signoff: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF)
+
+model:
+	$(MAKE) -C protocol
+
+PICTURE_DEF ?= $(BUILD)/3_place.def
+picture:
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.25 PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,63 @@
+# ============================================================================
+# floorplan.tcl : outline, scan flops, macros, pins, taps and grid
+# ============================================================================
+
+source flow/settings.tcl
+
+set lef_dir $platform_dir/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+foreach master $sram_masters {
+    read_lef $lef_dir/$master.lef
+}
+source flow/libraries.tcl
+
+read_verilog $build_dir/synth/jtb.v
+link_design jtb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ---------------------------------------------------------------- scan flops
+# The outline counts the scan flops, so they are swapped in before it is sized.
+source flow/scan_swap.tcl
+
+# ---------------------------------------------------------------- outline
+set block [ord::get_db_block]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area   [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
+set core_width  [expr {sqrt($core_area * $core_aspect)}]
+set core_height [expr {$core_area / $core_width}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+# Rows come in eights (2.16 um), so both core edges lie on the M4 track grid of the macro pins.
+set rows  [expr {8 * int(ceil($core_height / $row_height / 8))}]
+puts [format "outline: cells %.1f um2 (x%.2f), macros %.1f um2, core %.2f x %.2f um" \
+          $cell_area $placement_growth $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+
+initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
+source $platform_dir/openRoad/make_tracks.tcl
+align_tracks
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+# ---------------------------------------------------------------- taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/power.tcl
+
+write_db  $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def

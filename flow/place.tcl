@@ -1,0 +1,39 @@
+# ============================================================================
+# place.tcl : port buffers, electrical repair and detailed placement
+# ============================================================================
+
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $build_dir/3_1_global.odb
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+# ---------------------------------------------------------------- legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_worst_slack -max                            >  $reports/3_place_timing.rpt
+report_tns                                         >> $reports/3_place_timing.rpt
+report_worst_slack -min                            >> $reports/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $reports/3_place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/3_place_paths.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+write_db  $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+write_verilog $build_dir/3_place.v

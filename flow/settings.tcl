@@ -1,0 +1,61 @@
+# ============================================================================
+# settings.tcl : floorplan and flow settings of jtb
+# ============================================================================
+
+set platform_dir /opt/orfs/flow/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} { set platform_dir $::env(PLATFORM_DIR) }
+set build_dir $::env(BUILD_DIR)
+set func_sdc  constraints/jtb_func.sdc
+set sram_masters {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64}
+
+# ---------------------------------------------------------------- floorplan
+set target_utilization 0.52
+# Placed cell area over synthesized cell area (scan, port buffers, repair, taps).
+set placement_growth   1.10
+set core_aspect        1.90
+set core_margin        2.16
+set site_name          asap7sc7p5t
+set site_width         0.054
+set row_height         0.270
+
+# ---------------------------------------------------------------- macros
+set macro_channel      10.0
+set west_strip         20.0
+set south_clearance    30.0
+set east_strip         15.0
+set macro_halo         2.0
+set channel_density    50
+
+# ---------------------------------------------------------------- pins
+set edge_layers_horizontal {M4 M6}
+set edge_layers_vertical   {M5 M7}
+set south_pin_span         28.0
+set pin_length             0.30
+
+# ---------------------------------------------------------------- taps
+set tap_cell     TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# ---------------------------------------------------------------- power grid
+set rail_width        0.018
+set m5_strap_width    0.120
+set m5_strap_pitch    5.400
+set m6_strap_width    0.288
+set m6_strap_pitch    5.400
+set m7_strap_width    0.544
+set m7_strap_pitch    10.800
+set macro_strap_pitch 2.160
+
+# ---------------------------------------------------------------- routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer   M4
+
+# ---------------------------------------------------------------- placement
+set place_density 0.62
+
+# ---------------------------------------------------------------- scan
+set scan_chains 16
+
+# ---------------------------------------------------------------- cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R *_ASAP7_75t_SL *_ASAP7_75t_SRAM}

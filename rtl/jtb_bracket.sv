@@ -9,6 +9,7 @@ module jtb_bracket
 ) (
   input  logic                                    clk,
   input  logic                                    core_rst,
+  input  logic                                    scan_en,
   input  logic                                    hold,
   output logic                                    refill_stall,
 
@@ -100,6 +101,7 @@ module jtb_bracket
   ) u_match (
     .clk                (clk),
     .core_rst           (core_rst),
+    .scan_en            (scan_en),
     .advance            (advance),
     .beat_valid         (beat_valid),
     .beat_doc_start     (beat_doc_start),
@@ -267,17 +269,51 @@ module jtb_bracket
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A slot takes a new type and start only when it is refilled or opened, so
+  // each slot has its own gate for those fields. The counts move with every
+  // processed beat and share one gate.
+  logic [STACK_WINDOW-1:0] slot_load;
+  logic [STACK_WINDOW-1:0] slot_clk;
+  logic                    count_clk;
+
+  for (genvar s = 0; s < STACK_WINDOW; s++) begin : g_slot
+    assign slot_load[s] = (refilling & refill_slot[s]) | (processing & match_opened[s]);
+
+    jtb_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[s])
+    );
+
+    logic                  slot_type;
+    logic [INDEX_BITS-1:0] slot_start;
+
+    always_ff @(posedge slot_clk[s]) begin
+      slot_type  <= refilling ? bank_read_data[s % 8][COUNT_BITS+INDEX_BITS] : match_opener_type[s];
+      slot_start <= refilling ? bank_read_data[s % 8][INDEX_BITS-1:0] : match_opener_start[s];
+    end
+
+    assign window_type[s]  = slot_type;
+    assign window_start[s] = slot_start;
+  end
+
+  jtb_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (refilling | processing),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     for (int s = 0; s < STACK_WINDOW; s++) begin
-      if (refilling && refill_slot[s]) begin
-        window_type[s]  <= bank_read_data[s % 8][COUNT_BITS+INDEX_BITS];
-        window_count[s] <= bank_read_data[s % 8][INDEX_BITS +: COUNT_BITS];
-        window_start[s] <= bank_read_data[s % 8][INDEX_BITS-1:0];
-      end else if (processing && match_opened[s]) begin
-        window_type[s]  <= match_opener_type[s];
+      if (refilling) begin
+        if (refill_slot[s]) begin
+          window_count[s] <= bank_read_data[s % 8][INDEX_BITS +: COUNT_BITS];
+        end
+      end else if (match_opened[s]) begin
         window_count[s] <= COUNT_BITS'(match_added[s]);
-        window_start[s] <= match_opener_start[s];
-      end else if (processing) begin
+      end else begin
         window_count[s] <= count_sum(window_count[s], match_added[s]);
       end
     end
@@ -309,6 +345,22 @@ module jtb_bracket
   end
 
   // ---------------------------------------------------------------- event registers
+  // The patch word, patch index and offset repeat other fields of the beat,
+  // so they are wired from the same registers. The low word holds the start
+  // index of a close, zero for an open and the byte offset otherwise.
+  logic                             event_clk;
+  logic [LANES-1:0]                 ev_lane_open;
+  logic [LANES-1:0][COUNT_BITS-1:0] ev_lane_count;
+  logic [LANES-1:0][INDEX_BITS-1:0] ev_lane_low;
+  logic [LANES-1:0]                 ev_patch_array;
+
+  jtb_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (~hold),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ev_valid       <= 1'b0;
@@ -331,30 +383,36 @@ module jtb_bracket
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      ev_doc_start   <= match_doc_start;
-      ev_doc_end     <= match_doc_end;
-      ev_patch_stamp <= match_stamp;
-      ev_entry_count <= match_entry_count;
-      ev_doc_number  <= match_doc_number;
-      ev_lane_class  <= match_class;
-      ev_lane_index  <= match_index;
-      ev_lane_slot   <= match_slot;
-      ev_lane_offset <= match_offset;
-      for (int k = 0; k < LANES; k++) begin
-        if (is_open(match_class[k])) begin
-          ev_lane_word[k] <= placeholder_entry(match_class[k]);
-        end else if (is_close(match_class[k])) begin
-          ev_lane_word[k] <= linked_entry(match_class[k], close_count[k], source_start[k]);
-        end else begin
-          ev_lane_word[k] <= scalar_entry(match_class[k], match_offset[k]);
-        end
-        ev_patch_word[k]  <= linked_entry(source_type[k] ? CLASS_OBJECT_OPEN : CLASS_ARRAY_OPEN,
-                                          close_count[k], match_index[k]);
-        ev_patch_index[k] <= source_start[k];
-        ev_patch_slot[k]  <= match_doc_base + source_start[k];
+  always_ff @(posedge event_clk) begin
+    ev_doc_start   <= match_doc_start;
+    ev_doc_end     <= match_doc_end;
+    ev_patch_stamp <= match_stamp;
+    ev_entry_count <= match_entry_count;
+    ev_doc_number  <= match_doc_number;
+    ev_lane_class  <= match_class;
+    ev_lane_index  <= match_index;
+    ev_lane_slot   <= match_slot;
+    for (int k = 0; k < LANES; k++) begin
+      ev_lane_open[k]   <= is_open(match_class[k]);
+      ev_lane_count[k]  <= is_close(match_class[k]) ? close_count[k] : '0;
+      ev_patch_array[k] <= ~source_type[k];
+      ev_patch_slot[k]  <= match_doc_base + source_start[k];
+      if (is_close(match_class[k])) begin
+        ev_lane_low[k] <= source_start[k];
+      end else if (is_open(match_class[k])) begin
+        ev_lane_low[k] <= '0;
+      end else begin
+        ev_lane_low[k] <= match_offset[k];
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      ev_lane_word[k]   = {ev_lane_class[k], ev_lane_open[k], ev_lane_count[k], ev_lane_low[k]};
+      ev_patch_word[k]  = {2'b00, ev_patch_array[k], 1'b1, 1'b0, ev_lane_count[k], ev_lane_index[k]};
+      ev_patch_index[k] = ev_lane_low[k];
+      ev_lane_offset[k] = ev_lane_low[k];
     end
   end
 

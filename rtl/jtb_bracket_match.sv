@@ -9,6 +9,7 @@ module jtb_bracket_match
 ) (
   input  logic                                      clk,
   input  logic                                      core_rst,
+  input  logic                                      scan_en,
   input  logic                                      advance,
 
   // ---------------------------------------------------------------- beat from the depth unit
@@ -182,29 +183,36 @@ module jtb_bracket_match
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      match_doc_start    <= beat_doc_start;
-      match_doc_end      <= beat_doc_end;
-      match_stamp        <= beat_stamp;
-      match_doc_number   <= beat_doc_number;
-      match_doc_base     <= beat_doc_base;
-      match_entry_count  <= beat_entry_count;
-      match_top          <= (beat_depth_max > LEVELS) ? LEVELS : beat_depth_max;
-      match_class        <= token_class;
-      match_offset       <= token_offset;
-      match_index        <= token_index;
-      match_slot         <= token_slot;
-      match_pop          <= pops;
-      match_local_type   <= local_type;
-      match_local_start  <= local_start;
-      match_increment    <= increment;
-      match_read         <= read_slot;
-      match_opened       <= opened;
-      match_opener_type  <= opener_type;
-      match_opener_start <= opener_start;
-      match_added        <= added;
-    end
+  logic stage_clk;
+
+  jtb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    match_doc_start    <= beat_doc_start;
+    match_doc_end      <= beat_doc_end;
+    match_stamp        <= beat_stamp;
+    match_doc_number   <= beat_doc_number;
+    match_doc_base     <= beat_doc_base;
+    match_entry_count  <= beat_entry_count;
+    match_top          <= (beat_depth_max > LEVELS) ? LEVELS : beat_depth_max;
+    match_class        <= token_class;
+    match_offset       <= token_offset;
+    match_index        <= token_index;
+    match_slot         <= token_slot;
+    match_pop          <= pops;
+    match_local_type   <= local_type;
+    match_local_start  <= local_start;
+    match_increment    <= increment;
+    match_read         <= read_slot;
+    match_opened       <= opened;
+    match_opener_type  <= opener_type;
+    match_opener_start <= opener_start;
+    match_added        <= added;
   end
 
 endmodule

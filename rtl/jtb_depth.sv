@@ -7,6 +7,7 @@ module jtb_depth
 (
   input  logic                                    clk,
   input  logic                                    core_rst,
+  input  logic                                    scan_en,
   input  logic                                    hold,
   input  logic                                    stall,
 
@@ -43,8 +44,17 @@ module jtb_depth
 );
 
   logic advance;
+  logic stage_clk;
 
   assign advance = ~hold & ~stall;
+
+  // Both stages move together, so one gate clocks their data registers.
+  jtb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
 
   // ==========================================================================
   // Decode stage
@@ -189,28 +199,26 @@ module jtb_depth
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      decode_doc_start  <= first_beat;
-      decode_doc_end    <= in_last;
-      decode_doc_empty  <= carry_class == CLASS_EMPTY;
-      decode_stamp      <= in_stamp;
-      decode_doc_number <= doc_count;
-      decode_previous   <= lane_previous;
-      decode_previous2  <= lane_previous2;
-      decode_element    <= lane_element;
-      decode_entries_before <= entries_before;
-      decode_entry_count    <= entries_total;
-      decode_rise       <= rise;
-      decode_reach      <= reach;
-      for (int k = 0; k < LANES; k++) begin
-        decode_class[k]  <= lane_class[k];
-        decode_offset[k] <= in_data[LANE_BITS*k +: OFFSET_BITS];
-      end
-      for (int k = 1; k <= LANES; k++) begin
-        decode_step[k]  <= step[k];
-        decode_floor[k] <= floor[k];
-      end
+  always_ff @(posedge stage_clk) begin
+    decode_doc_start      <= first_beat;
+    decode_doc_end        <= in_last;
+    decode_doc_empty      <= carry_class == CLASS_EMPTY;
+    decode_stamp          <= in_stamp;
+    decode_doc_number     <= doc_count;
+    decode_previous       <= lane_previous;
+    decode_previous2      <= lane_previous2;
+    decode_element        <= lane_element;
+    decode_entries_before <= entries_before;
+    decode_entry_count    <= entries_total;
+    decode_rise           <= rise;
+    decode_reach          <= reach;
+    for (int k = 0; k < LANES; k++) begin
+      decode_class[k]  <= lane_class[k];
+      decode_offset[k] <= in_data[LANE_BITS*k +: OFFSET_BITS];
+    end
+    for (int k = 1; k <= LANES; k++) begin
+      decode_step[k]  <= step[k];
+      decode_floor[k] <= floor[k];
     end
   end
 
@@ -284,27 +292,25 @@ module jtb_depth
   end
 
   // ---------------------------------------------------------------- token registers
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      beat_doc_start   <= decode_doc_start;
-      beat_doc_end     <= decode_doc_end;
-      beat_doc_empty   <= decode_doc_empty;
-      beat_stamp       <= decode_stamp;
-      beat_doc_number  <= decode_doc_number;
-      beat_doc_base    <= doc_base;
-      beat_entry_count <= decode_entry_count;
-      beat_depth_end   <= depth_before[LANES];
-      beat_depth_max   <= depth_max;
-      token_class      <= decode_class;
-      token_offset     <= decode_offset;
-      token_element    <= decode_element;
-      token_previous   <= decode_previous;
-      token_previous2  <= decode_previous2;
-      for (int k = 0; k < LANES; k++) begin
-        token_depth[k] <= depth_before[k];
-        token_index[k] <= index_start + INDEX_BITS'(decode_entries_before[k]);
-        token_slot[k]  <= slot_running + SLOT_BITS'(decode_entries_before[k]);
-      end
+  always_ff @(posedge stage_clk) begin
+    beat_doc_start   <= decode_doc_start;
+    beat_doc_end     <= decode_doc_end;
+    beat_doc_empty   <= decode_doc_empty;
+    beat_stamp       <= decode_stamp;
+    beat_doc_number  <= decode_doc_number;
+    beat_doc_base    <= doc_base;
+    beat_entry_count <= decode_entry_count;
+    beat_depth_end   <= depth_before[LANES];
+    beat_depth_max   <= depth_max;
+    token_class      <= decode_class;
+    token_offset     <= decode_offset;
+    token_element    <= decode_element;
+    token_previous   <= decode_previous;
+    token_previous2  <= decode_previous2;
+    for (int k = 0; k < LANES; k++) begin
+      token_depth[k] <= depth_before[k];
+      token_index[k] <= index_start + INDEX_BITS'(decode_entries_before[k]);
+      token_slot[k]  <= slot_running + SLOT_BITS'(decode_entries_before[k]);
     end
   end
 

@@ -7,6 +7,7 @@ module jtb_grammar
 (
   input  logic                               clk,
   input  logic                               core_rst,
+  input  logic                               scan_en,
   input  logic                               hold,
   input  logic                               stall,
 
@@ -135,15 +136,22 @@ module jtb_grammar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      check_doc_start   <= beat_doc_start;
-      check_doc_end     <= beat_doc_end;
-      check_doc_number  <= beat_doc_number;
-      check_array_flag  <= array_flag;
-      check_object_flag <= object_flag;
-      check_end_flag    <= end_flag;
-    end
+  logic stage_clk;
+
+  jtb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    check_doc_start   <= beat_doc_start;
+    check_doc_end     <= beat_doc_end;
+    check_doc_number  <= beat_doc_number;
+    check_array_flag  <= array_flag;
+    check_object_flag <= object_flag;
+    check_end_flag    <= end_flag;
   end
 
   // ---------------------------------------------------------------- first error of the beat

@@ -7,6 +7,7 @@ module jtb_in
 (
   input  logic                  clk,
   input  logic                  core_rst,
+  input  logic                  scan_en,
   input  logic                  input_open,
   input  logic                  hold,
   input  logic                  stall,
@@ -65,24 +66,35 @@ module jtb_in
   end
 
   // ---------------------------------------------------------------- entries
-  always_ff @(posedge clk) begin
-    if (head_from_input) begin
-      in_data  <= s_idx_tdata;
-      in_last  <= s_idx_tlast;
-      in_stamp <= cycle_stamp;
-    end else if (head_from_skid) begin
-      in_data  <= skid_data;
-      in_last  <= skid_last;
-      in_stamp <= skid_stamp;
-    end
+  // Both entries sit behind clock gates, so the skid entry takes the port
+  // directly and the head has a single two-way choice in front of it.
+  logic head_clk;
+  logic skid_clk;
+
+  jtb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_from_input | head_from_skid),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  jtb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_from_input),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    in_data  <= head_from_skid ? skid_data : s_idx_tdata;
+    in_last  <= head_from_skid ? skid_last : s_idx_tlast;
+    in_stamp <= head_from_skid ? skid_stamp : cycle_stamp;
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_from_input) begin
-      skid_data  <= s_idx_tdata;
-      skid_last  <= s_idx_tlast;
-      skid_stamp <= cycle_stamp;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data  <= s_idx_tdata;
+    skid_last  <= s_idx_tlast;
+    skid_stamp <= cycle_stamp;
   end
 
   // ---------------------------------------------------------------- stamp and stall count

@@ -20,13 +20,14 @@ module jtb_bracket
   input  logic [STAMP_BITS-1:0]                   beat_stamp,
   input  logic [DOC_BITS-1:0]                     beat_doc_number,
   input  logic [SLOT_BITS-1:0]                    beat_doc_base,
+  input  logic [INDEX_BITS-1:0]                   beat_index_start,
+  input  logic [SLOT_BITS-1:0]                    beat_slot_start,
   input  logic [3:0]                              beat_entry_count,
   input  logic [DEPTH_BITS-1:0]                   beat_depth_max,
   input  logic [LANES-1:0][CLASS_BITS-1:0]        token_class,
   input  logic [LANES-1:0][OFFSET_BITS-1:0]       token_offset,
   input  logic [LANES-1:0][DEPTH_BITS-1:0]        token_depth,
-  input  logic [LANES-1:0][INDEX_BITS-1:0]        token_index,
-  input  logic [LANES-1:0][SLOT_BITS-1:0]         token_slot,
+  input  logic [LANES-1:0][2:0]                   token_position,
   input  logic [LANES-1:0]                        token_element,
 
   // ---------------------------------------------------------------- event beat
@@ -80,20 +81,22 @@ module jtb_bracket
   logic [STAMP_BITS-1:0]                   match_stamp;
   logic [DOC_BITS-1:0]                     match_doc_number;
   logic [SLOT_BITS-1:0]                    match_doc_base;
+  logic [INDEX_BITS-1:0]                   match_index_start;
+  logic [SLOT_BITS-1:0]                    match_slot_start;
   logic [3:0]                              match_entry_count;
   logic [DEPTH_BITS-1:0]                   match_top;
   logic [LANES-1:0][CLASS_BITS-1:0]        match_class;
   logic [LANES-1:0][OFFSET_BITS-1:0]       match_offset;
-  logic [LANES-1:0][INDEX_BITS-1:0]        match_index;
-  logic [LANES-1:0][SLOT_BITS-1:0]         match_slot;
+  logic [LANES-1:0][2:0]                   match_position;
   logic [LANES-1:0]                        match_pop;
   logic [LANES-1:0]                        match_local_type;
-  logic [LANES-1:0][INDEX_BITS-1:0]        match_local_start;
+  logic [LANES-1:0]                        match_local;
+  logic [LANES-1:0][2:0]                   match_local_position;
   logic [LANES-1:0][2:0]                   match_increment;
   logic [LANES-1:0][STACK_WINDOW-1:0]      match_read;
   logic [STACK_WINDOW-1:0]                 match_opened;
   logic [STACK_WINDOW-1:0]                 match_opener_type;
-  logic [STACK_WINDOW-1:0][INDEX_BITS-1:0] match_opener_start;
+  logic [STACK_WINDOW-1:0][2:0]            match_opener_position;
   logic [STACK_WINDOW-1:0][3:0]            match_added;
 
   jtb_bracket_match #(
@@ -109,13 +112,14 @@ module jtb_bracket
     .beat_stamp         (beat_stamp),
     .beat_doc_number    (beat_doc_number),
     .beat_doc_base      (beat_doc_base),
+    .beat_index_start      (beat_index_start),
+    .beat_slot_start       (beat_slot_start),
     .beat_entry_count   (beat_entry_count),
     .beat_depth_max     (beat_depth_max),
     .token_class        (token_class),
     .token_offset       (token_offset),
     .token_depth        (token_depth),
-    .token_index        (token_index),
-    .token_slot         (token_slot),
+    .token_position        (token_position),
     .token_element      (token_element),
     .container_present  (container_present),
     .container_relative (container_relative),
@@ -125,20 +129,22 @@ module jtb_bracket
     .match_stamp        (match_stamp),
     .match_doc_number   (match_doc_number),
     .match_doc_base     (match_doc_base),
+    .match_index_start     (match_index_start),
+    .match_slot_start      (match_slot_start),
     .match_entry_count  (match_entry_count),
     .match_top          (match_top),
     .match_class        (match_class),
     .match_offset       (match_offset),
-    .match_index        (match_index),
-    .match_slot         (match_slot),
+    .match_position        (match_position),
     .match_pop          (match_pop),
     .match_local_type   (match_local_type),
-    .match_local_start  (match_local_start),
+    .match_local           (match_local),
+    .match_local_position  (match_local_position),
     .match_increment    (match_increment),
     .match_read         (match_read),
     .match_opened       (match_opened),
     .match_opener_type  (match_opener_type),
-    .match_opener_start (match_opener_start),
+    .match_opener_position (match_opener_position),
     .match_added        (match_added)
   );
 
@@ -163,6 +169,38 @@ module jtb_bracket
     sum = {1'b0, count} + {{(COUNT_BITS - 3){1'b0}}, added};
     return sum[COUNT_BITS] ? '1 : sum[COUNT_BITS-1:0];
   endfunction
+
+  // ---------------------------------------------------------------- indexes of the beat
+  // Indexes and slots travel as a base per beat and a three-bit position per
+  // lane. The upper bits of a base step by at most one, so each full value is
+  // a small add and a choice between two shared uppers.
+  function automatic logic [INDEX_BITS-1:0] position_value(input logic [INDEX_BITS-1:0] base,
+                                                          input logic [INDEX_BITS-4:0] base_next,
+                                                          input logic [2:0]            position);
+    logic [3:0] low;
+    low = {1'b0, base[2:0]} + {1'b0, position};
+    return {low[3] ? base_next : base[INDEX_BITS-1:3], low[2:0]};
+  endfunction
+
+  logic [INDEX_BITS-4:0]                   index_next;
+  logic [SLOT_BITS-4:0]                    slot_next;
+  logic [LANES-1:0][INDEX_BITS-1:0]        lane_index;
+  logic [LANES-1:0][SLOT_BITS-1:0]         lane_slot;
+  logic [LANES-1:0][INDEX_BITS-1:0]        local_start;
+  logic [STACK_WINDOW-1:0][INDEX_BITS-1:0] opener_start;
+
+  always_comb begin
+    index_next = match_index_start[INDEX_BITS-1:3] + 1'b1;
+    slot_next  = match_slot_start[SLOT_BITS-1:3] + 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      lane_index[k]  = position_value(match_index_start, index_next, match_position[k]);
+      lane_slot[k]   = position_value(match_slot_start, slot_next, match_position[k]);
+      local_start[k] = position_value(match_index_start, index_next, match_local_position[k]);
+    end
+    for (int s = 0; s < STACK_WINDOW; s++) begin
+      opener_start[s] = position_value(match_index_start, index_next, match_opener_position[s]);
+    end
+  end
 
   // ---------------------------------------------------------------- refill decision
   // Taken while the beat is still in the match stage, so that the bank read
@@ -291,7 +329,7 @@ module jtb_bracket
 
     always_ff @(posedge slot_clk[s]) begin
       slot_type  <= refilling ? bank_read_data[s % 8][COUNT_BITS+INDEX_BITS] : match_opener_type[s];
-      slot_start <= refilling ? bank_read_data[s % 8][INDEX_BITS-1:0] : match_opener_start[s];
+      slot_start <= refilling ? bank_read_data[s % 8][INDEX_BITS-1:0] : opener_start[s];
     end
 
     assign window_type[s]  = slot_type;
@@ -333,7 +371,7 @@ module jtb_bracket
     for (int k = 0; k < LANES; k++) begin
       source_type[k]  = match_local_type[k];
       source_count[k] = '0;
-      source_start[k] = match_local_start[k];
+      source_start[k] = match_local[k] ? local_start[k] : '0;
       for (int s = 0; s < STACK_WINDOW; s++) begin
         source_type[k]  = source_type[k] | (match_read[k][s] & window_type[s]);
         source_count[k] = source_count[k] | (match_read[k][s] ? window_count[s] : '0);
@@ -390,8 +428,8 @@ module jtb_bracket
     ev_entry_count <= match_entry_count;
     ev_doc_number  <= match_doc_number;
     ev_lane_class  <= match_class;
-    ev_lane_index  <= match_index;
-    ev_lane_slot   <= match_slot;
+    ev_lane_index  <= lane_index;
+    ev_lane_slot   <= lane_slot;
     for (int k = 0; k < LANES; k++) begin
       ev_lane_open[k]   <= is_open(match_class[k]);
       ev_lane_count[k]  <= is_close(match_class[k]) ? close_count[k] : '0;

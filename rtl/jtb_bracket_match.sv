@@ -19,13 +19,14 @@ module jtb_bracket_match
   input  logic [STAMP_BITS-1:0]                     beat_stamp,
   input  logic [DOC_BITS-1:0]                       beat_doc_number,
   input  logic [SLOT_BITS-1:0]                      beat_doc_base,
+  input  logic [INDEX_BITS-1:0]                     beat_index_start,
+  input  logic [SLOT_BITS-1:0]                      beat_slot_start,
   input  logic [3:0]                                beat_entry_count,
   input  logic [DEPTH_BITS-1:0]                     beat_depth_max,
   input  logic [LANES-1:0][CLASS_BITS-1:0]          token_class,
   input  logic [LANES-1:0][OFFSET_BITS-1:0]         token_offset,
   input  logic [LANES-1:0][DEPTH_BITS-1:0]          token_depth,
-  input  logic [LANES-1:0][INDEX_BITS-1:0]          token_index,
-  input  logic [LANES-1:0][SLOT_BITS-1:0]           token_slot,
+  input  logic [LANES-1:0][2:0]                     token_position,
   input  logic [LANES-1:0]                          token_element,
 
   // ---------------------------------------------------------------- container levels of the beat
@@ -39,22 +40,24 @@ module jtb_bracket_match
   output logic [STAMP_BITS-1:0]                     match_stamp,
   output logic [DOC_BITS-1:0]                       match_doc_number,
   output logic [SLOT_BITS-1:0]                      match_doc_base,
+  output logic [INDEX_BITS-1:0]                     match_index_start,
+  output logic [SLOT_BITS-1:0]                      match_slot_start,
   output logic [3:0]                                match_entry_count,
   output logic [DEPTH_BITS-1:0]                     match_top,
   output logic [LANES-1:0][CLASS_BITS-1:0]          match_class,
   output logic [LANES-1:0][OFFSET_BITS-1:0]         match_offset,
-  output logic [LANES-1:0][INDEX_BITS-1:0]          match_index,
-  output logic [LANES-1:0][SLOT_BITS-1:0]           match_slot,
+  output logic [LANES-1:0][2:0]                     match_position,
   output logic [LANES-1:0]                          match_pop,
   output logic [LANES-1:0]                          match_local_type,
-  output logic [LANES-1:0][INDEX_BITS-1:0]          match_local_start,
+  output logic [LANES-1:0]                          match_local,
+  output logic [LANES-1:0][2:0]                     match_local_position,
   output logic [LANES-1:0][2:0]                     match_increment,
   output logic [LANES-1:0][STACK_WINDOW-1:0]        match_read,
 
   // ---------------------------------------------------------------- window slots
   output logic [STACK_WINDOW-1:0]                   match_opened,
   output logic [STACK_WINDOW-1:0]                   match_opener_type,
-  output logic [STACK_WINDOW-1:0][INDEX_BITS-1:0]   match_opener_start,
+  output logic [STACK_WINDOW-1:0][2:0]              match_opener_position,
   output logic [STACK_WINDOW-1:0][3:0]              match_added
 );
 
@@ -88,7 +91,7 @@ module jtb_bracket_match
   logic [LANES-1:0][LANES-1:0]      source_pick;
   logic [LANES-1:0]                 local_found;
   logic [LANES-1:0]                 local_type;
-  logic [LANES-1:0][INDEX_BITS-1:0] local_start;
+  logic [LANES-1:0][2:0]            local_position;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -101,9 +104,9 @@ module jtb_bracket_match
       end
       local_found[k] = contained[k] & (|source_hit[k]);
       local_type[k]  = |(source_pick[k] & object_opens);
-      local_start[k] = '0;
+      local_position[k] = '0;
       for (int j = 0; j < LANES; j++) begin
-        local_start[k] = local_start[k] | (source_pick[k][j] ? token_index[j] : '0);
+        local_position[k] = local_position[k] | (source_pick[k][j] ? token_position[j] : '0);
       end
     end
   end
@@ -141,7 +144,7 @@ module jtb_bracket_match
   logic [STACK_WINDOW-1:0][LANES-1:0]      element_at;
   logic [STACK_WINDOW-1:0]                 opened;
   logic [STACK_WINDOW-1:0]                 opener_type;
-  logic [STACK_WINDOW-1:0][INDEX_BITS-1:0] opener_start;
+  logic [STACK_WINDOW-1:0][2:0]            opener_position;
   logic [STACK_WINDOW-1:0][3:0]            added;
 
   always_comb begin
@@ -152,12 +155,12 @@ module jtb_bracket_match
       end
       opened[s]       = |push_at[s];
       opener_type[s]  = 1'b0;
-      opener_start[s] = '0;
+      opener_position[s] = '0;
       added[s]        = '0;
       for (int k = 0; k < LANES; k++) begin
         push_above[s][k] = |(push_at[s] >> (k + 1));
         opener_type[s]   = opener_type[s] | (push_at[s][k] & ~push_above[s][k] & object_opens[k]);
-        opener_start[s]  = opener_start[s] | ((push_at[s][k] & ~push_above[s][k]) ? token_index[k] : '0);
+        opener_position[s] = opener_position[s] | ((push_at[s][k] & ~push_above[s][k]) ? token_position[k] : '0);
         added[s]         = added[s] + {3'b0, element_at[s][k] & ~push_above[s][k]};
       end
     end
@@ -193,26 +196,28 @@ module jtb_bracket_match
   );
 
   always_ff @(posedge stage_clk) begin
-    match_doc_start    <= beat_doc_start;
-    match_doc_end      <= beat_doc_end;
-    match_stamp        <= beat_stamp;
-    match_doc_number   <= beat_doc_number;
-    match_doc_base     <= beat_doc_base;
-    match_entry_count  <= beat_entry_count;
-    match_top          <= (beat_depth_max > LEVELS) ? LEVELS : beat_depth_max;
-    match_class        <= token_class;
-    match_offset       <= token_offset;
-    match_index        <= token_index;
-    match_slot         <= token_slot;
-    match_pop          <= pops;
-    match_local_type   <= local_type;
-    match_local_start  <= local_start;
-    match_increment    <= increment;
-    match_read         <= read_slot;
-    match_opened       <= opened;
-    match_opener_type  <= opener_type;
-    match_opener_start <= opener_start;
-    match_added        <= added;
+    match_doc_start       <= beat_doc_start;
+    match_doc_end         <= beat_doc_end;
+    match_stamp           <= beat_stamp;
+    match_doc_number      <= beat_doc_number;
+    match_doc_base        <= beat_doc_base;
+    match_index_start     <= beat_index_start;
+    match_slot_start      <= beat_slot_start;
+    match_entry_count     <= beat_entry_count;
+    match_top             <= (beat_depth_max > LEVELS) ? LEVELS : beat_depth_max;
+    match_class           <= token_class;
+    match_offset          <= token_offset;
+    match_position        <= token_position;
+    match_pop             <= pops;
+    match_local_type      <= local_type;
+    match_local           <= local_found;
+    match_local_position  <= local_position;
+    match_increment       <= increment;
+    match_read            <= read_slot;
+    match_opened          <= opened;
+    match_opener_type     <= opener_type;
+    match_opener_position <= opener_position;
+    match_added           <= added;
   end
 
 endmodule

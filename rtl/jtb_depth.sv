@@ -25,6 +25,8 @@ module jtb_depth
   output logic [STAMP_BITS-1:0]                   beat_stamp,
   output logic [DOC_BITS-1:0]                     beat_doc_number,
   output logic [SLOT_BITS-1:0]                    beat_doc_base,
+  output logic [INDEX_BITS-1:0]                   beat_index_start,
+  output logic [SLOT_BITS-1:0]                    beat_slot_start,
   output logic [3:0]                              beat_entry_count,
   output logic [DEPTH_BITS-1:0]                   beat_depth_end,
   output logic [DEPTH_BITS-1:0]                   beat_depth_max,
@@ -33,8 +35,7 @@ module jtb_depth
   output logic [LANES-1:0][CLASS_BITS-1:0]        token_class,
   output logic [LANES-1:0][OFFSET_BITS-1:0]       token_offset,
   output logic [LANES-1:0][DEPTH_BITS-1:0]        token_depth,
-  output logic [LANES-1:0][INDEX_BITS-1:0]        token_index,
-  output logic [LANES-1:0][SLOT_BITS-1:0]         token_slot,
+  output logic [LANES-1:0][2:0]                   token_position,
   output logic [LANES-1:0]                        token_element,
   output logic [LANES-1:0][CLASS_BITS-1:0]        token_previous,
   output logic [LANES-1:0][CLASS_BITS-1:0]        token_previous2,
@@ -299,6 +300,8 @@ module jtb_depth
     beat_stamp       <= decode_stamp;
     beat_doc_number  <= decode_doc_number;
     beat_doc_base    <= doc_base;
+    beat_index_start <= index_start;
+    beat_slot_start  <= slot_running;
     beat_entry_count <= decode_entry_count;
     beat_depth_end   <= depth_before[LANES];
     beat_depth_max   <= depth_max;
@@ -307,10 +310,9 @@ module jtb_depth
     token_element    <= decode_element;
     token_previous   <= decode_previous;
     token_previous2  <= decode_previous2;
+    token_position   <= decode_entries_before;
     for (int k = 0; k < LANES; k++) begin
       token_depth[k] <= depth_before[k];
-      token_index[k] <= index_start + INDEX_BITS'(decode_entries_before[k]);
-      token_slot[k]  <= slot_running + SLOT_BITS'(decode_entries_before[k]);
     end
   end
 

@@ -81,10 +81,13 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash | $(BUILD)/4_cts.odb
 
 $(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(BUILD)/5_route.odb
 	$(call run_layout,finish)
-	klayout -zz -r scripts/merge_gds.py -rd def=$(BUILD)/6_final.def -rd gds=$@ > $(BUILD)/logs/merge_gds.log 2>&1
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1
 
 $(BUILD)/views/jtb.lef: $(BUILD)/views.hash | $(BUILD)/6_final.gds
-	$(call run_layout,views)
+	$(call run_layout,views,views_ss,VIEW_CORNER=SS)
+	$(call run_layout,views,views_ff,VIEW_CORNER=FF)
+	cp $(BUILD)/6_final.gds $(BUILD)/views/jtb.gds
+	cp $(SDC_FILES) $(BUILD)/views/
 
 synth:     $(BUILD)/synth/jtb.v
 floorplan: $(BUILD)/2_floorplan.odb

@@ -50,9 +50,21 @@ set macro_strap_pitch 2.160
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer   M4
+set routing_adjustment 0.25
+
+# ---------------------------------------------------------------- finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- placement
 set place_density 0.62
+
+# ---------------------------------------------------------------- clock tree
+set trunk_buffer     BUFx16f_ASAP7_75t_L
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew_limit 60
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set sram_delay_cell  HB1xp67_ASAP7_75t_L
+set hold_margin      10
 
 # ---------------------------------------------------------------- scan
 set scan_chains 16

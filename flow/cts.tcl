@@ -1,0 +1,183 @@
+# ============================================================================
+# cts.tcl : clock trunk, clock trees and timing repair
+# ============================================================================
+
+set corners {SS FF}
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $build_dir/3_place.odb
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and up, at 19.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+# ---------------------------------------------------------------- SRAM clock pins
+# The SRAM clock pins leave the tree while it is built and join its leaves afterwards,
+# so that they take the latency of the flops next to them.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+            lappend sram_clock_pins [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+
+# Flops clocked straight from the port, before any gate: their leaves take the SRAMs.
+set clock_net [[$block findBTerm clk] getNet]
+set free_flops {}
+foreach iterm [$clock_net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { lappend free_flops [[$iterm getInst] getName] }
+}
+
+# ---------------------------------------------------------------- trunk
+# Buffers from the southwest clock pin up the west strip and east along the middle
+# band to the die centre, routed on M6 and M7 at double width and spacing. The
+# first one stands at the pin, so that the tree builder sees no long port wire.
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set strip_x  [expr {[$core xMin] / double($dbu) + $west_strip / 2}]
+set pin_x    [expr {[lindex [[$block findBTerm clk] getFirstPinLocation] 1] / double($dbu)}]
+set trunk_points [list \
+    [list [expr {$pin_x + 1.0}] [expr {[$core yMin] / double($dbu) + 1.0}]] \
+    [list $strip_x $centre_y] \
+    [list [expr {($strip_x + $centre_x) / 2}] $centre_y] \
+    [list $centre_x $centre_y]]
+
+set loads [$clock_net getITerms]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set net $clock_net
+set trunk_nets [list [$clock_net getName]]
+set index 0
+foreach point $trunk_points {
+    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+    $buffer setLocation [expr {int([lindex $point 0] * $dbu)}] [expr {int([lindex $point 1] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend trunk_nets [$net getName]
+    incr index
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+}
+foreach name [lrange $trunk_nets 0 end-1] {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers M6-M7 [get_nets [lrange $trunk_nets 0 end-1]]
+detailed_placement
+for {set index 0} {$index < [llength $trunk_points]} {incr index} {
+    [$block findInst clock_trunk_$index] setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- trees
+# Built from the clock sources, so that the branches behind the clock gates are
+# balanced against the free ones; the trunk buffers are kept as they stand.
+clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit \
+    -sink_clustering_size 24
+
+# ---------------------------------------------------------------- SRAM clock pins on leaves
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the same
+# net as the nearest leaf buffer of the free flops, so it sits at leaf level.
+set leaves {}
+foreach name $free_flops {
+    set leaf [[[$block findInst $name] findITerm CLK] getNet]
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set input [$driver findITerm A]
+        if {$input ne "NULL"} { dict set leaves [$driver getName] [list [$driver getLocation] [$input getNet] [$driver getMaster]] }
+    }
+}
+set index 0
+foreach entry $sram_clock_pins {
+    lassign $entry iterm old
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set distance 1e30
+    dict for {name leaf} $leaves {
+        lassign [lindex $leaf 0] leaf_x leaf_y
+        set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$gap < $distance} { set best $name; set distance $gap }
+    }
+    lassign [dict get $leaves $best] place parent master
+    set buffer [odb::dbInst_create $block $master sram_clock_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr index
+}
+puts "SRAM clock pins: [llength $sram_clock_pins] on [dict size $leaves] leaf buffers"
+detailed_placement
+
+# ---------------------------------------------------------------- timing after the tree
+# Port budgets now count from the mean clock arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
+
+# ---------------------------------------------------------------- hold
+# One delay cell on every SRAM input: the macros need about 50 ps of hold at every
+# corner, which skew must not provide. Tied inputs need none.
+unset_dont_use $hold_cells
+set delay_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk wclk rclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {$tied} continue
+        insert_buffer -buffer_cell $sram_delay_cell -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] -buffer_name sram_hold
+        incr delay_cells
+    }
+}
+puts "SRAM input delay cells: $delay_cells"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_cts -out_file $reports/4_cts_tree.rpt
+report_clock_skew -corner SS                              >  $reports/4_cts_clock.rpt
+report_clock_skew -corner FF -hold                        >> $reports/4_cts_clock.rpt
+report_clock_latency -scenes SS                           >> $reports/4_cts_clock.rpt
+report_worst_slack -max                                   >  $reports/4_cts_timing.rpt
+report_tns                                                >> $reports/4_cts_timing.rpt
+report_checks -path_delay min -corner SS -format slack_only >> $reports/4_cts_timing.rpt
+report_checks -path_delay min -corner FF -format slack_only >> $reports/4_cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $reports/4_cts_timing.rpt
+report_checks -path_delay min -group_path_count 5         >> $reports/4_cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+
+write_db  $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def

@@ -1,0 +1,37 @@
+# ============================================================================
+# finish.tcl : fill, extraction and final reports
+# ============================================================================
+
+set corners {SS FF}
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------- fill
+# Plain fill only: decap cells placed after routing can break spacing to the wires.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $fill_cells $build_dir/6_final.v
+
+# ---------------------------------------------------------------- extraction and timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+report_worst_slack -max                >  $reports/6_final_timing.rpt
+report_tns -max                         >> $reports/6_final_timing.rpt
+report_checks -path_delay min -corner SS -format slack_only >> $reports/6_final_timing.rpt
+report_checks -path_delay min -corner FF -format slack_only >> $reports/6_final_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $reports/6_final_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $reports/6_final_timing.rpt
+report_clock_skew -corner SS            >  $reports/6_final_clock.rpt
+report_clock_latency -scenes SS         >> $reports/6_final_clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt

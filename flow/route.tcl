@@ -1,0 +1,49 @@
+# ============================================================================
+# route.tcl : global route, repair and detailed route
+# ============================================================================
+
+set corners {SS FF}
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------- global route
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_iterations 50
+
+estimate_parasitics -global_routing
+report_worst_slack -max                 >  $reports/5_global_route_timing.rpt
+report_tns                              >> $reports/5_global_route_timing.rpt
+report_checks -path_delay min -corner SS -format slack_only >> $reports/5_global_route_timing.rpt
+report_checks -path_delay min -corner FF -format slack_only >> $reports/5_global_route_timing.rpt
+write_db $build_dir/5_1_global_route.odb
+
+# ---------------------------------------------------------------- detailed route
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0
+
+# ASAP7's technology LEF has no antenna rules and the kit no diode, so the check
+# must find nothing; any violation stops the stage.
+set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
+if {$antennas > 0} { error "route: $antennas nets break the antenna rules" }
+
+write_db  $build_dir/5_route.odb
+write_def $build_dir/5_route.def

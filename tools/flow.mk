@@ -14,10 +14,11 @@ define run_synthesis
 endef
 
 # ---------------------------------------------------------------- place and route
+# $(1) stage script, $(2) log name, $(3) further environment
 define run_layout
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit flow/$(1).tcl \
-	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+	$(3) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit flow/$(1).tcl \
+	    > $(BUILD)/logs/$(or $(2),$(1)).log 2>&1 || { tail -20 $(BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
 endef
 
 # ---------------------------------------------------------------- equivalence

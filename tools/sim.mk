@@ -1,0 +1,58 @@
+# ============================================================================
+# sim.mk : testbench runs in Poppy and Verilator
+# ============================================================================
+
+SIM_DIR     ?= build/tb
+SIM_CPUS    ?= 8,9
+SIM_PERIOD  ?= 1.176
+SIM_RTL     ?= $(if $(strip $(RTL_FILES)),$(RTL_FILES),rtl/jtb_pkg.sv $(filter-out rtl/jtb_pkg.sv,$(wildcard rtl/*.sv)))
+SIM_FILES    = $(SIM_RTL) $(wildcard macros/*.sv) tb/jtb_tb.sv
+
+# One word a run; a slash separates its plusargs.
+SIM_RUNS    ?= test=workload test=review test=pressure/seed=1 test=pressure/seed=2/drain=2 \
+               test=errors test=registers test=resets
+
+# ---------------------------------------------------------------- case files
+.PHONY: cases sim sim-verilator
+
+cases:
+	python3 model/make_cases.py
+
+# ---------------------------------------------------------------- Verilator
+$(SIM_DIR)/verilator/Vjtb_tb: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)/verilator
+	taskset -c $(SIM_CPUS) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	    --top-module jtb_tb -Mdir $(SIM_DIR)/verilator $(SIM_FILES) > $(SIM_DIR)/verilator/build.log 2>&1 \
+	    || { tail -20 $(SIM_DIR)/verilator/build.log; exit 1; }
+
+sim-verilator: $(SIM_DIR)/verilator/Vjtb_tb
+	@failed=0; for run in $(SIM_RUNS); do \
+	    name=$$(echo $$run | sed 's#=#-#g; s#/#_#g'); \
+	    args="+$$(echo $$run | sed 's#/# +#g') +period_ns=$(SIM_PERIOD)"; \
+	    start=$$(date +%s%N); \
+	    taskset -c $(SIM_CPUS) $(SIM_DIR)/verilator/Vjtb_tb $$args > $(SIM_DIR)/verilator/$$name.log 2>&1; \
+	    millis=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    if grep -v '^- ' $(SIM_DIR)/verilator/$$name.log | tail -1 | grep -qx 'BENCH PASS' \
+	        && ! grep -q 'BENCH FAIL' $(SIM_DIR)/verilator/$$name.log; then \
+	        printf '%-36s pass  %6d ms\n' "$$run" $$millis; \
+	    else \
+	        printf '%-36s FAIL  %6d ms\n' "$$run" $$millis; failed=1; \
+	        grep -m1 'BENCH FAIL' $(SIM_DIR)/verilator/$$name.log; \
+	    fi; \
+	done; exit $$failed
+
+# ---------------------------------------------------------------- Poppy
+sim: $(SIM_FILES)
+	@mkdir -p $(SIM_DIR)/poppy
+	@failed=0; for run in $(SIM_RUNS); do \
+	    name=$$(echo $$run | sed 's#=#-#g; s#/#_#g'); \
+	    args="+$$(echo $$run | sed 's#/# +#g') +period_ns=$(SIM_PERIOD)"; \
+	    taskset -c $(SIM_CPUS) poppy sim $(SIM_FILES) --top jtb_tb --threads 2 --cache $(SIM_DIR)/poppy/cache \
+	        $$args > $(SIM_DIR)/poppy/$$name.log 2>&1; \
+	    if [ $$? -eq 0 ] && tail -1 $(SIM_DIR)/poppy/$$name.log | grep -qx 'BENCH PASS'; then \
+	        printf '%-36s pass\n' "$$run"; \
+	    else \
+	        printf '%-36s FAIL\n' "$$run"; failed=1; \
+	        grep -m1 'BENCH FAIL' $(SIM_DIR)/poppy/$$name.log; \
+	    fi; \
+	done; exit $$failed

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.sv : model of the single-port 256x64 RAM
+// ============================================================================
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // A write replaces the word. Read data changes only on a read edge and is
+  // held through writes and idle cycles.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -37,7 +37,17 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area   [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
-set core_width  [expr {sqrt($core_area * $core_aspect)}]
+
+# The south macro row sets the least width: clearance for the corner pins, two
+# stack pairs, the router's gap, two tape pairs, the patch channel and RAM, and
+# the east strip. The height then follows from the area.
+set db [ord::get_db]
+set stack_width [expr {[[$db findMaster fakeram7_128x64] getWidth] / 1000.0}]
+set tape_width  [expr {[[$db findMaster fakeregfile_128x64] getWidth] / 1000.0}]
+set patch_width [expr {[[$db findMaster fakeram_256x64] getWidth] / 1000.0}]
+set row_width [expr {$south_clearance + 4 * $stack_width + 2 * $macro_channel + $pair_gap + $router_gap \
+                     + 4 * $tape_width + 2 * $macro_channel + $pair_gap + $macro_channel + $patch_width + $east_strip + 1.0}]
+set core_width  [expr {max(sqrt($core_area * $core_aspect), $row_width)}]
 set core_height [expr {$core_area / $core_width}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 # Rows come in eights (2.16 um), so both core edges lie on the M4 track grid of the macro pins.

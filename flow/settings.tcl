@@ -20,11 +20,13 @@ set row_height         0.270
 
 # ---------------------------------------------------------------- macros
 set macro_channel      10.0
+# Pairs stand apart by this much, since each macro is nudged onto its own track phase.
+set pair_gap           1.0
 set west_strip         20.0
 set south_clearance    30.0
+set router_gap         20.0
 set east_strip         15.0
 set macro_halo         2.0
-set channel_density    50
 
 # ---------------------------------------------------------------- pins
 set edge_layers_horizontal {M4 M6}

@@ -5,6 +5,7 @@
 set corners {SS FF}
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/metrics.tcl
 
 read_db $build_dir/3_place.odb
 read_sdc $func_sdc
@@ -179,5 +180,6 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fano
 report_checks -path_delay min -group_path_count 5         >> $reports/4_cts_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
 
+write_metrics 4_cts
 write_db  $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def

@@ -5,6 +5,7 @@
 set corners {SS FF}
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/metrics.tcl
 
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
@@ -34,4 +35,5 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fano
 report_checks -path_delay min -group_path_count 5 >> $reports/6_final_timing.rpt
 report_clock_skew -corner SS            >  $reports/6_final_clock.rpt
 report_clock_latency -scenes SS         >> $reports/6_final_clock.rpt
+write_metrics 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/metrics.tcl
 
 read_db $build_dir/2_floorplan.odb
 read_sdc $func_sdc
@@ -32,6 +33,7 @@ estimate_parasitics -placement
 report_worst_slack -max > $build_dir/reports/3_1_global_slack.rpt
 report_tns               >> $build_dir/reports/3_1_global_slack.rpt
 
+write_metrics 3_1_global
 write_db  $build_dir/3_1_global.odb
 write_def $build_dir/3_1_global.def
 write_verilog $build_dir/3_1_global.v

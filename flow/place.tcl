@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/metrics.tcl
 
 read_db $build_dir/3_1_global.odb
 read_sdc $func_sdc
@@ -34,6 +35,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fano
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 
+write_metrics 3_place
 write_db  $build_dir/3_place.odb
 write_def $build_dir/3_place.def
 write_verilog $build_dir/3_place.v

@@ -5,6 +5,7 @@
 set corners {SS FF}
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/metrics.tcl
 
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -21,6 +22,7 @@ set reports $build_dir/reports
 # ---------------------------------------------------------------- global route
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt
+set overflow [count_markers $reports/5_congestion.rpt]
 
 estimate_parasitics -global_routing
 repair_design
@@ -45,5 +47,6 @@ detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 if {$antennas > 0} { error "route: $antennas nets break the antenna rules" }
 
+write_metrics 5_route [dict create overflow $overflow drc [count_markers $reports/5_route_drc.rpt]]
 write_db  $build_dir/5_route.odb
 write_def $build_dir/5_route.def

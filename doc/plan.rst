@@ -9,7 +9,7 @@ Honesty-JTB builds the tape of a stream of JSON documents. It sits behind one
 structural-index stage of the parse accelerator and takes eight structural
 indexes a cycle. Each index is given its nesting depth, the grammar is checked
 against the enclosing container, brackets are matched on a stack of up to 1,024
-levels, and a tape of 64-bit entries leaves on a 512-bit stream to DMA. Every
+levels, and a tape of 64-bit entries leaves on a 512-bit stream to DMA. Each
 container start entry is back-patched with the tape index of its matching close
 and its element count. Strings and numbers are announced to the converters on
 two descriptor links. Configuration, error status and counters are reached over
@@ -75,7 +75,7 @@ Three state loops must close in one cycle, because each beat starts from the
 result of the previous one. They set the critical paths of the front end.
 
 * The running depth. Each lane adds one for an open and subtracts one for a
-  close, and a parallel prefix over the eight lanes gives every lane its depth.
+  close, and a parallel prefix over the eight lanes gives each lane its depth.
   A close at depth 0 leaves the depth at 0 (clamped walk). The depth is 12 bits.
 * The running tape index and the global slot. A prefix over the lanes that
   produce entries gives each entry its index. At a document start the slot is
@@ -104,7 +104,7 @@ shallowest close would fall below the window bottom stalls the front end for
 one cycle while up to 8 levels are read from the 8 banks at once. The read is
 issued one cycle ahead, so the refill costs one cycle. A beat never needs both.
 
-The window is emptied at every document start. Bank words are never cleared,
+The window is emptied at each document start. Bank words are never cleared,
 because a bank word is read only after it was spilled in the same document.
 Opens at depth 1,024 or more raise the overflow error and are not stored, while
 the running depth keeps counting. Nesting beyond 4,095 levels is outside the
@@ -148,21 +148,30 @@ row drain while its completion still waits in a buffer.
 2.5 Record path, back-pressure and descriptor links
 -------------------------------------------------------------------------------
 
-Records enter a record buffer that holds ``STACK_WINDOW`` records and takes up
-to 8 a cycle. It feeds a patch queue of two 256x64 macros, which hold the low
-and high halves of a record at one address. The macros are single-ported, so
-reads and writes alternate, and writes have priority. When the queue is empty a
-record bypasses the macros into the ``m_patch`` output register.
+Records enter a record buffer of ``STACK_WINDOW``/8 + 1 rows, each row holding
+the records of one consumed beat. The buffer feeds a patch queue of two 256x64
+macros, which hold the low and high halves of a record at one address, and
+passes one record a cycle. The macros are single-ported, and writes take the
+port before reads. When the queue is empty and the target beat of the head
+record has been accepted, the record bypasses the macros into the ``m_patch``
+output register. A record whose target beat is still in the window may enter
+the queue as well. Its queue address then waits in a list of 8, and the queue
+is not read past it until the target beat has been accepted (order rule 1).
 
-The front end is held, and no token moves, while the record buffer has fewer
-than 8 free places, while the window has fewer than 2 free rows beyond those in
-flight, or while the descriptor queue cannot take a full beat. The hold is
-computed from back-end state flops through a few gates, because it fans out to
-the whole front end.
+If the record at the head of the buffer waits for a row that has not drained
+while the buffer holds the input, the oldest rows are drained early. Without
+this, a record held by order rule 1 inside a document that has not ended, with
+the window at or below ``DRAIN_LEVEL``, would stop the block.
+
+The front end is held, and no token moves, while every record buffer row is in
+use, while the window holds 124 rows or more, or while a descriptor queue
+cannot take a full beat. The hold is a flop set from back-end state, because
+it fans out to the whole front end.
 
 Strings and numbers are paired in tape order and the pairs alternate between
-the two links. On valid JSON at most 4 scalars arrive in a beat, so the two
-links, which carry 2 scalars each a cycle, never limit throughput.
+the two links, each link with a queue of its own. On valid JSON at most 4
+scalars arrive in a beat, and the two links carry 4 a cycle, so they do not
+limit throughput.
 
 3 Memories
 ===============================================================================
@@ -184,7 +193,7 @@ own models in ``macros/``. The models register read data at the clock edge of a
 read and hold it otherwise, and the single-port macros read before they write.
 The Liberty views give 218 ps clock to output and 50 ps setup and hold on the
 inputs, and they are typical views only, so the macros are timed with a 10%
-derate and every figure that rests on them is an estimate.
+derate and figures that rest on them are estimates.
 
 4 Clocks, resets and modes
 ===============================================================================
@@ -205,12 +214,12 @@ shift  both         clk,        10,000 ps each    35 ps        5 ps (A)
                     reg_clk
 =====  ===========  ==========  ================  ===========  ===========
 
-Stepping B raises the hold uncertainty to 10 ps in every mode. The two
+Stepping B raises the hold uncertainty to 10 ps in all modes. The two
 functional clocks are asynchronous. Paths between them exist only at
 synchronizer inputs and at held data qualified by a synchronized toggle or
 level, and each such path keeps a maximum-delay bound. In shift mode
 ``scan_en`` is held at 1 by case analysis, and it is also the test enable of
-every clock gate. The maximum transition is 140 ps for A and 100 ps for B.
+all clock gates. The maximum transition is 140 ps for A and 100 ps for B.
 
 4.2 Port budgets
 -------------------------------------------------------------------------------
@@ -275,25 +284,36 @@ into ``clk`` and the configuration request.
 -------------------------------------------------------------------------------
 
 The outline is a rectangle at 52% utilization, counting cells, taps and macros
-over the core area, and it is fixed at RTL freeze. It is derived below. The
-cell area is the estimate of the plan until the first placement replaces it.
+over the core area, and it is fixed at RTL freeze. The core area is the
+synthesized cell area, grown by 10% for scan, port buffers, repair and taps,
+plus the macro area, all over 0.52. The growth factor is checked at the first
+placement (*Honesty-JTB Design Review*, DR-10).
 
-==================================  ==============  ===========================
-Item                                Area (um2)      Source
-==================================  ==============  ===========================
-Macros                              6,541           section 3
-Standard cells, placed              7,500           estimate, TBD (first
-                                                    placement)
-Tap cells                           about 270       estimate, 1% of the core
-Total                               14,311
-Core at 52%                         27,520
-==================================  ==============  ===========================
+The least width is set by the south macro row, which holds from west to east
+the room for the corner pins, two stack pairs, the gap for the router, two tape
+pairs and the patch-queue macro with its channel, and the east strip. The
+terms are given below.
 
-The height is set by the macro columns on the north and south edges and by the
-middle band that carries the datapath. With tape banks 33.6 um high on both
-edges, a core height of 130 um leaves a middle band of 62.8 um in the east
-half. The width then follows from the area at about 212 um. The outline is TBD
-until the first placement, which sets the final figure.
+=========================================  ===================  ============
+Item                                       Sum (um)             Width (um)
+=========================================  ===================  ============
+Clearance for the southwest pins           30                   30.00
+Stack banks, two facing pairs              4 x 16.72 + 2 x 10   87.88
+                                           + 1
+Gap for the scalar router                  20                   20.00
+Tape banks, two facing pairs               4 x 8.36 + 2 x 10    54.44
+                                           + 1
+Patch-queue macro and its channel          16.72 + 10           26.72
+East strip and margin                      15 + 1               16.00
+Least core width                                                235.04
+=========================================  ===================  ============
+
+The core width is the larger of this row and the width at an aspect ratio of
+1.9, and the height follows from the area, rounded up to whole groups of 8
+rows (2.16 um). With the cell area of the plan (7,500 um2 placed) and the
+macros (6,541 um2), the core is about 27,000 um2, so the row sets the width and
+the core is about 235 by 117 um. This is an estimate. The outline is TBD from
+the first synthesis and placement of the full RTL.
 
 5.2 Regions
 -------------------------------------------------------------------------------
@@ -305,55 +325,62 @@ below, west to east.
 ===============================  ============================================
 Region                           Contents
 ===============================  ============================================
-West strip                       Input skid buffer, lane decode, depth unit,
+West strip, 20 um                Input skid buffer, lane decode, depth unit,
                                  next to the ``s_idx_`` pins
 Southwest corner                 Clock entry, register port, reset
                                  synchronizers, scan pins
 West half, middle band           Stack window, bracket matcher, grammar checker
 West half, north and south       Stack banks, four on each edge
-Middle, north edge               Scalar router and descriptor queue, next to
+Middle, north edge               Scalar router and descriptor queues, next to
                                  the ``m_desc`` pins
 East half, middle band           Staging, lane-to-bank crossbar, completion
                                  buffers, record buffer
-East half, north and south       Tape banks, four on each edge
-East end, north and south        Patch queue macros, one on each edge
+East half, north and south       Tape banks 0 to 3 on the south edge, 4 to 7
+                                 on the north edge
+East end, north and south        Patch-queue macros, one on each edge
 East strip, 15 um                Tape and patch output registers
 ===============================  ============================================
 
 5.3 Macros and pins
 -------------------------------------------------------------------------------
 
-Macros on one edge stand in facing pairs, one in orientation N and its
-neighbour in FN, so that their pin edges face each other across a channel of
-about 10 um. No pin edge faces the die edge. Macros sit flush with the core
-edge, because rows narrower than 14 um beside a macro get no tap cells. Every
-macro gets power straps over its M4 supply pins.
+The kit macros have their signal pins on M4 along the west edge in orientation
+R0. Macros on one edge stand in facing pairs, one in MY and its neighbour in
+R0, so that their pin edges face each other across a channel of 10 um. No pin
+edge faces the die edge. Each macro is moved right by less than one M5 track
+until its pin column lies midway between two M5 tracks, because a router wire
+along a pin column on a track shorts the pin vias. Macros sit flush with the
+core edge, because rows narrower than 14 um beside a macro get no tap cells.
+The placer keeps out of the pin channels, which are left for wires and for the
+SRAM input delay cells.
 
-A pair of stack banks then takes 2 x 16.72 + 10 = 43.4 um of an edge and a pair
-of tape banks 2 x 8.36 + 10 = 26.7 um. The four pairs of a half take 86.9 um
-(stack) and 53.4 um (tape) of each edge, which fits the widths of section 5.1
-with the router and the patch queue beside them.
-
-Pins are placed by interface as follows. The east edge carries 709 pins (tape
-and patch), spread over M4 and M6 along its whole length, which uses about one
-track in four on either layer. The west edge carries the 291 index pins on M4
-and M6, and the north edge the 138 descriptor pins on M5 and M7. The register
-port, clocks, resets and scan pins lie on the south edge near the southwest
-corner, with ``clk`` at the corner itself. Signals route on M1 to M7.
+Pins are placed by interface. The east edge carries 709 pins (tape and patch),
+spread over M4 and M6 along its whole length, with tape entries 0 to 3 facing
+the south tape banks, entries 4 to 7 facing the north ones and the patch record
+between them. At a core height of about 117 um this uses fewer than one track
+in five on either layer. The west edge carries the 291 index pins on M4 and M6,
+and the north edge the 138 descriptor pins on M5 and M7, between the stack
+banks and the tape banks. The register port, resets and scan pins lie on the
+south edge near the southwest corner, and ``clk`` takes the corner itself on
+M7. Signals route on M2 to M7, and the clock on M4 to M7.
 
 6 Clock tree
 ===============================================================================
 
 ``clk`` enters at the southwest corner, where the chip clock spine ends. A
-trunk on M6 and M7 with a double-width rule runs from the pin to the die
-centre, and a balanced tree spreads from there to every flop and macro clock
-pin. At the slow corner the insertion delay must stay at or below 350 ps and
-the skew at or below 80 ps, to balance with the neighbouring builders.
-``reg_clk`` drives a small tree of its own in the southwest corner. Clock gates
+trunk of large buffers runs from the pin up the west strip and east along the
+middle band to the die centre, routed on M6 and M7 at double width and double
+spacing. A balanced tree spreads from the end of the trunk to all flops and
+clock gates, and it is built with a skew target of 60 ps to keep a margin to
+the limit. At the slow corner the insertion delay must stay at or below 350 ps
+and the skew at or below 80 ps, to balance with the neighbouring builders.
+``reg_clk`` drives a small separate tree in the southwest corner. Clock gates
 are ICGs behind ``jtb_clock_gate``, with their test enable on ``scan_en``.
 
-The SRAM clock pins hang on leaves of the register tree with no intended
-offset. The 50 ps hold time of the macros is met by one delay cell on each SRAM
+The SRAM clock pins are taken off the clock net while the tree is built. Each
+then gets a buffer beside its macro, fed from the leaf net of the nearest flops,
+so that it takes the latency of the flops that drive it with no intended
+offset. The 50 ps hold time of the macros is met by a delay cell on each SRAM
 input and not by a clock lead. A lead built from tree buffers shrinks from the
 slow to the fast corner, and the ECO cannot change it with the tree frozen. The
 hold check at an SRAM input at FF is worked below (*Honesty-JTB Design Review*,
@@ -372,10 +399,11 @@ Hold slack before repair                 +5         0          -19        -24
 
 A lead large enough for B would break the 80 ps skew cap. The SRAM inputs
 number 1,372 (584 on the stack banks, 640 driven inputs on the tape banks and
-148 on the patch queue), 2.5% of the placed instances. The delay cells are
-therefore sized in the A database for the 24 ps that B needs, so that the ECO
-does not have to touch them. The HB delay cells are released for this, and they
-take about 1 to 2% of the cell area.
+148 on the patch queue), 2.5% of the placed instances. Hold in A is therefore
+repaired with a margin of 10 ps, which covers the 5 ps by which B raises the
+hold uncertainty, so that the ECO does not have to touch the SRAM inputs. The
+HB delay cells are released for this, and one HB1 cell on each input takes
+80 um2, about 1% of the cell area.
 
 7 Power grid and IR drop
 ===============================================================================
@@ -451,56 +479,57 @@ forwarding match, so 16 is kept as long as the placed cell count allows.
 
 A beat of up to 8 entries touches at most 2 rows, the end of the row being
 filled and the start of the next. Staging therefore holds 2 rows, the row being
-filled and the previous full row. The full row stays at least one cycle, so a
-close in the following beat can still complete a start in it by a staging
-merge. Without that cycle, a container of up to 8 entries that straddles a row
-boundary would always pass through a bank buffer.
+filled and the row before it. A row that has been filled commits in the next
+cycle, so a close in the following beat can still complete a start in it. Such
+a completion is merged in staging, or into the commit write when the row leaves
+staging in that cycle. Without that cycle, a container of up to 8 entries that
+straddles a row boundary would always pass through a completion buffer.
 
 9.3 Completion buffers
 -------------------------------------------------------------------------------
 
 A completion enters the buffer of its bank only when its row has committed and
-not drained. It leaves when the bank write port is free of commits, or at the
-latest when its row drains, because the read-side merge needs no write port.
-The need for buffer places is therefore the number of completions a bank
-receives while its rows wait to drain, less those written in commit-free
-cycles.
+not drained. It leaves in a cycle without a commit, by a write to its bank, or
+at the latest when its row drains, because the read-side merge needs no write
+port. Entries of a row that is being read stay in the buffer for the merge.
+Each buffer takes one completion a cycle, from the lowest lane. A second
+completion for the same bank in one beat, or one that finds the buffer full,
+goes to the record path, which keeps the tape correct at the cost of a record.
 
-Rows commit in every cycle only while every lane carries an entry. In valid
-JSON that happens only in runs of nested brackets, because a comma or a colon
-takes a lane without making an entry. A bank holds one slot of each row, so it
+The need for places is the number of completions that a bank receives while
+their rows wait to drain, less those written in cycles without a commit. Rows
+commit in each cycle only while all eight lanes carry entries, which in valid
+JSON happens only in runs of nested brackets, because a comma or a colon takes
+a lane without making an entry. A bank holds one slot of each row, so it
 receives at most one completion for each row of the window. In the first
 failing case of DR-1 (16 opens then 16 closes, repeated) each bank receives one
 completion a document, and its row drains at the document end, so one place
-suffices. Inside a long document the rows stay until the window holds
-``DRAIN_LEVEL`` rows, so the need grows with ``DRAIN_LEVEL``.
+suffices. Inside a long document rows stay until the window holds more than
+``DRAIN_LEVEL`` rows, and the need grows with ``DRAIN_LEVEL``.
 
-``BANK_BUFFER_DEPTH`` is 4. A completion that finds the buffer full is not lost
-but goes to the record path, where order rule 1 holds it until its row drains.
-The required depth for the second failing case of DR-1 at the default
-``DRAIN_LEVEL`` is TBD from the bench run of that case.
+``BANK_BUFFER_DEPTH`` is 4. Whether 4 places hold the second failing case of
+DR-1 at 8 indexes a cycle with the default ``DRAIN_LEVEL`` is TBD from the
+``review`` bench run.
 
 9.4 Record buffer
 -------------------------------------------------------------------------------
 
-The record buffer holds ``STACK_WINDOW`` (16) records, because the closes of
-every window level can arrive within two beats when their starts have drained
-(*Honesty-JTB Design Review*, DR-2). It takes up to 8 records a cycle and
-passes one a cycle to the queue or the bypass. The front end is held while
-fewer than 8 places are free, so a consumed beat always fits.
+The closes of all window levels can arrive within two beats when their starts
+have drained (*Honesty-JTB Design Review*, DR-2). The record buffer holds
+``STACK_WINDOW``/8 rows for those two beats and one row more for the beat that
+is consumed in the cycle the hold is raised, 3 rows of 8 records in all. Rows
+free in order as their records leave at one a cycle, so the 16 records of DR-2
+occupy two rows and leave the third free, and the input is not held.
 
-After a burst of 16 records in two beats, the buffer holds 15 records and needs
-7 cycles to free 8 places. An input that keeps arriving is therefore held for
-about 7 cycles after such a burst. Holding the input without any stall would
-need 16 + 8 - 1 = 23 places.
-
-9.5 Descriptor queue
+9.5 Descriptor queues
 -------------------------------------------------------------------------------
 
-A beat holds at most 8 scalars, which make 4 pairs, 2 for each link. A beat
-that ends a document adds one last transfer on each link. The descriptor queue
-must therefore take 3 transfers for each link from a beat, and the front end is
-held while it has less room. The queue depth is TBD from the RTL.
+A beat holds at most 8 scalars, which make 4 pairs, 2 for each link, and a
+beat that ends a document adds one last transfer on each link. A beat can
+therefore add 3 transfers to a link. Each link has a queue of 6 transfers ahead
+of its output register, and it holds the front end when more than 3 places
+would be used after the current cycle. The other 3 places ride out short
+back-pressure from a converter.
 
 9.6 Drain level
 -------------------------------------------------------------------------------
@@ -508,42 +537,45 @@ held while it has less room. The queue depth is TBD from the RTL.
 ``DRAIN_LEVEL`` is set in ``CTRL`` and defaults to 64 rows, half the window. A
 row that stays longer lets more starts complete in place rather than as
 records, at the cost of buffer places (section 9.3). A setting of 0 acts as 1
-and a setting above 120 acts as 120. The cap leaves 8 of the 128 rows for the 2
-staging rows, the 2 free rows kept for a consumed beat and the rows of the
-beats still in the pipeline.
+and a setting above 120 acts as 120. The window holds the input at 124 rows,
+which keeps room for the beat being consumed, a document end still being
+registered and a row that a blocked read has not yet taken from its banks. The
+cap of 120 keeps the drain level below that hold.
 
 9.7 Patch latency
 -------------------------------------------------------------------------------
 
-Patch latency is counted from the clock edge at which the close's input beat is
-accepted on ``s_idx`` to the edge at which its completed start entry is merged
-in staging, written to its bank, merged into a draining row, or becomes valid
-in the ``m_patch`` output register. The table counts each path stage by stage
-without contention. A refill needed by the close's own beat adds one cycle and
-is counted. A hold of the beat by the back end, or by a refill of an earlier
-beat, counts as contention.
+Patch latency is counted from the clock edge at which the input beat of a
+close is accepted on ``s_idx`` to the edge at which its completed start entry
+is merged in staging, written to its bank, merged into a draining row, or
+becomes valid in the ``m_patch`` output register. The table counts each path
+stage by stage from the RTL, without contention. A refill needed by the beat
+of the close adds one cycle and is counted.
 
-The stage counts below are derived from the specification and are TBD against
-the RTL.
+=========================================  ===========  ===========  ===========
+Stage (edge at which it is done)           Staging      Bank write   Record
+=========================================  ===========  ===========  ===========
+Beat in the input buffer head              0            0            0
+Lane decode and prefixes registered        1            1            1
+Depth, index and slot registered           2            2            2
+Same-beat match registered                 3            3            3
+Event beat registered                      4            4            4
+Merge, buffer insert or record buffer      5            5            5
+Bank write register or ``m_patch``         --           6            6
+output register
+Bank written                               --           7            --
+Refill of the beat of the close            +1           +1           +1
+Total                                      6            8            7
+=========================================  ===========  ===========  ===========
 
-=====================================  ===========  ===========  ===========
-Stage (cycle at which it is done)      Staging      Bank write   Record
-=====================================  ===========  ===========  ===========
-Beat accepted into the skid buffer     0            0            0
-Lane decode and lane deltas            1            1            1
-Depth prefix and slot                  2            2            2
-Stack window and forwarding            3            3            3
-Event beat register                    4            4            4
-Slot compared with commit and drain    5            5            5
-Merge, buffer or record buffer         6            6            6
-Bank write or bypass register          --           7            7
-Refill of the close's beat             +1           +1           +1
-Total, at most                         7            8            8
-=====================================  ===========  ===========  ===========
-
-Every path stays within 10 cycles. The largest uncontended latency is kept in
-``PATCH_LATENCY_MAX``, and an RTL assertion checks every uncontended patch
-against 10 cycles.
+All three paths stay within 10 cycles. A merge into a draining row happens only
+when the bank write port was busy, which is contention. Contention also covers
+a hold of the front end by the back end, a wait in the input skid buffer, a
+stall for the refill of another beat, and a wait in the record buffer or queue.
+These must be excluded from the bound, because a run of beats that each need a
+refill moves every stage at half speed, and a close at its end takes about 12
+cycles. Only patches without contention update ``PATCH_LATENCY_MAX``, and an
+RTL assertion checks each of them against 10 cycles.
 
 10 B-stepping ECO
 ===============================================================================

@@ -9,8 +9,10 @@ The plan was reviewed twice against the requirements by reading concrete cases
 through it. The first review gave findings DR-1 to DR-11 and the second gave
 cases R2-1 to R2-5, which changed the tape window, the port constraints and the
 resets. Each row below gives the failing case, its severity, the fix in the
-design or the reason for none, and the test or run that covers it. A run marked
-planned is not yet in the testbench.
+design or the reason for none, and the test or run that covers it. Bench runs
+are named as the testbench selects them, and a part is one case inside a run.
+A check marked planned does not exist yet. The results of the named runs on
+the integrated RTL are TBD.
 
 .. list-table::
    :header-rows: 1
@@ -32,28 +34,31 @@ planned is not yet in the testbench.
        written in a free cycle or merged into the row when it drains, so it
        never needs a write cycle (see R2-1 and R2-2 for the write-once scheme
        that came first).
-     - Bench runs of both cases at 8.0 indexes a cycle (planned). Pipeline
-       model.
+     - Bench run ``review``, parts "DR-1 sixteen opens then sixteen closes" and
+       "DR-1 siblings of eight inside seven", each at 8.0 indexes a cycle.
+       Stack pipeline model.
    * - DR-2
      - 16 opens, 1,100 numbers, 16 closes. The 16 starts drained long before
        the closes, so 16 records arrive in two or three beats against an
        8-record buffer and a queue that takes a write every other cycle,
        costing about 14 stall cycles.
      - Medium
-     - The record buffer holds ``STACK_WINDOW`` records and queue writes have
-       priority over reads. With the hold at fewer than 8 free places, about 7
-       stall cycles remain after such a burst (*Honesty-JTB Specification and
-       Plan*, section 9.4).
-     - Bench run of the case with ``STALL_COUNT`` checked (planned).
+     - The record buffer holds the records of ``STACK_WINDOW``/8 + 1 beats, 24
+       records at a window of 16, and passes one a cycle. Queue writes take the
+       port before reads (*Honesty-JTB Specification and Plan*, section 9.4).
+     - Bench run ``review``, part "DR-2 sixteen opens around 1,100 numbers",
+       with no input stall.
    * - DR-3
      - An empty queue, ``m_patch_tready`` high and a drained target. Eight
        stages to the buffer, a macro write, a macro read, an output buffer and
        the output register take 12 cycles, 13 with a refill.
      - Medium
-     - A record bypasses the macros when the queue is empty. The plan derives
-       the bound stage by stage for the three paths (section 9.7).
-     - RTL assertion on every uncontended patch. Workload figure
-       ``patch_latency_max``. Bench run with drained targets (planned).
+     - A record bypasses the macros when the queue is empty. The bound is
+       derived stage by stage for the three paths (*Honesty-JTB Specification
+       and Plan*, section 9.7).
+     - RTL assertion ``a_patch_latency`` on each uncontended patch. Bench run
+       ``workload``, figure ``patch_latency_max``. Bench run ``review``, part
+       "DR-3 drained targets on an empty queue".
    * - DR-4
      - Short documents of 17 indexes take 3 beats, 5.7 indexes a cycle.
      - Medium
@@ -61,8 +66,8 @@ planned is not yet in the testbench.
        partial beat. Packing documents into one beat would put a restart of
        depth, stack and tape inside the same-beat forwarding, which is the
        critical path. The throughput target applies inside a document.
-     - Bench run of short documents, checking one partial beat per document at
-       most (planned).
+     - Bench run ``review``, part "DR-4 short documents", at most one partial
+       beat per document.
    * - DR-5
      - Two configuration writes leave the toggle at its reset value. A core
        reset alone clears the copy and the seen toggle, so nothing reloads and
@@ -70,8 +75,8 @@ planned is not yet in the testbench.
      - High
      - After its reset the core requests a fresh copy until it has loaded one.
        After its own reset the register side sends one update.
-     - Bench runs of a core reset after one and after two writes, a register
-       reset alone, and a write while the core is in reset (planned).
+     - Bench run ``resets``: one and two writes before a core reset, a register
+       reset alone, and a write while the core is in reset.
    * - DR-6
      - The core loads the status hold register and acknowledges, and ``rst_n``
        falls just before the ``reg_clk`` edge that samples the data. The reset
@@ -81,7 +86,8 @@ planned is not yet in the testbench.
      - The hold register has no reset and loads only outside reset. The
        interface specification gives the outcome of a read acknowledged before
        the reset and of one that was not.
-     - Bench run with a core reset in each cycle of a status read (planned).
+     - Bench run ``resets``: a core reset in each of 12 ``reg_clk`` cycles of a
+       status read.
    * - DR-7
      - A window of 12 levels, full. A beat ``[]]]]]]]`` spills a level and the
        next beat of 8 closes needs it back. Its refill read meets the spill
@@ -89,8 +95,9 @@ planned is not yet in the testbench.
      - Medium
      - ``STACK_WINDOW`` is at least 16, where the two cannot meet (plan,
        section 9.1), so no spill forwarding is built.
-     - Pipeline model at a window of 8 (collision) and 16 (none). RTL assertion
-       on the stack banks. Bench run of spill-then-refill beats (planned).
+     - Stack pipeline model at a window of 8 (collision) and 16 (none). RTL
+       assertion ``spill_never_meets_refill``. Bench run ``review``, part "DR-7
+       spill then refill at the window size".
    * - DR-8
      - ``[true,{}]`` sends no descriptor and no last transfer, so the
        converters credit the next document's scalars to it. A document whose
@@ -100,9 +107,8 @@ planned is not yet in the testbench.
      - Both links end each document with a last transfer, empty where nothing
        is left. The last tape beat waits until the records of its document are
        accepted. Records carry the document number.
-     - Bench runs of a scalar-free document before one with scalars, and of a
-       document with records before one without, under ``m_patch_tready``
-       back-pressure (planned).
+     - Bench run ``review``, parts "DR-8 documents without scalars" and "DR-8
+       records then none, patch back-pressure".
    * - DR-9
      - A 40 ps SRAM clock lead built from tree buffers at SS is about 24 ps at
        FF. SRAM hold slack is then +5 ps for A and 0 for B, and a lead large
@@ -110,8 +116,8 @@ planned is not yet in the testbench.
      - High
      - No intended SRAM clock lead. One delay cell on each of the 1,372 SRAM
        inputs, sized for B (*Honesty-JTB Specification and Plan*, section 6).
-     - Sign-off hold at FF on the routed A database. Hold-buffer area and skew
-       scripts.
+     - Sign-off hold at FF on the routed A database, and the hold-buffer area
+       and skew scripts (planned).
    * - DR-10
      - Port buffers, the clock tree, SRAM hold cells and timing repair take a
        netlist of 50,000 cells to 55,000 to 60,000 placed cells. Tap cells add
@@ -125,7 +131,7 @@ planned is not yet in the testbench.
        earlier document, and its patch can rewrite an entry of that document.
      - Low
      - An underflow is flagged and pops nothing.
-     - Bench run of an underflow after a complete document (planned).
+     - Bench run ``review``, part "DR-11 underflow after a complete document".
    * - R2-1
      - Lap bit. A start is still open when its row drains in two laps in a row.
        Its slot is skipped in both, so in the later of the two laps the read
@@ -134,8 +140,8 @@ planned is not yet in the testbench.
      - High
      - Every commit writes the whole row, with placeholders for open starts, so
        every slot is rewritten in every lap and no lap flag is kept.
-     - Bench run of three laps of one slot with an open start (planned).
-       Message model.
+     - Bench run ``review``, part "three laps of one slot, open while drained".
+       Tape message model.
    * - R2-2
      - Blocked drain. A document of 16 opens and 16 closes followed by one-beat
        documents ``[[[[]]]]`` for hundreds of beats. Every beat commits a full
@@ -145,7 +151,8 @@ planned is not yet in the testbench.
      - High
      - A buffered completion is merged into its row on the read side when the
        row drains, so a row never waits for one.
-     - Bench run of the case at 8.0 indexes a cycle (planned). Pipeline model.
+     - Bench run ``review``, part "16/16 then one-row documents", at 8.0
+       indexes a cycle. Stack pipeline model.
    * - R2-3
      - Port timing against insertion delay. Budgets taken from the clock pin
        ignore up to 350 ps of insertion at SS and less at FF. A tape output
@@ -155,8 +162,9 @@ planned is not yet in the testbench.
      - Port delays are referenced to the mean clock arrival at the registers,
        which carries the insertion delay at every corner (*Honesty-JTB
        Specification and Plan*, section 4.2).
-     - Sign-off port budget and port register skew checks at every corner on
-       the routed A database.
+     - Constraints taken from the mean clock arrival. Sign-off port budget and
+       port register skew checks at every corner on the routed A database
+       (planned).
    * - R2-4
      - A core reset of a few ``clk`` cycles during a status read. The core
        acknowledge is cleared before the register side sees it, and the reset
@@ -167,8 +175,9 @@ planned is not yet in the testbench.
      - The core reset must last at least 100 ns, which covers the synchronizers
        and a full four-phase round trip (*Honesty-JTB Specification and Plan*,
        section 4.3).
-     - Bench run of a core reset at the minimum length in each ``reg_clk``
-       cycle of a status read (planned).
+     - Bench run ``resets``: a core reset of the minimum length in each of 12
+       ``reg_clk`` cycles of a status read, and both resets at the minimum
+       length.
    * - R2-5
      - The first documents after a core reset run on the reset configuration.
        The copy returns to its reset value and the input opens at once, while
@@ -177,5 +186,5 @@ planned is not yet in the testbench.
      - Medium
      - The input stays closed during the core reset and until a fresh copy is
        loaded (CONFIG_LOADED). The same holds after a register reset.
-     - Bench run of the input after a core reset with ENABLE written 0
-       (planned).
+     - Bench run ``resets``: the input checked closed after a core reset with
+       ENABLE written 0, and in each cycle of a configuration transfer.

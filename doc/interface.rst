@@ -304,15 +304,17 @@ The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable and holds them until the cycle in which ``reg_ack`` is 1. That cycle
 completes the access, and ``reg_rdata`` is valid in it (0 for a write).
 ``reg_ack`` is 1 for one cycle for each access. The master may start the next
-access in the cycle after the acknowledge. The access times are given below.
+access in the cycle after the acknowledge. The access times, counted from the
+RTL, are given below.
 
 =====================================  ======================================
 Access                                 Acknowledge
 =====================================  ======================================
 Register of the ``reg_clk`` domain     in the cycle after ``reg_req`` is
                                        first seen
-Core register, core running            several ``reg_clk`` cycles, TBD from
-                                       the RTL
+Core register, core running            4 cycles later than a register of the
+                                       ``reg_clk`` domain, 5 when it follows
+                                       another core read at once
 Core register, core in reset           in the cycle after ``reg_req`` is
                                        first seen, with data 0
 =====================================  ======================================
@@ -504,6 +506,14 @@ pending                                it back. The next update leaves when the
                                        last value always does.
 ``CTRL`` write while the core is in    Accepted. The core loads the latest value
 reset                                  after its reset ends.
+Core reset during a configuration      The update is taken or lost. In either
+update                                 case the core loads the latest ``CTRL``
+                                       value after its reset, and the input
+                                       opens only then.
+Register reset during a configuration  The register side sends the reset value
+update                                 of ``CTRL`` after its reset, and the input
+                                       stays closed until the core has loaded
+                                       it.
 Core register read while the core is   Acknowledged in the next cycle with 0, and
 in reset                               READ_ABORTED is set.
 Core reset during a core register      Answered with the value if the core

@@ -61,8 +61,10 @@ foreach link {m_desc0 m_desc1} {
 spread_pins $north_ports north [expr {$stack_end_north + 1.0}] [expr {$tape_x - 1.0}] $edge_layers_vertical
 
 # ---------------------------------------------------------------- south: clock, resets, register port, scan
-# The core clock takes the corner itself, on M7 for the trunk.
-place_pin -pin_name clk -layer M7 -location [list [expr {$core_left + 0.3}] $die_bottom] -force_to_die_boundary
+# The core clock takes the corner itself, on M7 and as wide as the trunk wire that
+# meets it, since M7 allows rectangles only.
+place_pin -pin_name clk -layer M7 -location [list [expr {$core_left + 0.3}] $die_bottom] \
+    -pin_size [list $trunk_width [expr {2 * $trunk_width}]] -force_to_die_boundary
 set south_ports [concat {rst_n reg_clk reg_rst_n reg_req reg_we} [bits reg_addr 0 15] [bits reg_wdata 0 31] \
                      reg_ack [bits reg_rdata 0 31] scan_en [bits scan_in 0 15] [bits scan_out 0 15]]
 spread_pins $south_ports south [expr {$core_left + 1.0}] [expr {$core_left + $south_pin_span}] $edge_layers_vertical

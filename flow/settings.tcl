@@ -62,6 +62,7 @@ set place_density 0.62
 
 # ---------------------------------------------------------------- clock tree
 set trunk_buffer     BUFx16f_ASAP7_75t_L
+set trunk_width      0.16
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew_limit 60
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -135,6 +135,7 @@ module jtb_router #(
     logic                                      pop;
     logic                                      out_clock;
     logic [TRANSFER_BITS-1:0]                  out_transfer;
+    logic [TRANSFER_BITS-1:0]                  head_transfer;
     logic                                      out_ready;
 
     // ---------------------------------------------------------------- transfers of this beat
@@ -233,8 +234,15 @@ module jtb_router #(
       .gated_clk   (out_clock)
     );
 
+    always_comb begin
+      head_transfer = '0;
+      for (int s = 0; s < QUEUE_DEPTH; s++) begin
+        head_transfer = head_transfer | (queue[s] & {TRANSFER_BITS{read_pointer == POINTER_BITS'(s)}});
+      end
+    end
+
     always_ff @(posedge out_clock) begin
-      out_transfer <= queue[read_pointer];
+      out_transfer <= head_transfer;
     end
 
     if (l == 0) begin : g_port0

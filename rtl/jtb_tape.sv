@@ -4,7 +4,7 @@
 
 module jtb_tape #(
   parameter int STACK_WINDOW      = 16,
-  parameter int BANK_BUFFER_DEPTH = 4
+  parameter int BANK_BUFFER_DEPTH = 6
 ) (
   input  logic                clk,
   input  logic                core_rst,
@@ -102,30 +102,41 @@ module jtb_tape #(
       (ev_valid & ev_patch_valid[i]) |-> !distance[28]);
   end
 
-  // ---------------------------------------------------------------- completion buffer grants
-  // A buffer takes one completion a cycle, from the lowest lane.
-  logic [7:0][7:0]  buffer_want;
-  logic [7:0][7:0]  buffer_grant;
+  // ---------------------------------------------------------------- bank patch port
+  // Each bank takes one completion a cycle past staging: the one for the
+  // committing row, else the lowest lane bound for its completion buffer.
+  // Any other completion for the bank becomes a record, as if the buffer were
+  // full, which also keeps the lane mux to one per bank.
+  logic [7:0][7:0]  port_want;
+  logic [7:0][7:0]  port_grant;
   logic [7:0]       buffer_full;
+  logic [7:0]       commit_patch_write;
   logic [7:0]       insert_valid;
   logic [7:0][6:0]  insert_row;
-  logic [7:0][63:0] insert_word;
+  logic [7:0][63:0] port_word;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic taken;
+      logic commit_here;
+      commit_here = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        commit_here = commit_here | (to_commit[i] & (ev_patch_slot[i][2:0] == 3'(j)));
+      end
       taken = 1'b0;
       for (int i = 0; i < 8; i++) begin
-        buffer_want[i][j]  = in_window[i] & (ev_patch_slot[i][2:0] == 3'(j));
-        buffer_grant[i][j] = buffer_want[i][j] & !taken & !buffer_full[j];
-        taken              = taken | buffer_want[i][j];
+        port_want[i][j]  = (to_commit[i] | (in_window[i] & !commit_here & !buffer_full[j]))
+                         & (ev_patch_slot[i][2:0] == 3'(j));
+        port_grant[i][j] = port_want[i][j] & !taken;
+        taken            = taken | port_want[i][j];
       end
+      commit_patch_write[j] = consume & commit_here;
     end
   end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      to_buffer[i] = |buffer_grant[i];
+      to_buffer[i] = |port_grant[i] & !to_commit[i];
       to_record[i] = ev_patch_valid[i] & !to_stage[i] & !to_commit[i] & !to_buffer[i];
     end
   end
@@ -134,11 +145,11 @@ module jtb_tape #(
     for (int j = 0; j < 8; j++) begin
       insert_valid[j] = 1'b0;
       insert_row[j]   = '0;
-      insert_word[j]  = '0;
+      port_word[j]    = '0;
       for (int i = 0; i < 8; i++) begin
-        insert_valid[j] = insert_valid[j] | (consume & buffer_grant[i][j]);
-        insert_row[j]   = insert_row[j] | (ev_patch_slot[i][9:3] & {7{buffer_grant[i][j]}});
-        insert_word[j]  = insert_word[j] | (ev_patch_word[i] & {64{buffer_grant[i][j]}});
+        insert_valid[j] = insert_valid[j] | (consume & port_grant[i][j] & !to_commit[i]);
+        insert_row[j]   = insert_row[j] | (ev_patch_slot[i][9:3] & {7{port_grant[i][j]}});
+        port_word[j]    = port_word[j] | (ev_patch_word[i] & {64{port_grant[i][j]}});
       end
     end
   end
@@ -276,8 +287,6 @@ module jtb_tape #(
   // The oldest closed row commits in every cycle that has one, so a row stays
   // in staging for at least the cycle after it closes. Buffered completions
   // use the cycles without a commit.
-  logic [7:0]       commit_patch_write;
-  logic [7:0][63:0] commit_patch_entry;
   logic [7:0]       take;
   logic [7:0]       take_fresh;
   logic [7:0][6:0]  take_row;
@@ -286,19 +295,6 @@ module jtb_tape #(
   logic [7:0]       write_fresh;
   logic [7:0][6:0]  write_address;
   logic [7:0][63:0] write_data;
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      commit_patch_write[j] = 1'b0;
-      commit_patch_entry[j] = '0;
-      for (int i = 0; i < 8; i++) begin
-        logic hit;
-        hit = consume & to_commit[i] & (ev_patch_slot[i][2:0] == 3'(j));
-        commit_patch_write[j] = commit_patch_write[j] | hit;
-        commit_patch_entry[j] = commit_patch_entry[j] | (ev_patch_word[i] & {64{hit}});
-      end
-    end
-  end
 
   for (genvar j = 0; j < 8; j++) begin : g_write
     logic write_clock;
@@ -313,7 +309,7 @@ module jtb_tape #(
     always_ff @(posedge write_clock) begin
       if (commit_now) begin
         write_address[j] <= commit_row;
-        write_data[j]    <= commit_patch_write[j] ? commit_patch_entry[j] : staging[commit_row[0]][j];
+        write_data[j]    <= commit_patch_write[j] ? port_word[j] : staging[commit_row[0]][j];
       end else begin
         write_address[j] <= take_row[j];
         write_data[j]    <= take_word[j];
@@ -366,7 +362,7 @@ module jtb_tape #(
       .insert_valid (insert_valid[j]),
       .insert_fresh (clean),
       .insert_row   (insert_row[j]),
-      .insert_word  (insert_word[j]),
+      .insert_word  (port_word[j]),
       .full         (buffer_full[j]),
       .port_free    (!commit_now),
       .drain_row    (drain_row[6:0]),
@@ -391,6 +387,7 @@ module jtb_tape #(
   logic [7:0][8:0] record_ticket;
   logic            record_hold;
   logic            head_waiting;
+  logic            wait_crowded;
   logic [9:0]      created_total;
   logic [9:0]      records_accepted;
   logic            bypass_fresh;
@@ -420,6 +417,7 @@ module jtb_tape #(
     .m_patch_tready   (m_patch_tready),
     .hold             (record_hold),
     .head_waiting     (head_waiting),
+    .wait_crowded     (wait_crowded),
     .created_total    (created_total),
     .records_accepted (records_accepted),
     .stat_record      (stat_record),
@@ -448,7 +446,7 @@ module jtb_tape #(
     .end_count         (end_count),
     .end_records       (created_total),
     .records_accepted  (records_accepted),
-    .force_drain       (record_hold & head_waiting),
+    .force_drain       ((record_hold & head_waiting) | wait_crowded),
     .drain_row         (drain_row),
     .accepted_row      (accepted_row),
     .hold              (drain_hold),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module jtb_tape_drain #(
-  parameter int END_DEPTH = 8
+  parameter int END_DEPTH = 16
 ) (
   input  logic              clk,
   input  logic              core_rst,

@@ -4,7 +4,7 @@
 
 module jtb_tape_record #(
   parameter int ROWS       = 3,
-  parameter int WAIT_DEPTH = 8
+  parameter int WAIT_DEPTH = 32
 ) (
   input  logic             clk,
   input  logic             core_rst,
@@ -28,6 +28,7 @@ module jtb_tape_record #(
   // ---------------------------------------------------------------- status
   output logic             hold,
   output logic             head_waiting,
+  output logic             wait_crowded,
   output logic [9:0]       created_total,
   output logic [9:0]       records_accepted,
   output logic             stat_record,
@@ -228,6 +229,7 @@ module jtb_tape_record #(
   assign wait_pop        = queue_read & wait_head_match;
   assign take            = bypass | queue_write;
   assign head_waiting    = (head_valid & !head_ready & !wait_room) | read_blocked;
+  assign wait_crowded    = (wait_used > (WAIT_BITS + 1)'(WAIT_DEPTH / 2));
 
   always_ff @(posedge clk) begin
     if (wait_push) begin

@@ -572,10 +572,14 @@ All three paths stay within 10 cycles. A merge into a draining row happens only
 when the bank write port was busy, which is contention. Contention also covers
 a hold of the front end by the back end, a wait in the input skid buffer, a
 stall for the refill of another beat, and a wait in the record buffer or queue.
-These must be excluded from the bound, because a run of beats that each need a
-refill moves every stage at half speed, and a close at its end takes about 12
-cycles. Only patches without contention update ``PATCH_LATENCY_MAX``, and an
-RTL assertion checks each of them against 10 cycles.
+Each refill of a beat ahead stops the whole front end for a cycle, so a close
+that waits in the skid buffer behind a run of refilling beats can take more
+than 10 cycles, and such a patch is outside the bound. Only patches without
+contention update ``PATCH_LATENCY_MAX``, and an RTL assertion checks each of
+them against 10 cycles. The RTL takes a patch as uncontended when no back-end
+hold fell in the 15 cycles before it and its bank write or record left at the
+first chance. Stalls for the refills of other beats are not yet excluded there
+(TBD).
 
 10 B-stepping ECO
 ===============================================================================

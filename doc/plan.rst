@@ -154,14 +154,17 @@ macros, which hold the low and high halves of a record at one address, and
 passes one record a cycle. The macros are single-ported, and writes take the
 port before reads. When the queue is empty and the target beat of the head
 record has been accepted, the record bypasses the macros into the ``m_patch``
-output register. A record whose target beat is still in the window may enter
-the queue as well. Its queue address then waits in a list of 8, and the queue
-is not read past it until the target beat has been accepted (order rule 1).
+output register. A record whose target beat is still in the window enters the
+queue as well. Its queue address then waits in a list of 32, and the queue is
+not read past it until the target beat has been accepted (order rule 1).
 
-If the record at the head of the buffer waits for a row that has not drained
-while the buffer holds the input, the oldest rows are drained early. Without
-this, a record held by order rule 1 inside a document that has not ended, with
-the window at or below ``DRAIN_LEVEL``, would stop the block.
+The oldest rows are drained early, whatever ``DRAIN_LEVEL`` says, while the
+record at the head of the buffer waits for a row that has not drained and the
+buffer holds the input, or while more than 16 records wait for their rows.
+Without this, a record held by order rule 1 inside a document that has not
+ended, with the window at or below ``DRAIN_LEVEL``, stops the block. The
+protocol model shows this loop on the rules without the early drain
+(*Tape Window Protocol Models*, section 5.2).
 
 The front end is held, and no token moves, while every record buffer row is in
 use, while the window holds 124 rows or more, or while a descriptor queue
@@ -492,9 +495,10 @@ A completion enters the buffer of its bank only when its row has committed and
 not drained. It leaves in a cycle without a commit, by a write to its bank, or
 at the latest when its row drains, because the read-side merge needs no write
 port. Entries of a row that is being read stay in the buffer for the merge.
-Each buffer takes one completion a cycle, from the lowest lane. A second
-completion for the same bank in one beat, or one that finds the buffer full,
-goes to the record path, which keeps the tape correct at the cost of a record.
+Each bank takes one completion a cycle past staging, the one for a row that
+commits in that cycle or else the one from the lowest lane. Any other
+completion for the bank in that beat, or one that finds the buffer full, goes
+to the record path, which keeps the tape correct at the cost of a record.
 
 The need for places is the number of completions that a bank receives while
 their rows wait to drain, less those written in cycles without a commit. Rows
@@ -507,9 +511,9 @@ completion a document, and its row drains at the document end, so one place
 suffices. Inside a long document rows stay until the window holds more than
 ``DRAIN_LEVEL`` rows, and the need grows with ``DRAIN_LEVEL``.
 
-``BANK_BUFFER_DEPTH`` is 4. Whether 4 places hold the second failing case of
-DR-1 at 8 indexes a cycle with the default ``DRAIN_LEVEL`` is TBD from the
-``review`` bench run.
+``BANK_BUFFER_DEPTH`` is 6, raised from the 4 first planned because the need
+grows with ``DRAIN_LEVEL``. Whether 6 places hold the second failing case of
+DR-1 at 8 indexes a cycle is TBD from the ``review`` bench run.
 
 9.4 Record buffer
 -------------------------------------------------------------------------------

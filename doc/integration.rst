@@ -11,9 +11,9 @@ ASAP7 with GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, for
 stepping A and for stepping B. The index stage abuts its west edge and the
 scalar converters its north edge. DMA lies across the die to the east. The
 register master, the clock entry and the scan pins are at the south edge near
-the southwest corner. Ports and formats are given in the *Honesty-JTB
-Interface Specification*, and the floorplan in the *Honesty-JTB Specification
-and Plan*, section 5.
+the southwest corner. Ports and formats are given in the *Honesty-JTB Interface
+Specification*, and the floorplan in the *Honesty-JTB Specification and Plan*,
+section 5.
 
 2 Clocks and resets
 ===============================================================================
@@ -37,8 +37,8 @@ Port            Provide                     Notes
 
 A reset pulse shorter than 100 ns is not allowed, because a short core reset
 can leave a status read with a value taken after the reset and no abort flag.
-The two resets are independent, and either may be applied alone while the
-other domain runs.
+The two resets are independent, and either may be applied alone while the other
+domain runs.
 
 3 Port timing
 ===============================================================================
@@ -61,8 +61,8 @@ Interface           Edge    External (ps)   Driver assumed           Load
 ==================  ======  ==============  =======================  ========
 
 Clock, reset and scan ports assume the same driver and 5 fF. In scan shift
-every port assumes 10 fF. Every data and handshake output leaves a flop next
-to its pin, and every input enters a flop next to its pin.
+every port assumes 10 fF. Every data and handshake output leaves a flop next to
+its pin, and every input enters a flop next to its pin.
 
 4 Rules for DMA
 ===============================================================================
@@ -115,16 +115,16 @@ order between the two links is free.
 ===============================================================================
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their block pins
-lie on the top strap layer (TBD from the power grid script) and must be joined
-by the chip grid over their whole length. The macros are taken at 4 mW for
-each of the two 256x64 patch-queue macros and 2.5 mW for each of the sixteen
-128x64 banks, 48 mW in all. The power of the logic and clock tree is TBD from
-the workload run at sign-off.
+are the M7 straps, 0.544 um wide at a pitch of 10.8 um, and the chip grid must
+join them over their whole length. The macros are taken at 4 mW for each of the
+two 256x64 patch-queue macros and 2.5 mW for each of the sixteen 128x64 banks,
+48 mW in all. The power of the logic and clock tree is TBD from the workload
+run at sign-off.
 
 The static IR drop is limited to 3% of the supply on each rail. The block
 figure is measured from its own pins (TBD from sign-off). Drops add down the
-hierarchy, so the chip grid must keep its drop to these pins within the part
-of the limit that remains after the block figure.
+hierarchy, so the chip grid must keep its drop to these pins within the part of
+the limit that remains after the block figure.
 
 7 Expectations of the neighbours
 ===============================================================================

@@ -84,10 +84,11 @@ result of the previous one. They set the critical paths of the front end.
   one to the count of the enclosing container, and a close pops its entry.
 
 Inside one beat a later lane may close, or add an element to, a container
-opened by an earlier lane of the same beat. This same-beat forwarding is
-resolved by a prefix match over the eight lanes, in three levels of logic, and
-not by a chain from lane to lane. Everything outside the loops is pipelined
-forward, and long paths are cut in the RTL rather than left to synthesis.
+opened by an earlier lane of the same beat. This same-beat forwarding compares
+the container of each lane with all earlier opens of the beat in parallel and
+keeps the latest hit, rather than passing a result from lane to lane.
+Everything outside the loops is pipelined forward, and long paths are cut in
+the RTL rather than left to synthesis.
 
 2.3 Stack window, spill and refill
 -------------------------------------------------------------------------------
@@ -118,8 +119,8 @@ Tape entries pass through a 1,024-entry window of 128 rows in 8 tape banks. Row
 bank *j*. The rules below decide where the completed start entry of a close
 goes.
 
-* Staging holds the row being filled and the previous full row, which stays at
-  least one cycle before its commit. A start closed while its slot is in
+* Staging holds the row being filled and the previous full row, which commits
+  in the cycle after it was filled. A start closed while its slot is in
   staging is completed there (staging merge).
 * A commit writes the whole row to all 8 banks. A start that is still open is
   written as a placeholder.
@@ -130,9 +131,9 @@ goes.
 * A completion that finds its bank buffer full, or whose row has drained, goes
   to the record path as a patch record.
 * Rows drain in order through one output register. The oldest committed row
-  drains when its document has ended, or when the window holds more than
-  ``DRAIN_LEVEL`` rows. A drain reads all 8 banks at once, so the read side
-  needs no crossbar.
+  drains when its document has ended, when the window holds more than
+  ``DRAIN_LEVEL`` rows, or early for waiting records (section 2.5). A drain
+  reads all 8 banks at once, so the read side needs no crossbar.
 
 The window is not written once per slot. A write-once scheme leaves an open
 start out of its row commit and writes the completed entry later in the bank
@@ -163,13 +164,13 @@ record at the head of the buffer waits for a row that has not drained and the
 buffer holds the input, or while more than 16 records wait for their rows.
 Without this, a record held by order rule 1 inside a document that has not
 ended, with the window at or below ``DRAIN_LEVEL``, stops the block. The
-protocol model shows this loop on the rules without the early drain
-(*Tape Window Protocol Models*, section 5.2).
+protocol model shows this loop on the rules without the early drain (*Tape
+Window Protocol Models*, section 5.2).
 
 The front end is held, and no token moves, while every record buffer row is in
 use, while the window holds 124 rows or more, or while a descriptor queue
-cannot take a full beat. The hold is a flop set from back-end state, because
-it fans out to the whole front end.
+cannot take a full beat. The hold is a flop set from back-end state, because it
+fans out to the whole front end.
 
 Strings and numbers are paired in tape order and the pairs alternate between
 the two links, each link with a queue of its own. On valid JSON at most 4
@@ -220,9 +221,9 @@ shift  both         clk,        10,000 ps each    35 ps        5 ps (A)
 Stepping B raises the hold uncertainty to 10 ps in all modes. The two
 functional clocks are asynchronous. Paths between them exist only at
 synchronizer inputs and at held data qualified by a synchronized toggle or
-level, and each such path keeps a maximum-delay bound. In shift mode
-``scan_en`` is held at 1 by case analysis, and it is also the test enable of
-all clock gates. The maximum transition is 140 ps for A and 100 ps for B.
+level, and each such path is bounded to one core period (1,176 ps). In shift
+mode ``scan_en`` is held at 1 by case analysis, and it is also the test enable
+of all clock gates. The maximum transition is 140 ps for A and 100 ps for B.
 
 4.2 Port budgets
 -------------------------------------------------------------------------------
@@ -249,7 +250,7 @@ The reverse handshake signals take the budget of their interface. The minimum
 external delay is 0 on every port. Every data and handshake output comes
 straight from a flop placed next to its pin, and every input goes first into a
 flop, so the inside budget holds one flop, its clock-to-output and the wire to
-the pin. Clocks, resets and scan ports are not budgeted.
+the pin. The specification gives no budget for clocks, resets and scan ports.
 
 4.3 Resets
 -------------------------------------------------------------------------------
@@ -261,24 +262,28 @@ flops of ASAP7 have no asynchronous reset. The effect of each reset alone is
 given in the *Honesty-JTB Interface Specification*, section 7.
 
 Both resets must stay low for at least 100 ns with their clocks running, which
-is 85 ``clk`` cycles and 10 ``reg_clk`` cycles. The length is set by the
-longest handshake that a reset must clear, shown below for the core reset.
+is 85 ``clk`` cycles and 10 ``reg_clk`` cycles. The length is set by a status
+read in flight when the core reset starts. The register side must see the
+reset, abort the read and take its request down before the core leaves reset,
+or the core answers the request again with values taken after the reset. The
+steps are given below with their worst-case times.
 
-==================================================  ============  ==========
-Step                                                Cycles        Time (ns)
-==================================================  ============  ==========
-Reset synchronizer in the core                      2 clk         2.4
-Core reset seen by the register side                3 reg_clk     30
-Status read in flight, four phases each crossing    2 x (3 clk    67
-into a receiver of 2 stages plus one cycle          + 3 reg_clk)
-Required, rounded up                                              100
-==================================================  ============  ==========
+===================================================  =================  =========
+Step                                                 Cycles             Time (ns)
+===================================================  =================  =========
+``rst_n`` through the core reset synchronizer        3 clk              3.5
+Core reset through the synchronizer into             3 reg_clk          30
+``reg_clk`` (CORE_IN_RESET)
+CORE_IN_RESET seen in two cycles, read aborted       2 reg_clk          20
+Request down and seen by the core                    1 reg_clk + 3 clk  13.5
+Total                                                                   67
+===================================================  =================  =========
 
-A read in flight when the core reset starts is thus answered, with its value or
-with 0 and ``READ_ABORTED``, before the reset ends, and ``CORE_IN_RESET`` is
-seen by the register side for at least 7 of its cycles (*Honesty-JTB Design
-Review*, R2-4). The same 100 ns covers the register reset, its synchronization
-into ``clk`` and the configuration request.
+The 100 ns minimum leaves 33 ns of margin over this sequence. A read in flight
+is thus answered with its value or with 0 and ``READ_ABORTED`` before the reset
+ends (*Honesty-JTB Design Review*, R2-4). The register reset passes its own
+synchronizer in 30 ns and reaches the core input gate in 3.5 ns more, so the
+same length covers it.
 
 5 Floorplan
 ===============================================================================
@@ -294,8 +299,8 @@ placement (*Honesty-JTB Design Review*, DR-10).
 
 The least width is set by the south macro row, which holds from west to east
 the room for the corner pins, two stack pairs, the gap for the router, two tape
-pairs and the patch-queue macro with its channel, and the east strip. The
-terms are given below.
+pairs and the patch-queue macro with its channel, and the east strip. The terms
+are given below.
 
 =========================================  ===================  ============
 Item                                       Sum (um)             Width (um)
@@ -312,11 +317,11 @@ Least core width                                                235.04
 =========================================  ===================  ============
 
 The core width is the larger of this row and the width at an aspect ratio of
-1.9, and the height follows from the area, rounded up to whole groups of 8
-rows (2.16 um). With the cell area of the plan (7,500 um2 placed) and the
-macros (6,541 um2), the core is about 27,000 um2, so the row sets the width and
-the core is about 235 by 117 um. This is an estimate. The outline is TBD from
-the first synthesis and placement of the full RTL.
+1.9, and the height follows from the area, rounded up to whole groups of 8 rows
+(2.16 um). With the cell area of the plan (7,500 um2 placed) and the macros
+(6,541 um2), the core is about 27,000 um2, so the row sets the width and the
+core is about 235 by 117 um. This is an estimate. The outline is TBD from the
+first synthesis and placement of the full RTL.
 
 5.2 Regions
 -------------------------------------------------------------------------------
@@ -381,8 +386,8 @@ and the skew at or below 80 ps, to balance with the neighbouring builders.
 are ICGs behind ``jtb_clock_gate``, with their test enable on ``scan_en``.
 
 The SRAM clock pins are taken off the clock net while the tree is built. Each
-then gets a buffer beside its macro, fed from the leaf net of the nearest flops,
-so that it takes the latency of the flops that drive it with no intended
+then gets a buffer beside its macro, fed from the leaf net of the nearest
+flops, so that it takes the latency of the flops that drive it with no intended
 offset. The 50 ps hold time of the macros is met by a delay cell on each SRAM
 input and not by a clock lead. A lead built from tree buffers shrinks from the
 slow to the fast corner, and the ECO cannot change it with the tree frozen. The
@@ -405,17 +410,32 @@ number 1,372 (584 on the stack banks, 640 driven inputs on the tape banks and
 148 on the patch queue), 2.5% of the placed instances. Hold in A is therefore
 repaired with a margin of 10 ps, which covers the 5 ps by which B raises the
 hold uncertainty, so that the ECO does not have to touch the SRAM inputs. The
-HB delay cells are released for this, and one HB1 cell on each input takes
-80 um2, about 1% of the cell area.
+HB delay cells are released for this, and one HB1 cell on each input takes 80
+um2, about 1% of the cell area.
 
 7 Power grid and IR drop
 ===============================================================================
 
-The grid uses M1 and M2 rails with straps up to M7. The block pins of ``VDD``
-and ``VSS`` lie on the top strap layer. The static IR drop must stay under 3%
-of the supply on each rail, at the power of the workload run, with 4 mW added
-in each 256x64 macro and 2.5 mW in each 128x64 macro. The power estimate is
-given below.
+The grid is shown below by layer. The block pins of ``VDD`` and ``VSS`` are the
+M7 straps. Each macro has its supplies as M4 bars across its width, and a macro
+grid of M5 straps over it carries them up to the M6 and M7 straps of the core
+grid.
+
+======  ===========  ===========  ========================================
+Layer   Width (um)   Pitch (um)   Use
+======  ===========  ===========  ========================================
+M1, M2  0.018        row          Rails along the standard-cell rows
+M5      0.120        5.40         Straps over the core
+M5      0.120        2.16         Straps over each macro
+M6      0.288        5.40         Straps over the core and the macros
+M7      0.544        10.80        Straps and block pins
+======  ===========  ===========  ========================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um, because the default via
+arrays break the V6 spacing rule of the deck. The static IR drop must stay
+under 3% of the supply on each rail, at the power of the workload run, with 4
+mW added in each 256x64 macro and 2.5 mW in each 128x64 macro. The power
+estimate is given below.
 
 ==============================  =============  ================================
 Consumer                        Power (mW)     Source
@@ -528,12 +548,12 @@ occupy two rows and leave the third free, and the input is not held.
 9.5 Descriptor queues
 -------------------------------------------------------------------------------
 
-A beat holds at most 8 scalars, which make 4 pairs, 2 for each link, and a
-beat that ends a document adds one last transfer on each link. A beat can
-therefore add 3 transfers to a link. Each link has a queue of 6 transfers ahead
-of its output register, and it holds the front end when more than 3 places
-would be used after the current cycle. The other 3 places ride out short
-back-pressure from a converter.
+A beat holds at most 8 scalars, which make 4 pairs, 2 for each link, and a beat
+that ends a document adds one last transfer on each link. A beat can therefore
+add 3 transfers to a link. Each link has a queue of 6 transfers ahead of its
+output register, and it holds the front end when more than 3 places would be
+used after the current cycle. The other 3 places ride out short back-pressure
+from a converter.
 
 9.6 Drain level
 -------------------------------------------------------------------------------
@@ -549,12 +569,12 @@ cap of 120 keeps the drain level below that hold.
 9.7 Patch latency
 -------------------------------------------------------------------------------
 
-Patch latency is counted from the clock edge at which the input beat of a
-close is accepted on ``s_idx`` to the edge at which its completed start entry
-is merged in staging, written to its bank, merged into a draining row, or
-becomes valid in the ``m_patch`` output register. The table counts each path
-stage by stage from the RTL, without contention. A refill needed by the beat
-of the close adds one cycle and is counted.
+Patch latency is counted from the clock edge at which the input beat of a close
+is accepted on ``s_idx`` to the edge at which its completed start entry is
+merged in staging, written to its bank, merged into a draining row, or becomes
+valid in the ``m_patch`` output register. The table counts each path stage by
+stage from the RTL, without contention. A refill needed by the beat of the
+close adds one cycle and is counted.
 
 =========================================  ===========  ===========  ===========
 Stage (edge at which it is done)           Staging      Bank write   Record

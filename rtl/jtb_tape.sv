@@ -46,7 +46,7 @@ module jtb_tape #(
   output logic [7:0]          stat_latency
 );
 
-  localparam int RECORD_ROWS = STACK_WINDOW / 8 + 1;
+  localparam int RECORD_ROWS = STACK_WINDOW / 8 + 2;
 
   logic       consume;
   logic [8:0] fill_row;

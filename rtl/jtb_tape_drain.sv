@@ -281,16 +281,21 @@ module jtb_tape_drain #(
   end
 
   // ---------------------------------------------------------------- accepted rows
+  // The accepted row count follows one cycle late, which only delays records,
+  // and keeps tready off its adder.
   logic accept;
+  logic row_accepted;
 
   assign accept = or_valid & m_tape_tready;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      row_accepted <= 1'b0;
       accepted_row <= '0;
       stat_entries <= '0;
     end else begin
-      accepted_row <= accepted_row + {8'd0, accept & or_keep[0]};
+      row_accepted <= accept & or_keep[0];
+      accepted_row <= accepted_row + {8'd0, row_accepted};
       stat_entries <= accept ? or_count : 4'd0;
     end
   end

@@ -401,7 +401,7 @@ module jtb_tape_record #(
     end else begin
       last_mask        <= write_mask;
       created          <= created_total;
-      records_accepted <= records_accepted + {9'd0, accept};
+      records_accepted <= records_accepted + {9'd0, stat_record};
       stat_record      <= accept;
       fresh_valid      <= write & write_fresh & (used == '0);
     end

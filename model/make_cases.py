@@ -236,9 +236,17 @@ def numbers_array(count):
     return brackets("[" + ",".join(["1"] * count) + "]")
 
 
-def short_documents(run, count, layout="packed", empty=0.0):
+def link_fit(tokens):
+    """True when neither link needs more transfers than the document has beats."""
+    doc = m.check_document(tokens)
+    beats = max(1, (len(tokens) + 7) // 8)
+    return all(len(link) <= beats for link in m.descriptor_transfers(doc.scalars))
+
+
+def short_documents(run, count, layout="packed", empty=0.0, fit_links=False):
     rng = run.rng
-    for _ in range(count):
+    made = 0
+    while made < count:
         pick = rng.random()
         if pick < 0.5:
             value = {"id": rng.randint(0, 999), "v": random_scalar(rng)}
@@ -248,7 +256,11 @@ def short_documents(run, count, layout="packed", empty=0.0):
             value = [random_scalar(rng) for _ in range(rng.randint(0, 6))]
         else:
             value = random_scalar(rng)
-        run.document(text_tokens(value, rng), layout, empty)
+        tokens = text_tokens(value, rng)
+        if fit_links and not link_fit(tokens):
+            continue
+        run.document(tokens, layout, empty)
+        made += 1
 
 
 def random_walk(rng, length, ceiling):
@@ -307,8 +319,11 @@ def review(folder):
     run.part(NO_STALL, "DR-2 sixteen opens around 1,100 numbers")
     run.document(place(brackets("[" * 15) + numbers_array(1100) + brackets("]" * 15), 0x1000))
 
-    run.part(NO_STALL, "DR-4 short documents")
-    short_documents(run, 250)
+    run.part(NO_STALL, "DR-4 short documents within link capacity")
+    short_documents(run, 250, fit_links=True)
+
+    run.part(0, "short documents dense in scalars")
+    short_documents(run, 120)
 
     run.part(IDLE_BEFORE | LATENCY, "DR-3 drained targets on an empty queue")
     for extra in range(4):

@@ -6,7 +6,9 @@ SIM_DIR     ?= build/tb
 SIM_CPUS    ?= 8,9
 SIM_PERIOD  ?= 1.176
 SIM_RTL     ?= $(if $(strip $(RTL_FILES)),$(RTL_FILES),rtl/jtb_pkg.sv $(filter-out rtl/jtb_pkg.sv,$(wildcard rtl/*.sv)))
-SIM_FILES    = $(SIM_RTL) $(wildcard macros/*.sv) tb/jtb_tb.sv
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+SIM_CELLS   ?= $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_FILES    = $(SIM_RTL) $(wildcard macros/*.sv) $(SIM_CELLS) tb/jtb_tb.sv
 
 # One word a run; a slash separates its plusargs.
 SIM_RUNS    ?= test=workload test=review test=pressure/seed=1 test=pressure/seed=2/drain=2 \

@@ -1,0 +1,65 @@
+# ============================================================================
+# jtb.toml : sign-off configuration, stepping A
+# ============================================================================
+
+include = "signoff/jtb.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/jtb/synth/jtb.v"
+def   = "build/jtb/6_final.def"
+gds   = "build/jtb/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/jtb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jtb_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each sampled by a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_port.cfg_toggle", "u_regs.u_port.status_request", "u_regs.u_core.cfg_seen",
+          "u_regs.u_core.cfg_request", "u_regs.u_core.status_ack"]
+reason = "configuration toggle and acknowledge, core configuration request and the four-phase status read handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync*", "u_reg_reset_sync*"]
+reason = "each domain's synchronized reset state, passed to the other domain as a level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_port.cfg_hold_enable", "u_regs.u_port.cfg_hold_drain_level", "u_regs.u_port.read_address",
+          "u_regs.u_core.status_hold"]
+reason = "held configuration, read address and status word, each captured only on an enable that a synchronized toggle or level qualifies"

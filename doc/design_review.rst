@@ -43,7 +43,7 @@ the integrated RTL are TBD.
        8-record buffer and a queue that takes a write every other cycle,
        costing about 14 stall cycles.
      - Medium
-     - The record buffer holds the records of ``STACK_WINDOW``/8 + 1 beats, 24
+     - The record buffer holds the records of ``STACK_WINDOW``/8 + 2 beats, 32
        records at a window of 16, and passes one a cycle. Queue writes take the
        port before reads (*Honesty-JTB Specification and Plan*, section 9.4).
      - Bench run ``review``, part "DR-2 sixteen opens around 1,100 numbers",
@@ -65,9 +65,12 @@ the integrated RTL are TBD.
      - None. Each document is sent in its own beats and costs at most one
        partial beat. Packing documents into one beat would put a restart of
        depth, stack and tape inside the same-beat forwarding, which is the
-       critical path. The throughput target applies inside a document.
-     - Bench run ``review``, part "DR-4 short documents", at most one partial
-       beat per document.
+       critical path. The throughput target applies inside a document. Short
+       documents dense in scalars are also held by the last transfers on the
+       links (*Honesty-JTB Specification and Plan*, section 2.5).
+     - Bench run ``review``, parts "DR-4 short documents within link
+       capacity", at most one partial beat per document, and "short documents
+       dense in scalars".
    * - DR-5
      - Two configuration writes leave the toggle at its reset value. A core
        reset alone clears the copy and the seen toggle, so nothing reloads and

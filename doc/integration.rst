@@ -139,5 +139,7 @@ The block relies on the following.
 * DMA and the converters keep their ready signals independent of each other,
   as sections 4 and 5 state.
 * The clocks run during each reset, and ``scan_en`` is 0 outside scan.
-* Throughput of 8 indexes a cycle holds only while the outputs are ready and
-  nesting stays inside the 16-level stack window.
+* Throughput of 8 indexes a cycle holds only inside a document, while the
+  outputs are ready and nesting stays inside the 16-level stack window. Each
+  document costs up to one partial beat, and short documents dense in strings
+  and numbers are paced by the last transfers on the links.

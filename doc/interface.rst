@@ -8,8 +8,8 @@ Honesty-JTB Interface Specification
 The tape builder takes structural indexes on a 288-bit AXI4-Stream and sends
 the tape on a 512-bit AXI4-Stream, patch records on a 128-bit AXI4-Stream and
 string and number offsets on two 64-bit valid and ready links. A request and
-acknowledge register port in its own clock domain carries configuration,
-status and counters. Every port of an interface starts with its prefix.
+acknowledge register port in its own clock domain carries configuration, status
+and counters. Every port of an interface starts with its prefix.
 
 Handshakes follow AXI4-Stream. A transfer takes place at a rising edge of
 ``clk`` at which valid and ready are both 1. A valid output, once raised, stays
@@ -93,8 +93,8 @@ Port                Dir  Width  Description
 2.5 Scan
 -------------------------------------------------------------------------------
 
-The scan ports are listed below. Chain 0 holds the ``reg_clk`` flops and
-chains 1 to 15 the core flops.
+The scan ports are listed below. Chain 0 holds the ``reg_clk`` flops and chains
+1 to 15 the core flops.
 
 ==================  ===  =====  ==============================================
 Port                Dir  Width  Description
@@ -114,9 +114,9 @@ In functional mode ``scan_en`` must be 0.
 3.1 Lanes and classes
 -------------------------------------------------------------------------------
 
-Lane *i* (0 to 7) of a beat carries a 32-bit byte offset at
-[36\ *i*\ +31:36\ *i*] and a 4-bit class at [36\ *i*\ +35:36\ *i*\ +32]. The
-classes are given below.
+Lane *i* (0 to 7) of a beat carries a 32-bit byte offset at [36\ *i*\ +31:36\
+*i*] and a 4-bit class at [36\ *i*\ +35:36\ *i*\ +32]. The classes are given
+below.
 
 ========  ================  ===========  ==========
 Code      Class             Tape entry   Descriptor
@@ -149,9 +149,9 @@ The depth of a token is the number of containers that enclose it. An open at
 depth *d* creates stack entry *d*, its matching close also has depth *d*, and
 the tokens inside have depth *d*\ +1. The running depth starts at 0 in every
 document. It rises by one after an open and falls by one before a close. A
-close at depth 0 is an underflow, pops nothing and leaves the depth at 0.
-Opens at depth 1,024 or more raise the overflow error. Nesting deeper than
-4,095 is outside the specification.
+close at depth 0 is an underflow, pops nothing and leaves the depth at 0. Opens
+at depth 1,024 or more raise the overflow error. Nesting deeper than 4,095 is
+outside the specification.
 
 3.3 Grammar
 -------------------------------------------------------------------------------
@@ -233,26 +233,26 @@ Bits       Start (``{``, ``[``)        Close (``}``, ``]``)        Scalar
 
 A placeholder is a start entry sent while its container was still open. It
 holds the class, OPEN = 1 and zeros elsewhere. The element count is the number
-of array values or object members directly inside the container (for valid
-JSON the commas directly inside plus one, or 0 when empty). It saturates at
-2\ :sup:`27`\ -1.
+of array values or object members directly inside the container (for valid JSON
+the commas directly inside plus one, or 0 when empty). It saturates at 2\
+:sup:`27`\ -1.
 
 4.2 Tape stream
 -------------------------------------------------------------------------------
 
 A beat carries a row of 8 entries. Entry *k* of beat *b* of a document lies at
-``m_tape_tdata`` [64\ *k*\ +63:64\ *k*], holds tape index 8\ *b*\ +\ *k* and
-is valid when ``m_tape_tkeep`` bytes 8\ *k* to 8\ *k*\ +7 are set. Every
-document starts on a new beat. Its last beat has ``m_tape_tlast`` set and
+``m_tape_tdata`` [64\ *k*\ +63:64\ *k*], holds tape index 8\ *b*\ +\ *k* and is
+valid when ``m_tape_tkeep`` bytes 8\ *k* to 8\ *k*\ +7 are set. Every document
+starts on a new beat. Its last beat has ``m_tape_tlast`` set and
 ``m_tape_tkeep`` marking entries 0 to *n*\ -1 of that beat, all 64 bytes when
 the entry count is a multiple of 8. Every other beat has all 64 bytes kept. A
 document without entries is sent as one beat with ``m_tape_tkeep`` = 0 and
 ``m_tape_tlast`` = 1.
 
-A start entry reaches DMA in one of two ways. It is completed in its tape
-beat, or it is a placeholder in its tape beat and one patch record follows. A
-valid document always gets its records, because every container closes. Which
-way a start takes depends on timing and configuration and is not specified.
+A start entry reaches DMA in one of two ways. It is completed in its tape beat,
+or it is a placeholder in its tape beat and one patch record follows. A valid
+document always gets its records, because every container closes. Which way a
+start takes depends on timing and configuration and is not specified.
 
 5 Patch records
 ===============================================================================
@@ -291,8 +291,11 @@ link thus sends one transfer with last = 1 for every document, and a document
 without scalars is still marked on both links. Data bits that keep marks
 invalid are not specified.
 
-On valid JSON at most 4 scalars arrive in a beat, so the links never limit
-throughput. A beat of invalid JSON with more scalars may hold the input.
+Inside a document of valid JSON at most 4 scalars arrive in a beat, so the
+links do not limit throughput there. The last transfers at each document end
+take link cycles too, and a document of *B* beats with more than 4\ *B* - 3
+scalars may hold the input. A beat of invalid JSON with more than 4 scalars may
+hold the input as well.
 
 7 Register port
 ===============================================================================
@@ -395,10 +398,9 @@ Register               Bits     Field
 Patch latency is counted from the edge at which the input beat of a close is
 accepted to the edge at which its start entry is merged in staging, written to
 its bank, merged into a draining row, or becomes valid in the ``m_patch``
-output register. Only patches without contention update
-``PATCH_LATENCY_MAX``, and its limit is 10 cycles. The *Honesty-JTB
-Specification and Plan*, section 9.7, derives the bound and defines
-contention.
+output register. Only patches without contention update ``PATCH_LATENCY_MAX``,
+and its limit is 10 cycles. The *Honesty-JTB Specification and Plan*, section
+9.7, derives the bound and defines contention.
 
 7.4 Configuration transfer
 -------------------------------------------------------------------------------
@@ -428,19 +430,19 @@ may be low at the same time. The *Honesty-JTB Specification and Plan*, section
 
 The core reset takes effect two to three ``clk`` cycles after ``rst_n`` falls,
 and transfers may still complete in those cycles. From then on every core
-register, queue, window and counter is cleared, and anything in flight is
-lost, including a document that was partly sent. After the reset the core
-requests a fresh configuration copy, and the input stays closed until it is
-loaded. The register side keeps running.
+register, queue, window and counter is cleared, and anything in flight is lost,
+including a document that was partly sent. After the reset the core requests a
+fresh configuration copy, and the input stays closed until it is loaded. The
+register side keeps running.
 
 8.3 Register reset alone
 -------------------------------------------------------------------------------
 
-The ``reg_clk`` registers return to their reset values, and a pending access
-is dropped without an acknowledge. The core keeps running and draining, but
-its input closes while the register side is in reset and stays closed until
-the update sent after that reset has been loaded. That update carries the
-reset value of ``CTRL``, so ENABLE is 1 and DRAIN_LEVEL is 64 afterwards.
+The ``reg_clk`` registers return to their reset values, and a pending access is
+dropped without an acknowledge. The core keeps running and draining, but its
+input closes while the register side is in reset and stays closed until the
+update sent after that reset has been loaded. That update carries the reset
+value of ``CTRL``, so ENABLE is 1 and DRAIN_LEVEL is 64 afterwards.
 
 8.4 Ports during and after each reset
 -------------------------------------------------------------------------------
@@ -478,15 +480,15 @@ Port                Core reset                        Register reset
 ==================  ================================  ============================
 
 When both resets are asserted together, each behaves as it does alone. After
-both end, the core loads one copy, which holds the reset value of ``CTRL`` or
-a later write.
+both end, the core loads one copy, which holds the reset value of ``CTRL`` or a
+later write.
 
 9 Colliding requests
 ===============================================================================
 
 The outcome is given below wherever two requests can meet on one address or
-resource. Where the order is free, either order is correct and a testbench
-must accept both.
+resource. Where the order is free, either order is correct and a testbench must
+accept both.
 
 =====================================  ==========================================
 Case                                   Outcome

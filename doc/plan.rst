@@ -149,7 +149,7 @@ row drain while its completion still waits in a buffer.
 2.5 Record path, back-pressure and descriptor links
 -------------------------------------------------------------------------------
 
-Records enter a record buffer of ``STACK_WINDOW``/8 + 1 rows, each row holding
+Records enter a record buffer of ``STACK_WINDOW``/8 + 2 rows, each row holding
 the records of one consumed beat. The buffer feeds a patch queue of two 256x64
 macros, which hold the low and high halves of a record at one address, and
 passes one record a cycle. The macros are single-ported, and writes take the
@@ -174,8 +174,13 @@ fans out to the whole front end.
 
 Strings and numbers are paired in tape order and the pairs alternate between
 the two links, each link with a queue of its own. On valid JSON at most 4
-scalars arrive in a beat, and the two links carry 4 a cycle, so they do not
-limit throughput.
+scalars arrive in a beat, and the two links carry 4 a cycle, so inside a
+document they do not limit throughput. Each document end adds a last transfer
+on each link. A link then carries up to *P*/2 + 1 transfers, rounded up, for a
+document of *P* pairs, and a document of *B* beats is held by the links only
+when it has more than 4\ *B* - 3 scalars. One-beat documents with two or more
+scalars therefore run below 8 indexes a cycle, which the throughput target of
+section 1 does not cover.
 
 3 Memories
 ===============================================================================
@@ -540,10 +545,11 @@ DR-1 at 8 indexes a cycle is TBD from the ``review`` bench run.
 
 The closes of all window levels can arrive within two beats when their starts
 have drained (*Honesty-JTB Design Review*, DR-2). The record buffer holds
-``STACK_WINDOW``/8 rows for those two beats and one row more for the beat that
-is consumed in the cycle the hold is raised, 3 rows of 8 records in all. Rows
-free in order as their records leave at one a cycle, so the 16 records of DR-2
-occupy two rows and leave the third free, and the input is not held.
+``STACK_WINDOW``/8 rows for those two beats, one row for the beat that is
+consumed in the cycle the hold is raised, and one more row for bursts from
+completion buffers that overflow inside long nested documents, 4 rows of 8
+records in all. Rows free in order as their records leave at one a cycle, so
+the 16 records of DR-2 occupy two rows and the input is not held.
 
 9.5 Descriptor queues
 -------------------------------------------------------------------------------

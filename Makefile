@@ -105,7 +105,7 @@ check-floorplan: $(BUILD)/3_1_global.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
 early: $(BUILD)/3_1_global.odb
-	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 equiv: $(BUILD)/3_1_global.odb
 	$(call run_equivalence,$(BUILD)/3_1_global.v,$(BUILD)/equiv)
@@ -114,7 +114,7 @@ ci-flow: $(BUILD)/3_1_global.odb
 	$(MAKE) check-floorplan early
 
 signoff: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) -j $(THREADS)
 
 model:
 	$(MAKE) -C protocol

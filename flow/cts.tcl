@@ -9,7 +9,6 @@ source flow/metrics.tcl
 
 read_db $build_dir/3_place.odb
 read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -44,7 +43,7 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # ---------------------------------------------------------------- trunk
-# Buffers from the southwest clock pin up the west strip and east along the middle
+# Three buffers from the southwest clock pin up the west strip and east along the middle
 # band to the die centre, routed on M6 and M7 wide and at double spacing. The
 # first one stands at the pin, so that the tree builder sees no long port wire.
 # The width table of M6 and M7 has no width between 0.032 and 0.16 um, so twice
@@ -57,7 +56,6 @@ set pin_x    [expr {[lindex [[$block findBTerm clk] getFirstPinLocation] 1] / do
 set trunk_points [list \
     [list [expr {$pin_x + 1.0}] [expr {[$core yMin] / double($dbu) + 1.0}]] \
     [list $strip_x $centre_y] \
-    [list [expr {($strip_x + $centre_x) / 2}] $centre_y] \
     [list $centre_x $centre_y]]
 
 set loads [$clock_net getITerms]
@@ -97,7 +95,8 @@ clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffers -max_skew 
 
 # ---------------------------------------------------------------- SRAM clock pins on leaves
 # Each SRAM clock pin gets a buffer of its own beside the macro, fed from the same
-# net as the nearest leaf buffer of the free flops, so it sits at leaf level.
+# net as the nearest leaf buffer of the free flops, so it sits at leaf level. The
+# pin takes 25 fF, so that buffer is stronger than the leaves.
 set leaves {}
 foreach name $free_flops {
     set leaf [[[$block findInst $name] findITerm CLK] getNet]
@@ -120,7 +119,7 @@ foreach entry $sram_clock_pins {
         if {$gap < $distance} { set best $name; set distance $gap }
     }
     lassign [dict get $leaves $best] place parent master
-    set buffer [odb::dbInst_create $block $master sram_clock_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
@@ -137,7 +136,6 @@ detailed_placement
 # Port budgets now count from the mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
@@ -164,6 +162,14 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM input delay cells: $delay_cells"
 repair_timing -hold -hold_margin $hold_margin
+
+# The shift mode holds scan_en at 1: the chains from QN to SI and the clock gates'
+# open arcs are repaired with that case, then the functional case comes back.
+# Timing with scan_en left free uses neither case's clock-gate arcs and read hold
+# into the SRAMs 18 ps better than the functional mode does.
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

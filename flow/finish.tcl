@@ -33,6 +33,9 @@ report_checks -path_delay min -corner SS -format slack_only >> $reports/6_final_
 report_checks -path_delay min -corner FF -format slack_only >> $reports/6_final_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $reports/6_final_timing.rpt
 report_checks -path_delay min -group_path_count 5 >> $reports/6_final_timing.rpt
+set_case_analysis 1 [get_ports scan_en]
+report_checks -path_delay min -corner FF -format slack_only >> $reports/6_final_shift_hold.rpt
+set_case_analysis 0 [get_ports scan_en]
 report_clock_skew -corner SS            >  $reports/6_final_clock.rpt
 report_clock_latency -scenes SS         >> $reports/6_final_clock.rpt
 write_metrics 6_final

@@ -8,8 +8,6 @@ source flow/metrics.tcl
 
 read_db $build_dir/2_floorplan.odb
 read_sdc $func_sdc
-# Shift paths get hold repair only while scan_en is free, so the flow lifts the functional case.
-unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -19,11 +17,9 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
 # With the chains in place, every endpoint of the functional mode must be constrained.
-set_case_analysis 0 [get_ports scan_en]
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks]} {
     error "constraints: the functional mode leaves endpoints or clocks unconstrained"
 }
-unset_case_analysis [get_ports scan_en]
 
 # A quick legalization lets the floorplan checks and the early sign-off read a legal placement.
 detailed_placement

@@ -10,7 +10,6 @@ source flow/metrics.tcl
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -28,6 +27,9 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 global_route -congestion_iterations 50
@@ -41,6 +43,17 @@ write_db $build_dir/5_1_global_route.odb
 
 # ---------------------------------------------------------------- detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0
+
+# Timing is repaired once more on extracted wires, with rerouting of what changed.
+# Both modes are repaired. In the shift pass a setup margin far below zero leaves
+# setup alone, so that pass mends hold only.
+set extract_args [list -exact -ext_model_file $platform_dir/rcx_patterns.rules]
+set route_args   [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0]
+repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args
+set_case_analysis 1 [get_ports scan_en]
+repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args \
+    -repair_args [list -setup_margin -1000]
+set_case_analysis 0 [get_ports scan_en]
 
 # ASAP7's technology LEF has no antenna rules and the kit no diode, so the check
 # must find nothing; any violation stops the stage.

@@ -65,9 +65,11 @@ set trunk_buffer     BUFx16f_ASAP7_75t_L
 set trunk_width      0.16
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew_limit 60
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set sram_delay_cell  HB1xp67_ASAP7_75t_L
 set hold_margin      10
+set routed_hold_margin 5
 
 # ---------------------------------------------------------------- scan
 set scan_chains 16

@@ -455,22 +455,24 @@ module jtb_bracket
   end
 
   // ---------------------------------------------------------------- assertions
-  window_size_legal : assert property (@(posedge clk)
+  // core_rst is X until its synchronizer has flushed, so the checks wait for
+  // an exact 0 and never judge registers that the reset has not yet cleared.
+  window_size_legal : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (STACK_WINDOW % 8 == 0) && (STACK_WINDOW >= 16));
 
-  spill_never_meets_refill : assert property (@(posedge clk) disable iff (core_rst)
+  spill_never_meets_refill : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (spill_write & refill_read) == '0);
 
-  refill_beat_never_spills : assert property (@(posedge clk) disable iff (core_rst)
+  refill_beat_never_spills : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (processing && $past(refilling)) |-> (spill_write == '0));
 
-  refill_takes_one_cycle : assert property (@(posedge clk) disable iff (core_rst)
+  refill_takes_one_cycle : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (refill_pending && !hold) |=> !refill_pending);
 
-  window_holds_open_levels : assert property (@(posedge clk) disable iff (core_rst)
+  window_holds_open_levels : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     processing |-> (match_top <= bottom_next + WINDOW) && (bottom_next <= DEPTH_BITS'(STACK_LEVELS) - WINDOW));
 
-  event_stable_under_hold : assert property (@(posedge clk) disable iff (core_rst)
+  event_stable_under_hold : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (ev_valid && hold) |=> ev_valid && $stable(ev_lane_entry) && $stable(ev_patch_valid));
 
 endmodule

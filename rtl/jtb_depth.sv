@@ -317,10 +317,12 @@ module jtb_depth
   end
 
   // ---------------------------------------------------------------- assertions
-  doc_starts_on_row : assert property (@(posedge clk) disable iff (core_rst)
+  // core_rst is X until its synchronizer has flushed, so the checks wait for
+  // an exact 0 and never judge registers that the reset has not yet cleared.
+  doc_starts_on_row : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (advance && decode_valid && decode_doc_start) |-> (slot_running[2:0] == 3'd0));
 
-  depth_moves_within_beat : assert property (@(posedge clk) disable iff (core_rst)
+  depth_moves_within_beat : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (advance && decode_valid) |-> (depth_max >= depth_start) && (depth_max <= depth_start + 8));
 
 endmodule

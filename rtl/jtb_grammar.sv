@@ -206,7 +206,9 @@ module jtb_grammar
   end
 
   // ---------------------------------------------------------------- assertions
-  first_flag_one_hot : assert property (@(posedge clk) disable iff (core_rst)
+  // core_rst is X until its synchronizer has flushed, so the checks wait for
+  // an exact 0 and never judge registers that the reset has not yet cleared.
+  first_flag_one_hot : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     stat_error_valid |-> $onehot(stat_error_flag));
 
 endmodule

@@ -109,13 +109,15 @@ module jtb_in
   end
 
   // ---------------------------------------------------------------- assertions
-  skid_never_overrun : assert property (@(posedge clk) disable iff (core_rst)
+  // core_rst is X until its synchronizer has flushed, so the checks wait for
+  // an exact 0 and never judge registers that the reset has not yet cleared.
+  skid_never_overrun : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     push |-> !(in_valid && skid_valid));
 
-  skid_behind_head : assert property (@(posedge clk) disable iff (core_rst)
+  skid_behind_head : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     skid_valid |-> in_valid);
 
-  ready_only_when_open : assert property (@(posedge clk) disable iff (core_rst)
+  ready_only_when_open : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     s_idx_tready |-> $past(input_open));
 
 endmodule

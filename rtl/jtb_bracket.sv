@@ -159,6 +159,7 @@ module jtb_bracket
   logic [STACK_WINDOW-1:0]                 window_type;
   logic [STACK_WINDOW-1:0][COUNT_BITS-1:0] window_count;
   logic [STACK_WINDOW-1:0][INDEX_BITS-1:0] window_start;
+  logic [STACK_WINDOW-1:0][SLOT_BITS-1:0]  window_slot;
   logic [DEPTH_BITS-1:0]                   bottom;
 
   logic [BANKS-1:0][ENTRY_BITS-1:0]        bank_read_data;
@@ -187,7 +188,9 @@ module jtb_bracket
   logic [LANES-1:0][INDEX_BITS-1:0]        lane_index;
   logic [LANES-1:0][SLOT_BITS-1:0]         lane_slot;
   logic [LANES-1:0][INDEX_BITS-1:0]        local_start;
+  logic [LANES-1:0][SLOT_BITS-1:0]         local_slot;
   logic [STACK_WINDOW-1:0][INDEX_BITS-1:0] opener_start;
+  logic [STACK_WINDOW-1:0][SLOT_BITS-1:0]  opener_slot;
 
   always_comb begin
     index_next = match_index_start[INDEX_BITS-1:3] + 1'b1;
@@ -196,9 +199,11 @@ module jtb_bracket
       lane_index[k]  = position_value(match_index_start, index_next, match_position[k]);
       lane_slot[k]   = position_value(match_slot_start, slot_next, match_position[k]);
       local_start[k] = position_value(match_index_start, index_next, match_local_position[k]);
+      local_slot[k]  = position_value(match_slot_start, slot_next, match_local_position[k]);
     end
     for (int s = 0; s < STACK_WINDOW; s++) begin
       opener_start[s] = position_value(match_index_start, index_next, match_opener_position[s]);
+      opener_slot[s]  = position_value(match_slot_start, slot_next, match_opener_position[s]);
     end
   end
 
@@ -248,6 +253,18 @@ module jtb_bracket
       end
     end
     refill_bottom = (bottom > DEPTH_BITS'(8)) ? bottom - DEPTH_BITS'(8) : '0;
+  end
+
+  // ---------------------------------------------------------------- slots of refilled levels
+  // Banks hold document-relative start indexes, so a refilled level gets its
+  // global slot from the document base. A document base is a multiple of
+  // eight, so the low three bits of a slot equal those of its index.
+  logic [BANKS-1:0][SLOT_BITS-1:3] refill_slot_upper;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      refill_slot_upper[b] = match_doc_base[SLOT_BITS-1:3] + bank_read_data[b][INDEX_BITS-1:3];
+    end
   end
 
   // ---------------------------------------------------------------- spill
@@ -309,7 +326,9 @@ module jtb_bracket
 
   // A slot takes a new type and start only when it is refilled or opened, so
   // each slot has its own gate for those fields. The counts move with every
-  // processed beat and share one gate.
+  // processed beat and share one gate. Each slot also keeps the global slot of
+  // its start entry, because the document base adder after the window read
+  // was the longest path of the front end.
   logic [STACK_WINDOW-1:0] slot_load;
   logic [STACK_WINDOW-1:0] slot_clk;
   logic                    count_clk;
@@ -326,14 +345,17 @@ module jtb_bracket
 
     logic                  slot_type;
     logic [INDEX_BITS-1:0] slot_start;
+    logic [SLOT_BITS-1:3]  slot_upper;
 
     always_ff @(posedge slot_clk[s]) begin
       slot_type  <= refilling ? bank_read_data[s % 8][COUNT_BITS+INDEX_BITS] : match_opener_type[s];
       slot_start <= refilling ? bank_read_data[s % 8][INDEX_BITS-1:0] : opener_start[s];
+      slot_upper <= refilling ? refill_slot_upper[s % 8] : opener_slot[s][SLOT_BITS-1:3];
     end
 
     assign window_type[s]  = slot_type;
     assign window_start[s] = slot_start;
+    assign window_slot[s]  = {slot_upper, slot_start[2:0]};
   end
 
   jtb_clock_gate u_count_gate (
@@ -364,21 +386,29 @@ module jtb_bracket
   logic [LANES-1:0]                 source_type;
   logic [LANES-1:0][COUNT_BITS-1:0] source_count;
   logic [LANES-1:0][INDEX_BITS-1:0] source_start;
+  logic [LANES-1:0][SLOT_BITS-1:3]  source_slot_upper;
+  logic [LANES-1:0][SLOT_BITS-1:0]  source_slot;
   logic [LANES-1:0][COUNT_BITS-1:0] close_count;
 
   // ---------------------------------------------------------------- matching start entry
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      source_type[k]  = match_local_type[k];
-      source_count[k] = '0;
-      source_start[k] = match_local[k] ? local_start[k] : '0;
-      for (int s = 0; s < STACK_WINDOW; s++) begin
-        source_type[k]  = source_type[k] | (match_read[k][s] & window_type[s]);
-        source_count[k] = source_count[k] | (match_read[k][s] ? window_count[s] : '0);
-        source_start[k] = source_start[k] | (match_read[k][s] ? window_start[s] : '0);
+      source_type[k]       = match_local_type[k];
+      source_count[k]      = '0;
+      source_start[k]      = match_local[k] ? local_start[k] : '0;
+      source_slot_upper[k] = match_local[k] ? local_slot[k][SLOT_BITS-1:3] : '0;
+      if (!match_local[k] && (match_read[k] == '0)) begin
+        source_slot_upper[k] = match_doc_base[SLOT_BITS-1:3];
       end
-      close_count[k]    = count_sum(source_count[k], {1'b0, match_increment[k]});
-      container_type[k] = source_type[k];
+      for (int s = 0; s < STACK_WINDOW; s++) begin
+        source_type[k]       = source_type[k] | (match_read[k][s] & window_type[s]);
+        source_count[k]      = source_count[k] | (match_read[k][s] ? window_count[s] : '0);
+        source_start[k]      = source_start[k] | (match_read[k][s] ? window_start[s] : '0);
+        source_slot_upper[k] = source_slot_upper[k] | (match_read[k][s] ? window_slot[s][SLOT_BITS-1:3] : '0);
+      end
+      source_slot[k]       = {source_slot_upper[k], source_start[k][2:0]};
+      close_count[k]       = count_sum(source_count[k], {1'b0, match_increment[k]});
+      container_type[k]    = source_type[k];
     end
   end
 
@@ -434,7 +464,7 @@ module jtb_bracket
       ev_lane_open[k]   <= is_open(match_class[k]);
       ev_lane_count[k]  <= is_close(match_class[k]) ? close_count[k] : '0;
       ev_patch_array[k] <= ~source_type[k];
-      ev_patch_slot[k]  <= match_doc_base + source_start[k];
+      ev_patch_slot[k]  <= source_slot[k];
       if (is_close(match_class[k])) begin
         ev_lane_low[k] <= source_start[k];
       end else if (is_open(match_class[k])) begin
@@ -474,5 +504,10 @@ module jtb_bracket
 
   event_stable_under_hold : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (ev_valid && hold) |=> ev_valid && $stable(ev_lane_entry) && $stable(ev_patch_valid));
+
+  for (genvar k = 0; k < LANES; k++) begin : g_check
+    patch_slot_from_base : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+      (processing && match_pop[k]) |-> (source_slot[k] == match_doc_base + source_start[k]));
+  end
 
 endmodule

@@ -25,6 +25,7 @@ module jtb_tape #(
   input  logic [3:0]          ev_entry_count,
   input  logic [15:0]         ev_doc_number,
   input  logic                hold,
+  input  logic                refill_stall,
   output logic                tape_hold,
 
   // ---------------------------------------------------------------- tape stream
@@ -475,8 +476,10 @@ module jtb_tape #(
   // ==========================================================================
 
   // The cycle stamp counts like the input buffer's, from the same reset. A
-  // beat is taken as uncontended when no hold fell in the last 15 cycles,
-  // which covers its whole way through the front end.
+  // beat is taken as uncontended when no hold and no refill fell in the last
+  // 15 cycles, which covers its whole way through the front end. A refill of
+  // the beat itself is thereby left out as well, which only narrows the set
+  // of patches that are measured.
   logic [7:0] stamp;
   logic [7:0] stamp_delay_1;
   logic [7:0] stamp_delay_2;
@@ -497,7 +500,7 @@ module jtb_tape #(
       hold_recent <= 4'd15;
     end else begin
       stamp <= stamp + 8'd1;
-      if (hold) begin
+      if (hold | refill_stall) begin
         hold_recent <= 4'd15;
       end else if (hold_recent != 4'd0) begin
         hold_recent <= hold_recent - 4'd1;

@@ -421,6 +421,7 @@ module jtb_bracket
   logic [LANES-1:0][COUNT_BITS-1:0] ev_lane_count;
   logic [LANES-1:0][INDEX_BITS-1:0] ev_lane_low;
   logic [LANES-1:0]                 ev_patch_array;
+  logic [LANES-1:0][INDEX_BITS-1:3] ev_lane_index_upper;
 
   jtb_clock_gate u_event_gate (
     .clk         (clk),
@@ -458,9 +459,9 @@ module jtb_bracket
     ev_entry_count <= match_entry_count;
     ev_doc_number  <= match_doc_number;
     ev_lane_class  <= match_class;
-    ev_lane_index  <= lane_index;
     ev_lane_slot   <= lane_slot;
     for (int k = 0; k < LANES; k++) begin
+      ev_lane_index_upper[k] <= lane_index[k][INDEX_BITS-1:3];
       ev_lane_open[k]   <= is_open(match_class[k]);
       ev_lane_count[k]  <= is_close(match_class[k]) ? close_count[k] : '0;
       ev_patch_array[k] <= ~source_type[k];
@@ -475,8 +476,11 @@ module jtb_bracket
     end
   end
 
+  // A lane's index and slot differ by the document base, a multiple of eight,
+  // so they share their low three bits.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
+      ev_lane_index[k]  = {ev_lane_index_upper[k], ev_lane_slot[k][2:0]};
       ev_lane_word[k]   = {ev_lane_class[k], ev_lane_open[k], ev_lane_count[k], ev_lane_low[k]};
       ev_patch_word[k]  = {2'b00, ev_patch_array[k], 1'b1, 1'b0, ev_lane_count[k], ev_lane_index[k]};
       ev_patch_index[k] = ev_lane_low[k];

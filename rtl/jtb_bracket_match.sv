@@ -186,7 +186,8 @@ module jtb_bracket_match
     end
   end
 
-  logic stage_clk;
+  logic                 stage_clk;
+  logic [SLOT_BITS-1:3] match_doc_base_upper;
 
   jtb_clock_gate u_stage_gate (
     .clk         (clk),
@@ -200,7 +201,7 @@ module jtb_bracket_match
     match_doc_end         <= beat_doc_end;
     match_stamp           <= beat_stamp;
     match_doc_number      <= beat_doc_number;
-    match_doc_base        <= beat_doc_base;
+    match_doc_base_upper  <= beat_doc_base[SLOT_BITS-1:3];
     match_index_start     <= beat_index_start;
     match_slot_start      <= beat_slot_start;
     match_entry_count     <= beat_entry_count;
@@ -219,5 +220,8 @@ module jtb_bracket_match
     match_opener_position <= opener_position;
     match_added           <= added;
   end
+
+  // A document base is a multiple of eight.
+  assign match_doc_base = {match_doc_base_upper, 3'b000};
 
 endmodule

@@ -230,7 +230,7 @@ module jtb_depth
   logic [DEPTH_BITS-1:0]             depth_running;
   logic [INDEX_BITS-1:0]             index_running;
   logic [SLOT_BITS-1:0]              slot_running;
-  logic [SLOT_BITS-1:0]              doc_base_running;
+  logic [SLOT_BITS-1:3]              doc_base_running;
 
   logic [DEPTH_BITS-1:0]             depth_start;
   logic [INDEX_BITS-1:0]             index_start;
@@ -240,7 +240,8 @@ module jtb_depth
   logic [INDEX_BITS-1:0]             index_end;
   logic [SLOT_BITS-1:0]              slot_end;
   logic [SLOT_BITS-1:0]              slot_next;
-  logic [SLOT_BITS-1:0]              doc_base;
+  logic [SLOT_BITS-1:3]              doc_base;
+  logic [SLOT_BITS-1:3]              beat_doc_base_upper;
 
   // ---------------------------------------------------------------- depth per lane
   always_comb begin
@@ -259,7 +260,8 @@ module jtb_depth
 
   // ---------------------------------------------------------------- index and slot
   // Each document starts its slots on a multiple of eight, so the slot counter
-  // rounds up after the last beat of a document.
+  // rounds up after the last beat of a document and the document base keeps
+  // only its upper bits.
   always_comb begin
     index_start = decode_doc_start ? '0 : index_running;
     index_end   = index_start + INDEX_BITS'(decode_entry_count);
@@ -268,7 +270,7 @@ module jtb_depth
     if (decode_doc_end) begin
       slot_next = (slot_end + SLOT_BITS'(7)) & ~SLOT_BITS'(7);
     end
-    doc_base = decode_doc_start ? slot_running : doc_base_running;
+    doc_base = decode_doc_start ? slot_running[SLOT_BITS-1:3] : doc_base_running;
   end
 
   // ---------------------------------------------------------------- running state
@@ -299,7 +301,7 @@ module jtb_depth
     beat_doc_empty   <= decode_doc_empty;
     beat_stamp       <= decode_stamp;
     beat_doc_number  <= decode_doc_number;
-    beat_doc_base    <= doc_base;
+    beat_doc_base_upper <= doc_base;
     beat_index_start <= index_start;
     beat_slot_start  <= slot_running;
     beat_entry_count <= decode_entry_count;
@@ -315,6 +317,8 @@ module jtb_depth
       token_depth[k] <= depth_before[k];
     end
   end
+
+  assign beat_doc_base = {beat_doc_base_upper, 3'b000};
 
   // ---------------------------------------------------------------- assertions
   // core_rst is X until its synchronizer has flushed, so the checks wait for

@@ -288,6 +288,7 @@ module jtb
     .clk                (clk),
     .core_rst           (core_rst),
     .scan_en            (scan_en),
+    .refill_stall       (refill_stall),
     .cfg_drain_level    (cfg_drain_level),
     .ev_valid           (ev_valid),
     .ev_doc_end         (ev_doc_end),

@@ -607,9 +607,9 @@ that waits in the skid buffer behind a run of refilling beats can take more
 than 10 cycles, and such a patch is outside the bound. Only patches without
 contention update ``PATCH_LATENCY_MAX``, and an RTL assertion checks each of
 them against 10 cycles. The RTL takes a patch as uncontended when no back-end
-hold fell in the 15 cycles before it and its bank write or record left at the
-first chance. Stalls for the refills of other beats are not yet excluded there
-(TBD).
+hold and no refill fell in the 15 cycles before it and its bank write or record
+left at the first chance. This also leaves out the patches whose own beat
+needed a refill, so the refill row of the table is derived and not measured.
 
 10 B-stepping ECO
 ===============================================================================

@@ -257,7 +257,7 @@ module jtb_router #(
       assign m_desc1_valid = out_valid;
     end
 
-    a_queue_room : assert property (@(posedge clk) disable iff (core_rst)
+    a_queue_room : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       ({1'b0, used} + {{(USED_BITS - 1){1'b0}}, written}) <= (USED_BITS + 1)'(QUEUE_DEPTH));
   end
 

@@ -99,7 +99,7 @@ module jtb_tape #(
     assign in_window[i] = ev_patch_valid[i] & !to_stage[i] & !to_commit[i] & !patch_far[i]
                         & (patch_age[i] <= window_age);
 
-    a_start_before_close : assert property (@(posedge clk) disable iff (core_rst)
+    a_start_before_close : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       (ev_valid & ev_patch_valid[i]) |-> !distance[28]);
   end
 
@@ -548,14 +548,14 @@ module jtb_tape #(
   // Assertions
   // ==========================================================================
 
-  a_patch_latency : assert property (@(posedge clk) disable iff (core_rst)
+  a_patch_latency : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     stat_latency_valid |-> (stat_latency <= 8'd10));
 
-  a_closed_rows : assert property (@(posedge clk) disable iff (core_rst)
+  a_closed_rows : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     closed_count <= 2'd2);
 
   for (genvar i = 0; i < 8; i++) begin : g_check
-    a_entry_in_fill_rows : assert property (@(posedge clk) disable iff (core_rst)
+    a_entry_in_fill_rows : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       (ev_valid & ev_lane_entry[i])
       |-> ((ev_lane_slot[i][11:3] == fill_row) | (ev_lane_slot[i][11:3] == fill_row + 9'd1)));
   end

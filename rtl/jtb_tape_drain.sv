@@ -322,13 +322,13 @@ module jtb_tape_drain #(
   // Assertions
   // ==========================================================================
 
-  a_end_fifo_room : assert property (@(posedge clk) disable iff (core_rst)
+  a_end_fifo_room : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     end_valid |-> (end_used != (END_BITS + 1)'(END_DEPTH)));
 
-  a_read_only_when_moving : assert property (@(posedge clk) disable iff (core_rst)
+  a_read_only_when_moving : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     bank_read_enable == (t_move & t_read));
 
-  a_window_in_banks : assert property (@(posedge clk) disable iff (core_rst)
+  a_window_in_banks : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (fill_row_next - drain_row_next) <= 9'd127);
 
 endmodule

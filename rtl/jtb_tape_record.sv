@@ -411,10 +411,10 @@ module jtb_tape_record #(
   // Assertions
   // ==========================================================================
 
-  a_row_free : assert property (@(posedge clk) disable iff (core_rst)
+  a_row_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     write |-> (used != COUNT_BITS'(ROWS)));
 
-  a_skid_free : assert property (@(posedge clk) disable iff (core_rst)
+  a_skid_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     p_push |-> !p_sr_valid);
 
 endmodule

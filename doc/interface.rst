@@ -428,7 +428,7 @@ may be low at the same time. The *Honesty-JTB Specification and Plan*, section
 8.2 Core reset alone
 -------------------------------------------------------------------------------
 
-The core reset takes effect two to three ``clk`` cycles after ``rst_n`` falls,
+The core reset takes effect within four ``clk`` cycles after ``rst_n`` falls,
 and transfers may still complete in those cycles. From then on every core
 register, queue, window and counter is cleared, and anything in flight is lost,
 including a document that was partly sent. After the reset the core requests a

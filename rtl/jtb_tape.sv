@@ -387,8 +387,7 @@ module jtb_tape #(
 
   logic [7:0][8:0] record_ticket;
   logic            record_hold;
-  logic            head_waiting;
-  logic            wait_crowded;
+  logic            record_waiting;
   logic [9:0]      created_total;
   logic [9:0]      records_accepted;
   logic            bypass_fresh;
@@ -417,8 +416,7 @@ module jtb_tape #(
     .m_patch_tvalid   (m_patch_tvalid),
     .m_patch_tready   (m_patch_tready),
     .hold             (record_hold),
-    .head_waiting     (head_waiting),
-    .wait_crowded     (wait_crowded),
+    .waiting          (record_waiting),
     .created_total    (created_total),
     .records_accepted (records_accepted),
     .stat_record      (stat_record),
@@ -431,9 +429,10 @@ module jtb_tape #(
 
   logic drain_hold;
 
-  // A record whose row is still in the window would wait for the normal drain
-  // while the full record buffer holds the input, so the window is drained
-  // early in that case.
+  // The oldest rows are drained whatever DRAIN_LEVEL says while any record
+  // waits for its tape beat. Records for rows still in the window would
+  // otherwise wait for the document end and pass the single-ported patch
+  // queue twice, which holds the input on documents full of long containers.
   jtb_tape_drain u_drain (
     .clk               (clk),
     .core_rst          (core_rst),
@@ -447,7 +446,7 @@ module jtb_tape #(
     .end_count         (end_count),
     .end_records       (created_total),
     .records_accepted  (records_accepted),
-    .force_drain       ((record_hold & head_waiting) | wait_crowded),
+    .force_drain       (record_waiting),
     .drain_row         (drain_row),
     .accepted_row      (accepted_row),
     .hold              (drain_hold),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module jtb_tape_drain #(
-  parameter int END_DEPTH = 16
+  parameter int END_DEPTH = 64
 ) (
   input  logic              clk,
   input  logic              core_rst,
@@ -50,6 +50,10 @@ module jtb_tape_drain #(
   // ==========================================================================
   // Document ends
   // ==========================================================================
+
+  // After a long document the window can still hold DRAIN_LEVEL rows (64 by
+  // default), and every one-row document that follows needs an entry here
+  // while they drain, so the FIFO is as deep as that level.
 
   logic [END_DEPTH-1:0]       end_fifo_empty;
   logic [END_DEPTH-1:0][8:0]  end_fifo_row;

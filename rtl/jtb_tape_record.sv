@@ -27,8 +27,7 @@ module jtb_tape_record #(
 
   // ---------------------------------------------------------------- status
   output logic             hold,
-  output logic             head_waiting,
-  output logic             wait_crowded,
+  output logic             waiting,
   output logic [9:0]       created_total,
   output logic [9:0]       records_accepted,
   output logic             stat_record,
@@ -228,8 +227,7 @@ module jtb_tape_record #(
   assign queue_read      = !queue_write & (queue_count != '0) & read_credit & !read_blocked;
   assign wait_pop        = queue_read & wait_head_match;
   assign take            = bypass | queue_write;
-  assign head_waiting    = (head_valid & !head_ready & !wait_room) | read_blocked;
-  assign wait_crowded    = (wait_used > (WAIT_BITS + 1)'(WAIT_DEPTH / 2));
+  assign waiting         = (head_valid & !head_ready) | (wait_used != '0);
 
   always_ff @(posedge clk) begin
     if (wait_push) begin

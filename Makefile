@@ -119,9 +119,9 @@ signoff: $(BUILD)/6_final.gds
 model:
 	$(MAKE) -C protocol
 
-PICTURE_DEF ?= $(BUILD)/3_place.def
+PICTURE_DEF ?= $(BUILD)/6_final.def
 picture:
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.25 PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.5 PICTURE_LAYERS="M1 M2 M4" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 clean:

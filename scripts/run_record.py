@@ -28,15 +28,20 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--table", default="runs/runs.csv")
+    parser.add_argument("--stage", choices=STAGES, help="last stage to take; default the last one reached")
+    parser.add_argument("--commit", help="commit of a build made from an exported tree")
     arguments = parser.parse_args()
 
     reached = [stage for stage in STAGES if os.path.exists(os.path.join(arguments.build, "reports", stage + ".metrics"))]
+    if arguments.stage:
+        reached = reached[:reached.index(arguments.stage) + 1] if arguments.stage in reached else []
     if not reached:
         sys.exit(f"{arguments.build}: no stage figures")
     figures = {}
     for stage in reached:
         figures.update(read_metrics(os.path.join(arguments.build, "reports", stage + ".metrics")))
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    commit = arguments.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"],
+                                                capture_output=True, text=True).stdout.strip()
     row = {
         "run": arguments.run,
         "date": datetime.date.today().isoformat(),

@@ -4,7 +4,7 @@
 
 module jtb_tape #(
   parameter int STACK_WINDOW      = 16,
-  parameter int BANK_BUFFER_DEPTH = 6
+  parameter int BANK_BUFFER_DEPTH = 4
 ) (
   input  logic                clk,
   input  logic                core_rst,
@@ -47,7 +47,10 @@ module jtb_tape #(
   output logic [7:0]          stat_latency
 );
 
-  localparam int RECORD_ROWS = STACK_WINDOW / 8 + 2;
+  // One row beyond STACK_WINDOW records takes the closes of consecutive
+  // beats while the head leaves at one a cycle. With two rows the siblings
+  // case of the review run loses 12 cycles.
+  localparam int RECORD_ROWS = STACK_WINDOW / 8 + 1;
 
   logic       consume;
   logic [8:0] fill_row;

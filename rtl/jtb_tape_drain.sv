@@ -56,8 +56,8 @@ module jtb_tape_drain #(
   // while they drain, so the FIFO is as deep as that level.
 
   logic [END_DEPTH-1:0]       end_fifo_empty;
-  logic [END_DEPTH-1:0][8:0]  end_fifo_row;
-  logic [END_DEPTH-1:0][3:0]  end_fifo_count;
+  logic [END_DEPTH-1:0][6:0]  end_fifo_row;
+  logic [END_DEPTH-1:0][2:0]  end_fifo_count;
   logic [END_DEPTH-1:0][9:0]  end_fifo_records;
   logic [END_BITS-1:0]        end_head;
   logic [END_BITS-1:0]        end_tail;
@@ -67,21 +67,22 @@ module jtb_tape_drain #(
 
   logic                       head_valid;
   logic                       head_empty;
-  logic [8:0]                 head_row;
+  logic [6:0]                 head_row;
   logic [3:0]                 head_count;
   logic                       records_done;
 
   assign head_valid   = (end_used != '0);
   assign head_empty   = end_fifo_empty[end_head];
   assign head_row     = end_fifo_row[end_head];
-  assign head_count   = end_fifo_count[end_head];
+  // A full last row is stored as count 0.
+  assign head_count   = {end_fifo_count[end_head] == 3'd0, end_fifo_count[end_head]};
   assign records_done = (records_accepted == end_fifo_records[end_head]);
 
   always_ff @(posedge clk) begin
     if (end_valid) begin
       end_fifo_empty[end_tail]   <= end_empty;
-      end_fifo_row[end_tail]     <= end_row;
-      end_fifo_count[end_tail]   <= end_count;
+      end_fifo_row[end_tail]     <= end_row[6:0];
+      end_fifo_count[end_tail]   <= end_count[2:0];
       end_fifo_records[end_tail] <= end_records;
     end
   end
@@ -139,7 +140,7 @@ module jtb_tape_drain #(
   assign window_rows   = commit_row - drain_row;
   assign row_available = (window_rows != '0);
   assign over_level    = (window_rows > {2'b00, cfg_drain_level});
-  assign row_is_last   = head_valid & !head_empty & (head_row == drain_row);
+  assign row_is_last   = head_valid & !head_empty & (head_row == drain_row[6:0]);
 
   // An empty document has no row, so it leaves as a beat of its own once every
   // row before it has drained and no later row may overtake it.

@@ -4,7 +4,7 @@
 
 module jtb_tape_record #(
   parameter int ROWS       = 3,
-  parameter int WAIT_DEPTH = 32
+  parameter int WAIT_DEPTH = 16
 ) (
   input  logic             clk,
   input  logic             core_rst,

@@ -323,10 +323,12 @@ Least core width                                                235.04
 
 The core width is the larger of this row and the width at an aspect ratio of
 1.9, and the height follows from the area, rounded up to whole groups of 8 rows
-(2.16 um). With the cell area of the plan (7,500 um2 placed) and the macros
-(6,541 um2), the core is about 27,000 um2, so the row sets the width and the
-core is about 235 by 117 um. This is an estimate. The outline is TBD from the
-first synthesis and placement of the full RTL.
+(2.16 um). With the cell area first planned (7,500 um2) the row would have set
+the width at about 235 by 117 um. The full RTL needs far more cells, and in run
+r01 the scan netlist of 12,906.6 um2 gave a core of 275.29 by 146.88 um (die
+279.61 by 151.20 um), where the aspect ratio sets the width. Placement grew the
+cell area by 10.5%, close to the assumed 10%. The outline is fixed at RTL
+freeze, and it will move with the cell count until then.
 
 5.2 Regions
 -------------------------------------------------------------------------------
@@ -418,6 +420,13 @@ hold uncertainty, so that the ECO does not have to touch the SRAM inputs. The
 HB delay cells are released for this, and one HB1 cell on each input takes 80
 um2, about 1% of the cell area.
 
+In run r01 the tree builder placed the core tree between 338.2 and 357.0 ps at
+SS with 18.8 ps of skew, and after extraction the mean clock arrival at SS is
+336.7 ps. With derates the latest SRAM clock pin is reached at 387 ps, so the
+insertion is over the 350 ps target at its latest pins. This is an open miss,
+and the trials so far are in run record r03. Hold repair in that run put a
+delay cell on 1,314 SRAM inputs.
+
 7 Power grid and IR drop
 ===============================================================================
 
@@ -459,31 +468,36 @@ grid must keep its own drop to those pins within what the chip leaves for it.
 8 Budgets
 ===============================================================================
 
-The first figures are estimates. They are replaced by the first synthesis and
-placement runs, which are recorded in ``runs/``.
+The budgets and the figures of run r01 (commit 46eee0f, recorded in ``runs/``)
+are given below. The run figures come from the flow's own timing, not from
+sign-off.
 
-=======================  ====================================  =================
-Item                     Budget                                Measured
-=======================  ====================================  =================
-Cells                    about 50,000 placed                   TBD (first
-                                                               placement)
-Standard-cell area       about 7,500 um2 after scan, tree and  TBD
-                         repair
-Core area                (cells, taps and macros) / 0.52       TBD
-Setup at SS              1,176 ps less 35 ps uncertainty and   TBD
-                         5% derates, placed paths within
+=======================  ===============================  =======================
+Item                     Budget                           Run r01
+=======================  ===============================  =======================
+Cells, placed            about 50,000                     92,749 placed, 109,745
+                                                          routed
+Standard-cell area       about 7,500 um2 after scan,      15,505 um2 routed
+                         tree and repair
+Core area                (cells, taps and macros) / 0.52  40,434 um2 at 51.9%
+                                                          placed
+Setup at SS              met with 35 ps uncertainty and   +86 ps placed, +39 ps
+                         5% derates, placed paths within  routed
                          59 ps before routing
-SLVT cells               at most 32% of cells, LVT for flops   TBD
-                         and the clock tree
-Hold buffers             under 10% of cell area, SRAM inputs   TBD
-                         included
-=======================  ====================================  =================
+SLVT cells               at most 32% of cells, LVT for    0%
+                         flops and the clock tree
+Hold buffers             under 10% of cell area, SRAM     6.3% (14,216 buffers
+                         inputs included                  and 1,314 SRAM input
+                                                          cells)
+=======================  ===============================  =======================
 
-Port buffers (about 1,250), the clock tree (about 500), SRAM hold cells (1,372)
-and timing repair take a netlist of 50,000 cells to between 55,000 and 60,000
-placed cells (*Honesty-JTB Design Review*, DR-10). The growth is measured at
-the first placement, and ``STACK_WINDOW`` is chosen so that the placed count
-comes nearest to the target.
+The first plan expected port buffers (about 1,250), the clock tree (about 500),
+SRAM hold cells and timing repair to take a netlist of 50,000 cells to between
+55,000 and 60,000 placed cells (*Honesty-JTB Design Review*, DR-10). The
+netlist itself came out at 73,517 cells, and placement took it to 92,749.
+``STACK_WINDOW`` already stands at its least value of 16, so the cell count is
+not met and is an open miss. Most of the hold buffers sit on the scan paths
+from QN to SI.
 
 9 Sizes and margins
 ===============================================================================
@@ -620,10 +634,12 @@ needed a refill, so the refill row of the table is derived and not measured.
 Stepping B takes a hold uncertainty of 10 ps and a transition limit of 100 ps.
 The ECO is a script on the signed-off A database with no RTL change. The clock
 tree, the macros and the pins stay as they are. At most 3% of the instances may
-be added, resized or moved, which is about 1,650 to 1,800 at the placed count
-of section 8. The B netlist must be proved equivalent to the A netlist, setup
-must stay met, and B has its own sign-off configuration with the same limits
-and a frozen table.
+be added, resized or moved, which is about 3,300 at the routed count of run
+r01. The B netlist must be proved equivalent to the A netlist, setup must stay
+met, and B has its own sign-off configuration with the same limits and a frozen
+table. In run r01 the worst hold slack after routing was +7.1 ps with the A
+uncertainty, so most hold paths already carry the 5 ps that B adds, although
+that figure is not yet from sign-off.
 
 10.2 Hold repair by setup budget
 -------------------------------------------------------------------------------

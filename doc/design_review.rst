@@ -11,8 +11,8 @@ cases R2-1 to R2-5, which changed the tape window, the port constraints and the
 resets. Each row below gives the failing case, its severity, the fix in the
 design or the reason for none, and the test or run that covers it. Bench runs
 are named as the testbench selects them, and a part is one case inside a run.
-A check marked planned does not exist yet. The results of the named runs on
-the integrated RTL are TBD.
+A check marked planned does not exist yet. The results of the bench runs are
+given in section 2.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ the integrated RTL are TBD.
        8-record buffer and a queue that takes a write every other cycle,
        costing about 14 stall cycles.
      - Medium
-     - The record buffer holds the records of ``STACK_WINDOW``/8 + 2 beats, 32
+     - The record buffer holds the records of ``STACK_WINDOW``/8 + 1 beats, 24
        records at a window of 16, and passes one a cycle. Queue writes take the
        port before reads (*Honesty-JTB Specification and Plan*, section 9.4).
      - Bench run ``review``, part "DR-2 sixteen opens around 1,100 numbers",
@@ -191,3 +191,35 @@ the integrated RTL are TBD.
        loaded (CONFIG_LOADED). The same holds after a register reset.
      - Bench run ``resets``: the input checked closed after a core reset with
        ENABLE written 0, and in each cycle of a configuration transfer.
+
+2 Results
+===============================================================================
+
+All seven bench runs were run in the simulator at commit 0169b57 and printed
+``BENCH PASS``: ``workload``, ``review``, ``pressure`` with seeds 1 and 2,
+``errors``, ``registers`` and ``resets``. The workload printed
+``indexes_per_cycle`` 8.000 and ``patch_latency_max`` 7. The parts of the
+``review`` run that measure a rate are given below. The input counts as
+stalled in a cycle in which a beat is offered and not taken.
+
+==============================================  ========  ========  =====  =======
+Part                                            Indexes   Cycles    Rate   Stalled
+==============================================  ========  ========  =====  =======
+DR-1 sixteen opens then sixteen closes          1,280     160       8.00   0
+DR-1 siblings of eight inside seven             1,824     228       8.00   0
+16/16 then one-row documents (R2-2)             2,432     304       8.00   0
+DR-2 sixteen opens around 1,100 numbers         2,231     279       8.00   0
+DR-4 short documents within link capacity       2,230     467       4.78   0
+Short documents dense in scalars                1,098     235       4.67   16
+DR-3 drained targets on an empty queue          8,500     1,067     7.97   1
+DR-7 spill then refill at the window size       736       122       6.03   24
+==============================================  ========  ========  =====  =======
+
+The short documents run below 8 because each costs a partial beat and, when
+dense in scalars, last transfers on the links. The DR-7 part stalls for its
+refills. Sign-off has not run the bench, and no check of this section has run
+on a netlist. At commit 594f628 the same ``review`` run had failed three parts
+(DR-1 siblings at 6.8 indexes a cycle, 16/16 then one-row documents at 6.1, and
+short documents within link capacity with 45 stalled cycles). The early drain
+for any waiting record and a deeper list of ended documents cleared them.
+

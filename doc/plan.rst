@@ -149,28 +149,27 @@ row drain while its completion still waits in a buffer.
 2.5 Record path, back-pressure and descriptor links
 -------------------------------------------------------------------------------
 
-Records enter a record buffer of ``STACK_WINDOW``/8 + 2 rows, each row holding
+Records enter a record buffer of ``STACK_WINDOW``/8 + 1 rows, each row holding
 the records of one consumed beat. The buffer feeds a patch queue of two 256x64
 macros, which hold the low and high halves of a record at one address, and
 passes one record a cycle. The macros are single-ported, and writes take the
 port before reads. When the queue is empty and the target beat of the head
 record has been accepted, the record bypasses the macros into the ``m_patch``
 output register. A record whose target beat is still in the window enters the
-queue as well. Its queue address then waits in a list of 32, and the queue is
+queue as well. Its queue address then waits in a list of 16, and the queue is
 not read past it until the target beat has been accepted (order rule 1).
 
-The oldest rows are drained early, whatever ``DRAIN_LEVEL`` says, while the
-record at the head of the buffer waits for a row that has not drained and the
-buffer holds the input, or while more than 16 records wait for their rows.
-Without this, a record held by order rule 1 inside a document that has not
-ended, with the window at or below ``DRAIN_LEVEL``, stops the block. The
-protocol model shows this loop on the rules without the early drain (*Tape
-Window Protocol Models*, section 5.2).
+The oldest rows are drained early, whatever ``DRAIN_LEVEL`` says, while any
+record waits for its tape beat. Without this, a record held by order rule 1
+inside a document that has not ended, with the window at or below
+``DRAIN_LEVEL``, stops the block. The protocol model shows this loop on the
+rules without the early drain (*Tape Window Protocol Models*, section 5.2).
 
 The front end is held, and no token moves, while every record buffer row is in
-use, while the window holds 124 rows or more, or while a descriptor queue
-cannot take a full beat. The hold is a flop set from back-end state, because it
-fans out to the whole front end.
+use, while the window holds 124 rows or more, while more than 61 of the 64
+places for ended documents are taken, or while a descriptor queue cannot take a
+full beat. The hold is a flop set from back-end state, because it fans out to
+the whole front end.
 
 Strings and numbers are paired in tape order and the pairs alternate between
 the two links, each link with a queue of its own. On valid JSON at most 4
@@ -550,20 +549,21 @@ completion a document, and its row drains at the document end, so one place
 suffices. Inside a long document rows stay until the window holds more than
 ``DRAIN_LEVEL`` rows, and the need grows with ``DRAIN_LEVEL``.
 
-``BANK_BUFFER_DEPTH`` is 6, raised from the 4 first planned because the need
-grows with ``DRAIN_LEVEL``. Whether 6 places hold the second failing case of
-DR-1 at 8 indexes a cycle is TBD from the ``review`` bench run.
+``BANK_BUFFER_DEPTH`` is 4. A completion that finds its buffer full becomes a
+record, and the early drain of section 2.5 then takes its row out at once, so a
+full buffer costs a record and an early drain rather than a stall. Going from 6
+places to 4 saved 2,774 cells at synthesis. At 4 places both failing cases of
+DR-1 run at 8.0 indexes a cycle (*Honesty-JTB Design Review*, section 2).
 
 9.4 Record buffer
 -------------------------------------------------------------------------------
 
 The closes of all window levels can arrive within two beats when their starts
 have drained (*Honesty-JTB Design Review*, DR-2). The record buffer holds
-``STACK_WINDOW``/8 rows for those two beats, one row for the beat that is
-consumed in the cycle the hold is raised, and one more row for bursts from
-completion buffers that overflow inside long nested documents, 4 rows of 8
-records in all. Rows free in order as their records leave at one a cycle, so
-the 16 records of DR-2 occupy two rows and the input is not held.
+``STACK_WINDOW``/8 rows for those two beats and one row more for the beat that
+is consumed in the cycle the hold is raised, 3 rows of 8 records in all. Rows
+free in order as their records leave at one a cycle, so the 16 records of DR-2
+occupy two rows, leave the third free, and do not hold the input.
 
 9.5 Descriptor queues
 -------------------------------------------------------------------------------
@@ -638,8 +638,8 @@ be added, resized or moved, which is about 3,300 at the routed count of run
 r01. The B netlist must be proved equivalent to the A netlist, setup must stay
 met, and B has its own sign-off configuration with the same limits and a frozen
 table. In run r01 the worst hold slack after routing was +7.1 ps with the A
-uncertainty, so most hold paths already carry the 5 ps that B adds, although
-that figure is not yet from sign-off.
+uncertainty, so at that reading no hold path would miss with the 5 ps that B
+adds, although the figure is not from sign-off.
 
 10.2 Hold repair by setup budget
 -------------------------------------------------------------------------------

@@ -78,29 +78,38 @@ module jtb_tape #(
   logic [7:0]       to_buffer;
   logic [7:0]       to_record;
   logic [8:0]       window_age;
+  logic [8:0]       row_after;
+  logic [8:0]       row_before;
+  logic [8:0]       row_before_2;
 
-  assign window_age = fill_row - drain_row;
+  // Rows near the fill row are compared for equality with the start row, so
+  // only the window test waits for a subtraction.
+  assign window_age   = fill_row - drain_row;
+  assign row_after    = fill_row + 9'd1;
+  assign row_before   = fill_row - 9'd1;
+  assign row_before_2 = fill_row - 9'd2;
 
   for (genvar i = 0; i < 8; i++) begin : g_classify
     logic [28:0] distance;
-    logic        close_in_next;
+    logic [8:0]  start_row;
+    logic        near;
 
-    assign distance      = ev_lane_slot[i][31:3] - ev_patch_slot[i][31:3];
-    assign patch_far[i]  = |distance[28:8];
-    assign close_in_next = ev_lane_slot[i][3] ^ fill_row[0];
+    assign distance     = ev_lane_slot[i][31:3] - ev_patch_slot[i][31:3];
+    assign patch_far[i] = |distance[28:8];
+    assign start_row    = ev_patch_slot[i][11:3];
+    assign near         = ev_patch_valid[i] & !patch_far[i];
 
-    // Age is the target row counted back from the fill row, so 9'h1FF is the
+    // Age is the start row counted back from the fill row, so 9'h1FF is the
     // row after it.
-    assign patch_age[i] = {1'b0, distance[7:0]} - {8'd0, close_in_next};
+    assign patch_age[i] = fill_row - start_row;
 
-    assign to_stage[i]  = ev_patch_valid[i] & !patch_far[i]
-                        & ((patch_age[i] == 9'h1FF) | (patch_age[i] == 9'd0)
-                           | ((patch_age[i] == 9'd1) & (closed_count == 2'd2)));
-    assign to_commit[i] = ev_patch_valid[i] & !patch_far[i]
-                        & (((patch_age[i] == 9'd1) & (closed_count == 2'd1))
-                           | ((patch_age[i] == 9'd2) & (closed_count == 2'd2)));
-    assign in_window[i] = ev_patch_valid[i] & !to_stage[i] & !to_commit[i] & !patch_far[i]
-                        & (patch_age[i] <= window_age);
+    assign to_stage[i]  = near
+                        & ((start_row == row_after) | (start_row == fill_row)
+                           | ((start_row == row_before) & (closed_count == 2'd2)));
+    assign to_commit[i] = near
+                        & (((start_row == row_before) & (closed_count == 2'd1))
+                           | ((start_row == row_before_2) & (closed_count == 2'd2)));
+    assign in_window[i] = near & !to_stage[i] & !to_commit[i] & (patch_age[i] <= window_age);
 
     a_start_before_close : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       (ev_valid & ev_patch_valid[i]) |-> !distance[28]);
@@ -115,6 +124,7 @@ module jtb_tape #(
   logic [7:0][7:0]  port_grant;
   logic [7:0]       buffer_full;
   logic [7:0]       commit_patch_write;
+  logic [7:0]       insert_beat;
   logic [7:0]       insert_valid;
   logic [7:0][6:0]  insert_row;
   logic [7:0][63:0] port_word;
@@ -147,10 +157,12 @@ module jtb_tape #(
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
+      insert_beat[j]  = 1'b0;
       insert_valid[j] = 1'b0;
       insert_row[j]   = '0;
       port_word[j]    = '0;
       for (int i = 0; i < 8; i++) begin
+        insert_beat[j]  = insert_beat[j] | (consume & ev_patch_valid[i] & (ev_patch_slot[i][2:0] == 3'(j)));
         insert_valid[j] = insert_valid[j] | (consume & port_grant[i][j] & !to_commit[i]);
         insert_row[j]   = insert_row[j] | (ev_patch_slot[i][9:3] & {7{port_grant[i][j]}});
         port_word[j]    = port_word[j] | (ev_patch_word[i] & {64{port_grant[i][j]}});
@@ -363,6 +375,7 @@ module jtb_tape #(
       .clk          (clk),
       .core_rst     (core_rst),
       .scan_en      (scan_en),
+      .insert_beat  (insert_beat[j]),
       .insert_valid (insert_valid[j]),
       .insert_fresh (clean),
       .insert_row   (insert_row[j]),
@@ -407,6 +420,7 @@ module jtb_tape #(
     .clk              (clk),
     .core_rst         (core_rst),
     .scan_en          (scan_en),
+    .write_beat       (consume & |ev_patch_valid),
     .write_mask       (to_record & {8{consume}}),
     .write_fresh      (clean),
     .write_doc        (ev_doc_number),

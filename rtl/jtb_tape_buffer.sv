@@ -10,6 +10,7 @@ module jtb_tape_buffer #(
   input  logic        scan_en,
 
   // ---------------------------------------------------------------- insert
+  input  logic        insert_beat,
   input  logic        insert_valid,
   input  logic        insert_fresh,
   input  logic [6:0]  insert_row,
@@ -39,6 +40,7 @@ module jtb_tape_buffer #(
   logic [DEPTH-1:0][6:0]  entry_row;
   logic [DEPTH-1:0][63:0] entry_word;
 
+  logic [DEPTH-1:0]       free_slot;
   logic [DEPTH-1:0]       insert_slot;
   logic [DEPTH-1:0]       take_slot;
   logic [DEPTH-1:0]       hit_slot;
@@ -46,14 +48,16 @@ module jtb_tape_buffer #(
 
   // ---------------------------------------------------------------- lowest free slot and lowest entry
   always_comb begin
-    insert_slot = '0;
+    free_slot = '0;
     for (int k = DEPTH - 1; k >= 0; k--) begin
       if (!entry_valid[k]) begin
-        insert_slot    = '0;
-        insert_slot[k] = insert_valid;
+        free_slot    = '0;
+        free_slot[k] = 1'b1;
       end
     end
   end
+
+  assign insert_slot = free_slot & {DEPTH{insert_valid}};
 
   always_comb begin
     take_slot = '0;
@@ -114,9 +118,11 @@ module jtb_tape_buffer #(
     logic [6:0]  stored_row;
     logic [63:0] stored_word;
 
+    // The free slot is clocked for every beat with a close in this bank, to
+    // keep the port grant off the gate enable. Only insert_slot marks it valid.
     jtb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (insert_slot[k]),
+      .enable      (insert_beat & free_slot[k]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );

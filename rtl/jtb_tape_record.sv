@@ -11,6 +11,7 @@ module jtb_tape_record #(
   input  logic             scan_en,
 
   // ---------------------------------------------------------------- records of the consumed beat
+  input  logic             write_beat,
   input  logic [7:0]       write_mask,
   input  logic             write_fresh,
   input  logic [15:0]      write_doc,
@@ -85,9 +86,13 @@ module jtb_tape_record #(
 
     assign row_write = write & (write_row == ROW_BITS'(r));
 
+    // The row clock opens for every consumed beat with a close, a superset of
+    // the beats with records, to keep the lane classification off the gate
+    // enable. The row at write_row is free then, because the buffer holds the
+    // input when full.
     jtb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (row_write),
+      .enable      (write_beat & (write_row == ROW_BITS'(r))),
       .test_enable (scan_en),
       .gated_clk   (row_clock)
     );
@@ -227,7 +232,6 @@ module jtb_tape_record #(
   assign queue_read      = !queue_write & (queue_count != '0) & read_credit & !read_blocked;
   assign wait_pop        = queue_read & wait_head_match;
   assign take            = bypass | queue_write;
-  assign waiting         = (head_valid & !head_ready) | (wait_used != '0);
 
   always_ff @(posedge clk) begin
     if (wait_push) begin
@@ -246,15 +250,23 @@ module jtb_tape_record #(
     end
   end
 
+  // The drain sees waiting records one cycle late, which keeps the record
+  // head mux off the drain decision.
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      waiting   <= 1'b0;
       wait_head <= '0;
       wait_tail <= '0;
       wait_used <= '0;
     end else begin
+      waiting   <= (head_valid & !head_ready) | (wait_used != '0);
       wait_head <= wait_head + WAIT_BITS'(wait_pop);
       wait_tail <= wait_tail + WAIT_BITS'(wait_push);
-      wait_used <= wait_used + (WAIT_BITS + 1)'(wait_push) - (WAIT_BITS + 1)'(wait_pop);
+      if (wait_push) begin
+        wait_used <= wait_used + (WAIT_BITS + 1)'(1);
+      end else if (wait_pop) begin
+        wait_used <= wait_used - (WAIT_BITS + 1)'(1);
+      end
     end
   end
 
@@ -267,7 +279,12 @@ module jtb_tape_record #(
       port_write          <= 1'b0;
       read_returned       <= 1'b0;
     end else begin
-      queue_count         <= queue_count + {8'd0, queue_write} - {8'd0, queue_read};
+      // Reads wait for a cycle without a write, so the counts step by one.
+      if (queue_write) begin
+        queue_count <= queue_count + 9'd1;
+      end else if (queue_read) begin
+        queue_count <= queue_count - 9'd1;
+      end
       queue_write_pointer <= queue_write_pointer + {7'd0, queue_write};
       queue_read_pointer  <= queue_read_pointer + {7'd0, queue_read};
       port_enable         <= queue_write | queue_read;
@@ -411,6 +428,9 @@ module jtb_tape_record #(
 
   a_row_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     write |-> (used != COUNT_BITS'(ROWS)));
+
+  a_beat_row_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    write_beat |-> (used != COUNT_BITS'(ROWS)));
 
   a_skid_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     p_push |-> !p_sr_valid);

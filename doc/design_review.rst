@@ -24,8 +24,8 @@ given in section 2.
      - Fix
      - Covered by
    * - DR-1
-     - Documents of 16 ``[`` then 16 ``]``, back to back. Every beat fills a
-       row, so every tape bank write port commits a row each cycle and the
+     - Documents of 16 ``[`` then 16 ``]``, back to back. Each beat fills a
+       row. All tape bank write ports then commit a row each cycle, and the
        patches of committed rows find no free cycle, giving 6.4 indexes a
        cycle. Repeats of 7 opens, three siblings of 8 opens and 8 closes, and 7
        closes, inside an array, give 7.5.
@@ -68,16 +68,16 @@ given in section 2.
        critical path. The throughput target applies inside a document. Short
        documents dense in scalars are also held by the last transfers on the
        links (*Honesty-JTB Specification and Plan*, section 2.5).
-     - Bench run ``review``, parts "DR-4 short documents within link
-       capacity", at most one partial beat per document, and "short documents
-       dense in scalars".
+     - Bench run ``review``, parts "DR-4 short documents within link capacity",
+       at most one partial beat per document, and "short documents dense in
+       scalars".
    * - DR-5
      - Two configuration writes leave the toggle at its reset value. A core
        reset alone clears the copy and the seen toggle, so nothing reloads and
        the core runs on defaults while ``CTRL`` reads back the written value.
      - High
      - After its reset the core requests a fresh copy until it has loaded one.
-       After its own reset the register side sends one update.
+       After a reset of the register side it sends one update.
      - Bench run ``resets``: one and two writes before a core reset, a register
        reset alone, and a write while the core is in reset.
    * - DR-6
@@ -141,19 +141,19 @@ given in section 2.
        side finds the word of two laps before, whose one-bit lap flag matches,
        and sends a stale entry as completed.
      - High
-     - Every commit writes the whole row, with placeholders for open starts, so
-       every slot is rewritten in every lap and no lap flag is kept.
+     - Each commit writes the whole row, with placeholders for open starts.
+       Each slot is then rewritten in each lap, and no lap flag is kept.
      - Bench run ``review``, part "three laps of one slot, open while drained".
        Tape message model.
    * - R2-2
      - Blocked drain. A document of 16 opens and 16 closes followed by one-beat
-       documents ``[[[[]]]]`` for hundreds of beats. Every beat commits a full
+       documents ``[[[[]]]]`` for hundreds of beats. Each beat commits a full
        row, so a completion in a bank buffer finds no free write cycle, and the
-       rule that a row waits for its buffered completion stops every drain
-       until the window fills and holds the input.
+       rule that a row waits for its buffered completion stops all drains until
+       the window fills and holds the input.
      - High
      - A buffered completion is merged into its row on the read side when the
-       row drains, so a row never waits for one.
+       row drains, and a row does not wait for one.
      - Bench run ``review``, part "16/16 then one-row documents", at 8.0
        indexes a cycle. Stack pipeline model.
    * - R2-3

@@ -44,9 +44,9 @@ domain runs.
 ===============================================================================
 
 The external delays below are taken from the mean clock arrival at the
-registers of the block, at every corner. The neighbours must balance their own
+registers of the block, at every corner. The neighbours must balance their
 trees to the same insertion delay, so that a budget read at their registers is
-the one given here. The minimum external delay is 0 on every port, and the
+the one given here. The minimum external delay is 0 on all ports, and the
 reverse handshake signals take the budget of their interface.
 
 ==================  ======  ==============  =======================  ========
@@ -60,9 +60,9 @@ Interface           Edge    External (ps)   Driver assumed           Load
 ``reg_``            south   5,000           ``BUFx4_ASAP7_75t_R``    5 fF
 ==================  ======  ==============  =======================  ========
 
-Clock, reset and scan ports assume the same driver and 5 fF. In scan shift
-every port assumes 10 fF. Every data and handshake output leaves a flop next to
-its pin, and every input enters a flop next to its pin.
+Clock, reset and scan ports assume the same driver and 5 fF. In scan shift all
+ports assume 10 fF. Each data and handshake output leaves a flop next to its
+pin, and each input enters a flop next to its pin.
 
 4 Rules for DMA
 ===============================================================================
@@ -98,7 +98,7 @@ core or must discard the open document when ``CORE_IN_RESET`` is seen.
 
 The converters restore scalar order from the two links as follows.
 
-* In every document, pair *p* of scalars is carried on link *p* mod 2, link 0
+* In each document, pair *p* of scalars is carried on link *p* mod 2, link 0
   first. Taking transfers alternately from link 0 and link 1 gives the scalars
   in tape order.
 * ``keep`` = 11 marks two offsets, 01 one offset at [31:0], and 00 none.
@@ -122,7 +122,7 @@ two 256x64 patch-queue macros and 2.5 mW for each of the sixteen 128x64 banks,
 run at sign-off.
 
 The static IR drop is limited to 3% of the supply on each rail. The block
-figure is measured from its own pins (TBD from sign-off). Drops add down the
+figure is measured from the block pins (TBD from sign-off). Drops add down the
 hierarchy, so the chip grid must keep its drop to these pins within the part of
 the limit that remains after the block figure.
 

@@ -8,14 +8,14 @@ Honesty-JTB Interface Specification
 The tape builder takes structural indexes on a 288-bit AXI4-Stream and sends
 the tape on a 512-bit AXI4-Stream, patch records on a 128-bit AXI4-Stream and
 string and number offsets on two 64-bit valid and ready links. A request and
-acknowledge register port in its own clock domain carries configuration, status
-and counters. Every port of an interface starts with its prefix.
+acknowledge register port in a separate clock domain carries configuration,
+status and counters. The ports of an interface share its prefix.
 
 Handshakes follow AXI4-Stream. A transfer takes place at a rising edge of
 ``clk`` at which valid and ready are both 1. A valid output, once raised, stays
 raised with its payload unchanged until the transfer, except when the core
-reset withdraws it (section 8). Every data and handshake output is driven
-directly by a flop.
+reset withdraws it (section 8). Data and handshake outputs are driven directly
+by flops.
 
 2 Ports
 ===============================================================================
@@ -147,7 +147,7 @@ input is open (``CORE_STATUS.INPUT_OPEN``).
 
 The depth of a token is the number of containers that enclose it. An open at
 depth *d* creates stack entry *d*, its matching close also has depth *d*, and
-the tokens inside have depth *d*\ +1. The running depth starts at 0 in every
+the tokens inside have depth *d*\ +1. The running depth starts at 0 in each
 document. It rises by one after an open and falls by one before a close. A
 close at depth 0 is an underflow, pops nothing and leaves the depth at 0. Opens
 at depth 1,024 or more raise the overflow error. Nesting deeper than 4,095 is
@@ -242,7 +242,7 @@ the commas directly inside plus one, or 0 when empty). It saturates at 2\
 
 A beat carries a row of 8 entries. Entry *k* of beat *b* of a document lies at
 ``m_tape_tdata`` [64\ *k*\ +63:64\ *k*], holds tape index 8\ *b*\ +\ *k* and is
-valid when ``m_tape_tkeep`` bytes 8\ *k* to 8\ *k*\ +7 are set. Every document
+valid when ``m_tape_tkeep`` bytes 8\ *k* to 8\ *k*\ +7 are set. Each document
 starts on a new beat. Its last beat has ``m_tape_tlast`` set and
 ``m_tape_tkeep`` marking entries 0 to *n*\ -1 of that beat, all 64 bytes when
 the entry count is a multiple of 8. Every other beat has all 64 bytes kept. A
@@ -281,13 +281,13 @@ Records obey three order rules.
 
 Strings and numbers are the scalars. Within a document, scalars are grouped in
 tape order into pairs (*s*\ 0, *s*\ 1), (*s*\ 2, *s*\ 3) and so on. Pair *p*
-goes to link *p* mod 2, with link 0 first in every document, as a transfer with
+goes to link *p* mod 2, with link 0 first in each document, as a transfer with
 the first offset at [31:0], the second at [63:32], keep = 11 and last = 0.
 
 At the end of the document, the link that would carry the next pair sends a
 last transfer, holding the leftover scalar (keep = 01, offset at [31:0]) or
 nothing (keep = 00). The other link sends a last transfer with keep = 00. Each
-link thus sends one transfer with last = 1 for every document, and a document
+link thus sends one transfer with last = 1 for each document, and a document
 without scalars is still marked on both links. Data bits that keep marks
 invalid are not specified.
 
@@ -407,11 +407,11 @@ and its limit is 10 cycles. The *Honesty-JTB Specification and Plan*, section
 
 ``CTRL`` lives in the ``reg_clk`` domain, and the core works from a copy of
 ENABLE and DRAIN_LEVEL. The register side sends an update after each ``CTRL``
-write, after its own reset and when the core requests one. It sends a new
-update only after the previous one was acknowledged. After the core reset the
-core requests a copy until it has loaded one, so the copy never depends on the
-number of writes before the reset. ``CONFIG_PENDING`` is 1 from a ``CTRL``
-write until the core has taken the update that carries it.
+write, after a reset of the register side and when the core requests one. It
+sends a new update only after the previous one was acknowledged. After the core
+reset the core requests a copy until it has loaded one, and the copy does not
+depend on the number of writes before the reset. ``CONFIG_PENDING`` is 1 from a
+``CTRL`` write until the core has taken the update that carries it.
 
 8 Resets
 ===============================================================================
@@ -429,11 +429,11 @@ may be low at the same time. The *Honesty-JTB Specification and Plan*, section
 -------------------------------------------------------------------------------
 
 The core reset takes effect within four ``clk`` cycles after ``rst_n`` falls,
-and transfers may still complete in those cycles. From then on every core
-register, queue, window and counter is cleared, and anything in flight is lost,
-including a document that was partly sent. After the reset the core requests a
-fresh configuration copy, and the input stays closed until it is loaded. The
-register side keeps running.
+and transfers may still complete in those cycles. From then on all core
+registers, queues, the window and the counters are cleared, and anything in
+flight is lost, including a document that was partly sent. After the reset the
+core requests a fresh configuration copy, and the input stays closed until it
+is loaded. The register side keeps running.
 
 8.3 Register reset alone
 -------------------------------------------------------------------------------
@@ -536,8 +536,7 @@ DRAIN_LEVEL changed during traffic     Takes effect when loaded. It changes only
 Tape beats and patch records           Both streams run at the same time. Order
                                        rules 1 to 3 of section 5 hold, and any
                                        other order between them is free.
-Records of two documents               In order of their closes, so every record
-                                       of a document precedes those of the next.
+Records of two documents               In order of their closes. All records of a document precede those of the next.
 Link 0 and link 1                      Order between the links is free, within a
                                        document and across documents. Each link
                                        keeps document and pair order.

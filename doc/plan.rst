@@ -34,9 +34,9 @@ Running depth                          updated every cycle from its last value
 Patch latency, uncontended             at most 10 cycles (section 9.7)
 =====================================  ==========================================
 
-A document always starts on a new input beat and a new tape beat, so a document
-costs at most one partial beat at each end. The throughput target applies to
-traffic inside a document.
+A document always starts on a new input beat and a new tape beat, and it
+therefore costs at most one partial beat at each end. The throughput target
+applies to traffic inside a document.
 
 2 Units and pipeline
 ===============================================================================
@@ -102,10 +102,10 @@ mod 8 at row *d* div 8.
 A beat whose deepest open would pass the window top spills the outermost levels
 (up to 8, one to each bank) in the same cycle, without a stall. A beat whose
 shallowest close would fall below the window bottom stalls the front end for
-one cycle while up to 8 levels are read from the 8 banks at once. The read is
-issued one cycle ahead, so the refill costs one cycle. A beat never needs both.
+one cycle while up to 8 levels are read from the 8 banks at once. Because the
+read is issued one cycle ahead, the refill costs one cycle. No beat needs both.
 
-The window is emptied at each document start. Bank words are never cleared,
+The window is emptied at each document start. Bank words are not cleared,
 because a bank word is read only after it was spilled in the same document.
 Opens at depth 1,024 or more raise the overflow error and are not stored, while
 the running depth keeps counting. Nesting beyond 4,095 levels is outside the
@@ -132,8 +132,7 @@ goes.
   to the record path as a patch record.
 * Rows drain in order through one output register. The oldest committed row
   drains when its document has ended, when the window holds more than
-  ``DRAIN_LEVEL`` rows, or early for waiting records (section 2.5). A drain
-  reads all 8 banks at once, so the read side needs no crossbar.
+  ``DRAIN_LEVEL`` rows, or early for waiting records (section 2.5). A drain reads all 8 banks at once, and the read side needs no crossbar.
 
 The window is not written once per slot. A write-once scheme leaves an open
 start out of its row commit and writes the completed entry later in the bank
@@ -143,8 +142,8 @@ flag repeats every second lap, so a slot skipped in two laps in a row reads the
 word of two laps before as valid. The freed write cycle also lies in the past,
 so under full rows the completion finds no free cycle and its row cannot drain
 (*Honesty-JTB Design Review*, R2-1 and R2-2). Writing the whole row with
-placeholders rewrites every slot in every lap, and the read-side merge lets a
-row drain while its completion still waits in a buffer.
+placeholders rewrites each slot in each lap, and the read-side merge lets a row
+drain while its completion still waits in a buffer.
 
 2.5 Record path, back-pressure and descriptor links
 -------------------------------------------------------------------------------
@@ -165,21 +164,21 @@ inside a document that has not ended, with the window at or below
 ``DRAIN_LEVEL``, stops the block. The protocol model shows this loop on the
 rules without the early drain (*Tape Window Protocol Models*, section 5.2).
 
-The front end is held, and no token moves, while every record buffer row is in
+The front end is held, and no token moves, while all record buffer rows are in
 use, while the window holds 124 rows or more, while more than 61 of the 64
 places for ended documents are taken, or while a descriptor queue cannot take a
 full beat. The hold is a flop set from back-end state, because it fans out to
 the whole front end.
 
 Strings and numbers are paired in tape order and the pairs alternate between
-the two links, each link with a queue of its own. On valid JSON at most 4
-scalars arrive in a beat, and the two links carry 4 a cycle, so inside a
-document they do not limit throughput. Each document end adds a last transfer
-on each link. A link then carries up to *P*/2 + 1 transfers, rounded up, for a
-document of *P* pairs, and a document of *B* beats is held by the links only
-when it has more than 4\ *B* - 3 scalars. One-beat documents with two or more
-scalars therefore run below 8 indexes a cycle, which the throughput target of
-section 1 does not cover.
+the two links, each link with a separate queue. On valid JSON at most 4 scalars
+arrive in a beat, and the two links carry 4 a cycle, so inside a document they
+do not limit throughput. Each document end adds a last transfer on each link. A
+link then carries up to *P*/2 + 1 transfers, rounded up, for a document of *P*
+pairs, and a document of *B* beats is held by the links only when it has more
+than 4\ *B* - 3 scalars. One-beat documents with two or more scalars therefore
+run below 8 indexes a cycle, which the throughput target of section 1 does not
+cover.
 
 3 Memories
 ===============================================================================
@@ -195,13 +194,13 @@ Patch queue  2      ``fakeram_256x64``      16.72 x 42.00   1 read-write
 ===========  =====  ======================  ==============  ===================
 
 The macros cover 6,541 um2. Their signal pins lie on M4 along one vertical
-edge. The tape banks write whole entries, so their write mask is tied high. The
-kit ships no usable behavioural model of these macros, so the project keeps its
-own models in ``macros/``. The models register read data at the clock edge of a
-read and hold it otherwise, and the single-port macros read before they write.
-The Liberty views give 218 ps clock to output and 50 ps setup and hold on the
-inputs, and they are typical views only, so the macros are timed with a 10%
-derate and figures that rest on them are estimates.
+edge. The tape banks write whole entries, and their write mask is tied high.
+The kit ships no usable behavioural model of these macros, and the project
+keeps models of its making in ``macros/``. The models register read data at the
+clock edge of a read and hold it otherwise, and the single-port macros read
+before they write. The Liberty views give 218 ps clock to output and 50 ps
+setup and hold on the inputs, and because they are typical views only, the
+macros are timed with a 10% derate and figures that rest on them are estimates.
 
 4 Clocks, resets and modes
 ===============================================================================
@@ -251,10 +250,10 @@ Register port      ``reg_``      south       5,000            4,965
 =================  ============  ==========  ===============  ================
 
 The reverse handshake signals take the budget of their interface. The minimum
-external delay is 0 on every port. Every data and handshake output comes
-straight from a flop placed next to its pin, and every input goes first into a
-flop, so the inside budget holds one flop, its clock-to-output and the wire to
-the pin. The specification gives no budget for clocks, resets and scan ports.
+external delay is 0 on all ports. Each data and handshake output comes straight
+from a flop placed next to its pin, and each input goes first into a flop, so
+the inside budget holds one flop, its clock-to-output and the wire to the pin.
+The specification gives no budget for clocks, resets and scan ports.
 
 4.3 Resets
 -------------------------------------------------------------------------------
@@ -285,9 +284,9 @@ Total                                                                   67
 
 The 100 ns minimum leaves 33 ns of margin over this sequence. A read in flight
 is thus answered with its value or with 0 and ``READ_ABORTED`` before the reset
-ends (*Honesty-JTB Design Review*, R2-4). The register reset passes its own
-synchronizer in 30 ns and reaches the core input gate in 3.5 ns more, so the
-same length covers it.
+ends (*Honesty-JTB Design Review*, R2-4). The register reset passes its
+synchronizer in 30 ns and reaches the core input gate in 3.5 ns more, which the
+same length covers.
 
 5 Floorplan
 ===============================================================================
@@ -459,16 +458,16 @@ Logic and clock tree            TBD            workload run at sign-off
 ==============================  =============  ================================
 
 The macros alone draw 69 mA at the typical 0.7 V, and the 3% limit is 21 mV on
-each rail. Drops add down a hierarchy, so when this block sits in a chip the
+each rail. Drops add down a hierarchy. When this block sits in a chip, the
 limit is shared between the chip grid that feeds the block pins and the block
-grid below them. The block figure is measured from its own pins, and the chip
-grid must keep its own drop to those pins within what the chip leaves for it.
+grid below them. The block figure is measured from the block pins, and the chip
+grid must keep its drop to those pins within what the chip leaves for it.
 
 8 Budgets
 ===============================================================================
 
 The budgets and the figures of run r01 (commit 46eee0f, recorded in ``runs/``)
-are given below. The run figures come from the flow's own timing, not from
+are given below. The run figures come from the timing of the flow, not from
 sign-off.
 
 =======================  ===============================  =======================
@@ -494,9 +493,8 @@ The first plan expected port buffers (about 1,250), the clock tree (about 500),
 SRAM hold cells and timing repair to take a netlist of 50,000 cells to between
 55,000 and 60,000 placed cells (*Honesty-JTB Design Review*, DR-10). The
 netlist itself came out at 73,517 cells, and placement took it to 92,749.
-``STACK_WINDOW`` already stands at its least value of 16, so the cell count is
-not met and is an open miss. Most of the hold buffers sit on the scan paths
-from QN to SI.
+``STACK_WINDOW`` already stands at its least value of 16, and the cell count is
+an open miss. Most of the hold buffers sit on the scan paths from QN to SI.
 
 9 Sizes and margins
 ===============================================================================
@@ -505,15 +503,16 @@ from QN to SI.
 -------------------------------------------------------------------------------
 
 ``STACK_WINDOW`` is 16. It must be a multiple of 8, because a spill or a refill
-moves up to 8 levels, one to each bank. It must be at least 16 so that a
-refill never reads a level that the previous beat is spilling. Levels spilled
-by a beat lie at least ``STACK_WINDOW`` levels below its deepest open. At most
-7 closes follow that open in the same beat and 8 in the next, so the next beat
+moves up to 8 levels, one to each bank. It must be at least 16 so that a refill
+cannot read a level that the previous beat is spilling. Levels spilled by a
+beat lie at least ``STACK_WINDOW`` levels below its deepest open. At most 7
+closes follow that open in the same beat and 8 in the next, so the next beat
 reaches at most 15 levels below it, which is inside a window of 16. With a
-window of 8 the two meet on one single-port bank in one cycle, which the
-protocol model shows (*Honesty-JTB Design Review*, DR-7). No spill forwarding is needed at
-16. Each further 8 levels would add 480 flops of entries and widen the
-forwarding match, so 16 is kept as long as the placed cell count allows.
+window of 8 the two meet on one single-port bank in one cycle, as the protocol
+model shows at its scaled size (*Tape Window Protocol Models*, section 5.1). No
+spill forwarding is needed at 16. Each further 8 levels would add 480 flops of
+entries and widen the forwarding match, and the cell count is already over its
+target (section 8).
 
 9.2 Staging
 -------------------------------------------------------------------------------
@@ -542,12 +541,12 @@ The need for places is the number of completions that a bank receives while
 their rows wait to drain, less those written in cycles without a commit. Rows
 commit in each cycle only while all eight lanes carry entries, which in valid
 JSON happens only in runs of nested brackets, because a comma or a colon takes
-a lane without making an entry. A bank holds one slot of each row, so it
+a lane without making an entry. Because a bank holds one slot of each row, it
 receives at most one completion for each row of the window. In the first
 failing case of DR-1 (16 opens then 16 closes, repeated) each bank receives one
-completion a document, and its row drains at the document end, so one place
-suffices. Inside a long document rows stay until the window holds more than
-``DRAIN_LEVEL`` rows, and the need grows with ``DRAIN_LEVEL``.
+completion a document, and its row drains at the document end. One place
+suffices there. Inside a long document rows stay until the window holds more
+than ``DRAIN_LEVEL`` rows, and the need grows with ``DRAIN_LEVEL``.
 
 ``BANK_BUFFER_DEPTH`` is 4. A completion that finds its buffer full becomes a
 record, and the early drain of section 2.5 then takes its row out at once, so a
@@ -562,7 +561,7 @@ The closes of all window levels can arrive within two beats when their starts
 have drained (*Honesty-JTB Design Review*, DR-2). The record buffer holds
 ``STACK_WINDOW``/8 rows for those two beats and one row more for the beat that
 is consumed in the cycle the hold is raised, 3 rows of 8 records in all. Rows
-free in order as their records leave at one a cycle, so the 16 records of DR-2
+free in order as their records leave at one a cycle. The 16 records of DR-2
 occupy two rows, leave the third free, and do not hold the input.
 
 9.5 Descriptor queues
@@ -622,8 +621,9 @@ than 10 cycles, and such a patch is outside the bound. Only patches without
 contention update ``PATCH_LATENCY_MAX``, and an RTL assertion checks each of
 them against 10 cycles. The RTL takes a patch as uncontended when no back-end
 hold and no refill fell in the 15 cycles before it and its bank write or record
-left at the first chance. This also leaves out the patches whose own beat
-needed a refill, so the refill row of the table is derived and not measured.
+left at the first chance. This also leaves out the patches whose beat itself
+needed a refill, and the refill row of the table is derived rather than
+measured.
 
 10 B-stepping ECO
 ===============================================================================
@@ -636,17 +636,17 @@ The ECO is a script on the signed-off A database with no RTL change. The clock
 tree, the macros and the pins stay as they are. At most 3% of the instances may
 be added, resized or moved, which is about 3,300 at the routed count of run
 r01. The B netlist must be proved equivalent to the A netlist, setup must stay
-met, and B has its own sign-off configuration with the same limits and a frozen
-table. In run r01 the worst hold slack after routing was +7.1 ps with the A
-uncertainty, so at that reading no hold path would miss with the 5 ps that B
-adds, although the figure is not from sign-off.
+met, and B has a separate sign-off configuration with the same limits and a
+frozen table. In run r01 the worst hold slack after routing was +7.1 ps with
+the A uncertainty, so at that reading no hold path would miss with the 5 ps
+that B adds, although the figure is not from sign-off.
 
 10.2 Hold repair by setup budget
 -------------------------------------------------------------------------------
 
 Hold delay is placed where setup slack can pay for it. Adding delay at one pin
-lowers the setup slack of every path through it, so the pins on a hold path do
-not each own their full setup slack. The budget is found with the method of
+lowers the setup slack of all paths through it, so the pins on a hold path
+cannot each spend their full setup slack. The budget is found with the method of
 *Budget Management with Applications* (Chen, Bozorgzadeh, Srivastava and
 Sarrafzadeh, Algorithmica 34, 2002). Section 2.2 of that paper defines how an
 added delay changes the slack of the other vertices, and section 3.1 assigns
@@ -669,7 +669,7 @@ flop.
 Nets with a transition between 100 and 140 ps in A must be mended. Most lie on
 the long crossbar nets of the tape writer. Such a net is first split by a
 buffer near its far loads, and only then is its driver upsized, because an
-upsized driver loads its own fan-in further.
+upsized driver loads its fan-in further.
 
 10.4 Changes by region
 -------------------------------------------------------------------------------

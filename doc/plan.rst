@@ -611,19 +611,20 @@ Refill of the beat of the close            +1           +1           +1
 Total                                      6            8            7
 =========================================  ===========  ===========  ===========
 
-All three paths stay within 10 cycles. A merge into a draining row happens only
-when the bank write port was busy, which is contention. Contention also covers
-a hold of the front end by the back end, a wait in the input skid buffer, a
-stall for the refill of another beat, and a wait in the record buffer or queue.
-Each refill of a beat ahead stops the whole front end for a cycle, so a close
-that waits in the skid buffer behind a run of refilling beats can take more
-than 10 cycles, and such a patch is outside the bound. Only patches without
-contention update ``PATCH_LATENCY_MAX``, and an RTL assertion checks each of
-them against 10 cycles. The RTL takes a patch as uncontended when no back-end
-hold and no refill fell in the 15 cycles before it and its bank write or record
-left at the first chance. This also leaves out the patches whose beat itself
-needed a refill, and the refill row of the table is derived rather than
-measured.
+All three paths stay within 10 cycles. The workload bench run at commit 0169b57
+read 7 cycles from ``PATCH_LATENCY_MAX``, the bank write path without a refill.
+A merge into a draining row happens only when the bank write port was busy,
+which is contention. Contention also covers a hold of the front end by the back
+end, a wait in the input skid buffer, a stall for the refill of another beat,
+and a wait in the record buffer or queue. Each refill of a beat ahead stops the
+whole front end for a cycle, so a close that waits in the skid buffer behind a
+run of refilling beats can take more than 10 cycles, and such a patch is
+outside the bound. Only patches without contention update
+``PATCH_LATENCY_MAX``, and an RTL assertion checks each of them against 10
+cycles. The RTL takes a patch as uncontended when no back-end hold and no
+refill fell in the 15 cycles before it and its bank write or record left at the
+first chance. This also leaves out the patches whose beat itself needed a
+refill, and the refill row of the table is derived rather than measured.
 
 10 B-stepping ECO
 ===============================================================================

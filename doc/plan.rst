@@ -675,8 +675,9 @@ upsized driver loads its fan-in further.
 10.4 Changes by region
 -------------------------------------------------------------------------------
 
-The changes are counted by the floorplan regions of section 5.2. The counts are
-TBD from the ECO run.
+The changes are counted by the floorplan regions of section 5.2, with a cell
+in a macro channel counted in the region of its macros. The counts are TBD
+from the ECO run.
 
 ===============================  ========  ========  ========  ========
 Region                           Added     Resized   Moved     Total
@@ -684,8 +685,11 @@ Region                           Added     Resized   Moved     Total
 West strip                       TBD       TBD       TBD       TBD
 Southwest corner                 TBD       TBD       TBD       TBD
 West half, middle band           TBD       TBD       TBD       TBD
+West half, north and south       TBD       TBD       TBD       TBD
 Middle, north edge               TBD       TBD       TBD       TBD
 East half, middle band           TBD       TBD       TBD       TBD
+East half, north and south       TBD       TBD       TBD       TBD
+East end, north and south        TBD       TBD       TBD       TBD
 East strip                       TBD       TBD       TBD       TBD
 Total (limit 3%)                 TBD       TBD       TBD       TBD
 ===============================  ========  ========  ========  ========

@@ -11,9 +11,10 @@ ASAP7 with GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, for
 stepping A and for stepping B. The index stage abuts its west edge and the
 scalar converters its north edge. DMA lies across the die to the east. The
 register master, the clock entry and the scan pins are at the south edge near
-the southwest corner. Ports and formats are given in the *Honesty-JTB Interface
-Specification*, and the floorplan in the *Honesty-JTB Specification and Plan*,
-section 5.
+the southwest corner. In run r01 the die measured 279.61 by 151.20 um. The
+outline is fixed at RTL freeze, and the hand-off LEF gives the final figure.
+Ports and formats are given in the *Honesty-JTB Interface Specification*, and
+the floorplan in the *Honesty-JTB Specification and Plan*, section 5.
 
 2 Clocks and resets
 ===============================================================================
@@ -108,8 +109,10 @@ The converters restore scalar order from the two links as follows.
 * Only strings and numbers are sent. The kind of scalar is read from the text
   at the offset.
 
-A converter must not make its ``ready`` depend on the other link, because the
-order between the two links is free.
+A converter must not make its ``ready`` depend on the other link. Each link has
+a separate queue, and the order between the links is free, but a full queue on
+one link holds the whole input, so a converter that waits for the other link
+can stop both.
 
 6 Power
 ===============================================================================

@@ -129,11 +129,9 @@ module jtb_tape_drain #(
   logic       m_last;
   logic [3:0] m_count;
   logic [6:0] m_row;
-  logic       m_push;
+  logic       m_move;
   logic       m_valid_next;
 
-  logic       sr_valid;
-  logic       sr_valid_next;
   logic       or_valid;
   logic       or_load;
 
@@ -167,15 +165,17 @@ module jtb_tape_drain #(
   // Read pipeline: issue, bank read, output pair
   // ==========================================================================
 
-  // The issued row waits in t_* until the row ahead of it has left the bank
-  // outputs, because the macros hold their read data only until the next read.
-  assign t_move       = t_valid & !(m_valid & sr_valid);
-  assign m_push       = m_valid & !sr_valid;
+  // The bank outputs hold a row until the next read, so they serve as the
+  // skid stage. The issued row waits in t_* until the row ahead of it leaves
+  // for the output register, which puts tready on the bank read enable.
   assign or_load      = !or_valid | m_tape_tready;
+  assign m_move       = m_valid & or_load;
+  assign t_move       = t_valid & (!m_valid | or_load);
   assign t_valid_next = issue | (t_valid & !t_move);
   assign t_read_next  = issue ? want_row : t_read;
-  assign m_valid_next = t_move | (m_valid & !m_push);
-  assign sr_valid_next = !or_load & (sr_valid | m_push);
+  assign m_valid_next = t_move | (m_valid & !m_move);
+
+  assign bank_read_enable = t_move & t_read;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -183,20 +183,16 @@ module jtb_tape_drain #(
       t_read           <= 1'b0;
       m_valid          <= 1'b0;
       m_read           <= 1'b0;
-      sr_valid         <= 1'b0;
       or_valid         <= 1'b0;
-      bank_read_enable <= 1'b0;
     end else begin
       t_valid          <= t_valid_next;
       t_read           <= t_read_next;
       m_valid          <= m_valid_next;
-      sr_valid         <= sr_valid_next;
-      bank_read_enable <= t_valid_next & t_read_next & !(m_valid_next & sr_valid_next);
       if (t_move) begin
         m_read <= t_read;
       end
       if (or_load) begin
-        or_valid <= sr_valid | m_push;
+        or_valid <= m_valid;
       end
     end
   end
@@ -219,7 +215,7 @@ module jtb_tape_drain #(
   assign issue_row         = t_row;
   assign read_valid        = m_valid & m_read;
   assign read_row          = m_row;
-  assign read_done         = m_push & m_read;
+  assign read_done         = m_move & m_read;
 
   // ---------------------------------------------------------------- read-side merge
   logic [7:0][63:0] merged;
@@ -230,48 +226,26 @@ module jtb_tape_drain #(
     end
   end
 
-  // ---------------------------------------------------------------- skid register
-  logic             sr_clock;
-  logic [511:0]     sr_data;
-  logic [3:0]       sr_count;
-  logic             sr_last;
-
-  jtb_clock_gate u_sr_gate (
-    .clk         (clk),
-    .enable      (m_push),
-    .test_enable (scan_en),
-    .gated_clk   (sr_clock)
-  );
-
-  always_ff @(posedge sr_clock) begin
-    sr_data  <= merged;
-    sr_count <= m_count;
-    sr_last  <= m_last;
-  end
-
   // ---------------------------------------------------------------- output register
   logic             or_clock;
   logic [511:0]     or_data;
   logic [3:0]       or_count;
   logic [7:0]       or_keep;
   logic             or_last;
-  logic [3:0]       next_count;
-
-  assign next_count = sr_valid ? sr_count : m_count;
 
   jtb_clock_gate u_or_gate (
     .clk         (clk),
-    .enable      (or_load & (sr_valid | m_push)),
+    .enable      (m_move),
     .test_enable (scan_en),
     .gated_clk   (or_clock)
   );
 
   always_ff @(posedge or_clock) begin
-    or_data  <= sr_valid ? sr_data : merged;
-    or_count <= next_count;
-    or_last  <= sr_valid ? sr_last : m_last;
+    or_data  <= merged;
+    or_count <= m_count;
+    or_last  <= m_last;
     for (int k = 0; k < 8; k++) begin
-      or_keep[k] <= (next_count > 4'(k));
+      or_keep[k] <= (m_count > 4'(k));
     end
   end
 
@@ -330,8 +304,8 @@ module jtb_tape_drain #(
   a_end_fifo_room : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     end_valid |-> (end_used != (END_BITS + 1)'(END_DEPTH)));
 
-  a_read_only_when_moving : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
-    bank_read_enable == (t_move & t_read));
+  a_bank_data_taken : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    (bank_read_enable & m_valid) |-> m_move);
 
   a_window_in_banks : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (fill_row_next - drain_row_next) <= 9'd127);

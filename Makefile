@@ -81,7 +81,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash | $(BUILD)/4_cts.odb
 
 $(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(BUILD)/5_route.odb
 	$(call run_layout,finish)
-	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1
+	taskset -c $(CPUS) klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1
 
 $(BUILD)/views/jtb.lef: $(BUILD)/views.hash | $(BUILD)/6_final.gds
 	$(call run_layout,views,views_ss,VIEW_CORNER=SS)
@@ -102,10 +102,10 @@ views:     $(BUILD)/views/jtb.lef
 PLACED_DEF ?= $(BUILD)/3_1_global.def
 
 check-floorplan: $(BUILD)/3_1_global.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
+	taskset -c $(CPUS) python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
 early: $(BUILD)/3_1_global.odb
-	signoff run $(SIGNOFF) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 equiv: $(BUILD)/3_1_global.odb
 	$(call run_equivalence,$(BUILD)/3_1_global.v,$(BUILD)/equiv)
@@ -114,7 +114,7 @@ ci-flow: $(BUILD)/3_1_global.odb
 	$(MAKE) check-floorplan early
 
 signoff: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF) -j $(THREADS)
+	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(THREADS)
 
 model:
 	$(MAKE) -C protocol
@@ -122,7 +122,7 @@ model:
 PICTURE_DEF ?= $(BUILD)/6_final.def
 picture:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.5 PICTURE_LAYERS="M1 M2 M4" \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	    QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -5,6 +5,9 @@
 # Chain 0 holds the reg_clk flops. The clk flops are cut into vertical strips of
 # equal count, one chain each, which run north up one half of the strip and back
 # south down the other, so that every chain starts and ends near the south edge.
+# Within each half the flops of one clock branch (behind one clock gate, or on the
+# free clock) follow each other, since a hop between branches is skewed and takes
+# hold cells on its QN to SI path.
 
 set block [ord::get_db_block]
 
@@ -61,7 +64,8 @@ set register_flops {}
 dict for {name domain} $flop_domain {
     set inst [$block findInst $name]
     lassign [location $inst] x y
-    if {$domain eq "clk"} { lappend core_flops [list $inst $x $y] } else { lappend register_flops [list $inst $x $y] }
+    set branch [[[$inst findITerm CLK] getNet] getName]
+    if {$domain eq "clk"} { lappend core_flops [list $inst $x $y $branch] } else { lappend register_flops [list $inst $x $y] }
 }
 
 # ---------------------------------------------------------------- chain order
@@ -76,8 +80,8 @@ for {set strip 0} {$strip < $strips} {incr strip} {
     set last  [expr {($strip + 1) * $count / $strips - 1}]
     set members [lrange $core_flops $first $last]
     set half [expr {[llength $members] / 2}]
-    set north [lsort -integer -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    set north [lsort -index 3 [lsort -integer -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]]]
+    set south [lsort -index 3 [lsort -integer -decreasing -index 2 [lrange $members $half end]]]
     lappend chains [lmap entry [concat $north $south] { lindex $entry 0 }]
 }
 

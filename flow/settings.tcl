@@ -4,13 +4,19 @@
 
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(PLATFORM_DIR)]} { set platform_dir $::env(PLATFORM_DIR) }
-set build_dir $::env(BUILD_DIR)
-set func_sdc  constraints/jtb_func.sdc
+set build_dir    $::env(BUILD_DIR)
+set func_sdc     constraints/jtb_func.sdc
 set sram_masters {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64}
+
+# ---------------------------------------------------------------- cells
+# The fractional (xp) cells crowd the pins; RVT stays for the instantiated clock
+# gates and the port driver only. The HB delay cells are freed for hold repair.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R}
+set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- floorplan
 set target_utilization 0.52
-# Placed cell area over synthesized cell area (scan, port buffers, repair, taps).
+# Placed cell area over the area of the scan netlist, measured in run r01 (1.105).
 set placement_growth   1.10
 set core_aspect        1.90
 set core_margin        2.16
@@ -32,47 +38,40 @@ set macro_halo         2.0
 set edge_layers_horizontal {M4 M6}
 set edge_layers_vertical   {M5 M7}
 set south_pin_span         28.0
-set pin_length             0.30
 
 # ---------------------------------------------------------------- taps
-set tap_cell     TAPCELL_ASAP7_75t_L
-set tap_distance 25
+set tap_cell           TAPCELL_ASAP7_75t_L
+set tap_distance       25
 
 # ---------------------------------------------------------------- power grid
-set rail_width        0.018
-set m5_strap_width    0.120
-set m5_strap_pitch    5.400
-set m6_strap_width    0.288
-set m6_strap_pitch    5.400
-set m7_strap_width    0.544
-set m7_strap_pitch    10.800
-set macro_strap_pitch 2.160
-
-# ---------------------------------------------------------------- routing
-set min_routing_layer M2
-set max_routing_layer M7
-set min_clock_layer   M4
-set routing_adjustment 0.25
-
-# ---------------------------------------------------------------- finish
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rail_width         0.018
+set m5_strap_width     0.120
+set m5_strap_pitch     5.400
+set m6_strap_width     0.288
+set m6_strap_pitch     5.400
+set m7_strap_width     0.544
+set m7_strap_pitch     10.800
+set macro_strap_pitch  2.160
 
 # ---------------------------------------------------------------- placement
-set place_density 0.62
+set place_density      0.62
+set scan_chains        16
 
 # ---------------------------------------------------------------- clock tree
-set trunk_buffer     BUFx16f_ASAP7_75t_L
-set trunk_width      0.16
-set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_skew_limit 60
-set sram_clock_buffer BUFx16f_ASAP7_75t_L
-set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set sram_delay_cell  HB1xp67_ASAP7_75t_L
-set hold_margin      10
+set trunk_buffer       BUFx16f_ASAP7_75t_L
+set trunk_width        0.16
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew_limit   60
+set sram_clock_buffer  BUFx16f_ASAP7_75t_L
+set sram_delay_cell    HB1xp67_ASAP7_75t_L
+set hold_margin        10
+
+# ---------------------------------------------------------------- routing
+set min_routing_layer  M2
+set max_routing_layer  M7
+set min_clock_layer    M4
+set routing_adjustment 0.25
 set routed_hold_margin 5
 
-# ---------------------------------------------------------------- scan
-set scan_chains 16
-
-# ---------------------------------------------------------------- cells
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R *_ASAP7_75t_SL *_ASAP7_75t_SRAM}
+# ---------------------------------------------------------------- finish
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

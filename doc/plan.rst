@@ -494,7 +494,9 @@ SRAM hold cells and timing repair to take a netlist of 50,000 cells to between
 55,000 and 60,000 placed cells (*Honesty-JTB Design Review*, DR-10). The
 netlist itself came out at 73,517 cells, and placement took it to 92,749.
 ``STACK_WINDOW`` already stands at its least value of 16, and the cell count is
-an open miss. Most of the hold buffers sit on the scan paths from QN to SI.
+an open miss. Most of the hold buffers of run r01 sat on the scan paths from QN
+to SI. Run r04 ordered the scan chains by clock branch, which took the routed
+count from 109,745 to 102,753.
 
 9 Sizes and margins
 ===============================================================================
@@ -675,9 +677,9 @@ upsized driver loads its fan-in further.
 10.4 Changes by region
 -------------------------------------------------------------------------------
 
-The changes are counted by the floorplan regions of section 5.2, with a cell
-in a macro channel counted in the region of its macros. The counts are TBD
-from the ECO run.
+The changes are counted by the floorplan regions of section 5.2, with a cell in
+a macro channel counted in the region of its macros. The counts are TBD from
+the ECO run.
 
 ===============================  ========  ========  ========  ========
 Region                           Added     Resized   Moved     Total

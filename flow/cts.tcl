@@ -13,7 +13,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and up, at 19.
+# The platform prices clock wires at 51 ohm/um; the tree runs on M4 to M7, at about 20.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
-            lappend sram_clock_pins [list $iterm [$iterm getNet]]
+            lappend sram_clock_pins $iterm
             $iterm disconnect
         }
     }
@@ -43,9 +43,9 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # ---------------------------------------------------------------- trunk
-# Three buffers from the southwest clock pin up the west strip and east along the middle
-# band to the die centre, routed on M6 and M7 wide and at double spacing. The
-# first one stands at the pin, so that the tree builder sees no long port wire.
+# Three buffers from the southwest clock pin up the west strip and east along the
+# middle band to the die centre, routed on M6 and M7 wide and at double spacing.
+# The first one stands at the pin, so that the tree builder sees no long port wire.
 # The width table of M6 and M7 has no width between 0.032 and 0.16 um, so twice
 # the least width cannot be drawn: the router tapered such wires to the minimum.
 create_ndr -name clock_trunk -width [list M6 $trunk_width M7 $trunk_width] -spacing {M6 *2 M7 *2}
@@ -108,8 +108,7 @@ foreach name $free_flops {
     }
 }
 set index 0
-foreach entry $sram_clock_pins {
-    lassign $entry iterm old
+foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set distance 1e30

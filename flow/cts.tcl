@@ -68,7 +68,9 @@ foreach point $trunk_points {
     $buffer setLocation [expr {int([lindex $point 0] * $dbu)}] [expr {int([lindex $point 1] * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_trunk_$index]
+    # Nets take their own names, because a netlist reader refuses a net and a
+    # cell of the same name.
+    set net [odb::dbNet_create $block clock_trunk_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     lappend trunk_nets [$net getName]

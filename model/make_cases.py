@@ -24,6 +24,7 @@ DRAIN_CHECK = 1 << 7
 IDLE_BEFORE = 1 << 8
 READ_AFTER = 1 << 9
 ABANDON = 1 << 10
+LATENCY_EXACT = 1 << 11
 
 PRESSURE = ALL_PRESSURE | INPUT_GAPS
 
@@ -325,9 +326,12 @@ def review(folder):
     run.part(0, "short documents dense in scalars")
     short_documents(run, 120)
 
-    run.part(IDLE_BEFORE | LATENCY, "DR-3 drained targets on an empty queue")
+    # Shallow documents never refill, so each record takes the plain record path.
+    run.part(IDLE_BEFORE | LATENCY | LATENCY_EXACT | NO_STALL, "DR-3 drained targets on an empty queue")
     for extra in range(4):
-        run.document(place(numbers_array(700 + extra), 0x40000))
+        doc = run.document(place(numbers_array(700 + extra), 0x40000))
+        assert doc.max_depth <= m.STACK_WINDOW
+    run.part(LATENCY, "DR-3 drained targets behind a refill")
     for extra in range(2):
         body = brackets("[") + brackets(",".join(["1"] * (700 + extra)) + ",")
         body += brackets("[" * 19 + "1" + "]" * 19 + "]")
@@ -420,6 +424,17 @@ def errors(folder):
     run.document(place(brackets("[1]"), 0x400))
     run.document([])
     run.document(place(brackets("[s]"), 0x500))
+    # Dense beats follow 0 to 6 one-scalar documents, so that every slot of a
+    # link queue takes each transfer of a dense beat.
+    run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "dense scalars after one-scalar documents")
+    base = 0xB00
+    for singles in range(7):
+        for _ in range(singles):
+            run.document(place(brackets("1"), base))
+            base += 0x10
+        run.document(place(brackets("[" + "1" * (21 + singles) + "]"), base))
+        run.document(place(brackets("[1,1,s,1,s]"), base + 0x100))
+        base += 0x200
     run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "two error documents, first kept")
     run.document(place(brackets("[1}"), 0x600))
     run.document(place(brackets("[1]"), 0x700))

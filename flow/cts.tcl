@@ -124,7 +124,7 @@ foreach iterm $sram_clock_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block sram_clock_$index]
+    set net [odb::dbNet_create $block sram_clock_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net

@@ -133,19 +133,35 @@ module jtb_tape_record #(
   end
 
   // ---------------------------------------------------------------- head record
-  assign head_mask  = row_mask[head_row];
+  // The head row is selected one-hot, so a row number past the last row reads
+  // as empty rather than past the end of the arrays.
+  logic [ROWS-1:0] head_select;
+  logic [7:0]      head_ready_lanes;
+
+  always_comb begin
+    head_mask        = '0;
+    head_ready_lanes = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      head_select[r]   = (head_row == ROW_BITS'(r));
+      head_mask        = head_mask | (row_mask[r] & {8{head_select[r]}});
+      head_ready_lanes = head_ready_lanes | (row_ready[r] & {8{head_select[r]}});
+    end
+  end
+
   assign head_valid = (used != '0);
   assign head_lane  = head_mask & ~(head_mask - 8'd1);
-  assign head_ready = |(head_lane & row_ready[head_row]);
+  assign head_ready = |(head_lane & head_ready_lanes);
 
   always_comb begin
     head_record = '0;
     head_ticket = '0;
-    for (int i = 0; i < 8; i++) begin
-      head_record = head_record
-                  | ({row_doc[head_row], row_index[head_row][i], row_word[head_row][i]}
-                     & {DATA_BITS{head_lane[i]}});
-      head_ticket = head_ticket | (row_ticket[head_row][i] & {9{head_lane[i]}});
+    for (int r = 0; r < ROWS; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        head_record = head_record
+                    | ({row_doc[r], row_index[r][i], row_word[r][i]}
+                       & {DATA_BITS{head_lane[i] & head_select[r]}});
+        head_ticket = head_ticket | (row_ticket[r][i] & {9{head_lane[i] & head_select[r]}});
+      end
     end
   end
   assign pop          = take & ((head_mask & ~head_lane) == 8'd0);

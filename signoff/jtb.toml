@@ -6,10 +6,13 @@ include = "signoff/jtb.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+build = "build/jtb"
+
 [files]
-synth = "build/jtb/synth/jtb.v"
-def   = "build/jtb/6_final.def"
-gds   = "build/jtb/6_final.gds"
+synth = "$build/synth/jtb.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -27,6 +27,7 @@ VIEWS_INPUTS      = $(BUILD)/finish.hash $(SETTINGS) flow/views.tcl
 
 include tools/flow.mk
 -include tools/sim.mk
+-include mk/*.mk
 
 .PHONY: all synth floorplan global place cts route finish views ci-flow equiv early \
         check-floorplan signoff model picture clean FORCE

@@ -1,0 +1,19 @@
+# ============================================================================
+# checks.mk : command lines of the layout and netlist checks
+# ============================================================================
+
+# $(1) DEF, $(2) SPEF, $(3) clock report
+define run_clock_check
+	BUILD_DIR=$(CHECK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_OUT=$(3) \
+	    taskset -c $(CHECK_CPUS) laypnr -threads 2 -exit scripts/check_clock.tcl > $(CHECK_DIR)/clock.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/clock.log; exit 1; }
+endef
+
+# $(1) bench, $(2) word of its verdict line, $(3) plusargs. Zero delay, from X.
+define run_netlist_sim
+	@mkdir -p $(CHECK_DIR)
+	taskset -c $(CHECK_CPUS) poppy sim -nospecify --timescale 1ns/1ps --top $(1) --threads 2 --cache $(CHECK_DIR)/poppy \
+	    $(CHECK_CELLS)/*.v macros/*.sv $(CHECK_NETLIST) tb/$(1).sv $(3) > $(CHECK_DIR)/$(1).log 2>&1; \
+	    status=$$?; grep -v 'names an instance and a net' $(CHECK_DIR)/$(1).log | tail -20; \
+	    test $$status -eq 0 && grep -qx '$(2) PASS' $(CHECK_DIR)/$(1).log && ! grep -q '$(2) FAIL' $(CHECK_DIR)/$(1).log
+endef

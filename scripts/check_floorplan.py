@@ -109,28 +109,21 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
-    arguments = parser.parse_args()
-
-    settings = read_settings(arguments.settings)
-    sizes = read_cell_sizes()
-    design = read_def(arguments.def_file)
+def core_outline(design, settings):
     dbu = design["dbu"]
-    faults = []
-
-    # ------------------------------------------------------------ outline and utilization
-    die_left, die_bottom, die_right, die_top = (value / dbu for value in design["die"])
-    core_left = min(float(row[3]) for row in design["rows"]) / dbu
-    core_bottom = min(float(row[4]) for row in design["rows"]) / dbu
     site_width = float(settings["site_width"])
     row_height = float(settings["row_height"])
-    core_right = max(float(row[3]) / dbu + int(row[7]) * site_width for row in design["rows"])
-    core_top = max(float(row[4]) / dbu + row_height for row in design["rows"])
-    core_area = (core_right - core_left) * (core_top - core_bottom)
+    left = min(float(row[3]) for row in design["rows"]) / dbu
+    bottom = min(float(row[4]) for row in design["rows"]) / dbu
+    right = max(float(row[3]) / dbu + int(row[7]) * site_width for row in design["rows"])
+    top = max(float(row[4]) / dbu + row_height for row in design["rows"])
+    return left, bottom, right, top
 
+
+# Utilization counts cells, taps and macros over the core, and leaves out fill and decap.
+def place_components(design, settings, sizes, faults):
+    dbu = design["dbu"]
+    left, bottom, right, top = core_outline(design, settings)
     used_area, macros, cells = 0.0, [], []
     for name, (master, place) in design["components"].items():
         if master not in sizes:
@@ -145,7 +138,52 @@ def main():
             continue
         entry = (unescape(name), master, place[0] / dbu, place[1] / dbu, place[2], width, height)
         (macros if master in (STACK_BANK, TAPE_BANK, PATCH_RAM) else cells).append(entry)
-    utilization = used_area / core_area
+    return used_area / ((right - left) * (top - bottom)), macros, cells
+
+
+def pin_faults(design, settings):
+    dbu = design["dbu"]
+    die_left, die_bottom, die_right, die_top = (value / dbu for value in design["die"])
+    core_left = core_outline(design, settings)[0]
+    faults = []
+    for pin, (net, layer, place, special) in design["pins"].items():
+        if special:
+            continue
+        name = unescape(pin)
+        edge = next((side for pattern, side in EDGE_OF_PORT if re.match(pattern, name)), None)
+        if place is None or edge is None:
+            faults.append(f"pin {name} is unplaced or belongs to no edge")
+            continue
+        x, y = place[0] / dbu, place[1] / dbu
+        distances = {"west": x - die_left, "east": die_right - x, "south": y - die_bottom, "north": die_top - y}
+        if min(distances, key=distances.get) != edge or distances[edge] > 1.0:
+            faults.append(f"pin {name} at ({x:.2f}, {y:.2f}) is not on the {edge} edge")
+        if layer not in LAYERS_OF_EDGE[edge] and name != "clk":
+            faults.append(f"pin {name} on {layer}, expected {sorted(LAYERS_OF_EDGE[edge])}")
+        if edge == "south" and x - core_left > float(settings["south_pin_span"]) + 1.0:
+            faults.append(f"pin {name} is {x - core_left:.1f} um from the southwest corner")
+    clock = design["pins"].get("clk")
+    if clock and clock[2] and (clock[2][0] / dbu - core_left > 1.0):
+        faults.append("clk is not at the southwest corner")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    sizes = read_cell_sizes()
+    design = read_def(arguments.def_file)
+    dbu = design["dbu"]
+    faults = []
+
+    # ------------------------------------------------------------ outline and utilization
+    die_left, die_bottom, die_right, die_top = (value / dbu for value in design["die"])
+    core_left, core_bottom, core_right, core_top = core_outline(design, settings)
+    utilization, macros, cells = place_components(design, settings, sizes, faults)
     target = float(settings["target_utilization"])
     print(f"core {core_right - core_left:.2f} x {core_top - core_bottom:.2f} um, "
           f"utilization {100 * utilization:.1f}% (target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
@@ -194,25 +232,7 @@ def main():
         faults.append(f"{design['blockages']} placement blockages for {len(macros)} macro channels")
 
     # ------------------------------------------------------------ pins
-    for pin, (net, layer, place, special) in design["pins"].items():
-        if special:
-            continue
-        name = unescape(pin)
-        edge = next((side for pattern, side in EDGE_OF_PORT if re.match(pattern, name)), None)
-        if place is None or edge is None:
-            faults.append(f"pin {name} is unplaced or belongs to no edge")
-            continue
-        x, y = place[0] / dbu, place[1] / dbu
-        distances = {"west": x - die_left, "east": die_right - x, "south": y - die_bottom, "north": die_top - y}
-        if min(distances, key=distances.get) != edge or distances[edge] > 1.0:
-            faults.append(f"pin {name} at ({x:.2f}, {y:.2f}) is not on the {edge} edge")
-        if layer not in LAYERS_OF_EDGE[edge] and name != "clk":
-            faults.append(f"pin {name} on {layer}, expected {sorted(LAYERS_OF_EDGE[edge])}")
-        if edge == "south" and x - core_left > float(settings["south_pin_span"]) + 1.0:
-            faults.append(f"pin {name} is {x - core_left:.1f} um from the southwest corner")
-    clock = design["pins"].get("clk")
-    if clock and clock[2] and (clock[2][0] / dbu - core_left > 1.0):
-        faults.append("clk is not at the southwest corner")
+    faults += pin_faults(design, settings)
 
     # ------------------------------------------------------------ scan chains
     readers = collections.defaultdict(list)

@@ -1,0 +1,40 @@
+# ============================================================================
+# checks.mk : block targets, scan shift and reset state
+# ============================================================================
+
+CHECK_BUILD   ?= $(BUILD)
+CHECK_DIR     ?= build/checks
+CHECK_CPUS    ?= 11,12
+CHECK_NETLIST ?= $(CHECK_BUILD)/6_final.v
+CHECK_CELLS    = $(CHECK_DIR)/cells
+PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
+
+include tools/checks.mk
+
+.PHONY: check-targets check-scan check-xprop
+
+# ---------------------------------------------------------------- layout targets
+check-targets:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/clock.rpt
+	$(call run_clock_check,$(CHECK_BUILD)/6_final.def,$(CHECK_BUILD)/6_final.spef,$(CHECK_DIR)/clock.rpt)
+	taskset -c $(CHECK_CPUS) python3 scripts/check_targets.py --def $(CHECK_BUILD)/6_final.def \
+	    --placed-def $(CHECK_BUILD)/3_1_global.def --clock-report $(CHECK_DIR)/clock.rpt --settings flow/settings.tcl
+
+# ---------------------------------------------------------------- cell models
+# The kit has Verilog models of its RVT cells only. The netlist uses LVT cells of
+# the same functions, so the models are renamed in a copy outside the repository.
+$(CHECK_CELLS)/empty.v:
+	@mkdir -p $(CHECK_CELLS)
+	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(CHECK_CELLS)/$$(basename $$file) || exit 1; \
+	done
+
+# ---------------------------------------------------------------- netlist simulations
+check-scan: $(CHECK_CELLS)/empty.v
+	@rm -f $(CHECK_DIR)/scan_chains.txt
+	taskset -c $(CHECK_CPUS) python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/scan_chains.txt
+	$(call run_netlist_sim,scan_shift_tb,SCAN,+chains=$(CHECK_DIR)/scan_chains.txt)
+
+check-xprop: $(CHECK_CELLS)/empty.v
+	$(call run_netlist_sim,xprop_tb,XPROP,)

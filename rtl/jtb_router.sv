@@ -242,7 +242,17 @@ module jtb_router #(
     end
 
     always_ff @(posedge out_clock) begin
-      out_transfer <= head_transfer;
+      out_transfer[63:0] <= head_transfer[63:0];
+    end
+
+    // Keep and last are reset on the free clock, so they are never unknown
+    // after reset.
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        out_transfer[TRANSFER_BITS-1:64] <= '0;
+      end else if (pop) begin
+        out_transfer[TRANSFER_BITS-1:64] <= head_transfer[TRANSFER_BITS-1:64];
+      end
     end
 
     if (l == 0) begin : g_port0

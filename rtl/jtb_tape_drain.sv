@@ -243,9 +243,19 @@ module jtb_tape_drain #(
   always_ff @(posedge or_clock) begin
     or_data  <= merged;
     or_count <= m_count;
-    or_last  <= m_last;
-    for (int k = 0; k < 8; k++) begin
-      or_keep[k] <= (m_count > 4'(k));
+  end
+
+  // Last and keep are reset on the free clock, so no control output is unknown
+  // after reset while the gated data register still waits for its first row.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      or_last <= 1'b0;
+      or_keep <= '0;
+    end else if (m_move) begin
+      or_last <= m_last;
+      for (int k = 0; k < 8; k++) begin
+        or_keep[k] <= (m_count > 4'(k));
+      end
     end
   end
 

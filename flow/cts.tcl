@@ -170,6 +170,8 @@ repair_timing -hold -hold_margin $hold_margin
 # into the SRAMs 18 ps better than the functional mode does.
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
@@ -187,7 +189,9 @@ report_checks -path_delay min -corner SS -format slack_only >> $reports/4_cts_ti
 report_checks -path_delay min -corner FF -format slack_only >> $reports/4_cts_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $reports/4_cts_timing.rpt
 report_checks -path_delay min -group_path_count 5         >> $reports/4_cts_timing.rpt
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+set_case_analysis 0 [get_ports scan_en]
 
 write_metrics 4_cts
 write_db  $build_dir/4_cts.odb

@@ -49,4 +49,6 @@ close $latency
 report_clock_skew -corner SS            >  $reports/6_final_clock.rpt
 report_clock_latency -scenes SS         >> $reports/6_final_clock.rpt
 write_metrics 6_final
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+set_case_analysis 0 [get_ports scan_en]

@@ -13,10 +13,16 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # ---------------------------------------------------------------- repair
+# Case analysis on scan_en hides its whole net from slew checks, so timing repair strips
+# its buffers and sign-off then finds 380 ps at the SE pins. Limits are repaired last, with
+# the case taken off, and the slew margin leaves room for routed wires and a tighter limit.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------- legalize
 detailed_placement
@@ -32,7 +38,9 @@ report_worst_slack -min                            >> $reports/3_place_timing.rp
 report_checks -path_delay max -group_path_count 20 -format end >> $reports/3_place_timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/3_place_paths.rpt
 report_design_area
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+set_case_analysis 0 [get_ports scan_en]
 
 write_metrics 3_place
 write_db  $build_dir/3_place.odb

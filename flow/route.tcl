@@ -24,11 +24,12 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_conges
 set overflow [count_markers $reports/5_congestion.rpt]
 
 estimate_parasitics -global_routing
-repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
@@ -49,10 +50,17 @@ detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose
 # setup alone, so that pass mends hold only.
 set extract_args [list -exact -ext_model_file $platform_dir/rcx_patterns.rules]
 set route_args   [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0]
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args
+set design_args  [list -slew_margin $routed_slew_margin -cap_margin $cap_margin]
+repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args \
+    -design_args $design_args
 set_case_analysis 1 [get_ports scan_en]
 repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args \
-    -repair_args [list -setup_margin -1000]
+    -repair_args [list -setup_margin -1000] -design_args $design_args
+
+# A last pass with scan_en free mends limits on its own tree, which neither case checks.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -skip_hold -extract_args $extract_args -route_args $route_args \
+    -repair_args [list -setup_margin -1000] -design_args $design_args
 set_case_analysis 0 [get_ports scan_en]
 
 # ASAP7's technology LEF has no antenna rules and the kit no diode, so the check

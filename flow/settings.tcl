@@ -57,6 +57,11 @@ set macro_strap_pitch  2.160
 set place_density      0.62
 set scan_chains        16
 
+# ---------------------------------------------------------------- electrical repair
+# Percent of the slew and capacitance limits kept in hand by every repair
+set slew_margin        20
+set cap_margin         10
+
 # ---------------------------------------------------------------- clock tree
 set trunk_buffer       BUFx16f_ASAP7_75t_L
 set trunk_width        0.16
@@ -72,6 +77,7 @@ set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
 set routed_hold_margin 5
+set routed_slew_margin 10
 
 # ---------------------------------------------------------------- finish
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

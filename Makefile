@@ -86,6 +86,7 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(BUILD)/5_route.odb
 
 $(BUILD)/views/jtb.lef: $(BUILD)/views.hash | $(BUILD)/6_final.gds
 	$(call run_layout,views,views_ss,VIEW_CORNER=SS)
+	$(call run_layout,views,views_tt,VIEW_CORNER=TT)
 	$(call run_layout,views,views_ff,VIEW_CORNER=FF)
 	cp $(BUILD)/6_final.gds $(BUILD)/views/jtb.gds
 	cp $(SDC_FILES) $(BUILD)/views/

@@ -96,9 +96,11 @@ clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffers -max_skew 
     -sink_clustering_size 24
 
 # ---------------------------------------------------------------- SRAM clock pins on leaves
-# Each SRAM clock pin gets a buffer of its own beside the macro, fed from the same
-# net as the nearest leaf buffer of the free flops, so it sits at leaf level. The
-# pin takes 25 fF, so that buffer is stronger than the leaves.
+# Each SRAM clock pin gets a buffer of its own, fed from the same net as the nearest
+# leaf buffer of the free flops, so it sits at leaf level. The pin takes 25 fF, so
+# that buffer is stronger than the leaves. It stands beside that leaf buffer and drives
+# the wire to the macro itself: placed at the macro, it left that wire on the leaf
+# level's net, whose slew then reached 156 ps.
 set leaves {}
 foreach name $free_flops {
     set leaf [[[$block findInst $name] findITerm CLK] getNet]
@@ -121,7 +123,7 @@ foreach iterm $sram_clock_pins {
     }
     lassign [dict get $leaves $best] place parent master
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_$index]
-    $buffer setLocation $x $y
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create $block sram_clock_net_$index]

@@ -4,3 +4,9 @@ r01,2026-12-22,46eee0f,6_final,39.3,0.0,7.1,138,0,109745,15505.3,55.0
 r04,2026-12-22,46eee0f,5_route,45.5,0.0,9.3,157,0,102753,15009.6,53.8
 r05,2026-12-22,b7ff292,3_place,33.1,0.0,25.1,,,91147,13455.8,52.5
 r05,2026-12-22,b7ff292,6_final,16.6,0.0,9.3,76,0,97992,14155.8,54.3
+r06a,2026-12-23,5b65888,3_place,22.5,0.0,23.8,,,91280,13376.8,52.3
+r06a,2026-12-23,5b65888,6_final,41.0,0.0,10.0,65,0,98533,14082.0,54.2
+r06b,2026-12-23,edd1d52,3_place,37.8,0.0,23.1,,,91361,13385.1,52.4
+r06b,2026-12-23,edd1d52,6_final,35.6,0.0,10.7,56,0,99092,14127.9,54.3
+r06c,2026-12-23,a8b3026,3_place,56.5,0.0,23.9,,,90534,13402.2,52.4
+r06c,2026-12-23,a8b3026,6_final,49.6,0.0,5.5,26,3,97719,14034.4,54.0

@@ -125,11 +125,23 @@ RTL in 35 s (exit 0, ``scan_en`` at 0, registers unpaired):
 
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
-6. Not checked
+6. Sign-off
+===========
+
+Sign-off ran its electrical, slack and parasitics checks on r06b (567 s, four
+threads). Parasitics passed at every corner, now that the clock trunk and SRAM
+clock nets are named apart from their buffers. Slack passed in both modes at
+every corner, with 41 ps of setup and 10.0 ps of hold to spare. Electrical
+failed on the same 14 pins that the flow reported, at SS only:
+
+.. code-block:: text
+
+   fail slew/func/SS: 14 pins over; worst sram_clock_25/A 0.1585 ns (at most 0.14), sram_clock_22/A 0.1574 ns (at most 0.14)
+
+7. Not checked
 ==============
 
-Sign-off's electrical, slack and parasitics checks were started on r06b and
-had not finished when this record was written. They have not been run on
-r06c. The insertion target of 350 ps is missed. Power, drop, gate-level
+Sign-off has not been run on r06c, whose own report shows no violation. The
+insertion target of 350 ps is missed. Power, drop, gate-level
 simulation, structure, crossings and the rtl check have not been run on any
 r06 build.

@@ -28,6 +28,7 @@ VIEWS_INPUTS      = $(BUILD)/finish.hash $(SETTINGS) flow/views.tcl
 include tools/flow.mk
 -include tools/sim.mk
 -include mk/*.mk
+-include eco/eco.mk
 
 .PHONY: all synth floorplan global place cts route finish views ci-flow equiv early \
         check-floorplan signoff model picture clean FORCE
@@ -115,8 +116,16 @@ equiv: $(BUILD)/3_1_global.odb
 ci-flow: $(BUILD)/3_1_global.odb
 	$(MAKE) check-floorplan early
 
-signoff: $(BUILD)/6_final.gds
-	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(THREADS)
+# Both steppings from the sources, the sign-off command on each, then the
+# project's own checks on each; every step runs, and any failure fails the target.
+signoff: views
+	@failed=0; \
+	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(THREADS) -D build=$(BUILD) || failed=1; \
+	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(BUILD) CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory eco eco-gds eco-equiv || failed=1; \
+	$(MAKE) --no-print-directory signoff-b || failed=1; \
+	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(ECO_BUILD) CHECK_DIR=$(ECO_BUILD)/checks CHECK_CPUS=$(CPUS) || failed=1; \
+	test $$failed -eq 0
 
 model:
 	$(MAKE) -C protocol

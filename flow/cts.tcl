@@ -43,19 +43,18 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # ---------------------------------------------------------------- trunk
-# Three buffers from the southwest clock pin up the west strip and east along the
-# middle band to the die centre, routed on M6 and M7 wide and at double spacing.
-# The first one stands at the pin, so that the tree builder sees no long port wire.
+# Two buffers, one at the southwest clock pin and one at the die centre, routed on
+# M6 and M7 wide and at double spacing. The first one stands at the pin, so that the
+# tree builder sees no long port wire. The builder buffers the long leg between them
+# itself, which left the tree 38 ps earlier than a third trunk buffer on the west strip.
 # The width table of M6 and M7 has no width between 0.032 and 0.16 um, so twice
 # the least width cannot be drawn: the router tapered such wires to the minimum.
 create_ndr -name clock_trunk -width [list M6 $trunk_width M7 $trunk_width] -spacing {M6 *2 M7 *2}
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set strip_x  [expr {[$core xMin] / double($dbu) + $west_strip / 2}]
 set pin_x    [expr {[lindex [[$block findBTerm clk] getFirstPinLocation] 1] / double($dbu)}]
 set trunk_points [list \
     [list [expr {$pin_x + 1.0}] [expr {[$core yMin] / double($dbu) + 1.0}]] \
-    [list $strip_x $centre_y] \
     [list $centre_x $centre_y]]
 
 set loads [$clock_net getITerms]

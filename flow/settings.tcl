@@ -16,8 +16,9 @@ set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 
 # ---------------------------------------------------------------- floorplan
 set target_utilization 0.52
-# Placed cell area over the area of the scan netlist, measured in run r01 (1.105).
-set placement_growth   1.10
+# Final cell and tap area over the area of the scan netlist. Run r06c ended at
+# 54.3% with 1.10, so the core is grown by 54.3/52 to land the final layout on target.
+set placement_growth   1.16
 set core_aspect        1.90
 set core_margin        2.16
 set site_name          asap7sc7p5t

@@ -46,7 +46,7 @@ foreach iterm [$clock_net getITerms] {
 # Two buffers, one at the southwest clock pin and one at the die centre, routed on
 # M6 and M7 wide and at double spacing. The first one stands at the pin, so that the
 # tree builder sees no long port wire. The builder buffers the long leg between them
-# itself, which left the tree 38 ps earlier than a third trunk buffer on the west strip.
+# itself.
 # The width table of M6 and M7 has no width between 0.032 and 0.16 um, so twice
 # the least width cannot be drawn: the router tapered such wires to the minimum.
 create_ndr -name clock_trunk -width [list M6 $trunk_width M7 $trunk_width] -spacing {M6 *2 M7 *2}

@@ -1,0 +1,110 @@
+# ============================================================================
+# jtb_b.toml : sign-off configuration, stepping B
+# ============================================================================
+
+include = "signoff/jtb.limits.toml"
+design  = "design.json"
+name    = "jtb_b"
+patience = 3
+
+[vars]
+a_build = "build/jtb"
+build   = "build/eco"
+
+[files]
+synth = "$a_build/synth/jtb.v"
+def   = "$build/6_final.def"
+gds   = "$build/6_final.gds"
+
+# ---------------------------------------------------------------- stepping B limits
+# The 100 ps transition limit stands in the B constraints only, because the included
+# limits file already sets max_slew_ns and an included value cannot be overridden.
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name           = "reg_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+# ---------------------------------------------------------------- frozen A
+[frozen]
+start = "$a_build/6_final.def"
+keep  = ["ports", "clock_tree", "pins", "outline", "logic"]
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/b/jtb_b_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/b/jtb_b_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each sampled by a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_port.cfg_toggle", "u_regs.u_port.status_request", "u_regs.u_core.cfg_seen",
+          "u_regs.u_core.cfg_request", "u_regs.u_core.status_ack"]
+reason = "configuration toggle and acknowledge, core configuration request and the four-phase status read handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync*", "u_reg_reset_sync*"]
+reason = "each domain's synchronized reset state, passed to the other domain as a level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_port.cfg_hold_enable", "u_regs.u_port.cfg_hold_drain_level", "u_regs.u_port.read_address",
+          "u_regs.u_core.status_hold"]
+reason = "held configuration, read address and status word, each captured only on an enable that a synchronized toggle or level qualifies"
+
+# ---------------------------------------------------------------- goals
+[[goal]]
+figure = "bench_indexes_per_cycle"
+min    = 8.0
+
+[[goal]]
+figure = "bench_patch_latency_max"
+max    = 10
+
+[[goal]]
+figure = "instance_change_pct"
+value  = "100.0 * (cells_added + cells_resized + cells_moved) / placed_cells"
+max    = 3.0

@@ -1,0 +1,36 @@
+# ============================================================================
+# eco.mk : command lines of the stepping B ECO
+# ============================================================================
+
+# ---------------------------------------------------------------- ECO on the A database
+# $(1) A build folder, $(2) B build folder
+define run_eco
+	@mkdir -p $(2)/logs $(2)/reports
+	A_BUILD=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit eco/jtb_b.tcl \
+	    > $(2)/logs/eco.log 2>&1 || { tail -20 $(2)/logs/eco.log; exit 1; }
+endef
+
+# ---------------------------------------------------------------- B netlist against the A netlist
+# Both sides are routed netlists of the same cells, so registers are paired one to
+# one and compared from the first cycle. The checker refuses links and inputs in
+# its own folder: it runs in the real folder with both netlists one level below.
+# $(1) A netlist, $(2) B netlist, $(3) folder
+define run_eco_equivalence
+	@rm -rf $(3) && mkdir -p $(3)/a $(3)/b
+	cp $(1) $(3)/a/jtb.v
+	cp $(2) $(3)/b/jtb.v
+	cd $$(realpath $(3)) && printf '%s\n' \
+	    "input_paths: ['a/jtb.v', 'b/jtb.v']" \
+	    "verilog_design1_top: 'jtb'" \
+	    "verilog_design2_top: 'jtb'" \
+	    "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	    "registers: paired" \
+	    "mode: strict" \
+	    "clock: ['clk', 'reg_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: 'report.json'" > job.yaml \
+	    && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef

@@ -10,3 +10,7 @@ r06b,2026-12-23,edd1d52,3_place,37.8,0.0,23.1,,,91361,13385.1,52.4
 r06b,2026-12-23,edd1d52,6_final,35.6,0.0,10.7,56,0,99092,14127.9,54.3
 r06c,2026-12-23,a8b3026,3_place,56.5,0.0,23.9,,,90534,13402.2,52.4
 r06c,2026-12-23,a8b3026,6_final,49.6,0.0,5.5,26,3,97719,14034.4,54.0
+r07a,2026-12-23,55faf9a,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
+r07a,2026-12-23,55faf9a,6_final,45.2,0.0,10.6,33,0,98491,14098.8,52.4
+r07b,2026-12-23,22d1217,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
+r07b,2026-12-23,22d1217,6_final,42.3,0.0,7.1,31,0,98199,14076.7,52.4

@@ -91,8 +91,10 @@ for {set index 0} {$index < [llength $trunk_points]} {incr index} {
 # ---------------------------------------------------------------- trees
 # Built from the clock sources, so that the branches behind the clock gates are
 # balanced against the free ones; the trunk buffers are kept as they stand.
+unset_dont_use $clock_buffers
 clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit \
     -sink_clustering_size 24
+set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------- SRAM clock pins on leaves
 # Each SRAM clock pin gets a buffer of its own, fed from the same net as the nearest

@@ -10,7 +10,7 @@ if {![info exists corners]} { set corners {SS} }
 define_corners {*}$corners
 foreach corner $corners {
     set files {}
-    foreach vt {LVT RVT} {
+    foreach vt {LVT RVT SLVT} {
         lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
         lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
         lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz

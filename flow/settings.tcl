@@ -10,8 +10,9 @@ set sram_masters {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64}
 
 # ---------------------------------------------------------------- cells
 # The fractional (xp) cells crowd the pins; RVT stays for the instantiated clock
-# gates and the port driver only. The HB delay cells are freed for hold repair.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R}
+# gates and the port driver only, and SLVT for the clock tree only. The HB delay
+# cells are freed for hold repair.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- floorplan
@@ -64,11 +65,13 @@ set slew_margin        20
 set cap_margin         10
 
 # ---------------------------------------------------------------- clock tree
-set trunk_buffer       BUFx16f_ASAP7_75t_L
+# The tree is built of SLVT buffers, which are faster than LVT at SS and keep
+# the insertion delay under its cap. They come to about 1% of the cells.
+set trunk_buffer       BUFx16f_ASAP7_75t_SL
 set trunk_width        0.16
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_skew_limit   60
-set sram_clock_buffer  BUFx16f_ASAP7_75t_L
+set sram_clock_buffer  BUFx16f_ASAP7_75t_SL
 set sram_delay_cell    HB1xp67_ASAP7_75t_L
 set hold_margin        10
 
@@ -81,4 +84,4 @@ set routed_hold_margin 5
 set routed_slew_margin 10
 
 # ---------------------------------------------------------------- finish
-set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

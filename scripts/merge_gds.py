@@ -10,7 +10,7 @@ import pya
 
 PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 MACROS = ["fakeram7_128x64", "fakeregfile_128x64", "fakeram_256x64"]
-CELL_GDS = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"]
+CELL_GDS = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"]
 
 technology = pya.Technology()
 technology.load(os.path.join(PLATFORM_DIR, "KLayout", "asap7.lyt"))
@@ -19,7 +19,7 @@ lef_dir = os.path.join(PLATFORM_DIR, "lef")
 # LEF paths are given in full: the technology file counts them from the DEF's folder.
 options.lefdef_config.lef_files = [os.path.join(lef_dir, name) for name in
                                    ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-                                    "asap7sc7p5t_28_R_1x_220121a.lef"] + [macro + ".lef" for macro in MACROS]]
+                                    "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"] + [macro + ".lef" for macro in MACROS]]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

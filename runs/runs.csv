@@ -14,3 +14,7 @@ r07a,2026-12-23,55faf9a,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
 r07a,2026-12-23,55faf9a,6_final,45.2,0.0,10.6,33,0,98491,14098.8,52.4
 r07b,2026-12-23,22d1217,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
 r07b,2026-12-23,22d1217,6_final,42.3,0.0,7.1,31,0,98199,14076.7,52.4
+r08a,2026-12-23,c692bd8,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
+r08a,2026-12-23,c692bd8,6_final,66.7,0.0,11.2,34,0,98423,14065.9,52.4
+r08b,2026-12-23,c692bd8,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
+r08b,2026-12-23,c692bd8,6_final,66.7,0.0,11.2,34,0,98423,14065.9,52.4

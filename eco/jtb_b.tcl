@@ -12,7 +12,7 @@ file mkdir $reports
 
 # ---------------------------------------------------------------- ECO settings
 # Targets sit inside the B limits of 100 ps transition and 0 ps hold. Sign-off,
-# with minimum RC at FF, read the worst hold path of A 4.4 ps below this
+# with minimum RC at FF, read the worst hold slack of A 4.4 ps below this
 # extraction, and the hold target of 8 ps covers that.
 set b_func_sdc      constraints/b/jtb_b_func.sdc
 set b_max_slew      100
@@ -188,6 +188,7 @@ proc repair_transition {} {
     set done {}
     set split 0
     set upsized 0
+    set first_new [llength $added_cells]
     foreach {pin slew} [slew_violations $slew_target] {
         if {[string first / $pin] < 0} {
             puts "eco: port $pin over the target, left to its outside driver or load"
@@ -217,7 +218,10 @@ proc repair_transition {} {
         }
         set loads [lsort -real -index 3 $loads]
         set farthest [lindex $loads end 3]
-        set own_driver [expr {[lsearch -exact $added_cells $driver_name] >= 0}]
+        # A net split earlier in this round has no timing yet and waits for the next round.
+        set own_driver [lsearch -exact $added_cells $driver_name]
+        if {$own_driver >= $first_new} continue
+        set own_driver [expr {$own_driver >= 0}]
         set stronger [stronger_cell $driver_master]
         if {!$own_driver && ([string match HB* $driver_master] || $farthest > $split_length || $stronger eq "")} {
             set far [lrange $loads [expr {[llength $loads] / 2}] end]

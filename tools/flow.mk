@@ -30,7 +30,7 @@ SRAM_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NL
              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 EQUIV_LIBS = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
                  SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz \
-                 SEQ_RVT_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)) $(SRAM_LIBS)
+                 SEQ_RVT_SS_nldm_220123.lib INVBUF_SLVT_SS_nldm_220122.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)) $(SRAM_LIBS)
 
 define run_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/reference $(2)/netlist

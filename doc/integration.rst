@@ -11,8 +11,8 @@ ASAP7 with GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, for
 stepping A and for stepping B. The index stage abuts its west edge and the
 scalar converters its north edge. DMA lies across the die to the east. The
 register master, the clock entry and the scan pins are at the south edge near
-the southwest corner. In run r01 the die measured 279.61 by 151.20 um. The
-outline is fixed at RTL freeze, and the hand-off LEF gives the final figure.
+the southwest corner. The outline is fixed at RTL freeze at a die of 278.694 by 149.040 um, which
+the hand-off LEF also gives.
 Ports and formats are given in the *Honesty-JTB Interface Specification*, and
 the floorplan in the *Honesty-JTB Specification and Plan*, section 5.
 

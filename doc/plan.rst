@@ -322,11 +322,13 @@ Least core width                                                235.04
 The core width is the larger of this row and the width at an aspect ratio of
 1.9, and the height follows from the area, rounded up to whole groups of 8 rows
 (2.16 um). With the cell area first planned (7,500 um2) the row would have set
-the width at about 235 by 117 um. The full RTL needs far more cells, and in run
-r01 the scan netlist of 12,906.6 um2 gave a core of 275.29 by 146.88 um (die
-279.61 by 151.20 um), where the aspect ratio sets the width. Placement grew the
-cell area by 10.5%, close to the assumed 10%. The outline is fixed at RTL
-freeze, and it will move with the cell count until then.
+the width at about 235 by 117 um. The full RTL needs far more cells, so the
+aspect ratio sets the width. The growth factor was first taken as 1.10, which
+left the placed design at 52% and the routed one at 54.3% (run r06). It was
+raised to 1.16, measured from the scan netlist to the routed layout, so that
+the final layout lands at 52% (run r07). The outline is fixed at RTL freeze at
+a core of 274.37 by 144.72 um and a die of 278.694 by 149.040 um. The final
+layout of run r08b fills 52.4% of the core, and 50.4% after global placement.
 
 5.2 Regions
 -------------------------------------------------------------------------------
@@ -381,9 +383,9 @@ M7. Signals route on M2 to M7, and the clock on M4 to M7.
 ===============================================================================
 
 ``clk`` enters at the southwest corner, where the chip clock spine ends. A
-trunk of large buffers runs from the pin up the west strip and east along the
-middle band to the die centre, routed on M6 and M7 at double width and double
-spacing. A balanced tree spreads from the end of the trunk to all flops and
+trunk of two large buffers, one at the pin and one at the die centre, is
+routed on M6 and M7 at 0.16 um and double spacing. M6 and M7 offer no width
+between 0.032 and 0.16 um, so a double-width wire cannot be drawn there. A balanced tree spreads from the end of the trunk to all flops and
 clock gates, and it is built with a skew target of 60 ps to keep a margin to
 the limit. At the slow corner the insertion delay must stay at or below 350 ps
 and the skew at or below 80 ps, to balance with the neighbouring builders.
@@ -418,12 +420,15 @@ hold uncertainty, so that the ECO does not have to touch the SRAM inputs. The
 HB delay cells are released for this, and one HB1 cell on each input takes 80
 um2, about 1% of the cell area.
 
-In run r01 the tree builder placed the core tree between 338.2 and 357.0 ps at
-SS with 18.8 ps of skew, and after extraction the mean clock arrival at SS is
-336.7 ps. With derates the latest SRAM clock pin is reached at 387 ps, so the
-insertion is over the 350 ps target at its latest pins. This is an open miss,
-and the trials so far are in run record r03. Hold repair in that run put a
-delay cell on 1,314 SRAM inputs.
+The trunk, tree and SRAM clock buffers are SLVT cells, and the flops and logic
+stay LVT. With LVT clock buffers the latest pin was reached at 361.5 ps (run
+r07b), and the SLVT tree brings it to 333.6 ps at SS with derates, with the
+earliest pin at 294.9 ps and a skew of 38.7 ps over all 16,325 flop and SRAM
+clock pins (run r08b, own clock check). The SLVT buffers are 1.0% of the
+cells. The latest pins are the SRAM clock pins, 10 to 16 ps after the latest
+flops, because their buffer adds a stage after the leaf. The tree stage was
+seen to vary by about 17 ps between runs of the same flow, so the 16 ps margin
+to the cap is about one run's spread.
 
 7 Power grid and IR drop
 ===============================================================================
@@ -466,27 +471,28 @@ grid must keep its drop to those pins within what the chip leaves for it.
 8 Budgets
 ===============================================================================
 
-The budgets and the figures of run r01 (commit 46eee0f, recorded in ``runs/``)
-are given below. The run figures come from the timing of the flow, not from
-sign-off.
+The budgets and the figures of the final A layout (run r08b, commit 03c1889)
+are given below. Setup, hold, areas and power come from the sign-off command's
+run on that layout, and the cell shares from the own target check.
 
 =======================  ===============================  =======================
-Item                     Budget                           Run r01
+Item                     Budget                           Run r08b
 =======================  ===============================  =======================
-Cells, placed            about 50,000                     92,749 placed, 109,745
-                                                          routed
-Standard-cell area       about 7,500 um2 after scan,      15,505 um2 routed
+Cells, placed            about 50,000                     98,423 routed (71,444
+                                                          synthesized)
+Standard-cell area       about 7,500 um2 after scan,      14,066 um2 routed
                          tree and repair
-Core area                (cells, taps and macros) / 0.52  40,434 um2 at 51.9%
-                                                          placed
-Setup at SS              met with 35 ps uncertainty and   +86 ps placed, +39 ps
-                         5% derates, placed paths within  routed
+Core area                (cells, taps and macros) / 0.52  39,707 um2 at 52.4%
+Setup at SS              met with 35 ps uncertainty and   +68.8 ps (sign-off)
+                         5% derates, placed paths within
                          59 ps before routing
-SLVT cells               at most 32% of cells, LVT for    0%
-                         flops and the clock tree
-Hold buffers             under 10% of cell area, SRAM     6.3% (14,216 buffers
-                         inputs included                  and 1,314 SRAM input
-                                                          cells)
+Hold at SS and FF        met with 5 ps uncertainty        +11.0 ps (sign-off)
+SLVT cells               at most 32% of cells             1.0% (clock tree only)
+Hold buffers             under 10% of cell area, SRAM     2.93% (6,078 cells)
+                         inputs included
+Power at the workload    none                             130.1 mW (estimate,
+                                                          typical-only SRAM
+                                                          views)
 =======================  ===============================  =======================
 
 The first plan expected port buffers (about 1,250), the clock tree (about 500),
@@ -678,20 +684,25 @@ upsized driver loads its fan-in further.
 -------------------------------------------------------------------------------
 
 The changes are counted by the floorplan regions of section 5.2, with a cell in
-a macro channel counted in the region of its macros. The counts are TBD from
-the ECO run.
+a macro channel counted in the region of its macros and the router gap taken
+over the full core height. The table gives the counts of the ECO on the final
+A layout (run record b02), fillers aside.
 
 ===============================  ========  ========  ========  ========
-Region                           Added     Resized   Moved     Total
+Region                           Added     Resized   Moved     Changed
 ===============================  ========  ========  ========  ========
-West strip                       TBD       TBD       TBD       TBD
-Southwest corner                 TBD       TBD       TBD       TBD
-West half, middle band           TBD       TBD       TBD       TBD
-West half, north and south       TBD       TBD       TBD       TBD
-Middle, north edge               TBD       TBD       TBD       TBD
-East half, middle band           TBD       TBD       TBD       TBD
-East half, north and south       TBD       TBD       TBD       TBD
-East end, north and south        TBD       TBD       TBD       TBD
-East strip                       TBD       TBD       TBD       TBD
-Total (limit 3%)                 TBD       TBD       TBD       TBD
+West strip                       3         0         0         3
+Southwest corner                 0         0         0         0
+West half, middle band           26        2         0         28
+West half, north and south       523       0         0         523
+Middle, router gap               50        1         0         51
+East half, middle band           32        2         1         34
+East half, north and south       639       0         0         639
+East end, north and south        133       0         0         133
+East strip                       4         2         2         6
+Total                            1,410     7         3         1,417
 ===============================  ========  ========  ========  ========
+
+The 1,417 changed instances are 1.35% of the 104,690 placed instances of A,
+against the limit of 3%. Most of the added cells are buffers after the SRAM
+input delay cells, whose HB cells drive the SRAM pins slower than 100 ps.

@@ -50,15 +50,15 @@ The table gives the figures of each stage at SS (hold at SS and FF), from the
 stage's own parasitics: placement estimates with ideal clocks, then the tree,
 global routes, and extraction after detailed routing.
 
-===========  ========  ========  ============  ===================
-Stage        WNS (ps)  TNS (ps)  Hold WNS (ps)  Cells
-===========  ========  ========  ============  ===================
-3_1_global   +64.7     0         +5.6          90,764
-3_place      +86.2     0         +25.4         92,749
-4_cts        +10.4     0         +9.9          103,926
-5_route      +39.3     0         +7.1          109,745
-6_final      +39.3     0         +7.1          109,745
-===========  ========  ========  ============  ===================
+===========  ========  ========  =============  ===================
+Stage        WNS (ps)  TNS (ps)  Hold WNS (ps)   Cells
+===========  ========  ========  =============  ===================
+3_1_global   +64.7     0         +5.6           90,764
+3_place      +86.2     0         +25.4          92,749
+4_cts        +10.4     0         +9.9           103,926
+5_route      +39.3     0         +7.1           109,745
+6_final      +39.3     0         +7.1           109,745
+===========  ========  ========  =============  ===================
 
 At placement the latest paths end in ``u_tape.write_data`` (the lane-to-bank
 crossbar into the staging row), ``u_depth.decode_reach`` and

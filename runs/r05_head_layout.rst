@@ -26,15 +26,15 @@ filled 54.3% of the core, with no router violation.
 
 The table gives the figures of each stage, as in r01.
 
-===========  ========  ========  ============  ========
-Stage        WNS (ps)  TNS (ps)  Hold WNS (ps)  Cells
-===========  ========  ========  ============  ========
-3_1_global   -203.0    -870.9    +5.4          89,079
-3_place      +33.1     0         +25.1         91,147
-4_cts        +4.1      0         +9.9          95,927
-5_route      +17.1     0         +9.3          97,992
-6_final      +16.6     0         +9.3          97,992
-===========  ========  ========  ============  ========
+===========  ========  ========  =============  ========
+Stage        WNS (ps)  TNS (ps)  Hold WNS (ps)   Cells
+===========  ========  ========  =============  ========
+3_1_global   -203.0    -870.9    +5.4           89,079
+3_place      +33.1     0         +25.1          91,147
+4_cts        +4.1      0         +9.9           95,927
+5_route      +17.1     0         +9.3           97,992
+6_final      +16.6     0         +9.3           97,992
+===========  ========  ========  =============  ========
 
 The latest path at placement starts at the input ``m_tape_tready``, which
 carries 650 ps of port budget, and runs through 17 cells of the drain control to

@@ -124,7 +124,7 @@ signoff: views
 	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(BUILD) CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory eco eco-gds eco-equiv || failed=1; \
 	$(MAKE) --no-print-directory signoff-b || failed=1; \
-	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(ECO_BUILD) CHECK_DIR=$(ECO_BUILD)/checks CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(ECO_BUILD) CHECK_PLACED=$(BUILD)/3_1_global.def CHECK_DIR=$(ECO_BUILD)/checks CHECK_CPUS=$(CPUS) || failed=1; \
 	test $$failed -eq 0
 
 model:

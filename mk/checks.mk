@@ -6,6 +6,7 @@ CHECK_BUILD   ?= $(BUILD)
 CHECK_DIR     ?= build/checks
 CHECK_CPUS    ?= 11,12
 CHECK_NETLIST ?= $(CHECK_BUILD)/6_final.v
+CHECK_PLACED  ?= $(CHECK_BUILD)/3_1_global.def
 CHECK_CELLS    = $(CHECK_DIR)/cells
 PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
 
@@ -19,7 +20,7 @@ check-targets:
 	@rm -f $(CHECK_DIR)/clock.rpt
 	$(call run_clock_check,$(CHECK_BUILD)/6_final.def,$(CHECK_BUILD)/6_final.spef,$(CHECK_DIR)/clock.rpt)
 	taskset -c $(CHECK_CPUS) python3 scripts/check_targets.py --def $(CHECK_BUILD)/6_final.def \
-	    --placed-def $(CHECK_BUILD)/3_1_global.def --clock-report $(CHECK_DIR)/clock.rpt --settings flow/settings.tcl
+	    --placed-def $(CHECK_PLACED) --clock-report $(CHECK_DIR)/clock.rpt --settings flow/settings.tcl
 
 # ---------------------------------------------------------------- cell models
 # The kit has Verilog models of its RVT cells only. The netlist uses LVT cells of

@@ -11,7 +11,7 @@ cases R2-1 to R2-5, which changed the tape window, the port constraints and the
 resets. Each row below gives the failing case, its severity, the fix in the
 design or the reason for none, and the test or run that covers it. Bench runs
 are named as the testbench selects them, and a part is one case inside a run.
-A check marked planned does not exist yet. The results of the bench runs are
+The results of the bench runs are
 given in section 2.
 
 .. list-table::
@@ -120,9 +120,9 @@ given in section 2.
      - No intended SRAM clock lead. A delay cell on each SRAM input, with hold
        repaired at a 10 ps margin that covers B (*Honesty-JTB Specification
        and Plan*, section 6).
-     - Run r01: 1,314 SRAM input delay cells, worst hold slack +7.1 ps after
-       routing in the timing of the flow. Sign-off hold at FF on the
-       routed A database, and the hold-buffer area and skew scripts (planned).
+     - Sign-off hold at SS and FF on the routed A database of run r08b
+       (+11.0 ps at 5 ps uncertainty) and on B (ECO run b02), and the own
+       checks of hold-buffer area (2.93%) and skew (38.7 ps).
    * - DR-10
      - Port buffers, the clock tree, SRAM hold cells and timing repair take a
        netlist of 50,000 cells to 55,000 to 60,000 placed cells. Tap cells add
@@ -169,9 +169,9 @@ given in section 2.
      - Port delays are referenced to the mean clock arrival at the registers,
        which carries the insertion delay at every corner (*Honesty-JTB
        Specification and Plan*, section 4.2).
-     - Constraints taken from the mean clock arrival. Sign-off port budget and
-       port register skew checks at every corner on the routed A database
-       (planned).
+     - Constraints taken from the mean clock arrival. Sign-off sdc, slack and
+       clocks checks (port budgets and port register skew) at every corner on
+       the routed A database of run r08b, all passed.
    * - R2-4
      - A core reset of a few ``clk`` cycles during a status read. The core
        acknowledge is cleared before the register side sees it, and the reset
@@ -221,8 +221,8 @@ DR-7 spill then refill at the window size       736       122       6.03   24
 
 The short documents run below 8 because each costs a partial beat and, when
 dense in scalars, last transfers on the links. The DR-7 part stalls for its
-refills. Sign-off has not run the bench, and no check of this section has run
-on a netlist. At commit 594f628 the same ``review`` run had failed three parts
+refills. Sign-off later ran all seven runs on the RTL and, in its gatesim check, on
+the synthesized and the final netlist of run r08b, and every run passed. At commit 594f628 the same ``review`` run had failed three parts
 (DR-1 siblings at 6.8 indexes a cycle, 16/16 then one-row documents at 6.1, and
 short documents within link capacity with 45 stalled cycles). The early drain
 for any waiting record and a deeper list of ended documents cleared them.

@@ -18,3 +18,4 @@ r08a,2026-12-23,c692bd8,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
 r08a,2026-12-23,c692bd8,6_final,66.7,0.0,11.2,34,0,98423,14065.9,52.4
 r08b,2026-12-23,c692bd8,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
 r08b,2026-12-23,c692bd8,6_final,66.7,0.0,11.2,34,0,98423,14065.9,52.4
+b02,2026-12-23,590ea30,eco_final,66.7,0.0,8.0,,0,99833,14168.0,52.6

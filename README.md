@@ -29,7 +29,7 @@ check-scan check-xprop`), the others from the sign-off command.
 | Clock skew at SS, own | <= 80 ps | 38.7 ps | 38.7 ps |
 | SLVT share, own | <= 32% of cells | 1.0% | 1.0% |
 | Hold buffers, own | < 10% of cell area | 2.93% | 2.93% |
-| Static IR drop | < 3% per rail | IR_A | IR_B |
+| Static IR drop, each rail fed at its M7 block pins | < 3% per rail | 0.93% (6.5 mV) | IR_B |
 | Utilization, own | 52% | 52.4% | 52.6% |
 | Routing layers, pin sides, own | M1 to M7, by interface | met | met |
 | Sustained throughput (bench workload) | >= 8.0 indexes a cycle | 8.0 | same RTL |
@@ -45,7 +45,42 @@ estimate, because the SRAM views are typical only.
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. The whole sign-off run of the final A layout
+(`signoff run signoff/jtb.toml -D build=build/jtb --record`, flow commit
+03c1889) ended SIGNOFF FAIL with 27 checks passed and one failed: `rtl`, whose
+RTL reader was killed for memory at 35 to 38 GB before it reached a verdict.
+That item stands in `signoff/pending` with a `tool:` reason, and two proofs
+stand in for it: the sign-off `equiv` check of the final netlist against the
+synthesized one, and the project's own proof of the placed netlist against the
+RTL (`make equiv`, EQUIVALENT). Every other check passed in that run,
+including setup and hold in both modes at SS, TT and FF, transition, clocks,
+port budgets, gate-level runs of the bench, power, IR drop, DRC and LVS.
+
+Stepping B was judged by a sign-off run of `signoff/jtb_b.toml` with every
+check but `rtl` (B_VERDICT). The own checks pass on both steppings.
+
+The RTL is frozen at commit f411a91, with the outline at a die of 278.694 by
+149.040 um. From there on an RTL change needs a reason from a report, a review
+or a failing test.
+
+Known misses and weaknesses:
+
+- The placed cell count is about 98,400 against the estimate of 50,000, with
+  `STACK_WINDOW` already at 16, the smallest that the design admits
+  (`runs/r00_stack_window.rst`). It stays under the limit of 100,000.
+- The clock insertion margin is 16 ps, about one run-to-run spread of the
+  tree stage.
+- Short documents run below 8 indexes a cycle, because each costs one partial
+  beat and a last transfer on both descriptor links; the requirement covers
+  sustained traffic inside a document (`doc/design_review.rst`, DR-4).
+- Six mutants of the sign-off draw survive, within its bars; each is one that
+  the specification cannot tell from the design or a long counter that no
+  short run reaches (`runs/m01_mutants.rst`).
+- The protocol model of the messages fails as the specification first stood
+  (a deadlock that the forced drain now removes in the RTL); `make model`
+  keeps that run as a listed failure (`doc/protocol.rst`).
+- SRAM power and timing rest on typical-only views, so power and IR drop are
+  estimates.
 
 ## Building and testing
 

@@ -21,15 +21,15 @@ check-scan check-xprop`), the others from the sign-off command.
 | Target | Limit | A | B |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C | met | met |
-| Setup slack, SS, 35 ps uncertainty, 5% OCV | >= 0 | +68.8 ps | SETUP_B |
-| Hold slack, SS and FF | >= 0 at 5 ps (A), 10 ps (B) | +11.0 ps | HOLD_B |
+| Setup slack, SS, 35 ps uncertainty, 5% OCV | >= 0 | +68.8 ps | met (sign-off slack PASS; +66.7 ps in the ECO's timing) |
+| Hold slack, SS and FF | >= 0 at 5 ps (A), 10 ps (B) | +11.0 ps | met at 10 ps (sign-off slack PASS; +8.0 ps in the ECO's timing) |
 | Max transition | 140 ps (A), 100 ps (B) | met, 0 pins over | met, 0 pins over |
 | Index input delay / tape, patch output / descriptors / register port | 470 / 650 / 530 / 5,000 ps | met (sdc, slack) | met |
 | Clock insertion at SS, own | <= 350 ps | 333.6 ps | 333.6 ps (tree frozen) |
 | Clock skew at SS, own | <= 80 ps | 38.7 ps | 38.7 ps |
 | SLVT share, own | <= 32% of cells | 1.0% | 1.0% |
 | Hold buffers, own | < 10% of cell area | 2.93% | 2.93% |
-| Static IR drop, each rail fed at its M7 block pins | < 3% per rail | 0.93% (6.5 mV) | IR_B |
+| Static IR drop, each rail fed at its M7 block pins | < 3% per rail | 0.93% (6.5 mV) | met (sign-off ir PASS) |
 | Utilization, own | 52% | 52.4% | 52.6% |
 | Routing layers, pin sides, own | M1 to M7, by interface | met | met |
 | Sustained throughput (bench workload) | >= 8.0 indexes a cycle | 8.0 | same RTL |
@@ -57,7 +57,14 @@ including setup and hold in both modes at SS, TT and FF, transition, clocks,
 port budgets, gate-level runs of the bench, power, IR drop, DRC and LVS.
 
 Stepping B was judged by a sign-off run of `signoff/jtb_b.toml` with every
-check but `rtl` (B_VERDICT). The own checks pass on both steppings.
+check but `rtl`, with `--record`, started after the A run. Before landing it had
+passed lock, size, structure, design, grid, frozen (clock tree, pins, outline,
+ports and logic of A kept), lvs, placement, equiv, crossings, coverage, bench,
+electrical at 100 ps, parasitics, slack at 10 ps hold uncertainty, corners,
+macros, power, routing and ir. Its drc, gatesim, mutants, clock and constraint
+checks and the 3% goal had not finished when the session landed, so B has no
+verdict and no row in `runs/signoff.csv`; the ECO's own change count (1.35%)
+stands for the goal until then. The own checks pass on both steppings.
 
 The RTL is frozen at commit f411a91, with the outline at a die of 278.694 by
 149.040 um. From there on an RTL change needs a reason from a report, a review

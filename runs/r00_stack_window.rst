@@ -17,7 +17,7 @@ synthesized.
 
 The RTL of commit f411a91 was synthesized three times with the flow's
 synthesis script, at the slow corner, changing only the top-level parameter.
-The window of 16 was then taken through the flow (build ``build/lead/a3``).
+The window of 16 was then taken through the flow (build a scratch build (a3)).
 
 The table gives the synthesis figures.
 
@@ -42,7 +42,7 @@ and start slots, and a wider same-beat match and count update over the window.
 With a window of 16 the placed design held 90,534 cells after detailed
 placement and about 98,000 after the tree, hold repair and routing (runs r05
 and r06 of ``runs.csv``). The growth from synthesis to placement is 1.27. In the
-placed netlist of ``build/lead/a3`` the inverters rose from 12,598 to 24,739 and
+placed netlist of a scratch build (a3) the inverters rose from 12,598 to 24,739 and
 the buffers from about 1,000 to 6,776, added by the placer's timing and load
 repair, and 6,148 taps came in. The tree and hold repair add about 6,000 more.
 

@@ -61,10 +61,10 @@ check but `rtl`, with `--record`, started after the A run. Before landing it had
 passed lock, size, structure, design, grid, frozen (clock tree, pins, outline,
 ports and logic of A kept), lvs, placement, equiv, crossings, coverage, bench,
 electrical at 100 ps, parasitics, slack at 10 ps hold uncertainty, corners,
-macros, power, routing and ir. Its drc, gatesim, mutants, clock and constraint
-checks and the 3% goal had not finished when the session landed, so B has no
-verdict and no row in `runs/signoff.csv`; the ECO's own change count (1.35%)
-stands for the goal until then. The own checks pass on both steppings.
+macros, power, routing, ir, gatesim, exceptions, constrained, clocks and sdc.
+Its drc and mutants checks and the 3% goal had not finished when the session
+landed, so B has no verdict and no row in `runs/signoff.csv`; the ECO's own
+change count (1.35%) stands for the goal until then. The own checks pass on both steppings.
 
 The RTL is frozen at commit f411a91, with the outline at a die of 278.694 by
 149.040 um. From there on an RTL change needs a reason from a report, a review

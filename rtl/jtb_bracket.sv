@@ -57,6 +57,7 @@ module jtb_bracket
 );
 
   localparam int                    GROUPS = STACK_WINDOW / 8;
+  localparam int                    WINDOW_SLOT_BITS = $clog2(STACK_WINDOW);
   localparam logic [DEPTH_BITS-1:0] WINDOW = DEPTH_BITS'(STACK_WINDOW);
 
   // ---------------------------------------------------------------- stage control
@@ -168,7 +169,7 @@ module jtb_bracket
                                                       input logic [3:0]            added);
     logic [COUNT_BITS:0] sum;
     sum = {1'b0, count} + {{(COUNT_BITS - 3){1'b0}}, added};
-    return sum[COUNT_BITS] ? '1 : sum[COUNT_BITS-1:0];
+    count_sum = sum[COUNT_BITS] ? '1 : sum[COUNT_BITS-1:0];
   endfunction
 
   // ---------------------------------------------------------------- indexes of the beat
@@ -180,7 +181,7 @@ module jtb_bracket
                                                           input logic [2:0]            position);
     logic [3:0] low;
     low = {1'b0, base[2:0]} + {1'b0, position};
-    return {low[3] ? base_next : base[INDEX_BITS-1:3], low[2:0]};
+    position_value = {low[3] ? base_next : base[INDEX_BITS-1:3], low[2:0]};
   endfunction
 
   logic [INDEX_BITS-4:0]                   index_next;
@@ -235,6 +236,7 @@ module jtb_bracket
   logic [BANKS-1:0]                        refill_read;
   logic [BANKS-1:0][DEPTH_BITS-1:0]        refill_level;
   logic [STACK_WINDOW-1:0]                 refill_slot;
+  logic [BANKS-1:0][WINDOW_SLOT_BITS-1:0]  refill_window_slot;
   logic [DEPTH_BITS-1:0]                   refill_bottom;
 
   always_comb begin
@@ -248,8 +250,9 @@ module jtb_bracket
         refill_valid[b] = bottom[DEPTH_BITS-1:3] != '0;
       end
       refill_read[b] = refill_issue & refill_valid[b];
+      refill_window_slot[b] = WINDOW_SLOT_BITS'(32'(refill_level[b]) % STACK_WINDOW);
       for (int g = 0; g < GROUPS; g++) begin
-        refill_slot[8*g+b] = refill_valid[b] & (32'(refill_level[b]) % STACK_WINDOW == 8 * g + b);
+        refill_slot[8*g+b] = refill_valid[b] & (refill_window_slot[b] == WINDOW_SLOT_BITS'(8 * g + b));
       end
     end
     refill_bottom = (bottom > DEPTH_BITS'(8)) ? bottom - DEPTH_BITS'(8) : '0;
@@ -275,6 +278,7 @@ module jtb_bracket
   logic [DEPTH_BITS-1:0]                   bottom_next;
   logic [BANKS-1:0]                        spill_write;
   logic [BANKS-1:0][DEPTH_BITS-1:0]        spill_level;
+  logic [BANKS-1:0][WINDOW_SLOT_BITS-1:0]  spill_window_slot;
   logic [BANKS-1:0][ENTRY_BITS-1:0]        spill_data;
 
   always_comb begin
@@ -289,8 +293,9 @@ module jtb_bracket
       end
       spill_write[b] = processing & (spill_level[b] < bottom_next);
       spill_data[b]  = '0;
+      spill_window_slot[b] = WINDOW_SLOT_BITS'(32'(spill_level[b]) % STACK_WINDOW);
       for (int g = 0; g < GROUPS; g++) begin
-        if (32'(spill_level[b]) % STACK_WINDOW == 8 * g + b) begin
+        if (spill_window_slot[b] == WINDOW_SLOT_BITS'(8 * g + b)) begin
           spill_data[b] = {4'd0, window_type[8*g+b], window_count[8*g+b], window_start[8*g+b]};
         end
       end

@@ -127,13 +127,29 @@ module jtb_bracket_match
     end
   end
 
+  // ---------------------------------------------------------------- window slots of the lanes
+  // One remainder per lane, shared by every slot compare below. A remainder
+  // written inside the slot loops becomes one divider per slot and lane in
+  // tools that elaborate before they share logic.
+  localparam int WINDOW_SLOT_BITS = $clog2(STACK_WINDOW);
+
+  logic [LANES-1:0][WINDOW_SLOT_BITS-1:0] container_slot;
+  logic [LANES-1:0][WINDOW_SLOT_BITS-1:0] depth_slot;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      container_slot[k] = WINDOW_SLOT_BITS'(32'(container[k]) % STACK_WINDOW);
+      depth_slot[k]     = WINDOW_SLOT_BITS'(32'(token_depth[k]) % STACK_WINDOW);
+    end
+  end
+
   // ---------------------------------------------------------------- window reads
   logic [LANES-1:0][STACK_WINDOW-1:0] read_slot;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int s = 0; s < STACK_WINDOW; s++) begin
-        read_slot[k][s] = contained[k] & ~local_found[k] & (32'(container[k]) % STACK_WINDOW == s);
+        read_slot[k][s] = contained[k] & ~local_found[k] & (container_slot[k] == WINDOW_SLOT_BITS'(s));
       end
     end
   end
@@ -150,8 +166,8 @@ module jtb_bracket_match
   always_comb begin
     for (int s = 0; s < STACK_WINDOW; s++) begin
       for (int k = 0; k < LANES; k++) begin
-        push_at[s][k]    = pushes[k] & (32'(token_depth[k]) % STACK_WINDOW == s);
-        element_at[s][k] = token_element[k] & contained[k] & (32'(container[k]) % STACK_WINDOW == s);
+        push_at[s][k]    = pushes[k] & (depth_slot[k] == WINDOW_SLOT_BITS'(s));
+        element_at[s][k] = token_element[k] & contained[k] & (container_slot[k] == WINDOW_SLOT_BITS'(s));
       end
       opened[s]       = |push_at[s];
       opener_type[s]  = 1'b0;

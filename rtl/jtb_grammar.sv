@@ -44,7 +44,7 @@ module jtb_grammar
 
   // ---------------------------------------------------------------- transition table
   function automatic logic is_value(input logic [3:0] code);
-    return is_entry(code) & ~is_close(code);
+    is_value = is_entry(code) & ~is_close(code);
   endfunction
 
   function automatic logic allowed(input logic [3:0] code,
@@ -53,20 +53,20 @@ module jtb_grammar
                                    input logic       top_level,
                                    input logic       in_object);
     case (previous)
-      CLASS_EMPTY        : return is_value(code);
-      CLASS_OBJECT_OPEN  : return (code == CLASS_STRING) | is_close(code);
-      CLASS_ARRAY_OPEN   : return is_value(code) | is_close(code);
-      CLASS_COLON        : return is_value(code);
-      CLASS_COMMA        : return in_object ? (code == CLASS_STRING) : is_value(code);
-      CLASS_STRING       : return after_key ? (code == CLASS_COLON)
-                                            : ~top_level & ((code == CLASS_COMMA) | is_close(code));
+      CLASS_EMPTY        : allowed = is_value(code);
+      CLASS_OBJECT_OPEN  : allowed = (code == CLASS_STRING) | is_close(code);
+      CLASS_ARRAY_OPEN   : allowed = is_value(code) | is_close(code);
+      CLASS_COLON        : allowed = is_value(code);
+      CLASS_COMMA        : allowed = in_object ? (code == CLASS_STRING) : is_value(code);
+      CLASS_STRING       : allowed = after_key ? (code == CLASS_COLON)
+                                               : ~top_level & ((code == CLASS_COMMA) | is_close(code));
       CLASS_OBJECT_CLOSE,
       CLASS_ARRAY_CLOSE,
       CLASS_NUMBER,
       CLASS_TRUE,
       CLASS_FALSE,
-      CLASS_NULL         : return ~top_level & ((code == CLASS_COMMA) | is_close(code));
-      default            : return 1'b1;
+      CLASS_NULL         : allowed = ~top_level & ((code == CLASS_COMMA) | is_close(code));
+      default            : allowed = 1'b1;
     endcase
   endfunction
 
@@ -96,7 +96,7 @@ module jtb_grammar
     end else if (!allowed(code, previous, after_key, top_level, in_object)) begin
       flag[ERROR_SYNTAX] = 1'b1;
     end
-    return flag;
+    lane_flag = flag;
   endfunction
 
   // ---------------------------------------------------------------- flags for both container types

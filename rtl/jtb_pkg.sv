@@ -47,42 +47,42 @@ package jtb_pkg;
 
   // ---------------------------------------------------------------- class tests
   function automatic logic is_open(input logic [3:0] code);
-    return (code == CLASS_OBJECT_OPEN) || (code == CLASS_ARRAY_OPEN);
+    is_open = (code == CLASS_OBJECT_OPEN) || (code == CLASS_ARRAY_OPEN);
   endfunction
 
   function automatic logic is_close(input logic [3:0] code);
-    return (code == CLASS_OBJECT_CLOSE) || (code == CLASS_ARRAY_CLOSE);
+    is_close = (code == CLASS_OBJECT_CLOSE) || (code == CLASS_ARRAY_CLOSE);
   endfunction
 
   function automatic logic is_scalar(input logic [3:0] code);
-    return (code == CLASS_STRING) || (code == CLASS_NUMBER);
+    is_scalar = (code == CLASS_STRING) || (code == CLASS_NUMBER);
   endfunction
 
   function automatic logic is_literal(input logic [3:0] code);
-    return (code == CLASS_TRUE) || (code == CLASS_FALSE) || (code == CLASS_NULL);
+    is_literal = (code == CLASS_TRUE) || (code == CLASS_FALSE) || (code == CLASS_NULL);
   endfunction
 
   function automatic logic is_entry(input logic [3:0] code);
-    return is_open(code) || is_close(code) || is_scalar(code) || is_literal(code);
+    is_entry = is_open(code) || is_close(code) || is_scalar(code) || is_literal(code);
   endfunction
 
   // ---------------------------------------------------------------- entry formats
   function automatic logic [63:0] scalar_entry(input logic [3:0] code, input logic [31:0] offset);
-    return {code, 1'b0, 27'd0, offset};
+    scalar_entry = {code, 1'b0, 27'd0, offset};
   endfunction
 
   function automatic logic [63:0] placeholder_entry(input logic [3:0] code);
-    return {code, 1'b1, 27'd0, 32'd0};
+    placeholder_entry = {code, 1'b1, 27'd0, 32'd0};
   endfunction
 
   function automatic logic [63:0] linked_entry(input logic [3:0] code, input logic [26:0] count,
                                                input logic [31:0] index);
-    return {code, 1'b0, count, index};
+    linked_entry = {code, 1'b0, count, index};
   endfunction
 
   function automatic logic [127:0] patch_record(input logic [63:0] entry, input logic [31:0] target,
                                                 input logic [15:0] document);
-    return {16'd0, document, target, entry};
+    patch_record = {16'd0, document, target, entry};
   endfunction
 
 endpackage

@@ -72,7 +72,7 @@ module jtb_tape_record #(
   // Target row passed: accepted_row - ticket - 1 lies in the lower half of
   // the row counter, which holds while the target is within 256 rows.
   function automatic logic target_accepted(input logic [8:0] accepted, input logic [8:0] ticket);
-    return (accepted - ticket - 9'd1) < 9'd256;
+    target_accepted = (accepted - ticket - 9'd1) < 9'd256;
   endfunction
 
   // ---------------------------------------------------------------- row contents

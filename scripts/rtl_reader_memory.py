@@ -9,8 +9,9 @@ module of the RTL file list in that script, the top last) the script is
 copied with --top and 'hierarchy -top' set to the module and its write_json
 aimed into OUT_DIR/MODULE, and run under scripts/peak_memory.py, with
 time-stamped Yosys logs, so that the memory can be tied to a pass.
-OUT_DIR/summary.csv gets module, peak MiB, seconds, exit status and the
-last pass started.  Every run that does not end with exit 0 is listed as
+OUT_DIR/summary.csv gets module, the sampled peak MiB of the process tree,
+the reader's own peak from its log footer (which also covers runs shorter
+than one sample), seconds, exit status and the last pass started.  Every run that does not end with exit 0 is listed as
 such; nothing is left out of the summary.
 """
 import csv
@@ -86,13 +87,19 @@ def main():
             m = re.match(r"# peak (\d+) MiB", line)
             if m:
                 peak = m.group(1)
-        rows.append([mod, peak, f"{secs:.0f}", rc, last_pass(log)])
+        own = ""
+        try:
+            for m in re.finditer(r"MEM: ([0-9.]+) MB peak", open(log, errors="replace").read()):
+                own = f"{float(m.group(1)):.0f}"
+        except OSError:
+            pass
+        rows.append([mod, peak, own, f"{secs:.0f}", rc, last_pass(log)])
         print(",".join(map(str, rows[-1])), flush=True)
     with open(os.path.join(out, "summary.csv"), "w", newline="") as f:
         w = csv.writer(f)
-        w.writerow(["module", "peak_mib", "seconds", "exit", "last_pass"])
+        w.writerow(["module", "sampled_peak_mib", "reader_peak_mib", "seconds", "exit", "last_pass"])
         w.writerows(rows)
-    sys.exit(0 if all(r[3] == 0 for r in rows) else 1)
+    sys.exit(0 if all(r[4] == 0 for r in rows) else 1)
 
 
 if __name__ == "__main__":

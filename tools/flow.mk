@@ -32,10 +32,11 @@ EQUIV_LIBS = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220
                  SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz \
                  SEQ_RVT_SS_nldm_220123.lib INVBUF_SLVT_SS_nldm_220122.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)) $(SRAM_LIBS)
 
+# $(1) netlist, $(2) work folder, $(3) reference RTL files (default RTL_FILES)
 define run_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/reference $(2)/netlist
 	$(PIN) gatesyn ref --top jtb $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	    --findings $(2)/reference/findings.txt -o $(2)/reference/jtb.v $(RTL_FILES) > $(2)/ref.log 2>&1 \
+	    --findings $(2)/reference/findings.txt -o $(2)/reference/jtb.v $(or $(3),$(RTL_FILES)) > $(2)/ref.log 2>&1 \
 	    || { tail -20 $(2)/ref.log; exit 1; }
 	python3 tools/drop_scan_out.py $(1) $(2)/netlist/jtb.v
 	cd $$(realpath $(2)) && printf '%s\n' \

@@ -30,7 +30,7 @@ include tools/flow.mk
 -include mk/*.mk
 -include eco/eco.mk
 
-.PHONY: all synth floorplan global place cts route finish views ci-flow equiv early \
+.PHONY: all synth floorplan global place cts route finish views ci-flow equiv equiv-freeze early \
         check-floorplan signoff model picture clean FORCE
 
 all: views
@@ -115,6 +115,19 @@ equiv: $(BUILD)/3_1_global.odb
 
 ci-flow: $(BUILD)/3_1_global.odb
 	$(MAKE) check-floorplan early
+
+# The placed netlist of the present RTL against the RTL of the freeze commit.
+# With make equiv on the same netlist, it shows that a change made after the
+# freeze kept the function.
+FREEZE_COMMIT ?= f411a91
+FREEZE_RTL     = $(BUILD)/freeze
+
+$(FREEZE_RTL)/$(FREEZE_COMMIT):
+	rm -rf $(FREEZE_RTL) && mkdir -p $@
+	git archive $(FREEZE_COMMIT) rtl | tar -x -C $@
+
+equiv-freeze: $(BUILD)/3_1_global.odb $(FREEZE_RTL)/$(FREEZE_COMMIT)
+	$(call run_equivalence,$(BUILD)/3_1_global.v,$(BUILD)/equiv-freeze,$(addprefix $(FREEZE_RTL)/$(FREEZE_COMMIT)/,$(RTL_FILES)))
 
 # Both steppings from the sources, the sign-off command on each, then the
 # project's own checks on each; every step runs, and any failure fails the target.

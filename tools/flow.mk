@@ -21,6 +21,13 @@ define run_layout
 	    > $(BUILD)/logs/$(or $(2),$(1)).log 2>&1 || { tail -20 $(BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
 endef
 
+# $(1) build folder, $(2) corner, $(3) further environment
+define run_views
+	@mkdir -p $(1)/logs $(1)/views
+	$(3) VIEW_CORNER=$(2) BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit flow/views.tcl \
+	    > $(1)/logs/views_$(2).log 2>&1 || { tail -20 $(1)/logs/views_$(2).log; exit 1; }
+endef
+
 # ---------------------------------------------------------------- equivalence
 # The checker refuses links and inputs in its own folder, so it runs in the real
 # build folder with reference and netlist one level below. The scan outputs are

@@ -85,12 +85,13 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(BUILD)/5_route.odb
 	$(call run_layout,finish)
 	taskset -c $(CPUS) klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1
 
-$(BUILD)/views/jtb.lef: $(BUILD)/views.hash | $(BUILD)/6_final.gds
-	$(call run_layout,views,views_ss,VIEW_CORNER=SS)
-	$(call run_layout,views,views_tt,VIEW_CORNER=TT)
-	$(call run_layout,views,views_ff,VIEW_CORNER=FF)
-	cp $(BUILD)/6_final.gds $(BUILD)/views/jtb.gds
-	cp $(SDC_FILES) $(BUILD)/views/
+# The GDS is copied last, so a set that stopped part way is built again.
+$(BUILD)/views/jtb.gds: $(BUILD)/views.hash | $(BUILD)/6_final.gds
+	rm -rf $(BUILD)/views
+	$(call run_views,$(BUILD),SS)
+	$(call run_views,$(BUILD),TT)
+	$(call run_views,$(BUILD),FF)
+	cp $(BUILD)/6_final.gds $@
 
 synth:     $(BUILD)/synth/jtb.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -99,7 +100,7 @@ place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_route.odb
 finish:    $(BUILD)/6_final.gds
-views:     $(BUILD)/views/jtb.lef
+views:     $(BUILD)/views/jtb.gds
 
 # ---------------------------------------------------------------- checks
 PLACED_DEF ?= $(BUILD)/3_1_global.def
@@ -116,13 +117,15 @@ equiv: $(BUILD)/3_1_global.odb
 ci-flow: $(BUILD)/3_1_global.odb
 	$(MAKE) check-floorplan early
 
-# Both steppings from the sources, the sign-off command on each, then the
-# project's own checks on each; every step runs, and any failure fails the target.
+# Both steppings from the sources with their views, the sign-off command on
+# each, then the project's own checks on each; every step runs, and any failure
+# fails the target.
 signoff: views
 	@failed=0; \
 	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(THREADS) -D build=$(BUILD) || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(BUILD) CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory eco eco-gds eco-equiv || failed=1; \
+	$(MAKE) --no-print-directory views-b || failed=1; \
 	$(MAKE) --no-print-directory signoff-b || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(ECO_BUILD) CHECK_PLACED=$(BUILD)/3_1_global.def CHECK_DIR=$(ECO_BUILD)/checks CHECK_CPUS=$(CPUS) || failed=1; \
 	test $$failed -eq 0

@@ -5,12 +5,13 @@
 A_BUILD     ?= $(BUILD)
 ECO_BUILD   ?= build/eco
 ECO_SIGNOFF  = signoff/jtb_b.toml
-ECO_INPUTS   = eco/jtb_b.tcl eco/hold_budget.py constraints/b/jtb_b_func.sdc constraints/b/jtb_b_shift.sdc \
-               $(SDC_FILES) $(SETTINGS)
+B_SDC_FILES  = constraints/b/jtb_b_func.sdc constraints/b/jtb_b_shift.sdc
+ECO_INPUTS   = eco/jtb_b.tcl eco/hold_budget.py $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS)
+ECO_VIEW_ENV = VIEW_NAME=jtb_b VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_SHIFT_SDC=constraints/b/jtb_b_shift.sdc
 
 include tools/eco.mk
 
-.PHONY: eco eco-gds eco-equiv signoff-b
+.PHONY: eco eco-gds eco-equiv views-b signoff-b
 
 $(ECO_BUILD)/6_final.def: $(A_BUILD)/6_final.gds $(ECO_INPUTS)
 	$(call run_eco,$(A_BUILD),$(ECO_BUILD))
@@ -28,6 +29,21 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 
 eco-equiv: $(ECO_BUILD)/6_final.def
 	$(call run_eco_equivalence,$(A_BUILD)/6_final.v,$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/equiv)
+
+# ---------------------------------------------------------------- hand-off views of B
+# The B database is taken as it stands and never made here, because a check of
+# its date against the ECO scripts would start the ECO again.
+$(ECO_BUILD)/views/jtb.gds: flow/views.tcl $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS) \
+                            $(wildcard $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef)
+	@test -f $(ECO_BUILD)/6_final.odb -a -f $(ECO_BUILD)/6_final.gds -a -f $(ECO_BUILD)/6_final.spef \
+	    || { echo "views-b: no B database in $(ECO_BUILD), run make eco eco-gds first"; exit 1; }
+	rm -rf $(ECO_BUILD)/views
+	$(call run_views,$(ECO_BUILD),SS,$(ECO_VIEW_ENV))
+	$(call run_views,$(ECO_BUILD),TT,$(ECO_VIEW_ENV))
+	$(call run_views,$(ECO_BUILD),FF,$(ECO_VIEW_ENV))
+	cp $(ECO_BUILD)/6_final.gds $@
+
+views-b: $(ECO_BUILD)/views/jtb.gds
 
 signoff-b: $(ECO_BUILD)/6_final.gds
 	taskset -c $(CPUS) signoff run $(ECO_SIGNOFF) -j $(THREADS) -D a_build=$(A_BUILD) -D build=$(ECO_BUILD) \

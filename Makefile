@@ -124,10 +124,12 @@ signoff: views
 	@failed=0; \
 	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(THREADS) -D build=$(BUILD) || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(BUILD) CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(BUILD)/views VIEW_NAME=jtb CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory eco eco-gds eco-equiv || failed=1; \
 	$(MAKE) --no-print-directory views-b || failed=1; \
 	$(MAKE) --no-print-directory signoff-b || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(ECO_BUILD) CHECK_PLACED=$(BUILD)/3_1_global.def CHECK_DIR=$(ECO_BUILD)/checks CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_BUILD)/views VIEW_NAME=jtb_b CHECK_CPUS=$(CPUS) || failed=1; \
 	test $$failed -eq 0
 
 model:

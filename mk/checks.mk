@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : block targets, scan shift and reset state
+# checks.mk : block targets, scan shift, reset state and views
 # ============================================================================
 
 CHECK_BUILD   ?= $(BUILD)
@@ -12,7 +12,7 @@ PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
 
 include tools/checks.mk
 
-.PHONY: check-targets check-scan check-xprop
+.PHONY: check-targets check-scan check-xprop check-views
 
 # ---------------------------------------------------------------- layout targets
 check-targets:
@@ -42,3 +42,21 @@ check-scan: $(CHECK_CELLS)/empty.v
 
 check-xprop: $(CHECK_CELLS)/empty.v
 	$(call run_netlist_sim,xprop_tb,XPROP,)
+
+# ---------------------------------------------------------------- hand-off views
+# The netlist session lists the ports that the top session then looks for in
+# the LEF and each Liberty. Both always run, and either failing fails the check.
+VIEWS_DIR   ?= $(BUILD)/views
+VIEW_NAME   ?= jtb
+VIEWS_CHECK ?= $(dir $(VIEWS_DIR))views-check
+
+check-views:
+	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	@failed=0; \
+	BUILD_DIR=$(VIEWS_CHECK) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK) VIEW_NAME=$(VIEW_NAME) \
+	    taskset -c $(CHECK_CPUS) sta -no_splash -exit scripts/check_views_netlist.tcl > $(VIEWS_CHECK)/netlist.log 2>&1 || failed=1; \
+	grep -E '^(FAULT|Error|netlist)' $(VIEWS_CHECK)/netlist.log; \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK) VIEW_NAME=$(VIEW_NAME) \
+	    taskset -c $(CHECK_CPUS) openroad -no_splash -exit scripts/check_views.tcl > $(VIEWS_CHECK)/views.log 2>&1 || failed=1; \
+	grep -E '^(FAULT|Error|jtb|top|block)' $(VIEWS_CHECK)/views.log; \
+	test $$failed -eq 0

@@ -683,26 +683,34 @@ upsized driver loads its fan-in further.
 10.4 Changes by region
 -------------------------------------------------------------------------------
 
-The changes are counted by the floorplan regions of section 5.2, with a cell in
-a macro channel counted in the region of its macros and the router gap taken
-over the full core height. The table gives the counts of the ECO on the final
-A layout (run record b02), fillers aside.
+The changes are counted by the floorplan regions of section 5.2, with the pin
+channel of each macro as a region of its own. A pin channel is the strip of
+10 um beside the pin edge of a macro, over the height of the macro. The router
+gap is taken over the full core height. The table gives the counts of the ECO
+on the final A layout (run record b02), fillers aside, as
+``eco/count_changes.py`` writes them with ``--rst``.
 
-===============================  ========  ========  ========  ========
-Region                           Added     Resized   Moved     Changed
-===============================  ========  ========  ========  ========
-West strip                       3         0         0         3
-Southwest corner                 0         0         0         0
-West half, middle band           26        2         0         28
-West half, north and south       523       0         0         523
-Middle, router gap               50        1         0         51
-East half, middle band           32        2         1         34
-East half, north and south       639       0         0         639
-East end, north and south        133       0         0         133
-East strip                       4         2         2         6
-Total                            1,410     7         3         1,417
-===============================  ========  ========  ========  ========
+================================  =========  =========  =========  =========
+Region                            Added      Resized    Moved      Changed
+================================  =========  =========  =========  =========
+West strip                        3          0          0          3
+Southwest corner                  0          0          0          0
+West half, middle band            26         2          0          28
+West half, north and south        9          0          0          9
+West half, stack bank channels    514        0          0          514
+Middle, router gap                50         1          0          51
+East half, middle band            32         2          1          34
+East half, north and south        3          0          0          3
+East half, tape bank channels     636        0          0          636
+East end, north and south         1          0          0          1
+East end, patch-queue channels    132        0          0          132
+East strip                        4          2          2          6
+Total                             1,410      7          3          1,417
+Share of 104,690 placed                                            1.35%
+Limit, 3%                                                          3,140
+================================  =========  =========  =========  =========
 
 The 1,417 changed instances are 1.35% of the 104,690 placed instances of A,
 against the limit of 3%. Most of the added cells are buffers after the SRAM
-input delay cells, whose HB cells drive the SRAM pins slower than 100 ps.
+input delay cells, whose HB cells drive the SRAM pins slower than 100 ps, and
+1,282 of them stand in the pin channels.

@@ -17,12 +17,22 @@ REGIONS = [
     "Southwest corner",
     "West half, middle band",
     "West half, north and south",
+    "West half, stack bank channels",
     "Middle, router gap",
     "East half, middle band",
     "East half, north and south",
+    "East half, tape bank channels",
     "East end, north and south",
+    "East end, patch-queue channels",
     "East strip",
 ]
+CHANNEL_REGIONS = {
+    STACK_BANK: "West half, stack bank channels",
+    TAPE_BANK: "East half, tape bank channels",
+    PATCH_RAM: "East end, patch-queue channels",
+}
+# Orientations that keep the pins of a kit macro on its west edge
+WEST_PIN_ORIENTS = ("N", "FS")
 KINDS = ["added", "resized", "moved"]
 
 
@@ -50,7 +60,7 @@ def read_cell_sizes():
 
 
 def read_def(path):
-    """Components as name -> (master, x, y, status), with the core box from the rows."""
+    """Components as name -> (master, x, y, status, orient), with the core box from the rows."""
     components, rows_x, rows_y = {}, [], []
     dbu, row_height = 1000.0, None
     in_components, text = False, ""
@@ -75,11 +85,11 @@ def read_def(path):
             if text.rstrip().endswith(";"):
                 fields = text.split()
                 name, master = fields[1], fields[2]
-                match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", text)
+                match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
                 if match:
-                    components[name] = (master, int(match.group(2)), int(match.group(3)), match.group(1))
+                    components[name] = (master, int(match.group(2)), int(match.group(3)), match.group(1), match.group(4))
                 else:
-                    components[name] = (master, None, None, "UNPLACED")
+                    components[name] = (master, None, None, "UNPLACED", None)
                 text = ""
     if not rows_y:
         sys.exit(f"{path}: no rows")
@@ -100,11 +110,18 @@ class Floorplan:
         self.channel = settings["macro_channel"]
         self.halo = settings["macro_halo"]
         self.groups = {}
-        for name, (master, x, y, _) in components.items():
+        self.channels = []
+        for name, (master, x, y, _, orient) in components.items():
             if master in (STACK_BANK, TAPE_BANK, PATCH_RAM):
                 width, height = sizes[master]
                 box = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
                 self.groups.setdefault(master, []).append(box)
+                # The pin channel runs the height of the macro beside its pin edge.
+                if orient in WEST_PIN_ORIENTS:
+                    channel = (box[0] - self.channel, box[1], box[0], box[3])
+                else:
+                    channel = (box[2], box[1], box[2] + self.channel, box[3])
+                self.channels.append((channel, CHANNEL_REGIONS[master]))
         for master in (STACK_BANK, TAPE_BANK, PATCH_RAM):
             if master not in self.groups:
                 sys.exit(f"no {master} macros in the start layout")
@@ -116,6 +133,9 @@ class Floorplan:
 
     def region(self, x, y):
         left, bottom, right, top = self.core
+        for (x0, y0, x1, y1), name in self.channels:
+            if x0 <= x < x1 and y0 <= y < y1:
+                return name
         in_band = y < self.band_south or y > self.band_north
         if x < left + self.south_clearance and y < self.band_south:
             return "Southwest corner"
@@ -136,6 +156,23 @@ def is_fill(name, master):
     return name.startswith(FILL_PREFIXES) or master.startswith(("FILLER", "DECAP"))
 
 
+def rst_table(rows, placed, share, limit):
+    widths = [32, 9, 9, 9, 9]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(f"{cell:<{width}}" for cell, width in zip(cells, widths)).rstrip()
+
+    body = [rule, line(["Region", "Added", "Resized", "Moved", "Changed"]), rule]
+    for row in rows:
+        body.append(line([row[0]] + [f"{count:,}" for count in row[1:]]))
+    # The limit is a whole count of instances, rounded down from the percentage.
+    body.append(line([f"Share of {placed:,} placed", "", "", "", f"{share:.2f}%"]))
+    body.append(line([f"Limit, {limit:g}%", "", "", "", f"{int(placed * limit / 100):,}"]))
+    body.append(rule)
+    return "\n".join(body) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF of the A layout")
@@ -144,6 +181,7 @@ def main():
     parser.add_argument("--limit", type=float, default=3.0, help="percent of placed instances")
     parser.add_argument("--out", help="table file; standard output without it")
     parser.add_argument("--list", help="file for one line per changed instance")
+    parser.add_argument("--rst", help="file for the same table in reStructuredText")
     arguments = parser.parse_args()
 
     start, dbu, core = read_def(arguments.start)
@@ -154,7 +192,7 @@ def main():
 
     counts = {region: dict.fromkeys(KINDS, 0) for region in REGIONS}
     changes, removed = [], []
-    for name, (master, x, y, _) in final.items():
+    for name, (master, x, y, _, _) in final.items():
         if is_fill(name, master):
             continue
         if x is None:
@@ -173,27 +211,33 @@ def main():
             counts[region][kind] += 1
         if kinds:
             changes.append((name, master, x / dbu, y / dbu, region, "+".join(kinds)))
-    for name, (master, _, _, _) in start.items():
+    for name, (master, _, _, _, _) in start.items():
         if not is_fill(name, master) and name not in final:
             removed.append(name)
 
     # The share is taken of the A instances, the smaller count.
-    placed = sum(1 for name, (master, x, _, _) in start.items() if x is not None and not is_fill(name, master))
+    placed = sum(1 for name, (master, x, _, _, _) in start.items() if x is not None and not is_fill(name, master))
     changed = len(changes)
-    lines = [f"{'Region':<30} {'Added':>8} {'Resized':>8} {'Moved':>8} {'Changed':>8}"]
+    share = 100.0 * changed / placed
+    rows = []
     for region in REGIONS:
         row = counts[region]
         region_changed = sum(1 for change in changes if change[4] == region)
-        lines.append(f"{region:<30} {row['added']:>8} {row['resized']:>8} {row['moved']:>8} {region_changed:>8}")
+        rows.append([region, row["added"], row["resized"], row["moved"], region_changed])
     totals = [sum(counts[region][kind] for region in REGIONS) for kind in KINDS]
-    lines.append(f"{'Total':<30} {totals[0]:>8} {totals[1]:>8} {totals[2]:>8} {changed:>8}")
-    share = 100.0 * changed / placed
+    rows.append(["Total", *totals, changed])
+
+    lines = [f"{'Region':<32} {'Added':>8} {'Resized':>8} {'Moved':>8} {'Changed':>8}"]
+    for row in rows:
+        lines.append(f"{row[0]:<32} {row[1]:>8} {row[2]:>8} {row[3]:>8} {row[4]:>8}")
     lines.append(f"placed instances of A {placed}, changed {changed} ({share:.2f}%), limit {arguments.limit:.1f}%")
     lines.append(f"removed instances {len(removed)}")
     text = "\n".join(lines) + "\n"
     if arguments.out:
         open(arguments.out, "w").write(text)
     sys.stdout.write(text)
+    if arguments.rst:
+        open(arguments.rst, "w").write(rst_table(rows, placed, share, arguments.limit))
     if arguments.list:
         with open(arguments.list, "w") as listing:
             for change in sorted(changes):

@@ -23,7 +23,8 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def scripts/merge_gds.py
 # The change count fails above 3% of the placed instances or on any removed one.
 eco: $(ECO_BUILD)/6_final.def
 	python3 eco/count_changes.py --start $(A_BUILD)/6_final.def --final $< --settings flow/settings.tcl \
-	    --out $(ECO_BUILD)/reports/eco_regions.rpt --list $(ECO_BUILD)/reports/eco_changed.txt
+	    --out $(ECO_BUILD)/reports/eco_regions.rpt --rst $(ECO_BUILD)/reports/eco_regions.rst \
+	    --list $(ECO_BUILD)/reports/eco_changed.txt
 
 eco-gds: $(ECO_BUILD)/6_final.gds
 

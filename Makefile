@@ -135,10 +135,13 @@ signoff: views
 model:
 	$(MAKE) -C protocol
 
+# doc/layout.png is drawn from the final A layout and committed with this rule.
+PYTHON_EXE  ?= /opt/eda/bin/python3
 PICTURE_DEF ?= $(BUILD)/6_final.def
 picture:
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(CURDIR)/doc/layout.png PICTURE_RESOLUTION=0.5 PICTURE_LAYERS="M1 M2 M4" \
-	    QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	@mkdir -p $(BUILD)/logs
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURE_DEF) --png doc/layout.png \
+	    > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)

@@ -146,3 +146,60 @@ The block relies on the following.
   outputs are ready and nesting stays inside the 16-level stack window. Each
   document costs up to one partial beat, and short documents dense in strings
   and numbers are paced by the last transfers on the links.
+
+8 Hand-off views
+===============================================================================
+
+Each stepping is delivered as one set of views, written from its final
+database by ``make views`` (A, into ``build/jtb/views``) and ``make views-b``
+(B, into ``build/eco/views``). The files of a set are listed below.
+
+====================================  ============================================
+File                                  Contents
+====================================  ============================================
+``jtb.gds``                           Layout with the standard cells and macros
+                                      merged in
+``jtb.lef``                           Abstract with pins, supply pins ``VDD`` and
+                                      ``VSS``, and obstructions on the occupied
+                                      layers
+``jtb.v``                             Final netlist without fill cells
+``jtb_SS.lib``, ``jtb_TT.lib``,       Timing model of each corner, in the library
+``jtb_FF.lib``                        ``jtb_SS`` and so on (``jtb_b_SS`` for B)
+``jtb_SS.spef``, ``jtb_TT.spef``,     Parasitics of each corner
+``jtb_FF.spef``
+``jtb_func.sdc``, ``jtb_shift.sdc``   Constraints of the functional and scan shift
+                                      modes, with the project files that they
+                                      source written in place (``jtb_b_func.sdc``
+                                      and ``jtb_b_shift.sdc`` for B)
+``jtb_func_propagated.sdc``           Functional constraints as the timer holds
+                                      them after the clock tree
+                                      (``jtb_b_func_propagated.sdc`` for B)
+``jtb_func_undriven_SS.sdc`` and so   Functional constraints without port drivers,
+on                                    from which each model was written (with
+                                      the prefix ``jtb_b`` for B)
+====================================  ============================================
+
+Each timing model is written in a session with only its own corner loaded,
+because with several corners loaded the fast model got the slow clock to
+output. The models are written without port drivers, so their arcs hold no
+driver delay and the top applies its own. Path exceptions given with
+``-through`` or ``-to`` are left out of the models, so paths that the block
+bounds with them, such as the scan outputs in the functional mode, are timed at
+a top against their clock alone.
+
+The three SPEF files hold the same extraction, because the extraction rules of
+the kit have a single corner. A top that times the fast corner with minimum RC
+must extract the block again or derate its wires. The constraints source
+``/opt/signoff/sdc.tcl``, which takes the port budgets from the mean clock
+arrival at the registers, and a top must find that file at the same path.
+
+``make check-views VIEWS_DIR=DIR VIEW_NAME=NAME`` reads a set back before it
+is handed off, and ``make signoff`` runs it on both sets. It links the netlist
+with the kit libraries and reads every SPEF, failing on any driver without
+parasitics, and reads the functional constraints on the netlist. It then reads
+the technology LEF and the block LEF, each Liberty at its own corner and a top
+that instantiates the block, and fails on a port that the LEF or a Liberty
+lacks or gives another direction, on a pin that the netlist lacks, on ``clk``
+or ``reg_clk`` without clock pins, arcs to outputs and checks on inputs in
+every Liberty, and on any warning while the constraints of both modes are read
+at that top. A missing or empty file fails it too.

@@ -8,7 +8,7 @@ tape entries that have already left go out as 128-bit records, and strings and
 numbers are announced on two descriptor links. It is one flat block, `jtb`, in
 ASAP7 at 850 MHz, with 18 SRAM macros.
 
-![Layout of the routed A database](doc/layout.png)
+![Floorplan of the routed A database, standard cells by unit](doc/layout.png)
 
 ## Targets and results
 
@@ -103,11 +103,14 @@ RTL. Other targets:
 | Target | What it does |
 |---|---|
 | `make finish` | RTL to GDS of stepping A (`build/jtb/6_final.*`) |
-| `make views` | hand-off views of A: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views of A: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make views-b` | the same views of stepping B from the ECO database |
+| `make check-views` | reads a set of views back at a top (`VIEWS_DIR`, `VIEW_NAME`) |
 | `make eco` | stepping B by ECO on the A database |
 | `make signoff` | rebuilds every level from a clean checkout, both steppings, and runs the sign-off command and the project's own checks |
 | `make check-targets check-scan check-xprop` | the project's own checks of the targets that the sign-off command does not measure |
 | `make sim` / `make sim-verilator` | the testbench runs in the four-state simulator or in Verilator |
+| `make picture` | redraws `doc/layout.png` from the final A layout |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 The build tree is `build/`. The tools that synthesize, place and route,
@@ -119,8 +122,9 @@ are given in `tools/README.rst`; every command line that names them lives under
 
 The installed `signoff` command is the project's sign-off, and only its verdict
 SIGNOFF PASS means signed off. The flow also needs the synthesis, place-and-route,
-simulation and equivalence tools of `tools/README.rst`, OpenROAD and KLayout for
-pictures and the GDS merge, Verilator, Python 3, and the ASAP7 platform of
+simulation and equivalence tools of `tools/README.rst`, OpenROAD and OpenSTA
+for the read-back of the views, KLayout for the GDS merge and its Python module
+(`$PYTHON_EXE`) for the picture, Verilator, Python 3, and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
@@ -129,7 +133,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `doc/plan.rst` | the specification: units, pipeline, memories, clocks, floorplan, clock tree, grid, budgets, sizes and the ECO plan |
 | `doc/interface.rst` | ports, formats, registers, order rules and reset behaviour |
-| `doc/integration.rst` | notes for chip integration |
+| `doc/integration.rst` | notes for chip integration and the hand-off views |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `doc/protocol.rst` | the Murphi models of the tape window and stack pipeline |
 | `runs/` | the run table and a record of each run that decided something |

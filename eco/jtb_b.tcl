@@ -222,7 +222,9 @@ proc repair_transition {} {
         set own_driver [lsearch -exact $added_cells $driver_name]
         if {$own_driver >= $first_new} continue
         set own_driver [expr {$own_driver >= 0}]
-        set stronger [stronger_cell $driver_master]
+        # A register is never upsized: the legalizer on the routed layout left an
+        # upsized scan flop on its neighbour.
+        set stronger [expr {[string match *DF* $driver_master] ? "" : [stronger_cell $driver_master]}]
         if {!$own_driver && ([string match HB* $driver_master] || $farthest > $split_length || $stronger eq "")} {
             set far [lrange $loads [expr {[llength $loads] / 2}] end]
             set sum_x 0.0
@@ -372,7 +374,7 @@ proc legalize_changes {} {
     dict for {name state} $status {
         [$block findInst $name] setPlacementStatus $state
     }
-    check_placement
+    check_placement -verbose
 }
 
 proc snapshot {} {

@@ -205,6 +205,7 @@ following is specified.
   for a scalar, its offset.
 * The document ends with ``m_tape_tlast`` and with a last transfer on each
   link.
+* The links carry its strings and numbers as section 6 gives.
 * No patch record or in-place patch touches a slot of another document.
 * The next document is processed correctly.
 
@@ -279,10 +280,11 @@ Records obey three order rules.
 6 Descriptor links
 ===============================================================================
 
-Strings and numbers are the scalars. Within a document, scalars are grouped in
-tape order into pairs (*s*\ 0, *s*\ 1), (*s*\ 2, *s*\ 3) and so on. Pair *p*
-goes to link *p* mod 2, with link 0 first in each document, as a transfer with
-the first offset at [31:0], the second at [63:32], keep = 11 and last = 0.
+Strings and numbers are the scalars, in every document and whatever its
+grammar. Within a document, scalars are grouped in tape order into pairs
+(*s*\ 0, *s*\ 1), (*s*\ 2, *s*\ 3) and so on. Pair *p* goes to link *p* mod
+2, with link 0 first in each document, as a transfer with the first offset at
+[31:0], the second at [63:32], keep = 11 and last = 0.
 
 At the end of the document, the link that would carry the next pair sends a
 last transfer, holding the leftover scalar (keep = 01, offset at [31:0]) or

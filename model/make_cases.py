@@ -150,11 +150,8 @@ class Run:
         assert position == len(doc.entries)
         links = m.descriptor_transfers(doc.scalars)
         for link in range(2):
-            if doc.error:
-                self.links[link].append((0, 0, 1, 1))
-            else:
-                for data, keep, last in links[link]:
-                    self.links[link].append((data, keep, last, 0))
+            for data, keep, last in links[link]:
+                self.links[link].append((data, keep, last, 0))
         self.docs.append({"base": entry_base, "count": len(doc.entries), "number": number,
                           "error": doc.error, "last_beat": len(self.beats) - 1,
                           "first_beat": first_beat})
@@ -435,6 +432,17 @@ def errors(folder):
         run.document(place(brackets("[" + "1" * (21 + singles) + "]"), base))
         run.document(place(brackets("[1,1,s,1,s]"), base + 0x100))
         base += 0x200
+    # Lane 4 of the second beat is a scalar after 0 to 5 earlier ones of the
+    # same beat and the leftover, and bit 8 of every offset is clear.
+    run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "five to eight scalars in an error beat")
+    for carry in (0, 1):
+        for pattern in range(16):
+            first = [m.ARRAY_OPEN] + [m.NUMBER] * (6 + carry) + [m.COMMA] * (1 - carry)
+            second = [m.NUMBER if pattern >> lane & 1 else m.COMMA for lane in range(4)]
+            second += [m.STRING, m.NUMBER, m.STRING, m.NUMBER]
+            codes = first + second + [m.ARRAY_CLOSE]
+            number = 16 * carry + pattern
+            run.document([(code, (number << 12) | (4 * index)) for index, code in enumerate(codes)])
     run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "two error documents, first kept")
     run.document(place(brackets("[1}"), 0x600))
     run.document(place(brackets("[1]"), 0x700))

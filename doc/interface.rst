@@ -255,6 +255,20 @@ or it is a placeholder in its tape beat and one patch record follows. A valid
 document always gets its records, because every container closes. Which way a
 start takes depends on timing and configuration and is not specified.
 
+4.3 Tape rate
+-------------------------------------------------------------------------------
+
+A tape beat is offered as soon as its row is ready, and ``m_tape_tvalid`` never
+waits for ``m_tape_tready``. Take a document that nests no deeper than 16
+levels, whose ``s_idx_tlast`` beat has been accepted and been followed by 32
+cycles in which no descriptor transfer and no patch record waited for ready.
+From then on, every beat of that document except the last is offered in the
+cycle after the beat ahead of it was accepted, however long ``m_tape_tready``
+was 0 before. DMA that raises ``m_tape_tready`` after back-pressure therefore
+takes such a document at one beat a cycle. A deeper document needs stack
+refills, which can delay its rows further, and the last beat of any document
+can wait for its records (section 5, rule 2).
+
 5 Patch records
 ===============================================================================
 

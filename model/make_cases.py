@@ -25,6 +25,7 @@ IDLE_BEFORE = 1 << 8
 READ_AFTER = 1 << 9
 ABANDON = 1 << 10
 LATENCY_EXACT = 1 << 11
+TAPE_BURSTS = 1 << 12
 
 PRESSURE = ALL_PRESSURE | INPUT_GAPS
 
@@ -153,7 +154,7 @@ class Run:
             for data, keep, last in links[link]:
                 self.links[link].append((data, keep, last, 0))
         self.docs.append({"base": entry_base, "count": len(doc.entries), "number": number,
-                          "error": doc.error, "last_beat": len(self.beats) - 1,
+                          "error": doc.error, "depth": doc.max_depth, "last_beat": len(self.beats) - 1,
                           "first_beat": first_beat})
         self.close_part()
         return doc
@@ -197,7 +198,8 @@ class Run:
         dump("_beats.hex", 300, [data | (int(last) << 288) for data, last in self.beats])
         dump("_entries.hex", 96, [entry | (beat << 64) for entry, beat in self.entries])
         dump("_docs.hex", 128, [doc["base"] | (doc["count"] << 32) | (doc["number"] << 64)
-                                | (int(doc["error"]) << 80) | (doc["first_beat"] << 96)
+                                | (int(doc["error"]) << 80) | (doc["depth"] << 81)
+                                | (doc["first_beat"] << 96)
                                 for doc in self.docs])
         for link in range(2):
             dump("_desc%d.hex" % link, 68,
@@ -360,6 +362,12 @@ def review(folder):
     lap = brackets("[" + ",".join(["1"] * 1022) + "]")
     run.document(place(brackets("[") + lap + brackets(",") + lap + brackets(",") + lap + brackets("]"),
                        0x90000))
+
+    # Rows above the drain level leave one by one while these arrive, and each
+    # document ends while the tape is held.
+    run.part(IDLE_BEFORE | TAPE_BURSTS | READ_AFTER, "long documents across tape back-pressure")
+    for length in range(1200, 1800, 100):
+        run.document(place(numbers_array(length), 0xA0000))
     run.write(folder)
 
 

@@ -45,7 +45,8 @@
       "+test=pressure +seed=2 +drain=2",
       "+test=errors",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=stall_count"
     ]
   },
   "spec": "doc/interface.rst",

@@ -510,8 +510,15 @@ def resets(folder):
     run.write(folder)
 
 
+def stall_count(folder):
+    run = Run("stall_count", 7)
+    run.part(IDLE_BEFORE | READ_AFTER, "input stalled past bit 21 of STALL_COUNT")
+    run.document(place(numbers_array(1500), 0x1000))
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
-        "registers": registers, "resets": resets}
+        "registers": registers, "resets": resets, "stall_count": stall_count}
 
 
 def main():

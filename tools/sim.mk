@@ -12,7 +12,7 @@ SIM_FILES    = $(SIM_RTL) $(wildcard macros/*.sv) $(SIM_CELLS) tb/jtb_tb.sv
 
 # One word a run; a slash separates its plusargs.
 SIM_RUNS    ?= test=workload test=review test=pressure/seed=1 test=pressure/seed=2/drain=2 \
-               test=errors test=registers test=resets
+               test=errors test=registers test=resets test=stall_count
 
 # ---------------------------------------------------------------- case files
 .PHONY: cases sim sim-verilator

@@ -1,0 +1,45 @@
+# ============================================================================
+# proofs.mk : formal proofs of the drain and the configuration copy
+# ============================================================================
+
+PROOF_DIR  ?= build/formal
+PROOF_CPUS ?= 13,14
+PROOF_JOBS ?= drain_issue regs_config
+SOURCE_DIR  = build/formal/src
+BROKEN_DIR  = build/formal/broken
+PROOF_RTL   = jtb_tape_drain jtb_clock_gate jtb_sync jtb_reset_sync jtb_regs_port jtb_regs_core jtb_regs
+
+.PHONY: proofs
+
+# ---------------------------------------------------------------- proof copies
+# The formal reader takes no concurrent assertions, so the copies leave out the
+# labelled assertions of the RTL, which the bench checks instead.
+$(SOURCE_DIR)/%.sv: rtl/%.sv mk/proofs.mk
+	@mkdir -p $(@D)
+	perl -0pe 's/^[ \t]*a_\w+ : assert property.*?\);\n//gms' $< > $@
+
+# Each job also runs on a copy that breaks its property and must fail there,
+# so a proof that passes on anything is caught.
+$(BROKEN_DIR)/jtb_tape_drain.sv: $(SOURCE_DIR)/jtb_tape_drain.sv
+	@mkdir -p $(@D)
+	sed 's/t_row   <= drain_row\[6:0\];/t_row   <= drain_row[6:0] + 7'"'"'d1;/' $< > $@
+	@! cmp -s $< $@
+
+$(BROKEN_DIR)/jtb_regs_port.sv: $(SOURCE_DIR)/jtb_regs_port.sv
+	@mkdir -p $(@D)
+	sed 's/^    if (cfg_send) begin$$/    if (1'"'"'b1) begin/' $< > $@
+	@! cmp -s $< $@
+
+# ---------------------------------------------------------------- jobs
+proofs: $(PROOF_RTL:%=$(SOURCE_DIR)/%.sv) $(BROKEN_DIR)/jtb_tape_drain.sv $(BROKEN_DIR)/jtb_regs_port.sv
+	@mkdir -p $(PROOF_DIR)
+	@failed=0; for job in $(PROOF_JOBS); do \
+	    for task in rtl broken; do \
+	        rm -rf $(PROOF_DIR)/$$job-$$task; \
+	        start=$$(date +%s); \
+	        if taskset -c $(PROOF_CPUS) timeout 600 sby -f -d $(PROOF_DIR)/$$job-$$task formal/$$job.sby $$task \
+	            > $(PROOF_DIR)/$$job-$$task.log 2>&1; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	        printf '%-24s %-7s %-5s %4d s  %s\n' $$job $$task $$verdict $$(( $$(date +%s) - start )) \
+	            "$$(grep -m1 -o 'DONE ([A-Z]*, rc=[0-9]*)' $(PROOF_DIR)/$$job-$$task.log)"; \
+	    done; \
+	done; exit $$failed

@@ -109,6 +109,7 @@ RTL. Other targets:
 | `make check-targets check-scan check-xprop` | the project's own checks of the targets that the sign-off command does not measure |
 | `make sim` / `make sim-verilator` | the testbench runs in the four-state simulator or in Verilator |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make proofs` | SymbiYosys proofs of two mutants that no port can show, each also run on a broken copy that must fail (outside CI; needs sby) |
 
 The build tree is `build/`. The tools that synthesize, place and route,
 simulate and prove equivalence, their versions and which tool runs each step

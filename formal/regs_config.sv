@@ -48,42 +48,9 @@ module regs_proof (
     .rst   (reg_rst)
   );
 
+  regs_reset_env u_reset_env (.*);
+
   jtb_regs u_regs (.*);
-
-endmodule
-
-module regs_reset_check (
-  input logic clk,
-  input logic reg_clk,
-  input logic rst_n,
-  input logic reg_rst_n
-);
-
-  logic       core_started = 1'b0;
-  logic       reg_started  = 1'b0;
-  logic [2:0] core_edges   = 3'd0;
-  logic [2:0] reg_edges    = 3'd0;
-
-  // Edges are counted once both sides have taken their first reset edge.
-  always_ff @(posedge clk) begin
-    core_started <= 1'b1;
-    if (core_started && reg_started && core_edges != 3'd7)
-      core_edges <= core_edges + 3'd1;
-  end
-
-  always_ff @(posedge reg_clk) begin
-    reg_started <= 1'b1;
-    if (core_started && reg_started && reg_edges != 3'd7)
-      reg_edges <= reg_edges + 3'd1;
-  end
-
-  // Both resets are held until the synchronizers have flushed, and neither
-  // side is reset again.
-  always_comb
-    if (core_edges < 3'd6 || reg_edges < 3'd6)
-      assume (!rst_n && !reg_rst_n);
-    else
-      assume (rst_n && reg_rst_n);
 
 endmodule
 
@@ -116,5 +83,4 @@ module regs_copy_check (
 
 endmodule
 
-bind regs_proof regs_reset_check u_reset_check (.*);
 bind jtb_regs_core regs_copy_check u_copy_check (.*);

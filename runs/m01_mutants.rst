@@ -61,9 +61,8 @@ the RTL.
 Draw    New test                                       Result on the mutant
 ======  =============================================  =============================================
 27      ``make proofs``, job ``regs_config``. Each     No bench run sees it, all 8 pass. The proof
-        load of the configuration copy takes the       passes in 4 s, so the mutant changes
-        value that the mutant's copy holds             nothing at the ports after one reset of
-                                                       both sides.
+        load of the configuration copy takes the       passes in 5 s, so the mutant changes
+        value that the mutant's copy holds             nothing at the ports.
 28      None                                           No bench run sees it, all 8 pass. Stays,
                                                        see below.
 30      ``errors`` compares the links of error         ``errors`` fails: ``link 1 transfer 205:
@@ -127,14 +126,16 @@ unchanged. The scratch copy forced ``t_read`` in every buffer, not only in
 bank 0.
 
 ``regs_config`` proves on the register block with both reset synchronizers
-and free clocks that each load of the copy finds the hold equal to a register
-that samples the hold in every cycle without a load, which is the mutant's
-``copy_drain_level``. The proof covers one reset of both sides at the start and
-no later reset. With resets left free, the prover found traces in which the
-register reset toggled the crossing twice within one core cycle, which the
-100 ns minimum excludes, and a model of that minimum in both clock domains was
-not finished. The bench's ``resets`` run, which resets each side in each cycle
-of a transfer, passes on the mutant.
+that each load of the copy finds the hold equal to a register that samples the
+hold in every cycle without a load, which is the mutant's
+``copy_drain_level``. The clocks have no fixed phase, each ``reg_clk`` cycle
+holds 3 core edges at least (8.5 at the specified clocks), and either reset
+may be asserted at any time for 6 edges of each clock at least, far below the
+100 ns minimum. Without the last two limits the prover found traces in which a
+register reset toggled the crossing twice within one core cycle, which a core
+clock no slower than the register clock excludes. A cover run by hand on the
+same limits reached a second reset of both sides, so the limits leave later
+resets in. The bench's ``resets`` run passes on the mutant as well.
 
 Each job also runs on a broken copy and must fail there. In the drain copy an
 empty-document beat takes the row after the drain row, and in the register
@@ -145,8 +146,8 @@ Job                   Input   Time    Verdict
 ====================  ======  ======  ======================
 drain_issue           RTL     2 s     ``DONE (PASS, rc=0)``
 drain_issue           broken  4 s     ``DONE (FAIL, rc=0)``
-regs_config           RTL     4 s     ``DONE (PASS, rc=0)``
-regs_config           broken  1 s     ``DONE (FAIL, rc=0)``
+regs_config           RTL     5 s     ``DONE (PASS, rc=0)``
+regs_config           broken  16 s    ``DONE (FAIL, rc=0)``
 ====================  ======  ======  ======================
 
 The proof copies leave out the labelled concurrent assertions of the drain,

@@ -16,7 +16,7 @@ PROOF_RTL   = jtb_tape_drain jtb_clock_gate jtb_sync jtb_reset_sync jtb_regs_por
 # labelled assertions of the RTL, which the bench checks instead.
 $(SOURCE_DIR)/%.sv: rtl/%.sv mk/proofs.mk
 	@mkdir -p $(@D)
-	perl -0pe 's/^[ \t]*a_\w+ : assert property.*?\);\n//gms' $< > $@
+	perl -0pe 's/^[ \t]*\w+ : assert property.*?\);\n//gms' $< > $@
 
 # Each job also runs on a copy that breaks its property and must fail there,
 # so a proof that passes on anything is caught.

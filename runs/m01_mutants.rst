@@ -162,4 +162,8 @@ bottom 1 or 2. A refill is needed only by a close below bottom, and a beat of 8
 lanes reaches below bottom 2 only from depth 9 or less, so level 10 is not open
 then and slot 10 is rewritten by its own open before any close, spill or count
 reads it. No port can show the difference, and no test derived from the
-specification can see it. This is argued from the RTL and not proved.
+specification can see it. This is argued from the RTL and not proved. A PDR job
+on the depth unit and the bracket, with a checker that marks slot 10 after the
+mutant's write and asserts that no close or spill reads it before it is
+rewritten, was tried in the build folder and was still undecided after 400 s,
+so it is not committed.

@@ -1,6 +1,6 @@
-======================================
+===========================================
 m01: surviving mutants of the sign-off draw
-======================================
+===========================================
 
 1. Run
 ======

@@ -205,6 +205,7 @@ following is specified.
   for a scalar, its offset.
 * The document ends with ``m_tape_tlast`` and with a last transfer on each
   link.
+* The links carry its strings and numbers as section 6 gives.
 * No patch record or in-place patch touches a slot of another document.
 * The next document is processed correctly.
 
@@ -254,6 +255,20 @@ or it is a placeholder in its tape beat and one patch record follows. A valid
 document always gets its records, because every container closes. Which way a
 start takes depends on timing and configuration and is not specified.
 
+4.3 Tape rate
+-------------------------------------------------------------------------------
+
+A tape beat is offered as soon as its row is ready, and ``m_tape_tvalid`` never
+waits for ``m_tape_tready``. Take a document that nests no deeper than 16
+levels, whose ``s_idx_tlast`` beat has been accepted and been followed by 32
+cycles in which no descriptor transfer and no patch record waited for ready.
+From then on, every beat of that document except the last is offered in the
+cycle after the beat ahead of it was accepted, however long ``m_tape_tready``
+was 0 before. DMA that raises ``m_tape_tready`` after back-pressure therefore
+takes such a document at one beat a cycle. A deeper document needs stack
+refills, which can delay its rows further, and the last beat of any document
+can wait for its records (section 5, rule 2).
+
 5 Patch records
 ===============================================================================
 
@@ -279,10 +294,11 @@ Records obey three order rules.
 6 Descriptor links
 ===============================================================================
 
-Strings and numbers are the scalars. Within a document, scalars are grouped in
-tape order into pairs (*s*\ 0, *s*\ 1), (*s*\ 2, *s*\ 3) and so on. Pair *p*
-goes to link *p* mod 2, with link 0 first in each document, as a transfer with
-the first offset at [31:0], the second at [63:32], keep = 11 and last = 0.
+Strings and numbers are the scalars, in every document and whatever its
+grammar. Within a document, scalars are grouped in tape order into pairs
+(*s*\ 0, *s*\ 1), (*s*\ 2, *s*\ 3) and so on. Pair *p* goes to link *p* mod
+2, with link 0 first in each document, as a transfer with the first offset at
+[31:0], the second at [63:32], keep = 11 and last = 0.
 
 At the end of the document, the link that would carry the next pair sends a
 last transfer, holding the leftover scalar (keep = 01, offset at [31:0]) or

@@ -25,6 +25,7 @@ IDLE_BEFORE = 1 << 8
 READ_AFTER = 1 << 9
 ABANDON = 1 << 10
 LATENCY_EXACT = 1 << 11
+TAPE_BURSTS = 1 << 12
 
 PRESSURE = ALL_PRESSURE | INPUT_GAPS
 
@@ -150,13 +151,10 @@ class Run:
         assert position == len(doc.entries)
         links = m.descriptor_transfers(doc.scalars)
         for link in range(2):
-            if doc.error:
-                self.links[link].append((0, 0, 1, 1))
-            else:
-                for data, keep, last in links[link]:
-                    self.links[link].append((data, keep, last, 0))
+            for data, keep, last in links[link]:
+                self.links[link].append((data, keep, last, 0))
         self.docs.append({"base": entry_base, "count": len(doc.entries), "number": number,
-                          "error": doc.error, "last_beat": len(self.beats) - 1,
+                          "error": doc.error, "depth": doc.max_depth, "last_beat": len(self.beats) - 1,
                           "first_beat": first_beat})
         self.close_part()
         return doc
@@ -200,7 +198,8 @@ class Run:
         dump("_beats.hex", 300, [data | (int(last) << 288) for data, last in self.beats])
         dump("_entries.hex", 96, [entry | (beat << 64) for entry, beat in self.entries])
         dump("_docs.hex", 128, [doc["base"] | (doc["count"] << 32) | (doc["number"] << 64)
-                                | (int(doc["error"]) << 80) | (doc["first_beat"] << 96)
+                                | (int(doc["error"]) << 80) | (doc["depth"] << 81)
+                                | (doc["first_beat"] << 96)
                                 for doc in self.docs])
         for link in range(2):
             dump("_desc%d.hex" % link, 68,
@@ -363,6 +362,12 @@ def review(folder):
     lap = brackets("[" + ",".join(["1"] * 1022) + "]")
     run.document(place(brackets("[") + lap + brackets(",") + lap + brackets(",") + lap + brackets("]"),
                        0x90000))
+
+    # Rows above the drain level leave one by one while these arrive, and each
+    # document ends while the tape is held.
+    run.part(IDLE_BEFORE | TAPE_BURSTS | READ_AFTER, "long documents across tape back-pressure")
+    for length in range(1200, 1800, 100):
+        run.document(place(numbers_array(length), 0xA0000))
     run.write(folder)
 
 
@@ -435,6 +440,17 @@ def errors(folder):
         run.document(place(brackets("[" + "1" * (21 + singles) + "]"), base))
         run.document(place(brackets("[1,1,s,1,s]"), base + 0x100))
         base += 0x200
+    # Lane 4 of the second beat is a scalar after 0 to 5 earlier ones of the
+    # same beat and the leftover, and bit 8 of every offset is clear.
+    run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "five to eight scalars in an error beat")
+    for carry in (0, 1):
+        for pattern in range(16):
+            first = [m.ARRAY_OPEN] + [m.NUMBER] * (6 + carry) + [m.COMMA] * (1 - carry)
+            second = [m.NUMBER if pattern >> lane & 1 else m.COMMA for lane in range(4)]
+            second += [m.STRING, m.NUMBER, m.STRING, m.NUMBER]
+            codes = first + second + [m.ARRAY_CLOSE]
+            number = 16 * carry + pattern
+            run.document([(code, (number << 12) | (4 * index)) for index, code in enumerate(codes)])
     run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "two error documents, first kept")
     run.document(place(brackets("[1}"), 0x600))
     run.document(place(brackets("[1]"), 0x700))
@@ -494,8 +510,15 @@ def resets(folder):
     run.write(folder)
 
 
+def stall_count(folder):
+    run = Run("stall_count", 7)
+    run.part(IDLE_BEFORE | READ_AFTER, "input stalled past bit 21 of STALL_COUNT")
+    run.document(place(numbers_array(1500), 0x1000))
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
-        "registers": registers, "resets": resets}
+        "registers": registers, "resets": resets, "stall_count": stall_count}
 
 
 def main():

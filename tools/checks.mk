@@ -9,6 +9,13 @@ define run_clock_check
 	    || { tail -20 $(CHECK_DIR)/clock.log; exit 1; }
 endef
 
+# $(1) netlist, $(2) SDC, $(3) constraints as written back by the timer
+define run_constraint_dump
+	BUILD_DIR=$(CHECK_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(1) CHECK_SDC=$(2) CHECK_OUT=$(3) \
+	    taskset -c $(CHECK_CPUS) laypnr -threads 2 -exit scripts/check_constraints.tcl > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+endef
+
 # $(1) bench, $(2) word of its verdict line, $(3) plusargs. Zero delay, from X.
 define run_netlist_sim
 	@mkdir -p $(CHECK_DIR)

@@ -3,6 +3,8 @@
 # ============================================================================
 
 THREADS ?= 8
+# A whole sign-off run holds about 25 GB at four jobs, and eight ran out of memory.
+SIGNOFF_JOBS ?= 4
 CPUS    ?= 0-$(shell expr $(THREADS) - 1)
 BUILD   ?= build/jtb
 DESIGN  ?= design.json
@@ -135,13 +137,14 @@ equiv-freeze: $(BUILD)/3_1_global.odb $(FREEZE_RTL)/$(FREEZE_COMMIT)
 # fails the target.
 signoff: views
 	@failed=0; \
-	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(THREADS) -D build=$(BUILD) || failed=1; \
+	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) -D build=$(BUILD) || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(BUILD) CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(BUILD)/views VIEW_NAME=jtb CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory eco eco-gds eco-equiv || failed=1; \
 	$(MAKE) --no-print-directory views-b || failed=1; \
 	$(MAKE) --no-print-directory signoff-b || failed=1; \
-	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(ECO_BUILD) CHECK_PLACED=$(BUILD)/3_1_global.def CHECK_DIR=$(ECO_BUILD)/checks CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(ECO_BUILD) CHECK_PLACED=$(BUILD)/3_1_global.def CHECK_DIR=$(ECO_BUILD)/checks CHECK_CPUS=$(CPUS) \
+	    CHECK_SDCS="$(B_SDC_FILES)" CHECK_HOLD_UNCERTAINTY=10 CHECK_MAX_TRANSITION=100 || failed=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_BUILD)/views VIEW_NAME=jtb_b CHECK_CPUS=$(CPUS) || failed=1; \
 	test $$failed -eq 0
 

@@ -15,12 +15,23 @@ include tools/checks.mk
 .PHONY: check-targets check-scan check-xprop check-views
 
 # ---------------------------------------------------------------- layout targets
+# Hold uncertainty and transition limit of the stepping (the specification's
+# 5 ps and 140 ps for A, 10 ps and 100 ps for B), held against its constraints.
+CHECK_SDCS             ?= $(FUNC_SDC) $(SHIFT_SDC)
+CHECK_HOLD_UNCERTAINTY ?= 5
+CHECK_MAX_TRANSITION   ?= 140
+
 check-targets:
 	@mkdir -p $(CHECK_DIR)
-	@rm -f $(CHECK_DIR)/clock.rpt
+	@rm -f $(CHECK_DIR)/clock.rpt $(CHECK_DIR)/written_*.sdc
 	$(call run_clock_check,$(CHECK_BUILD)/6_final.def,$(CHECK_BUILD)/6_final.spef,$(CHECK_DIR)/clock.rpt)
+	for sdc in $(CHECK_SDCS); do \
+	    $(call run_constraint_dump,$(CHECK_NETLIST),$$sdc,$(CHECK_DIR)/written_$$(basename $$sdc)); \
+	done
 	taskset -c $(CHECK_CPUS) python3 scripts/check_targets.py --def $(CHECK_BUILD)/6_final.def \
-	    --placed-def $(CHECK_PLACED) --clock-report $(CHECK_DIR)/clock.rpt --settings flow/settings.tcl
+	    --placed-def $(CHECK_PLACED) --clock-report $(CHECK_DIR)/clock.rpt --settings flow/settings.tcl \
+	    $(foreach sdc,$(CHECK_SDCS),--constraints $(CHECK_DIR)/written_$(notdir $(sdc))) \
+	    --hold-uncertainty-ps $(CHECK_HOLD_UNCERTAINTY) --max-transition-ps $(CHECK_MAX_TRANSITION)
 
 # ---------------------------------------------------------------- cell models
 # The kit has Verilog models of its RVT cells only. The netlist uses LVT cells of

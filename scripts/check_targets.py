@@ -208,12 +208,60 @@ def check_layers(def_file):
            "M1 to M7", not outside)
 
 
+# ---------------------------------------------------------------- constraints
+# Each file is an SDC as the timer wrote it back after reading the stepping's
+# constraints, so a value that is set twice shows only as it binds.
+def check_constraints(path, hold_target_ps, transition_target_ps):
+    label = os.path.basename(path)
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"constraints {label}", f"unread: {error}")
+        return
+    scale = None
+    clocks, hold, transition = [], {}, None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[:2] == ["#", "time_unit_s"]:
+            scale = float(words[2]) / 1e-12
+        elif words[0] == "create_clock":
+            match = re.search(r"-name\s+\{?(\S+?)\}?\s", line)
+            if not match:
+                fail(f"constraints {label}", f"unparsed clock: {line}")
+                return
+            clocks.append(match.group(1))
+        elif words[0] == "set_clock_uncertainty" and "-hold" in words:
+            value = words[words.index("-hold") + 1]
+            for clock in words[words.index("-hold") + 2:]:
+                hold[clock.strip("{}[]")] = float(value)
+        elif words[0] == "set_max_transition" and "[current_design]" in line:
+            transition = float(words[1])
+    if scale is None or not clocks or transition is None:
+        fail(f"constraints {label}", "no time unit, clock or design transition limit in the written SDC")
+        return
+    for clock in clocks:
+        if clock not in hold:
+            fail(f"hold uncertainty {clock}", f"{label}: none set")
+            continue
+        value = hold[clock] * scale
+        record(f"hold uncertainty {clock}", f"{value:.1f} ps ({label})", f">= {hold_target_ps:g} ps",
+               value >= hold_target_ps - 1e-6)
+    value = transition * scale
+    record("max transition", f"{value:.1f} ps ({label})", f"<= {transition_target_ps:g} ps",
+           value <= transition_target_ps + 1e-6)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--clock-report", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--constraints", action="append", default=[])
+    parser.add_argument("--hold-uncertainty-ps", type=float)
+    parser.add_argument("--max-transition-ps", type=float)
     arguments = parser.parse_args()
 
     settings = floorplan.read_settings(arguments.settings)
@@ -228,6 +276,10 @@ def main():
         check_clock(arguments.clock_report, design)
         check_pins(design, settings)
         check_layers(arguments.def_file)
+    if not arguments.constraints or arguments.hold_uncertainty_ps is None or arguments.max_transition_ps is None:
+        fail("constraints", "no written SDC or no hold uncertainty and transition targets given")
+    for path in arguments.constraints:
+        check_constraints(path, arguments.hold_uncertainty_ps, arguments.max_transition_ps)
 
     for target, figure, limit, verdict in results:
         print(f"{target:<26} {verdict:<6} {figure:<58} {limit}")

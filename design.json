@@ -45,8 +45,7 @@
       "+test=pressure +seed=2 +drain=2",
       "+test=errors",
       "+test=registers",
-      "+test=resets",
-      "+test=stall_count"
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

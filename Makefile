@@ -5,6 +5,8 @@
 THREADS ?= 8
 # A whole sign-off run holds about 25 GB at four jobs, and eight ran out of memory.
 SIGNOFF_JOBS ?= 4
+# --record on a closure run writes the figures of both steppings to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 CPUS    ?= 0-$(shell expr $(THREADS) - 1)
 BUILD   ?= build/jtb
 DESIGN  ?= design.json
@@ -137,7 +139,7 @@ equiv-freeze: $(BUILD)/3_1_global.odb $(FREEZE_RTL)/$(FREEZE_COMMIT)
 # fails the target.
 signoff: views
 	@failed=0; \
-	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) -D build=$(BUILD) || failed=1; \
+	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D build=$(BUILD) || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-scan check-xprop CHECK_BUILD=$(BUILD) CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(BUILD)/views VIEW_NAME=jtb CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory eco eco-gds eco-equiv || failed=1; \

@@ -47,5 +47,5 @@ $(ECO_BUILD)/views/jtb.gds: flow/views.tcl $(B_SDC_FILES) $(SDC_FILES) $(SETTING
 views-b: $(ECO_BUILD)/views/jtb.gds
 
 signoff-b: $(ECO_BUILD)/6_final.gds
-	taskset -c $(CPUS) signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) -D a_build=$(A_BUILD) -D build=$(ECO_BUILD) \
+	taskset -c $(CPUS) signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D a_build=$(A_BUILD) -D build=$(ECO_BUILD) \
 	    --out $(ECO_BUILD)/signoff

@@ -2,7 +2,8 @@
 # check_clock.tcl : clock insertion delay and skew after extraction
 # ============================================================================
 
-set corners {SS}
+# The limits hold at SS; TT and FF are read for the integration notes.
+set corners [expr {[info exists ::env(CHECK_CORNER)] ? [list $::env(CHECK_CORNER)] : {SS}}]
 source flow/settings.tcl
 source flow/libraries.tcl
 

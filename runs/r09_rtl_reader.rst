@@ -20,8 +20,8 @@ process tree once a second.
 The check was run alone on the r08b layout (RTL of the freeze, f411a91) with
 nothing else on the machine::
 
-   python3 scripts/peak_memory.py build/lead/rtl-alone.mem -- \
-       signoff run signoff/jtb.toml --only rtl --out build/signoff-rtl
+   python3 scripts/peak_memory.py build/rtl-reader/alone.mem -- \
+       signoff run signoff/jtb.toml --only rtl --out build/rtl-reader/signoff
 
 It passed, with a peak of 45.4 GB. That leaves under 2 GB for the rest of a
 whole run.
@@ -102,4 +102,26 @@ are given in section 6.
 6. Results
 ==========
 
-To be filled from the runs below.
+Both proofs ran on the netlist after global placement of the new RTL (scan
+flops in, chains stitched, ``scan_en`` held at 0), in a scratch build folder at
+commit e3be9ae. Their last lines:
+
+.. code-block:: text
+
+   make equiv         Verdict: EQUIVALENT (exit 0) ... mode replace, registers free
+   make equiv-freeze  Verdict: EQUIVALENT (exit 0) ... mode replace, registers free
+
+The table compares synthesis of the two RTL versions.
+
+===============================  ===============  ===============
+Figure                           Freeze (r08b)    Rewrite
+===============================  ===============  ===============
+Cells                            71,462           71,187
+Registers                        16,402           16,402
+Estimated setup slack (ps)       +46              +28
+Reader peak, whole RTL           45.4 GB          4.0 GB
+===============================  ===============  ===============
+
+Synthesis shared the dividers before as well, so the small change in cells
+comes from a different mapping of the compares. The layout of the new RTL and
+its sign-off are recorded in r10.

@@ -89,8 +89,11 @@ document. During the wait the bench monitor is paused, and only a rise of
 ``s_idx_tready`` or a change of the waiting tape beat is recorded. The run
 takes 20 to 29 s in Verilator, against 0.1 to 0.6 s for each other run. A
 profile puts most of that in the evaluation of the clock-gate latches, which
-the bench cannot avoid, and pausing the monitor saved about 15%. This is
-inside the 40 s limit, but with the least margin of any run.
+the bench cannot avoid, and pausing the monitor saved about 15%. Every run
+together must stay under 40 s, and the gate-level check repeats the runs on
+two netlists from four starts each, so ``stall_count`` stands in both sign-off
+configurations as an extra bench: the coverage and mutant checks run it, the
+bench and gate-level checks do not, and a release run does not count it.
 
 3.2 Tape rate
 -------------

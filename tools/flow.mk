@@ -13,6 +13,16 @@ define run_synthesis
 	@grep 'FLOW-040' $(1)/synth.log
 endef
 
+# $(1) output folder, $(2) module. The module takes the place of jtb as top in a
+# copy of the synthesis script, and the constraints give its clocks alone.
+define run_unit_synthesis
+	@mkdir -p $(1)
+	sed 's/-top jtb /-top $(2) /' tools/synth.tcl > $(1)/synth.tcl
+	SYNTH_OUT=$(1) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(UNIT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	    $(PIN) gatesyn $(1)/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -H '^cells' $(1)/results.rpt
+endef
+
 # ---------------------------------------------------------------- place and route
 # $(1) stage script, $(2) log name, $(3) further environment
 define run_layout

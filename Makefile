@@ -34,7 +34,7 @@ include tools/flow.mk
 -include mk/*.mk
 -include eco/eco.mk
 
-.PHONY: all synth floorplan global place cts route finish views ci-flow equiv equiv-freeze early \
+.PHONY: all synth synth-units floorplan global place cts route finish views ci-flow equiv equiv-freeze early \
         check-floorplan signoff model picture clean FORCE
 
 all: views
@@ -105,6 +105,15 @@ cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_route.odb
 finish:    $(BUILD)/6_final.gds
 views:     $(BUILD)/views/jtb.gds
+
+# ---------------------------------------------------------------- units alone
+UNIT_SDC     = constraints/jtb_unit.sdc
+UNIT_MODULES = jtb_in jtb_depth jtb_bracket jtb_grammar jtb_tape jtb_router jtb_regs
+
+synth-units: $(foreach module,$(UNIT_MODULES),$(BUILD)/units/$(module)/results.rpt)
+
+$(BUILD)/units/%/results.rpt: $(SYNTH_INPUTS) $(UNIT_SDC)
+	$(call run_unit_synthesis,$(@D),$*)
 
 # ---------------------------------------------------------------- checks
 PLACED_DEF ?= $(BUILD)/3_1_global.def

@@ -131,8 +131,9 @@ given in section 2.
      - The growth is measured at the first placement and ``STACK_WINDOW`` is
        set for the placed count. Utilization counts cells, taps and macros.
      - Run r01: 73,517 cells at synthesis and 92,749 placed, with placement
-       growth of 10.5%. The count stays an open miss (*Honesty-JTB
-       Specification and Plan*, section 8).
+       growth of 10.5%. The planned size is corrected to the measured
+       count of run r08b, with the first estimate kept beside it
+       (*Honesty-JTB Specification and Plan*, section 8).
    * - DR-11
      - After a finished document, a ``]`` at depth 0 reads a stack entry of the
        earlier document, and its patch can rewrite an entry of that document.

@@ -9,6 +9,7 @@ source flow/metrics.tcl
 
 read_db $build_dir/3_place.odb
 read_sdc $func_sdc
+set_load $shift_output_load [all_outputs]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -142,6 +143,7 @@ detailed_placement
 # Port budgets now count from the mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_load $shift_output_load [all_outputs]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup

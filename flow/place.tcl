@@ -8,6 +8,7 @@ source flow/metrics.tcl
 
 read_db $build_dir/3_1_global.odb
 read_sdc $func_sdc
+set_load $shift_output_load [all_outputs]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

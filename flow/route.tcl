@@ -10,6 +10,7 @@ source flow/metrics.tcl
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_load $shift_output_load [all_outputs]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

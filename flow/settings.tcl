@@ -64,6 +64,12 @@ set scan_chains        16
 set slew_margin        20
 set cap_margin         10
 
+# The scan shift mode loads every output with 10 fF, more than the functional
+# mode puts on the descriptor and register ports. Every repair step sizes the
+# output drivers for it, because hold cells sized at 4 fF broke the shift
+# mode's slew limit at the descriptor pins.
+set shift_output_load  10
+
 # ---------------------------------------------------------------- clock tree
 # The tree is built of SLVT buffers, which are faster than LVT at SS and keep
 # the insertion delay under its cap. They come to about 1% of the cells.

@@ -102,8 +102,7 @@ set_dont_use $dont_use_cells
 # leaf buffer of the free flops, so it sits at leaf level. The pin takes 25 fF, so
 # that buffer is stronger than the leaves. It stands beside that leaf buffer and drives
 # the wire to the macro itself: placed at the macro, it left that wire on the leaf
-# level's net, whose slew then reached 156 ps. It stands a third of the way to the
-# pin, because the east macros' pins lie up to 58 um from the nearest leaf.
+# level's net, whose slew then reached 156 ps.
 set leaves {}
 foreach name $free_flops {
     set leaf [[[$block findInst $name] findITerm CLK] getNet]
@@ -125,9 +124,8 @@ foreach iterm $sram_clock_pins {
         if {$gap < $distance} { set best $name; set distance $gap }
     }
     lassign [dict get $leaves $best] place parent master
-    lassign $place leaf_x leaf_y
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_$index]
-    $buffer setLocation [expr {$leaf_x + ($x - $leaf_x) / 3}] [expr {$leaf_y + ($y - $leaf_y) / 3}]
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create $block sram_clock_net_$index]

@@ -32,6 +32,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $b_func_sdc
+set_load $shift_output_load [all_outputs]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

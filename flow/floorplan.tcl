@@ -53,10 +53,14 @@ set core_height [expr {$core_area / $core_width}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 # Rows come in eights (2.16 um), so both core edges lie on the M4 track grid of the macro pins.
 set rows  [expr {8 * int(ceil($core_height / $row_height / 8))}]
-puts [format "outline: cells %.1f um2 (x%.2f), macros %.1f um2, core %.2f x %.2f um" \
-          $cell_area $placement_growth $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+puts [format "outline: cells %.1f um2 (x%.2f), macros %.1f um2, area rule %.2f x %.2f um, frozen core %.2f x %.2f um" \
+          $cell_area $placement_growth $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+          [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}]]
+if {$sites > $core_sites || $rows > $core_rows} {
+    puts "outline: the area rule asks for more than the frozen core"
+}
 
-initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -25,6 +25,11 @@ set core_margin        2.16
 set site_name          asap7sc7p5t
 set site_width         0.054
 set row_height         0.270
+# Outline fixed at RTL freeze: a core of 5,081 sites by 536 rows (274.374 by
+# 144.72 um), die 278.694 by 149.040 um. The area rule above sized it then, and
+# the floorplan only reports what that rule gives now.
+set core_sites         5081
+set core_rows          536
 
 # ---------------------------------------------------------------- macros
 set macro_channel      10.0

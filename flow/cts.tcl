@@ -102,7 +102,9 @@ set_dont_use $dont_use_cells
 # leaf buffer of the free flops, so it sits at leaf level. The pin takes 25 fF, so
 # that buffer is stronger than the leaves. It stands beside that leaf buffer and drives
 # the wire to the macro itself: placed at the macro, it left that wire on the leaf
-# level's net, whose slew then reached 156 ps.
+# level's net, whose slew then reached 156 ps. Each buffer already on a leaf-level
+# net counts as 15 um more distance, because the ten pins of the northeast macros
+# on one such net loaded it so much that they arrived 55 ps after the earliest flops.
 set leaves {}
 foreach name $free_flops {
     set leaf [[[$block findInst $name] findITerm CLK] getNet]
@@ -114,16 +116,21 @@ foreach name $free_flops {
     }
 }
 set index 0
+set sram_clock_nets {}
+set taken [dict create]
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set distance 1e30
     dict for {name leaf} $leaves {
-        lassign [lindex $leaf 0] leaf_x leaf_y
-        set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        lassign $leaf place parent
+        set crowd [expr {[dict exists $taken [$parent getName]] ? [dict get $taken [$parent getName]] : 0}]
+        lassign $place leaf_x leaf_y
+        set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + 15.0 * $dbu * $crowd}]
         if {$gap < $distance} { set best $name; set distance $gap }
     }
     lassign [dict get $leaves $best] place parent master
+    dict incr taken [$parent getName]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_$index]
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
@@ -132,9 +139,18 @@ foreach iterm $sram_clock_pins {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    lappend sram_clock_nets [$net getName]
     incr index
 }
 puts "SRAM clock pins: [llength $sram_clock_pins] on [dict size $leaves] leaf buffers"
+
+# The east macros lie up to 58 um from the nearest free leaf, and on minimum
+# width wires their pins arrived 40 ps after the flops. The SRAM clock nets take
+# the trunk's wide rule on M6 and M7.
+foreach name $sram_clock_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers M6-M7 [get_nets $sram_clock_nets]
 detailed_placement
 
 # ---------------------------------------------------------------- timing after the tree

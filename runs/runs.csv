@@ -19,3 +19,9 @@ r08a,2026-12-23,c692bd8,6_final,66.7,0.0,11.2,34,0,98423,14065.9,52.4
 r08b,2026-12-23,c692bd8,3_place,55.9,0.0,26.3,,,90947,13433.2,50.8
 r08b,2026-12-23,c692bd8,6_final,66.7,0.0,11.2,34,0,98423,14065.9,52.4
 b02,2026-12-23,590ea30,eco_final,66.7,0.0,8.0,,0,99833,14168.0,52.6
+r10a,2026-12-23,d8ba4c1,6_final,26.5,0.0,10.4,151,0,98345,14095.6,52.5
+r10b,2026-12-23,359a8bf,6_final,15.1,0.0,10.4,115,0,99591,14126.1,52.5
+r10c,2026-12-23,a99aa45,6_final,10.4,0.0,10.6,128,0,99484,14133.2,52.6
+r10d,2026-12-23,a99aa45,6_final,8.8,0.0,10.4,115,0,99305,14104.5,52.5
+r10e,2026-12-23,a99aa45,6_final,9.5,0.0,10.3,139,0,99098,14064.0,52.4
+r10f,2026-12-23,b086635,6_final,27.1,0.0,10.4,128,0,97694,14049.0,52.3

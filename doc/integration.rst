@@ -16,6 +16,27 @@ the hand-off LEF also gives.
 Ports and formats are given in the *Honesty-JTB Interface Specification*, and
 the floorplan in the *Honesty-JTB Specification and Plan*, section 5.
 
+The pins of the final A layout lie as below (run r11, ``scripts/pin_table.py``
+on its final DEF). B keeps every pin of A. Spans are measured along the edge
+from the south or west corner of the die.
+
+========  ================  =====  =========  ======================
+Edge      Interface         Pins   Layers     Span (um)
+========  ================  =====  =========  ======================
+West      ``s_idx_``        291    M4, M6     2.4 to 146.7
+East      ``m_tape_``       579    M4, M6     2.3 to 146.8
+East      ``m_patch_``      130    M4, M6     61.1 to 88.0
+North     ``m_desc0_``      69     M5, M7     111.4 to 144.9
+North     ``m_desc1_``      69     M5, M7     145.4 to 178.9
+South     ``clk``           1      M7         2.4
+South     ``rst_n``         1      M5         3.3
+South     ``reg_``          85     M5, M7     3.5 to 22.5
+South     ``scan_``         33     M5, M7     22.8 to 30.1
+========  ================  =====  =========  ======================
+
+The pins of one interface alternate between its two layers, and ``clk`` is a
+single M7 pin of 0.16 by 0.32 um at the southwest corner.
+
 2 Clocks and resets
 ===============================================================================
 
@@ -39,13 +60,39 @@ Port            Provide                     Notes
 A reset pulse shorter than 100 ns is not allowed, because a short core reset
 can leave a status read with a value taken after the reset and no abort flag.
 The two resets are independent, and either may be applied alone while the other
-domain runs.
+domain runs. No order between them is required. After a core reset the index
+input stays closed until the core has loaded a fresh configuration copy, and
+after a register reset until the copy sent after it has been loaded, so the
+first transfers after either reset need both clocks running. What every port
+shows during and after each reset is given in the *Honesty-JTB Interface
+Specification*, section 8.
+
+The insertion delay of ``clk`` from its pin to the register and SRAM clock
+pins is given below for each corner, with the 5% derates of the constraints,
+on the routed and extracted A layout (run r11, ``make check-targets`` with
+``CHECK_CORNER`` set to each corner). The tree of B is the tree of A. A
+neighbouring builder that balances its tree against this block must take the
+mean, because the port budgets refer to it (section 3).
+
+=======  ===========  ==========  ===========  ==========  ===============
+Corner   ``clk``      ``clk``     ``clk``      ``clk``     ``reg_clk``
+         earliest     mean        latest       skew        mean, skew
+         (ps)         (ps)        (ps)         (ps)        (ps)
+=======  ===========  ==========  ===========  ==========  ===============
+SS       292.6        308.5       333.1        40.5        73.7, 1.3
+TT       224.9        236.3       256.9        32.0        53.7, 1.1
+FF       188.7        198.5       217.7        29.1        43.5, 1.3
+=======  ===========  ==========  ===========  ==========  ===============
+
+The limits of 350 ps insertion and 80 ps skew hold at SS, where the latest pin
+is the read clock of tape bank 7.
 
 3 Port timing
 ===============================================================================
 
 The external delays below are taken from the mean clock arrival at the
-registers of the block, at every corner. The neighbours must balance their
+registers of the block, at every corner, as the constraints compute it with
+``at_mean_arrival`` after the tree is built (mean values in section 2). The neighbours must balance their
 trees to the same insertion delay, so that a budget read at their registers is
 the one given here. The minimum external delay is 0 on all ports, and the
 reverse handshake signals take the budget of their interface.
@@ -121,13 +168,18 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Their block pins
 are the M7 straps, 0.544 um wide at a pitch of 10.8 um, and the chip grid must
 join them over their whole length. The macros are taken at 4 mW for each of the
 two 256x64 patch-queue macros and 2.5 mW for each of the sixteen 128x64 banks,
-48 mW in all. The power of the logic and clock tree is TBD from the workload
-run at sign-off.
+48 mW in all.
+
+The figures below come from the sign-off runs of r11, with the activity of the
+bench's workload run. They are estimates, because the SRAM timing and power
+views are typical only and the activity comes from a run without cell delays.
+
+@@POWER@@
 
 The static IR drop is limited to 3% of the supply on each rail. The block
-figure is measured from the block pins (TBD from sign-off). Drops add down the
-hierarchy, so the chip grid must keep its drop to these pins within the part of
-the limit that remains after the block figure.
+figure is measured from the block pins, each rail fed at all of its M7 pin
+shapes. Drops add down the hierarchy, so the chip grid must keep its drop to
+these pins within the part of the limit that remains after the block figure.
 
 7 Expectations of the neighbours
 ===============================================================================
@@ -203,3 +255,33 @@ lacks or gives another direction, on a pin that the netlist lacks, on ``clk``
 or ``reg_clk`` without clock pins, arcs to outputs and checks on inputs in
 every Liberty, and on any warning while the constraints of both modes are read
 at that top. A missing or empty file fails it too.
+
+9 Steppings A and B
+===============================================================================
+
+B is an ECO on the final A database for a hold uncertainty of 10 ps and a
+transition limit of 100 ps. It keeps the outline, the macros, the pins, the
+clock tree and the logic of A, and its netlist is proved equal to the netlist
+of A register by register. The differences that a top sees are listed below
+(run r11).
+
+@@STEPPINGS@@
+
+10 RTL reader memory
+===============================================================================
+
+The sign-off RTL reader (Yosys with its SystemVerilog frontend, flattened and
+mapped to single-bit gates) needed 45.4 GB on the RTL of the freeze, because
+each window slot compare was written with its own remainder inside the slot
+loops and became a divider of its own before any sharing. The RTL now computes
+one remainder per lane and per bank, and the same reader peaks at 4.0 GB in
+about a minute (run r09). Chip integration tools that elaborate before they
+share logic will see the same difference. The Yosys Verilog reader alone still
+stops at the package import in a module header, so the RTL needs a
+SystemVerilog frontend.
+
+11 Open items
+===============================================================================
+
+@@OPEN@@
+

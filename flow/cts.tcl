@@ -115,8 +115,15 @@ foreach name $free_flops {
         if {$input ne "NULL"} { dict set leaves [$driver getName] [list [$driver getLocation] [$input getNet] [$driver getMaster]] }
     }
 }
+
+# A pin farther than sram_clock_reach from its leaf gets a second buffer beside the
+# macro, so that the long wire carries one buffer input and the pin a short wire.
+# With one buffer, the pin of the low patch queue, 58 um away, saw 131 ps of slew
+# at SS, over the 100 ps limit of stepping B, which cannot change the tree.
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set near_master   [[ord::get_db] findMaster $sram_near_buffer]
 set index 0
-set sram_clock_nets {}
+set far_pins 0
 set taken [dict create]
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
@@ -131,26 +138,42 @@ foreach iterm $sram_clock_pins {
     }
     lassign [dict get $leaves $best] place parent master
     dict incr taken [$parent getName]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_$index]
+    lassign $place leaf_x leaf_y
+    set far [expr {abs($leaf_x - $x) + abs($leaf_y - $y) > $sram_clock_reach * $dbu}]
+
+    # A far pin's two buffers start one tree level higher, beside the driver of
+    # the leaf-level net, so that the pin keeps the stage count of the flops.
+    if {$far} {
+        foreach other [$parent getITerms] {
+            if {![$other isOutputSignal]} continue
+            set upper [[$other getInst] findITerm A]
+            if {$upper ne "NULL" && [$upper getNet] ne "NULL"} {
+                set place  [[$other getInst] getLocation]
+                set parent [$upper getNet]
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_$index]
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create $block sram_clock_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
+    if {$far} {
+        set near [odb::dbInst_create $block $near_master sram_clock_near_$index]
+        $near setLocation [expr {int($x - ($macro_halo + 2.0) * $dbu)}] $y
+        $near setPlacementStatus PLACED
+        [$near findITerm A] connect $net
+        set net [odb::dbNet_create $block sram_clock_near_net_$index]
+        $net setSigType CLOCK
+        [$near findITerm Y] connect $net
+        incr far_pins
+    }
     $iterm connect $net
-    lappend sram_clock_nets [$net getName]
     incr index
 }
-puts "SRAM clock pins: [llength $sram_clock_pins] on [dict size $leaves] leaf buffers"
-
-# The east macros lie up to 58 um from the nearest free leaf, and on minimum
-# width wires their pins arrived 40 ps after the flops. The SRAM clock nets take
-# the trunk's wide rule on M6 and M7.
-foreach name $sram_clock_nets {
-    assign_ndr -ndr clock_trunk -net $name
-}
-set_net_routing -layers M6-M7 [get_nets $sram_clock_nets]
+puts "SRAM clock pins: [llength $sram_clock_pins] on [dict size $leaves] leaf buffers, $far_pins with a buffer at the macro"
 detailed_placement
 
 # ---------------------------------------------------------------- timing after the tree

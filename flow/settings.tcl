@@ -83,6 +83,8 @@ set trunk_width        0.16
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_skew_limit   60
 set sram_clock_buffer  BUFx16f_ASAP7_75t_SL
+set sram_near_buffer   BUFx12f_ASAP7_75t_SL
+set sram_clock_reach   25.0
 set sram_delay_cell    HB1xp67_ASAP7_75t_L
 set hold_margin        10
 

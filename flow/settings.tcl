@@ -93,7 +93,7 @@ set min_routing_layer  M2
 set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
-set routed_hold_margin 5
+set routed_hold_margin 10
 set routed_slew_margin 10
 
 # ---------------------------------------------------------------- finish

@@ -79,13 +79,13 @@ Corner   ``clk``      ``clk``     ``clk``      ``clk``     ``reg_clk``
          earliest     mean        latest       skew        mean, skew
          (ps)         (ps)        (ps)         (ps)        (ps)
 =======  ===========  ==========  ===========  ==========  ===============
-SS       292.6        308.5       333.1        40.5        73.7, 1.3
-TT       224.9        236.3       256.9        32.0        53.7, 1.1
-FF       188.7        198.5       217.7        29.1        43.5, 1.3
+SS       289.8        305.8       325.1        35.3        73.5, 1.7
+TT       222.7        234.2       249.7        27.0        53.6, 1.2
+FF       187.6        196.8       213.9        26.3        43.4, 1.2
 =======  ===========  ==========  ===========  ==========  ===============
 
-The limits of 350 ps insertion and 80 ps skew hold at SS, where the latest pin
-is the read clock of tape bank 7.
+The limits of 350 ps insertion and 80 ps skew hold at SS. The SRAM clock pins
+hang on the register tree, so they arrive with the flops next to them.
 
 3 Port timing
 ===============================================================================

@@ -522,7 +522,7 @@ logic is an estimate. Taken by fan-in instead, about 20,200 cells of either
 run would change unit, most of them from ``u_tape`` to ``u_bracket``.
 
 The cells of each unit at synthesis are given below for run r08b (RTL of commit
-f411a91) and for the closure run of commit 22fdd79, without the 18 macros.
+f411a91) and for the closure run r11 (commit 7fe4b0d), without the 18 macros.
 Logic counts include the 100 clock gates and the tie cells. The top level holds
 the two reset synchronizers, two inverters and the 16 buffers of the tied scan
 outputs. The last column gives each unit synthesized alone as top from the
@@ -531,10 +531,10 @@ constraint file of the clocks only. A unit alone has no port budgets and no
 optimization across its boundary, so that column checks the split and does not
 add up to the flat count. It lies within 10% of the attributed count of every
 unit, whereas the rule by fan-in would give ``u_tape`` about 23,400 cells and
-``u_bracket`` about 34,200 in the closure run.
+``u_bracket`` about 34,200 in run r11.
 
 =============  ======  ======  ======  ======  ======  ======  ======
-\              r08b                    Closure run             Alone
+\              r08b                    r11                     Alone
 -------------  ----------------------  ----------------------  ------
 Unit           Flops   Logic   Total   Flops   Logic   Total   Total
 =============  ======  ======  ======  ======  ======  ======  ======
@@ -562,33 +562,32 @@ the buffers fed from ``scan_en`` and the hold cells whose buffer fan-out ends
 at SI pins alone. The tie cells are copied during placement repair, one for
 each tied pin, and 800 of them sit at SRAM pins.
 
-===================================  ========================  ======  ===========
-Class                                Names                     r08b    Closure run
-===================================  ========================  ======  ===========
+===================================  ========================  ======  ======
+Class                                Names                     r08b    r11
+===================================  ========================  ======  ======
 Flops of synthesis, now scan flops   as synthesized            16,402  16,402
-Other cells of synthesis             as synthesized            51,535  51,984
+Other cells of synthesis             as synthesized            51,535  51,874
 Tie cells copied for each tied pin   synthesized name, ``_N``  802     802
 Port buffers                         ``input*``, ``output*``   1,214   1,213
-Scan enable tree                     fed by ``scan_en``        1,818   1,932
-Timing repair buffers and inverters  ``rebuffer*``             17,676  16,941
-Logic remapped by timing repair      ``remap*``                1,967   1,534
-Slew and load repair buffers         ``load_slew*``            138     268
-Clock tree buffers                   ``clkbuf_*``              982     1,079
+Scan enable tree                     fed by ``scan_en``        1,818   1,942
+Timing repair buffers and inverters  ``rebuffer*``             17,676  16,967
+Logic remapped by timing repair      ``remap*``                1,967   1,650
+Slew and load repair buffers         ``load_slew*``            138     242
+Clock tree buffers                   ``clkbuf_*``              982     1,081
 Clock trunk buffers                  ``clock_trunk_*``         2       2
-SRAM clock buffers                   ``sram_clock_*``          26      26
-Hold cells on scan paths             ``hold*`` ending at SI    529     796
-Hold cells on functional paths       ``hold*``                 4,020   4,042
-SRAM input delay cells               ``sram_hold*``            1,312   1,324
-Placed cells                                                   98,423  98,345
-===================================  ========================  ======  ===========
+SRAM clock buffers                   ``sram_clock_*``          26      46
+Hold cells on scan paths             ``hold*`` ending at SI    529     1,236
+Hold cells on functional paths       ``hold*``                 4,020   3,260
+SRAM input delay cells               ``sram_hold*``            1,312   1,319
+Placed cells                                                   98,423  98,036
+===================================  ========================  ======  ======
 
 The scan swap adds no cell, because each flop is replaced in place by its scan
 twin, and stitching removes the 16 buffers of the tied scan outputs. Scan adds
 the scan enable tree, which drives 16,402 flops and 100 clock gates, and the
 hold cells on the paths from QN to SI, together 2,347 cells in run r08b (2.4%
-of the placed cells) and 2,728 in the closure run. Of the 71,444 synthesized
-cells of run r08b, 3,507 are no longer placed (2,783 of 71,169 in the closure
-run). Timing-driven global placement removes most of the synthesized buffers
+of the placed cells) and 3,178 in run r11. Of the 71,444 synthesized cells of
+run r08b, 3,507 are no longer placed (2,893 of 71,169 in run r11). Timing-driven global placement removes most of the synthesized buffers
 and rebuffers their nets, which brings run r08b to 88,690 cells before port
 buffering (stage metrics), and later repair remaps logic gates. The timing
 repair buffers and inverters are thus the largest class that layout adds, at

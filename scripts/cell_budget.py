@@ -39,7 +39,7 @@ CLASSES = [
 
 NAME_CLASSES = [
     (re.compile(r"^clock_trunk_\d+$"), "trunk"),
-    (re.compile(r"^sram_clock_\d+$"), "sram_clock"),
+    (re.compile(r"^sram_clock_(near_)?\d+$"), "sram_clock"),
     (re.compile(r"^clkbuf_"), "tree"),
     (re.compile(r"^sram_hold\d+$"), "sram_hold"),
     (re.compile(r"^hold\d+$"), "hold"),

@@ -36,8 +36,14 @@ check-targets:
 # ---------------------------------------------------------------- cell models
 # The kit has Verilog models of its RVT cells only. The netlist uses LVT cells of
 # the same functions, so the models are renamed in a copy outside the repository.
+# The repair steps may also pick an RVT cell, so the models keep their own names
+# in a third copy.
 $(CHECK_CELLS)/empty.v: mk/checks.mk
+	@rm -rf $(CHECK_CELLS)
 	@mkdir -p $(CHECK_CELLS)
+	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
+	    cp $$file $(CHECK_CELLS)/rvt_$$(basename $$file) || exit 1; \
+	done
 	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v; do \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(CHECK_CELLS)/$$(basename $$file) || exit 1; \
 	done

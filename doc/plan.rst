@@ -522,7 +522,7 @@ logic is an estimate. Taken by fan-in instead, about 20,200 cells of either
 run would change unit, most of them from ``u_tape`` to ``u_bracket``.
 
 The cells of each unit at synthesis are given below for run r08b (RTL of commit
-f411a91) and for the closure run r11 (commit 7fe4b0d), without the 18 macros.
+f411a91) and for the closure run r11 (commit 56842e1), without the 18 macros.
 Logic counts include the 100 clock gates and the tie cells. The top level holds
 the two reset synchronizers, two inverters and the 16 buffers of the tied scan
 outputs. The last column gives each unit synthesized alone as top from the
@@ -745,6 +745,13 @@ met, and B has a separate sign-off configuration with the same limits and a
 frozen table. In run r01 the worst hold slack after routing was +7.1 ps with
 the A uncertainty, so at that reading no hold path would miss with the 5 ps
 that B adds, although the figure is not from sign-off.
+
+Both B limits stand in the B constraints. The sign-off command takes the first
+clock entry that matches, which is the included one of A, so its constraint
+check holds B only to 5 ps of hold uncertainty and its transition bar comes
+from the constraints. ``make signoff`` therefore holds the B constraints to
+10 ps and 100 ps with the project's target check, which fails on a B
+constraint set back to 5 ps and 140 ps (run r11).
 
 10.2 Hold repair by setup budget
 -------------------------------------------------------------------------------

@@ -19,6 +19,10 @@ gds   = "$build/6_final.gds"
 # ---------------------------------------------------------------- stepping B limits
 # The 100 ps transition limit stands in the B constraints only, because the included
 # limits file already sets max_slew_ns and an included value cannot be overridden.
+# The clock entries below bind nothing: the first entry that matches a clock binds,
+# and the included entries of A come first, so the command holds the constraints
+# to 5 ps of hold uncertainty. The B constraints set 10 ps and 100 ps, which the
+# timing checks apply, and make signoff holds them to both with its target check.
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]

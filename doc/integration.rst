@@ -174,7 +174,23 @@ The figures below come from the sign-off runs of r11, with the activity of the
 bench's workload run. They are estimates, because the SRAM timing and power
 views are typical only and the activity comes from a run without cell delays.
 
-@@POWER@@
+The power check of the sign-off command gives the figures below for the
+final A layout of run r11, at TT (its default corner) over the 4,082 ns of the
+workload run. The B run gives 130.3 mW as well, with 4.9 mW in logic.
+
+=====================================  ==========
+Group                                  Power (mW)
+=====================================  ==========
+SRAM macros                            109.9
+Registers                              9.5
+Clock tree and clock gates             6.1
+Logic                                  4.9
+Total                                  130.3
+Of the total, leakage                  2.5
+=====================================  ==========
+
+The static IR drop of the same run is 1.30% of the supply (9.1 mV), with
+VDD fed at its 25 M7 pin shapes and VSS at its 26.
 
 The static IR drop is limited to 3% of the supply on each rail. The block
 figure is measured from the block pins, each rail fed at all of its M7 pin
@@ -265,7 +281,32 @@ clock tree and the logic of A, and its netlist is proved equal to the netlist
 of A register by register. The differences that a top sees are listed below
 (run r11).
 
-@@STEPPINGS@@
+The table gives the differences, from the sign-off runs of r11.
+
+================================  ====================  ====================
+Item                              A                     B
+================================  ====================  ====================
+Hold uncertainty in the           5 ps                  10 ps
+constraints
+Maximum transition in the         140 ps                100 ps
+constraints
+Constraint files                  ``jtb_func.sdc``,     ``jtb_b_func.sdc``,
+                                  ``jtb_shift.sdc``     ``jtb_b_shift.sdc``
+Timing model libraries            ``jtb_SS`` and so on  ``jtb_b_SS`` and so on
+Placed cells                      98,036                99,369
+Cell area                         14,071.2 um2          14,168.5 um2
+Setup slack, SS                   +20.3 ps              +21.2 ps
+Hold slack, FF                    +14.1 ps (at 5 ps)    +9.1 ps (at 10 ps)
+Worst transition, SS              112.3 ps              99.5 ps
+================================  ====================  ====================
+
+B adds 1,333 buffers on nets whose transition exceeded 100 ps, resizes 5
+cells and moves 2, which is 1.35% of its placed cells. Most of them lie in
+the channels between the SRAM macros. A already met hold with 10 ps of
+uncertainty, so B adds no hold cell. The clock tree, and so the insertion
+delays of section 2, the pins, the outline, the macros and the port timing of
+section 3 are the same in both. A top that takes B in place of A needs the B
+views and constraints, and no other change.
 
 10 RTL reader memory
 ===============================================================================
@@ -283,5 +324,23 @@ SystemVerilog frontend.
 11 Open items
 ===============================================================================
 
-@@OPEN@@
+The items below are open for chip integration. Each names where it is
+described.
+
+* Power, IR drop and every path through an SRAM rest on typical-only SRAM
+  views and are estimates (section 6).
+* The three SPEF files of a set hold one extraction (section 8).
+* The timing models leave out exceptions given with ``-through`` or ``-to``,
+  so a top times the scan outputs against their clock alone (section 8).
+* The constraints source ``/opt/signoff/sdc.tcl`` (section 8).
+* A top with ideal clocks reads hold through the FF model at -42.5 ps for A
+  and -47.5 ps for B, because the block's clock arrives about 190 ps after its
+  pin at FF. The top's tree must allow for the insertion delays of section 2
+  (run r11, ``make check-views``).
+* The clock insertion at SS is 325.1 ps, 24.9 ps inside the cap of 350 ps.
+* The RTL needs a SystemVerilog frontend (section 10).
+* Short documents run below 8 indexes a cycle (section 7).
+* The placed cell count is 98,036 (A) against the first estimate of 50,000.
+  The planned size is corrected to the measured design in the *Honesty-JTB
+  Specification and Plan*, section 8.
 

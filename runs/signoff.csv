@@ -2,16 +2,33 @@ name,figure,value
 jtb,bench_cycles,3470
 jtb,bench_indexes_per_cycle,8
 jtb,bench_patch_latency_max,7
-jtb,cell_area_um2,14065.9
+jtb,cell_area_um2,14071.2
 jtb,core_area_um2,39707.4
 jtb,die_area_um2,41536.6
 jtb,excepted_endpoints,1889
 jtb,exceptions,14
-jtb,hold_slack_ns,0.010963
+jtb,hold_slack_ns,0.0141
 jtb,max_delays_ns,11.176
 jtb,period_ns,1.176
-jtb,power_mw,130.082
-jtb,setup_slack_ns,0.068766
-jtb,synth_cells,71444
+jtb,power_mw,130.291
+jtb,setup_slack_ns,0.020326
+jtb,synth_cells,71169
 jtb,timed_endpoints,69726
-jtb,wire_length_um,886029
+jtb,wire_length_um,888084
+jtb_b,bench_cycles,3470
+jtb_b,bench_indexes_per_cycle,8
+jtb_b,bench_patch_latency_max,7
+jtb_b,cell_area_um2,14168.5
+jtb_b,core_area_um2,39707.4
+jtb_b,die_area_um2,41536.6
+jtb_b,excepted_endpoints,1889
+jtb_b,exceptions,14
+jtb_b,hold_slack_ns,0.009102
+jtb_b,instance_change_pct,1.34851
+jtb_b,max_delays_ns,11.176
+jtb_b,period_ns,1.176
+jtb_b,power_mw,130.338
+jtb_b,setup_slack_ns,0.021248
+jtb_b,synth_cells,71169
+jtb_b,timed_endpoints,69726
+jtb_b,wire_length_um,890988

@@ -27,3 +27,5 @@ r10e,2026-12-23,a99aa45,6_final,9.5,0.0,10.3,139,0,99098,14064.0,52.4
 r10f,2026-12-23,b086635,6_final,27.1,0.0,10.4,128,0,97694,14049.0,52.3
 r11,2026-12-23,56842e1,6_final,27.5,0.0,14.4,79,0,98036,14071.2,52.4
 r11,2026-12-23,56842e1,eco_final,27.5,0.0,9.4,,0,99369,14168.5,52.6
+r11b,2026-12-23,917692a,6_final,27.5,0.0,14.4,79,0,98036,14071.2,52.4
+r11b,2026-12-23,917692a,eco_final,27.5,0.0,9.4,,0,99369,14168.5,52.6

@@ -24,10 +24,15 @@ define run_unit_synthesis
 endef
 
 # ---------------------------------------------------------------- place and route
+# The flow scripts hold OpenROAD commands. The router's own steps stand in these
+# hooks, which the scripts source where the variable is set.
+LAYOUT_HOOKS = POST_TRACKS_TCL=tools/align_tracks.tcl TRUNK_ROUTING_TCL=tools/trunk_routing.tcl \
+               POST_DETAIL_ROUTE_TCL=tools/routed_repair.tcl
+
 # $(1) stage script, $(2) log name, $(3) further environment
 define run_layout
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(3) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit flow/$(1).tcl \
+	$(3) $(LAYOUT_HOOKS) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit flow/$(1).tcl \
 	    > $(BUILD)/logs/$(or $(2),$(1)).log 2>&1 || { tail -20 $(BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
 endef
 

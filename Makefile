@@ -20,12 +20,12 @@ SIGNOFF    = signoff/jtb.toml
 # ---------------------------------------------------------------- stage inputs
 SETTINGS          = flow/settings.tcl flow/libraries.tcl flow/metrics.tcl
 SYNTH_INPUTS      = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
-FLOORPLAN_INPUTS  = $(BUILD)/synth.hash $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS  = $(BUILD)/synth.hash $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl tools/align_tracks.tcl \
                     flow/macros.tcl flow/pins.tcl flow/power.tcl
 GLOBAL_INPUTS     = $(BUILD)/floorplan.hash $(SETTINGS) flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS      = $(BUILD)/global.hash $(SETTINGS) flow/place.tcl
-CTS_INPUTS        = $(BUILD)/place.hash $(SETTINGS) flow/cts.tcl
-ROUTE_INPUTS      = $(BUILD)/cts.hash $(SETTINGS) flow/route.tcl
+CTS_INPUTS        = $(BUILD)/place.hash $(SETTINGS) flow/cts.tcl tools/trunk_routing.tcl
+ROUTE_INPUTS      = $(BUILD)/cts.hash $(SETTINGS) flow/route.tcl tools/routed_repair.tcl
 FINISH_INPUTS     = $(BUILD)/route.hash $(SETTINGS) flow/finish.tcl
 VIEWS_INPUTS      = $(BUILD)/finish.hash $(SETTINGS) flow/views.tcl
 

@@ -83,7 +83,9 @@ foreach iterm $loads {
 foreach name [lrange $trunk_nets 0 end-1] {
     assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers M6-M7 [get_nets [lrange $trunk_nets 0 end-1]]
+if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
+    source $::env(TRUNK_ROUTING_TCL)
+}
 detailed_placement
 for {set index 0} {$index < [llength $trunk_points]} {incr index} {
     [$block findInst clock_trunk_$index] setPlacementStatus FIRM

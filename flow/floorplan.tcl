@@ -62,7 +62,9 @@ if {$sites > $core_sites || $rows > $core_rows} {
 
 initialize_floorplan -site $site_name -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+if {[info exists ::env(POST_TRACKS_TCL)]} {
+    source $::env(POST_TRACKS_TCL)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 source flow/macros.tcl

@@ -120,9 +120,10 @@ given in section 2.
      - No intended SRAM clock lead. A delay cell on each SRAM input, with hold
        repaired at a 10 ps margin that covers B (*Honesty-JTB Specification
        and Plan*, section 6).
-     - Sign-off hold at SS and FF on the routed A database of run r08b
-       (+11.0 ps at 5 ps uncertainty) and on B (ECO run b02), and the own
-       checks of hold-buffer area (2.93%) and skew (38.7 ps).
+     - Sign-off hold at SS and FF in the release run r11b, +14.1 ps at FF on
+       the routed A database with 5 ps of uncertainty and +9.1 ps on B with
+       10 ps, and the own checks of hold-buffer area (2.70%) and skew
+       (35.3 ps) in the same run.
    * - DR-10
      - Port buffers, the clock tree, SRAM hold cells and timing repair take a
        netlist of 50,000 cells to 55,000 to 60,000 placed cells. Tap cells add
@@ -132,8 +133,9 @@ given in section 2.
        set for the placed count. Utilization counts cells, taps and macros.
      - Run r01: 73,517 cells at synthesis and 92,749 placed, with placement
        growth of 10.5%. The planned size is corrected to the measured
-       count of run r08b, with the first estimate kept beside it
-       (*Honesty-JTB Specification and Plan*, section 8).
+       count of the release run r11b (98,036 placed cells), with the first
+       estimate kept beside it (*Honesty-JTB Specification and Plan*,
+       section 8).
    * - DR-11
      - After a finished document, a ``]`` at depth 0 reads a stack entry of the
        earlier document, and its patch can rewrite an entry of that document.
@@ -172,7 +174,9 @@ given in section 2.
        Specification and Plan*, section 4.2).
      - Constraints taken from the mean clock arrival. Sign-off sdc, slack and
        clocks checks (port budgets and port register skew) at every corner on
-       the routed A database of run r08b, all passed.
+       the routed A and B databases of the release run r11b, all passed. The
+       port register skew of ``clk`` at SS was 14.1 ps against 58.8 ps on
+       both.
    * - R2-4
      - A core reset of a few ``clk`` cycles during a status read. The core
        acknowledge is cleared before the register side sees it, and the reset
@@ -222,9 +226,11 @@ DR-7 spill then refill at the window size       736       122       6.03   24
 
 The short documents run below 8 because each costs a partial beat and, when
 dense in scalars, last transfers on the links. The DR-7 part stalls for its
-refills. Sign-off later ran all seven runs on the RTL and, in its gatesim check, on
-the synthesized and the final netlist of run r08b, and every run passed. At commit 594f628 the same ``review`` run had failed three parts
-(DR-1 siblings at 6.8 indexes a cycle, 16/16 then one-row documents at 6.1, and
-short documents within link capacity with 45 stalled cycles). The early drain
-for any waiting record and a deeper list of ended documents cleared them.
+refills. In the release run r11b the sign-off command ran all seven on the RTL
+and, in its gatesim check, on the synthesized and the final netlist of each
+stepping, and every run passed. At commit 594f628 the same ``review`` run had
+failed three parts (DR-1 siblings at 6.8 indexes a cycle, 16/16 then one-row
+documents at 6.1, and short documents within link capacity with 45 stalled
+cycles). The early drain for any waiting record and a deeper list of ended
+documents cleared them.
 

@@ -328,7 +328,8 @@ left the placed design at 52% and the routed one at 54.3% (run r06). It was
 raised to 1.16, measured from the scan netlist to the routed layout, so that
 the final layout lands at 52% (run r07). The outline is fixed at RTL freeze at
 a core of 274.37 by 144.72 um and a die of 278.694 by 149.040 um. The final
-layout of run r08b fills 52.4% of the core, and 50.4% after global placement.
+layout of the release run r11b fills 52.4% of the core, and 50.3% after global
+placement.
 
 5.2 Regions
 -------------------------------------------------------------------------------
@@ -383,22 +384,34 @@ M7. Signals route on M2 to M7, and the clock on M4 to M7.
 ===============================================================================
 
 ``clk`` enters at the southwest corner, where the chip clock spine ends. A
-trunk of two large buffers, one at the pin and one at the die centre, is
-routed on M6 and M7 at 0.16 um and double spacing. M6 and M7 offer no width
-between 0.032 and 0.16 um, so a double-width wire cannot be drawn there. A balanced tree spreads from the end of the trunk to all flops and
-clock gates, and it is built with a skew target of 60 ps to keep a margin to
-the limit. At the slow corner the insertion delay must stay at or below 350 ps
-and the skew at or below 80 ps, to balance with the neighbouring builders.
-``reg_clk`` drives a small separate tree in the southwest corner. Clock gates
-are ICGs behind ``jtb_clock_gate``, with their test enable on ``scan_en``.
+trunk of two large buffers, one at the pin and one at the die centre, is routed
+on M6 and M7 at 0.16 um and double spacing. M6 and M7 offer no width between
+0.032 and 0.16 um, so a double-width wire cannot be drawn there. A balanced
+tree spreads from the end of the trunk to all flops and clock gates, and it is
+built with a skew target of 60 ps to keep a margin to the limit. At the slow
+corner the insertion delay must stay at or below 350 ps and the skew at or
+below 80 ps, to balance with the neighbouring builders. ``reg_clk`` drives a
+small separate tree in the southwest corner. Clock gates are ICGs behind
+``jtb_clock_gate``, with their test enable on ``scan_en``.
 
-The SRAM clock pins are taken off the clock net while the tree is built. Each
-then gets a buffer beside its macro, fed from the leaf net of the nearest
-flops, so that it takes the latency of the flops that drive it with no intended
-offset. The 50 ps hold time of the macros is met by a delay cell on each SRAM
-input and not by a clock lead. A lead built from tree buffers shrinks from the
-slow to the fast corner, and the ECO cannot change it with the tree frozen. The
-hold check at an SRAM input at FF is worked below (*Honesty-JTB Design Review*,
+The SRAM clock pins are taken off the clock net while the tree is built.
+Afterwards each pin gets a buffer of its own, placed beside the nearest leaf
+buffer of the flops that no clock gate drives and fed from the same net as that
+leaf buffer, so that the pin takes the latency of the flops near it with no
+intended offset. The buffer stays beside its leaf and drives the wire to the
+macro. Moved a third of the way to the macro, it left that wire on the net of
+the leaf level, whose slew reached 147 ps (run r10b). Each buffer already on a
+net of the leaf level counts as 15 um of extra distance, which spreads the pins
+over several nets. A pin more than 25 um from its leaf takes its buffer one
+level higher, beside the driver of the leaf-level net, and a second buffer
+beside the macro, so that the long wire carries one buffer input and the pin a
+short wire. In run r11b, 20 of the 26 SRAM clock pins have that second buffer
+(clock tree log), and the 46 SRAM clock buffers are SLVT cells.
+
+The 50 ps hold time of the macros is met by a delay cell on each SRAM input and
+not by a clock lead. A lead built from tree buffers shrinks from the slow to
+the fast corner, and the ECO cannot change it with the tree frozen. The hold
+check at an SRAM input at FF is worked below (*Honesty-JTB Design Review*,
 DR-9).
 
 =======================================  =========  =========  =========  =========
@@ -414,21 +427,23 @@ Hold slack before repair                 +5         0          -19        -24
 
 A lead large enough for B would break the 80 ps skew cap. The SRAM inputs
 number 1,372 (584 on the stack banks, 640 driven inputs on the tape banks and
-148 on the patch queue), 2.5% of the placed instances. Hold in A is therefore
-repaired with a margin of 10 ps, which covers the 5 ps by which B raises the
-hold uncertainty, so that the ECO does not have to touch the SRAM inputs. The
-HB delay cells are released for this, and one HB1 cell on each input takes 80
-um2, about 1% of the cell area.
+148 on the patch queue). Tied inputs need no delay cell, so run r11b placed
+1,324 of them at the tree stage, and 1,319 remain in its final layout. Hold in
+A is repaired with a margin of 10 ps, which covers the 5 ps by which B raises
+the hold uncertainty, so that the ECO adds no hold cell at the SRAM inputs. The
+HB delay cells are released for this. The 1,319 HB1 cells of run r11b take 77
+um2, 0.5% of the cell area. The ECO still puts a buffer before 1,263 SRAM
+inputs for the 100 ps transition limit of B (section 10.3).
 
 The trunk, tree and SRAM clock buffers are SLVT cells, and the flops and logic
 stay LVT. With LVT clock buffers the latest pin was reached at 361.5 ps (run
-r07b), and the SLVT tree brings it to 333.6 ps at SS with derates, with the
-earliest pin at 294.9 ps and a skew of 38.7 ps over all 16,325 flop and SRAM
-clock pins (run r08b, own clock check). The SLVT buffers are 1.0% of the
-cells. The latest pins are the SRAM clock pins, 10 to 16 ps after the latest
-flops, because their buffer adds a stage after the leaf. The tree stage was
-seen to vary by about 17 ps between runs of the same flow, so the 16 ps margin
-to the cap is about one run's spread.
+r07b). In the release run r11b the SLVT tree reaches its latest pin at 325.1 ps
+at SS with derates, with the earliest pin at 289.8 ps, a mean of 305.8 ps and a
+skew of 35.3 ps over all 16,325 flop and SRAM clock pins of ``clk`` (own clock
+check). The 1,129 SLVT buffers are 1.2% of the placed cells. The latest pins
+are flops of the completion buffer of tape bank 5, and the earliest are input
+flops at the west edge. The tree stage was seen to vary by about 17 ps between
+runs of the same flow, and the margin of 24.9 ps to the cap covers that spread.
 
 7 Power grid and IR drop
 ===============================================================================
@@ -471,27 +486,30 @@ grid must keep its drop to those pins within what the chip leaves for it.
 8 Budgets
 ===============================================================================
 
-The budgets and the figures of the final A layout (run r08b, commit 03c1889)
-are given below. Setup, hold, areas and power come from the sign-off command's
-run on that layout, and the cell shares from the own target check.
+The budgets are given below with the figures of the final A layout. That
+layout was built by run r11 at commit 56842e1 and again, to the same figures,
+by the release run r11b at commit 917692a, and the figures are read from run
+r11b. Setup, hold, areas and power come from the sign-off command's run on that
+layout, and the cell shares from the own target check.
 
 =======================  ===============================  =======================
-Item                     Budget                           Run r08b
+Item                     Budget                           Run r11b
 =======================  ===============================  =======================
-Cells, placed            first estimate 50,000, planned   98,423 routed (71,444
+Cells, placed            first estimate 50,000, planned   98,036 routed (71,169
                          size corrected to the measured   synthesized)
-                         98,423
-Standard-cell area       about 7,500 um2 after scan,      14,066 um2 routed
+                         98,036
+Standard-cell area       about 7,500 um2 after scan,      14,071 um2 routed
                          tree and repair
 Core area                (cells, taps and macros) / 0.52  39,707 um2 at 52.4%
-Setup at SS              met with 35 ps uncertainty and   +68.8 ps (sign-off)
+Setup at SS              met with 35 ps uncertainty and   +20.3 ps (sign-off)
                          5% derates, placed paths within
                          59 ps before routing
-Hold at SS and FF        met with 5 ps uncertainty        +11.0 ps (sign-off)
-SLVT cells               at most 32% of cells             1.0% (clock tree only)
-Hold buffers             under 10% of cell area, SRAM     2.93% (6,078 cells)
+Hold at SS and FF        met with 5 ps uncertainty        +14.1 ps at FF
+                                                          (sign-off)
+SLVT cells               at most 32% of cells             1.2% (clock tree only)
+Hold buffers             under 10% of cell area, SRAM     2.70% (5,955 cells)
                          inputs included
-Power at the workload    none                             130.1 mW (estimate,
+Power at the workload    none                             130.3 mW (estimate,
                                                           typical-only SRAM
                                                           views)
 =======================  ===============================  =======================
@@ -502,7 +520,7 @@ take to between 55,000 and 60,000 placed cells (*Honesty-JTB Design Review*,
 DR-10). The netlist itself came out at 73,517 cells in run r01, and placement
 took it to 92,749. ``STACK_WINDOW`` already stands at its least value of 16,
 and the function is kept whole, so the planned size is corrected to the
-measured design of run r08b, 71,444 synthesized and 98,423 placed cells. The
+measured design of run r11b, 71,169 synthesized and 98,036 placed cells. The
 first estimate of 50,000 is kept beside it in the table. Most of the hold
 buffers of run r01 sat on the scan paths from QN to SI. Run r04 ordered the
 scan chains by clock branch, which took the routed count from 109,745 to
@@ -521,17 +539,18 @@ boundary there. The flop counts and the totals are exact, but the split of the
 logic is an estimate. Taken by fan-in instead, about 20,200 cells of either
 run would change unit, most of them from ``u_tape`` to ``u_bracket``.
 
-The cells of each unit at synthesis are given below for run r08b (RTL of commit
-f411a91) and for the closure run r11 (commit 56842e1), without the 18 macros.
-Logic counts include the 100 clock gates and the tie cells. The top level holds
-the two reset synchronizers, two inverters and the 16 buffers of the tied scan
-outputs. The last column gives each unit synthesized alone as top from the
-present RTL (``make synth-units``), with the same script and libraries and a
-constraint file of the clocks only. A unit alone has no port budgets and no
-optimization across its boundary, so that column checks the split and does not
-add up to the flat count. It lies within 10% of the attributed count of every
-unit, whereas the rule by fan-in would give ``u_tape`` about 23,400 cells and
-``u_bracket`` about 34,200 in run r11.
+The cells of each unit at synthesis are given below for the final layout of run
+r11 (commit 56842e1), whose synthesis run r11b repeated with the same 71,169
+cells, and for the earlier layout of run r08b (RTL of commit f411a91), without
+the 18 macros. Logic counts include the 100 clock gates and the tie cells. The
+top level holds the two reset synchronizers, two inverters and the 16 buffers
+of the tied scan outputs. The last column gives each unit synthesized alone as
+top from the present RTL (``make synth-units``), with the same script and
+libraries and a constraint file of the clocks only. A unit alone has no port
+budgets and no optimization across its boundary, so that column checks the
+split and does not add up to the flat count. It lies within 10% of the
+attributed count of every unit, whereas the rule by fan-in would give
+``u_tape`` about 23,400 cells and ``u_bracket`` about 34,200 in run r11.
 
 =============  ======  ======  ======  ======  ======  ======  ======
 \              r08b                    r11                     Alone
@@ -585,15 +604,16 @@ Placed cells                                                   98,423  98,036
 The scan swap adds no cell, because each flop is replaced in place by its scan
 twin, and stitching removes the 16 buffers of the tied scan outputs. Scan adds
 the scan enable tree, which drives 16,402 flops and 100 clock gates, and the
-hold cells on the paths from QN to SI, together 2,347 cells in run r08b (2.4%
-of the placed cells) and 3,178 in run r11. Of the 71,444 synthesized cells of
-run r08b, 3,507 are no longer placed (2,893 of 71,169 in run r11). Timing-driven global placement removes most of the synthesized buffers
-and rebuffers their nets, which brings run r08b to 88,690 cells before port
+hold cells on the paths from QN to SI, together 3,178 cells in run r11 (3.2% of
+the placed cells) against 2,347 in run r08b. Of the 71,169 synthesized cells of
+run r11, 2,893 are no longer placed (3,507 of 71,444 in run r08b).
+Timing-driven global placement removes most of the synthesized buffers and
+rebuffers their nets, which brings run r11b to 88,110 cells before port
 buffering (stage metrics), and later repair remaps logic gates. The timing
 repair buffers and inverters are thus the largest class that layout adds, at
-18% of the placed cells of run r08b. The hold-buffer figure of the budget table
-(6,078) also counts the HB delay cells that other steps placed, so it exceeds
-the three hold rows by 217. Both runs hold 6,249 tap cells, which are not
+17% of the placed cells of run r11. The hold-buffer figure of the budget table
+(5,955) also counts the HB delay cells that other steps placed, so it exceeds
+the three hold rows by 140. Both runs hold 6,249 tap cells, which are not
 counted.
 
 The tables are written by ``scripts/cell_budget.py`` from the synthesized
@@ -742,9 +762,13 @@ tree, the macros and the pins stay as they are. At most 3% of the instances may
 be added, resized or moved, which is about 3,300 at the routed count of run
 r01. The B netlist must be proved equivalent to the A netlist, setup must stay
 met, and B has a separate sign-off configuration with the same limits and a
-frozen table. In run r01 the worst hold slack after routing was +7.1 ps with
-the A uncertainty, so at that reading no hold path would miss with the 5 ps
-that B adds, although the figure is not from sign-off.
+frozen table.
+
+In the release run r11b the A database, timed with the B constraints and the A
+parasitics, showed a worst hold slack of +9.4 ps at FF and 851 pins over 100 ps
+on 691 nets (ECO report before repair). The routed repair of A already works
+with a margin of 10 ps, so the ECO added no hold cell and mended transitions
+only. B then signed off with +21.2 ps of setup at SS and +9.1 ps of hold at FF.
 
 Both B limits stand in the B constraints. The sign-off command takes the first
 clock entry that matches, which is the included one of A, so its constraint
@@ -778,10 +802,18 @@ flop.
 10.3 Transition repair
 -------------------------------------------------------------------------------
 
-Nets with a transition between 100 and 140 ps in A must be mended. Most lie on
-the long crossbar nets of the tape writer. Such a net is first split by a
-buffer near its far loads, and only then is its driver upsized, because an
-upsized driver loads its fan-in further.
+Nets with a transition between 100 and 140 ps in A must be mended. Such a net
+is first split by a buffer near its far loads, and only then is its driver
+upsized, because an upsized driver loads its fan-in further.
+
+Most of these nets end at SRAM inputs. In run r11b, 1,263 of the 1,338 changed
+instances are BUFx2 buffers in the pin channels of the macros. Each stands
+between an HB delay cell and the one SRAM input that the cell drives, 906 after
+the SRAM input delay cells of section 6 and 357 after hold cells of the routed
+repair. The other 70 added buffers split nets of repair buffers and logic gates
+in the regions outside the channels, most of them in the two middle bands and
+the router gap, and 5 inverters were resized, 2 of them also moved (ECO change
+list and region report).
 
 10.4 Changes by region
 -------------------------------------------------------------------------------
@@ -790,30 +822,29 @@ The changes are counted by the floorplan regions of section 5.2, with the pin
 channel of each macro as a region of its own. A pin channel is the strip of
 10 um beside the pin edge of a macro, over the height of the macro. The router
 gap is taken over the full core height. The table gives the counts of the ECO
-on the final A layout (run record b02), fillers aside, as
+of the release run r11b on the A database of that run, fillers aside, as
 ``eco/count_changes.py`` writes them with ``--rst``.
 
 ================================  =========  =========  =========  =========
 Region                            Added      Resized    Moved      Changed
 ================================  =========  =========  =========  =========
-West strip                        3          0          0          3
+West strip                        1          1          0          2
 Southwest corner                  0          0          0          0
-West half, middle band            26         2          0          28
-West half, north and south        9          0          0          9
-West half, stack bank channels    514        0          0          514
-Middle, router gap                50         1          0          51
-East half, middle band            32         2          1          34
-East half, north and south        3          0          0          3
-East half, tape bank channels     636        0          0          636
-East end, north and south         1          0          0          1
+West half, middle band            10         0          0          10
+West half, north and south        1          0          0          1
+West half, stack bank channels    499        0          0          499
+Middle, router gap                23         2          1          25
+East half, middle band            33         2          1          35
+East half, north and south        2          0          0          2
+East half, tape bank channels     632        0          0          632
+East end, north and south         0          0          0          0
 East end, patch-queue channels    132        0          0          132
-East strip                        4          2          2          6
-Total                             1,410      7          3          1,417
-Share of 104,690 placed                                            1.35%
-Limit, 3%                                                          3,140
+East strip                        0          0          0          0
+Total                             1,333      5          2          1,338
+Share of 104,303 placed                                            1.28%
+Limit, 3%                                                          3,129
 ================================  =========  =========  =========  =========
 
-The 1,417 changed instances are 1.35% of the 104,690 placed instances of A,
-against the limit of 3%. Most of the added cells are buffers after the SRAM
-input delay cells, whose HB cells drive the SRAM pins slower than 100 ps, and
-1,282 of them stand in the pin channels.
+The 1,338 changed instances are 1.28% of the 104,303 placed instances of A,
+taps and macros included, against the limit of 3%. The 1,263 buffers of the
+three channel rows stand before SRAM inputs (section 10.3).

@@ -758,11 +758,13 @@ refill, and the refill row of the table is derived rather than measured.
 
 Stepping B takes a hold uncertainty of 10 ps and a transition limit of 100 ps.
 The ECO is a script on the signed-off A database with no RTL change. The clock
-tree, the macros and the pins stay as they are. At most 3% of the instances may
-be added, resized or moved, which is about 3,300 at the routed count of run
-r01. The B netlist must be proved equivalent to the A netlist, setup must stay
-met, and B has a separate sign-off configuration with the same limits and a
-frozen table.
+tree, the macros and the pins stay as they are. At most 3% of the placed cells
+of B may be added, resized or moved. The sign-off goal takes the share as
+100 x (added + resized + moved) / ``placed_cells``, where the placed cells of
+the B sign-off report leave out taps, fillers and macros, so the limit is 2,981
+changes at the 99,369 placed cells of run r11b. The B netlist must be proved
+equivalent to the A netlist, setup must stay met, and B has a separate
+sign-off configuration with the same limits and a frozen table.
 
 In the release run r11b the A database, timed with the B constraints and the A
 parasitics, showed a worst hold slack of +9.4 ps at FF and 851 pins over 100 ps
@@ -823,7 +825,8 @@ channel of each macro as a region of its own. A pin channel is the strip of
 10 um beside the pin edge of a macro, over the height of the macro. The router
 gap is taken over the full core height. The table gives the counts of the ECO
 of the release run r11b on the A database of that run, fillers aside, as
-``eco/count_changes.py`` writes them with ``--rst``.
+``eco/count_changes.py`` writes them with ``--rst``. The share and the limit are
+taken against the base of the sign-off goal, the placed cells of B.
 
 ================================  =========  =========  =========  =========
 Region                            Added      Resized    Moved      Changed
@@ -841,10 +844,12 @@ East end, north and south         0          0          0          0
 East end, patch-queue channels    132        0          0          132
 East strip                        0          0          0          0
 Total                             1,333      5          2          1,338
-Share of 104,303 placed                                            1.28%
-Limit, 3%                                                          3,129
+Share of 99,369 placed                                             1.35%
+Limit, 3%                                                          2,981
 ================================  =========  =========  =========  =========
 
-The 1,338 changed instances are 1.28% of the 104,303 placed instances of A,
-taps and macros included, against the limit of 3%. The 1,263 buffers of the
-three channel rows stand before SRAM inputs (section 10.3).
+In run r11b the sign-off goal ``instance_change_pct`` read 1.35% in the B
+report, which is 100 x 1,340 / 99,369. The goal adds the three columns, so the
+two inverters that were resized and moved count twice, and its 1,340 changes
+exceed the 1,338 changed instances by two. The 1,263 buffers of the three
+channel rows stand before SRAM inputs (section 10.3).

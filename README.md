@@ -38,7 +38,7 @@ others from the sign-off command's whole run of `signoff/jtb.toml` (A) and
 | No control output unknown after reset, own | 0 | pass | pass |
 | Sustained throughput (bench workload) | >= 8.0 indexes a cycle | 8.0 | 8.0 |
 | Patch latency (bench workload) | <= 10 cycles | 7 | 7 |
-| B instance changes | <= 3% | | 1.35% |
+| B instance changes (added, resized and moved) | <= 3% of placed cells | | 1.35% of 99,369 |
 | B netlist against A | proved equivalent, with ports, pins, outline, clock tree and logic frozen | | EQUIVALENT, 0 frozen items changed |
 | Cells as placed | first estimate 50,000; planned size corrected to the measured design | 98,036 | 99,369 |
 | Macros | 18 | 18 | 18 |
@@ -123,11 +123,12 @@ gives them for chip integration.
 ## B changes by region
 
 The ECO of stepping B changed the instances below, counted by
-`eco/count_changes.py` against the A database of run r11 (`make eco`). Every
-change is a transition repair for the 100 ps limit, because the A database
-already met hold with 10 ps of uncertainty. Most sit in the channels between
-the SRAM macros. The table counts against every placed instance of A, taps
-included, and the sign-off goal (1.35%) against the placed cells of B.
+`eco/count_changes.py` on the A database of the release run r11b (`make eco`).
+Every change is a transition repair for the 100 ps limit, because the A
+database already met hold with 10 ps of uncertainty. Most are buffers in the
+pin channels between the SRAM macros, each before an SRAM input. The share
+and the limit are given against the base of the sign-off goal, the placed
+cells of B (`placed_cells` of the B sign-off report, taps and macros left out).
 
 | Region | Added | Resized | Moved | Changed |
 |---|---|---|---|---|
@@ -144,8 +145,12 @@ included, and the sign-off goal (1.35%) against the placed cells of B.
 | East end, patch-queue channels | 132 | 0 | 0 | 132 |
 | East strip | 0 | 0 | 0 | 0 |
 | Total | 1,333 | 5 | 2 | 1,338 |
-| Share of 104,303 placed instances | | | | 1.28% |
-| Limit, 3% | | | | 3,129 |
+| Share of 99,369 placed cells of B | | | | 1.35% |
+| Limit, 3% | | | | 2,981 |
+
+In run r11b the sign-off goal `instance_change_pct` read 1.35%, which is
+100 x (1,333 + 5 + 2) / 99,369. The goal counts the two inverters that were
+resized and moved twice.
 
 ## Building and testing
 

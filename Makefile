@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : build of the jtb block from RTL to hand-off views
+# Makefile : jtb build from RTL to hand-off views
 # ============================================================================
 
 THREADS ?= 8

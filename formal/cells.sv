@@ -1,5 +1,5 @@
 // ============================================================================
-// cells.sv : kit clock gate as a latch and an AND for the proofs
+// cells.sv : kit clock gate as a latch and an AND
 // ============================================================================
 
 module ICGx1_ASAP7_75t_R (

@@ -1,15 +1,8 @@
 #!/usr/bin/env python3
-"""Run a command and sample the resident memory of its whole process tree.
+# ============================================================================
+# peak_memory.py : resident memory of a command's whole process tree
+# ============================================================================
 
-usage: peak_memory.py LOG [--cap-mib N] -- COMMAND [ARG ...]
-
-Every second the resident set sizes of the command and all its descendants
-are summed; LOG gets one line per sample (seconds, total MiB, largest
-process MiB, largest process command) and a last line with the peak.  The
-exit status is the command's own; a command killed by a signal gives
-128 + signal number.  With --cap-mib the tree is killed once its total
-passes N MiB, and the last line says so (exit 137).  Written for the run records of the RTL reader.
-"""
 import subprocess
 import sys
 import time
@@ -42,7 +35,7 @@ def main():
         cap = int(args[2]) * 2**20
         del args[1:3]
     if len(args) < 3 or args[1] != "--":
-        sys.exit(__doc__)
+        sys.exit("usage: peak_memory.py LOG [--cap-mib N] -- COMMAND [ARG ...]")
     log_path, cmd = args[0], args[2:]
     capped = False
     start = time.time()

@@ -1,19 +1,8 @@
 #!/usr/bin/env python3
-"""Measure the memory of the sign-off RTL reader one module at a time.
+# ============================================================================
+# rtl_reader_memory.py : memory of the sign-off RTL reader by module
+# ============================================================================
 
-usage: rtl_reader_memory.py READ_YS OUT_DIR [--cap-mib N] [--timeout S] [MODULE ...]
-
-READ_YS is the Yosys script that the sign-off rtl check wrote in its out
-folder (rtl/read_slang-written/read.ys).  For each module (default: every
-module of the RTL file list in that script, the top last) the script is
-copied with --top and 'hierarchy -top' set to the module and its write_json
-aimed into OUT_DIR/MODULE, and run under scripts/peak_memory.py, with
-time-stamped Yosys logs, so that the memory can be tied to a pass.
-OUT_DIR/summary.csv gets module, the sampled peak MiB of the process tree,
-the reader's own peak from its log footer (which also covers runs shorter
-than one sample), seconds, exit status and the last pass started.  Every run that does not end with exit 0 is listed as
-such; nothing is left out of the summary.
-"""
 import csv
 import os
 import re
@@ -59,7 +48,7 @@ def main():
             else:
                 timeout = val
     if len(args) < 2:
-        sys.exit(__doc__)
+        sys.exit("usage: rtl_reader_memory.py READ_YS OUT_DIR [--cap-mib N] [--timeout S] [MODULE ...]")
     read_ys, out = args[0], os.path.abspath(args[1])
     script = open(read_ys).read()
     first = script.splitlines()[0]

@@ -15,10 +15,10 @@ A database, stepping B.
 
 The table gives each target of the specification against the final layouts of
 closure run r11b: `make signoff` from a clean checkout of commit 917692a with
-an empty build folder (`runs/r11_closure.rst`). Figures marked "own" come from
-the project's own checks (`make check-targets check-scan check-xprop`), the
-others from the sign-off command's whole run of `signoff/jtb.toml` (A) and
-`signoff/jtb_b.toml` (B).
+an empty build folder (run record *r11: closure run of both steppings*,
+sections 3 and 4). Figures marked "own" come from the project's own checks
+(`make check-targets check-scan check-xprop`), the others from the sign-off
+command's whole run of `signoff/jtb.toml` (A) and `signoff/jtb_b.toml` (B).
 
 | Target | Limit | A | B |
 |---|---|---|---|
@@ -54,46 +54,49 @@ Both steppings are signed off. In the closure run r11b, `make signoff` from a
 clean checkout of commit 917692a, the sign-off command ended SIGNOFF PASS on A
 (28 checks passed) and on B (29 checks passed, with the instance-change goal
 and the frozen A design), and the project's own checks passed on both. The
-first closure run, r11 at commit 56842e1, built the same layouts and ended
-with the same verdicts, but its own scan shift and reset-state simulations
-stopped on the model of an RVT clock gate that they had not been given. Commit
-917692a adds it. The RTL is frozen at commit f411a91, and its only later change
-is the equivalent rewrite of the window slot remainders that the `rtl` check's
-memory called for (`runs/r09_rtl_reader.rst`). No item is pending in
-`signoff/pending`.
+first closure run, r11 at commit 56842e1, built the same layouts and ended with
+the same verdicts, but its own scan shift and reset-state simulations stopped
+on the model of an RVT clock gate that they had not been given. Commit 917692a
+adds it. The RTL is frozen at commit f411a91, and its only later change is the
+equivalent rewrite of the window slot remainders that the `rtl` check's memory
+called for (run record *r09: memory of the sign-off RTL reader*). No item is
+pending in `signoff/pending`.
 
 The sign-off command holds B's constraint check to the 5 ps hold uncertainty
 of the included A limits, because the first clock entry that matches binds.
 The B constraints set 10 ps and 100 ps, which the command's timing checks
 applied, and `make signoff` holds the B constraints to both with the own
-target check (`runs/r11_closure.rst`, section 5).
+target check (*r11: closure run of both steppings*, section 5).
 
 Known weaknesses:
 
 - The placed cell count is 98,036 against the first estimate of 50,000, with
   `STACK_WINDOW` already at 16, the smallest that the design admits
-  (`runs/r00_stack_window.rst`). The planned size is corrected to the measured
-  design, and `doc/plan.rst` section 8 shows where the cells go.
+  (run record *r00: stack window and the placed cell count*). The planned
+  size is corrected to the measured design, and section 8 of the
+  *Honesty-JTB Specification and Plan* shows where the cells go.
 - The clock insertion at SS is 325.1 ps against the cap of 350 ps.
 - Short documents run below 8 indexes a cycle, because each costs one partial
   beat and a last transfer on both descriptor links. The requirement covers
-  sustained traffic inside a document (`doc/design_review.rst`, DR-4).
+  sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).
 - Two mutants of the sign-off draw survive, `cfg_load` in the copy of the
   drain level and `t_read` in a buffer's issue term, and at the release a
   third, bit 21 of `STALL_COUNT`, whose bench run is an extra bench that the
   release does not count. No port shows the first two, which `make proofs`
-  proves (`runs/m01_mutants.rst`).
+  proves (run record *m01: surviving mutants of the sign-off draw*, section
+  3.4).
 - The protocol model of the messages fails as the specification first stood
   (a deadlock that the forced drain now removes in the RTL). `make model`
-  keeps that run as a listed failure (`doc/protocol.rst`).
+  keeps that run as a listed failure (*Tape Window Protocol Models*, section
+  5.2).
 - SRAM power and timing rest on typical-only views, so power, IR drop and the
   SRAM paths are estimates. The kit has one set of RC rules, so the SPEF of
   every corner holds the same extraction.
 - The timing models leave out exceptions given with `-through` or `-to`, and
   the constraints source the sign-off command's `/opt/signoff/sdc.tcl`
-  (`doc/integration.rst`, section 8).
+  (*Honesty-JTB Integration Notes*, section 8).
 - The Yosys Verilog reader alone cannot read the RTL, which needs a
-  SystemVerilog frontend (`doc/integration.rst`, section 10).
+  SystemVerilog frontend (*Honesty-JTB Integration Notes*, section 10).
 - Global routing of A ends with an overflow count of 79, which detailed
   routing clears (0 DRC markers, sign-off `drc` and `routing` pass).
 
@@ -117,8 +120,8 @@ The hand-off views of each stepping are built and never committed:
 | Read-back of a set at a top | `make check-views VIEWS_DIR=... VIEW_NAME=...` | |
 
 `make signoff` builds and reads back both sets. The open items of the release
-are the weaknesses listed under Status, and `doc/integration.rst` section 11
-gives them for chip integration.
+are the weaknesses listed under Status, and section 11 of the *Honesty-JTB
+Integration Notes* gives them for chip integration.
 
 ## B changes by region
 
@@ -181,27 +184,31 @@ and the two formal proofs. Other targets:
 
 The build tree is `build/`. The tools that synthesize, place and route,
 simulate and prove equivalence, their versions and which tool runs each step
-are given in `tools/README.rst`; every command line that names them lives under
-`tools/`.
+are given in *Tools of the jtb flow*, sections 1 and 2, in `tools/`. Every
+command line that names them lives under `tools/`.
 
 ## Required tools
 
 The installed `signoff` command is the project's sign-off, and only its verdict
-SIGNOFF PASS means signed off. The flow also needs the synthesis, place-and-route,
-simulation and equivalence tools of `tools/README.rst`, OpenROAD and OpenSTA
-for the read-back of the views, KLayout for the GDS merge and its Python module
-(`$PYTHON_EXE`) for the picture, Verilator, SymbiYosys, Python 3, and the ASAP7
-platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The
-constraints source the sign-off command's `/opt/signoff/sdc.tcl` for the port
-budgets, and a top that reads them must find it there.
+SIGNOFF PASS means signed off. The flow also needs the synthesis,
+place-and-route, simulation and equivalence tools of *Tools of the jtb flow*
+(`tools/`), OpenROAD and OpenSTA for the read-back of the views, KLayout for
+the GDS merge and its Python module (`$PYTHON_EXE`) for the picture, Verilator,
+SymbiYosys, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME/platforms/asap7`. The constraints source the sign-off command's
+`/opt/signoff/sdc.tcl` for the port budgets, and a top that reads them must
+find it there.
 
 ## Documents
 
-| Document | Contents |
-|---|---|
-| `doc/plan.rst` | the specification: units, pipeline, memories, clocks, floorplan, clock tree, grid, budgets, sizes and the ECO plan |
-| `doc/interface.rst` | ports, formats, registers, order rules and reset behaviour |
-| `doc/integration.rst` | notes for chip integration and the hand-off views |
-| `doc/design_review.rst` | review findings and the tests that cover them |
-| `doc/protocol.rst` | the Murphi models of the tape window and stack pipeline |
-| `runs/` | the run table and a record of each run that decided something |
+The documents of the block are listed below with the folder that holds them.
+
+| Document | Folder | Contents |
+|---|---|---|
+| *Honesty-JTB Specification and Plan* | `doc/` | the specification: units, pipeline, memories, clocks, floorplan, clock tree, grid, budgets, sizes and the ECO plan |
+| *Honesty-JTB Interface Specification* | `doc/` | ports, formats, registers, order rules and reset behaviour |
+| *Honesty-JTB Integration Notes* | `doc/` | notes for chip integration and the hand-off views |
+| *Honesty-JTB Design Review* | `doc/` | review findings and the tests that cover them |
+| *Tape Window Protocol Models* | `doc/` | the Murphi models of the tape window and stack pipeline |
+| *Tools of the jtb flow* | `tools/` | tool versions and the tool of each step |
+| Run records | `runs/` | the run table and a record of each run that decided something, titled by run |

@@ -15,6 +15,13 @@ section 9.7) instead of the bound of 10 (the ``review`` run). The whole
 sign-off run of the final A layout then caught 27 of 30 and 17 of 20, against
 bars of 26 and 14.
 
+In the release run r11b the check caught 29 of the 30 mutants of the whole
+draw (96.7%) and 19 of the 20 control mutants (95.0%). Control mutant 91 is
+caught only by the extra bench run ``stall_count`` (section 3.1), so the
+command's note gives the control draw 90.0% (18 of 20) by the design's own
+bench alone, which is the figure that binds at a release. The release runs on
+the databases of run r11 read the same 90% against the bar of 70%.
+
 2. Survivors
 ============
 

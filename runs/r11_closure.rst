@@ -124,9 +124,17 @@ Power at TT, workload           130.3 mW            130.3 mW
 Static IR drop                  1.30% (9.1 mV)      1.30% (9.1 mV)
 DRC violations                  0                   0
 Die area                        41,536.6 um2        41,536.6 um2
-Mutants killed (all, control)   96.7%, 95.0%        96.7%, 95.0%
+Mutants caught, all             96.7% (29 of 30)    96.7% (29 of 30)
+Control mutants, own bench      90.0% (18 of 20)    90.0% (18 of 20)
+Control mutants, extra bench    95.0% (19 of 20)    95.0% (19 of 20)
 Instance changes                                    1.35% (goal at most 3)
 ==============================  ==================  ==================
+
+The control figure that binds at a release is the one of the design's own
+bench alone, which the mutant check gives in its note (``control: 90.0% by the
+design's own bench alone, which is what binds at a release``). The figure of
+95.0% also counts mutant 91 (bit 21 of ``STALL_COUNT``), which only the extra
+bench run ``stall_count`` catches.
 
 Both mutant draws left survivors 27 (``cfg_load`` inverted in the copy of
 ``copy_drain_level``) and 106 (``t_read`` stuck at 1 in a buffer's issue
@@ -220,9 +228,11 @@ Each release run was made once, at three jobs, on the databases of run r11.
    SIGNOFF PASS jtb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 At the release the extra bench run ``stall_count`` does not count, so both
-draws also listed survivor 91 (``STALL_COUNT`` bit 21), and the mutant bars
-still held. The B release run also compared its figures with the rows that
-run r11 had recorded (``record``), which is its thirtieth check.
+draws also listed survivor 91 (``STALL_COUNT`` bit 21). The control draw then
+read 90% (18 of 20) against its bar of 70%, and the whole draw 96.7% against
+85%, so the mutant bars still held. The B release run also compared its figures
+with the rows that run r11 had recorded (``record``), which is its thirtieth
+check.
 
 7. B changes by region
 ======================

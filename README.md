@@ -84,7 +84,10 @@ Known weaknesses:
   third, bit 21 of `STALL_COUNT`, whose bench run is an extra bench that the
   release does not count. No port shows the first two, which `make proofs`
   proves (run record *m01: surviving mutants of the sign-off draw*, section
-  3.4).
+  3.4). In run r11b the mutant check caught 96.7% of all mutants against a bar
+  of 85%, and 90.0% of the control mutants by the design's own bench alone
+  against a bar of 70%, which is the figure that binds at a release. With the
+  extra bench the control figure reads 95.0%.
 - The protocol model of the messages fails as the specification first stood
   (a deadlock that the forced drain now removes in the RTL). `make model`
   keeps that run as a listed failure (*Tape Window Protocol Models*, section

@@ -808,7 +808,7 @@ Nets with a transition between 100 and 140 ps in A must be mended. Such a net
 is first split by a buffer near its far loads, and only then is its driver
 upsized, because an upsized driver loads its fan-in further.
 
-Most of these nets end at SRAM inputs. In run r11b, 1,263 of the 1,338 changed
+Most of the changes sit at SRAM inputs. In run r11b, 1,263 of the 1,338 changed
 instances are BUFx2 buffers in the pin channels of the macros. Each stands
 between an HB delay cell and the one SRAM input that the cell drives, 906 after
 the SRAM input delay cells of section 6 and 357 after hold cells of the routed

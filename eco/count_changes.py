@@ -12,6 +12,8 @@ import sys
 PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 STACK_BANK, TAPE_BANK, PATCH_RAM = "fakeram7_128x64", "fakeregfile_128x64", "fakeram_256x64"
 FILL_PREFIXES = ("FILLER_", "DECAP")
+# Masters that the sign-off figure placed_cells leaves out, besides the macros
+UNCOUNTED_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 REGIONS = [
     "West strip",
     "Southwest corner",
@@ -156,6 +158,10 @@ def is_fill(name, master):
     return name.startswith(FILL_PREFIXES) or master.startswith(("FILLER", "DECAP"))
 
 
+def counts_as_placed(master, x):
+    return x is not None and not master.startswith(UNCOUNTED_MASTERS) and master not in (STACK_BANK, TAPE_BANK, PATCH_RAM)
+
+
 def rst_table(rows, placed, share, limit):
     widths = [32, 9, 9, 9, 9]
     rule = "  ".join("=" * width for width in widths)
@@ -167,7 +173,7 @@ def rst_table(rows, placed, share, limit):
     for row in rows:
         body.append(line([row[0]] + [f"{count:,}" for count in row[1:]]))
     # The limit is a whole count of instances, rounded down from the percentage.
-    body.append(line([f"Share of {placed:,} placed", "", "", "", f"{share:.2f}%"]))
+    body.append(line([f"Share of {placed:,} placed cells", "", "", "", f"{share:.2f}%"]))
     body.append(line([f"Limit, {limit:g}%", "", "", "", f"{int(placed * limit / 100):,}"]))
     body.append(rule)
     return "\n".join(body) + "\n"
@@ -178,7 +184,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the A layout")
     parser.add_argument("--final", required=True, help="DEF of the B layout")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--limit", type=float, default=3.0, help="percent of placed instances")
+    parser.add_argument("--limit", type=float, default=3.0, help="percent of the placed cells of B")
     parser.add_argument("--out", help="table file; standard output without it")
     parser.add_argument("--list", help="file for one line per changed instance")
     parser.add_argument("--rst", help="file for the same table in reStructuredText")
@@ -215,23 +221,26 @@ def main():
         if not is_fill(name, master) and name not in final:
             removed.append(name)
 
-    # The share is taken of the A instances, the smaller count.
-    placed = sum(1 for name, (master, x, _, _, _) in start.items() if x is not None and not is_fill(name, master))
+    # The share is that of the sign-off goal instance_change_pct: added, resized
+    # and moved cells, each kind counted, over the placed cells of B without
+    # fill, decap, taps and macros.
+    placed = sum(1 for master, x, _, _, _ in final.values() if counts_as_placed(master, x))
     changed = len(changes)
-    share = 100.0 * changed / placed
+    totals = [sum(counts[region][kind] for region in REGIONS) for kind in KINDS]
+    share = 100.0 * sum(totals) / placed
     rows = []
     for region in REGIONS:
         row = counts[region]
         region_changed = sum(1 for change in changes if change[4] == region)
         rows.append([region, row["added"], row["resized"], row["moved"], region_changed])
-    totals = [sum(counts[region][kind] for region in REGIONS) for kind in KINDS]
     rows.append(["Total", *totals, changed])
 
     lines = [f"{'Region':<32} {'Added':>8} {'Resized':>8} {'Moved':>8} {'Changed':>8}"]
     for row in rows:
         lines.append(f"{row[0]:<32} {row[1]:>8} {row[2]:>8} {row[3]:>8} {row[4]:>8}")
-    lines.append(f"placed instances of A {placed}, changed {changed} ({share:.2f}%), limit {arguments.limit:.1f}%")
-    lines.append(f"removed instances {len(removed)}")
+    lines.append(f"placed cells of B {placed} (without fill, decap, taps and macros)")
+    lines.append(f"added + resized + moved {sum(totals)} of {placed} ({share:.2f}%), limit {arguments.limit:.1f}%")
+    lines.append(f"changed instances {changed}, removed instances {len(removed)}")
     text = "\n".join(lines) + "\n"
     if arguments.out:
         open(arguments.out, "w").write(text)

@@ -20,7 +20,8 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def scripts/merge_gds.py
 	taskset -c $(CPUS) klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_BUILD)/6_final.def -rd gds_file=$@ \
 	    > $(ECO_BUILD)/logs/merge_gds.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/merge_gds.log; exit 1; }
 
-# The change count fails above 3% of the placed instances or on any removed one.
+# The change count fails above 3% of the placed cells of B, counted as the
+# sign-off goal instance_change_pct counts them, or on any removed instance.
 eco: $(ECO_BUILD)/6_final.def
 	python3 eco/count_changes.py --start $(A_BUILD)/6_final.def --final $< --settings flow/settings.tcl \
 	    --out $(ECO_BUILD)/reports/eco_regions.rpt --rst $(ECO_BUILD)/reports/eco_regions.rst \

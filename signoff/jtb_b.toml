@@ -42,9 +42,13 @@ period_ns      = 10.0
 uncertainty_ns = [0.010, 0.035]
 
 # ---------------------------------------------------------------- frozen A
+# The ECO locks every cell of A while its own new cells are legalized, and
+# resizes a cell of A only where the larger cell fits in its own place, so no
+# cell of A moves and placement needs no exception. New cells are no start
+# cells, and an exception that matches no change fails the check.
 [frozen]
 start = "$a_build/6_final.def"
-keep  = ["ports", "clock_tree", "pins", "outline", "logic"]
+keep  = ["ports", "clock_tree", "pins", "outline", "logic", "placement"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -5,96 +5,151 @@
 set corners {SS FF}
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/metrics.tcl
 
 set a_build $::env(A_BUILD)
 set reports $build_dir/reports
 file mkdir $reports
+foreach stale [glob -nocomplain $build_dir/6_final.*] { file delete $stale }
 
 # ---------------------------------------------------------------- ECO settings
 # Targets sit inside the B limits of 100 ps transition and 0 ps hold. Sign-off,
-# with minimum RC at FF, read the worst hold slack of A 4.4 ps below this
-# extraction, and the hold target of 8 ps covers that.
-set b_func_sdc      constraints/b/jtb_b_func.sdc
-set b_max_slew      100
-set slew_target     95
-set hold_target     8
-set setup_margin    15
-set split_buffer    BUFx2_ASAP7_75t_L
-set split_length    8.0
-set delay_cells     [concat $hold_cells BUFx2_ASAP7_75t_L]
-set eco_rounds      5
-set legal_distance  20
+# with minimum RC at FF, has read the worst hold slack from 0.3 ps (run b03) to
+# 4.4 ps (run b01) below this extraction, and the hold target of 8 ps covers
+# the larger gap.
+set b_max_slew        100
+set slew_target       95
+set hold_target       8
+set setup_margin      15
+set split_buffer      BUFx2_ASAP7_75t_L
+set split_length      8.0
+set delay_cells       [concat $hold_cells BUFx2_ASAP7_75t_L]
+set macro_delay_cells {BUFx2_ASAP7_75t_L}
+set chain_depth       6
+set eco_rounds        5
+set legal_distance    20
+set loop_units        {u_depth.* u_bracket.*}
+set extract_rules     $platform_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------- A database
 read_db $a_build/6_final.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ---------------------------------------------------------------- modes and scenes
+# The corners SS and FF are the scenes of the functional mode; the shift mode
+# gets a scene at each corner from the same libraries.
 set ::clock_tree_built 1
-read_sdc $b_func_sdc
-set_load $shift_output_load [all_outputs]
-set_propagated_clock [all_clocks]
+read_sdc -mode func constraints/b/jtb_b_func.sdc
+read_sdc -mode shift constraints/b/jtb_b_shift.sdc
+foreach corner $corners {
+    set files {}
+    foreach library [get_libs *] {
+        set file [get_property $library filename]
+        if {[string match *_${corner}_* [file tail $file]] || [file rootname [file tail $file]] in $sram_masters} {
+            lappend files $file
+        }
+    }
+    define_scene shift_$corner -mode shift -liberty [lsort -unique $files]
+}
+set mode_scenes [dict create func $corners shift [lmap corner $corners { string cat shift_ $corner }]]
+set all_scenes  [concat {*}[dict values $mode_scenes]]
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach corner $corners {
-    read_spef -corner $corner $a_build/6_final.spef
+foreach scene $all_scenes {
+    read_spef -corner $scene $a_build/6_final.spef
 }
 
 # ---------------------------------------------------------------- reports
-# Pins over a slew limit, taken from the violator report under a temporary limit.
-# scan_en is freed from its case analysis here, because sign-off checks the slew
-# of its buffer tree although the tree is constant in either mode.
+# Pins over a slew limit, from the violator report under a temporary limit.
+# scan_en is freed from its case analysis in both modes here, because sign-off
+# checks the slew of its buffer tree although the tree is constant in either mode.
 proc slew_violations {limit} {
-    global reports b_max_slew
-    set file $reports/eco_slew.tmp
-    set_max_transition $limit [current_design]
-    unset_case_analysis [get_ports scan_en]
-    report_check_types -max_slew -violators > $file
-    set_case_analysis 0 [get_ports scan_en]
-    set_max_transition $b_max_slew [current_design]
+    global reports b_max_slew all_scenes
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $limit [current_design]
+        unset_case_analysis [get_ports scan_en]
+    }
+    set file $reports/eco_slew.rpt
+    report_check_types -max_slew -violators -no_line_splits -scenes $all_scenes > $file
+    set count [sta::max_slew_violation_count]
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+        set_max_transition $b_max_slew [current_design]
+    }
+    set_mode func
+    return [read_slew_report $file $count]
+}
+
+# Every line of the report must be read, and the pins read must be those that
+# the timer counts: a report in another format stops the ECO instead of passing.
+proc read_slew_report {file count} {
+    if {[catch {open $file} stream]} { error "eco: cannot read the slew report: $stream" }
     set pins {}
-    set stream [open $file]
+    set number 0
     while {[gets $stream line] >= 0} {
-        if {[regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)} $line -> pin slew]} {
-            lappend pins $pin $slew
+        incr number
+        if {[string trim $line] in {"" "max slew"} || [regexp {^-+$} $line]
+            || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} continue
+        if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)$} $line -> pin slew]} {
+            close $stream
+            error "eco: $file:$number: cannot read '$line'"
         }
+        lappend pins $pin $slew
     }
     close $stream
-    file delete $file
+    if {[llength $pins] / 2 != $count} {
+        error "eco: $file lists [expr {[llength $pins] / 2}] pins over the slew limit, the timer counts $count"
+    }
     return $pins
 }
 
-proc hold_endpoints {limit} {
-    set result {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit] {
-        lappend result [get_full_name [get_property $path endpoint]] [get_property $path slack]
+proc hold_endpoints {scenes limit} {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes $scenes -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+            dict set worst $endpoint $slack
+        }
     }
-    return $result
+    return $worst
 }
 
-proc set_mode {mode} {
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Worst setup slack of the paths through a pin in the given scenes, or none.
+proc setup_slack {pin scenes} {
+    set worst none
+    foreach path [find_timing_paths -through [get_pins $pin] -path_delay max -scenes $scenes \
+                      -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
 }
 
 proc report_stepping {file title} {
-    global b_max_slew corners
+    global b_max_slew mode_scenes all_scenes
     set out [open $file w]
     puts $out $title
-    foreach corner $corners {
-        puts $out [format "func   %-3s setup %8.2f ps   hold %8.2f ps" $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    puts $out [format "%-6s %-9s %10s %10s %14s" mode scene "setup ps" "hold ps" "hold ends < 0"]
+    dict for {mode scenes} $mode_scenes {
+        foreach scene $scenes {
+            puts $out [format "%-6s %-9s %10.2f %10.2f %14d" $mode $scene [worst_slack -max -scene $scene] \
+                [worst_slack -min -scene $scene] [dict size [hold_endpoints [list $scene] 0]]]
+        }
     }
-    puts $out "func   setup TNS [total_negative_slack -max] ps"
-    puts $out "func   hold endpoints under 0 ps: [expr {[llength [hold_endpoints 0]] / 2}]"
-    set_mode shift
-    foreach corner $corners {
-        puts $out [format "scan_en 1, %-3s           hold %8.2f ps" $corner [worst_slack -min -corner $corner]]
-    }
-    puts $out "scan_en 1, hold endpoints under 0 ps: [expr {[llength [hold_endpoints 0]] / 2}]"
-    set_mode func
+    puts $out [format "setup TNS %.2f ps" [total_negative_slack -max]]
     set pins [slew_violations $b_max_slew]
     set nets {}
     foreach {pin slew} $pins {
@@ -105,29 +160,33 @@ proc report_stepping {file title} {
         }
     }
     puts $out "pins over $b_max_slew ps transition: [expr {[llength $pins] / 2}] on [dict size $nets] nets"
-    foreach {pin slew} [lrange $pins 0 19] {
+    foreach {pin slew} [lrange $pins 0 39] {
         puts $out [format "  %-60s %7.2f ps" $pin $slew]
     }
     close $out
-    report_checks -path_delay max -group_path_count 5 -format end >> $file
-    report_checks -path_delay max -fields {slew capacitance fanout} >> $file
+    report_checks -path_delay max -scenes $all_scenes -group_path_count 5 -format end >> $file
+    report_checks -path_delay max -scenes $all_scenes -fields {slew capacitance fanout} >> $file
+    report_checks -path_delay min -scenes $all_scenes -group_path_count 5 -format end >> $file
 }
 
 report_stepping $reports/eco_before.rpt "A database under the B constraints, A parasitics"
 
 # ---------------------------------------------------------------- fill
-# The fill is taken out so that new cells find room; each old filler is put back
-# afterwards where it still fits, to keep the base layers of A.
+# The fill is taken out so that new cells find room, and each old filler is put
+# back afterwards where it still fits, to keep the base layers of A. The filler
+# sites of each row also tell where a cell can grow in place.
 set old_fillers {}
+set filler_end [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE_SPACER"} continue
     set box [$inst getBBox]
     lappend old_fillers [list [$inst getName] [$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]]
+    dict set filler_end [$box yMin],[$box xMin] [$box xMax]
 }
 remove_fillers
 
-# ---------------------------------------------------------------- start state
+# ---------------------------------------------------------------- edit helpers
 set start_master [dict create]
 foreach inst [$block getInsts] {
     dict set start_master [$inst getName] [[$inst getMaster] getName]
@@ -135,7 +194,6 @@ foreach inst [$block getInsts] {
 set added_cells {}
 set resized_cells {}
 
-# ---------------------------------------------------------------- edit helpers
 proc pin_location {pin} {
     global block dbu
     lassign [[$block findITerm $pin] getAvgXY] found x y
@@ -171,25 +229,77 @@ proc stronger_cell {master} {
     return $best
 }
 
+# A cell of A is resized only where the larger cell fits on the filler sites to
+# its right. It then keeps its place, and legalization never moves a cell of A.
+proc fits_in_place {inst_name master} {
+    global block filler_end added_cells
+    set box [[$block findInst $inst_name] getBBox]
+    set row [$box yMin]
+    set left [$box xMax]
+    set right [expr {[$box xMin] + [[[ord::get_db] findMaster $master] getWidth]}]
+    set end $left
+    set claimed {}
+    while {$end < $right} {
+        if {![dict exists $filler_end $row,$end]} { return 0 }
+        lappend claimed $row,$end
+        set end [dict get $filler_end $row,$end]
+    }
+    foreach name $added_cells {
+        set other [[$block findInst $name] getBBox]
+        if {[$other yMin] == $row && [$other xMin] < $right && $left < [$other xMax]} { return 0 }
+    }
+    foreach key $claimed { dict unset filler_end $key }
+    return 1
+}
+
 proc resize {inst_name master} {
     global resized_cells added_cells
     replace_cell [get_cells $inst_name] $master
-    if {[lsearch -exact $added_cells $inst_name] < 0 && [lsearch -exact $resized_cells $inst_name] < 0} {
+    if {$inst_name ni $added_cells && $inst_name ni $resized_cells} {
         lappend resized_cells $inst_name
     }
 }
 
-# ---------------------------------------------------------------- transition repair
-# A net over the target is split first: a buffer near its far loads, or ahead of
-# the single load of a delay cell. Only a short net whose driver has a stronger
-# size, or a net already split by this ECO, gets a stronger driver, because a
-# larger driver loads its own fan-in.
-proc repair_transition {} {
-    global slew_target split_buffer split_length added_cells block
+# ---------------------------------------------------------------- delay cells
+# Hold delay is the least early delay of the cell in this design, setup cost the
+# largest late delay, both over all scenes.
+set delay_table {}
+foreach master $delay_cells {
+    set fastest 1e9
+    set slowest 0.0
+    set samples 0
+    foreach inst [get_cells -quiet -filter "ref_name==$master" *] {
+        set in_pin  [get_pins -of_objects $inst -filter "direction==input"]
+        set out_pin [get_pins -of_objects $inst -filter "direction==output"]
+        set times [list [get_property $out_pin arrival_min_rise] [get_property $out_pin arrival_max_rise] \
+                        [get_property $in_pin arrival_min_rise] [get_property $in_pin arrival_max_rise]]
+        if {[llength [lsearch -all -not -regexp $times {^-?[\d.]+(e[-+]?\d+)?$}]] > 0} continue
+        lassign $times out_early out_late in_early in_late
+        set fastest [expr {min($fastest, $out_early - $in_early)}]
+        set slowest [expr {max($slowest, $out_late - $in_late)}]
+        if {[incr samples] >= 50} break
+    }
+    if {$samples == 0} { error "eco: no timed $master in the design to measure its delay" }
+    lappend delay_table [list $master $fastest $slowest [expr {$master in $macro_delay_cells}]]
+}
+
+# ---------------------------------------------------------------- ECO rounds
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+
+    # transition repair
+    # A net over the target is split first: a buffer near its far loads, or ahead
+    # of the single load of a delay cell. Only a short net whose driver has a
+    # stronger size that fits in place, or a net already split by this ECO, gets
+    # a stronger driver, because a larger driver loads its own fan-in.
+    set first_new [llength $added_cells]
     set done {}
     set split 0
     set upsized 0
-    set first_new [llength $added_cells]
     foreach {pin slew} [slew_violations $slew_target] {
         if {[string first / $pin] < 0} {
             puts "eco: port $pin over the target, left to its outside driver or load"
@@ -211,6 +321,10 @@ proc repair_transition {} {
         set driver_cell [get_cells -of_objects $driver]
         set driver_name [get_full_name $driver_cell]
         set driver_master [get_property $driver_cell ref_name]
+        # A net split earlier in this round has no timing yet and waits for the next round.
+        set own_driver [lsearch -exact $added_cells $driver_name]
+        if {$own_driver >= $first_new} continue
+        set own_driver [expr {$own_driver >= 0}]
         lassign [pin_location [get_full_name $driver]] driver_x driver_y
         set loads {}
         foreach load [get_pins -of_objects $net -filter "direction==input"] {
@@ -218,179 +332,148 @@ proc repair_transition {} {
             lappend loads [list [get_full_name $load] $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
         }
         set loads [lsort -real -index 3 $loads]
-        set farthest [lindex $loads end 3]
-        # A net split earlier in this round has no timing yet and waits for the next round.
-        set own_driver [lsearch -exact $added_cells $driver_name]
-        if {$own_driver >= $first_new} continue
-        set own_driver [expr {$own_driver >= 0}]
         # A register is never upsized: the legalizer on the routed layout left an
         # upsized scan flop on its neighbour.
         set stronger [expr {[string match *DF* $driver_master] ? "" : [stronger_cell $driver_master]}]
-        if {!$own_driver && ([string match HB* $driver_master] || $farthest > $split_length || $stronger eq "")} {
-            set far [lrange $loads [expr {[llength $loads] / 2}] end]
-            set sum_x 0.0
-            set sum_y 0.0
-            set far_pins {}
-            foreach load $far {
-                lappend far_pins [lindex $load 0]
-                set sum_x [expr {$sum_x + [lindex $load 1]}]
-                set sum_y [expr {$sum_y + [lindex $load 2]}]
-            }
-            # A delay cell is too weak for any wire, so its buffer stands beside it.
-            # Other buffers stand halfway to their loads.
-            if {[string match HB* $driver_master]} {
-                set location [list $driver_x $driver_y]
-            } else {
-                set location [list [expr {($driver_x + $sum_x / [llength $far]) / 2}] \
-                                   [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
-            }
-            insert_before $far_pins $split_buffer $location slew
-            incr split
-        } else {
+        if {$own_driver} {
             if {$stronger eq ""} {
                 puts "eco: $driver_name ($driver_master) has no stronger cell for $net_name"
                 continue
             }
             resize $driver_name $stronger
             incr upsized
+            continue
+        }
+        if {![string match HB* $driver_master] && [lindex $loads end 3] <= $split_length && $stronger ne ""
+            && [fits_in_place $driver_name $stronger]} {
+            resize $driver_name $stronger
+            incr upsized
+            continue
+        }
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $far {
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        # A delay cell is too weak for any wire, so its buffer stands beside it.
+        # Other buffers stand halfway to their loads.
+        if {[string match HB* $driver_master]} {
+            set location [list $driver_x $driver_y]
+        } else {
+            set location [list [expr {($driver_x + $sum_x / [llength $far]) / 2}] \
+                               [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
+        }
+        insert_before [lmap load $far { lindex $load 0 }] $split_buffer $location slew
+        incr split
+    }
+    puts "eco: round $round, transition repair split $split nets and upsized $upsized drivers"
+
+    # hold chains
+    # Each endpoint under the hold target in either mode is followed back from
+    # its pin while exactly one input of the driving gate is under the target,
+    # so that every pin of the chain carries all the short paths to it.
+    set endpoints [dict create]
+    dict for {mode scenes} $mode_scenes {
+        dict for {endpoint slack} [hold_endpoints $scenes $hold_target] {
+            if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
+                dict set endpoints $endpoint $slack
+            }
         }
     }
-    puts "eco: transition repair split $split nets and upsized $upsized drivers"
-    return [expr {$split + $upsized}]
-}
-
-# ---------------------------------------------------------------- hold repair
-# The fan-in cones of the failing endpoints go to the budget script, which puts
-# each delay cell where setup slack pays for it. Endpoints of the depth loop and
-# of stack forwarding only take cells on branches that feed them alone.
-set loop_units {u_depth.* u_bracket.*}
-
-proc cell_delays {out} {
-    global delay_cells
-    foreach master $delay_cells {
-        set fastest 1e9
-        set slowest 0.0
-        set samples 0
-        foreach inst [get_cells -quiet -filter "ref_name==$master" *] {
-            set in  [get_pins -of_objects $inst -filter "direction==input"]
-            set out_pin [get_pins -of_objects $inst -filter "direction==output"]
-            set times {}
-            foreach pin [list $out_pin $in] {
-                foreach kind {arrival_min_rise arrival_max_rise} {
-                    lappend times [get_property $pin $kind]
+    set hold_changes 0
+    if {[dict size $endpoints] > 0} {
+        set chains $reports/eco_chains_$round.txt
+        set fixes  $reports/eco_hold_fixes_$round.txt
+        set out [open $chains w]
+        foreach cell $delay_table {
+            puts $out "cell [format {%s %.2f %.2f %d} {*}$cell]"
+        }
+        set chain_pins [dict create]
+        dict for {endpoint slack} $endpoints {
+            if {[string first / $endpoint] < 0} {
+                puts "eco: port $endpoint under the hold target, left to its outside driver or load"
+                continue
+            }
+            set loop 0
+            foreach pattern $loop_units {
+                if {[string match $pattern $endpoint]} { set loop 1 }
+            }
+            set endpoint_master [[[$block findITerm $endpoint] getInst] getMaster]
+            puts $out "endpoint $endpoint $slack $loop [$endpoint_master isBlock]"
+            set pin $endpoint
+            set depth 0
+            set branch 1
+            while {1} {
+                dict set chain_pins $pin 1
+                puts $out "chain $endpoint $pin $depth $branch"
+                if {$depth >= $chain_depth} break
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+                if {[llength $driver] != 1} break
+                set cell [get_cells -of_objects $driver]
+                set master [[$block findInst [get_full_name $cell]] getMaster]
+                if {[$master isSequential] || [$master isBlock]} break
+                set short {}
+                foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+                    set slack [get_property $input slack_min]
+                    if {[string is double -strict $slack] && $slack < $hold_target} { lappend short $input }
                 }
-            }
-            if {[catch {lassign [lmap time $times {expr {double($time)}}] out_early out_late in_early in_late}]
-                || [lsearch -regexp $times {(?i)inf}] >= 0} continue
-            set early [expr {$out_early - $in_early}]
-            set late  [expr {$out_late - $in_late}]
-            set fastest [expr {min($fastest, $early)}]
-            set slowest [expr {max($slowest, $late)}]
-            if {[incr samples] >= 50} break
-        }
-        if {$samples == 0} { error "eco: no $master in the design to measure its delay" }
-        puts $out [format "cell %s %.2f %.2f" $master $fastest $slowest]
-    }
-}
-
-proc pin_slack {pin kind} {
-    set slack [get_property [get_pins $pin] $kind]
-    if {![string is double -strict $slack]} { return 1e6 }
-    return $slack
-}
-
-proc write_cones {out mode depth_limit} {
-    global hold_target loop_units block
-    set_mode $mode
-    set endpoints [hold_endpoints $hold_target]
-    foreach {endpoint slack} $endpoints {
-        set loop 0
-        foreach pattern $loop_units {
-            if {[string match $pattern $endpoint]} { set loop 1 }
-        }
-        puts $out "endpoint $endpoint $slack $loop"
-        set front [list [list $endpoint 0 1]]
-        while {[llength $front] > 0} {
-            set front [lassign $front item]
-            lassign $item pin depth branch
-            puts $out "node $pin [pin_slack $pin slack_max] $branch"
-            puts $out "cone $endpoint $pin $depth"
-            if {$depth >= $depth_limit} continue
-            set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
-            if {[llength $driver] != 1} continue
-            set cell [get_cells -of_objects $driver]
-            set master [[$block findInst [get_full_name $cell]] getMaster]
-            if {[$master isSequential] || [$master isBlock]} continue
-            set fanout [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]]
-            foreach input [get_pins -of_objects $cell -filter "direction==input"] {
-                set input_name [get_full_name $input]
-                puts $out "edge $input_name $pin"
-                lappend front [list $input_name [expr {$depth + 1}] [expr {$branch && $fanout == 1}]]
+                if {[llength $short] != 1} break
+                set fanout [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]]
+                set next [get_full_name [lindex $short 0]]
+                puts $out "edge $next $pin"
+                set pin $next
+                incr depth
+                set branch [expr {$branch && $fanout == 1}]
             }
         }
+        # Every chain pin is timed for setup in both modes, whatever mode it failed
+        # hold in, because its delay cell slows both.
+        foreach pin [dict keys $chain_pins] {
+            dict for {mode scenes} $mode_scenes {
+                puts $out "setup $pin $mode [setup_slack $pin $scenes]"
+            }
+        }
+        close $out
+        puts [exec python3 eco/hold_budget.py $chains $fixes --hold-target $hold_target \
+                  --setup-margin $setup_margin --budgets $reports/eco_budgets_$round.txt]
+        set stream [open $fixes]
+        while {[gets $stream line] >= 0} {
+            lassign $line pin cell
+            insert_before [list $pin] $cell [pin_location $pin] hold
+            incr hold_changes
+        }
+        close $stream
     }
-    set_mode func
-    return [expr {[llength $endpoints] / 2}]
-}
+    puts "eco: round $round, [dict size $endpoints] hold endpoints under $hold_target ps, $hold_changes delay cells"
 
-proc repair_hold {round} {
-    global reports hold_target setup_margin
-    set cones $reports/eco_cones_$round.txt
-    set fixes $reports/eco_hold_fixes_$round.txt
-    set out [open $cones w]
-    cell_delays $out
-    set count [write_cones $out func 4]
-    incr count [write_cones $out shift 4]
-    close $out
-    if {$count == 0} {
-        puts "eco: no hold endpoint under $hold_target ps"
-        return 0
+    set changes [expr {$split + $upsized + $hold_changes}]
+    if {$changes == 0} {
+        global_route -end_incremental
+        break
     }
-    puts [exec python3 eco/hold_budget.py $cones $fixes --hold-target $hold_target --setup-margin $setup_margin]
-    set inserted 0
-    set stream [open $fixes]
-    while {[gets $stream line] >= 0} {
-        lassign $line pin cell
-        insert_before [list $pin] $cell [pin_location $pin] hold
-        incr inserted
-    }
-    close $stream
-    return $inserted
-}
 
-# ---------------------------------------------------------------- legalization
-# Every cell that this ECO did not add or resize is locked, so only those move.
-proc legalize_changes {} {
-    global block legal_distance added_cells resized_cells
+    # legalization
+    # Only the cells added by this ECO move; every other cell is locked meanwhile
+    # and gets its own status back afterwards.
     set free [dict create]
-    foreach name [concat $added_cells $resized_cells] { dict set free $name 1 }
-    set status [dict create]
+    foreach name $added_cells { dict set free $name 1 }
+    set status {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $free $name]} continue
-        dict set status $name [$inst getPlacementStatus]
+        if {[dict exists $free [$inst getName]]} continue
+        lappend status $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
     detailed_placement -max_displacement $legal_distance
-    dict for {name state} $status {
-        [$block findInst $name] setPlacementStatus $state
+    foreach {inst state} $status {
+        $inst setPlacementStatus $state
     }
     check_placement -verbose
-}
 
-proc snapshot {} {
-    global block
-    set state [dict create]
-    foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return $state
-}
-
-# Nets of every cell added, resized or moved in this round lose their wires and are routed again.
-proc touched_nets {before} {
-    global block
-    set nets [dict create]
+    # routing
+    # Nets of every cell added, resized or moved in this round lose their wires and are routed again.
+    set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name]
@@ -398,37 +481,51 @@ proc touched_nets {before} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set nets [$net getName] $net
+            dict set touched [$net getName] $net
         }
     }
-    return [dict values $nets]
-}
-
-# ---------------------------------------------------------------- ECO rounds
-set extract_rules $platform_dir/rcx_patterns.rules
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set before [snapshot]
-    global_route -start_incremental
-    set changes [repair_transition]
-    incr changes [repair_hold $round]
-    if {$changes == 0} {
-        global_route -end_incremental
-        break
-    }
-    legalize_changes
-    set touched [touched_nets $before]
-    foreach net $touched {
+    dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "eco: round $round, $changes changes, [llength $touched] nets to route again"
+    puts "eco: round $round, $changes changes, [dict size $touched] nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_route_drc_$round.rpt -droute_end_iter 64 -verbose 0
+    set route_drc $reports/eco_route_drc_$round.rpt
+    detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 0
+
+    # The router can leave violations where new nets reach the SRAM pins. The
+    # signal nets named at the markers lose their wires and are routed again,
+    # which cleared all 238 markers of the first round on the A database of hold
+    # margin 4.
+    for {set retry 1} {$retry <= 2 && [count_markers $route_drc] > 0} {incr retry} {
+        set marked [dict create]
+        set stream [open $route_drc]
+        while {[gets $stream line] >= 0} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [$block findNet [string map {\\ ""} $name]]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                    dict set marked [$net getName] $net
+                }
+            }
+        }
+        close $stream
+        if {[dict size $marked] == 0} {
+            error "eco: $route_drc holds [count_markers $route_drc] markers but names no signal net"
+        }
+        puts "eco: round $round, [count_markers $route_drc] routing violations, [dict size $marked] nets routed again"
+        global_route -start_incremental
+        dict for {name net} $marked {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 0
+    }
 
     extract_parasitics -ext_model_file $extract_rules
     write_spef $build_dir/eco_round.spef
-    foreach corner $corners {
-        read_spef -corner $corner $build_dir/eco_round.spef
+    foreach scene $all_scenes {
+        read_spef -corner $scene $build_dir/eco_round.spef
     }
     report_stepping $reports/eco_round_$round.rpt "B database after round $round"
 }
@@ -464,19 +561,42 @@ global_connect
 check_placement
 puts "eco: [llength $old_fillers] fillers taken out, $restored put back"
 
-# ---------------------------------------------------------------- B database
-write_db  $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells $fill_cells $build_dir/6_final.v
-
+# ---------------------------------------------------------------- B timing
 extract_parasitics -ext_model_file $extract_rules
-write_spef $build_dir/6_final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_final.spef
+write_spef $build_dir/eco_final.spef
+foreach scene $all_scenes {
+    read_spef -corner $scene $build_dir/eco_final.spef
 }
 report_stepping $reports/eco_after.rpt "B database under the B constraints, B parasitics"
-check_antennas -report_file $reports/eco_antenna.rpt
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 set changes [open $reports/eco_changes.txt w]
 foreach name $added_cells   { puts $changes "added $name [[[$block findInst $name] getMaster] getName]" }
 foreach name $resized_cells { puts $changes "resized $name [dict get $start_master $name] [[[$block findInst $name] getMaster] getName]" }
 close $changes
+
+# ---------------------------------------------------------------- B limits
+# A B database that misses a limit is kept only as eco_failed.odb, so that make
+# finds no 6_final files and the ECO counts as failed.
+set faults {}
+foreach scene $all_scenes {
+    set setup [worst_slack -max -scene $scene]
+    set hold  [worst_slack -min -scene $scene]
+    if {$setup < 0} { lappend faults [format "setup %.2f ps at %s" $setup $scene] }
+    if {$hold < 0}  { lappend faults [format "hold %.2f ps at %s" $hold $scene] }
+}
+set over [expr {[llength [slew_violations $b_max_slew]] / 2}]
+if {$over > 0} { lappend faults "$over pins over $b_max_slew ps transition" }
+if {$antennas > 0} { lappend faults "$antennas nets over the antenna rules" }
+if {[info exists route_drc] && [count_markers $route_drc] > 0} {
+    lappend faults "[count_markers $route_drc] routing violations in [file tail $route_drc]"
+}
+if {[llength $faults] > 0} {
+    write_db $build_dir/eco_failed.odb
+    error "eco: the B database misses the B limits: [join $faults {, }]"
+}
+
+# ---------------------------------------------------------------- B database
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $fill_cells $build_dir/6_final.v
+file rename -force $build_dir/eco_final.spef $build_dir/6_final.spef

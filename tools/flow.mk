@@ -74,7 +74,7 @@ define run_equivalence
 	    "clock: ['clk', 'reg_clk']" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
-	    "hints: ['$$(realpath $(CURDIR)/$(BUILD)/synth/stages)']" \
+	    "hints: ['$$(realpath $(CURDIR)/$(BUILD)/synth/hints)']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 1800" \
 	    "report_json: 'report.json'" > job.yaml \

@@ -35,6 +35,9 @@ foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64} {
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and are swapped to SDFH after the floorplan.
 # The fractional (xp) cells crowd the pins, and HB delay cells are kept for hold repair.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R}
+# Enables shared by eight bits or more become clock gates.
+unset_dont_use ICGx1_ASAP7_75t_L
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ---------------------------------------------------------------- design
@@ -46,7 +49,7 @@ set_design_rules -same_polarity
 read_rtl -top jtb -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # ---------------------------------------------------------------- results
 report_results                 > $out/results.rpt
@@ -54,3 +57,4 @@ report_cell_usage              > $out/cells.rpt
 report_checks -path_count 20   > $out/paths.rpt
 report_estimate                > $out/estimate.rpt
 write_netlist $out/jtb.v
+write_hints $out/hints

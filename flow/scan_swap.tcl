@@ -34,6 +34,29 @@ foreach inst $flops {
 }
 puts "scan swap: [llength $flops] flops"
 
+# Clock gates that synthesis inferred have their test enable tied low. It goes to
+# scan_en, as on the instantiated gates, so that shift clocks every flop.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set tie NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tie [$iterm getInst] }
+    }
+    if {$tie eq "NULL"} { error "scan swap: clock gate [$inst getName] has SE on [$net getName], neither scan_en nor tied low" }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan swap: $gates inferred clock gates on scan_en"
+
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master] || [string match DLL* $master] || [string match DHL* $master]} {

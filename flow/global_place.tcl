@@ -12,7 +12,75 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-global_placement -timing_driven -density $place_density
+# Timing-driven placement buffers only once the cells have settled, in place.tcl:
+# its own repair passes at 30% and 18% overflow buffered for wires that were
+# still far from their final length, and added 10% of cell area.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# ---------------------------------------------------------------- document-end FIFO
+# The FIFO of document ends is 64 entries of flops with few nets to the rest of
+# the drain, so density spreading left it at the west edge, 150 um from the drain
+# registers that read it, behind long wires, repair buffers and hold cells. It is
+# held in a region centred on those registers and sized for its own cells at the
+# placement density, and placed again from there.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set fifo_cells {}
+foreach inst [$block getInsts] {
+    if {[string match $end_fifo_pattern [$inst getName]]} { lappend fifo_cells $inst }
+}
+
+# The readers are the registers in the FIFO's fan-out cone, found through the
+# logic cells behind its outputs.
+set front {}
+set seen [dict create]
+foreach inst $fifo_cells { dict set seen [$inst getName] 1; lappend front $inst }
+set reader_x 0.0
+set reader_y 0.0
+set readers 0
+for {set level 0} {$level < $end_fifo_depth && [llength $front]} {incr level} {
+    set next {}
+    foreach inst $front {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set cell [$load getInst]
+                if {[dict exists $seen [$cell getName]] || ![$load isInputSignal]} continue
+                dict set seen [$cell getName] 1
+                if {[string match SDF* [[$cell getMaster] getName]]} {
+                    set reader_x [expr {$reader_x + [lindex [$cell getLocation] 0]}]
+                    set reader_y [expr {$reader_y + [lindex [$cell getLocation] 1]}]
+                    incr readers
+                } elseif {[[$cell getMaster] getType] eq "CORE"} {
+                    lappend next $cell
+                }
+            }
+        }
+    }
+    set front $next
+}
+if {![llength $fifo_cells] || !$readers} {
+    error "global placement: no end FIFO cells ([llength $fifo_cells]) or readers ($readers)"
+}
+set fifo_area 0.0
+foreach inst $fifo_cells {
+    set master [$inst getMaster]
+    set fifo_area [expr {$fifo_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set side [expr {int(sqrt($fifo_area * $end_fifo_spread / $place_density) * $dbu)}]
+set centre_x [expr {int($reader_x / $readers)}]
+set centre_y [expr {int($reader_y / $readers)}]
+set core [$block getCoreArea]
+set x0 [expr {max([$core xMin], min($centre_x - $side / 2, [$core xMax] - $side))}]
+set y0 [expr {max([$core yMin], min($centre_y - $side / 2, [$core yMax] - $side))}]
+set region [odb::dbRegion_create $block end_fifo]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
+set group [odb::dbGroup_create $region end_fifo]
+foreach inst $fifo_cells { $group addInst $inst }
+puts [format "end FIFO: %d cells, %.0f um2, region %.1f um square at (%.1f, %.1f)" [llength $fifo_cells] $fifo_area \
+    [expr {$side / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 source flow/scan_stitch.tcl
 

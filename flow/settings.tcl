@@ -62,6 +62,11 @@ set macro_strap_pitch  2.160
 
 # ---------------------------------------------------------------- placement
 set place_density      0.62
+set end_fifo_pattern   {u_tape.u_drain.end_fifo_*}
+set end_fifo_depth     16
+# The region holds the FIFO's flops at twice their own area over the density,
+# which leaves room for the read multiplexer that placement pulls in with them.
+set end_fifo_spread    2.0
 set scan_chains        16
 
 # ---------------------------------------------------------------- electrical repair

@@ -91,14 +91,17 @@ set sram_clock_buffer  BUFx16f_ASAP7_75t_SL
 set sram_near_buffer   BUFx12f_ASAP7_75t_SL
 set sram_clock_reach   25.0
 set sram_delay_cell    HB1xp67_ASAP7_75t_L
-set hold_margin        10
+# Hold is repaired to the 5 ps uncertainty of the constraints and this margin.
+# On the final layout of run r11 the flow read hold at FF at most 3.3 ps above
+# sign-off, over the 16,890 endpoints under 30 ps (scripts/hold_correlation.py).
+set hold_margin        4
 
 # ---------------------------------------------------------------- routing
 set min_routing_layer  M2
 set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
-set routed_hold_margin 10
+set routed_hold_margin 4
 set routed_slew_margin 10
 
 # ---------------------------------------------------------------- finish

@@ -90,11 +90,13 @@ set index 0
 foreach chain $chains {
     set domain [expr {$index == 0 ? "reg_clk" : "clk"}]
 
-    # End no chain on a synchronizer's first stage: move such a tail one place up.
-    set tail [lindex $chain end]
-    if {[first_stage $tail $domain]} {
-        set chain [lreplace $chain end-1 end $tail [lindex $chain end-1]]
+    # End no chain on a synchronizer's first stage: the last flop that is none
+    # moves to the end. Synchronizers stand together, so several can close a chain.
+    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+        if {![first_stage [lindex $chain $last] $domain]} break
     }
+    if {$last < 0} { error "scan stitch: chain $index holds only synchronizer first stages" }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
     set in_port [$block findBTerm "scan_in\[$index\]"]
     set net [$in_port getNet]

@@ -60,8 +60,8 @@ def main():
                     master, pins = instances[name]
                     if pin == "SI" and name in flops:
                         followers.append((name, polarity))
-                    elif pin == "A" and re.match(r"(BUF|HB|INV)", master) and "Y" in pins:
-                        frontier.append((pins["Y"], polarity ^ master.startswith("INV")))
+                    elif pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and "Y" in pins:
+                        frontier.append((pins["Y"], polarity ^ bool(re.match(r"(INV|CKINV)", master))))
             if not followers and reached and length:
                 inversions += parity
                 break

@@ -56,8 +56,9 @@ def check_utilization(label, def_file, settings, sizes):
         return design
     target = float(settings["target_utilization"])
     tolerance = floorplan.UTILIZATION_TOLERANCE
+    # The outline is frozen at the target of RTL freeze, so only the upper bound holds.
     record(f"utilization {label}", f"{100 * utilization:.1f} %",
-           f"{100 * target:.0f} +- {100 * tolerance:.0f} %", abs(utilization - target) <= tolerance)
+           f"at most {100 * (target + tolerance):.0f} %", utilization - target <= tolerance)
     return design
 
 

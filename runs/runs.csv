@@ -29,3 +29,8 @@ r11,2026-12-23,56842e1,6_final,27.5,0.0,14.4,79,0,98036,14071.2,52.4
 r11,2026-12-23,56842e1,eco_final,27.5,0.0,9.4,,0,99369,14168.5,52.6
 r11b,2026-12-23,917692a,6_final,27.5,0.0,14.4,79,0,98036,14071.2,52.4
 r11b,2026-12-23,917692a,eco_final,27.5,0.0,9.4,,0,99369,14168.5,52.6
+r12a,2026-12-23,72b56da+changes,6_final,60.5,0.0,9.7,519,0,93384,13789.4,51.7
+r12m10,2026-12-23,72b56da+changes,6_final,41.4,0.0,9.1,414,0,92127,13761.8,51.6
+r12m0,2026-12-23,72b56da+changes,6_final,23.9,0.0,4.3,557,0,92940,13793.0,51.7
+r12b,2026-12-23,e82e1b6,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
+r12c,2026-12-23,1774d01,6_final,41.7,0.0,10.2,634,0,90011,13501.8,50.9

@@ -495,8 +495,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # The router can leave violations where new nets reach the SRAM pins. The
     # signal nets named at the markers lose their wires and are routed again,
-    # which cleared all 238 markers of the first round on the A database of hold
-    # margin 4.
+    # which cleared all 238 markers of the first round of run b03b.
     for {set retry 1} {$retry <= 2 && [count_markers $route_drc] > 0} {incr retry} {
         set marked [dict create]
         set stream [open $route_drc]

@@ -226,6 +226,16 @@ First 900 lines                896 pins             stops: 896 pins read, timer 
 Missing                        0 pins               stops: cannot read the slew report
 =============================  ===================  =====================================
 
+4.6 Limits of B
+---------------
+
+A copy of the script with no ECO round, run on the trial database, stopped as
+it must, wrote only ``eco_failed.odb`` and left no ``6_final`` files:
+
+.. code-block:: text
+
+   Error: jtb_b_no_rounds.tcl, 595 eco: the B database misses the B limits: 1332 pins over 100 ps transition
+
 5. Open points
 ==============
 

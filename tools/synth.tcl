@@ -41,9 +41,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ---------------------------------------------------------------- design
-# Registers keep their polarity. Constant and equal ones go, which the RTL check of
-# sign-off and the equivalence job follow (run r12, attempt 3).
-set_register_policy free
+# Registers keep their source names and polarity so that sign-off and the equivalence check can pair them.
+set_register_policy keep
+set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top jtb -ignore_assertions {*}$sources

@@ -100,6 +100,24 @@ equal to the RTL.
 
 Result: 13,501.8 um2 (-4.0% against r11b), setup +41.7 ps, hold +10.2 ps.
 
+A clean ``make signoff`` of commit 85d6113, which holds this change, then ran
+the whole sign-off on A. It ended SIGNOFF OPEN with 26 checks passed and only
+the cell area goal open (13,502 um2), setup +49.0 ps, hold +10.2 ps and power
+128.19 mW. The own target check failed on the clock insertion, though:
+
+.. code-block:: text
+
+   clock insertion clk        MISS   356.8 ps (min 291.8, mean 311.6, 16030 pins)   at most 350 ps
+   clock skew clk             pass   65.0 ps                                         at most 80 ps
+
+The latest pins are the clock pins of tape bank 7 (356.8 ps) and the valid
+bits of the tape buffer of bank 6 (347.5 ps), behind two leaf buffers in a row
+that the tree builder placed. At the end of clock tree synthesis the builder
+read 324.4 ps, so the routed clock wires of this placement added the rest.
+Run r12b reached its latest pin at 325.3 ps. The change was reverted
+(commit c4ea9d4), and the release takes the layout of r12b. That run of
+commit 85d6113 was stopped after its A checks.
+
 3. Area by class
 ================
 
@@ -128,21 +146,23 @@ attempts.
 4. What limits the area
 =======================
 
-The goal is missed by about 800 um2 after three attempts, and stays in
-signoff/pending with the figure of the release run. Scan flops take 5,884 um2
-(44%), because the design stores its windows and rows in flops: the tape buffer
+The release takes the layout of r12b, 13,762.5 um2, 2.2% below release 1.0.
+The goal is missed by about 1,060 um2 after three attempts (about 800 um2 in
+r12c, which broke the insertion cap), and it stays in signoff/pending with the
+figure of the release run. In r12b the scan flops take 5,991 um2 (44%),
+because the design stores its windows and rows in flops. The tape buffer
 entries (2,048 bits), the record rows (2,520), the staging rows (1,024), the
-router slots (804) and the end FIFO (1,344) alone hold about 7,500 of the 16,107
-flops, at 0.3645 um2 each for the only scan flop of the kit. The logic of
-synthesis (5,349 um2) is mostly the read multiplexers of those arrays. The
-repair buffers (1,222 um2) drive those multiplexers' selects, up to 63 loads a
-net. The remaining +41.7 ps of setup is what the 850 MHz repair leaves. A
-further cut needs the arrays in SRAM or narrower, a change of the
+router slots (804) and the end FIFO (1,344) alone hold about 7,700 of the
+16,402 flops, at 0.3645 um2 each for the only scan flop of the kit. The logic
+of synthesis (5,520 um2) is mostly the read multiplexers of those arrays. The
+repair buffers (1,321 um2) drive those multiplexers' selects, up to 63 loads
+a net. A further cut needs the arrays in SRAM or narrower, a change of the
 architecture that this release does not make.
 
 5. Not run
 ==========
 
-Whole sign-off runs were not made on r12a to r12c. Each got only the listed
-checks, and r12b none. The release run is recorded in the README and in
-runs/signoff.csv.
+Runs r12a and r12b got no whole sign-off run of their own. Run r12a got the
+listed checks only, and r12b is the layout of the release run, which the
+README and runs/signoff.csv record. The B stepping of r12c was not carried to
+a verdict.

@@ -69,19 +69,19 @@ Specification*, section 8.
 
 The insertion delay of ``clk`` from its pin to the register and SRAM clock
 pins is given below for each corner, with the 5% derates of the constraints,
-on the routed and extracted A layout (run r11, ``make check-targets`` with
-``CHECK_CORNER`` set to each corner). The tree of B is the tree of A. A
-neighbouring builder that balances its tree against this block must take the
-mean, because the port budgets refer to it (section 3).
+on the routed and extracted A layout of release 1.1 (run r13, ``make
+check-targets`` with ``CHECK_CORNER`` set to each corner). The tree of B is the
+tree of A. A neighbouring builder that balances its tree against this block
+must take the mean, because the port budgets refer to it (section 3).
 
 =======  ===========  ==========  ===========  ==========  ===============
 Corner   ``clk``      ``clk``     ``clk``      ``clk``     ``reg_clk``
          earliest     mean        latest       skew        mean, skew
          (ps)         (ps)        (ps)         (ps)        (ps)
 =======  ===========  ==========  ===========  ==========  ===============
-SS       289.8        305.8       325.1        35.3        73.5, 1.7
-TT       222.7        234.2       249.7        27.0        53.6, 1.2
-FF       187.6        196.8       213.9        26.3        43.4, 1.2
+SS       284.0        301.4       325.3        41.4        96.5, 4.3
+TT       218.5        231.4       255.7        37.2        70.9, 2.9
+FF       181.7        194.5       219.7        38.0        57.8, 2.2
 =======  ===========  ==========  ===========  ==========  ===============
 
 The limits of 350 ps insertion and 80 ps skew hold at SS. The SRAM clock pins
@@ -170,27 +170,29 @@ join them over their whole length. The macros are taken at 4 mW for each of the
 two 256x64 patch-queue macros and 2.5 mW for each of the sixteen 128x64 banks,
 48 mW in all.
 
-The figures below come from the sign-off runs of r11, with the activity of the
-bench's workload run. They are estimates, because the SRAM timing and power
-views are typical only and the activity comes from a run without cell delays.
+The figures below come from the sign-off runs of release 1.1 (run r13), with
+the activity of the bench's workload run. They are estimates, because the SRAM
+timing and power views are typical only and the activity comes from a run
+without cell delays.
 
-The power check of the sign-off command gives the figures below for the
-final A layout of run r11, at TT (its default corner) over the 4,082 ns of the
-workload run. The B run gives 130.3 mW as well, with 4.9 mW in logic.
+The power check of the sign-off command gives the figures below for the final
+A layout of run r13, at TT (its default corner) over the 4,082 ns of the
+workload run, beside those of release 1.0 (run r11). The B run of r13 gives
+128.6 mW.
 
-=====================================  ==========
-Group                                  Power (mW)
-=====================================  ==========
-SRAM macros                            109.9
-Registers                              9.5
-Clock tree and clock gates             6.1
-Logic                                  4.9
-Total                                  130.3
-Of the total, leakage                  2.5
-=====================================  ==========
+=====================================  ==========  ==========
+Group                                  r13 (mW)    r11 (mW)
+=====================================  ==========  ==========
+SRAM macros                            109.9       109.9
+Registers                              7.5         9.5
+Clock tree and clock gates             5.8       6.1
+Logic                                  5.3       4.9
+Total                                  128.5       130.3
+Of the total, leakage                  2.5        2.5
+=====================================  ==========  ==========
 
-The static IR drop of the same run is 1.30% of the supply (9.1 mV), with
-VDD fed at its 25 M7 pin shapes and VSS at its 26.
+The static IR drop of the same run is 1.28% (8.9 mV) of the supply, with VDD fed at
+its 25 M7 pin shapes and VSS at its 26.
 
 The static IR drop is limited to 3% of the supply on each rail. The block
 figure is measured from the block pins, each rail fed at all of its M7 pin
@@ -279,9 +281,9 @@ B is an ECO on the final A database for a hold uncertainty of 10 ps and a
 transition limit of 100 ps. It keeps the outline, the macros, the pins, the
 clock tree and the logic of A, and its netlist is proved equal to the netlist
 of A register by register. The differences that a top sees are listed below
-(run r11).
+(run r13).
 
-The table gives the differences, from the sign-off runs of r11.
+The table gives the differences, from the sign-off runs of r13.
 
 ================================  ====================  ====================
 Item                              A                     B
@@ -293,20 +295,17 @@ constraints
 Constraint files                  ``jtb_func.sdc``,     ``jtb_b_func.sdc``,
                                   ``jtb_shift.sdc``     ``jtb_b_shift.sdc``
 Timing model libraries            ``jtb_SS`` and so on  ``jtb_b_SS`` and so on
-Placed cells                      98,036                99,369
-Cell area                         14,071.2 um2          14,168.5 um2
-Setup slack, SS                   +20.3 ps              +21.2 ps
-Hold slack, FF                    +14.1 ps (at 5 ps)    +9.1 ps (at 10 ps)
-Worst transition, SS              112.3 ps              99.5 ps
+Placed cells                      92,349                93,912
+Cell area                         13,762.5 um2          13,874.9 um2
+Setup slack, SS                   +40.0 ps              +39.1 ps
+Hold slack, FF                    +6.3 ps (at 5 ps)    -0.1 ps (at 10 ps), missed
 ================================  ====================  ====================
 
-B adds 1,333 buffers on nets whose transition exceeded 100 ps, resizes 5
-cells and moves 2, which is 1.35% of its placed cells. Most of them lie in
-the channels between the SRAM macros. A already met hold with 10 ps of
-uncertainty, so B adds no hold cell. The clock tree, and so the insertion
-delays of section 2, the pins, the outline, the macros and the port timing of
-section 3 are the same in both. A top that takes B in place of A needs the B
-views and constraints, and no other change.
+B adds 1,442 buffers on nets over 100 ps and 121 hold cells (1,563 instances) and moved or resized no cell of A, which is 1.66% of its placed cells. The
+clock tree, and so the insertion delays of section 2, the pins, the outline,
+the macros, the placement of A's cells and the port timing of section 3 are
+the same in both. A top that takes B in place of A needs the B views and
+constraints, and no other change.
 
 10 RTL reader memory
 ===============================================================================
@@ -333,14 +332,20 @@ described.
 * The timing models leave out exceptions given with ``-through`` or ``-to``,
   so a top times the scan outputs against their clock alone (section 8).
 * The constraints source ``/opt/signoff/sdc.tcl`` (section 8).
-* A top with ideal clocks reads hold through the FF model at -42.5 ps for A
-  and -47.5 ps for B, because the block's clock arrives about 190 ps after its
+* A top with ideal clocks reads hold through the FF model at -38.6 ps for A
+  and -43.5 ps for B, because the block's clock arrives about 190 ps after its
   pin at FF. The top's tree must allow for the insertion delays of section 2
-  (run r11, ``make check-views``).
-* The clock insertion at SS is 325.1 ps, 24.9 ps inside the cap of 350 ps.
+  (run r13, ``make check-views``).
+* B misses hold by 0.13 ps at FF in the shift mode, from the input
+  ``m_patch_tready`` to ``u_tape.u_record.stat_record`` (run r13). The ECO
+  read that port path inside its target because it times both corners in one
+  session. The fix is open.
+* The clock insertion at SS is 325.3 ps, 24.7 ps inside the cap of 350 ps,
+  and the tree varies with the netlist (run r12c reached 356.8 ps).
 * The RTL needs a SystemVerilog frontend (section 10).
 * Short documents run below 8 indexes a cycle (section 7).
-* The placed cell count is 98,036 (A) against the first estimate of 50,000.
+* The cell area of 13,762.5 um2 (A) misses the goal of 12,700 um2 of release
+  1.1, and the placed cell count is 92,349 against the first estimate of 50,000.
   The planned size is corrected to the measured design in the *Honesty-JTB
   Specification and Plan*, section 8.
 

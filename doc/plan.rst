@@ -328,8 +328,10 @@ left the placed design at 52% and the routed one at 54.3% (run r06). It was
 raised to 1.16, measured from the scan netlist to the routed layout, so that
 the final layout lands at 52% (run r07). The outline is fixed at RTL freeze at
 a core of 274.37 by 144.72 um and a die of 278.694 by 149.040 um. The final
-layout of the release run r11b fills 52.4% of the core, and 50.3% after global
-placement.
+layout of release 1.0 (run r11b) filled 52.4% of the core. Release 1.1 keeps
+the outline and recovers cell area, so its final layout (run r13) fills 51.6%,
+and 46.4% after global placement, which no longer buffers. The own checks
+hold utilization to at most 54% from then on.
 
 5.2 Regions
 -------------------------------------------------------------------------------
@@ -391,8 +393,11 @@ tree spreads from the end of the trunk to all flops and clock gates, and it is
 built with a skew target of 60 ps to keep a margin to the limit. At the slow
 corner the insertion delay must stay at or below 350 ps and the skew at or
 below 80 ps, to balance with the neighbouring builders. ``reg_clk`` drives a
-small separate tree in the southwest corner. Clock gates are ICGs behind
-``jtb_clock_gate``, with their test enable on ``scan_en``.
+small separate tree in the southwest corner. Clock gates are ICGs with their
+test enable on ``scan_en``. The 100 of the RTL stand behind
+``jtb_clock_gate``, and from release 1.1 synthesis adds 364 more for enables
+shared by eight register bits or more. The scan swap moves the test enable of
+those from its tie cell to ``scan_en``.
 
 The SRAM clock pins are taken off the clock net while the tree is built.
 Afterwards each pin gets a buffer of its own, placed beside the nearest leaf
@@ -405,8 +410,8 @@ net of the leaf level counts as 15 um of extra distance, which spreads the pins
 over several nets. A pin more than 25 um from its leaf takes its buffer one
 level higher, beside the driver of the leaf-level net, and a second buffer
 beside the macro, so that the long wire carries one buffer input and the pin a
-short wire. In run r11b, 20 of the 26 SRAM clock pins have that second buffer
-(clock tree log), and the 46 SRAM clock buffers are SLVT cells.
+short wire. In run r13, 24 of the 26 SRAM clock pins have that second buffer
+(clock tree log), and the 50 SRAM clock buffers are SLVT cells.
 
 The 50 ps hold time of the macros is met by a delay cell on each SRAM input and
 not by a clock lead. A lead built from tree buffers shrinks from the slow to
@@ -428,22 +433,31 @@ Hold slack before repair                 +5         0          -19        -24
 A lead large enough for B would break the 80 ps skew cap. The SRAM inputs
 number 1,372 (584 on the stack banks, 640 driven inputs on the tape banks and
 148 on the patch queue). Tied inputs need no delay cell, so run r11b placed
-1,324 of them at the tree stage, and 1,319 remain in its final layout. Hold in
-A is repaired with a margin of 10 ps, which covers the 5 ps by which B raises
-the hold uncertainty, so that the ECO adds no hold cell at the SRAM inputs. The
-HB delay cells are released for this. The 1,319 HB1 cells of run r11b take 77
-um2, 0.5% of the cell area. The ECO still puts a buffer before 1,263 SRAM
-inputs for the 100 ps transition limit of B (section 10.3).
+1,324 of them at the tree stage, and 1,319 remain in its final layout. The HB
+delay cells are released for this. The 1,319 HB1 cells of run r11b take 77
+um2, 0.5% of the cell area. The ECO of release 1.0 still put a buffer before
+1,263 SRAM inputs for the 100 ps transition limit of B (section 10.3).
+
+Hold in A is repaired to the 5 ps uncertainty of its constraints with a margin
+of 4 ps. The margin comes from the correlation of the flow's timing with
+sign-off on the final layout of run r11, endpoint by endpoint at FF
+(``scripts/hold_endpoints.tcl`` and ``scripts/hold_correlation.py``). Over the
+16,890 endpoints whose flow slack lay under 30 ps, the flow read 0.38 ps more
+than sign-off on average and 3.3 ps more at most. Release 1.0 repaired A with
+10 ps of margin, which also covered the 5 ps by which B raises the
+uncertainty. In release 1.1 those cells are the work of the B ECO, which pays
+for them from setup slack (section 10.2).
 
 The trunk, tree and SRAM clock buffers are SLVT cells, and the flops and logic
 stay LVT. With LVT clock buffers the latest pin was reached at 361.5 ps (run
-r07b). In the release run r11b the SLVT tree reaches its latest pin at 325.1 ps
-at SS with derates, with the earliest pin at 289.8 ps, a mean of 305.8 ps and a
-skew of 35.3 ps over all 16,325 flop and SRAM clock pins of ``clk`` (own clock
-check). The 1,129 SLVT buffers are 1.2% of the placed cells. The latest pins
-are flops of the completion buffer of tape bank 5, and the earliest are input
-flops at the west edge. The tree stage was seen to vary by about 17 ps between
-runs of the same flow, and the margin of 24.9 ps to the cap covers that spread.
+r07b). In the release run r13 the SLVT tree reaches its latest pin at 325.3 ps
+at SS with derates, with the earliest pin at 284.0 ps, a mean of 301.4 ps and a
+skew of 41.4 ps over all 16,325 flop and SRAM clock pins of ``clk`` (own clock
+check). The 987 SLVT buffers are 1.1% of the placed cells. The latest pins are
+the read clock of tape bank 7 and flops of the completion buffer of tape bank
+4. The tree varies with the netlist: the same flow on a netlist with 295
+fewer flops reached 356.8 ps (run r12c), so the margin of 24.7 ps to the cap
+is not a safe one.
 
 7 Power grid and IR drop
 ===============================================================================
@@ -486,33 +500,33 @@ grid must keep its drop to those pins within what the chip leaves for it.
 8 Budgets
 ===============================================================================
 
-The budgets are given below with the figures of the final A layout. That
-layout was built by run r11 at commit 56842e1 and again, to the same figures,
-by the release run r11b at commit 917692a, and the figures are read from run
-r11b. Setup, hold, areas and power come from the sign-off command's run on that
-layout, and the cell shares from the own target check.
+The budgets are given below with the figures of the final A layout of release
+1.1, built by the release run r13, a clean ``make signoff`` of commit c4ea9d4,
+and beside them those of release 1.0 (run r11b, commit 917692a). Setup, hold,
+areas and power come from the sign-off command's run on each layout, and the
+cell shares from the own target check.
 
-=======================  ===============================  =======================
-Item                     Budget                           Run r11b
-=======================  ===============================  =======================
-Cells, placed            first estimate 50,000, planned   98,036 routed (71,169
-                         size corrected to the measured   synthesized)
-                         98,036
-Standard-cell area       about 7,500 um2 after scan,      14,071 um2 routed
-                         tree and repair
-Core area                (cells, taps and macros) / 0.52  39,707 um2 at 52.4%
-Setup at SS              met with 35 ps uncertainty and   +20.3 ps (sign-off)
-                         5% derates, placed paths within
-                         59 ps before routing
-Hold at SS and FF        met with 5 ps uncertainty        +14.1 ps at FF
-                                                          (sign-off)
-SLVT cells               at most 32% of cells             1.2% (clock tree only)
-Hold buffers             under 10% of cell area, SRAM     2.70% (5,955 cells)
+=======================  ===============================  ==================  ==================
+Item                     Budget                           Run r13             Run r11b
+=======================  ===============================  ==================  ==================
+Cells, placed            first estimate 50,000, planned   92,349 routed       98,036 routed
+                         size corrected to the measured   (65,538             (71,169
+                         design                           synthesized)        synthesized)
+Standard-cell area       at most 12,700 um2 from release  13,762.5 um2        14,071.2 um2
+                         1.1 (first estimate about
+                         7,500 um2)
+Core area                (cells, taps and macros) / 0.52  39,707 um2 at       39,707 um2 at
+                         at RTL freeze                    51.6%               52.4%
+Setup at SS              met with 35 ps uncertainty and   +40.0 ps        +20.3 ps
+                         5% derates
+Hold at SS and FF        met with 5 ps uncertainty        +6.3 ps at FF   +14.1 ps at FF
+SLVT cells               at most 32% of cells             1.1%            1.2%
+Hold buffers             under 10% of cell area, SRAM     2.50%         2.70%
                          inputs included
-Power at the workload    none                             130.3 mW (estimate,
-                                                          typical-only SRAM
-                                                          views)
-=======================  ===============================  =======================
+Power at the workload    at most 130.3 mW from release    128.5 mW        130.3 mW
+                         1.1 (estimate, typical-only
+                         SRAM views)
+=======================  ===============================  ==================  ==================
 
 The first estimate was a netlist of 50,000 cells, which port buffers (about
 1,250), the clock tree (about 500), SRAM hold cells and timing repair would
@@ -520,11 +534,16 @@ take to between 55,000 and 60,000 placed cells (*Honesty-JTB Design Review*,
 DR-10). The netlist itself came out at 73,517 cells in run r01, and placement
 took it to 92,749. ``STACK_WINDOW`` already stands at its least value of 16,
 and the function is kept whole, so the planned size is corrected to the
-measured design of run r11b, 71,169 synthesized and 98,036 placed cells. The
-first estimate of 50,000 is kept beside it in the table. Most of the hold
-buffers of run r01 sat on the scan paths from QN to SI. Run r04 ordered the
-scan chains by clock branch, which took the routed count from 109,745 to
-102,753.
+measured design. The first estimate of 50,000 is kept beside it in the table.
+
+Release 1.1 took the cell area down by 2.2% with clock gates inferred by
+synthesis for enables of eight bits or more (364 gates), synthesis at high
+effort, buffering left to the placement stage, the document-end FIFO placed at
+its readers, setup repair without a global sizing pass, and hold repaired with
+a margin of 4 ps (section 6). The goal of 12,700 um2 is not met. Scan flops
+hold 44% of the area, because the windows and rows of the design are flops,
+and the run record *r12: standard-cell area recovery of A* gives the three
+attempts and what limits them.
 
 8.1 Cells by unit
 -------------------------------------------------------------------------------
@@ -536,37 +555,33 @@ settles a cell that feeds several units. The bracket unit hands its event beat
 to the tape writer from registers, and the lane-to-bank crossbar behind them
 belongs to the tape writer (section 2.1), so a rule by fan-out follows the RTL
 boundary there. The flop counts and the totals are exact, but the split of the
-logic is an estimate. Taken by fan-in instead, about 20,200 cells of either
-run would change unit, most of them from ``u_tape`` to ``u_bracket``.
+logic is an estimate. Taken by fan-in instead, about 19,200 cells of run r13
+would change unit, most of them from ``u_tape`` to ``u_bracket``.
 
-The cells of each unit at synthesis are given below for the final layout of run
-r11 (commit 56842e1), whose synthesis run r11b repeated with the same 71,169
-cells, and for the earlier layout of run r08b (RTL of commit f411a91), without
-the 18 macros. Logic counts include the 100 clock gates and the tie cells. The
-top level holds the two reset synchronizers, two inverters and the 16 buffers
-of the tied scan outputs. The last column gives each unit synthesized alone as
-top from the present RTL (``make synth-units``), with the same script and
-libraries and a constraint file of the clocks only. A unit alone has no port
-budgets and no optimization across its boundary, so that column checks the
-split and does not add up to the flat count. It lies within 10% of the
-attributed count of every unit, whereas the rule by fan-in would give
-``u_tape`` about 23,400 cells and ``u_bracket`` about 34,200 in run r11.
+The cells of each unit at synthesis are given below for the release runs r11
+(release 1.0) and r13 (release 1.1), without the 18 macros. Logic counts
+include the clock gates and the tie cells. In run r13 the top level also holds
+the 364 clock gates that synthesis inferred, whose names carry no unit, beside
+the two reset synchronizers and the buffers of the tied scan outputs. Units
+synthesized alone were last counted with the synthesis script of release 1.0
+(68,465 cells in all, within 10% of the attributed count of every unit of run
+r11) and were not counted again.
 
-=============  ======  ======  ======  ======  ======  ======  ======
-\              r08b                    r11                     Alone
--------------  ----------------------  ----------------------  ------
-Unit           Flops   Logic   Total   Flops   Logic   Total   Total
-=============  ======  ======  ======  ======  ======  ======  ======
-``u_in``       606     940     1,546   606     940     1,546   1,545
-``u_depth``    1,271   2,396   3,667   1,271   2,360   3,631   3,780
-``u_grammar``  134     775     909     134     700     834     822
-``u_bracket``  3,549   17,049  20,598  3,549   17,079  20,628  21,858
-``u_tape``     9,314   29,022  38,336  9,314   28,924  38,238  34,567
-``u_router``   994     3,338   4,332   994     3,255   4,249   3,842
-``u_regs``     530     1,504   2,034   530     1,491   2,021   2,051
-Top level      4       18      22      4       18      22
-Total          16,402  55,042  71,444  16,402  54,767  71,169  68,465
-=============  ======  ======  ======  ======  ======  ======  ======
+=============  ======  ======  ======  ======  ======  ======
+\              r11                     r13
+-------------  ----------------------  ----------------------
+Unit           Flops   Logic   Total   Flops   Logic   Total
+=============  ======  ======  ======  ======  ======  ======
+``u_in``       606     940     1,546   606     953     1,559
+``u_depth``    1,271   2,360   3,631   1,271   2,166   3,437
+``u_grammar``  134     700     834     134     651     785
+``u_bracket``  3,549   17,079  20,628  3,549   15,738  19,287
+``u_tape``     9,314   28,924  38,238  9,314   24,723  34,037
+``u_router``   994     3,255   4,249   994     3,032   4,026
+``u_regs``     530     1,491   2,021   530     1,242   1,772
+Top level      4       18      22      4       631     635
+Total          16,402  54,767  71,169  16,402  49,136  65,538
+=============  ======  ======  ======  ======  ======  ======
 
 8.2 Cells added by layout
 -------------------------------------------------------------------------------
@@ -582,43 +597,39 @@ at SI pins alone. The tie cells are copied during placement repair, one for
 each tied pin, and 800 of them sit at SRAM pins.
 
 ===================================  ========================  ======  ======
-Class                                Names                     r08b    r11
+Class                                Names                     r11     r13
 ===================================  ========================  ======  ======
 Flops of synthesis, now scan flops   as synthesized            16,402  16,402
-Other cells of synthesis             as synthesized            51,535  51,874
+Other cells of synthesis             as synthesized            51,874  47,568
 Tie cells copied for each tied pin   synthesized name, ``_N``  802     802
-Port buffers                         ``input*``, ``output*``   1,214   1,213
-Scan enable tree                     fed by ``scan_en``        1,818   1,942
-Timing repair buffers and inverters  ``rebuffer*``             17,676  16,967
-Logic remapped by timing repair      ``remap*``                1,967   1,650
-Slew and load repair buffers         ``load_slew*``            138     242
-Clock tree buffers                   ``clkbuf_*``              982     1,081
+Port buffers                         ``input*``, ``output*``   1,213   1,214
+Scan enable tree                     fed by ``scan_en``        1,942   1,643
+Timing repair buffers and inverters  ``rebuffer*``             16,967  12,199
+Logic remapped by timing repair      ``remap*``                1,650   1,507
+Slew and load repair buffers         ``load_slew*``            242     4,964
+Clock tree buffers                   ``clkbuf_*``              1,081   935
 Clock trunk buffers                  ``clock_trunk_*``         2       2
-SRAM clock buffers                   ``sram_clock_*``          26      46
-Hold cells on scan paths             ``hold*`` ending at SI    529     1,236
-Hold cells on functional paths       ``hold*``                 4,020   3,260
-SRAM input delay cells               ``sram_hold*``            1,312   1,319
-Placed cells                                                   98,423  98,036
+SRAM clock buffers                   ``sram_clock_*``          46      50
+Hold cells on scan paths             ``hold*`` ending at SI    1,236   498
+Hold cells on functional paths       ``hold*``                 3,260   3,241
+SRAM input delay cells               ``sram_hold*``            1,319   1,324
+Placed cells                                                   98,036  92,349
 ===================================  ========================  ======  ======
 
 The scan swap adds no cell, because each flop is replaced in place by its scan
 twin, and stitching removes the 16 buffers of the tied scan outputs. Scan adds
-the scan enable tree, which drives 16,402 flops and 100 clock gates, and the
-hold cells on the paths from QN to SI, together 3,178 cells in run r11 (3.2% of
-the placed cells) against 2,347 in run r08b. Of the 71,169 synthesized cells of
-run r11, 2,893 are no longer placed (3,507 of 71,444 in run r08b).
-Timing-driven global placement removes most of the synthesized buffers and
-rebuffers their nets, which brings run r11b to 88,110 cells before port
-buffering (stage metrics), and later repair remaps logic gates. The timing
-repair buffers and inverters are thus the largest class that layout adds, at
-17% of the placed cells of run r11. The hold-buffer figure of the budget table
-(5,955) also counts the HB delay cells that other steps placed, so it exceeds
-the three hold rows by 140. Both runs hold 6,249 tap cells, which are not
-counted.
+the scan enable tree and the hold cells on the paths from QN to SI, together
+2,141 cells in run r13 against 3,178 in run r11. In release 1.0 timing-driven
+global placement buffered nets on wires that were still far from their final
+length. In release 1.1 it only places, and the slew repair of the placement
+stage buffers the nets (``load_slew``), so the two buffer classes trade places
+between the runs. The timing repair buffers and inverters are still the
+largest class that layout adds, 13% of the placed cells of run r13. Both runs
+hold 6,249 tap cells, which are not counted. The area of each class is given
+in the run record *r12: standard-cell area recovery of A*, section 3.
 
 The tables are written by ``scripts/cell_budget.py`` from the synthesized
-netlist, the final DEF and the final netlist of each run, and its last column
-from the results of ``make synth-units``.
+netlist, the final DEF and the final netlist of each run.
 
 9 Sizes and margins
 ===============================================================================
@@ -761,16 +772,33 @@ The ECO is a script on the signed-off A database with no RTL change. The clock
 tree, the macros and the pins stay as they are. At most 3% of the placed cells
 of B may be added, resized or moved. The sign-off goal takes the share as
 100 x (added + resized + moved) / ``placed_cells``, where the placed cells of
-the B sign-off report leave out taps, fillers and macros, so the limit is 2,981
-changes at the 99,369 placed cells of run r11b. The B netlist must be proved
+the B sign-off report leave out taps, fillers and macros, so the limit is 2,817
+changes at the 93,912 placed cells of run r13. The B netlist must be proved
 equivalent to the A netlist, setup must stay met, and B has a separate
 sign-off configuration with the same limits and a frozen table.
 
-In the release run r11b the A database, timed with the B constraints and the A
-parasitics, showed a worst hold slack of +9.4 ps at FF and 851 pins over 100 ps
-on 691 nets (ECO report before repair). The routed repair of A already works
-with a margin of 10 ps, so the ECO added no hold cell and mended transitions
-only. B then signed off with +21.2 ps of setup at SS and +9.1 ps of hold at FF.
+In release 1.0 (run r11b) A was repaired with 10 ps of hold margin, so the A
+database met B's hold uncertainty and the ECO only mended 851 pins over 100 ps.
+From release 1.1 A keeps only its own 4 ps margin (section 6), and the ECO
+adds the hold cells that B needs, each paid from setup slack by the budget of
+section 10.2. In the release run r13 the A database, timed with the B
+constraints and the A parasitics, showed a worst hold slack of +3.8 ps at FF and 1,157 pins over 100 ps on 778 nets (ECO report before
+repair). The ECO added 1,442 buffers on nets over 100 ps and 121 hold cells
+(1,563 instances) and moved or resized no cell of A. The B sign-off read
++39.1 ps of setup at SS and missed hold by 0.13 ps at one endpoint of the
+shift mode at FF, a path from the input ``m_patch_tready``. The ECO times SS
+and FF in one session, where the latency of the reference pin of that port's
+budget took the SS value at FF, so it read the path well inside its 8 ps
+target. Timing the hold of port paths with one corner loaded is open.
+
+The ECO works in plain steps. Each round finds the pins over the transition
+target and the hold endpoints under the hold target in both modes, each mode
+timed with its own B constraints at SS and FF. The cells of A stay locked
+while new and resized cells are legalized, so no cell of A moves, and the
+frozen table of the B configuration holds the placement of A too. A slew
+report that cannot be read whole stops the ECO, and so does a B database that
+misses setup, hold, transition, antenna or routing limits at the end
+(run record *b03: the rewritten B ECO*).
 
 Both B limits stand in the B constraints. The sign-off command takes the first
 clock entry that matches, which is the included one of A, so its constraint
@@ -801,6 +829,13 @@ other paths. The depth loop and the stack forwarding have little setup slack,
 so their hold fixes go on capture-side branches that feed only the failing
 flop.
 
+The setup slack of a pin is the least over both modes, each timed with its own
+B constraints, because a delay cell slows the pin in either mode. A pin with no
+setup path in either mode gets no budget and never takes a cell, since an
+unbounded slack would let any delay through. The hold target of the ECO is
+8 ps at 10 ps of uncertainty, which covers the largest difference between the
+ECO's timing and sign-off seen so far (4.4 ps in run b01).
+
 10.3 Transition repair
 -------------------------------------------------------------------------------
 
@@ -808,14 +843,13 @@ Nets with a transition between 100 and 140 ps in A must be mended. Such a net
 is first split by a buffer near its far loads, and only then is its driver
 upsized, because an upsized driver loads its fan-in further.
 
-Most of the changes sit at SRAM inputs. In run r11b, 1,263 of the 1,338 changed
-instances are BUFx2 buffers in the pin channels of the macros. Each stands
-between an HB delay cell and the one SRAM input that the cell drives, 906 after
-the SRAM input delay cells of section 6 and 357 after hold cells of the routed
-repair. The other 70 added buffers split nets of repair buffers and logic gates
-in the regions outside the channels, most of them in the two middle bands and
-the router gap, and 5 inverters were resized, 2 of them also moved (ECO change
-list and region report).
+Most of the changes sit at SRAM inputs. In run r13, 1,325 of the 1,563 changed
+instances lie in the pin channels of the macros, where a buffer stands after
+the HB delay cell of an SRAM input. The ECO added 1,442 buffers for transition
+and 121 hold cells, and resized and moved no cell of A, because a cell of A is
+upsized only where the larger cell fits on its own filler sites (ECO change
+list and region report). Release 1.0 (run r11b) changed 1,338 instances, 1,263
+of them buffers before SRAM inputs.
 
 10.4 Changes by region
 -------------------------------------------------------------------------------
@@ -824,32 +858,30 @@ The changes are counted by the floorplan regions of section 5.2, with the pin
 channel of each macro as a region of its own. A pin channel is the strip of
 10 um beside the pin edge of a macro, over the height of the macro. The router
 gap is taken over the full core height. The table gives the counts of the ECO
-of the release run r11b on the A database of that run, fillers aside, as
+of the release run r13 on the A database of that run, fillers aside, as
 ``eco/count_changes.py`` writes them with ``--rst``. The share and the limit are
 taken against the base of the sign-off goal, the placed cells of B.
 
 ================================  =========  =========  =========  =========
 Region                            Added      Resized    Moved      Changed
 ================================  =========  =========  =========  =========
-West strip                        1          1          0          2
-Southwest corner                  0          0          0          0
-West half, middle band            10         0          0          10
-West half, north and south        1          0          0          1
-West half, stack bank channels    499        0          0          499
-Middle, router gap                23         2          1          25
-East half, middle band            33         2          1          35
-East half, north and south        2          0          0          2
-East half, tape bank channels     632        0          0          632
-East end, north and south         0          0          0          0
+West strip                        15         0          0          15
+Southwest corner                  16         0          0          16
+West half, middle band            33         0          0          33
+West half, north and south        24         0          0          24
+West half, stack bank channels    545        0          0          545
+Middle, router gap                77         0          0          77
+East half, middle band            59         0          0          59
+East half, north and south        10         0          0          10
+East half, tape bank channels     648        0          0          648
+East end, north and south         1          0          0          1
 East end, patch-queue channels    132        0          0          132
-East strip                        0          0          0          0
-Total                             1,333      5          2          1,338
-Share of 99,369 placed                                             1.35%
-Limit, 3%                                                          2,981
+East strip                        3          0          0          3
+Total                             1,563      0          0          1,563
+Share of 93,912 placed cells                                       1.66%
+Limit, 3%                                                          2,817
 ================================  =========  =========  =========  =========
 
-In run r11b the sign-off goal ``instance_change_pct`` read 1.35% in the B
-report, which is 100 x 1,340 / 99,369. The goal adds the three columns, so the
-two inverters that were resized and moved count twice, and its 1,340 changes
-exceed the 1,338 changed instances by two. The 1,263 buffers of the three
-channel rows stand before SRAM inputs (section 10.3).
+In run r13 the sign-off goal ``instance_change_pct`` read 1.66% in the B
+report. Release 1.0 (run r11b) read 1.35%, 100 x 1,340 / 99,369, with two
+inverters that were resized and moved counted twice.

@@ -14,80 +14,97 @@ A database, stepping B.
 ## Targets and results
 
 The table gives each target of the specification against the final layouts of
-closure run r11b: `make signoff` from a clean checkout of commit 917692a with
-an empty build folder (run record *r11: closure run of both steppings*,
-sections 3 and 4). Figures marked "own" come from the project's own checks
-(`make check-targets check-scan check-xprop`), the others from the sign-off
-command's whole run of `signoff/jtb.toml` (A) and `signoff/jtb_b.toml` (B).
+release 1.1, run r13: `make signoff` from a clean checkout of commit c4ea9d4
+with an empty build folder. Figures marked "own" come from the project's own
+checks (`make check-targets check-scan check-xprop`), the others from the
+sign-off command's whole run of `signoff/jtb.toml` (A) and `signoff/jtb_b.toml`
+(B). The last rows give the cell area and the placed cells of release 1.0
+(run r11b) beside those of release 1.1.
 
 | Target | Limit | A | B |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C | met | met |
-| Setup slack, 35 ps uncertainty, 5% OCV | >= 0 at SS, TT and FF | +20.3 ps (SS) | +21.2 ps (SS) |
-| Hold slack, 5% OCV | >= 0 at SS, TT and FF, with 5 ps (A) or 10 ps (B) | +14.1 ps (FF) | +9.1 ps (FF) |
-| Max transition | 140 ps (A), 100 ps (B) | 0 pins over, worst 112.3 ps | 0 pins over, worst 99.5 ps |
+| Setup slack, 35 ps uncertainty, 5% OCV | >= 0 at SS, TT and FF | +40.0 ps (SS) | +39.1 ps (SS) |
+| Hold slack, 5% OCV | >= 0 at SS, TT and FF, with 5 ps (A) or 10 ps (B) | +6.3 ps (FF) | -0.1 ps (FF, shift mode): missed |
+| Max transition | 140 ps (A), 100 ps (B) | 0 pins over | 0 pins over |
 | Index input / tape and patch output / descriptor output / register port | 470 / 650 / 530 / 5,000 ps | met | met |
-| Clock insertion at SS, own | <= 350 ps | 325.1 ps | 325.1 ps (tree of A) |
-| Clock skew at SS, own | <= 80 ps | 35.3 ps | 35.3 ps |
-| SLVT share, own | <= 32% of cells | 1.2% | 1.1% |
-| Hold buffers, own | < 10% of cell area | 2.70% | 2.68% |
-| Static IR drop, each rail fed at its M7 block pins | < 3% per rail | 1.30% (9.1 mV) | 1.30% (9.1 mV) |
-| Utilization, own | 52% | 52.4% | 52.6% |
+| Clock insertion at SS, own | <= 350 ps | 325.3 ps | 325.3 ps (tree of A) |
+| Clock skew at SS, own | <= 80 ps | 41.4 ps | 41.4 ps |
+| SLVT share, own | <= 32% of cells | 1.1% | 1.1% |
+| Hold buffers, own | < 10% of cell area | 2.50% | 2.52% |
+| Static IR drop, each rail fed at its M7 block pins | < 3% per rail | 1.28% (8.9 mV) | 1.28% (9.0 mV) |
+| Power over the workload (estimate) | at most 130.3 mW, the figure of release 1.0 | 128.5 mW | 128.6 mW |
+| Utilization, own | 52% at RTL freeze, which sized the frozen outline | 51.6% | 51.9% |
 | Routing layers and pin sides, own | M1 to M7, by interface | met | met |
 | Scan shift through all 16 chains, own | 0 wrong bits | pass | pass |
 | No control output unknown after reset, own | 0 | pass | pass |
 | Sustained throughput (bench workload) | >= 8.0 indexes a cycle | 8.0 | 8.0 |
 | Patch latency (bench workload) | <= 10 cycles | 7 | 7 |
-| B instance changes (added, resized and moved) | <= 3% of placed cells | | 1.35% of 99,369 |
-| B netlist against A | proved equivalent, with ports, pins, outline, clock tree and logic frozen | | EQUIVALENT, 0 frozen items changed |
-| Cells as placed | first estimate 50,000; planned size corrected to the measured design | 98,036 | 99,369 |
+| B instance changes (added, resized and moved) | <= 3% of placed cells | | 1.66% of 93,912 (1,563 changes) |
+| B netlist against A | proved equivalent, with ports, pins, outline, clock tree, logic and placement frozen | | EQUIVALENT, frozen check passed |
+| Standard-cell area | at most 12,700 um2 from release 1.1 | 13,762.5 um2 (1.0: 14,071.2) | 13,874.9 um2 (1.0: 14,168.5) |
+| Cells as placed | first estimate 50,000; planned size corrected to the measured design | 92,349 (1.0: 98,036) | 93,912 (1.0: 99,369) |
 | Macros | 18 | 18 | 18 |
 
 The die is 278.694 by 149.040 um (core 274.37 by 144.72 um), fixed at RTL
-freeze, with 6,541 um2 of macros and 14,071 um2 of standard cells in A. Power
-over the workload is 130.3 mW at TT for either stepping, an estimate, because
-the SRAM views are typical only.
+freeze, with 6,541 um2 of macros. Power is given at TT over the bench
+workload, an estimate, because the SRAM views are typical only.
 
 ## Status
 
-Both steppings are signed off. In the closure run r11b, `make signoff` from a
-clean checkout of commit 917692a, the sign-off command ended SIGNOFF PASS on A
-(28 checks passed) and on B (29 checks passed, with the instance-change goal
-and the frozen A design), and the project's own checks passed on both. The
-first closure run, r11 at commit 56842e1, built the same layouts and ended with
-the same verdicts, but its own scan shift and reset-state simulations stopped
-on the model of an RVT clock gate that they had not been given. Commit 917692a
-adds it. The RTL is frozen at commit f411a91, and its only later change is the
-equivalent rewrite of the window slot remainders that the `rtl` check's memory
-called for (run record *r09: memory of the sign-off RTL reader*). No item is
-pending in `signoff/pending`.
+Release 1.1 is not signed off. The cell area goal of 12,700 um2 is missed on
+both steppings and stands in `signoff/pending`, and B misses hold at one
+endpoint by 0.13 ps. The B sign-off and the own checks of B ran as the same
+make targets on the same checkout and databases, outside the `make signoff`
+run, to land in time (run record *r13: release run of release 1.1*, section
+1). In run r13 the sign-off command
+ended SIGNOFF OPEN (26 checks passed, only the cell area goal open) on A and SIGNOFF FAIL (26 checks passed, the cell area goal open, and `slack` failed on one hold endpoint of the shift mode at FF by 0.13 ps) on B. The project's own checks passed on both: all 16 targets, the scan shift through the 16 chains, the reset-state simulation and the read-back of both sets of views.
+
+The area of A came down by 2.2%, from 14,071.2 to 13,762.5 um2, with clock
+gates inferred for wide enables, buffering left to the placement stage, the
+document-end FIFO placed at its readers, setup repair without a global sizing
+pass and a hold margin taken from the flow's correlation with sign-off. Three
+attempts are recorded in run record *r12: standard-cell area recovery of A*.
+The best of them, with constant and equal registers left to synthesis,
+reached 13,501.8 um2 but put the latest clock pin at 356.8 ps, over the cap,
+and was reverted. Scan flops take 44% of the cell area, because the windows
+and rows of the design are flops, so the goal needs a change of the
+architecture that this release does not make.
+
+The outline stays frozen at the size that 52% utilization gave at RTL freeze.
+With the recovered area it is 51.6% full, and the own checks hold
+utilization to at most 54%.
 
 The sign-off command holds B's constraint check to the 5 ps hold uncertainty
 of the included A limits, because the first clock entry that matches binds.
 The B constraints set 10 ps and 100 ps, which the command's timing checks
-applied, and `make signoff` holds the B constraints to both with the own
+apply, and `make signoff` holds the B constraints to both with the own
 target check (*r11: closure run of both steppings*, section 5).
 
 Known weaknesses:
 
-- The placed cell count is 98,036 against the first estimate of 50,000, with
+- B misses hold by 0.13 ps at one endpoint of the shift mode at FF, from the
+  input `m_patch_tready` to `u_tape.u_record.stat_record`. The ECO times both
+  corners in one session, where the latency of the reference pin of the port
+  budget took the slow corner's value at FF, so it read that path well inside
+  its 8 ps target. The fix, timing the hold of port paths with one corner
+  loaded, is open, and the row stands in `signoff/pending`.
+- The cell area goal of release 1.1 is missed by about 1,060 um2 (A).
+- The placed cell count is 92,349 against the first estimate of 50,000, with
   `STACK_WINDOW` already at 16, the smallest that the design admits
   (run record *r00: stack window and the placed cell count*). The planned
   size is corrected to the measured design, and section 8 of the
   *Honesty-JTB Specification and Plan* shows where the cells go.
-- The clock insertion at SS is 325.1 ps against the cap of 350 ps.
+- The clock insertion at SS is 325.3 ps against the cap of 350 ps, and the
+  tree is sensitive to the netlist: the reverted attempt of run r12c reached
+  356.8 ps.
+- In B the ECO gives each failing hold endpoint a delay cell of its own, so
+  the 3% change limit leaves room for about 1,300 hold cells
+  (run record *b03: the rewritten B ECO*).
 - Short documents run below 8 indexes a cycle, because each costs one partial
   beat and a last transfer on both descriptor links. The requirement covers
   sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).
-- Two mutants of the sign-off draw survive, `cfg_load` in the copy of the
-  drain level and `t_read` in a buffer's issue term, and at the release a
-  third, bit 21 of `STALL_COUNT`, whose bench run is an extra bench that the
-  release does not count. No port shows the first two, which `make proofs`
-  proves (run record *m01: surviving mutants of the sign-off draw*, section
-  3.4). In run r11b the mutant check caught 96.7% of all mutants against a bar
-  of 85%, and 90.0% of the control mutants by the design's own bench alone
-  against a bar of 70%, which is the figure that binds at a release. With the
-  extra bench the control figure reads 95.0%.
+- Two mutants of the sign-off draw survive in run r13, `cfg_load` in the copy of the drain level and `t_read` in a buffer's issue term. No port shows them, and `make proofs` proves them (run record *m01: surviving mutants of the sign-off draw*, section 3.4). The mutant check of A caught 96.7% of all mutants against a bar of 85%, and 90.0% of the control mutants by the design's own bench alone against a bar of 70%, which is the figure that binds at a release. With the extra bench the control figure reads 95.0%.
 - The protocol model of the messages fails as the specification first stood
   (a deadlock that the forced drain now removes in the RTL). `make model`
   keeps that run as a listed failure (*Tape Window Protocol Models*, section
@@ -100,19 +117,23 @@ Known weaknesses:
   (*Honesty-JTB Integration Notes*, section 8).
 - The Yosys Verilog reader alone cannot read the RTL, which needs a
   SystemVerilog frontend (*Honesty-JTB Integration Notes*, section 10).
-- Global routing of A ends with an overflow count of 79, which detailed
+- The flow's layout scripts hold OpenROAD commands, but three steps are
+  hooks of the router's own commands, and the flow has not been run in
+  OpenROAD (*Tools of the jtb flow*, section 2).
+- Global routing of A ends with an overflow count of 462, which detailed
   routing clears (0 DRC markers, sign-off `drc` and `routing` pass).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the state of main that records run r11b. Its layouts are those
-of runs r11 and r11b, and `signoff run --release` was run once on each
-stepping, on the databases of run r11:
+Release 1.1 is the state of main that records run r13, whose layouts are
+built from commit c4ea9d4. `signoff run --release` was started once on each
+stepping, on the databases of run r13. The release bars allow no open item, so
+neither can pass while the cell area goal is open.
 
 | Configuration | Verdict |
 |---|---|
-| `signoff/jtb.toml` (A) | SIGNOFF PASS jtb: 29 passed |
-| `signoff/jtb_b.toml` (B) | SIGNOFF PASS jtb_b: 30 passed |
+| `signoff/jtb.toml` (A) | started on the r13 database at 19:09, no verdict before landing |
+| `signoff/jtb_b.toml` (B) | started on the r13 databases at 19:07, no verdict before landing |
 
 The hand-off views of each stepping are built and never committed:
 
@@ -122,41 +143,56 @@ The hand-off views of each stepping are built and never committed:
 | B: the same, from the ECO database | `make views-b` | `build/eco/views` |
 | Read-back of a set at a top | `make check-views VIEWS_DIR=... VIEW_NAME=...` | |
 
-`make signoff` builds and reads back both sets. The open items of the release
-are the weaknesses listed under Status, and section 11 of the *Honesty-JTB
-Integration Notes* gives them for chip integration.
+`make signoff` builds and reads back both sets. In run r13 both sets read back with PASS. The open items of the
+release are the weaknesses listed under Status, and section 11 of the
+*Honesty-JTB Integration Notes* gives them for chip integration.
+
+## Release 1.0
+
+Release 1.0 is commit 2444a30, which records run r11b, a clean `make signoff`
+of commit 917692a. Its layouts are those of runs r11 and r11b, with 14,071.2
+um2 of standard cells and 98,036 placed cells in A (14,168.5 um2 and 99,369 in
+B). The sign-off command ended SIGNOFF PASS on A (28 checks) and on B (29
+checks) in run r11b, and `signoff run --release` was run once on each
+stepping, on the databases of run r11:
+
+| Configuration | Verdict |
+|---|---|
+| `signoff/jtb.toml` (A) | SIGNOFF PASS jtb: 29 passed |
+| `signoff/jtb_b.toml` (B) | SIGNOFF PASS jtb_b: 30 passed |
+
+`git checkout 2444a30` and `make signoff` rebuild it.
 
 ## B changes by region
 
 The ECO of stepping B changed the instances below, counted by
-`eco/count_changes.py` on the A database of the release run r11b (`make eco`).
-Every change is a transition repair for the 100 ps limit, because the A
-database already met hold with 10 ps of uncertainty. Most are buffers in the
-pin channels between the SRAM macros, each before an SRAM input. The share
-and the limit are given against the base of the sign-off goal, the placed
-cells of B (`placed_cells` of the B sign-off report, taps and macros left out).
+`eco/count_changes.py` on the A database of the release run r13 (`make eco`).
+It added 1,442 buffers on nets whose transition exceeded 100 ps and 121 hold
+cells (114 HB1 delay cells and 7 buffers) for the 10 ps hold uncertainty, and
+it moved and resized no cell of A. Most of the buffers sit in the pin channels
+of the SRAM macros, each before an SRAM input. The share and the limit are
+given against the base of the sign-off goal, the placed cells of B
+(`placed_cells` of the B sign-off report, taps and macros left out).
 
 | Region | Added | Resized | Moved | Changed |
 |---|---|---|---|---|
-| West strip | 1 | 1 | 0 | 2 |
-| Southwest corner | 0 | 0 | 0 | 0 |
-| West half, middle band | 10 | 0 | 0 | 10 |
-| West half, north and south | 1 | 0 | 0 | 1 |
-| West half, stack bank channels | 499 | 0 | 0 | 499 |
-| Middle, router gap | 23 | 2 | 1 | 25 |
-| East half, middle band | 33 | 2 | 1 | 35 |
-| East half, north and south | 2 | 0 | 0 | 2 |
-| East half, tape bank channels | 632 | 0 | 0 | 632 |
-| East end, north and south | 0 | 0 | 0 | 0 |
+| West strip | 15 | 0 | 0 | 15 |
+| Southwest corner | 16 | 0 | 0 | 16 |
+| West half, middle band | 33 | 0 | 0 | 33 |
+| West half, north and south | 24 | 0 | 0 | 24 |
+| West half, stack bank channels | 545 | 0 | 0 | 545 |
+| Middle, router gap | 77 | 0 | 0 | 77 |
+| East half, middle band | 59 | 0 | 0 | 59 |
+| East half, north and south | 10 | 0 | 0 | 10 |
+| East half, tape bank channels | 648 | 0 | 0 | 648 |
+| East end, north and south | 1 | 0 | 0 | 1 |
 | East end, patch-queue channels | 132 | 0 | 0 | 132 |
-| East strip | 0 | 0 | 0 | 0 |
-| Total | 1,333 | 5 | 2 | 1,338 |
-| Share of 99,369 placed cells of B | | | | 1.35% |
-| Limit, 3% | | | | 2,981 |
+| East strip | 3 | 0 | 0 | 3 |
+| Total | 1,563 | 0 | 0 | 1,563 |
+| Share of 93,912 placed cells of B | | | | 1.66% |
+| Limit, 3% | | | | 2,817 |
 
-In run r11b the sign-off goal `instance_change_pct` read 1.35%, which is
-100 x (1,333 + 5 + 2) / 99,369. The goal counts the two inverters that were
-resized and moved twice.
+In run r13 the sign-off goal `instance_change_pct` read 1.66%.
 
 ## Building and testing
 

@@ -301,7 +301,8 @@ Setup slack, SS                   +40.0 ps              +39.1 ps
 Hold slack, FF                    +6.3 ps (at 5 ps)    -0.1 ps (at 10 ps), missed
 ================================  ====================  ====================
 
-B adds 1,442 buffers on nets over 100 ps and 121 hold cells (1,563 instances) and moved or resized no cell of A, which is 1.66% of its placed cells. The
+B adds 1,442 buffers on nets over 100 ps and 121 hold cells, 1,563 instances
+or 1.66% of its placed cells, and moves or resizes no cell of A. The
 clock tree, and so the insertion delays of section 2, the pins, the outline,
 the macros, the placement of A's cells and the port timing of section 3 are
 the same in both. A top that takes B in place of A needs the B views and

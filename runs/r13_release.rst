@@ -98,10 +98,10 @@ netlist was proved equivalent to the A netlist register by register.
 
 ``signoff run --release`` was started once on each stepping, on the databases
 of this run, beside the B sign-off. The release bars allow no open item, so
-neither can pass while the cell area goal is open. Neither had ended when this
-record was written.
+neither can pass while the cell area goal is open. The A run ended as below,
+and the B run had not ended when this record was written.
 
 .. code-block:: text
 
-   A  started on the r13 database at 19:09, no verdict before landing
+   A  SIGNOFF FAIL jtb (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    B  started on the r13 databases at 19:07, no verdict before landing

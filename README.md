@@ -132,7 +132,7 @@ neither can pass while the cell area goal is open.
 
 | Configuration | Verdict |
 |---|---|
-| `signoff/jtb.toml` (A) | started on the r13 database at 19:09, no verdict before landing |
+| `signoff/jtb.toml` (A) | SIGNOFF FAIL jtb: 27 passed; failed: goals (cell area) |
 | `signoff/jtb_b.toml` (B) | started on the r13 databases at 19:07, no verdict before landing |
 
 The hand-off views of each stepping are built and never committed:

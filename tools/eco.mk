@@ -6,7 +6,8 @@
 # $(1) A build folder, $(2) B build folder
 define run_eco
 	@mkdir -p $(2)/logs $(2)/reports
-	A_BUILD=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit eco/jtb_b.tcl \
+	A_BUILD=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) ECO_SESSION="laypnr -threads $(THREADS) -exit" \
+	    $(PIN) laypnr -threads $(THREADS) -exit eco/jtb_b.tcl \
 	    > $(2)/logs/eco.log 2>&1 || { tail -20 $(2)/logs/eco.log; exit 1; }
 endef
 

@@ -37,35 +37,10 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- modes and scenes
-# The corners SS and FF are the scenes of the functional mode; the shift mode
-# gets a scene at each corner from the same libraries.
-set ::clock_tree_built 1
-read_sdc -mode func constraints/b/jtb_b_func.sdc
-read_sdc -mode shift constraints/b/jtb_b_shift.sdc
-foreach corner $corners {
-    set files {}
-    foreach library [get_libs *] {
-        set file [get_property $library filename]
-        if {[string match *_${corner}_* [file tail $file]] || [file rootname [file tail $file]] in $sram_masters} {
-            lappend files $file
-        }
-    }
-    define_scene shift_$corner -mode shift -liberty [lsort -unique $files]
-}
-set mode_scenes [dict create func $corners shift [lmap corner $corners { string cat shift_ $corner }]]
-set all_scenes  [concat {*}[dict values $mode_scenes]]
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+source eco/scenes.tcl
+set current_spef $a_build/6_final.spef
 foreach scene $all_scenes {
-    read_spef -corner $scene $a_build/6_final.spef
+    read_spef -corner $scene $current_spef
 }
 
 # ---------------------------------------------------------------- reports
@@ -114,19 +89,6 @@ proc read_slew_report {file count} {
     return $pins
 }
 
-proc hold_endpoints {scenes limit} {
-    set worst [dict create]
-    foreach path [find_timing_paths -path_delay min -scenes $scenes -group_path_count 1000000 \
-                      -endpoint_path_count 1 -slack_max $limit] {
-        set endpoint [get_full_name [get_property $path endpoint]]
-        set slack [get_property $path slack]
-        if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
-            dict set worst $endpoint $slack
-        }
-    }
-    return $worst
-}
-
 # Worst setup slack of the paths through a pin in the given scenes, or none.
 proc setup_slack {pin scenes} {
     set worst none
@@ -136,6 +98,69 @@ proc setup_slack {pin scenes} {
         if {$worst eq "none" || $slack < $worst} { set worst $slack }
     }
     return $worst
+}
+
+# Setup and hold of each corner in a session of its own (eco/hold_scan.tcl), on
+# the database as it stands and the parasitics last read. With both corners in
+# this session, the reference-pin latency of the port delays takes the slow
+# value at FF as well, which hid a port hold miss of 0.13 ps at sign-off in run
+# r13. Hold endpoints and the final hold check therefore come from these
+# sessions, as sign-off times one corner at a time. The slow corner's setup is
+# the same in both. Returns a dict of scenes {mode scene setup hold} and of
+# endpoints {pin slack}, the least slack over the scenes.
+proc corner_timing {tag} {
+    global build_dir reports corners hold_target current_spef
+    if {![info exists ::env(ECO_SESSION)]} { error "eco: ECO_SESSION names no command for the corner sessions" }
+    write_db $build_dir/eco_scan.odb
+    set scenes {}
+    set endpoints [dict create]
+    foreach corner $corners {
+        set file $reports/eco_corner_${tag}_$corner.txt
+        file delete $file
+        set ::env(SCAN_CORNER)      $corner
+        set ::env(SCAN_DB)          $build_dir/eco_scan.odb
+        set ::env(SCAN_SPEF)        $current_spef
+        set ::env(SCAN_OUT)         $file
+        set ::env(SCAN_HOLD_TARGET) $hold_target
+        if {[catch {exec {*}$::env(ECO_SESSION) eco/hold_scan.tcl > $reports/eco_corner_${tag}_$corner.log 2>@1} message]} {
+            error "eco: the $corner timing session failed ($message), see $reports/eco_corner_${tag}_$corner.log"
+        }
+        if {[catch {open $file} stream]} { error "eco: the $corner timing session wrote no $file" }
+        set number 0
+        set scene_lines 0
+        while {[gets $stream line] >= 0} {
+            incr number
+            if {[regexp {^scene (func|shift) (\S+) (-?[\d.]+) (-?[\d.]+)$} $line -> mode scene setup hold]} {
+                lappend scenes [list $mode $scene $setup $hold]
+                incr scene_lines
+            } elseif {[regexp {^hold (func|shift) (\S+) (\S+) (-?[\d.]+)$} $line -> mode scene pin slack]} {
+                if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+                    dict set endpoints $pin $slack
+                }
+            } else {
+                close $stream
+                error "eco: $file:$number: cannot read '$line'"
+            }
+        }
+        close $stream
+        if {$scene_lines != 2} { error "eco: $file gives $scene_lines scenes, not the 2 modes of $corner" }
+    }
+    file delete $build_dir/eco_scan.odb
+    return [dict create scenes $scenes endpoints $endpoints]
+}
+
+proc append_corner_table {file timing} {
+    global hold_target
+    set out [open $file a]
+    puts $out "\nEach corner in a session of its own (hold endpoints under $hold_target ps: [dict size [dict get $timing endpoints]])"
+    puts $out [format "%-6s %-9s %10s %10s" mode scene "setup ps" "hold ps"]
+    foreach scene [dict get $timing scenes] {
+        puts $out [format "%-6s %-9s %10.2f %10.2f" {*}$scene]
+    }
+    dict for {pin slack} [dict get $timing endpoints] {
+        puts $out [format "  %-70s %7.2f ps" $pin $slack]
+    }
+    close $out
 }
 
 proc report_stepping {file title} {
@@ -170,6 +195,8 @@ proc report_stepping {file title} {
 }
 
 report_stepping $reports/eco_before.rpt "A database under the B constraints, A parasitics"
+set timing [corner_timing before]
+append_corner_table $reports/eco_before.rpt $timing
 
 # ---------------------------------------------------------------- fill
 # The fill is taken out so that new cells find room, and each old filler is put
@@ -374,14 +401,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Each endpoint under the hold target in either mode is followed back from
     # its pin while exactly one input of the driving gate is under the target,
     # so that every pin of the chain carries all the short paths to it.
-    set endpoints [dict create]
-    dict for {mode scenes} $mode_scenes {
-        dict for {endpoint slack} [hold_endpoints $scenes $hold_target] {
-            if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
-                dict set endpoints $endpoint $slack
-            }
-        }
-    }
+    set endpoints [dict get $timing endpoints]
     set hold_changes 0
     if {[dict size $endpoints] > 0} {
         set chains $reports/eco_chains_$round.txt
@@ -523,10 +543,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     extract_parasitics -ext_model_file $extract_rules
     write_spef $build_dir/eco_round.spef
+    set current_spef $build_dir/eco_round.spef
     foreach scene $all_scenes {
-        read_spef -corner $scene $build_dir/eco_round.spef
+        read_spef -corner $scene $current_spef
     }
     report_stepping $reports/eco_round_$round.rpt "B database after round $round"
+    set timing [corner_timing round_$round]
+    append_corner_table $reports/eco_round_$round.rpt $timing
 }
 
 # ---------------------------------------------------------------- fill again
@@ -563,10 +586,13 @@ puts "eco: [llength $old_fillers] fillers taken out, $restored put back"
 # ---------------------------------------------------------------- B timing
 extract_parasitics -ext_model_file $extract_rules
 write_spef $build_dir/eco_final.spef
+set current_spef $build_dir/eco_final.spef
 foreach scene $all_scenes {
-    read_spef -corner $scene $build_dir/eco_final.spef
+    read_spef -corner $scene $current_spef
 }
 report_stepping $reports/eco_after.rpt "B database under the B constraints, B parasitics"
+set timing [corner_timing final]
+append_corner_table $reports/eco_after.rpt $timing
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 set changes [open $reports/eco_changes.txt w]
 foreach name $added_cells   { puts $changes "added $name [[[$block findInst $name] getMaster] getName]" }
@@ -582,6 +608,11 @@ foreach scene $all_scenes {
     set hold  [worst_slack -min -scene $scene]
     if {$setup < 0} { lappend faults [format "setup %.2f ps at %s" $setup $scene] }
     if {$hold < 0}  { lappend faults [format "hold %.2f ps at %s" $hold $scene] }
+}
+foreach scene [dict get $timing scenes] {
+    lassign $scene mode name setup hold
+    if {$setup < 0} { lappend faults [format "setup %.2f ps at %s in its own session" $setup $name] }
+    if {$hold < 0}  { lappend faults [format "hold %.2f ps at %s in its own session" $hold $name] }
 }
 set over [expr {[llength [slew_violations $b_max_slew]] / 2}]
 if {$over > 0} { lappend faults "$over pins over $b_max_slew ps transition" }

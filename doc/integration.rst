@@ -185,11 +185,16 @@ Group                                  r13 (mW)    r11 (mW)
 =====================================  ==========  ==========
 SRAM macros                            109.9       109.9
 Registers                              7.5         9.5
-Clock tree and clock gates             5.8       6.1
-Logic                                  5.3       4.9
+Clock tree and clock gates             5.8         6.1
+Logic                                  5.3         4.9
 Total                                  128.5       130.3
-Of the total, leakage                  2.5        2.5
+Of the total, leakage                  2.5         2.5
 =====================================  ==========  ==========
+
+The macro row comes from the internal power of the SRAMs' typical timing views
+at the workload's activity, and is over twice the 48 mW that the specification
+gives the macros for the IR drop check. That check takes the specification's
+figures; it was not run with the macro power of this table.
 
 The static IR drop of the same run is 1.28% (8.9 mV) of the supply, with VDD fed at
 its 25 M7 pin shapes and VSS at its 26.
@@ -298,7 +303,7 @@ Timing model libraries            ``jtb_SS`` and so on  ``jtb_b_SS`` and so on
 Placed cells                      92,349                93,912
 Cell area                         13,762.5 um2          13,874.9 um2
 Setup slack, SS                   +40.0 ps              +39.1 ps
-Hold slack, FF                    +6.3 ps (at 5 ps)    -0.1 ps (at 10 ps), missed
+Hold slack, FF                    +6.3 ps (at 5 ps)     -0.1 ps (at 10 ps), missed
 ================================  ====================  ====================
 
 B adds 1,442 buffers on nets over 100 ps and 121 hold cells, 1,563 instances

@@ -132,7 +132,8 @@ goes.
   to the record path as a patch record.
 * Rows drain in order through one output register. The oldest committed row
   drains when its document has ended, when the window holds more than
-  ``DRAIN_LEVEL`` rows, or early for waiting records (section 2.5). A drain reads all 8 banks at once, and the read side needs no crossbar.
+  ``DRAIN_LEVEL`` rows, or early for waiting records (section 2.5). A drain
+  reads all 8 banks at once, and the read side needs no crossbar.
 
 The window is not written once per slot. A write-once scheme leaves an open
 start out of its row commit and writes the completed entry later in the bank
@@ -375,8 +376,8 @@ SRAM input delay cells.
 Pins are placed by interface. The east edge carries 709 pins (tape and patch),
 spread over M4 and M6 along its whole length, with tape entries 0 to 3 facing
 the south tape banks, entries 4 to 7 facing the north ones and the patch record
-between them. At a core height of about 117 um this uses fewer than one track
-in five on either layer. The west edge carries the 291 index pins on M4 and M6,
+between them. Along the core height of 144.72 um this uses fewer than one
+track in five on either layer. The west edge carries the 291 index pins on M4 and M6,
 and the north edge the 138 descriptor pins on M5 and M7, between the stack
 banks and the tape banks. The register port, resets and scan pins lie on the
 south edge near the southwest corner, and ``clk`` takes the corner itself on
@@ -488,8 +489,15 @@ Consumer                        Power (mW)     Source
 ==============================  =============  ================================
 Patch queue, 2 x 4.0            8.0            specification limit
 Stack and tape banks, 16 x 2.5  40.0           specification limit
-Logic and clock tree            TBD            workload run at sign-off
+Logic and clock tree            18.6           workload run, A of run r13
 ==============================  =============  ================================
+
+The last row adds the registers (7.5 mW), clock tree and clock gates (5.8 mW)
+and logic (5.3 mW) of the power check on the final A layout of run r13, at TT
+over the workload run. The same check reads 109.9 mW for the macros, from the
+internal power of their typical timing views at the workload's activity. The IR
+drop check takes the macros at the specification's 48 mW above, not at that
+figure, and was not run with it.
 
 The macros alone draw 69 mA at the typical 0.7 V, and the 3% limit is 21 mV on
 each rail. Drops add down a hierarchy. When this block sits in a chip, the
@@ -517,13 +525,13 @@ Standard-cell area       at most 12,700 um2 from release  13,762.5 um2        14
                          7,500 um2)
 Core area                (cells, taps and macros) / 0.52  39,707 um2 at       39,707 um2 at
                          at RTL freeze                    51.6%               52.4%
-Setup at SS              met with 35 ps uncertainty and   +40.0 ps        +20.3 ps
+Setup at SS              met with 35 ps uncertainty and   +40.0 ps            +20.3 ps
                          5% derates
-Hold at SS and FF        met with 5 ps uncertainty        +6.3 ps at FF   +14.1 ps at FF
-SLVT cells               at most 32% of cells             1.1%            1.2%
-Hold buffers             under 10% of cell area, SRAM     2.50%         2.70%
+Hold at SS and FF        met with 5 ps uncertainty        +6.3 ps at FF       +14.1 ps at FF
+SLVT cells               at most 32% of cells             1.1%                1.2%
+Hold buffers             under 10% of cell area, SRAM     2.50%               2.70%
                          inputs included
-Power at the workload    at most 130.3 mW from release    128.5 mW        130.3 mW
+Power at the workload    at most 130.3 mW from release    128.5 mW            130.3 mW
                          1.1 (estimate, typical-only
                          SRAM views)
 =======================  ===============================  ==================  ==================

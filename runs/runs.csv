@@ -37,3 +37,5 @@ r12c,2026-12-23,1774d01,6_final,41.7,0.0,10.2,634,0,90011,13501.8,50.9
 r13,2026-12-23,c4ea9d4,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
 r13,2026-12-23,c4ea9d4,eco_final,31.1,0.0,8.0,,0,93912,13874.9,51.9
 b04,2026-12-23,4a291f2,eco_final,39.4,0.0,8.0,,0,93923,13875.6,
+r14,2026-12-23,4d2aaa4,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
+r14,2026-12-23,4d2aaa4,eco_final,39.4,0.0,8.0,,0,93923,13875.6,51.9

@@ -177,8 +177,8 @@ without cell delays.
 
 The power check of the sign-off command gives the figures below for the final
 A layout of run r13, at TT (its default corner) over the 4,082 ns of the
-workload run, beside those of release 1.0 (run r11). The B run of r13 gives
-128.6 mW.
+workload run, beside those of release 1.0 (run r11). Run r14 built the same A
+layout and read the same total. The B run of r14 gives 128.6 mW.
 
 =====================================  ==========  ==========
 Group                                  r13 (mW)    r11 (mW)
@@ -285,10 +285,8 @@ at that top. A missing or empty file fails it too.
 B is an ECO on the final A database for a hold uncertainty of 10 ps and a
 transition limit of 100 ps. It keeps the outline, the macros, the pins, the
 clock tree and the logic of A, and its netlist is proved equal to the netlist
-of A register by register. The differences that a top sees are listed below
-(run r13).
-
-The table gives the differences, from the sign-off runs of r13.
+of A register by register. The differences that a top sees are listed below,
+from the sign-off runs of the release run r14.
 
 ================================  ====================  ====================
 Item                              A                     B
@@ -300,14 +298,14 @@ constraints
 Constraint files                  ``jtb_func.sdc``,     ``jtb_b_func.sdc``,
                                   ``jtb_shift.sdc``     ``jtb_b_shift.sdc``
 Timing model libraries            ``jtb_SS`` and so on  ``jtb_b_SS`` and so on
-Placed cells                      92,349                93,912
-Cell area                         13,762.5 um2          13,874.9 um2
-Setup slack, SS                   +40.0 ps              +39.1 ps
-Hold slack, FF                    +6.3 ps (at 5 ps)     -0.1 ps (at 10 ps), missed
+Placed cells                      92,349                93,923
+Cell area                         13,762.5 um2          13,875.6 um2
+Setup slack, SS                   +40.0 ps              +40.6 ps
+Hold slack, FF                    +6.3 ps (at 5 ps)     +7.2 ps (at 10 ps)
 ================================  ====================  ====================
 
-B adds 1,442 buffers on nets over 100 ps and 121 hold cells, 1,563 instances
-or 1.66% of its placed cells, and moves or resizes no cell of A. The
+B adds 1,443 buffers on nets over 100 ps and 131 hold cells, 1,574 instances
+or 1.68% of its placed cells, and moves or resizes no cell of A. The
 clock tree, and so the insertion delays of section 2, the pins, the outline,
 the macros, the placement of A's cells and the port timing of section 3 are
 the same in both. A top that takes B in place of A needs the B views and
@@ -341,11 +339,7 @@ described.
 * A top with ideal clocks reads hold through the FF model at -38.6 ps for A
   and -43.5 ps for B, because the block's clock arrives about 190 ps after its
   pin at FF. The top's tree must allow for the insertion delays of section 2
-  (run r13, ``make check-views``).
-* B misses hold by 0.13 ps at FF in the shift mode, from the input
-  ``m_patch_tready`` to ``u_tape.u_record.stat_record`` (run r13). The ECO
-  read that port path inside its target because it times both corners in one
-  session. The fix is open.
+  (run r14, ``make check-views``).
 * The clock insertion at SS is 325.3 ps, 24.7 ps inside the cap of 350 ps,
   and the tree varies with the netlist (run r12c reached 356.8 ps).
 * The RTL needs a SystemVerilog frontend (section 10).

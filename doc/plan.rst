@@ -330,9 +330,9 @@ raised to 1.16, measured from the scan netlist to the routed layout, so that
 the final layout lands at 52% (run r07). The outline is fixed at RTL freeze at
 a core of 274.37 by 144.72 um and a die of 278.694 by 149.040 um. The final
 layout of release 1.0 (run r11b) filled 52.4% of the core. Release 1.1 keeps
-the outline and recovers cell area, so its final layout (run r13) fills 51.6%,
-and 46.4% after global placement, which no longer buffers. The own checks
-hold utilization to at most 54% from then on.
+the outline and recovers cell area, so its final layout (runs r13 and r14)
+fills 51.6%, and 46.4% after global placement, which no longer buffers. The own
+checks hold utilization to at most 54% from then on.
 
 5.2 Regions
 -------------------------------------------------------------------------------
@@ -451,14 +451,14 @@ for them from setup slack (section 10.2).
 
 The trunk, tree and SRAM clock buffers are SLVT cells, and the flops and logic
 stay LVT. With LVT clock buffers the latest pin was reached at 361.5 ps (run
-r07b). In the release run r13 the SLVT tree reaches its latest pin at 325.3 ps
-at SS with derates, with the earliest pin at 284.0 ps, a mean of 301.4 ps and a
-skew of 41.4 ps over all 16,325 flop and SRAM clock pins of ``clk`` (own clock
-check). The 987 SLVT buffers are 1.1% of the placed cells. The latest pins are
-the read clock of tape bank 7 and flops of the completion buffer of tape bank
-4. The tree varies with the netlist: the same flow on a netlist with 295
-fewer flops reached 356.8 ps (run r12c), so the margin of 24.7 ps to the cap
-is not a safe one.
+r07b). In the release runs r13 and r14 the SLVT tree reaches its latest pin at
+325.3 ps at SS with derates, with the earliest pin at 284.0 ps, a mean of 301.4
+ps and a skew of 41.4 ps over all 16,325 flop and SRAM clock pins of ``clk``
+(own clock check). The 987 SLVT buffers are 1.1% of the placed cells. The
+latest pins are the read clock of tape bank 7 and flops of the completion
+buffer of tape bank 4. The tree varies with the netlist: the same flow on a
+netlist with 295 fewer flops reached 356.8 ps (run r12c), so the margin of 24.7
+ps to the cap is not a safe one.
 
 7 Power grid and IR drop
 ===============================================================================
@@ -510,6 +510,8 @@ grid must keep its drop to those pins within what the chip leaves for it.
 
 The budgets are given below with the figures of the final A layout of release
 1.1, built by the release run r13, a clean ``make signoff`` of commit c4ea9d4,
+whose A layout the release run r14 (commit 4d2aaa4) built again from the same
+flow scripts with the same sign-off figures,
 and beside them those of release 1.0 (run r11b, commit 917692a). Setup, hold,
 areas and power come from the sign-off command's run on each layout, and the
 cell shares from the own target check.
@@ -781,7 +783,7 @@ tree, the macros and the pins stay as they are. At most 3% of the placed cells
 of B may be added, resized or moved. The sign-off goal takes the share as
 100 x (added + resized + moved) / ``placed_cells``, where the placed cells of
 the B sign-off report leave out taps, fillers and macros, so the limit is 2,817
-changes at the 93,912 placed cells of run r13. The B netlist must be proved
+changes at the 93,923 placed cells of run r14. The B netlist must be proved
 equivalent to the A netlist, setup must stay met, and B has a separate
 sign-off configuration with the same limits and a frozen table.
 
@@ -789,19 +791,24 @@ In release 1.0 (run r11b) A was repaired with 10 ps of hold margin, so the A
 database met B's hold uncertainty and the ECO only mended 851 pins over 100 ps.
 From release 1.1 A keeps only its own 4 ps margin (section 6), and the ECO
 adds the hold cells that B needs, each paid from setup slack by the budget of
-section 10.2. In the release run r13 the A database, timed with the B
-constraints and the A parasitics, showed a worst hold slack of +3.8 ps at FF and 1,157 pins over 100 ps on 778 nets (ECO report before
-repair). The ECO added 1,442 buffers on nets over 100 ps and 121 hold cells
-(1,563 instances) and moved or resized no cell of A. The B sign-off read
-+39.1 ps of setup at SS and missed hold by 0.13 ps at one endpoint of the
-shift mode at FF, a path from the input ``m_patch_tready``. The ECO times SS
-and FF in one session, where the latency of the reference pin of that port's
-budget took the SS value at FF, so it read the path well inside its 8 ps
-target. Timing the hold of port paths with one corner loaded is open.
+section 10.2. In the release run r14 the A database, timed with the B
+constraints and the A parasitics one corner a session, showed a worst hold
+slack of -2.35 ps at FF and 1,157 pins over 100 ps on 778 nets (ECO report
+before repair). The ECO added 1,443 buffers on nets over 100 ps and 131 hold
+cells (1,574 instances) and moved or resized no cell of A. The B sign-off read
++40.6 ps of setup at SS and +7.2 ps of hold at FF. In release 1.1 as first
+run (r13) the ECO timed SS and FF in one session, where the latency of the
+reference pin of a port's budget took the SS value at FF. It read a port path
+from ``m_patch_tready`` well inside its 8 ps target, and sign-off found it at
+-0.13 ps (run record *b04: stepping B hold timed one corner at a time*).
 
 The ECO works in plain steps. Each round finds the pins over the transition
 target and the hold endpoints under the hold target in both modes, each mode
-timed with its own B constraints at SS and FF. The cells of A stay locked
+timed with its own B constraints. The hold endpoints and the final check come
+from a session of their own for each corner, as sign-off times them; the
+chains back from an endpoint and the setup budget come from the session that
+holds SS and FF together, whose setup at SS reads up to 8 ps low and so errs
+on the safe side. The cells of A stay locked
 while new and resized cells are legalized, so no cell of A moves, and the
 frozen table of the B configuration holds the placement of A too. A slew
 report that cannot be read whole stops the ECO, and so does a B database that
@@ -851,10 +858,10 @@ Nets with a transition between 100 and 140 ps in A must be mended. Such a net
 is first split by a buffer near its far loads, and only then is its driver
 upsized, because an upsized driver loads its fan-in further.
 
-Most of the changes sit at SRAM inputs. In run r13, 1,325 of the 1,563 changed
+Most of the changes sit at SRAM inputs. In run r14, 1,326 of the 1,574 changed
 instances lie in the pin channels of the macros, where a buffer stands after
-the HB delay cell of an SRAM input. The ECO added 1,442 buffers for transition
-and 121 hold cells, and resized and moved no cell of A, because a cell of A is
+the HB delay cell of an SRAM input. The ECO added 1,443 buffers for transition
+and 131 hold cells, and resized and moved no cell of A, because a cell of A is
 upsized only where the larger cell fits on its own filler sites (ECO change
 list and region report). Release 1.0 (run r11b) changed 1,338 instances, 1,263
 of them buffers before SRAM inputs.
@@ -866,7 +873,7 @@ The changes are counted by the floorplan regions of section 5.2, with the pin
 channel of each macro as a region of its own. A pin channel is the strip of
 10 um beside the pin edge of a macro, over the height of the macro. The router
 gap is taken over the full core height. The table gives the counts of the ECO
-of the release run r13 on the A database of that run, fillers aside, as
+of the release run r14 on the A database of that run, fillers aside, as
 ``eco/count_changes.py`` writes them with ``--rst``. The share and the limit are
 taken against the base of the sign-off goal, the placed cells of B.
 
@@ -875,21 +882,22 @@ Region                            Added      Resized    Moved      Changed
 ================================  =========  =========  =========  =========
 West strip                        15         0          0          15
 Southwest corner                  16         0          0          16
-West half, middle band            33         0          0          33
-West half, north and south        24         0          0          24
+West half, middle band            35         0          0          35
+West half, north and south        26         0          0          26
 West half, stack bank channels    545        0          0          545
-Middle, router gap                77         0          0          77
-East half, middle band            59         0          0          59
+Middle, router gap                79         0          0          79
+East half, middle band            63         0          0          63
 East half, north and south        10         0          0          10
-East half, tape bank channels     648        0          0          648
+East half, tape bank channels     649        0          0          649
 East end, north and south         1          0          0          1
 East end, patch-queue channels    132        0          0          132
 East strip                        3          0          0          3
-Total                             1,563      0          0          1,563
-Share of 93,912 placed cells                                       1.66%
+Total                             1,574      0          0          1,574
+Share of 93,923 placed cells                                       1.68%
 Limit, 3%                                                          2,817
 ================================  =========  =========  =========  =========
 
-In run r13 the sign-off goal ``instance_change_pct`` read 1.66% in the B
-report. Release 1.0 (run r11b) read 1.35%, 100 x 1,340 / 99,369, with two
-inverters that were resized and moved counted twice.
+In run r14 the sign-off goal ``instance_change_pct`` read 1.68% in the B
+report. Run r13 had read 1.66% (1,563 of 93,912). Release 1.0 (run r11b) read
+1.35%, 100 x 1,340 / 99,369, with two inverters that were resized and moved
+counted twice.

@@ -14,8 +14,9 @@ A database, stepping B.
 ## Targets and results
 
 The table gives each target of the specification against the final layouts of
-release 1.1, run r13: `make signoff` from a clean checkout of commit c4ea9d4
-with an empty build folder. Figures marked "own" come from the project's own
+release 1.1, run r14: `make signoff` from a clean checkout of commit 4d2aaa4
+with an empty build folder. Its A layout is that of run r13 (commit c4ea9d4),
+built again from the same flow scripts. Figures marked "own" come from the project's own
 checks (`make check-targets check-scan check-xprop`), the others from the
 sign-off command's whole run of `signoff/jtb.toml` (A) and `signoff/jtb_b.toml`
 (B). The last rows give the cell area and the placed cells of release 1.0
@@ -24,14 +25,14 @@ sign-off command's whole run of `signoff/jtb.toml` (A) and `signoff/jtb_b.toml`
 | Target | Limit | A | B |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C | met | met |
-| Setup slack, 35 ps uncertainty, 5% OCV | >= 0 at SS, TT and FF | +40.0 ps (SS) | +39.1 ps (SS) |
-| Hold slack, 5% OCV | >= 0 at SS, TT and FF, with 5 ps (A) or 10 ps (B) | +6.3 ps (FF) | -0.1 ps (FF, shift mode): missed |
+| Setup slack, 35 ps uncertainty, 5% OCV | >= 0 at SS, TT and FF | +40.0 ps (SS) | +40.6 ps (SS) |
+| Hold slack, 5% OCV | >= 0 at SS, TT and FF, with 5 ps (A) or 10 ps (B) | +6.3 ps (FF) | +7.2 ps (FF) |
 | Max transition | 140 ps (A), 100 ps (B) | 0 pins over | 0 pins over |
 | Index input / tape and patch output / descriptor output / register port | 470 / 650 / 530 / 5,000 ps | met | met |
-| Clock insertion at SS, own | <= 350 ps | 325.3 ps | 325.3 ps (tree of A) |
-| Clock skew at SS, own | <= 80 ps | 41.4 ps | 41.4 ps |
+| Clock insertion at SS, own | <= 350 ps | 325.3 ps | 325.6 ps (tree of A) |
+| Clock skew at SS, own | <= 80 ps | 41.4 ps | 41.6 ps |
 | SLVT share, own | <= 32% of cells | 1.1% | 1.1% |
-| Hold buffers, own | < 10% of cell area | 2.50% | 2.52% |
+| Hold buffers, own | < 10% of cell area | 2.50% | 2.53% |
 | Static IR drop, each rail fed at its M7 block pins | < 3% per rail | 1.28% (8.9 mV) | 1.28% (9.0 mV) |
 | Power over the workload (estimate) | at most 130.3 mW, the figure of release 1.0 | 128.5 mW | 128.6 mW |
 | Utilization, own | 52% at RTL freeze, which sized the frozen outline | 51.6% | 51.9% |
@@ -40,10 +41,10 @@ sign-off command's whole run of `signoff/jtb.toml` (A) and `signoff/jtb_b.toml`
 | No control output unknown after reset, own | 0 | pass | pass |
 | Sustained throughput (bench workload) | >= 8.0 indexes a cycle | 8.0 | 8.0 |
 | Patch latency (bench workload) | <= 10 cycles | 7 | 7 |
-| B instance changes (added, resized and moved) | <= 3% of placed cells | | 1.66% of 93,912 (1,563 changes) |
+| B instance changes (added, resized and moved) | <= 3% of placed cells | | 1.68% of 93,923 (1,574 changes) |
 | B netlist against A | proved equivalent, with ports, pins, outline, clock tree, logic and placement frozen | | EQUIVALENT, frozen check passed |
-| Standard-cell area | at most 12,700 um2 from release 1.1 | 13,762.5 um2 (1.0: 14,071.2) | 13,874.9 um2 (1.0: 14,168.5) |
-| Cells as placed | first estimate 50,000; planned size corrected to the measured design | 92,349 (1.0: 98,036) | 93,912 (1.0: 99,369) |
+| Standard-cell area | at most 12,700 um2 from release 1.1 | 13,762.5 um2 (1.0: 14,071.2) | 13,875.6 um2 (1.0: 14,168.5) |
+| Cells as placed | first estimate 50,000; planned size corrected to the measured design | 92,349 (1.0: 98,036) | 93,923 (1.0: 99,369) |
 | Macros | 18 | 18 | 18 |
 
 The die is 278.694 by 149.040 um (core 274.37 by 144.72 um), fixed at RTL
@@ -52,13 +53,18 @@ workload, an estimate, because the SRAM views are typical only.
 
 ## Status
 
-Release 1.1 is not signed off. The cell area goal of 12,700 um2 is missed on
-both steppings and stands in `signoff/pending`, and B misses hold at one
-endpoint by 0.13 ps. The B sign-off and the own checks of B ran as the same
-make targets on the same checkout and databases, outside the `make signoff`
-run, to land in time (run record *r13: release run of release 1.1*, section
-1). In run r13 the sign-off command
-ended SIGNOFF OPEN (26 checks passed, only the cell area goal open) on A and SIGNOFF FAIL (26 checks passed, the cell area goal open, and `slack` failed on one hold endpoint of the shift mode at FF by 0.13 ps) on B. The project's own checks passed on both: all 16 targets, the scan shift through the 16 chains, the reset-state simulation and the read-back of both sets of views.
+Release 1.1 is not signed off: the cell area goal of 12,700 um2 is missed on
+both steppings and stands in `signoff/pending`. In run r14 the sign-off
+command ended SIGNOFF OPEN on A (27 checks passed, only the cell area goal
+open) and SIGNOFF OPEN (28 checks passed, only the cell area goal open) on B. The project's own checks passed on both: all 16
+targets, the scan shift through the 16 chains, the reset-state simulation and
+the read-back of both sets of views.
+
+The B hold miss of run r13, 0.13 ps at one port path of the shift mode at FF,
+is mended. The ECO had timed SS and FF in one session, where the reference
+latency of the port delays takes the slow value at FF as well; it now times
+each corner in a session of its own, as sign-off does, and B holds +7.2 ps at
+FF (run record *b04: stepping B hold timed one corner at a time*).
 
 The area of A came down by 2.2%, from 14,071.2 to 13,762.5 um2, with clock
 gates inferred for wide enables, buffering left to the placement stage, the
@@ -83,12 +89,6 @@ target check (*r11: closure run of both steppings*, section 5).
 
 Known weaknesses:
 
-- B misses hold by 0.13 ps at one endpoint of the shift mode at FF, from the
-  input `m_patch_tready` to `u_tape.u_record.stat_record`. The ECO times both
-  corners in one session, where the latency of the reference pin of the port
-  budget took the slow corner's value at FF, so it read that path well inside
-  its 8 ps target. The fix, timing the hold of port paths with one corner
-  loaded, is open, and the row stands in `signoff/pending`.
 - The cell area goal of release 1.1 is missed by about 1,060 um2 (A).
 - The placed cell count is 92,349 against the first estimate of 50,000, with
   `STACK_WINDOW` already at 16, the smallest that the design admits
@@ -101,10 +101,16 @@ Known weaknesses:
 - In B the ECO gives each failing hold endpoint a delay cell of its own, so
   the 3% change limit leaves room for about 1,300 hold cells
   (run record *b03: the rewritten B ECO*).
+- The B ECO takes only its hold endpoints and its final check from the
+  sessions of one corner. The chains back from an endpoint and the setup
+  budget come from its session with both corners, whose setup at SS read 8 ps
+  low on the A database, on the safe side. The guard of `eco/hold_scan.tcl`
+  against a scene with no timed path has not been seen to fail (run record
+  *b04: stepping B hold timed one corner at a time*, section 5).
 - Short documents run below 8 indexes a cycle, because each costs one partial
   beat and a last transfer on both descriptor links. The requirement covers
   sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).
-- Two mutants of the sign-off draw survive in run r13, `cfg_load` in the copy of the drain level and `t_read` in a buffer's issue term. No port shows them, and `make proofs` proves them (run record *m01: surviving mutants of the sign-off draw*, section 3.4). The mutant check of A caught 96.7% of all mutants against a bar of 85%, and 90.0% of the control mutants by the design's own bench alone against a bar of 70%, which is the figure that binds at a release. With the extra bench the control figure reads 95.0%.
+- Two mutants of the sign-off draw survive in runs r13 and r14, `cfg_load` in the copy of the drain level and `t_read` in a buffer's issue term. No port shows them, and `make proofs` proves them (run record *m01: surviving mutants of the sign-off draw*, section 3.4). The mutant check of A caught 96.7% of all mutants against a bar of 85%, and 90.0% of the control mutants by the design's own bench alone against a bar of 70%, which is the figure that binds at a release. With the extra bench the control figure reads 95.0%.
 - The protocol model of the messages fails as the specification first stood
   (a deadlock that the forced drain now removes in the RTL). `make model`
   keeps that run as a listed failure (*Tape Window Protocol Models*, section
@@ -125,15 +131,15 @@ Known weaknesses:
 
 ## Release 1.1
 
-Release 1.1 is the state of main that records run r13, whose layouts are
-built from commit c4ea9d4. `signoff run --release` was started once on each
-stepping, on the databases of run r13. The release bars allow no open item, so
+Release 1.1 is the state of main that records run r14, whose layouts are
+built from commit 4d2aaa4. `signoff run --release` was run once on each
+stepping, on the databases of run r14. The release bars allow no open item, so
 neither can pass while the cell area goal is open.
 
 | Configuration | Verdict |
 |---|---|
-| `signoff/jtb.toml` (A) | SIGNOFF FAIL jtb: 27 passed; failed: goals (cell area) |
-| `signoff/jtb_b.toml` (B) | started on the r13 databases at 19:07, no verdict before landing |
+| `signoff/jtb.toml` (A) | SIGNOFF FAIL jtb: 28 passed; failed: goals (cell area) |
+| `signoff/jtb_b.toml` (B) | SIGNOFF FAIL jtb_b: 29 passed; failed: goals (cell area) |
 
 The hand-off views of each stepping are built and never committed:
 
@@ -143,7 +149,7 @@ The hand-off views of each stepping are built and never committed:
 | B: the same, from the ECO database | `make views-b` | `build/eco/views` |
 | Read-back of a set at a top | `make check-views VIEWS_DIR=... VIEW_NAME=...` | |
 
-`make signoff` builds and reads back both sets. In run r13 both sets read back with PASS. The open items of the
+`make signoff` builds and reads back both sets. In run r14 both sets read back with PASS. The open items of the
 release are the weaknesses listed under Status, and section 11 of the
 *Honesty-JTB Integration Notes* gives them for chip integration.
 
@@ -166,9 +172,9 @@ stepping, on the databases of run r11:
 ## B changes by region
 
 The ECO of stepping B changed the instances below, counted by
-`eco/count_changes.py` on the A database of the release run r13 (`make eco`).
-It added 1,442 buffers on nets whose transition exceeded 100 ps and 121 hold
-cells (114 HB1 delay cells and 7 buffers) for the 10 ps hold uncertainty, and
+`eco/count_changes.py` on the A database of the release run r14 (`make eco`).
+It added 1,443 buffers on nets whose transition exceeded 100 ps and 131 hold
+cells (122 HB1 delay cells and 9 buffers) for the 10 ps hold uncertainty, and
 it moved and resized no cell of A. Most of the buffers sit in the pin channels
 of the SRAM macros, each before an SRAM input. The share and the limit are
 given against the base of the sign-off goal, the placed cells of B
@@ -178,21 +184,21 @@ given against the base of the sign-off goal, the placed cells of B
 |---|---|---|---|---|
 | West strip | 15 | 0 | 0 | 15 |
 | Southwest corner | 16 | 0 | 0 | 16 |
-| West half, middle band | 33 | 0 | 0 | 33 |
-| West half, north and south | 24 | 0 | 0 | 24 |
+| West half, middle band | 35 | 0 | 0 | 35 |
+| West half, north and south | 26 | 0 | 0 | 26 |
 | West half, stack bank channels | 545 | 0 | 0 | 545 |
-| Middle, router gap | 77 | 0 | 0 | 77 |
-| East half, middle band | 59 | 0 | 0 | 59 |
+| Middle, router gap | 79 | 0 | 0 | 79 |
+| East half, middle band | 63 | 0 | 0 | 63 |
 | East half, north and south | 10 | 0 | 0 | 10 |
-| East half, tape bank channels | 648 | 0 | 0 | 648 |
+| East half, tape bank channels | 649 | 0 | 0 | 649 |
 | East end, north and south | 1 | 0 | 0 | 1 |
 | East end, patch-queue channels | 132 | 0 | 0 | 132 |
 | East strip | 3 | 0 | 0 | 3 |
-| Total | 1,563 | 0 | 0 | 1,563 |
-| Share of 93,912 placed cells of B | | | | 1.66% |
+| Total | 1,574 | 0 | 0 | 1,574 |
+| Share of 93,923 placed cells of B | | | | 1.68% |
 | Limit, 3% | | | | 2,817 |
 
-In run r13 the sign-off goal `instance_change_pct` read 1.66%.
+In run r14 the sign-off goal `instance_change_pct` read 1.68% (run r13: 1.66%).
 
 ## Building and testing
 

@@ -16,11 +16,11 @@ A database, stepping B.
 The table gives each target of the specification against the final layouts of
 release 1.1, run r14: `make signoff` from a clean checkout of commit 4d2aaa4
 with an empty build folder. Its A layout is that of run r13 (commit c4ea9d4),
-built again from the same flow scripts. Figures marked "own" come from the project's own
-checks (`make check-targets check-scan check-xprop`), the others from the
-sign-off command's whole run of `signoff/jtb.toml` (A) and `signoff/jtb_b.toml`
-(B). The last rows give the cell area and the placed cells of release 1.0
-(run r11b) beside those of release 1.1.
+built again from the same flow scripts. Figures marked "own" come from the
+project's own checks (`make check-targets check-scan check-xprop`), the others
+from the sign-off command's whole run of `signoff/jtb.toml` (A) and
+`signoff/jtb_b.toml` (B). The last rows give the cell area and the placed cells
+of release 1.0 (run r11b) beside those of release 1.1.
 
 | Target | Limit | A | B |
 |---|---|---|---|

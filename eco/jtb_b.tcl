@@ -512,26 +512,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -end_incremental
     set route_drc $reports/eco_route_drc_$round.rpt
     detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 0
+    set violations [count_markers $route_drc [router_markers DRC]]
 
     # The router can leave violations where new nets reach the SRAM pins. The
     # signal nets named at the markers lose their wires and are routed again,
     # which cleared all 238 markers of the first round of run b03b.
-    for {set retry 1} {$retry <= 2 && [count_markers $route_drc] > 0} {incr retry} {
+    for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
         set marked [dict create]
-        set stream [open $route_drc]
-        while {[gets $stream line] >= 0} {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                set net [$block findNet [string map {\\ ""} $name]]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-                    dict set marked [$net getName] $net
-                }
+        foreach name [marker_nets [read_markers $route_drc]] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                dict set marked [$net getName] $net
             }
         }
-        close $stream
         if {[dict size $marked] == 0} {
-            error "eco: $route_drc holds [count_markers $route_drc] markers but names no signal net"
+            error "eco: $route_drc holds $violations markers but names no signal net"
         }
-        puts "eco: round $round, [count_markers $route_drc] routing violations, [dict size $marked] nets routed again"
+        puts "eco: round $round, $violations routing violations, [dict size $marked] nets routed again"
         global_route -start_incremental
         dict for {name net} $marked {
             set wire [$net getWire]
@@ -539,6 +537,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
         global_route -end_incremental
         detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 0
+        set violations [count_markers $route_drc [router_markers DRC]]
     }
 
     extract_parasitics -ext_model_file $extract_rules
@@ -617,8 +616,9 @@ foreach scene [dict get $timing scenes] {
 set over [expr {[llength [slew_violations $b_max_slew]] / 2}]
 if {$over > 0} { lappend faults "$over pins over $b_max_slew ps transition" }
 if {$antennas > 0} { lappend faults "$antennas nets over the antenna rules" }
-if {[info exists route_drc] && [count_markers $route_drc] > 0} {
-    lappend faults "[count_markers $route_drc] routing violations in [file tail $route_drc]"
+if {[info exists route_drc]} {
+    set violations [count_markers $route_drc [router_markers DRC]]
+    if {$violations > 0} { lappend faults "$violations routing violations in [file tail $route_drc]" }
 }
 if {[llength $faults] > 0} {
     write_db $build_dir/eco_failed.odb

@@ -35,13 +35,90 @@ proc write_metrics {stage {extra {}}} {
     close $file
 }
 
-# Markers in a congestion or DRC report of the router, one per violation.
-proc count_markers {file} {
-    set count 0
-    set stream [open $file]
+# ---------------------------------------------------------------- router markers
+# Reads a congestion or DRC report of the router into one entry per marker,
+# {type sources comment {x0 y0 x1 y1} layer} with the box in um. A line of any
+# other form, or a report that ends inside a marker, stops the run, so that a
+# report in another format cannot pass as one without markers.
+proc read_markers {file} {
+    if {[catch {open $file} stream]} { error "markers: cannot read $file: $stream" }
+    set number {[-+]?\d+(?:\.\d+)?}
+    set corner "\\(\\s*($number),\\s*($number)\\s*\\)"
+    set box_line "^\\s+bbox = $corner\\s*-\\s*$corner on Layer (\\S+)\$"
+    set markers {}
+    set expect type
+    set line_number 0
     while {[gets $stream line] >= 0} {
-        if {[string match "violation type:*" $line]} { incr count }
+        incr line_number
+        set fault ""
+        switch -- $expect {
+            type {
+                if {[string trim $line] eq ""} continue
+                if {[regexp {^violation type: (\S.*)$} $line -> type]} {
+                    set sources {}
+                    set comment ""
+                    set marker_line $line_number
+                    set expect sources
+                } else {
+                    set fault "a violation type"
+                }
+            }
+            sources {
+                if {[regexp {^\s+srcs:(.*)$} $line -> list]} {
+                    set sources [regexp -all -inline {\S+} $list]
+                    foreach source $sources {
+                        if {![regexp {^(net|inst|iterm|bterm|obstruction):} $source]} {
+                            set fault "sources of the known kinds"
+                        }
+                    }
+                    set expect comment
+                } else {
+                    set fault "the sources"
+                }
+            }
+            comment - box {
+                if {$expect eq "comment" && [regexp {^\s+(?:comment|congestion information): (.*)$} $line -> comment]} {
+                    set expect box
+                } elseif {[regexp $box_line $line -> x0 y0 x1 y1 layer]} {
+                    lappend markers [list $type $sources $comment [list $x0 $y0 $x1 $y1] $layer]
+                    set expect type
+                } else {
+                    set fault "a box and layer"
+                }
+            }
+        }
+        if {$fault ne ""} {
+            close $stream
+            error "markers: $file:$line_number: expected $fault, read '$line'"
+        }
     }
     close $stream
+    if {$expect ne "type"} { error "markers: $file ends inside the marker of line $marker_line" }
+    return $markers
+}
+
+# Names of the nets among the sources of the markers, each once.
+proc marker_nets {markers} {
+    set nets [dict create]
+    foreach marker $markers {
+        foreach source [lindex $marker 1] {
+            if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Markers that the router keeps in the database under a category: DRC after
+# detailed routing, Global route after global routing with overflow.
+proc router_markers {category} {
+    set found [[ord::get_db_block] findMarkerCategory $category]
+    if {$found eq "NULL"} { error "markers: the database holds no $category markers" }
+    return [$found getMarkerCount]
+}
+
+# Markers of a router report, held against the router's own total.
+proc count_markers {file total} {
+    set count [llength [read_markers $file]]
+    if {$count != $total} { error "markers: $file holds $count markers, the router counts $total" }
     return $count
 }

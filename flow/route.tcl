@@ -20,9 +20,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set reports $build_dir/reports
 
 # ---------------------------------------------------------------- global route
+# A route without overflow writes no congestion report and stores no markers,
+# and a later one keeps the earlier markers. Both are cleared first, so that a
+# missing report and a missing category together read as no overflow.
+file delete $reports/5_congestion.rpt
+set congestion [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$congestion ne "NULL"} { odb::dbMarkerCategory_destroy $congestion }
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt
-set overflow [count_markers $reports/5_congestion.rpt]
+if {[file exists $reports/5_congestion.rpt]} {
+    set overflow [count_markers $reports/5_congestion.rpt [router_markers "Global route"]]
+} elseif {[[ord::get_db_block] findMarkerCategory "Global route"] eq "NULL"} {
+    set overflow 0
+} else {
+    error "route: the router holds congestion markers but wrote no report"
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup
@@ -58,6 +70,6 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 if {$antennas > 0} { error "route: $antennas nets break the antenna rules" }
 
-write_metrics 5_route [dict create overflow $overflow drc [count_markers $reports/5_route_drc.rpt]]
+write_metrics 5_route [dict create overflow $overflow drc [count_markers $reports/5_route_drc.rpt [router_markers DRC]]]
 write_db  $build_dir/5_route.odb
 write_def $build_dir/5_route.def

@@ -12,7 +12,7 @@ PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
 
 include tools/checks.mk
 
-.PHONY: check-targets check-scan check-xprop check-views
+.PHONY: check-targets check-scan check-xprop check-views check-markers
 
 # ---------------------------------------------------------------- layout targets
 # Hold uncertainty and transition limit of the stepping (the specification's
@@ -77,3 +77,10 @@ check-views:
 	    taskset -c $(CHECK_CPUS) openroad -no_splash -exit scripts/check_views.tcl > $(VIEWS_CHECK)/views.log 2>&1 || failed=1; \
 	grep -E '^(FAULT|Error|jtb|top|block)' $(VIEWS_CHECK)/views.log; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------- router markers
+# The marker reader of the flow and the ECO, on copies of real router reports.
+# Every damaged copy must stop it.
+check-markers:
+	@mkdir -p $(CHECK_DIR)/markers
+	taskset -c $(CHECK_CPUS) tclsh tests/markers/check_markers.tcl $(CHECK_DIR)/markers

@@ -207,9 +207,10 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the function checks of the sign-off command (lock, design, bench,
-coverage, mutants), the flow through global placement with the floorplan and
-early constraint checks, the equivalence proof of that netlist against the RTL,
-and the two formal proofs. Other targets:
+coverage, mutants), the reader of the router's marker reports on good and
+damaged copies, the flow through global placement with the floorplan and early
+constraint checks, the equivalence proof of that netlist against the RTL, and
+the two formal proofs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -220,6 +221,7 @@ and the two formal proofs. Other targets:
 | `make check-views` | reads a set of views back at a top (`VIEWS_DIR`, `VIEW_NAME`) |
 | `make signoff` | rebuilds both steppings from a clean checkout with their views, and runs the sign-off command and the project's own checks on each; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make check-targets check-scan check-xprop` | the project's own checks of the targets that the sign-off command does not measure |
+| `make check-markers` | the reader of the router's marker reports on copies of real congestion and DRC reports, which must stop on each damaged copy |
 | `make equiv` / `make equiv-freeze` | the placed netlist against the RTL, and against the RTL of the freeze commit |
 | `make sim` / `make sim-verilator` | the testbench runs in the four-state simulator or in Verilator |
 | `make proofs` | SymbiYosys proofs of two mutants that no port can show, each also run on a broken copy that must fail (needs sby) |

@@ -804,11 +804,10 @@ from ``m_patch_tready`` well inside its 8 ps target, and sign-off found it at
 
 The ECO works in plain steps. Each round finds the pins over the transition
 target and the hold endpoints under the hold target in both modes, each mode
-timed with its own B constraints. The hold endpoints and the final check come
-from a session of their own for each corner, as sign-off times them; the
-chains back from an endpoint and the setup budget come from the session that
-holds SS and FF together, whose setup at SS reads up to 8 ps low and so errs
-on the safe side. The cells of A stay locked
+timed with its own B constraints. Each corner is timed in a session of its own,
+as sign-off times it. The hold endpoints and the final check come from both
+corner sessions, the chains back from an endpoint from the FF session and the
+setup slack of the chain pins from the SS session. The cells of A stay locked
 while new and resized cells are legalized, so no cell of A moves, and the
 frozen table of the B configuration holds the placement of A too. A slew
 report that cannot be read whole stops the ECO, and so does a B database that

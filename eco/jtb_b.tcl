@@ -3,6 +3,8 @@
 # ============================================================================
 
 set corners {SS FF}
+set setup_corner SS
+set hold_corner  FF
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/metrics.tcl
@@ -25,10 +27,8 @@ set split_buffer      BUFx2_ASAP7_75t_L
 set split_length      8.0
 set delay_cells       [concat $hold_cells BUFx2_ASAP7_75t_L]
 set macro_delay_cells {BUFx2_ASAP7_75t_L}
-set chain_depth       6
 set eco_rounds        5
 set legal_distance    20
-set loop_units        {u_depth.* u_bracket.*}
 set extract_rules     $platform_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------- A database
@@ -89,43 +89,46 @@ proc read_slew_report {file count} {
     return $pins
 }
 
-# Worst setup slack of the paths through a pin in the given scenes, or none.
-proc setup_slack {pin scenes} {
-    set worst none
-    foreach path [find_timing_paths -through [get_pins $pin] -path_delay max -scenes $scenes \
-                      -group_path_count 1 -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "none" || $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
-
-# Setup and hold of each corner in a session of its own (eco/hold_scan.tcl), on
-# the database as it stands and the parasitics last read. With both corners in
+# One corner in a session of its own (eco/hold_scan.tcl), on the database last
+# written to eco_scan.odb and the parasitics last read. With both corners in
 # this session, the reference-pin latency of the port delays takes the slow
 # value at FF as well, which hid a port hold miss of 0.13 ps at sign-off in run
-# r13. Hold endpoints and the final hold check therefore come from these
-# sessions, as sign-off times one corner at a time. The slow corner's setup is
-# the same in both. Returns a dict of scenes {mode scene setup hold} and of
-# endpoints {pin slack}, the least slack over the scenes.
-proc corner_timing {tag} {
-    global build_dir reports corners hold_target current_spef
+# r13. Hold endpoints, their chains, the setup slack of the chain pins and the
+# final check therefore come from these sessions, as sign-off times one corner
+# at a time. Returns the file that the session wrote.
+proc corner_session {corner task tag {pins {}}} {
+    global build_dir reports hold_target current_spef
     if {![info exists ::env(ECO_SESSION)]} { error "eco: ECO_SESSION names no command for the corner sessions" }
+    set file $reports/eco_${task}_${tag}_$corner.txt
+    file delete $file
+    set list [open $file.pins w]
+    foreach pin $pins { puts $list $pin }
+    close $list
+    set ::env(SCAN_TASK)        $task
+    set ::env(SCAN_CORNER)      $corner
+    set ::env(SCAN_DB)          $build_dir/eco_scan.odb
+    set ::env(SCAN_SPEF)        $current_spef
+    set ::env(SCAN_OUT)         $file
+    set ::env(SCAN_PINS)        $file.pins
+    set ::env(SCAN_HOLD_TARGET) $hold_target
+    if {[catch {exec {*}$::env(ECO_SESSION) eco/hold_scan.tcl > $reports/eco_${task}_${tag}_$corner.log 2>@1} message]} {
+        error "eco: the $corner $task session failed ($message), see $reports/eco_${task}_${tag}_$corner.log"
+    }
+    if {![file exists $file]} { error "eco: the $corner $task session wrote no $file" }
+    return $file
+}
+
+# Setup and hold of each corner on the database as it stands. Returns a dict of
+# scenes {mode scene setup hold} and of endpoints {pin slack}, the least slack
+# over the scenes.
+proc corner_timing {tag} {
+    global build_dir corners
     write_db $build_dir/eco_scan.odb
     set scenes {}
     set endpoints [dict create]
     foreach corner $corners {
-        set file $reports/eco_corner_${tag}_$corner.txt
-        file delete $file
-        set ::env(SCAN_CORNER)      $corner
-        set ::env(SCAN_DB)          $build_dir/eco_scan.odb
-        set ::env(SCAN_SPEF)        $current_spef
-        set ::env(SCAN_OUT)         $file
-        set ::env(SCAN_HOLD_TARGET) $hold_target
-        if {[catch {exec {*}$::env(ECO_SESSION) eco/hold_scan.tcl > $reports/eco_corner_${tag}_$corner.log 2>@1} message]} {
-            error "eco: the $corner timing session failed ($message), see $reports/eco_corner_${tag}_$corner.log"
-        }
-        if {[catch {open $file} stream]} { error "eco: the $corner timing session wrote no $file" }
+        set file [corner_session $corner timing $tag]
+        set stream [open $file]
         set number 0
         set scene_lines 0
         while {[gets $stream line] >= 0} {
@@ -398,62 +401,40 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "eco: round $round, transition repair split $split nets and upsized $upsized drivers"
 
     # hold chains
-    # Each endpoint under the hold target in either mode is followed back from
-    # its pin while exactly one input of the driving gate is under the target,
-    # so that every pin of the chain carries all the short paths to it.
-    set endpoints [dict get $timing endpoints]
+    # The chains are traced at the hold corner and their pins timed for setup at
+    # the setup corner, each in a session of its own, on the database with the
+    # transition buffers of this round.
+    set endpoints {}
+    dict for {endpoint slack} [dict get $timing endpoints] {
+        if {[string first / $endpoint] < 0} {
+            puts "eco: port $endpoint under the hold target, left to its outside driver or load"
+            continue
+        }
+        lappend endpoints [list $endpoint $slack]
+    }
     set hold_changes 0
-    if {[dict size $endpoints] > 0} {
+    if {[llength $endpoints] > 0} {
+        write_db $build_dir/eco_scan.odb
+        set traced [corner_session $hold_corner chains round_$round $endpoints]
+        set chain_pins [dict create]
+        set stream [open $traced]
+        while {[gets $stream line] >= 0} {
+            if {[regexp {^chain \S+ (\S+) } $line -> pin]} { dict set chain_pins $pin 1 }
+        }
+        close $stream
+        set timed [corner_session $setup_corner setup round_$round [dict keys $chain_pins]]
+        file delete $build_dir/eco_scan.odb
+
         set chains $reports/eco_chains_$round.txt
         set fixes  $reports/eco_hold_fixes_$round.txt
         set out [open $chains w]
         foreach cell $delay_table {
             puts $out "cell [format {%s %.2f %.2f %d} {*}$cell]"
         }
-        set chain_pins [dict create]
-        dict for {endpoint slack} $endpoints {
-            if {[string first / $endpoint] < 0} {
-                puts "eco: port $endpoint under the hold target, left to its outside driver or load"
-                continue
-            }
-            set loop 0
-            foreach pattern $loop_units {
-                if {[string match $pattern $endpoint]} { set loop 1 }
-            }
-            set endpoint_master [[[$block findITerm $endpoint] getInst] getMaster]
-            puts $out "endpoint $endpoint $slack $loop [$endpoint_master isBlock]"
-            set pin $endpoint
-            set depth 0
-            set branch 1
-            while {1} {
-                dict set chain_pins $pin 1
-                puts $out "chain $endpoint $pin $depth $branch"
-                if {$depth >= $chain_depth} break
-                set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
-                if {[llength $driver] != 1} break
-                set cell [get_cells -of_objects $driver]
-                set master [[$block findInst [get_full_name $cell]] getMaster]
-                if {[$master isSequential] || [$master isBlock]} break
-                set short {}
-                foreach input [get_pins -of_objects $cell -filter "direction==input"] {
-                    set slack [get_property $input slack_min]
-                    if {[string is double -strict $slack] && $slack < $hold_target} { lappend short $input }
-                }
-                if {[llength $short] != 1} break
-                set fanout [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"]]
-                set next [get_full_name [lindex $short 0]]
-                puts $out "edge $next $pin"
-                set pin $next
-                incr depth
-                set branch [expr {$branch && $fanout == 1}]
-            }
-        }
-        # Every chain pin is timed for setup in both modes, whatever mode it failed
-        # hold in, because its delay cell slows both.
-        foreach pin [dict keys $chain_pins] {
-            dict for {mode scenes} $mode_scenes {
-                puts $out "setup $pin $mode [setup_slack $pin $scenes]"
-            }
+        foreach file [list $traced $timed] {
+            set stream [open $file]
+            puts -nonewline $out [read $stream]
+            close $stream
         }
         close $out
         puts [exec python3 eco/hold_budget.py $chains $fixes --hold-target $hold_target \
@@ -466,7 +447,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
         close $stream
     }
-    puts "eco: round $round, [dict size $endpoints] hold endpoints under $hold_target ps, $hold_changes delay cells"
+    puts "eco: round $round, [llength $endpoints] hold endpoints under $hold_target ps, $hold_changes delay cells"
 
     set changes [expr {$split + $upsized + $hold_changes}]
     if {$changes == 0} {

@@ -834,7 +834,11 @@ the budget over a maximum independent set of the transitive slack-sensitive
 graph, which gives more total delay than spreading slack evenly along the
 worst path. The weighted form of section 3.4 is used, with each pin weighted by
 the number of failing hold endpoints that it feeds, so that one cell can mend
-several short paths.
+several short paths. Two chain pins count as related when one lies in the
+fan-out cone of the other, as the timer traces it in either mode. The chain
+edges alone are not enough, because a chain stops at a gate with two short
+inputs, and a pin behind that gate can share a setup path with a pin of
+another chain.
 
 The repair works on the fan-in cone of each failing hold endpoint. A pin is a
 candidate when its budget covers the delay needed. Among candidates, the pin

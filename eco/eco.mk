@@ -11,7 +11,7 @@ ECO_VIEW_ENV = VIEW_NAME=jtb_b VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_S
 
 include tools/eco.mk
 
-.PHONY: eco eco-gds eco-equiv views-b signoff-b
+.PHONY: eco eco-gds eco-equiv views-b signoff-b test-eco
 
 $(ECO_BUILD)/6_final.def: $(A_BUILD)/6_final.gds $(ECO_INPUTS)
 	$(call run_eco,$(A_BUILD),$(ECO_BUILD))
@@ -28,6 +28,9 @@ eco: $(ECO_BUILD)/6_final.def
 	    --list $(ECO_BUILD)/reports/eco_changed.txt
 
 eco-gds: $(ECO_BUILD)/6_final.gds
+
+test-eco:
+	python3 -m unittest discover -s tests/eco -v
 
 eco-equiv: $(ECO_BUILD)/6_final.def
 	$(call run_eco_equivalence,$(A_BUILD)/6_final.v,$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/equiv)

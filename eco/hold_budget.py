@@ -6,9 +6,10 @@
 go. The setup slack of the chain pins is shared out by the maximum independent
 set method of "Budget Management with Applications" (Chen, Bozorgzadeh,
 Srivastava and Sarrafzadeh), section 3.1, in its weighted form of section 3.4.
-Two pins count as slack-sensitive (section 2.2) whenever one lies on a path
-through the other, which is never less than the paper's relation, so the
-budgets stay safe."""
+Two pins count as slack-sensitive (section 2.2) whenever one lies in the
+fan-out cone of the other, as the timer traced it, so that every pair on one
+setup path shares that path's slack. The chain edges alone would miss a pair
+whose chains part at a gate with two short inputs."""
 
 import argparse
 import collections
@@ -28,6 +29,7 @@ def read_chains(path):
     cells, endpoints, edges = [], {}, []
     chains = collections.defaultdict(list)
     setup = collections.defaultdict(dict)
+    fanout = {}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -50,11 +52,15 @@ def read_chains(path):
                 if words[2] in setup[words[1]]:
                     fail(f"{path}:{number}: second setup slack of {words[1]} in mode {words[2]}")
                 setup[words[1]][words[2]] = None if words[3] == "none" else float(words[3])
+            elif kind == "fanout" and len(words) >= 2:
+                if words[1] in fanout:
+                    fail(f"{path}:{number}: second fan-out of {words[1]}")
+                fanout[words[1]] = set(words[2:])
             else:
                 raise ValueError
         except ValueError:
             fail(f"{path}:{number}: cannot read '{line.strip()}'")
-    return cells, endpoints, edges, chains, setup
+    return cells, endpoints, edges, chains, setup, fanout
 
 
 def pin_slacks(chains, setup):
@@ -75,34 +81,24 @@ def pin_slacks(chains, setup):
     return slacks, by_mode
 
 
-def relations(pins, edges):
-    """Pins on a common path: every pin that one reaches or is reached from."""
-    downstream = collections.defaultdict(set)
-    for source, target in edges:
-        if source not in pins or target not in pins:
-            fail(f"edge {source} to {target} leaves the chains")
-        downstream[source].add(target)
-    reach = {}
-
-    def reached(pin, trail):
-        if pin in reach:
-            return reach[pin]
-        if pin in trail:
-            fail(f"the chain graph has a loop through {pin}")
-        trail.add(pin)
-        result = set()
-        for target in downstream[pin]:
-            result.add(target)
-            result |= reached(target, trail)
-        trail.discard(pin)
-        reach[pin] = result
-        return result
-
+def relations(pins, edges, fanout):
+    """Pins on a common setup path: each pin and the chain pins in its fan-out
+    cone, both ways. Every chain edge must lie in a cone, or the cones were
+    traced on another netlist."""
     related = {pin: set() for pin in pins}
     for pin in pins:
-        for target in reached(pin, set()):
-            related[pin].add(target)
-            related[target].add(pin)
+        if pin not in fanout:
+            fail(f"no fan-out of {pin}")
+        for other in fanout[pin]:
+            if other not in related:
+                fail(f"fan-out of {pin} names {other}, which is no chain pin")
+            related[pin].add(other)
+            related[other].add(pin)
+    for source, target in edges:
+        if source not in related or target not in related:
+            fail(f"edge {source} to {target} leaves the chains")
+        if target not in fanout[source]:
+            fail(f"edge {source} to {target} lies in no fan-out cone")
     return related
 
 
@@ -168,7 +164,7 @@ def main():
     parser.add_argument("--budgets", help="output: setup slack by mode and budget of each pin")
     arguments = parser.parse_args()
 
-    cells, endpoints, edges, chains, setup = read_chains(arguments.chains)
+    cells, endpoints, edges, chains, setup, fanout = read_chains(arguments.chains)
     if endpoints and not cells:
         fail("no delay cells given")
     for endpoint in endpoints:
@@ -178,7 +174,7 @@ def main():
         if endpoint not in endpoints:
             fail(f"chain of {endpoint}, which is no endpoint")
     slacks, by_mode = pin_slacks(chains, setup)
-    related = relations(slacks.keys(), edges)
+    related = relations(slacks.keys(), edges, fanout)
 
     weight = collections.Counter()
     through = collections.defaultdict(set)

@@ -10,7 +10,8 @@
 #           hold  MODE SCENE ENDPOINT SLACK_PS
 #   chains  endpoint, chain and edge lines of the hold budget, for the
 #           endpoints of SCAN_PINS ("PIN SLACK_PS" a line)
-#   setup   setup lines of the hold budget, for the pins of SCAN_PINS
+#   setup   setup lines of the hold budget, and a fanout line giving the
+#           pins of SCAN_PINS in the fan-out cone of each
 
 set corners [list $::env(SCAN_CORNER)]
 source flow/settings.tcl
@@ -100,8 +101,12 @@ switch $::env(SCAN_TASK) {
 
     setup {
         # Every pin is timed in both modes, whatever mode its endpoint failed hold
-        # in, because its delay cell slows both.
-        foreach pin [lmap line [read_pins] { lindex $line 0 }] {
+        # in, because its delay cell slows both. Two pins on one setup path share
+        # its slack, so the budget is also given which pins each pin reaches.
+        set pins [lmap line [read_pins] { lindex $line 0 }]
+        set listed [dict create]
+        foreach pin $pins { dict set listed $pin 1 }
+        foreach pin $pins {
             dict for {mode scenes} $mode_scenes {
                 set worst none
                 foreach path [find_timing_paths -through [get_pins $pin] -path_delay max -scenes $scenes \
@@ -111,6 +116,12 @@ switch $::env(SCAN_TASK) {
                 }
                 puts $out "setup $pin $mode $worst"
             }
+            set reached {}
+            foreach other [get_fanout -from [get_pins $pin] -flat -trace_arcs all] {
+                set name [get_full_name $other]
+                if {$name ne $pin && [dict exists $listed $name]} { lappend reached $name }
+            }
+            puts $out "fanout $pin [join [lsort -unique $reached]]"
         }
     }
 

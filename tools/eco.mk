@@ -11,6 +11,16 @@ define run_eco
 	    > $(2)/logs/eco.log 2>&1 || { tail -20 $(2)/logs/eco.log; exit 1; }
 endef
 
+# ---------------------------------------------------------------- one corner of a B database
+# Hold of every endpoint, as the ECO's corner session reads it.
+# $(1) B build folder, $(2) corner, $(3) output
+define run_hold_scan
+	@mkdir -p $(dir $(3))
+	SCAN_TASK=timing SCAN_CORNER=$(2) SCAN_DB=$(1)/6_final.odb SCAN_SPEF=$(1)/6_final.spef SCAN_OUT=$(3) \
+	    SCAN_HOLD_TARGET=1e9 BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PIN) laypnr -threads $(THREADS) -exit eco/hold_scan.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
 # ---------------------------------------------------------------- B netlist against the A netlist
 # Both sides are routed netlists of the same cells, so registers are paired one to
 # one and compared from the first cycle. The checker refuses links and inputs in

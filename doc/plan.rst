@@ -850,9 +850,34 @@ flop.
 The setup slack of a pin is the least over both modes, each timed with its own
 B constraints, because a delay cell slows the pin in either mode. A pin with no
 setup path in either mode gets no budget and never takes a cell, since an
-unbounded slack would let any delay through. The hold target of the ECO is
-8 ps at 10 ps of uncertainty, which covers the largest difference between the
-ECO's timing and sign-off seen so far (4.4 ps in run b01).
+unbounded slack would let any delay through.
+
+The ECO repairs hold to 5 ps of slack at 10 ps of uncertainty. The target comes
+from the B database of the release run r14, timed at FF by the ECO's own corner
+session and by the sign-off slack check (run b05a, ``make eco-hold-gap``). Every
+hold endpoint of both modes, registers, SRAM pins and output ports alike, was
+paired with its sign-off slack by ``eco/hold_gap.py``, which stops on any
+endpoint that one side lacks. Over the 37,822 endpoints whose ECO slack lay
+under 30 ps, the ECO read 0.38 ps more than sign-off on average and 4.59 ps more
+at most, at an SRAM write-data pin. That largest difference, rounded up to the
+next 0.5 ps, is the target. The worst slacks of the two differ by only 0.8 ps,
+because the endpoints with the largest differences are not the worst ones.
+
+The table gives the pairing of run b05a by mode and endpoint kind. The
+difference is the ECO slack less the sign-off slack, largest over the endpoints
+under 30 ps.
+
+=======  ============  =========  ============  ===========  ===========  ============
+Mode     Endpoints     Paired     Under 30 ps   Difference   Worst, ECO   Worst,
+                                                (ps)         (ps)         sign-off (ps)
+=======  ============  =========  ============  ===========  ===========  ============
+func     Registers     32,977     18,310        +4.15        +8.02        +7.22
+func     SRAM pins     1,324      623           +4.59        +9.88        +7.81
+func     Output ports  877        14            -10.53       +24.89       +36.54
+shift    Registers     32,977     18,252        +4.15        +8.02        +7.22
+shift    SRAM pins     1,324      623           +4.59        +9.88        +7.81
+shift    Output ports  877        0             none         +31.64       +43.30
+=======  ============  =========  ============  ===========  ===========  ============
 
 10.3 Transition repair
 -------------------------------------------------------------------------------

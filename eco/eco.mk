@@ -11,7 +11,7 @@ ECO_VIEW_ENV = VIEW_NAME=jtb_b VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_S
 
 include tools/eco.mk
 
-.PHONY: eco eco-gds eco-equiv views-b signoff-b test-eco
+.PHONY: eco eco-gds eco-equiv eco-hold-gap views-b signoff-b test-eco
 
 $(ECO_BUILD)/6_final.def: $(A_BUILD)/6_final.gds $(ECO_INPUTS)
 	$(call run_eco,$(A_BUILD),$(ECO_BUILD))
@@ -31,6 +31,17 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 
 test-eco:
 	python3 -m unittest discover -s tests/eco -v
+
+# ---------------------------------------------------------------- hold against sign-off
+# The ECO's FF session against the sign-off slack check of the same B database,
+# which must have run into HOLD_SIGNOFF before.
+HOLD_SIGNOFF ?= $(ECO_BUILD)/signoff
+HOLD_GAP_DIR ?= $(ECO_BUILD)/hold_gap
+
+eco-hold-gap:
+	$(call run_hold_scan,$(ECO_BUILD),FF,$(HOLD_GAP_DIR)/eco_FF.txt)
+	python3 eco/hold_gap.py --eco $(HOLD_GAP_DIR)/eco_FF.txt --signoff $(HOLD_SIGNOFF) > $(HOLD_GAP_DIR)/hold_gap.txt
+	cat $(HOLD_GAP_DIR)/hold_gap.txt
 
 eco-equiv: $(ECO_BUILD)/6_final.def
 	$(call run_eco_equivalence,$(A_BUILD)/6_final.v,$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/equiv)

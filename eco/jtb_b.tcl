@@ -15,13 +15,13 @@ file mkdir $reports
 foreach stale [glob -nocomplain $build_dir/6_final.*] { file delete $stale }
 
 # ---------------------------------------------------------------- ECO settings
-# Targets sit inside the B limits of 100 ps transition and 0 ps hold. Sign-off,
-# with minimum RC at FF, has read the worst hold slack from 0.3 ps (run b03) to
-# 4.4 ps (run b01) below this extraction, and the hold target of 8 ps covers
-# the larger gap.
+# Targets sit inside the B limits of 100 ps transition and 0 ps hold. At the
+# endpoints under 30 ps of hold, the FF session read up to 4.59 ps more slack
+# than the sign-off slack check on the B database of run r14 (run b05a), so
+# hold is repaired to 5 ps.
 set b_max_slew        100
 set slew_target       95
-set hold_target       8
+set hold_target       5
 set setup_margin      15
 set split_buffer      BUFx2_ASAP7_75t_L
 set split_length      8.0

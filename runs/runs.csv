@@ -39,3 +39,5 @@ r13,2026-12-23,c4ea9d4,eco_final,31.1,0.0,8.0,,0,93912,13874.9,51.9
 b04,2026-12-23,4a291f2,eco_final,39.4,0.0,8.0,,0,93923,13875.6,
 r14,2026-12-23,4d2aaa4,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
 r14,2026-12-23,4d2aaa4,eco_final,39.4,0.0,8.0,,0,93923,13875.6,51.9
+b05b,2026-12-24,42f2791,eco_final,39.4,0.0,8.0,,0,93923,13875.6,
+b05c,2026-12-24,9a0de1b,eco_final,39.3,0.0,5.0,,0,93805,13868.6,

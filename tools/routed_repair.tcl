@@ -3,20 +3,28 @@
 # ============================================================================
 
 # Sourced by flow/route.tcl through POST_DETAIL_ROUTE_TCL, with its variables.
-# Timing is repaired once more on extracted wires, with rerouting of what changed.
-# Both modes are repaired. In the shift pass a setup margin far below zero leaves
-# setup alone, so that pass mends hold only.
-set extract_args [list -exact -ext_model_file $platform_dir/rcx_patterns.rules]
-set route_args   [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0]
-set design_args  [list -slew_margin $routed_slew_margin -cap_margin $cap_margin]
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args \
-    -design_args $design_args
-set_case_analysis 1 [get_ports scan_en]
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extract_args -route_args $route_args \
-    -repair_args [list -setup_margin -1000] -design_args $design_args
-
-# A last pass with scan_en free mends limits on its own tree, which neither case checks.
-unset_case_analysis [get_ports scan_en]
-repair_routed_timing -skip_hold -extract_args $extract_args -route_args $route_args \
-    -repair_args [list -setup_margin -1000] -design_args $design_args
-set_case_analysis 0 [get_ports scan_en]
+# The script sets scan_en for each mode and calls the proc once a mode, with
+# the passes all, hold (a setup margin far below zero leaves setup alone) and
+# limits (transition and load only). Each pass reroutes what it changed.
+proc repair_routed {pass} {
+    set extract_args [list -exact -ext_model_file $::platform_dir/rcx_patterns.rules]
+    set route_args   [list -output_drc $::reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0]
+    set design_args  [list -slew_margin $::routed_slew_margin -cap_margin $::cap_margin]
+    switch $pass {
+        all {
+            repair_routed_timing -hold_margin $::routed_hold_margin -extract_args $extract_args \
+                -route_args $route_args -design_args $design_args
+        }
+        hold {
+            repair_routed_timing -hold_margin $::routed_hold_margin -extract_args $extract_args \
+                -route_args $route_args -repair_args [list -setup_margin -1000] -design_args $design_args
+        }
+        limits {
+            repair_routed_timing -skip_hold -extract_args $extract_args -route_args $route_args \
+                -repair_args [list -setup_margin -1000] -design_args $design_args
+        }
+        default {
+            error "repair_routed: unknown pass $pass (all, hold or limits)"
+        }
+    }
+}

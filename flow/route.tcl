@@ -59,10 +59,17 @@ write_db $build_dir/5_1_global_route.odb
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0
 
 # ---------------------------------------------------------------- repair on extracted wires
-# The router's own repair on extracted wires runs from a hook, because OpenROAD
-# has no such command.
+# The router's own repair on extracted wires comes from a hook, because OpenROAD
+# has no such command. The shift pass mends hold only, and a last pass with
+# scan_en free mends limits on its own tree, which neither case checks.
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
     source $::env(POST_DETAIL_ROUTE_TCL)
+    repair_routed all
+    set_case_analysis 1 [get_ports scan_en]
+    repair_routed hold
+    unset_case_analysis [get_ports scan_en]
+    repair_routed limits
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ASAP7's technology LEF has no antenna rules and the kit no diode, so the check

@@ -159,16 +159,11 @@ moved cells are all resized ones that legalization shifted.
 
 The equivalence check of ``make eco-equiv`` compared the B netlist with the A
 netlist, registers paired one to one from the first cycle, with ``scan_en``
-held at 0 and the clock pulse rule off. It ended with exit 0:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at
-   constants: scan_en=0; control_rule: off ...; boxes, compared at their pins alone: 18;
-   instances dropped: 6148 in the golden, 6148 in the candidate
-
-The dropped instances are the tap cells. The same job on a copy of the B
-netlist with one AND2 changed to an OR2 ended NOT-EQUIVALENT (exit 1).
+held at 0 and the clock pulse rule off. It ended with exit 0 and found the
+two equivalent register by register, with the 18 macros compared at their pins
+and 6,148 instances dropped on each side. The dropped instances are the tap
+cells. The same job on a copy of the B netlist with one AND2 changed to an OR2
+ended NOT-EQUIVALENT (exit 1).
 
 7. Failed or not checked
 ========================

@@ -134,8 +134,8 @@ In run b03b the 84 endpoints under the 8 ps target took one HB1xp67 each: 74
 on a scan input, 9 on a data input and 1 on an input of the gate that drives
 the data input of ``u_regs.u_port.read_address[0]`` (``_099252_/A2``), where
 the budget method had placed that chain's budget. Their chains held 98 pins, none untimed, and every
-endpoint had budget. Both equivalence proofs ended
-``Verdict: EQUIVALENT (exit 0)``.
+endpoint had budget. Both equivalence proofs found the netlists equivalent
+(exit 0).
 
 4.2 Changes
 -----------

@@ -31,10 +31,8 @@ STACK_WINDOW    Cells       Registers    Area (um2)      Margin (ps)
 
 Each further 8 levels costs about 8,500 cells: 1,700 flops of window entries
 and start slots, and a wider same-beat match and count update over the window.
-
-.. code-block:: text
-
-   Note: [FLOW-040] 71462 cells, 16402 of them registers, area 17252.1; the clock of 1176 ps is met with 46 ps to spare
+At a window of 16, synthesis gave 71,462 cells with 16,402 registers and
+17,252.1 um2, and estimated the clock of 1,176 ps met with 46 ps to spare.
 
 3. Growth to placement
 ======================

@@ -31,11 +31,7 @@ views        11        1.2
 Synthesis reported 73,517 cells and 18,289 registers, 17,902.6 um2 with the
 macros (11,361.7 um2 of cells), and 101 clock gates. This is 47% more cells
 than the planned 50,000; the count is an estimate against the limit of
-100,000.
-
-.. code-block:: text
-
-   Note: [FLOW-040] 73517 cells, 18289 of them registers, area 17902.6; the clock of 1176 ps is met with 34 ps to spare
+100,000. Synthesis estimated the clock of 1,176 ps met with 34 ps to spare.
 
 Scan flops raised the cell area to 12,906.6 um2, and the core came out at
 275.29 x 146.88 um (die 279.61 x 151.20 um). Placement added 10.5% of area

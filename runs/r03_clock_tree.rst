@@ -18,7 +18,7 @@ to eleven levels.
 
 Each trial rebuilt the tree on one placement of the working tree at commit
 594f628 (RTL still under edit), with everything else as in ``flow/cts.tcl``.
-The figures are the tree builder's report (CTS-0901), slow corner, no derate.
+The figures are the tree builder's report, slow corner, no derate.
 The first two rows ran on an earlier placement of the same tree.
 
 The table lists the trials in the order they were run.
@@ -31,10 +31,10 @@ three trunk buffers, clusters of 24                     322.5 to 344.7      22.2
 three trunk buffers, clusters of 24 (new placement)     328.8 to 356.3      27.6
 trunk and root in BUFx24                                337.6 to 366.5      28.8
 no trunk, tree from the pin                             309.5 to 333.2      23.7
-three trunk buffers, ``-max_slew 40``                   323.0 to 344.8      21.9
-three trunk buffers, clusters of 32, ``-max_slew 40``   326.9 to 352.4      25.5
-three trunk buffers, clusters of 40, ``-max_slew 60``   313.8 to 346.4      32.6
-three trunk buffers, clusters of 32, ``-max_slew 50``   318.3 to 345.5      27.2
+three trunk buffers, slew target 40 ps                  323.0 to 344.8      21.9
+three trunk buffers, clusters of 32, slew target 40 ps  326.9 to 352.4      25.5
+three trunk buffers, clusters of 40, slew target 60 ps  313.8 to 346.4      32.6
+three trunk buffers, clusters of 32, slew target 50 ps  318.3 to 345.5      27.2
 ======================================================  ==================  ==========
 
 3. Decision and open problem

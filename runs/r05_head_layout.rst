@@ -11,11 +11,8 @@ Rows r05 of ``runs.csv`` hold its figures. The whole flow took 168 s of wall
 time (synth 11, floorplan 2, global 9, place 9, cts 24, route 40, finish 62,
 views 12).
 
-Synthesis gave 71,773 cells and 16,402 registers, 17,261.0 um2 with the macros:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 71773 cells, 16402 of them registers, area 17261.0; the clock of 1176 ps is met with 35 ps to spare
+Synthesis gave 71,773 cells and 16,402 registers, 17,261.0 um2 with the macros,
+and estimated the clock of 1,176 ps met with 35 ps to spare.
 
 The core came out at 269.57 x 142.56 um. After routing the design held 97,992
 cells (4,424 hold buffers and 1,315 SRAM input delay cells among them) and

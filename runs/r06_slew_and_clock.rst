@@ -33,9 +33,9 @@ the SE pins:
 
    u_tape.g_staging_row[1].g_staging_word[1].word[5]$_DFF_P_/SE  140.00  397.04 -257.04 (VIOLATED)
 
-Passing ``-case_ports`` to ``repair_design`` did not help, because only the
-port's own net is concerned and the buffered nets behind it stay constant. The
-stages now take the case off for the last limit repair of placement, of the
+Having the limit repair take the case settings of the ports into account did
+not help, because only the port's own net is concerned and the buffered nets
+behind it stay constant. The stages now take the case off for the last limit repair of placement, of the
 tree stage and of global routing, and for a last routed repair pass that mends
 limits only (setup margin -1000 ps, no hold repair). Every stage's electrical
 report is written with the case off as well. Repairs keep 20% of the slew
@@ -119,11 +119,8 @@ target is not met.
 ==============
 
 ``make equiv`` on r06a proved the netlist after global placement equal to the
-RTL in 35 s (exit 0, ``scan_en`` at 0, registers unpaired):
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+RTL in 35 s (exit 0, ``scan_en`` at 0, registers unpaired), and the checker's
+proof certificate was accepted.
 
 6. Sign-off
 ===========

@@ -76,11 +76,9 @@ the default build.
 The 3 violations of r06c lay at one pin, ``rdata_out[26]`` of tape bank 3, on
 M4 at (221.45, 5.91). The router dropped a via at the pin, which stands on the
 west edge of the macro next to its M4 VSS bar, and the metal around that via
-came too close to the bar. The router's own summary named the cause:
-
-.. code-block:: text
-
-   3 at ( 221.45 5.91 ) - ( 221.50 6.02 ): pins or wires hemmed in by obstructions or supply wires
+came too close to the bar. The router's own summary put all three at
+(221.45, 5.91) to (221.50, 6.02), as pins or wires hemmed in by obstructions or
+supply wires.
 
 Run r07a routed with no violation. No setting was changed for it, so the fault
 may come back on another placement.

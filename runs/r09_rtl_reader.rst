@@ -104,12 +104,8 @@ are given in section 6.
 
 Both proofs ran on the netlist after global placement of the new RTL (scan
 flops in, chains stitched, ``scan_en`` held at 0), in a scratch build folder at
-commit e3be9ae. Their last lines:
-
-.. code-block:: text
-
-   make equiv         Verdict: EQUIVALENT (exit 0) ... mode replace, registers free
-   make equiv-freeze  Verdict: EQUIVALENT (exit 0) ... mode replace, registers free
+commit e3be9ae. Both ended with exit 0 and found the netlist equivalent to
+the RTL, with registers unpaired.
 
 The table compares synthesis of the two RTL versions.
 

@@ -36,10 +36,9 @@ alone (r09).
 2.2 ECO placement check
 -----------------------
 
-.. code-block:: text
-
-   [WARNING DPL-0005] Overlap check failed (1).
-    rebuffer27911 (INVx2_ASAP7_75t_L) overlaps u_bracket.ev_lane_index_upper\[105\]$_DFF_P_ (SDFHx2_ASAP7_75t_L)
+The placement check of the ECO found one overlap, of the inverter
+``rebuffer27911`` (INVx2) with the scan flop
+``u_bracket.ev_lane_index_upper[105]`` (SDFHx2).
 
 The transition repair had upsized a scan flop from SDFHx1 to SDFHx2, and the
 legalizer on the routed layout left it on its neighbour, also when run a

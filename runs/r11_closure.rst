@@ -165,11 +165,9 @@ are given below. A reads the same except the stepping's own limits (5 ps and
    max transition             pass   100.0 ps (written_jtb_b_func.sdc) <= 100 ps
    check_targets: PASS (0 of 16 targets missed or unread)
 
-The scan shift simulation stopped in run r11 on both steppings before it ran:
-
-.. code-block:: text
-
-   build/jtb/6_final.v:466341: error: no module, interface, program or primitive is named ICGx1_ASAP7_75t_R
+The scan shift simulation stopped in run r11 on both steppings before it ran,
+because the simulator found no module for ``ICGx1_ASAP7_75t_R`` at line 466,341
+of ``build/jtb/6_final.v``.
 
 One clock gate of the final layout is the RVT cell, which a repair step picked,
 and the simulations were given only the LVT and SLVT renamings of the kit's

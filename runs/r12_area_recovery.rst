@@ -13,7 +13,7 @@ flops and the logic of synthesis make up 85% of it.
 Three causes were read from the logs of r11b before any change.
 
 - Timing-driven global placement ran its own repair at 30% and 18% overflow
-  (``GPL-0107``: +1,195 um2 and +100 um2, 10.8% of cell area), on wires that
+  (+1,195 um2 and +100 um2 by its own report, 10.8% of cell area), on wires that
   were still far from their final length. Most of the 18,801 ``rebuffer`` cells
   come from there.
 - The setup repair at placement started from 64 failing endpoints (worst
@@ -84,15 +84,15 @@ scan shift and reset-state simulations passed once the chain trace followed the
 clock inverters (``CKINVDC``) that repair puts on some chains.
 
 Synthesis variants judged at placement on the r12b flow: clock gates from four
-bits saved 48 um2, ``-goal area`` 18 um2, and a 112 ps transition limit in
+bits saved 48 um2, synthesis aimed at area 18 um2, and a 112 ps transition limit in
 synthesis added 29 um2. None was taken.
 
 2.3 Attempt 3, run r12c
 -----------------------
 
 Synthesis kept every register of the source, constant and equal ones too, so
-that the RTL check of sign-off could pair them. With the register policy
-``free`` 295 flops go: 96 constant bits each of the tape buffer and record
+that the RTL check of sign-off could pair them. When synthesis may drop
+constant registers and join equal ones, 295 flops go: 96 constant bits each of the tape buffer and record
 rows, flags of ``u_grammar``, and equal bits of ``u_depth`` and
 ``u_bracket.u_match``. A sign-off run limited to rtl, equiv, crossings,
 structure and gatesim passed all five on this layout, and make equiv proved it

@@ -11,8 +11,7 @@ cases R2-1 to R2-5, which changed the tape window, the port constraints and the
 resets. Each row below gives the failing case, its severity, the fix in the
 design or the reason for none, and the test or run that covers it. Bench runs
 are named as the testbench selects them, and a part is one case inside a run.
-The results of the bench runs are
-given in section 2.
+The results of the bench runs are given in section 2.
 
 .. list-table::
    :header-rows: 1
@@ -117,13 +116,15 @@ given in section 2.
        FF. SRAM hold slack is then +5 ps for A and 0 for B, and a lead large
        enough for B breaks the 80 ps skew cap.
      - High
-     - No intended SRAM clock lead. A delay cell on each SRAM input, with hold
-       repaired at a 10 ps margin that covers B (*Honesty-JTB Specification
-       and Plan*, section 6).
-     - Sign-off hold at SS and FF in the release run r11b, +14.1 ps at FF on
-       the routed A database with 5 ps of uncertainty and +9.1 ps on B with
-       10 ps, and the own checks of hold-buffer area (2.70%) and skew
-       (35.3 ps) in the same run.
+     - No intended SRAM clock lead. A delay cell on each SRAM input. Hold in
+       A is repaired to its 5 ps uncertainty with a margin of 4 ps, and the B
+       ECO adds the hold cells that the 10 ps of B need (*Honesty-JTB
+       Specification and Plan*, sections 6 and 10.2).
+     - Sign-off hold at SS and FF in the release run r14, at worst +6.3 ps at
+       FF on the routed A database with 5 ps of uncertainty and +7.2 ps on B
+       with 10 ps, after the ECO added 131 hold cells. In the same run the
+       own checks read a hold-buffer area of 2.50% on A and 2.53% on B and a
+       clock skew of 41.4 ps on A and 41.6 ps on B.
    * - DR-10
      - Port buffers, the clock tree, SRAM hold cells and timing repair take a
        netlist of 50,000 cells to 55,000 to 60,000 placed cells. Tap cells add
@@ -131,11 +132,11 @@ given in section 2.
      - Medium
      - The growth is measured at the first placement and ``STACK_WINDOW`` is
        set for the placed count. Utilization counts cells, taps and macros.
-     - Run r01: 73,517 cells at synthesis and 92,749 placed, with placement
-       growth of 10.5%. The planned size is corrected to the measured
-       count of the release run r11b (98,036 placed cells), with the first
-       estimate kept beside it (*Honesty-JTB Specification and Plan*,
-       section 8).
+     - Run r01: 73,517 cells at synthesis and 92,749 placed, and placement
+       added 10.5% of cell area to the scan netlist. The planned size is
+       corrected to the measured count of the release run r14 (65,538 cells
+       at synthesis and 92,349 placed in A), with the first estimate kept
+       beside it (*Honesty-JTB Specification and Plan*, section 8).
    * - DR-11
      - After a finished document, a ``]`` at depth 0 reads a stack entry of the
        earlier document, and its patch can rewrite an entry of that document.
@@ -174,9 +175,9 @@ given in section 2.
        Specification and Plan*, section 4.2).
      - Constraints taken from the mean clock arrival. Sign-off sdc, slack and
        clocks checks (port budgets and port register skew) at every corner on
-       the routed A and B databases of the release run r11b, all passed. The
-       port register skew of ``clk`` at SS was 14.1 ps against 58.8 ps on
-       both.
+       the routed A and B databases of the release run r14, all passed. The
+       port register skew of ``clk`` at SS was 20.0 ps on A and 19.9 ps on B,
+       against a limit of 58.8 ps.
    * - R2-4
      - A core reset of a few ``clk`` cycles during a status read. The core
        acknowledge is cleared before the register side sees it, and the reset
@@ -226,11 +227,12 @@ DR-7 spill then refill at the window size       736       122       6.03   24
 
 The short documents run below 8 because each costs a partial beat and, when
 dense in scalars, last transfers on the links. The DR-7 part stalls for its
-refills. In the release run r11b the sign-off command ran all seven on the RTL
+refills. In the release run r14 the sign-off command ran all seven on the RTL
 and, in its gatesim check, on the synthesized and the final netlist of each
-stepping, and every run passed. At commit 594f628 the same ``review`` run had
-failed three parts (DR-1 siblings at 6.8 indexes a cycle, 16/16 then one-row
-documents at 6.1, and short documents within link capacity with 45 stalled
-cycles). The early drain for any waiting record and a deeper list of ended
-documents cleared them.
+stepping, and every run passed. Its ``review`` run on the RTL of each
+stepping gave the indexes, cycles and stalled cycles of the table for every
+part. At commit 594f628 the same ``review`` run had failed three parts (DR-1
+siblings at 6.8 indexes a cycle, 16/16 then one-row documents at 6.1, and
+short documents within link capacity with 45 stalled cycles). The early drain
+for any waiting record and a deeper list of ended documents cleared them.
 

@@ -122,3 +122,47 @@ proc count_markers {file total} {
     if {$count != $total} { error "markers: $file holds $count markers, the router counts $total" }
     return $count
 }
+
+# The router can leave markers where new nets reach the SRAM pins. The signal
+# nets named at the markers lose their wires and are routed again, twice at
+# most, and markers that remain stop the stage.
+proc reroute_marked {report} {
+    set block [ord::get_db_block]
+    set violations [count_markers $report [router_markers DRC]]
+    for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
+        set marked [dict create]
+        foreach name [marker_nets [read_markers $report]] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                dict set marked [$net getName] $net
+            }
+        }
+        if {[dict size $marked] == 0} { error "route: $report holds $violations markers but names no signal net" }
+        puts "route: $violations routing violations, [dict size $marked] nets routed again"
+        global_route -start_incremental
+        dict for {name net} $marked {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 0
+        set violations [count_markers $report [router_markers DRC]]
+    }
+    if {$violations > 0} { error "route: $violations routing violations remain in $report" }
+    return $violations
+}
+
+# Markers after a routed repair stage. Where its passes routed nothing they
+# wrote no report, and the wires are those of the stage before, whose count
+# stands in its metrics.
+proc routed_markers {report previous} {
+    if {[file exists $report]} { return [reroute_marked $report] }
+    if {[catch {open $previous} stream]} { error "markers: no report $report and no metrics $previous" }
+    set count ""
+    while {[gets $stream line] >= 0} { regexp {^drc (\d+)$} $line -> count }
+    close $stream
+    if {$count eq ""} { error "markers: $previous holds no drc line" }
+    if {$count > 0} { error "markers: $previous counts $count routing violations" }
+    return 0
+}

@@ -71,12 +71,13 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
     repair_routed limits
     set_case_analysis 0 [get_ports scan_en]
 }
+set violations [reroute_marked $reports/5_route_drc.rpt]
 
 # ASAP7's technology LEF has no antenna rules and the kit no diode, so the check
 # must find nothing; any violation stops the stage.
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 if {$antennas > 0} { error "route: $antennas nets break the antenna rules" }
 
-write_metrics 5_route [dict create overflow $overflow drc [count_markers $reports/5_route_drc.rpt [router_markers DRC]]]
+write_metrics 5_route [dict create overflow $overflow drc $violations]
 write_db  $build_dir/5_route.odb
 write_def $build_dir/5_route.def

@@ -26,7 +26,9 @@ GLOBAL_INPUTS     = $(BUILD)/floorplan.hash $(SETTINGS) flow/global_place.tcl fl
 PLACE_INPUTS      = $(BUILD)/global.hash $(SETTINGS) flow/place.tcl
 CTS_INPUTS        = $(BUILD)/place.hash $(SETTINGS) flow/cts.tcl tools/trunk_routing.tcl
 ROUTE_INPUTS      = $(BUILD)/cts.hash $(SETTINGS) flow/route.tcl tools/routed_repair.tcl
-FINISH_INPUTS     = $(BUILD)/route.hash $(SETTINGS) flow/finish.tcl
+RECOVER_INPUTS    = $(BUILD)/route.hash $(SETTINGS) flow/recover.tcl tools/routed_repair.tcl
+HOLD_INPUTS       = $(BUILD)/recover.hash $(SETTINGS) flow/hold.tcl tools/routed_repair.tcl
+FINISH_INPUTS     = $(BUILD)/hold.hash $(SETTINGS) flow/finish.tcl
 VIEWS_INPUTS      = $(BUILD)/finish.hash $(SETTINGS) flow/views.tcl
 
 include tools/flow.mk
@@ -34,7 +36,7 @@ include tools/flow.mk
 -include mk/*.mk
 -include eco/eco.mk
 
-.PHONY: all synth synth-units floorplan global place cts route finish views ci-flow equiv equiv-freeze early \
+.PHONY: all synth synth-units floorplan global place cts route recover hold finish views ci-flow equiv equiv-freeze early \
         check-floorplan signoff model picture clean FORCE
 
 all: views
@@ -61,7 +63,11 @@ $(BUILD)/cts.hash: $(BUILD)/place.hash FORCE
 	$(call content_stamp,$(CTS_INPUTS))
 $(BUILD)/route.hash: $(BUILD)/cts.hash FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
-$(BUILD)/finish.hash: $(BUILD)/route.hash FORCE
+$(BUILD)/recover.hash: $(BUILD)/route.hash FORCE
+	$(call content_stamp,$(RECOVER_INPUTS))
+$(BUILD)/hold.hash: $(BUILD)/recover.hash FORCE
+	$(call content_stamp,$(HOLD_INPUTS))
+$(BUILD)/finish.hash: $(BUILD)/hold.hash FORCE
 	$(call content_stamp,$(FINISH_INPUTS))
 $(BUILD)/views.hash: $(BUILD)/finish.hash FORCE
 	$(call content_stamp,$(VIEWS_INPUTS))
@@ -85,7 +91,13 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.hash | $(BUILD)/3_place.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.hash | $(BUILD)/4_cts.odb
 	$(call run_layout,route)
 
-$(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(BUILD)/5_route.odb
+$(BUILD)/5_2_recover.odb: $(BUILD)/recover.hash | $(BUILD)/5_route.odb
+	$(call run_layout,recover)
+
+$(BUILD)/5_3_hold.odb: $(BUILD)/hold.hash | $(BUILD)/5_2_recover.odb
+	$(call run_layout,hold)
+
+$(BUILD)/6_final.gds: $(BUILD)/finish.hash | $(BUILD)/5_3_hold.odb
 	$(call run_layout,finish)
 	taskset -c $(CPUS) klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ > $(BUILD)/logs/merge_gds.log 2>&1
 
@@ -103,6 +115,8 @@ global:    $(BUILD)/3_1_global.odb
 place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_route.odb
+recover:   $(BUILD)/5_2_recover.odb
+hold:      $(BUILD)/5_3_hold.odb
 finish:    $(BUILD)/6_final.gds
 views:     $(BUILD)/views/jtb.gds
 

@@ -7,7 +7,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/metrics.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_hold.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

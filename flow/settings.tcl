@@ -9,10 +9,9 @@ set func_sdc     constraints/jtb_func.sdc
 set sram_masters {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64}
 
 # ---------------------------------------------------------------- cells
-# The fractional (xp) cells crowd the pins; RVT stays for the instantiated clock
-# gates and the port driver only, and SLVT for the clock tree only. The HB delay
-# cells are freed for hold repair.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R *_ASAP7_75t_SL}
+# RVT stays for the instantiated clock gates and the port driver only, and SLVT
+# for the clock tree only. The HB delay cells are freed for hold repair alone.
+set dont_use_cells {HB* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- floorplan
@@ -70,8 +69,10 @@ set end_fifo_spread    2.0
 set scan_chains        16
 
 # ---------------------------------------------------------------- electrical repair
-# Percent of the slew and capacitance limits kept in hand by every repair
-set slew_margin        20
+# Percent of the slew and capacitance limits kept in hand by every repair. At
+# 32% of A's 140 ps the repair aims at 95 ps, the target of the stepping B ECO
+# under B's 100 ps limit, so the ECO buffers few nets.
+set slew_margin        32
 set cap_margin         10
 
 # The scan shift mode loads every output with 10 fF, more than the functional
@@ -92,17 +93,23 @@ set sram_near_buffer   BUFx12f_ASAP7_75t_SL
 set sram_clock_reach   25.0
 set sram_delay_cell    HB1xp67_ASAP7_75t_L
 # Hold is repaired to the 5 ps uncertainty of the constraints and this margin.
-# On the final layout of run r11 the flow read hold at FF at most 3.3 ps above
-# sign-off, over the 16,890 endpoints under 30 ps (scripts/hold_correlation.py).
-set hold_margin        4
+# On the final layout of run r14 the flow read hold at FF at most 4.7 ps above
+# sign-off at register and SRAM endpoints, in the stages' own view and at FF
+# alone. Paths from input ports read up to 13 ps high with SS loaded too, so a
+# last hold pass runs at FF alone (flow/hold.tcl).
+set hold_margin        5
 
 # ---------------------------------------------------------------- routing
 set min_routing_layer  M2
 set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
-set routed_hold_margin 4
-set routed_slew_margin 10
+set routed_hold_margin 5
+set routed_slew_margin 32
+
+# ---------------------------------------------------------------- recovery
+# Setup slack kept at SS when cells are sized down for area on the routed layout
+set recover_setup_margin 10
 
 # ---------------------------------------------------------------- finish
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -33,9 +33,9 @@ def fail(message):
     sys.exit(f"area_classes: {message}")
 
 
-def cell_sizes():
-    sizes = {}
-    for name in CELL_LEFS:
+def cell_dimensions(names=CELL_LEFS):
+    dimensions = {}
+    for name in names:
         master = None
         with open(os.path.join(PLATFORM_DIR, "lef", name)) as stream:
             for line in stream:
@@ -43,10 +43,14 @@ def cell_sizes():
                 if fields[:1] == ["MACRO"]:
                     master = fields[1]
                 elif fields[:1] == ["SIZE"] and master:
-                    sizes[master] = float(fields[1]) * float(fields[3])
-    if not sizes:
+                    dimensions[master] = (float(fields[1]), float(fields[3]))
+    if not dimensions:
         fail("no cell sizes read")
-    return sizes
+    return dimensions
+
+
+def cell_sizes(names=CELL_LEFS):
+    return {master: width * height for master, (width, height) in cell_dimensions(names).items()}
 
 
 def components(path):
@@ -81,27 +85,33 @@ def classify(path, sizes):
     return counts, areas
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("runs", nargs="+", metavar="NAME=DEF", help="run label and its final DEF")
-arguments = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", metavar="NAME=DEF", help="run label and its final DEF")
+    arguments = parser.parse_args()
 
-sizes = cell_sizes()
-results = []
-for run in arguments.runs:
-    label, _, path = run.partition("=")
-    if not path:
-        fail(f"{run}: give NAME=DEF")
-    results.append((label, *classify(path, sizes)))
+    sizes = cell_sizes()
+    results = []
+    for run in arguments.runs:
+        label, _, path = run.partition("=")
+        if not path:
+            fail(f"{run}: give NAME=DEF")
+        results.append((label, *classify(path, sizes)))
 
-width = max(len(label) for label, *_ in CLASSES) + 2
-rule = "=" * width + "  " + "  ".join("=======  ========" for _ in results)
-print(rule)
-print(f"{'Class':{width}s}  " + "  ".join(f"{label:^17s}" for label, *_ in results))
-print("-" * width + "  " + "  ".join("-" * 17 for _ in results))
-print(f"{'':{width}s}  " + "  ".join(f"{'Cells':>7s}  {'um2':>8s}" for _ in results))
-print(rule)
-for label, *_ in CLASSES:
-    print(f"{label:{width}s}  " + "  ".join(f"{counts[label]:7,d}  {areas[label]:8,.1f}" for _, counts, areas in results))
-print(f"{'Total':{width}s}  " + "  ".join(f"{sum(counts.values()):7,d}  {sum(areas.values()):8,.1f}"
-                                       for _, counts, areas in results))
-print(rule)
+    width = max(len(label) for label, *_ in CLASSES) + 2
+    rule = "=" * width + "  " + "  ".join("=======  ========" for _ in results)
+    print(rule)
+    print(f"{'Class':{width}s}  " + "  ".join(f"{label:^17s}" for label, *_ in results))
+    print("-" * width + "  " + "  ".join("-" * 17 for _ in results))
+    print(f"{'':{width}s}  " + "  ".join(f"{'Cells':>7s}  {'um2':>8s}" for _ in results))
+    print(rule)
+    for label, *_ in CLASSES:
+        print(f"{label:{width}s}  " + "  ".join(f"{counts[label]:7,d}  {areas[label]:8,.1f}"
+                                               for _, counts, areas in results))
+    print(f"{'Total':{width}s}  " + "  ".join(f"{sum(counts.values()):7,d}  {sum(areas.values()):8,.1f}"
+                                           for _, counts, areas in results))
+    print(rule)
+
+
+if __name__ == "__main__":
+    main()

@@ -41,3 +41,8 @@ r14,2026-12-23,4d2aaa4,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
 r14,2026-12-23,4d2aaa4,eco_final,39.4,0.0,8.0,,0,93923,13875.6,51.9
 b05b,2026-12-24,42f2791,eco_final,39.4,0.0,8.0,,0,93923,13875.6,
 b05c,2026-12-24,9a0de1b,eco_final,39.3,0.0,5.0,,0,93805,13868.6,
+r16,2026-12-24,44147c7,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
+r16a,2026-12-24,44147c7,5_route,31.4,0.0,8.8,462,0,92349,13762.5,51.6
+r16b,2026-12-24,44147c7,5_route,31.0,0.0,15.2,462,0,94301,13879.9,51.9
+r16c,2026-12-24,44147c7,5_route,31.3,0.0,8.5,462,3,92275,13758.3,51.6
+r16d,2026-12-24,44147c7,5_route,241.3,0.0,8.7,492,0,92138,13741.1,51.5

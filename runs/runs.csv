@@ -46,3 +46,13 @@ r16a,2026-12-24,44147c7,5_route,31.4,0.0,8.8,462,0,92349,13762.5,51.6
 r16b,2026-12-24,44147c7,5_route,31.0,0.0,15.2,462,0,94301,13879.9,51.9
 r16c,2026-12-24,44147c7,5_route,31.3,0.0,8.5,462,3,92275,13758.3,51.6
 r16d,2026-12-24,44147c7,5_route,241.3,0.0,8.7,492,0,92138,13741.1,51.5
+r15a,2026-12-24,b6e5c88,5_route,21.6,0.0,5.3,148,3,102395,12896.7,49.4
+r15b,2026-12-24,b6e5c88,6_final,34.0,0.0,6.9,109,0,101591,12713.3,48.9
+r15c,2026-12-24,b6e5c88,6_final,16.9,0.0,10.1,109,0,101704,12603.5,48.7
+r15d,2026-12-24,b6e5c88,6_final,21.3,0.0,5.8,180,0,101494,12714.5,49.0
+r15e,2026-12-24,b6e5c88,6_final,18.5,0.0,10.1,176,0,100940,12581.6,48.6
+r15f,2026-12-24,b6e5c88,6_final,20.4,0.0,9.8,241,0,101488,12632.3,48.7
+r15g,2026-12-24,b6e5c88,6_final,16.9,0.0,10.1,176,0,100940,12582.4,48.6
+r15h,2026-12-24,aaa7b81,6_final,10.8,0.0,10.6,222,0,101518,12607.4,48.7
+r15i,2026-12-24,b6e5c88,6_final,6.2,0.0,7.7,109,0,101734,12588.4,48.6
+r15j,2026-12-24,b6e5c88,3_place,43.0,0.0,21.4,,,91091,12042.2,47.3

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 r00: stack window and the placed cell count
-==========================================
+===========================================
 
 1. Question
 ===========

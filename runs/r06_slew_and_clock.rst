@@ -1,6 +1,6 @@
-=====================================
+=================================================
 r06: slew limits, clock insertion and equivalence
-=====================================
+=================================================
 
 1. Runs
 =======

@@ -1,6 +1,6 @@
-=====================================
+======================================
 r09: memory of the sign-off RTL reader
-=====================================
+======================================
 
 1. Problem
 ==========
@@ -45,24 +45,24 @@ the top, and runs it under the same sampler with a cap of 20 GB. The table
 gives the reader's own peak from its log footer, or the sampled peak where the
 cap stopped it. Each module's figure includes its submodules.
 
-======================  ==================  =========================
-Module                  Peak (freeze RTL)   Peak (after the rewrite)
-======================  ==================  =========================
-``jtb_bracket_match``   over 20 GB (cap     1.8 GB in 27 s
-                        at 146 s)
-``jtb_bracket``         over 20 GB (cap     3.7 GB in 64 s
-                        at 162 s)
-``jtb_tape``            277 MB              not rerun (unchanged)
-``jtb_tape_record``     138 MB              not rerun (unchanged)
-``jtb_depth``           80 MB               not rerun (unchanged)
-``jtb_tape_drain``      74 MB               not rerun (unchanged)
-``jtb_router``          70 MB               not rerun (unchanged)
-``jtb_grammar``         59 MB               not rerun (unchanged)
-``jtb_regs``            52 MB               not rerun (unchanged)
-``jtb_tape_buffer``     39 MB               not rerun (unchanged)
-``jtb_in``              38 MB               not rerun (unchanged)
-``jtb`` (whole RTL)     45.4 GB (attempt a) 4.0 GB in 63 s
-======================  ==================  =========================
+=====================  ===================  ========================
+Module                 Peak (freeze RTL)    Peak (after the rewrite)
+=====================  ===================  ========================
+``jtb_bracket_match``  over 20 GB (cap      1.8 GB in 27 s
+                       at 146 s)
+``jtb_bracket``        over 20 GB (cap      3.7 GB in 64 s
+                       at 162 s)
+``jtb_tape``           277 MB               not rerun (unchanged)
+``jtb_tape_record``    138 MB               not rerun (unchanged)
+``jtb_depth``          80 MB                not rerun (unchanged)
+``jtb_tape_drain``     74 MB                not rerun (unchanged)
+``jtb_router``         70 MB                not rerun (unchanged)
+``jtb_grammar``        59 MB                not rerun (unchanged)
+``jtb_regs``           52 MB                not rerun (unchanged)
+``jtb_tape_buffer``    39 MB                not rerun (unchanged)
+``jtb_in``             38 MB                not rerun (unchanged)
+``jtb`` (whole RTL)    45.4 GB (attempt a)  4.0 GB in 63 s
+=====================  ===================  ========================
 
 The bracket matcher's log shows the cause. Every window slot compare was
 written as ``32'(container[k]) % STACK_WINDOW == s`` inside the loops over

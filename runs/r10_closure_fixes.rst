@@ -1,6 +1,6 @@
-==========================================
+============================================
 r10: first closure runs of the rewritten RTL
-==========================================
+============================================
 
 1. Runs
 =======

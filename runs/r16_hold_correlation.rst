@@ -47,13 +47,13 @@ from ``6_final.odb``.
 The table gives the register that each session picked, with its early clock
 arrival at FF.
 
-=======================  ==============================================================  ===========
-Session                  Reference register                                              Arrival (ps)
-=======================  ==============================================================  ===========
-Flow, SS and FF          ``u_tape.g_bank[1].u_bank.u_macro/rclk`` (SRAM)                176.80
-Flow, FF alone           ``u_core_reset_sync.rst_n_sync$_DFF_P_/CLK``                    164.34
-Sign-off, FF             ``u_tape.g_staging_row[0].g_staging_word[4].word[55]$_DFF_P_``  173.3
-=======================  ==============================================================  ===========
+===============  ================================================================  ============
+Session          Reference register                                                Arrival (ps)
+===============  ================================================================  ============
+Flow, SS and FF  ``u_tape.g_bank[1].u_bank.u_macro/rclk`` (SRAM)                1  76.80
+Flow, FF alone   ``u_core_reset_sync.rst_n_sync$_DFF_P_/CLK``                      164.34
+Sign-off, FF     ``u_tape.g_staging_row[0].g_staging_word[4].word[55]$_DFF_P_``    173.3
+===============  ================================================================  ============
 
 The flow figures use the flow's extraction and the sign-off figure its own.
 In the two-corner session an input reaches its register 12.5 ps later at FF

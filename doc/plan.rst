@@ -329,10 +329,21 @@ left the placed design at 52% and the routed one at 54.3% (run r06). It was
 raised to 1.16, measured from the scan netlist to the routed layout, so that
 the final layout lands at 52% (run r07). The outline is fixed at RTL freeze at
 a core of 274.37 by 144.72 um and a die of 278.694 by 149.040 um. The final
-layout of release 1.0 (run r11b) filled 52.4% of the core. Release 1.1 keeps
-the outline and recovers cell area, so its final layout (runs r13 and r14)
-fills 51.6%, and 46.4% after global placement, which no longer buffers. The own
-checks hold utilization to at most 54% from then on.
+layout of release 1.0 (run r11b) filled 52.4% of the core. Releases 1.1 and 1.2
+keep the outline and recover cell area, so the final layout of release 1.1
+(runs r13 and r14) fills 51.6% and that of release 1.2 (run r15h) 48.7%. The
+own checks hold utilization to at most 54% from then on.
+
+Every LVT cell of the kit may be used except the HB delay cells, which are kept
+for hold repair. Until release 1.1 the fractional-drive cells (``*xp*`` and
+``*x1p*``, about 60 of the 212 LVT cells) were barred, on the belief that their
+pins crowd the router. Run r15 freed them. In the final layout of run r15h they
+are half of the placed cells and 55.5% of those in the densest 5% of the core,
+which lies in the stack forwarding, the tape crossbars and the router, and no
+router marker lies near any of them (``scripts/cell_access.py``). The only
+markers the router left in run r15 stood at one M4 pin of the SRAM of tape bank
+7, which the route stage clears by routing the marked nets again. So no
+fractional-drive cell is barred.
 
 5.2 Regions
 -------------------------------------------------------------------------------
@@ -396,8 +407,9 @@ corner the insertion delay must stay at or below 350 ps and the skew at or
 below 80 ps, to balance with the neighbouring builders. ``reg_clk`` drives a
 small separate tree in the southwest corner. Clock gates are ICGs with their
 test enable on ``scan_en``. The 100 of the RTL stand behind
-``jtb_clock_gate``, and from release 1.1 synthesis adds 364 more for enables
-shared by eight register bits or more. The scan swap moves the test enable of
+``jtb_clock_gate``. Synthesis adds more for enables shared by register bits,
+364 for eight bits or more in release 1.1 and 389 for four bits or more in
+release 1.2 (run r15h). The scan swap moves the test enable of
 those from its tie cell to ``scan_en``.
 
 The SRAM clock pins are taken off the clock net while the tree is built.
@@ -440,25 +452,38 @@ um2, 0.5% of the cell area. The ECO of release 1.0 still put a buffer before
 1,263 SRAM inputs for the 100 ps transition limit of B (section 10.3).
 
 Hold in A is repaired to the 5 ps uncertainty of its constraints with a margin
-of 4 ps. The margin comes from the correlation of the flow's timing with
-sign-off on the final layout of run r11, endpoint by endpoint at FF
-(``scripts/hold_endpoints.tcl`` and ``scripts/hold_correlation.py``). Over the
-16,890 endpoints whose flow slack lay under 30 ps, the flow read 0.38 ps more
-than sign-off on average and 3.3 ps more at most. Release 1.0 repaired A with
-10 ps of margin, which also covered the 5 ps by which B raises the
-uncertainty. In release 1.1 those cells are the work of the B ECO, which pays
-for them from setup slack (section 10.2).
+of 5 ps. The margin comes from the correlation of the flow's timing with
+sign-off on the final layout of run r14, endpoint by endpoint at FF, with every
+sign-off endpoint paired (``scripts/hold_endpoints.tcl`` and
+``scripts/hold_correlation.py``, run record *r16: hold of A correlated in the
+route stage's view*). At register and SRAM endpoints under 30 ps the flow read
+at most 4.66 ps more than sign-off, both with SS and FF loaded together, as
+the repair stages load them, and with FF alone. Paths from input ports read up
+to 13.13 ps more with both corners loaded and at most 1.48 ps more with FF
+alone, because the port delays refer to the register nearest the mean clock
+arrival over the corners of the session. A 14 ps margin for every endpoint
+would have cost 1,952 hold cells in the route stage alone (run r16b). So
+every stage repairs hold with 5 ps of margin, and a last stage after routing
+(``flow/hold.tcl``) repairs hold once more with FF alone, where input paths
+read as sign-off reads them. Release 1.0 repaired A with 10 ps of margin,
+which also covered the 5 ps by which B raises the uncertainty. From release
+1.1 those cells are the work of the B ECO, which pays for them from setup slack
+(section 10.2).
 
 The trunk, tree and SRAM clock buffers are SLVT cells, and the flops and logic
 stay LVT. With LVT clock buffers the latest pin was reached at 361.5 ps (run
-r07b). In the release runs r13 and r14 the SLVT tree reaches its latest pin at
-325.3 ps at SS with derates, with the earliest pin at 284.0 ps, a mean of 301.4
-ps and a skew of 41.4 ps over all 16,325 flop and SRAM clock pins of ``clk``
-(own clock check). The 987 SLVT buffers are 1.1% of the placed cells. The
-latest pins are the read clock of tape bank 7 and flops of the completion
-buffer of tape bank 4. The tree varies with the netlist: the same flow on a
-netlist with 295 fewer flops reached 356.8 ps (run r12c), so the margin of 24.7
-ps to the cap is not a safe one.
+r07b). In the release runs r13 and r14 the SLVT tree reached its latest pin at
+325.3 ps at SS with derates. Release 1.2 drops 295 constant and equal flops,
+and its tree (run r15h) reaches its latest pin at 328.2 ps, with the earliest
+at 277.5 ps, a mean of 303.6 ps and a skew of 50.6 ps over all 16,030 flop and
+SRAM clock pins of ``clk`` (own clock check). The 1,022 SLVT clock buffers are
+1.0% of the placed cells. The latest pins are flops behind clock gates. The
+tree varies with the netlist. The same flow on the netlist with 295 fewer flops
+of run r12c reached 356.8 ps, at the read clock of tape bank 7 behind two leaf
+buffers in a row. The tree of run r15h still holds three leaf buffers that hang
+alone behind another buffer, none of them among the latest, so the margin of
+21.8 ps to the cap is not a safe one, and the own target check fails any
+layout over the cap.
 
 7 Power grid and IR drop
 ===============================================================================
@@ -885,6 +910,13 @@ shift    Output ports  877        0             none         +31.64       +43.30
 Nets with a transition between 100 and 140 ps in A must be mended. Such a net
 is first split by a buffer near its far loads, and only then is its driver
 upsized, because an upsized driver loads its fan-in further.
+
+From release 1.2 every repair of A aims at 95 ps, the ECO's own target under
+B's 100 ps limit: the slew margin of 32% takes 140 ps to 95.2 ps. With margins
+of 20% and 10% the repairs of A aimed at 112 and 126 ps, and the ECO added
+1,442 to 1,591 cells (about 113 um2) to every A layout of run r15. With the
+repairs aimed at 95 ps, A grew by 50.7 um2 and the ECO added 408 cells
+(27.5 um2), so B came out 35.6 um2 smaller (runs r15e and r15f).
 
 Most of the changes sit at SRAM inputs. In run r14, 1,326 of the 1,574 changed
 instances lie in the pin channels of the macros, where a buffer stands after

@@ -31,7 +31,7 @@ more slack than sign-off. The window takes the endpoints whose slack lies under
 
 The route stage was then run four times from the ``4_cts.odb`` of r14, each in
 its own build folder with changed copies of the flow scripts, to price the
-margin (section 4).
+margin (sections 4 and 5).
 
 2. Cause
 ========
@@ -47,13 +47,13 @@ from ``6_final.odb``.
 The table gives the register that each session picked, with its early clock
 arrival at FF.
 
-===============  ================================================================  ============
-Session          Reference register                                                Arrival (ps)
-===============  ================================================================  ============
-Flow, SS and FF  ``u_tape.g_bank[1].u_bank.u_macro/rclk`` (SRAM)                1  76.80
-Flow, FF alone   ``u_core_reset_sync.rst_n_sync$_DFF_P_/CLK``                      164.34
-Sign-off, FF     ``u_tape.g_staging_row[0].g_staging_word[4].word[55]$_DFF_P_``    173.3
-===============  ================================================================  ============
+===============  ==================================================================  ============
+Session          Reference register                                                  Arrival (ps)
+===============  ==================================================================  ============
+Flow, SS and FF  ``u_tape.g_bank[1].u_bank.u_macro/rclk`` (SRAM)                     176.80
+Flow, FF alone   ``u_core_reset_sync.rst_n_sync$_DFF_P_/CLK``                        164.34
+Sign-off, FF     ``u_tape.g_staging_row[0].g_staging_word[4].word[55]$_DFF_P_/CLK``  173.3
+===============  ==================================================================  ============
 
 The flow figures use the flow's extraction and the sign-off figure its own.
 In the two-corner session an input reaches its register 12.5 ps later at FF
@@ -140,7 +140,61 @@ FF alone adds, which is no more than the two-corner repair. Its row in
 ``runs/runs.csv`` gives setup at FF, the only corner that the run loaded. Run
 r16c ended with 3 router DRC markers, which were not looked into.
 
-5. Checks of the scripts
+5. Corners in modes of their own
+================================
+
+The router gives each timing scene one mode of constraints. When FF is made
+the scene of a mode of its own and the constraints are read into it before the
+SS scene exists, ``at_mean_arrival`` picks for FF the register that FF alone
+picks, and SS, read next, keeps the register of the two-corner session. On the
+r14 layout this view read every hold slack at FF exactly as FF alone did, and
+every hold slack at SS and the setup slack at SS (+31.36 ps) exactly as the
+two-corner session did, in both scan modes. The trials below ran on a working
+tree of commit 7d60b39 with the route stage and the routed repair changed so,
+from the ``4_cts.odb`` of r14 as in section 4. The release takes another way
+to the same view (section 8), so that change and its endpoint list are not
+committed.
+
+=====  ======  ==========  =========  ==========  =========  =========
+Run    Margin  Hold cells  Hold um2   Total um2   Setup SS   Hold FF
+=====  ======  ==========  =========  ==========  =========  =========
+r16f   4 ps    4,961       320.5      13,761.6    +25.36 ps  +7.82 ps
+r16e   5 ps    4,979       321.5      13,762.5    +23.79 ps  +8.17 ps
+r16g   6 ps    4,974       321.1      13,762.3    +25.38 ps  +8.26 ps
+=====  ======  ==========  =========  ==========  =========  =========
+
+Between 4 and 6 ps the hold cells differ by no more than the repair's own
+scatter, and each trial has fewer than r16a. Setup at SS came out 6 to 8 ps
+below r16a. The setup repair, which guards hold as it works, found 27, 42 and
+222 hold endpoints under its target in its three checks, against 26, 9 and 12
+in r16a, since it now reads the input paths at FF alone. The loss was not
+looked into further.
+
+Run r16e was taken through ``flow/finish.tcl`` and the sign-off slack check:
+
+.. code-block:: text
+
+   signoff run signoff/jtb.toml --only slack -j 3 -D build=build/exp/ee/out --out build/so_ee
+   PASS  slack        36 of 36 items passed, 603 s
+   figures: period_ns=1.176 setup_slack_ns=0.034098 hold_slack_ns=0.006056
+
+The worst hold endpoint is ``u_tape.g_bank[7].u_bank.u_macro/wdata_in[46]``
+at +6.06 ps, which the flow read at +8.34 ps. The correlation on r16e, in the
+view of the changed route stage, gave the figures below (most and mean over the
+30 ps window, with every one of the 35,178 endpoints paired in each mode).
+
+==================  =====================  =====================
+Class               func (ps)              shift (ps)
+==================  =====================  =====================
+Register D          +3.40, mean +0.21      +3.40, mean +0.13
+Register SI         +2.96, mean +0.41      +2.96, mean +0.41
+Clock gate enable   none under 30 ps       none under 30 ps
+SRAM input          +4.95, mean +1.62      +4.95, mean +1.62
+Output port         none under 30 ps       none under 30 ps
+From an input port  +1.37, mean -2.44      -2.92, mean -8.24
+==================  =====================  =====================
+
+6. Checks of the scripts
 ========================
 
 The comparison was run on inputs with one fault each:
@@ -148,8 +202,7 @@ The comparison was run on inputs with one fault each:
 ===============================================  ====================================================================
 Input                                            Result
 ===============================================  ====================================================================
-Sign-off table of func FF with one more          exit 1: 1 endpoints only in sign-off: u_spare.ghost$_DFF_P_/D
-endpoint
+Sign-off table with an endpoint more             exit 1: 1 endpoints only in sign-off: u_spare.ghost$_DFF_P_/D
 Sign-off table without ``m_desc0_data[8]``       exit 1: 1 endpoints only in the flow: m_desc0_data[8]
 Flow list without ``m_desc0_data[8]``            exit 1: 1 endpoints only in sign-off: m_desc0_data[8]
 Flow line with ``n/a`` as slack                  exit 1: build/hold/bad/flow_na.tsv:7: slack n/a is no number
@@ -161,13 +214,27 @@ The r14 tables as they are                       exit 0, the tables above
 
 The endpoint list stops with the timer's error and exit 1 on a missing SPEF.
 
-6. Not run
+7. Not run
 ==========
 
-The whole flow was not run, nor the clock tree stage with a new margin, nor
-sign-off on the trial layouts. The correlation covers one layout. The hold
+The whole flow was not run, nor the clock tree stage with a new margin or with
+modes of its own. Of the trial layouts only r16e was signed off, and only by
+the slack check. The last pass of the routed repair of r16g reported 4 pins at
+or over their limits, where ``report_check_types`` with ``scan_en`` free found
+no violator on its routed database. The correlation covers one layout. The hold
 repair of the route stage first works on global-route estimates, whose
 agreement with sign-off was not measured here. The guard of the endpoint list
 against a corner with no timed endpoint was not seen to fail, as no input was
-found that reaches it. A route stage with SS for setup and FF alone for hold
-was not built, since the router cannot load a second database in one session.
+found that reaches it.
+
+8. The way taken
+================
+
+Release 1.2 keeps SS and FF in one mode in every stage, repairs hold there with
+a margin of 5 ps, and adds a stage after routing and recovery
+(``flow/hold.tcl``) that repairs hold once more with FF alone, where input
+paths read as sign-off reads them (section 3). It costs no setup, since the
+setup repairs keep the two-corner view of release 1.1. The modes of section 5
+cost 6 to 8 ps of setup at SS. The release run r18 correlates its own layout
+in that view (run record *r18: release 1.2*).
+

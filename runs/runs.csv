@@ -56,3 +56,6 @@ r15g,2026-12-24,b6e5c88,6_final,16.9,0.0,10.1,176,0,100940,12582.4,48.6
 r15h,2026-12-24,aaa7b81,6_final,10.8,0.0,10.6,222,0,101518,12607.4,48.7
 r15i,2026-12-24,b6e5c88,6_final,6.2,0.0,7.7,109,0,101734,12588.4,48.6
 r15j,2026-12-24,b6e5c88,3_place,43.0,0.0,21.4,,,91091,12042.2,47.3
+r16e,2026-12-24,7d60b39,6_final,23.8,0.0,8.2,425,0,92278,13762.5,51.6
+r16f,2026-12-24,7d60b39,5_route,25.4,0.0,7.8,425,0,92260,13761.6,51.6
+r16g,2026-12-24,7d60b39,5_route,25.4,0.0,8.3,425,0,92273,13762.3,51.6

@@ -11,14 +11,14 @@ on three threads. The table lists them.
 =====  ========  ===========================================================================
 Run    Commit    What ran
 =====  ========  ===========================================================================
-b05a   42f2791   ``signoff run signoff/jtb_b.toml --only slack -j 3`` on the B database of
+b05a   2b86611   ``signoff run signoff/jtb_b.toml --only slack -j 3`` on the B database of
                  run r14, and the FF corner session on the same database with every endpoint,
                  started by hand as ``run_hold_scan`` of the make include now starts it,
-                 paired by ``eco/hold_gap.py`` of commit 9a0de1b
-b05b   42f2791   ``make eco`` with the chains and setup slack from the corner sessions
-b05c   9a0de1b   ``make eco eco-gds`` with all three changes, then ``signoff run
+                 paired by ``eco/hold_gap.py`` of commit 487412d
+b05b   2b86611   ``make eco`` with the chains and setup slack from the corner sessions
+b05c   487412d   ``make eco eco-gds`` with all three changes, then ``signoff run
                  signoff/jtb_b.toml --only slack,frozen,electrical -j 3``
-b05d   9a0de1b   ``make eco-hold-gap`` on the B database of run b05c and its sign-off
+b05d   487412d   ``make eco-hold-gap`` on the B database of run b05c and its sign-off
 =====  ========  ===========================================================================
 
 Run b05b took 7 min 31 s beside the sign-off run of b05a on the same three
@@ -113,7 +113,7 @@ comes from the delay table, not from the chains.
 chains that part at a gate with two short inputs: the chain of ``F1/D`` reaches
 ``G/A``, and ``G/Y`` drives ``H/A`` and through ``H`` the pin ``F2/D``, on a
 setup path of 25 ps, at a margin of 5 ps. On the budget script of commit
-42f2791, with the chain edges alone, the test failed:
+2b86611, with the chain edges alone, the test failed:
 
 .. code-block:: text
 

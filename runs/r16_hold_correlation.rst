@@ -7,7 +7,7 @@ r16: hold of A correlated in the route stage's view
 
 Run r16 reads the final A layout of the release run r14 (commit 4d2aaa4) with
 ``scripts/hold_endpoints.tcl`` and ``scripts/hold_correlation.py`` of commit
-44147c7, against the sign-off timing tables of the same run. The endpoint list runs in
+577f325, against the sign-off timing tables of the same run. The endpoint list runs in
 the router (ROUTER below), with the command line of the flow stages in
 ``tools/flow.mk``. The layout is
 ``6_final.odb`` with the flow's own extraction ``6_final.spef``. Both modes
@@ -150,7 +150,7 @@ picks, and SS, read next, keeps the register of the two-corner session. On the
 r14 layout this view read every hold slack at FF exactly as FF alone did, and
 every hold slack at SS and the setup slack at SS (+31.36 ps) exactly as the
 two-corner session did, in both scan modes. The trials below ran on a working
-tree of commit 7d60b39 with the route stage and the routed repair changed so,
+tree of commit eebbc8f with the route stage and the routed repair changed so,
 from the ``4_cts.odb`` of r14 as in section 4. The release takes another way
 to the same view (section 8), so that change and its endpoint list are not
 committed.

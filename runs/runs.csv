@@ -39,13 +39,13 @@ r13,2026-12-23,c4ea9d4,eco_final,31.1,0.0,8.0,,0,93912,13874.9,51.9
 b04,2026-12-23,4a291f2,eco_final,39.4,0.0,8.0,,0,93923,13875.6,
 r14,2026-12-23,4d2aaa4,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
 r14,2026-12-23,4d2aaa4,eco_final,39.4,0.0,8.0,,0,93923,13875.6,51.9
-b05b,2026-12-24,42f2791,eco_final,39.4,0.0,8.0,,0,93923,13875.6,
-b05c,2026-12-24,9a0de1b,eco_final,39.3,0.0,5.0,,0,93805,13868.6,
-r16,2026-12-24,44147c7,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
-r16a,2026-12-24,44147c7,5_route,31.4,0.0,8.8,462,0,92349,13762.5,51.6
-r16b,2026-12-24,44147c7,5_route,31.0,0.0,15.2,462,0,94301,13879.9,51.9
-r16c,2026-12-24,44147c7,5_route,31.3,0.0,8.5,462,3,92275,13758.3,51.6
-r16d,2026-12-24,44147c7,5_route,241.3,0.0,8.7,492,0,92138,13741.1,51.5
+b05b,2026-12-24,2b86611,eco_final,39.4,0.0,8.0,,0,93923,13875.6,
+b05c,2026-12-24,487412d,eco_final,39.3,0.0,5.0,,0,93805,13868.6,
+r16,2026-12-24,577f325,6_final,31.4,0.0,8.8,462,0,92349,13762.5,51.6
+r16a,2026-12-24,577f325,5_route,31.4,0.0,8.8,462,0,92349,13762.5,51.6
+r16b,2026-12-24,577f325,5_route,31.0,0.0,15.2,462,0,94301,13879.9,51.9
+r16c,2026-12-24,577f325,5_route,31.3,0.0,8.5,462,3,92275,13758.3,51.6
+r16d,2026-12-24,577f325,5_route,241.3,0.0,8.7,492,0,92138,13741.1,51.5
 r15a,2026-12-24,b6e5c88,5_route,21.6,0.0,5.3,148,3,102395,12896.7,49.4
 r15b,2026-12-24,b6e5c88,6_final,34.0,0.0,6.9,109,0,101591,12713.3,48.9
 r15c,2026-12-24,b6e5c88,6_final,16.9,0.0,10.1,109,0,101704,12603.5,48.7
@@ -56,6 +56,6 @@ r15g,2026-12-24,b6e5c88,6_final,16.9,0.0,10.1,176,0,100940,12582.4,48.6
 r15h,2026-12-24,aaa7b81,6_final,10.8,0.0,10.6,222,0,101518,12607.4,48.7
 r15i,2026-12-24,b6e5c88,6_final,6.2,0.0,7.7,109,0,101734,12588.4,48.6
 r15j,2026-12-24,b6e5c88,3_place,43.0,0.0,21.4,,,91091,12042.2,47.3
-r16e,2026-12-24,7d60b39,6_final,23.8,0.0,8.2,425,0,92278,13762.5,51.6
-r16f,2026-12-24,7d60b39,5_route,25.4,0.0,7.8,425,0,92260,13761.6,51.6
-r16g,2026-12-24,7d60b39,5_route,25.4,0.0,8.3,425,0,92273,13762.3,51.6
+r16e,2026-12-24,eebbc8f,6_final,23.8,0.0,8.2,425,0,92278,13762.5,51.6
+r16f,2026-12-24,eebbc8f,5_route,25.4,0.0,7.8,425,0,92260,13761.6,51.6
+r16g,2026-12-24,eebbc8f,5_route,25.4,0.0,8.3,425,0,92273,13762.3,51.6

@@ -16,9 +16,10 @@ the hand-off LEF also gives.
 Ports and formats are given in the *Honesty-JTB Interface Specification*, and
 the floorplan in the *Honesty-JTB Specification and Plan*, section 5.
 
-The pins of the final A layout lie as below (run r11, ``scripts/pin_table.py``
-on its final DEF). B keeps every pin of A. Spans are measured along the edge
-from the south or west corner of the die.
+The pins of the final A layout lie as below (release run r18,
+``scripts/pin_table.py`` on its final DEF). They have not moved since release
+1.0, and B keeps every pin of A. Spans are measured along the edge from the
+south or west corner of the die.
 
 ========  ================  =====  =========  ======================
 Edge      Interface         Pins   Layers     Span (um)
@@ -68,24 +69,41 @@ shows during and after each reset is given in the *Honesty-JTB Interface
 Specification*, section 8.
 
 The insertion delay of ``clk`` from its pin to the register and SRAM clock
-pins is given below for each corner, with the 5% derates of the constraints,
-on the routed and extracted A layout of release 1.1 (run r13, ``make
-check-targets`` with ``CHECK_CORNER`` set to each corner). The tree of B is the
-tree of A. A neighbouring builder that balances its tree against this block
-must take the mean, because the port budgets refer to it (section 3).
+pins at SS is given below, with the 5% derates of the constraints, on the
+routed and extracted A layout of release 1.2 (release run r18, own target
+check) beside that of release 1.1 (run r13). Release 1.2 drops 295 constant and
+equal flops, so its tree differs from that of release 1.1. The tree of B is the
+tree of A.
 
-=======  ===========  ==========  ===========  ==========  ===============
-Corner   ``clk``      ``clk``     ``clk``      ``clk``     ``reg_clk``
-         earliest     mean        latest       skew        mean, skew
-         (ps)         (ps)        (ps)         (ps)        (ps)
-=======  ===========  ==========  ===========  ==========  ===============
-SS       284.0        301.4       325.3        41.4        96.5, 4.3
-TT       218.5        231.4       255.7        37.2        70.9, 2.9
-FF       181.7        194.5       219.7        38.0        57.8, 2.2
-=======  ===========  ==========  ===========  ==========  ===============
+=====================================  ==============  ==============
+Figure at SS                           r18             r13
+=====================================  ==============  ==============
+``clk`` pins                           16,030          16,325
+``clk`` earliest (ps)                  277.5           284.0
+``clk`` mean (ps)                      303.6           301.4
+``clk`` latest (ps)                    328.2           325.3
+``clk`` skew (ps)                      50.6            41.4
+``reg_clk`` mean and skew (ps)         99.9, 3.9       96.5, 4.3
+=====================================  ==============  ==============
 
 The limits of 350 ps insertion and 80 ps skew hold at SS. The SRAM clock pins
-hang on the register tree, so they arrive with the flops next to them.
+hang on the register tree, so they arrive with the flops next to them. The own
+check of run r18 times SS alone, so the earliest and latest arrivals at TT and
+FF were not measured on this layout.
+
+The port budgets refer to the mean clock arrival (section 3), so a
+neighbouring builder that balances its tree against this block must take the
+mean. The sign-off clocks check of run r18 reads it at every corner over the
+port registers of ``clk``, with their skew, as given below.
+
+=======  ===================  ===================  =====================
+Corner   ``clk`` mean (ps)    ``clk`` port         ``reg_clk`` mean
+                              register skew (ps)   (ps)
+=======  ===================  ===================  =====================
+SS       287.1                18.3                 93.6
+TT       222.6                14.6                 68.5
+FF       188.9                12.6                 55.5
+=======  ===================  ===================  =====================
 
 3 Port timing
 ===============================================================================
@@ -170,24 +188,23 @@ join them over their whole length. The macros are taken at 4 mW for each of the
 two 256x64 patch-queue macros and 2.5 mW for each of the sixteen 128x64 banks,
 48 mW in all.
 
-The figures below come from the sign-off runs of release 1.1 (run r13), with
+The figures below come from the sign-off runs of the release run r18, with
 the activity of the bench's workload run. They are estimates, because the SRAM
 timing and power views are typical only and the activity comes from a run
 without cell delays.
 
-The power check of the sign-off command gives the figures below for the final
-A layout of run r13, at TT (its default corner) over the 4,082 ns of the
-workload run, beside those of release 1.0 (run r11). Run r14 built the same A
-layout and read the same total. The B run of r14 gives 128.6 mW.
+The power check of the sign-off command gives the figures below for the final A
+layout of run r18, at TT (its default corner) over the 4,082 ns of the workload
+run, beside those of release 1.1 (run r13). The B run of r18 gives 127.0 mW.
 
 =====================================  ==========  ==========
-Group                                  r13 (mW)    r11 (mW)
+Group                                  r18 (mW)    r13 (mW)
 =====================================  ==========  ==========
 SRAM macros                            109.9       109.9
-Registers                              7.5         9.5
-Clock tree and clock gates             5.8         6.1
-Logic                                  5.3         4.9
-Total                                  128.5       130.3
+Registers                              7.3         7.5
+Clock tree and clock gates             5.7         5.8
+Logic                                  4.1         5.3
+Total                                  127.0       128.5
 Of the total, leakage                  2.5         2.5
 =====================================  ==========  ==========
 
@@ -196,8 +213,8 @@ at the workload's activity, and is over twice the 48 mW that the specification
 gives the macros for the IR drop check. That check takes the specification's
 figures; it was not run with the macro power of this table.
 
-The static IR drop of the same run is 1.28% (8.9 mV) of the supply, with VDD fed at
-its 25 M7 pin shapes and VSS at its 26.
+The static IR drop of the same run is at most 1.19% (8.3 mV) of the supply, on
+VSS, with VDD fed at its 25 M7 pin shapes and VSS at its 26.
 
 The static IR drop is limited to 3% of the supply on each rail. The block
 figure is measured from the block pins, each rail fed at all of its M7 pin
@@ -286,7 +303,7 @@ B is an ECO on the final A database for a hold uncertainty of 10 ps and a
 transition limit of 100 ps. It keeps the outline, the macros, the pins, the
 clock tree and the logic of A, and its netlist is proved equal to the netlist
 of A register by register. The differences that a top sees are listed below,
-from the sign-off runs of the release run r14.
+from the sign-off runs of the release run r18.
 
 ================================  ====================  ====================
 Item                              A                     B
@@ -298,18 +315,24 @@ constraints
 Constraint files                  ``jtb_func.sdc``,     ``jtb_b_func.sdc``,
                                   ``jtb_shift.sdc``     ``jtb_b_shift.sdc``
 Timing model libraries            ``jtb_SS`` and so on  ``jtb_b_SS`` and so on
-Placed cells                      92,349                93,923
-Cell area                         13,762.5 um2          13,875.6 um2
-Setup slack, SS                   +40.0 ps              +40.6 ps
-Hold slack, FF                    +6.3 ps (at 5 ps)     +7.2 ps (at 10 ps)
+Placed cells                      101,518               101,930
+Cell area                         12,607.4 um2          12,637.4 um2
+Setup slack, SS                   +24.6 ps              +23.9 ps
+Hold slack, FF                    +8.3 ps (at 5 ps)     +4.6 ps (at 10 ps)
 ================================  ====================  ====================
 
-B adds 1,443 buffers on nets over 100 ps and 131 hold cells, 1,574 instances
-or 1.68% of its placed cells, and moves or resizes no cell of A. The
-clock tree, and so the insertion delays of section 2, the pins, the outline,
-the macros, the placement of A's cells and the port timing of section 3 are
-the same in both. A top that takes B in place of A needs the B views and
-constraints, and no other change.
+The sign-off command passed both steppings of run r18, and both meet the cell
+area goal of 12,700 um2. B adds 412 buffers for transition and no hold cell,
+412 instances or 0.40% of its placed cells, and moves or resizes no cell of A
+(ECO log and region report of run r18). Since release 1.2 every repair of A
+aims at the 95 ps transition target of the ECO, so B adds far fewer cells than
+the 1,574 of release 1.1 (run r14). The ECO repairs hold to 5 ps of slack at
+its 10 ps of uncertainty, and its own FF session read the A database of run r18
+at +5.65 ps under the B constraints before any repair. The clock tree, and so
+the insertion delays of section 2, the pins, the outline, the macros, the
+placement of A's cells and the port timing of section 3 are the same in both. A
+top that takes B in place of A needs the B views and constraints, and no other
+change.
 
 10 RTL reader memory
 ===============================================================================
@@ -336,16 +359,18 @@ described.
 * The timing models leave out exceptions given with ``-through`` or ``-to``,
   so a top times the scan outputs against their clock alone (section 8).
 * The constraints source ``/opt/signoff/sdc.tcl`` (section 8).
-* A top with ideal clocks reads hold through the FF model at -38.6 ps for A
-  and -43.5 ps for B, because the block's clock arrives about 190 ps after its
-  pin at FF. The top's tree must allow for the insertion delays of section 2
-  (run r14, ``make check-views``).
-* The clock insertion at SS is 325.3 ps, 24.7 ps inside the cap of 350 ps,
-  and the tree varies with the netlist (run r12c reached 356.8 ps).
+* A top with ideal clocks reads hold through the FF model at -31.1 ps for A and
+  -36.1 ps for B, because the block's clock arrives about 190 ps after its pin
+  at FF. The top's tree must allow for the insertion delays of section 2 (run
+  r18, ``make check-views``).
+* The clock insertion at SS is 328.2 ps, 21.8 ps inside the cap of 350 ps, and
+  the tree varies with the netlist (run r12c reached 356.8 ps). The tree of
+  release 1.2 holds three leaf buffers that hang alone behind another buffer,
+  none of them among the latest (run record *r15: standard-cell area of A,
+  again*, section 2.2).
 * The RTL needs a SystemVerilog frontend (section 10).
 * Short documents run below 8 indexes a cycle (section 7).
-* The cell area of 13,762.5 um2 (A) misses the goal of 12,700 um2 of release
-  1.1, and the placed cell count is 92,349 against the first estimate of 50,000.
+* The placed cell count of A is 101,518 against the first estimate of 50,000.
   The planned size is corrected to the measured design in the *Honesty-JTB
   Specification and Plan*, section 8.
 

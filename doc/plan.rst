@@ -534,31 +534,30 @@ grid must keep its drop to those pins within what the chip leaves for it.
 ===============================================================================
 
 The budgets are given below with the figures of the final A layout of release
-1.1, built by the release run r13, a clean ``make signoff`` of commit c4ea9d4,
-whose A layout the release run r14 (commit 4d2aaa4) built again from the same
-flow scripts with the same sign-off figures,
-and beside them those of release 1.0 (run r11b, commit 917692a). Setup, hold,
+1.2, built by the release run r18, a clean ``make signoff`` of commit 88fd304,
+and beside them those of release 1.1 (run r13, commit c4ea9d4, whose A layout
+the release run r14 built again with the same sign-off figures). Setup, hold,
 areas and power come from the sign-off command's run on each layout, and the
 cell shares from the own target check.
 
 =======================  ===============================  ==================  ==================
-Item                     Budget                           Run r13             Run r11b
+Item                     Budget                           Run r18             Run r13
 =======================  ===============================  ==================  ==================
-Cells, placed            first estimate 50,000, planned   92,349 routed       98,036 routed
-                         size corrected to the measured   (65,538             (71,169
+Cells, placed            first estimate 50,000, planned   101,518 routed      92,349 routed
+                         size corrected to the measured   (69,103             (65,538
                          design                           synthesized)        synthesized)
-Standard-cell area       at most 12,700 um2 from release  13,762.5 um2        14,071.2 um2
+Standard-cell area       at most 12,700 um2 from release  12,607.4 um2        13,762.5 um2
                          1.1 (first estimate about
                          7,500 um2)
 Core area                (cells, taps and macros) / 0.52  39,707 um2 at       39,707 um2 at
-                         at RTL freeze                    51.6%               52.4%
-Setup at SS              met with 35 ps uncertainty and   +40.0 ps            +20.3 ps
+                         at RTL freeze                    48.7%               51.6%
+Setup at SS              met with 35 ps uncertainty and   +24.6 ps            +40.0 ps
                          5% derates
-Hold at SS and FF        met with 5 ps uncertainty        +6.3 ps at FF       +14.1 ps at FF
-SLVT cells               at most 32% of cells             1.1%                1.2%
-Hold buffers             under 10% of cell area, SRAM     2.50%               2.70%
+Hold at SS and FF        met with 5 ps uncertainty        +8.3 ps at FF       +6.3 ps at FF
+SLVT cells               at most 32% of cells             1.0%                1.1%
+Hold buffers             under 10% of cell area, SRAM     3.24%               2.50%
                          inputs included
-Power at the workload    at most 130.3 mW from release    128.5 mW            130.3 mW
+Power at the workload    at most 130.3 mW from release    127.0 mW            128.5 mW
                          1.1 (estimate, typical-only
                          SRAM views)
 =======================  ===============================  ==================  ==================
@@ -571,14 +570,20 @@ took it to 92,749. ``STACK_WINDOW`` already stands at its least value of 16,
 and the function is kept whole, so the planned size is corrected to the
 measured design. The first estimate of 50,000 is kept beside it in the table.
 
-Release 1.1 took the cell area down by 2.2% with clock gates inferred by
-synthesis for enables of eight bits or more (364 gates), synthesis at high
-effort, buffering left to the placement stage, the document-end FIFO placed at
-its readers, setup repair without a global sizing pass, and hold repaired with
-a margin of 4 ps (section 6). The goal of 12,700 um2 is not met. Scan flops
-hold 44% of the area, because the windows and rows of the design are flops,
-and the run record *r12: standard-cell area recovery of A* gives the three
-attempts and what limits them.
+Release 1.1 took the cell area down by 2.2% and missed the goal of 12,700 um2
+(run record *r12: standard-cell area recovery of A*). Release 1.2 takes it from
+13,762.5 to 12,607.4 um2 on A (run record *r15: standard-cell area of A,
+again*). The fractional-drive cells are free in synthesis and layout (section
+5.1). Synthesis drops 295 constant and equal flops, gates enables of four bits
+or more (489 clock gates with the 100 of the RTL), and runs at its highest
+effort with an area goal. Every repair aims at the 95 ps transition target of
+the B ECO (section 10.3), and a recovery stage after routing sizes down cells
+on paths whose setup slack at SS exceeds a margin of 10 ps. Hold is repaired
+with a margin of 5 ps and once more at FF alone (section 6). The goal is met on
+both steppings, at 12,607.4 um2 on A and 12,637.4 um2 on B in run r18. Scan
+flops still hold nearly half of the area, because the windows and rows of the
+design are flops, and the same run record, section 4, gives what a further cut
+would need.
 
 8.1 Cells by unit
 -------------------------------------------------------------------------------
@@ -590,33 +595,40 @@ settles a cell that feeds several units. The bracket unit hands its event beat
 to the tape writer from registers, and the lane-to-bank crossbar behind them
 belongs to the tape writer (section 2.1), so a rule by fan-out follows the RTL
 boundary there. The flop counts and the totals are exact, but the split of the
-logic is an estimate. Taken by fan-in instead, about 19,200 cells of run r13
+logic is an estimate. Taken by fan-in instead, about 19,500 cells of run r18
 would change unit, most of them from ``u_tape`` to ``u_bracket``.
 
-The cells of each unit at synthesis are given below for the release runs r11
-(release 1.0) and r13 (release 1.1), without the 18 macros. Logic counts
-include the clock gates and the tie cells. In run r13 the top level also holds
-the 364 clock gates that synthesis inferred, whose names carry no unit, beside
-the two reset synchronizers and the buffers of the tied scan outputs. Units
-synthesized alone were last counted with the synthesis script of release 1.0
-(68,465 cells in all, within 10% of the attributed count of every unit of run
-r11) and were not counted again.
+The cells of each unit at synthesis are given below for the release runs r13
+(release 1.1) and r18 (release 1.2), without the 18 macros. Logic counts
+include the clock gates and the tie cells. The top level also holds the clock
+gates that synthesis inferred, whose names carry no unit (364 in run r13 and
+389 in run r18), beside the two reset synchronizers and the buffers of the tied
+scan outputs. Units synthesized alone were last counted with the synthesis
+script of release 1.0 (68,465 cells in all, within 10% of the attributed count
+of every unit of run r11) and were not counted again.
 
 =============  ======  ======  ======  ======  ======  ======
-\              r11                     r13
+\              r13                     r18
 -------------  ----------------------  ----------------------
 Unit           Flops   Logic   Total   Flops   Logic   Total
 =============  ======  ======  ======  ======  ======  ======
-``u_in``       606     940     1,546   606     953     1,559
-``u_depth``    1,271   2,360   3,631   1,271   2,166   3,437
-``u_grammar``  134     700     834     134     651     785
-``u_bracket``  3,549   17,079  20,628  3,549   15,738  19,287
-``u_tape``     9,314   28,924  38,238  9,314   24,723  34,037
-``u_router``   994     3,255   4,249   994     3,032   4,026
-``u_regs``     530     1,491   2,021   530     1,242   1,772
-Top level      4       18      22      4       631     635
-Total          16,402  54,767  71,169  16,402  49,136  65,538
+``u_in``       606     953     1,559   606     921     1,527
+``u_depth``    1,271   2,166   3,437   1,234   2,107   3,341
+``u_grammar``  134     651     785     98      543     641
+``u_bracket``  3,549   15,738  19,287  3,522   17,976  21,498
+``u_tape``     9,314   24,723  34,037  9,119   25,836  34,955
+``u_router``   994     3,032   4,026   994     3,791   4,785
+``u_regs``     530     1,242   1,772   530     1,177   1,707
+Top level      4       631     635     4       645     649
+Total          16,402  49,136  65,538  16,107  52,996  69,103
 =============  ======  ======  ======  ======  ======  ======
+
+Run r18 has 295 flops fewer than run r13, 37 in ``u_depth``, 36 in
+``u_grammar``, 27 in ``u_bracket`` and 195 in ``u_tape``. It has 3,860 logic
+cells more, yet synthesis reports 15,538.3 um2 with the macros against
+16,847.8 um2 in release 1.1, since the fractional-drive cells are free and
+synthesis aims at area (run record *r15: standard-cell area of A, again*,
+section 2).
 
 8.2 Cells added by layout
 -------------------------------------------------------------------------------
@@ -629,42 +641,42 @@ known by the names that the flow steps give them. The scan enable tree and the
 hold cells on scan paths are found by connectivity in the final netlist, as
 the buffers fed from ``scan_en`` and the hold cells whose buffer fan-out ends
 at SI pins alone. The tie cells are copied during placement repair, one for
-each tied pin, and 800 of them sit at SRAM pins.
+each tied pin, and in run r13, 800 of them sat at SRAM pins.
 
-===================================  ========================  ======  ======
-Class                                Names                     r11     r13
-===================================  ========================  ======  ======
-Flops of synthesis, now scan flops   as synthesized            16,402  16,402
-Other cells of synthesis             as synthesized            51,874  47,568
-Tie cells copied for each tied pin   synthesized name, ``_N``  802     802
-Port buffers                         ``input*``, ``output*``   1,213   1,214
-Scan enable tree                     fed by ``scan_en``        1,942   1,643
-Timing repair buffers and inverters  ``rebuffer*``             16,967  12,199
-Logic remapped by timing repair      ``remap*``                1,650   1,507
-Slew and load repair buffers         ``load_slew*``            242     4,964
-Clock tree buffers                   ``clkbuf_*``              1,081   935
+===================================  ========================  ======  =======
+Class                                Names                     r13     r18
+===================================  ========================  ======  =======
+Flops of synthesis, now scan flops   as synthesized            16,402  16,107
+Other cells of synthesis             as synthesized            47,568  49,711
+Tie cells copied for each tied pin   synthesized name, ``_N``  802     563
+Port buffers                         ``input*``, ``output*``   1,214   1,214
+Scan enable tree                     fed by ``scan_en``        1,643   1,604
+Timing repair buffers and inverters  ``rebuffer*``             12,199  16,889
+Logic remapped by timing repair      ``remap*``                1,507   3,257
+Slew and load repair buffers         ``load_slew*``            4,964   5,784
+Clock tree buffers                   ``clkbuf_*``              935     975
 Clock trunk buffers                  ``clock_trunk_*``         2       2
-SRAM clock buffers                   ``sram_clock_*``          46      50
-Hold cells on scan paths             ``hold*`` ending at SI    1,236   498
-Hold cells on functional paths       ``hold*``                 3,260   3,241
-SRAM input delay cells               ``sram_hold*``            1,319   1,324
-Placed cells                                                   98,036  92,349
-===================================  ========================  ======  ======
+SRAM clock buffers                   ``sram_clock_*``          50      45
+Hold cells on scan paths             ``hold*`` ending at SI    498     803
+Hold cells on functional paths       ``hold*``                 3,241   3,243
+SRAM input delay cells               ``sram_hold*``            1,324   1,321
+Placed cells                                                   92,349  101,518
+===================================  ========================  ======  =======
 
 The scan swap adds no cell, because each flop is replaced in place by its scan
 twin, and stitching removes the 16 buffers of the tied scan outputs. Scan adds
 the scan enable tree and the hold cells on the paths from QN to SI, together
-2,141 cells in run r13 against 3,178 in run r11. In release 1.0 timing-driven
-global placement buffered nets on wires that were still far from their final
-length. In release 1.1 it only places, and the slew repair of the placement
-stage buffers the nets (``load_slew``), so the two buffer classes trade places
-between the runs. The timing repair buffers and inverters are still the
-largest class that layout adds, 13% of the placed cells of run r13. Both runs
-hold 6,249 tap cells, which are not counted. The area of each class is given
-in the run record *r12: standard-cell area recovery of A*, section 3.
+2,407 cells in run r18 against 2,141 in run r13. The timing repair buffers and
+inverters are the largest class that layout adds, 16.6% of the placed cells of
+run r18 against 13.2% in run r13, and the logic remapped by timing repair
+more than doubles. The area of each class is given in the run record *r15: standard-cell
+area of A, again*, section 3, for run r15h, whose final A layout run r18 built
+again byte for byte. Both runs hold 6,249 tap cells, which are not counted.
 
 The tables are written by ``scripts/cell_budget.py`` from the synthesized
-netlist, the final DEF and the final netlist of each run.
+netlist, the final DEF and the final netlist of each run. The r13 columns were
+written by it on run r14, whose A layout is that of run r13, and match the
+earlier tables.
 
 9 Sizes and margins
 ===============================================================================

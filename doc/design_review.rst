@@ -117,14 +117,17 @@ The results of the bench runs are given in section 2.
        enough for B breaks the 80 ps skew cap.
      - High
      - No intended SRAM clock lead. A delay cell on each SRAM input. Hold in
-       A is repaired to its 5 ps uncertainty with a margin of 4 ps, and the B
-       ECO adds the hold cells that the 10 ps of B need (*Honesty-JTB
-       Specification and Plan*, sections 6 and 10.2).
-     - Sign-off hold at SS and FF in the release run r14, at worst +6.3 ps at
-       FF on the routed A database with 5 ps of uncertainty and +7.2 ps on B
-       with 10 ps, after the ECO added 131 hold cells. In the same run the
-       own checks read a hold-buffer area of 2.50% on A and 2.53% on B and a
-       clock skew of 41.4 ps on A and 41.6 ps on B.
+       A is repaired to its 5 ps uncertainty with a margin of 5 ps in every
+       stage, and once more after routing with FF alone, where input paths
+       read as sign-off reads them. The B ECO adds the hold cells that the
+       10 ps of B need, to 5 ps of slack (*Honesty-JTB Specification and
+       Plan*, sections 6 and 10.2).
+     - Sign-off hold at SS and FF in the release run r18, at worst +8.3 ps at
+       FF on the routed A database with 5 ps of uncertainty and +4.6 ps on B
+       with 10 ps. The ECO added no hold cell, because its own FF session read
+       the A database at +5.65 ps under the B constraints, above its target of
+       5 ps. In the same run the own checks read a hold-buffer area of 3.24%
+       and a clock skew of 50.6 ps on both A and B.
    * - DR-10
      - Port buffers, the clock tree, SRAM hold cells and timing repair take a
        netlist of 50,000 cells to 55,000 to 60,000 placed cells. Tap cells add
@@ -134,9 +137,9 @@ The results of the bench runs are given in section 2.
        set for the placed count. Utilization counts cells, taps and macros.
      - Run r01: 73,517 cells at synthesis and 92,749 placed, and placement
        added 10.5% of cell area to the scan netlist. The planned size is
-       corrected to the measured count of the release run r14 (65,538 cells
-       at synthesis and 92,349 placed in A), with the first estimate kept
-       beside it (*Honesty-JTB Specification and Plan*, section 8).
+       corrected to the measured count of the release run r18 (69,103
+       cells at synthesis and 101,518 placed in A), with the first estimate
+       kept beside it (*Honesty-JTB Specification and Plan*, section 8).
    * - DR-11
      - After a finished document, a ``]`` at depth 0 reads a stack entry of the
        earlier document, and its patch can rewrite an entry of that document.
@@ -175,8 +178,8 @@ The results of the bench runs are given in section 2.
        Specification and Plan*, section 4.2).
      - Constraints taken from the mean clock arrival. Sign-off sdc, slack and
        clocks checks (port budgets and port register skew) at every corner on
-       the routed A and B databases of the release run r14, all passed. The
-       port register skew of ``clk`` at SS was 20.0 ps on A and 19.9 ps on B,
+       the routed A and B databases of the release run r18, all passed. The
+       port register skew of ``clk`` at SS was 18.3 ps on A and 18.3 ps on B,
        against a limit of 58.8 ps.
    * - R2-4
      - A core reset of a few ``clk`` cycles during a status read. The core
@@ -227,7 +230,7 @@ DR-7 spill then refill at the window size       736       122       6.03   24
 
 The short documents run below 8 because each costs a partial beat and, when
 dense in scalars, last transfers on the links. The DR-7 part stalls for its
-refills. In the release run r14 the sign-off command ran all seven on the RTL
+refills. In the release run r18 the sign-off command ran all seven on the RTL
 and, in its gatesim check, on the synthesized and the final netlist of each
 stepping, and every run passed. Its ``review`` run on the RTL of each
 stepping gave the indexes, cycles and stalled cycles of the table for every

@@ -423,8 +423,8 @@ net of the leaf level counts as 15 um of extra distance, which spreads the pins
 over several nets. A pin more than 25 um from its leaf takes its buffer one
 level higher, beside the driver of the leaf-level net, and a second buffer
 beside the macro, so that the long wire carries one buffer input and the pin a
-short wire. In run r13, 24 of the 26 SRAM clock pins have that second buffer
-(clock tree log), and the 50 SRAM clock buffers are SLVT cells.
+short wire. In run r18, 19 of the 26 SRAM clock pins have that second buffer
+(clock tree log), and the 45 SRAM clock buffers are SLVT cells.
 
 The 50 ps hold time of the macros is met by a delay cell on each SRAM input and
 not by a clock lead. A lead built from tree buffers shrinks from the slow to
@@ -819,21 +819,23 @@ The ECO is a script on the signed-off A database with no RTL change. The clock
 tree, the macros and the pins stay as they are. At most 3% of the placed cells
 of B may be added, resized or moved. The sign-off goal takes the share as
 100 x (added + resized + moved) / ``placed_cells``, where the placed cells of
-the B sign-off report leave out taps, fillers and macros, so the limit is 2,817
-changes at the 93,923 placed cells of run r14. The B netlist must be proved
+the B sign-off report leave out taps, fillers and macros, so the limit is 3,057
+changes at the 101,930 placed cells of run r18. The B netlist must be proved
 equivalent to the A netlist, setup must stay met, and B has a separate
 sign-off configuration with the same limits and a frozen table.
 
 In release 1.0 (run r11b) A was repaired with 10 ps of hold margin, so the A
 database met B's hold uncertainty and the ECO only mended 851 pins over 100 ps.
-From release 1.1 A keeps only its own 4 ps margin (section 6), and the ECO
+From release 1.1 A keeps only its own 5 ps margin (section 6), and the ECO
 adds the hold cells that B needs, each paid from setup slack by the budget of
-section 10.2. In the release run r14 the A database, timed with the B
+section 10.2. In the release run r18 the A database, timed with the B
 constraints and the A parasitics one corner a session, showed a worst hold
-slack of -2.35 ps at FF and 1,157 pins over 100 ps on 778 nets (ECO report
-before repair). The ECO added 1,443 buffers on nets over 100 ps and 131 hold
-cells (1,574 instances) and moved or resized no cell of A. The B sign-off read
-+40.6 ps of setup at SS and +7.2 ps of hold at FF. In release 1.1 as first
+slack of +5.65 ps at FF, above the ECO's 5 ps target, and 276 pins over 100 ps
+on 252 nets (ECO report before repair). The ECO added 412 buffers on nets over
+its 95 ps target and no hold cell, and moved or resized no cell of A. The B
+sign-off read +23.9 ps of setup at SS and +4.6 ps of hold at FF. In release
+1.1 (run r14) the A database had shown -2.35 ps at FF and 1,157 pins over
+100 ps, and the ECO had added 1,443 buffers and 131 hold cells. In release 1.1 as first
 run (r13) the ECO timed SS and FF in one session, where the latency of the
 reference pin of a port's budget took the SS value at FF. It read a port path
 from ``m_patch_tready`` well inside its 8 ps target, and sign-off found it at
@@ -930,13 +932,13 @@ of 20% and 10% the repairs of A aimed at 112 and 126 ps, and the ECO added
 repairs aimed at 95 ps, A grew by 50.7 um2 and the ECO added 408 cells
 (27.5 um2), so B came out 35.6 um2 smaller (runs r15e and r15f).
 
-Most of the changes sit at SRAM inputs. In run r14, 1,326 of the 1,574 changed
+Most of the changes sit at SRAM inputs. In run r18, 393 of the 412 changed
 instances lie in the pin channels of the macros, where a buffer stands after
-the HB delay cell of an SRAM input. The ECO added 1,443 buffers for transition
-and 131 hold cells, and resized and moved no cell of A, because a cell of A is
-upsized only where the larger cell fits on its own filler sites (ECO change
-list and region report). Release 1.0 (run r11b) changed 1,338 instances, 1,263
-of them buffers before SRAM inputs.
+the HB delay cell of an SRAM input. The ECO resized and moved no cell of A,
+because a cell of A is upsized only where the larger cell fits on its own
+filler sites (ECO change list and region report). Release 1.1 (run r14)
+changed 1,574 instances, 1,326 of them in the pin channels, and release 1.0
+(run r11b) 1,338, 1,263 of them buffers before SRAM inputs.
 
 10.4 Changes by region
 -------------------------------------------------------------------------------
@@ -945,31 +947,31 @@ The changes are counted by the floorplan regions of section 5.2, with the pin
 channel of each macro as a region of its own. A pin channel is the strip of
 10 um beside the pin edge of a macro, over the height of the macro. The router
 gap is taken over the full core height. The table gives the counts of the ECO
-of the release run r14 on the A database of that run, fillers aside, as
+of the release run r18 on the A database of that run, fillers aside, as
 ``eco/count_changes.py`` writes them with ``--rst``. The share and the limit are
 taken against the base of the sign-off goal, the placed cells of B.
 
 ================================  =========  =========  =========  =========
 Region                            Added      Resized    Moved      Changed
 ================================  =========  =========  =========  =========
-West strip                        15         0          0          15
-Southwest corner                  16         0          0          16
-West half, middle band            35         0          0          35
-West half, north and south        26         0          0          26
-West half, stack bank channels    545        0          0          545
-Middle, router gap                79         0          0          79
-East half, middle band            63         0          0          63
-East half, north and south        10         0          0          10
-East half, tape bank channels     649        0          0          649
-East end, north and south         1          0          0          1
-East end, patch-queue channels    132        0          0          132
-East strip                        3          0          0          3
-Total                             1,574      0          0          1,574
-Share of 93,923 placed cells                                       1.68%
-Limit, 3%                                                          2,817
+West strip                        0          0          0          0
+Southwest corner                  0          0          0          0
+West half, middle band            2          0          0          2
+West half, north and south        2          0          0          2
+West half, stack bank channels    67         0          0          67
+Middle, router gap                8          0          0          8
+East half, middle band            3          0          0          3
+East half, north and south        4          0          0          4
+East half, tape bank channels     244        0          0          244
+East end, north and south         0          0          0          0
+East end, patch-queue channels    82         0          0          82
+East strip                        0          0          0          0
+Total                             412        0          0          412
+Share of 101,930 placed cells                                      0.40%
+Limit, 3%                                                          3,057
 ================================  =========  =========  =========  =========
 
-In run r14 the sign-off goal ``instance_change_pct`` read 1.68% in the B
-report. Run r13 had read 1.66% (1,563 of 93,912). Release 1.0 (run r11b) read
+In run r18 the sign-off goal ``instance_change_pct`` read 0.40% in the B
+report. Release 1.1 had read 1.68% (run r14, 1,574 of 93,923). Release 1.0 (run r11b) read
 1.35%, 100 x 1,340 / 99,369, with two inverters that were resized and moved
 counted twice.

@@ -59,3 +59,5 @@ r15j,2026-12-24,b6e5c88,3_place,43.0,0.0,21.4,,,91091,12042.2,47.3
 r16e,2026-12-24,eebbc8f,6_final,23.8,0.0,8.2,425,0,92278,13762.5,51.6
 r16f,2026-12-24,eebbc8f,5_route,25.4,0.0,7.8,425,0,92260,13761.6,51.6
 r16g,2026-12-24,eebbc8f,5_route,25.4,0.0,8.3,425,0,92273,13762.3,51.6
+r18,2026-12-24,88fd304,6_final,10.8,0.0,10.6,222,0,101518,12607.4,48.7
+r18,2026-12-24,88fd304,eco_final,10.8,0.0,5.7,,0,101930,12637.4,48.8

@@ -465,7 +465,11 @@ arrival over the corners of the session. A 14 ps margin for every endpoint
 would have cost 1,952 hold cells in the route stage alone (run r16b). So
 every stage repairs hold with 5 ps of margin, and a last stage after routing
 (``flow/hold.tcl``) repairs hold once more with FF alone, where input paths
-read as sign-off reads them. Release 1.0 repaired A with 10 ps of margin,
+read as sign-off reads them. On the release layout of run r18 the flow at FF
+read at most 3.21 ps above sign-off over the endpoints under 15 ps, but 5.90
+ps at one SRAM input that sign-off reads at +22.4 ps, so the margin does not
+cover the whole 30 ps window there (run record *r18: release run of release
+1.2*, section 4). Release 1.0 repaired A with 10 ps of margin,
 which also covered the 5 ps by which B raises the uncertainty. From release
 1.1 those cells are the work of the B ECO, which pays for them from setup slack
 (section 10.2).

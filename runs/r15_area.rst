@@ -195,7 +195,7 @@ r15i    12,588.4        +6.2 ps   +7.7 ps   not run     not run           not ru
 ======  ==============  ========  ========  ==========  ================  ==============
 
 The ECOs of r15c, r15e and r15f ran with the ECO of commit b6e5c88, and that
-of r15h with the ECO of run record *b05: stepping B hold budget and target*.
+of r15h with the ECO of run record *b05: B hold chains, budget and target from one-corner timing*.
 On r15h a sign-off run limited to slack and electrical passed on A. On its B
 database, slack, electrical and frozen passed, with setup at +23.9 ps and hold
 at +4.6 ps at 10 ps of uncertainty. The own target check passed 16 of 16

@@ -236,5 +236,5 @@ a margin of 5 ps, and adds a stage after routing and recovery
 paths read as sign-off reads them (section 3). It costs no setup, since the
 setup repairs keep the two-corner view of release 1.1. The modes of section 5
 cost 6 to 8 ps of setup at SS. The release run r18 correlates its own layout
-in that view (run record *r18: release 1.2*).
+in that view (run record *r18: release run of release 1.2*).
 

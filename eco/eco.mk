@@ -6,7 +6,7 @@ A_BUILD     ?= $(BUILD)
 ECO_BUILD   ?= build/eco
 ECO_SIGNOFF  = signoff/jtb_b.toml
 B_SDC_FILES  = constraints/b/jtb_b_func.sdc constraints/b/jtb_b_shift.sdc
-ECO_INPUTS   = eco/jtb_b.tcl eco/timing.tcl eco/scenes.tcl eco/hold_scan.tcl eco/hold_budget.py $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS)
+ECO_INPUTS   = eco/jtb_b.tcl eco/targets.tcl eco/timing.tcl eco/scenes.tcl eco/hold_scan.tcl eco/hold_budget.py $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS)
 ECO_VIEW_ENV = VIEW_NAME=jtb_b VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_SHIFT_SDC=constraints/b/jtb_b_shift.sdc
 
 include tools/eco.mk

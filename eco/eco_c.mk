@@ -6,7 +6,7 @@ B_BUILD       ?= $(ECO_BUILD)
 C_BUILD       ?= build/c
 ECO_C_BUILD   ?= build/eco_c
 ECO_C_SIGNOFF  = signoff/jtb_c.toml
-ECO_C_INPUTS   = eco/jtb_c.tcl eco/timing.tcl eco/scenes.tcl eco/hold_scan.tcl $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS)
+ECO_C_INPUTS   = eco/jtb_c.tcl eco/targets.tcl eco/timing.tcl eco/scenes.tcl eco/hold_scan.tcl $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS)
 ECO_C_VIEW_ENV = VIEW_NAME=jtb_c VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_SHIFT_SDC=constraints/b/jtb_b_shift.sdc
 
 .PHONY: eco-c eco-c-gds eco-c-equiv views-c signoff-c checks-c

@@ -15,13 +15,7 @@ file mkdir $reports
 foreach stale [glob -nocomplain $build_dir/6_final.*] { file delete $stale }
 
 # ---------------------------------------------------------------- ECO settings
-# Targets sit inside the B limits of 100 ps transition and 0 ps hold. At the
-# endpoints under 30 ps of hold, the FF session read up to 6.81 ps more slack
-# than the sign-off slack check, at an SRAM input of the B database built on an
-# A repaired to its own limits (run b06a), so hold is repaired to 7 ps.
-set b_max_slew        100
-set slew_target       95
-set hold_target       7
+source eco/targets.tcl
 # A record run may ask for more, to show the budgeted hold repair at work.
 if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
 set setup_margin      15

@@ -15,8 +15,7 @@ file mkdir $reports
 foreach stale [glob -nocomplain $build_dir/6_final.*] { file delete $stale }
 
 # ---------------------------------------------------------------- ECO settings
-set b_max_slew      100
-set hold_target     5
+source eco/targets.tcl
 set extract_rules   $platform_dir/rcx_patterns.rules
 # A spare of another function that does the work with a tied input costs this
 # much more wire than one of the same function.

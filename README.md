@@ -10,7 +10,9 @@ ASAP7 at 850 MHz, with 18 SRAM macros, delivered as stepping A, as stepping B by
 ECO on the A database, and as stepping C by a metal-only functional change on
 the B database that wires spare cells of the base layers.
 
-![Floorplan of the final A layout: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
+![Floorplan of the final A layout of run r25: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
+
+The picture is drawn by `make picture` from the final A layout of run r25.
 
 ## Targets and results
 

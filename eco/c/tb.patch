@@ -1,7 +1,7 @@
 diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 --- a/tb/jtb_tb.sv
 +++ b/tb/jtb_tb.sv
-@@ -27,6 +27,7 @@
+@@ -27,12 +27,25 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
    localparam int TAPE_BURSTS    = 1 << 12;
@@ -9,7 +9,25 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
  
    // ---------------------------------------------------------------- record path
    // Cycles from the close's input beat to m_patch_tvalid, with no contention
-@@ -61,7 +62,7 @@
+   // and no refill.
+   localparam int RECORD_LATENCY = 6;
+ 
++  // ---------------------------------------------------------------- patch latency mark
++  // Uncontended paths without a refill: staging merge 5, record 6, bank write
++  // 7. A refill of the beat of the close adds 1.
++  localparam int MERGE_LATENCY   = 5;
++  localparam int LATENCY_LOWEST  = 5;
++  localparam int LATENCY_HIGHEST = 8;
++
++  localparam int LATENCY_NONE    = 0;
++  localparam int LATENCY_SOME    = 1;
++  localparam int LATENCY_UNKNOWN = 2;
++  localparam int LATENCY_STAGING = 3;
++
+   // ---------------------------------------------------------------- tape rate
+   // Cycles without a waiting descriptor or record, counted from the
+   // s_idx_tlast beat of a document that needs no refill, after which its beats
+@@ -61,7 +74,7 @@
    localparam logic [15:0] REFILL_COUNT      = 16'h0128;
    localparam logic [15:0] SPILL_COUNT       = 16'h012C;
  
@@ -18,7 +36,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_4001;
    localparam logic [31:0] CTRL_FIELDS = 32'h0000_7F01;
    localparam logic [31:0] OPEN_LOADED = 32'h0000_0300;
-@@ -143,6 +144,7 @@
+@@ -143,6 +156,7 @@
  
    // ---------------------------------------------------------------- run selection
    string test_name;
@@ -26,7 +44,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    int    seed;
    int    drain_plus;
    real   clk_period;
-@@ -196,6 +198,7 @@
+@@ -196,6 +210,7 @@
    logic [67:0]  desc1_mem [0:MAX_DESC-1];
    logic [255:0] part_mem  [0:MAX_PARTS-1];
    logic [383:0] regs_mem  [0:MAX_PARTS-1];
@@ -34,7 +52,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    logic [31:0]  info_mem  [0:7];
  
    int beat_total;
-@@ -245,9 +248,17 @@
+@@ -245,9 +260,17 @@
      return int'(doc_mem[doc][92:81]);
    endfunction
  
@@ -53,7 +71,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $readmemh({stem, "_info.hex"}, info_mem);
      beat_total = int'(info_mem[0]);
      doc_total = int'(info_mem[1]);
-@@ -267,6 +278,13 @@
+@@ -267,6 +290,13 @@
      $readmemh({stem, "_desc1.hex"}, desc1_mem, 0, desc_total[1] - 1);
      $readmemh({stem, "_parts.hex"}, part_mem, 0, part_total - 1);
      $readmemh({stem, "_regs.hex"}, regs_mem, 0, part_total - 1);
@@ -67,14 +85,16 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int p = 0; p < part_total; p++) begin
        part_beat[p] = int'(part_mem[p][31:0]);
        part_beats[p] = int'(part_mem[p][63:32]);
-@@ -365,6 +383,15 @@
+@@ -365,6 +395,17 @@
    bit  desc_held [2];
    logic [67:0] desc_held_data [2];
  
 +  // clear-on-read marks
 +  int  depth_expect;
 +  int  depth_hold;
-+  bit  latency_zero;
++  int  latency_kind;
++  bit  latency_contended;
++  int  latency_floor;
 +  bit  latency_sure;
 +  int  latency_largest;
 +  int  latency_reference;
@@ -83,20 +103,41 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // reset and closed-input windows
    int  core_low_cycles;
    bit  outputs_quiet;
-@@ -439,7 +466,12 @@
+@@ -430,16 +471,25 @@
+     logic [299:0] word;
+     int lanes;
+     int part;
++    bit opens;
+     word = beat_mem[beat];
+     part = beat_part[beat];
+     accept_edge[beat] = edge_count;
++    opens = 1'b0;
+     lanes = 0;
+     for (int lane = 0; lane < 8; lane++) begin
+       if (word[36*lane+32 +: 4] != 4'd0)
          lanes++;
        if (is_entry_class(word[36*lane+32 +: 4]))
          input_doc_entries++;
 +      if (is_open_class(word[36*lane+32 +: 4]))
-+        latency_zero = 1'b0;
++        opens = 1'b1;
      end
++    if (opens)
++      note_patches(input_doc);
 +    if (int'(depth_mem[beat]) > depth_expect)
 +      depth_expect = int'(depth_mem[beat]);
 +    depth_hold = int'(depth_mem[beat]);
      if (part_first_edge[part] < 0)
        part_first_edge[part] = edge_count;
      part_last_edge[part] = edge_count;
-@@ -942,6 +974,7 @@
+@@ -604,6 +654,7 @@
+       end
+       if ((part_flags[beat_part[entry_beat(base + close)]] & LATENCY_EXACT) != 0) begin
+         latency_exact_checked++;
++        latency_floor = max_int(latency_floor, latency);
+         if (latency != RECORD_LATENCY)
+           fail($sformatf("document %0d record for index %0d took %0d cycles, uncontended record path is %0d",
+                          tape_doc, target, latency, RECORD_LATENCY));
+@@ -942,6 +993,7 @@
    endtask
  
    task automatic restart_at(input int part);
@@ -104,7 +145,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      expect_from_part(part);
      drive_next = part_beat[part];
      drive_end = part_beat[part];
-@@ -1041,6 +1074,160 @@
+@@ -1041,6 +1093,210 @@
        check_registers(part);
    endtask
  
@@ -112,8 +153,32 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +  task automatic marks_cleared();
 +    depth_expect = 0;
 +    depth_hold = 0;
-+    latency_zero = 1'b1;
++    latency_cleared();
 +    marks_read_part = -1;
++  endtask
++
++  task automatic latency_cleared();
++    latency_kind = LATENCY_NONE;
++    latency_contended = 1'b0;
++    latency_floor = 0;
++  endtask
++
++  // One kind a document, from its first beat with an open. A document of one
++  // beat closes each container in the beat of its start.
++  task automatic note_patches(input int doc);
++    int kind;
++    if (doc_error(doc))
++      kind = LATENCY_UNKNOWN;
++    else if (doc_end_beat(doc) - doc_first_beat(doc) == 1)
++      kind = LATENCY_STAGING;
++    else
++      kind = LATENCY_SOME;
++    if (latency_kind == LATENCY_NONE)
++      latency_kind = kind;
++    else if (latency_kind != kind)
++      latency_kind = LATENCY_SOME;
++    if (!latency_sure || (part_flags[beat_part[doc_first_beat(doc)]] & (PATCH_PRESSURE | ALL_PRESSURE | TAPE_BURSTS)))
++      latency_contended = 1'b1;
 +  endtask
 +
 +  task automatic note_latency(input logic [31:0] value);
@@ -131,15 +196,40 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    depth_expect = depth_hold;
 +  endtask
 +
++  // Exact for an interval of staging merges alone. Otherwise the read must be
++  // one of the uncontended path latencies and at least every record latency
++  // measured at m_patch in a part built without contention. Outside the
++  // clear-on-read runs any patch may have met contention, so 0 is accepted.
 +  task automatic check_latency_read(input logic [31:0] value, input string when);
++    bit in_range;
 +    note_latency(value);
-+    if (latency_zero && value !== 32'd0)
-+      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 with no record since the last read", value, when));
++    in_range = value >= LATENCY_LOWEST && value <= LATENCY_HIGHEST;
 +    if (value > 10)
 +      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, limit 10", value, when));
-+    if (latency_sure && !latency_zero && value == 0)
-+      fail($sformatf("PATCH_LATENCY_MAX reads 0 %s, expected 1 to 10 after a record", when));
-+    latency_zero = 1'b1;
++    case (latency_kind)
++      LATENCY_NONE:
++        if (value !== 32'd0)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 with no patch since the last read", value,
++                         when));
++      LATENCY_STAGING:
++        if (!latency_contended && value !== MERGE_LATENCY)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected %0d for staging merges alone", value, when,
++                         MERGE_LATENCY));
++        else if (!in_range && value !== 32'd0)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 or %0d to %0d", value, when,
++                         LATENCY_LOWEST, LATENCY_HIGHEST));
++      default:
++        if (!latency_contended && latency_kind == LATENCY_SOME && !in_range)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected %0d to %0d after a patch", value, when,
++                         LATENCY_LOWEST, LATENCY_HIGHEST));
++        else if (!in_range && value !== 32'd0)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 or %0d to %0d", value, when,
++                         LATENCY_LOWEST, LATENCY_HIGHEST));
++    endcase
++    if (value < latency_floor)
++      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, below the record latency %0d measured at m_patch", value,
++                     when, latency_floor));
++    latency_cleared();
 +  endtask
 +
 +  task automatic read_depth_idle(input string when);
@@ -160,8 +250,9 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    if (depth_expect != want[223:192] || depth_hold != want[351:320])
 +      fail($sformatf("part %0d: bench expects MAX_DEPTH %0d holding %0d, model %0d holding %0d", part,
 +                     depth_expect, depth_hold, want[223:192], want[351:320]));
-+    if (latency_zero != (want[383:352] == 0))
-+      fail($sformatf("part %0d: bench and model disagree on a record since the last read", part));
++    if (latency_kind != want[383:352])
++      fail($sformatf("part %0d: bench expects patch kind %0d since the last read, model %0d", part, latency_kind,
++                     want[383:352]));
 +  endtask
 +
 +  function automatic int max_int(input int a, input int b);
@@ -265,7 +356,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- core registers
    task automatic check_registers(input int part);
      logic [383:0] want;
-@@ -1069,14 +1256,15 @@
+@@ -1069,14 +1325,15 @@
          || (value[4:0] & ~(flags_must[4:0] | flags_may[4:0])) !== 5'd0)
        fail($sformatf("CORE_STATUS reads %h, expected flags %b (may add %b), input open", value,
                       flags_must[4:0], flags_may[4:0]));
@@ -285,7 +376,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      reg_read(SPILL_COUNT, value);
      if ((!want[288] && value !== 0) || value < want[255:224])
        fail($sformatf("SPILL_COUNT reads %0d, expected %s %0d", value, want[288] ? "at least" : "exactly",
-@@ -1130,10 +1318,10 @@
+@@ -1130,10 +1387,10 @@
      run_part(0);
      cycles = part_last_edge[0] - part_first_edge[0] + 1;
      $display("FIGURE indexes_per_cycle %0.3f", real'(part_lanes[0]) / real'(cycles));
@@ -300,7 +391,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic run_all_parts();
-@@ -1319,6 +1507,7 @@
+@@ -1319,6 +1576,7 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
@@ -308,7 +399,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1536,6 +1725,329 @@
+@@ -1536,6 +1794,312 @@
      run_part(38);
    endtask
  
@@ -325,7 +416,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    int peak_beat;
 +    int peak_first;
 +    int peak_second;
-+    int record_latency;
 +    int before_beats;
 +    int on_peak;
 +    int after_beats;
@@ -354,7 +444,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      read_depth_idle($sformatf("after part %0d", part));
 +      read_latency_idle($sformatf("after part %0d", part), value);
 +    end
-+    record_latency = int'(value);
 +
 +    // PATCH_LATENCY_MAX read while the depth rises
 +    // The reads start once the deepest document is in, so that a read which
@@ -366,7 +455,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        while (drive_next < doc_end_beat(part_doc[part] + 15))
 +          clk_cycles(1);
 +        reg_read(PATCH_LATENCY_MAX, latency[0]);
-+        note_latency(latency[0]);
++        check_latency_read(latency[0], "in traffic");
 +        if (drive_next >= part_beat[part] + part_beats[part])
 +          fail("PATCH_LATENCY_MAX read in traffic was answered after the last beat");
 +      end
@@ -374,13 +463,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    wait_drained(part);
 +    check_marks_model(part);
 +    read_depth_idle("after a PATCH_LATENCY_MAX read in traffic");
-+    reg_read(PATCH_LATENCY_MAX, latency[1]);
-+    note_latency(latency[1]);
-+    if (max_int(int'(latency[0]), int'(latency[1])) != record_latency || latency[0] > record_latency
-+        || latency[1] > record_latency)
-+      fail($sformatf("PATCH_LATENCY_MAX read %0d in traffic and %0d after, expected %0d over both", latency[0],
-+                     latency[1], record_latency));
-+    latency_zero = 1'b1;
++    read_latency_idle("after a read in traffic", latency[1]);
 +
 +    // MAX_DEPTH read while records update PATCH_LATENCY_MAX
 +    part = 5;
@@ -404,12 +487,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +                   int'(second)) < 0)
 +      fail($sformatf("MAX_DEPTH read %0d in traffic and %0d after, which no capture cycle gives", value, second));
 +    depth_expect = depth_hold;
-+    reg_read(PATCH_LATENCY_MAX, value);
-+    note_latency(value);
-+    if (value !== record_latency)
-+      fail($sformatf("PATCH_LATENCY_MAX reads %0d after a MAX_DEPTH read in traffic, expected %0d", value,
-+                     record_latency));
-+    latency_zero = 1'b1;
++    read_latency_idle("after a MAX_DEPTH read in traffic", value);
 +
 +    // MAX_DEPTH read swept across the peak beat of one document
 +    part = 6;
@@ -464,7 +542,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    part = 7;
 +    record_first = 0;
 +    record_after = 0;
-+    record_latency = 0;
 +    for (int trial = 0; trial < part_docs[part]; trial++) begin
 +      doc = part_doc[part] + trial;
 +      @(negedge reg_clk);
@@ -479,22 +556,19 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      reg_read(PATCH_LATENCY_MAX, second);
 +      note_latency(value);
 +      note_latency(second);
-+      if (trial == 0)
-+        record_latency = max_int(int'(value), int'(second));
-+      if (record_latency < 1 || record_latency > 10
-+          || !((value == 0 && second == record_latency) || (value == record_latency && second == 0)))
-+        fail($sformatf("trial %0d: PATCH_LATENCY_MAX read %0d across the record and %0d after, expected %0d once",
-+                       trial, value, second, record_latency));
++      if (!((value == 0 && second == MERGE_LATENCY) || (value == MERGE_LATENCY && second == 0)))
++        fail($sformatf("trial %0d: PATCH_LATENCY_MAX read %0d across the merge and %0d after, expected %0d once",
++                       trial, value, second, MERGE_LATENCY));
 +      if (value == 0)
 +        record_first++;
 +      else
 +        record_after++;
++      latency_cleared();
 +    end
-+    latency_zero = 1'b1;
-+    $display("PATCH_LATENCY_MAX sweep: %0d captures up to the record cycle, %0d after it", record_first,
++    $display("PATCH_LATENCY_MAX sweep: %0d captures up to the merge cycle, %0d after it", record_first,
 +             record_after);
 +    if (record_first == 0 || record_after == 0)
-+      fail("PATCH_LATENCY_MAX sweep did not reach captures on both sides of the record");
++      fail("PATCH_LATENCY_MAX sweep did not reach captures on both sides of the merge");
 +    read_depth_idle("after the PATCH_LATENCY_MAX sweep");
 +  endtask
 +
@@ -569,7 +643,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +            fail($sformatf("PATCH_LATENCY_MAX reads %0d after a dropped MAX_DEPTH read, expected %0d", value,
 +                           latency_reference));
 +        end else begin
-+          latency_zero = 1'b1;
++          latency_cleared();
 +          read_depth_idle("after a PATCH_LATENCY_MAX read dropped by a register reset");
 +        end
 +      end
@@ -638,7 +712,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- main
    initial begin
      bench_key = 32'd0;
-@@ -1590,6 +2102,10 @@
+@@ -1590,6 +2154,10 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -649,7 +723,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2126,8 @@
+@@ -1610,6 +2178,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -658,7 +732,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2151,8 @@
+@@ -1633,6 +2203,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

@@ -1,6 +1,15 @@
 diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 --- a/tb/jtb_tb.sv
 +++ b/tb/jtb_tb.sv
+@@ -11,7 +11,7 @@
+   localparam int MAX_ENTRIES = 65536;
+   localparam int MAX_DOCS    = 4096;
+   localparam int MAX_DESC    = 32768;
+-  localparam int MAX_PARTS   = 64;
++  localparam int MAX_PARTS   = 128;
+ 
+   // ---------------------------------------------------------------- part flags
+   localparam int RESET_BEFORE   = 1 << 0;
 @@ -27,12 +27,25 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
@@ -399,7 +408,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1536,6 +1794,312 @@
+@@ -1536,6 +1794,323 @@
      run_part(38);
    endtask
  
@@ -588,6 +597,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    int answered;
 +    int aborted;
 +    int cycles;
++    bit switched;
 +    string name;
 +    latency_sure = 1'b1;
 +
@@ -653,7 +663,9 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        fail("register reset sweep did not reach both a lost capture and the acknowledge");
 +    end
 +
-+    // core reset in each cycle of a read, parts 3 to the last but one
++    // core reset in each core cycle of a read, parts 3 to the last but one
++    // The reset falls a quarter clk cycle after the given number of clk edges
++    // plus one, counted from the reg_clk falling edge that raises the request.
 +    clear_read_aborted();
 +    cycles = (part_total - 4) / 2;
 +    for (int trial = 0; trial < 2 * cycles; trial++) begin
@@ -663,6 +675,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      if (trial % cycles == 0) begin
 +        answered = 0;
 +        aborted = 0;
++        switched = 1'b0;
 +      end
 +      if (trial == 0) begin
 +        wait_drained(part - 1);
@@ -678,7 +691,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        reg_read(address, value);
 +        begin
 +          @(negedge reg_clk);
-+          repeat (trial % cycles) @(posedge reg_clk);
++          repeat (trial % cycles) @(posedge clk);
 +          core_reset_start();
 +          started = $realtime;
 +          core_reset_end(started);
@@ -688,13 +701,20 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      reg_read(REG_STATUS, status);
 +      if (trial >= cycles)
 +        note_latency(value);
-+      if (value === peak && status[2] === 1'b0)
++      if (value === peak && status[2] === 1'b0) begin
 +        answered++;
-+      else if (value === 32'd0 && status[2] === 1'b1)
++        switched = 1'b1;
++      end else if (value === 32'd0 && status[2] === 1'b1) begin
 +        aborted++;
-+      else
-+        fail($sformatf("%s read with a core reset after %0d cycles gave %0d and REG_STATUS %h, expected %0d",
++        if (switched)
++          fail($sformatf("%s read with a core reset after %0d clk cycles aborted after a read with an earlier reset was answered",
++                         name, trial % cycles));
++      end else begin
++        fail($sformatf("%s read with a core reset after %0d clk cycles gave %0d and REG_STATUS %h, expected %0d",
 +                       name, trial % cycles, value, status, peak));
++      end
++      $display("%s read with a core reset after %0d clk cycles: %s", name, trial % cycles,
++               status[2] ? "aborted" : "answered");
 +      wait_input(1'b1);
 +      read_depth_idle("after a core reset in a read");
 +      read_latency_idle("after a core reset in a read", value);
@@ -712,7 +732,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- main
    initial begin
      bench_key = 32'd0;
-@@ -1590,6 +2154,10 @@
+@@ -1590,6 +2165,10 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -723,7 +743,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2178,8 @@
+@@ -1610,6 +2189,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -732,7 +752,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2203,8 @@
+@@ -1633,6 +2214,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

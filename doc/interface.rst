@@ -497,13 +497,10 @@ Read while the core is in reset, answered   Clears nothing.
 with 0 and READ_ABORTED
 Register reset in any ``reg_clk`` cycle     The core captures the read, and
 from the request to the acknowledge         the mark restarts, before the
-                                            synchronized reset acts. Where the
-                                            reset acts before the
-                                            acknowledge, the access is dropped
-                                            and the captured peak is lost, so
-                                            the next read returns the peak
-                                            since the capture. Otherwise the
-                                            read is answered as usual.
+                                            synchronized reset acts. Whether
+                                            the read is answered or dropped
+                                            follows from the cycle, as given
+                                            below.
 Core reset in any cycle of the read         The access completes as in section
                                             9, with the value or with 0 and
                                             READ_ABORTED. The core reset
@@ -512,7 +509,34 @@ Core reset in any cycle of the read         The access completes as in section
                                             reset.
 ==========================================  ==================================
 
-The loss of a captured peak at a register reset is a limit of stepping C.
+A register reset during a read of a mark is placed by the ``reg_clk`` rising
+edge at which ``reg_rst_n`` is first sampled low. Edges are counted from the
+one that samples the request, edge 0. The core captures the read within five
+``clk`` cycles after edge 0 (5.9 ns), ahead of edge 1. The acknowledge, raised
+at the capture, crosses back on a two-stage synchronizer, and ``reg_ack`` rises
+at edge 4. The register reset passes its own two-stage synchronizer and clears
+the register side at the second edge after it is first sampled. The outcome
+for each edge is given below.
+
+=============  ===========  ==============================  ==================
+First sampled  Reset acts   Read                            Next read of the
+low at edge    at edge                                      mark returns
+=============  ===========  ==============================  ==================
+0              2            Dropped                         Peak since the
+                                                            capture
+1              3            Dropped                         Peak since the
+                                                            capture
+2              4            Dropped, ``reg_ack`` due at     Peak since the
+                            edge 4 is not given             capture
+3              5            Answered at edge 4 with the     Peak since the
+                            peak                            capture
+4              6            Answered at edge 4 with the     Peak since the
+                            peak                            capture
+=============  ===========  ==============================  ==================
+
+The mark restarts at the capture in every row, so a peak is never kept for the
+next read. The loss of a captured peak at a register reset is a limit of
+stepping C.
 Restoring the peak would need comparators that the spare cells of the ECO
 cannot supply.
 

@@ -10,7 +10,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
  
    // ---------------------------------------------------------------- part flags
    localparam int RESET_BEFORE   = 1 << 0;
-@@ -27,12 +27,25 @@
+@@ -27,12 +27,32 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
    localparam int TAPE_BURSTS    = 1 << 12;
@@ -33,10 +33,17 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +  localparam int LATENCY_UNKNOWN = 2;
 +  localparam int LATENCY_STAGING = 3;
 +
++  // ---------------------------------------------------------------- register reset in a read
++  // Counted in reg_clk edges from the one that samples the request: a reset
++  // first sampled at edge 0 to 2 acts by edge 4 and drops the acknowledge due
++  // there.
++  localparam int REG_RESET_DROPS = 3;
++  localparam int REG_RESET_ACK   = 4;
++
    // ---------------------------------------------------------------- tape rate
    // Cycles without a waiting descriptor or record, counted from the
    // s_idx_tlast beat of a document that needs no refill, after which its beats
-@@ -61,7 +74,7 @@
+@@ -61,7 +81,7 @@
    localparam logic [15:0] REFILL_COUNT      = 16'h0128;
    localparam logic [15:0] SPILL_COUNT       = 16'h012C;
  
@@ -45,7 +52,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_4001;
    localparam logic [31:0] CTRL_FIELDS = 32'h0000_7F01;
    localparam logic [31:0] OPEN_LOADED = 32'h0000_0300;
-@@ -143,6 +156,7 @@
+@@ -143,6 +163,7 @@
  
    // ---------------------------------------------------------------- run selection
    string test_name;
@@ -53,7 +60,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    int    seed;
    int    drain_plus;
    real   clk_period;
-@@ -196,6 +210,7 @@
+@@ -196,6 +217,7 @@
    logic [67:0]  desc1_mem [0:MAX_DESC-1];
    logic [255:0] part_mem  [0:MAX_PARTS-1];
    logic [383:0] regs_mem  [0:MAX_PARTS-1];
@@ -61,7 +68,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    logic [31:0]  info_mem  [0:7];
  
    int beat_total;
-@@ -245,9 +260,17 @@
+@@ -245,9 +267,17 @@
      return int'(doc_mem[doc][92:81]);
    endfunction
  
@@ -80,7 +87,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $readmemh({stem, "_info.hex"}, info_mem);
      beat_total = int'(info_mem[0]);
      doc_total = int'(info_mem[1]);
-@@ -267,6 +290,13 @@
+@@ -267,6 +297,13 @@
      $readmemh({stem, "_desc1.hex"}, desc1_mem, 0, desc_total[1] - 1);
      $readmemh({stem, "_parts.hex"}, part_mem, 0, part_total - 1);
      $readmemh({stem, "_regs.hex"}, regs_mem, 0, part_total - 1);
@@ -94,7 +101,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int p = 0; p < part_total; p++) begin
        part_beat[p] = int'(part_mem[p][31:0]);
        part_beats[p] = int'(part_mem[p][63:32]);
-@@ -365,6 +395,17 @@
+@@ -365,6 +402,17 @@
    bit  desc_held [2];
    logic [67:0] desc_held_data [2];
  
@@ -112,7 +119,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // reset and closed-input windows
    int  core_low_cycles;
    bit  outputs_quiet;
-@@ -430,16 +471,25 @@
+@@ -430,16 +478,25 @@
      logic [299:0] word;
      int lanes;
      int part;
@@ -138,7 +145,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (part_first_edge[part] < 0)
        part_first_edge[part] = edge_count;
      part_last_edge[part] = edge_count;
-@@ -604,6 +654,7 @@
+@@ -604,6 +661,7 @@
        end
        if ((part_flags[beat_part[entry_beat(base + close)]] & LATENCY_EXACT) != 0) begin
          latency_exact_checked++;
@@ -146,7 +153,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
          if (latency != RECORD_LATENCY)
            fail($sformatf("document %0d record for index %0d took %0d cycles, uncontended record path is %0d",
                           tape_doc, target, latency, RECORD_LATENCY));
-@@ -942,6 +993,7 @@
+@@ -942,6 +1000,7 @@
    endtask
  
    task automatic restart_at(input int part);
@@ -154,7 +161,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      expect_from_part(part);
      drive_next = part_beat[part];
      drive_end = part_beat[part];
-@@ -1041,6 +1093,210 @@
+@@ -1041,6 +1100,212 @@
        check_registers(part);
    endtask
  
@@ -321,9 +328,11 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      fail($sformatf("output after document %0d drained", doc));
 +  endtask
 +
-+  // The register reset is raised after the given number of register clock
-+  // cycles of a read and held while an acknowledge may still arrive. The
-+  // request then falls, before the reset ends.
++  // The request rises at a reg_clk falling edge, so the rising edge after it
++  // samples it (edge 0). reg_rst_n falls at the falling edge the given number
++  // of cycles later and is first sampled at edge "cycle". It is held while an
++  // acknowledge may still arrive, and the request then falls before the reset
++  // ends.
 +  task automatic read_with_reg_reset(input logic [15:0] address, input int cycle, output bit acked,
 +                                     output logic [31:0] value);
 +    realtime started;
@@ -365,7 +374,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- core registers
    task automatic check_registers(input int part);
      logic [383:0] want;
-@@ -1069,14 +1325,15 @@
+@@ -1069,14 +1334,15 @@
          || (value[4:0] & ~(flags_must[4:0] | flags_may[4:0])) !== 5'd0)
        fail($sformatf("CORE_STATUS reads %h, expected flags %b (may add %b), input open", value,
                       flags_must[4:0], flags_may[4:0]));
@@ -385,7 +394,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      reg_read(SPILL_COUNT, value);
      if ((!want[288] && value !== 0) || value < want[255:224])
        fail($sformatf("SPILL_COUNT reads %0d, expected %s %0d", value, want[288] ? "at least" : "exactly",
-@@ -1130,10 +1387,10 @@
+@@ -1130,10 +1396,10 @@
      run_part(0);
      cycles = part_last_edge[0] - part_first_edge[0] + 1;
      $display("FIGURE indexes_per_cycle %0.3f", real'(part_lanes[0]) / real'(cycles));
@@ -400,7 +409,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic run_all_parts();
-@@ -1319,6 +1576,7 @@
+@@ -1319,6 +1585,7 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
@@ -408,7 +417,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1536,6 +1794,323 @@
+@@ -1536,6 +1803,319 @@
      run_part(38);
    endtask
  
@@ -591,7 +600,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    int doc;
 +    int peak;
 +    int restart;
-+    int kept;
 +    int lost;
 +    int completed;
 +    int answered;
@@ -614,7 +622,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      address = (mark == 0) ? MAX_DEPTH : PATCH_LATENCY_MAX;
 +      name = (mark == 0) ? "MAX_DEPTH" : "PATCH_LATENCY_MAX";
 +      set_pressure(part_flags[part]);
-+      kept = 0;
 +      lost = 0;
 +      completed = 0;
 +      for (int cycle = 0; cycle < part_docs[part]; cycle++) begin
@@ -624,6 +631,9 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        peak = (mark == 0) ? depth_expect : latency_reference;
 +        restart = (mark == 0) ? depth_hold : 0;
 +        read_with_reg_reset(address, cycle, acked, value);
++        if (acked != (cycle >= REG_RESET_DROPS))
++          fail($sformatf("%s read with a register reset after %0d cycles was %s, expected %s", name, cycle,
++                         acked ? "answered" : "dropped", acked ? "dropped" : "answered"));
 +        if (acked && value !== peak)
 +          fail($sformatf("%s read with a register reset after %0d cycles answered %0d, expected %0d",
 +                         name, cycle, value, peak));
@@ -632,20 +642,15 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        reg_read(address, value);
 +        if (mark == 1)
 +          note_latency(value);
-+        if (acked && value !== restart)
-+          fail($sformatf("%s reads %0d after an answered read, expected %0d", name, value, restart));
++        if (value !== restart)
++          fail($sformatf("%s reads %0d after a register reset in cycle %0d of a read, expected %0d%s", name, value,
++                         cycle, restart, acked ? "" : " because the core captured the dropped read"));
 +        $display("%s read with a register reset after %0d cycles: %s, then %0d",
 +                 name, cycle, acked ? "answered" : "dropped", value);
 +        if (acked)
 +          completed++;
-+        else if (value === peak && lost == 0)
-+          kept++;
-+        else if (value === restart)
-+          lost++;
 +        else
-+          fail($sformatf("%s reads %0d after a register reset in cycle %0d of a read, expected %0d%s",
-+                         name, value, cycle, restart,
-+                         lost ? " (an earlier cycle lost the peak)" : $sformatf(" or %0d", peak)));
++          lost++;
 +        if (mark == 0) begin
 +          depth_expect = depth_hold;
 +          read_latency_idle("after a MAX_DEPTH read dropped by a register reset", value);
@@ -657,10 +662,10 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +          read_depth_idle("after a PATCH_LATENCY_MAX read dropped by a register reset");
 +        end
 +      end
-+      $display("%s register reset sweep over %0d cycles: peak kept %0d, lost %0d, read answered %0d",
-+               name, part_docs[part], kept, lost, completed);
-+      if (lost == 0 || completed == 0)
-+        fail("register reset sweep did not reach both a lost capture and the acknowledge");
++      $display("%s register reset sweep over %0d cycles: peak lost %0d, read answered %0d",
++               name, part_docs[part], lost, completed);
++      if (part_docs[part] <= REG_RESET_ACK)
++        fail("register reset sweep ends before the acknowledge");
 +    end
 +
 +    // core reset in each core cycle of a read, parts 3 to the last but one
@@ -732,7 +737,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- main
    initial begin
      bench_key = 32'd0;
-@@ -1590,6 +2165,10 @@
+@@ -1590,6 +2170,10 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -743,7 +748,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2189,8 @@
+@@ -1610,6 +2194,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -752,7 +757,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2214,8 @@
+@@ -1633,6 +2219,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

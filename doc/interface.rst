@@ -469,7 +469,14 @@ Mark                     Sample of a cycle
 
 A read is captured at one edge of ``clk``, at which the core loads the value
 for the register side. The read returns the mark as it stood before that edge,
-and at the same edge the mark restarts from the sample of that cycle. A sample
+and at the same edge the mark restarts from the sample of that cycle.
+The request crosses into ``clk`` on a two-stage synchronizer and is registered
+once more before the load, so the capture edge is the fourth ``clk`` rising
+edge after the ``reg_clk`` edge that samples the request. In silicon the first
+stage can resolve a cycle late, which moves the capture to the fifth edge. A
+simulation of the RTL always shows the fourth. A beat accepted on ``s_idx`` at
+a ``clk`` edge gives the ``MAX_DEPTH`` sample of the cycle that ends at the
+fourth edge after it, while the front end is not held. A sample
 that arrives in the capture cycle is therefore not in the value returned, but
 it opens the next interval, so no sample is lost between two answered reads.
 

@@ -10,7 +10,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
  
    // ---------------------------------------------------------------- part flags
    localparam int RESET_BEFORE   = 1 << 0;
-@@ -27,12 +27,32 @@
+@@ -27,12 +27,39 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
    localparam int TAPE_BURSTS    = 1 << 12;
@@ -40,10 +40,17 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +  localparam int REG_RESET_DROPS = 3;
 +  localparam int REG_RESET_ACK   = 4;
 +
++  // ---------------------------------------------------------------- capture cycle
++  // The capture is the fourth clk rising edge after the reg_clk edge that
++  // samples the request. A beat gives the MAX_DEPTH sample of the cycle that
++  // ends at the fourth clk edge after its acceptance.
++  localparam int READ_CAPTURE_EDGES = 4;
++  localparam int DEPTH_SAMPLE_EDGES = 4;
++
    // ---------------------------------------------------------------- tape rate
    // Cycles without a waiting descriptor or record, counted from the
    // s_idx_tlast beat of a document that needs no refill, after which its beats
-@@ -61,7 +81,7 @@
+@@ -61,7 +88,7 @@
    localparam logic [15:0] REFILL_COUNT      = 16'h0128;
    localparam logic [15:0] SPILL_COUNT       = 16'h012C;
  
@@ -52,7 +59,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_4001;
    localparam logic [31:0] CTRL_FIELDS = 32'h0000_7F01;
    localparam logic [31:0] OPEN_LOADED = 32'h0000_0300;
-@@ -143,6 +163,7 @@
+@@ -143,6 +170,7 @@
  
    // ---------------------------------------------------------------- run selection
    string test_name;
@@ -60,7 +67,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    int    seed;
    int    drain_plus;
    real   clk_period;
-@@ -196,6 +217,7 @@
+@@ -196,6 +224,7 @@
    logic [67:0]  desc1_mem [0:MAX_DESC-1];
    logic [255:0] part_mem  [0:MAX_PARTS-1];
    logic [383:0] regs_mem  [0:MAX_PARTS-1];
@@ -68,7 +75,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    logic [31:0]  info_mem  [0:7];
  
    int beat_total;
-@@ -245,9 +267,17 @@
+@@ -245,9 +274,17 @@
      return int'(doc_mem[doc][92:81]);
    endfunction
  
@@ -87,7 +94,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $readmemh({stem, "_info.hex"}, info_mem);
      beat_total = int'(info_mem[0]);
      doc_total = int'(info_mem[1]);
-@@ -267,6 +297,13 @@
+@@ -267,6 +304,13 @@
      $readmemh({stem, "_desc1.hex"}, desc1_mem, 0, desc_total[1] - 1);
      $readmemh({stem, "_parts.hex"}, part_mem, 0, part_total - 1);
      $readmemh({stem, "_regs.hex"}, regs_mem, 0, part_total - 1);
@@ -101,7 +108,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int p = 0; p < part_total; p++) begin
        part_beat[p] = int'(part_mem[p][31:0]);
        part_beats[p] = int'(part_mem[p][63:32]);
-@@ -365,6 +402,17 @@
+@@ -365,6 +409,17 @@
    bit  desc_held [2];
    logic [67:0] desc_held_data [2];
  
@@ -119,7 +126,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // reset and closed-input windows
    int  core_low_cycles;
    bit  outputs_quiet;
-@@ -430,16 +478,25 @@
+@@ -430,16 +485,25 @@
      logic [299:0] word;
      int lanes;
      int part;
@@ -145,7 +152,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (part_first_edge[part] < 0)
        part_first_edge[part] = edge_count;
      part_last_edge[part] = edge_count;
-@@ -604,6 +661,7 @@
+@@ -604,6 +668,7 @@
        end
        if ((part_flags[beat_part[entry_beat(base + close)]] & LATENCY_EXACT) != 0) begin
          latency_exact_checked++;
@@ -153,7 +160,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
          if (latency != RECORD_LATENCY)
            fail($sformatf("document %0d record for index %0d took %0d cycles, uncontended record path is %0d",
                           tape_doc, target, latency, RECORD_LATENCY));
-@@ -942,6 +1000,7 @@
+@@ -942,6 +1007,7 @@
    endtask
  
    task automatic restart_at(input int part);
@@ -161,7 +168,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      expect_from_part(part);
      drive_next = part_beat[part];
      drive_end = part_beat[part];
-@@ -1041,6 +1100,212 @@
+@@ -1041,6 +1107,226 @@
        check_registers(part);
    endtask
  
@@ -275,39 +282,53 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    return (a > b) ? a : b;
 +  endfunction
 +
-+  // Pairs that a read captured in traffic and an idle read after it may give:
-+  // the capture falls before the beats, in the cycle of a beat (restart from
-+  // its sample) or in a later cycle that still holds the sample of the beat
-+  // before. A sample is held between beats only when the input stalled, so
-+  // held_inside is set only then. Returns the beat of the first matching
-+  // capture, or -1.
-+  function automatic int split_beat(input int first, input int count, input int start_mark, input int hold,
-+                                    input bit held_inside, input int first_read, input int second_read);
-+    int earlier;
-+    int later;
-+    for (int j = 0; j <= count; j++) begin
-+      earlier = start_mark;
-+      for (int i = 0; i < j; i++)
-+        earlier = max_int(earlier, int'(depth_mem[first + i]));
-+
-+      // capture in a cycle that still holds the sample ahead of beat j
-+      later = (j == 0) ? hold : int'(depth_mem[first + j - 1]);
-+      for (int i = j; i < count; i++)
-+        later = max_int(later, int'(depth_mem[first + i]));
-+      if ((held_inside || j == 0 || j == count) && first_read == earlier && second_read == later)
-+        return j;
-+
-+      // capture in the cycle of beat j
-+      if (j < count) begin
-+        later = 0;
-+        for (int i = j; i < count; i++)
-+          later = max_int(later, int'(depth_mem[first + i]));
-+        if (first_read == earlier && second_read == later)
-+          return j;
++  // Capture edge of a read, as numbered by edge_count at the falling edge
++  // before it.
++  task automatic read_with_capture(input logic [15:0] address, output logic [31:0] value, output int capture);
++    fork
++      reg_read(address, value);
++      begin
++        @(negedge reg_clk);
++        @(posedge reg_clk);
++        capture = edge_count + (clk ? 1 : 0) + READ_CAPTURE_EDGES - 1;
 +      end
++    join
++  endtask
++
++  // Reads that a capture at the given edge gives for beats of one stretch of
++  // input without a stall: the first holds every sample folded before the
++  // capture, the second restarts from the capture cycle's sample.
++  task automatic pinned_reads(input int first, input int count, input int start_mark, input int hold,
++                              input int capture, output int want_first, output int want_second);
++    int restart;
++    int sample_edge;
++    want_first = start_mark;
++    restart = hold;
++    for (int b = first; b < first + count; b++) begin
++      sample_edge = accept_edge[b] + DEPTH_SAMPLE_EDGES;
++      if (sample_edge < capture)
++        want_first = max_int(want_first, int'(depth_mem[b]));
++      if (sample_edge <= capture)
++        restart = int'(depth_mem[b]);
 +    end
-+    return -1;
-+  endfunction
++    want_second = restart;
++    for (int b = first; b < first + count; b++)
++      if (accept_edge[b] + DEPTH_SAMPLE_EDGES > capture)
++        want_second = max_int(want_second, int'(depth_mem[b]));
++  endtask
++
++  task automatic check_pinned(input int first, input int count, input int start_mark, input int hold,
++                              input int stalls, input int capture, input logic [31:0] value,
++                              input logic [31:0] second, input string when);
++    int want_first;
++    int want_second;
++    if (stalls_since_reset != stalls)
++      fail($sformatf("input stalled around the MAX_DEPTH read %s, so its capture cycle cannot be placed", when));
++    pinned_reads(first, count, start_mark, hold, capture, want_first, want_second);
++    if (value !== want_first || second !== want_second)
++      fail($sformatf("MAX_DEPTH read %0d %s and %0d after, expected %0d and %0d for the capture at clk edge %0d",
++                     value, when, second, want_first, want_second, capture));
++  endtask
 +
 +  function automatic bit doc_drained(input int doc);
 +    return tape_doc > doc && !m_tape_tvalid && !m_patch_tvalid && !m_desc0_valid && !m_desc1_valid;
@@ -374,7 +395,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- core registers
    task automatic check_registers(input int part);
      logic [383:0] want;
-@@ -1069,14 +1334,15 @@
+@@ -1069,14 +1355,15 @@
          || (value[4:0] & ~(flags_must[4:0] | flags_may[4:0])) !== 5'd0)
        fail($sformatf("CORE_STATUS reads %h, expected flags %b (may add %b), input open", value,
                       flags_must[4:0], flags_may[4:0]));
@@ -394,7 +415,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      reg_read(SPILL_COUNT, value);
      if ((!want[288] && value !== 0) || value < want[255:224])
        fail($sformatf("SPILL_COUNT reads %0d, expected %s %0d", value, want[288] ? "at least" : "exactly",
-@@ -1130,10 +1396,10 @@
+@@ -1130,10 +1417,10 @@
      run_part(0);
      cycles = part_last_edge[0] - part_first_edge[0] + 1;
      $display("FIGURE indexes_per_cycle %0.3f", real'(part_lanes[0]) / real'(cycles));
@@ -409,7 +430,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic run_all_parts();
-@@ -1319,6 +1585,7 @@
+@@ -1319,6 +1606,7 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
@@ -417,7 +438,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1536,6 +1803,319 @@
+@@ -1536,6 +1824,317 @@
      run_part(38);
    endtask
  
@@ -434,6 +455,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    int peak_beat;
 +    int peak_first;
 +    int peak_second;
++    int capture;
 +    int before_beats;
 +    int on_peak;
 +    int after_beats;
@@ -493,7 +515,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      begin
 +        while (drive_next < doc_end_beat(part_doc[part] + 15))
 +          clk_cycles(1);
-+        reg_read(MAX_DEPTH, value);
++        read_with_capture(MAX_DEPTH, value, capture);
 +        if (drive_next >= part_beat[part] + part_beats[part])
 +          fail("MAX_DEPTH read in traffic was answered after the last beat");
 +      end
@@ -501,9 +523,8 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    wait_drained(part);
 +    check_marks_model(part);
 +    reg_read(MAX_DEPTH, second);
-+    if (split_beat(part_beat[part], part_beats[part], start_mark, hold, stalls_since_reset != stalls, int'(value),
-+                   int'(second)) < 0)
-+      fail($sformatf("MAX_DEPTH read %0d in traffic and %0d after, which no capture cycle gives", value, second));
++    check_pinned(part_beat[part], part_beats[part], start_mark, hold, stalls, capture, value, second,
++                 "in traffic");
 +    depth_expect = depth_hold;
 +    read_latency_idle("after a MAX_DEPTH read in traffic", value);
 +
@@ -530,7 +551,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      stalls = stalls_since_reset;
 +      @(negedge reg_clk);
 +      fork
-+        reg_read(MAX_DEPTH, value);
++        read_with_capture(MAX_DEPTH, value, capture);
 +        begin
 +          repeat (trial) @(posedge clk);
 +          send_doc(doc);
@@ -538,10 +559,8 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      join
 +      wait_doc_drained(doc);
 +      reg_read(MAX_DEPTH, second);
-+      if (split_beat(first, doc_end_beat(doc) - first, start_mark, hold, stalls_since_reset != stalls, int'(value),
-+                     int'(second)) < 0)
-+        fail($sformatf("trial %0d: MAX_DEPTH read %0d across the document and %0d after, which no capture cycle gives",
-+                       trial, value, second));
++      check_pinned(first, doc_end_beat(doc) - first, start_mark, hold, stalls, capture, value, second,
++                   $sformatf("in sweep trial %0d", trial));
 +      if (value == start_mark)
 +        before_beats++;
 +      if (value == peak_first && second == peak_second)
@@ -737,7 +756,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- main
    initial begin
      bench_key = 32'd0;
-@@ -1590,6 +2170,10 @@
+@@ -1590,6 +2189,10 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -748,7 +767,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2194,8 @@
+@@ -1610,6 +2213,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -757,7 +776,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2219,8 @@
+@@ -1633,6 +2238,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

@@ -241,3 +241,4 @@ FORCE:
 
 # ---------------------------------------------------------------- stepping C expected values
 -include eco/c_cases.mk
+-include eco/c_faults.mk

@@ -1,0 +1,11 @@
+--- a/rtl/jtb_regs_core.sv
++++ b/rtl/jtb_regs_core.sv
+@@ -229,7 +229,7 @@
+     if (core_rst) begin
+       depth_max <= 12'd0;
+     end else if (depth_clear) begin
+-      depth_max <= depth_q;
++      depth_max <= 12'd0;
+     end else if (depth_q > depth_max) begin
+       depth_max <= depth_q;
+     end

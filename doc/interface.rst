@@ -509,11 +509,13 @@ from the request to the acknowledge         the mark restarts, before the
                                             follows from the cycle, as given
                                             below.
 Core reset in any cycle of the read         The access completes as in section
-                                            9, with the value or with 0 and
-                                            READ_ABORTED. The core reset
-                                            clears both marks, so the next
-                                            read returns the peak since the
-                                            reset.
+                                            9. It returns the value where the
+                                            core reset acts after the capture
+                                            edge, and 0 with READ_ABORTED
+                                            where it acts at that edge or
+                                            before. The core reset clears both
+                                            marks, so the next read returns
+                                            the peak since the reset.
 ==========================================  ==================================
 
 A register reset during a read of a mark is placed by the ``reg_clk`` rising

@@ -10,7 +10,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
  
    // ---------------------------------------------------------------- part flags
    localparam int RESET_BEFORE   = 1 << 0;
-@@ -27,12 +27,39 @@
+@@ -27,12 +27,44 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
    localparam int TAPE_BURSTS    = 1 << 12;
@@ -47,10 +47,15 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +  localparam int READ_CAPTURE_EDGES = 4;
 +  localparam int DEPTH_SAMPLE_EDGES = 4;
 +
++  // core_reset_start waits one clk edge, and the core reset acts three edges
++  // after rst_n falls, so a trial waits CORE_RESET_LEAD edges less than its
++  // number.
++  localparam int CORE_RESET_LEAD = 4;
++
    // ---------------------------------------------------------------- tape rate
    // Cycles without a waiting descriptor or record, counted from the
    // s_idx_tlast beat of a document that needs no refill, after which its beats
-@@ -61,7 +88,7 @@
+@@ -61,7 +93,7 @@
    localparam logic [15:0] REFILL_COUNT      = 16'h0128;
    localparam logic [15:0] SPILL_COUNT       = 16'h012C;
  
@@ -59,7 +64,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_4001;
    localparam logic [31:0] CTRL_FIELDS = 32'h0000_7F01;
    localparam logic [31:0] OPEN_LOADED = 32'h0000_0300;
-@@ -143,6 +170,7 @@
+@@ -143,6 +175,7 @@
  
    // ---------------------------------------------------------------- run selection
    string test_name;
@@ -67,7 +72,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    int    seed;
    int    drain_plus;
    real   clk_period;
-@@ -196,6 +224,7 @@
+@@ -196,6 +229,7 @@
    logic [67:0]  desc1_mem [0:MAX_DESC-1];
    logic [255:0] part_mem  [0:MAX_PARTS-1];
    logic [383:0] regs_mem  [0:MAX_PARTS-1];
@@ -75,7 +80,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    logic [31:0]  info_mem  [0:7];
  
    int beat_total;
-@@ -245,9 +274,17 @@
+@@ -245,9 +279,17 @@
      return int'(doc_mem[doc][92:81]);
    endfunction
  
@@ -94,7 +99,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $readmemh({stem, "_info.hex"}, info_mem);
      beat_total = int'(info_mem[0]);
      doc_total = int'(info_mem[1]);
-@@ -267,6 +304,13 @@
+@@ -267,6 +309,13 @@
      $readmemh({stem, "_desc1.hex"}, desc1_mem, 0, desc_total[1] - 1);
      $readmemh({stem, "_parts.hex"}, part_mem, 0, part_total - 1);
      $readmemh({stem, "_regs.hex"}, regs_mem, 0, part_total - 1);
@@ -108,7 +113,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int p = 0; p < part_total; p++) begin
        part_beat[p] = int'(part_mem[p][31:0]);
        part_beats[p] = int'(part_mem[p][63:32]);
-@@ -365,6 +409,17 @@
+@@ -365,6 +414,17 @@
    bit  desc_held [2];
    logic [67:0] desc_held_data [2];
  
@@ -126,7 +131,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // reset and closed-input windows
    int  core_low_cycles;
    bit  outputs_quiet;
-@@ -430,16 +485,25 @@
+@@ -430,16 +490,25 @@
      logic [299:0] word;
      int lanes;
      int part;
@@ -152,7 +157,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (part_first_edge[part] < 0)
        part_first_edge[part] = edge_count;
      part_last_edge[part] = edge_count;
-@@ -604,6 +668,7 @@
+@@ -604,6 +673,7 @@
        end
        if ((part_flags[beat_part[entry_beat(base + close)]] & LATENCY_EXACT) != 0) begin
          latency_exact_checked++;
@@ -160,7 +165,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
          if (latency != RECORD_LATENCY)
            fail($sformatf("document %0d record for index %0d took %0d cycles, uncontended record path is %0d",
                           tape_doc, target, latency, RECORD_LATENCY));
-@@ -942,6 +1007,7 @@
+@@ -942,6 +1012,7 @@
    endtask
  
    task automatic restart_at(input int part);
@@ -168,7 +173,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      expect_from_part(part);
      drive_next = part_beat[part];
      drive_end = part_beat[part];
-@@ -1041,6 +1107,226 @@
+@@ -1041,6 +1112,242 @@
        check_registers(part);
    endtask
  
@@ -277,6 +282,22 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      fail($sformatf("part %0d: bench expects patch kind %0d since the last read, model %0d", part, latency_kind,
 +                     want[383:352]));
 +  endtask
++
++  // clk rising edges from now to the end of the span, clk rising first at
++  // half a period
++  function automatic int clk_edges_within(input realtime span);
++    realtime next;
++    int count;
++    next = clk_period / 2.0 + $ceil(($realtime - clk_period / 2.0) / clk_period) * clk_period;
++    if (next <= $realtime)
++      next += clk_period;
++    count = 0;
++    while (next < $realtime + span) begin
++      count++;
++      next += clk_period;
++    end
++    return count;
++  endfunction
 +
 +  function automatic int max_int(input int a, input int b);
 +    return (a > b) ? a : b;
@@ -395,7 +416,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- core registers
    task automatic check_registers(input int part);
      logic [383:0] want;
-@@ -1069,14 +1355,15 @@
+@@ -1069,14 +1376,15 @@
          || (value[4:0] & ~(flags_must[4:0] | flags_may[4:0])) !== 5'd0)
        fail($sformatf("CORE_STATUS reads %h, expected flags %b (may add %b), input open", value,
                       flags_must[4:0], flags_may[4:0]));
@@ -415,7 +436,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      reg_read(SPILL_COUNT, value);
      if ((!want[288] && value !== 0) || value < want[255:224])
        fail($sformatf("SPILL_COUNT reads %0d, expected %s %0d", value, want[288] ? "at least" : "exactly",
-@@ -1130,10 +1417,10 @@
+@@ -1130,10 +1438,10 @@
      run_part(0);
      cycles = part_last_edge[0] - part_first_edge[0] + 1;
      $display("FIGURE indexes_per_cycle %0.3f", real'(part_lanes[0]) / real'(cycles));
@@ -430,7 +451,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic run_all_parts();
-@@ -1319,6 +1606,7 @@
+@@ -1319,6 +1627,7 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
@@ -438,7 +459,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1536,6 +1824,317 @@
+@@ -1536,6 +1845,322 @@
      run_part(38);
    endtask
  
@@ -688,8 +709,10 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    end
 +
 +    // core reset in each core cycle of a read, parts 3 to the last but one
-+    // The reset falls a quarter clk cycle after the given number of clk edges
-+    // plus one, counted from the reg_clk falling edge that raises the request.
++    // Trials are counted in clk edges from the reg_clk edge that samples the
++    // request, so the capture falls on the same trial whatever the phase of
++    // the two clocks. With the first clk edge after it numbered 1, trial k
++    // first resets the core at edge k, and the capture is at edge 4.
 +    clear_read_aborted();
 +    cycles = (part_total - 4) / 2;
 +    for (int trial = 0; trial < 2 * cycles; trial++) begin
@@ -715,7 +738,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        reg_read(address, value);
 +        begin
 +          @(negedge reg_clk);
-+          repeat (trial % cycles) @(posedge clk);
++          repeat (clk_edges_within(reg_period / 2.0) + trial % cycles - CORE_RESET_LEAD) @(posedge clk);
 +          core_reset_start();
 +          started = $realtime;
 +          core_reset_end(started);
@@ -737,6 +760,9 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        fail($sformatf("%s read with a core reset after %0d clk cycles gave %0d and REG_STATUS %h, expected %0d",
 +                       name, trial % cycles, value, status, peak));
 +      end
++      if ((status[2] === 1'b0) != (trial % cycles > READ_CAPTURE_EDGES))
++        fail($sformatf("%s read with the core reset acting at clk edge %0d was %s, capture at edge %0d", name,
++                       trial % cycles, status[2] ? "aborted" : "answered", READ_CAPTURE_EDGES));
 +      $display("%s read with a core reset after %0d clk cycles: %s", name, trial % cycles,
 +               status[2] ? "aborted" : "answered");
 +      wait_input(1'b1);
@@ -756,7 +782,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- main
    initial begin
      bench_key = 32'd0;
-@@ -1590,6 +2189,10 @@
+@@ -1590,6 +2215,10 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -767,7 +793,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2213,8 @@
+@@ -1610,6 +2239,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -776,7 +802,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2238,8 @@
+@@ -1633,6 +2264,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

@@ -16,7 +16,7 @@ C_EQUIVALENT    = $(sort $(wildcard $(C_FAULT_DIR)/equivalent/*.patch))
 c-faults: c-cases
 	@test -n "$(strip $(C_FAULTS))" || { echo "c-faults: no faults in $(C_FAULT_DIR)"; exit 1; }
 	@rm -rf $(C_FAULT_BUILD) && mkdir -p $(C_FAULT_BUILD)
-	@export CELLS=$(SIM_CELLS) C_SRC=$(C_SRC); status=0; \
+	@export CELLS=$(SIM_CELLS) C_SRC=$(C_SRC) C_CASES=$(C_CASES); status=0; \
 	eco/c_faults.sh $(C_FAULT_BUILD) $(C_FAULT_CPUS) $(SIM_PERIOD) unfaulted || status=1; \
 	grep -q '^unfaulted 0 of ' $(C_FAULT_BUILD)/unfaulted/result || status=1; \
 	for fault in $(C_FAULTS); do \

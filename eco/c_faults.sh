@@ -2,9 +2,6 @@
 # ============================================================================
 # c_faults.sh : planted faults of the C RTL against the C bench
 # ============================================================================
-# usage: c_faults.sh BUILD CPUS PERIOD NAME [PATCH]
-# Builds the C bench on a copy of the patched RTL, with PATCH applied if given,
-# runs every C bench run and writes BUILD/NAME/result.
 
 set -u
 build=$1
@@ -13,6 +10,7 @@ period=$3
 name=$4
 fault=${5:-}
 source_dir=${C_SRC:-build/c/src}
+cases=${C_CASES:-build/c/cases}
 out=$build/$name
 
 rm -rf "$out" && mkdir -p "$out"
@@ -36,7 +34,7 @@ while read -r run; do
     [ -z "$run" ] && continue
     total=$((total + 1))
     log=$out/$(echo "$run" | tr -d '+' | tr ' =' '_-').log
-    timeout 120 taskset -c "${cpus%%[,-]*}" "$out/obj/Vjtb_tb" $run +period_ns="$period" > "$log" 2>&1
+    timeout 120 taskset -c "${cpus%%[,-]*}" "$out/obj/Vjtb_tb" $run +cases="$cases" +period_ns="$period" > "$log" 2>&1
     if grep -v '^- ' "$log" | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' "$log"; then
         printf '%-24s %-32s pass\n' "$name" "$run" >> "$out/runs.txt"
     else

@@ -469,16 +469,17 @@ Mark                     Sample of a cycle
 
 A read is captured at one edge of ``clk``, at which the core loads the value
 for the register side. The read returns the mark as it stood before that edge,
-and at the same edge the mark restarts from the sample of that cycle.
+and at the same edge the mark restarts from the sample of that cycle. A sample
+that arrives in the capture cycle is therefore not in the value returned, but
+it opens the next interval, so no sample is lost between two answered reads.
+
 The request crosses into ``clk`` on a two-stage synchronizer and is registered
 once more before the load, so the capture edge is the fourth ``clk`` rising
 edge after the ``reg_clk`` edge that samples the request. In silicon the first
 stage can resolve a cycle late, which moves the capture to the fifth edge. A
 simulation of the RTL always shows the fourth. A beat accepted on ``s_idx`` at
 a ``clk`` edge gives the ``MAX_DEPTH`` sample of the cycle that ends at the
-fourth edge after it, while the front end is not held. A sample
-that arrives in the capture cycle is therefore not in the value returned, but
-it opens the next interval, so no sample is lost between two answered reads.
+fourth edge after it, while the front end is not held.
 
 Note that the held depth sample is the restart value of a read taken while the
 input is idle. With no traffic after such a read, the next read of
@@ -545,9 +546,8 @@ low at edge    at edge                                      mark returns
 
 The mark restarts at the capture in every row, so a peak is never kept for the
 next read. The loss of a captured peak at a register reset is a limit of
-stepping C.
-Restoring the peak would need comparators that the spare cells of the ECO
-cannot supply.
+stepping C. Restoring the peak would need comparators that the spare cells of
+the ECO cannot supply.
 
 8 Resets
 ===============================================================================

@@ -58,3 +58,31 @@ sim: $(SIM_FILES)
 	        grep -m1 'BENCH FAIL' $(SIM_DIR)/poppy/$$name.log; \
 	    fi; \
 	done; exit $$failed
+
+# ---------------------------------------------------------------- C faults in Poppy
+# The faults of c_faults.mk again, four-state. Poppy compiles each copy at the
+# start of every run, so no build step is kept.
+C_POPPY_BUILD = $(C_BUILD)/faults_poppy
+
+.PHONY: c-faults-four-state
+
+c-faults-four-state: c-cases
+	@rm -rf $(C_POPPY_BUILD) && mkdir -p $(C_POPPY_BUILD)
+	@status=0; for fault in unfaulted $(C_FAULTS); do \
+	    name=$$(basename $$fault .patch); out=$(C_POPPY_BUILD)/$$name; \
+	    mkdir -p $$out && cp -r $(C_SRC)/rtl $$out/rtl; \
+	    if [ $$fault != unfaulted ]; then \
+	        patch --batch --fuzz=0 -p1 -d $$out -i $(CURDIR)/$$fault > $$out/patch.log 2>&1 || { echo "$$name: patch fails"; status=1; continue; }; \
+	    fi; \
+	    files="$(patsubst rtl/%,$$out/rtl/%,$(C_BASE_RTL))"; failed=0; \
+	    while read -r run; do \
+	        log=$$out/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
+	        timeout 300 taskset -c $(C_FAULT_CPUS) poppy sim $$files $(wildcard macros/*.sv) $(SIM_CELLS) $(C_SRC)/tb/jtb_tb.sv \
+	            --top jtb_tb --threads 2 --cache $(C_POPPY_BUILD)/cache $$run +cases=$(C_CASES) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	        if [ $$? -eq 0 ] && tail -1 $$log | grep -qx 'BENCH PASS'; then :; else \
+	            failed=$$((failed + 1)); printf '%-24s %-32s %s\n' $$name "$$run" "$$(grep -m1 'BENCH FAIL' $$log || echo 'no BENCH PASS')"; fi; \
+	    done < eco/c/plusargs.txt; \
+	    echo "$$name $$failed runs failed" | tee $$out/result; \
+	    if [ $$name = unfaulted ]; then [ $$failed -eq 0 ] || status=1; else [ $$failed -gt 0 ] || status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "c-faults-four-state: PASS"; else echo "c-faults-four-state: FAIL"; fi; exit $$status

@@ -25,11 +25,16 @@ c03g   1e0a3e8   ``make c-faults CPUS=12-13 THREADS=2``
 c03h   1e0a3e8   as c03g with ``C_BUILD=build/c_old`` and ``C_PATCH_DIR`` set to
                  the three patches and run list of commit a2f34d1, the bench
                  before these changes
+c03i   681954d   ``make c-faults-four-state CPUS=12-13 THREADS=2``, then again
+                 with ``C_FAULT_DIR=eco/c/faults/equivalent``
 =====  ========  ===============================================================
 
 Runs c03a to c03d and c03f passed all nine runs on the patched RTL. Each
 ``make c-faults`` run built the bench seven times, once unfaulted and once for
-each fault, in about 18 minutes, nearly all of it in the builds.
+each fault, in about 18 minutes, nearly all of it in the builds. Run c03i
+repeated the unfaulted RTL and the five faults in the four-state simulator in
+43 seconds, with the same runs failing as in c03g, and failed as it must when
+given the equivalent fault alone.
 
 2. Checks
 =========
@@ -137,5 +142,4 @@ edge. It is kept to show that the order of the two is harmless.
 
 The pinned ``MAX_DEPTH`` check needs a stretch without stalls, and fails
 otherwise. The capture at the fifth edge that a slow synchronizer can give in
-silicon is not simulated. The four-state simulator and the sign-off command
-were not run on the new bench.
+silicon is not simulated. The sign-off command was not run on the new bench.

@@ -331,7 +331,7 @@ spare cell check on generated layouts (`make test-spares`). Other targets:
 | `make eco eco-gds eco-equiv` | stepping B by ECO on the A database, its GDS, and its proof against A |
 | `make views-b` | the same views of stepping B from the ECO database |
 | `make c-sources c-cases c-synth` | stepping C's RTL, model and bench patched from `eco/c/` under `build/c`, its expected values from the patched model, and the reference netlist of the patched RTL |
-| `make c-faults` | the C bench on the patched RTL and on a copy with each fault of `eco/c/faults/` planted (`build/c/faults/`); fails unless the unfaulted RTL passes every run and each fault fails one |
+| `make c-faults` | the C bench on the patched RTL and on a copy with each fault of `eco/c/faults/` planted (`build/c/faults/`); fails unless the unfaulted RTL passes every run and each fault fails one; `make c-faults-four-state` repeats it four-state |
 | `make eco-c eco-c-gds eco-c-equiv` | stepping C by a metal-only ECO on the B database, its change table (`build/eco_c/reports/c_changes.rst`), its GDS and its proof against the reference netlist |
 | `make views-c` / `make checks-c` | the views of stepping C, and the own checks of C with B's limits |
 | `make eco-hold-gap` | pairs the hold of every B endpoint in the ECO's FF session with the sign-off slack check, for the ECO's hold target |

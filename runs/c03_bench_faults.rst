@@ -27,6 +27,8 @@ c03h   1e0a3e8   as c03g with ``C_BUILD=build/c_old`` and ``C_PATCH_DIR`` set to
                  before these changes
 c03i   681954d   ``make c-faults-four-state CPUS=12-13 THREADS=2``, then again
                  with ``C_FAULT_DIR=eco/c/faults/equivalent``
+c03j   b81bcd4   ``signoff run signoff/jtb_c.toml --only design,bench -j 2``
+                 with its own ``--out`` folder
 =====  ========  ===============================================================
 
 Runs c03a to c03d and c03f passed all nine runs on the patched RTL. Each
@@ -34,7 +36,10 @@ Runs c03a to c03d and c03f passed all nine runs on the patched RTL. Each
 each fault, in about 18 minutes, nearly all of it in the builds. Run c03i
 repeated the unfaulted RTL and the five faults in the four-state simulator in
 43 seconds, with the same runs failing as in c03g, and failed as it must when
-given the equivalent fault alone.
+given the equivalent fault alone. Run c03j ended ``SIGNOFF PARTIAL`` with the
+design check (14 of 14 items) and the bench check (13 of 13) passed. The nine
+runs took 2.6 s of simulation together, mark_resets the longest at 43,700
+cycles.
 
 2. Checks
 =========
@@ -142,4 +147,5 @@ edge. It is kept to show that the order of the two is harmless.
 
 The pinned ``MAX_DEPTH`` check needs a stretch without stalls, and fails
 otherwise. The capture at the fifth edge that a slow synchronizer can give in
-silicon is not simulated. The sign-off command was not run on the new bench.
+silicon is not simulated. Of the sign-off checks, only design and bench were
+run on the new bench; its mutant and gate-level checks were not.

@@ -1,7 +1,16 @@
 diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 --- a/tb/jtb_tb.sv
 +++ b/tb/jtb_tb.sv
-@@ -27,6 +27,7 @@
+@@ -11,7 +11,7 @@
+   localparam int MAX_ENTRIES = 65536;
+   localparam int MAX_DOCS    = 4096;
+   localparam int MAX_DESC    = 32768;
+-  localparam int MAX_PARTS   = 64;
++  localparam int MAX_PARTS   = 128;
+ 
+   // ---------------------------------------------------------------- part flags
+   localparam int RESET_BEFORE   = 1 << 0;
+@@ -27,12 +27,44 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
    localparam int TAPE_BURSTS    = 1 << 12;
@@ -9,7 +18,44 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
  
    // ---------------------------------------------------------------- record path
    // Cycles from the close's input beat to m_patch_tvalid, with no contention
-@@ -61,7 +62,7 @@
+   // and no refill.
+   localparam int RECORD_LATENCY = 6;
+ 
++  // ---------------------------------------------------------------- patch latency mark
++  // Uncontended paths without a refill: staging merge 5, record 6, bank write
++  // 7. A refill of the beat of the close adds 1.
++  localparam int MERGE_LATENCY   = 5;
++  localparam int LATENCY_LOWEST  = 5;
++  localparam int LATENCY_HIGHEST = 8;
++
++  localparam int LATENCY_NONE    = 0;
++  localparam int LATENCY_SOME    = 1;
++  localparam int LATENCY_UNKNOWN = 2;
++  localparam int LATENCY_STAGING = 3;
++
++  // ---------------------------------------------------------------- register reset in a read
++  // Counted in reg_clk edges from the one that samples the request: a reset
++  // first sampled at edge 0 to 2 acts by edge 4 and drops the acknowledge due
++  // there.
++  localparam int REG_RESET_DROPS = 3;
++  localparam int REG_RESET_ACK   = 4;
++
++  // ---------------------------------------------------------------- capture cycle
++  // The capture is the fourth clk rising edge after the reg_clk edge that
++  // samples the request. A beat gives the MAX_DEPTH sample of the cycle that
++  // ends at the fourth clk edge after its acceptance.
++  localparam int READ_CAPTURE_EDGES = 4;
++  localparam int DEPTH_SAMPLE_EDGES = 4;
++
++  // core_reset_start waits one clk edge, and the core reset acts three edges
++  // after rst_n falls, so a trial waits CORE_RESET_LEAD edges less than its
++  // number.
++  localparam int CORE_RESET_LEAD = 4;
++
+   // ---------------------------------------------------------------- tape rate
+   // Cycles without a waiting descriptor or record, counted from the
+   // s_idx_tlast beat of a document that needs no refill, after which its beats
+@@ -61,7 +93,7 @@
    localparam logic [15:0] REFILL_COUNT      = 16'h0128;
    localparam logic [15:0] SPILL_COUNT       = 16'h012C;
  
@@ -18,7 +64,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_4001;
    localparam logic [31:0] CTRL_FIELDS = 32'h0000_7F01;
    localparam logic [31:0] OPEN_LOADED = 32'h0000_0300;
-@@ -143,6 +144,7 @@
+@@ -143,6 +175,7 @@
  
    // ---------------------------------------------------------------- run selection
    string test_name;
@@ -26,7 +72,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    int    seed;
    int    drain_plus;
    real   clk_period;
-@@ -196,6 +198,7 @@
+@@ -196,6 +229,7 @@
    logic [67:0]  desc1_mem [0:MAX_DESC-1];
    logic [255:0] part_mem  [0:MAX_PARTS-1];
    logic [383:0] regs_mem  [0:MAX_PARTS-1];
@@ -34,7 +80,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    logic [31:0]  info_mem  [0:7];
  
    int beat_total;
-@@ -245,9 +248,17 @@
+@@ -245,9 +279,17 @@
      return int'(doc_mem[doc][92:81]);
    endfunction
  
@@ -53,7 +99,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $readmemh({stem, "_info.hex"}, info_mem);
      beat_total = int'(info_mem[0]);
      doc_total = int'(info_mem[1]);
-@@ -267,6 +278,13 @@
+@@ -267,6 +309,13 @@
      $readmemh({stem, "_desc1.hex"}, desc1_mem, 0, desc_total[1] - 1);
      $readmemh({stem, "_parts.hex"}, part_mem, 0, part_total - 1);
      $readmemh({stem, "_regs.hex"}, regs_mem, 0, part_total - 1);
@@ -67,14 +113,16 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int p = 0; p < part_total; p++) begin
        part_beat[p] = int'(part_mem[p][31:0]);
        part_beats[p] = int'(part_mem[p][63:32]);
-@@ -365,6 +383,15 @@
+@@ -365,6 +414,17 @@
    bit  desc_held [2];
    logic [67:0] desc_held_data [2];
  
 +  // clear-on-read marks
 +  int  depth_expect;
 +  int  depth_hold;
-+  bit  latency_zero;
++  int  latency_kind;
++  bit  latency_contended;
++  int  latency_floor;
 +  bit  latency_sure;
 +  int  latency_largest;
 +  int  latency_reference;
@@ -83,20 +131,41 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // reset and closed-input windows
    int  core_low_cycles;
    bit  outputs_quiet;
-@@ -439,7 +466,12 @@
+@@ -430,16 +490,25 @@
+     logic [299:0] word;
+     int lanes;
+     int part;
++    bit opens;
+     word = beat_mem[beat];
+     part = beat_part[beat];
+     accept_edge[beat] = edge_count;
++    opens = 1'b0;
+     lanes = 0;
+     for (int lane = 0; lane < 8; lane++) begin
+       if (word[36*lane+32 +: 4] != 4'd0)
          lanes++;
        if (is_entry_class(word[36*lane+32 +: 4]))
          input_doc_entries++;
 +      if (is_open_class(word[36*lane+32 +: 4]))
-+        latency_zero = 1'b0;
++        opens = 1'b1;
      end
++    if (opens)
++      note_patches(input_doc);
 +    if (int'(depth_mem[beat]) > depth_expect)
 +      depth_expect = int'(depth_mem[beat]);
 +    depth_hold = int'(depth_mem[beat]);
      if (part_first_edge[part] < 0)
        part_first_edge[part] = edge_count;
      part_last_edge[part] = edge_count;
-@@ -942,6 +974,7 @@
+@@ -604,6 +673,7 @@
+       end
+       if ((part_flags[beat_part[entry_beat(base + close)]] & LATENCY_EXACT) != 0) begin
+         latency_exact_checked++;
++        latency_floor = max_int(latency_floor, latency);
+         if (latency != RECORD_LATENCY)
+           fail($sformatf("document %0d record for index %0d took %0d cycles, uncontended record path is %0d",
+                          tape_doc, target, latency, RECORD_LATENCY));
+@@ -942,6 +1012,7 @@
    endtask
  
    task automatic restart_at(input int part);
@@ -104,7 +173,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      expect_from_part(part);
      drive_next = part_beat[part];
      drive_end = part_beat[part];
-@@ -1041,6 +1074,160 @@
+@@ -1041,6 +1112,242 @@
        check_registers(part);
    endtask
  
@@ -112,8 +181,32 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +  task automatic marks_cleared();
 +    depth_expect = 0;
 +    depth_hold = 0;
-+    latency_zero = 1'b1;
++    latency_cleared();
 +    marks_read_part = -1;
++  endtask
++
++  task automatic latency_cleared();
++    latency_kind = LATENCY_NONE;
++    latency_contended = 1'b0;
++    latency_floor = 0;
++  endtask
++
++  // One kind a document, from its first beat with an open. A document of one
++  // beat closes each container in the beat of its start.
++  task automatic note_patches(input int doc);
++    int kind;
++    if (doc_error(doc))
++      kind = LATENCY_UNKNOWN;
++    else if (doc_end_beat(doc) - doc_first_beat(doc) == 1)
++      kind = LATENCY_STAGING;
++    else
++      kind = LATENCY_SOME;
++    if (latency_kind == LATENCY_NONE)
++      latency_kind = kind;
++    else if (latency_kind != kind)
++      latency_kind = LATENCY_SOME;
++    if (!latency_sure || (part_flags[beat_part[doc_first_beat(doc)]] & (PATCH_PRESSURE | ALL_PRESSURE | TAPE_BURSTS)))
++      latency_contended = 1'b1;
 +  endtask
 +
 +  task automatic note_latency(input logic [31:0] value);
@@ -131,15 +224,40 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    depth_expect = depth_hold;
 +  endtask
 +
++  // Exact for an interval of staging merges alone. Otherwise the read must be
++  // one of the uncontended path latencies and at least every record latency
++  // measured at m_patch in a part built without contention. Outside the
++  // clear-on-read runs any patch may have met contention, so 0 is accepted.
 +  task automatic check_latency_read(input logic [31:0] value, input string when);
++    bit in_range;
 +    note_latency(value);
-+    if (latency_zero && value !== 32'd0)
-+      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 with no record since the last read", value, when));
++    in_range = value >= LATENCY_LOWEST && value <= LATENCY_HIGHEST;
 +    if (value > 10)
 +      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, limit 10", value, when));
-+    if (latency_sure && !latency_zero && value == 0)
-+      fail($sformatf("PATCH_LATENCY_MAX reads 0 %s, expected 1 to 10 after a record", when));
-+    latency_zero = 1'b1;
++    case (latency_kind)
++      LATENCY_NONE:
++        if (value !== 32'd0)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 with no patch since the last read", value,
++                         when));
++      LATENCY_STAGING:
++        if (!latency_contended && value !== MERGE_LATENCY)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected %0d for staging merges alone", value, when,
++                         MERGE_LATENCY));
++        else if (!in_range && value !== 32'd0)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 or %0d to %0d", value, when,
++                         LATENCY_LOWEST, LATENCY_HIGHEST));
++      default:
++        if (!latency_contended && latency_kind == LATENCY_SOME && !in_range)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected %0d to %0d after a patch", value, when,
++                         LATENCY_LOWEST, LATENCY_HIGHEST));
++        else if (!in_range && value !== 32'd0)
++          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 or %0d to %0d", value, when,
++                         LATENCY_LOWEST, LATENCY_HIGHEST));
++    endcase
++    if (value < latency_floor)
++      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, below the record latency %0d measured at m_patch", value,
++                     when, latency_floor));
++    latency_cleared();
 +  endtask
 +
 +  task automatic read_depth_idle(input string when);
@@ -160,47 +278,78 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    if (depth_expect != want[223:192] || depth_hold != want[351:320])
 +      fail($sformatf("part %0d: bench expects MAX_DEPTH %0d holding %0d, model %0d holding %0d", part,
 +                     depth_expect, depth_hold, want[223:192], want[351:320]));
-+    if (latency_zero != (want[383:352] == 0))
-+      fail($sformatf("part %0d: bench and model disagree on a record since the last read", part));
++    if (latency_kind != want[383:352])
++      fail($sformatf("part %0d: bench expects patch kind %0d since the last read, model %0d", part, latency_kind,
++                     want[383:352]));
 +  endtask
++
++  // clk rising edges from now to the end of the span, clk rising first at
++  // half a period
++  function automatic int clk_edges_within(input realtime span);
++    realtime next;
++    int count;
++    next = clk_period / 2.0 + $ceil(($realtime - clk_period / 2.0) / clk_period) * clk_period;
++    if (next <= $realtime)
++      next += clk_period;
++    count = 0;
++    while (next < $realtime + span) begin
++      count++;
++      next += clk_period;
++    end
++    return count;
++  endfunction
 +
 +  function automatic int max_int(input int a, input int b);
 +    return (a > b) ? a : b;
 +  endfunction
 +
-+  // Pairs that a read captured in traffic and an idle read after it may give:
-+  // the capture falls before the beats, in the cycle of a beat (restart from
-+  // its sample) or in a later cycle that still holds the sample of the beat
-+  // before. A sample is held between beats only when the input stalled, so
-+  // held_inside is set only then. Returns the beat of the first matching
-+  // capture, or -1.
-+  function automatic int split_beat(input int first, input int count, input int start_mark, input int hold,
-+                                    input bit held_inside, input int first_read, input int second_read);
-+    int earlier;
-+    int later;
-+    for (int j = 0; j <= count; j++) begin
-+      earlier = start_mark;
-+      for (int i = 0; i < j; i++)
-+        earlier = max_int(earlier, int'(depth_mem[first + i]));
-+
-+      // capture in a cycle that still holds the sample ahead of beat j
-+      later = (j == 0) ? hold : int'(depth_mem[first + j - 1]);
-+      for (int i = j; i < count; i++)
-+        later = max_int(later, int'(depth_mem[first + i]));
-+      if ((held_inside || j == 0 || j == count) && first_read == earlier && second_read == later)
-+        return j;
-+
-+      // capture in the cycle of beat j
-+      if (j < count) begin
-+        later = 0;
-+        for (int i = j; i < count; i++)
-+          later = max_int(later, int'(depth_mem[first + i]));
-+        if (first_read == earlier && second_read == later)
-+          return j;
++  // Capture edge of a read, as numbered by edge_count at the falling edge
++  // before it.
++  task automatic read_with_capture(input logic [15:0] address, output logic [31:0] value, output int capture);
++    fork
++      reg_read(address, value);
++      begin
++        @(negedge reg_clk);
++        @(posedge reg_clk);
++        capture = edge_count + (clk ? 1 : 0) + READ_CAPTURE_EDGES - 1;
 +      end
++    join
++  endtask
++
++  // Reads that a capture at the given edge gives for beats of one stretch of
++  // input without a stall: the first holds every sample folded before the
++  // capture, the second restarts from the capture cycle's sample.
++  task automatic pinned_reads(input int first, input int count, input int start_mark, input int hold,
++                              input int capture, output int want_first, output int want_second);
++    int restart;
++    int sample_edge;
++    want_first = start_mark;
++    restart = hold;
++    for (int b = first; b < first + count; b++) begin
++      sample_edge = accept_edge[b] + DEPTH_SAMPLE_EDGES;
++      if (sample_edge < capture)
++        want_first = max_int(want_first, int'(depth_mem[b]));
++      if (sample_edge <= capture)
++        restart = int'(depth_mem[b]);
 +    end
-+    return -1;
-+  endfunction
++    want_second = restart;
++    for (int b = first; b < first + count; b++)
++      if (accept_edge[b] + DEPTH_SAMPLE_EDGES > capture)
++        want_second = max_int(want_second, int'(depth_mem[b]));
++  endtask
++
++  task automatic check_pinned(input int first, input int count, input int start_mark, input int hold,
++                              input int stalls, input int capture, input logic [31:0] value,
++                              input logic [31:0] second, input string when);
++    int want_first;
++    int want_second;
++    if (stalls_since_reset != stalls)
++      fail($sformatf("input stalled around the MAX_DEPTH read %s, so its capture cycle cannot be placed", when));
++    pinned_reads(first, count, start_mark, hold, capture, want_first, want_second);
++    if (value !== want_first || second !== want_second)
++      fail($sformatf("MAX_DEPTH read %0d %s and %0d after, expected %0d and %0d for the capture at clk edge %0d",
++                     value, when, second, want_first, want_second, capture));
++  endtask
 +
 +  function automatic bit doc_drained(input int doc);
 +    return tape_doc > doc && !m_tape_tvalid && !m_patch_tvalid && !m_desc0_valid && !m_desc1_valid;
@@ -221,9 +370,11 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      fail($sformatf("output after document %0d drained", doc));
 +  endtask
 +
-+  // The register reset is raised after the given number of register clock
-+  // cycles of a read and held while an acknowledge may still arrive. The
-+  // request then falls, before the reset ends.
++  // The request rises at a reg_clk falling edge, so the rising edge after it
++  // samples it (edge 0). reg_rst_n falls at the falling edge the given number
++  // of cycles later and is first sampled at edge "cycle". It is held while an
++  // acknowledge may still arrive, and the request then falls before the reset
++  // ends.
 +  task automatic read_with_reg_reset(input logic [15:0] address, input int cycle, output bit acked,
 +                                     output logic [31:0] value);
 +    realtime started;
@@ -265,7 +416,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- core registers
    task automatic check_registers(input int part);
      logic [383:0] want;
-@@ -1069,14 +1256,15 @@
+@@ -1069,14 +1376,15 @@
          || (value[4:0] & ~(flags_must[4:0] | flags_may[4:0])) !== 5'd0)
        fail($sformatf("CORE_STATUS reads %h, expected flags %b (may add %b), input open", value,
                       flags_must[4:0], flags_may[4:0]));
@@ -285,7 +436,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      reg_read(SPILL_COUNT, value);
      if ((!want[288] && value !== 0) || value < want[255:224])
        fail($sformatf("SPILL_COUNT reads %0d, expected %s %0d", value, want[288] ? "at least" : "exactly",
-@@ -1130,10 +1318,10 @@
+@@ -1130,10 +1438,10 @@
      run_part(0);
      cycles = part_last_edge[0] - part_first_edge[0] + 1;
      $display("FIGURE indexes_per_cycle %0.3f", real'(part_lanes[0]) / real'(cycles));
@@ -300,7 +451,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic run_all_parts();
-@@ -1319,6 +1507,7 @@
+@@ -1319,6 +1627,7 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
@@ -308,7 +459,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1536,6 +1725,329 @@
+@@ -1536,6 +1845,322 @@
      run_part(38);
    endtask
  
@@ -325,7 +476,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    int peak_beat;
 +    int peak_first;
 +    int peak_second;
-+    int record_latency;
++    int capture;
 +    int before_beats;
 +    int on_peak;
 +    int after_beats;
@@ -354,7 +505,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      read_depth_idle($sformatf("after part %0d", part));
 +      read_latency_idle($sformatf("after part %0d", part), value);
 +    end
-+    record_latency = int'(value);
 +
 +    // PATCH_LATENCY_MAX read while the depth rises
 +    // The reads start once the deepest document is in, so that a read which
@@ -366,7 +516,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        while (drive_next < doc_end_beat(part_doc[part] + 15))
 +          clk_cycles(1);
 +        reg_read(PATCH_LATENCY_MAX, latency[0]);
-+        note_latency(latency[0]);
++        check_latency_read(latency[0], "in traffic");
 +        if (drive_next >= part_beat[part] + part_beats[part])
 +          fail("PATCH_LATENCY_MAX read in traffic was answered after the last beat");
 +      end
@@ -374,13 +524,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    wait_drained(part);
 +    check_marks_model(part);
 +    read_depth_idle("after a PATCH_LATENCY_MAX read in traffic");
-+    reg_read(PATCH_LATENCY_MAX, latency[1]);
-+    note_latency(latency[1]);
-+    if (max_int(int'(latency[0]), int'(latency[1])) != record_latency || latency[0] > record_latency
-+        || latency[1] > record_latency)
-+      fail($sformatf("PATCH_LATENCY_MAX read %0d in traffic and %0d after, expected %0d over both", latency[0],
-+                     latency[1], record_latency));
-+    latency_zero = 1'b1;
++    read_latency_idle("after a read in traffic", latency[1]);
 +
 +    // MAX_DEPTH read while records update PATCH_LATENCY_MAX
 +    part = 5;
@@ -392,7 +536,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      begin
 +        while (drive_next < doc_end_beat(part_doc[part] + 15))
 +          clk_cycles(1);
-+        reg_read(MAX_DEPTH, value);
++        read_with_capture(MAX_DEPTH, value, capture);
 +        if (drive_next >= part_beat[part] + part_beats[part])
 +          fail("MAX_DEPTH read in traffic was answered after the last beat");
 +      end
@@ -400,16 +544,10 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    wait_drained(part);
 +    check_marks_model(part);
 +    reg_read(MAX_DEPTH, second);
-+    if (split_beat(part_beat[part], part_beats[part], start_mark, hold, stalls_since_reset != stalls, int'(value),
-+                   int'(second)) < 0)
-+      fail($sformatf("MAX_DEPTH read %0d in traffic and %0d after, which no capture cycle gives", value, second));
++    check_pinned(part_beat[part], part_beats[part], start_mark, hold, stalls, capture, value, second,
++                 "in traffic");
 +    depth_expect = depth_hold;
-+    reg_read(PATCH_LATENCY_MAX, value);
-+    note_latency(value);
-+    if (value !== record_latency)
-+      fail($sformatf("PATCH_LATENCY_MAX reads %0d after a MAX_DEPTH read in traffic, expected %0d", value,
-+                     record_latency));
-+    latency_zero = 1'b1;
++    read_latency_idle("after a MAX_DEPTH read in traffic", value);
 +
 +    // MAX_DEPTH read swept across the peak beat of one document
 +    part = 6;
@@ -434,7 +572,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      stalls = stalls_since_reset;
 +      @(negedge reg_clk);
 +      fork
-+        reg_read(MAX_DEPTH, value);
++        read_with_capture(MAX_DEPTH, value, capture);
 +        begin
 +          repeat (trial) @(posedge clk);
 +          send_doc(doc);
@@ -442,10 +580,8 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      join
 +      wait_doc_drained(doc);
 +      reg_read(MAX_DEPTH, second);
-+      if (split_beat(first, doc_end_beat(doc) - first, start_mark, hold, stalls_since_reset != stalls, int'(value),
-+                     int'(second)) < 0)
-+        fail($sformatf("trial %0d: MAX_DEPTH read %0d across the document and %0d after, which no capture cycle gives",
-+                       trial, value, second));
++      check_pinned(first, doc_end_beat(doc) - first, start_mark, hold, stalls, capture, value, second,
++                   $sformatf("in sweep trial %0d", trial));
 +      if (value == start_mark)
 +        before_beats++;
 +      if (value == peak_first && second == peak_second)
@@ -464,7 +600,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    part = 7;
 +    record_first = 0;
 +    record_after = 0;
-+    record_latency = 0;
 +    for (int trial = 0; trial < part_docs[part]; trial++) begin
 +      doc = part_doc[part] + trial;
 +      @(negedge reg_clk);
@@ -479,22 +614,19 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      reg_read(PATCH_LATENCY_MAX, second);
 +      note_latency(value);
 +      note_latency(second);
-+      if (trial == 0)
-+        record_latency = max_int(int'(value), int'(second));
-+      if (record_latency < 1 || record_latency > 10
-+          || !((value == 0 && second == record_latency) || (value == record_latency && second == 0)))
-+        fail($sformatf("trial %0d: PATCH_LATENCY_MAX read %0d across the record and %0d after, expected %0d once",
-+                       trial, value, second, record_latency));
++      if (!((value == 0 && second == MERGE_LATENCY) || (value == MERGE_LATENCY && second == 0)))
++        fail($sformatf("trial %0d: PATCH_LATENCY_MAX read %0d across the merge and %0d after, expected %0d once",
++                       trial, value, second, MERGE_LATENCY));
 +      if (value == 0)
 +        record_first++;
 +      else
 +        record_after++;
++      latency_cleared();
 +    end
-+    latency_zero = 1'b1;
-+    $display("PATCH_LATENCY_MAX sweep: %0d captures up to the record cycle, %0d after it", record_first,
++    $display("PATCH_LATENCY_MAX sweep: %0d captures up to the merge cycle, %0d after it", record_first,
 +             record_after);
 +    if (record_first == 0 || record_after == 0)
-+      fail("PATCH_LATENCY_MAX sweep did not reach captures on both sides of the record");
++      fail("PATCH_LATENCY_MAX sweep did not reach captures on both sides of the merge");
 +    read_depth_idle("after the PATCH_LATENCY_MAX sweep");
 +  endtask
 +
@@ -508,12 +640,12 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    int doc;
 +    int peak;
 +    int restart;
-+    int kept;
 +    int lost;
 +    int completed;
 +    int answered;
 +    int aborted;
 +    int cycles;
++    bit switched;
 +    string name;
 +    latency_sure = 1'b1;
 +
@@ -530,7 +662,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      address = (mark == 0) ? MAX_DEPTH : PATCH_LATENCY_MAX;
 +      name = (mark == 0) ? "MAX_DEPTH" : "PATCH_LATENCY_MAX";
 +      set_pressure(part_flags[part]);
-+      kept = 0;
 +      lost = 0;
 +      completed = 0;
 +      for (int cycle = 0; cycle < part_docs[part]; cycle++) begin
@@ -540,6 +671,9 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        peak = (mark == 0) ? depth_expect : latency_reference;
 +        restart = (mark == 0) ? depth_hold : 0;
 +        read_with_reg_reset(address, cycle, acked, value);
++        if (acked != (cycle >= REG_RESET_DROPS))
++          fail($sformatf("%s read with a register reset after %0d cycles was %s, expected %s", name, cycle,
++                         acked ? "answered" : "dropped", acked ? "dropped" : "answered"));
 +        if (acked && value !== peak)
 +          fail($sformatf("%s read with a register reset after %0d cycles answered %0d, expected %0d",
 +                         name, cycle, value, peak));
@@ -548,20 +682,15 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        reg_read(address, value);
 +        if (mark == 1)
 +          note_latency(value);
-+        if (acked && value !== restart)
-+          fail($sformatf("%s reads %0d after an answered read, expected %0d", name, value, restart));
++        if (value !== restart)
++          fail($sformatf("%s reads %0d after a register reset in cycle %0d of a read, expected %0d%s", name, value,
++                         cycle, restart, acked ? "" : " because the core captured the dropped read"));
 +        $display("%s read with a register reset after %0d cycles: %s, then %0d",
 +                 name, cycle, acked ? "answered" : "dropped", value);
 +        if (acked)
 +          completed++;
-+        else if (value === peak && lost == 0)
-+          kept++;
-+        else if (value === restart)
-+          lost++;
 +        else
-+          fail($sformatf("%s reads %0d after a register reset in cycle %0d of a read, expected %0d%s",
-+                         name, value, cycle, restart,
-+                         lost ? " (an earlier cycle lost the peak)" : $sformatf(" or %0d", peak)));
++          lost++;
 +        if (mark == 0) begin
 +          depth_expect = depth_hold;
 +          read_latency_idle("after a MAX_DEPTH read dropped by a register reset", value);
@@ -569,17 +698,21 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +            fail($sformatf("PATCH_LATENCY_MAX reads %0d after a dropped MAX_DEPTH read, expected %0d", value,
 +                           latency_reference));
 +        end else begin
-+          latency_zero = 1'b1;
++          latency_cleared();
 +          read_depth_idle("after a PATCH_LATENCY_MAX read dropped by a register reset");
 +        end
 +      end
-+      $display("%s register reset sweep over %0d cycles: peak kept %0d, lost %0d, read answered %0d",
-+               name, part_docs[part], kept, lost, completed);
-+      if (lost == 0 || completed == 0)
-+        fail("register reset sweep did not reach both a lost capture and the acknowledge");
++      $display("%s register reset sweep over %0d cycles: peak lost %0d, read answered %0d",
++               name, part_docs[part], lost, completed);
++      if (part_docs[part] <= REG_RESET_ACK)
++        fail("register reset sweep ends before the acknowledge");
 +    end
 +
-+    // core reset in each cycle of a read, parts 3 to the last but one
++    // core reset in each core cycle of a read, parts 3 to the last but one
++    // Trials are counted in clk edges from the reg_clk edge that samples the
++    // request, so the capture falls on the same trial whatever the phase of
++    // the two clocks. With the first clk edge after it numbered 1, trial k
++    // first resets the core at edge k, and the capture is at edge 4.
 +    clear_read_aborted();
 +    cycles = (part_total - 4) / 2;
 +    for (int trial = 0; trial < 2 * cycles; trial++) begin
@@ -589,6 +722,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      if (trial % cycles == 0) begin
 +        answered = 0;
 +        aborted = 0;
++        switched = 1'b0;
 +      end
 +      if (trial == 0) begin
 +        wait_drained(part - 1);
@@ -604,7 +738,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        reg_read(address, value);
 +        begin
 +          @(negedge reg_clk);
-+          repeat (trial % cycles) @(posedge reg_clk);
++          repeat (clk_edges_within(reg_period / 2.0) + trial % cycles - CORE_RESET_LEAD) @(posedge clk);
 +          core_reset_start();
 +          started = $realtime;
 +          core_reset_end(started);
@@ -614,13 +748,23 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      reg_read(REG_STATUS, status);
 +      if (trial >= cycles)
 +        note_latency(value);
-+      if (value === peak && status[2] === 1'b0)
++      if (value === peak && status[2] === 1'b0) begin
 +        answered++;
-+      else if (value === 32'd0 && status[2] === 1'b1)
++        switched = 1'b1;
++      end else if (value === 32'd0 && status[2] === 1'b1) begin
 +        aborted++;
-+      else
-+        fail($sformatf("%s read with a core reset after %0d cycles gave %0d and REG_STATUS %h, expected %0d",
++        if (switched)
++          fail($sformatf("%s read with a core reset after %0d clk cycles aborted after a read with an earlier reset was answered",
++                         name, trial % cycles));
++      end else begin
++        fail($sformatf("%s read with a core reset after %0d clk cycles gave %0d and REG_STATUS %h, expected %0d",
 +                       name, trial % cycles, value, status, peak));
++      end
++      if ((status[2] === 1'b0) != (trial % cycles > READ_CAPTURE_EDGES))
++        fail($sformatf("%s read with the core reset acting at clk edge %0d was %s, capture at edge %0d", name,
++                       trial % cycles, status[2] ? "aborted" : "answered", READ_CAPTURE_EDGES));
++      $display("%s read with a core reset after %0d clk cycles: %s", name, trial % cycles,
++               status[2] ? "aborted" : "answered");
 +      wait_input(1'b1);
 +      read_depth_idle("after a core reset in a read");
 +      read_latency_idle("after a core reset in a read", value);
@@ -638,7 +782,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- main
    initial begin
      bench_key = 32'd0;
-@@ -1590,6 +2102,10 @@
+@@ -1590,6 +2215,10 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -649,7 +793,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2126,8 @@
+@@ -1610,6 +2239,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -658,7 +802,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2151,8 @@
+@@ -1633,6 +2264,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

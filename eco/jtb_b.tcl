@@ -450,6 +450,7 @@ foreach scene [dict get $timing scenes] {
     if {$setup < 0} { lappend faults [format "setup %.2f ps at %s in its own session" $setup $name] }
     if {$hold < 0}  { lappend faults [format "hold %.2f ps at %s in its own session" $hold $name] }
 }
+set faults [concat $faults [hold_target_faults $timing $hold_target]]
 set over [expr {[llength [slew_violations $b_max_slew]] / 2}]
 if {$over > 0} { lappend faults "$over pins over $b_max_slew ps transition" }
 if {$antennas > 0} { lappend faults "$antennas nets over the antenna rules" }

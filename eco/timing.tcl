@@ -113,6 +113,21 @@ proc corner_timing {tag} {
     return [dict create scenes $scenes endpoints $endpoints]
 }
 
+# Endpoints of the corner sessions under the hold target. Ports are left to
+# their outside driver or load by the repair, so only a port under 0 ps counts,
+# and that one already fails the scene check. The budget stops within 0.01 ps.
+proc hold_target_faults {timing target} {
+    set under 0
+    dict for {pin slack} [dict get $timing endpoints] {
+        if {[string first / $pin] < 0 || $slack >= $target - 0.01} continue
+        if {$under == 0 || $slack < $worst} { lassign [list $slack $pin] worst worst_pin }
+        incr under
+    }
+    if {$under == 0} { return {} }
+    return [list [format "%d endpoints under the %s ps hold target in their own sessions, worst %.2f ps at %s" \
+                      $under $target $worst $worst_pin]]
+}
+
 proc append_corner_table {file timing} {
     global hold_target
     set out [open $file a]

@@ -117,3 +117,13 @@ for name in ORDER:
     print(f"{name:20} {len(members[name]):7d} {len(near[name]):7d} {statistics.mean(differences):+7.2f} {max(differences):+7.2f} "
           f"{min(differences):+7.2f}  {worst} (flow {flow[worst]:.2f}, sign-off {signoff[worst]:.2f})")
 print(f"worst slack          flow {min(flow.values()):.2f}, sign-off {min(signoff.values()):.2f}")
+
+# Largest gap under each ceiling of the lesser reading, the figure that a margin must cover
+for ceiling in (15.0, 20.0, 25.0, 30.0, float("inf")):
+    under = [endpoint for endpoint in signoff if min(flow[endpoint], signoff[endpoint]) < ceiling]
+    if not under:
+        print(f"under {ceiling:5.0f} ps      0 endpoints")
+        continue
+    worst = max(under, key=lambda endpoint: flow[endpoint] - signoff[endpoint])
+    print(f"under {ceiling:5.0f} ps {len(under):7d} endpoints, most {flow[worst] - signoff[worst]:+.2f} at {worst} "
+          f"(flow {flow[worst]:.2f}, sign-off {signoff[worst]:.2f})")

@@ -133,12 +133,13 @@ set sram_near_buffer   BUFx12f_ASAP7_75t_SL
 set sram_clock_reach   25.0
 set sram_delay_cell    HB1xp67_ASAP7_75t_L
 # Hold is repaired to the 5 ps uncertainty of the constraints and this margin.
-# On the final layout of release 1.2 the flow read hold at FF up to 5.90 ps above
-# sign-off at an SRAM input, at FF alone. On a layout built with this margin the
-# gap stayed under 5.9 ps at endpoints under 20 ps of sign-off slack (run r23).
-# Paths from input
-# ports read up to 13 ps high with SS loaded too, so a last hold pass runs at FF
-# alone (flow/hold.tcl).
+# The flow's extraction reads about 11% more capacitance a net than the sign-off
+# extraction, so the flow reads hold high where wires are long, most at SRAM
+# inputs. With the sign-off parasitics the flow's FF session came within 0.34 ps
+# of sign-off (run r26). On the A of run r26 the largest gap under 20 ps in either
+# reading was 5.87 ps, at an SRAM input that sign-off reads at 16.74 ps, in both
+# modes, so the margin stays at 6 ps. Paths from input ports read up to 13 ps
+# high with SS loaded too, so a last hold pass runs at FF alone (flow/hold.tcl).
 set hold_margin        6
 
 # ---------------------------------------------------------------- routing

@@ -108,11 +108,12 @@ set spare_cover        20.0
 
 # ---------------------------------------------------------------- electrical repair
 # Percent of the slew and capacitance limits kept in hand by every repair. A is
-# repaired to its own 140 ps limit, and B's 100 ps is left to the B ECO. On the
-# release 1.2 layout the flow read the sign-off command's worst pins 1.6 ps (SS)
-# and 2.4 ps (FF) above sign-off, and the B ECO's own view lay up to 4.9 ps under
-# it, so 10% (126 ps) covers the gap nearly three times.
-set slew_margin        10
+# repaired to its own 140 ps limit, and B's 100 ps is left to the B ECO. On the A
+# of run r26, built to 126 ps, the flow's extraction read 2,281 pins over 100 ps
+# at SS 1.83 ps above the sign-off extraction on average, and 54 of them lower, by
+# 3.46 ps at most (2.5% of the limit). At FF every pin over 70 ps read higher. The
+# slew margin is twice that, 5% (133 ps), because it rests on one layout.
+set slew_margin        5
 set cap_margin         10
 
 # The scan shift mode loads every output with 10 fF, more than the functional
@@ -148,7 +149,7 @@ set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
 set routed_hold_margin 6
-set routed_slew_margin 10
+set routed_slew_margin 5
 
 # ---------------------------------------------------------------- recovery
 # Setup slack kept at SS when cells are sized down for area on the routed layout

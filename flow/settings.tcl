@@ -112,7 +112,10 @@ set spare_cover        20.0
 # of run r26, built to 126 ps, the flow's extraction read 2,281 pins over 100 ps
 # at SS 1.83 ps above the sign-off extraction on average, and 54 of them lower, by
 # 3.46 ps at most (2.5% of the limit). At FF every pin over 70 ps read higher. The
-# slew margin is twice that, 5% (133 ps), because it rests on one layout.
+# slew margin is twice that, 5% (133 ps), because it rests on one layout. On the
+# A built with it, no pin that sign-off reads over 110 ps read lower in the flow,
+# and the largest under-reading, 10.17 ps, was at a hold cell input that sign-off
+# reads at 101 ps. Sign-off's worst pin was 129.26 ps at SS.
 set slew_margin        5
 set cap_margin         10
 
@@ -139,7 +142,8 @@ set sram_delay_cell    HB1xp67_ASAP7_75t_L
 # inputs. With the sign-off parasitics the flow's FF session came within 0.34 ps
 # of sign-off (run r26). On the A of run r26 the largest gap under 20 ps in either
 # reading was 5.87 ps, at an SRAM input that sign-off reads at 16.74 ps, in both
-# modes, so the margin stays at 6 ps. Paths from input ports read up to 13 ps
+# modes, and 3.87 ps on the A built with the 5% slew margin, so the margin stays
+# at 6 ps. Paths from input ports read up to 13 ps
 # high with SS loaded too, so a last hold pass runs at FF alone (flow/hold.tcl).
 set hold_margin        6
 

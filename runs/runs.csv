@@ -68,3 +68,5 @@ r20b,2026-12-24,ca50bee,6_final,12.0,0.0,10.2,261,0,89304,13395.0,50.7
 r25,2026-12-24,30a5b86,6_final,15.7,0.0,11.7,220,0,101232,12627.7,48.7
 r25,2026-12-24,30a5b86,eco_final,16.6,0.0,7.1,,0,102787,12741.8,49.0
 r25,2026-12-24,30a5b86,eco_c_final,16.5,0.0,7.1,,0,102787,12741.8,49.0
+r26b,2026-12-24,f8eeeeb,6_final,15.7,0.0,11.7,220,0,101232,12627.7,48.7
+r26d,2026-12-24,a5a49fc,6_final,11.8,0.0,7.3,213,0,101218,12588.2,48.6

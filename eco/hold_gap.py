@@ -118,6 +118,12 @@ def main():
           f"mean {statistics.mean(differences):+.2f}, median {statistics.median(differences):+.2f}, "
           f"99.9% {differences[int(0.999 * (len(differences) - 1))]:+.2f}, most {differences[-1]:+.2f} ps")
     print(f"largest at {worst[2]} ({worst[1]}, {worst[5]}): ECO {worst[3]:.2f}, sign-off {worst[4]:.2f} ps")
+    for ceiling in (12.0, 15.0, 20.0):
+        under = [gap for gap in gaps if gap[3] < ceiling]
+        if under:
+            most = max(under)
+            print(f"under {ceiling:.0f} ps of ECO slack, {len(under)} endpoints: most {most[0]:+.2f} at {most[2]} "
+                  f"({most[1]}, {most[5]}): ECO {most[3]:.2f}, sign-off {most[4]:.2f} ps")
     print(f"hold target {target:.1f} ps")
 
 

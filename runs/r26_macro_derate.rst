@@ -94,7 +94,9 @@ sign-off command's. The router's older extraction versions (e6c046fa and
 164eeb49 gave +1.51 and +7.33 ps at SRAM inputs, f48ff27f the same as the
 default) and the options ``-cc_model 10 -context_depth 5 -coupling_threshold
 0.1``, ``-exact`` and ``-lef_res`` (+8.27 ps) left the gap in place, so the
-flow keeps its extraction and covers the gap by margin. On the B database of
+flow keeps its extraction and covers the gap by margin. The extractions of
+r26a and the per-net comparison of the two parasitic files were one-off session
+and Python scripts that the repository does not keep. On the B database of
 r25 the ECO's FF session on the sign-off parasitics came within +0.34 ps of
 sign-off, against +6.82 ps on its own (run record *b07*).
 

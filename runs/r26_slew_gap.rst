@@ -99,8 +99,17 @@ Worst transition at FF, sign-off           94.42 ps          81.94 ps
 
 The new margin saves 14 cells and 39.5 um2 of cell area, and costs 5.3 ps of
 setup and 3.6 ps of hold at sign-off. The B ECO on the A of r26d missed setup
-in its own view by 0.72 ps and stopped (run record *b07*), so this A has no B
-database.
+in its own view by 0.72 ps and stopped (run record *b07: B hold target from two
+databases and the ECO's own stop*). On that B database sign-off read setup at
++14.53 ps but two pins over B's 100 ps limit, the first ``hold324655/A`` at
+100.7 ps, the pin that the flow reads 10.17 ps low on this A. B's 95 ps
+transition target leaves 5 ps for such a gap, so this A has no B database that
+meets B's limits, and B's transition target must be set again before the 5%
+margin can serve a release.
+
+``scripts/slew_pairs.py`` stopped on a report whose status word was changed
+("cannot read" the line) and on a report with one pin of the other taken out
+("1 pins over 70 ps lack a reading ... lower the floor of the reports").
 
 4. Not checked
 ==============

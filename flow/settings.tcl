@@ -108,11 +108,15 @@ set spare_cover        20.0
 
 # ---------------------------------------------------------------- electrical repair
 # Percent of the slew and capacitance limits kept in hand by every repair. A is
-# repaired to its own 140 ps limit, and B's 100 ps is left to the B ECO. On the
-# release 1.2 layout the flow read the sign-off command's worst pins 1.6 ps (SS)
-# and 2.4 ps (FF) above sign-off, and the B ECO's own view lay up to 4.9 ps under
-# it, so 10% (126 ps) covers the gap nearly three times.
-set slew_margin        10
+# repaired to its own 140 ps limit, and B's 100 ps is left to the B ECO. On the A
+# of run r26, built to 126 ps, the flow's extraction read 2,281 pins over 100 ps
+# at SS 1.83 ps above the sign-off extraction on average, and 54 of them lower, by
+# 3.46 ps at most (2.5% of the limit). At FF every pin over 70 ps read higher. The
+# slew margin is twice that, 5% (133 ps), because it rests on one layout. On the
+# A built with it, no pin that sign-off reads over 110 ps read lower in the flow,
+# and the largest under-reading, 10.17 ps, was at a hold cell input that sign-off
+# reads at 101 ps. Sign-off's worst pin was 129.26 ps at SS.
+set slew_margin        5
 set cap_margin         10
 
 # The scan shift mode loads every output with 10 fF, more than the functional
@@ -133,12 +137,14 @@ set sram_near_buffer   BUFx12f_ASAP7_75t_SL
 set sram_clock_reach   25.0
 set sram_delay_cell    HB1xp67_ASAP7_75t_L
 # Hold is repaired to the 5 ps uncertainty of the constraints and this margin.
-# On the final layout of release 1.2 the flow read hold at FF up to 5.90 ps above
-# sign-off at an SRAM input, at FF alone. On a layout built with this margin the
-# gap stayed under 5.9 ps at endpoints under 20 ps of sign-off slack (run r23).
-# Paths from input
-# ports read up to 13 ps high with SS loaded too, so a last hold pass runs at FF
-# alone (flow/hold.tcl).
+# The flow's extraction reads about 11% more capacitance a net than the sign-off
+# extraction, so the flow reads hold high where wires are long, most at SRAM
+# inputs. With the sign-off parasitics the flow's FF session came within 0.34 ps
+# of sign-off (run r26). On the A of run r26 the largest gap under 20 ps in either
+# reading was 5.87 ps, at an SRAM input that sign-off reads at 16.74 ps, in both
+# modes, and 3.87 ps on the A built with the 5% slew margin, so the margin stays
+# at 6 ps. Paths from input ports read up to 13 ps
+# high with SS loaded too, so a last hold pass runs at FF alone (flow/hold.tcl).
 set hold_margin        6
 
 # ---------------------------------------------------------------- routing
@@ -147,7 +153,7 @@ set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
 set routed_hold_margin 6
-set routed_slew_margin 10
+set routed_slew_margin 5
 
 # ---------------------------------------------------------------- recovery
 # Setup slack kept at SS when cells are sized down for area on the routed layout

@@ -111,12 +111,11 @@ set spare_cover        20.0
 # repaired to its own 140 ps limit, and B's 100 ps is left to the B ECO. On the A
 # of run r26, built to 126 ps, the flow's extraction read 2,281 pins over 100 ps
 # at SS 1.83 ps above the sign-off extraction on average, and 54 of them lower, by
-# 3.46 ps at most (2.5% of the limit). At FF every pin over 70 ps read higher. The
-# slew margin is twice that, 5% (133 ps), because it rests on one layout. On the
-# A built with it, no pin that sign-off reads over 110 ps read lower in the flow,
-# and the largest under-reading, 10.17 ps, was at a hold cell input that sign-off
-# reads at 101 ps. Sign-off's worst pin was 129.26 ps at SS.
-set slew_margin        5
+# 3.46 ps at most (2.5% of the limit). At FF every pin over 70 ps read higher. An
+# A built at 5% (133 ps, run r26d) under-read one hold cell input by 10.17 ps,
+# and the B ECO on it then broke B's 100 ps limit at that pin in sign-off (run
+# b07), so the margin stays at 10%, about four times the gap of the 126 ps A.
+set slew_margin        10
 set cap_margin         10
 
 # The scan shift mode loads every output with 10 fF, more than the functional
@@ -153,7 +152,7 @@ set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
 set routed_hold_margin 6
-set routed_slew_margin 5
+set routed_slew_margin 10
 
 # ---------------------------------------------------------------- recovery
 # Setup slack kept at SS when cells are sized down for area on the routed layout

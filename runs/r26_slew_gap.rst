@@ -111,7 +111,17 @@ margin can serve a release.
 ("cannot read" the line) and on a report with one pin of the other taken out
 ("1 pins over 70 ps lack a reading ... lower the floor of the reports").
 
-4. Not checked
+4. Decision
+===========
+
+The margin goes back to 10% (126 ps) in both settings. The 5% margin saves
+39.5 um2 on A, and A would meet its own limits with it, but the B built on that
+A fails B's transition limit, and A is the base of B and C. The gap measured on
+the A built to 126 ps, 3.46 ps, is a quarter of the 14 ps that 10% keeps in
+hand. With the margin at 10% the A of the release is the A of run r26b, equal
+to that of run r25.
+
+5. Not checked
 ==============
 
 Shift-mode loads were not paired separately, since ``slew_gap.tcl`` times the

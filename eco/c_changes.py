@@ -4,7 +4,8 @@
 # ============================================================================
 """Reads the B and C layouts as DEF and writes the change table of the metal-only
 ECO in reStructuredText. Fails when any cell was added, removed, resized, moved or
-turned, fill included."""
+turned, fill included, and when the nets that differ from B are not exactly those
+that the ECO lists as changed or routed again."""
 
 import argparse
 import os
@@ -107,6 +108,32 @@ def spare_use(components, nets):
     return spares
 
 
+def differing_nets(start_nets, final_nets):
+    """Names of the nets whose pins or wires differ between the two layouts."""
+    return sorted(name for name in set(start_nets) | set(final_nets)
+                  if start_nets.get(name) != final_nets.get(name))
+
+
+def read_net_list(path):
+    """Names of the nets that the ECO changed or routed again, one a line."""
+    try:
+        with open(path) as stream:
+            names = [line.strip() for line in stream]
+    except OSError as error:
+        sys.exit(f"cannot read the ECO's net list: {error}")
+    names = [name for name in names if name]
+    if not names:
+        sys.exit(f"{path}: the ECO's net list is empty")
+    return set(names)
+
+
+def net_list_faults(differing, listed):
+    """Nets that differ from B but are not on the ECO's list, and listed nets that do not differ."""
+    faults = [f"{name} differs from B but the ECO did not change or route it" for name in sorted(differing - listed)]
+    faults += [f"{name} is on the ECO's list but equals B" for name in sorted(listed - differing)]
+    return faults
+
+
 def rst_table(header, rows, first_width=32):
     widths = [max(first_width, max((len(str(row[0])) for row in rows), default=0))]
     widths += [max(len(title), max((len(str(row[index])) for row in rows), default=0))
@@ -124,8 +151,10 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the B layout")
     parser.add_argument("--final", required=True, help="DEF of the C layout")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--nets", required=True, help="nets that the ECO changed or routed again")
     parser.add_argument("--rst", required=True, help="file for the tables")
     arguments = parser.parse_args()
+    listed = read_net_list(arguments.nets)
 
     start, dbu, core = read_def(arguments.start)
     final, final_dbu, _ = read_def(arguments.final)
@@ -171,6 +200,8 @@ def main():
         for segment, count in (after[1] - before[1]).items():
             layers[segment[0]][1] += count
 
+    list_faults = net_list_faults(set(differing_nets(start_nets, final_nets)), listed)
+
     def region_rows(counts):
         rows = [[region] + [counts[region][kind] for kind in gate_kinds] for region in REGIONS]
         rows.append(["Total"] + [sum(counts[region][kind] for region in REGIONS) for kind in gate_kinds])
@@ -189,6 +220,11 @@ def main():
     text += [f"Cells compared: {len(final):,}, all with the master, place and orientation of B.", ""]
     os.makedirs(os.path.dirname(os.path.abspath(arguments.rst)), exist_ok=True)
     open(arguments.rst, "w").write("\n".join(text))
+    if list_faults:
+        for fault in list_faults:
+            print(f"net change: {fault}", file=sys.stderr)
+        sys.exit(f"{len(rerouted)} nets differ from B, {len(listed)} on {arguments.nets}: "
+                 f"{len(list_faults)} do not match")
     print(f"{sum(sum(counts.values()) for counts in used.values())} spares used, {len(rerouted)} nets changed, "
           f"layers {' '.join(sorted(layers))}, no cell changed")
 

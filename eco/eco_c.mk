@@ -18,10 +18,11 @@ $(ECO_C_BUILD)/6_final.gds: $(ECO_C_BUILD)/6_final.def scripts/merge_gds.py
 	taskset -c $(CPUS) klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_C_BUILD)/6_final.def -rd gds_file=$@ \
 	    > $(ECO_C_BUILD)/logs/merge_gds.log 2>&1 || { tail -5 $(ECO_C_BUILD)/logs/merge_gds.log; exit 1; }
 
-# The change table fails on any cell that C adds, removes, resizes, moves or turns.
+# The change table fails on any cell that C adds, removes, resizes, moves or
+# turns, and on any net that differs from B without being on the ECO's list.
 eco-c: $(ECO_C_BUILD)/6_final.def
 	python3 eco/c_changes.py --start $(B_BUILD)/6_final.def --final $< --settings flow/settings.tcl \
-	    --rst $(ECO_C_BUILD)/reports/c_changes.rst
+	    --nets $(ECO_C_BUILD)/reports/eco_c_nets.txt --rst $(ECO_C_BUILD)/reports/c_changes.rst
 
 eco-c-gds: $(ECO_C_BUILD)/6_final.gds
 

@@ -4,10 +4,11 @@
 
 import os
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "eco"))
-from c_changes import cell_faults, parse_net, spare_use  # noqa: E402
+from c_changes import cell_faults, differing_nets, net_list_faults, parse_net, read_net_list, spare_use  # noqa: E402
 
 B_CELLS = {
     "u_core.flop": ("SDFHx1_ASAP7_75t_L", 100, 200, "PLACED", "N"),
@@ -61,6 +62,47 @@ class Nets(unittest.TestCase):
         self.assertEqual(spares["spare_0_tielo"], ("TIELO", False))
         del nets["out"]
         self.assertEqual(spare_use(B_CELLS, nets)["spare_0_NOR2xp33_1"], ("NOR2", False))
+
+
+B_NETS = [
+    "- n1 ( u_core.flop QN ) ( spare_0_NOR2xp33_1 A ) + USE SIGNAL + ROUTED M2 ( 100 200 ) ( 300 * ) ;",
+    "- n2 ( _1_ Y ) ( _2_ A ) + USE SIGNAL + ROUTED M2 ( 400 200 ) ( 600 * ) NEW M1 ( 400 200 ) VIA12 ;",
+    "- n3 ( _3_ Y ) ( _4_ A ) + USE SIGNAL + ROUTED M3 ( 700 200 ) ( * 400 ) ;",
+]
+
+
+def nets_of(lines):
+    return dict(parse_net(line, "test.def") for line in lines)
+
+
+class NetList(unittest.TestCase):
+    def setUp(self):
+        self.start = nets_of(B_NETS)
+        final = list(B_NETS)
+        final[0] = "- n1 ( u_core.flop QN ) ( spare_0_NOR2xp33_1 A ) + USE SIGNAL + ROUTED M2 ( 100 200 ) ( 336 * ) ;"
+        final.append("- eco_c_gate ( spare_0_NOR2xp33_1 Y ) ( _4_ B ) + USE SIGNAL + ROUTED M2 ( 300 200 ) ( 700 * ) ;")
+        self.final = final
+
+    def test_true_list_passes(self):
+        differing = set(differing_nets(self.start, nets_of(self.final)))
+        self.assertEqual(differing, {"n1", "eco_c_gate"})
+        self.assertEqual(net_list_faults(differing, {"n1", "eco_c_gate"}), [])
+
+    def test_extra_rerouted_net_fails(self):
+        self.final[1] = "- n2 ( _1_ Y ) ( _2_ A ) + USE SIGNAL + ROUTED M2 ( 400 164 ) ( 600 * ) NEW M1 ( 400 200 ) VIA12 ;"
+        faults = net_list_faults(set(differing_nets(self.start, nets_of(self.final))), {"n1", "eco_c_gate"})
+        self.assertEqual(faults, ["n2 differs from B but the ECO did not change or route it"])
+
+    def test_listed_net_equal_to_b_fails(self):
+        faults = net_list_faults(set(differing_nets(self.start, nets_of(self.final))), {"n1", "n3", "eco_c_gate"})
+        self.assertEqual(faults, ["n3 is on the ECO's list but equals B"])
+
+    def test_missing_or_empty_list_fails(self):
+        with self.assertRaises(SystemExit):
+            read_net_list(os.path.join(os.path.dirname(__file__), "no_such_list.txt"))
+        with tempfile.NamedTemporaryFile("w", suffix=".txt") as empty:
+            with self.assertRaises(SystemExit):
+                read_net_list(empty.name)
 
 
 if __name__ == "__main__":

@@ -1019,6 +1019,8 @@ dict for {spare_name spare} $spares {
 puts "eco: [dict size $chosen] spares used, $released released, [dict size $changed] nets to route again"
 
 # ---------------------------------------------------------------- routing
+# Nets that a marker names are routed again, so they join the changed nets and
+# their list, which the change table holds against the nets that differ from B.
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -1034,6 +1036,7 @@ for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
         if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
             dict set marked [$net getName] $net
+            mark $net
         }
     }
     if {[dict size $marked] == 0} { error "eco: $route_drc holds $violations markers but names no signal net" }

@@ -17,29 +17,11 @@ def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------- stepping B limits
-# The 100 ps transition limit stands in the B constraints only, because the included
-# limits file already sets max_slew_ns and an included value cannot be overridden.
-# The clock entries below bind nothing: the first entry that matches a clock binds,
-# and the included entries of A come first, so the command holds the constraints
-# to 5 ps of hold uncertainty. The B constraints set 10 ps and 100 ps, which the
-# timing checks apply, and make signoff holds them to both with its target check.
-[[timing.clock]]
-name           = "clk"
-modes          = ["func"]
-period_ns      = 1.176
-uncertainty_ns = [0.010, 0.035]
-
-[[timing.clock]]
-name           = "reg_clk"
-modes          = ["func"]
-period_ns      = 10.0
-uncertainty_ns = [0.010, 0.035]
-
-[[timing.clock]]
-name           = "*"
-modes          = ["shift"]
-period_ns      = 10.0
-uncertainty_ns = [0.010, 0.035]
+# The included limits file sets the clocks of A (5 ps of hold uncertainty) and
+# max_slew_ns, and an included value cannot be overridden here. B's 10 ps of hold
+# uncertainty and 100 ps transition limit stand in the B constraints, which the
+# timing checks apply, and the target check of make signoff holds the written
+# constraints to both.
 
 # ---------------------------------------------------------------- frozen A
 # The ECO locks every cell of A while its own new cells are legalized, and

@@ -14,7 +14,7 @@ import sys
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from count_changes import REGIONS, Floorplan, read_cell_sizes, read_def, read_settings  # noqa: E402
+from count_changes import PLATFORM_DIR, REGIONS, Floorplan, read_cell_sizes, read_def, read_settings  # noqa: E402
 
 SPARE_PREFIX = "spare_"
 SPARE_KINDS = ["NAND2", "NOR2", "AOI22", "OAI22", "XOR2", "INV", "BUF", "TIEHI", "TIELO"]
@@ -69,6 +69,71 @@ def parse_net(text, path):
             if words:
                 segments[(words[0], " ".join(words[1:]))] += 1
     return name, (pins, segments)
+
+
+def read_tech_layers(path):
+    """Layers of a technology LEF in their order, and the cut layer of each via it defines."""
+    layers, cuts, via_cuts = [], set(), {}
+    layer = via = None
+    with open(path) as stream:
+        lines = stream.readlines()
+    for line in lines:
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"] and via is None:
+            layer = words[1]
+            layers.append(layer)
+        elif words[:2] == ["TYPE", "CUT"] and layer:
+            cuts.add(layer)
+        elif words[:1] == ["VIA"]:
+            via = words[1]
+        elif words[:1] == ["LAYER"] and via and words[1] in cuts:
+            via_cuts[via] = words[1]
+        elif words[:1] == ["END"]:
+            if via and words[1:2] == [via]:
+                via = None
+            elif layer and words[1:2] == [layer]:
+                layer = None
+    return layers, cuts, via_cuts
+
+
+def read_def_vias(path, cuts):
+    """Cut layer of each via of a DEF's VIAS section."""
+    via_cuts = {}
+    in_vias = False
+    with open(path) as stream:
+        for line in stream:
+            stripped = line.strip()
+            if not in_vias:
+                if re.match(r"VIAS \d+ ;", stripped):
+                    in_vias = True
+                elif stripped.startswith(("COMPONENTS", "NETS")):
+                    break
+                continue
+            if stripped.startswith("END VIAS"):
+                break
+            match = re.match(r"- (\S+)", stripped)
+            if match:
+                found = [word for word in stripped.split() if word in cuts]
+                if not found:
+                    sys.exit(f"{path}: the via {match.group(1)} names no cut layer")
+                via_cuts[match.group(1)] = found[0]
+    return via_cuts
+
+
+def element_layers(layer, text, via_cuts):
+    """Layers that one routing element of a DEF net draws on: the metal of its
+    wire or patch, and the cut of the via it ends in."""
+    words = text.split()
+    via = words[-1] if words and words[-1] != ")" else None
+    points = text.count("(") - text.count("RECT (")
+    found = []
+    if via is None or points >= 2 or "RECT" in words:
+        found.append(layer)
+    if via is not None:
+        if via not in via_cuts:
+            sys.exit(f"the via {via} on {layer} is defined neither in the LEF nor in the DEF")
+        found.append(via_cuts[via])
+    return found
 
 
 def cell_faults(start, final):
@@ -151,6 +216,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the B layout")
     parser.add_argument("--final", required=True, help="DEF of the C layout")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--tech-lef", default=os.path.join(PLATFORM_DIR, "lef", "asap7_tech_1x_201209.lef"))
     parser.add_argument("--nets", required=True, help="nets that the ECO changed or routed again")
     parser.add_argument("--rst", required=True, help="file for the tables")
     arguments = parser.parse_args()
@@ -166,6 +232,10 @@ def main():
             print(f"cell change: {fault}", file=sys.stderr)
         sys.exit(f"{len(faults)} cells differ between {arguments.start} and {arguments.final}")
     floorplan = Floorplan(start, dbu, core, read_cell_sizes(), read_settings(arguments.settings))
+
+    layer_order, cuts, via_cuts = read_tech_layers(arguments.tech_lef)
+    via_cuts.update(read_def_vias(arguments.start, cuts))
+    via_cuts.update(read_def_vias(arguments.final, cuts))
 
     start_nets = read_nets(arguments.start)
     final_nets = read_nets(arguments.final)
@@ -193,12 +263,13 @@ def main():
         if before == after:
             continue
         state = "new" if name not in start_nets else "removed" if name not in final_nets else "changed"
+        drawn = {found for layer, text in after[1] for found in element_layers(layer, text, via_cuts)}
         rerouted.append((name, state, len(before[0]), len(after[0]),
-                         " ".join(sorted({layer for layer, _ in after[1]}))))
-        for segment, count in (before[1] - after[1]).items():
-            layers[segment[0]][0] += count
-        for segment, count in (after[1] - before[1]).items():
-            layers[segment[0]][1] += count
+                         " ".join(sorted(drawn, key=layer_order.index))))
+        for column, difference in ((0, before[1] - after[1]), (1, after[1] - before[1])):
+            for (layer, text), count in difference.items():
+                for found in element_layers(layer, text, via_cuts):
+                    layers[found][column] += count
 
     list_faults = net_list_faults(set(differing_nets(start_nets, final_nets)), listed)
 
@@ -214,9 +285,11 @@ def main():
     text.append(rst_table(["Region"] + gate_kinds, region_rows(left)))
     text += [f"Nets whose pins or wires changed ({len(rerouted)}).", ""]
     text.append(rst_table(["Net", "State", "Pins in B", "Pins in C", "Layers in C"], rerouted, first_width=24))
-    text += ["Wire and via segments removed and added, by layer.", ""]
-    text.append(rst_table(["Layer", "Removed", "Added"],
-                          [[layer, *layers[layer]] for layer in sorted(layers)], first_width=8))
+    text += ["Wires and vias removed and added, by layer. A metal layer counts wire pieces and",
+             "patches, a cut layer the vias through it.", ""]
+    text.append(rst_table(["Layer", "Kind", "Removed", "Added"],
+                          [[layer, "vias" if layer in cuts else "wires", *layers[layer]]
+                           for layer in sorted(layers, key=layer_order.index)], first_width=8))
     text += [f"Cells compared: {len(final):,}, all with the master, place and orientation of B.", ""]
     os.makedirs(os.path.dirname(os.path.abspath(arguments.rst)), exist_ok=True)
     open(arguments.rst, "w").write("\n".join(text))
@@ -226,7 +299,7 @@ def main():
         sys.exit(f"{len(rerouted)} nets differ from B, {len(listed)} on {arguments.nets}: "
                  f"{len(list_faults)} do not match")
     print(f"{sum(sum(counts.values()) for counts in used.values())} spares used, {len(rerouted)} nets changed, "
-          f"layers {' '.join(sorted(layers))}, no cell changed")
+          f"layers {' '.join(sorted(layers, key=layer_order.index))}, no cell changed")
 
 
 if __name__ == "__main__":

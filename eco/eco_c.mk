@@ -22,6 +22,7 @@ $(ECO_C_BUILD)/6_final.gds: $(ECO_C_BUILD)/6_final.def scripts/merge_gds.py
 # turns, and on any net that differs from B without being on the ECO's list.
 eco-c: $(ECO_C_BUILD)/6_final.def
 	python3 eco/c_changes.py --start $(B_BUILD)/6_final.def --final $< --settings flow/settings.tcl \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    --nets $(ECO_C_BUILD)/reports/eco_c_nets.txt --rst $(ECO_C_BUILD)/reports/c_changes.rst
 
 eco-c-gds: $(ECO_C_BUILD)/6_final.gds

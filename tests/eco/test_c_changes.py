@@ -8,7 +8,11 @@ import tempfile
 import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "eco"))
-from c_changes import cell_faults, differing_nets, net_list_faults, parse_net, read_net_list, spare_use  # noqa: E402
+from c_changes import (cell_faults, differing_nets, element_layers, net_list_faults, parse_net,  # noqa: E402
+                       read_net_list, read_tech_layers, spare_use)
+
+TECH_LEF = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lef",
+                        "asap7_tech_1x_201209.lef")
 
 B_CELLS = {
     "u_core.flop": ("SDFHx1_ASAP7_75t_L", 100, 200, "PLACED", "N"),
@@ -16,6 +20,10 @@ B_CELLS = {
     "spare_0_tielo": ("TIELOx1_ASAP7_75t_L", 400, 200, "PLACED", "N"),
     "FILLER_1": ("FILLERxp5_ASAP7_75t_L", 500, 200, "PLACED", "N"),
 }
+
+
+def nets_of(lines):
+    return dict(parse_net(line, "test.def") for line in lines)
 
 
 def changed(name, index, value):
@@ -64,15 +72,36 @@ class Nets(unittest.TestCase):
         self.assertEqual(spare_use(B_CELLS, nets)["spare_0_NOR2xp33_1"], ("NOR2", False))
 
 
+class Layers(unittest.TestCase):
+    def setUp(self):
+        self.order, self.cuts, self.via_cuts = read_tech_layers(TECH_LEF)
+
+    def test_kit_vias_have_cut_layers(self):
+        self.assertEqual(self.via_cuts["VIA12"], "V1")
+        self.assertEqual(self.via_cuts["VIA56"], "V5")
+        self.assertLess(self.order.index("M5"), self.order.index("V5"))
+        self.assertLess(self.order.index("V5"), self.order.index("M6"))
+
+    def test_via_counts_on_its_cut_layer(self):
+        self.assertEqual(element_layers("M5", "( 36444 23760 ) VIA56", self.via_cuts), ["V5"])
+        self.assertEqual(element_layers("M1", "( 49761 50679 ) VIA12", self.via_cuts), ["V1"])
+
+    def test_wires_and_patches_count_on_their_metal(self):
+        self.assertEqual(element_layers("M6", "( 31644 23760 ) ( 36444 * )", self.via_cuts), ["M6"])
+        self.assertEqual(element_layers("M3", "( 54081 41196 ) RECT ( -9 8 9 20 )", self.via_cuts), ["M3"])
+        self.assertEqual(element_layers("M3", "TAPER ( 2565 2508 ) ( * 2511 )", self.via_cuts), ["M3"])
+        self.assertEqual(element_layers("M2", "( 100 200 ) ( 300 * ) VIA23", self.via_cuts), ["M2", "V2"])
+
+    def test_unknown_via_fails(self):
+        with self.assertRaises(SystemExit):
+            element_layers("M2", "( 100 200 ) VIA_NOWHERE", self.via_cuts)
+
+
 B_NETS = [
     "- n1 ( u_core.flop QN ) ( spare_0_NOR2xp33_1 A ) + USE SIGNAL + ROUTED M2 ( 100 200 ) ( 300 * ) ;",
     "- n2 ( _1_ Y ) ( _2_ A ) + USE SIGNAL + ROUTED M2 ( 400 200 ) ( 600 * ) NEW M1 ( 400 200 ) VIA12 ;",
     "- n3 ( _3_ Y ) ( _4_ A ) + USE SIGNAL + ROUTED M3 ( 700 200 ) ( * 400 ) ;",
 ]
-
-
-def nets_of(lines):
-    return dict(parse_net(line, "test.def") for line in lines)
 
 
 class NetList(unittest.TestCase):

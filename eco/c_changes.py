@@ -5,7 +5,8 @@
 """Reads the B and C layouts as DEF and writes the change table of the metal-only
 ECO in reStructuredText. Fails when any cell was added, removed, resized, moved or
 turned, fill included, and when the nets that differ from B are not exactly those
-that the ECO lists as changed or routed again."""
+that the ECO lists as changed or routed again, or when a free spare has an input
+off the tie level that the spare stage gives its function."""
 
 import argparse
 import os
@@ -199,6 +200,41 @@ def net_list_faults(differing, listed):
     return faults
 
 
+def read_high_inputs(path):
+    """Spare functions whose inputs the spare stage ties high, as kinds."""
+    with open(path) as stream:
+        lines = stream.readlines()
+    for line in lines:
+        match = re.match(r"\s*set\s+spare_high_inputs\s+\{([^}]*)\}", line)
+        if match:
+            return {word.upper() for word in match.group(1).split()}
+    sys.exit(f"{path}: no spare_high_inputs")
+
+
+def tie_faults(components, nets, spares, high_kinds):
+    """Inputs of free spares that are not on a tie of the level the spare stage gives them."""
+    tie_level = {}
+    for name, (pins, _) in nets.items():
+        for instance, pin in pins:
+            kind = spare_kind(components[instance][0]) if instance in components else None
+            if kind in ("TIEHI", "TIELO") and pin in OUTPUT_PINS:
+                tie_level[name] = kind
+    input_net = {}
+    for name, (pins, _) in nets.items():
+        for instance, pin in pins:
+            if instance in spares and pin not in OUTPUT_PINS:
+                input_net[(instance, pin)] = name
+    faults = []
+    for (instance, pin), net in sorted(input_net.items()):
+        kind, in_use = spares[instance]
+        if in_use or kind in ("TIEHI", "TIELO"):
+            continue
+        wanted = "TIEHI" if kind in high_kinds else "TIELO"
+        if tie_level.get(net) != wanted:
+            faults.append(f"{instance}/{pin} is on {net}, not on a {wanted} cell")
+    return faults
+
+
 def rst_table(header, rows, first_width=32):
     widths = [max(first_width, max((len(str(row[0])) for row in rows), default=0))]
     widths += [max(len(title), max((len(str(row[index])) for row in rows), default=0))
@@ -243,6 +279,7 @@ def main():
     spares_final = spare_use(final, final_nets)
     if not spares_final:
         sys.exit(f"{arguments.final}: no spare cells")
+    ties = tie_faults(final, final_nets, spares_final, read_high_inputs(arguments.settings))
 
     used = defaultdict(Counter)
     left = defaultdict(Counter)
@@ -298,6 +335,10 @@ def main():
             print(f"net change: {fault}", file=sys.stderr)
         sys.exit(f"{len(rerouted)} nets differ from B, {len(listed)} on {arguments.nets}: "
                  f"{len(list_faults)} do not match")
+    if ties:
+        for fault in ties[:50]:
+            print(f"spare tie: {fault}", file=sys.stderr)
+        sys.exit(f"{len(ties)} inputs of free spares are not tied as the spare stage ties them")
     print(f"{sum(sum(counts.values()) for counts in used.values())} spares used, {len(rerouted)} nets changed, "
           f"layers {' '.join(sorted(layers, key=layer_order.index))}, no cell changed")
 

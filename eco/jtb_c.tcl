@@ -990,7 +990,8 @@ dict for {name pins} $loads {
     }
 }
 
-# A spare whose output no longer drives a load goes back to its tie cell.
+# A spare whose output no longer drives a load goes back to its tie cell, at
+# the level that the spare stage gives its function.
 set released 0
 dict for {spare_name spare} $spares {
     lassign $spare inst kind location
@@ -1008,7 +1009,7 @@ dict for {spare_name spare} $spares {
             detach $iterm
         }
         if {[$iterm isInputSignal]} {
-            set net [tie_net TIELO $location]
+            set net [tie_net [expr {[string tolower $kind] in $spare_high_inputs ? "TIEHI" : "TIELO"}] $location]
             attach $iterm $net
             mark $net
         }

@@ -9,7 +9,7 @@ import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "eco"))
 from c_changes import (cell_faults, differing_nets, element_layers, net_list_faults, parse_net,  # noqa: E402
-                       read_net_list, read_tech_layers, spare_use)
+                       read_high_inputs, read_net_list, read_tech_layers, spare_use, tie_faults)
 
 TECH_LEF = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lef",
                         "asap7_tech_1x_201209.lef")
@@ -95,6 +95,32 @@ class Layers(unittest.TestCase):
     def test_unknown_via_fails(self):
         with self.assertRaises(SystemExit):
             element_layers("M2", "( 100 200 ) VIA_NOWHERE", self.via_cuts)
+
+
+class SpareTies(unittest.TestCase):
+    CELLS = dict(B_CELLS, spare_0_NAND2xp33_1=("NAND2xp33_ASAP7_75t_L", 350, 200, "PLACED", "N"),
+                 spare_0_tiehi=("TIEHIx1_ASAP7_75t_L", 450, 200, "PLACED", "N"))
+
+    def nets(self, nand_net):
+        lines = ["- lo ( spare_0_tielo L ) ( spare_0_NOR2xp33_1 A ) ( spare_0_NOR2xp33_1 B ) ;",
+                 "- hi ( spare_0_tiehi H ) ;"]
+        lines = [line.replace(" ;", " ( spare_0_NAND2xp33_1 A ) ( spare_0_NAND2xp33_1 B ) ;")
+                 if line.startswith(f"- {nand_net} ") else line for line in lines]
+        return nets_of(lines)
+
+    def test_stage_levels_pass(self):
+        nets = self.nets("hi")
+        self.assertEqual(tie_faults(self.CELLS, nets, spare_use(self.CELLS, nets), {"NAND2", "AOI22", "INV"}), [])
+
+    def test_released_spare_tied_low_fails(self):
+        nets = self.nets("lo")
+        faults = tie_faults(self.CELLS, nets, spare_use(self.CELLS, nets), {"NAND2", "AOI22", "INV"})
+        self.assertEqual(faults, ["spare_0_NAND2xp33_1/A is on lo, not on a TIEHI cell",
+                                  "spare_0_NAND2xp33_1/B is on lo, not on a TIEHI cell"])
+
+    def test_settings_give_the_high_functions(self):
+        settings = os.path.join(os.path.dirname(__file__), "..", "..", "flow", "settings.tcl")
+        self.assertEqual(read_high_inputs(settings), {"NAND2", "AOI22", "INV"})
 
 
 B_NETS = [

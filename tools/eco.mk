@@ -47,12 +47,27 @@ define run_eco_equivalence
 endef
 
 # ---------------------------------------------------------------- stepping C ECO on the B database
+# The edit session writes the patched DEF, the route session routes the changed
+# nets from it with all others held, and the final session times the spliced DEF.
 # $(1) B build folder, $(2) C build folder
 define run_eco_c
 	@mkdir -p $(2)/logs $(2)/reports
 	B_BUILD=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) ECO_SESSION="laypnr -threads $(THREADS) -exit" \
 	    $(PIN) laypnr -threads $(THREADS) -exit eco/jtb_c.tcl \
 	    > $(2)/logs/eco.log 2>&1 || { tail -20 $(2)/logs/eco.log; exit 1; }
+endef
+
+# $(1) C build folder
+define run_eco_c_route
+	BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit eco/c_route.tcl \
+	    > $(1)/logs/route.log 2>&1 || { tail -20 $(1)/logs/route.log; exit 1; }
+endef
+
+# $(1) C build folder
+define run_eco_c_final
+	BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) ECO_SESSION="laypnr -threads $(THREADS) -exit" \
+	    $(PIN) laypnr -threads $(THREADS) -exit eco/c_final.tcl \
+	    > $(1)/logs/final.log 2>&1 || { tail -20 $(1)/logs/final.log; exit 1; }
 endef
 
 # ---------------------------------------------------------------- C netlist against its reference netlist

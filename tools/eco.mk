@@ -53,20 +53,21 @@ endef
 define run_eco_c
 	@mkdir -p $(2)/logs $(2)/reports
 	B_BUILD=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) ECO_SESSION="laypnr -threads $(THREADS) -exit" \
-	    $(PIN) laypnr -threads $(THREADS) -exit eco/jtb_c.tcl \
+	    ECO_C_HOOKS_TCL=tools/eco_c_hooks.tcl $(PIN) laypnr -threads $(THREADS) -exit eco/jtb_c.tcl \
 	    > $(2)/logs/eco.log 2>&1 || { tail -20 $(2)/logs/eco.log; exit 1; }
 endef
 
 # $(1) C build folder
 define run_eco_c_route
-	BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN) laypnr -threads $(THREADS) -exit eco/c_route.tcl \
+	BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) ECO_C_HOOKS_TCL=tools/eco_c_hooks.tcl \
+	    $(PIN) laypnr -threads $(THREADS) -exit eco/c_route.tcl \
 	    > $(1)/logs/route.log 2>&1 || { tail -20 $(1)/logs/route.log; exit 1; }
 endef
 
 # $(1) C build folder
 define run_eco_c_final
 	BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) ECO_SESSION="laypnr -threads $(THREADS) -exit" \
-	    $(PIN) laypnr -threads $(THREADS) -exit eco/c_final.tcl \
+	    ECO_C_HOOKS_TCL=tools/eco_c_hooks.tcl $(PIN) laypnr -threads $(THREADS) -exit eco/c_final.tcl \
 	    > $(1)/logs/final.log 2>&1 || { tail -20 $(1)/logs/final.log; exit 1; }
 endef
 

@@ -5,8 +5,9 @@
 """Reads the B and C layouts as DEF and writes the change table of the metal-only
 ECO in reStructuredText. Fails when any cell was added, removed, resized, moved or
 turned, fill included, and when the nets that differ from B are not exactly those
-that the ECO lists as changed or routed again, or when a free spare has an input
-off the tie level that the spare stage gives its function."""
+that the ECO lists as changed or routed again, when a clock net differs from B,
+or when a free spare has an input off the tie level that the spare stage gives
+its function."""
 
 import argparse
 import os
@@ -29,8 +30,9 @@ def spare_kind(master):
     return match.group(1)
 
 
-def read_nets(path):
-    """Nets as name -> (set of (instance, pin), Counter of (layer, segment text))."""
+def read_nets(path, clocks=None):
+    """Nets as name -> (set of (instance, pin), Counter of (layer, segment text)).
+    Names of clock nets are added to clocks where it is given."""
     nets = {}
     in_nets, text = False, []
     for line in open(path):
@@ -44,7 +46,10 @@ def read_nets(path):
         text.append(stripped)
         if not stripped.endswith(";"):
             continue
-        nets.update([parse_net(" ".join(text), path)])
+        name, net = parse_net(" ".join(text), path)
+        nets[name] = net
+        if clocks is not None and "+ USE CLOCK" in " ".join(text).partition("+ ROUTED")[0]:
+            clocks.add(name)
         text = []
     if not in_nets:
         sys.exit(f"{path}: no NETS section")
@@ -235,6 +240,19 @@ def tie_faults(components, nets, spares, high_kinds):
     return faults
 
 
+def clock_rows(start_nets, final_nets, clocks, via_cuts, layer_order):
+    """Wires and vias of the clock nets by layer in both layouts, and the clock nets that differ."""
+    counts = defaultdict(lambda: [0, 0])
+    for column, nets in ((0, start_nets), (1, final_nets)):
+        for name in clocks:
+            for (layer, text), count in nets.get(name, (set(), Counter()))[1].items():
+                for found in element_layers(layer, text, via_cuts):
+                    counts[found][column] += count
+    differing = sorted(name for name in clocks if start_nets.get(name) != final_nets.get(name))
+    rows = [[layer, *counts[layer]] for layer in sorted(counts, key=layer_order.index)]
+    return rows, differing
+
+
 def rst_table(header, rows, first_width=32):
     widths = [max(first_width, max((len(str(row[0])) for row in rows), default=0))]
     widths += [max(len(title), max((len(str(row[index])) for row in rows), default=0))
@@ -273,8 +291,9 @@ def main():
     via_cuts.update(read_def_vias(arguments.start, cuts))
     via_cuts.update(read_def_vias(arguments.final, cuts))
 
-    start_nets = read_nets(arguments.start)
-    final_nets = read_nets(arguments.final)
+    clocks = set()
+    start_nets = read_nets(arguments.start, clocks)
+    final_nets = read_nets(arguments.final, clocks)
     spares_start = spare_use(start, start_nets)
     spares_final = spare_use(final, final_nets)
     if not spares_final:
@@ -327,6 +346,10 @@ def main():
     text.append(rst_table(["Layer", "Kind", "Removed", "Added"],
                           [[layer, "vias" if layer in cuts else "wires", *layers[layer]]
                            for layer in sorted(layers, key=layer_order.index)], first_width=8))
+    clock_layers, clock_faults = clock_rows(start_nets, final_nets, clocks, via_cuts, layer_order)
+    text += [f"Wires and vias of the {len(clocks)} clock nets, by layer "
+             f"({len(clock_faults)} of them differ from B).", ""]
+    text.append(rst_table(["Layer", "In B", "In C"], clock_layers, first_width=8))
     text += [f"Cells compared: {len(final):,}, all with the master, place and orientation of B.", ""]
     os.makedirs(os.path.dirname(os.path.abspath(arguments.rst)), exist_ok=True)
     open(arguments.rst, "w").write("\n".join(text))
@@ -335,6 +358,8 @@ def main():
             print(f"net change: {fault}", file=sys.stderr)
         sys.exit(f"{len(rerouted)} nets differ from B, {len(listed)} on {arguments.nets}: "
                  f"{len(list_faults)} do not match")
+    if clock_faults:
+        sys.exit(f"the wires of {len(clock_faults)} clock nets differ from B: {' '.join(clock_faults[:10])}")
     if ties:
         for fault in ties[:50]:
             print(f"spare tie: {fault}", file=sys.stderr)

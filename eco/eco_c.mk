@@ -6,13 +6,20 @@ B_BUILD       ?= $(ECO_BUILD)
 C_BUILD       ?= build/c
 ECO_C_BUILD   ?= build/eco_c
 ECO_C_SIGNOFF  = signoff/jtb_c.toml
-ECO_C_INPUTS   = eco/jtb_c.tcl eco/targets.tcl eco/timing.tcl eco/scenes.tcl eco/hold_scan.tcl $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS)
+ECO_C_INPUTS   = eco/jtb_c.tcl eco/c_route.tcl eco/c_splice.py eco/c_final.tcl eco/wires.tcl eco/targets.tcl \
+                 eco/timing.tcl eco/scenes.tcl eco/hold_scan.tcl $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS)
 ECO_C_VIEW_ENV = VIEW_NAME=jtb_c VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_SHIFT_SDC=constraints/b/jtb_b_shift.sdc
 
 .PHONY: eco-c eco-c-gds eco-c-equiv views-c signoff-c checks-c
 
 $(ECO_C_BUILD)/6_final.def: $(B_BUILD)/6_final.gds $(ECO_C_INPUTS)
+	rm -f $(ECO_C_BUILD)/eco_patched.def $(ECO_C_BUILD)/eco_routed.def $(ECO_C_BUILD)/eco_spliced.def
 	$(call run_eco_c,$(B_BUILD),$(ECO_C_BUILD))
+	$(call run_eco_c_route,$(ECO_C_BUILD))
+	python3 eco/c_splice.py --patched $(ECO_C_BUILD)/eco_patched.def --routed $(ECO_C_BUILD)/eco_routed.def \
+	    --nets $(ECO_C_BUILD)/reports/eco_c_nets.txt --out $(ECO_C_BUILD)/eco_spliced.def
+	$(call run_eco_c_final,$(ECO_C_BUILD))
+	rm -f $(ECO_C_BUILD)/eco_patched.def $(ECO_C_BUILD)/eco_routed.def
 
 $(ECO_C_BUILD)/6_final.gds: $(ECO_C_BUILD)/6_final.def scripts/merge_gds.py
 	taskset -c $(CPUS) klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_C_BUILD)/6_final.def -rd gds_file=$@ \

@@ -8,6 +8,7 @@ set hold_corner  FF
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/metrics.tcl
+source eco/wires.tcl
 
 set b_build $::env(B_BUILD)
 set reports $build_dir/reports
@@ -16,7 +17,6 @@ foreach stale [glob -nocomplain $build_dir/6_final.*] { file delete $stale }
 
 # ---------------------------------------------------------------- ECO settings
 source eco/targets.tcl
-set extract_rules   $platform_dir/rcx_patterns.rules
 # A spare of another function that does the work with a tied input costs this
 # much more wire than one of the same function.
 set substitute_cost 20.0
@@ -39,6 +39,10 @@ set id_headroom     1.5
 set overload_cost   100.0
 set max_buffers     16
 
+# New wires of C stay on M4 and below, so that M5 and the masks above it keep
+# the shapes of B.
+set held_top_layer  M4
+
 # ID in stepping C, and the read data bits that CTRL and REG_STATUS also drive
 set id_value_c      0x4A544203
 set id_changed_bits 0x00000002
@@ -55,6 +59,8 @@ foreach scene $all_scenes {
     read_spef -corner $scene $current_spef
 }
 source eco/timing.tcl
+source_hooks
+set b_wiring_faults [wiring_faults]
 
 report_stepping $reports/eco_before.rpt "B database under the B constraints, B parasitics"
 set timing [corner_timing before]
@@ -898,8 +904,7 @@ close $out
 # ---------------------------------------------------------------- netlist edits
 # Spare inputs leave their tie nets for the gate's sources, or take the
 # nearest tie cell of the level they need. Every net that gains or loses a pin
-# loses its wires and is routed again.
-global_route -start_incremental
+# is routed again.
 set changed [dict create]
 
 proc mark {net} {
@@ -1019,129 +1024,38 @@ dict for {spare_name spare} $spares {
 }
 puts "eco: [dict size $chosen] spares used, $released released, [dict size $changed] nets to route again"
 
-# ---------------------------------------------------------------- routing
-# Nets that a marker names are routed again, so they join the changed nets and
-# their list, which the change table holds against the nets that differ from B.
+# ---------------------------------------------------------------- patched database
+# The changed nets are routed in a session of their own with every other net
+# held, because the router moves the wires of neighbouring nets as well. New
+# wires stay on the held top layer and below. A net with wire above that layer
+# keeps its wires of B, so that the upper masks stay as they are, and the
+# router cuts back what led to pins it lost. Every other changed net loses its
+# wires, because kept wires let the router climb above the held top layer.
+set held_top_level [[[[ord::get_db] getTech] findLayer $held_top_layer] getRoutingLevel]
+set kept 0
 dict for {name net} $changed {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-set route_drc $reports/eco_c_route_drc.rpt
-detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 0
-set violations [count_markers $route_drc [router_markers DRC]]
-for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
-    set marked [dict create]
-    foreach name [marker_nets [read_markers $route_drc]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-            dict set marked [$net getName] $net
-            mark $net
-        }
+    if {$wire eq "NULL"} continue
+    set upper 0
+    foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] > $held_top_level} { set upper 1 }
     }
-    if {[dict size $marked] == 0} { error "eco: $route_drc holds $violations markers but names no signal net" }
-    puts "eco: $violations routing violations, [dict size $marked] nets routed again"
-    global_route -start_incremental
-    dict for {name net} $marked {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$upper} {
+        incr kept
+        continue
     }
-    global_route -end_incremental
-    detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 0
-    set violations [count_markers $route_drc [router_markers DRC]]
+    odb::dbWire_destroy $wire
 }
+puts "eco: $kept changed nets keep the wires of B"
+write_def $build_dir/eco_patched.def
+
 set out [open $reports/eco_c_nets.txt w]
 foreach name [lsort [dict keys $changed]] { puts $out $name }
 close $out
 
-# ---------------------------------------------------------------- C timing
-extract_parasitics -ext_model_file $extract_rules
-write_spef $build_dir/eco_final.spef
-set current_spef $build_dir/eco_final.spef
-foreach scene $all_scenes {
-    read_spef -corner $scene $current_spef
-}
-report_stepping $reports/eco_after.rpt "C database under the B constraints, C parasitics"
-set timing [corner_timing final]
-append_corner_table $reports/eco_after.rpt $timing
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
-
-# Slew of the changed nets: every pin of them over 60 ps, worst scene
-set slew_floor 60
-set out [open $reports/eco_c_slew.rpt w]
-puts $out "Pins of the changed nets over $slew_floor ps transition (worst scene)"
-set listed 0
-foreach {pin slew} [slew_violations $slew_floor] {
-    if {[string first / $pin] < 0} continue
-    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    if {![dict exists $changed $net]} continue
-    puts $out [format "  %-40s %-32s %7.2f ps" $pin $net $slew]
-    incr listed
-}
-puts $out "$listed pins of [dict size $changed] changed nets"
+set out [open $build_dir/eco_c_state.tcl w]
+puts $out "set held_top_layer $held_top_layer"
+puts $out "set b_wiring_faults $b_wiring_faults"
+puts $out "set chosen_spares [list [dict map {name choice} $chosen { dict get $choice name }]]"
+puts $out "set enable_gates [list [lmap gate_inst [concat $latency_gates $depth_gates] { $gate_inst getName }]]"
 close $out
-
-# Worst slack of the paths through each changed gate, at each corner over both modes.
-proc through_slack {pin delay corner} {
-    global mode_scenes
-    set scenes [lsearch -all -inline [concat {*}[dict values $mode_scenes]] *$corner]
-    set worst ""
-    foreach path [find_timing_paths -through [get_pins $pin] -path_delay $delay -scenes $scenes -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
-set out [open $reports/eco_c_paths.rpt w]
-puts $out "Paths through the changed gates (ps, worst of both modes)"
-puts $out [format "%-16s %-28s %-22s %9s %9s %9s %9s" gate spare cell "setup SS" "setup FF" "hold SS" "hold FF"]
-set path_faults {}
-dict for {name choice} $chosen {
-    lassign [dict get $choice spare] inst
-    set pin [dict get $choice name]/[[[lindex [output_iterm $inst] 0] getMTerm] getName]
-    set row {}
-    foreach {delay corner} {max SS max FF min SS min FF} {
-        set slack [through_slack $pin $delay $corner]
-        lappend row [expr {$slack eq "" ? "-" : [format %.2f $slack]}]
-        if {$slack ne "" && $slack < 0} { lappend path_faults "$name $delay $corner $slack" }
-    }
-    puts $out [format "%-16s %-28s %-22s %9s %9s %9s %9s" $name [dict get $choice name] [[$inst getMaster] getName] {*}$row]
-}
-close $out
-foreach gate_inst [concat $latency_gates $depth_gates] {
-    report_checks -through [get_pins [$gate_inst getName]/ENA] -path_delay max -scenes $all_scenes >> $reports/eco_c_paths.rpt
-}
-foreach {name delay} {latency_reset max latency_reset min data_1 max data_1 min} {
-    report_checks -through [get_pins [dict get $chosen $name name]/*] -path_delay $delay -scenes $all_scenes \
-        >> $reports/eco_c_paths.rpt
-}
-
-# ---------------------------------------------------------------- C limits
-# A C database that misses a limit is kept only as eco_failed.odb.
-set faults {}
-foreach scene $all_scenes {
-    set setup [worst_slack -max -scene $scene]
-    set hold  [worst_slack -min -scene $scene]
-    if {$setup < 0} { lappend faults [format "setup %.2f ps at %s" $setup $scene] }
-    if {$hold < 0}  { lappend faults [format "hold %.2f ps at %s" $hold $scene] }
-}
-foreach scene [dict get $timing scenes] {
-    lassign $scene mode name setup hold
-    if {$setup < 0} { lappend faults [format "setup %.2f ps at %s in its own session" $setup $name] }
-    if {$hold < 0}  { lappend faults [format "hold %.2f ps at %s in its own session" $hold $name] }
-}
-set over [expr {[llength [slew_violations $b_max_slew]] / 2}]
-if {$over > 0} { lappend faults "$over pins over $b_max_slew ps transition" }
-if {$antennas > 0} { lappend faults "$antennas nets over the antenna rules" }
-if {$violations > 0} { lappend faults "$violations routing violations in [file tail $route_drc]" }
-if {[llength $faults] > 0} {
-    write_db $build_dir/eco_failed.odb
-    error "eco: the C database misses the B limits: [join $faults {, }]"
-}
-
-# ---------------------------------------------------------------- C database
-write_db  $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells $fill_cells $build_dir/6_final.v
-file rename -force $build_dir/eco_final.spef $build_dir/6_final.spef

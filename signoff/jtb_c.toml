@@ -26,10 +26,13 @@ gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------- frozen B
 # C is a metal-only change on the spares of B: every cell, fill included, keeps
-# its master and place, and only the wires of the changed nets differ.
+# its master and place, and only the wires of the changed nets differ. Those are
+# routed on M4 and below with every other net held, so the wires, vias and fill
+# from V4 up are those of B.
 [frozen]
-start = "$b_build/6_final.def"
-keep  = ["ports", "pins", "outline", "clock_tree", "base_layers"]
+start  = "$b_build/6_final.def"
+keep   = ["ports", "pins", "outline", "clock_tree", "base_layers"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # ---------------------------------------------------------------- modes
 [[mode]]

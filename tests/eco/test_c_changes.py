@@ -8,7 +8,7 @@ import tempfile
 import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "eco"))
-from c_changes import (cell_faults, differing_nets, element_layers, net_list_faults, parse_net,  # noqa: E402
+from c_changes import (cell_faults, clock_rows, differing_nets, element_layers, net_list_faults, parse_net,  # noqa: E402
                        read_high_inputs, read_net_list, read_tech_layers, spare_use, tie_faults)
 
 TECH_LEF = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lef",
@@ -121,6 +121,24 @@ class SpareTies(unittest.TestCase):
     def test_settings_give_the_high_functions(self):
         settings = os.path.join(os.path.dirname(__file__), "..", "..", "flow", "settings.tcl")
         self.assertEqual(read_high_inputs(settings), {"NAND2", "AOI22", "INV"})
+
+
+class ClockNets(unittest.TestCase):
+    B = ["- clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK + NONDEFAULTRULE clock_trunk "
+         "+ ROUTED M5 ( 2604 144 ) ( * 656 ) NEW M5 ( 2604 656 ) VIA56 ;"]
+
+    def setUp(self):
+        self.order, _, self.via_cuts = read_tech_layers(TECH_LEF)
+
+    def test_same_trunk_passes(self):
+        rows, differing = clock_rows(nets_of(self.B), nets_of(self.B), {"clk"}, self.via_cuts, self.order)
+        self.assertEqual(differing, [])
+        self.assertEqual(rows, [["M5", 1, 1], ["V5", 1, 1]])
+
+    def test_moved_trunk_fails(self):
+        moved = [self.B[0].replace("( * 656 )", "( * 692 )")]
+        _, differing = clock_rows(nets_of(self.B), nets_of(moved), {"clk"}, self.via_cuts, self.order)
+        self.assertEqual(differing, ["clk"])
 
 
 B_NETS = [

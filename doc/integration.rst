@@ -447,20 +447,24 @@ inverters and 74 buffers. Few lie in the north and south rows and the tape
 bank channels of the east half, and none beside the patch-queue macros in the
 north and south rows of the east end.
 
-C changes wires on M1 to M7. The ECO routed 43 nets again, and the wire and
-via segments removed and added on each layer are given below.
+C changes the masks V1, M2, V2, M3, V3 and M4, and M1 only under the
+enclosures of V1 vias. The ECO routes its 43 changed nets on M4 and below
+while every other net of B is held, and the three changed nets that have wires
+of B on M5 or above keep them, so the base layers and every mask from V4 up
+are those of B (run c02). The frozen check of the C sign-off holds V4 to M9 to
+B, and no clock net differs from B. The wires and vias removed and added on
+each layer are given below.
 
-========  =======  =====
-Layer     Removed  Added
-========  =======  =====
-M1        93       113
-M2        267      349
-M3        106      203
-M4        30       81
-M5        11       46
-M6        1        12
-M7        0        2
-========  =======  =====
+========  =====  =======  =====
+Layer     Kind   Removed  Added
+========  =====  =======  =====
+V1        vias   89       109
+M2        wires  132      160
+V2        vias   86       135
+M3        wires  62       121
+V3        vias   7        65
+M4        wires  5        35
+========  =====  =======  =====
 
 11 RTL reader memory
 ===============================================================================

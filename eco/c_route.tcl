@@ -32,16 +32,16 @@ close $stream
 if {[dict size $changed] == 0} { error "c_route: eco_c_nets.txt names no net" }
 
 set held_top_level [[[[ord::get_db] getTech] findLayer $held_top_layer] getRoutingLevel]
-set upper_before [dict create]
-dict for {name net} $changed {
-    set shapes {}
-    if {[$net getWire] ne "NULL"} {
-        foreach shape [wire_shapes [$net getWire]] {
-            if {[lindex $shape 0] > $held_top_level} { lappend shapes $shape }
-        }
-    }
-    dict set upper_before $name [lsort $shapes]
+
+proc upper_shapes {net} {
+    global held_top_level
+    if {[$net getWire] eq "NULL"} { return {} }
+    return [lsort [lmap shape [wire_shapes [$net getWire]] {
+        expr {[lindex $shape 0] > $held_top_level ? $shape : [continue]}
+    }]]
 }
+
+set upper_before [dict map {name net} $changed { upper_shapes $net }]
 
 # ---------------------------------------------------------------- held nets
 # The router reroutes or moves any wire of an ordinary net, whatever its type
@@ -60,12 +60,8 @@ foreach net [$block getNets] {
         while {[$walk next $shape]} {
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                    set origin [$via getBBox]
-                } else {
-                    set origin [$via getBBox]
-                }
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set origin [$via getBBox]
                 set x [expr {[$shape xMin] - [$origin xMin]}]
                 set y [expr {[$shape yMin] - [$origin yMin]}]
                 odb::dbSBox_create $special $via $x $y NONE
@@ -120,10 +116,8 @@ if {$violations > 0} { error "c_route: $violations routing violations left in $r
 # Above the held top layer a changed net keeps exactly the wires it came with.
 set climbed {}
 dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { error "c_route: the changed net $name has no wires" }
-    set upper [lsort [lmap shape [wire_shapes $wire] { expr {[lindex $shape 0] > $held_top_level ? $shape : [continue]} }]]
-    if {$upper ne [dict get $upper_before $name]} { lappend climbed $name }
+    if {[$net getWire] eq "NULL"} { error "c_route: the changed net $name has no wires" }
+    if {[upper_shapes $net] ne [dict get $upper_before $name]} { lappend climbed $name }
 }
 if {[llength $climbed] > 0} { error "c_route: new wires above $held_top_layer on [join $climbed {, }]" }
 write_def $build_dir/eco_routed.def

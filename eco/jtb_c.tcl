@@ -40,7 +40,8 @@ set overload_cost   100.0
 set max_buffers     16
 
 # New wires of C stay on M4 and below, so that M5 and the masks above it keep
-# the shapes of B.
+# the shapes of B. A higher layer must leave the frozen layers of the C
+# sign-off configuration too.
 set held_top_layer  M4
 
 # ID in stepping C, and the read data bits that CTRL and REG_STATUS also drive

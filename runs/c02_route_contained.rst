@@ -16,19 +16,22 @@ Run    Commit    What ran
 c02a   c7b2342   ``eco/c_changes.py`` on the B and C databases of run r25, against
                  the net list of the r25 C ECO, and again at cab0302 for the
                  tables by layer
-c02b   cab0302   ``make eco-c eco-c-gds`` on the B database of run r25
-c02c   before    ``signoff run signoff/jtb_c.toml --only frozen -j 2`` on the C
-       233f95d   DEF of an earlier build of run c02b
-c02d   cab0302   ``signoff run signoff/jtb_c.toml --only routing -j 1`` on run
-                 c02b
+c02b   dc01ee2   ``make eco-c eco-c-gds`` on the B database of run r25
+c02c   dc01ee2   ``signoff run signoff/jtb_c.toml --only frozen -j 2`` on run c02b
+c02d   dc01ee2   ``signoff run signoff/jtb_c.toml --only routing``, at ``-j 2``
+                 (twice, once with antenna) and at ``-j 1``, on run c02b
+c02e   dc01ee2   ``signoff run signoff/jtb_c.toml --only slack,electrical -j 1`` on
+                 run c02b
 =====  ========  ================================================================
 
 Run c02b took about 4 minutes: 1.5 for the edits, 15 s for the route session,
-2 for the timing session and half a minute for the change table. Three trials
-of the route session on the same edits came before it, the last with the
-committed rule. They are described in section 3. Run c02c read an earlier
-build of run c02b, made before commit 233f95d moved the router's own commands
-into a hook. That build wrote a C DEF byte for byte equal to that of run c02b.
+2 for the timing session and half a minute for the change table. Builds at
+commits 233f95d and cab0302 wrote the same C DEF byte for byte. Three trials
+of the route session on the same edits came before them, the last with the
+committed rule. They are described in section 3. Every run of the sign-off
+command was watched and would be stopped above 7.8 GB, the memory given to
+this work. Each try of run c02d was stopped there, while its first routing
+tile ran.
 
 2. Cause
 ========
@@ -115,7 +118,7 @@ among them each of the ten held layers:
 
 .. code-block:: text
 
-   PASS  frozen       15 of 15 items passed, 204 s
+   PASS  frozen       15 of 15 items passed, 188 s
    ports, pins, outline, clock_tree, base_layers: 0 changes
    layer/V4 ... layer/M9: 0 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=43
@@ -192,6 +195,16 @@ Run r25, ps           15.74     27.54     235.84    7.12
 Run c02b, ps          15.74     27.54     235.84    7.12
 ====================  ========  ========  ========  ========
 
+Run c02e passed the sign-off slack and electrical checks with the worst
+slacks of run r25 (setup 21.33 ps at SS, hold 6.05 ps at FF). Hold at SS read
+27.10 ps against 27.12 ps in r25, and no pin is over 100 ps at any corner.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1436 s
+   PASS  slack        36 of 36 items passed, 1437 s
+   figures: period_ns=1.176 setup_slack_ns=0.021331 hold_slack_ns=0.006051
+
 The worst slack through a changed gate moved by 13.5 ps at most
 (``eco_c_paths.rpt``), and the least was 43.94 ps of hold at FF through the
 ID bit, against 41.92 ps in r25. No pin is over the 100 ps limit of B. The
@@ -210,14 +223,19 @@ in a first try of run c02d, because the kit has no antenna rules.
 5. Not checked
 ==============
 
+The sign-off routing check did not run, because it needed more than the
+7.8 GB given to this work at one job as at two, and no other run of it was
+made. The router's own reports stand in for it on the changed nets: no
+violation left in the route session and no wiring fault in B or C. The DRC
+and LVS decks did not run, nor did equivalence, the benches and the other
+sign-off checks, the views and ``make checks-c``. The netlist edits are those
+of run r25, with the same spares and the same 43 nets, but the equivalence
+checker was not run on the new C netlist.
+
 The slowest pin of ``_050705_`` is 96.41 ps, past the 95 ps target of B and
 3.6 ps under its limit. The final session holds C to the limit, not to the
-target, so a later B whose nets start slower can fail there. Run c02d had not
-finished when this record was written. No other sign-off check ran on run
-c02b: equivalence, slack, electrical, DRC, LVS and the benches were not run,
-and neither were the views or ``make checks-c``. The equivalence checker was
-not run either, though the netlist edits are those of run r25 (the same
-spares, the same 43 nets). The C database is now read from the spliced DEF,
-so its .odb lacks what only the edit session held, such as the dont_touch
-marks of the spares. No spare was released in run c02b, so the new tie levels
-of released spares were checked by the unit tests alone.
+target, so a later B whose nets start slower can fail there. The C database
+is now read from the spliced DEF, so its .odb lacks what only the edit
+session held, such as the dont_touch marks of the spares. No spare was
+released in run c02b, so the new tie levels of released spares were checked
+by the unit tests alone.

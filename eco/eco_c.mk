@@ -26,7 +26,8 @@ $(ECO_C_BUILD)/6_final.gds: $(ECO_C_BUILD)/6_final.def scripts/merge_gds.py
 	    > $(ECO_C_BUILD)/logs/merge_gds.log 2>&1 || { tail -5 $(ECO_C_BUILD)/logs/merge_gds.log; exit 1; }
 
 # The change table fails on any cell that C adds, removes, resizes, moves or
-# turns, and on any net that differs from B without being on the ECO's list.
+# turns, on any net that differs from B without being on the ECO's list, on a
+# clock net that differs from B and on a free spare tied off its stage's level.
 eco-c: $(ECO_C_BUILD)/6_final.def
 	python3 eco/c_changes.py --start $(B_BUILD)/6_final.def --final $< --settings flow/settings.tcl \
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

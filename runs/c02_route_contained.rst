@@ -22,6 +22,8 @@ c02d   dc01ee2   ``signoff run signoff/jtb_c.toml --only routing``, at ``-j 2``
                  (twice, once with antenna) and at ``-j 1``, on run c02b
 c02e   dc01ee2   ``signoff run signoff/jtb_c.toml --only slack,electrical -j 1`` on
                  run c02b
+c02f   0deb2b6   ``make eco-c-equiv`` on run c02b
+c02g   0deb2b6   ``signoff run signoff/jtb_c.toml --only equiv -j 2`` on run c02b
 =====  ========  ================================================================
 
 Run c02b took about 4 minutes: 1.5 for the edits, 15 s for the route session,
@@ -181,8 +183,8 @@ released spare tied low where its function is tied high and on an unknown via,
 and the splice failing on a net with other pins or no wires. They pass on the
 true net list and on spares tied as the spare stage ties them.
 
-4.5 Timing, routing and antennas
---------------------------------
+4.5 Timing, equivalence and routing
+-----------------------------------
 
 The route session ended with no violation, so no retry ran, and the router's
 wiring check found no fault in B or in C. The final session read the same
@@ -204,6 +206,15 @@ slacks of run r25 (setup 21.33 ps at SS, hold 6.05 ps at FF). Hold at SS read
    PASS  electrical   13 of 13 items passed, 1436 s
    PASS  slack        36 of 36 items passed, 1437 s
    figures: period_ns=1.176 setup_slack_ns=0.021331 hold_slack_ns=0.006051
+
+The C netlist, now written from the spliced DEF, holds the same lines as that
+of run r25 in another order. In run c02f the equivalence checker proved it
+equal to the reference netlist of the patched RTL, register by register with
+``scan_en`` held at 0, and run c02g passed the sign-off equivalence check:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 62 s
 
 The worst slack through a changed gate moved by 13.5 ps at most
 (``eco_c_paths.rpt``), and the least was 43.94 ps of hold at FF through the
@@ -227,10 +238,8 @@ The sign-off routing check did not run, because it needed more than the
 7.8 GB given to this work at one job as at two, and no other run of it was
 made. The router's own reports stand in for it on the changed nets: no
 violation left in the route session and no wiring fault in B or C. The DRC
-and LVS decks did not run, nor did equivalence, the benches and the other
-sign-off checks, the views and ``make checks-c``. The netlist edits are those
-of run r25, with the same spares and the same 43 nets, but the equivalence
-checker was not run on the new C netlist.
+and LVS decks did not run, nor did the benches and the other sign-off checks,
+the views and ``make checks-c``.
 
 The slowest pin of ``_050705_`` is 96.41 ps, past the 95 ps target of B and
 3.6 ps under its limit. The final session holds C to the limit, not to the

@@ -24,6 +24,7 @@ c02e   dc01ee2   ``signoff run signoff/jtb_c.toml --only slack,electrical -j 1``
                  run c02b
 c02f   0deb2b6   ``make eco-c-equiv`` on run c02b
 c02g   0deb2b6   ``signoff run signoff/jtb_c.toml --only equiv -j 2`` on run c02b
+c02h   0eb53f7   ``signoff run signoff/jtb_c.toml --only drc -j 2`` on run c02b
 =====  ========  ================================================================
 
 Run c02b took about 4 minutes: 1.5 for the edits, 15 s for the route session,
@@ -31,8 +32,8 @@ Run c02b took about 4 minutes: 1.5 for the edits, 15 s for the route session,
 commits 233f95d and cab0302 wrote the same C DEF byte for byte. Three trials
 of the route session on the same edits came before them, the last with the
 committed rule. They are described in section 3. Every run of the sign-off
-command was watched and would be stopped above 7.8 GB, the memory given to
-this work. Each try of run c02d was stopped there, while its first routing
+command was watched and would be stopped above 7.8 GB, within the 8 GB given
+to this work. Each try of run c02d was stopped there, while its first routing
 tile ran.
 
 2. Cause
@@ -63,14 +64,14 @@ it was not the cause here. The sign-off frozen check of r25 counted the same
 3. Change
 =========
 
-The C ECO now runs in three sessions. The edit session makes the netlist
-edits on the B database, takes the wires off the changed nets (all but three,
-see below) and writes the patched DEF. The route session reads that DEF and turns every other net
-into a special net whose wire shapes become special wires, so that the router
-treats them as obstacles. It routes the changed nets with the router's
-signal layers set to M2 to M4, fails on any violation left after two retries
-of changed nets, and fails if a changed net has new shapes above M4. The
-splice then copies the wiring of the changed nets into the patched DEF, so
+The C ECO now runs in three sessions. The edit session makes the netlist edits
+on the B database, takes the wires off the changed nets (all but three, see
+below) and writes the patched DEF. The route session reads that DEF and turns
+every other net into a special net whose wire shapes become special wires, so
+that the router treats them as obstacles. It routes the changed nets with the
+router's signal layers set to M2 to M4, fails on any violation left after two
+retries of changed nets, and fails if a changed net has new shapes above M4.
+The splice then copies the wiring of the changed nets into the patched DEF, so
 every held net keeps the text of B. The final session reads the spliced DEF,
 extracts, times, checks antennas and wiring, and writes the C database. The
 wiring check and the per-net layers are the router's own commands and come
@@ -78,12 +79,12 @@ from a hook in the tools folder.
 
 Three changed nets have wires of B above M4 (``_003982_`` on M5 and M6,
 ``_003984_`` and ``net285537`` on M5). They keep their wires of B, and the
-router adds the new branches and removes those that led to the four pins
-that ``net285537`` lost, after which the router's wiring check finds no dead
-end. Every other changed net is routed anew. The trials showed why. With all
-wires removed, V4, M5, V5 and M6 lost the shapes of those three nets. With the wires kept on every net that only gains pins, the router
-took three such nets up to M6 beside their old wires, though their layers
-were set to M2 to M4.
+router adds the new branches and removes those that led to the four pins that
+``net285537`` lost, after which the router's wiring check finds no dead end.
+Every other changed net is routed anew. The trials showed why. With all wires
+removed, V4, M5, V5 and M6 lost the shapes of those three nets. With the wires
+kept on every net that only gains pins, the router took three such nets up to
+M6 beside their old wires, though their layers were set to M2 to M4.
 
 The change table now also fails when a net that differs from B is missing
 from the ECO's list or a listed net equals B, when any clock net differs from
@@ -216,6 +217,15 @@ equal to the reference netlist of the patched RTL, register by register with
 
    PASS  equiv        6 of 6 items passed, 62 s
 
+Run c02h passed the DRC check of the sign-off command. Its deck ran on 84 of
+the 420 windows of the die, which the command draws, and found no marker
+outside the 13 rules that stock blocks break too (65,571 such markers, against
+65,577 in run r25). The GDS held every wire, via and pin of the C DEF.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1937 s
+
 The worst slack through a changed gate moved by 13.5 ps at most
 (``eco_c_paths.rpt``), and the least was 43.94 ps of hold at FF through the
 ID bit, against 41.92 ps in r25. No pin is over the 100 ps limit of B. The
@@ -234,12 +244,13 @@ in a first try of run c02d, because the kit has no antenna rules.
 5. Not checked
 ==============
 
-The sign-off routing check did not run, because it needed more than the
-7.8 GB given to this work at one job as at two, and no other run of it was
-made. The router's own reports stand in for it on the changed nets: no
-violation left in the route session and no wiring fault in B or C. The DRC
-and LVS decks did not run, nor did the benches and the other sign-off checks,
-the views and ``make checks-c``.
+The sign-off routing check did not run, because at one job as at two it went
+past the 7.8 GB at which the watch stopped it, within the 8 GB given to this
+work. The router's own reports stand in for it on the changed nets: no
+violation left in the route session and no wiring fault in B or C. Whether the
+84 windows of the DRC deck cover the changed nets was not checked. LVS, the
+benches and the other sign-off checks did not run, nor did the views and
+``make checks-c``.
 
 The slowest pin of ``_050705_`` is 96.41 ps, past the 95 ps target of B and
 3.6 ps under its limit. The final session holds C to the limit, not to the

@@ -1253,25 +1253,34 @@ final database of B as follows.
 * Spare inputs are taken off their tie nets and joined to their sources or to
   the nearest tie cell of the level they need. A free spare whose inputs still
   carry a signal is tied low again, so that no unused spare follows a signal.
-* Only the nets that gain or lose a pin lose their wires and are routed again,
-  by an incremental global route and a detailed route. Nets that the router
-  marks are routed again up to twice.
+* Only the nets that gain or lose a pin are routed again. The edit session
+  writes the patched DEF, and a route session reads it with every other net
+  of B held as special wiring, routes the changed nets on M4 and below, and
+  stops when one of them gains a wire above M4. A changed net that already
+  has wires of B on M5 or above keeps them. The routed nets are spliced into
+  the DEF of B, and a last session times the result and writes the database.
+  A net that the router marks is routed again and joins the list of changed
+  nets.
 
 No cell is added, moved, resized or removed. ``eco/c_changes.py`` compares the
-C layout with B and fails on any such cell, and it writes the spares used, the
-nets changed and the layers they take (``reports/c_changes.rst`` in the ECO
-build). A C database that misses setup, hold, the 100 ps transition limit of B,
+C layout with B and fails on any such cell, and on any net whose pins or wires
+differ from B that is not on the ECO's own list of changed nets, so the wiring
+of C is contained to its own nets. It writes the spares used, the nets
+changed and the wires and vias of each layer apart (``reports/c_changes.rst``
+in the ECO build). A C database that misses setup, hold, the 100 ps transition limit of B,
 the antenna rules or a clean route at the end is kept only as
 ``eco_failed.odb``.
 
 In the release run r25 the ECO used 20 of the 553 free logic spares, 8 in the
 southwest corner and 12 in the north and south rows of the west half (change
-table). It released no spare and routed 43 nets again (ECO log), and the
-change table lists 46 nets whose pins or wires differ from B. It compared
-734,956 cells, all with the master, place and orientation of B, and the C
-netlist was proved equivalent to the reference netlist of the patched RTL (run
-record *r25: release run of release 1.3*). The spares used are given below by
-function.
+table). It released no spare and routed 43 nets again, and the change table
+listed 46 nets whose pins or wires differed from B. The other three were nets
+next to the new wires whose shapes the detailed route of that ECO moved,
+because the router moves neighbouring wires whatever their type, and they took
+C's changes up to M7 (run record *c02: stepping C routed with the nets of B
+held*). With the nets of B held, the same edits change exactly the 43 nets of
+the ECO's list, on the masks V1 to M4, and every mask from V4 up is that of B
+(run c02b). The spares used are given below by function.
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Spares     NAND2   NOR2    AOI22   OAI22   XOR2    INV     BUF     Total
@@ -1280,19 +1289,19 @@ Used       4       2       1       4       0       4       5       20
 Left       75      77      78      75      79      75      74      533
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 
-The wire and via segments that C removes and adds are given below by layer.
+The wires and vias that C removes and adds are given below by layer (run
+c02b). M1 changes only under the enclosures of V1 vias.
 
-========  =======  =====
-Layer     Removed  Added
-========  =======  =====
-M1        93       113
-M2        267      349
-M3        106      203
-M4        30       81
-M5        11       46
-M6        1        12
-M7        0        2
-========  =======  =====
+========  =====  =======  =====
+Layer     Kind   Removed  Added
+========  =====  =======  =====
+V1        vias   89       109
+M2        wires  132      160
+V2        vias   86       135
+M3        wires  62       121
+V3        vias   7        65
+M4        wires  5        35
+========  =====  =======  =====
 
 11.4 Sign-off of C
 -------------------------------------------------------------------------------
@@ -1302,8 +1311,10 @@ limits and constraints of B. Its design description, ``build/c/design.json``,
 is written by ``make c-sources`` and names the patched RTL, the patched bench
 and the expected values in ``build/c/cases``. The frozen table starts from the
 final DEF of B and keeps the ports, pins, outline, clock tree and base layers,
-so every cell, fill included, must keep its master and place, and only the
-wires of the changed nets may differ.
+so every cell, fill included, must keep its master and place. It also keeps
+the layers V4 to M9, so every wire and via from V4 up, the clock trunk on M6
+and M7 among them, must be that of B, and only the wires of the changed nets
+on V1 to M4 may differ.
 
 * Equivalence. The C netlist is proved equal to the reference netlist of the
   patched RTL (``make eco-c-equiv``).
@@ -1311,7 +1322,19 @@ wires of the changed nets may differ.
   the nine runs of ``eco/c/plusargs.txt``. These include ``marks``, which
   reads each mark twice in one interval, and ``mark_resets``, which asserts
   the register reset in each ``reg_clk`` cycle from the request to the
-  acknowledge of a read of each mark, both against the model.
+  acknowledge of a read of each mark and the core reset in each ``clk`` cycle
+  of the read, against the outcome that the interface specification gives
+  for that cycle. The capture of a read in traffic is pinned to its ``clk``
+  edge, so each read must return exactly the value of that split. Each read
+  of ``PATCH_LATENCY_MAX`` is checked against the kind of patch that the
+  model carries since the previous read: exactly 5 cycles where every patch
+  merged in staging, 5 to 8 otherwise, and never less than the record latency
+  measured at the ``m_patch_`` port. ``make c-faults`` plants five faults in
+  copies of the patched RTL (a latency one short, a restart from 0 in the
+  capture cycle for each mark, a clear one cycle late, and an acknowledge for
+  a capture at the first core reset edge), and fails unless the unfaulted RTL
+  passes every run and each fault fails one (run record *c03: planted faults of
+  stepping C against the C bench*).
 * Own checks. ``make checks-c`` runs the target, scan and X-propagation checks
   with the B limits of 10 ps and 100 ps, and reads back the hand-off views that
   ``make views-c`` writes. ``make stepping-c`` adds ``make check-spares``,

@@ -278,13 +278,15 @@ run r18: 0.40%, when A was repaired to B's transition target).
 
 ## C changes
 
-The C ECO of run r25 changed B as below (`make eco-c`, table
-`eco/c_changes.py`). It used 20 spares, released none, and routed 43 nets
-again (ECO log). The change table lists 46 nets whose pins or wires differ
-from B: the 43, and three nets that the ECO did not mark, whose pin counts are
-unchanged and whose wires differ. The cause of those three was not traced. The comparison
-of all 734,956 cells found every one with the master, place and orientation of
-B.
+The C ECO changes B as below (`make eco-c`, table `eco/c_changes.py`). It uses
+20 spares, releases none, and routes 43 nets again with every other net of B
+held, on M4 and below. The change table finds exactly those 43 nets differing
+from B, and `make eco-c` fails on any other. In release 1.3 (run r25) the
+table listed 46: three neighbours of the new wires had been moved by the
+detailed route, which took C's changes up to M7 (run record c02). The
+comparison of all 734,956 cells finds every one with the master, place and
+orientation of B. The tables are those of run c02b, whose C DEF the build of
+commit 7d44cfc repeats byte for byte.
 
 | Region | Spares used, by function | Used | Logic spares left |
 |---|---|---|---|
@@ -302,15 +304,18 @@ B.
 | East strip | none | 0 | 35 |
 | Total | 4 NAND2, 2 NOR2, 1 AOI22, 4 OAI22, 4 INV, 5 BUF | 20 | 533 |
 
-| Layer | Segments removed | Segments added |
-|---|---|---|
-| M1 | 93 | 113 |
-| M2 | 267 | 349 |
-| M3 | 106 | 203 |
-| M4 | 30 | 81 |
-| M5 | 11 | 46 |
-| M6 | 1 | 12 |
-| M7 | 0 | 2 |
+C changes the masks V1, M2, V2, M3, V3 and M4, and M1 only under the
+enclosures of V1 vias. Every mask from V4 up is that of B, and the frozen check
+of the C sign-off holds V4 to M9. No clock net differs from B.
+
+| Layer | Kind | Removed | Added |
+|---|---|---|---|
+| V1 | vias | 89 | 109 |
+| M2 | wires | 132 | 160 |
+| V2 | vias | 86 | 135 |
+| M3 | wires | 62 | 121 |
+| V3 | vias | 7 | 65 |
+| M4 | wires | 5 | 35 |
 
 ## Building and testing
 

@@ -155,3 +155,8 @@ set recover_setup_margin 10
 
 # ---------------------------------------------------------------- finish
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------- grade overlay
+# A grade's own settings follow those above only where GRADE_SETTINGS names
+# them, so that A, B and C build from these values alone.
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }

@@ -1,0 +1,33 @@
+# ============================================================================
+# fast.mk : 950 MHz fast grade under its own build folder
+# ============================================================================
+
+FAST_BUILD ?= build/jtb_fast
+FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD)
+
+.PHONY: fast fast-place fast-cts fast-route views-fast equiv-fast signoff-fast
+
+fast:       ; $(FAST_MAKE) finish
+fast-place: ; $(FAST_MAKE) place
+fast-cts:   ; $(FAST_MAKE) cts
+fast-route: ; $(FAST_MAKE) route
+views-fast: ; $(FAST_MAKE) views
+equiv-fast: ; $(FAST_MAKE) equiv
+
+signoff-fast:
+	taskset -c $(CPUS) signoff run signoff/jtb_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D build=$(FAST_BUILD) \
+	    --out $(dir $(FAST_BUILD))signoff-fast
+
+# ---------------------------------------------------------------- grade stage inputs
+# The stage rules of the Makefile read these through their deferred variables.
+ifeq ($(GRADE),fast)
+export GRADE_SETTINGS = flow/fast/settings.tcl
+export VIEW_NAME      = jtb_fast
+export VIEW_SHIFT_SDC = constraints/fast/jtb_fast_shift.sdc
+
+FUNC_SDC  = constraints/fast/jtb_fast_func.sdc
+SHIFT_SDC = constraints/fast/jtb_fast_shift.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/fast/jtb_fast_common.sdc
+SIGNOFF   = signoff/jtb_fast.toml
+SETTINGS += flow/fast/settings.tcl
+endif

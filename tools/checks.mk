@@ -39,3 +39,10 @@ define run_depth_path
 	    taskset -c $(CHECK_CPUS) laypnr -threads 1 -exit scripts/depth_path.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
 endef
+
+# $(1) layout, $(2) report, $(3) 1 where the clock tree is built
+define run_endpoint_classes
+	BUILD_DIR=$(dir $(2)) PLATFORM_DIR=$(PLATFORM_DIR) CLASS_ODB=$(1) CLASS_OUT=$(2) CLASS_PROPAGATED=$(or $(3),0) \
+	    taskset -c $(CHECK_CPUS) laypnr -threads 1 -exit scripts/endpoint_classes.tcl > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
+endef

@@ -5,7 +5,7 @@
 FAST_BUILD ?= build/jtb_fast
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD)
 
-.PHONY: fast fast-place fast-cts fast-route views-fast equiv-fast signoff-fast
+.PHONY: fast fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints
 
 fast:       ; $(FAST_MAKE) finish
 fast-place: ; $(FAST_MAKE) place
@@ -31,3 +31,11 @@ SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/fast/jtb_fast_common.sdc
 SIGNOFF   = signoff/jtb_fast.toml
 SETTINGS += flow/fast/settings.tcl
 endif
+
+# ---------------------------------------------------------------- failing endpoints by class
+CLASS_STAGE ?= 3_place
+
+fast-endpoints:
+	@mkdir -p $(FAST_BUILD)/reports
+	$(call run_endpoint_classes,$(FAST_BUILD)/$(CLASS_STAGE).odb,$(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt,$(if $(filter 3_%,$(CLASS_STAGE)),0,1))
+	@grep -E '^(failing|class)' $(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt

@@ -25,7 +25,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -sequence {buffer unbuffer swap remap clone}
+repair_timing -setup -sequence $place_setup_moves {*}$place_setup_options
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -61,6 +61,9 @@ set macro_strap_pitch  2.160
 
 # ---------------------------------------------------------------- placement
 set place_density      0.62
+# Setup moves of placement repair; sizing waits for the clock tree
+set place_setup_moves  {buffer unbuffer swap remap clone}
+set place_setup_options {}
 set end_fifo_pattern   {u_tape.u_drain.end_fifo_*}
 set end_fifo_depth     16
 # The region holds the FIFO's flops at twice their own area over the density,

@@ -35,7 +35,8 @@ endif
 # ---------------------------------------------------------------- failing endpoints by class
 CLASS_STAGE ?= 3_place
 
+fast-endpoints: export GRADE_SETTINGS = flow/fast/settings.tcl
 fast-endpoints:
 	@mkdir -p $(FAST_BUILD)/reports
 	$(call run_endpoint_classes,$(FAST_BUILD)/$(CLASS_STAGE).odb,$(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt,$(if $(filter 3_%,$(CLASS_STAGE)),0,1))
-	@grep -E '^(failing|class)' $(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt
+	@grep -E '^(failing|class|slvt)' $(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt

@@ -17,8 +17,9 @@ if {[info exists ::clock_tree_built]} {
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- classes
-# The first pattern that matches the endpoint's instance names the class. A
-# clock gate's enable counts apart when its path starts at an input port.
+# The first pattern that matches the endpoint's instance names the class, for
+# paths that start at a register. A clock gate's enable fed from an input port
+# counts apart, and other paths from ports count as other.
 set patterns {
     depth_loop       u_depth.*
     stack_forwarding u_bracket.*
@@ -41,7 +42,7 @@ foreach path $paths {
     set class  other
     if {![get_property $end is_port] && [string match ICG* [get_property [get_cells -of_objects $end] ref_name]]} {
         if {[get_property $start is_port]} { set class gate_enable_port }
-    } else {
+    } elseif {![get_property $start is_port]} {
         foreach {candidate pattern} $patterns {
             if {[string match $pattern $inst]} { set class $candidate; break }
         }
@@ -56,4 +57,15 @@ foreach class $classes {
     puts $out [format "class %-16s %6d  worst %s" $class [dict get $counts $class] \
         [expr {$value eq "" ? "none" : [format %.2f $value]}]]
 }
+
+# ---------------------------------------------------------------- threshold voltage share
+set total 0
+set slvt  0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match FILLER* [$master getName]]} continue
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+puts $out [format "slvt cells: %d of %d, %.2f%%" $slvt $total [expr {100.0 * $slvt / $total}]]
 close $out

@@ -151,6 +151,57 @@ foreach inst [concat $class_flops $decode_cells] { $group addInst $inst }
 puts [format "lane decode: %d class flops, %d cells, %.0f um2, region %.1f um square at (%.1f, %.1f)" \
     [llength $class_flops] [llength $decode_cells] $decode_area [expr {$side / double($dbu)}] \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+# ---------------------------------------------------------------- port cones
+# Where the settings name ports, the cells that a port drives up to the first
+# registers and clock gates, with those registers and gates, are held in one
+# region beside the east edge at the mean height of the ports' pins. A grade
+# whose port budget leaves little of the period for the cone takes the long
+# wire on the register side of the cone, where it has the whole period.
+if {[llength $port_cone_ports]} {
+    set cone_cells [dict create]
+    set pin_y 0.0
+    foreach port $port_cone_ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} { error "global placement: no port $port" }
+        set pin_y [expr {$pin_y + [lindex [$bterm getFirstPinLocation] 2]}]
+        set front [list [$bterm getNet]]
+        for {set level 0} {$level < $port_cone_levels && [llength $front]} {incr level} {
+            set next {}
+            foreach net $front {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    set master [$cell getMaster]
+                    if {![$load isInputSignal] || [$master isBlock] || [$master getType] ne "CORE"} continue
+                    if {[dict exists $cone_cells [$cell getName]]} continue
+                    dict set cone_cells [$cell getName] $cell
+                    if {[string match SDF* [$master getName]] || [string match ICG* [$master getName]]} continue
+                    foreach iterm [$cell getITerms] {
+                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    set pin_y [expr {$pin_y / [llength $port_cone_ports]}]
+    set cone_area 0.0
+    dict for {name inst} $cone_cells {
+        set master [$inst getMaster]
+        set cone_area [expr {$cone_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    if {![dict size $cone_cells]} { error "global placement: the ports $port_cone_ports drive no cells" }
+    set side [expr {int(sqrt($cone_area * $port_cone_spread / $place_density) * $dbu)}]
+    set x1 [expr {[$core xMax] - int($port_cone_inset * $dbu)}]
+    set x0 [expr {max([$core xMin], $x1 - $side)}]
+    set y0 [expr {max([$core yMin], min(int($pin_y) - $side / 2, [$core yMax] - $side))}]
+    set region [odb::dbRegion_create $block port_cone]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 [expr {$y0 + $side}]
+    set group [odb::dbGroup_create $region port_cone]
+    dict for {name inst} $cone_cells { $group addInst $inst }
+    puts [format "port cone: %d cells, %.0f um2, region %.1f um square at (%.1f, %.1f)" [dict size $cone_cells] \
+        $cone_area [expr {$side / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+}
 global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 source flow/scan_stitch.tcl

@@ -77,6 +77,12 @@ set lane_class_flops   32
 set decode_levels      48
 set decode_spread      2.0
 set scan_chains        16
+# Ports whose fan-out cone is held beside the east edge, none in A, the logic
+# levels searched, the region's spread and its inset from the core's east edge
+set port_cone_ports    {}
+set port_cone_levels   48
+set port_cone_spread   2.0
+set port_cone_inset    20.0
 
 # ---------------------------------------------------------------- spare cells
 # One cluster of the smallest LVT cell of each function, inputs held by its own ties.

@@ -13,6 +13,10 @@ set dont_use_cells {HB* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R}
 # ---------------------------------------------------------------- placement
 lappend place_setup_moves vt_swap
 
+# The cone of the tape ready input stands beside its pin, because its 650 ps
+# budget leaves 367 ps of the period and the drain control lay 157 um away.
+set port_cone_ports    {m_tape_tready m_patch_tready}
+
 # ---------------------------------------------------------------- clock tree
 set hold_margin        6
 set routed_hold_margin 6

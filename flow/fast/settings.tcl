@@ -11,7 +11,9 @@ set func_sdc constraints/fast/jtb_fast_func.sdc
 set dont_use_cells {HB* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R}
 
 # ---------------------------------------------------------------- placement
-lappend place_setup_moves vt_swap
+# Placement repair swaps threshold voltage and does not buffer. Its buffering
+# pass added 5.5% of cell area for 22 ps, and legalization then lost more.
+set place_setup_moves {unbuffer swap remap clone vt_swap}
 
 # The cone of the tape ready input stands beside its pin, because its 650 ps
 # budget leaves 367 ps of the period and the drain control lay 157 um away.

@@ -114,6 +114,8 @@ set spare_register_pattern {u_regs.*}
 # t1 (run r23), so check_spares measures the reach to the farthest cell of each
 # cluster and holds it to 25 um.
 set spare_cover        20.0
+# Further clusters at named sites {name x y}, none in A
+set spare_named_sites  {}
 
 # ---------------------------------------------------------------- electrical repair
 # Percent of the slew and capacitance limits kept in hand by every repair. A is

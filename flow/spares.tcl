@@ -168,6 +168,12 @@ while {[llength $new_sites]} {
         [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}] [expr {$farthest / $dbu}]]
 }
 
+# ---------------------------------------------------------------- named clusters
+# Sites that the settings name, in um, join those of the tiles and the reach.
+foreach {cluster x y} $spare_named_sites {
+    lappend sites [list $cluster [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+}
+
 # ---------------------------------------------------------------- clusters
 # The cells of a cluster start side by side on the row of its site, and
 # legalization then spreads them over the free sites nearby.

@@ -19,6 +19,20 @@ set place_setup_moves {unbuffer swap remap clone vt_swap}
 # budget leaves 367 ps of the period and the drain control lay 157 um away.
 set port_cone_ports    {m_tape_tready m_patch_tready}
 
+# ---------------------------------------------------------------- spare cells
+# One cluster each in the rows next to the two patch-queue macros at the east
+# end, whose region holds no cluster by A's rules.
+set spare_named_sites {
+    east_south 253.0 46.6
+    east_north 253.0 102.4
+}
+
 # ---------------------------------------------------------------- clock tree
 set hold_margin        6
 set routed_hold_margin 6
+
+# ---------------------------------------------------------------- recovery
+# The routed layout meets setup by about 6 ps in the flow's view, under A's
+# 10 ps, so recovery sized nothing down. At 5 ps it runs, and sign-off read
+# setup 0.4 ps above the flow on the routed layout of run f04.
+set recover_setup_margin 5

@@ -68,3 +68,9 @@ r20b,2026-12-24,ca50bee,6_final,12.0,0.0,10.2,261,0,89304,13395.0,50.7
 r25,2026-12-24,30a5b86,6_final,15.7,0.0,11.7,220,0,101232,12627.7,48.7
 r25,2026-12-24,30a5b86,eco_final,16.6,0.0,7.1,,0,102787,12741.8,49.0
 r25,2026-12-24,30a5b86,eco_c_final,16.5,0.0,7.1,,0,102787,12741.8,49.0
+f01,2026-12-24,e85b63b,3_place,-103.1,-306.4,18.8,,,95286,12435.1,48.2
+f01,2026-12-24,e85b63b,4_cts,-105.7,-935.2,0.3,,,117016,13907.1,52.0
+f02,2026-12-24,0d6ca3b,4_cts,-23.4,-79.4,0.4,,,118624,13821.7,51.7
+f03,2026-12-24,6f187ba,4_cts,-20.7,-41.5,4.8,,,118528,13842.1,51.8
+f04,2026-12-24,825e724,6_final,11.1,0.0,8.9,353,0,104594,13512.3,51.0
+f05,2026-12-24,40e1fb1,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2

@@ -5,7 +5,7 @@
 FAST_BUILD ?= build/jtb_fast
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD)
 
-.PHONY: fast fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints
+.PHONY: fast fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints checks-fast
 
 fast:       ; $(FAST_MAKE) finish
 fast-place: ; $(FAST_MAKE) place
@@ -40,3 +40,16 @@ fast-endpoints:
 	@mkdir -p $(FAST_BUILD)/reports
 	$(call run_endpoint_classes,$(FAST_BUILD)/$(CLASS_STAGE).odb,$(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt,$(if $(filter 3_%,$(CLASS_STAGE)),0,1))
 	@grep -E '^(failing|class|slvt)' $(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt
+
+# ---------------------------------------------------------------- own checks
+# The block checks with the grade's build, constraints and limits, and the
+# hand-off views. Every check runs, and any failure fails the target.
+FAST_CHECKS = CHECK_BUILD=$(FAST_BUILD) CHECK_PLACED=$(FAST_BUILD)/3_1_global.def CHECK_DIR=$(FAST_BUILD)/checks \
+              CHECK_SDCS="constraints/fast/jtb_fast_func.sdc constraints/fast/jtb_fast_shift.sdc" \
+              CHECK_HOLD_UNCERTAINTY=10 CHECK_MAX_TRANSITION=100 SPARES_START=$(FAST_BUILD)/3_2_spares.def
+
+checks-fast:
+	@failed=0; \
+	$(MAKE) --no-print-directory -k check-targets check-scan check-xprop check-spares $(FAST_CHECKS) CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(FAST_BUILD)/views VIEW_NAME=jtb_fast CHECK_CPUS=$(CPUS) || failed=1; \
+	test $$failed -eq 0

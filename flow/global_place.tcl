@@ -17,30 +17,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # still far from their final length, and added 10% of cell area.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
-# ---------------------------------------------------------------- region overlap
-# The legality check of sign-off fails a cell of one region that stands in
-# another, so a region that would overlap one made before it is moved clear of
-# it along the axis of the smaller overlap, away from that region's centre.
-# Regions that do not overlap keep their place.
-proc clear_of_regions {block x0 y0 side} {
-    set core [$block getCoreArea]
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            set dx [expr {min($x0 + $side, [$box xMax]) - max($x0, [$box xMin])}]
-            set dy [expr {min($y0 + $side, [$box yMax]) - max($y0, [$box yMin])}]
-            if {$dx <= 0 || $dy <= 0} continue
-            if {$dx <= $dy} {
-                set x0 [expr {$x0 + $side / 2 < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $side : [$box xMax]}]
-            } else {
-                set y0 [expr {$y0 + $side / 2 < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $side : [$box yMax]}]
-            }
-        }
-    }
-    set x0 [expr {max([$core xMin], min($x0, [$core xMax] - $side))}]
-    set y0 [expr {max([$core yMin], min($y0, [$core yMax] - $side))}]
-    return [list $x0 $y0]
-}
-
 # ---------------------------------------------------------------- document-end FIFO
 # The FIFO of document ends is 64 entries of flops with few nets to the rest of
 # the drain, so density spreading left it at the west edge, 150 um from the drain
@@ -167,7 +143,6 @@ set centre_x [expr {int($sum_x / [llength $decode_cells])}]
 set centre_y [expr {int($sum_y / [llength $decode_cells])}]
 set x0 [expr {max([$core xMin], min($centre_x - $side / 2, [$core xMax] - $side))}]
 set y0 [expr {max([$core yMin], min($centre_y - $side / 2, [$core yMax] - $side))}]
-lassign [clear_of_regions $block $x0 $y0 $side] x0 y0
 set region [odb::dbRegion_create $block lane_decode]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
@@ -219,10 +194,9 @@ if {[llength $port_cone_ports]} {
     set x1 [expr {[$core xMax] - int($port_cone_inset * $dbu)}]
     set x0 [expr {max([$core xMin], $x1 - $side)}]
     set y0 [expr {max([$core yMin], min(int($pin_y) - $side / 2, [$core yMax] - $side))}]
-    lassign [clear_of_regions $block $x0 $y0 $side] x0 y0
     set region [odb::dbRegion_create $block port_cone]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
+    odb::dbBox_create $region $x0 $y0 $x1 [expr {$y0 + $side}]
     set group [odb::dbGroup_create $region port_cone]
     dict for {name inst} $cone_cells { $group addInst $inst }
     puts [format "port cone: %d cells, %.0f um2, region %.1f um square at (%.1f, %.1f)" [dict size $cone_cells] \

@@ -159,6 +159,8 @@ set min_clock_layer    M4
 set routing_adjustment 0.25
 set routed_hold_margin 6
 set routed_slew_margin 10
+# Cells of a region moved off the rows of another region, where regions overlap
+set separate_region_cells 0
 
 # ---------------------------------------------------------------- recovery
 # Setup slack kept at SS when cells are sized down for area on the routed layout

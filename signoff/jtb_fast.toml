@@ -45,6 +45,12 @@ top      = "jtb_tb"
 files    = ["tb/jtb_tb.sv"]
 plusargs = ["+test=stall_count"]
 
+# ---------------------------------------------------------------- power
+# The bench's clock defaults to A's 1.176 ns, so the workload run is given the
+# grade's period.
+[power]
+workload = "test=workload +period_ns=1.052"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

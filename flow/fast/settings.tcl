@@ -31,6 +31,10 @@ set spare_named_sites {
 set hold_margin        6
 set routed_hold_margin 6
 
+# ---------------------------------------------------------------- routing
+# The end FIFO and lane decode regions of the grade overlap by 2.5 um.
+set separate_region_cells 1
+
 # ---------------------------------------------------------------- recovery
 # The routed layout meets setup by about 6 ps in the flow's view, under A's
 # 10 ps, so recovery sized nothing down. At 5 ps it runs, and sign-off read

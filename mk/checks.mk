@@ -39,6 +39,10 @@ check-targets:
 # the same functions, so the models are renamed in a copy outside the repository.
 # The repair steps may also pick an RVT cell, so the models keep their own names
 # in a third copy.
+# SLVT models are made for the groups named, the buffers of A's clock tree by
+# default.
+CHECK_SLVT_GROUPS ?= INVBUF
+
 $(CHECK_CELLS)/empty.v: mk/checks.mk
 	@rm -rf $(CHECK_CELLS)
 	@mkdir -p $(CHECK_CELLS)
@@ -48,7 +52,7 @@ $(CHECK_CELLS)/empty.v: mk/checks.mk
 	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v; do \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(CHECK_CELLS)/$$(basename $$file) || exit 1; \
 	done
-	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_*.v; do \
+	for file in $(foreach group,$(CHECK_SLVT_GROUPS),$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_*.v); do \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(CHECK_CELLS)/slvt_$$(basename $$file) || exit 1; \
 	done
 

@@ -46,7 +46,8 @@ fast-endpoints:
 # hand-off views. Every check runs, and any failure fails the target.
 FAST_CHECKS = CHECK_BUILD=$(FAST_BUILD) CHECK_PLACED=$(FAST_BUILD)/3_1_global.def CHECK_DIR=$(FAST_BUILD)/checks \
               CHECK_SDCS="constraints/fast/jtb_fast_func.sdc constraints/fast/jtb_fast_shift.sdc" \
-              CHECK_HOLD_UNCERTAINTY=10 CHECK_MAX_TRANSITION=100 SPARES_START=$(FAST_BUILD)/3_2_spares.def
+              CHECK_HOLD_UNCERTAINTY=10 CHECK_MAX_TRANSITION=100 SPARES_START=$(FAST_BUILD)/3_2_spares.def \
+              CHECK_SLVT_GROUPS="AO INVBUF OA SEQ SIMPLE"
 
 checks-fast:
 	@failed=0; \

@@ -74,3 +74,4 @@ f02,2026-12-24,0d6ca3b,4_cts,-23.4,-79.4,0.4,,,118624,13821.7,51.7
 f03,2026-12-24,6f187ba,4_cts,-20.7,-41.5,4.8,,,118528,13842.1,51.8
 f04,2026-12-24,825e724,6_final,11.1,0.0,8.9,353,0,104594,13512.3,51.0
 f05,2026-12-24,40e1fb1,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
+f07,2026-12-24,6df8e5d,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2

@@ -73,3 +73,56 @@ The two clusters named for the east end stand on the nearest free rows, and
 the spare check counts them under the east half's middle band. The macros,
 their halos and pin channels leave no row inside the region that the check
 calls the east end, north and south, so that region still holds none.
+
+4. Sign-off
+===========
+
+The sign-off command passed every check that had finished by 19:25, after
+5,760 s. Its lines as printed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 54 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    6 of 6 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  placement    4 of 4 items passed, 346 s
+   PASS  lvs          7 of 7 items passed, 393 s
+   PASS  grid         7 of 7 items passed, 534 s
+   PASS  bench        11 of 11 items passed, 983 s
+   PASS  coverage     3 of 3 items passed, 986 s
+   PASS  power        4 of 4 items passed, 1634 s
+   PASS  ir           2 of 2 items passed, 2183 s
+   PASS  electrical   13 of 13 items passed, 2532 s
+   PASS  parasitics   3 of 3 items passed, 2539 s
+   PASS  slack        36 of 36 items passed, 2542 s
+   PASS  corners      11 of 11 items passed, 2542 s
+   PASS  routing      5 of 5 items passed, 2594 s
+   PASS  macros       15 of 15 items passed, 2678 s
+   PASS  gatesim      14 of 14 items passed, 4133 s
+   PASS  exceptions   3 of 3 items passed, 5411 s
+   PASS  clocks       10 of 10 items passed, 5411 s
+   PASS  constrained  19 of 19 items passed, 5411 s
+   PASS  sdc          23 of 23 items passed, 5412 s
+   PASS  rtl          6 of 6 items passed, 5577 s
+   PASS  drc          3 of 3 items passed, 5760 s
+
+The power workload runs the bench at 1.052 ns (``[power] workload`` of the
+grade's configuration). The first whole run, on the layout of f05, had failed
+the power check because the bench ran at A's 1.176 ns, and had failed the
+placement check on the cell of run f06.
+
+5. Not checked
+==============
+
+The mutants, levels, goals, faults and record checks and the verdict line
+had not been printed when this record was written, so the power figure
+against the 145 mW goal and the cell area goal as sign-off reads them are
+not given here. The SRAM derate of the flow's timing from the hold study was
+not taken in, because no such commit had appeared. The clone or hold
+multiplexer for the clock gates fed from ports was not built: with the port
+cone beside its pin, the gate enables met timing at every stage after run f03
+and at sign-off.

@@ -61,6 +61,9 @@ set macro_strap_pitch  2.160
 
 # ---------------------------------------------------------------- placement
 set place_density      0.62
+# Setup moves of placement repair; sizing waits for the clock tree
+set place_setup_moves  {buffer unbuffer swap remap clone}
+set place_setup_options {}
 set end_fifo_pattern   {u_tape.u_drain.end_fifo_*}
 set end_fifo_depth     16
 # The region holds the FIFO's flops at twice their own area over the density,
@@ -74,6 +77,12 @@ set lane_class_flops   32
 set decode_levels      48
 set decode_spread      2.0
 set scan_chains        16
+# Ports whose fan-out cone is held beside the east edge, none in A, the logic
+# levels searched, the region's spread and its inset from the core's east edge
+set port_cone_ports    {}
+set port_cone_levels   48
+set port_cone_spread   2.0
+set port_cone_inset    20.0
 
 # ---------------------------------------------------------------- spare cells
 # One cluster of the smallest LVT cell of each function, inputs held by its own ties.
@@ -105,6 +114,8 @@ set spare_register_pattern {u_regs.*}
 # t1 (run r23), so check_spares measures the reach to the farthest cell of each
 # cluster and holds it to 25 um.
 set spare_cover        20.0
+# Further clusters at named sites {name x y}, none in A
+set spare_named_sites  {}
 
 # ---------------------------------------------------------------- electrical repair
 # Percent of the slew and capacitance limits kept in hand by every repair. A is
@@ -153,6 +164,8 @@ set min_clock_layer    M4
 set routing_adjustment 0.25
 set routed_hold_margin 6
 set routed_slew_margin 10
+# Cells of a region moved off the rows of another region, where regions overlap
+set separate_region_cells 0
 
 # ---------------------------------------------------------------- recovery
 # Setup slack kept at SS when cells are sized down for area on the routed layout
@@ -160,3 +173,8 @@ set recover_setup_margin 10
 
 # ---------------------------------------------------------------- finish
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------- grade overlay
+# A grade's own settings follow those above only where GRADE_SETTINGS names
+# them, so that A, B and C build from these values alone.
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }

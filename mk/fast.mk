@@ -1,0 +1,56 @@
+# ============================================================================
+# fast.mk : 950 MHz fast grade under its own build folder
+# ============================================================================
+
+FAST_BUILD ?= build/jtb_fast
+FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD)
+
+.PHONY: fast fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints checks-fast
+
+fast:       ; $(FAST_MAKE) finish
+fast-place: ; $(FAST_MAKE) place
+fast-cts:   ; $(FAST_MAKE) cts
+fast-route: ; $(FAST_MAKE) route
+views-fast: ; $(FAST_MAKE) views
+equiv-fast: ; $(FAST_MAKE) equiv
+
+signoff-fast:
+	taskset -c $(CPUS) signoff run signoff/jtb_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D build=$(FAST_BUILD) \
+	    --out $(dir $(FAST_BUILD))signoff-fast
+
+# ---------------------------------------------------------------- grade stage inputs
+# The stage rules of the Makefile read these through their deferred variables.
+ifeq ($(GRADE),fast)
+export GRADE_SETTINGS = flow/fast/settings.tcl
+export VIEW_NAME      = jtb_fast
+export VIEW_SHIFT_SDC = constraints/fast/jtb_fast_shift.sdc
+
+FUNC_SDC  = constraints/fast/jtb_fast_func.sdc
+SHIFT_SDC = constraints/fast/jtb_fast_shift.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/fast/jtb_fast_common.sdc
+SIGNOFF   = signoff/jtb_fast.toml
+SETTINGS += flow/fast/settings.tcl
+endif
+
+# ---------------------------------------------------------------- failing endpoints by class
+CLASS_STAGE ?= 3_place
+
+fast-endpoints: export GRADE_SETTINGS = flow/fast/settings.tcl
+fast-endpoints:
+	@mkdir -p $(FAST_BUILD)/reports
+	$(call run_endpoint_classes,$(FAST_BUILD)/$(CLASS_STAGE).odb,$(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt,$(if $(filter 3_%,$(CLASS_STAGE)),0,1))
+	@grep -E '^(failing|class|slvt)' $(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt
+
+# ---------------------------------------------------------------- own checks
+# The block checks with the grade's build, constraints and limits, and the
+# hand-off views. Every check runs, and any failure fails the target.
+FAST_CHECKS = CHECK_BUILD=$(FAST_BUILD) CHECK_PLACED=$(FAST_BUILD)/3_1_global.def CHECK_DIR=$(FAST_BUILD)/checks \
+              CHECK_SDCS="constraints/fast/jtb_fast_func.sdc constraints/fast/jtb_fast_shift.sdc" \
+              CHECK_HOLD_UNCERTAINTY=10 CHECK_MAX_TRANSITION=100 SPARES_START=$(FAST_BUILD)/3_2_spares.def \
+              CHECK_SLVT_GROUPS="AO INVBUF OA SEQ SIMPLE"
+
+checks-fast:
+	@failed=0; \
+	$(MAKE) --no-print-directory -k check-targets check-scan check-xprop check-spares $(FAST_CHECKS) CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(FAST_BUILD)/views VIEW_NAME=jtb_fast CHECK_CPUS=$(CPUS) || failed=1; \
+	test $$failed -eq 0

@@ -7,8 +7,9 @@ source flow/fast/gate_report.tcl
 
 # ---------------------------------------------------------------- gate cells
 # The DC clock gates take 35 to 40 ps more enable setup than the plain ones of
-# the same drive (ICGx1 to ICGx5, 45 to 55 ps at SS), and repair picked ICGx8DC
-# for port-fed gates of A. They are barred so that sizing stays on the plain ones.
+# the same drive (ICGx1 to ICGx5, 45 to 55 ps at SS), and repair gave two
+# port-fed gates of A such cells. They are barred so that sizing stays on the
+# plain ones.
 set_dont_use {ICG*DC_ASAP7_75t_*}
 
 # ---------------------------------------------------------------- port-fed enables

@@ -2,15 +2,8 @@
 # ============================================================================
 # gate_study.sh : clock tree stage of A at the fast grade's period
 # ============================================================================
-#
-# gate_study.sh STUDY A_BUILD RUN...   RUN is before, plain, leaf or holdmux
-#   before   A's placed database through the clock tree at 1052 ps
-#   plain    the same with flow/fast/gate_enables.tcl
-#   leaf     the same with flow/fast/gate_clones.tcl as well, which clones the
-#            port-fed gates and keeps them at the leaves
-#   holdmux  the netlist of make fast-synth in STUDY/holdmux (or any run named
-#            holdmux*), placed with A's constraints, then through the clock
-#            tree at 1052 ps with flow/fast/gate_enables.tcl
+
+# gate_study.sh STUDY A_BUILD RUN..., from the top of the repository
 set -e
 study=$(realpath -m "$1"); a_build=$(realpath "$2"); shift 2
 repo=$(pwd)
@@ -31,6 +24,7 @@ sed -i -e 's/-period 1176 /-period 1052 /' -e 's/^set_clock_uncertainty -hold  5
 sed -i 's/ 1176 / 1052 /' constraints/jtb_common.sdc
 grep -q -- '-period 1052 ' constraints/jtb_func.sdc && ! grep -q 1176 constraints/jtb_func.sdc constraints/jtb_common.sdc \
     || { echo "study constraints not at 1052 ps"; exit 1; }
+sed -i "s#^source constraints/jtb_common.sdc#source $tree/constraints/jtb_common.sdc#" constraints/jtb_func.sdc
 echo 'if {[info exists ::env(STUDY_FUNC_SDC)]} { set func_sdc $::env(STUDY_FUNC_SDC) }' >> flow/settings.tcl
 
 sed '/^set_routing_layers/a source flow/fast/gate_enables.tcl' flow/cts.tcl > flow/cts_plain.tcl
@@ -50,6 +44,7 @@ stage() {
 for run in "$@"; do
     build=$study/$run
     case $run in
+        # A's placement, with A's stage, the DC gates barred, or the clones at the leaves
         before|plain|leaf)
             mkdir -p "$build"
             cp "$a_build/3_place.odb" "$build/3_place.odb"
@@ -58,6 +53,26 @@ for run in "$@"; do
                 plain)  stage "$build" cts_plain tools/clock_tree.tcl ;;
                 leaf)   stage "$build" cts_leaf tools/fast/clock_tree.tcl ;;
             esac ;;
+        # Both synthesized and placed at 1052 ps, the second with the hold multiplexers
+        grade_before|grade_holdmux)
+            mkdir -p "$build/synth"
+            if [ "$run" = grade_holdmux ]; then
+                (cd "$repo" && make --no-print-directory -f Makefile -f tools/fast/fast.mk fast-synth FAST_BUILD="$build" \
+                    FAST_SYNTH_SDC="$tree/constraints/jtb_func.sdc" THREADS="$threads" CPUS="$cpus" > "$build/synth/make.log" 2>&1) \
+                    || { tail -5 "$build/synth/make.log"; exit 1; }
+                tree_script=cts_plain
+            else
+                sources=$(cd "$repo" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+                (cd "$repo" && SYNTH_OUT="$build/synth" RTL_FILES="$sources" SYNTH_SDC="$tree/constraints/jtb_func.sdc" \
+                    PLATFORM_DIR=$platform THREADS="$threads" taskset -c "$cpus" gatesyn tools/synth.tcl \
+                    > "$build/synth/synth.log" 2>&1) || { tail -5 "$build/synth/synth.log"; exit 1; }
+                tree_script=cts
+            fi
+            for script in floorplan global_place spares place; do
+                stage "$build" $script tools/clock_tree.tcl
+            done
+            stage "$build" $tree_script tools/clock_tree.tcl ;;
+        # The netlist of make fast-synth in STUDY/RUN, placed with A's constraints
         holdmux*)
             test -s "$build/synth/jtb.v" || { echo "no netlist in $build/synth: run make fast-synth first"; exit 1; }
             for script in floorplan global_place spares place; do

@@ -45,10 +45,10 @@ Times are in ps. ``clockgate$_47`` and ``_48`` also have a 24-level path from
 ``u_tape.u_drain.end_head[3]`` that is worse than their port path on this
 layout. The three gates of ``reg_clk`` fed from the register port have a
 10 ns period and are left out. The worst path of ``m_patch_tready`` reads
-+21.5 ps on this layout. The flow marks a gate for the fix when its enable
-has less than 150 ps of slack with ideal clocks on the placed database, which
-selects exactly the seven failing gates of the table (51 to 132 ps), while
-the others have 189 ps or more.
++21.5 ps on this layout. ``flow/fast/gate_enables.tcl`` lists a gate whose
+enable has less than 150 ps of slack with ideal clocks at the start of the
+clock tree stage. On A's placed database that rule lists exactly the seven
+failing gates of the table (51 to 132 ps), and the others have 189 ps or more.
 
 2. Fix
 ======
@@ -75,7 +75,8 @@ the leaves of the tree (``flow/fast/gate_clones.tcl`` with the tree hook
 ``tools/fast/clock_tree.tcl``), moved the gate clocks to 219 to 267 ps. The
 drain gate's enable then drives 32 gate pins across the east half of the core.
 While DC gates were allowed, repair sized the leaf gates to ICGx8DC, whose
-setup of about 94 ps took back the gain (first leaf run, ``build/study/gates``).
+setup of about 94 ps took back the gain (``build/study/gates``, a first leaf
+run made with the same clone script before the DC gates were barred).
 With DC gates barred, ``clockgate$_46`` still read -32.5 ps. A hold multiplexer on the drain's output register
 as well (an RTL patch on a copy that clocked ``or_data`` and ``or_count`` from
 ``clk``, with DC gates allowed, run ``build/study2/holdmux``) put 549
@@ -112,10 +113,10 @@ there and has only a few flops can be added to the list.
 4. Results
 ==========
 
-Every run starts from A's databases of run r25 (``build/a``, copies) and is
-made with ``tools/fast/gate_study.sh`` at ``THREADS=2`` on CPUs 4 and 5, in
-a study copy of the scripts whose functional constraints have a 1052 ps period
-and 10 ps of hold uncertainty. ``before``, ``plain`` and ``leaf`` take A's
+The runs are made with ``tools/fast/gate_study.sh`` at ``THREADS=2`` on CPUs
+4 and 5, in a study copy of the scripts whose functional constraints have a
+1052 ps period and 10 ps of hold uncertainty. The first four start from A's
+databases of run r25 (``build/a``, copies). ``before``, ``plain`` and ``leaf`` take A's
 placed database through the clock tree stage (``build/study4/before``,
 ``build/study5/plain`` and ``build/study5/leaf``). The lever run
 ``build/study5/holdmux`` synthesizes with ``make fast-synth``, places with A's
@@ -183,6 +184,51 @@ The held register ``t_row[3]`` shows where the time went in the lever run.
 The worst hold slack of the held registers is +23.7 ps (``t_count[2]``), and
 that of ``m_tape_tready`` +15.1 ps, in the lever run.
 
+Two more runs synthesize and place at 1052 ps as the grade will, from the
+unchanged RTL with the study constraints: ``grade_before`` with A's scripts and
+``grade_holdmux`` with ``make fast-synth`` and ``gate_enables.tcl``
+(``build/study6/grade_before`` and ``build/study6/grade_holdmux``). The table
+gives the same enables at the end of their clock tree stages, in ps.
+
+===============================  ==================  ============  =============
+Registers                        Gate in A           grade_before  grade_holdmux
+===============================  ==================  ============  =============
+``m_count`` (4)                  ``clockgate$_45``          +19.7          +38.8
+``m_row`` (7)                    ``_45``, ``_46``           +19.7          +13.9
+``m_last`` (1)                   ``_46``                    +22.4          +50.2
+``t_count`` (4)                  ``_47``                    +25.8           -0.0
+``t_row`` (7)                    ``_47``, ``_48``           -15.2           -3.4
+``t_last`` (1)                   ``_48``                    -15.2          +15.2
+``or_keep`` (8)                  ``_247``, ``_248``         -14.5          +14.3
+``or_last`` (1)                  ``_248``                   -14.1          +23.0
+``or_data``, ``or_count`` (516)  drain output gate          -23.1           +9.9
+===============================  ==================  ============  =============
+
+In ``grade_before`` repair had again given ``clockgate$_46``, ``_48``,
+``_247`` and ``_248`` cells with 86 to 91 ps of enable setup. The table gives
+the other figures of the two runs.
+
+===============================  ============  =============
+Figure                           grade_before  grade_holdmux
+===============================  ============  =============
+Synthesis cells                  71,312        70,475
+Synthesis area estimate (um2)    15,674.4      15,619.4
+Worst setup from m_tape_tready   -40.1         -85.6
+``u_tape.u_drain.hold``          -31.3         -85.6
+Worst setup from m_patch_tready  +72.3         +40.5
+Worst hold slack                 +6.1          +0.8
+Clock gates                      489           483
+Cells                            102,321       96,477
+Cell area (um2)                  12,825.9      12,613.8
+===============================  ============  =============
+
+The path to ``u_tape.u_drain.hold`` has 285 ps of logic from the port in
+``grade_before`` and 387 ps in ``grade_holdmux``, through other cells in each
+netlist. Its early part drives the enable nets, which now load 33
+multiplexer selects in place of 6 gate pins, but the runs on A's placement
+read it at -83.0 ps before and -68.2 ps with the lever, so the loss was not
+traced to the lever.
+
 The equivalence checker proved the placed netlist of the lever run equal to
 the unchanged RTL (``make fast-equiv BUILD=build/study5/holdmux``).
 
@@ -198,13 +244,16 @@ The same enables move by 20 to 35 ps between runs that differ only in the
 tree, because repair rebuilds the ``m_tape_tready`` cone around its worst end.
 That end is not a gate: ``u_tape.u_drain.hold`` at -68 to -108 ps through 16
 levels of logic in every run, and the grade has to close it by other means.
-The lever run still reads -0.6 ps at ``t_row`` and -19.2 ps at the drain's
-output gate, which no fix of this study closed in every run.
+The lever runs still read -0.6 and -3.4 ps at ``t_row``, and the drain's
+output gate read -19.2 ps on A's placement and +9.9 ps in ``grade_holdmux``,
+so no fix of this study closed it in every run. The equivalence check was run
+on the lever run of A's placement only, not on ``grade_holdmux``.
 
 The lever was measured at the end of the clock tree stage only. Routing,
 extracted timing, the FF corner after routing, shift-mode timing, power,
-sign-off and the testbench on the netlist were not run, and the grade's own
-constraints and placement at 1052 ps were not used. The study copy bars the
+sign-off and the testbench on the netlist were not run. The study constraints
+are A's with the period, the hold uncertainty and the one-period bounds at
+1052 ps, not the grade's own. The study copy bars the
 DC gates from the clock tree stage on, and whether placement repair picks
 them for the grade was not checked. The 33 held flops now take a clock edge
 every cycle, which costs clock power that was not estimated.

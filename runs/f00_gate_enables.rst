@@ -229,8 +229,9 @@ multiplexer selects in place of 6 gate pins, but the runs on A's placement
 read it at -83.0 ps before and -68.2 ps with the lever, so the loss was not
 traced to the lever.
 
-The equivalence checker proved the placed netlist of the lever run equal to
-the unchanged RTL (``make fast-equiv BUILD=build/study5/holdmux``).
+The equivalence checker proved the placed netlists of both lever runs equal
+to the unchanged RTL (``make fast-equiv BUILD=build/study5/holdmux`` and
+``BUILD=build/study6/grade_holdmux``, exit 0 each).
 
 .. code-block:: text
 
@@ -246,8 +247,7 @@ That end is not a gate: ``u_tape.u_drain.hold`` at -68 to -108 ps through 16
 levels of logic in every run, and the grade has to close it by other means.
 The lever runs still read -0.6 and -3.4 ps at ``t_row``, and the drain's
 output gate read -19.2 ps on A's placement and +9.9 ps in ``grade_holdmux``,
-so no fix of this study closed it in every run. The equivalence check was run
-on the lever run of A's placement only, not on ``grade_holdmux``.
+so no fix of this study closed it in every run.
 
 The lever was measured at the end of the clock tree stage only. Routing,
 extracted timing, the FF corner after routing, shift-mode timing, power,

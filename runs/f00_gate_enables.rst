@@ -5,22 +5,24 @@ f00: port-fed clock gate enables at 1052 ps
 1. Cause
 ========
 
-The fast grade runs A's function at a 1052 ps core clock with the 650 ps
-input delay of ``m_tape_tready`` kept. Synthesis turns every enable shared by
-four bits or more into an ICGx1 clock gate, and the enables of seven gates of
-``clk`` start at ``m_tape_tready``. The tree builder balances levels, so a gate
-with six flops still stands two buffer stages above them, and its clock pin
-arrives 23 to 97 ps before its flops. The enable is captured at that pin, with
-the gate's own setup of 41 to 98 ps, where a scan flop needs about 31 ps. In
-the CTS stage repair had also sized some of these gates to DC variants
+The fast grade runs A's function at a 1052 ps core clock with the 650 ps input
+delay of ``m_tape_tready`` kept. Synthesis turns every enable shared by four
+bits or more into an ICGx1 clock gate, and the enables of seven gates of
+``clk`` start at ``m_tape_tready``. The tree builder balances levels, so a
+gate with six flops still stands two buffer stages above them, and its clock
+pin arrives 23 to 97 ps before its flops. The enable is captured at that pin,
+with the gate's own setup of 41 to 98 ps, where a scan flop needs about 31 ps.
+In the CTS stage repair had also sized some of these gates to DC variants
 (``clockgate$_46`` became ICGx4DC in the ``before`` run, and A's final layout
-holds ICGx5p33DC and ICGx6p67DC at ``clockgate$_46`` and ``_48``), whose enable setup is 35 to 40 ps above that of the plain
-ICGx1 to ICGx5 at the same clock and enable slew.
+holds ICGx5p33DC and ICGx6p67DC at ``clockgate$_46`` and ``_48``), whose
+enable setup is 35 to 40 ps above that of the plain ICGx1 to ICGx5 at the same
+clock and enable slew.
 
 The table gives every gate of ``clk`` whose enable cone starts at an input
 port, read on A's final layout (run r25) with its SPEF at 1052 ps and 10 ps of
-hold uncertainty (``reports/6_final_gates.rpt`` of ``flow/fast/gate_timing.tcl``).
-Clock arrivals are the early ones at SS, which the setup check captures with.
+hold uncertainty (``reports/6_final_gates.rpt`` of
+``flow/fast/gate_timing.tcl``). Clock arrivals are the early ones at SS, which
+the setup check captures with.
 
 ====================================  ==============  =====  =====  ======  =====  ========  ===========  =======
 Gate                                  Worst start     Flops  Depth  Logic   Setup  Gate clk  Flop clk     Slack
@@ -55,39 +57,40 @@ failing gates of the table (51 to 132 ps), and the others have 189 ps or more.
 
 The six small gates are replaced by hold multiplexers, so that each enable is
 captured at the clock pins of its own flops, 24 to 72 ps later than at the
-gate in the ``before`` run, with the flop's setup in place of the gate's. Synthesis keeps the
-multiplexers of the registers listed in ``fast/hold_mux_registers.txt``
-(``m_count``, ``m_row``, ``m_last``, ``t_count``, ``t_row``, ``t_last``,
-``or_keep`` and ``or_last`` of ``u_tape.u_drain``, 33 bits) and builds no gate
-for them. The RTL is not changed. The netlist has 6 inferred gates fewer (383
-for 2,480 bits instead of 389 for 2,513) and 635 cells more (69,756), and the
-synthesis estimate of area rises by 24.4 um2 (15,538.3 to 15,562.7), far
-inside the grade's area budget. The scan flops keep their own scan
-multiplexer, so shift mode needs no change.
+gate in the ``before`` run, with the flop's setup in place of the gate's.
+Synthesis keeps the multiplexers of the registers listed in
+``fast/hold_mux_registers.txt`` (``m_count``, ``m_row``, ``m_last``,
+``t_count``, ``t_row``, ``t_last``, ``or_keep`` and ``or_last`` of
+``u_tape.u_drain``, 33 bits) and builds no gate for them. The RTL is not
+changed. The netlist has 6 inferred gates fewer (383 for 2,480 bits instead of
+389 for 2,513) and 635 cells more (69,756), and the synthesis estimate of area
+rises by 24.4 um2 (15,538.3 to 15,562.7), far inside the specification's area
+limit for the grade.
+The scan flops keep their own scan multiplexer, so shift mode needs no change.
 
 In the clock tree stage ``flow/fast/gate_enables.tcl`` bars the DC clock
 gates, so that repair sizes the remaining gates among the plain ones, and
 lists the port-fed gates of ``clk`` under the 150 ps margin.
 
 Two other fixes were measured and not taken. Clones of the seven gates, in
-groups of at most 24 flops placed at the centre of their flops and kept at
-the leaves of the tree (``flow/fast/gate_clones.tcl`` with the tree hook
+groups of at most 24 flops placed at the centre of their flops and kept at the
+leaves of the tree (``flow/fast/gate_clones.tcl`` with the tree hook
 ``tools/fast/clock_tree.tcl``), moved the gate clocks to 219 to 267 ps. The
 drain gate's enable then drives 32 gate pins across the east half of the core.
 While DC gates were allowed, repair sized the leaf gates to ICGx8DC, whose
 setup of about 94 ps took back the gain (``build/study/gates``, a first leaf
-run made with the same clone script before the DC gates were barred).
-With DC gates barred, ``clockgate$_46`` still read -32.5 ps. A hold multiplexer on the drain's output register
-as well (an RTL patch on a copy that clocked ``or_data`` and ``or_count`` from
-``clk``, with DC gates allowed, run ``build/study2/holdmux``) put 549
-multiplexer selects on the ``m_tape_tready`` cone. There ``or_data`` read
--111.5 ps and the worst path of the port -152.3 ps, so the patch was dropped.
-The drain's output gate therefore stays a gate.
+run made with the same clone script before the DC gates were barred). With DC
+gates barred, ``clockgate$_46`` still read -32.5 ps. A hold multiplexer on the
+drain's output register as well (an RTL patch on a copy that clocked
+``or_data`` and ``or_count`` from ``clk``, with DC gates allowed, run
+``build/study2/holdmux``) put 549 multiplexer selects on the ``m_tape_tready``
+cone. There ``or_data`` read -111.5 ps and the worst path of the port -152.3
+ps, so the patch was dropped. The drain's output gate therefore stays a gate.
 
 3. Stages and inputs
 ====================
 
-The grade's flow calls the lever at two points, listed below.
+The grade's flow calls the lever at the stages below.
 
 =====================  ====================================================================
 Stage                  Call
@@ -106,23 +109,24 @@ Report                 ``flow/fast/gate_timing.tcl`` on ``4_cts`` or, with ``GAT
                        on any stage database with or without its SPEF
 =====================  ====================================================================
 
-The register list names A's registers, so it must be read again with
-``gate_enables.tcl`` on the grade's own placement. A gate that is still listed
-there and has only a few flops can be added to the list.
+The register list names A's registers, so it must be checked against the
+gates that ``gate_enables.tcl`` lists on the grade's own placement. In
+``grade_holdmux`` it listed the drain's output gate alone. A gate with only a
+few flops that is listed there can be added to the register list.
 
 4. Results
 ==========
 
-The runs are made with ``tools/fast/gate_study.sh`` at ``THREADS=2`` on CPUs
-4 and 5, in a study copy of the scripts whose functional constraints have a
-1052 ps period and 10 ps of hold uncertainty. The first four start from A's
-databases of run r25 (``build/a``, copies). ``before``, ``plain`` and ``leaf`` take A's
-placed database through the clock tree stage (``build/study4/before``,
-``build/study5/plain`` and ``build/study5/leaf``). The lever run
-``build/study5/holdmux`` synthesizes with ``make fast-synth``, places with A's
-constraints and its 1176 ps period, and runs the clock tree stage at 1052 ps
-with ``gate_enables.tcl``. The figures are read with estimated wires at the
-end of the clock tree stage.
+The runs are made with ``tools/fast/gate_study.sh`` at ``THREADS=2`` on CPUs 4
+and 5, in a study copy of the scripts whose functional constraints have a 1052
+ps period and 10 ps of hold uncertainty. The first four start from A's
+databases of run r25 (``build/a``, copies). ``before``, ``plain`` and ``leaf``
+take A's placed database through the clock tree stage
+(``build/study4/before``, ``build/study5/plain`` and ``build/study5/leaf``).
+The lever run ``build/study5/holdmux`` synthesizes with ``make fast-synth``,
+places with A's constraints and its 1176 ps period, and runs the clock tree
+stage at 1052 ps with ``gate_enables.tcl``. The figures are read with
+estimated wires at the end of the clock tree stage.
 
 The table gives the worst setup slack of each enable at SS in ps: at the gate
 enable in the gated runs, and at the D pins of the held registers in the lever

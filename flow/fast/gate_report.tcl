@@ -10,7 +10,10 @@ proc clock_edges {pin corner} {
     return {nan nan}
 }
 
+# Timing is brought up to date before the fan-in walk. Walked first, the graph
+# later gave clock arrivals up to 9 ps and slacks 1.5 ps away from report_checks.
 proc port_fed_gates {} {
+    worst_slack -max
     set found {}
     foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
         set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]

@@ -65,8 +65,8 @@ Synthesis keeps the multiplexers of the registers listed in
 changed. The netlist has 6 inferred gates fewer (383 for 2,480 bits instead of
 389 for 2,513) and 635 cells more (69,756), and the synthesis estimate of area
 rises by 24.4 um2 (15,538.3 to 15,562.7), far inside the specification's area
-limit for the grade.
-The scan flops keep their own scan multiplexer, so shift mode needs no change.
+limit for the grade. The scan flops keep their own scan multiplexer, so shift
+mode needs no change.
 
 In the clock tree stage ``flow/fast/gate_enables.tcl`` bars the DC clock
 gates, so that repair sizes the remaining gates among the plain ones, and
@@ -135,15 +135,15 @@ run.
 ===============================  ==================  ========  ========  ========  ========  ========
 Registers                        Gate in A           A final   before    plain     leaf      holdmux
 ===============================  ==================  ========  ========  ========  ========  ========
-``m_count`` (4)                  ``clockgate$_45``     -108.3      +5.3     -14.6     -13.1     +65.1
-``m_row`` (7)                    ``_45``, ``_46``      -108.3     -18.5     -14.9     -32.5     +62.3
-``m_last`` (1)                   ``_46``                -95.5     -18.5     -14.9     -32.5     +49.6
-``t_count`` (4)                  ``_47``                -73.7     -19.1      -7.1      -0.1      +9.5
-``t_row`` (7)                    ``_47``, ``_48``       -79.8     -19.1      -7.1      -0.1      -0.6
-``t_last`` (1)                   ``_48``                -79.8     -18.8     +22.0      +5.6      +0.2
-``or_keep`` (8)                  ``_247``, ``_248``     -55.6     +14.8     +54.3     +19.4     +25.4
-``or_last`` (1)                  ``_248``                -7.4     +43.7     +61.8     +38.5     +63.0
-``or_data``, ``or_count`` (516)  drain output gate      -37.0      -9.7     +29.6     -11.7     -19.2
+``m_count`` (4)                  ``clockgate$_45``     -108.3      +3.8     -14.6     -13.1     +65.1
+``m_row`` (7)                    ``_45``, ``_46``      -108.3     -20.0     -14.9     -32.5     +62.3
+``m_last`` (1)                   ``_46``                -95.5     -20.0     -14.9     -32.5     +49.6
+``t_count`` (4)                  ``_47``                -73.7     -20.5      -7.1      -0.1      +9.5
+``t_row`` (7)                    ``_47``, ``_48``       -79.8     -20.5      -7.1      -0.1      -0.6
+``t_last`` (1)                   ``_48``                -79.8     -20.3     +22.0      +5.6      +0.2
+``or_keep`` (8)                  ``_247``, ``_248``     -55.6     +13.3     +54.3     +19.4     +25.4
+``or_last`` (1)                  ``_248``                -7.4     +42.3     +61.8     +38.5     +63.0
+``or_data``, ``or_count`` (516)  drain output gate      -37.0     -11.2     +29.6     -11.7     -19.2
 ===============================  ==================  ========  ========  ========  ========  ========
 
 In the ``leaf`` run the drain gate's figure is the worst of its 32 clones

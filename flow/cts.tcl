@@ -17,6 +17,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # The platform prices clock wires at 51 ohm/um; the tree runs on M4 to M7, at about 20.
 set_wire_rc -clock -layer M5
 
+# ---------------------------------------------------------------- grade steps
+# Steps named in cts_gate_steps run before the trunk is built, none in A.
+if {[info exists cts_gate_steps]} {
+    foreach step $cts_gate_steps { source $step }
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]

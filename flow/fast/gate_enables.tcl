@@ -1,16 +1,9 @@
 # ============================================================================
-# gate_enables.tcl : clock gate cells and port-fed enables of the fast grade
+# gate_enables.tcl : port-fed clock gate enables of the fast grade
 # ============================================================================
 
-# Sourced by flow/cts.tcl after the constraints are read and before the trunk.
+# Sourced by flow/cts.tcl through cts_gate_steps, before the trunk.
 source flow/fast/gate_report.tcl
-
-# ---------------------------------------------------------------- gate cells
-# The DC clock gates take 35 to 40 ps more enable setup than the plain ones of
-# the same drive (ICGx1 to ICGx5, 45 to 55 ps at SS), and repair gave two
-# port-fed gates of A such cells. They are barred so that sizing stays on the
-# plain ones.
-set_dont_use {ICG*DC_ASAP7_75t_*}
 
 # ---------------------------------------------------------------- port-fed enables
 # An enable is captured at its own gate's clock pin, so a gate that the builder

@@ -86,6 +86,20 @@ foreach port {m_tape_tready m_patch_tready} {
     lappend gate_lines [format "%-36s %-44s %8.1f" $port [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 
+# The drain's hold register is the worst end of the tape ready cone in every
+# run of the gate study, so its path is given on its own.
+set hold_data [get_pins -quiet -of_objects [get_cells -quiet {u_tape.u_drain.hold$*}] -filter "lib_pin_name == D"]
+set path ""
+if {[llength $hold_data]} {
+    set path [lindex [find_timing_paths -from [get_ports m_tape_tready] -to $hold_data -path_delay max -scene SS] 0]
+}
+if {$path eq ""} {
+    lappend gate_lines [format "%-36s %-44s %8s" m_tape_tready u_tape.u_drain.hold none]
+} else {
+    lappend gate_lines [format "%-36s %-44s %8.1f" m_tape_tready [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack]]
+}
+
 if {[info exists gate_report_file]} {
     set file [open $gate_report_file w]
     puts $file [join $gate_lines \n]

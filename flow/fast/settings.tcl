@@ -8,7 +8,10 @@ set func_sdc constraints/fast/jtb_fast_func.sdc
 # SLVT is free outside the clock tree too. Placement repair may swap the cells
 # of failing cones to it, and the share is read at each stage against the
 # specification's 32%.
-set dont_use_cells {HB* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R}
+# The DC clock gates are barred, because their enable setup is 35 to 40 ps
+# above that of the plain ICGx1 to ICGx5 at the same clock and enable slew,
+# and repair gave two port-fed gates of A such cells.
+set dont_use_cells {HB* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R ICG*DC_ASAP7_75t_*}
 
 # ---------------------------------------------------------------- placement
 # Placement repair swaps threshold voltage and does not buffer. Its buffering
@@ -28,6 +31,7 @@ set spare_named_sites {
 }
 
 # ---------------------------------------------------------------- clock tree
+set cts_gate_steps     {flow/fast/gate_enables.tcl}
 set hold_margin        6
 set routed_hold_margin 6
 

@@ -27,8 +27,10 @@ grep -q -- '-period 1052 ' constraints/jtb_func.sdc && ! grep -q 1176 constraint
 sed -i "s#^source constraints/jtb_common.sdc#source $tree/constraints/jtb_common.sdc#" constraints/jtb_func.sdc
 echo 'if {[info exists ::env(STUDY_FUNC_SDC)]} { set func_sdc $::env(STUDY_FUNC_SDC) }' >> flow/settings.tcl
 
-sed '/^set_routing_layers/a source flow/fast/gate_enables.tcl' flow/cts.tcl > flow/cts_plain.tcl
-sed '/^set_routing_layers/a source flow/fast/gate_enables.tcl\nsource flow/fast/gate_clones.tcl' flow/cts.tcl > flow/cts_leaf.tcl
+# The DC gates are barred here, since A's settings, which the study reads, keep them.
+sed '/^set_routing_layers/a set_dont_use {ICG*DC_ASAP7_75t_*}\nsource flow/fast/gate_enables.tcl' flow/cts.tcl > flow/cts_plain.tcl
+sed '/^set_routing_layers/a set_dont_use {ICG*DC_ASAP7_75t_*}\nsource flow/fast/gate_enables.tcl\nsource flow/fast/gate_clones.tcl' \
+    flow/cts.tcl > flow/cts_leaf.tcl
 grep -q gate_enables flow/cts_plain.tcl && grep -q gate_clones flow/cts_leaf.tcl \
     || { echo "study clock tree scripts not patched"; exit 1; }
 
@@ -57,8 +59,8 @@ for run in "$@"; do
         grade_before|grade_holdmux)
             mkdir -p "$build/synth"
             if [ "$run" = grade_holdmux ]; then
-                (cd "$repo" && make --no-print-directory -f Makefile -f tools/fast/fast.mk fast-synth FAST_BUILD="$build" \
-                    FAST_SYNTH_SDC="$tree/constraints/jtb_func.sdc" THREADS="$threads" CPUS="$cpus" > "$build/synth/make.log" 2>&1) \
+                (cd "$repo" && make --no-print-directory fast-synth FAST_BUILD="$build" \
+                    FUNC_SDC="$tree/constraints/jtb_func.sdc" THREADS="$threads" CPUS="$cpus" > "$build/synth/make.log" 2>&1) \
                     || { tail -5 "$build/synth/make.log"; exit 1; }
                 tree_script=cts_plain
             else

@@ -5,9 +5,10 @@
 FAST_BUILD ?= build/jtb_fast
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD)
 
-.PHONY: fast fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints checks-fast
+.PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast
 
 fast:       ; $(FAST_MAKE) finish
+fast-synth: ; $(FAST_MAKE) synth
 fast-place: ; $(FAST_MAKE) place
 fast-cts:   ; $(FAST_MAKE) cts
 fast-route: ; $(FAST_MAKE) route
@@ -32,6 +33,16 @@ SIGNOFF   = signoff/jtb_fast.toml
 SETTINGS += flow/fast/settings.tcl
 endif
 
+# ---------------------------------------------------------------- hold multiplexers
+# Without the list the grade's synthesis builds 389 inferred clock gates for
+# 2,513 bits. The list takes six of them and their 33 bits, and the synthesis
+# stage fails on a netlist that holds another count.
+HOLD_MUX_FILE  = fast/hold_mux_registers.txt
+HOLD_MUX_GATES = 383
+HOLD_MUX_BITS  = 33
+
+include tools/fast/fast.mk
+
 # ---------------------------------------------------------------- failing endpoints by class
 CLASS_STAGE ?= 3_place
 
@@ -40,6 +51,20 @@ fast-endpoints:
 	@mkdir -p $(FAST_BUILD)/reports
 	$(call run_endpoint_classes,$(FAST_BUILD)/$(CLASS_STAGE).odb,$(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt,$(if $(filter 3_%,$(CLASS_STAGE)),0,1))
 	@grep -E '^(failing|class|slvt)' $(FAST_BUILD)/reports/$(CLASS_STAGE)_classes.rpt
+
+# ---------------------------------------------------------------- port-fed gate enables
+# Enable timing of the port-fed clock gates and the held registers of a stage
+# with its clock tree, with the stage's SPEF where one is written.
+GATE_STAGE ?= 4_cts
+
+fast-gates:
+	$(FAST_MAKE) gate-timing GATE_STAGE=$(GATE_STAGE)
+
+ifeq ($(GRADE),fast)
+gate-timing:
+	$(call run_layout,fast/gate_timing,gate_timing_$(GATE_STAGE),GATE_STAGE=$(GATE_STAGE))
+	@cat $(BUILD)/reports/$(GATE_STAGE)_gates.rpt
+endif
 
 # ---------------------------------------------------------------- own checks
 # The block checks with the grade's build, constraints and limits, and the

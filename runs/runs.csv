@@ -74,3 +74,7 @@ f02,2026-12-24,0d6ca3b,4_cts,-23.4,-79.4,0.4,,,118624,13821.7,51.7
 f03,2026-12-24,6f187ba,4_cts,-20.7,-41.5,4.8,,,118528,13842.1,51.8
 f04,2026-12-24,825e724,6_final,11.1,0.0,8.9,353,0,104594,13512.3,51.0
 f05,2026-12-24,40e1fb1,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
+f06b,2026-12-24,676181f,4_cts,-10.5,-29.6,5.0,,,111568,13729.1,51.5
+f06b,2026-12-24,676181f,6_final,14.2,0.0,8.8,354,0,115307,13966.0,52.1
+f06,2026-12-24,b8626cd,4_cts,5.0,0.0,4.0,,,100999,13231.2,50.3
+f06,2026-12-24,b8626cd,6_final,5.7,0.0,7.5,212,0,105024,13551.8,51.1

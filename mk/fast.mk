@@ -31,6 +31,7 @@ SHIFT_SDC = constraints/fast/jtb_fast_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/fast/jtb_fast_common.sdc
 SIGNOFF   = signoff/jtb_fast.toml
 SETTINGS += flow/fast/settings.tcl
+CTS_INPUTS += flow/fast/gate_enables.tcl flow/fast/gate_report.tcl
 endif
 
 # ---------------------------------------------------------------- hold multiplexers

@@ -77,7 +77,7 @@ report of a stage, which now also gives the path from ``m_tape_tready`` to
 3.1 Runs
 --------
 
-Three runs were made at ``THREADS=2`` on CPUs 4 and 5. Their build folders
+Four runs were made at ``THREADS=2`` on CPUs 4 and 5. Their build folders
 are given below.
 
 ===========  =======  ====================================================================
@@ -88,11 +88,15 @@ f05          40e1fb1  ``make fast-route`` in an export of the commit, from the s
 f06b         676181f  ``make fast`` in an export of the commit, the parent of the lever
                       commits, from the same synthesis output (``build/base``)
 f06          b8626cd  ``make fast`` from an empty build folder (``build/jtb_fast``)
+f06c         4c689fd  ``make fast`` in an export of the commit whose grade synthesis was
+                      left as in f05, from the synthesis output of f05, so that only the
+                      DC bar and the gate step act (``build/dconly``)
 ===========  =======  ====================================================================
 
 The f05 rebuild gave the recorded figures of f05 at ``3_place``, ``4_cts``
 and ``5_route`` exactly. Commit 676181f, which keeps placement regions apart,
 lies between f05 and the lever commits, and run f06b shows its effect alone.
+Run f06c shows the layout half of the lever without the hold multiplexers.
 
 3.2 Stages
 ----------
@@ -101,23 +105,26 @@ The flow's figures of each run are given below. The global route row is the
 worst setup slack of ``5_global_route_timing.rpt``, timed with global route wires.
 The f05 final row is that of record f05.
 
-========================  ========================  ========================  ========================
-Stage                     f05                       f06b                      f06
-========================  ========================  ========================  ========================
-``3_place`` setup         +45.4 ps                  -20.7 ps                  +47.0 ps
-``4_cts`` setup, hold     +17.2 ps, +2.6 ps         -10.5 ps, +5.0 ps         +5.0 ps, +4.0 ps
-``4_cts`` cells, area     98,920, 13,234.5 um2      111,568, 13,729.1 um2     100,999, 13,231.2 um2
-Global route setup        +16.8 ps                  +5.7 ps                   +5.0 ps
-``5_route`` setup         +23.2 ps                  +14.2 ps                  +5.9 ps
-Overflow markers          399                       354                       212
-``6_final`` setup, hold   +7.2 ps, +8.9 ps          +14.2 ps, +8.8 ps         +5.7 ps, +7.5 ps
-``6_final`` cells         102,989                   115,307                   105,024
-``6_final`` area          13,215.7 um2              13,966.0 um2              13,551.8 um2
-========================  ========================  ========================  ========================
+==================  =================  =================  =================  =================
+Stage               f05                f06b               f06c               f06
+==================  =================  =================  =================  =================
+3_place setup       +45.4 ps           -20.7 ps           +52.7 ps           +47.0 ps
+4_cts setup         +17.2 ps           -10.5 ps           +2.9 ps            +5.0 ps
+4_cts hold          +2.6 ps            +5.0 ps            -1.0 ps            +4.0 ps
+4_cts cells         98,920             111,568            100,444            100,999
+4_cts area          13,234.5 um2       13,729.1 um2       13,203.3 um2       13,231.2 um2
+Global route setup  +16.8 ps           +5.7 ps            -3.0 ps            +5.0 ps
+5_route setup       +23.2 ps           +14.2 ps           +5.6 ps            +5.9 ps
+Overflow markers    399                354                417                212
+6_final setup       +7.2 ps            +14.2 ps           +5.6 ps            +5.7 ps
+6_final hold        +8.9 ps            +8.8 ps            +8.3 ps            +7.5 ps
+6_final cells       102,989            115,307            104,746            105,024
+6_final area        13,215.7 um2       13,966.0 um2       13,523.7 um2       13,551.8 um2
+==================  =================  =================  =================  =================
 
 Recovery sizes cells down only where routed setup exceeds its 5 ps margin by
-1% of the period, 15.5 ps in all. The routed layouts of f06 (+5.7 ps) and
-of f06b (+14.2 ps) stayed below that, so recovery gave back no area,
+1% of the period, 15.5 ps in all. The routed layouts of f06b, f06c and f06
+stayed below that, so recovery gave back no area,
 where f05 (+23.2 ps) gave back 252.1 um2. The final area of f06 lies
 151.8 um2 over the goal of 13,400 um2 that record f05 implies. Detailed
 routing left no violation in any run.
@@ -131,14 +138,14 @@ That report times at SS alone with placement wire estimates, also on the
 global route database. The depth loop, stack forwarding and tape crossbar
 classes had no failing endpoint in any run.
 
-=====================  ===============  ================  ================
-Class and stage        f05              f06b              f06
-=====================  ===============  ================  ================
-Gate enable, 4_cts     0                0                 0
-Other, 4_cts           0                6 (-15.56 ps)     2 (-4.39 ps)
-Gate enable, GR        0                0                 1 (-13.03 ps)
-Other, GR              0                3 (-6.37 ps)      28 (-27.49 ps)
-=====================  ===============  ================  ================
+=====================  ===============  ================  ================  ================
+Class and stage        f05              f06b              f06c              f06
+=====================  ===============  ================  ================  ================
+Gate enable, 4_cts     0                0                 0                 0
+Other, 4_cts           0                6 (-15.56 ps)     4 (-9.18 ps)      2 (-4.39 ps)
+Gate enable, GR        0                0                 0                 1 (-13.03 ps)
+Other, GR              0                3 (-6.37 ps)      10 (-23.85 ps)    28 (-27.49 ps)
+=====================  ===============  ================  ================  ================
 
 Every failing endpoint starts at ``m_tape_tready`` or ``m_patch_tready``. In
 f06 at global route the ``other`` class holds 14 SRAM read enables
@@ -153,29 +160,35 @@ registers count as ``other``, because their endpoint is a flop's D pin.
 The table gives the worst setup slack at SS of each enable from
 ``m_tape_tready`` in ps, from ``make fast-gates`` (SS and FF defined,
 placement wire estimates). In f05 and f06b it is the slack at the
-gate's ``ENA`` pin, and in f06 that at the D pins of the held registers.
+gate's ``ENA`` pin, and in f06 that at the D pins of the held registers. In
+f06c the worst enable paths of ``clockgate$_47`` and ``_48`` at the clock tree
+stage, and of ``_48`` at global route, start at
+``u_tape.u_drain.end_head`` and not at the port.
 
-=================================  ===================  ======  ======  ======  ======  ======  ======
-Registers                          Gate in f05          f05     f05     f06b    f06b    f06     f06
-                                                        4_cts   GR      4_cts   GR      4_cts   GR
-=================================  ===================  ======  ======  ======  ======  ======  ======
-``m_count`` (4)                    ``clockgate$_45``    +121.4  +120.6  +78.1   +79.3   +66.3   -9.8
-``m_row`` (7)                      ``_45``, ``_46``     +80.0   +79.2   +50.4   +51.7   +61.0   +5.1
-``m_last`` (1)                     ``_46``              +80.0   +79.2   +50.4   +51.7   +141.3  +55.1
-``t_count`` (4)                    ``_47``              +84.1   +84.2   +64.8   +62.4   +83.5   +47.1
-``t_row`` (7)                      ``_47``, ``_48``     +84.1   +84.2   +63.9   +61.4   +34.2   +23.2
-``t_last`` (1)                     ``_48``              +84.7   +84.8   +63.9   +61.4   +9.7    +17.7
-``or_keep`` (8)                    ``_247``, ``_248``   +87.8   +80.8   +124.0  +123.9  +64.6   -5.5
-``or_last`` (1)                    ``_248``             +87.8   +80.8   +124.0  +123.9  +92.2   +9.6
-Drain output gate (516)            ``u_or_gate``        +58.3   +58.2   +77.0   +76.9   +58.3   +28.2
-``u_tape.u_drain.hold``            none                 +26.1   +19.9   +25.5   +11.4   +10.6   -5.4
-Worst from ``m_tape_tready``       none                 +17.2   +11.4   -12.1   -2.9    +9.7    -11.9
-=================================  ===================  ======  ======  ======  ======  ======  ======
+=============================  ===================  ======  ======  ======  ======  ======  ======  ======  ======
+Registers                      Gate in f05             f05     f05    f06b    f06b    f06c    f06c     f06     f06
+                                                     4_cts      GR   4_cts      GR   4_cts      GR   4_cts      GR
+=============================  ===================  ======  ======  ======  ======  ======  ======  ======  ======
+``m_count`` (4)                ``clockgate$_45``    +121.4  +120.6   +78.1   +79.3   +63.0   +66.2   +66.3    -9.8
+``m_row`` (7)                  ``_45``, ``_46``      +80.0   +79.2   +50.4   +51.7   +21.6   +24.8   +61.0    +5.1
+``m_last`` (1)                 ``_46``               +80.0   +79.2   +50.4   +51.7   +21.6   +24.8  +141.3   +55.1
+``t_count`` (4)                ``_47``               +84.1   +84.2   +64.8   +62.4   +38.6   +63.6   +83.5   +47.1
+``t_row`` (7)                  ``_47``, ``_48``      +84.1   +84.2   +63.9   +61.4   +37.0   +63.5   +34.2   +23.2
+``t_last`` (1)                 ``_48``               +84.7   +84.8   +63.9   +61.4   +37.0   +63.5    +9.7   +17.7
+``or_keep`` (8)                ``_247``, ``_248``    +87.8   +80.8  +124.0  +123.9  +121.6  +118.2   +64.6    -5.5
+``or_last`` (1)                ``_248``              +87.8   +80.8  +124.0  +123.9  +123.5  +120.1   +92.2    +9.6
+Drain output gate (516)        ``u_or_gate``         +58.3   +58.2   +77.0   +76.9   +61.6   +58.3   +58.3   +28.2
+``u_tape.u_drain.hold``        none                  +26.1   +19.9   +25.5   +11.4   +19.2   +13.7   +10.6    -5.4
+Worst from ``m_tape_tready``   none                  +17.2   +11.4   -12.1    -2.9    +2.8   -11.9    +9.7   -11.9
+=============================  ===================  ======  ======  ======  ======  ======  ======  ======  ======
 
 With the region of f03 the enable logic of these gates is 57 to 130 ps deep,
-against 237 to 267 ps on A's placement in record f00, and no enable of f05 or
-of f06b came within 50 ps of failing. The hold multiplexers put 33
-selects on the enable nets of the cone, whose other ends then lose time. The
+against 237 to 267 ps on A's placement in record f00, and no enable of f05,
+f06b or f06c came within 20 ps of failing. The DC bar alone (f06c) cut the
+setup of these gates from 65 to 74 ps in f05 to 32 to 44 ps, but
+``clockgate$_46`` stood 94 ps above its flops in the tree and read +21.6 ps.
+The hold multiplexers put 33 selects on the enable nets of the cone, whose
+other ends then lose time. The
 drain gate's enable logic grew from 81.2 ps in f05 to 140.8 ps in f06 at
 global route, although barring the DC cells cut its setup from 71.5 to 44.7
 ps. Note that the two reports time the same database differently. For f06 at
@@ -200,9 +213,14 @@ tree stage, 11.8 ps less at global route, 1.5 ps less on the final layout,
 and 336.1 um2 more area, over the goal. Against f06b, which carries the
 region change of 676181f without the lever, the lever gained at the clock
 tree stage (+5.0 against -10.5 ps) but not at global route (+5.0 against
-+5.7 ps, and 29 failing endpoints against 3 in the class report). The layout of f06 was routed
-to the end in the same make call, and the sign-off subsets were not run on it,
-because it is not as good as f05.
++5.7 ps, and 29 failing endpoints against 3 in the class report). The DC bar
+and gate step alone (f06c) read +2.9 ps at the clock tree stage, -3.0 ps at
+global route and +5.6 ps on the final layout, with -1.0 ps of hold after the
+clock tree stage. The four runs span 27.7 ps at the clock tree stage, and
+neither half of the lever moved the grade's figures by more than that, so no
+gain of the lever could be shown in the grade's flow. The layout of f06 was
+routed to the end in the same make call, and the sign-off subsets were not
+run on it, because it is not as good as f05.
 
 4. Equivalence and the other steppings
 ======================================

@@ -78,3 +78,5 @@ f06b,2026-12-24,676181f,4_cts,-10.5,-29.6,5.0,,,111568,13729.1,51.5
 f06b,2026-12-24,676181f,6_final,14.2,0.0,8.8,354,0,115307,13966.0,52.1
 f06,2026-12-24,b8626cd,4_cts,5.0,0.0,4.0,,,100999,13231.2,50.3
 f06,2026-12-24,b8626cd,6_final,5.7,0.0,7.5,212,0,105024,13551.8,51.1
+f06c,2026-12-24,4c689fd,4_cts,2.9,0.0,-1.0,,,100444,13203.3,50.2
+f06c,2026-12-24,4c689fd,6_final,5.6,0.0,8.3,417,0,104746,13523.7,51.0

@@ -167,7 +167,7 @@ stage, and of ``_48`` at global route, start at
 
 =============================  ===================  ======  ======  ======  ======  ======  ======  ======  ======
 Registers                      Gate in f05             f05     f05    f06b    f06b    f06c    f06c     f06     f06
-                                                     4_cts      GR   4_cts      GR   4_cts      GR   4_cts      GR
+Stage                                                4_cts      GR   4_cts      GR   4_cts      GR   4_cts      GR
 =============================  ===================  ======  ======  ======  ======  ======  ======  ======  ======
 ``m_count`` (4)                ``clockgate$_45``    +121.4  +120.6   +78.1   +79.3   +63.0   +66.2   +66.3    -9.8
 ``m_row`` (7)                  ``_45``, ``_46``      +80.0   +79.2   +50.4   +51.7   +21.6   +24.8   +61.0    +5.1

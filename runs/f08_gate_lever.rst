@@ -1,5 +1,5 @@
 ================================================
-f06: hold multiplexers for the port-fed gates
+f08: hold multiplexers for the port-fed gates
 ================================================
 
 1. Cause
@@ -85,18 +85,18 @@ Run          Commit   Build
 ===========  =======  ====================================================================
 f05          40e1fb1  ``make fast-route`` in an export of the commit, from the synthesis
                       output of f05 (``build/f05``)
-f06b         676181f  ``make fast`` in an export of the commit, the parent of the lever
+f08b         676181f  ``make fast`` in an export of the commit, the parent of the lever
                       commits, from the same synthesis output (``build/base``)
-f06          b8626cd  ``make fast`` from an empty build folder (``build/jtb_fast``)
-f06c         4c689fd  ``make fast`` in an export of the commit whose grade synthesis was
+f08          b8626cd  ``make fast`` from an empty build folder (``build/jtb_fast``)
+f08c         4c689fd  ``make fast`` in an export of the commit whose grade synthesis was
                       left as in f05, from the synthesis output of f05, so that only the
                       DC bar and the gate step act (``build/dconly``)
 ===========  =======  ====================================================================
 
 The f05 rebuild gave the recorded figures of f05 at ``3_place``, ``4_cts``
 and ``5_route`` exactly. Commit 676181f, which keeps placement regions apart,
-lies between f05 and the lever commits, and run f06b shows its effect alone.
-Run f06c shows the layout half of the lever without the hold multiplexers.
+lies between f05 and the lever commits, and run f08b shows its effect alone.
+Run f08c shows the layout half of the lever without the hold multiplexers.
 
 3.2 Stages
 ----------
@@ -106,7 +106,7 @@ worst setup slack of ``5_global_route_timing.rpt``, timed with global route wire
 The f05 final row is that of record f05.
 
 ==================  =================  =================  =================  =================
-Stage               f05                f06b               f06c               f06
+Stage               f05                f08b               f08c               f08
 ==================  =================  =================  =================  =================
 3_place setup       +45.4 ps           -20.7 ps           +52.7 ps           +47.0 ps
 4_cts setup         +17.2 ps           -10.5 ps           +2.9 ps            +5.0 ps
@@ -123,9 +123,9 @@ Overflow markers    399                354                417                212
 ==================  =================  =================  =================  =================
 
 Recovery sizes cells down only where routed setup exceeds its 5 ps margin by
-1% of the period, 15.5 ps in all. The routed layouts of f06b, f06c and f06
+1% of the period, 15.5 ps in all. The routed layouts of f08b, f08c and f08
 stayed below that, so recovery gave back no area,
-where f05 (+23.2 ps) gave back 252.1 um2. The final area of f06 lies
+where f05 (+23.2 ps) gave back 252.1 um2. The final area of f08 lies
 151.8 um2 over the goal of 13,400 um2 that record f05 implies. Detailed
 routing left no violation in any run.
 
@@ -139,7 +139,7 @@ global route database. The depth loop, stack forwarding and tape crossbar
 classes had no failing endpoint in any run.
 
 =====================  ===============  ================  ================  ================
-Class and stage        f05              f06b              f06c              f06
+Class and stage        f05              f08b              f08c              f08
 =====================  ===============  ================  ================  ================
 Gate enable, 4_cts     0                0                 0                 0
 Other, 4_cts           0                6 (-15.56 ps)     4 (-9.18 ps)      2 (-4.39 ps)
@@ -148,7 +148,7 @@ Other, GR              0                3 (-6.37 ps)      10 (-23.85 ps)    28 (
 =====================  ===============  ================  ================  ================
 
 Every failing endpoint starts at ``m_tape_tready`` or ``m_patch_tready``. In
-f06 at global route the ``other`` class holds 14 SRAM read enables
+f08 at global route the ``other`` class holds 14 SRAM read enables
 (``u_tape.g_bank[*].u_bank.u_macro/ren_in``), 12 held registers, the drain
 ``hold`` register and ``u_tape.u_drain.m_read``. The gate enable is that of
 ``u_tape.u_record.u_or_gate.u_cell`` from ``m_patch_tready``. The held
@@ -159,14 +159,14 @@ registers count as ``other``, because their endpoint is a flop's D pin.
 
 The table gives the worst setup slack at SS of each enable from
 ``m_tape_tready`` in ps, from ``make fast-gates`` (SS and FF defined,
-placement wire estimates). In f05 and f06b it is the slack at the
-gate's ``ENA`` pin, and in f06 that at the D pins of the held registers. In
-f06c the worst enable paths of ``clockgate$_47`` and ``_48`` at the clock tree
+placement wire estimates). In f05 and f08b it is the slack at the
+gate's ``ENA`` pin, and in f08 that at the D pins of the held registers. In
+f08c the worst enable paths of ``clockgate$_47`` and ``_48`` at the clock tree
 stage, and of ``_48`` at global route, start at
 ``u_tape.u_drain.end_head`` and not at the port.
 
 =============================  ===================  ======  ======  ======  ======  ======  ======  ======  ======
-Registers                      Gate in f05             f05     f05    f06b    f06b    f06c    f06c     f06     f06
+Registers                      Gate in f05             f05     f05    f08b    f08b    f08c    f08c     f08     f08
 Stage                                                4_cts      GR   4_cts      GR   4_cts      GR   4_cts      GR
 =============================  ===================  ======  ======  ======  ======  ======  ======  ======  ======
 ``m_count`` (4)                ``clockgate$_45``    +121.4  +120.6   +78.1   +79.3   +63.0   +66.2   +66.3    -9.8
@@ -184,14 +184,14 @@ Worst from ``m_tape_tready``   none                  +17.2   +11.4   -12.1    -2
 
 With the region of f03 the enable logic of these gates is 57 to 130 ps deep,
 against 237 to 267 ps on A's placement in record f00, and no enable of f05,
-f06b or f06c came within 20 ps of failing. The DC bar alone (f06c) cut the
+f08b or f08c came within 20 ps of failing. The DC bar alone (f08c) cut the
 setup of these gates from 65 to 74 ps in f05 to 32 to 44 ps, but
 ``clockgate$_46`` stood 94 ps above its flops in the tree and read +21.6 ps.
 The hold multiplexers put 33 selects on the enable nets of the cone, whose
 other ends then lose time. The
-drain gate's enable logic grew from 81.2 ps in f05 to 140.8 ps in f06 at
+drain gate's enable logic grew from 81.2 ps in f05 to 140.8 ps in f08 at
 global route, although barring the DC cells cut its setup from 71.5 to 44.7
-ps. Note that the two reports time the same database differently. For f06 at
+ps. Note that the two reports time the same database differently. For f08 at
 global route the gate report with SS alone read -13.0 ps at the record gate
 and -21.0 ps at ``hold``, as the class report does, against +2.6 ps and
 -5.4 ps with FF defined too.
@@ -200,7 +200,7 @@ and -21.0 ps at ``hold``, as the class report does, against +2.6 ps and
 ---------------------
 
 The drain's output gate is left a gate. Its enable read +58.3 ps at the clock
-tree stage in f05 and f06 and never failed in these runs. Record f00 measured
+tree stage in f05 and f08 and never failed in these runs. Record f00 measured
 the clones of the drain gate at the leaves on A's placement at -11.7 ps for the
 worst clone, against +29.6 ps for the gate left whole, and the clones were not
 built again for the grade.
@@ -210,22 +210,22 @@ built again for the grade.
 
 The lever leaves the grade worse than f05: 12.2 ps less setup at the clock
 tree stage, 11.8 ps less at global route, 1.5 ps less on the final layout,
-and 336.1 um2 more area, over the goal. Against f06b, which carries the
+and 336.1 um2 more area, over the goal. Against f08b, which carries the
 region change of 676181f without the lever, the lever gained at the clock
 tree stage (+5.0 against -10.5 ps) but not at global route (+5.0 against
 +5.7 ps, and 29 failing endpoints against 3 in the class report). The DC bar
-and gate step alone (f06c) read +2.9 ps at the clock tree stage, -3.0 ps at
+and gate step alone (f08c) read +2.9 ps at the clock tree stage, -3.0 ps at
 global route and +5.6 ps on the final layout, with -1.0 ps of hold after the
 clock tree stage. The four runs span 27.7 ps at the clock tree stage, and
 neither half of the lever moved the grade's figures by more than that, so no
-gain of the lever could be shown in the grade's flow. The layout of f06 was
+gain of the lever could be shown in the grade's flow. The layout of f08 was
 routed to the end in the same make call, and the sign-off subsets were not
 run on it, because it is not as good as f05.
 
 4. Equivalence and the other steppings
 ======================================
 
-The placed netlist of f06 (``build/jtb_fast/3_1_global.v``) was proved equal
+The placed netlist of f08 (``build/jtb_fast/3_1_global.v``) was proved equal
 to the unchanged RTL by ``make equiv-fast THREADS=2 CPUS=4-5``, with exit 0,
 registers free, ``scan_en`` held at 0 and the 18 macros compared at their
 pins.
@@ -239,7 +239,7 @@ not run these stages.
 5. Not checked
 ==============
 
-The sign-off slack, electrical and clock subsets were not run on f06. Hold at
+The sign-off slack, electrical and clock subsets were not run on f08. Hold at
 FF after routing was read only in the flow's view. Each configuration was built
 once, and record f00 saw the same enables move by 20 to 35 ps between runs
 that differed only in the tree. The 15 ps gap between the one-corner and the

@@ -115,14 +115,28 @@ grade's configuration). The first whole run, on the layout of f05, had failed
 the power check because the bench ran at A's 1.176 ns, and had failed the
 placement check on the cell of run f06.
 
-5. Not checked
-==============
+The remaining checks and the verdict came at 19:33:
 
-The mutants, levels, goals, faults and record checks and the verdict line
-had not been printed when this record was written, so the power figure
-against the 145 mW goal and the cell area goal as sign-off reads them are
-not given here. The SRAM derate of the flow's timing from the hold study was
-not taken in, because no such commit had appeared. The clone or hold
-multiplexer for the clock gates fed from ports was not built: with the port
-cone beside its pin, the gate enables met timing at every stage after run f03
-and at sign-off.
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6084 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for jtb_fast: run once with --record, and commit it
+   SIGNOFF FAIL jtb_fast (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures give 142.4 mW of power (goal 145 mW), 13,216 um2 of cell area,
++14.9 ps of setup and +8.2 ps of hold, 8 indexes a cycle and a patch latency
+of 7 cycles.
+
+5. Not done
+===========
+
+The grade is not signed off. The one failing item is the record check, which
+needs a run with ``--record`` that writes the grade's rows to
+``runs/signoff.csv``; there was no time left for that run. The SRAM derate of
+the flow's timing from the hold study was not taken in, because no such commit
+had appeared. The clone or hold multiplexer for the clock gates fed from ports
+was not built: with the port cone beside its pin, the gate enables met timing
+at every stage after run f03 and at sign-off.

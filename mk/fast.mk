@@ -3,7 +3,9 @@
 # ============================================================================
 
 FAST_BUILD ?= build/jtb_fast
-FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD)
+# The layout of the grade repeats at this thread count, at which runs f05 and f07 were made.
+FAST_THREADS ?= 2
+FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) THREADS=$(FAST_THREADS)
 
 .PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast
 
@@ -31,18 +33,26 @@ SHIFT_SDC = constraints/fast/jtb_fast_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/fast/jtb_fast_common.sdc
 SIGNOFF   = signoff/jtb_fast.toml
 SETTINGS += flow/fast/settings.tcl
-CTS_INPUTS += flow/fast/gate_enables.tcl flow/fast/gate_report.tcl
 endif
 
-# ---------------------------------------------------------------- hold multiplexers
+# ---------------------------------------------------------------- hold multiplexer trial
+# FAST_GATE_LEVER=1 builds the trial of run f08, which the grade does not take.
 # Without the list the grade's synthesis builds 389 inferred clock gates for
 # 2,513 bits. The list takes six of them and their 33 bits, and the synthesis
 # stage fails on a netlist that holds another count.
+FAST_GATE_LEVER ?= 0
+
+ifeq ($(GRADE)$(FAST_GATE_LEVER),fast1)
+export FAST_GATE_LEVER
+SETTINGS   += flow/fast/gate_lever.tcl
+CTS_INPUTS += flow/fast/gate_enables.tcl flow/fast/gate_report.tcl
+
 HOLD_MUX_FILE  = fast/hold_mux_registers.txt
 HOLD_MUX_GATES = 383
 HOLD_MUX_BITS  = 33
 
 include tools/fast/fast.mk
+endif
 
 # ---------------------------------------------------------------- failing endpoints by class
 CLASS_STAGE ?= 3_place

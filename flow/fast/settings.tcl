@@ -8,10 +8,7 @@ set func_sdc constraints/fast/jtb_fast_func.sdc
 # SLVT is free outside the clock tree too. Placement repair may swap the cells
 # of failing cones to it, and the share is read at each stage against the
 # specification's 32%.
-# The DC clock gates are barred, because their enable setup is 35 to 40 ps
-# above that of the plain ICGx1 to ICGx5 at the same clock and enable slew,
-# and repair gave two port-fed gates of A such cells.
-set dont_use_cells {HB* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R ICG*DC_ASAP7_75t_*}
+set dont_use_cells {HB* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R}
 
 # ---------------------------------------------------------------- placement
 # Placement repair swaps threshold voltage and does not buffer. Its buffering
@@ -31,7 +28,6 @@ set spare_named_sites {
 }
 
 # ---------------------------------------------------------------- clock tree
-set cts_gate_steps     {flow/fast/gate_enables.tcl}
 set hold_margin        6
 set routed_hold_margin 6
 
@@ -44,3 +40,10 @@ set separate_region_cells 1
 # 10 ps, so recovery sized nothing down. At 5 ps it runs, and sign-off read
 # setup 0.4 ps above the flow on the routed layout of run f04.
 set recover_setup_margin 5
+
+# ---------------------------------------------------------------- gate lever trial
+# The hold multiplexers of run f08 are built only where FAST_GATE_LEVER is 1.
+# They ended the final layout 151.8 um2 over the area goal and 1.5 ps of setup
+# under the grade without them, whose port-fed gates meet timing in the cone
+# region, so the grade keeps its clock gates.
+if {[info exists ::env(FAST_GATE_LEVER)] && $::env(FAST_GATE_LEVER) eq "1"} { source flow/fast/gate_lever.tcl }

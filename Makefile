@@ -39,7 +39,7 @@ include tools/flow.mk
 -include eco/c.mk
 
 .PHONY: all synth synth-units floorplan global spares place cts route recover hold finish views ci-flow equiv equiv-freeze early \
-        check-floorplan signoff stepping-a stepping-b stepping-c databases-bc model picture clean FORCE
+        check-floorplan signoff stepping-a stepping-b stepping-c stepping-fast databases-bc model picture clean FORCE
 
 all: views
 
@@ -165,11 +165,12 @@ $(FREEZE_RTL)/$(FREEZE_COMMIT):
 equiv-freeze: $(BUILD)/3_1_global.odb $(FREEZE_RTL)/$(FREEZE_COMMIT)
 	$(call run_equivalence,$(BUILD)/3_1_global.v,$(BUILD)/equiv-freeze,$(addprefix $(FREEZE_RTL)/$(FREEZE_COMMIT)/,$(RTL_FILES)))
 
-# The three steppings from the sources with their views, the sign-off command
-# on each, then the project's own checks on each. A signs off while the B and C
-# databases are made, B beside A, and C once A is done, so that no more than
-# two sign-off runs share the memory. Every step runs, each stepping's output
-# goes to its own log, and any failure fails the target.
+# The three steppings and the fast grade from the sources with their views, the
+# sign-off command on each, then the project's own checks on each. A signs off
+# while the B and C databases and the grade are made, B beside A, then C and the
+# grade once A and B are done, so that no more than two sign-off runs share the
+# memory. Every step runs, each part's output goes to its own log, and any
+# failure fails the target.
 SIGNOFF_STATUS ?= $(dir $(BUILD))status
 B_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_PLACED=$(BUILD)/3_1_global.def CHECK_DIR=$(ECO_BUILD)/checks \
            CHECK_SDCS="$(B_SDC_FILES)" CHECK_HOLD_UNCERTAINTY=10 CHECK_MAX_TRANSITION=100
@@ -183,11 +184,15 @@ signoff: views
 	$(MAKE) --no-print-directory databases-bc > $(SIGNOFF_STATUS)/databases.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/databases; \
 	{ $(MAKE) --no-print-directory stepping-b > $(SIGNOFF_STATUS)/b.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/b; } & \
 	b_job=$$!; \
+	$(MAKE) --no-print-directory fast views-fast > $(SIGNOFF_STATUS)/fast_layout.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/fast_layout; \
 	wait $$a_job; \
-	$(MAKE) --no-print-directory stepping-c > $(SIGNOFF_STATUS)/c.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/c; \
+	{ $(MAKE) --no-print-directory stepping-c > $(SIGNOFF_STATUS)/c.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/c; } & \
+	c_job=$$!; \
 	wait $$b_job; \
+	$(MAKE) --no-print-directory stepping-fast > $(SIGNOFF_STATUS)/fast.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/fast; \
+	wait $$c_job; \
 	failed=0; \
-	for part in a databases b c; do \
+	for part in a databases b fast_layout c fast; do \
 	    status=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo none); \
 	    grep -h -E '^SIGNOFF |^(check|own|targets|SCAN|XPROP|views|spares)' $(SIGNOFF_STATUS)/$$part.log | tail -12; \
 	    echo "== $$part: exit $$status (log $(SIGNOFF_STATUS)/$$part.log)"; \
@@ -221,6 +226,12 @@ stepping-c:
 	$(MAKE) --no-print-directory signoff-c || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-scan check-xprop check-spares $(C_CHECKS) SPARES_FLAGS=--allow-used CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_C_BUILD)/views VIEW_NAME=jtb_c CHECK_CPUS=$(CPUS) || failed=1; \
+	test $$failed -eq 0
+
+stepping-fast:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-fast || failed=1; \
+	$(MAKE) --no-print-directory checks-fast || failed=1; \
 	test $$failed -eq 0
 
 model:

@@ -466,7 +466,51 @@ V3        vias   7        65
 M4        wires  5        35
 ========  =====  =======  =====
 
-11 RTL reader memory
+11 Fast grade
+===============================================================================
+
+The fast grade is a second product of the block for a faster bin, a new
+layout of the function of A (``ID`` 0x4A54_4201) at a core clock of 1.052 ns
+(950.6 MHz). It has the outline, macros, pins, pin layers and clock entry of
+A, so it takes the same place in the chip, and its views carry the prefix
+``jtb_fast`` (``make views-fast``). The figures below are those of run f07,
+signed off by the sign-off command with ``signoff/jtb_fast.toml``.
+
+The neighbours that abut the block move to the same bin, so the index and
+descriptor budgets keep their share of the period, and DMA, across the die,
+keeps its 650 ps. The table gives the budgets that a top must hold at the
+grade's ports. Inside is the period less the external delay and the 35 ps
+setup uncertainty.
+
+===================  ======  ==============  ===========  ===========
+Interface            Edge    External (ps)   Inside (ps)  A (ps)
+===================  ======  ==============  ===========  ===========
+``s_idx_``           west    421             596          470
+``m_tape_``          east    650             367          650
+``m_patch_``         east    650             367          650
+``m_desc``           north   475             542          530
+``reg_``             south   5,000           4,965        5,000
+===================  ======  ==============  ===========  ===========
+
+The external delays are referenced to the mean clock arrival at the block's
+registers, as for A (section 3). The clock ``clk`` must be 1.052 ns or longer
+at SS with 35 ps of setup and 10 ps of hold uncertainty, and ``reg_clk`` and
+the shift clocks stay at 100 MHz. The grade's tree puts the registers of
+``clk`` between 284.5 and 338.5 ps after the pin at SS (mean 310.6 ps), so the
+insertion lies 11.5 ps inside the cap of 350 ps and the skew is 54.1 ps. A top
+with ideal clocks reads hold through the FF model of the grade at -34.66 ps
+(A: -23.98 ps), so its tree must allow for the block's insertion as for A.
+
+Power over the workload at TT, with the bench at 1.052 ns, is 142.4 mW
+against the bound of 145 mW, and integration should plan for the bound. The
+SRAMs are taken at 4.5 mW for each 256x64 macro and 2.8 mW for each 128x64
+macro in the IR drop analysis, the powers of A scaled by the clock ratio, and
+the static drop of the worst rail is 1.42% (9.91 mV) against the
+specification's 3%. SLVT is 6.4% of
+the grade's cells, so its leakage at SS is higher than A's. The grade carries
+84 spare clusters for later metal changes.
+
+12 RTL reader memory
 ===============================================================================
 
 The sign-off RTL reader (Yosys with its SystemVerilog frontend, flattened and
@@ -479,7 +523,7 @@ share logic will see the same difference. The Yosys Verilog reader alone still
 stops at the package import in a module header, so the RTL needs a
 SystemVerilog frontend.
 
-12 Open items
+13 Open items
 ===============================================================================
 
 The items below are open for chip integration. Each names where it is
@@ -498,10 +542,12 @@ described.
 * The clock insertion at SS is 328.7 ps, 21.3 ps inside the cap of 350 ps, and
   the tree varies with the netlist (run r12c reached 356.8 ps). The skew of
   60.5 ps lies 19.5 ps inside its cap of 80 ps (section 2).
-* The RTL needs a SystemVerilog frontend (section 11).
+* The RTL needs a SystemVerilog frontend (section 12).
 * Short documents run below 8 indexes a cycle (section 7).
 * In C a register reset during a read of a mark can lose the captured peak
   (section 10).
+* The insertion of the fast grade's tree at SS is 338.5 ps, 11.5 ps inside
+  the cap (section 11).
 * The placed cell count of A is 101,232 against the first estimate of 50,000.
   The planned size is corrected to the measured design in the *Honesty-JTB
   Specification and Plan*, section 8.

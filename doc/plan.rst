@@ -20,8 +20,9 @@ MHz (1.176 ns) at the slow corner. Three steppings are delivered. Stepping A is
 the signed-off database, and stepping B is an ECO script on the A database with
 tighter hold and transition limits (section 10). Stepping C is a metal-only
 functional change of the register port, built from spare cells on the B
-database (section 11). The ports, formats and registers are given in the
-*Honesty-JTB Interface Specification*.
+database (section 11). A fast grade, a second product for a faster bin, is a
+new layout of the function of A at 950 MHz (section 12). The ports, formats and
+registers are given in the *Honesty-JTB Interface Specification*.
 
 The performance targets below are judged by the testbench and by an RTL
 assertion.
@@ -1344,3 +1345,189 @@ C passes when the sign-off command and every own check pass. In the release
 run r25 the sign-off command ended SIGNOFF PASS on C with 29 checks passed, the
 frozen check of the base layers among them, and every own check of C passed
 (run record *r25: release run of release 1.3*).
+
+12 Fast grade at 950 MHz
+===============================================================================
+
+The fast grade is a second product of the block for a faster accelerator bin.
+It is a new full layout of the function of A (``ID`` 0x4A54_4201) with the
+outline, macros, pin sides and clock entry of A, built and signed off at a
+core clock of 1.052 ns (950.6 MHz) at SS. It is built under
+``build/jtb_fast`` by ``make fast`` and signed off with
+``signoff/jtb_fast.toml``, which includes the specification's limits of the
+grade. A, B and C are built from the same sources as before, and no setting or
+patch of the grade reaches their layouts.
+
+12.1 Targets and budgets
+-------------------------------------------------------------------------------
+
+A new layout starts from the limits that the correlation of stepping A set, so
+the grade is built to the 10 ps hold uncertainty and the 100 ps transition
+limit of B from its first run. Its other targets are those of A, with every
+figure that follows the core clock moved to 1.052 ns. The table gives the
+targets of the grade beside those of A.
+
+=======================================  ========================  ==================
+Target                                   Fast grade                A
+=======================================  ========================  ==================
+Core clock at SS, 5% OCV                 1.052 ns (950.6 MHz)      1.176 ns (850 MHz)
+Setup and hold uncertainty               35 and 10 ps              35 and 5 ps
+Max transition                           100 ps                    140 ps
+Index stream, outside                    421 ps                    470 ps
+Descriptor links, outside                475 ps                    530 ps
+Tape and patch, outside                  650 ps                    650 ps
+Register port and scan shift             5 ns each way, 100 MHz    same
+Insertion and skew at SS (own)           at most 350 and 80 ps     same
+SLVT share (own)                         at most 32% of cells      same
+Hold buffers (own)                       under 10% of cell area    same
+Macro power for IR drop, 256x64, 128x64  4.5 and 2.8 mW            4.0 and 2.5 mW
+Static IR drop                           under 3% per rail         same
+Cell area, spares included               at most 13,400 um2        12,760 um2
+Power over the workload at TT            at most 145 mW            127.1 mW (r25)
+Throughput and patch latency (bench)     8 a cycle, 10 cycles      same
+=======================================  ========================  ==================
+
+The neighbours that abut the block, stage 1 on the west and the converters on
+the north, move to the same bin, so the index and descriptor budgets keep
+their share of the period. The index share is 470 / 1,176 of the period, which
+gives 420.4 ps at 1.052 ns, and the descriptor share 530 / 1,176, which gives
+474.1 ps. Both are rounded up to the picosecond. DMA lies across the die, and
+a wire across the die does not get faster with the clock, so the tape and
+patch budgets stay at 650 ps (*Honesty-JTB Design Review*, DR-17).
+
+The time left inside is the period less the external delay and the setup
+uncertainty. The table gives it for each interface and what each loses
+against A.
+
+=================  ============  ===============  ================  ===========
+Interface          Prefix        Outside (ps)     Inside (ps)       Lost (ps)
+=================  ============  ===============  ================  ===========
+Index stream       ``s_idx_``    421              596               75
+Tape               ``m_tape_``   650              367               124
+Patch records      ``m_patch_``  650              367               124
+Descriptor links   ``m_desc``    475              542               69
+Register port      ``reg_``      5,000            4,965             0
+Core registers                                    1,017             124
+=================  ============  ===============  ================  ===========
+
+The macro powers scale with the clock, 4.0 and 2.5 mW by 1.176 / 1.052, which
+gives 4.47 and 2.79 mW, rounded up. The power bound starts from the 127.1 mW
+of A over the workload in release 1.3, scaled by the same ratio to 142.1 mW.
+The whole SLVT share of 32% at TT adds about 1.2 mW of leakage (about 13 nW a
+gate and 41 nW a buffer), and 5% more cell area about 1 mW, which gives
+144.3 mW and a bound of 145 mW (*Honesty-JTB Design Review*, DR-20). The area
+bound allows 5% over the 12,760 um2 of A for sizing and the 100 ps transition
+limit, 13,398 um2, rounded to 13,400 um2.
+
+Every bound that the constraints of A derive from the core period is derived
+from 1.052 ns in those of the grade: the bound on the reset inputs to their
+first synchronizer stage, the data paths of the clock crossings and the
+scan-port delays.
+
+12.2 Closure
+-------------------------------------------------------------------------------
+
+The grade is synthesized against its own constraints and built by the flow of
+A with the settings of ``flow/fast/settings.tcl``, which the flow reads only
+where the make variable ``GRADE=fast`` names them. Every setting that the grade
+changes keeps its A value in ``flow/settings.tcl``, and A's floorplan to
+placement databases rebuilt with the grade's scripts equal those of run r25.
+Each lever was judged at placement or after the clock tree by the failing
+endpoints of each class (``make fast-endpoints``), as the table gives.
+
+==================================  ============  ============  ============  ============
+Figure at SS, estimated wires       f01 tree      f02a tree     f03 tree      f04 tree
+==================================  ============  ============  ============  ============
+Depth loop, stack, tape crossbars   0             0             0             0
+Clock-gate enables from ports       6, -77.1 ps   2, -7.1 ps    0             0
+Other paths from ports              22            7             2             1
+Worst slack                         -101.3 ps     -28.8 ps      -16.4 ps      -11.8 ps
+SLVT share of the cells             0.9%          9.1%          6.9%          6.2%
+Cell area                           13,907 um2    13,822 um2    13,842 um2    13,208 um2
+==================================  ============  ============  ============  ============
+
+At the first placement (run f01) the register paths of the depth loop, the
+stack forwarding and the tape crossbars met 1.052 ns, and every failing
+endpoint lay behind ``m_tape_tready`` but one behind ``m_patch_tready``. The
+650 ps budget leaves 367 ps of the period, and the drain control that the
+ready input feeds lay 157 um from its pin. The levers were taken in the order
+of the plan.
+
+1. Threshold voltage (run f02). SLVT is free in the grade outside the clock
+   tree too, and placement repair swaps threshold voltage on failing paths.
+   It took 72.5 ps after the clock tree. The clock tree stage's own repair
+   sizes again for slack and area together, so the share of the final layout
+   is 6.4%, against 32% allowed.
+2. Placement (run f03). The fan-out cone of the two ready inputs, up to its
+   first registers and clock gates, is held in a region 20 um inside the east
+   edge at the height of their pins, so the long wire lies on the register
+   side of the cone, which has the whole period. The register loops met timing
+   without the depth and crossbar regions, which were not built.
+3. Sizing (run f04). Placement repair keeps A's moves but buffering, whose
+   pass added 5.5% of cell area for 22 ps that legalization then lost.
+4. Port-fed clock gates (runs f00 and f08). With the cone region the enables
+   of the gates fed from ``m_tape_tready`` keep +80 to +121 ps after the tree,
+   because the gates stand beside their enable logic. Hold multiplexers on the
+   33 registers of the six small gates, so that their enables are captured at
+   the flops, were built into the grade's flow and gave +5.0 ps after the tree
+   against +17.2 ps, and 13,551.8 um2 against 13,215.7 um2 on the final
+   layout, over the area goal. Clones of the gates at the leaves did worse on
+   A's placement. The grade therefore keeps its clock gates, and no useful
+   skew is used.
+5. RTL. No path needed a change of the RTL, so the grade builds from the RTL
+   of A and is proved equivalent to it.
+
+Recovery on the routed layout keeps 5 ps of setup in hand in the grade,
+against 10 ps in A, because the routed layout met setup by about 6 ps in the
+flow's view and sign-off read 0.4 ps more than the flow on run f04. It gives
+back 252 um2.
+
+12.3 Hold, transition and spare cells
+-------------------------------------------------------------------------------
+
+The grade repairs transition to its own 100 ps limit with the 10% margin of A,
+and hold at FF to its 10 ps uncertainty with a margin of 6 ps. The margin comes
+from the grade's own pairing of the flow's hold at FF with the sign-off slack
+check on the routed layout of run f04 (run record *f05: area recovery, spares
+and hold margin*). The gap was at most 3.6 ps at registers and 7.6 ps at SRAM
+inputs, but every SRAM input that showed more than 6 ps stood 16 ps or more
+above the target in the flow, because its delay cell overshoots, and a larger
+margin would have added hold cells at the registers, for which the area has no
+room. The hold cells of the SRAM inputs stand at the SRAM pins: the 1,321 SRAM
+input delay cells lie within 3.6 um of their pins (run f04).
+
+The grade carries the spare clusters of A's rules (section 11.2) and two more
+at named sites in the rows next to the two patch-queue macros of the east end,
+84 clusters of 756 cells (52.66 um2) in all. The macros, their halos and pin
+channels leave no free row inside the east end's north and south rows, so the
+two clusters stand on the nearest free rows, which the spare check counts in
+the middle band of the east half.
+
+The end FIFO and lane decode regions of the grade overlap by 2.5 um, because
+the FIFO follows its readers 63 um west of its place in A. Moving the regions
+apart cost 750 um2 of cell area (run record *f06: overlapping regions and the
+legality check*), so the hold stage moves the one cell of a region that stands
+on the rows of the other just clear of them and routes its nets again.
+
+12.4 Results
+-------------------------------------------------------------------------------
+
+The layout of run f07 (commit 6df8e5d) was signed off by the sign-off
+command's whole run of ``signoff/jtb_fast.toml``, and the own checks passed on
+it (``make checks-fast``). The table gives its figures beside the targets.
+
+=======================================  ==================  ==================
+Figure                                   Target              Run f07
+=======================================  ==================  ==================
+Setup at SS, sign-off                    at least 0          +14.9 ps
+Hold at FF, sign-off                     at least 0          +8.2 ps
+Max transition                           100 ps              met
+Insertion and skew of ``clk`` at SS      350 and 80 ps       338.5 and 54.1 ps
+SLVT share                               at most 32%         6.4%
+Hold buffers                             under 10%           4.58%
+Cell area, spares included               at most 13,400 um2  13,215.7 um2
+Placed cells                                                 102,989
+Static IR drop, worst rail               under 3%            1.42% (9.91 mV)
+Power over the workload at TT            at most 145 mW      142.4 mW
+Throughput and patch latency             8 a cycle, 10       8.000, 7 cycles
+=======================================  ==================  ==================

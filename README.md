@@ -158,7 +158,7 @@ Known weaknesses:
   the constraints source the sign-off command's `/opt/signoff/sdc.tcl`
   (*Honesty-JTB Integration Notes*, section 8).
 - The Yosys Verilog reader alone cannot read the RTL, which needs a
-  SystemVerilog frontend (*Honesty-JTB Integration Notes*, section 11).
+  SystemVerilog frontend (*Honesty-JTB Integration Notes*, section 12).
 - The first global route of A ends with 220 congestion markers against the
   adjusted capacity, which detailed routing clears, and the first detailed
   route leaves 3 markers at one SRAM pin of tape bank 7, which the route stage

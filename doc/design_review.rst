@@ -5,11 +5,13 @@ Honesty-JTB Design Review
 1 Findings
 ===============================================================================
 
-The plan was reviewed three times against the requirements by reading concrete
+The plan was reviewed four times against the requirements by reading concrete
 cases through it. The first review gave findings DR-1 to DR-11 and the second
 gave cases R2-1 to R2-5, which changed the tape window, the port constraints
 and the resets. The third review, of the plan for stepping C, gave findings
-DR-12 to DR-16 on the spare cells and the clear-on-read marks. Each row below gives the failing case, its severity, the fix in the
+DR-12 to DR-16 on the spare cells and the clear-on-read marks, and the fourth,
+of the plan for the fast grade, gave findings DR-17 to DR-20 on its budgets,
+its sources, its clock gates and its power bound. Each row below gives the failing case, its severity, the fix in the
 design or the reason for none, and the test or run that covers it. Bench runs
 are named as the testbench selects them, and a part is one case inside a run.
 The results of the bench runs are given in section 2.
@@ -261,8 +263,68 @@ The results of the bench runs are given in section 2.
        (*Honesty-JTB Interface Specification*, section 7.5).
      - Bench run ``mark_resets``, which asserts the register reset in each
        ``reg_clk`` cycle from the request to the acknowledge of a read of each
-       mark, against the model. It printed ``BENCH PASS`` on the patched RTL
-       in the sign-off of C in the release run r25.
+       mark and checks exactly the outcome that the interface specification
+       gives for that cycle (a drop for a reset first sampled at edges 0 to 2,
+       an answer at edges 3 and 4). It printed ``BENCH PASS`` on the patched
+       RTL in run c03 and in the sign-off of C at commit 7d44cfc, and
+       ``make c-faults`` showed it failing on planted faults (run c03).
+   * - DR-17
+     - The plan scaled every core-clock port budget with the period. The
+       tape and patch external delay of 650 ps is mostly a wire across the
+       die, which does not get faster with the clock. Kept at 650 ps, the tape
+       interface leaves 367 ps inside at 1.052 ns against 491 ps at 850 MHz,
+       and the path from ``m_tape_tready`` to the enable of ``clockgate$_45``
+       reads about -100 ps, not the -32 ps that a scaled budget gave.
+     - High
+     - The tape and patch budgets stay at 650 ps in the limits of the grade,
+       and the index and descriptor budgets keep their share of the period
+       (*Honesty-JTB Tape Builder: Specification and Plan*, section 12.1). The closure of the grade plans the ``m_tape_tready`` path at
+       about -100 ps.
+     - The sign-off slack check of ``signoff/jtb_fast.toml`` with the
+       locked budgets, passed at +14.9 ps in run f07, and the grade's input
+       path table (``runs/tables/input_paths_f07.txt``), in which
+       ``m_tape_tready`` meets at +14.1 ps.
+   * - DR-18
+     - A change of the RTL for speed would rebuild A, B and C. Computing the
+       gate enable a cycle ahead needs ``m_tape_tready`` registered and a skid
+       stage on 578 tape output bits, about 211 um2, against the 18.2 um2 that
+       B has left under its cell-area goal, and C would land on new base
+       layers.
+     - High
+     - A change of the RTL that the grade alone needs is a patch applied to a
+       copy for its build, so the sources of A, B and C stay as they are, the
+       locked bench runs unchanged on the patched RTL, and the patched RTL is
+       the grade's equivalence reference. The grade closed without one.
+     - ``make fast`` rebuilt the grade of run f07 byte for byte from
+       the sources of A at commit c8a4879, with no patch, and A and B were
+       rebuilt byte for byte as in run r25 at commit 7d44cfc. The equivalence
+       and bench checks of the grade's sign-off passed in run f07.
+   * - DR-19
+     - The plan asked for the gate's clock early. The enable of a gate is
+       captured at its own clock pin, so an earlier gate clock loses slack one
+       for one. Useful skew is bounded by the caps: A's clock pins span 268.2
+       to 328.7 ps, so under 350 ps of insertion and 80 ps of skew about 19 ps
+       is left, and a register's loop back to itself gains nothing from it.
+     - Medium
+     - The enable is captured at a late clock, by a gate cloned down the tree
+       next to its flops or by a hold multiplexer at the flops. Useful skew is
+       planned at most 19 ps on pipeline paths only, and the loops are closed
+       by threshold voltage, placement and sizing.
+     - Runs f03 and f07, in which the enables of the gates fed from
+       ports meet with the gates beside their enable logic, run f08, the hold
+       multiplexer trial, and run f00, the clones on A's placement. No useful
+       skew is used, and the tree of f07 holds 338.5 ps of insertion and
+       54.1 ps of skew.
+   * - DR-20
+     - With a power bound of 150 mW, the 142.1 mW of scaled power leaves
+       about 8 mW. The whole 32% SLVT share adds about 1.2 mW at TT and 5%
+       more cell area about 1 mW, so about 6 mW, a quarter of the power
+       outside the macros, would pass unexplained.
+     - Medium
+     - The bound is 145 mW, derived from those three terms. Threshold
+       voltage is bounded by the SLVT share, since power cannot bound it.
+     - The power goal of ``signoff/jtb_fast.toml`` over the workload,
+       passed at 142.4 mW in run f07.
 
 2 Results
 ===============================================================================

@@ -370,14 +370,16 @@ Address    Name                    Domain  Access       Reset
 0x012C     ``SPILL_COUNT``         core    RO           0
 =========  ======================  ======  ===========  ============
 
-``ID`` holds a fixed value for each stepping, as given below.
+``ID`` holds a fixed value for each stepping, as given below. The fast grade
+at 950 MHz has the function of A and reads A's value, so software tells the
+grade from A by the part it is fitted to, not by the register.
 
-=========  ============
-Stepping   ``ID``
-=========  ============
-A, B       0x4A54_4201
-C          0x4A54_4203
-=========  ============
+=====================  ============
+Stepping               ``ID``
+=====================  ============
+A, B, fast grade       0x4A54_4201
+C                      0x4A54_4203
+=====================  ============
 
 7.3 Fields
 -------------------------------------------------------------------------------

@@ -23,35 +23,38 @@ checks (`make check-targets check-scan check-xprop`, on C `make checks-c`), the
 others from the sign-off command's whole run of `signoff/jtb.toml` (A),
 `signoff/jtb_b.toml` (B) and `signoff/jtb_c.toml` (C). The last rows give the
 cell area and the placed cells of release 1.2 (run r18) beside those of release
-1.3.
+1.3. The column of the fast grade at 950 MHz gives run f07, the sign-off
+command's whole run of `signoff/jtb_fast.toml` and `make checks-fast` on the
+layout of commit 6df8e5d, which `make fast` rebuilds byte for byte at commit
+c8a4879. Where the grade's limit differs from A's, the cell gives it.
 
-| Target | Limit | A | B | C |
-|---|---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C | met | met | met |
-| Setup slack, 35 ps uncertainty, 5% OCV | >= 0 at SS, TT and FF | +24.0 ps (SS) | +21.3 ps (SS) | +21.3 ps (SS) |
-| Hold slack, 5% OCV | >= 0 at SS, TT and FF, with 5 ps (A) or 10 ps (B, C) | +10.9 ps (FF) | +6.05 ps (FF) | +6.05 ps (FF) |
-| Max transition | 140 ps (A), 100 ps (B, C) | 0 pins over | 0 pins over | 0 pins over |
-| Index input / tape and patch output / descriptor output / register port | 470 / 650 / 530 / 5,000 ps | met | met | met |
-| Clock insertion at SS, own | <= 350 ps | 328.7 ps | 328.7 ps (tree of A) | 328.7 ps (tree of A) |
-| Clock skew at SS, own | <= 80 ps | 60.5 ps | 60.5 ps | 60.5 ps |
-| SLVT share, own | <= 32% of cells | 1.1% | 1.1% | 1.1% |
-| Hold buffers, own | < 10% of cell area | 3.41% | 3.38% | 3.38% |
-| Static IR drop, each rail fed at its M7 block pins | < 3% per rail | 1.22% (8.51 mV) | 1.24% (8.66 mV) | 1.24% (8.66 mV) |
-| Power over the workload (estimate) | at most 128.5 mW, the figure of release 1.1 | 127.1 mW | 127.1 mW | 127.1 mW |
-| Utilization, own | 52% at RTL freeze, which sized the frozen outline | 48.7% | 49.0% | 49.0% |
-| Routing layers and pin sides, own | M1 to M7, by interface | met | met | met |
-| Scan shift through all 16 chains, own | 0 wrong bits | pass | pass | pass |
-| No control output unknown after reset, own | 0 | pass | pass | pass |
-| Sustained throughput (bench workload) | >= 8.0 indexes a cycle | 8.0 | 8.0 | 8.0 |
-| Patch latency (bench workload) | <= 10 cycles | 7 | 7 | 7 |
-| B instance changes (added, resized and moved) | <= 3% of placed cells | | 1.54% of 102,787 (1,588 changes) | |
-| B netlist against A | proved equivalent, with ports, pins, outline, clock tree, logic and placement frozen | | EQUIVALENT, frozen check passed | |
-| C against B | no cell added, moved, resized or removed; ports, pins, outline, clock tree and base layers frozen | | | 0 cells changed of 734,956 compared, frozen check passed |
-| C netlist against the patched RTL | proved equivalent to its synthesized netlist | | | EQUIVALENT |
-| Spare cells, own | at most 60 um2, every cell within 25 um of a cluster | 49.53 um2, 22.64 um | the spares of A | 20 used, 533 logic spares left |
-| Standard-cell area | at most 12,760 um2 (12,700 for logic and 60 for spares) | 12,627.7 um2 (1.2: 12,607.4) | 12,741.8 um2 (1.2: 12,637.4) | 12,741.8 um2 |
-| Cells as placed | first estimate 50,000; planned size corrected to the measured design | 101,232 (1.2: 101,518) | 102,787 (1.2: 101,930) | 102,787 |
-| Macros | 18 | 18 | 18 | 18 |
+| Target | Limit | A | B | C | Fast grade |
+|---|---|---|---|---|---|
+| Clock | 850 MHz (1.176 ns) at SS 0.63 V 100 C | met | met | met | met at 950.6 MHz (1.052 ns) |
+| Setup slack, 35 ps uncertainty, 5% OCV | >= 0 at SS, TT and FF | +24.0 ps (SS) | +21.3 ps (SS) | +21.3 ps (SS) | +14.9 ps (SS) |
+| Hold slack, 5% OCV | >= 0 at SS, TT and FF, with 5 ps (A) or 10 ps (B, C) | +10.9 ps (FF) | +6.05 ps (FF) | +6.05 ps (FF) | +8.19 ps (FF), with 10 ps |
+| Max transition | 140 ps (A), 100 ps (B, C) | 0 pins over | 0 pins over | 0 pins over | 0 pins over 100 ps |
+| Index input / tape and patch output / descriptor output / register port | 470 / 650 / 530 / 5,000 ps | met | met | met | met at 421 / 650 / 475 / 5,000 ps |
+| Clock insertion at SS, own | <= 350 ps | 328.7 ps | 328.7 ps (tree of A) | 328.7 ps (tree of A) | 338.5 ps |
+| Clock skew at SS, own | <= 80 ps | 60.5 ps | 60.5 ps | 60.5 ps | 54.1 ps |
+| SLVT share, own | <= 32% of cells | 1.1% | 1.1% | 1.1% | 6.4% |
+| Hold buffers, own | < 10% of cell area | 3.41% | 3.38% | 3.38% | 4.58% |
+| Static IR drop, each rail fed at its M7 block pins | < 3% per rail | 1.22% (8.51 mV) | 1.24% (8.66 mV) | 1.24% (8.66 mV) | 1.42% (9.91 mV), macros at 4.5 and 2.8 mW |
+| Power over the workload (estimate) | at most 128.5 mW, the figure of release 1.1 | 127.1 mW | 127.1 mW | 127.1 mW | 142.4 mW, at most 145 mW |
+| Utilization, own | 52% at RTL freeze, which sized the frozen outline | 48.7% | 49.0% | 49.0% | 50.2% |
+| Routing layers and pin sides, own | M1 to M7, by interface | met | met | met | met |
+| Scan shift through all 16 chains, own | 0 wrong bits | pass | pass | pass | pass |
+| No control output unknown after reset, own | 0 | pass | pass | pass | pass |
+| Sustained throughput (bench workload) | >= 8.0 indexes a cycle | 8.0 | 8.0 | 8.0 | 8.0 |
+| Patch latency (bench workload) | <= 10 cycles | 7 | 7 | 7 | 7 |
+| B instance changes (added, resized and moved) | <= 3% of placed cells | | 1.54% of 102,787 (1,588 changes) | | |
+| B netlist against A | proved equivalent, with ports, pins, outline, clock tree, logic and placement frozen | | EQUIVALENT, frozen check passed | | |
+| C against B | no cell added, moved, resized or removed; ports, pins, outline, clock tree and base layers frozen | | | 0 cells changed of 734,956 compared, frozen check passed | |
+| C netlist against the patched RTL | proved equivalent to its synthesized netlist | | | EQUIVALENT | |
+| Spare cells, own | at most 60 um2, every cell within 25 um of a cluster | 49.53 um2, 22.64 um | the spares of A | 20 used, 533 logic spares left | 52.66 um2 in 84 clusters, 21.67 um |
+| Standard-cell area | at most 12,760 um2 (12,700 for logic and 60 for spares) | 12,627.7 um2 (1.2: 12,607.4) | 12,741.8 um2 (1.2: 12,637.4) | 12,741.8 um2 | 13,215.7 um2, at most 13,400 |
+| Cells as placed | first estimate 50,000; planned size corrected to the measured design | 101,232 (1.2: 101,518) | 102,787 (1.2: 101,930) | 102,787 | 102,989 |
+| Macros | 18 | 18 | 18 | 18 | 18 |
 
 The die is 278.694 by 149.040 um (core 274.37 by 144.72 um), fixed at RTL
 freeze, with 6,541 um2 of macros. Power is given at TT over the bench
@@ -59,6 +62,36 @@ workload, an estimate, because the SRAM views are typical only. B and C are
 built to B's limits: 10 ps of hold uncertainty and a 100 ps transition limit.
 
 ## Status
+
+Release 1.4 is in work and not yet released: its clean `make signoff` run,
+which now builds and signs off A, B, C and the fast grade, has not been made.
+Since release 1.3 the work below has landed, each part with its own run.
+
+- Fast grade. A new layout of A's function at 1.052 ns (950.6 MHz), built by
+  `make fast` under `build/jtb_fast` with `signoff/jtb_fast.toml`, closed by
+  SLVT on the failing cones, a placement region for the cone of the tape ready
+  inputs beside their pins, placement repair without its buffering pass and
+  recovery (runs f01 to f07). Its whole sign-off run on the layout of run f07
+  passed every design check (the column above). Its figures are not yet in
+  `runs/signoff.csv`. A trial of hold multiplexers for the clock gates fed
+  from ports ended over the area goal and is not taken (run f08).
+- C routed with the nets of B held. The C ECO routes its 43 changed nets on
+  M4 and below with every other net of B held, the change table fails on any
+  net that differs from B and is not on the ECO's list, and C's sign-off holds
+  every layer from V4 up to B (run c02, section *C changes*).
+- C's bench checks each read of `PATCH_LATENCY_MAX` against the kind of
+  patch since the last read, sweeps both resets in each cycle of a read with
+  the outcome of each cycle given in the interface specification, and pins
+  the capture cycle of a read in traffic. `make c-faults` shows five planted
+  faults failing it (run c03).
+- The SRAM-input hold gap is the router's extraction, which reads about 11%
+  more capacitance than sign-off's, not the macro derate, which the flow
+  already applies as sign-off does (run r26). B's 7 ps hold target is derived
+  from two B databases (gaps of 6.82 and 5.21 ps, run b07), and the B ECO
+  stops when its own view lies under the target. The slew gap measured on the
+  A built to 126 ps is 3.46 ps. A margin of 5% was tried and its B broke B's
+  transition limit, so the margin stays at 10% and A and B rebuild byte for
+  byte as in run r25.
 
 Release 1.3 is signed off. In run r25 the sign-off command ended SIGNOFF PASS
 on A (28 checks passed), on B (29 checks passed) and on C (29 checks passed).
@@ -104,11 +137,12 @@ section 4.2, from the release timing (`make input-paths`).
 
 Known weaknesses:
 
-- The flow reads hold at SRAM inputs about 2 ps higher than sign-off on
-  average. Two causes were tried and ruled out, and the cause is not found
-  (run record r23, section 3). The 6 ps margin of A covers every endpoint
-  under 20 ps of sign-off slack on the layout where it was derived, and the
-  7 ps target of B covers the gap of 6.81 ps found on a B database.
+- The flow reads hold at SRAM inputs up to 6.8 ps higher than sign-off,
+  because the router's extraction reads more capacitance than sign-off's
+  (run r26). No extraction setting of the router closed the gap, so it is
+  covered by margins: 6 ps on A, B's 7 ps target from two B databases, and
+  6 ps on the fast grade, whose SRAM inputs showed up to 7.6 ps but stood
+  16 ps or more above its target (run f05).
 - The recover and hold stages have an OpenROAD command path for a flow
   without the router's hooks, but it is not equivalent to the hook: in a run
   without hooks, on the routed A of an earlier commit, the recover path took
@@ -121,16 +155,30 @@ Known weaknesses:
   three steppings, and its ECO changed 1.54% of the placed cells (1,555
   buffers and hold cells, 33 resized drivers) against a limit of 3%.
 - Each spare cluster holds one gate of each function. C used 20 of the 553
-  free logic spares, 5 of them buffers, and the clusters in the north and south
-  rows of the east end hold none. A later change there, or one that needs
+  free logic spares, 5 of them buffers, and the north and south rows of the
+  east end hold none. A later change there, or one that needs
   state, needs new base layers.
 - In C a register-side reset that acts between the capture of a read and the
   acknowledge loses the captured peak of the mark, as the interface
   specification gives (*Honesty-JTB Design Review*, DR-16).
-- The bench of C cannot see at its ports the cycle in which a read of a mark
-  is captured. A read in traffic passes when some capture cycle explains the
-  pair of values that it and the idle read after it return, and the sweeps of
-  run `marks` only require captures before, at and after the peak beat.
+- The bench of C checks a read of `PATCH_LATENCY_MAX` exactly only where
+  every patch since the last read merged in staging (5 cycles). The ports
+  cannot tell a bank write (7 cycles) from a record (6), so other intervals
+  are held to 5 to 8 cycles and to the record latency measured at
+  `m_patch_`, and a mark one cycle short there would pass (run c03). The core
+  reset fault that reorders the restart behind the reset cannot be seen at
+  the ports and is kept as an equivalent fault.
+- The C database is read back from the spliced DEF, so it does not carry the
+  dont_touch marks of the spares, and the sign-off routing check of C ran in
+  its whole run only. A changed net of C reaches 96.4 ps of transition, over
+  B's 95 ps repair target and under the 100 ps limit.
+- The fast grade leaves 184 um2 under its area goal and 14.9 ps of setup, and
+  its layout moves far on small placement changes (a region moved by 2.5 um
+  cost 750 um2, run f06). It repeats only at two threads. Its end FIFO and
+  lane decode regions overlap by 2.5 um, and the one cell in the overlap is
+  moved after routing. Its two named east-end spare clusters stand on the
+  nearest free rows, because the macros leave no free row in the east end's
+  north and south rows, so that region still holds no cluster.
 - The guard of `eco/hold_scan.tcl` and of `scripts/hold_endpoints.tcl`
   against a scene with no timed path has not been seen to fail.
 - The placed cell count is 101,232 against the first estimate of 50,000, with
@@ -256,7 +304,7 @@ of the sign-off goal, the placed cells of B (`placed_cells` of the B sign-off
 report, taps and macros left out).
 
 | Region | Added | Resized | Moved | Changed |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | West strip | 0 | 0 | 0 | 0 |
 | Southwest corner | 0 | 0 | 0 | 0 |
 | West half, middle band | 53 | 5 | 0 | 58 |
@@ -328,8 +376,10 @@ coverage, mutants), the reader of the router's marker reports on good and
 damaged copies, the cell access table on good and damaged marker reports
 (`make check-cell-access`), the flow through global placement with the
 floorplan and early constraint checks, the equivalence proof of that netlist against the RTL, the
-two formal proofs, the test of the B hold budget (`make test-eco`) and the
-spare cell check on generated layouts (`make test-spares`). Other targets:
+two formal proofs, the tests of the B hold budget and target and of the C
+change table (`make test-eco`), the spare cell check on generated layouts
+(`make test-spares`) and the lock check of the B, C and fast grade
+configurations (`make ci-lock`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -342,8 +392,11 @@ spare cell check on generated layouts (`make test-spares`). Other targets:
 | `make eco-c eco-c-gds eco-c-equiv` | stepping C by a metal-only ECO on the B database, its change table (`build/eco_c/reports/c_changes.rst`), its GDS and its proof against the reference netlist |
 | `make views-c` / `make checks-c` | the views of stepping C, and the own checks of C with B's limits |
 | `make eco-hold-gap` | pairs the hold of every B endpoint in the ECO's FF session with the sign-off slack check, for the ECO's hold target |
+| `make fast` / `make views-fast` | the fast grade at 950 MHz under `build/jtb_fast`, at two threads (`FAST_THREADS`), and its views; `FAST_GATE_LEVER=1` builds the hold multiplexer trial of run f08 |
+| `make signoff-fast` / `make checks-fast` / `make stepping-fast` | the sign-off command on the fast grade, its own checks with its limits and the read-back of its views, and both |
+| `make fast-endpoints` | the failing setup endpoints of a grade stage by class (`CLASS_STAGE`) |
 | `make check-views` | reads a set of views back at a top (`VIEWS_DIR`, `VIEW_NAME`) |
-| `make signoff` | rebuilds the three steppings from a clean checkout with their views, and runs the sign-off command and the project's own checks on each; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `build/status/` holds each part's log and exit status |
+| `make signoff` | rebuilds the three steppings and the fast grade from a clean checkout with their views, and runs the sign-off command and the project's own checks on each; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `build/status/` holds each part's log and exit status |
 | `make check-targets check-scan check-xprop` | the project's own checks of the targets that the sign-off command does not measure |
 | `make check-spares` | the spare cells of a final layout (`CHECK_BUILD`) by region, with their area, ties and reach, against the plan and against the spares stage of A; `SPARES_FLAGS=--allow-used` for stepping C |
 | `make test-spares` | the spare cell check on a generated layout and on copies damaged one way each, every one of which must fail |

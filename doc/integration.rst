@@ -383,7 +383,8 @@ changes. Its constraints and limits are those of B, so a top that takes C in
 place of B needs the C views and no other change. In the release run r25 the
 sign-off command passed C with 29 checks, among them the frozen check of B's
 ports, pins, outline, clock tree and base layers, and the own checks and the
-read-back of the C views passed. C reads the setup (+21.3 ps at SS), hold
+read-back of the C views passed. The C routed with the nets of B held passed
+with 30 checks, the layers V4 to M9 frozen as well (run c04). C reads the setup (+21.3 ps at SS), hold
 (+6.05 ps at FF), IR drop (1.24%), cell area (12,741.8 um2) and placed cells
 (102,787) of B.
 

@@ -1344,7 +1344,10 @@ on V1 to M4 may differ.
 C passes when the sign-off command and every own check pass. In the release
 run r25 the sign-off command ended SIGNOFF PASS on C with 29 checks passed, the
 frozen check of the base layers among them, and every own check of C passed
-(run record *r25: release run of release 1.3*).
+(run record *r25: release run of release 1.3*). The C routed with the nets of
+B held passed with 30 checks, the frozen check of the base layers and of V4 to
+M9 among them, and every own check (run record *c04: sign-off of the contained
+C*).
 
 12 Fast grade at 950 MHz
 ===============================================================================

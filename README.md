@@ -78,7 +78,9 @@ Since release 1.3 the work below has landed, each part with its own run.
 - C routed with the nets of B held. The C ECO routes its 43 changed nets on
   M4 and below with every other net of B held, the change table fails on any
   net that differs from B and is not on the ECO's list, and C's sign-off holds
-  every layer from V4 up to B (run c02, section *C changes*).
+  every layer from V4 up to B (run c02, section *C changes*). On the B of
+  release 1.3 it ended SIGNOFF PASS jtb_c with 30 checks passed, and every own
+  check of C passed (run c04).
 - C's bench checks each read of `PATCH_LATENCY_MAX` against the kind of
   patch since the last read, sweeps both resets in each cycle of a read with
   the outcome of each cycle given in the interface specification, and pins

@@ -1515,9 +1515,12 @@ on the rows of the other just clear of them and routes its nets again.
 12.4 Results
 -------------------------------------------------------------------------------
 
-The layout of run f07 (commit 6df8e5d) was signed off by the sign-off
-command's whole run of ``signoff/jtb_fast.toml``, and the own checks passed on
-it (``make checks-fast``). The table gives its figures beside the targets.
+The layout of run f07 (commit 6df8e5d, rebuilt byte for byte at commit
+c8a4879) was signed off by the sign-off command's whole run of
+``signoff/jtb_fast.toml``, which ended SIGNOFF PASS with 28 checks passed in
+its run with ``--record``, and the own checks passed on it (``make
+checks-fast``). The clean release run of the grade, in ``make signoff``, is
+still to be made. The table gives its figures beside the targets.
 
 =======================================  ==================  ==================
 Figure                                   Target              Run f07

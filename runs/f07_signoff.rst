@@ -130,13 +130,36 @@ Its figures give 142.4 mW of power (goal 145 mW), 13,216 um2 of cell area,
 +14.9 ps of setup and +8.2 ps of hold, 8 indexes a cycle and a patch latency
 of 7 cycles.
 
-5. Not done
+5. Record run
+=============
+
+The sign-off command was run once more on the same layout with ``--record``
+(``signoff run signoff/jtb_fast.toml -j 3 --record``, 19:42 to 20:56), from
+commit c8a4879, at which ``make fast`` rebuilt the layout of f07 byte for
+byte (floorplan, placement and final DEFs compared). It wrote the grade's
+figures to ``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4283 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jtb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=13216 power_mw=142.4 period_ns=1.052 setup_slack_ns=0.014935 hold_slack_ns=0.008189
+
+The figures equal those of the first whole run. Every other check printed
+PASS, as in section 4. The input path table of the layout
+(``runs/tables/input_paths_f07.txt``) gives ``m_tape_tready`` at +14.1 ps to
+a tape bank read enable.
+
+6. Not done
 ===========
 
-The grade is not signed off. The one failing item is the record check, which
-needs a run with ``--record`` that writes the grade's rows to
-``runs/signoff.csv``; there was no time left for that run. The SRAM derate of
-the flow's timing from the hold study was not taken in, because no such commit
-had appeared. The clone or hold multiplexer for the clock gates fed from ports
-was not built: with the port cone beside its pin, the gate enables met timing
-at every stage after run f03 and at sign-off.
+This is not the clean release run of the grade, which ``make signoff`` makes
+from a clean checkout. The flow's timing was not given any further SRAM
+derate, because the derate of the constraints already matches sign-off's (run
+record *r26: SRAM derate, hold pairing and the margins of A*). The clone or
+hold multiplexer for the clock gates fed from ports is not built into the
+grade: with the port cone beside its pin the gate enables met timing at every
+stage after run f03 and at sign-off, and the hold multiplexer trial of run f08
+ended over the area goal.

@@ -48,3 +48,19 @@ jtb_c,setup_slack_ns,0.021331
 jtb_c,synth_cells,70072
 jtb_c,timed_endpoints,69802
 jtb_c,wire_length_um,902459
+jtb_fast,bench_cycles,3470
+jtb_fast,bench_indexes_per_cycle,8
+jtb_fast,bench_patch_latency_max,7
+jtb_fast,cell_area_um2,13215.7
+jtb_fast,core_area_um2,39707.4
+jtb_fast,die_area_um2,41536.6
+jtb_fast,excepted_endpoints,1855
+jtb_fast,exceptions,14
+jtb_fast,hold_slack_ns,0.008189
+jtb_fast,max_delays_ns,11.052
+jtb_fast,period_ns,1.052
+jtb_fast,power_mw,142.403
+jtb_fast,setup_slack_ns,0.014935
+jtb_fast,synth_cells,71471
+jtb_fast,timed_endpoints,69802
+jtb_fast,wire_length_um,946062

@@ -24,7 +24,7 @@ others from the sign-off command's whole run of `signoff/jtb.toml` (A),
 `signoff/jtb_b.toml` (B) and `signoff/jtb_c.toml` (C). The last rows give the
 cell area and the placed cells of release 1.2 (run r18) beside those of release
 1.3. The column of the fast grade at 950 MHz gives run f07, the sign-off
-command's whole run of `signoff/jtb_fast.toml` and `make checks-fast` on the
+command's whole run of `signoff/jtb_fast.toml` (SIGNOFF PASS) and `make checks-fast` on the
 layout of commit 6df8e5d, which `make fast` rebuilds byte for byte at commit
 c8a4879. Where the grade's limit differs from A's, the cell gives it.
 
@@ -71,9 +71,10 @@ Since release 1.3 the work below has landed, each part with its own run.
   `make fast` under `build/jtb_fast` with `signoff/jtb_fast.toml`, closed by
   SLVT on the failing cones, a placement region for the cone of the tape ready
   inputs beside their pins, placement repair without its buffering pass and
-  recovery (runs f01 to f07). Its whole sign-off run on the layout of run f07
-  passed every design check (the column above). Its figures are not yet in
-  `runs/signoff.csv`. A trial of hold multiplexers for the clock gates fed
+  recovery (runs f01 to f07). On the layout of run f07 the sign-off command
+  ended SIGNOFF PASS jtb_fast with 28 checks passed, its run with `--record`
+  wrote the grade's figures to `runs/signoff.csv`, and every own check passed
+  (the column above). A trial of hold multiplexers for the clock gates fed
   from ports ended over the area goal and is not taken (run f08).
 - C routed with the nets of B held. The C ECO routes its 43 changed nets on
   M4 and below with every other net of B held, the change table fails on any

@@ -19,7 +19,7 @@ built its own B database in ``build/eco``, which is identical to
 ``build/eco2``: ``cmp`` found the two final DEFs equal. It was stopped as it began the B sign-off.
 
 The A layout is byte for byte the layout of run r12b (the same final DEF).
-The sign-off command found no ``../shared/lock`` beside the clean checkout, so
+The sign-off command found no lock of the limits beside the clean checkout, so
 its ``lock`` check was not applicable there. ``signoff lock`` in the working
 tree passed (0 of 67 locked files missing or changed).
 

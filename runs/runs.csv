@@ -83,3 +83,7 @@ f08,2026-12-24,b8626cd,4_cts,5.0,0.0,4.0,,,100999,13231.2,50.3
 f08,2026-12-24,b8626cd,6_final,5.7,0.0,7.5,212,0,105024,13551.8,51.1
 f08c,2026-12-24,4c689fd,4_cts,2.9,0.0,-1.0,,,100444,13203.3,50.2
 f08c,2026-12-24,4c689fd,6_final,5.6,0.0,8.3,417,0,104746,13523.7,51.0
+r27,2026-12-25,ede3379,6_final,15.7,0.0,11.7,220,0,101232,12627.7,48.7
+r27,2026-12-25,ede3379,eco_final,16.6,0.0,7.1,,0,102787,12741.8,49.0
+r27,2026-12-25,ede3379,eco_c_final,16.5,0.0,7.1,,0,102787,12741.8,49.0
+r27f,2026-12-25,ede3379,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2

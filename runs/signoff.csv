@@ -43,11 +43,11 @@ jtb_c,exceptions,14
 jtb_c,hold_slack_ns,0.006051
 jtb_c,max_delays_ns,11.176
 jtb_c,period_ns,1.176
-jtb_c,power_mw,127.129
+jtb_c,power_mw,127.13
 jtb_c,setup_slack_ns,0.021331
 jtb_c,synth_cells,70072
 jtb_c,timed_endpoints,69802
-jtb_c,wire_length_um,902459
+jtb_c,wire_length_um,902462
 jtb_fast,bench_cycles,3470
 jtb_fast,bench_indexes_per_cycle,8
 jtb_fast,bench_patch_latency_max,7

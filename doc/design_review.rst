@@ -220,7 +220,8 @@ The results of the bench runs are given in section 2.
      - The whole sign-off of A and B with the spares in the release run
        r25, which passed on both (28 checks on A and 29 on B), and the frozen
        check of the base layers of C against that B, which passed in the
-       sign-off of C in the same run.
+       sign-off of C in the same run. The release run r27 rebuilt A and B
+       byte for byte and passed them and C again.
    * - DR-13
      - The locked testbench fails on C, where the marks clear on read, and its
        workload figure ``patch_latency_max`` reads 0.
@@ -229,8 +230,8 @@ The results of the bench runs are given in section 2.
        values of C are written under the build folder. The patched bench keeps
        the largest value over its reads and fails on a figure that differs
        from the model's.
-     - The bench of the sign-off configuration of C in the release run r25,
-       which passed. Bench run ``marks``, which reads each mark twice in one
+     - The bench of the sign-off configuration of C in the release runs r25
+       and r27, which passed in both. Bench run ``marks``, which reads each mark twice in one
        interval, printed ``BENCH PASS`` on the patched RTL.
    * - DR-14
      - Spares sized by a coverage rule alone overrun the area goal. With two
@@ -266,7 +267,8 @@ The results of the bench runs are given in section 2.
        mark and checks exactly the outcome that the interface specification
        gives for that cycle (a drop for a reset first sampled at edges 0 to 2,
        an answer at edges 3 and 4). It printed ``BENCH PASS`` on the patched
-       RTL in run c03 and in the sign-off of C at commit 7d44cfc, and
+       RTL in run c03, in the sign-off of C at commit 7d44cfc and in the
+       release run r27, and
        ``make c-faults`` showed it failing on planted faults (run c03).
    * - DR-17
      - The plan scaled every core-clock port budget with the period. The
@@ -283,7 +285,8 @@ The results of the bench runs are given in section 2.
      - The sign-off slack check of ``signoff/jtb_fast.toml`` with the
        locked budgets, passed at +14.9 ps in run f07, and the grade's input
        path table (``runs/tables/input_paths_f07.txt``), in which
-       ``m_tape_tready`` meets at +14.1 ps.
+       ``m_tape_tready`` meets at +14.1 ps. The release run r27 rebuilt that
+       layout byte for byte and passed it again.
    * - DR-18
      - A change of the RTL for speed would rebuild A, B and C. Computing the
        gate enable a cycle ahead needs ``m_tape_tready`` registered and a skid
@@ -298,7 +301,9 @@ The results of the bench runs are given in section 2.
      - ``make fast`` rebuilt the grade of run f07 byte for byte from
        the sources of A at commit c8a4879, with no patch, and A and B were
        rebuilt byte for byte as in run r25 at commit 7d44cfc. The equivalence
-       and bench checks of the grade's sign-off passed in run f07.
+       and bench checks of the grade's sign-off passed in run f07, and
+       again in the release run r27, which rebuilt all four layouts byte for
+       byte from commit ede3379.
    * - DR-19
      - The plan asked for the gate's clock early. The enable of a gate is
        captured at its own clock pin, so an earlier gate clock loses slack one
@@ -324,7 +329,7 @@ The results of the bench runs are given in section 2.
      - The bound is 145 mW, derived from those three terms. Threshold
        voltage is bounded by the SLVT share, since power cannot bound it.
      - The power goal of ``signoff/jtb_fast.toml`` over the workload,
-       passed at 142.4 mW in run f07.
+       passed at 142.4 mW in run f07 and again in the release run r27.
 
 2 Results
 ===============================================================================
@@ -361,6 +366,6 @@ short documents within link capacity with 45 stalled cycles). The early drain
 for any waiting record and a deeper list of ended documents cleared them.
 
 The runs ``marks`` and ``mark_resets`` of the patched bench of stepping C are
-not among these results. In the sign-off of C in the release run r25 both
-printed ``BENCH PASS`` on the patched RTL, and the bench check of that
-sign-off passed.
+not among these results. In the sign-off of C in the release runs r25 and
+r27 both printed ``BENCH PASS`` on the patched RTL, and the bench check of
+each sign-off passed.

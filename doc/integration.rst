@@ -8,13 +8,19 @@ Honesty-JTB Integration Notes
 Honesty-JTB is one of the four tape builders of the parse accelerator, each
 behind one structural-index stage. It is delivered as one flat hard block in
 ASAP7 with GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, for
-steppings A, B and C. The index stage abuts its west edge and the
+steppings A, B and C and for the fast grade. The index stage abuts its west edge and the
 scalar converters its north edge. DMA lies across the die to the east. The
 register master, the clock entry and the scan pins are at the south edge near
 the southwest corner. The outline is fixed at RTL freeze at a die of 278.694 by 149.040 um, which
 the hand-off LEF also gives.
 Ports and formats are given in the *Honesty-JTB Interface Specification*, and
 the floorplan in the *Honesty-JTB Specification and Plan*, section 5.
+
+Each figure in these notes names the run that gave it. Release 1.4 (run
+r27, a clean build of all four layouts from one checkout) rebuilt the final
+DEF, netlist and SPEF of A and B of release 1.3 (run r25) byte for byte, those
+of C as in run c04 and those of the fast grade as in run f07, so the figures
+of these runs are those of release 1.4.
 
 The pins of the final A layout lie as below (release run r25,
 ``scripts/pin_table.py`` on its final DEF). They have not moved since release
@@ -358,7 +364,7 @@ Hold slack, FF                    +10.9 ps (at 5 ps)    +6.05 ps (at 10 ps)
 Static IR drop                    1.22% (8.51 mV)       1.24% (8.66 mV)
 ================================  ====================  ====================
 
-The sign-off command passed both steppings of run r25, A with 28 checks and B
+The sign-off command passed both steppings of runs r25 and r27, A with 28 checks and B
 with 29, and the own checks passed on both. Both meet the cell area goal of
 12,760 um2. The ECO added 1,555 cells and resized 33 cells of A in place, and
 it moved none, so 1,588 instances or 1.54% of the placed cells of B changed
@@ -380,11 +386,12 @@ C is a metal-only change on the final database of B. It keeps the outline,
 the macros, the pins, the clock tree, the placement and the master of every
 cell of B, and it builds its logic from spare cells that A placed for later
 changes. Its constraints and limits are those of B, so a top that takes C in
-place of B needs the C views and no other change. In the release run r25 the
+place of B needs the C views and no other change. In the release run r27 the
 sign-off command passed C with 29 checks, among them the frozen check of B's
-ports, pins, outline, clock tree and base layers, and the own checks and the
-read-back of the C views passed. The C routed with the nets of B held passed
-with 30 checks, the layers V4 to M9 frozen as well (run c04). C reads the setup (+21.3 ps at SS), hold
+ports, pins, outline, clock tree and base layers and of every layer from V4 to
+M9, and the own checks and the read-back of the C views passed (the layout of
+run c04; the masks that C changes are given at the end of this section). C
+reads the setup (+21.3 ps at SS), hold
 (+6.05 ps at FF), IR drop (1.24%), cell area (12,741.8 um2) and placed cells
 (102,787) of B.
 
@@ -422,7 +429,7 @@ a change that needs state needs new base layers. The release run r25 placed 79
 clusters of 711 cells in all (49.53 um2), with every placed cell within
 22.64 um of a whole cluster. C used 20 of their 553 logic spares, and the
 table below gives the spares used and left by floorplan region, ties aside
-(change table of the C ECO of run r25). Each spare is counted in the region
+(change table of the C ECO of runs r25, c04 and r27). Each spare is counted in the region
 of its own place.
 
 ================================  ======  ======
@@ -475,7 +482,8 @@ layout of the function of A (``ID`` 0x4A54_4201) at a core clock of 1.052 ns
 (950.6 MHz). It has the outline, macros, pins, pin layers and clock entry of
 A, so it takes the same place in the chip, and its views carry the prefix
 ``jtb_fast`` (``make views-fast``). The figures below are those of run f07,
-signed off by the sign-off command with ``signoff/jtb_fast.toml``.
+signed off by the sign-off command with ``signoff/jtb_fast.toml``, whose
+layout the release run r27 rebuilt byte for byte and signed off again.
 
 The neighbours that abut the block move to the same bin, so the index and
 descriptor budgets keep their share of the period, and DMA, across the die,

@@ -606,7 +606,9 @@ The budgets are given below with the figures of the final A layout of release
 and beside them those of release 1.2 (run r18, commit 88fd304). Setup, hold,
 areas and power come from the sign-off command's run on each layout, and the
 cell shares from the own target check (run record *r25: release run of release
-1.3*).
+1.3*). The release run of release 1.4, r27, a clean ``make signoff`` of commit
+ede3379, rebuilt this A layout byte for byte, so its figures are those of
+release 1.4 (run record *r27: release run of release 1.4*).
 
 =======================  ===============================  ==================  ==================
 Item                     Budget                           Run r25             Run r18
@@ -1347,7 +1349,9 @@ frozen check of the base layers among them, and every own check of C passed
 (run record *r25: release run of release 1.3*). The C routed with the nets of
 B held passed with 30 checks, the frozen check of the base layers and of V4 to
 M9 among them, and every own check (run record *c04: sign-off of the contained
-C*).
+C*). The release run r27 rebuilt that C byte for byte on the B of release 1.3,
+and the sign-off command passed it with 29 checks and every own check passed
+(run record *r27: release run of release 1.4*).
 
 12 Fast grade at 950 MHz
 ===============================================================================
@@ -1519,8 +1523,10 @@ The layout of run f07 (commit 6df8e5d, rebuilt byte for byte at commit
 c8a4879) was signed off by the sign-off command's whole run of
 ``signoff/jtb_fast.toml``, which ended SIGNOFF PASS with 28 checks passed in
 its run with ``--record``, and the own checks passed on it (``make
-checks-fast``). The clean release run of the grade, in ``make signoff``, is
-still to be made. The table gives its figures beside the targets.
+checks-fast``). The release run r27, a clean ``make signoff`` of commit
+ede3379, rebuilt the layout byte for byte, and the sign-off command and every
+own check passed on it again (run record *r27: release run of release 1.4*).
+The table gives its figures beside the targets.
 
 =======================================  ==================  ==================
 Figure                                   Target              Run f07

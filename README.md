@@ -12,21 +12,23 @@ the B database that wires spare cells of the base layers.
 
 ![Floorplan of the final A layout of run r25: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
 
-The picture is drawn by `make picture` from the final A layout of run r25.
+The picture is drawn by `make picture` from the final A layout of run r25,
+which release 1.4 (run r27) rebuilt byte for byte.
 
 ## Targets and results
 
 The table gives each target of the specification against the final layouts of
-release 1.3, run r25: `make signoff` from a clean checkout of commit 30a5b86
-with an empty build folder. Figures marked "own" come from the project's own
-checks (`make check-targets check-scan check-xprop`, on C `make checks-c`), the
-others from the sign-off command's whole run of `signoff/jtb.toml` (A),
-`signoff/jtb_b.toml` (B) and `signoff/jtb_c.toml` (C). The last rows give the
-cell area and the placed cells of release 1.2 (run r18) beside those of release
-1.3. The column of the fast grade at 950 MHz gives run f07, the sign-off
-command's whole run of `signoff/jtb_fast.toml` (SIGNOFF PASS) and `make checks-fast` on the
-layout of commit 6df8e5d, which `make fast` rebuilds byte for byte at commit
-c8a4879. Where the grade's limit differs from A's, the cell gives it.
+release 1.4, run r27: `make signoff` from a clean checkout of commit ede3379
+with an empty build folder, which builds A, B, C and the fast grade at 950 MHz.
+Figures marked "own" come from the project's own checks (`make check-targets
+check-scan check-xprop`, on C `make checks-c`, on the grade `make
+checks-fast`), the others from the sign-off command's whole run of
+`signoff/jtb.toml` (A), `signoff/jtb_b.toml` (B), `signoff/jtb_c.toml` (C) and
+`signoff/jtb_fast.toml` (fast grade). Run r27 rebuilt the A and B layouts of
+release 1.3 (run r25), the C layout of run c04 and the grade layout of run f07
+byte for byte, so their figures are those of these runs. The last rows give
+the cell area and the placed cells of release 1.2 (run r18) beside. Where the
+grade's limit differs from A's, the cell gives it.
 
 | Target | Limit | A | B | C | Fast grade |
 |---|---|---|---|---|---|
@@ -49,7 +51,7 @@ c8a4879. Where the grade's limit differs from A's, the cell gives it.
 | Patch latency (bench workload) | <= 10 cycles | 7 | 7 | 7 | 7 |
 | B instance changes (added, resized and moved) | <= 3% of placed cells | | 1.54% of 102,787 (1,588 changes) | | |
 | B netlist against A | proved equivalent, with ports, pins, outline, clock tree, logic and placement frozen | | EQUIVALENT, frozen check passed | | |
-| C against B | no cell added, moved, resized or removed; ports, pins, outline, clock tree and base layers frozen | | | 0 cells changed of 734,956 compared, frozen check passed | |
+| C against B | no cell added, moved, resized or removed; ports, pins, outline, clock tree, base layers and the layers V4 to M9 frozen | | | 0 cells changed of 734,956 compared, frozen check passed | |
 | C netlist against the patched RTL | proved equivalent to its synthesized netlist | | | EQUIVALENT | |
 | Spare cells, own | at most 60 um2, every cell within 25 um of a cluster | 49.53 um2, 22.64 um | the spares of A | 20 used, 533 logic spares left | 52.66 um2 in 84 clusters, 21.67 um |
 | Standard-cell area | at most 12,760 um2 (12,700 for logic and 60 for spares) | 12,627.7 um2 (1.2: 12,607.4) | 12,741.8 um2 (1.2: 12,637.4) | 12,741.8 um2 | 13,215.7 um2, at most 13,400 |
@@ -63,25 +65,24 @@ built to B's limits: 10 ps of hold uncertainty and a 100 ps transition limit.
 
 ## Status
 
-Release 1.4 is in work and not yet released: its clean `make signoff` run,
-which now builds and signs off A, B, C and the fast grade, has not been made.
-Since release 1.3 the work below has landed, each part with its own run.
+Release 1.4 is signed off. In run r27, a clean `make signoff` of commit
+ede3379 with `--record`, the sign-off command ended SIGNOFF PASS on A (28
+checks passed), on B (29), on C (29) and on the fast grade (28). The
+project's own checks passed on all four: all 16 targets with the limits of
+each, the scan shift through the 16 chains, the reset-state simulation, the
+read-back of each set of views, and the spare cell check. `signoff/pending`
+holds no row. Release 1.4 adds to release 1.3:
 
 - Fast grade. A new layout of A's function at 1.052 ns (950.6 MHz), built by
   `make fast` under `build/jtb_fast` with `signoff/jtb_fast.toml`, closed by
   SLVT on the failing cones, a placement region for the cone of the tape ready
   inputs beside their pins, placement repair without its buffering pass and
-  recovery (runs f01 to f07). On the layout of run f07 the sign-off command
-  ended SIGNOFF PASS jtb_fast with 28 checks passed, its run with `--record`
-  wrote the grade's figures to `runs/signoff.csv`, and every own check passed
-  (the column above). A trial of hold multiplexers for the clock gates fed
-  from ports ended over the area goal and is not taken (run f08).
+  recovery (runs f01 to f07). A trial of hold multiplexers for the clock gates
+  fed from ports ended over the area goal and is not taken (run f08).
 - C routed with the nets of B held. The C ECO routes its 43 changed nets on
   M4 and below with every other net of B held, the change table fails on any
   net that differs from B and is not on the ECO's list, and C's sign-off holds
-  every layer from V4 up to B (run c02, section *C changes*). On the B of
-  release 1.3 it ended SIGNOFF PASS jtb_c with 30 checks passed, and every own
-  check of C passed (run c04).
+  every layer from V4 up to B (runs c02 and c04, section *C changes*).
 - C's bench checks each read of `PATCH_LATENCY_MAX` against the kind of
   patch since the last read, sweeps both resets in each cycle of a read with
   the outcome of each cycle given in the interface specification, and pins
@@ -93,15 +94,13 @@ Since release 1.3 the work below has landed, each part with its own run.
   from two B databases (gaps of 6.82 and 5.21 ps, run b07), and the B ECO
   stops when its own view lies under the target. The slew gap measured on the
   A built to 126 ps is 3.46 ps. A margin of 5% was tried and its B broke B's
-  transition limit, so the margin stays at 10% and A and B rebuild byte for
-  byte as in run r25.
+  transition limit, so the margin stays at 10%.
 
-Release 1.3 is signed off. In run r25 the sign-off command ended SIGNOFF PASS
-on A (28 checks passed), on B (29 checks passed) and on C (29 checks passed).
-The project's own checks passed on all three: all 16 targets, the scan shift
-through the 16 chains, the reset-state simulation, the read-back of each set
-of views, and the spare cell check. The cell-area goal of 12,760 um2 is
-met on every stepping, and `signoff/pending` holds no row.
+None of this changes A's repair, so A and B of release 1.4 are the layouts of
+release 1.3: run r27 rebuilt their final DEF, netlist and SPEF byte for byte
+as in run r25, the C layout as in run c04 and the grade as in run f07, and the
+sign-off figures that it wrote to `runs/signoff.csv` equal those committed
+from these runs.
 
 A is now built to its own limits. The repair slew margin of 10% aims at 126 ps
 under A's 140 ps limit, from the largest gap of 2.4 ps between the flow's
@@ -216,11 +215,46 @@ Known weaknesses:
   clears by routing that net again (`reports/5_1_congestion.rpt` and
   `reports/5_1_route_drc.rpt` of run r25).
 
+## Release 1.4
+
+Release 1.4 is the state of main that records run r27, whose layouts are
+built from commit ede3379. `signoff run --release` was run once on each of
+the four configurations, on the databases of run r27.
+
+| Configuration | Verdict |
+|---|---|
+| `signoff/jtb.toml` (A) | not yet run |
+| `signoff/jtb_b.toml` (B) | not yet run |
+| `signoff/jtb_c.toml` (C) | not yet run |
+| `signoff/jtb_fast.toml` (fast grade) | not yet run |
+
+The hand-off views of each stepping and of the grade are built and never
+committed:
+
+| Views | Target | Folder |
+|---|---|---|
+| A: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, func and shift SDC | `make views` | `build/jtb/views` |
+| B: the same, from the ECO database | `make views-b` | `build/eco/views` |
+| C: the same, from the C ECO database | `make views-c` | `build/eco_c/views` |
+| Fast grade: the same, from the grade's database | `make views-fast` | `build/jtb_fast/views` |
+| Read-back of a set at a top | `make check-views VIEWS_DIR=... VIEW_NAME=...` | |
+
+`make signoff` builds and reads back all four sets, and in run r27 each read
+back with PASS. The open items of the release are the weaknesses listed under
+Status, and section 13 of the *Honesty-JTB Integration Notes* gives
+them for chip integration. `git checkout ede3379` and `make signoff` rebuild
+it.
+
 ## Release 1.3
 
 Release 1.3 is the state of main that records run r25, whose layouts are
-built from commit 30a5b86. `signoff run --release` was run once on each
-stepping, on the databases of run r25.
+built from commit 30a5b86. In run r25 the sign-off command ended SIGNOFF PASS
+on A (28 checks passed), on B (29) and on C (29), every own check passed on
+all three, and the cell-area goal of 12,760 um2 was met on each. Its C was
+routed by the ECO's own detailed route, which moved three neighbouring nets
+and took C's changes up to M7 (run record *c02: stepping C routed with the
+nets of B held*). `signoff run --release` was run once on each stepping, on
+the databases of run r25.
 
 | Configuration | Verdict |
 |---|---|
@@ -232,19 +266,7 @@ The first release run of A was stopped by the kernel for lack of memory while
 it ran beside the other runs, and gave no verdict; A's release run was run
 again alone (run record *r25: release run of release 1.3*, section 7).
 
-The hand-off views of each stepping are built and never committed:
-
-| Views | Target | Folder |
-|---|---|---|
-| A: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, func and shift SDC | `make views` | `build/jtb/views` |
-| B: the same, from the ECO database | `make views-b` | `build/eco/views` |
-| C: the same, from the C ECO database | `make views-c` | `build/eco_c/views` |
-| Read-back of a set at a top | `make check-views VIEWS_DIR=... VIEW_NAME=...` | |
-
-`make signoff` builds and reads back all three sets, and in run r25 each read
-back with PASS. The open items of the release are the weaknesses listed under
-Status, and section 12 of the *Honesty-JTB Integration Notes* gives them for
-chip integration.
+`git checkout 30a5b86` and `make signoff` rebuild it.
 
 ## Release 1.2
 
@@ -298,7 +320,8 @@ stepping, on the databases of run r11:
 ## B changes by region
 
 The ECO of stepping B changed the instances below, counted by
-`eco/count_changes.py` on the A database of the release run r25 (`make eco`).
+`eco/count_changes.py` on the A database of the release run r25 (`make eco`),
+which run r27 repeats count for count.
 It split nets whose transition exceeded B's 100 ps limit with buffers, upsized
 33 drivers, added 3 hold cells to reach its 7 ps hold target, and moved no
 cell of A. Most of the added cells sit in the pin channels of the SRAM macros,
@@ -324,7 +347,7 @@ report, taps and macros left out).
 | Share of 102,787 placed cells of B | | | | 1.54% |
 | Limit, 3% | | | | 3,083 |
 
-In run r25 the sign-off goal `instance_change_pct` read 1.54% (release 1.2,
+In runs r25 and r27 the sign-off goal `instance_change_pct` read 1.54% (release 1.2,
 run r18: 0.40%, when A was repaired to B's transition target).
 
 ## C changes
@@ -336,8 +359,8 @@ from B, and `make eco-c` fails on any other. In release 1.3 (run r25) the
 table listed 46: three neighbours of the new wires had been moved by the
 detailed route, which took C's changes up to M7 (run record c02). The
 comparison of all 734,956 cells finds every one with the master, place and
-orientation of B. The tables are those of run c02b, whose C DEF the build of
-commit 7d44cfc repeats byte for byte.
+orientation of B. The tables are those of run c02b, whose C DEF the builds of
+runs c04 and r27 repeat byte for byte.
 
 | Region | Spares used, by function | Used | Logic spares left |
 |---|---|---|---|

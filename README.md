@@ -98,9 +98,10 @@ holds no row. Release 1.4 adds to release 1.3:
 
 None of this changes A's repair, so A and B of release 1.4 are the layouts of
 release 1.3: run r27 rebuilt their final DEF, netlist and SPEF byte for byte
-as in run r25, the C layout as in run c04 and the grade as in run f07, and the
-sign-off figures that it wrote to `runs/signoff.csv` equal those committed
-from these runs.
+as in run r25, the C layout as in run c04 and the grade as in run f07. The
+sign-off figures that it wrote to `runs/signoff.csv` equal those of these
+runs; C's rows, last written from the C of run r25, now give the contained
+C's 127.13 mW and 902,462 um of wire.
 
 A is now built to its own limits. The repair slew margin of 10% aims at 126 ps
 under A's 140 ps limit, from the largest gap of 2.4 ps between the flow's
@@ -108,11 +109,13 @@ transition and sign-off's, and the B ECO takes B's 100 ps alone. A's hold
 margin is 6 ps, from A's own correlation between the flow at FF and sign-off:
 under 20 ps of sign-off slack the flow read at most 5.87 ps more (run record
 *r23: electrical and hold margins of A from A's own correlation*). The B ECO
-repairs hold to 7 ps, from the largest gap of 6.81 ps between its FF session
-and sign-off on a B of this flow, and fails on any hold endpoint whose fan-in
-has no setup budget (run record *b06: B hold target and the budgeted hold
-repair on a new A*). A record run at an 8 ps target placed 55 delay cells by
-budget with setup met.
+repairs hold to 7 ps, from the largest gaps between its FF session and
+sign-off on two B databases (6.82 and 5.21 ps, run record *b07: B hold target
+from two databases and the ECO's own stop*), stops when its own view lies
+under that target, and fails on any hold endpoint whose fan-in has no setup
+budget (run record *b06: B hold target and the budgeted hold repair on a new
+A*). A record run at an 8 ps target placed 55 delay cells by budget with
+setup met.
 
 The base layers of A carry 79 spare clusters (711 cells, 49.5 um2), placed
 after global placement by density, in the register port corner and for reach,
@@ -121,9 +124,11 @@ check-spares`). Stepping C makes the two high-water marks clear-on-read and
 gives `ID` the value 0x4A54_4203. Its RTL, model and bench are patches in
 `eco/c/` applied under the build folder, and the patched RTL synthesized with
 the release's script is the reference of its proof. The C ECO maps the 20 new
-gates to free spares by load, ties released spares again and routes only the
-changed nets. It adds, moves, resizes and removes no cell of B, and sign-off's
-frozen check of C holds ports, pins, outline, clock tree and base layers of B.
+gates to free spares by load, ties released spares again by function and
+routes only the changed nets, on M4 and below with every other net of B held.
+It adds, moves, resizes and removes no cell of B, and sign-off's frozen check
+of C holds ports, pins, outline, clock tree, base layers and every layer from
+V4 to M9 to B.
 
 The router's marker reports of the first global route and the first detailed
 route are kept, and `make check-cell-access` reads them, stopping when a count

@@ -171,8 +171,34 @@ RTL).
 7. Release runs
 ===============
 
-``signoff run --release`` is run once on each configuration, on the databases
-of this run; its verdicts are not yet recorded here.
+``signoff run --release`` was run once on each of the four configurations,
+from the same checkout and on the databases of this run, with ``--out``
+folders of their own and three jobs each, two at a time: A (cores 0 to 6) and
+B (cores 7 to 14) from 00:16 to 01:24, then C and the grade from 01:24 to
+02:29 (C) and 02:37 (grade).
+
+A first release run of A had been started at 23:05 beside the C and grade
+sign-off runs of the make run, with two jobs on cores 0 to 2 and the highest
+score for the kernel's out-of-memory killer, so that the make run would be
+spared. At 23:12 the kernel stopped it for lack of memory, and it gave no
+verdict (exit status 137). It was run again as above.
+
+.. code-block:: text
+
+   A     SIGNOFF PASS jtb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   B     SIGNOFF PASS jtb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   C     SIGNOFF PASS jtb_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   Fast  SIGNOFF PASS jtb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the mutant check counts the design's own bench alone,
+so control mutants 91 (bit 21 of ``stall_count`` stuck at 0) and 106
+(``t_read`` stuck at 1 in a buffer's issue term) survive there beside mutant
+27 (``cfg_load``), as in releases 1.2 and 1.3 (run record *m01: surviving
+mutants of the sign-off draw*). The ``record`` check compared the figures with
+``runs/signoff.csv`` as the make run had written it, the file committed with
+this record, and passed on A (18
+items), B (19), C (18) and the grade (18). C's frozen check held 15 of 15
+items to B. All four release runs passed.
 
 8. Not run
 ==========

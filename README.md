@@ -228,10 +228,15 @@ the four configurations, on the databases of run r27.
 
 | Configuration | Verdict |
 |---|---|
-| `signoff/jtb.toml` (A) | not yet run |
-| `signoff/jtb_b.toml` (B) | not yet run |
-| `signoff/jtb_c.toml` (C) | not yet run |
-| `signoff/jtb_fast.toml` (fast grade) | not yet run |
+| `signoff/jtb.toml` (A) | SIGNOFF PASS jtb: 29 passed |
+| `signoff/jtb_b.toml` (B) | SIGNOFF PASS jtb_b: 30 passed |
+| `signoff/jtb_c.toml` (C) | SIGNOFF PASS jtb_c: 30 passed |
+| `signoff/jtb_fast.toml` (fast grade) | SIGNOFF PASS jtb_fast: 29 passed |
+
+The release runs ran two at a time with three jobs each. A first release run
+of A, started beside the make run's C and grade sign-off runs, was stopped by
+the kernel for lack of memory and gave no verdict; A's release run was run
+again beside B's (run record *r27: release run of release 1.4*, section 7).
 
 The hand-off views of each stepping and of the grade are built and never
 committed:

@@ -2,7 +2,7 @@
 # jtb_b.toml : sign-off configuration, stepping B
 # ============================================================================
 
-include = "signoff/jtb.limits.toml"
+include = "signoff/jtb_b.limits.toml"
 design  = "design.json"
 name    = "jtb_b"
 patience = 3

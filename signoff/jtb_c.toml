@@ -2,7 +2,7 @@
 # jtb_c.toml : sign-off configuration, stepping C
 # ============================================================================
 
-include = "signoff/jtb.limits.toml"
+include = "signoff/jtb_b.limits.toml"
 design  = "build/c/design.json"
 name    = "jtb_c"
 patience = 3

@@ -46,3 +46,26 @@ define run_endpoint_classes
 	    taskset -c $(CHECK_CPUS) laypnr -threads 1 -exit scripts/endpoint_classes.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
 endef
+
+# $(1) value of scan_en, $(2) endpoint table. Hold of every endpoint at FF.
+define run_hold_endpoints
+	BUILD_DIR=$(PAIR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CORNERS=FF SCAN_EN=$(1) HOLD_SDC=$(PAIR_SDC) \
+	    FINAL_ODB=$(PAIR_BUILD)/6_final.odb FINAL_SPEF=$(PAIR_BUILD)/6_final.spef HOLD_OUT=$(2) \
+	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/hold_endpoints.tcl > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(1) corner, $(2) report. Transitions above PAIR_SLEW_FLOOR.
+define run_slew_report
+	BUILD_DIR=$(PAIR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) GAP_CORNER=$(1) GAP_SDC=$(PAIR_SDC) GAP_FLOOR=$(PAIR_SLEW_FLOOR) \
+	    GAP_DB=$(PAIR_BUILD)/6_final.odb GAP_SPEF=$(PAIR_BUILD)/6_final.spef GAP_OUT=$(2) \
+	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/slew_gap.tcl > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(1) SPEF. The router's own extraction of the final layout.
+define run_router_extraction
+	BUILD_DIR=$(PAIR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_ODB=$(PAIR_BUILD)/6_final.odb ROUTER_SPEF=$(1) \
+	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/router_extract.tcl > $(1).log 2>&1 \
+	    || { tail -20 $(1).log; exit 1; }
+endef

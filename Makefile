@@ -18,7 +18,7 @@ SDC_FILES  = $(FUNC_SDC) $(SHIFT_SDC) constraints/jtb_common.sdc
 SIGNOFF    = signoff/jtb.toml
 
 # ---------------------------------------------------------------- stage inputs
-SETTINGS          = flow/settings.tcl flow/libraries.tcl flow/metrics.tcl
+SETTINGS          = flow/settings.tcl flow/libraries.tcl flow/metrics.tcl flow/extract.tcl
 SYNTH_INPUTS      = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 FLOORPLAN_INPUTS  = $(BUILD)/synth.hash $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl tools/align_tracks.tcl \
                     flow/macros.tcl flow/pins.tcl flow/power.tcl

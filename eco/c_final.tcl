@@ -11,7 +11,6 @@ source flow/metrics.tcl
 source eco/targets.tcl
 source eco/wires.tcl
 set reports $build_dir/reports
-set extract_rules $platform_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------- routed layout
 # The spliced DEF holds the wires of B on every held net, so it is read as it
@@ -46,12 +45,8 @@ proc output_iterm {inst} {
 }
 
 # ---------------------------------------------------------------- C timing
-extract_parasitics -ext_model_file $extract_rules
-write_spef $build_dir/eco_final.spef
+signoff_parasitics $build_dir/eco_final.spef $build_dir/eco_spliced.def $all_scenes
 set current_spef $build_dir/eco_final.spef
-foreach scene $all_scenes {
-    read_spef -corner $scene $current_spef
-}
 report_stepping $reports/eco_after.rpt "C database under the B constraints, C parasitics"
 set timing [corner_timing final]
 append_corner_table $reports/eco_after.rpt $timing

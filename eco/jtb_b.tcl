@@ -25,7 +25,6 @@ set delay_cells       [concat $hold_cells BUFx2_ASAP7_75t_L]
 set macro_delay_cells {BUFx2_ASAP7_75t_L}
 set eco_rounds        5
 set legal_distance    20
-set extract_rules     $platform_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------- A database
 read_db $a_build/6_final.odb
@@ -377,12 +376,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set violations [count_markers $route_drc [router_markers DRC]]
     }
 
-    extract_parasitics -ext_model_file $extract_rules
-    write_spef $build_dir/eco_round.spef
+    signoff_parasitics $build_dir/eco_round.spef "" $all_scenes
     set current_spef $build_dir/eco_round.spef
-    foreach scene $all_scenes {
-        read_spef -corner $scene $current_spef
-    }
     report_stepping $reports/eco_round_$round.rpt "B database after round $round"
     set timing [corner_timing round_$round]
     append_corner_table $reports/eco_round_$round.rpt $timing
@@ -420,12 +415,8 @@ check_placement
 puts "eco: [llength $old_fillers] fillers taken out, $restored put back"
 
 # ---------------------------------------------------------------- B timing
-extract_parasitics -ext_model_file $extract_rules
-write_spef $build_dir/eco_final.spef
+signoff_parasitics $build_dir/eco_final.spef "" $all_scenes
 set current_spef $build_dir/eco_final.spef
-foreach scene $all_scenes {
-    read_spef -corner $scene $current_spef
-}
 report_stepping $reports/eco_after.rpt "B database under the B constraints, B parasitics"
 set timing [corner_timing final]
 append_corner_table $reports/eco_after.rpt $timing

@@ -2,14 +2,12 @@
 # targets.tcl : repair targets of stepping B, shared by the B and C ECOs
 # ============================================================================
 
-# Targets sit inside the B limits of 100 ps transition and 0 ps hold. The hold
-# target is the largest gap, FF session minus sign-off, at the endpoints under
-# 30 ps of ECO slack of two B databases, rounded up to 0.5 ps: 6.82 ps on the B
-# of the 10% slew A and 5.21 ps on that of the 5% slew A (run b07), both at SRAM
-# write pins. The 7 ps target leaves 0.18 ps over the larger. At the endpoints
-# under 12 ps the gap was at most 1.99 ps, so an endpoint left at the target
-# keeps about 5 ps at sign-off.
-# The gap is the router's extraction, which reads more capacitance than sign-off's.
+# Targets sit inside the B limits of 100 ps transition and 0 ps hold. Every
+# session of the B and C ECOs times on the sign-off extraction, so the targets
+# cover only the residual between the ECO's timer and sign-off's on the same
+# parasitics (at most 0.34 ps of hold on the B of release 1.4) and an allowance:
+# 1 ps of hold, rounded up to 0.5 ps, and 2% of the transition limit beside the
+# transition residual. The correlation runs confirm both on three B databases.
 set b_max_slew        100
-set slew_target       95
-set hold_target       7
+set slew_target       97
+set hold_target       1.5

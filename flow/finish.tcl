@@ -24,13 +24,7 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 
 # ---------------------------------------------------------------- extraction and timing
-# The extraction feeds only one corner of the session; read back for each, hold at
-# FF had no wire delays and read 14 ps short.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+signoff_parasitics $build_dir/6_final.spef $build_dir/6_final.def
 
 report_worst_slack -max                >  $reports/6_final_timing.rpt
 report_tns -max                         >> $reports/6_final_timing.rpt

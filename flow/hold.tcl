@@ -42,6 +42,14 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
         set_case_analysis 0 [get_ports scan_en]
     }
 }
+# ---------------------------------------------------------------- hold on sign-off parasitics
+signoff_repair 5_3_hold_signoff {
+    repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # ---------------------------------------------------------------- cells in a foreign region
 # Where regions overlap, a repair buffer of one can stand on the rows that the
 # other holds, and the legality check of sign-off fails it. Where the settings

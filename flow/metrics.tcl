@@ -187,19 +187,40 @@ proc net_pins {} {
     return $pins
 }
 
-proc repair_and_reroute {repairs} {
-    global platform_dir corners route_drc_report
-    set spef [file rootname $route_drc_report].spef
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner $corners {
-        read_spef -corner $corner $spef
+# ---------------------------------------------------------------- sign-off parasitics
+# The router's extraction reads more wire capacitance than sign-off, so the
+# sessions that repair hold and transition on routed wires take the sign-off
+# extraction (flow/extract.tcl) in its place, run on a DEF of the session.
+proc signoff_parasitics {spef {def ""} {scenes ""}} {
+    global build_dir corners
+    if {$scenes eq ""} { set scenes $corners }
+    set stem [file rootname $spef]
+    set own_def [expr {$def eq ""}]
+    if {$own_def} {
+        set def $stem.def
+        write_def $def
     }
+    file delete $spef
+    set status [catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef BUILD_DIR=$build_dir \
+                           openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl >$stem.log 2>@1} message]
+    if {$own_def} { file delete $def }
+    if {$status || ![file exists $spef] || [file size $spef] == 0} {
+        error "parasitics: the sign-off extraction wrote no $spef (see $stem.log): $message"
+    }
+    foreach scene $scenes {
+        read_spef -corner $scene $spef
+    }
+}
 
+# Runs the repairs given as a script inside an incremental global route, and
+# routes in detail every net whose pins changed master, place or orientation,
+# with the markers written to route_drc_report. Returns the nets routed again.
+proc reroute_repairs {repairs} {
+    global route_drc_report
     set block [ord::get_db_block]
     set before [net_pins]
     global_route -start_incremental
-    uplevel 1 $repairs
+    uplevel #0 $repairs
     detailed_placement
     set changed 0
     dict for {name pins} [net_pins] {
@@ -210,5 +231,30 @@ proc repair_and_reroute {repairs} {
     }
     global_route -end_incremental
     puts "repair: $changed nets routed again"
-    detailed_route -output_drc $route_drc_report -droute_end_iter 64 -verbose 0
+    if {$changed > 0} {
+        detailed_route -output_drc $route_drc_report -droute_end_iter 64 -verbose 0
+    }
+    return $changed
+}
+
+proc repair_and_reroute {repairs} {
+    global route_drc_report
+    signoff_parasitics [file rootname $route_drc_report].spef
+    reroute_repairs $repairs
+}
+
+# Repairs on the sign-off parasitics until a round changes nothing, extracting
+# again after every round, so that the session ends on the parasitics of its
+# own final wires. More rounds than signoff_repair_rounds stop the stage.
+proc signoff_repair {name repairs} {
+    global reports signoff_repair_rounds
+    set spef $reports/$name.spef
+    for {set round 1} {$round <= $signoff_repair_rounds} {incr round} {
+        signoff_parasitics $spef
+        set changed [reroute_repairs $repairs]
+        puts "$name: round $round, $changed nets routed again"
+        if {$changed == 0} { return $round }
+    }
+    signoff_parasitics $spef
+    error "$name: the repair still changed nets after $signoff_repair_rounds rounds"
 }

@@ -46,6 +46,13 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
         set_case_analysis 0 [get_ports scan_en]
     }
 }
+# ---------------------------------------------------------------- limits on sign-off parasitics
+signoff_repair 5_2_recover_signoff {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 set violations [routed_markers $route_drc_report $reports/5_route.metrics]
 
 set antennas [check_antennas -report_file $reports/5_2_recover_antenna.rpt]

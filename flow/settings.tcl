@@ -157,15 +157,31 @@ set sram_delay_cell    HB1xp67_ASAP7_75t_L
 # high with SS loaded too, so a last hold pass runs at FF alone (flow/hold.tcl).
 set hold_margin        6
 
+# ---------------------------------------------------------------- parasitics
+# Ohms a cut for the sign-off extraction, as the kit's RC settings give them
+set via_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # ---------------------------------------------------------------- routing
 set min_routing_layer  M2
 set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
-set routed_hold_margin 6
-set routed_slew_margin 10
+# Routed margins, for the router's own passes and the passes on the sign-off
+# extraction alike. On the same parasitics the flow's FF session read hold at
+# most 0.34 ps above sign-off (input port paths of the A of release 1.4), so
+# the hold margin is that residual and an allowance of 1 ps, rounded up to
+# 0.5 ps. The transition margin is the largest transition residual and an
+# allowance of 2% of the limit. Both are confirmed on three databases of each
+# configuration in the correlation runs.
+set routed_hold_margin 1.5
+set routed_slew_margin 3
 # Cells of a region moved off the rows of another region, where regions overlap
 set separate_region_cells 0
+
+# ---------------------------------------------------------------- repair on sign-off parasitics
+# The last transition pass of recovery and the last hold pass of the hold stage
+# run on the sign-off extraction, round after round until nothing changes.
+set signoff_repair_rounds 3
 
 # ---------------------------------------------------------------- recovery
 # Setup slack kept at SS when cells are sized down for area on the routed layout

@@ -7,6 +7,7 @@
 set corners {SS FF}
 if {[info exists ::env(HOLD_CORNERS)]} { set corners $::env(HOLD_CORNERS) }
 source flow/settings.tcl
+if {[info exists ::env(HOLD_SDC)]} { set func_sdc $::env(HOLD_SDC) }
 source flow/libraries.tcl
 
 # ---------------------------------------------------------------- route stage set-up

@@ -4,6 +4,7 @@
 
 set corners [list $::env(GAP_CORNER)]
 source flow/settings.tcl
+if {[info exists ::env(GAP_SDC)]} { set func_sdc $::env(GAP_SDC) }
 source flow/libraries.tcl
 
 read_db $::env(GAP_DB)

@@ -44,9 +44,9 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
 }
 # ---------------------------------------------------------------- hold on sign-off parasitics
 signoff_repair 5_3_hold_signoff {
-    repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $signoff_hold_margin -allow_setup_violations
     set_case_analysis 1 [get_ports scan_en]
-    repair_timing -hold -hold_margin $routed_hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $signoff_hold_margin -allow_setup_violations
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -49,7 +49,7 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
 # ---------------------------------------------------------------- limits on sign-off parasitics
 signoff_repair 5_2_recover_signoff {
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $routed_slew_margin -cap_margin $cap_margin
+    repair_design -slew_margin $signoff_slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports scan_en]
 }
 

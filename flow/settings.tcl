@@ -166,21 +166,24 @@ set min_routing_layer  M2
 set max_routing_layer  M7
 set min_clock_layer    M4
 set routing_adjustment 0.25
-# Routed margins, for the router's own passes and the passes on the sign-off
-# extraction alike. On the same parasitics the flow's FF session read hold at
-# most 0.34 ps above sign-off (input port paths of the A of release 1.4), so
-# the hold margin is that residual and an allowance of 1 ps, rounded up to
-# 0.5 ps. The transition margin is the largest transition residual and an
-# allowance of 2% of the limit. Both are confirmed on three databases of each
-# configuration in the correlation runs.
-set routed_hold_margin 1.5
-set routed_slew_margin 3
+# The router's own passes repair on its own extraction, which reads hold up to
+# 7.4 ps high at SRAM inputs, so they keep the margins of release 1.4 (run
+# r26), and the passes on the sign-off extraction repair what those leave.
+set routed_hold_margin 6
+set routed_slew_margin 10
 # Cells of a region moved off the rows of another region, where regions overlap
 set separate_region_cells 0
 
 # ---------------------------------------------------------------- repair on sign-off parasitics
 # The last transition pass of recovery and the last hold pass of the hold stage
 # run on the sign-off extraction, round after round until nothing changes.
+# On the same parasitics the flow's FF session read hold at most 0.34 ps above
+# sign-off (input port paths of the A of release 1.4), and transitions within
+# 0.03 ps, so each margin is that residual and an allowance, 1 ps of hold
+# rounded up to 0.5 ps and 2% of the transition limit rounded up to 1%. The
+# correlation runs confirm both on three databases of each configuration.
+set signoff_hold_margin   1.5
+set signoff_slew_margin   3
 set signoff_repair_rounds 3
 
 # ---------------------------------------------------------------- recovery

@@ -27,6 +27,10 @@ set spare_named_sites {
     east_north 253.0 102.4
 }
 
+# ---------------------------------------------------------------- clock tree
+set hold_margin        6
+set routed_hold_margin 6
+
 # ---------------------------------------------------------------- routing
 # The end FIFO and lane decode regions of the grade overlap by 2.5 um.
 set separate_region_cells 1

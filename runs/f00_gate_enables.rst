@@ -235,12 +235,9 @@ traced to the lever.
 
 The equivalence checker proved the placed netlists of both lever runs equal
 to the unchanged RTL (``make fast-equiv BUILD=build/study5/holdmux`` and
-``BUILD=build/study6/grade_holdmux``, exit 0 each).
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+``BUILD=build/study6/grade_holdmux``, exit 0 each). Registers were left free
+to pair, and ``scan_en`` was held at 0. The checker's verdict line is kept in
+the *Log excerpts of the tools by run*, section 3.
 
 5. Open points
 ==============

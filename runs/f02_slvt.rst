@@ -44,10 +44,9 @@ Run f02b ended placement at -286.1 ps of worst slack and -7,016.7 ps of total
 negative slack, with 12,182.5 um2 of cells: the few-cell moves reached far
 less than the full repair, and the option was dropped.
 
-.. code-block:: text
-
-   build/jtb_fast/logs/place.log (f02a)
-   [INFO RSZ-0051] Resized 32078 instances: 0 up, 0 up match, 0 down, 32078 VT
+The placement log of f02a counts 32,078 resized instances, every one a swap
+of threshold voltage and none sized up or down (*Log excerpts of the tools by
+run*, section 2).
 
 3. Remaining
 ============

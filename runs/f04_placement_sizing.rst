@@ -9,14 +9,10 @@ In run f03 the cell area after the clock tree was 13,842.1 um2, against the
 goal of 13,400 um2 for the final layout with its spares, and A's 12,651.0 um2
 at the same stage. Most of the difference arose in placement repair, whose
 buffering pass inserted 35,204 buffers for 5.5% of cell area and took the
-worst slack from -108.9 to -87.1 ps in its own view only. Detailed placement
-then left -15.06 ps.
-
-.. code-block:: text
-
-   build/jtb_fast/logs/place.log (f03)
-         1s |       0 |   16790 |        0 |      0 |   115 |    +0.0% | -108.858 |     -688.3 |     20 | u_tape.u_drain.hold$_DFF_P_/D
-        2b? |   10459 |   63356 |    35204 |      0 |   151 |    +5.5% |  -87.053 |     -318.9 |     20 | u_tape.u_drain.hold$_DFF_P_/D
+worst slack from -108.9 to -87.1 ps in its own view only, with the total
+negative slack going from -688.3 to -318.9 ps. Detailed placement then left
+-15.06 ps. The repair table of the placement log of f03 is kept in the *Log
+excerpts of the tools by run*, section 2.
 
 2. Fix
 ======

@@ -9,13 +9,10 @@ The layout of run f04 met the sign-off slack and electrical checks, but its
 cell area of 13,512.3 um2 lay 112.3 um2 over the goal. Recovery on the routed
 layout keeps ``recover_setup_margin`` of setup in hand, 10 ps in A, and the
 flow read +6.2 ps after routing, so the recovery stage repaired four endpoints
-and sized nothing down:
-
-.. code-block:: text
-
-   build/jtb_fast/logs/recover.log (f04)
-   [INFO RCX-0910] Routed: setup slack 6.249, total 0.000, hold slack 8.919, pins at or over limits 0.
-   [INFO RSZ-0051] Resized 8 instances: 4 up, 0 up match, 1 down, 3 VT
+instead of recovering area. Its log gives +6.249 ps of setup, no total
+negative slack, +8.919 ps of hold and no pin at or over a limit on the routed
+layout, and 8 resized instances, 4 up, 1 down and 3 to another threshold
+voltage (*Log excerpts of the tools by run*, section 2).
 
 On f04 the sign-off command read setup at +11.48 ps where the flow read
 +11.12 ps on the final layout, so the flow's routed view is not optimistic
@@ -42,14 +39,14 @@ report of the sign-off subset of f04 by ``scripts/hold_correlation.py``. The
 table gives the gap, flow less sign-off, of the endpoints under 20 ps in
 either reading.
 
-=================  ======  =======  ======  ======  =====================================
-Class              Pairs   Window   Mean    Most    Sign-off slack at the most (ps)
-=================  ======  =======  ======  ======  =====================================
-Register D         15,431  484      +0.59   +2.40   19.01
-Register SI        16,091  11,396   +0.40   +3.55   16.19
-SRAM input         1,313   327      +2.79   +7.62   16.61
-From an input port 662     27       -2.02   +0.72   18.01
-=================  ======  =======  ======  ======  =====================================
+==================  ======  =======  ======  ======  =====================================
+Class               Pairs   Window   Mean    Most    Sign-off slack at the most (ps)
+==================  ======  =======  ======  ======  =====================================
+Register D          15,431  484      +0.59   +2.40   19.01
+Register SI         16,091  11,396   +0.40   +3.55   16.19
+SRAM input          1,313   327      +2.79   +7.62   16.61
+From an input port  662     27       -2.02   +0.72   18.01
+==================  ======  =======  ======  ======  =====================================
 
 Under 15 ps the largest gap is 7.49 ps, at an SRAM input that sign-off reads
 at 10.84 ps, and the largest register gap is 2.45 ps. The worst hold slack was

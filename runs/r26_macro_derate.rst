@@ -90,11 +90,11 @@ at the 10th percentile, 1.238 at the 90th), with 0.981 times the resistance.
 Extra wire capacitance slows the early data paths, so the flow reads hold
 higher where wires are long, most of all on the nets into the SRAM pins at the
 macros' west edges. The via resistances of the database already equal the
-sign-off command's. The router's older extraction versions (e6c046fa and
-164eeb49 gave +1.51 and +7.33 ps at SRAM inputs, f48ff27f the same as the
-default) and the options ``-cc_model 10 -context_depth 5 -coupling_threshold
-0.1``, ``-exact`` and ``-lef_res`` (+8.27 ps) left the gap in place, so the
-flow keeps its extraction and covers the gap by margin. The extractions of
+sign-off command's. Three older extraction versions of the router, which
+read the gap at SRAM inputs at +1.51 ps, at +7.33 ps and as the default, and
+three sets of its extraction options, one of which read +8.27 ps, left the gap
+in place (*Log excerpts of the tools by run*, section 2), so the flow keeps
+its extraction and covers the gap by margin. The extractions of
 r26a and the per-net comparison of the two parasitic files were one-off session
 and Python scripts that the repository does not keep. On the B database of
 r25 the ECO's FF session on the sign-off parasitics came within +0.34 ps of

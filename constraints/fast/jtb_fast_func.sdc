@@ -11,6 +11,8 @@ set_clock_uncertainty -hold  10 [all_clocks]
 
 # ---------------------------------------------------------------- mode
 # Scan shift is off in functional mode; the shift mode holds scan_en at 1.
+# scan_en has no timed path in either mode because it is a static test-mode
+# signal, changed by the tester only while both clocks are stopped.
 set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------- drivers and loads

@@ -11,6 +11,10 @@ set_clock_uncertainty -hold  10 [all_clocks]
 
 # ---------------------------------------------------------------- mode
 # Every scan flop takes SI and every clock gate is held open while shifting.
+# scan_en is not timed to the scan-enable pins at the shift clock. The tester
+# must change it only while clk and reg_clk are stopped, and leave at least one
+# shift period (10,000 ps) before the next clock edge, so that its buffer tree
+# settles at every flop and clock gate with no timing check.
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------- drivers and loads

@@ -61,7 +61,13 @@ Port            Provide                     Notes
                                             running
 ``reg_rst_n``   Active low, any phase       At least 100 ns low with
                                             ``reg_clk`` running
-``scan_en``     0 in functional mode        Shift at 100 MHz on both clocks
+``scan_en``     0 in functional mode        Shift at 100 MHz on both clocks.
+                                            Not timed in either mode, so the
+                                            tester must change it only while
+                                            ``clk`` and ``reg_clk`` are
+                                            stopped, and at least one shift
+                                            period (10 ns) before the next
+                                            clock edge
 ==============  ==========================  ======================================
 
 A reset pulse shorter than 100 ns is not allowed, because a short core reset

@@ -1018,12 +1018,16 @@ upsized, because an upsized driver loads its fan-in further.
 
 From release 1.3 A is repaired to its own limit of 140 ps with a margin of
 10%, so every repair of A aims at 126 ps. B's 100 ps is left to the ECO, which
-aims at its own target of 95 ps. On the release layout of run r18 the flow read
-the worst pins of the sign-off command 1.6 ps (SS) and 2.4 ps (FF) above
-sign-off, and the ECO's own view lay up to 4.9 ps under it, so the margin of
-14 ps covers that gap nearly three times. In release 1.2 the repairs of A
-aimed at 95 ps, a margin of 32%. With margins of 20% and 10% the ECO had added
-1,442 to 1,591 cells (about 113 um2) to every A layout of run r15. The margin
+aims at its own target of 95 ps. The margin was first set on the release
+layout of run r18, where the flow read the worst pins of the sign-off command
+1.6 ps (SS) and 2.4 ps (FF) above sign-off and the ECO's own view lay up to
+4.9 ps under it. On the A built to 126 ps the flow reads the transition of 54
+pins at SS lower than sign-off, by 3.46 ps at most, so the margin of 14 ps
+covers the gap four times (run r26, run record *r26: transitions of A against
+sign-off*). A margin of 5% saved 39.5 um2 on A (run r26d), but the B built on
+that A broke B's transition limit (run b07b), so the margin stays at 10%. In
+release 1.2 the repairs of A aimed at 95 ps, a margin of 32%. With margins of
+20% and 10% the ECO had added 1,442 to 1,591 cells (about 113 um2) to every A layout of run r15. The margin
 of 32% grew A by 50.7 um2 and left the ECO 408 cells (27.5 um2), so B came out
 35.6 um2 smaller (runs r15e and r15f).
 

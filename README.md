@@ -103,9 +103,11 @@ sign-off figures that it wrote to `runs/signoff.csv` equal those of these
 runs; C's rows, last written from the C of run r25, now give the contained
 C's 127.13 mW and 902,462 um of wire.
 
-A is now built to its own limits. The repair slew margin of 10% aims at 126 ps
-under A's 140 ps limit, from the largest gap of 2.4 ps between the flow's
-transition and sign-off's, and the B ECO takes B's 100 ps alone. A's hold
+A is now built to its own limits. The repair slew margin of 10% aims at 126 ps,
+14 ps under A's 140 ps limit and four times the largest gap of 3.46 ps by
+which the flow's transition read under sign-off's on the A built to 126 ps
+(run r26, run record *r26: transitions of A against sign-off*), and the B ECO
+takes B's 100 ps alone. A's hold
 margin is 6 ps, from A's own correlation between the flow at FF and sign-off:
 under 20 ps of sign-off slack the flow read at most 5.87 ps more (run record
 *r23: electrical and hold margins of A from A's own correlation*). The B ECO
@@ -114,8 +116,8 @@ sign-off on two B databases (6.82 and 5.21 ps, run record *b07: B hold target
 from two databases and the ECO's own stop*), stops when its own view lies
 under that target, and fails on any hold endpoint whose fan-in has no setup
 budget (run record *b06: B hold target and the budgeted hold repair on a new
-A*). A record run at an 8 ps target placed 55 delay cells by budget with
-setup met.
+A*). Run b06b, a record run at an 8 ps target on the A database of commit
+3a76591, placed 55 delay cells by budget with setup met (run record *b06*).
 
 The base layers of A carry 79 spare clusters (711 cells, 49.5 um2), placed
 after global placement by density, in the register port corner and for reach,

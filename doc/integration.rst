@@ -461,8 +461,9 @@ inverters and 74 buffers. Few lie in the north and south rows and the tape
 bank channels of the east half, and none beside the patch-queue macros in the
 north and south rows of the east end.
 
-C changes the masks V1, M2, V2, M3, V3 and M4, and M1 only under the
-enclosures of V1 vias. The ECO routes its 43 changed nets on M4 and below
+C changes the wires and vias of the masks V1, M2, V2, M3, V3 and M4. On M1
+it changes only the enclosures of the V1 vias that it adds and removes, and no
+M1 wire. The ECO routes its 43 changed nets on M4 and below
 while every other net of B is held, and the three changed nets that have wires
 of B on M5 or above keep them, so the base layers and every mask from V4 up
 are those of B (run c02). The frozen check of the C sign-off holds V4 to M9 to

@@ -1286,8 +1286,9 @@ next to the new wires whose shapes the detailed route of that ECO moved,
 because the router moves neighbouring wires whatever their type, and they took
 C's changes up to M7 (run record *c02: stepping C routed with the nets of B
 held*). With the nets of B held, the same edits change exactly the 43 nets of
-the ECO's list, on the masks V1 to M4, and every mask from V4 up is that of B
-(run c02b). The spares used are given below by function.
+the ECO's list, on the masks V1, M2, V2, M3, V3 and M4, with M1 changed only
+in the enclosures of the V1 vias that C adds and removes, and every mask from
+V4 up is that of B (run c02b). The spares used are given below by function.
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Spares     NAND2   NOR2    AOI22   OAI22   XOR2    INV     BUF     Total
@@ -1297,7 +1298,8 @@ Left       75      77      78      75      79      75      74      533
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 
 The wires and vias that C removes and adds are given below by layer (run
-c02b). M1 changes only under the enclosures of V1 vias.
+c02b). No M1 wire changes, and M1 changes only in the enclosures of the V1
+vias that are added and removed.
 
 ========  =====  =======  =====
 Layer     Kind   Removed  Added
@@ -1320,8 +1322,9 @@ and the expected values in ``build/c/cases``. The frozen table starts from the
 final DEF of B and keeps the ports, pins, outline, clock tree and base layers,
 so every cell, fill included, must keep its master and place. It also keeps
 the layers V4 to M9, so every wire and via from V4 up, the clock trunk on M6
-and M7 among them, must be that of B, and only the wires of the changed nets
-on V1 to M4 may differ.
+and M7 among them, must be that of B. Only the wires and vias of the changed
+nets on V1, M2, V2, M3, V3 and M4, and the M1 enclosures of their V1 vias, may
+differ.
 
 * Equivalence. The C netlist is proved equal to the reference netlist of the
   patched RTL (``make eco-c-equiv``).

@@ -49,7 +49,8 @@ Fast grade    run f07, as rebuilt at commit c8a4879           equal
 
 C's change table (``build/eco_c/reports/c_changes.rst``) equals that of run
 c04 line for line: 20 spares used, 43 nets changed, all on the ECO's list,
-masks V1, M2, V2, M3, V3 and M4, and no cell changed. The GDS files differ from
+wires and vias changed on the masks V1, M2, V2, M3, V3 and M4 (M1 only in the
+enclosures of the added and removed V1 vias), and no cell changed. The GDS files differ from
 earlier builds only in their header dates. The sign-off runs rewrote
 ``runs/signoff.csv`` with ``--record``. The rows of A, B and the grade came out
 equal to the committed file. Two rows of C changed, power from 127.129 to

@@ -390,9 +390,10 @@ runs c04 and r27 repeat byte for byte.
 | East strip | none | 0 | 35 |
 | Total | 4 NAND2, 2 NOR2, 1 AOI22, 4 OAI22, 4 INV, 5 BUF | 20 | 533 |
 
-C changes the masks V1, M2, V2, M3, V3 and M4, and M1 only under the
-enclosures of V1 vias. Every mask from V4 up is that of B, and the frozen check
-of the C sign-off holds V4 to M9. No clock net differs from B.
+C changes the wires and vias of the masks V1, M2, V2, M3, V3 and M4. On M1 it
+changes only the enclosures of the V1 vias that it adds and removes, and no M1
+wire. The base layers and every mask from V4 up are those of B, and the
+frozen check of the C sign-off holds V4 to M9. No clock net differs from B.
 
 | Layer | Kind | Removed | Added |
 |---|---|---|---|

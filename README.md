@@ -200,10 +200,14 @@ Known weaknesses:
 - Short documents run below 8 indexes a cycle, because each costs one partial
   beat and a last transfer on both descriptor links. The requirement covers
   sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).
-- Two mutants of the sign-off draw survive, `cfg_load` in the copy of the
-  drain level and `t_read` in a buffer's issue term. No port shows them, and
-  `make proofs` proves them (run record *m01: surviving mutants of the
-  sign-off draw*, section 3.4).
+- Three mutants of the sign-off draw survive under the release bars, which
+  count the design's own bench alone (run record *r27: release run of release
+  1.4*, section 7): 27 (`cfg_load` in the copy of the drain level), 91 (bit 21
+  of `stall_count` stuck at 0) and 106 (`t_read` in a buffer's issue term). No
+  port shows 27 and 106, and `make proofs` proves them. Mutant 91 is caught
+  only by the extra bench run `stall_count`, which a release run does not
+  count (run record *m01: surviving mutants of the sign-off draw*, sections
+  3.1 and 3.4).
 - The protocol model of the messages fails as the specification first stood
   (a deadlock that the forced drain now removes in the RTL). `make model`
   keeps that run as a listed failure (*Tape Window Protocol Models*, section

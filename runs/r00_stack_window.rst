@@ -53,4 +53,5 @@ still about twice the plan's estimate. The tape writer alone is about 34,000
 cells at synthesis, and the event beat that carries each lane's entry, slot and
 patch between the bracket matcher and the tape writer accounts for much of the
 flops. The count stays under the limit of 100,000 cells; the miss against the
-estimate is listed in the README.
+estimate is listed among the known weaknesses of the *Honesty-JTB Release
+Notes*, section 7.

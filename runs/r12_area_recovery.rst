@@ -164,5 +164,5 @@ architecture that this release does not make.
 
 Runs r12a and r12b got no whole sign-off run of their own. Run r12a got the
 listed checks only, and r12b is the layout of the release run, which the
-README and runs/signoff.csv record. The B stepping of r12c was not carried to
-a verdict.
+*Honesty-JTB Release Notes* (section 5) and runs/signoff.csv record. The B
+stepping of r12c was not carried to a verdict.

@@ -1018,12 +1018,16 @@ upsized, because an upsized driver loads its fan-in further.
 
 From release 1.3 A is repaired to its own limit of 140 ps with a margin of
 10%, so every repair of A aims at 126 ps. B's 100 ps is left to the ECO, which
-aims at its own target of 95 ps. On the release layout of run r18 the flow read
-the worst pins of the sign-off command 1.6 ps (SS) and 2.4 ps (FF) above
-sign-off, and the ECO's own view lay up to 4.9 ps under it, so the margin of
-14 ps covers that gap nearly three times. In release 1.2 the repairs of A
-aimed at 95 ps, a margin of 32%. With margins of 20% and 10% the ECO had added
-1,442 to 1,591 cells (about 113 um2) to every A layout of run r15. The margin
+aims at its own target of 95 ps. The margin was first set on the release
+layout of run r18, where the flow read the worst pins of the sign-off command
+1.6 ps (SS) and 2.4 ps (FF) above sign-off and the ECO's own view lay up to
+4.9 ps under it. On the A built to 126 ps the flow reads the transition of 54
+pins at SS lower than sign-off, by 3.46 ps at most, so the margin of 14 ps
+covers the gap four times (run r26, run record *r26: transitions of A against
+sign-off*). A margin of 5% saved 39.5 um2 on A (run r26d), but the B built on
+that A broke B's transition limit (run b07b), so the margin stays at 10%. In
+release 1.2 the repairs of A aimed at 95 ps, a margin of 32%. With margins of
+20% and 10% the ECO had added 1,442 to 1,591 cells (about 113 um2) to every A layout of run r15. The margin
 of 32% grew A by 50.7 um2 and left the ECO 408 cells (27.5 um2), so B came out
 35.6 um2 smaller (runs r15e and r15f).
 
@@ -1282,8 +1286,9 @@ next to the new wires whose shapes the detailed route of that ECO moved,
 because the router moves neighbouring wires whatever their type, and they took
 C's changes up to M7 (run record *c02: stepping C routed with the nets of B
 held*). With the nets of B held, the same edits change exactly the 43 nets of
-the ECO's list, on the masks V1 to M4, and every mask from V4 up is that of B
-(run c02b). The spares used are given below by function.
+the ECO's list, on the masks V1, M2, V2, M3, V3 and M4, with M1 changed only
+in the enclosures of the V1 vias that C adds and removes, and every mask from
+V4 up is that of B (run c02b). The spares used are given below by function.
 
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 Spares     NAND2   NOR2    AOI22   OAI22   XOR2    INV     BUF     Total
@@ -1293,7 +1298,8 @@ Left       75      77      78      75      79      75      74      533
 =========  ======  ======  ======  ======  ======  ======  ======  ======
 
 The wires and vias that C removes and adds are given below by layer (run
-c02b). M1 changes only under the enclosures of V1 vias.
+c02b). No M1 wire changes, and M1 changes only in the enclosures of the V1
+vias that are added and removed.
 
 ========  =====  =======  =====
 Layer     Kind   Removed  Added
@@ -1316,8 +1322,9 @@ and the expected values in ``build/c/cases``. The frozen table starts from the
 final DEF of B and keeps the ports, pins, outline, clock tree and base layers,
 so every cell, fill included, must keep its master and place. It also keeps
 the layers V4 to M9, so every wire and via from V4 up, the clock trunk on M6
-and M7 among them, must be that of B, and only the wires of the changed nets
-on V1 to M4 may differ.
+and M7 among them, must be that of B. Only the wires and vias of the changed
+nets on V1, M2, V2, M3, V3 and M4, and the M1 enclosures of their V1 vias, may
+differ.
 
 * Equivalence. The C netlist is proved equal to the reference netlist of the
   patched RTL (``make eco-c-equiv``).

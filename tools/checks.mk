@@ -69,3 +69,11 @@ define run_router_extraction
 	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/router_extract.tcl > $(1).log 2>&1 \
 	    || { tail -20 $(1).log; exit 1; }
 endef
+
+# $(1) corner, $(2) output. SRAM input slack with and without the check derate.
+define run_sram_checks
+	BUILD_DIR=$(PAIR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_CORNER=$(1) SRAM_SDC=$(PAIR_SDC) \
+	    SRAM_ODB=$(PAIR_BUILD)/6_final.odb SRAM_SPEF=$(PAIR_BUILD)/6_final.spef SRAM_OUT=$(2) \
+	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/sram_checks.tcl > $(2).log 2>&1 \
+	    || { tail -20 $(2).log; exit 1; }
+endef

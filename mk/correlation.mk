@@ -43,3 +43,12 @@ pair-extraction:
 	    --signoff $(PAIR_SIGNOFF)/parasitics/SS.spef --def $(PAIR_BUILD)/6_final.def \
 	    --out $(PAIR_DIR)/extraction_nets.txt > $(PAIR_DIR)/extraction.txt
 	@cat $(PAIR_DIR)/extraction.txt
+
+# The effect of the SRAM check derate: setup at SS and hold at FF of the SRAM
+# inputs, as the constraints give them and with the derate set back to 1
+.PHONY: sram-checks
+sram-checks:
+	@mkdir -p $(PAIR_DIR)
+	$(call run_sram_checks,SS,$(PAIR_DIR)/sram_SS.txt)
+	$(call run_sram_checks,FF,$(PAIR_DIR)/sram_FF.txt)
+	@cat $(PAIR_DIR)/sram_SS.txt $(PAIR_DIR)/sram_FF.txt

@@ -13,6 +13,12 @@ set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64 */fakeram_
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
 
+# A cell derate does not reach timing checks, and the typical view's 50 ps
+# setup and hold checks hold at no corner either. Both are raised by the same
+# 10%, to 55 ps: -early scales the hold check and -late the setup check.
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late  -cell_check 1.10 $sram_cells
+
 set_max_transition 100 [current_design]
 
 # ---------------------------------------------------------------- clock references

@@ -165,6 +165,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     global_route -start_incremental
 
+    # setup of this ECO's own buffers
+    # A split takes no account of setup and can slow a path past its slack, as
+    # one buffer of 11 loads did by 25.8 ps in run k01a. A buffer of this ECO on
+    # a path that fails setup gets the next stronger size, and is legalized with
+    # the other new cells, so no cell of A moves.
+    set strengthened [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {[llength $cell] == 0} continue
+            set name [get_full_name $cell]
+            if {[dict exists $strengthened $name] || $name ni $added_cells} continue
+            set master [get_property $cell ref_name]
+            set stronger [expr {[string match BUF* $master] ? [stronger_cell $master] : ""}]
+            if {$stronger eq ""} continue
+            resize $name $stronger
+            dict set strengthened $name $stronger
+        }
+    }
+    puts "eco: round $round, [dict size $strengthened] buffers of this ECO made stronger on paths that fail setup"
+
     # transition repair
     # A net over the target is split first: a buffer near its far loads, or ahead
     # of the single load of a delay cell. Only a short net whose driver has a
@@ -304,7 +325,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts "eco: round $round, [llength $endpoints] hold endpoints under $hold_target ps, $hold_changes delay cells"
 
-    set changes [expr {$split + $upsized + $hold_changes}]
+    set changes [expr {$split + $upsized + $hold_changes + [dict size $strengthened]}]
     if {$changes == 0} {
         global_route -end_incremental
         break

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/jtb_fast.limits.toml"
-design  = "design.json"
+design  = "design_fast.json"
 patience = 3
 
 [vars]
@@ -46,10 +46,8 @@ files    = ["tb/jtb_tb.sv"]
 plusargs = ["+test=stall_count"]
 
 # ---------------------------------------------------------------- power
-# The bench's clock defaults to A's 1.176 ns, so the workload run is given the
-# grade's period.
 [power]
-workload = "test=workload +period_ns=1.052"
+workload = "test=workload"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

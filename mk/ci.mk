@@ -34,7 +34,7 @@ ci-function:
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in ci-function ci-lock check-markers check-cell-access test-spares ci-flow equiv proofs test-eco; do \
+	for step in ci-function ci-lock check-grade-design check-markers check-cell-access test-spares ci-flow equiv proofs test-eco; do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "==== $$step passed"; \

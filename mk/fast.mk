@@ -28,6 +28,7 @@ export GRADE_SETTINGS = flow/fast/settings.tcl
 export VIEW_NAME      = jtb_fast
 export VIEW_SHIFT_SDC = constraints/fast/jtb_fast_shift.sdc
 
+DESIGN    = design_fast.json
 FUNC_SDC  = constraints/fast/jtb_fast_func.sdc
 SHIFT_SDC = constraints/fast/jtb_fast_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/fast/jtb_fast_common.sdc
@@ -90,3 +91,26 @@ checks-fast:
 	$(MAKE) --no-print-directory -k check-targets check-scan check-xprop check-spares $(FAST_CHECKS) CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(FAST_BUILD)/views VIEW_NAME=jtb_fast CHECK_CPUS=$(CPUS) || failed=1; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------- design description
+# The grade's description must equal A's but for its clocks and constraints.
+# Each damaged copy must fail, so a check that passes on anything is caught.
+FAST_DESIGN_DIR = $(FAST_BUILD)/design_check
+FAST_DESIGN_CHECK = python3 scripts/check_grade_design.py --base design.json --core-ns 1.052 --reg-ns 10.0
+
+.PHONY: check-grade-design
+
+check-grade-design:
+	@rm -rf $(FAST_DESIGN_DIR) && mkdir -p $(FAST_DESIGN_DIR)
+	@$(FAST_DESIGN_CHECK) --grade design_fast.json
+	@python3 -c 'import json, sys; d = json.load(open("design_fast.json")); d["clocks"][0]["period_ns"] = 1.176; \
+	    json.dump(d, open(sys.argv[1], "w"))' $(FAST_DESIGN_DIR)/period.json
+	@python3 -c 'import json, sys; d = json.load(open("design_fast.json")); d["files"].pop(); \
+	    json.dump(d, open(sys.argv[1], "w"))' $(FAST_DESIGN_DIR)/files.json
+	@python3 -c 'import json, sys; d = json.load(open("design_fast.json")); d["bench"]["plusargs"].pop(); \
+	    json.dump(d, open(sys.argv[1], "w"))' $(FAST_DESIGN_DIR)/bench.json
+	@failed=0; for copy in period files bench; do \
+	    if $(FAST_DESIGN_CHECK) --grade $(FAST_DESIGN_DIR)/$$copy.json > $(FAST_DESIGN_DIR)/$$copy.log; then \
+	        echo "damaged copy $$copy passed"; failed=1; \
+	    else echo "damaged copy $$copy: $$(head -1 $(FAST_DESIGN_DIR)/$$copy.log)"; fi; \
+	done; test $$failed -eq 0

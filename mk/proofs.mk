@@ -1,13 +1,15 @@
 # ============================================================================
-# proofs.mk : formal proofs of the drain and the configuration copy
+# proofs.mk : formal proofs of the drain, configuration copy and mutants
 # ============================================================================
 
 PROOF_DIR  ?= build/formal
 PROOF_CPUS ?= 13,14
-PROOF_JOBS ?= drain_issue regs_config
+PROOF_JOBS ?= drain_issue regs_config mutant_106
 SOURCE_DIR  = build/formal/src
 BROKEN_DIR  = build/formal/broken
-PROOF_RTL   = jtb_tape_drain jtb_clock_gate jtb_sync jtb_reset_sync jtb_regs_port jtb_regs_core jtb_regs
+MUTANT_DIR  = build/formal/mutants
+PROOF_RTL   = jtb_tape_drain jtb_tape_buffer jtb_clock_gate jtb_sync jtb_reset_sync jtb_regs_port jtb_regs_core jtb_regs
+MUTANT_RTL  = src/jtb_tape_drain.sv broken/jtb_tape_drain.sv
 
 .PHONY: proofs
 
@@ -19,7 +21,7 @@ $(SOURCE_DIR)/%.sv: rtl/%.sv mk/proofs.mk
 	perl -0pe 's/^[ \t]*\w+ : assert property.*?\);\n//gms' $< > $@
 
 # Each job also runs on a copy that breaks its property and must fail there,
-# so a proof that passes on anything is caught.
+# so a proof that passes on anything is caught. Every task of a job runs.
 $(BROKEN_DIR)/jtb_tape_drain.sv: $(SOURCE_DIR)/jtb_tape_drain.sv
 	@mkdir -p $(@D)
 	sed 's/t_row   <= drain_row\[6:0\];/t_row   <= drain_row[6:0] + 7'"'"'d1;/' $< > $@
@@ -30,16 +32,28 @@ $(BROKEN_DIR)/jtb_regs_port.sv: $(SOURCE_DIR)/jtb_regs_port.sv
 	sed 's/^    if (cfg_send) begin$$/    if (1'"'"'b1) begin/' $< > $@
 	@! cmp -s $< $@
 
+# ---------------------------------------------------------------- mutant copies
+# Each copy carries one mutant of the sign-off draw exactly as its list gives
+# it, and the miter of its job compares it with the unchanged module.
+# Mutant 106 changes only the issue enable that the buffer of bank 0 sees, so
+# the drain copies give that enable as an output of its own.
+$(MUTANT_DIR)/%/jtb_tape_drain.sv: build/formal/%/jtb_tape_drain.sv
+	@mkdir -p $(@D)
+	perl -0pe 's/(  output logic              issue_valid,\n)/$$1  output logic              issue_valid_m106,\n/; \
+	    s/(  assign issue_valid       = t_valid & t_read;\n)/$$1  assign issue_valid_m106  = t_valid & 1\x27b1;\n/' $< > $@
+	@grep -q 'assign issue_valid_m106' $@
+
 # ---------------------------------------------------------------- jobs
-proofs: $(PROOF_RTL:%=$(SOURCE_DIR)/%.sv) $(BROKEN_DIR)/jtb_tape_drain.sv $(BROKEN_DIR)/jtb_regs_port.sv
+proofs: $(PROOF_RTL:%=$(SOURCE_DIR)/%.sv) $(BROKEN_DIR)/jtb_tape_drain.sv $(BROKEN_DIR)/jtb_regs_port.sv \
+        $(MUTANT_RTL:%=$(MUTANT_DIR)/%)
 	@mkdir -p $(PROOF_DIR)
 	@failed=0; for job in $(PROOF_JOBS); do \
-	    for task in rtl broken; do \
+	    for task in $$(sed -n '/^\[tasks\]/,/^\[options\]/p' formal/$$job.sby | grep -v '^\[' | grep .); do \
 	        rm -rf $(PROOF_DIR)/$$job-$$task; \
 	        start=$$(date +%s); \
 	        if taskset -c $(PROOF_CPUS) timeout 600 sby -f -d $(PROOF_DIR)/$$job-$$task formal/$$job.sby $$task \
 	            > $(PROOF_DIR)/$$job-$$task.log 2>&1; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-	        printf '%-24s %-7s %-5s %4d s  %s\n' $$job $$task $$verdict $$(( $$(date +%s) - start )) \
+	        printf '%-24s %-12s %-5s %4d s  %s\n' $$job $$task $$verdict $$(( $$(date +%s) - start )) \
 	            "$$(grep -m1 -o 'DONE ([A-Z]*, rc=[0-9]*)' $(PROOF_DIR)/$$job-$$task.log)"; \
 	    done; \
 	done; exit $$failed

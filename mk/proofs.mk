@@ -4,12 +4,12 @@
 
 PROOF_DIR  ?= build/formal
 PROOF_CPUS ?= 13,14
-PROOF_JOBS ?= drain_issue regs_config mutant_106
+PROOF_JOBS ?= drain_issue regs_config mutant_27 mutant_106
 SOURCE_DIR  = build/formal/src
 BROKEN_DIR  = build/formal/broken
 MUTANT_DIR  = build/formal/mutants
 PROOF_RTL   = jtb_tape_drain jtb_tape_buffer jtb_clock_gate jtb_sync jtb_reset_sync jtb_regs_port jtb_regs_core jtb_regs
-MUTANT_RTL  = src/jtb_tape_drain.sv broken/jtb_tape_drain.sv
+MUTANT_RTL  = jtb_regs_core_m27.sv src/jtb_tape_drain.sv broken/jtb_tape_drain.sv
 
 .PHONY: proofs
 
@@ -35,6 +35,12 @@ $(BROKEN_DIR)/jtb_regs_port.sv: $(SOURCE_DIR)/jtb_regs_port.sv
 # ---------------------------------------------------------------- mutant copies
 # Each copy carries one mutant of the sign-off draw exactly as its list gives
 # it, and the miter of its job compares it with the unchanged module.
+$(MUTANT_DIR)/jtb_regs_core_m27.sv: $(SOURCE_DIR)/jtb_regs_core.sv
+	@mkdir -p $(@D)
+	perl -0pe 's/^module jtb_regs_core \(/module jtb_regs_core_m27 (/m; \
+	    s/(      copy_drain_level <= cfg_hold_drain_level;\n)(    end\n)/$$2    if (!cfg_load) begin\n$$1    end\n/' $< > $@
+	@grep -q 'if (!cfg_load) begin' $@
+
 # Mutant 106 changes only the issue enable that the buffer of bank 0 sees, so
 # the drain copies give that enable as an output of its own.
 $(MUTANT_DIR)/%/jtb_tape_drain.sv: build/formal/%/jtb_tape_drain.sv

@@ -199,9 +199,21 @@ Known weaknesses:
   beat and a last transfer on both descriptor links. The requirement covers
   sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).
 - Two mutants of the sign-off draw survive, `cfg_load` in the copy of the
-  drain level and `t_read` in a buffer's issue term. No port shows them, and
-  `make proofs` proves them (run record *m01: surviving mutants of the
-  sign-off draw*, section 3.4).
+  drain level (27) and `t_read` in a buffer's issue term (106). `make proofs`
+  proves each equivalent by a miter, 27 only while a register clock cycle
+  holds a core edge and each reset lasts six edges of each clock, which the
+  interface's clocks and 100 ns reset give (run record *m02: mutants 27, 91
+  and 106 and the grade's own clock*). The sign-off count does not read these
+  proofs. Mutant 91 (bit 21 of `STALL_COUNT`) is caught only by the extra
+  bench run `stall_count`, which a release does not count, so A's release
+  control figure is 90.0%. At the grade's clock mutant 105 also survives,
+  and the grade's release control figure is 85.0% against the bar of 70%.
+- The `pressure` run of the bench fails on the RTL at low drain levels with
+  seeds other than those of the bench's own runs: of seeds 1 to 30 at
+  `+drain=1`, `2` and `3`, 17 runs fail at 1.176 ns and 13 at 1.052 ns, each
+  on a last beat not marked last. The reset level and level 8 pass. The
+  cause has not been traced (run record *m02: mutants 27, 91 and 106 and the
+  grade's own clock*, section 7).
 - The protocol model of the messages fails as the specification first stood
   (a deadlock that the forced drain now removes in the RTL). `make model`
   keeps that run as a listed failure (*Tape Window Protocol Models*, section
@@ -412,10 +424,11 @@ coverage, mutants), the reader of the router's marker reports on good and
 damaged copies, the cell access table on good and damaged marker reports
 (`make check-cell-access`), the flow through global placement with the
 floorplan and early constraint checks, the equivalence proof of that netlist against the RTL, the
-two formal proofs, the tests of the B hold budget and target and of the C
+formal proofs, the tests of the B hold budget and target and of the C
 change table (`make test-eco`), the spare cell check on generated layouts
-(`make test-spares`) and the lock check of the B, C and fast grade
-configurations (`make ci-lock`). Other targets:
+(`make test-spares`), the lock check of the B, C and fast grade
+configurations (`make ci-lock`) and the check of the grade's design
+description (`make check-grade-design`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -428,7 +441,7 @@ configurations (`make ci-lock`). Other targets:
 | `make eco-c eco-c-gds eco-c-equiv` | stepping C by a metal-only ECO on the B database, its change table (`build/eco_c/reports/c_changes.rst`), its GDS and its proof against the reference netlist |
 | `make views-c` / `make checks-c` | the views of stepping C, and the own checks of C with B's limits |
 | `make eco-hold-gap` | pairs the hold of every B endpoint in the ECO's FF session with the sign-off slack check, for the ECO's hold target |
-| `make fast` / `make views-fast` | the fast grade at 950 MHz under `build/jtb_fast`, at two threads (`FAST_THREADS`), and its views; `FAST_GATE_LEVER=1` builds the hold multiplexer trial of run f08 |
+| `make fast` / `make views-fast` | the fast grade at 950 MHz under `build/jtb_fast`, at two threads (`FAST_THREADS`), and its views; its sign-off runs the bench at the grade's clocks from `design_fast.json`; `FAST_GATE_LEVER=1` builds the hold multiplexer trial of run f08 |
 | `make signoff-fast` / `make checks-fast` / `make stepping-fast` | the sign-off command on the fast grade, its own checks with its limits and the read-back of its views, and both |
 | `make fast-endpoints` | the failing setup endpoints of a grade stage by class (`CLASS_STAGE`) |
 | `make check-views` | reads a set of views back at a top (`VIEWS_DIR`, `VIEW_NAME`) |
@@ -441,7 +454,8 @@ configurations (`make ci-lock`). Other targets:
 | `make check-markers` | the reader of the router's marker reports on copies of real congestion and DRC reports, which must stop on each damaged copy |
 | `make equiv` / `make equiv-freeze` | the placed netlist against the RTL, and against the RTL of the freeze commit |
 | `make sim` / `make sim-verilator` | the testbench runs in the four-state simulator or in Verilator |
-| `make proofs` | SymbiYosys proofs of two mutants that no port can show, each also run on a broken copy that must fail (needs sby) |
+| `make proofs` | SymbiYosys proofs of two mutants that no port can show, by invariant and by miter, each also run on a broken copy that must fail, and the proof of mutant 27 without each of its clock and reset assumptions (needs sby) |
+| `make check-grade-design` | holds the grade's `design_fast.json` equal to `design.json` but for its clocks and constraints, and fails on three damaged copies |
 | `make synth-units` | each unit synthesized alone, for the cell budget of the plan |
 | `make picture` | redraws `doc/layout.png` from the final A layout |
 | `make input-paths` | the worst setup and hold path of each input and the clock arrivals of a signed-off build (`INPUT_BUILD`, `ECO_BUILD`), for the port tables of the plan and the integration notes |

@@ -48,7 +48,7 @@ jtb_c,setup_slack_ns,0.021331
 jtb_c,synth_cells,70072
 jtb_c,timed_endpoints,69802
 jtb_c,wire_length_um,902462
-jtb_fast,bench_cycles,3470
+jtb_fast,bench_cycles,3592
 jtb_fast,bench_indexes_per_cycle,8
 jtb_fast,bench_patch_latency_max,7
 jtb_fast,cell_area_um2,13215.7

@@ -172,11 +172,23 @@ The one way to have 91 caught at a release is to put ``+test=stall_count``
 into the design's own bench. That run takes 20 to 29 s in Verilator, and the
 gate-level check repeats every run of the design's own bench on two netlists
 from four starts each. It was therefore kept out of the bench, and this record
-does not move it. A measurement of the run on a synthesized netlist was
-started on A's synthesis of this branch, but the Verilator build of the
-netlist was stopped by the kernel for lack of memory while the machine held
-other runs, so the cost is not measured. 91 is not equivalent, since
-``STALL_COUNT`` shows the bit, so it stays a survivor at a release.
+does not move it.
+
+The cost on a netlist was estimated on A's synthesized netlist of this
+branch (69,121 cells), built in Verilator with the kit's Verilog cell models,
+which are not the models that the sign-off command builds from Liberty. The
+build took 1,677 s on one core (a first build at two jobs was stopped by the
+kernel for lack of memory). The ``stall_count`` run reached 20 us of
+simulated time in 27.9 s, 718 ns a second, against 98 us a second for the
+RTL in the mutant check's run of m02b. The whole run simulates about 2.5 ms, so one netlist run would take
+about an hour, and the gate-level check would add eight of them. In this
+build the netlist failed the bench from its first descriptor transfer
+(``link 0 transfer 0: first offset 154ed52f, expected 154ed514``), so the
+speed was read with ``+keep_going``. That failure was not traced, and the
+sign-off command's own gate-level check passed on A in run r27.
+
+91 is not equivalent, since ``STALL_COUNT`` shows the bit, so it stays a
+survivor at a release.
 
 6. Proof runs
 =============
@@ -256,6 +268,7 @@ legal setting of ``CTRL``.
 
 The gate-level check of the grade, its layout checks and power were not run,
 as no layout of the grade was built here. The mutant check of B and C was not
-run, and neither was the coverage check of A. The cost of
-``stall_count`` on a netlist is not measured (section 5). The failures of
-section 7 were not run in the four-state simulator.
+run, and neither was the coverage check of A. The cost of ``stall_count`` on
+a netlist is an estimate from 20 us of one run in a build of the project's
+own (section 5). The failures of section 7 were not run in the four-state
+simulator.

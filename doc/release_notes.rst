@@ -413,10 +413,21 @@ pending sign-off item.
   count the design's own bench alone (run record *r27: release run of release
   1.4*, section 7). They are 27 (``cfg_load`` in the copy of the drain level),
   91 (bit 21 of ``stall_count`` stuck at 0) and 106 (``t_read`` in a buffer's
-  issue term). No port shows 27 and 106, and ``make proofs`` proves them.
-  Mutant 91 is caught only by the extra bench run ``stall_count``, which a
-  release run does not count (run record *m01: surviving mutants of the
-  sign-off draw*, sections 3.1 and 3.4).
+  issue term). ``make proofs`` proves 27 and 106 equivalent by a miter, 27
+  only while a register clock cycle holds a core edge and each reset lasts six
+  edges of each clock, which the interface's clocks and 100 ns reset give (run
+  record *m02: mutants 27, 91 and 106 and the grade's own clock*). The
+  sign-off count does not read these proofs. Mutant 91 is caught only by the
+  extra bench run ``stall_count``, which a release does not count, so A's
+  release control figure is 90.0%. At the grade's clock mutant 105 also
+  survives, and the grade's release control figure is 85.0% against the bar
+  of 70%.
+* The ``pressure`` run of the bench fails on the RTL at low drain levels with
+  seeds other than those of the bench's own runs: of seeds 1 to 30 at
+  ``+drain=1``, ``2`` and ``3``, 17 runs fail at 1.176 ns and 13 at 1.052 ns,
+  each on a last beat not marked last. The reset level and level 8 pass. The
+  cause has not been traced (run record *m02: mutants 27, 91 and 106 and the
+  grade's own clock*, section 7).
 * The protocol model of the messages fails as the specification first stood
   (a deadlock that the forced drain now removes in the RTL). ``make model``
   keeps that run as a listed failure (*Tape Window Protocol Models*, section

@@ -18,11 +18,11 @@ def   = "$build/6_final.def"
 gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------- stepping B limits, held in C
-# The included limits file sets the clocks of A (5 ps of hold uncertainty) and
-# max_slew_ns, and an included value cannot be overridden here. B's 10 ps of hold
-# uncertainty and 100 ps transition limit stand in the B constraints, which the
-# timing checks apply, and the target check of make signoff holds the written
-# constraints to both.
+# The included limits file is the specification's for steppings B and C:
+# A's limits with 10 ps of hold uncertainty on every clock and the 100 ps
+# transition limit, so the timing and electrical checks hold this stepping
+# to them. The B constraints state the same values, and the target check of
+# make signoff holds the written constraints to both.
 
 # ---------------------------------------------------------------- frozen B
 # C is a metal-only change on the spares of B: every cell, fill included, keeps

@@ -167,6 +167,22 @@ proc driver_of {net} {
     return NULL
 }
 
+# Driver of a register's D net behind any buffers and hold cells that timing
+# repair put in front of the register.
+proc gate_driver {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set inputs [input_pins $master]
+        if {[llength $inputs] != 1 || [pin_function $master [[$driver getMTerm] getName]] ne [lindex $inputs 0]} {
+            return $driver
+        }
+        set net [[$inst findITerm [lindex $inputs 0]] getNet]
+    }
+}
+
 # Load that the driver of a net of B can still take, from its slew in the B
 # database and a slope set by its drive strength (an xp33 output rises about
 # 35 ps per fF at SS, and the slope falls with the drive).
@@ -270,7 +286,7 @@ proc bus_resets {bus sample width} {
     set level ""
     for {set bit 0} {$bit < $width} {incr bit} {
         set flop [register "$bus\[$bit\]"]
-        set driver [driver_of [[$flop findITerm D] getNet]]
+        set driver [gate_driver [[$flop findITerm D] getNet]]
         if {$driver eq "NULL"} { error "eco: $bus\[$bit\] has no driven D" }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
@@ -311,7 +327,7 @@ proc id_select {} {
     set sample ""
     for {set bit 0} {$bit < 32} {incr bit} {
         if {($local_bits >> $bit) & 1} continue
-        set driver [driver_of [[[register "u_regs.u_port.reg_rdata\[$bit\]"] findITerm D] getNet]]
+        set driver [gate_driver [[[register "u_regs.u_port.reg_rdata\[$bit\]"] findITerm D] getNet]]
         set nets {}
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }

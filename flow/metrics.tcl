@@ -215,26 +215,48 @@ proc signoff_parasitics {spef {def ""} {scenes ""}} {
 # Runs the repairs given as a script inside an incremental global route, and
 # routes in detail every net whose pins changed master, place or orientation,
 # with the markers written to route_drc_report. Returns the nets routed again.
+# Only new, resized and moved cells are legalized: a cell that the legalizer moved
+# aside kept its nets out of the incremental global route, which then left
+# two of them with no wires at all, so every other cell is locked meanwhile.
 proc reroute_repairs {repairs} {
     global route_drc_report
     set block [ord::get_db_block]
     set before [net_pins]
+    set masters [dict create]
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
     global_route -start_incremental
     uplevel #0 $repairs
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
     detailed_placement
-    set changed 0
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set changed {}
     dict for {name pins} [net_pins] {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set wire [[$block findNet $name] getWire]
+        set net [$block findNet $name]
+        set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr changed
+        lappend changed $net
     }
     global_route -end_incremental
-    puts "repair: $changed nets routed again"
-    if {$changed > 0} {
+    puts "repair: [llength $changed] nets routed again"
+    if {[llength $changed] > 0} {
         detailed_route -output_drc $route_drc_report -droute_end_iter 64 -verbose 0
     }
-    return $changed
+    set bare {}
+    foreach net $changed {
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend bare [$net getName]
+        }
+    }
+    if {[llength $bare] > 0} { error "repair: [llength $bare] nets routed again have no wires: [lrange $bare 0 4]" }
+    return [llength $changed]
 }
 
 proc repair_and_reroute {repairs} {

@@ -37,7 +37,8 @@ foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} { error "check_clock: no pin $name in the parasitic annotation report" }
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} { error "check_clock: no pin or port $name in the parasitic annotation report" }
     foreach net [get_nets -quiet -of_objects $pin] {
         if {$net in {"" NULL}} continue
         set db_net [$block findNet [get_full_name $net]]

@@ -10,6 +10,8 @@ import sys
 FLOW_LINE = re.compile(r"^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \((?:VIOLATED|MET)\)$")
 SIGNOFF_LINE = re.compile(r"^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \((?:VIOLATED|MET)\)$")
 HEADER = re.compile(r"^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$")
+# A timer message that a report file picks up is passed over, and printed.
+MESSAGE = re.compile(r"^\[(WARNING|INFO) [A-Z]+-\d+\] ")
 
 
 def fail(message):
@@ -25,6 +27,9 @@ def read(path, pattern, scale):
     for number, line in enumerate(lines, 1):
         text = line.strip()
         if not text or HEADER.match(text):
+            continue
+        if MESSAGE.match(text):
+            print(f"{path}:{number}: {text}")
             continue
         match = pattern.match(text)
         if not match:

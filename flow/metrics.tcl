@@ -182,7 +182,7 @@ proc net_pins {} {
             lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
                               [$inst getLocation] [$inst getOrient]]
         }
-        dict set pins [$net getName] [lsort $list]
+        dict set pins [$net getName] [list [expr {[$net getWire] ne "NULL"}] [lsort $list]]
     }
     return $pins
 }
@@ -215,9 +215,11 @@ proc signoff_parasitics {spef {def ""} {scenes ""}} {
 # Runs the repairs given as a script inside an incremental global route, and
 # routes in detail every net whose pins changed master, place or orientation,
 # with the markers written to route_drc_report. Returns the nets routed again.
-# Only new, resized and moved cells are legalized: a cell that the legalizer moved
-# aside kept its nets out of the incremental global route, which then left
-# two of them with no wires at all, so every other cell is locked meanwhile.
+# Only new, resized and moved cells are legalized, and every other cell is
+# locked meanwhile. A net counts as changed also where it lost its wires with
+# its pins as before, as a hold buffer taken back by the repair leaves it, and
+# each changed net is connected again so that the incremental global route
+# takes it: two such nets were left open on the first correlated A.
 proc reroute_repairs {repairs} {
     global route_drc_report
     set block [ord::get_db_block]
@@ -242,6 +244,11 @@ proc reroute_repairs {repairs} {
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
         lappend changed $net
     }
     global_route -end_incremental

@@ -140,10 +140,18 @@ proc reroute_marked {report} {
         }
         if {[dict size $marked] == 0} { error "route: $report holds $violations markers but names no signal net" }
         puts "route: $violations routing violations, [dict size $marked] nets routed again"
+        # Each marked net is connected again, so that the incremental global
+        # route plans it afresh rather than keeping the guide that led into the
+        # violation, as it did at one flop pin of the grade.
         global_route -start_incremental
         dict for {name net} $marked {
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm ne ""} {
+                $iterm disconnect
+                $iterm connect $net
+            }
         }
         global_route -end_incremental
         detailed_route -output_drc $report -droute_end_iter 64 -verbose 0

@@ -11,7 +11,9 @@ cause. All were made at commit 37b5e11. The Verilator runs used the bench
 binary of ``make sim-verilator``, started once for each seed and level with
 the plusargs and the pass rule of that target, and the four-state runs used
 ``make sim`` with ``SIM_RUNS``. The patched runs used a copy of ``rtl/`` with
-the change of section 5 applied, which is not part of this commit.
+the change of section 5 applied, and runs p01g and p01h a copy with its
+assertion added, named to both targets by ``RTL_FILES`` with a ``SIM_DIR`` of
+their own. Neither change is part of this commit.
 
 =====  ====================  ===================================================================
 Run    RTL                   What ran
@@ -25,7 +27,11 @@ p01c   unchanged             four-state simulator, seeds 1 to 30 at ``+drain=1``
 p01d   patched               the 300 runs of p01a, then ``make sim-verilator`` with the
                              default run list
 p01e   patched               the 90 runs of p01c, then ``make sim`` with the default run list
-p01f   unchanged             ``make sim-verilator`` with the default run list, for comparison
+p01f   unchanged             ``make sim-verilator`` and ``make sim`` with the default run list,
+                             for comparison
+p01g   unchanged, assertion  the 300 runs of p01a with the assertion of section 5, and its
+                             30 failing runs again with ``+keep_going``
+p01h   patched, assertion    the runs of p01d and p01e with the assertion of section 5
 =====  ====================  ===================================================================
 
 The monitor of run p01b was a scratch module outside the repository that
@@ -128,6 +134,22 @@ into the next row and so sets ``fill_open``. The hold therefore does not delay
 a record that waits for the held row, and the early drain of section 2.5 still
 breaks the loop that it was added for.
 
+An assertion in ``jtb_tape_drain`` catches the hazard where it starts, in the
+cycle that registers the end, instead of at the bench's check of the tape
+beat:
+
+.. code-block:: systemverilog
+
+   a_end_row_not_drained : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+     end_valid |-> ((end_row - drain_row_next) <= 9'd127));
+
+On the unchanged RTL it failed in all 30 failing runs of p01a when they were
+run again with ``+keep_going``, and in no passing run (run p01g). Seed 3 at
+level 1 stops on it at 12578 ns, before the bench's check at 12579.672 ns. A
+first form that compared against ``drain_row`` missed 17 of the 30, because the
+row is often issued in the same cycle that registers the end. With the change
+it never failed (run p01h).
+
 The runs before and after the change are compared below. Each cell gives the
 failing runs of 30.
 
@@ -147,10 +169,11 @@ differs from Verilator's from the first part on, with the first beat accepted
 at clock edge 310 instead of 311 and 3 stalled cycles in part 0 instead of 319,
 so a seed does not give the same traffic in both simulators. It failed 15 of
 the 90 runs, 10 at level 1, 2 at level 2 and 3 at level 3, on documents 23, 65
-and 66 with the same message. With the change all 90 passed (run p01e).
+and 66 with the same message. With the change all 90 passed (run p01e), and with the change and the
+assertion as well (run p01h).
 
-All eight runs of the default list passed with the change in both simulators,
-and without it in Verilator (run p01f). In Verilator every ``FIGURE`` line was
+All eight runs of the default list passed with the change and without it, in
+both simulators (runs p01d, p01e and p01f). In Verilator every ``FIGURE`` line was
 the same with and without the change (workload 3,470 cycles at 8.000 indexes a
 cycle, patch latency 7). The only difference in the logs was the record count
 of ``test=pressure/seed=2/drain=2``, 1,632 instead of 1,641, because a held
@@ -165,8 +188,7 @@ row lets a few more starts complete in place.
   runs were not run on it.
 * An RTL change needs synthesis, layout and sign-off again for A, and B and C
   follow from A by ECO. None of that was done.
-* The four-state simulator was not run at 1.052 ns, nor on the unchanged RTL
-  with the default run list.
+* The four-state simulator was not run at 1.052 ns.
 * Only seeds 1 to 30 were run. Levels 8 and 64 passed in these runs, but the
   hazard does not depend on the level, and a waiting record at the wrong
   cycle would trigger it at any level.
@@ -174,5 +196,6 @@ row lets a few more starts complete in place.
   check passes on the faulty RTL. A run such as
   ``test=pressure/seed=3/drain=1`` would catch it in Verilator, but not in the
   four-state simulator.
-* No RTL assertion checks that a document end names a row still in the
-  window.
+* No RTL assertion of the unchanged design checks that a document end names a
+  row still in the window. The assertion of section 5 is not applied on this
+  branch either.

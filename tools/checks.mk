@@ -50,7 +50,7 @@ endef
 # $(1) value of scan_en, $(2) endpoint table. Hold of every endpoint at FF.
 define run_hold_endpoints
 	BUILD_DIR=$(PAIR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CORNERS=FF SCAN_EN=$(1) HOLD_SDC=$(PAIR_SDC) \
-	    FINAL_ODB=$(PAIR_BUILD)/6_final.odb FINAL_SPEF=$(PAIR_BUILD)/6_final.spef HOLD_OUT=$(2) \
+	    FINAL_ODB=$(PAIR_BUILD)/6_final.odb FINAL_SPEF=$(PAIR_SPEF) HOLD_OUT=$(2) \
 	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/hold_endpoints.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
 endef
@@ -58,7 +58,7 @@ endef
 # $(1) corner, $(2) report. Transitions above PAIR_SLEW_FLOOR.
 define run_slew_report
 	BUILD_DIR=$(PAIR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) GAP_CORNER=$(1) GAP_SDC=$(PAIR_SDC) GAP_FLOOR=$(PAIR_SLEW_FLOOR) \
-	    GAP_DB=$(PAIR_BUILD)/6_final.odb GAP_SPEF=$(PAIR_BUILD)/6_final.spef GAP_OUT=$(2) \
+	    GAP_DB=$(PAIR_BUILD)/6_final.odb GAP_SPEF=$(PAIR_SPEF) GAP_OUT=$(2) \
 	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/slew_gap.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
 endef
@@ -73,7 +73,7 @@ endef
 # $(1) corner, $(2) output. SRAM input slack with and without the check derate.
 define run_sram_checks
 	BUILD_DIR=$(PAIR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_CORNER=$(1) SRAM_SDC=$(PAIR_SDC) \
-	    SRAM_ODB=$(PAIR_BUILD)/6_final.odb SRAM_SPEF=$(PAIR_BUILD)/6_final.spef SRAM_OUT=$(2) \
+	    SRAM_ODB=$(PAIR_BUILD)/6_final.odb SRAM_SPEF=$(PAIR_SPEF) SRAM_OUT=$(2) \
 	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/sram_checks.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
 endef

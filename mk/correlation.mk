@@ -7,6 +7,7 @@
 PAIR_BUILD       ?= $(BUILD)
 PAIR_SIGNOFF     ?= build/signoff/jtb
 PAIR_DIR         ?= $(PAIR_BUILD)/pair
+PAIR_SPEF        ?= $(PAIR_BUILD)/6_final.spef
 PAIR_SDC         ?= $(FUNC_SDC)
 PAIR_CPUS        ?= $(CPUS)
 PAIR_SLEW_LIMIT  ?= 140
@@ -18,6 +19,11 @@ PAIR_SLEW_FLOOR  ?= 40
 # the pins that sign-off lists, each against the same layout's sign-off run.
 pair:
 	@mkdir -p $(PAIR_DIR)
+	@sed 1,5d $(PAIR_SIGNOFF)/parasitics/SS.spef > $(PAIR_DIR)/signoff_body.spef
+	@if sed 1,5d $(PAIR_SPEF) | cmp -s - $(PAIR_DIR)/signoff_body.spef; then \
+	    echo "pair: $(PAIR_SPEF) holds sign-off's parasitics"; \
+	else echo "pair: $(PAIR_SPEF) differs from sign-off's parasitics"; exit 1; fi
+	@rm -f $(PAIR_DIR)/signoff_body.spef
 	$(call run_hold_endpoints,0,$(PAIR_DIR)/hold_func.tsv)
 	$(call run_hold_endpoints,1,$(PAIR_DIR)/hold_shift.tsv)
 	python3 scripts/hold_correlation.py --flow $(PAIR_DIR)/hold_func.tsv \

@@ -247,8 +247,10 @@ proc reroute_repairs {repairs} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     set changed {}
+    set rewired 0
     dict for {name pins} [net_pins] {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [lindex $pins 1]} { incr rewired }
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -260,7 +262,7 @@ proc reroute_repairs {repairs} {
         lappend changed $net
     }
     global_route -end_incremental
-    puts "repair: [llength $changed] nets routed again"
+    puts "repair: [llength $changed] nets routed again, $rewired of them with their pins as before"
     if {[llength $changed] > 0} {
         detailed_route -output_drc $route_drc_report -droute_end_iter 64 -verbose 0
     }
@@ -271,7 +273,7 @@ proc reroute_repairs {repairs} {
         }
     }
     if {[llength $bare] > 0} { error "repair: [llength $bare] nets routed again have no wires: [lrange $bare 0 4]" }
-    return [llength $changed]
+    return [expr {[llength $changed] - $rewired}]
 }
 
 proc repair_and_reroute {repairs} {
@@ -280,16 +282,19 @@ proc repair_and_reroute {repairs} {
     reroute_repairs $repairs
 }
 
-# Repairs on the sign-off parasitics until a round changes nothing, extracting
-# again after every round, so that the session ends on the parasitics of its
-# own final wires. More rounds than signoff_repair_rounds stop the stage.
+# Repairs on the sign-off parasitics until a round changes no net's pins,
+# extracting again after every round, so that the session ends on the
+# parasitics of its own final wires. The hold repair strips the wires of the
+# nets of each padding that it takes back, so a round that only routes those
+# again counts as unchanged. More rounds than signoff_repair_rounds stop the
+# stage.
 proc signoff_repair {name repairs} {
     global reports signoff_repair_rounds
     set spef $reports/$name.spef
     for {set round 1} {$round <= $signoff_repair_rounds} {incr round} {
         signoff_parasitics $spef
         set changed [reroute_repairs $repairs]
-        puts "$name: round $round, $changed nets routed again"
+        puts "$name: round $round, $changed nets with new pins"
         if {$changed == 0} { return $round }
     }
     signoff_parasitics $spef

@@ -10,28 +10,41 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
  
    // ---------------------------------------------------------------- part flags
    localparam int RESET_BEFORE   = 1 << 0;
-@@ -27,12 +27,44 @@
+@@ -27,12 +27,57 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
    localparam int TAPE_BURSTS    = 1 << 12;
 +  localparam int READ_MARKS     = 1 << 13;
++  localparam int PROBE          = 1 << 14;
  
    // ---------------------------------------------------------------- record path
    // Cycles from the close's input beat to m_patch_tvalid, with no contention
    // and no refill.
    localparam int RECORD_LATENCY = 6;
  
-+  // ---------------------------------------------------------------- patch latency mark
-+  // Uncontended paths without a refill: staging merge 5, record 6, bank write
-+  // 7. A refill of the beat of the close adds 1.
-+  localparam int MERGE_LATENCY   = 5;
-+  localparam int LATENCY_LOWEST  = 5;
-+  localparam int LATENCY_HIGHEST = 8;
++  // ---------------------------------------------------------------- patch paths
++  // Path codes of the model. Uncontended paths take 5 (staging merge), 6
++  // (record) and 7 cycles (bank write). A patch whose beat needed a refill is
++  // contended, and a contended patch is never measured.
++  localparam int PATCH_STAGING     = 1;
++  localparam int PATCH_RECORD      = 2;
++  localparam int PATCH_BANK        = 3;
++  localparam int PATCH_CONTENDED   = 4;
++  localparam int PATCH_UNKNOWN     = 5;
++  localparam int PATCH_UNSURE      = 1 << 3;
++  localparam int PATCH_FOLLOWS     = 1 << 4;
++  localparam int MERGE_LATENCY     = 5;
++  localparam int BANK_LATENCY      = 7;
++  localparam int LATENCY_UNDECIDED = 15;
 +
-+  localparam int LATENCY_NONE    = 0;
-+  localparam int LATENCY_SOME    = 1;
-+  localparam int LATENCY_UNKNOWN = 2;
-+  localparam int LATENCY_STAGING = 3;
++  // A stall this near a patch that the model takes as uncontended means that a
++  // hold fell where the model saw none.
++  localparam int CONTENTION_BEFORE = 20;
++  localparam int CONTENTION_AFTER  = 8;
++
++  // A patch accepted this near the capture edge of a read in traffic may
++  // complete on either side of it, so neither read is held to it.
++  localparam int CAPTURE_AROUND    = 12;
 +
 +  // ---------------------------------------------------------------- register reset in a read
 +  // Counted in reg_clk edges from the one that samples the request: a reset
@@ -55,7 +68,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- tape rate
    // Cycles without a waiting descriptor or record, counted from the
    // s_idx_tlast beat of a document that needs no refill, after which its beats
-@@ -61,7 +93,7 @@
+@@ -61,7 +106,7 @@
    localparam logic [15:0] REFILL_COUNT      = 16'h0128;
    localparam logic [15:0] SPILL_COUNT       = 16'h012C;
  
@@ -64,7 +77,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_4001;
    localparam logic [31:0] CTRL_FIELDS = 32'h0000_7F01;
    localparam logic [31:0] OPEN_LOADED = 32'h0000_0300;
-@@ -143,6 +175,7 @@
+@@ -143,6 +188,7 @@
  
    // ---------------------------------------------------------------- run selection
    string test_name;
@@ -72,15 +85,16 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    int    seed;
    int    drain_plus;
    real   clk_period;
-@@ -196,6 +229,7 @@
+@@ -196,6 +242,8 @@
    logic [67:0]  desc1_mem [0:MAX_DESC-1];
    logic [255:0] part_mem  [0:MAX_PARTS-1];
    logic [383:0] regs_mem  [0:MAX_PARTS-1];
 +  logic [15:0]  depth_mem [0:MAX_BEATS-1];
++  logic [7:0]   kind_mem  [0:MAX_ENTRIES-1];
    logic [31:0]  info_mem  [0:7];
  
    int beat_total;
-@@ -245,9 +279,17 @@
+@@ -245,9 +293,17 @@
      return int'(doc_mem[doc][92:81]);
    endfunction
  
@@ -99,7 +113,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $readmemh({stem, "_info.hex"}, info_mem);
      beat_total = int'(info_mem[0]);
      doc_total = int'(info_mem[1]);
-@@ -267,6 +309,13 @@
+@@ -267,6 +323,21 @@
      $readmemh({stem, "_desc1.hex"}, desc1_mem, 0, desc_total[1] - 1);
      $readmemh({stem, "_parts.hex"}, part_mem, 0, part_total - 1);
      $readmemh({stem, "_regs.hex"}, regs_mem, 0, part_total - 1);
@@ -110,70 +124,155 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    for (int b = 0; b < beat_total; b++)
 +      if (depth_mem[b] === 16'hFFFF || $isunknown(depth_mem[b]))
 +        fail($sformatf("%s_depths.hex has no sample for beat %0d", stem, b));
++    // No path code reaches 8'hFF either.
++    for (int i = 0; i < entry_total; i++)
++      kind_mem[i] = 8'hFF;
++    if (entry_total > 0)
++      $readmemh({stem, "_kinds.hex"}, kind_mem, 0, entry_total - 1);
++    for (int i = 0; i < entry_total; i++)
++      if (kind_mem[i] === 8'hFF || $isunknown(kind_mem[i]))
++        fail($sformatf("%s_kinds.hex has no path code for entry %0d", stem, i));
      for (int p = 0; p < part_total; p++) begin
        part_beat[p] = int'(part_mem[p][31:0]);
        part_beats[p] = int'(part_mem[p][63:32]);
-@@ -365,6 +414,17 @@
+@@ -365,6 +436,22 @@
    bit  desc_held [2];
    logic [67:0] desc_held_data [2];
  
 +  // clear-on-read marks
 +  int  depth_expect;
 +  int  depth_hold;
-+  int  latency_kind;
-+  bit  latency_contended;
-+  int  latency_floor;
-+  bit  latency_sure;
++  int  latency_sure;
++  int  latency_possible;
 +  int  latency_largest;
 +  int  latency_reference;
++  int  latency_reads [16];
++  int  kind_next;
++  int  beat_sure [MAX_BEATS];
++  int  beat_possible [MAX_BEATS];
++  int  last_stall_edge;
++  int  last_sure_edge;
++  bit  input_flowing;
 +  int  marks_read_part;
 +
    // reset and closed-input windows
    int  core_low_cycles;
    bit  outputs_quiet;
-@@ -430,16 +490,25 @@
-     logic [299:0] word;
-     int lanes;
-     int part;
-+    bit opens;
-     word = beat_mem[beat];
-     part = beat_part[beat];
-     accept_edge[beat] = edge_count;
-+    opens = 1'b0;
-     lanes = 0;
-     for (int lane = 0; lane < 8; lane++) begin
-       if (word[36*lane+32 +: 4] != 4'd0)
-         lanes++;
+@@ -440,6 +527,10 @@
        if (is_entry_class(word[36*lane+32 +: 4]))
          input_doc_entries++;
-+      if (is_open_class(word[36*lane+32 +: 4]))
-+        opens = 1'b1;
      end
-+    if (opens)
-+      note_patches(input_doc);
++    fold_patches(beat);
 +    if (int'(depth_mem[beat]) > depth_expect)
 +      depth_expect = int'(depth_mem[beat]);
 +    depth_hold = int'(depth_mem[beat]);
      if (part_first_edge[part] < 0)
        part_first_edge[part] = edge_count;
      part_last_edge[part] = edge_count;
-@@ -604,6 +673,7 @@
+@@ -602,6 +693,9 @@
+           fail($sformatf("document %0d record for index %0d took %0d cycles from its close",
+                          tape_doc, target, latency));
        end
++      if ((kind_mem[base + close] & (7 | PATCH_UNSURE)) == PATCH_RECORD && latency != RECORD_LATENCY)
++        fail($sformatf("document %0d record for index %0d took %0d cycles, where the model takes it as uncontended",
++                       tape_doc, target, latency));
        if ((part_flags[beat_part[entry_beat(base + close)]] & LATENCY_EXACT) != 0) begin
          latency_exact_checked++;
-+        latency_floor = max_int(latency_floor, latency);
          if (latency != RECORD_LATENCY)
-           fail($sformatf("document %0d record for index %0d took %0d cycles, uncontended record path is %0d",
-                          tape_doc, target, latency, RECORD_LATENCY));
-@@ -942,6 +1012,7 @@
+@@ -790,8 +884,17 @@
+     if (s_idx_tvalid && s_idx_tready !== 1'b1 && !drive_abort && !expect_closed) begin
+       stalls_since_reset++;
+       part_stalls[beat_part[drive_next]]++;
++      // Before the first beat after a reset the input is still closed, which
++      // holds nothing inside.
++      if (input_flowing) begin
++        if (last_sure_edge >= 0 && edge_count - last_sure_edge <= CONTENTION_AFTER)
++          fail($sformatf("input stalled %0d cycles after a patch that the model takes as uncontended",
++                         edge_count - last_sure_edge));
++        last_stall_edge = edge_count;
++      end
+     end
+     if (idx_fire) begin
++      input_flowing = 1'b1;
+       input_accepted(drive_next);
+       drive_next++;
+       drive_hold = 1'b0;
+@@ -923,6 +1026,7 @@
+     clk_cycles(1);
+     rst_n = 1'b0;
+     drive_abort = 1'b1;
++    input_flowing = 1'b0;
+   endtask
+ 
+   task automatic core_reset_end(input realtime started);
+@@ -942,7 +1046,9 @@
    endtask
  
    task automatic restart_at(input int part);
 +    marks_cleared();
      expect_from_part(part);
++    kind_next = part_entry[part];
      drive_next = part_beat[part];
      drive_end = part_beat[part];
-@@ -1041,6 +1112,242 @@
+     drive_abort = 1'b0;
+@@ -952,6 +1058,7 @@
+     realtime started;
+     reg_cycles(1);
+     reg_rst_n = 1'b0;
++    input_flowing = 1'b0;
+     started = $realtime;
+     while ($realtime - started < 100.0)
+       reg_cycles(1);
+@@ -968,6 +1075,30 @@
+     gap_percent = (flags & INPUT_GAPS) ? 25 : 0;
+   endtask
+ 
++  // A probe part ends with a document that is sent alone, with every ready
++  // high and at the reset configuration, once the rest has drained.
++  function automatic int part_drive_end(input int part);
++    if ((part_flags[part] & PROBE) != 0)
++      return doc_first_beat(part_doc[part] + part_docs[part] - 1);
++    return part_beat[part] + part_beats[part];
++  endfunction
++
++  task automatic send_probe(input int part);
++    int doc;
++    doc = part_doc[part] + part_docs[part] - 1;
++    wait_doc_drained(doc - 1);
++    reg_write(CTRL, CTRL_RESET);
++    wait_config_taken();
++    set_pressure(0);
++    tape_bursts = 1'b0;
++    send_doc(doc);
++    for (int i = 0; drive_next < drive_end; i++) begin
++      clk_cycles(1);
++      if (i > 20000)
++        fail($sformatf("part %0d: input stuck in the probe", part));
++    end
++  endtask
++
+   task automatic send_part(input int part);
+     int limit;
+     set_pressure(part_flags[part]);
+@@ -975,7 +1106,7 @@
+     part_first_edge[part] = -1;
+     part_lanes[part] = 0;
+     part_stalls[part] = 0;
+-    drive_end = part_beat[part] + part_beats[part];
++    drive_end = part_drive_end(part);
+     limit = 20000 + 40 * part_beats[part];
+     for (int i = 0; drive_next < drive_end; i++) begin
+       clk_cycles(1);
+@@ -983,6 +1114,8 @@
+         fail($sformatf("part %0d: input stuck at beat %0d of %0d", part, drive_next - part_beat[part],
+                        part_beats[part]));
+     end
++    if ((part_flags[part] & PROBE) != 0)
++      send_probe(part);
+   endtask
+ 
+   function automatic bit part_drained(input int part);
+@@ -1041,6 +1174,294 @@
        check_registers(part);
    endtask
  
@@ -186,28 +285,54 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +  endtask
 +
 +  task automatic latency_cleared();
-+    latency_kind = LATENCY_NONE;
-+    latency_contended = 1'b0;
-+    latency_floor = 0;
++    latency_sure = 0;
++    latency_possible = 0;
 +  endtask
 +
-+  // One kind a document, from its first beat with an open. A document of one
-+  // beat closes each container in the beat of its start.
-+  task automatic note_patches(input int doc);
++  function automatic int path_latency(input int path);
++    case (path)
++      PATCH_STAGING: return MERGE_LATENCY;
++      PATCH_RECORD:  return RECORD_LATENCY;
++      default:       return BANK_LATENCY;
++    endcase
++  endfunction
++
++  // The model gives the path of each close. The sure ones rest on the beats
++  // arriving as the model lays them out, with every ready high and no stall
++  // near, which is checked here and at each stall.
++  task automatic fold_patches(input int beat);
 +    int kind;
-+    if (doc_error(doc))
-+      kind = LATENCY_UNKNOWN;
-+    else if (doc_end_beat(doc) - doc_first_beat(doc) == 1)
-+      kind = LATENCY_STAGING;
-+    else
-+      kind = LATENCY_SOME;
-+    if (latency_kind == LATENCY_NONE)
-+      latency_kind = kind;
-+    else if (latency_kind != kind)
-+      latency_kind = LATENCY_SOME;
-+    if (!latency_sure || (part_flags[beat_part[doc_first_beat(doc)]] & (PATCH_PRESSURE | ALL_PRESSURE | TAPE_BURSTS)))
-+      latency_contended = 1'b1;
++    int path;
++    beat_sure[beat] = 0;
++    beat_possible[beat] = 0;
++    while (kind_next < entry_total && entry_beat(kind_next) < beat)
++      kind_next++;
++    for (; kind_next < entry_total && entry_beat(kind_next) == beat; kind_next++) begin
++      kind = int'(kind_mem[kind_next]);
++      path = kind & 7;
++      if (path == 0 || path == PATCH_CONTENDED)
++        continue;
++      beat_possible[beat] = max_int(beat_possible[beat], path_latency(path));
++      if (path == PATCH_UNKNOWN || (kind & PATCH_UNSURE) != 0)
++        continue;
++      beat_sure[beat] = max_int(beat_sure[beat], path_latency(path));
++      if ((kind & PATCH_FOLLOWS) != 0 && (beat == 0 || accept_edge[beat] != accept_edge[beat - 1] + 1))
++        fail($sformatf("beat %0d came %0d cycles after the one before, but the model merges its close in staging",
++                       beat, accept_edge[beat] - accept_edge[beat - 1]));
++      if (tape_percent != 100 || patch_percent != 100 || desc_percent != 100 || gap_percent != 0 || tape_bursts)
++        fail($sformatf("beat %0d is sent under back-pressure, but the model takes its patch as uncontended", beat));
++      if (last_stall_edge >= 0 && edge_count - last_stall_edge <= CONTENTION_BEFORE)
++        fail($sformatf("input stalled %0d cycles before beat %0d, whose patch the model takes as uncontended",
++                       edge_count - last_stall_edge, beat));
++      last_sure_edge = edge_count;
++    end
++    latency_sure = max_int(latency_sure, beat_sure[beat]);
++    latency_possible = max_int(latency_possible, beat_possible[beat]);
 +  endtask
++
++  function automatic int latency_expected();
++    return (latency_possible <= latency_sure) ? latency_sure : LATENCY_UNDECIDED;
++  endfunction
 +
 +  task automatic note_latency(input logic [31:0] value);
 +    if ($isunknown(value))
@@ -224,39 +349,19 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    depth_expect = depth_hold;
 +  endtask
 +
-+  // Exact for an interval of staging merges alone. Otherwise the read must be
-+  // one of the uncontended path latencies and at least every record latency
-+  // measured at m_patch in a part built without contention. Outside the
-+  // clear-on-read runs any patch may have met contention, so 0 is accepted.
++  // The read is the largest latency of the sure patches since the last read,
++  // and no other patch of the interval may reach beyond it.
 +  task automatic check_latency_read(input logic [31:0] value, input string when);
-+    bit in_range;
++    int want;
 +    note_latency(value);
-+    in_range = value >= LATENCY_LOWEST && value <= LATENCY_HIGHEST;
-+    if (value > 10)
-+      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, limit 10", value, when));
-+    case (latency_kind)
-+      LATENCY_NONE:
-+        if (value !== 32'd0)
-+          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 with no patch since the last read", value,
-+                         when));
-+      LATENCY_STAGING:
-+        if (!latency_contended && value !== MERGE_LATENCY)
-+          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected %0d for staging merges alone", value, when,
-+                         MERGE_LATENCY));
-+        else if (!in_range && value !== 32'd0)
-+          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 or %0d to %0d", value, when,
-+                         LATENCY_LOWEST, LATENCY_HIGHEST));
-+      default:
-+        if (!latency_contended && latency_kind == LATENCY_SOME && !in_range)
-+          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected %0d to %0d after a patch", value, when,
-+                         LATENCY_LOWEST, LATENCY_HIGHEST));
-+        else if (!in_range && value !== 32'd0)
-+          fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected 0 or %0d to %0d", value, when,
-+                         LATENCY_LOWEST, LATENCY_HIGHEST));
-+    endcase
-+    if (value < latency_floor)
-+      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, below the record latency %0d measured at m_patch", value,
-+                     when, latency_floor));
++    want = latency_expected();
++    if (want == LATENCY_UNDECIDED)
++      fail($sformatf("PATCH_LATENCY_MAX read %s cannot be predicted: sure patches reach %0d cycles, others may reach %0d",
++                     when, latency_sure, latency_possible));
++    else if (value !== want)
++      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected %0d", value, when, want));
++    else
++      latency_reads[want]++;
 +    latency_cleared();
 +  endtask
 +
@@ -275,12 +380,57 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +  task automatic check_marks_model(input int part);
 +    logic [383:0] want;
 +    want = regs_mem[part];
++    check_depth_model(part);
++    if (latency_expected() != want[383:352])
++      fail($sformatf("part %0d: bench expects a PATCH_LATENCY_MAX read of %0d, model %0d", part, latency_expected(),
++                     want[383:352]));
++  endtask
++
++  task automatic check_depth_model(input int part);
++    logic [383:0] want;
++    want = regs_mem[part];
 +    if (depth_expect != want[223:192] || depth_hold != want[351:320])
 +      fail($sformatf("part %0d: bench expects MAX_DEPTH %0d holding %0d, model %0d holding %0d", part,
 +                     depth_expect, depth_hold, want[223:192], want[351:320]));
-+    if (latency_kind != want[383:352])
-+      fail($sformatf("part %0d: bench expects patch kind %0d since the last read, model %0d", part, latency_kind,
-+                     want[383:352]));
++  endtask
++
++  // A read in traffic returns the patches accepted well before its capture
++  // edge, and the next read those after it.
++  task automatic check_latency_split(input int first_beat, input int capture, input logic [31:0] value,
++                                     input string when);
++    int before_sure;
++    int before_possible;
++    int after_sure;
++    int after_possible;
++    int want;
++    before_sure = 0;
++    before_possible = 0;
++    after_sure = 0;
++    after_possible = 0;
++    for (int b = first_beat; b < drive_next; b++) begin
++      if (accept_edge[b] < capture - CAPTURE_AROUND) begin
++        before_sure = max_int(before_sure, beat_sure[b]);
++        before_possible = max_int(before_possible, beat_possible[b]);
++      end else if (accept_edge[b] > capture + 2) begin
++        after_sure = max_int(after_sure, beat_sure[b]);
++        after_possible = max_int(after_possible, beat_possible[b]);
++      end else begin
++        before_possible = max_int(before_possible, beat_possible[b]);
++        after_possible = max_int(after_possible, beat_possible[b]);
++      end
++    end
++    note_latency(value);
++    want = (before_possible <= before_sure) ? before_sure : LATENCY_UNDECIDED;
++    if (want == LATENCY_UNDECIDED)
++      fail($sformatf("PATCH_LATENCY_MAX read %s cannot be predicted: sure patches before the capture at clk edge %0d reach %0d cycles, others %0d",
++                     when, capture, before_sure, before_possible));
++    else if (value !== want)
++      fail($sformatf("PATCH_LATENCY_MAX reads %0d %s, expected %0d for the capture at clk edge %0d", value, when,
++                     want, capture));
++    else
++      latency_reads[want]++;
++    latency_sure = after_sure;
++    latency_possible = after_possible;
 +  endtask
 +
 +  // clk rising edges from now to the end of the span, clk rising first at
@@ -397,6 +547,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      return;
 +    end
 +    reg_rst_n = 1'b0;
++    input_flowing = 1'b0;
 +    started = $realtime;
 +    for (int i = 0; i < 4; i++) begin
 +      @(negedge reg_clk);
@@ -416,7 +567,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- core registers
    task automatic check_registers(input int part);
      logic [383:0] want;
-@@ -1069,14 +1376,15 @@
+@@ -1069,14 +1490,15 @@
          || (value[4:0] & ~(flags_must[4:0] | flags_may[4:0])) !== 5'd0)
        fail($sformatf("CORE_STATUS reads %h, expected flags %b (may add %b), input open", value,
                       flags_must[4:0], flags_may[4:0]));
@@ -436,7 +587,16 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      reg_read(SPILL_COUNT, value);
      if ((!want[288] && value !== 0) || value < want[255:224])
        fail($sformatf("SPILL_COUNT reads %0d, expected %s %0d", value, want[288] ? "at least" : "exactly",
-@@ -1130,10 +1438,10 @@
+@@ -1116,6 +1538,8 @@
+              latency_max_seen, latency_checked);
+     $display("%0d tape beats checked for the rate, %0d of them after back-pressure", rate_checked,
+              rate_after_wait);
++    $display("PATCH_LATENCY_MAX reads checked exactly: %0d of 0, %0d of 5, %0d of 6, %0d of 7", latency_reads[0],
++             latency_reads[5], latency_reads[6], latency_reads[7]);
+     if (failures > 0)
+       $display("BENCH FAIL %s: %0d failures", test_name, failures);
+     else
+@@ -1130,10 +1554,10 @@
      run_part(0);
      cycles = part_last_edge[0] - part_first_edge[0] + 1;
      $display("FIGURE indexes_per_cycle %0.3f", real'(part_lanes[0]) / real'(cycles));
@@ -451,15 +611,25 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic run_all_parts();
-@@ -1319,6 +1627,7 @@
+@@ -1319,6 +1743,8 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
 +    marks_cleared();
++    kind_next = entry_total;
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1536,6 +1845,322 @@
+@@ -1337,7 +1763,7 @@
+     part_first_edge[part] = -1;
+     part_lanes[part] = 0;
+     part_stalls[part] = 0;
+-    drive_end = part_beat[part] + part_beats[part];
++    drive_end = part_drive_end(part);
+   endtask
+ 
+   task automatic wait_beats(input int beat);
+@@ -1536,6 +1962,336 @@
      run_part(38);
    endtask
  
@@ -483,7 +653,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    int record_first;
 +    int record_after;
 +    int stalls;
-+    latency_sure = 1'b1;
 +
 +    // back-to-back reads of one mark
 +    run_part(0);
@@ -515,14 +684,14 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      begin
 +        while (drive_next < doc_end_beat(part_doc[part] + 15))
 +          clk_cycles(1);
-+        reg_read(PATCH_LATENCY_MAX, latency[0]);
-+        check_latency_read(latency[0], "in traffic");
++        read_with_capture(PATCH_LATENCY_MAX, latency[0], capture);
++        check_latency_split(part_beat[part], capture, latency[0], "in traffic");
 +        if (drive_next >= part_beat[part] + part_beats[part])
 +          fail("PATCH_LATENCY_MAX read in traffic was answered after the last beat");
 +      end
 +    join
 +    wait_drained(part);
-+    check_marks_model(part);
++    check_depth_model(part);
 +    read_depth_idle("after a PATCH_LATENCY_MAX read in traffic");
 +    read_latency_idle("after a read in traffic", latency[1]);
 +
@@ -614,6 +783,8 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      reg_read(PATCH_LATENCY_MAX, second);
 +      note_latency(value);
 +      note_latency(second);
++      if (latency_expected() != MERGE_LATENCY)
++        fail($sformatf("trial %0d: the model gives no sure staging merge", trial));
 +      if (!((value == 0 && second == MERGE_LATENCY) || (value == MERGE_LATENCY && second == 0)))
 +        fail($sformatf("trial %0d: PATCH_LATENCY_MAX read %0d across the merge and %0d after, expected %0d once",
 +                       trial, value, second, MERGE_LATENCY));
@@ -628,6 +799,20 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    if (record_first == 0 || record_after == 0)
 +      fail("PATCH_LATENCY_MAX sweep did not reach captures on both sides of the merge");
 +    read_depth_idle("after the PATCH_LATENCY_MAX sweep");
++
++    // bank writes with every ready high and no refill, each read alone
++    part = 8;
++    set_pressure(part_flags[part]);
++    for (int trial = 0; trial < part_docs[part]; trial++) begin
++      doc = part_doc[part] + trial;
++      send_doc(doc);
++      wait_doc_drained(doc);
++      if (latency_expected() != BANK_LATENCY)
++        fail($sformatf("bank write %0d: the model gives no sure bank write", trial));
++      read_latency_idle($sformatf("after bank write %0d", trial), value);
++    end
++    check_depth_model(part);
++    read_depth_idle("after the bank writes");
 +  endtask
 +
 +  task automatic run_mark_resets();
@@ -647,7 +832,6 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    int cycles;
 +    bit switched;
 +    string name;
-+    latency_sure = 1'b1;
 +
 +    // reference peak and record latency of the document
 +    run_part(0);
@@ -668,7 +852,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +        doc = part_doc[part] + cycle;
 +        send_doc(doc);
 +        wait_doc_drained(doc);
-+        peak = (mark == 0) ? depth_expect : latency_reference;
++        peak = (mark == 0) ? depth_expect : latency_expected();
 +        restart = (mark == 0) ? depth_hold : 0;
 +        read_with_reg_reset(address, cycle, acked, value);
 +        if (acked != (cycle >= REG_RESET_DROPS))
@@ -733,7 +917,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      send_part(part);
 +      wait_drained(part);
 +      check_marks_model(part);
-+      peak = (trial < cycles) ? depth_expect : latency_reference;
++      peak = (trial < cycles) ? depth_expect : latency_expected();
 +      fork
 +        reg_read(address, value);
 +        begin
@@ -782,18 +966,23 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- main
    initial begin
      bench_key = 32'd0;
-@@ -1590,6 +2215,10 @@
+@@ -1590,6 +2346,15 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
-+    latency_sure = 1'b0;
 +    latency_largest = 0;
 +    latency_reference = 0;
++    for (int i = 0; i < 16; i++)
++      latency_reads[i] = 0;
++    kind_next = 0;
++    last_stall_edge = -1;
++    last_sure_edge = -1;
++    input_flowing = 1'b0;
 +    marks_cleared();
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2239,8 @@
+@@ -1610,6 +2375,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -802,7 +991,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2264,8 @@
+@@ -1633,6 +2400,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

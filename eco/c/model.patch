@@ -582,7 +582,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.document(place(numbers_array(600), 0x1000))
      for enable in (0, 1):
          run.part(RESET_BEFORE | IDLE_BEFORE, "ENABLE=%d written in core reset" % enable)
-@@ -512,19 +607,84 @@
+@@ -512,19 +607,89 @@
  
  def stall_count(folder):
      run = Run("stall_count", 7)
@@ -636,6 +636,11 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    run.part(IDLE_BEFORE | READ_MARKS, "bank writes, PATCH_LATENCY_MAX read after each", alone=True)
 +    for bank in range(m.LANES):
 +        bank_probe(run, bank, 0x30000 + 0x100 * bank)
++    # The start of the root has drained by its close, so its record is the one
++    # patch of each document.
++    run.part(IDLE_BEFORE | READ_MARKS, "records, PATCH_LATENCY_MAX read after each", alone=True)
++    for extra in range(4):
++        run.document(place(numbers_array(700 + extra), 0x40000))
 +    run.write(folder)
 +
 +

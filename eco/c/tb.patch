@@ -629,7 +629,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic wait_beats(input int beat);
-@@ -1536,6 +1962,336 @@
+@@ -1536,6 +1962,344 @@
      run_part(38);
    endtask
  
@@ -800,19 +800,27 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      fail("PATCH_LATENCY_MAX sweep did not reach captures on both sides of the merge");
 +    read_depth_idle("after the PATCH_LATENCY_MAX sweep");
 +
-+    // bank writes with every ready high and no refill, each read alone
-+    part = 8;
++    // bank writes, then records, with every ready high and no refill
++    read_each_alone(8, BANK_LATENCY, "bank write");
++    read_each_alone(9, RECORD_LATENCY, "record");
++  endtask
++
++  // Each document is sent once the one before has drained, and the mark is
++  // read after it.
++  task automatic read_each_alone(input int part, input int want, input string what);
++    logic [31:0] value;
++    int doc;
 +    set_pressure(part_flags[part]);
 +    for (int trial = 0; trial < part_docs[part]; trial++) begin
 +      doc = part_doc[part] + trial;
 +      send_doc(doc);
 +      wait_doc_drained(doc);
-+      if (latency_expected() != BANK_LATENCY)
-+        fail($sformatf("bank write %0d: the model gives no sure bank write", trial));
-+      read_latency_idle($sformatf("after bank write %0d", trial), value);
++      if (latency_expected() != want)
++        fail($sformatf("%s %0d: the model does not give %0d cycles", what, trial, want));
++      read_latency_idle($sformatf("after %s %0d", what, trial), value);
 +    end
 +    check_depth_model(part);
-+    read_depth_idle("after the bank writes");
++    read_depth_idle($sformatf("after the %s part", what));
 +  endtask
 +
 +  task automatic run_mark_resets();
@@ -966,7 +974,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- main
    initial begin
      bench_key = 32'd0;
-@@ -1590,6 +2346,15 @@
+@@ -1590,6 +2354,15 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -982,7 +990,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2375,8 @@
+@@ -1610,6 +2383,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -991,7 +999,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2400,8 @@
+@@ -1633,6 +2408,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

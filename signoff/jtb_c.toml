@@ -113,3 +113,51 @@ names  = ["reg_addr[0]", "reg_addr[1]",
           "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "reg_wdata[3]",
           "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[1]"]
 reason = "register addresses are word aligned, and only the defined bits of CTRL and the write-one-to-clear bit of REG_STATUS are stored"
+
+# ---------------------------------------------------------------- planted faults
+# Each fault of eco/c/faults is planted by rebuilding build/c with it after the
+# C patches, and must fail a run of the bench check. A fault rebuilds and reruns
+# the whole bench, several minutes each, so all but the bank write fault run
+# only at a release. The reordered core reset of eco/c/faults/equivalent changes
+# nothing at the ports, because the core reset clears both marks at the next
+# edge, so it has no entry.
+[[fault]]
+name  = "bank_write_short"
+build = "make c-sources C_FAULT=eco/c/faults/bank_write_short.patch"
+fails = "bench:test=marks"
+
+[[fault]]
+name    = "record_short"
+build   = "make c-sources C_FAULT=eco/c/faults/record_short.patch"
+fails   = "bench:test=marks"
+release = true
+
+[[fault]]
+name    = "latency_short"
+build   = "make c-sources C_FAULT=eco/c/faults/latency_short.patch"
+fails   = "bench:test=marks"
+release = true
+
+[[fault]]
+name    = "latency_restart_zero"
+build   = "make c-sources C_FAULT=eco/c/faults/latency_restart_zero.patch"
+fails   = "bench:test=marks"
+release = true
+
+[[fault]]
+name    = "depth_restart_zero"
+build   = "make c-sources C_FAULT=eco/c/faults/depth_restart_zero.patch"
+fails   = "bench:test=marks"
+release = true
+
+[[fault]]
+name    = "clear_late"
+build   = "make c-sources C_FAULT=eco/c/faults/clear_late.patch"
+fails   = "bench:test=marks"
+release = true
+
+[[fault]]
+name    = "reset_after_capture"
+build   = "make c-sources C_FAULT=eco/c/faults/reset_after_capture.patch"
+fails   = "bench:test=mark_resets"
+release = true

@@ -124,40 +124,40 @@ reason = "register addresses are word aligned, and only the defined bits of CTRL
 [[fault]]
 name  = "bank_write_short"
 build = "make c-sources C_FAULT=eco/c/faults/bank_write_short.patch"
-fails = "bench:test=marks"
+fails = "bench:run/test=marks"
 
 [[fault]]
 name    = "record_short"
 build   = "make c-sources C_FAULT=eco/c/faults/record_short.patch"
-fails   = "bench:test=marks"
+fails   = "bench:run/test=marks"
 release = true
 
 [[fault]]
 name    = "latency_short"
 build   = "make c-sources C_FAULT=eco/c/faults/latency_short.patch"
-fails   = "bench:test=marks"
+fails   = "bench:run/test=marks"
 release = true
 
 [[fault]]
 name    = "latency_restart_zero"
 build   = "make c-sources C_FAULT=eco/c/faults/latency_restart_zero.patch"
-fails   = "bench:test=marks"
+fails   = "bench:run/test=marks"
 release = true
 
 [[fault]]
 name    = "depth_restart_zero"
 build   = "make c-sources C_FAULT=eco/c/faults/depth_restart_zero.patch"
-fails   = "bench:test=marks"
+fails   = "bench:run/test=marks"
 release = true
 
 [[fault]]
 name    = "clear_late"
 build   = "make c-sources C_FAULT=eco/c/faults/clear_late.patch"
-fails   = "bench:test=marks"
+fails   = "bench:run/test=marks"
 release = true
 
 [[fault]]
 name    = "reset_after_capture"
 build   = "make c-sources C_FAULT=eco/c/faults/reset_after_capture.patch"
-fails   = "bench:test=mark_resets"
+fails   = "bench:run/test=mark_resets"
 release = true

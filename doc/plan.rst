@@ -1328,16 +1328,23 @@ on V1 to M4 may differ.
   acknowledge of a read of each mark and the core reset in each ``clk`` cycle
   of the read, against the outcome that the interface specification gives
   for that cycle. The capture of a read in traffic is pinned to its ``clk``
-  edge, so each read must return exactly the value of that split. Each read
-  of ``PATCH_LATENCY_MAX`` is checked against the kind of patch that the
-  model carries since the previous read: exactly 5 cycles where every patch
-  merged in staging, 5 to 8 otherwise, and never less than the record latency
-  measured at the ``m_patch_`` port. ``make c-faults`` plants five faults in
-  copies of the patched RTL (a latency one short, a restart from 0 in the
-  capture cycle for each mark, a clear one cycle late, and an acknowledge for
-  a capture at the first core reset edge), and fails unless the unfaulted RTL
-  passes every run and each fault fails one (run record *c03: planted faults of
-  stepping C against the C bench*).
+  edge, so each read must return exactly the value of that split. The model
+  gives each patch its path by the rules of sections 2.4, 9.2, 9.3 and 9.7: a
+  staging merge (5 cycles), a record (6), a bank write (7), a contended patch
+  or an open one. Each read of ``PATCH_LATENCY_MAX`` must equal the largest
+  latency of the patches since the previous read whose path and freedom from
+  contention are sure, and the bench fails where an open patch could reach
+  beyond it. A part whose patches stay open ends with a probe document that
+  gives a bank write, and the ``marks`` run reads the mark after each of eight
+  bank writes and four records. ``make c-faults`` plants seven faults in copies
+  of the patched RTL (every latency one short, a bank write one short, a record
+  one short, a restart from 0 in the capture cycle for each mark, a clear one
+  cycle late, and an acknowledge for a capture at the first core reset edge),
+  and fails unless the unfaulted RTL passes every run and each fault fails one
+  (run records *c03: planted faults of stepping C against the C bench* and
+  *c05: exact patch latency reads of the C bench*). The same seven faults are
+  fault entries of the C sign-off configuration, each planted by ``make
+  c-sources C_FAULT=...``.
 * Own checks. ``make checks-c`` runs the target, scan and X-propagation checks
   with the B limits of 10 ps and 100 ps, and reads back the hand-off views that
   ``make views-c`` writes. ``make stepping-c`` adds ``make check-spares``,

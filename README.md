@@ -83,11 +83,13 @@ holds no row. Release 1.4 adds to release 1.3:
   M4 and below with every other net of B held, the change table fails on any
   net that differs from B and is not on the ECO's list, and C's sign-off holds
   every layer from V4 up to B (runs c02 and c04, section *C changes*).
-- C's bench checks each read of `PATCH_LATENCY_MAX` against the kind of
-  patch since the last read, sweeps both resets in each cycle of a read with
-  the outcome of each cycle given in the interface specification, and pins
-  the capture cycle of a read in traffic. `make c-faults` shows five planted
-  faults failing it (run c03).
+- C's bench predicts every read of `PATCH_LATENCY_MAX` exactly from the path
+  that the model gives each patch (staging merge 5 cycles, record 6, bank
+  write 7), sweeps both resets in each cycle of a read with the outcome of
+  each cycle given in the interface specification, and pins the capture
+  cycle of a read in traffic. `make c-faults` shows seven planted faults
+  failing it, a bank write and a record one cycle short among them, and the
+  same seven are sign-off fault entries of C (runs c03 and c05).
 - The SRAM-input hold gap is the router's extraction, which reads about 11%
   more capacitance than sign-off's, not the macro derate, which the flow
   already applies as sign-off does (run r26). B's 7 ps hold target is derived
@@ -168,13 +170,19 @@ Known weaknesses:
 - In C a register-side reset that acts between the capture of a read and the
   acknowledge loses the captured peak of the mark, as the interface
   specification gives (*Honesty-JTB Design Review*, DR-16).
-- The bench of C checks a read of `PATCH_LATENCY_MAX` exactly only where
-  every patch since the last read merged in staging (5 cycles). The ports
-  cannot tell a bank write (7 cycles) from a record (6), so other intervals
-  are held to 5 to 8 cycles and to the record latency measured at
-  `m_patch_`, and a mark one cycle short there would pass (run c03). The core
-  reset fault that reorders the restart behind the reset cannot be seen at
-  the ports and is kept as an equivalent fault.
+- The exact reads of `PATCH_LATENCY_MAX` in the C bench rest on the model's
+  rules for the path of each patch, taken from the tape window of the
+  *Honesty-JTB Specification and Plan*, sections 2.4 and 9. Where a part
+  runs under back-pressure, near a refill or near a full link queue, the
+  rules leave its patches open, so the part ends with a probe document that
+  gives a bank write, and its read is 7 whatever its own patches did. A hold
+  that raises no stall at the input is not seen by the bench, which then
+  rests on the model's margins. Patches accepted from 12 cycles before to 2
+  after the capture of a read in traffic are held to neither read, and the
+  committed rules were compared with the RTL's own latency samples on the
+  workload run only (run c05). The core reset fault that reorders the
+  restart behind the reset cannot be seen at the ports and is kept as an
+  equivalent fault.
 - The C database is read back from the spliced DEF, so it does not carry the
   dont_touch marks of the spares, and the sign-off routing check of C ran in
   its whole run only. A changed net of C reaches 96.4 ps of transition, over
@@ -424,7 +432,7 @@ configurations (`make ci-lock`). Other targets:
 | `make eco eco-gds eco-equiv` | stepping B by ECO on the A database, its GDS, and its proof against A |
 | `make views-b` | the same views of stepping B from the ECO database |
 | `make c-sources c-cases c-synth` | stepping C's RTL, model and bench patched from `eco/c/` under `build/c`, its expected values from the patched model, and the reference netlist of the patched RTL |
-| `make c-faults` | the C bench on the patched RTL and on a copy with each fault of `eco/c/faults/` planted (`build/c/faults/`); fails unless the unfaulted RTL passes every run and each fault fails one; `make c-faults-four-state` repeats it four-state |
+| `make c-faults` | the C bench on the patched RTL and on a copy with each fault of `eco/c/faults/` planted (`build/c/faults/`); fails unless the unfaulted RTL passes every run and each fault fails one; `make c-faults-four-state` repeats it four-state, and `make c-sources C_FAULT=...` plants one fault in `build/c` for the sign-off fault entries |
 | `make eco-c eco-c-gds eco-c-equiv` | stepping C by a metal-only ECO on the B database, its change table (`build/eco_c/reports/c_changes.rst`), its GDS and its proof against the reference netlist |
 | `make views-c` / `make checks-c` | the views of stepping C, and the own checks of C with B's limits |
 | `make eco-hold-gap` | pairs the hold of every B endpoint in the ECO's FF session with the sign-off slack check, for the ECO's hold target |

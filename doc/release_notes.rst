@@ -379,13 +379,18 @@ pending sign-off item.
 * In C a register-side reset that acts between the capture of a read and the
   acknowledge loses the captured peak of the mark, as the interface
   specification gives (*Honesty-JTB Design Review*, DR-16).
-* The bench of C checks a read of ``PATCH_LATENCY_MAX`` exactly only where
-  every patch since the last read merged in staging (5 cycles). The ports
-  cannot tell a bank write (7 cycles) from a record (6), so other intervals
-  are held to 5 to 8 cycles and to the record latency measured at
-  ``m_patch_``, and a mark one cycle short there would pass (run c03). The
-  core reset fault that reorders the restart behind the reset cannot be seen
-  at the ports and is kept as an equivalent fault.
+* The exact reads of ``PATCH_LATENCY_MAX`` in the C bench rest on the model's
+  rules for the path of each patch, taken from the tape window of the
+  *Honesty-JTB Specification and Plan*, sections 2.4 and 9. Where a part runs
+  under back-pressure, near a refill or near a full link queue, the rules
+  leave its patches open, so the part ends with a probe document that gives a
+  bank write, and its read is 7 whatever its own patches did. A hold that
+  raises no stall at the input is not seen by the bench, which then rests on
+  the model's margins. Patches accepted from 12 cycles before to 2 after the
+  capture of a read in traffic are held to neither read, and the committed
+  rules were compared with the RTL's own latency samples on the workload run
+  only (run c05). The core reset fault that reorders the restart behind the
+  reset cannot be seen at the ports and is kept as an equivalent fault.
 * The C database is read back from the spliced DEF, so it does not carry the
   dont_touch marks of the spares, and the sign-off routing check of C ran in
   its whole run only. A changed net of C reaches 96.4 ps of transition, over

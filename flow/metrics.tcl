@@ -139,6 +139,26 @@ proc reroute_marked {report} {
             }
         }
         if {[dict size $marked] == 0} { error "route: $report holds $violations markers but names no signal net" }
+        # From the second try on, every signal net of a cell at a marker is
+        # routed again too, so that the router can reach the cell's pins
+        # another way: a marker between a net and a flop's own pin stayed
+        # through two tries of the net alone.
+        if {$retry > 1} {
+            foreach marker [read_markers $report] {
+                foreach source [lindex $marker 1] {
+                    if {![regexp {^inst:(.+)$} $source -> name]} continue
+                    set inst [$block findInst $name]
+                    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+                    if {$inst eq "NULL"} continue
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                            dict set marked [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
         puts "route: $violations routing violations, [dict size $marked] nets routed again"
         # Each marked net is connected again, so that the incremental global
         # route plans it afresh rather than keeping the guide that led into the

@@ -17,6 +17,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # still far from their final length, and added 10% of cell area.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# ---------------------------------------------------------------- region offsets
+# A setting region_offsets {NAME {DX DY} ...} in um moves the named regions off
+# the place that the rules below give them. Only the spread runs of the grade
+# set it, to see how far a small move of a region carries into the layout.
+proc region_origin {name x0 y0} {
+    global region_offsets dbu
+    if {![info exists region_offsets] || ![dict exists $region_offsets $name]} { return [list $x0 $y0] }
+    lassign [dict get $region_offsets $name] dx dy
+    set x0 [expr {$x0 + int(round($dx * $dbu))}]
+    set y0 [expr {$y0 + int(round($dy * $dbu))}]
+    puts [format "region %s moved by (%.3f, %.3f) um" $name $dx $dy]
+    return [list $x0 $y0]
+}
+
 # ---------------------------------------------------------------- document-end FIFO
 # The FIFO of document ends is 64 entries of flops with few nets to the rest of
 # the drain, so density spreading left it at the west edge, 150 um from the drain
@@ -73,6 +87,7 @@ set centre_y [expr {int($reader_y / $readers)}]
 set core [$block getCoreArea]
 set x0 [expr {max([$core xMin], min($centre_x - $side / 2, [$core xMax] - $side))}]
 set y0 [expr {max([$core yMin], min($centre_y - $side / 2, [$core yMax] - $side))}]
+lassign [region_origin end_fifo $x0 $y0] x0 y0
 set region [odb::dbRegion_create $block end_fifo]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
@@ -143,6 +158,7 @@ set centre_x [expr {int($sum_x / [llength $decode_cells])}]
 set centre_y [expr {int($sum_y / [llength $decode_cells])}]
 set x0 [expr {max([$core xMin], min($centre_x - $side / 2, [$core xMax] - $side))}]
 set y0 [expr {max([$core yMin], min($centre_y - $side / 2, [$core yMax] - $side))}]
+lassign [region_origin lane_decode $x0 $y0] x0 y0
 set region [odb::dbRegion_create $block lane_decode]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
@@ -194,6 +210,9 @@ if {[llength $port_cone_ports]} {
     set x1 [expr {[$core xMax] - int($port_cone_inset * $dbu)}]
     set x0 [expr {max([$core xMin], $x1 - $side)}]
     set y0 [expr {max([$core yMin], min(int($pin_y) - $side / 2, [$core yMax] - $side))}]
+    lassign [region_origin port_cone $x0 $y0] moved_x0 y0
+    set x1 [expr {$x1 + $moved_x0 - $x0}]
+    set x0 $moved_x0
     set region [odb::dbRegion_create $block port_cone]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x0 $y0 $x1 [expr {$y0 + $side}]

@@ -7,7 +7,8 @@ FAST_BUILD ?= build/jtb_fast
 FAST_THREADS ?= 2
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) THREADS=$(FAST_THREADS)
 
-.PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast
+.PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast \
+        fast-spread
 
 fast:       ; $(FAST_MAKE) finish
 fast-synth: ; $(FAST_MAKE) synth
@@ -52,6 +53,26 @@ HOLD_MUX_GATES = 383
 HOLD_MUX_BITS  = 33
 
 include tools/fast/fast.mk
+endif
+
+# ---------------------------------------------------------------- spread runs
+# make fast-spread SPREAD=NAME builds one perturbed layout of the grade from
+# synthesis to its final layout under build/spread_NAME. The perturbations are
+# those of flow/fast/spread.tcl, and SPREAD=base builds the grade as it is.
+SPREAD       ?=
+SPREAD_BUILD  = build/spread_$(SPREAD)
+SPREAD_THREADS = $(or $(patsubst threads%,%,$(filter threads%,$(SPREAD))),$(FAST_THREADS))
+
+fast-spread:
+	@test -n "$(SPREAD)" || { echo "fast-spread: no SPREAD given"; exit 1; }
+	$(MAKE) --no-print-directory fast FAST_BUILD=$(SPREAD_BUILD) FAST_THREADS=$(SPREAD_THREADS) \
+	    FAST_SPREAD=$(filter-out base,$(SPREAD))
+
+ifeq ($(GRADE),fast)
+ifneq ($(FAST_SPREAD),)
+export FAST_SPREAD
+SETTINGS += flow/fast/spread.tcl
+endif
 endif
 
 # ---------------------------------------------------------------- failing endpoints by class

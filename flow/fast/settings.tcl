@@ -47,3 +47,6 @@ set recover_setup_margin 5
 # under the grade without them, whose port-fed gates meet timing in the cone
 # region, so the grade keeps its clock gates.
 if {[info exists ::env(FAST_GATE_LEVER)] && $::env(FAST_GATE_LEVER) eq "1"} { source flow/fast/gate_lever.tcl }
+
+# ---------------------------------------------------------------- spread runs
+if {[info exists ::env(FAST_SPREAD)] && $::env(FAST_SPREAD) ne ""} { source flow/fast/spread.tcl }

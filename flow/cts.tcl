@@ -223,7 +223,36 @@ read_sdc $func_sdc
 set_load $shift_output_load [all_outputs]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The cells that setup repair adds are counted for the stage figures, because a
+# placement that ends a few ps short can make this repair buffer and size the
+# whole design (run f06). Its buffers are mostly inverter pairs.
+proc cell_census {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set cells [dict create]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        dict set cells [$inst getName] [$master getName]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    return [list $cells $area]
+}
+lassign [cell_census $block] cells_before area_before
+
 repair_timing -setup
+
+lassign [cell_census $block] cells_after area_after
+set added_cells 0
+set added_buffers 0
+dict for {name master} $cells_after {
+    if {[dict exists $cells_before $name]} continue
+    incr added_cells
+    if {[string match BUF* $master] || [string match INV* $master]} { incr added_buffers }
+}
+puts [format "setup repair: %d cells added, %d of them buffers and inverters, cell area %.1f to %.1f um2" \
+    $added_cells $added_buffers $area_before $area_after]
 
 # ---------------------------------------------------------------- hold
 # One delay cell on every SRAM input: the macros need about 50 ps of hold at every
@@ -277,6 +306,6 @@ unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
 set_case_analysis 0 [get_ports scan_en]
 
-write_metrics 4_cts
+write_metrics 4_cts [list setup_repair_buffers $added_buffers setup_repair_area [format %.1f [expr {$area_after - $area_before}]]]
 write_db  $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def

@@ -241,7 +241,23 @@ proc cell_census {block} {
 }
 lassign [cell_census $block] cells_before area_before
 
-repair_timing -setup
+# A grade may cap the cell area that this repair reaches (cts_setup_area_limit).
+# A sets none, so that its signed-off layout stays as it is. The cap is given to
+# the repair as utilization of the core, which counts the macros and taps too.
+if {[info exists cts_setup_area_limit]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set used_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used_area [expr {$used_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+    set setup_utilization [expr {100.0 * ($used_area - $area_before + $cts_setup_area_limit) / $core_area}]
+    puts [format "setup repair: cell area capped at %.1f um2, %.3f%% of the core" $cts_setup_area_limit $setup_utilization]
+    repair_timing -setup -max_utilization $setup_utilization
+} else {
+    repair_timing -setup
+}
 
 lassign [cell_census $block] cells_after area_after
 set added_cells 0

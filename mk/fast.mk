@@ -8,7 +8,7 @@ FAST_THREADS ?= 2
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) THREADS=$(FAST_THREADS)
 
 .PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast \
-        fast-spread
+        fast-spread fast-spread-table picture-fast
 
 fast:       ; $(FAST_MAKE) finish
 fast-synth: ; $(FAST_MAKE) synth
@@ -68,12 +68,29 @@ fast-spread:
 	$(MAKE) --no-print-directory fast FAST_BUILD=$(SPREAD_BUILD) FAST_THREADS=$(SPREAD_THREADS) \
 	    FAST_SPREAD=$(filter-out base,$(SPREAD))
 
+# The table of the flow's figures of the grade and its spread runs, from their
+# stage files. Every build named must have reached its final layout.
+SPREAD_RUNS  ?= base threads3 decode_west fifo_east cone_south density_low
+SPREAD_TABLE ?= runs/tables/fast_spread.txt
+
+fast-spread-table:
+	python3 scripts/spread_table.py $(foreach run,$(SPREAD_RUNS),--build $(run)=build/spread_$(run)) > $(SPREAD_TABLE).next
+	mv -f $(SPREAD_TABLE).next $(SPREAD_TABLE)
+	@cat $(SPREAD_TABLE)
+
 ifeq ($(GRADE),fast)
 ifneq ($(FAST_SPREAD),)
 export FAST_SPREAD
 SETTINGS += flow/fast/spread.tcl
 endif
 endif
+
+# ---------------------------------------------------------------- picture
+# doc/layout_fast.png is drawn from the grade's final layout and committed with this rule.
+picture-fast:
+	@mkdir -p $(FAST_BUILD)/logs
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/layout_picture.py --def $(FAST_BUILD)/6_final.def --png doc/layout_fast.png \
+	    > $(FAST_BUILD)/logs/picture.log 2>&1 || { tail -5 $(FAST_BUILD)/logs/picture.log; exit 1; }
 
 # ---------------------------------------------------------------- failing endpoints by class
 CLASS_STAGE ?= 3_place

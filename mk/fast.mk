@@ -69,8 +69,9 @@ fast-spread:
 	    FAST_SPREAD=$(filter-out base,$(SPREAD))
 
 # The table of the flow's figures of the grade and its spread runs, from their
-# stage files. Every build named must have reached its final layout.
-SPREAD_RUNS  ?= base threads3 decode_west fifo_east cone_south density_low
+# stage files. A build that stopped after its clock tree stage is listed with
+# the stage it reached.
+SPREAD_RUNS  ?= base threads1 decode_west fifo_east cone_south density_low
 SPREAD_TABLE ?= runs/tables/fast_spread.txt
 
 fast-spread-table:

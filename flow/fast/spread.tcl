@@ -5,6 +5,7 @@
 # The thread counts are set by make alone. The move of decode_clear takes the
 # lane decode region just clear of the end FIFO region, as in run f06.
 switch -- $::env(FAST_SPREAD) {
+    threads1       {}
     threads3       {}
     decode_west    { set region_offsets {lane_decode {-1.0 0.0}} }
     decode_clear   { set region_offsets {lane_decode {-2.541 0.0}} }

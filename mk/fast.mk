@@ -71,7 +71,7 @@ fast-spread:
 # The table of the flow's figures of the grade and its spread runs, from their
 # stage files. A build that stopped after its clock tree stage is listed with
 # the stage it reached.
-SPREAD_RUNS  ?= base threads1 decode_west fifo_east cone_south density_low
+SPREAD_RUNS  ?= base threads1 decode_west fifo_east cone_south cone_west density_low
 SPREAD_TABLE ?= runs/tables/fast_spread.txt
 
 fast-spread-table:

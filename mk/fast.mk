@@ -3,8 +3,9 @@
 # ============================================================================
 
 FAST_BUILD ?= build/jtb_fast
-# The layout of the grade repeats at this thread count, at which runs f05 and f07 were made.
-FAST_THREADS ?= 2
+# The grade builds the same layout at one, two and three threads (runs f13 and
+# f14), and it runs at the three threads of the release runs of make signoff.
+FAST_THREADS ?= 3
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) THREADS=$(FAST_THREADS)
 
 .PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast \

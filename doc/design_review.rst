@@ -311,15 +311,20 @@ The results of the bench runs are given in section 2.
        to 328.7 ps, so under 350 ps of insertion and 80 ps of skew about 19 ps
        is left, and a register's loop back to itself gains nothing from it.
      - Medium
-     - The enable is captured at a late clock, by a gate cloned down the tree
-       next to its flops or by a hold multiplexer at the flops. Useful skew is
-       planned at most 19 ps on pipeline paths only, and the loops are closed
-       by threshold voltage, placement and sizing.
-     - Runs f03 and f07, in which the enables of the gates fed from
-       ports meet with the gates beside their enable logic, run f08, the hold
-       multiplexer trial, and run f00, the clones on A's placement. No useful
-       skew is used, and the tree of f07 holds 338.5 ps of insertion and
-       54.1 ps of skew.
+     - The gates stand beside their enable logic in the region of the tape
+       ready cone, so their enables meet at the gates' own clock pins. Hold
+       multiplexers at the flops and gates cloned down the tree were tried and
+       are not taken. Useful skew is planned at most 19 ps on pipeline paths
+       only, and the loops are closed by threshold voltage, placement and
+       sizing.
+     - Runs f03 and f07, in which the enables of the gates fed from ports
+       meet with the gates beside their enable logic. Runs f09 to f11, which
+       built the grade, the hold multiplexer lever and the lever's layout half
+       at one commit: the lever read +5.0 against +17.2 ps after the tree and
+       13,551.8 against 13,215.7 um2 on the final layout, and neither lever
+       build differed from the grade by more than the grade's own spread (run
+       f13). Run f00, the clones on A's placement. No useful skew is used, and
+       the tree of f07 holds 338.5 ps of insertion and 54.1 ps of skew.
    * - DR-20
      - With a power bound of 150 mW, the 142.1 mW of scaled power leaves
        about 8 mW. The whole 32% SLVT share adds about 1.2 mW at TT and 5%

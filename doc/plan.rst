@@ -1472,15 +1472,19 @@ of the plan.
    without the depth and crossbar regions, which were not built.
 3. Sizing (run f04). Placement repair keeps A's moves but buffering, whose
    pass added 5.5% of cell area for 22 ps that legalization then lost.
-4. Port-fed clock gates (runs f00 and f08). With the cone region the enables
-   of the gates fed from ``m_tape_tready`` keep +80 to +121 ps after the tree,
-   because the gates stand beside their enable logic. Hold multiplexers on the
-   33 registers of the six small gates, so that their enables are captured at
-   the flops, were built into the grade's flow and gave +5.0 ps after the tree
-   against +17.2 ps, and 13,551.8 um2 against 13,215.7 um2 on the final
-   layout, over the area goal. Clones of the gates at the leaves did worse on
-   A's placement. The grade therefore keeps its clock gates, and no useful
-   skew is used.
+4. Port-fed clock gates (runs f00 and f08 to f11). With the cone region the
+   enables of the gates fed from ``m_tape_tready`` keep +80 to +121 ps after
+   the tree, because the gates stand beside their enable logic. Hold
+   multiplexers on the 33 registers of the six small gates, so that their
+   enables are captured at the flops, were built beside the grade at one
+   commit (run f10 against run f09). They read +5.0 ps after the tree against
+   +17.2 ps, and on the final layout +5.7 against +7.2 ps and 13,551.8 um2
+   against 13,215.7 um2, over the area goal. The DC bar and the gate step
+   alone, laid out from the grade's own synthesis output (run f11), ended
+   1.1 ps of setup and 40.8 um2 below the grade. Both differences lie inside
+   the spread of the grade's own layout (section 12.4), so neither shows a
+   gain. Clones of the gates at the leaves did worse on A's placement. The
+   grade therefore keeps its clock gates, and no useful skew is used.
 5. RTL. No path needed a change of the RTL, so the grade builds from the RTL
    of A and is proved equivalent to it.
 

@@ -77,8 +77,10 @@ holds no row. Release 1.4 adds to release 1.3:
   `make fast` under `build/jtb_fast` with `signoff/jtb_fast.toml`, closed by
   SLVT on the failing cones, a placement region for the cone of the tape ready
   inputs beside their pins, placement repair without its buffering pass and
-  recovery (runs f01 to f07). A trial of hold multiplexers for the clock gates
-  fed from ports ended over the area goal and is not taken (run f08).
+  recovery (runs f01 to f07). Hold multiplexers for the clock gates fed from
+  ports, built beside the grade at one commit, read +5.0 against +17.2 ps
+  after the tree and ended 336.1 um2 larger, over the area goal, and are not
+  taken (runs f08 to f11).
 - C routed with the nets of B held. The C ECO routes its 43 changed nets on
   M4 and below with every other net of B held, the change table fails on any
   net that differs from B and is not on the ECO's list, and C's sign-off holds

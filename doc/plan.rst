@@ -1437,8 +1437,12 @@ scan-port delays.
 The grade is synthesized against its own constraints and built by the flow of
 A with the settings of ``flow/fast/settings.tcl``, which the flow reads only
 where the make variable ``GRADE=fast`` names them. Every setting that the grade
-changes keeps its A value in ``flow/settings.tcl``, and A's floorplan to
-placement databases rebuilt with the grade's scripts equal those of run r25.
+changes keeps its A value in ``flow/settings.tcl``, and the few that only a
+grade sets (the gate steps of the lever, the tree stage's area cap and the
+region offsets of the spread runs) are left unset in A. A's floorplan to
+placement databases rebuilt with the grade's scripts equal those of run r25,
+and its floorplan to clock tree databases built with the scripts of run f12
+equal those of commit 37b5e11.
 Each lever was judged at placement or after the clock tree by the failing
 endpoints of each class (``make fast-endpoints``), as the table gives.
 
@@ -1492,6 +1496,20 @@ Recovery on the routed layout keeps 5 ps of setup in hand in the grade,
 against 10 ps in A, because the routed layout met setup by about 6 ps in the
 flow's view and sign-off read 0.4 ps more than the flow on run f04. It gives
 back 252 um2.
+
+The setup repair of the clock tree stage may take the grade's cell area up to
+its goal of 13,400 um2 and no further (``cts_setup_area_limit``, none in A).
+A placement that ends a few ps short can make that repair buffer the whole
+design: with the lane decode region moved 2.5 um west it added 958.7 um2 and
+the final layout ended at 13,966.0 um2. With the cap the same placement ended
+the repair 211.0 um2 lower and the final layout at 13,791.3 um2, still over
+the goal, because the stage's hold repair and the route stage are not capped
+(run f12). The grade's own repair stops at 12,967.7 um2, and the grade and A
+build byte for byte as before. A cap of 13,130 um2 changed the grade's own repair and
+left a register path of the drain 79.5 ps short after the tree.
+
+The grade builds the same layout byte for byte at one, two and three threads
+and is built at three (runs f13 and f14).
 
 12.3 Hold, transition and spare cells
 -------------------------------------------------------------------------------
@@ -1547,3 +1565,13 @@ Static IR drop, worst rail               under 3%            1.42% (9.91 mV)
 Power over the workload at TT            at most 145 mW      142.4 mW
 Throughput and patch latency             8 a cycle, 10       8.000, 7 cycles
 =======================================  ==================  ==================
+
+The layout is one draw of the flow. Small perturbations of its inputs, a
+placement region moved by 1 um or a placement density of 0.60 in place of
+0.62, moved the flow's final setup from +7.2 to +25.9 ps and the cell area
+from 13,215.7 to 13,894.8 um2, and one move of the tape ready cone region
+left the route open (run f13, the flow's figures). The spread enters through
+the clock tree stage's setup repair, whose buffering pass is kept or taken
+back on a few ps, and through recovery, which takes its whole change back
+where it costs setup slack. The layout of run f07 is the smallest of these
+draws and has the least setup in the flow's view.

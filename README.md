@@ -15,6 +15,12 @@ the B database that wires spare cells of the base layers.
 The picture is drawn by `make picture` from the final A layout of run r25,
 which release 1.4 (run r27) rebuilt byte for byte.
 
+![Final layout of the fast grade of run f09: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
+
+The fast grade's picture is drawn by `make picture-fast` from the final
+layout of run f09, which gave the figures of the signed-off run f07 at every
+stage.
+
 ## Targets and results
 
 The table gives each target of the specification against the final layouts of
@@ -434,7 +440,9 @@ configurations (`make ci-lock`). Other targets:
 | `make eco-c eco-c-gds eco-c-equiv` | stepping C by a metal-only ECO on the B database, its change table (`build/eco_c/reports/c_changes.rst`), its GDS and its proof against the reference netlist |
 | `make views-c` / `make checks-c` | the views of stepping C, and the own checks of C with B's limits |
 | `make eco-hold-gap` | pairs the hold of every B endpoint in the ECO's FF session with the sign-off slack check, for the ECO's hold target |
-| `make fast` / `make views-fast` | the fast grade at 950 MHz under `build/jtb_fast`, at two threads (`FAST_THREADS`), and its views; `FAST_GATE_LEVER=1` builds the hold multiplexer trial of run f08 |
+| `make fast` / `make views-fast` | the fast grade at 950 MHz under `build/jtb_fast`, at three threads (`FAST_THREADS`), and its views; `FAST_GATE_LEVER=1` builds the hold multiplexer trial of runs f08 and f10 |
+| `make fast-spread` / `make fast-spread-table` | one perturbed layout of the grade under `build/spread_NAME` (`SPREAD=NAME`, the perturbations of `flow/fast/spread.tcl`, `base` for none), and the table of the flow's figures of the grade and its spread runs (`runs/tables/fast_spread.txt`) |
+| `make picture-fast` | redraws `doc/layout_fast.png` from the grade's final layout (`FAST_BUILD`) |
 | `make signoff-fast` / `make checks-fast` / `make stepping-fast` | the sign-off command on the fast grade, its own checks with its limits and the read-back of its views, and both |
 | `make fast-endpoints` | the failing setup endpoints of a grade stage by class (`CLASS_STAGE`) |
 | `make check-views` | reads a set of views back at a top (`VIEWS_DIR`, `VIEW_NAME`) |

@@ -87,3 +87,21 @@ r27,2026-12-25,ede3379,6_final,15.7,0.0,11.7,220,0,101232,12627.7,48.7
 r27,2026-12-25,ede3379,eco_final,16.6,0.0,7.1,,0,102787,12741.8,49.0
 r27,2026-12-25,ede3379,eco_c_final,16.5,0.0,7.1,,0,102787,12741.8,49.0
 r27f,2026-12-25,ede3379,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
+f09,2026-12-25,37b5e11,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
+f10,2026-12-25,37b5e11,4_cts,5.0,0.0,4.0,,,100999,13231.2,50.3
+f10,2026-12-25,37b5e11,6_final,5.7,0.0,7.5,212,0,105024,13551.8,51.1
+f11,2026-12-25,37b5e11,4_cts,7.3,0.0,-2.7,,,98285,13137.8,50.0
+f11,2026-12-25,37b5e11,6_final,6.1,0.0,8.6,360,0,102268,13174.9,50.1
+f12a,2026-12-25,4d9b9b9,4_cts,-10.5,-29.6,5.0,,,111568,13729.1,51.5
+f12a,2026-12-25,4d9b9b9,6_final,14.2,0.0,8.8,354,0,115307,13966.0,52.1
+f12b,2026-12-25,c3dde05,4_cts,-2.3,-4.6,5.5,,,108613,13529.1,51.0
+f12b,2026-12-25,c3dde05,6_final,20.0,0.0,8.6,513,0,112590,13791.3,51.7
+f13_base,2026-12-25,c649b86,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
+f13_threads1,2026-12-25,cf1b61d,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
+f13_decode_west,2026-12-25,c649b86,6_final,25.9,0.0,7.2,466,0,115242,13894.8,51.9
+f13_fifo_east,2026-12-25,c649b86,6_final,23.9,0.0,8.2,285,0,102499,13459.0,50.8
+f13_cone_south,2026-12-25,c649b86,4_cts,-17.0,-25.2,0.4,,,110317,13660.8,51.3
+f13_cone_west,2026-12-25,9d98d3f,6_final,21.3,0.0,8.2,292,0,102337,13480.3,50.9
+f13_density_low,2026-12-25,c649b86,6_final,9.5,0.0,6.1,269,0,103332,13521.7,51.0
+f14a,2026-12-25,c649b86,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
+f14b,2026-12-25,c649b86,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2

@@ -396,12 +396,16 @@ pending sign-off item.
   its whole run only. A changed net of C reaches 96.4 ps of transition, over
   B's 95 ps repair target and under the 100 ps limit.
 * The fast grade leaves 184 um2 under its area goal and 14.9 ps of setup, and
-  its layout moves far on small placement changes (a region moved by 2.5 um
-  cost 750 um2, run f06). It repeats only at two threads. Its end FIFO and
-  lane decode regions overlap by 2.5 um, and the one cell in the overlap is
-  moved after routing. Its two named east-end spare clusters stand on the
-  nearest free rows, because the macros leave no free row in the east end's
-  north and south rows, so that region still holds no cluster.
+  its layout moves far on small placement changes. Regions moved by 1 um ended
+  the flow's final area between 13,459.0 and 13,894.8 um2, over the goal, and
+  one such move left the route open (run f13). The clock tree stage's setup
+  repair is capped at the area goal (run f12), and recovery takes its whole
+  change back where it costs setup slack. The layout is the same at one, two
+  and three threads and is built at three (run f14). Its end FIFO and lane
+  decode regions overlap by 2.5 um, and the one cell in the overlap is moved
+  after routing. Its two named east-end spare clusters stand on the nearest
+  free rows, because the macros leave no free row in the east end's north and
+  south rows, so that region still holds no cluster.
 * The guard of ``eco/hold_scan.tcl`` and of ``scripts/hold_endpoints.tcl``
   against a scene with no timed path has not been seen to fail.
 * The placed cell count is 101,232 against the first estimate of 50,000, with

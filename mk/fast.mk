@@ -3,11 +3,13 @@
 # ============================================================================
 
 FAST_BUILD ?= build/jtb_fast
-# The layout of the grade repeats at this thread count, at which runs f05 and f07 were made.
-FAST_THREADS ?= 2
+# The grade builds the same layout at one, two and three threads (runs f13 and
+# f14), and it runs at the three threads of the release runs of make signoff.
+FAST_THREADS ?= 3
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) THREADS=$(FAST_THREADS)
 
-.PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast
+.PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast \
+        fast-spread fast-spread-table picture-fast
 
 fast:       ; $(FAST_MAKE) finish
 fast-synth: ; $(FAST_MAKE) synth
@@ -54,6 +56,44 @@ HOLD_MUX_BITS  = 33
 
 include tools/fast/fast.mk
 endif
+
+# ---------------------------------------------------------------- spread runs
+# make fast-spread SPREAD=NAME builds one perturbed layout of the grade from
+# synthesis to its final layout under build/spread_NAME. The perturbations are
+# those of flow/fast/spread.tcl, and SPREAD=base builds the grade as it is.
+SPREAD       ?=
+SPREAD_BUILD  = build/spread_$(SPREAD)
+SPREAD_THREADS = $(or $(patsubst threads%,%,$(filter threads%,$(SPREAD))),$(FAST_THREADS))
+
+fast-spread:
+	@test -n "$(SPREAD)" || { echo "fast-spread: no SPREAD given"; exit 1; }
+	$(MAKE) --no-print-directory fast FAST_BUILD=$(SPREAD_BUILD) FAST_THREADS=$(SPREAD_THREADS) \
+	    FAST_SPREAD=$(filter-out base,$(SPREAD))
+
+# The table of the flow's figures of the grade and its spread runs, from their
+# stage files. A build that stopped after its clock tree stage is listed with
+# the stage it reached.
+SPREAD_RUNS  ?= base threads1 decode_west fifo_east cone_south cone_west density_low
+SPREAD_TABLE ?= runs/tables/fast_spread.txt
+
+fast-spread-table:
+	python3 scripts/spread_table.py $(foreach run,$(SPREAD_RUNS),--build $(run)=build/spread_$(run)) > $(SPREAD_TABLE).next
+	mv -f $(SPREAD_TABLE).next $(SPREAD_TABLE)
+	@cat $(SPREAD_TABLE)
+
+ifeq ($(GRADE),fast)
+ifneq ($(FAST_SPREAD),)
+export FAST_SPREAD
+SETTINGS += flow/fast/spread.tcl
+endif
+endif
+
+# ---------------------------------------------------------------- picture
+# doc/layout_fast.png is drawn from the grade's final layout and committed with this rule.
+picture-fast:
+	@mkdir -p $(FAST_BUILD)/logs
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/layout_picture.py --def $(FAST_BUILD)/6_final.def --png doc/layout_fast.png \
+	    > $(FAST_BUILD)/logs/picture.log 2>&1 || { tail -5 $(FAST_BUILD)/logs/picture.log; exit 1; }
 
 # ---------------------------------------------------------------- failing endpoints by class
 CLASS_STAGE ?= 3_place

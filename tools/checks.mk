@@ -46,3 +46,10 @@ define run_endpoint_classes
 	    taskset -c $(CHECK_CPUS) laypnr -threads 1 -exit scripts/endpoint_classes.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
 endef
+
+# $(1) layout, $(2) SPEF, $(3) corners, $(4) level of scan_en, $(5) endpoint list
+define run_hold_endpoints
+	BUILD_DIR=$(dir $(5)) PLATFORM_DIR=$(PLATFORM_DIR) FINAL_ODB=$(1) FINAL_SPEF=$(2) HOLD_CORNERS="$(3)" SCAN_EN=$(4) \
+	    HOLD_OUT=$(5) taskset -c $(CHECK_CPUS) laypnr -threads 2 -exit scripts/hold_endpoints.tcl > $(5).log 2>&1 \
+	    || { tail -20 $(5).log; exit 1; }
+endef

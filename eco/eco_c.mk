@@ -8,6 +8,7 @@ ECO_C_BUILD   ?= build/eco_c
 ECO_C_SIGNOFF  = signoff/jtb_c.toml
 ECO_C_INPUTS   = eco/jtb_c.tcl eco/c_route.tcl eco/c_splice.py eco/c_final.tcl eco/wires.tcl eco/targets.tcl \
                  eco/timing.tcl eco/scenes.tcl eco/hold_scan.tcl $(B_SDC_FILES) $(SDC_FILES) $(SETTINGS)
+C_CHANGES      = $(ECO_C_BUILD)/reports/c_changes.passed
 ECO_C_VIEW_ENV = VIEW_NAME=jtb_c VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_SHIFT_SDC=constraints/b/jtb_b_shift.sdc
 
 .PHONY: eco-c eco-c-gds eco-c-equiv views-c signoff-c checks-c
@@ -21,17 +22,23 @@ $(ECO_C_BUILD)/6_final.def: $(B_BUILD)/6_final.gds $(ECO_C_INPUTS)
 	$(call run_eco_c_final,$(ECO_C_BUILD))
 	rm -f $(ECO_C_BUILD)/eco_patched.def $(ECO_C_BUILD)/eco_routed.def
 
-$(ECO_C_BUILD)/6_final.gds: $(ECO_C_BUILD)/6_final.def scripts/merge_gds.py
+$(ECO_C_BUILD)/6_final.gds: $(ECO_C_BUILD)/6_final.def $(C_CHANGES) scripts/merge_gds.py
 	taskset -c $(CPUS) klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_C_BUILD)/6_final.def -rd gds_file=$@ \
 	    > $(ECO_C_BUILD)/logs/merge_gds.log 2>&1 || { tail -5 $(ECO_C_BUILD)/logs/merge_gds.log; exit 1; }
 
 # The change table fails on any cell that C adds, removes, resizes, moves or
 # turns, on any net that differs from B without being on the ECO's list, on a
 # clock net that differs from B and on a free spare tied off its stage's level.
-eco-c: $(ECO_C_BUILD)/6_final.def
+# The table is written before its verdict, so a stamp beside it marks a pass,
+# and the GDS and sign-off of C wait for that stamp.
+$(C_CHANGES): $(ECO_C_BUILD)/6_final.def $(B_BUILD)/6_final.def eco/c_changes.py
+	@rm -f $@
 	python3 eco/c_changes.py --start $(B_BUILD)/6_final.def --final $< --settings flow/settings.tcl \
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    --nets $(ECO_C_BUILD)/reports/eco_c_nets.txt --rst $(ECO_C_BUILD)/reports/c_changes.rst
+	@touch $@
+
+eco-c: $(C_CHANGES)
 
 eco-c-gds: $(ECO_C_BUILD)/6_final.gds
 
@@ -52,7 +59,7 @@ $(ECO_C_BUILD)/views/jtb.gds: flow/views.tcl $(B_SDC_FILES) $(SDC_FILES) $(SETTI
 
 views-c: $(ECO_C_BUILD)/views/jtb.gds
 
-signoff-c: $(ECO_C_BUILD)/6_final.gds
+signoff-c: $(C_CHANGES) $(ECO_C_BUILD)/6_final.gds
 	taskset -c $(CPUS) signoff run $(ECO_C_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D b_build=$(B_BUILD) \
 	    -D c_build=$(C_BUILD) -D build=$(ECO_C_BUILD) --out $(ECO_C_BUILD)/signoff
 

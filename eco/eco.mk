@@ -11,7 +11,7 @@ ECO_VIEW_ENV = VIEW_NAME=jtb_b VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_S
 
 include tools/eco.mk
 
-.PHONY: eco eco-gds eco-equiv eco-hold-gap views-b signoff-b test-eco
+.PHONY: eco eco-gds eco-equiv eco-hold-gap views-b signoff-b test-eco test-eco-stop eco-stop-run
 
 $(ECO_BUILD)/6_final.def: $(A_BUILD)/6_final.gds $(ECO_INPUTS)
 	$(call run_eco,$(A_BUILD),$(ECO_BUILD))
@@ -42,6 +42,28 @@ eco-hold-gap:
 	$(call run_hold_scan,$(ECO_BUILD),FF,$(HOLD_GAP_DIR)/eco_FF.txt)
 	python3 eco/hold_gap.py --eco $(HOLD_GAP_DIR)/eco_FF.txt --signoff $(HOLD_SIGNOFF) > $(HOLD_GAP_DIR)/hold_gap.txt
 	cat $(HOLD_GAP_DIR)/hold_gap.txt
+
+# ---------------------------------------------------------------- stop on the hold target
+# The ECO on the A database repairs hold to its own target, and its final view
+# is then held to a target above what the repair reached. It must stop on that
+# check and keep no B database. The A database is taken as it stands and never
+# made here.
+ECO_STOP_TARGET ?= 8
+ECO_STOP_BUILD  ?= $(dir $(ECO_BUILD))eco-stop
+
+test-eco-stop:
+	@test -f $(A_BUILD)/6_final.odb -a -f $(A_BUILD)/6_final.spef || { echo "test-eco-stop: no A database in $(A_BUILD)"; exit 1; }
+	@rm -rf $(ECO_STOP_BUILD)
+	@if ECO_CHECK_TARGET=$(ECO_STOP_TARGET) $(MAKE) --no-print-directory eco-stop-run > /dev/null 2>&1; then \
+	    echo "test-eco-stop: the ECO held to $(ECO_STOP_TARGET) ps kept its B database"; exit 1; fi
+	@grep -E '^(eco|hold_budget): |^Error' $(ECO_STOP_BUILD)/logs/eco.log | tail -8
+	@grep -q 'endpoints under the $(ECO_STOP_TARGET) ps hold target in their own sessions' $(ECO_STOP_BUILD)/logs/eco.log \
+	    || { echo "test-eco-stop: the ECO stopped, but not on its hold target"; exit 1; }
+	@test -f $(ECO_STOP_BUILD)/eco_failed.odb -a ! -f $(ECO_STOP_BUILD)/6_final.def \
+	    || { echo "test-eco-stop: the stopped ECO left no eco_failed.odb or wrote a final database"; exit 1; }
+
+eco-stop-run:
+	$(call run_eco,$(A_BUILD),$(ECO_STOP_BUILD))
 
 eco-equiv: $(ECO_BUILD)/6_final.def
 	$(call run_eco_equivalence,$(A_BUILD)/6_final.v,$(ECO_BUILD)/6_final.v,$(ECO_BUILD)/equiv)

@@ -427,6 +427,9 @@ foreach scene $all_scenes {
     read_spef -corner $scene $current_spef
 }
 report_stepping $reports/eco_after.rpt "B database under the B constraints, B parasitics"
+# A test run may hold the final view to a higher target than the repair's, so
+# that the ECO is seen to stop on it.
+if {[info exists ::env(ECO_CHECK_TARGET)]} { set hold_target $::env(ECO_CHECK_TARGET) }
 set timing [corner_timing final]
 append_corner_table $reports/eco_after.rpt $timing
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]

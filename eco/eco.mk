@@ -11,7 +11,7 @@ ECO_VIEW_ENV = VIEW_NAME=jtb_b VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW_S
 
 include tools/eco.mk
 
-.PHONY: eco eco-gds eco-equiv eco-hold-gap views-b signoff-b test-eco test-eco-stop eco-stop-run
+.PHONY: eco eco-gds eco-equiv eco-hold-gap views-b signoff-b test-eco test-hold-scan test-eco-stop eco-stop-run
 
 $(ECO_BUILD)/6_final.def: $(A_BUILD)/6_final.gds $(ECO_INPUTS)
 	$(call run_eco,$(A_BUILD),$(ECO_BUILD))
@@ -42,6 +42,20 @@ eco-hold-gap:
 	$(call run_hold_scan,$(ECO_BUILD),FF,$(HOLD_GAP_DIR)/eco_FF.txt)
 	python3 eco/hold_gap.py --eco $(HOLD_GAP_DIR)/eco_FF.txt --signoff $(HOLD_SIGNOFF) > $(HOLD_GAP_DIR)/hold_gap.txt
 	cat $(HOLD_GAP_DIR)/hold_gap.txt
+
+# ---------------------------------------------------------------- corner session
+# The FF session of the ECO on a B or C database as it stands must time both
+# modes. It stops on a scene that times no path.
+HOLD_SCAN_BUILD ?= $(ECO_BUILD)
+HOLD_SCAN_DIR   ?= $(HOLD_SCAN_BUILD)/hold-scan
+
+test-hold-scan:
+	@test -f $(HOLD_SCAN_BUILD)/6_final.odb -a -f $(HOLD_SCAN_BUILD)/6_final.spef \
+	    || { echo "test-hold-scan: no database in $(HOLD_SCAN_BUILD)"; exit 1; }
+	@rm -rf $(HOLD_SCAN_DIR)
+	$(call run_hold_scan,$(HOLD_SCAN_BUILD),FF,$(HOLD_SCAN_DIR)/FF.txt)
+	@scenes=$$(grep -c '^scene ' $(HOLD_SCAN_DIR)/FF.txt); grep '^scene ' $(HOLD_SCAN_DIR)/FF.txt; \
+	    test "$$scenes" -eq 2 || { echo "test-hold-scan: $$scenes scenes at FF, not 2"; exit 1; }
 
 # ---------------------------------------------------------------- stop on the hold target
 # The ECO on the A database repairs hold to its own target, and its final view

@@ -13,7 +13,7 @@ PLATFORM_DIR  ?= /opt/orfs/flow/platforms/asap7
 include tools/checks.mk
 
 .PHONY: check-targets check-scan check-xprop check-views check-markers input-paths depth-path clock-leaves \
-        check-cell-access check-spares test-spares
+        check-cell-access check-spares test-spares test-hold-endpoints
 
 # ---------------------------------------------------------------- layout targets
 # Hold uncertainty and transition limit of the stepping (the specification's
@@ -148,3 +148,18 @@ check-spares:
 # one of which must fail the check.
 test-spares:
 	taskset -c $(CHECK_CPUS) python3 -m unittest discover -s tests/spares -v
+
+# ---------------------------------------------------------------- hold endpoint session
+# The session of the hold correlation, at FF in functional mode on a final
+# layout, must list its endpoints with a slack each. It stops on a corner that
+# times no hold path.
+HOLD_TEST_DIR ?= $(CHECK_DIR)/hold-endpoints
+
+test-hold-endpoints:
+	@test -f $(CHECK_BUILD)/6_final.odb -a -f $(CHECK_BUILD)/6_final.spef \
+	    || { echo "test-hold-endpoints: no final layout in $(CHECK_BUILD)"; exit 1; }
+	@rm -rf $(HOLD_TEST_DIR) && mkdir -p $(HOLD_TEST_DIR)
+	$(call run_hold_endpoints,$(CHECK_BUILD)/6_final.odb,$(CHECK_BUILD)/6_final.spef,FF,0,$(HOLD_TEST_DIR)/FF_func.txt)
+	@awk -F '\t' 'NF != 5 || $$1 != "FF" || $$4 !~ /^-?[0-9.]+(e[-+]?[0-9]+)?$$/ { print "test-hold-endpoints: cannot read line " NR; bad = 1; exit } \
+	    END { if (!bad && NR == 0) print "test-hold-endpoints: no endpoint listed"; exit bad || NR == 0 }' $(HOLD_TEST_DIR)/FF_func.txt
+	@echo "test-hold-endpoints: $$(wc -l < $(HOLD_TEST_DIR)/FF_func.txt) hold endpoints at FF in functional mode"

@@ -7,7 +7,8 @@ FAST_BUILD ?= build/jtb_fast
 FAST_THREADS ?= 2
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) THREADS=$(FAST_THREADS)
 
-.PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast
+.PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast \
+        test-hold-endpoints-fast
 
 fast:       ; $(FAST_MAKE) finish
 fast-synth: ; $(FAST_MAKE) synth
@@ -76,6 +77,11 @@ gate-timing:
 	$(call run_layout,fast/gate_timing,gate_timing_$(GATE_STAGE),GATE_STAGE=$(GATE_STAGE))
 	@cat $(BUILD)/reports/$(GATE_STAGE)_gates.rpt
 endif
+
+# ---------------------------------------------------------------- hold endpoint session
+# As for A, with the grade's settings and constraints.
+test-hold-endpoints-fast:
+	$(FAST_MAKE) test-hold-endpoints CHECK_DIR=$(FAST_BUILD)/checks
 
 # ---------------------------------------------------------------- own checks
 # The block checks with the grade's build, constraints and limits, and the

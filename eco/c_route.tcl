@@ -80,11 +80,14 @@ puts "c_route: $held nets held with $shapes shapes, [dict size $changed] nets to
 # ---------------------------------------------------------------- routing
 # The router's own top layer stays at that of B, because it routes anew every
 # net with wire above it, and a changed net can keep its wires of B there.
+# The changed nets are then held to the low layers by the hook's per-net
+# layers alone, so a session without that command stops before routing.
 set_routing_layers -signal $min_routing_layer-$held_top_layer
 source_hooks
-if {[info commands keep_net_layers] ne ""} {
-    keep_net_layers [dict keys $changed] $min_routing_layer $held_top_layer
+if {[info commands keep_net_layers] eq ""} {
+    error "c_route: ECO_C_HOOKS_TCL gives no keep_net_layers, so the changed nets cannot be held to $min_routing_layer-$held_top_layer"
 }
+keep_net_layers [dict keys $changed] $min_routing_layer $held_top_layer
 global_route -congestion_iterations 50 -critical_nets_percentage 0
 set route_drc $reports/eco_c_route_drc.rpt
 detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 0 \

@@ -117,3 +117,28 @@ reason = "register addresses are word aligned, and only the defined bits of CTRL
 figure = "instance_change_pct"
 value  = "100.0 * (cells_added + cells_resized + cells_moved) / placed_cells"
 max    = 3.0
+
+# ---------------------------------------------------------------- planted faults
+# The ECO's stop on its hold target, first in its unit test and then, at a
+# release, on a whole ECO run whose final view is held above what it reached.
+[[fault]]
+name    = "hold_target_zero"
+patch   = "tests/faults/hold_target_zero.patch"
+command = "make test-eco"
+says    = "FAIL: test_register_under_target_fails"
+
+[[fault]]
+name    = "eco_stop_dropped"
+patch   = "tests/faults/eco_stop_dropped.patch"
+command = "make test-eco-stop"
+says    = "kept its B database"
+needs   = ["$a_build/6_final.odb", "$a_build/6_final.spef"]
+release = true
+
+# A corner session of the ECO on a mode that times nothing
+[[fault]]
+name    = "shift_mode_untimed"
+patch   = "tests/faults/shift_mode_untimed.patch"
+command = "make test-hold-scan"
+says    = "scene shift_FF of mode shift has no timed path"
+needs   = ["$build/6_final.odb", "$build/6_final.spef"]

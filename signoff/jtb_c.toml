@@ -113,3 +113,12 @@ names  = ["reg_addr[0]", "reg_addr[1]",
           "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "reg_wdata[3]",
           "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[1]"]
 reason = "register addresses are word aligned, and only the defined bits of CTRL and the write-one-to-clear bit of REG_STATUS are stored"
+
+# ---------------------------------------------------------------- planted faults
+# A corner session of the C ECO on a mode that times nothing
+[[fault]]
+name    = "shift_mode_untimed"
+patch   = "tests/faults/shift_mode_untimed.patch"
+command = "make test-hold-scan HOLD_SCAN_BUILD=build/eco_c"
+says    = "scene shift_FF of mode shift has no timed path"
+needs   = ["$build/6_final.odb", "$build/6_final.spef"]

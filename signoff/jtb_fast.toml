@@ -99,3 +99,12 @@ names  = ["reg_addr[0]", "reg_addr[1]",
           "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]", "reg_wdata[3]",
           "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[1]"]
 reason = "register addresses are word aligned, and only the defined bits of CTRL and the write-one-to-clear bit of REG_STATUS are stored"
+
+# ---------------------------------------------------------------- planted faults
+# The hold endpoint session of the correlation on a mode that times nothing
+[[fault]]
+name    = "fast_func_clocks_virtual"
+patch   = "tests/faults/fast_func_clocks_virtual.patch"
+command = "make test-hold-endpoints-fast"
+says    = "no hold endpoint timed at FF"
+needs   = ["$build/6_final.odb", "$build/6_final.spef"]

@@ -3,25 +3,22 @@
 # ============================================================================
 
 CI_DIR    ?= $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-lock
+.PHONY: ci ci-function ci-lock ci-early
 
-# The locked limits of every other configuration, the fast grade's among them.
-# Where the sign-off command finds no lock to compare with, it calls the check
-# not applicable, and this step accepts that as ci-function does.
-LOCK_CONFIGS ?= signoff/jtb_b.toml signoff/jtb_c.toml signoff/jtb_fast.toml
+# ---------------------------------------------------------------- lock
+# The lock of every configuration, judged by the exit status of the sign-off
+# command alone. Where no lock stands beside the checkout the command compares
+# nothing and fails its run, so this step fails there too: a lock that was
+# not compared is not a pass.
+LOCK_CONFIGS ?= signoff/jtb.toml signoff/jtb_b.toml signoff/jtb_c.toml signoff/jtb_fast.toml
 
 ci-lock:
 	@mkdir -p $(CI_DIR)
 	@failed=0; \
 	for config in $(LOCK_CONFIGS); do \
-	    result=$$(signoff run $$config --only lock -j 1 --out $(CI_DIR)/lock-$$(basename $$config .toml) 2>&1); \
-	    echo "$$result" | grep -E '^(PASS|FAIL|ERROR|SIGNOFF)'; \
-	    if echo "$$result" | grep -q '^PASS  lock'; then :; \
-	    elif echo "$$result" | grep -q 'not applicable: lock' && ! echo "$$result" | grep -qE '^(FAIL|ERROR)'; then \
-	        echo "lock of $$config not applicable here, as for $(SIGNOFF) in ci-function"; \
-	    else echo "lock check of $$config did not pass"; failed=1; fi; \
+	    signoff run $$config --only lock -j 1 --out $(CI_DIR)/lock-$$(basename $$config .toml) || failed=1; \
 	done; \
 	test $$failed -eq 0
 
@@ -29,12 +26,29 @@ ci-function:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff-function
 
+# ---------------------------------------------------------------- early sign-off runs
+# A is judged on its own global placement in ci-flow. B and C are ECOs on the
+# routed A and have no placement of their own, so their constraints and limits
+# are judged on the global placement of A, and C takes its design description
+# from the patched sources. The fast grade is built to its own global placement.
+EARLY_CONFIGS ?= signoff/jtb_b.toml signoff/jtb_c.toml
+
+ci-early: $(BUILD)/3_1_global.odb c-sources
+	@mkdir -p $(CI_DIR)
+	@failed=0; \
+	for config in $(EARLY_CONFIGS); do \
+	    taskset -c $(CPUS) signoff run $$config -j $(THREADS) --early $(PLACED_DEF) \
+	        --out $(CI_DIR)/early-$$(basename $$config .toml) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory early-fast || failed=1; \
+	test $$failed -eq 0
+
 # Each step runs even when an earlier one fails, so one landing reports every
 # miss; the summary line counts the steps.
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in ci-function ci-lock check-markers check-cell-access test-spares ci-flow equiv proofs test-eco; do \
+	for step in ci-function ci-lock check-markers check-cell-access test-spares ci-flow ci-early equiv proofs test-eco; do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "==== $$step passed"; \

@@ -8,7 +8,7 @@ FAST_THREADS ?= 2
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) THREADS=$(FAST_THREADS)
 
 .PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast \
-        test-hold-endpoints-fast
+        test-hold-endpoints-fast early-fast
 
 fast:       ; $(FAST_MAKE) finish
 fast-synth: ; $(FAST_MAKE) synth
@@ -17,6 +17,9 @@ fast-cts:   ; $(FAST_MAKE) cts
 fast-route: ; $(FAST_MAKE) route
 views-fast: ; $(FAST_MAKE) views
 equiv-fast: ; $(FAST_MAKE) equiv
+
+# The grade's constraints and taps on its own global placement, as make early for A.
+early-fast: ; $(FAST_MAKE) early
 
 signoff-fast:
 	taskset -c $(CPUS) signoff run signoff/jtb_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D build=$(FAST_BUILD) \

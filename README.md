@@ -188,6 +188,12 @@ Known weaknesses:
   north and south rows, so that region still holds no cluster.
 - The guard of `eco/hold_scan.tcl` and of `scripts/hold_endpoints.tcl`
   against a scene with no timed path has not been seen to fail.
+- B and C are ECOs on the routed A and have no placement of their own, so
+  the early sign-off runs of CI judge their constraints on the global
+  placement of A.
+- `make ci-lock` fails in a checkout with no lock beside it, because the
+  sign-off command then compares nothing and fails its run, so `make ci`
+  passes only where the lock stands beside the checkout.
 - The placed cell count is 101,232 against the first estimate of 50,000, with
   `STACK_WINDOW` already at 16, the smallest that the design admits
   (run record *r00: stack window and the placed cell count*). The planned
@@ -407,15 +413,22 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the function checks of the sign-off command (lock, design, bench,
-coverage, mutants), the reader of the router's marker reports on good and
-damaged copies, the cell access table on good and damaged marker reports
-(`make check-cell-access`), the flow through global placement with the
-floorplan and early constraint checks, the equivalence proof of that netlist against the RTL, the
-two formal proofs, the tests of the B hold budget and target and of the C
-change table (`make test-eco`), the spare cell check on generated layouts
-(`make test-spares`) and the lock check of the B, C and fast grade
-configurations (`make ci-lock`). Other targets:
+It runs the function checks of the sign-off command (design, bench,
+coverage, mutants), the lock check of all four configurations (`make
+ci-lock`), the reader of the router's marker reports on good and damaged
+copies, the cell access table on good and damaged marker reports (`make
+check-cell-access`), the spare cell check on generated layouts (`make
+test-spares`), the flow of A through global placement with the floorplan
+check and the sign-off command's early run, the early runs of B and C on that
+placement and of the fast grade on its own global placement (`make
+ci-early`), the equivalence proof of the placed netlist against the RTL, the
+two formal proofs, and the tests of the B hold budget and target and of the C
+change table (`make test-eco`).
+
+The lock check takes the exit status of the sign-off command alone. Where no
+lock stands beside the checkout, the command compares nothing and fails its
+run, so `make ci-lock` fails and `make ci` ends with that step failed: a lock
+that was not compared is not counted as a pass. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -438,6 +451,9 @@ configurations (`make ci-lock`). Other targets:
 | `make test-spares` | the spare cell check on a generated layout and on copies damaged one way each, every one of which must fail |
 | `make check-cell-access` | the cell access table of `scripts/cell_access.py` on copies of first-pass marker reports, which must stop on a later pass's report and on counts that differ from the stage's figure |
 | `make depth-path` / `make clock-leaves` | the spread of the depth unit and its worst `decode_reach` path at global placement and placement, and the leaf buffers of the tree that hang behind another buffer |
+| `make test-hold-scan` / `make test-hold-endpoints` | the ECO's FF corner session on a B or C database (`HOLD_SCAN_BUILD`), and the hold correlation session at FF on a final layout (`CHECK_BUILD`, or `test-hold-endpoints-fast` for the grade), each of which must time its modes; the planted faults of the sign-off configurations make a mode time nothing and see them stop |
+| `make test-eco-stop` | the B ECO on the A database with its final view held to 8 ps (`ECO_STOP_TARGET`), which must stop on its hold target and keep no B database |
+| `make early` / `make early-fast` / `make ci-early` | the sign-off command's early run of A, of the fast grade and of B, C and the grade, each on a global placement |
 | `make check-markers` | the reader of the router's marker reports on copies of real congestion and DRC reports, which must stop on each damaged copy |
 | `make equiv` / `make equiv-freeze` | the placed netlist against the RTL, and against the RTL of the freeze commit |
 | `make sim` / `make sim-verilator` | the testbench runs in the four-state simulator or in Verilator |

@@ -115,7 +115,15 @@ from two databases and the ECO's own stop*), stops when its own view lies
 under that target, and fails on any hold endpoint whose fan-in has no setup
 budget (run record *b06: B hold target and the budgeted hold repair on a new
 A*). A record run at an 8 ps target placed 55 delay cells by budget with
-setup met.
+setup met. The stop on the target was seen on a whole ECO whose final view
+was held to 8 ps after its repair to 7 ps (`make test-eco-stop`), and the ECO
+reached 9 and 14 ps when asked for them (run record *b08: the B ECO's stop on
+its hold target on whole ECO runs*). The sign-off configurations list planted
+faults of the project's own checks: the ECO's stop on B, and a mode that
+times nothing for the ECO's corner session on B and C and for the hold
+correlation session on A and the fast grade. The faults check caught each of
+them, but for the release entry of the ECO's stop, which was planted by hand
+(run record *b08*, sections 4 and 6).
 
 The base layers of A carry 79 spare clusters (711 cells, 49.5 um2), placed
 after global placement by density, in the register port corner and for reach,
@@ -186,8 +194,6 @@ Known weaknesses:
   moved after routing. Its two named east-end spare clusters stand on the
   nearest free rows, because the macros leave no free row in the east end's
   north and south rows, so that region still holds no cluster.
-- The guard of `eco/hold_scan.tcl` and of `scripts/hold_endpoints.tcl`
-  against a scene with no timed path has not been seen to fail.
 - B and C are ECOs on the routed A and have no placement of their own, so
   the early sign-off runs of CI judge their constraints on the global
   placement of A.

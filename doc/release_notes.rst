@@ -406,8 +406,11 @@ pending sign-off item.
   after routing. Its two named east-end spare clusters stand on the nearest
   free rows, because the macros leave no free row in the east end's north and
   south rows, so that region still holds no cluster.
-* The guard of ``eco/hold_scan.tcl`` and of ``scripts/hold_endpoints.tcl``
-  against a scene with no timed path has not been seen to fail.
+* B and C are ECOs on the routed A and have no placement of their own, so
+  the early sign-off runs of CI judge their constraints on the global
+  placement of A.
+* ``make ci-lock`` fails in a checkout with no lock beside it, because the
+  sign-off command then compares nothing, so it is not a step of ``make ci``.
 * The placed cell count is 101,232 against the first estimate of 50,000, with
   ``STACK_WINDOW`` already at 16, the smallest that the design admits (run
   record *r00: stack window and the placed cell count*). The planned size is

@@ -439,6 +439,9 @@ puts "eco: [llength $old_fillers] fillers taken out, $restored put back"
 signoff_parasitics $build_dir/eco_final.spef "" $all_scenes
 set current_spef $build_dir/eco_final.spef
 report_stepping $reports/eco_after.rpt "B database under the B constraints, B parasitics"
+# A test run may hold the final view to a higher target than the repair's, so
+# that the ECO is seen to stop on it.
+if {[info exists ::env(ECO_CHECK_TARGET)]} { set hold_target $::env(ECO_CHECK_TARGET) }
 set timing [corner_timing final]
 append_corner_table $reports/eco_after.rpt $timing
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]

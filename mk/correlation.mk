@@ -24,8 +24,8 @@ pair:
 	    echo "pair: $(PAIR_SPEF) holds sign-off's parasitics"; \
 	else echo "pair: $(PAIR_SPEF) differs from sign-off's parasitics"; exit 1; fi
 	@rm -f $(PAIR_DIR)/signoff_body.spef
-	$(call run_hold_endpoints,0,$(PAIR_DIR)/hold_func.tsv)
-	$(call run_hold_endpoints,1,$(PAIR_DIR)/hold_shift.tsv)
+	$(call run_pair_hold_endpoints,0,$(PAIR_DIR)/hold_func.tsv)
+	$(call run_pair_hold_endpoints,1,$(PAIR_DIR)/hold_shift.tsv)
 	python3 scripts/hold_correlation.py --flow $(PAIR_DIR)/hold_func.tsv \
 	    --signoff $(PAIR_SIGNOFF)/timing/func/FF/sta.tsv > $(PAIR_DIR)/hold_func.txt
 	python3 scripts/hold_correlation.py --flow $(PAIR_DIR)/hold_shift.tsv \

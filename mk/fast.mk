@@ -9,7 +9,8 @@ FAST_THREADS ?= 3
 FAST_MAKE   = GRADE_SETTINGS=flow/fast/settings.tcl $(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) THREADS=$(FAST_THREADS)
 
 .PHONY: fast fast-synth fast-place fast-cts fast-route views-fast equiv-fast signoff-fast fast-endpoints fast-gates checks-fast \
-        fast-spread fast-spread-table picture-fast
+        fast-spread fast-spread-table picture-fast \
+        test-hold-endpoints-fast early-fast
 
 fast:       ; $(FAST_MAKE) finish
 fast-synth: ; $(FAST_MAKE) synth
@@ -18,6 +19,9 @@ fast-cts:   ; $(FAST_MAKE) cts
 fast-route: ; $(FAST_MAKE) route
 views-fast: ; $(FAST_MAKE) views
 equiv-fast: ; $(FAST_MAKE) equiv
+
+# The grade's constraints and taps on its own global placement, as make early for A.
+early-fast: ; $(FAST_MAKE) early
 
 signoff-fast:
 	taskset -c $(CPUS) signoff run signoff/jtb_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D build=$(FAST_BUILD) \
@@ -117,6 +121,11 @@ gate-timing:
 	$(call run_layout,fast/gate_timing,gate_timing_$(GATE_STAGE),GATE_STAGE=$(GATE_STAGE))
 	@cat $(BUILD)/reports/$(GATE_STAGE)_gates.rpt
 endif
+
+# ---------------------------------------------------------------- hold endpoint session
+# As for A, with the grade's settings and constraints.
+test-hold-endpoints-fast:
+	$(FAST_MAKE) test-hold-endpoints CHECK_DIR=$(FAST_BUILD)/checks
 
 # ---------------------------------------------------------------- own checks
 # The block checks with the grade's build, constraints and limits, and the

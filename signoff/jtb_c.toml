@@ -161,3 +161,11 @@ name    = "reset_after_capture"
 build   = "make c-sources C_FAULT=eco/c/faults/reset_after_capture.patch"
 fails   = "bench:run/test=mark_resets"
 release = true
+
+# A corner session of the C ECO on a mode that times nothing
+[[fault]]
+name    = "shift_mode_untimed"
+patch   = "tests/faults/shift_mode_untimed.patch"
+command = "make test-hold-scan HOLD_SCAN_BUILD=build/eco_c"
+says    = "scene shift_FF of mode shift has no timed path"
+needs   = ["$build/6_final.odb", "$build/6_final.spef"]

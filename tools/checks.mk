@@ -48,7 +48,7 @@ define run_endpoint_classes
 endef
 
 # $(1) value of scan_en, $(2) endpoint table. Hold of every endpoint at FF.
-define run_hold_endpoints
+define run_pair_hold_endpoints
 	BUILD_DIR=$(PAIR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CORNERS=FF SCAN_EN=$(1) HOLD_SDC=$(PAIR_SDC) \
 	    FINAL_ODB=$(PAIR_BUILD)/6_final.odb FINAL_SPEF=$(PAIR_SPEF) HOLD_OUT=$(2) \
 	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/hold_endpoints.tcl > $(2).log 2>&1 \
@@ -76,4 +76,11 @@ define run_sram_checks
 	    SRAM_ODB=$(PAIR_BUILD)/6_final.odb SRAM_SPEF=$(PAIR_SPEF) SRAM_OUT=$(2) \
 	    taskset -c $(PAIR_CPUS) laypnr -threads 1 -exit scripts/sram_checks.tcl > $(2).log 2>&1 \
 	    || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(1) layout, $(2) SPEF, $(3) corners, $(4) level of scan_en, $(5) endpoint list
+define run_hold_endpoints
+	BUILD_DIR=$(dir $(5)) PLATFORM_DIR=$(PLATFORM_DIR) FINAL_ODB=$(1) FINAL_SPEF=$(2) HOLD_CORNERS="$(3)" SCAN_EN=$(4) \
+	    HOLD_OUT=$(5) taskset -c $(CHECK_CPUS) laypnr -threads 2 -exit scripts/hold_endpoints.tcl > $(5).log 2>&1 \
+	    || { tail -20 $(5).log; exit 1; }
 endef

@@ -114,16 +114,23 @@ sign-off command and the project's own checks on each
 
     make ci
 
-It runs the function checks of the sign-off command (lock, design, bench,
-coverage, mutants), the reader of the router's marker reports on good and
+It runs the function checks of the sign-off command (design, bench,
+coverage, mutants), the check of the grade's design description (`make
+check-grade-design`), the reader of the router's marker reports on good and
 damaged copies, the cell access table on good and damaged marker reports
-(`make check-cell-access`), the flow through global placement with the
-floorplan and early constraint checks, the equivalence proof of that netlist
-against the RTL, the formal proofs, the tests of the B hold budget and target and of the C
-change table (`make test-eco`), the spare cell check on generated layouts
-(`make test-spares`), the lock check of the B, C and fast grade
-configurations (`make ci-lock`) and the check of the grade's design
-description (`make check-grade-design`). Other targets:
+(`make check-cell-access`), the spare cell check on generated layouts (`make
+test-spares`), the flow of A through global placement with the floorplan
+check and the sign-off command's early run, the early runs of B and C on that
+placement and of the fast grade on its own global placement (`make
+ci-early`), the equivalence proof of the placed netlist against the RTL, the
+formal proofs, and the tests of the B hold budget and target and of the C
+change table (`make test-eco`).
+
+`make ci-lock` compares the four configurations with the specification's lock
+and takes the sign-off command's exit status alone. Where no lock stands
+beside the checkout the command compares nothing and fails, so the step is not
+part of `make ci`, whose checkout has no lock; every whole sign-off run makes
+the same lock check itself. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -152,6 +159,10 @@ description (`make check-grade-design`). Other targets:
 | `make equiv` / `make equiv-freeze` | the placed netlist against the RTL, and against the RTL of the freeze commit |
 | `make sim` / `make sim-verilator` | the testbench runs in the four-state simulator or in Verilator |
 | `make proofs` | SymbiYosys proofs of two mutants that no port can show, by invariant and by miter, each also run on a broken copy that must fail, and the proof of mutant 27 without each of its clock and reset assumptions (needs sby) |
+| `make test-hold-scan` / `make test-hold-endpoints` | the ECO's FF corner session on a B or C database (`HOLD_SCAN_BUILD`), and the hold correlation session at FF on a final layout (`CHECK_BUILD`, or `test-hold-endpoints-fast` for the grade), each of which must time its modes; the planted faults of the sign-off configurations make a mode time nothing and see them stop |
+| `make test-eco-stop` | the B ECO on the A database with its final view held to 8 ps (`ECO_STOP_TARGET`), which must stop on its hold target and keep no B database |
+| `make early` / `make early-fast` / `make ci-early` | the sign-off command's early run of A, of the fast grade and of B, C and the grade, each on a global placement |
+| `make ci-lock` | the lock check of the four configurations, by the sign-off command's exit status |
 | `make check-grade-design` | holds the grade's `design_fast.json` equal to `design.json` but for its clocks and constraints, and fails on three damaged copies |
 | `make synth-units` | each unit synthesized alone, for the cell budget of the plan |
 | `make picture` | redraws `doc/layout.png` from the final A layout |

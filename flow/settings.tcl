@@ -177,12 +177,13 @@ set separate_region_cells 0
 # ---------------------------------------------------------------- repair on sign-off parasitics
 # The last transition pass of recovery and the last hold pass of the hold stage
 # run on the sign-off extraction, round after round until nothing changes.
-# On the same parasitics the flow's FF session read hold at most 0.34 ps above
-# sign-off (input port paths of the A of release 1.4), and transitions within
-# 0.03 ps, so each margin is that residual and an allowance, 1 ps of hold
-# rounded up to 0.5 ps and 2% of the transition limit rounded up to 1%. The
-# correlation runs confirm both on three databases of each configuration.
-set signoff_hold_margin   1.5
+# Each margin is the largest residual, flow less sign-off on the same
+# parasitics, over the endpoints under 30 ps in the A databases of the
+# correlation runs, and an allowance: 1 ps of hold, rounded up to 0.5 ps, and
+# 2% of the transition limit, rounded up to 1%. The largest hold residual was
+# 1.36 ps, on an input port path of the A built at 0.64 placement density, and
+# the largest transition residual 0.70 ps (0.5%), where the flow read higher.
+set signoff_hold_margin   2.5
 set signoff_slew_margin   3
 set signoff_repair_rounds 3
 

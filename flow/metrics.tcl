@@ -129,7 +129,7 @@ proc count_markers {file total} {
 proc reroute_marked {report} {
     set block [ord::get_db_block]
     set violations [count_markers $report [router_markers DRC]]
-    for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
+    for {set retry 1} {$retry <= 3 && $violations > 0} {incr retry} {
         set marked [dict create]
         foreach name [marker_nets [read_markers $report]] {
             set net [$block findNet $name]
@@ -142,7 +142,9 @@ proc reroute_marked {report} {
         # From the second try on, every signal net of a cell at a marker is
         # routed again too, so that the router can reach the cell's pins
         # another way: a marker between a net and a flop's own pin stayed
-        # through two tries of the net alone.
+        # through two tries of the net alone, and through a try with the
+        # flop's nets as well.
+        set cells [dict create]
         if {$retry > 1} {
             foreach marker [read_markers $report] {
                 foreach source [lindex $marker 1] {
@@ -150,6 +152,7 @@ proc reroute_marked {report} {
                     set inst [$block findInst $name]
                     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
                     if {$inst eq "NULL"} continue
+                    dict set cells [$inst getName] $inst
                     foreach iterm [$inst getITerms] {
                         set net [$iterm getNet]
                         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
@@ -164,6 +167,23 @@ proc reroute_marked {report} {
         # route plans it afresh rather than keeping the guide that led into the
         # violation, as it did at one flop pin of the grade.
         global_route -start_incremental
+
+        # The last try mirrors each cell at a marker about its vertical axis in
+        # its own place, which stays legal, so that its pins meet the tracks
+        # another way.
+        if {$retry == 3} {
+            set mirror {R0 MY MY R0 MX R180 R180 MX}
+            dict for {name inst} $cells {
+                set orient [$inst getOrient]
+                if {![dict exists $mirror $orient]} continue
+                $inst setOrient [dict get $mirror $orient]
+                puts "route: $name mirrored from $orient"
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} { dict set marked [$net getName] $net }
+                }
+            }
+        }
         dict for {name net} $marked {
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

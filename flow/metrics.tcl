@@ -168,16 +168,34 @@ proc reroute_marked {report} {
         # violation, as it did at one flop pin of the grade.
         global_route -start_incremental
 
-        # The last try mirrors each cell at a marker about its vertical axis in
-        # its own place, which stays legal, so that its pins meet the tracks
-        # another way.
+        # The last try moves each cell at a marker by one site to a side where
+        # the row is free, so that its pins meet the tracks another way, and
+        # routes all its nets again. Mirroring the cell in place instead shut
+        # in a neighbour's pin.
         if {$retry == 3} {
-            set mirror {R0 MY MY R0 MX R180 R180 MX}
+            set site [[[lindex [$block getRows] 0] getSite] getWidth]
             dict for {name inst} $cells {
-                set orient [$inst getOrient]
-                if {![dict exists $mirror $orient]} continue
-                $inst setOrient [dict get $mirror $orient]
-                puts "route: $name mirrored from $orient"
+                set box [$inst getBBox]
+                set moved 0
+                foreach shift [list $site [expr {-$site}]] {
+                    set x0 [expr {[$box xMin] + $shift}]
+                    set x1 [expr {[$box xMax] + $shift}]
+                    set free [expr {$x0 >= [[$block getCoreArea] xMin] && $x1 <= [[$block getCoreArea] xMax]}]
+                    foreach other [$block getInsts] {
+                        if {!$free} break
+                        if {$other eq $inst} continue
+                        set near [$other getBBox]
+                        if {[$near yMin] < [$box yMax] && [$box yMin] < [$near yMax] &&
+                            [$near xMin] < $x1 && $x0 < [$near xMax]} { set free 0 }
+                    }
+                    if {!$free} continue
+                    lassign [$inst getLocation] x y
+                    $inst setLocation [expr {$x + $shift}] $y
+                    puts "route: $name moved by [expr {$shift / double([$block getDbUnitsPerMicron])}] um"
+                    set moved 1
+                    break
+                }
+                if {!$moved} { puts "route: $name has no free site beside it" ; continue }
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
                     if {$net ne "NULL" && ![$net isSpecial]} { dict set marked [$net getName] $net }

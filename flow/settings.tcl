@@ -177,6 +177,8 @@ set separate_region_cells 0
 # ---------------------------------------------------------------- repair on sign-off parasitics
 # The last transition pass of recovery and the last hold pass of the hold stage
 # run on the sign-off extraction, round after round until nothing changes.
+# On the grade the hold pass changed 364, 14 and then 3 nets, so five rounds
+# are allowed.
 # Each margin is the largest residual, flow less sign-off on the same
 # parasitics, over the endpoints under 30 ps in the A databases of the
 # correlation runs, and an allowance: 1 ps of hold, rounded up to 0.5 ps, and
@@ -185,7 +187,7 @@ set separate_region_cells 0
 # the largest transition residual 0.70 ps (0.5%), where the flow read higher.
 set signoff_hold_margin   2.5
 set signoff_slew_margin   3
-set signoff_repair_rounds 3
+set signoff_repair_rounds 5
 
 # ---------------------------------------------------------------- recovery
 # Setup slack kept at SS when cells are sized down for area on the routed layout

@@ -327,7 +327,7 @@ proc id_select {} {
     set sample ""
     for {set bit 0} {$bit < 32} {incr bit} {
         if {($local_bits >> $bit) & 1} continue
-        set driver [gate_driver [[[register "u_regs.u_port.reg_rdata\[$bit\]"] findITerm D] getNet]]
+        set driver [driver_of [[[register "u_regs.u_port.reg_rdata\[$bit\]"] findITerm D] getNet]]
         set nets {}
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }

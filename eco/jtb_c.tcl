@@ -317,8 +317,40 @@ proc bus_resets {bus sample width} {
     return [list $pins $level]
 }
 
+# Net behind any buffers and inverter pairs that repair put on a net, so that
+# the branches of a split net count as the one net.
+proc single_input {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set inputs [input_pins $master]
+    if {[llength $inputs] != 1} { return "" }
+    set function [pin_function $master [[$driver getMTerm] getName]]
+    set input [[$inst findITerm [lindex $inputs 0]] getNet]
+    if {$function eq [lindex $inputs 0]} { return [list buffer $input] }
+    if {$function eq "!$inputs"} { return [list inverter $input] }
+    return ""
+}
+
+proc root_net {net} {
+    while {1} {
+        set step [single_input $net]
+        if {$step eq ""} { return $net }
+        lassign $step kind input
+        if {$kind eq "buffer"} {
+            set net $input
+            continue
+        }
+        set second [single_input $input]
+        if {$second eq "" || [lindex $second 0] ne "inverter"} { return $net }
+        set net [lindex $second 1]
+    }
+}
+
 # The net that puts the ID on the read data: an input of the D gate of every
 # read data bit that only the ID sets, and of no bit that the ID leaves low.
+# Nets are compared behind their repair buffers.
 proc id_select {} {
     global id_value_c id_changed_bits local_bits
     set id_b [expr {$id_value_c & ~$id_changed_bits}]
@@ -330,7 +362,7 @@ proc id_select {} {
         set driver [driver_of [[[register "u_regs.u_port.reg_rdata\[$bit\]"] findITerm D] getNet]]
         set nets {}
         foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[root_net [$iterm getNet]] getName] }
         }
         if {($id_b >> $bit) & 1} {
             set common [expr {$common eq "" ? $nets : [lmap net $common { expr {$net in $nets ? $net : [continue]} }]}]
@@ -344,7 +376,7 @@ proc id_select {} {
     set inst [$sample getInst]
     set master [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $found && [$iterm isInputSignal]} {
+        if {[$iterm getNet] ne "NULL" && [[root_net [$iterm getNet]] getName] eq $found && [$iterm isInputSignal]} {
             lassign [forcing_level $master [[$sample getMTerm] getName] [[$iterm getMTerm] getName]] level forced
             if {$level eq "" || $forced != 1} { error "eco: $found does not set the ID bits at [$inst getName]" }
             return [list [$iterm getNet] $level]

@@ -13,6 +13,26 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set reports $build_dir/reports
 
+# ---------------------------------------------------------------- transitions on sign-off parasitics
+# The hold stage times FF alone, so a hold cell that it places can break the
+# transition limit at SS, as 80 pins of one grade layout did by up to 86 ps.
+# The limits are repaired once more at both corners before the fill.
+set_load $shift_output_load [all_outputs]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set route_drc_report $reports/6_1_limits_drc.rpt
+file delete $route_drc_report
+signoff_repair 6_1_limits_signoff {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $signoff_slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+set_case_analysis 0 [get_ports scan_en]
+routed_markers $route_drc_report $reports/5_3_hold.metrics
+
 # ---------------------------------------------------------------- fill
 # Plain fill only: decap cells placed after routing can break spacing to the wires.
 filler_placement $fill_cells

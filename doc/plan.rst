@@ -1589,3 +1589,54 @@ the clock tree stage's setup repair, whose buffering pass is kept or taken
 back on a few ps, and through recovery, which takes its whole change back
 where it costs setup slack. The layout of run f07 is the smallest of these
 draws and has the least setup in the flow's view.
+
+13 Correlation with sign-off
+===============================================================================
+
+The router's extraction reads about 12% more wire capacitance than the
+extraction that the sign-off command runs, with a median ratio of 1.12 over
+all nets and 1.10 to 1.12 over the nets into SRAM inputs (run record *k01: the
+flow correlated with sign-off*, section 2). No setting of the router's
+extraction closes the gap, so the flow takes sign-off's own extraction for the
+sessions that decide hold and transition on routed wires.
+
+13.1 Sessions on sign-off parasitics
+-------------------------------------------------------------------------------
+
+The recover stage ends with a transition pass and the hold stage with a hold
+pass at FF alone, each on sign-off's extraction, repeated until a round changes
+no net's pins (at most five rounds). The finish stage's SPEF, which the views
+and the own checks read, is the same extraction, and every timing session of
+the B and C ECOs reads it after each round. The router's own passes before
+them keep their extraction and the margins of release 1.4, because the hook
+that runs them takes no parasitics file.
+
+13.2 Margins
+-------------------------------------------------------------------------------
+
+Each margin is the largest residual between the flow's timing and sign-off's
+on the same parasitics, over the endpoints under 30 ps of every database of
+its configuration, and an allowance of 1 ps of hold or 2% of the transition
+limit. The table gives the margins and the residual behind each (run record
+*k01*, sections 3 and 4).
+
+===============================  ============  ==================
+Margin                           Value         Largest residual
+===============================  ============  ==================
+Hold, A and the fast grade       2.5 ps        1.36 ps
+Transition, A                    3%            0.5%
+Hold target, B and C             2.5 ps        1.36 ps
+Transition target, B and C       97 ps         0.48%
+===============================  ============  ==================
+
+The largest hold residuals stand on the paths of the register port inputs,
+whose input delays refer to the mean clock arrival at the registers.
+
+13.3 SRAM check arcs
+-------------------------------------------------------------------------------
+
+The SRAM views are typical only. Their delays carry a 10% derate, and their
+setup and hold checks carry the same 10% (55 ps in place of 50 ps), because a
+cell derate does not reach check arcs and the typical check holds at no
+corner. On every layout measured the derate takes exactly 5.00 ps from the
+worst SRAM setup and hold slack (run record *k01*, section 5).

@@ -352,8 +352,36 @@ Configuration               Verdict
 7 Known weaknesses
 ===============================================================================
 
-The weaknesses below stand in release 1.4. None of them is a failed or
-pending sign-off item.
+The weaknesses below stand in release 1.4, and the work of release 1.5 adds
+the first six. The drain defect is a pending sign-off item of release 1.5.
+
+* The tape drain can send a document's last full row without
+  ``m_tape_tlast`` when a waiting record forces it out before an empty end
+  beat is registered, in releases 1.0 to 1.4 as well (run record *p01: last
+  tape beat without tlast at low drain levels*). The bench's own runs never
+  reached it. The pressure runs at seeds 3 and 6 and drain level 1 now stay in
+  the bench lists, and the bench, coverage, mutant and gate-level checks are
+  open in ``signoff/pending``. A change of the drain's early-drain term passed
+  300 seeds in a scratch copy, but it was not checked against the message
+  protocol model, whose deadlock the forced drain removes, and is not taken.
+* The router's own routed passes still time on its extraction, with the
+  margins of release 1.4. Only the last transition and hold passes, the final
+  SPEF and the ECO sessions read sign-off's extraction (run record *k01: the
+  flow correlated with sign-off*).
+* The hold repair on sign-off's extraction takes back paddings and leaves the
+  wires of their nets stripped. The flow routes such nets again and stops on
+  any changed net without wires, after two open nets of run k01a.
+* The largest timer residual stands on register port input paths (1.36 ps),
+  whose input delays refer to the mean clock arrival, which the flow's timer
+  and sign-off's take slightly apart. The 2.5 ps margins rest on four
+  databases of A and of B.
+* The route stage of the grade needed its third try, a cell moved by one
+  site, to clear a marker at one flop pin once the SRAM check derate moved
+  its placement.
+* The C ECO finds its reset gates and ID select by the structure of B's
+  netlist. On the correlated B it had to look through the hold cells and the
+  inverter pairs that repair placed, and a later B can need more such rules.
+  C was built on the correlated B but not signed off in release 1.5 work.
 
 * The flow reads hold at SRAM inputs up to 6.8 ps higher than sign-off,
   because the router's extraction reads more capacitance than sign-off's (run

@@ -1,0 +1,145 @@
+====================================================
+k01: the flow correlated with sign-off
+====================================================
+
+1. Runs
+=======
+
+The router's extraction reads more wire capacitance than the extraction of the
+sign-off command, so the routed repair sessions and the B and C ECOs now time
+on sign-off's extraction, run in OpenROAD as sign-off runs it
+(``flow/extract.tcl``). The runs below compare the two extractions, pair the
+flow's timing with sign-off on the same parasitics, derive the margins from
+the residual, and measure the SRAM check derate. Every layout was built with
+``THREADS=3`` unless noted.
+
+=======  ========  ===================================================================
+Run      Commit    What ran
+=======  ========  ===================================================================
+k01r     37b5e11   the A and B databases of release 1.4 as rebuilt in run r28, paired
+                   on sign-off's parasitics, and ``make pair-extraction`` on both
+k01a     0f64aad   the first correlated A, its B at c2b9187, and sign-off timing of
+                   both; A repeated at ``THREADS=2`` (k01b)
+k02      cd7c365   A placed at 0.60 and at 0.64 density (``place_density``), each with
+                   its B, and ``signoff run --only parasitics,slack,electrical`` on all
+                   four
+k03      c332f0f   the candidate A with the derived margins, its B with the targets of
+                   commit 02a6af0, their whole sign-off runs
+=======  ========  ===================================================================
+
+The A of k01a came out byte for byte the same at two and three threads, so
+thread count is no perturbation and k01b adds no database. Its A also had two
+open nets, which sign-off's LVS check found: the hold repair had stripped
+their wires with their pins as before, and the pass did not route them again.
+Commits afa6c02, 0e80cfc and cd7c365 mend that, and the pass now stops on any
+routed net without wires. The timing of k01a is still a valid pairing, since
+both sides read the same parasitics.
+
+2. Extraction
+=============
+
+``make pair-extraction`` on the release 1.4 databases gives the ratio of the
+router's extraction to sign-off's, net by net, over the nets of at least
+0.05 fF:
+
+===========  ==========  ==============  ===========  ===============
+Database     Nets        Capacitance     Capacitance  Resistance
+                         median          p10 / p90    median
+===========  ==========  ==============  ===========  ===============
+A, all       88,854      1.123           1.051/1.277  0.982
+A, SRAM in   1,910       1.122           1.025/1.245  0.982
+B, all       90,330      1.124           1.051/1.277  0.982
+B, SRAM in   1,910       1.100           1.017/1.215  0.982
+===========  ==========  ==============  ===========  ===============
+
+The SPEF of ``flow/extract.tcl`` on the r28 A equals sign-off's byte for byte
+but for its header, and ``make pair`` checks that equality on every new
+layout before it pairs.
+
+3. Residuals
+============
+
+``make pair`` times every endpoint at FF in both modes as the hold stage
+does, on the layout's final SPEF, and pairs it with sign-off's slack check of
+the same layout. For B, ``make eco-hold-gap`` pairs the ECO's own FF corner
+session in the same way. The table gives the largest residual, flow less
+sign-off, over the endpoints under 20 and under 30 ps, and the largest
+transition residual at the pins that sign-off lists.
+
+==============  ==========  ==========  =================================  ===============
+Database        Under       Under       Endpoint of the largest            Transition
+                20 ps       30 ps                                          residual
+==============  ==========  ==========  =================================  ===============
+A, r28          +0.34 ps    +0.34 ps    input path, ``ctrl_drain_level``   +0.03 ps
+A, k01a         +0.11 ps    +0.24 ps    register D, ``slot_upper[25]``     +0.04 ps
+A, k02 d=0.60   +0.06 ps    +0.11 ps    register D                         +0.10 ps
+A, k02 d=0.64   +1.35 ps    +1.36 ps    input path, ``u_reg_reset_sync``   -0.70 ps
+B, r28          +0.34 ps    +0.34 ps    register D, ``ctrl_drain_level``   -0.48 ps
+B, k01a         +0.25 ps    +0.25 ps    register D, ``slot_upper[25]``     -0.01 ps
+B, k02 d=0.60   +0.07 ps    +0.11 ps    register D                         +0.01 ps
+B, k02 d=0.64   +1.36 ps    +1.36 ps    register, ``u_reg_reset_sync``     -0.05 ps
+==============  ==========  ==========  =================================  ===============
+
+The largest residuals stand on paths of the register port inputs, whose
+input delays refer to the mean clock arrival, which the two timers take
+slightly apart. Under 15 ps the largest residual of every database was
++0.05 ps or less on A and +0.11 ps on B. A positive transition residual
+means sign-off reads higher; the largest, 0.70 ps, is one where the flow
+reads higher.
+
+4. Margins
+==========
+
+Each margin is the largest residual of its configuration, over the endpoints
+under 30 ps of every database, and a stated allowance: 1 ps of hold, rounded
+up to 0.5 ps, and 2% of the transition limit, rounded up to 1%.
+
+=================================  ============  ============  ==================
+Margin                             Release 1.4   Derived       Residual behind it
+=================================  ============  ============  ==================
+A hold, passes on sign-off RC      6 ps          2.5 ps        1.36 ps
+A transition                       10%           3%            0.5%
+B hold target                      7 ps          2.5 ps        1.36 ps
+B transition target                95 ps         97 ps         0.48%
+=================================  ============  ============  ==================
+
+A first build with 1.5 ps on A and B, from the residual of the release 1.4
+databases alone, was superseded once the k02 layouts showed 1.36 ps. The
+router's own passes inside the routed stages still read the router's
+extraction and keep the margins of release 1.4, because their hold reading
+stands up to 7.4 ps above sign-off at SRAM inputs. Setting them to the new
+margins made the route stage place fewer hold buffers, after which recovery
+was taken back whole and A ended 129 um2 larger (commit 85d97f0).
+
+5. SRAM check arcs
+==================
+
+The SRAM views are typical only, and the cell derate of 10% reaches their
+delays but not their setup and hold checks. The constraints now raise both
+checks by the same 10%, from 50 to 55 ps. ``make sram-checks`` reads the worst
+setup at SS and hold at FF of the SRAM inputs with the derate and with it set
+back to 1:
+
+==============  ====================  ====================
+Layout          Setup at SS           Hold at FF
+==============  ====================  ====================
+A, r28          +38.92 (+43.92) ps    +16.79 (+21.79) ps
+B, r28          +35.58 (+40.58) ps    +14.31 (+19.31) ps
+C, r28          +35.58 (+40.58) ps    +14.31 (+19.31) ps
+A, k02 d=0.60   +48.82 (+53.82) ps    +18.83 (+23.83) ps
+B, k02 d=0.60   +48.52 (+53.52) ps    +14.89 (+19.89) ps
+A, k02 d=0.64   +60.25 (+65.25) ps    +19.05 (+24.05) ps
+B, k02 d=0.64   +60.28 (+65.28) ps    +13.54 (+18.54) ps
+==============  ====================  ====================
+
+The derate takes exactly 5.00 ps from every worst SRAM input, since the
+checks are constant 50 ps tables. The grade of release 1.4 was not rebuilt
+in this run; its worst sign-off path ends at a tape bank ``ren_in`` with
++14.9 ps, so the derate leaves it about +9.9 ps.
+
+6. Not run
+==========
+
+The grade's own correlation runs are recorded in section 7 where they ran.
+The shift mode of the r28 A was not paired, because its sign-off run was
+stopped before the shift timing.

@@ -72,19 +72,40 @@ built to B's limits: 10 ps of hold uncertainty and a 100 ps transition limit.
 
 ## Status
 
-Release 1.4 is signed off. In run r27, a clean `make signoff` of commit
-ede3379, the sign-off command ended SIGNOFF PASS on A, B, C and the fast
-grade, the project's own checks passed on all four, and `signoff run
---release` passed on all four (run record *r27: release run of release 1.4*).
-Every target of the table above is met on every layout, and
-`signoff/pending` holds no row.
+Release 1.4 stands signed off as run r27 gave it: a clean `make signoff` of
+commit ede3379 ended SIGNOFF PASS on A, B, C and the fast grade, and `signoff
+run --release` passed on all four (run record *r27: release run of release
+1.4*). Its B and C also pass under the specification's own limits file of B
+and C (run record *r28: steppings B and C under their own limits file*).
 
-Nothing of the sign-off is open. The known weaknesses of the release, among
-them the SRAM-input hold gap covered by margins, the 18.2 um2 that B has left
-under its area goal and three mutants that survive under the release bars,
-are listed in the *Honesty-JTB Release Notes*, section 7, with the changes
-and layouts of each release. Section 13 of the *Honesty-JTB Integration
-Notes* gives the open items for chip integration.
+Release 1.5 is in work and not signed off. Since release 1.4:
+
+- The routed repair passes, the final SPEF and the B and C ECOs time on the
+  sign-off command's extraction, and the margins come from the residual
+  between the two timers on four A and four B databases: 2.5 ps of hold and
+  3% of transition on A, 2.5 ps and 97 ps on B (run record *k01: the flow
+  correlated with sign-off*). The SRAM setup and hold checks carry 10%.
+  The candidate A of run k03 passed every check of the sign-off command that
+  ran on it, in two runs, with the bench, coverage, mutant and gate-level
+  checks open (below), and every own check.
+- A functional defect was found in the tape drain, in release 1.4 as well: a
+  document's last full row can leave without `m_tape_tlast` when a waiting
+  record forces it out before an empty end beat is registered (run record
+  *p01: last tape beat without tlast at low drain levels*). The failing
+  pressure runs stay in the bench lists, and `signoff/pending` holds the
+  bench, coverage, mutant and gate-level checks open until the RTL is
+  changed. The change and its proof against the message protocol model
+  are not done.
+- The fast grade runs its bench at its own clocks, keeps its clock gates
+  (runs f09 to f11), has a spread table and a bound on the clock tree stage's
+  repair (runs f12 to f14). C's bench reads `PATCH_LATENCY_MAX` exactly
+  (run c05). The project's planted faults are sign-off fault entries.
+- C, the grade and the clean release run have not been signed off on the
+  correlated flow.
+
+The known weaknesses are listed in the *Honesty-JTB Release Notes*, section
+7. Section 13 of the *Honesty-JTB Integration Notes* gives the open items for
+chip integration.
 
 ## Releases
 

@@ -381,7 +381,9 @@ the first six. The drain defect is a pending sign-off item of release 1.5.
 * The C ECO finds its reset gates and ID select by the structure of B's
   netlist. On the correlated B it had to look through the hold cells and the
   inverter pairs that repair placed, and a later B can need more such rules.
-  C was built on the correlated B but not signed off in release 1.5 work.
+  On the correlated B of run k03 the mapping passed, but the contained route
+  of the changed nets left 3 routing markers, so no C was built on the
+  correlated flow.
 
 * The flow reads hold at SRAM inputs up to 6.8 ps higher than sign-off,
   because the router's extraction reads more capacitance than sign-off's (run

@@ -101,7 +101,8 @@ Release 1.5 is in work and not signed off. Since release 1.4:
   repair (runs f12 to f14). C's bench reads `PATCH_LATENCY_MAX` exactly
   (run c05). The project's planted faults are sign-off fault entries.
 - C, the grade and the clean release run have not been signed off on the
-  correlated flow.
+  correlated flow. On the correlated B the C mapping passed but its contained
+  route left 3 routing markers.
 
 The known weaknesses are listed in the *Honesty-JTB Release Notes*, section
 7. Section 13 of the *Honesty-JTB Integration Notes* gives the open items for

@@ -105,3 +105,6 @@ f13_cone_west,2026-12-25,9d98d3f,6_final,21.3,0.0,8.2,292,0,102337,13480.3,50.9
 f13_density_low,2026-12-25,c649b86,6_final,9.5,0.0,6.1,269,0,103332,13521.7,51.0
 f14a,2026-12-25,c649b86,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
 f14b,2026-12-25,c649b86,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
+k03,2026-12-25,c332f0f,6_final,16.2,0.0,10.5,427,0,101463,12651.8,48.8
+k02_d60,2026-12-25,cd7c365,6_final,19.7,0.0,11.0,191,0,101814,12641.0,48.8
+k02_d64,2026-12-25,cd7c365,6_final,17.3,0.0,10.0,335,0,100235,12546.2,48.5

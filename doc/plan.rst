@@ -1623,14 +1623,18 @@ limit. The table gives the margins and the residual behind each (run record
 ===============================  ============  ==================
 Margin                           Value         Largest residual
 ===============================  ============  ==================
-Hold, A and the fast grade       2.5 ps        1.36 ps
+Hold, A                          2.5 ps        1.36 ps
+Hold, fast grade (open)          2.5 ps        6.72 ps
 Transition, A                    3%            0.5%
 Hold target, B and C             2.5 ps        1.36 ps
 Transition target, B and C       97 ps         0.48%
 ===============================  ============  ==================
 
 The largest hold residuals stand on the paths of the register port inputs,
-whose input delays refer to the mean clock arrival at the registers.
+whose input delays refer to the mean clock arrival at the registers. On the
+fast grade the flow reads its input port paths 3 to 7 ps higher than sign-off,
+so its margin does not cover them. Sign-off still read its hold at +3.2 ps or
+more, and the cause is open (run record *k01*, section 3).
 
 13.3 SRAM check arcs
 -------------------------------------------------------------------------------

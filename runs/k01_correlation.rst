@@ -24,7 +24,10 @@ k02      cd7c365   A placed at 0.60 and at 0.64 density (``place_density``), eac
                    its B, and ``signoff run --only parasitics,slack,electrical`` on all
                    four
 k03      c332f0f   the candidate A with the derived margins, its B with the targets of
-                   commit 02a6af0, their whole sign-off runs
+                   commit 02a6af0, their whole sign-off runs, and the C ECO on that B
+k04      76ba642   the fast grade and its spread layout ``fifo_east`` (commit 52645f1
+                   with the finish stage of 76ba642), each with
+                   ``signoff run --only parasitics,slack,electrical``
 =======  ========  ===================================================================
 
 The A of k01a came out byte for byte the same at two and three threads, so
@@ -78,9 +81,22 @@ B, r28          +0.34 ps    +0.34 ps    register D, ``ctrl_drain_level``   -0.48
 B, k01a         +0.25 ps    +0.25 ps    register D, ``slot_upper[25]``     -0.01 ps
 B, k02 d=0.60   +0.07 ps    +0.11 ps    register D                         +0.01 ps
 B, k02 d=0.64   +1.36 ps    +1.36 ps    register, ``u_reg_reset_sync``     -0.05 ps
+A, k03          +0.11 ps    +0.24 ps    register D, ``slot_upper[25]``     -0.77 ps
+B, k03          +0.25 ps    +0.25 ps    register D, ``slot_upper[25]``     --
+Grade, k04      +6.42 ps    +6.72 ps    input path, ``u_in.skid_data``     +0.03 ps
+Grade, k04 fe   +3.46 ps    +3.46 ps    input path, ``ren_in``             +0.05 ps
 ==============  ==========  ==========  =================================  ===============
 
-The largest residuals stand on paths of the register port inputs, whose
+The grade is apart. Its paths from input ports read 2.9 to 6.2 ps higher in
+the flow on average, and its output ports 14 to 23 ps lower, while its
+registers agree within 0.14 ps. The flow's FF session takes a reference
+arrival for the grade's port delays that differs from sign-off's by several
+picoseconds. The cause was not found in this work. Sign-off read the grade's
+worst hold at +4.55 ps and +3.20 ps on the two grade layouts, so hold is met,
+but the grade's 2.5 ps margin does not cover these paths, and by the rule of
+section 4 its margin would be 8 ps. The grade was not rebuilt with it.
+
+On A and B the largest residuals stand on paths of the register port inputs, whose
 input delays refer to the mean clock arrival, which the two timers take
 slightly apart. Under 15 ps the largest residual of every database was
 +0.05 ps or less on A and +0.11 ps on B. A positive transition residual
@@ -129,17 +145,45 @@ C, r28          +35.58 (+40.58) ps    +14.31 (+19.31) ps
 A, k02 d=0.60   +48.82 (+53.82) ps    +18.83 (+23.83) ps
 B, k02 d=0.60   +48.52 (+53.52) ps    +14.89 (+19.89) ps
 A, k02 d=0.64   +60.25 (+65.25) ps    +19.05 (+24.05) ps
+A, k03          +19.40 (+24.40) ps    +16.30 (+21.30) ps
+B, k03          +21.63 (+26.63) ps    +11.88 (+16.88) ps
+Grade, k04      +28.92 (+33.92) ps    +4.52 (+9.52) ps
 B, k02 d=0.64   +60.28 (+65.28) ps    +13.54 (+18.54) ps
 ==============  ====================  ====================
 
 The derate takes exactly 5.00 ps from every worst SRAM input, since the
 checks are constant 50 ps tables. The grade of release 1.4 was not rebuilt
 in this run; its worst sign-off path ends at a tape bank ``ren_in`` with
-+14.9 ps, so the derate leaves it about +9.9 ps.
++14.9 ps, so the derate leaves it about +9.9 ps. The grade with the derate
+needed two changes of the flow: the route stage's third try moves a cell at a
+persistent marker by one site (commit d97f521), and the finish stage repairs
+transitions once more on sign-off's extraction at SS and FF (commit 76ba642),
+where the hold stage's hold cells, timed at FF alone, had left 80 pins over
+100 ps at SS. That pass changed 180 nets of the grade of k04.
 
-6. Not run
+6. Sign-off of k03
+==================
+
+A's whole run was stopped by the kernel for lack of memory after its
+timing, electrical, LVS and power checks had passed (bench, coverage and
+mutants open on the drain defect). The checks it had not reached then ran in
+a run of their own (``--only routing,gatesim,rtl,drc,exceptions,clocks,
+constrained,sdc,goals,record,levels,faults``); section 7 gives its verdict.
+Every own check of A passed (targets 16 of 16, scan, X propagation, spares,
+views). B's whole run was stopped the same way after 16 checks had passed,
+bench and coverage open; its views were not built. The B ECO changed 1,494
+instances (1.45%). Sign-off read A's hold at +10.53 ps.
+
+The C ECO mapped its gates on the B of k03 once it looked through the hold
+cells and the inverter pairs of repair (commits 99db22e and f85a1e1), but
+its contained route left 3 routing markers (M2 end-of-line rules between a
+changed net and a net of B), so no C was built.
+
+7. Not run
 ==========
 
-The grade's own correlation runs are recorded in section 7 where they ran.
 The shift mode of the r28 A was not paired, because its sign-off run was
-stopped before the shift timing.
+stopped before the shift timing. Only two grade layouts were paired; a third
+(``decode_west``) was built but not signed off. No whole sign-off of B, C or
+the grade ran on the correlated flow, and the clean release run of release
+1.5 did not run.

@@ -84,10 +84,12 @@ Release 1.5 is in work and not signed off. Since release 1.4:
   sign-off command's extraction, and the margins come from the residual
   between the two timers on four A and four B databases: 2.5 ps of hold and
   3% of transition on A, 2.5 ps and 97 ps on B (run record *k01: the flow
-  correlated with sign-off*). The SRAM setup and hold checks carry 10%.
-  The candidate A of run k03 passed every check of the sign-off command that
-  ran on it, in two runs, with the bench, coverage, mutant and gate-level
-  checks open (below), and every own check.
+  correlated with sign-off*). On the fast grade the flow reads input port
+  paths up to 6.7 ps above sign-off, which its margin does not cover; the
+  cause is open. The SRAM setup and hold checks carry 10%.
+  The candidate A of run k03 passed every check of the sign-off command
+  that ran on it before its whole run was stopped for lack of memory, with
+  the bench, coverage and mutant checks open (below), and every own check.
 - A functional defect was found in the tape drain, in release 1.4 as well: a
   document's last full row can leave without `m_tape_tlast` when a waiting
   record forces it out before an empty end beat is registered (run record

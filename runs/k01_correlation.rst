@@ -168,7 +168,13 @@ A's whole run was stopped by the kernel for lack of memory after its
 timing, electrical, LVS and power checks had passed (bench, coverage and
 mutants open on the drain defect). The checks it had not reached then ran in
 a run of their own (``--only routing,gatesim,rtl,drc,exceptions,clocks,
-constrained,sdc,goals,record,levels,faults``); section 7 gives its verdict.
+constrained,sdc,goals,record,levels,faults``). In that run routing, drc,
+rtl, exceptions, constrained, clocks, sdc and faults passed and gatesim was
+open on the drain defect. Its goals check could not judge, because the
+figures that the goals read come from checks that the run left out, and its
+record check failed on the wire length, 875,080 um against the 899,080 um
+recorded for release 1.4, 2.7% apart, as a new layout must until a run with
+``--record``.
 Every own check of A passed (targets 16 of 16, scan, X propagation, spares,
 views). B's whole run was stopped the same way after 16 checks had passed,
 bench and coverage open; its views were not built. The B ECO changed 1,494

@@ -54,7 +54,10 @@ Port            Provide                     Notes
 ==============  ==========================  ======================================
 ``clk``         850 MHz, from the end of    Enters at the southwest corner.
                 the chip clock spine        Insertion inside the block at most
-                                            350 ps and skew at most 80 ps at SS
+                                            350 ps and skew at most 80 ps at SS.
+                                            May stop low outside a core reset.
+                                            A core register access then
+                                            completes after it restarts
 ``reg_clk``     100 MHz, asynchronous to    Must run whenever ``reg_rst_n`` is
                 ``clk``                     low
 ``rst_n``       Active low, any phase       At least 100 ns low with ``clk``

@@ -195,6 +195,8 @@ Bit  Name          Raised by
 4    UNCLOSED      ``s_idx_tlast`` with a depth other than 0
 ===  ============  ============================================================
 
+A token that meets more than one row raises only the flag of the lowest bit.
+
 A document with an error is an error document. For an error document only the
 following is specified.
 
@@ -326,20 +328,22 @@ completes the access, and ``reg_rdata`` is valid in it (0 for a write).
 access in the cycle after the acknowledge. The access times, counted from the
 RTL, are given below.
 
-=====================================  ======================================
-Access                                 Acknowledge
-=====================================  ======================================
-Register of the ``reg_clk`` domain     in the cycle after ``reg_req`` is
-                                       first seen
-Core register, core running            4 cycles later than a register of the
-                                       ``reg_clk`` domain, 5 when it follows
-                                       another core read at once
-Core register, core in reset           in the cycle after ``reg_req`` is
-                                       first seen, with data 0
-=====================================  ======================================
+======================================  =====================================
+Access                                  Acknowledge
+======================================  =====================================
+Any write, a read of a register of the  in the cycle after ``reg_req`` is
+``reg_clk`` domain, and a read of an    first seen
+unmapped address
+Core register read, core running        4 cycles later than a register of the
+                                        ``reg_clk`` domain, whatever access
+                                        came before
+Core register read, core in reset       in the cycle after ``reg_req`` is
+                                        first seen, with data 0
+======================================  =====================================
 
-Unmapped addresses read 0 and ignore writes. Writes to read-only registers are
-ignored. Both are acknowledged normally.
+Unmapped addresses, including those of the core block from 0x0130 to 0x01FC,
+read 0 and ignore writes. Writes to read-only registers are ignored. A write
+never sets READ_ABORTED, also while the core is in reset.
 
 7.2 Register map
 -------------------------------------------------------------------------------
@@ -396,24 +400,29 @@ Register               Bits     Field
 ``REG_STATUS``         [0]      CORE_IN_RESET, the core reset synchronized
                                 into ``reg_clk``, live
 ``REG_STATUS``         [1]      CONFIG_PENDING, an update not yet taken by the
-                                core
+                                core (section 7.4)
 ``REG_STATUS``         [2]      READ_ABORTED, sticky, set when a core register
                                 read was answered with 0 because the core was
                                 in reset, cleared by writing 1
-``CORE_STATUS``        [4:0]    Error flags of section 3.4, sticky
+``CORE_STATUS``        [4:0]    Error flags of section 3.4, sticky. An error
+                                document sets the flag of its first error and
+                                may set those of its later errors
 ``CORE_STATUS``        [8]      INPUT_OPEN, configuration loaded, ENABLE = 1
                                 and the register side out of reset
 ``CORE_STATUS``        [9]      CONFIG_LOADED, a configuration copy loaded
                                 since the last reset of either domain
-``DOC_COUNT``          [31:0]   Documents ended at the input (``s_idx_tlast``
-                                beats accepted)
-``ERR_DOC_COUNT``      [31:0]   Error documents
+``DOC_COUNT``          [31:0]   Documents ended, counted as their
+                                ``s_idx_tlast`` beat leaves the grammar check,
+                                the third front-end stage after the input
+                                buffer
+``ERR_DOC_COUNT``      [31:0]   Error documents, counted with ``DOC_COUNT``
 ``FIRST_ERR``          [15:0]   Document number of the first error document
                                 since the core reset
 ``FIRST_ERR``          [20:16]  Its first error flag, one-hot in the bit order
                                 of section 3.4
 ``FIRST_ERR``          [31]     Valid
-``INDEX_COUNT``        [31:0]   Non-empty lanes accepted, low 32 bits
+``INDEX_COUNT``        [31:0]   Non-empty lanes, counted as their beat leaves
+                                the two-entry input buffer, low 32 bits
 ``ENTRY_COUNT``        [31:0]   Tape entries sent
 ``RECORD_COUNT``       [31:0]   Patch records sent
 ``STALL_COUNT``        [31:0]   Cycles with ``s_idx_tvalid`` = 1 and
@@ -427,6 +436,15 @@ Register               Bits     Field
 ``REFILL_COUNT``       [31:0]   Stack refills
 ``SPILL_COUNT``        [31:0]   Beats that spilled
 =====================  =======  ==============================================
+
+A read of any core register is captured at the fourth ``clk`` edge after the
+``reg_clk`` edge that samples the request, and returns the value that the
+register held before that edge. A counter takes in an event at the ports at
+the 2nd (``STALL_COUNT``, ``ENTRY_COUNT``, ``RECORD_COUNT``), 3rd
+(``INDEX_COUNT``) or 6th (``DOC_COUNT``, ``ERR_DOC_COUNT``) ``clk`` edge after
+the edge that samples it, the last three while the front end is not held, so a
+read captured at the next edge or later returns it. A stalled cycle is sampled
+at the edge that ends it.
 
 Patch latency is counted from the edge at which the input beat of a close is
 accepted to the edge at which its start entry is merged in staging, written to
@@ -444,7 +462,8 @@ write, after a reset of the register side and when the core requests one. It
 sends a new update only after the previous one was acknowledged. After the core
 reset the core requests a copy until it has loaded one, and the copy does not
 depend on the number of writes before the reset. ``CONFIG_PENDING`` is 1 from a
-``CTRL`` write until the core has taken the update that carries it.
+``CTRL`` write, a register reset or a request of the core until the core has
+taken the update that answers it.
 
 7.5 Clear-on-read marks (stepping C)
 -------------------------------------------------------------------------------
@@ -481,7 +500,9 @@ edge after the ``reg_clk`` edge that samples the request. In silicon the first
 stage can resolve a cycle late, which moves the capture to the fifth edge. A
 simulation of the RTL always shows the fourth. A beat accepted on ``s_idx`` at
 a ``clk`` edge gives the ``MAX_DEPTH`` sample of the cycle that ends at the
-fourth edge after it, while the front end is not held.
+fourth edge after it, while the front end is not held. A patch that
+completes at a ``clk`` edge gives the ``PATCH_LATENCY_MAX`` sample of the
+cycle that ends at the third edge after it.
 
 Note that the held depth sample is the restart value of a read taken while the
 input is idle. With no traffic after such a read, the next read of
@@ -580,7 +601,8 @@ The ``reg_clk`` registers return to their reset values, and a pending access is
 dropped without an acknowledge. The core keeps running and draining, but its
 input closes while the register side is in reset and stays closed until the
 update sent after that reset has been loaded. That update carries the reset
-value of ``CTRL``, so ENABLE is 1 and DRAIN_LEVEL is 64 afterwards.
+value of ``CTRL``, so ENABLE is 1 and DRAIN_LEVEL is 64 afterwards. A request
+still held when the reset ends is taken as a new access.
 
 8.4 Ports during and after each reset
 -------------------------------------------------------------------------------
@@ -685,8 +707,13 @@ Last beat of a document and the first  The next document may follow in the next
 beat of the next on ``s_idx``          cycle, and it starts a new tape beat.
 Counters read one after another        Each read is a separate sample, so values
                                        of different counters need not agree.
-``DOC_COUNT`` and the tape             ``DOC_COUNT`` counts at the input, ahead
-                                       of the tape output.
+``DOC_COUNT`` and the tape             ``DOC_COUNT`` counts in the front end,
+                                       ahead of the tape output. While the front
+                                       end is held, up to five accepted beats
+                                       are not yet counted, two in the input
+                                       buffer and one in each of the lane
+                                       decode, depth and grammar check stages,
+                                       and they are counted once it moves.
 Core reset during a tape, record or    The valid output falls without a
 descriptor transfer                    transfer, and the partly sent document is
                                        lost.

@@ -40,6 +40,7 @@ module jtb_bracket
   output logic [LANES-1:0][INDEX_BITS-1:0]        ev_lane_index,
   output logic [LANES-1:0][SLOT_BITS-1:0]         ev_lane_slot,
   output logic [LANES-1:0]                        ev_patch_valid,
+  output logic                                    match_patch,
   output logic [LANES-1:0][ENTRY_BITS-1:0]        ev_patch_word,
   output logic [LANES-1:0][SLOT_BITS-1:0]         ev_patch_slot,
   output logic [LANES-1:0][INDEX_BITS-1:0]        ev_patch_index,
@@ -149,7 +150,8 @@ module jtb_bracket
     .match_added        (match_added)
   );
 
-  assign processing = advance & match_valid;
+  assign processing  = advance & match_valid;
+  assign match_patch = match_valid & |match_pop;
 
   // ==========================================================================
   // Window

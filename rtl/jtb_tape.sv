@@ -24,6 +24,7 @@ module jtb_tape #(
   input  logic [7:0]          ev_patch_stamp,
   input  logic [3:0]          ev_entry_count,
   input  logic [15:0]         ev_doc_number,
+  input  logic                match_patch,
   input  logic                hold,
   input  logic                refill_stall,
   output logic                tape_hold,
@@ -402,6 +403,7 @@ module jtb_tape #(
   // ==========================================================================
 
   logic [7:0][8:0] record_ticket;
+  logic            next_patch;
   logic            record_hold;
   logic            record_waiting;
   logic [9:0]      created_total;
@@ -414,6 +416,11 @@ module jtb_tape #(
     end
   end
 
+  // The record buffer holds the input only for a beat that can make records.
+  // A held event beat stays, otherwise the match stage moves up unless a
+  // refill empties the event beat.
+  assign next_patch = hold ? |ev_patch_valid : (!refill_stall & match_patch);
+
   jtb_tape_record #(
     .ROWS (RECORD_ROWS)
   ) u_record (
@@ -421,6 +428,7 @@ module jtb_tape #(
     .core_rst         (core_rst),
     .scan_en          (scan_en),
     .write_beat       (consume & |ev_patch_valid),
+    .next_patch       (next_patch),
     .write_mask       (to_record & {8{consume}}),
     .write_fresh      (clean),
     .write_doc        (ev_doc_number),
@@ -566,6 +574,9 @@ module jtb_tape #(
 
   a_patch_latency : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     stat_latency_valid |-> (stat_latency <= 8'd10));
+
+  a_next_patch : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    1'b1 |=> ((|ev_patch_valid) == $past(next_patch)));
 
   a_closed_rows : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     closed_count <= 2'd2);

@@ -12,6 +12,7 @@ module jtb_tape_record #(
 
   // ---------------------------------------------------------------- records of the consumed beat
   input  logic             write_beat,
+  input  logic             next_patch,
   input  logic [7:0]       write_mask,
   input  logic             write_fresh,
   input  logic [15:0]      write_doc,
@@ -88,8 +89,8 @@ module jtb_tape_record #(
 
     // The row clock opens for every consumed beat with a close, a superset of
     // the beats with records, to keep the lane classification off the gate
-    // enable. The row at write_row is free then, because the buffer holds the
-    // input when full.
+    // enable. The row at write_row is free then, because the buffer holds every
+    // beat with a close while all rows are in use.
     jtb_clock_gate u_gate (
       .clk         (clk),
       .enable      (write_beat & (write_row == ROW_BITS'(r))),
@@ -181,7 +182,7 @@ module jtb_tape_record #(
         head_row <= (head_row == ROW_BITS'(ROWS - 1)) ? '0 : head_row + ROW_BITS'(1);
       end
       used <= used_next;
-      hold <= (used_next == COUNT_BITS'(ROWS));
+      hold <= (used_next == COUNT_BITS'(ROWS)) & next_patch;
     end
   end
 

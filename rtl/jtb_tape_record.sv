@@ -57,8 +57,10 @@ module jtb_tape_record #(
   logic [ROW_BITS-1:0]             head_row;
   logic [COUNT_BITS-1:0]           used;
   logic [COUNT_BITS-1:0]           used_next;
+  logic [COUNT_BITS-1:0]           used_kept;
   logic                            write;
   logic                            pop;
+  logic                            pop_sure;
 
   logic [7:0]                      head_mask;
   logic [7:0]                      head_lane;
@@ -67,6 +69,7 @@ module jtb_tape_record #(
   logic [8:0]                      head_ticket;
   logic [DATA_BITS-1:0]            head_record;
   logic                            take;
+  logic                            take_sure;
 
   assign write = |write_mask;
 
@@ -166,7 +169,9 @@ module jtb_tape_record #(
     end
   end
   assign pop          = take & ((head_mask & ~head_lane) == 8'd0);
+  assign pop_sure     = take_sure & ((head_mask & ~head_lane) == 8'd0);
   assign used_next    = used + COUNT_BITS'(write) - COUNT_BITS'(pop);
+  assign used_kept    = used - COUNT_BITS'(pop_sure);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -182,7 +187,12 @@ module jtb_tape_record #(
         head_row <= (head_row == ROW_BITS'(ROWS - 1)) ? '0 : head_row + ROW_BITS'(1);
       end
       used <= used_next;
-      hold <= (used_next == COUNT_BITS'(ROWS)) & next_patch;
+
+      // The lane classification behind write comes in at the last gate, and a
+      // covered record is not counted as leaving, which keeps the wait-list
+      // compare off this path. Both only hold the input early.
+      hold <= next_patch & ((used_kept == COUNT_BITS'(ROWS))
+                            | (write & (used_kept == COUNT_BITS'(ROWS - 1))));
     end
   end
 
@@ -222,6 +232,10 @@ module jtb_tape_record #(
   logic                        wait_pop;
   logic                        wait_room;
   logic                        wait_head_match;
+  logic                        wait_covered;
+  logic                        last_pending;
+  logic [8:0]                  last_ticket;
+  logic [8:0]                  last_ahead;
 
   logic                  p_or_valid;
   logic                  p_sr_valid;
@@ -235,25 +249,39 @@ module jtb_tape_record #(
   // A record whose target beat has not been accepted may still enter the
   // queue, so that it does not block the buffer. Its queue address and ticket
   // wait in a small FIFO, and the queue is not read past it until its target
-  // has been accepted.
+  // has been accepted. An entry leaves the FIFO as soon as its target is
+  // accepted.
+  //
+  // A record needs no entry of its own while the last entry still waits for
+  // the same or a later row, because the queue is not read past that entry
+  // before this target too has been accepted. The closes of one nest make their
+  // records in falling row order, so a nest takes one entry. Unaccepted targets
+  // lie in the window of 128 rows, which lets the sign of a 9-bit difference
+  // order them, and a later document has later rows, so an entry never covers
+  // a record of a later document.
   assign read_pending    = port_enable & !port_write;
   assign queue_idle      = (queue_count == '0) & !read_pending & !read_returned;
   assign wait_room       = (wait_used != (WAIT_BITS + 1)'(WAIT_DEPTH));
+  assign last_ahead      = last_ticket - head_ticket;
+  assign wait_covered    = last_pending & !last_ahead[8];
   assign bypass          = head_valid & head_ready & queue_idle & !p_sr_valid;
-  assign queue_write     = head_valid & (head_ready | wait_room) & !bypass & (queue_count != 9'd256);
-  assign wait_push       = queue_write & !head_ready;
+  assign queue_write     = head_valid & (head_ready | wait_covered | wait_room) & !bypass
+                         & (queue_count != 9'd256);
+  assign wait_push       = queue_write & !head_ready & !wait_covered;
   assign wait_head_match = (wait_used != '0) & (wait_address[wait_head] == queue_read_pointer);
   assign read_blocked    = wait_head_match & !wait_ready[wait_head];
   assign read_credit     = ({2'b00, p_or_valid} + {2'b00, p_sr_valid}
                             + {2'b00, read_pending} + {2'b00, read_returned}) <= 3'd1;
   assign queue_read      = !queue_write & (queue_count != '0) & read_credit & !read_blocked;
-  assign wait_pop        = queue_read & wait_head_match;
+  assign wait_pop        = (wait_used != '0) & wait_ready[wait_head];
   assign take            = bypass | queue_write;
+  assign take_sure       = bypass | (head_valid & (head_ready | wait_room) & (queue_count != 9'd256));
 
   always_ff @(posedge clk) begin
     if (wait_push) begin
       wait_address[wait_tail] <= queue_write_pointer;
       wait_ticket[wait_tail]  <= head_ticket;
+      last_ticket             <= head_ticket;
     end
   end
 
@@ -271,18 +299,22 @@ module jtb_tape_record #(
   // head mux off the drain decision.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      waiting   <= 1'b0;
-      wait_head <= '0;
-      wait_tail <= '0;
-      wait_used <= '0;
+      waiting      <= 1'b0;
+      last_pending <= 1'b0;
+      wait_head    <= '0;
+      wait_tail    <= '0;
+      wait_used    <= '0;
     end else begin
       waiting   <= (head_valid & !head_ready) | (wait_used != '0);
       wait_head <= wait_head + WAIT_BITS'(wait_pop);
       wait_tail <= wait_tail + WAIT_BITS'(wait_push);
+      wait_used <= wait_used + (WAIT_BITS + 1)'(wait_push) - (WAIT_BITS + 1)'(wait_pop);
+
+      // shadow of the last entry's ready flag
       if (wait_push) begin
-        wait_used <= wait_used + (WAIT_BITS + 1)'(1);
-      end else if (wait_pop) begin
-        wait_used <= wait_used - (WAIT_BITS + 1)'(1);
+        last_pending <= 1'b1;
+      end else if (target_accepted(accepted_row, last_ticket)) begin
+        last_pending <= 1'b0;
       end
     end
   end
@@ -449,7 +481,14 @@ module jtb_tape_record #(
   a_beat_row_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     write_beat |-> (used != COUNT_BITS'(ROWS)));
 
+  a_sure_pop : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    pop_sure |-> pop);
+
   a_skid_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     p_push |-> !p_sr_valid);
+
+  a_last_entry_shadow : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    last_pending |-> ((wait_used != '0) && !wait_ready[wait_tail - WAIT_BITS'(1)]
+                      && (wait_ticket[wait_tail - WAIT_BITS'(1)] == last_ticket)));
 
 endmodule

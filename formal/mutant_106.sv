@@ -16,6 +16,7 @@ module mutant_106_miter (
   input  logic [9:0]       end_records,
   input  logic [9:0]       records_accepted,
   input  logic             force_drain,
+  input  logic             fill_open,
   input  logic [7:0][63:0] bank_read_data,
   input  logic [7:0]       buffer_hit,
   input  logic [7:0][63:0] buffer_word,

@@ -13,7 +13,8 @@ RFLAGS  := --deadlock-detection off --threads 1
 
 # ---------------------------------------------------------------- runs
 # name  model  expected result  constant overrides
-RUNS := messages messages_forced_drain pipeline_w4 pipeline_w2 pipeline_w2_forward
+RUNS := messages messages_forced_drain messages_unsettled messages_level_0 messages_level_0_unsettled \
+        pipeline_w4 pipeline_w2 pipeline_w2_forward
 
 messages.model                 := tape_messages
 messages.expect                := pass
@@ -22,6 +23,18 @@ messages.set                   :=
 messages_forced_drain.model    := tape_messages
 messages_forced_drain.expect   := pass
 messages_forced_drain.set      := FORCED_DRAIN=true
+
+messages_unsettled.model       := tape_messages
+messages_unsettled.expect      := last row left before its document ended
+messages_unsettled.set         := FORCED_DRAIN=true ROW_SETTLED=false
+
+messages_level_0.model         := tape_messages
+messages_level_0.expect        := pass
+messages_level_0.set           := FORCED_DRAIN=true DRAIN_LEVEL=0
+
+messages_level_0_unsettled.model  := tape_messages
+messages_level_0_unsettled.expect := last row left before its document ended
+messages_level_0_unsettled.set    := DRAIN_LEVEL=0 ROW_SETTLED=false
 
 pipeline_w4.model              := stack_pipeline
 pipeline_w4.expect             := pass

@@ -12,9 +12,14 @@ const
   RECORD_DEPTH : 2;
   STAGED       : 2;
 
-  -- Drain the oldest rows while the record at the head of the record path
-  -- waits for a row that has not left yet. Off is the rule as specified.
+  -- Drain the oldest rows while a record waits in the record path. Off is the
+  -- rule as first specified.
   FORCED_DRAIN : false;
+
+  -- Drain for the level or a waiting record only a row that cannot be the last
+  -- row of an open document: another row is committed behind it or the fill
+  -- row holds entries. Off is the issue rule before the change.
+  ROW_SETTLED  : true;
 
   DOC_ROWS     : (ENTRIES + SLOTS - 1) / SLOTS;
   LEVELS       : ENTRIES / 2;
@@ -135,14 +140,18 @@ begin
   return patch_valid & patch_out.entry.doc = d;
 end;
 
-function head_waits_on_window () : boolean;
-var d : doc_t;
+-- The design clears its wait some cycles after the target beat is accepted,
+-- and it issues rows while earlier ones still sit in its output pipeline. The
+-- model has one output register, so it counts a record as waiting until the
+-- record moves on, which forces at least as often as the design.
+function record_waits () : boolean;
 begin
-  if records = 0 then
-    return false;
-  endif;
-  d := record_buffer[0].entry.doc;
-  return drained_rows[d] <= row_of(record_buffer[0].entry.index);
+  return records > 0;
+end;
+
+function row_settled () : boolean;
+begin
+  return !ROW_SETTLED | committed > 1 | fill_open;
 end;
 
 function front_held () : boolean;
@@ -363,8 +372,7 @@ endruleset;
 rule "drain"
   window[drain_position].valid & !tape_out.valid
   & (doc_ended[window[drain_position].doc]
-     | committed > DRAIN_LEVEL
-     | (FORCED_DRAIN & head_waits_on_window()))
+     | ((committed > DRAIN_LEVEL | (FORCED_DRAIN & record_waits())) & row_settled()))
   & !(doc_ended[window[drain_position].doc]
       & window[drain_position].row + 1 = doc_rows[window[drain_position].doc]
       & records_of(window[drain_position].doc))

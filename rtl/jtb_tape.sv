@@ -464,6 +464,7 @@ module jtb_tape #(
     .end_records       (created_total),
     .records_accepted  (records_accepted),
     .force_drain       (record_waiting),
+    .fill_open         (fill_position != 3'd0),
     .drain_row         (drain_row),
     .accepted_row      (accepted_row),
     .hold              (drain_hold),

@@ -20,6 +20,7 @@ module jtb_tape_drain #(
   input  logic [9:0]        end_records,
   input  logic [9:0]        records_accepted,
   input  logic              force_drain,
+  input  logic              fill_open,
   output logic [8:0]        drain_row,
   output logic [8:0]        accepted_row,
   output logic              hold,
@@ -109,6 +110,8 @@ module jtb_tape_drain #(
   logic [8:0] window_rows;
   logic       row_available;
   logic       over_level;
+  logic       row_settled;
+  logic       row_due;
   logic       row_is_last;
   logic       want_empty;
   logic       want_row;
@@ -138,13 +141,20 @@ module jtb_tape_drain #(
   assign window_rows   = commit_row - drain_row;
   assign row_available = (window_rows != '0);
   assign over_level    = (window_rows > {2'b00, cfg_drain_level});
+  assign row_settled   = (window_rows[8:1] != 8'd0) | fill_open;
   assign row_is_last   = head_valid & !head_empty & (head_row == drain_row[6:0]);
+
+  // A lone committed row with an empty fill row may be the last row of a
+  // document whose empty end beat is not yet registered, so neither the level
+  // nor a waiting record drains it. A record for that row comes from a close in
+  // a later row, which opens the fill row or commits behind it, so the hold
+  // cannot stop the record path.
+  assign row_due    = head_valid | ((over_level | force_drain) & row_settled);
 
   // An empty document has no row, so it leaves as a beat of its own once every
   // row before it has drained and no later row may overtake it.
   assign want_empty = head_valid & head_empty & records_done;
-  assign want_row   = !(head_valid & head_empty) & row_available
-                    & (head_valid | over_level | force_drain)
+  assign want_row   = !(head_valid & head_empty) & row_available & row_due
                     & (!row_is_last | records_done);
   assign issue      = (want_empty | want_row) & (!t_valid | t_move);
   assign end_pop    = issue & (want_empty | row_is_last);
@@ -319,5 +329,8 @@ module jtb_tape_drain #(
 
   a_window_in_banks : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (fill_row_next - drain_row_next) <= 9'd127);
+
+  a_end_row_not_drained : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    end_valid |-> ((end_row - drain_row_next) <= 9'd127));
 
 endmodule

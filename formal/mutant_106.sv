@@ -31,6 +31,7 @@ module mutant_106_miter (
 
   // ---------------------------------------------------------------- drain
   logic [8:0] drain_row;
+  logic       want_row;
   logic       issue_valid;
   logic       issue_valid_m106;
   logic [6:0] issue_row;
@@ -79,6 +80,7 @@ module mutant_106_miter (
     .full         (reference_full),
     .port_free    (port_free),
     .drain_row    (drain_row[6:0]),
+    .want_row     (want_row),
     .issue_valid  (issue_valid),
     .issue_row    (issue_row),
     .take         (reference_take),
@@ -104,6 +106,7 @@ module mutant_106_miter (
     .full         (mutant_full),
     .port_free    (port_free),
     .drain_row    (drain_row[6:0]),
+    .want_row     (want_row),
     .issue_valid  (issue_valid_m106),
     .issue_row    (issue_row),
     .take         (mutant_take),

@@ -58,6 +58,7 @@ module jtb_tape #(
   logic [1:0] closed_count;
   logic       doc_has_entries;
   logic [8:0] drain_row;
+  logic       want_row;
   logic [8:0] accepted_row;
   logic       clean;
 
@@ -383,6 +384,7 @@ module jtb_tape #(
       .full         (buffer_full[j]),
       .port_free    (!commit_now),
       .drain_row    (drain_row[6:0]),
+      .want_row     (want_row),
       .issue_valid  (issue_valid),
       .issue_row    (issue_row),
       .take         (take[j]),
@@ -466,6 +468,7 @@ module jtb_tape #(
     .force_drain       (record_waiting),
     .fill_open         (fill_position != 3'd0),
     .drain_row         (drain_row),
+    .want_row          (want_row),
     .accepted_row      (accepted_row),
     .hold              (drain_hold),
     .bank_read_enable  (bank_read_enable),
@@ -575,6 +578,13 @@ module jtb_tape #(
     a_entry_in_fill_rows : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       (ev_valid & ev_lane_entry[i])
       |-> ((ev_lane_slot[i][11:3] == fill_row) | (ev_lane_slot[i][11:3] == fill_row + 9'd1)));
+  end
+
+  // A buffered write must land before the drain issues its row, or the read
+  // misses it.
+  for (genvar j = 0; j < 8; j++) begin : g_bank_check
+    a_write_before_issue : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+      $past(take[j] & !commit_now) |-> ((write_address[j] - drain_row[6:0]) < window_age[6:0]));
   end
 
 endmodule

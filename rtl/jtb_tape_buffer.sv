@@ -20,6 +20,7 @@ module jtb_tape_buffer #(
   // ---------------------------------------------------------------- bank write
   input  logic        port_free,
   input  logic [6:0]  drain_row,
+  input  logic        want_row,
   input  logic        issue_valid,
   input  logic [6:0]  issue_row,
   output logic        take,
@@ -82,9 +83,11 @@ module jtb_tape_buffer #(
     end
   end
 
-  // A row about to be read, or read and not yet merged, must keep its entries
-  // here, because a write now would land after the read and miss the merge.
-  assign candidate_busy = (take_row == drain_row)
+  // A row being issued, about to be read, or read and not yet merged must keep
+  // its entries here, because a write now would land after the read and miss
+  // the merge. The drain row counts while the drain wants to issue it, which
+  // keeps m_tape_tready out of the take and the write clock gates.
+  assign candidate_busy = (want_row & (take_row == drain_row))
                         | (issue_valid & (take_row == issue_row))
                         | (read_valid & (take_row == read_row));
   assign take           = port_free & (|entry_valid) & !candidate_busy;
@@ -135,5 +138,12 @@ module jtb_tape_buffer #(
     assign entry_row[k]  = stored_row;
     assign entry_word[k] = stored_word;
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  a_written_while_drain_idle : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    (port_free & (|entry_valid) & !want_row & !issue_valid & !read_valid) |-> take);
 
 endmodule

@@ -22,6 +22,7 @@ module jtb_tape_drain #(
   input  logic              force_drain,
   input  logic              fill_open,
   output logic [8:0]        drain_row,
+  output logic              want_row,
   output logic [8:0]        accepted_row,
   output logic              hold,
 
@@ -114,7 +115,6 @@ module jtb_tape_drain #(
   logic       row_due;
   logic       row_is_last;
   logic       want_empty;
-  logic       want_row;
   logic       issue;
   logic [8:0] drain_row_next;
 

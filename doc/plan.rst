@@ -129,14 +129,21 @@ goes.
   written as a placeholder.
 * A start closed after its row committed and before the row drained goes to
   the completion buffer of its bank (``BANK_BUFFER_DEPTH`` entries). The entry
-  is written to the bank in any cycle in which no commit uses that write port,
-  or it is merged into the row on the read side when the row drains.
+  is written to the bank in any cycle in which no commit uses that write port
+  and the drain is not taking its row, or it is merged into the row on the
+  read side when the row drains (section 9.3).
 * A completion that finds its bank buffer full, or whose row has drained, goes
   to the record path as a patch record.
 * Rows drain in order through one output register. The oldest committed row
   drains when its document has ended, when the window holds more than
   ``DRAIN_LEVEL`` rows, or early for waiting records (section 2.5). A drain
   reads all 8 banks at once, and the read side needs no crossbar.
+* A full row can be the last row of its document while the ``s_idx_tlast``
+  beat that ends the document is still to come with no entries, so the end is
+  registered only after the row has committed. The level and waiting records
+  therefore drain the oldest row only when another committed row follows it
+  or the row being filled holds entries, because otherwise the row would
+  leave with ``m_tape_tlast`` at 0.
 
 The window is not written once per slot. A write-once scheme leaves an open
 start out of its row commit and writes the completed entry later in the bank
@@ -167,6 +174,13 @@ record waits for its tape beat. Without this, a record held by order rule 1
 inside a document that has not ended, with the window at or below
 ``DRAIN_LEVEL``, stops the block. The protocol model shows this loop on the
 rules without the early drain (*Tape Window Protocol Models*, section 5.2).
+
+The early drain keeps back a lone committed row while the row being filled is
+empty (section 2.4). This cannot stop the record path, because a record for a
+row comes from a close in a later row, which holds entries in the row being
+filled or has committed behind it. In the message model every document
+leaves under this rule, and without it the last row of a document drains
+before the document ends (*Tape Window Protocol Models*, section 5.3).
 
 The front end is held, and no token moves, while all record buffer rows are in
 use, while the window holds 124 rows or more, while more than 61 of the 64
@@ -794,7 +808,13 @@ straddles a row boundary would always pass through a completion buffer.
 A completion enters the buffer of its bank only when its row has committed and
 not drained. It leaves in a cycle without a commit, by a write to its bank, or
 at the latest when its row drains, because the read-side merge needs no write
-port. Entries of a row that is being read stay in the buffer for the merge.
+port. The bank write lands one cycle after the entry leaves the buffer, so an
+entry stays for the merge while the drain wants to issue its row, while the
+row waits to be read and until the read row has been merged. A write in any of
+those cycles would land after the bank read. The buffers see the drain's
+decision without ``m_tape_tready``, which keeps the port off the take and the
+write clock gates, at the cost of holding an entry while back-pressure stops
+the issue.
 Each bank takes one completion a cycle past staging, the one for a row that
 commits in that cycle or else the one from the lowest lane. Any other
 completion for the bank in that beat, or one that finds the buffer full, goes
@@ -876,10 +896,11 @@ Total                                      6            8            7
 
 All three paths stay within 10 cycles. The workload bench run at commit 0169b57
 read 7 cycles from ``PATCH_LATENCY_MAX``, the bank write path without a refill.
-A merge into a draining row happens only when the bank write port was busy,
-which is contention. Contention also covers a hold of the front end by the back
-end, a wait in the input skid buffer, a stall for the refill of another beat,
-and a wait in the record buffer or queue. Each refill of a beat ahead stops the
+A merge into a draining row happens only when the bank write port was busy or
+the drain already wanted the row, which is contention in both cases.
+Contention also covers a hold of the front end by the back end, a wait in the
+input skid buffer, a stall for the refill of another beat, and a wait in the
+record buffer or queue. Each refill of a beat ahead stops the
 whole front end for a cycle, so a close that waits in the skid buffer behind a
 run of refilling beats can take more than 10 cycles, and such a patch is
 outside the bound. Only patches without contention update

@@ -25,6 +25,17 @@ in the step of its close. A message that its receiver does not expect in its
 current state (a merge onto a slot that holds no open start, a bank write onto
 a drained row, a commit onto an occupied row) is an error.
 
+The drain step takes the oldest committed row when its document has ended, or
+when the window holds more than ``DRAIN_LEVEL`` rows or a record waits
+(``FORCED_DRAIN``) and the row is settled. A row is settled when another
+committed row follows it or the row being filled holds entries, which is the
+issue rule of the RTL (``ROW_SETTLED``). A record counts as waiting from the
+step that makes it until it moves to the output register. The RTL clears its
+wait a few cycles after the target beat is accepted and issues rows while
+earlier ones are still in its output pipeline, which has room for several
+beats where the model has one, so the model forces the drain at least as
+often as the RTL.
+
 ``stack_pipeline.m`` is the cycle model. One rule firing is one clock cycle,
 with the beat, tlast, ``m_tape_tready`` and ``m_patch_tready`` chosen freely
 in every cycle. It holds the stack window, the spill register, the single-port
@@ -51,6 +62,7 @@ Order rule 1       A record is accepted only after its placeholder.
 Order rule 2       A tlast beat is accepted only when its document has no
                    record outstanding.
 Order rule 3       Records are accepted in close order (message model only).
+Last row           The last row of a document drains only after its tlast.
 Deadlock           Message model: from every state all documents can still
                    leave. Cycle model: a row that is due to drain waits at
                    most 6 cycles in which both DMA links are ready.
@@ -65,7 +77,10 @@ only while their row is committed, so they never wait longer than their row.
 Every check was seen to fail once on a changed copy of a model. Merge on drain
 taken out gives an order rule 2 error, the rule 1 gate taken out gives an
 order rule 1 error, the rule 2 gate taken out gives an order rule 2 error, and
-a wait limit of 5 gives the wait error.
+a wait limit of 5 gives the wait error. The issue rule taken out gives the
+last-row error, both with the forced drain and with the level alone at a
+drain level of 0, and these two runs stay in the target as expected
+counterexamples.
 
 3 Sizes
 =======
@@ -74,16 +89,26 @@ The models are scaled so that two lanes stand for eight. A row is two slots in
 two tape banks, a beat carries two tokens and the stack is interleaved over
 two banks. The sizes of each run are given below.
 
-========================== ========= ====== ===== ====== ====== =======
-Run                        Window    Tape   Drain Bank   Record Queue
-                           (levels)  rows   level buffer buffer
-========================== ========= ====== ===== ====== ====== =======
-``messages``               n/a       4      2     1      2      n/a
-``messages_forced_drain``  n/a       4      2     1      2      n/a
-``pipeline_w4``            4         4      2     1      4      2
-``pipeline_w2``            2         4      2     1      2      2
-``pipeline_w2_forward``    2         4      2     1      2      2
-========================== ========= ====== ===== ====== ====== =======
+=============================== ========= ====== ===== ====== ====== =======
+Run                             Window    Tape   Drain Bank   Record Queue
+                                (levels)  rows   level buffer buffer
+=============================== ========= ====== ===== ====== ====== =======
+``messages``                    n/a       4      2     1      2      n/a
+``messages_forced_drain``       n/a       4      2     1      2      n/a
+``messages_unsettled``          n/a       4      2     1      2      n/a
+``messages_level_0``            n/a       4      0     1      2      n/a
+``messages_level_0_unsettled``  n/a       4      0     1      2      n/a
+``pipeline_w4``                 4         4      2     1      4      2
+``pipeline_w2``                 2         4      2     1      2      2
+``pipeline_w2_forward``         2         4      2     1      2      2
+=============================== ========= ====== ===== ====== ====== =======
+
+The message runs differ in their constants. ``messages`` has no forced drain,
+``messages_forced_drain`` and ``messages_level_0`` have it with the issue
+rule, ``messages_unsettled`` has the forced drain without the issue rule, and
+``messages_level_0_unsettled`` has neither. A drain level of 0 is outside the
+range that ``CTRL`` gives the core, and those runs show the level's share of
+the rule.
 
 A window of 2 levels at two lanes is the scaled window of 8, and a window of 4
 is the scaled window of 16. The stack is 2 levels deeper than the window, so a
@@ -96,16 +121,20 @@ to 16 entries in any number of documents.
 
 The results below are from ``make -C protocol`` on one core.
 
-========================== =============== ========== ====== =================
-Run                        Expected        States     Time   Result
-========================== =============== ========== ====== =================
-``messages``               no error        754,417    8 s    fails, deadlock
-                                                             (section 5.2)
-``messages_forced_drain``  no error        790,477    9 s    passes
-``pipeline_w4``            no error        142,594    27 s   passes
-``pipeline_w2``            DR-7 collision  124        0 s    collision found
-``pipeline_w2_forward``    no error        91,467     20 s   passes
-========================== =============== ========== ====== =================
+=============================== =============== ========== ====== =================
+Run                             Expected        States     Time   Result
+=============================== =============== ========== ====== =================
+``messages``                    no error        754,417    10 s   fails, deadlock
+                                                                  (section 5.2)
+``messages_forced_drain``       no error        800,623    10 s   passes
+``messages_unsettled``          last row early  52,811     0 s    last row found
+                                                                  (section 5.3)
+``messages_level_0``            no error        1,810,877  24 s   passes
+``messages_level_0_unsettled``  last row early  154        0 s    last row found
+``pipeline_w4``                 no error        142,594    34 s   passes
+``pipeline_w2``                 DR-7 collision  124        0 s    collision found
+``pipeline_w2_forward``         no error        91,467     23 s   passes
+=============================== =============== ========== ====== =================
 
 The ``messages`` run stays in the target as a listed miss, so ``make -C
 protocol`` fails until the record path deadlock is resolved in the
@@ -156,12 +185,35 @@ scalars) can queue behind such a record, so the loop looks reachable on valid
 JSON, but no full-size sequence was run.
 
 The ``messages_forced_drain`` run drains the oldest rows, whatever the drain
-level, while the record at the head of the record path waits for a row that
-has not left. It finds no error. That row can never be the last row of an
-open document, because its start was closed by a later entry. An alternative
-is to hold the front end when a completion for a committed row finds its bank
-buffer full, instead of sending it to the record path. That alternative was
-not modelled.
+level, while a record waits, under the issue rule of section 5.3. It finds no
+error. An alternative is to hold the front end when a completion for a
+committed row finds its bank buffer full, instead of sending it to the record
+path. That alternative was not modelled.
+
+5.3 Last row drained before its document ends
+---------------------------------------------
+
+Without the issue rule the forced drain takes the last row of a document that
+has not ended. The ``messages_unsettled`` run takes these steps.
+
+1. Document 0 is ``1 [ 1 [ ] ]``. Rows 0 and 1 commit.
+2. The first close completes the start in row 1 into the bank buffer of bank 1.
+   The second close completes the start in row 0, finds that buffer full and
+   becomes a record. Row 2 (both closes) commits.
+3. The window holds 3 rows, more than the drain level, and row 0 drains and
+   is accepted.
+4. The record still waits, so rows 1 and 2 drain as well. Row 2 is the last row
+   of document 0, which has not ended.
+5. tlast arrives with no entries, and the document's last row has already left
+   without it.
+
+The RTL reached the same state at full size with an empty ``s_idx_tlast`` beat
+after a full row (run record *p01: last tape beat without tlast at low drain
+levels*). With the issue rule, row 2 stays while it is the only committed row
+and the row being filled is empty. A record never needs such a row, because
+its close lies in a later row, and ``messages_forced_drain`` finds no
+deadlock. At a drain level of 0 the level alone drains the row in the same way
+(``messages_level_0_unsettled``), and ``messages_level_0`` passes.
 
 6 Decisions
 ===========
@@ -208,6 +260,8 @@ The models leave out the following.
   commits a row.
 - The cycle model stops making entries after 16 slots, so documents after
   that point are not explored.
+- The cycle model drains for ended documents and the level alone, without the
+  forced drain and the issue rule, which only the message model holds.
 - The blocked drain of the earlier plan (rows waiting for buffered
   completions instead of merge on drain) stays inside the 6-cycle wait limit
   at a four-row window, because the back-pressure soon stops the commits and

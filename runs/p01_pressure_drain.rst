@@ -199,3 +199,111 @@ row lets a few more starts complete in place.
 * No RTL assertion of the unchanged design checks that a document end names a
   row still in the window. The assertion of section 5 is not applied on this
   branch either.
+
+7. Change
+=========
+
+Commit 46161ed applies the change of section 5 with its assertion. The
+settled test reads ``window_rows[8:1] != 0`` (two committed rows or more),
+which is the same function as ``window_rows != 1`` beside ``row_available``
+and gave the smaller block at synthesis (below). Commit c98de7f then lets a buffered completion of the
+oldest row be written while the drain does not want that row, instead of
+holding it until the row drains, and exports ``want_row`` to the completion
+buffers for that. The runs below were made on both commits. The probe runs
+used a copy of the bench in the build folder that sets ``m_tape_tready`` to 1
+in one cycle of every *P* and can hold back an ``s_idx_tlast`` beat, and its
+own case files. Neither is part of the repository.
+
+=====  ==========  ==========================================================
+Run    Commit      What ran
+=====  ==========  ==========================================================
+p01i   46161ed     ``make sim-verilator`` with the default list and
+                   ``test=pressure/seed=3/drain=1`` and ``seed=6/drain=1``,
+                   then seeds 1 to 30 at ``+drain=1``, 2 and 3, at 1.176 and
+                   1.052 ns (200 runs)
+p01j   c98de7f     the runs of p01i
+p01k   c98de7f     the runs of p01i in the four-state simulator (``make sim``)
+p01l   both        probe: three runs of documents that end in an empty end
+                   beat, ``[[[1,...,1]]]`` and ``[1,...,1]`` of 32 entries and
+                   a depth-4 array of 64 entries, at *P* = 1, 3, 5, 7 and 9
+                   with the end beat on time or 40 cycles late, at levels 0
+                   to 3, 64 and 120, and the first run at *P* = 1 to 9 with
+                   every phase at level 1
+p01m   8fdbf0c     the pressure runs of p01i in both simulators and the
+                   probes of p01l, on the unchanged RTL
+p01n   all three   probe: ``[[1,1,1,1,1,1,1,1,1,1``, 60 idle cycles, a beat
+                   holding ``]``, 30 idle cycles, a last beat holding ``]``,
+                   every ready at 1 and the reset level
+=====  ==========  ==========================================================
+
+Every run of p01i, p01j and p01k passed, and so did every probe of p01l. On
+the unchanged RTL the two runs of 32 entries failed at levels 0 and 1 in 24
+of their 40 settings, among them every setting with the late end beat, while
+the run of 64 entries and the levels from 2 up passed. A failure reads:
+
+.. code-block:: text
+
+   BENCH FAIL pressure: document 0 beat 3: tlast 0, expected 1 (383.376 ns, clk edge 326)
+
+With the assertion of section 5 added to the unchanged RTL, the late end beat
+stops the probe at 427 ns on ``a_end_row_not_drained``, and the case with
+*P* = 3 at phase 1 stops at 380 ns, before the bench's own check.
+
+The first ``]`` of run p01n completes a start in row 0, the oldest row of the
+window, into the buffer of bank 1. On 8fdbf0c and 46161ed the entry waits
+there until the row drains at the document end and ``PATCH_LATENCY_MAX``
+reads 0. On c98de7f it is written to bank 1 seven cycles after its beat was
+accepted and the register reads 7. With the buffer's old term put back into
+c98de7f, the run stops on the new assertion
+``a_written_while_drain_idle``, and with the drain row's term taken out, the
+default list stops on ``a_write_before_issue``.
+
+The table gives the failing runs of 30 before and after the change. The first
+figure of each cell is run p01m and the second run p01j or p01k.
+
+============  ==========  ===========  ===========  ===========
+Simulator     Period      Level 1      Level 2      Level 3
+============  ==========  ===========  ===========  ===========
+Verilator     1.176 ns    14 / 0       2 / 0        1 / 0
+Verilator     1.052 ns    5 / 0        4 / 0        4 / 0
+Four-state    1.176 ns    10 / 0       2 / 0        3 / 0
+Four-state    1.052 ns    9 / 0        3 / 0        1 / 0
+============  ==========  ===========  ===========  ===========
+
+The ``FIGURE`` lines of the default list did not change (workload 3,470
+cycles at 8.000 indexes a cycle, patch latency 7). The record count of
+``test=pressure/seed=2/drain=2`` is 1,632, as in run p01d. The record counts of
+the 90 runs at 1.052 ns were the same on both commits.
+
+``make model`` gives the message model the issue rule, and it passes with
+it. Without it, the forced drain takes the last row of a document before the
+document ends (*Tape Window Protocol Models*, section 5.3). ``make proofs``
+passes ``drain_issue``, ``regs_config`` and ``mutant_27`` and their broken
+copies. The job ``mutant_106`` fails on c98de7f: with the buffer's new term, a
+completion of the oldest row is written while an empty-document beat waits in
+the issue stage, and the mutant holds it back (``take`` differs at step 5).
+The mutant therefore is no longer equivalent to the design, and the job stays
+in the target as a failing proof.
+
+Synthesis (``make synth``) gives these figures. Each area includes the
+6,329.3 um2 of the 18 macros.
+
+=========  ========  ===========  ======================
+Commit     Cells     Area (um2)   Clock missed by (est.)
+=========  ========  ===========  ======================
+8fdbf0c    69,209    15,543.3     10 ps
+46161ed    70,156    15,586.2     5 ps
+c98de7f    69,379    15,546.0     8 ps
+=========  ========  ===========  ======================
+
+The change itself is small. ``jtb_tape_drain`` synthesized alone grows by
+0.4 um2 with the first commit. The whole block moves far more with the form of
+the logic. Eight forms of the final change, which differ in how the settled
+test is written, whether the level is gated and which drain signal the
+buffers take, synthesized between 15,546.0 and 15,621.4 um2, and the form
+committed in c98de7f is the smallest of them.
+
+Not run: ``make ci``, the equivalence proof, the function checks of the
+sign-off command, the gate-level runs, layout and sign-off of A, B and C.
+The bench of the repository still does not reach a late empty end beat or
+the buffered completion of the oldest row, which the probe alone covered.

@@ -123,7 +123,7 @@ module jtb
   logic [LANES-1:0][ENTRY_BITS-1:0]    ev_lane_word;
   logic [LANES-1:0][SLOT_BITS-1:0]     ev_lane_slot;
   logic [LANES-1:0]                    ev_patch_valid;
-  logic                                match_patch;
+  logic                                match_close;
   logic [LANES-1:0][ENTRY_BITS-1:0]    ev_patch_word;
   logic [LANES-1:0][SLOT_BITS-1:0]     ev_patch_slot;
   logic [LANES-1:0][INDEX_BITS-1:0]    ev_patch_index;
@@ -240,7 +240,7 @@ module jtb
     .ev_lane_index    (),
     .ev_lane_slot     (ev_lane_slot),
     .ev_patch_valid   (ev_patch_valid),
-    .match_patch      (match_patch),
+    .match_close      (match_close),
     .ev_patch_word    (ev_patch_word),
     .ev_patch_slot    (ev_patch_slot),
     .ev_patch_index   (ev_patch_index),
@@ -304,7 +304,7 @@ module jtb
     .ev_patch_stamp     (ev_patch_stamp),
     .ev_entry_count     (ev_entry_count),
     .ev_doc_number      (ev_doc_number),
-    .match_patch        (match_patch),
+    .match_close        (match_close),
     .hold               (hold),
     .tape_hold          (tape_hold),
     .m_tape_tdata       (m_tape_tdata),

@@ -40,7 +40,7 @@ module jtb_bracket
   output logic [LANES-1:0][INDEX_BITS-1:0]        ev_lane_index,
   output logic [LANES-1:0][SLOT_BITS-1:0]         ev_lane_slot,
   output logic [LANES-1:0]                        ev_patch_valid,
-  output logic                                    match_patch,
+  output logic                                    match_close,
   output logic [LANES-1:0][ENTRY_BITS-1:0]        ev_patch_word,
   output logic [LANES-1:0][SLOT_BITS-1:0]         ev_patch_slot,
   output logic [LANES-1:0][INDEX_BITS-1:0]        ev_patch_index,
@@ -150,8 +150,16 @@ module jtb_bracket
     .match_added        (match_added)
   );
 
-  assign processing  = advance & match_valid;
-  assign match_patch = match_valid & |match_pop;
+  assign processing = advance & match_valid;
+
+  // closes of the match stage
+  always_comb begin
+    match_close = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      match_close = match_close | is_close(match_class[k]);
+    end
+    match_close = match_close & match_valid;
+  end
 
   // ==========================================================================
   // Window

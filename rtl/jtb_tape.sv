@@ -24,7 +24,7 @@ module jtb_tape #(
   input  logic [7:0]          ev_patch_stamp,
   input  logic [3:0]          ev_entry_count,
   input  logic [15:0]         ev_doc_number,
-  input  logic                match_patch,
+  input  logic                match_close,
   input  logic                hold,
   input  logic                refill_stall,
   output logic                tape_hold,
@@ -418,10 +418,10 @@ module jtb_tape #(
     end
   end
 
-  // The record buffer holds the input only for a beat that can make records.
-  // A held event beat stays, otherwise the match stage moves up unless a
-  // refill empties the event beat.
-  assign next_patch = hold ? |ev_patch_valid : (!refill_stall & match_patch);
+  // The record buffer holds the input only for a beat that can make records,
+  // which is a beat with a close. A held event beat stays, otherwise the match
+  // stage moves up unless a refill empties the event beat.
+  assign next_patch = hold ? |ev_patch_valid : (!refill_stall & match_close);
 
   jtb_tape_record #(
     .ROWS (RECORD_ROWS)
@@ -580,7 +580,7 @@ module jtb_tape #(
     stat_latency_valid |-> (stat_latency <= 8'd10));
 
   a_next_patch : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
-    1'b1 |=> ((|ev_patch_valid) == $past(next_patch)));
+    !next_patch |=> !(|ev_patch_valid));
 
   a_closed_rows : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     closed_count <= 2'd2);

@@ -36,6 +36,10 @@ earlier ones are still in its output pipeline, which has room for several
 beats where the model has one, so the model forces the drain at least as
 often as the RTL.
 
+A full record path holds close tokens only (``CLOSE_HELD``), because no other
+token makes a record. Scalars, starts and tlast pass it, as an event beat
+without a close passes the full record buffer of the RTL.
+
 ``stack_pipeline.m`` is the cycle model. One rule firing is one clock cycle,
 with the beat, tlast, ``m_tape_tready`` and ``m_patch_tready`` chosen freely
 in every cycle. It holds the stack window, the spill register, the single-port
@@ -79,7 +83,8 @@ taken out gives an order rule 2 error, the rule 1 gate taken out gives an
 order rule 1 error, the rule 2 gate taken out gives an order rule 2 error, and
 a wait limit of 5 gives the wait error. The issue rule taken out gives the
 last-row error, both with the forced drain and with the level alone at a
-drain level of 0, and these two runs stay in the target as expected
+drain level of 0, and closes let through a full record path give a record
+path overflow. These three runs stay in the target as expected
 counterexamples.
 
 3 Sizes
@@ -98,6 +103,7 @@ Run                             Window    Tape   Drain Bank   Record Queue
 ``messages_unsettled``          n/a       4      2     1      2      n/a
 ``messages_level_0``            n/a       4      0     1      2      n/a
 ``messages_level_0_unsettled``  n/a       4      0     1      2      n/a
+``messages_close_unheld``       n/a       4      2     1      2      n/a
 ``pipeline_w4``                 4         4      2     1      4      2
 ``pipeline_w2``                 2         4      2     1      2      2
 ``pipeline_w2_forward``         2         4      2     1      2      2
@@ -108,7 +114,8 @@ The message runs differ in their constants. ``messages`` has no forced drain,
 rule, ``messages_unsettled`` has the forced drain without the issue rule, and
 ``messages_level_0_unsettled`` has neither. A drain level of 0 is outside the
 range that ``CTRL`` gives the core, and those runs show the level's share of
-the rule.
+the rule. ``messages_close_unheld`` has the forced drain and lets closes pass
+a full record path.
 
 A window of 2 levels at two lanes is the scaled window of 8, and a window of 4
 is the scaled window of 16. The stack is 2 levels deeper than the window, so a
@@ -124,14 +131,15 @@ The results below are from ``make -C protocol`` on one core.
 =============================== =============== ========== ====== =================
 Run                             Expected        States     Time   Result
 =============================== =============== ========== ====== =================
-``messages``                    no error        754,417    10 s   fails, deadlock
+``messages``                    no error        755,565    10 s   fails, deadlock
                                                                   (section 5.2)
-``messages_forced_drain``       no error        800,623    10 s   passes
-``messages_unsettled``          last row early  52,811     0 s    last row found
+``messages_forced_drain``       no error        805,611    11 s   passes
+``messages_unsettled``          last row early  52,891     0 s    last row found
                                                                   (section 5.3)
-``messages_level_0``            no error        1,810,877  24 s   passes
+``messages_level_0``            no error        1,829,173  23 s   passes
 ``messages_level_0_unsettled``  last row early  154        0 s    last row found
-``pipeline_w4``                 no error        142,594    34 s   passes
+``messages_close_unheld``       overflow        254,661    2 s    overflow found
+``pipeline_w4``                 no error        142,594    30 s   passes
 ``pipeline_w2``                 DR-7 collision  124        0 s    collision found
 ``pipeline_w2_forward``         no error        91,467     23 s   passes
 =============================== =============== ========== ====== =================
@@ -164,16 +172,16 @@ refill cycle.
 The message model deadlocks under the rules of the specification. The run
 takes these steps.
 
-1. Document 0 is ``1 1 [ [ ] ]`` (rows of two: scalars, two starts, two
-   closes). Both starts are closed after their row committed and fill the
-   bank buffers of banks 0 and 1.
+1. Document 0 is ``[ ] [ [ ] ]`` (rows of two). The two starts of its second
+   row are closed after that row committed and fill the bank buffers of banks
+   0 and 1.
 2. Document 0 ends. Document 1 opens ``[ [``, and that row commits while the
    buffered completions of document 0 have not yet been written or merged.
 3. Document 1 closes both starts. Their bank buffers are full, so both
    completions go to the record path, where order rule 1 holds them until
    document 1's first row is accepted.
-4. The record buffer is full, so the front end is held, and document 1's
-   tlast cannot arrive.
+4. Document 1 opens once more. The record path is full and holds the close
+   that would follow, so document 1 cannot end.
 5. The oldest rows drain until the window holds ``DRAIN_LEVEL`` rows. Document
    1's first row is among them and its document has not ended, so it never
    drains, and the records never leave.
@@ -236,8 +244,10 @@ tlast beat with no entries after a full   The full row becomes the last row
 row                                       wherever it is, and it must not have
                                           drained.
 Empty document                            One row with no entries.
-Back-pressure that stops tlast            tlast is a beat, so the hold stops
-                                          it like any token.
+Back-pressure from a full record path     Only a close is held. tlast and
+                                          the other tokens pass, as an event
+                                          beat without a close passes the
+                                          record buffer.
 Refill read levels                        The ``LANES`` levels below the
                                           window bottom.
 Queue access with a record waiting on     The record is written into the

@@ -14,7 +14,7 @@ RFLAGS  := --deadlock-detection off --threads 1
 # ---------------------------------------------------------------- runs
 # name  model  expected result  constant overrides
 RUNS := messages messages_forced_drain messages_unsettled messages_level_0 messages_level_0_unsettled \
-        pipeline_w4 pipeline_w2 pipeline_w2_forward
+        messages_close_unheld pipeline_w4 pipeline_w2 pipeline_w2_forward
 
 messages.model                 := tape_messages
 messages.expect                := pass
@@ -35,6 +35,10 @@ messages_level_0.set           := FORCED_DRAIN=true DRAIN_LEVEL=0
 messages_level_0_unsettled.model  := tape_messages
 messages_level_0_unsettled.expect := last row left before its document ended
 messages_level_0_unsettled.set    := DRAIN_LEVEL=0 ROW_SETTLED=false
+
+messages_close_unheld.model    := tape_messages
+messages_close_unheld.expect   := record path overflow
+messages_close_unheld.set      := FORCED_DRAIN=true CLOSE_HELD=false
 
 pipeline_w4.model              := stack_pipeline
 pipeline_w4.expect             := pass

@@ -21,6 +21,10 @@ const
   -- row holds entries. Off is the issue rule before the change.
   ROW_SETTLED  : true;
 
+  -- A full record path holds closes only, because no other token makes a
+  -- record. Off lets closes pass too, which overflows the record path.
+  CLOSE_HELD   : true;
+
   DOC_ROWS     : (ENTRIES + SLOTS - 1) / SLOTS;
   LEVELS       : ENTRIES / 2;
   CLOSES       : DOCS * LEVELS;
@@ -240,7 +244,7 @@ end;
 
 ruleset k : kind_t do
   rule "token"
-    doc < DOCS & produced < ENTRIES & !front_held()
+    doc < DOCS & produced < ENTRIES & (k != CLOSE | !CLOSE_HELD | !front_held())
     & (fill_open | (staged < STAGED & free_rows() > 0))
     & (k != START  | (depth < LEVELS & produced + depth + 2 <= ENTRIES))
     & (k != SCALAR | produced + depth + 1 <= ENTRIES)
@@ -297,7 +301,7 @@ ruleset k : kind_t do
 endruleset;
 
 rule "tlast"
-  doc < DOCS & depth = 0 & !front_held()
+  doc < DOCS & depth = 0
   & (produced > 0 | (staged < STAGED & free_rows() > 0))
 ==>
 begin

@@ -167,13 +167,21 @@ port before reads. When the queue is empty and the target beat of the head
 record has been accepted, the record bypasses the macros into the ``m_patch``
 output register. A record whose target beat is still in the window enters the
 queue as well. Its queue address then waits in a list of 16, and the queue is
-not read past it until the target beat has been accepted (order rule 1).
+not read past it until the target beat has been accepted (order rule 1). A
+waiting record takes no entry when the last entry of the list still waits for
+the same or a later row, because the queue cannot be read past that entry
+before the record's own target has been accepted. The closes of one nest make
+their records in falling row order, so a nest takes one entry. An entry leaves
+the list as soon as its target beat has been accepted.
 
 The oldest rows are drained early, whatever ``DRAIN_LEVEL`` says, while any
 record waits for its tape beat. Without this, a record held by order rule 1
 inside a document that has not ended, with the window at or below
 ``DRAIN_LEVEL``, stops the block. The protocol model shows this loop on the
 rules without the early drain (*Tape Window Protocol Models*, section 5.2).
+The early drain also frees completion buffer places by merge on drain, so it
+is not put off until the record buffer is full. Put off that far, it lets the
+bench part "DR-1 siblings of eight inside seven" stall for 3 cycles.
 
 The early drain keeps back a lone committed row while the row being filled is
 empty (section 2.4). This cannot stop the record path, because a record for a
@@ -182,11 +190,13 @@ filled or has committed behind it. In the message model every document
 leaves under this rule, and without it the last row of a document drains
 before the document ends (*Tape Window Protocol Models*, section 5.3).
 
-The front end is held, and no token moves, while all record buffer rows are in
-use, while the window holds 124 rows or more, while more than 61 of the 64
-places for ended documents are taken, or while a descriptor queue cannot take a
-full beat. The hold is a flop set from back-end state, because it fans out to
-the whole front end.
+The front end is held, and no token moves, while the window holds 124 rows or
+more, while more than 61 of the 64 places for ended documents are taken, while
+a descriptor queue cannot take a full beat, or while all record buffer rows
+are in use and the event beat of the next cycle has a close. The match stage
+shows that close one cycle ahead, so beats without a close pass a full record
+buffer. The hold is a flop, set from back-end state and the classes of the
+match stage, because it fans out to the whole front end.
 
 Strings and numbers are paired in tape order and the pairs alternate between
 the two links, each link with a separate queue. On valid JSON at most 4 scalars
@@ -820,6 +830,13 @@ commits in that cycle or else the one from the lowest lane. Any other
 completion for the bank in that beat, or one that finds the buffer full, goes
 to the record path, which keeps the tape correct at the cost of a record.
 
+Starts that lie two slots apart, as in arrays that each hold a number before
+their inner array, use every other bank. A beat of eight closes of such starts
+meets four banks twice and sends four completions to the record path. Their
+rows are still in the window, so the records wait in the patch queue (section
+2.5) and start the early drain, and later completions of the same nest can
+then find their rows drained and become records as well.
+
 The need for places is the number of completions that a bank receives while
 their rows wait to drain, less those written in cycles without a commit. Rows
 commit in each cycle only while all eight lanes carry entries, which in valid
@@ -840,12 +857,35 @@ DR-1 run at 8.0 indexes a cycle (*Honesty-JTB Design Review*, section 2).
 9.4 Record buffer
 -------------------------------------------------------------------------------
 
-The closes of all window levels can arrive within two beats when their starts
-have drained (*Honesty-JTB Design Review*, DR-2). The record buffer holds
-``STACK_WINDOW``/8 rows for those two beats and one row more for the beat that
-is consumed in the cycle the hold is raised, 3 rows of 8 records in all. Rows
-free in order as their records leave at one a cycle. The 16 records of DR-2
-occupy two rows, leave the third free, and do not hold the input.
+The record buffer holds ``STACK_WINDOW``/8 + 1 rows of 8 records, one row for
+each consumed beat with records. Rows free in order as their records leave at
+one a cycle. The closes of all window levels can arrive within three beats
+when their starts have drained (*Honesty-JTB Design Review*, DR-2), because
+16 closes that begin in lane 1 end in lane 0 of the third beat. Their 16
+records then take all three rows. The hold of section 2.5 stops only a beat
+with a close, so the beats that follow without one still move, and a later
+close waits at most until the first row has emptied.
+
+Records arrive faster than one a cycle only in runs of closes, from the port
+conflicts of section 9.3 and from completions whose rows have drained. The
+table gives the measured stalls of three documents at ``DRAIN_LEVEL`` 64 with
+every output ready. The last one nests 128 arrays that each hold a number
+before the inner array. Its 14 refills cost one cycle each, and the record
+buffer holds the input for 7 more, because its beats of closes make up to
+eight records each.
+
+===========================================================  ======  =======  =======
+Document                                                     Stalls  Records  Refills
+===========================================================  ======  =======  =======
+16 opens, 601 numbers and 16 closes, then 31 numbers         0       16       0
+40 nests of 15 arrays, each with a number before the next    0       267      0
+128 nested arrays, each with a number before the next        21      99       14
+===========================================================  ======  =======  =======
+
+Meeting the refill target on the last document needs more than a change of
+rules. Four record rows leave 3 stall cycles beyond the refills, five rows
+leave none, and so does a second insert port on each completion buffer. They
+add 323, 671 and 628 um2 to the 15,576 um2 that synthesis gives the block.
 
 9.5 Descriptor queues
 -------------------------------------------------------------------------------

@@ -24,6 +24,7 @@ module jtb_tape #(
   input  logic [7:0]          ev_patch_stamp,
   input  logic [3:0]          ev_entry_count,
   input  logic [15:0]         ev_doc_number,
+  input  logic                match_close,
   input  logic                hold,
   input  logic                refill_stall,
   output logic                tape_hold,
@@ -58,6 +59,7 @@ module jtb_tape #(
   logic [1:0] closed_count;
   logic       doc_has_entries;
   logic [8:0] drain_row;
+  logic       want_row;
   logic [8:0] accepted_row;
   logic       clean;
 
@@ -383,6 +385,7 @@ module jtb_tape #(
       .full         (buffer_full[j]),
       .port_free    (!commit_now),
       .drain_row    (drain_row[6:0]),
+      .want_row     (want_row),
       .issue_valid  (issue_valid),
       .issue_row    (issue_row),
       .take         (take[j]),
@@ -402,6 +405,7 @@ module jtb_tape #(
   // ==========================================================================
 
   logic [7:0][8:0] record_ticket;
+  logic            next_patch;
   logic            record_hold;
   logic            record_waiting;
   logic [9:0]      created_total;
@@ -414,6 +418,11 @@ module jtb_tape #(
     end
   end
 
+  // The record buffer holds the input only for a beat that can make records,
+  // which is a beat with a close. A held event beat stays, otherwise the match
+  // stage moves up unless a refill empties the event beat.
+  assign next_patch = hold ? |ev_patch_valid : (!refill_stall & match_close);
+
   jtb_tape_record #(
     .ROWS (RECORD_ROWS)
   ) u_record (
@@ -421,6 +430,7 @@ module jtb_tape #(
     .core_rst         (core_rst),
     .scan_en          (scan_en),
     .write_beat       (consume & |ev_patch_valid),
+    .next_patch       (next_patch),
     .write_mask       (to_record & {8{consume}}),
     .write_fresh      (clean),
     .write_doc        (ev_doc_number),
@@ -464,7 +474,9 @@ module jtb_tape #(
     .end_records       (created_total),
     .records_accepted  (records_accepted),
     .force_drain       (record_waiting),
+    .fill_open         (fill_position != 3'd0),
     .drain_row         (drain_row),
+    .want_row          (want_row),
     .accepted_row      (accepted_row),
     .hold              (drain_hold),
     .bank_read_enable  (bank_read_enable),
@@ -567,6 +579,9 @@ module jtb_tape #(
   a_patch_latency : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     stat_latency_valid |-> (stat_latency <= 8'd10));
 
+  a_next_patch : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    !next_patch |=> !(|ev_patch_valid));
+
   a_closed_rows : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     closed_count <= 2'd2);
 
@@ -574,6 +589,13 @@ module jtb_tape #(
     a_entry_in_fill_rows : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       (ev_valid & ev_lane_entry[i])
       |-> ((ev_lane_slot[i][11:3] == fill_row) | (ev_lane_slot[i][11:3] == fill_row + 9'd1)));
+  end
+
+  // A buffered write must land before the drain issues its row, or the read
+  // misses it.
+  for (genvar j = 0; j < 8; j++) begin : g_bank_check
+    a_write_before_issue : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+      $past(take[j] & !commit_now) |-> ((write_address[j] - drain_row[6:0]) < window_age[6:0]));
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// regs_config.sv : hold value taken by the core configuration copy
+// regs_config.sv : hold value and age of the core configuration copy
 // ============================================================================
 
 module regs_proof (
@@ -51,6 +51,19 @@ module regs_proof (
   regs_reset_env u_reset_env (.*);
 
   jtb_regs u_regs (.*);
+
+  // fresh copy after a core reset
+  regs_fresh_check u_fresh_check (
+    .clk        (clk),
+    .reg_clk    (reg_clk),
+    .rst_n      (rst_n),
+    .core_rst   (core_rst),
+    .cfg_send   (u_regs.u_port.cfg_send),
+    .cfg_load   (u_regs.u_core.cfg_load),
+    .copy_fresh (u_regs.u_core.copy_fresh),
+    .cfg_loaded (u_regs.u_core.cfg_loaded),
+    .input_open (input_open)
+  );
 
 endmodule
 

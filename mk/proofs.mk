@@ -32,6 +32,19 @@ $(BROKEN_DIR)/jtb_regs_port.sv: $(SOURCE_DIR)/jtb_regs_port.sv
 	sed 's/^    if (cfg_send) begin$$/    if (1'"'"'b1) begin/' $< > $@
 	@! cmp -s $< $@
 
+# The core copies load with no settle cycle after the core reset and with one,
+# and each must fail the fresh copy check. The copy with none, beside the port
+# copy above, also breaks the settled hold.
+$(BROKEN_DIR)/jtb_regs_core_no_settle.sv: $(SOURCE_DIR)/jtb_regs_core.sv
+	@mkdir -p $(@D)
+	sed 's/ & ~reset_tail\[0\] & ~reset_tail\[1\];$$/;/' $< > $@
+	@! cmp -s $< $@
+
+$(BROKEN_DIR)/jtb_regs_core_one_settle.sv: $(SOURCE_DIR)/jtb_regs_core.sv
+	@mkdir -p $(@D)
+	sed 's/ & ~reset_tail\[1\];$$/;/' $< > $@
+	@! cmp -s $< $@
+
 # ---------------------------------------------------------------- mutant copies
 # Each copy carries one mutant of the sign-off draw exactly as its list gives
 # it, and the miter of its job compares it with the unchanged module.
@@ -51,7 +64,7 @@ $(MUTANT_DIR)/%/jtb_tape_drain.sv: build/formal/%/jtb_tape_drain.sv
 
 # ---------------------------------------------------------------- jobs
 proofs: $(PROOF_RTL:%=$(SOURCE_DIR)/%.sv) $(BROKEN_DIR)/jtb_tape_drain.sv $(BROKEN_DIR)/jtb_regs_port.sv \
-        $(MUTANT_RTL:%=$(MUTANT_DIR)/%)
+        $(BROKEN_DIR)/jtb_regs_core_no_settle.sv $(BROKEN_DIR)/jtb_regs_core_one_settle.sv $(MUTANT_RTL:%=$(MUTANT_DIR)/%)
 	@mkdir -p $(PROOF_DIR)
 	@failed=0; for job in $(PROOF_JOBS); do \
 	    for task in $$(sed -n '/^\[tasks\]/,/^\[options\]/p' formal/$$job.sby | grep -v '^\[' | grep .); do \

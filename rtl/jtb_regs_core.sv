@@ -53,8 +53,17 @@ module jtb_regs_core (
   logic       copy_enable;
   logic [6:0] copy_drain_level;
   logic       cfg_loaded;
+  logic [1:0] reset_tail;
 
-  assign cfg_load = (cfg_toggle_sync ^ cfg_seen) & ~core_rst;
+  // Loads wait two cycles after the core reset, the depth of the toggle
+  // synchronizer, while the seen toggle catches up. An update left over from
+  // before the reset or sent during it is thus acknowledged but never loaded,
+  // and the copy comes from an update sent after the reset.
+  assign cfg_load = (cfg_toggle_sync ^ cfg_seen) & ~core_rst & ~reset_tail[0] & ~reset_tail[1];
+
+  always_ff @(posedge clk) begin
+    reset_tail <= {reset_tail[0], core_rst};
+  end
 
   // The copy captures the register-side hold directly and has no reset, so
   // nothing but the enable lies on the crossing. Its users wait for

@@ -1,6 +1,6 @@
 --- a/rtl/jtb_regs_core.sv
 +++ b/rtl/jtb_regs_core.sv
-@@ -167,8 +167,12 @@
+@@ -176,8 +176,12 @@
    logic [31:0] stall_count;
    logic [7:0]  latency_max;
    logic [11:0] depth_max;
@@ -13,7 +13,7 @@
  
    always_ff @(posedge clk) begin
      if (core_rst) begin
-@@ -206,9 +210,16 @@
+@@ -215,9 +219,16 @@
      end
    end
  
@@ -30,7 +30,7 @@
      end else if (latency_valid_q & (latency_q > latency_max)) begin
        latency_max <= latency_q;
      end
-@@ -217,6 +228,8 @@
+@@ -226,6 +237,8 @@
    always_ff @(posedge clk) begin
      if (core_rst) begin
        depth_max <= 12'd0;
@@ -39,7 +39,7 @@
      end else if (depth_q > depth_max) begin
        depth_max <= depth_q;
      end
-@@ -227,8 +240,6 @@
+@@ -236,8 +249,6 @@
    // ==========================================================================
  
    logic        read_start;

@@ -1,6 +1,6 @@
 --- a/rtl/jtb_regs_core.sv
 +++ b/rtl/jtb_regs_core.sv
-@@ -212,8 +212,10 @@
+@@ -221,8 +221,10 @@
  
    // A mark restarts from the sample of the cycle in which a read captures it,
    // so a new maximum arriving in that cycle opens the next interval.

@@ -1,6 +1,6 @@
 --- a/rtl/jtb_regs_core.sv
 +++ b/rtl/jtb_regs_core.sv
-@@ -229,7 +229,7 @@
+@@ -238,7 +238,7 @@
      if (core_rst) begin
        depth_max <= 12'd0;
      end else if (depth_clear) begin

@@ -1,6 +1,6 @@
 --- a/rtl/jtb_regs_core.sv
 +++ b/rtl/jtb_regs_core.sv
-@@ -219,9 +219,9 @@
+@@ -228,9 +228,9 @@
      if (core_rst) begin
        latency_max <= 8'd0;
      end else if (latency_clear) begin

@@ -1,6 +1,6 @@
 --- a/rtl/jtb_regs_core.sv
 +++ b/rtl/jtb_regs_core.sv
-@@ -283,7 +283,7 @@
+@@ -292,7 +292,7 @@
    always_ff @(posedge clk) begin
      if (core_rst) begin
        read_busy  <= 1'b0;

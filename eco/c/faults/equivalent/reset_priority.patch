@@ -1,6 +1,6 @@
 --- a/rtl/jtb_regs_core.sv
 +++ b/rtl/jtb_regs_core.sv
-@@ -216,20 +216,20 @@
+@@ -225,20 +225,20 @@
    assign depth_clear   = read_busy & (core_read_address == 4'd9);
  
    always_ff @(posedge clk) begin

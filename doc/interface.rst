@@ -443,8 +443,12 @@ ENABLE and DRAIN_LEVEL. The register side sends an update after each ``CTRL``
 write, after a reset of the register side and when the core requests one. It
 sends a new update only after the previous one was acknowledged. After the core
 reset the core requests a copy until it has loaded one, and the copy does not
-depend on the number of writes before the reset. ``CONFIG_PENDING`` is 1 from a
-``CTRL`` write until the core has taken the update that carries it.
+depend on the number of writes before the reset. The core loads only an update
+sent after its reset has ended. An update that reaches the core during the
+reset or in the two ``clk`` cycles after it is acknowledged but not loaded, and
+the register side then answers the request with the current ``CTRL``.
+``CONFIG_PENDING`` is 1 from a ``CTRL`` write until the core has taken the
+update that carries it.
 
 7.5 Clear-on-read marks (stepping C)
 -------------------------------------------------------------------------------
@@ -571,7 +575,9 @@ and transfers may still complete in those cycles. From then on all core
 registers, queues, the window and the counters are cleared, and anything in
 flight is lost, including a document that was partly sent. After the reset the
 core requests a fresh configuration copy, and the input stays closed until it
-is loaded. The register side keeps running.
+is loaded. The register side keeps running. The copy that the core loads is
+sent after the reset has ended and carries the latest ``CTRL`` value, so the
+input stays closed while ``reg_clk`` is stopped.
 
 8.3 Register reset alone
 -------------------------------------------------------------------------------

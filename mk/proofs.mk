@@ -72,7 +72,7 @@ proofs: $(PROOF_RTL:%=$(SOURCE_DIR)/%.sv) $(BROKEN_DIR)/jtb_tape_drain.sv $(BROK
 	        start=$$(date +%s); \
 	        if taskset -c $(PROOF_CPUS) timeout 600 sby -f -d $(PROOF_DIR)/$$job-$$task formal/$$job.sby $$task \
 	            > $(PROOF_DIR)/$$job-$$task.log 2>&1; then verdict=pass; else verdict=FAIL; failed=1; fi; \
-	        printf '%-24s %-12s %-5s %4d s  %s\n' $$job $$task $$verdict $$(( $$(date +%s) - start )) \
+	        printf '%-24s %-14s %-5s %4d s  %s\n' $$job $$task $$verdict $$(( $$(date +%s) - start )) \
 	            "$$(grep -m1 -o 'DONE ([A-Z]*, rc=[0-9]*)' $(PROOF_DIR)/$$job-$$task.log)"; \
 	    done; \
 	done; exit $$failed

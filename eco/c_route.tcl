@@ -114,7 +114,39 @@ for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
     set violations [count_markers $route_drc [router_markers DRC]]
 }
-if {$violations > 0} { error "c_route: $violations routing violations left in $route_drc" }
+# Markers that remain stand where the held wires leave too little room at the
+# inputs of a spare, such as two changed nets on neighbouring pins. Those spares
+# are listed, and the next mapping leaves them out.
+if {$violations > 0} {
+    set window [ord::microns_to_dbu 1.0]
+    set blocked {}
+    foreach marker [read_markers $route_drc] {
+        lassign [lindex $marker 3] x0 y0 x1 y1
+        set x0 [expr {[ord::microns_to_dbu $x0] - $window}]
+        set y0 [expr {[ord::microns_to_dbu $y0] - $window}]
+        set x1 [expr {[ord::microns_to_dbu $x1] + $window}]
+        set y1 [expr {[ord::microns_to_dbu $y1] + $window}]
+        foreach source [lindex $marker 1] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set name [string map {\\ ""} $name]
+            if {![dict exists $changed $name]} continue
+            foreach iterm [[dict get $changed $name] getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match spare_* [$inst getName]]} continue
+                set box [$inst getBBox]
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                if {[$inst getName] ni $blocked} { lappend blocked [$inst getName] }
+            }
+        }
+    }
+    if {[llength $blocked] > 0} {
+        set stream [open $reports/eco_c_excluded.txt a]
+        puts $stream [join $blocked "\n"]
+        close $stream
+        error "c_route: $violations routing violations left in $route_drc, at the inputs of [join $blocked {, }], which the next mapping leaves out"
+    }
+    error "c_route: $violations routing violations left in $route_drc"
+}
 
 # Above the held top layer a changed net keeps exactly the wires it came with.
 set climbed {}

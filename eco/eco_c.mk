@@ -15,8 +15,7 @@ ECO_C_VIEW_ENV = VIEW_NAME=jtb_c VIEW_FUNC_SDC=constraints/b/jtb_b_func.sdc VIEW
 
 $(ECO_C_BUILD)/6_final.def: $(B_BUILD)/6_final.gds $(ECO_C_INPUTS)
 	rm -f $(ECO_C_BUILD)/eco_patched.def $(ECO_C_BUILD)/eco_routed.def $(ECO_C_BUILD)/eco_spliced.def
-	$(call run_eco_c,$(B_BUILD),$(ECO_C_BUILD))
-	$(call run_eco_c_route,$(ECO_C_BUILD))
+	$(call run_eco_c_mapped,$(B_BUILD),$(ECO_C_BUILD))
 	python3 eco/c_splice.py --patched $(ECO_C_BUILD)/eco_patched.def --routed $(ECO_C_BUILD)/eco_routed.def \
 	    --nets $(ECO_C_BUILD)/reports/eco_c_nets.txt --out $(ECO_C_BUILD)/eco_spliced.def
 	$(call run_eco_c_final,$(ECO_C_BUILD))

@@ -525,6 +525,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $spares] free spares"
 
+# Spares at whose inputs an earlier contained route left markers
+set excluded_file $reports/eco_c_excluded.txt
+if {[file exists $excluded_file]} {
+    set stream [open $excluded_file]
+    foreach name [split [string trim [read $stream]] "\n"] {
+        if {![dict exists $spares $name]} { error "eco: $excluded_file names $name, which is no free spare" }
+        dict unset spares $name
+        puts "eco: spare $name left out, its inputs could not be routed"
+    }
+    close $stream
+}
+
 # Spare functions that can stand for each gate, with the pin of the gate or
 # the tie level on each spare input.
 set templates {

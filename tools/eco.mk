@@ -47,21 +47,27 @@ define run_eco_equivalence
 endef
 
 # ---------------------------------------------------------------- stepping C ECO on the B database
-# The edit session writes the patched DEF, the route session routes the changed
-# nets from it with all others held, and the final session times the spliced DEF.
+# The final session times the spliced DEF.
+# The mapping session writes the patched DEF and the route session routes the
+# changed nets from it with all others held. Where the route leaves markers at
+# the inputs of spares, it lists them and the mapping runs again without them,
+# three times at most; each try keeps its logs.
 # $(1) B build folder, $(2) C build folder
-define run_eco_c
+define run_eco_c_mapped
 	@mkdir -p $(2)/logs $(2)/reports
-	B_BUILD=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) ECO_SESSION="laypnr -threads $(THREADS) -exit" \
-	    ECO_C_HOOKS_TCL=tools/eco_c_hooks.tcl $(PIN) laypnr -threads $(THREADS) -exit eco/jtb_c.tcl \
-	    > $(2)/logs/eco.log 2>&1 || { tail -20 $(2)/logs/eco.log; exit 1; }
-endef
-
-# $(1) C build folder
-define run_eco_c_route
-	BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) ECO_C_HOOKS_TCL=tools/eco_c_hooks.tcl \
-	    $(PIN) laypnr -threads $(THREADS) -exit eco/c_route.tcl \
-	    > $(1)/logs/route.log 2>&1 || { tail -20 $(1)/logs/route.log; exit 1; }
+	rm -f $(2)/reports/eco_c_excluded.txt
+	for attempt in 1 2 3; do \
+	    B_BUILD=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) ECO_SESSION="laypnr -threads $(THREADS) -exit" \
+	        ECO_C_HOOKS_TCL=tools/eco_c_hooks.tcl $(PIN) laypnr -threads $(THREADS) -exit eco/jtb_c.tcl \
+	        > $(2)/logs/eco.log 2>&1 || { tail -20 $(2)/logs/eco.log; exit 1; }; \
+	    cp $(2)/logs/eco.log $(2)/logs/eco_try$$attempt.log; \
+	    BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) ECO_C_HOOKS_TCL=tools/eco_c_hooks.tcl \
+	        $(PIN) laypnr -threads $(THREADS) -exit eco/c_route.tcl > $(2)/logs/route.log 2>&1; \
+	    status=$$?; cp $(2)/logs/route.log $(2)/logs/route_try$$attempt.log; \
+	    test $$status -eq 0 && exit 0; \
+	    tail -5 $(2)/logs/route.log; \
+	    grep -q "which the next mapping leaves out" $(2)/logs/route.log || exit 1; \
+	done; echo "eco-c: the contained route failed in three mappings"; exit 1
 endef
 
 # $(1) C build folder

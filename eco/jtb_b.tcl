@@ -82,15 +82,23 @@ proc insert_before {load_pins cell location kind} {
     return $inst
 }
 
+# Drive strength of a cell name's size field: p33 is 0.33, 1p5 is 1.5.
+proc drive_value {size} {
+    return [expr {[string map {p .} [regsub {^p} $size 0p]]}]
+}
+
 # Next stronger cell of the same function and threshold, or nothing.
 proc stronger_cell {master} {
     global dont_use_cells
-    if {![regexp {^(.+?)x(\d+)(f?)_(ASAP7_75t_[LRS]+)$} $master -> function drive fast suffix]} { return "" }
+    set size {(p\d+|\d+(?:p\d+)?)}
+    if {![regexp "^(.+?)x$size\(f?\)_(ASAP7_75t_\[LRS\]+)\$" $master -> function drive fast suffix]} { return "" }
+    set drive [drive_value $drive]
     set best ""
     set best_drive 1000
     foreach lib_cell [get_lib_cells */${function}x*_$suffix] {
         set name [get_name $lib_cell]
-        if {![regexp "^${function}x(\\d+)f?_$suffix\$" $name -> other]} continue
+        if {![regexp "^${function}x${size}f?_$suffix\$" $name -> other]} continue
+        set other [drive_value $other]
         set barred 0
         foreach pattern $dont_use_cells {
             if {[string match $pattern $name]} { set barred 1 }
@@ -250,7 +258,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             incr upsized
             continue
         }
-        if {![string match HB* $driver_master] && [lindex $loads end 3] <= $split_length && $stronger ne ""
+        if {![string match HB* $driver_master] && $stronger ne ""
+            && ($round == 1 || [lindex $loads end 3] <= $split_length)
             && [fits_in_place $driver_name $stronger]} {
             resize $driver_name $stronger
             incr upsized

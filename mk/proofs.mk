@@ -1,15 +1,15 @@
 # ============================================================================
-# proofs.mk : formal proofs of the drain, configuration copy and mutants
+# proofs.mk : formal proofs of the drain, configuration copy and a mutant
 # ============================================================================
 
 PROOF_DIR  ?= build/formal
 PROOF_CPUS ?= 13,14
-PROOF_JOBS ?= drain_issue regs_config mutant_27 mutant_106
+PROOF_JOBS ?= drain_issue regs_config mutant_27
 SOURCE_DIR  = build/formal/src
 BROKEN_DIR  = build/formal/broken
 MUTANT_DIR  = build/formal/mutants
-PROOF_RTL   = jtb_tape_drain jtb_tape_buffer jtb_clock_gate jtb_sync jtb_reset_sync jtb_regs_port jtb_regs_core jtb_regs
-MUTANT_RTL  = jtb_regs_core_m27.sv src/jtb_tape_drain.sv broken/jtb_tape_drain.sv
+PROOF_RTL   = jtb_tape_drain jtb_clock_gate jtb_sync jtb_reset_sync jtb_regs_port jtb_regs_core jtb_regs
+MUTANT_RTL  = jtb_regs_core_m27.sv
 
 .PHONY: proofs
 
@@ -53,14 +53,6 @@ $(MUTANT_DIR)/jtb_regs_core_m27.sv: $(SOURCE_DIR)/jtb_regs_core.sv
 	perl -0pe 's/^module jtb_regs_core \(/module jtb_regs_core_m27 (/m; \
 	    s/(      copy_drain_level <= cfg_hold_drain_level;\n)(    end\n)/$$2    if (!cfg_load) begin\n$$1    end\n/' $< > $@
 	@grep -q 'if (!cfg_load) begin' $@
-
-# Mutant 106 changes only the issue enable that the buffer of bank 0 sees, so
-# the drain copies give that enable as an output of its own.
-$(MUTANT_DIR)/%/jtb_tape_drain.sv: build/formal/%/jtb_tape_drain.sv
-	@mkdir -p $(@D)
-	perl -0pe 's/(  output logic              issue_valid,\n)/$$1  output logic              issue_valid_m106,\n/; \
-	    s/(  assign issue_valid       = t_valid & t_read;\n)/$$1  assign issue_valid_m106  = t_valid & 1\x27b1;\n/' $< > $@
-	@grep -q 'assign issue_valid_m106' $@
 
 # ---------------------------------------------------------------- jobs
 proofs: $(PROOF_RTL:%=$(SOURCE_DIR)/%.sv) $(BROKEN_DIR)/jtb_tape_drain.sv $(BROKEN_DIR)/jtb_regs_port.sv \

@@ -26,6 +26,9 @@ READ_AFTER = 1 << 9
 ABANDON = 1 << 10
 LATENCY_EXACT = 1 << 11
 TAPE_BURSTS = 1 << 12
+# m_tape_tready is high in one cycle of each period, at the phase given
+TAPE_PERIOD = 1 << 16
+TAPE_PHASE = 1 << 20
 
 PRESSURE = ALL_PRESSURE | INPUT_GAPS
 
@@ -159,8 +162,27 @@ class Run:
         self.close_part()
         return doc
 
+    def lay_out_beats(self, tokens, counts):
+        """Put counts[b] tokens in beat b and empty lanes after them."""
+        assert sum(counts) == len(tokens) and all(0 <= count <= m.LANES for count in counts)
+        beat_of_token = []
+        position = 0
+        for row, count in enumerate(counts):
+            lanes = list(tokens[position:position + count])
+            lanes += [(m.EMPTY, self.rng.getrandbits(32)) for _ in range(m.LANES - count)]
+            beat_of_token += [len(self.beats)] * count
+            position += count
+            data = 0
+            for lane, (code, offset) in enumerate(lanes):
+                data |= ((code << 32) | (offset & m.WORD_MASK)) << (36 * lane)
+            self.beats.append((data, row == len(counts) - 1))
+        return beat_of_token
+
     def lay_out(self, tokens, layout, empty):
-        """Spread tokens over beats; returns the global beat of each token."""
+        """Spread tokens over beats; returns the global beat of each token.
+        A list as layout gives the number of tokens of each beat."""
+        if not isinstance(layout, str):
+            return self.lay_out_beats(tokens, layout)
         rng = self.rng
         beat_of_token = []
         lanes = []
@@ -517,8 +539,25 @@ def stall_count(folder):
     run.write(folder)
 
 
+# ---------------------------------------------------------------- RTL defects
+# The tape is accepted in one cycle of every 3 to 9, and each document's last
+# row is filled one beat ahead of an end beat of eight empty lanes.
+def last_row(folder):
+    run = Run("last_row", 10)
+    body = brackets("[[[" + ",".join(["1"] * 26) + "]]]")
+    for period in range(3, 10):
+        for phase in range(period):
+            read = READ_AFTER if period == 9 and phase == 8 else 0
+            run.part(IDLE_BEFORE | read | period * TAPE_PERIOD | phase * TAPE_PHASE,
+                     "tape ready in cycle %d of %d" % (phase, period))
+            for index in range(8):
+                run.document(place(body, 0x1000 * period + 0x100 * index), [8] * 7 + [1, 0])
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
-        "registers": registers, "resets": resets, "stall_count": stall_count}
+        "registers": registers, "resets": resets, "stall_count": stall_count,
+        "last_row": last_row}
 
 
 def main():

@@ -555,9 +555,27 @@ def last_row(folder):
     run.write(folder)
 
 
+# Each part is sent after a core reset with a CTRL write or a stopped reg_clk
+# around it, in the order of run_core_reset in the testbench.
+CORE_RESET_CASES = ["ENABLE 0 written in the reset, toggle at 1",
+                    "ENABLE 0 written in the reset, toggle at 0",
+                    "reg_clk stopped in the reset, toggle at 1",
+                    "reg_clk stopped in the reset, toggle at 0",
+                    "DRAIN_LEVEL 120 written in the reset, toggle at 0",
+                    "DRAIN_LEVEL 120 written in the reset, toggle at 1"]
+
+
+def core_reset(folder):
+    run = Run("core_reset", 11)
+    for index, note in enumerate(CORE_RESET_CASES):
+        run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER | DRAIN_CHECK, note)
+        run.document(place(numbers_array(1100), 0x10000 * (index + 1)))
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
         "registers": registers, "resets": resets, "stall_count": stall_count,
-        "last_row": last_row}
+        "last_row": last_row, "core_reset": core_reset}
 
 
 def main():

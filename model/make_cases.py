@@ -26,6 +26,8 @@ READ_AFTER = 1 << 9
 ABANDON = 1 << 10
 LATENCY_EXACT = 1 << 11
 TAPE_BURSTS = 1 << 12
+# bits 13 and 14 are flags of the stepping C model
+REFILL_STALLS = 1 << 15
 # m_tape_tready is high in one cycle of each period, at the phase given
 TAPE_PERIOD = 1 << 16
 TAPE_PHASE = 1 << 20
@@ -583,9 +585,25 @@ def bank_write(folder):
     run.write(folder)
 
 
+def bursts(folder):
+    run = Run("bursts", 13)
+    # The second document follows at once, and with 29 numbers in 8 beats its
+    # end transfers cannot hold the links.
+    run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, "sixteen drained closes over three beats")
+    run.document(place(brackets("[" * 16 + ",".join(["1"] * 601) + "]" * 16), 0x1000))
+    run.document(place(numbers_array(29), 0x8000))
+    group = "[1," * 14 + "[1" + "]" * 15
+    run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, "forty groups of fifteen closes")
+    doc = run.document(place(brackets("[" + ",".join([group] * 40) + "]"), 0x10000))
+    assert doc.max_depth == m.STACK_WINDOW
+    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS, "128 levels, one stall a refill")
+    run.document(place(brackets("[1," * 127 + "[1" + "]" * 128), 0x20000))
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
         "registers": registers, "resets": resets, "stall_count": stall_count,
-        "last_row": last_row, "core_reset": core_reset, "bank_write": bank_write}
+        "last_row": last_row, "core_reset": core_reset, "bank_write": bank_write, "bursts": bursts}
 
 
 def main():

@@ -47,7 +47,12 @@
       "+test=pressure +seed=6 +drain=1",
       "+test=errors",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=last_row +drain=1",
+      "+test=last_row +drain=0",
+      "+test=core_reset",
+      "+test=bank_write",
+      "+test=bursts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -321,20 +321,25 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  # ---------------------------------------------------------------- part flags
  RESET_BEFORE = 1 << 0
-@@ -26,8 +26,12 @@
+@@ -26,13 +26,16 @@
  ABANDON = 1 << 10
  LATENCY_EXACT = 1 << 11
  TAPE_BURSTS = 1 << 12
+-# bits 13 and 14 are flags of the stepping C model
 +READ_MARKS = 1 << 13
 +PROBE = 1 << 14
+ REFILL_STALLS = 1 << 15
+ # m_tape_tready is high in one cycle of each period, at the phase given
+ TAPE_PERIOD = 1 << 16
+ TAPE_PHASE = 1 << 20
  
  PRESSURE = ALL_PRESSURE | INPUT_GAPS
 +DRAIN_LEVEL_RESET = (m.CTRL_RESET >> 8) & 0x7F
-+BACK_PRESSURE = PATCH_PRESSURE | ALL_PRESSURE | INPUT_GAPS | TAPE_BURSTS | ABANDON
++BACK_PRESSURE = PATCH_PRESSURE | ALL_PRESSURE | INPUT_GAPS | TAPE_BURSTS | ABANDON | 15 * TAPE_PERIOD
  
  
  # ---------------------------------------------------------------- token helpers
-@@ -121,14 +125,22 @@
+@@ -126,14 +129,22 @@
          self.entries = []
          self.links = ([], [])
          self.parts = []
@@ -359,7 +364,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          self.parts.append(self.current)
          return self
  
-@@ -142,6 +154,10 @@
+@@ -147,6 +158,10 @@
          doc, number = self.core.document(tokens)
          first_beat = len(self.beats)
          beat_of_token = self.lay_out(tokens, layout, empty)
@@ -370,7 +375,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          entry_base = len(self.entries)
          position = 0
          for index, (code, _) in enumerate(tokens):
-@@ -186,9 +202,58 @@
+@@ -210,9 +225,58 @@
              self.beats.append((data, row == rows - 1))
          return beat_of_token
  
@@ -429,7 +434,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
          def dump(suffix, width, values):
              digits = (width + 3) // 4
-@@ -216,9 +281,11 @@
+@@ -240,9 +304,11 @@
                        registers["INDEX_COUNT"], registers["ENTRY_COUNT"],
                        registers["FLAGS_MUST"] | (registers["FLAGS_MAY"] << 8),
                        registers["MAX_DEPTH"], registers["MIN_SPILLS"], registers["MIN_REFILLS"],
@@ -442,7 +447,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          dump("_info.hex", 32, [len(self.beats), len(self.docs), len(self.entries),
                                 len(self.links[0]), len(self.links[1]), len(self.parts)])
          notes = ["%2d  %-40s beats %5d  docs %4d" % (index, part["note"], part["beats"], part["docs"])
-@@ -232,6 +299,22 @@
+@@ -256,6 +322,22 @@
      return brackets("[" * depth + inner + "]" * depth)
  
  
@@ -465,7 +470,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def numbers_array(count):
      return brackets("[" + ",".join(["1"] * count) + "]")
  
-@@ -358,16 +441,18 @@
+@@ -382,16 +464,18 @@
      run.document(place(brackets("[1,2]]"), 0x83000))
      run.document(place(brackets("[[6],{s:7}]"), 0x84000))
  
@@ -486,7 +491,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
-@@ -392,9 +477,10 @@
+@@ -416,9 +500,10 @@
      run.document(text_tokens(long_value, rng), "sparse", 0.15)
      run.document(place(numbers_array(4200), 0x30000), "sparse", 0.05)
  
@@ -498,7 +503,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
-@@ -420,18 +506,23 @@
+@@ -444,18 +529,23 @@
  
  def errors(folder):
      run = Run("errors", 4)
@@ -524,7 +529,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      base = 0xB00
      for singles in range(7):
          for _ in range(singles):
-@@ -440,9 +531,10 @@
+@@ -464,9 +554,10 @@
          run.document(place(brackets("[" + "1" * (21 + singles) + "]"), base))
          run.document(place(brackets("[1,1,s,1,s]"), base + 0x100))
          base += 0x200
@@ -536,7 +541,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      for carry in (0, 1):
          for pattern in range(16):
              first = [m.ARRAY_OPEN] + [m.NUMBER] * (6 + carry) + [m.COMMA] * (1 - carry)
-@@ -451,6 +543,7 @@
+@@ -475,6 +566,7 @@
              codes = first + second + [m.ARRAY_CLOSE]
              number = 16 * carry + pattern
              run.document([(code, (number << 12) | (4 * index)) for index, code in enumerate(codes)])
@@ -544,7 +549,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "two error documents, first kept")
      run.document(place(brackets("[1}"), 0x600))
      run.document(place(brackets("[1]"), 0x700))
-@@ -465,12 +558,13 @@
+@@ -489,12 +581,13 @@
      run.part(IDLE_BEFORE | READ_AFTER, "documents before the register checks")
      short_documents(run, 12)
      for level in (1, 0, 127, 120, 5):
@@ -561,7 +566,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
-@@ -481,9 +575,10 @@
+@@ -505,9 +598,10 @@
      run.part(IDLE_BEFORE | ABANDON | PRESSURE, "core reset mid-traffic")
      for _ in range(20):
          run.document(text_tokens(workload_value(rng), rng), "sparse", 0.1)
@@ -573,7 +578,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.part(IDLE_BEFORE | ABANDON | PRESSURE, "both resets mid-traffic")
      for _ in range(10):
          run.document(text_tokens(workload_value(rng), rng), "sparse", 0.1)
-@@ -500,7 +595,7 @@
+@@ -524,7 +618,7 @@
      for writes in (1, 2):
          run.part(RESET_BEFORE | IDLE_BEFORE, "DR-5 %d writes then core reset" % writes)
          short_documents(run, 1)
@@ -582,7 +587,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.document(place(numbers_array(600), 0x1000))
      for enable in (0, 1):
          run.part(RESET_BEFORE | IDLE_BEFORE, "ENABLE=%d written in core reset" % enable)
-@@ -512,19 +607,89 @@
+@@ -536,8 +630,77 @@
  
  def stall_count(folder):
      run = Run("stall_count", 7)
@@ -661,10 +666,67 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
+@@ -549,28 +712,29 @@
+     body = brackets("[[[" + ",".join(["1"] * 26) + "]]]")
+     for period in range(3, 10):
+         for phase in range(period):
+-            read = READ_AFTER if period == 9 and phase == 8 else 0
++            read = READ_AFTER | PROBE if period == 9 and phase == 8 else 0
+             run.part(IDLE_BEFORE | read | period * TAPE_PERIOD | phase * TAPE_PHASE,
+                      "tape ready in cycle %d of %d" % (phase, period))
+             for index in range(8):
+                 run.document(place(body, 0x1000 * period + 0x100 * index), [8] * 7 + [1, 0])
++    bank_probe(run, 3, 0x20000)
+     run.write(folder)
+ 
+ 
+ # Each part is sent after a core reset with a CTRL write or a stopped reg_clk
+ # around it, in the order of run_core_reset in the testbench.
+-CORE_RESET_CASES = ["ENABLE 0 written in the reset, toggle at 1",
+-                    "ENABLE 0 written in the reset, toggle at 0",
+-                    "reg_clk stopped in the reset, toggle at 1",
+-                    "reg_clk stopped in the reset, toggle at 0",
+-                    "DRAIN_LEVEL 120 written in the reset, toggle at 0",
+-                    "DRAIN_LEVEL 120 written in the reset, toggle at 1"]
++CORE_RESET_CASES = [("ENABLE 0 written in the reset, toggle at 1", 100),
++                    ("ENABLE 0 written in the reset, toggle at 0", 100),
++                    ("reg_clk stopped in the reset, toggle at 1", 2),
++                    ("reg_clk stopped in the reset, toggle at 0", 2),
++                    ("DRAIN_LEVEL 120 written in the reset, toggle at 0", 120),
++                    ("DRAIN_LEVEL 120 written in the reset, toggle at 1", 120)]
+ 
+ 
+ def core_reset(folder):
+     run = Run("core_reset", 11)
+-    for index, note in enumerate(CORE_RESET_CASES):
+-        run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER | DRAIN_CHECK, note)
++    for index, (note, level) in enumerate(CORE_RESET_CASES):
++        run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER | DRAIN_CHECK, note, drain=level)
+         run.document(place(numbers_array(1100), 0x10000 * (index + 1)))
+     run.write(folder)
+ 
+@@ -593,23 +757,26 @@
+     run.document(place(brackets("[" * 16 + ",".join(["1"] * 601) + "]" * 16), 0x1000))
+     run.document(place(numbers_array(29), 0x8000))
+     group = "[1," * 14 + "[1" + "]" * 15
+-    run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, "forty groups of fifteen closes")
++    run.part(IDLE_BEFORE | NO_STALL | READ_AFTER | PROBE, "forty groups of fifteen closes")
+     doc = run.document(place(brackets("[" + ",".join([group] * 40) + "]"), 0x10000))
+     assert doc.max_depth == m.STACK_WINDOW
+-    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS, "128 levels, one stall a refill")
++    bank_probe(run, 4, 0x18000)
++    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS | PROBE, "128 levels, one stall a refill")
+     run.document(place(brackets("[1," * 127 + "[1" + "]" * 128), 0x20000))
++    bank_probe(run, 5, 0x28000)
+     run.write(folder)
+ 
+ 
  RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
--        "registers": registers, "resets": resets, "stall_count": stall_count}
+-        "registers": registers, "resets": resets, "stall_count": stall_count,
+-        "last_row": last_row, "core_reset": core_reset, "bank_write": bank_write, "bursts": bursts}
 +        "registers": registers, "resets": resets, "stall_count": stall_count, "marks": marks,
-+        "mark_resets": mark_resets}
++        "mark_resets": mark_resets, "last_row": last_row, "core_reset": core_reset, "bank_write": bank_write,
++        "bursts": bursts}
  
  
  def main():

@@ -9,3 +9,8 @@
 +test=resets
 +test=marks
 +test=mark_resets
++test=last_row +drain=1
++test=last_row +drain=0
++test=core_reset
++test=bank_write
++test=bursts

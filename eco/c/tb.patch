@@ -10,17 +10,19 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
  
    // ---------------------------------------------------------------- part flags
    localparam int RESET_BEFORE   = 1 << 0;
-@@ -27,12 +27,57 @@
+@@ -27,7 +27,8 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
    localparam int TAPE_BURSTS    = 1 << 12;
+-  // Bits 13 and 14 are flags of the stepping C bench.
 +  localparam int READ_MARKS     = 1 << 13;
 +  localparam int PROBE          = 1 << 14;
+   localparam int REFILL_STALLS  = 1 << 15;
  
-   // ---------------------------------------------------------------- record path
-   // Cycles from the close's input beat to m_patch_tvalid, with no contention
-   // and no refill.
-   localparam int RECORD_LATENCY = 6;
+   // Bits [19:16] of a part's flags, when not 0, raise m_tape_tready in one
+@@ -45,6 +46,49 @@
+   // a bank, with no contention and no refill.
+   localparam int BANK_WRITE_LATENCY = 7;
  
 +  // ---------------------------------------------------------------- patch paths
 +  // Path codes of the model. Uncontended paths take 5 (staging merge), 6
@@ -68,7 +70,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- tape rate
    // Cycles without a waiting descriptor or record, counted from the
    // s_idx_tlast beat of a document that needs no refill, after which its beats
-@@ -61,7 +106,7 @@
+@@ -73,7 +117,7 @@
    localparam logic [15:0] REFILL_COUNT      = 16'h0128;
    localparam logic [15:0] SPILL_COUNT       = 16'h012C;
  
@@ -77,7 +79,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_4001;
    localparam logic [31:0] CTRL_FIELDS = 32'h0000_7F01;
    localparam logic [31:0] OPEN_LOADED = 32'h0000_0300;
-@@ -143,6 +188,7 @@
+@@ -155,6 +199,7 @@
  
    // ---------------------------------------------------------------- run selection
    string test_name;
@@ -85,7 +87,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    int    seed;
    int    drain_plus;
    real   clk_period;
-@@ -196,6 +242,8 @@
+@@ -217,6 +262,8 @@
    logic [67:0]  desc1_mem [0:MAX_DESC-1];
    logic [255:0] part_mem  [0:MAX_PARTS-1];
    logic [383:0] regs_mem  [0:MAX_PARTS-1];
@@ -94,7 +96,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    logic [31:0]  info_mem  [0:7];
  
    int beat_total;
-@@ -245,9 +293,17 @@
+@@ -266,9 +313,17 @@
      return int'(doc_mem[doc][92:81]);
    endfunction
  
@@ -113,7 +115,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $readmemh({stem, "_info.hex"}, info_mem);
      beat_total = int'(info_mem[0]);
      doc_total = int'(info_mem[1]);
-@@ -267,6 +323,21 @@
+@@ -288,6 +343,21 @@
      $readmemh({stem, "_desc1.hex"}, desc1_mem, 0, desc_total[1] - 1);
      $readmemh({stem, "_parts.hex"}, part_mem, 0, part_total - 1);
      $readmemh({stem, "_regs.hex"}, regs_mem, 0, part_total - 1);
@@ -135,7 +137,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int p = 0; p < part_total; p++) begin
        part_beat[p] = int'(part_mem[p][31:0]);
        part_beats[p] = int'(part_mem[p][63:32]);
-@@ -365,6 +436,22 @@
+@@ -389,6 +459,22 @@
    bit  desc_held [2];
    logic [67:0] desc_held_data [2];
  
@@ -158,7 +160,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // reset and closed-input windows
    int  core_low_cycles;
    bit  outputs_quiet;
-@@ -440,6 +527,10 @@
+@@ -464,6 +550,10 @@
        if (is_entry_class(word[36*lane+32 +: 4]))
          input_doc_entries++;
      end
@@ -169,7 +171,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (part_first_edge[part] < 0)
        part_first_edge[part] = edge_count;
      part_last_edge[part] = edge_count;
-@@ -602,6 +693,9 @@
+@@ -626,6 +716,9 @@
            fail($sformatf("document %0d record for index %0d took %0d cycles from its close",
                           tape_doc, target, latency));
        end
@@ -179,7 +181,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
        if ((part_flags[beat_part[entry_beat(base + close)]] & LATENCY_EXACT) != 0) begin
          latency_exact_checked++;
          if (latency != RECORD_LATENCY)
-@@ -790,8 +884,17 @@
+@@ -817,8 +910,17 @@
      if (s_idx_tvalid && s_idx_tready !== 1'b1 && !drive_abort && !expect_closed) begin
        stalls_since_reset++;
        part_stalls[beat_part[drive_next]]++;
@@ -197,7 +199,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
        input_accepted(drive_next);
        drive_next++;
        drive_hold = 1'b0;
-@@ -923,6 +1026,7 @@
+@@ -950,6 +1052,7 @@
      clk_cycles(1);
      rst_n = 1'b0;
      drive_abort = 1'b1;
@@ -205,7 +207,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic core_reset_end(input realtime started);
-@@ -942,7 +1046,9 @@
+@@ -969,7 +1072,9 @@
    endtask
  
    task automatic restart_at(input int part);
@@ -215,7 +217,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      drive_next = part_beat[part];
      drive_end = part_beat[part];
      drive_abort = 1'b0;
-@@ -952,6 +1058,7 @@
+@@ -979,6 +1084,7 @@
      realtime started;
      reg_cycles(1);
      reg_rst_n = 1'b0;
@@ -223,7 +225,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      started = $realtime;
      while ($realtime - started < 100.0)
        reg_cycles(1);
-@@ -968,6 +1075,30 @@
+@@ -995,6 +1101,31 @@
      gap_percent = (flags & INPUT_GAPS) ? 25 : 0;
    endtask
  
@@ -243,6 +245,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    wait_config_taken();
 +    set_pressure(0);
 +    tape_bursts = 1'b0;
++    tape_period = 0;
 +    send_doc(doc);
 +    for (int i = 0; drive_next < drive_end; i++) begin
 +      clk_cycles(1);
@@ -254,7 +257,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    task automatic send_part(input int part);
      int limit;
      set_pressure(part_flags[part]);
-@@ -975,7 +1106,7 @@
+@@ -1005,7 +1136,7 @@
      part_first_edge[part] = -1;
      part_lanes[part] = 0;
      part_stalls[part] = 0;
@@ -263,7 +266,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      limit = 20000 + 40 * part_beats[part];
      for (int i = 0; drive_next < drive_end; i++) begin
        clk_cycles(1);
-@@ -983,6 +1114,8 @@
+@@ -1013,6 +1144,8 @@
          fail($sformatf("part %0d: input stuck at beat %0d of %0d", part, drive_next - part_beat[part],
                         part_beats[part]));
      end
@@ -272,7 +275,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    function automatic bit part_drained(input int part);
-@@ -1041,6 +1174,294 @@
+@@ -1072,6 +1205,295 @@
        check_registers(part);
    endtask
  
@@ -319,7 +322,8 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      if ((kind & PATCH_FOLLOWS) != 0 && (beat == 0 || accept_edge[beat] != accept_edge[beat - 1] + 1))
 +        fail($sformatf("beat %0d came %0d cycles after the one before, but the model merges its close in staging",
 +                       beat, accept_edge[beat] - accept_edge[beat - 1]));
-+      if (tape_percent != 100 || patch_percent != 100 || desc_percent != 100 || gap_percent != 0 || tape_bursts)
++      if (tape_percent != 100 || patch_percent != 100 || desc_percent != 100 || gap_percent != 0 || tape_bursts
++          || tape_period != 0)
 +        fail($sformatf("beat %0d is sent under back-pressure, but the model takes its patch as uncontended", beat));
 +      if (last_stall_edge >= 0 && edge_count - last_stall_edge <= CONTENTION_BEFORE)
 +        fail($sformatf("input stalled %0d cycles before beat %0d, whose patch the model takes as uncontended",
@@ -567,7 +571,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- core registers
    task automatic check_registers(input int part);
      logic [383:0] want;
-@@ -1069,14 +1490,15 @@
+@@ -1100,14 +1522,15 @@
          || (value[4:0] & ~(flags_must[4:0] | flags_may[4:0])) !== 5'd0)
        fail($sformatf("CORE_STATUS reads %h, expected flags %b (may add %b), input open", value,
                       flags_must[4:0], flags_may[4:0]));
@@ -587,7 +591,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      reg_read(SPILL_COUNT, value);
      if ((!want[288] && value !== 0) || value < want[255:224])
        fail($sformatf("SPILL_COUNT reads %0d, expected %s %0d", value, want[288] ? "at least" : "exactly",
-@@ -1116,6 +1538,8 @@
+@@ -1147,6 +1570,8 @@
               latency_max_seen, latency_checked);
      $display("%0d tape beats checked for the rate, %0d of them after back-pressure", rate_checked,
               rate_after_wait);
@@ -596,7 +600,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (failures > 0)
        $display("BENCH FAIL %s: %0d failures", test_name, failures);
      else
-@@ -1130,10 +1554,10 @@
+@@ -1161,10 +1586,10 @@
      run_part(0);
      cycles = part_last_edge[0] - part_first_edge[0] + 1;
      $display("FIGURE indexes_per_cycle %0.3f", real'(part_lanes[0]) / real'(cycles));
@@ -611,7 +615,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic run_all_parts();
-@@ -1319,6 +1743,8 @@
+@@ -1350,6 +1775,8 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
@@ -620,7 +624,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1337,7 +1763,7 @@
+@@ -1368,7 +1795,7 @@
      part_first_edge[part] = -1;
      part_lanes[part] = 0;
      part_stalls[part] = 0;
@@ -629,7 +633,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic wait_beats(input int beat);
-@@ -1536,6 +1962,344 @@
+@@ -1567,6 +1994,344 @@
      run_part(38);
    endtask
  
@@ -971,10 +975,21 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    run_part(part_total - 1);
 +  endtask
 +
-   // ---------------------------------------------------------------- main
-   initial begin
-     bench_key = 32'd0;
-@@ -1590,6 +2354,15 @@
+   // ---------------------------------------------------------------- last tape row
+   task automatic run_last_row();
+     int level;
+@@ -1710,7 +2475,9 @@
+     drive_end++;
+     wait_beats(drive_end);
+     wait_drained(0);
+-    reg_read(PATCH_LATENCY_MAX, value);
++    check_marks_model(0);
++    read_latency_idle("after the bank write", value);
++    marks_read_part = 0;
+     $display("PATCH_LATENCY_MAX reads %0d after the bank write", value);
+     if (value !== BANK_WRITE_LATENCY)
+       fail($sformatf("PATCH_LATENCY_MAX reads %0d, uncontended bank write is %0d", value, BANK_WRITE_LATENCY));
+@@ -1799,6 +2566,15 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -990,7 +1005,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1610,6 +2383,8 @@
+@@ -1819,6 +2595,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -999,12 +1014,12 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1633,6 +2408,8 @@
+@@ -1842,6 +2620,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();
 +      "marks": run_marks();
 +      "mark_resets": run_mark_resets();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_run();
+       "last_row": run_last_row();
+       "core_reset": run_core_reset();
+       "bank_write": run_bank_write();

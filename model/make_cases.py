@@ -31,6 +31,9 @@ REFILL_STALLS = 1 << 15
 # m_tape_tready is high in one cycle of each period, at the phase given
 TAPE_PERIOD = 1 << 16
 TAPE_PHASE = 1 << 20
+# CTRL is written before the part, with the DRAIN_LEVEL given
+DRAIN_WRITE = 1 << 24
+DRAIN_LEVEL = 1 << 25
 
 PRESSURE = ALL_PRESSURE | INPUT_GAPS
 
@@ -543,17 +546,20 @@ def stall_count(folder):
 
 # ---------------------------------------------------------------- RTL defects
 # The tape is accepted in one cycle of every 3 to 9, and each document's last
-# row is filled one beat ahead of an end beat of eight empty lanes.
+# row is filled one beat ahead of an end beat of eight empty lanes. Every
+# period and phase runs at DRAIN_LEVEL 1, then at 0.
 def last_row(folder):
     run = Run("last_row", 10)
     body = brackets("[[[" + ",".join(["1"] * 26) + "]]]")
-    for period in range(3, 10):
-        for phase in range(period):
-            read = READ_AFTER if period == 9 and phase == 8 else 0
-            run.part(IDLE_BEFORE | read | period * TAPE_PERIOD | phase * TAPE_PHASE,
-                     "tape ready in cycle %d of %d" % (phase, period))
-            for index in range(8):
-                run.document(place(body, 0x1000 * period + 0x100 * index), [8] * 7 + [1, 0])
+    for level in (1, 0):
+        for period in range(3, 10):
+            for phase in range(period):
+                read = READ_AFTER if period == 9 and phase == 8 else 0
+                run.part(IDLE_BEFORE | read | period * TAPE_PERIOD | phase * TAPE_PHASE
+                         | DRAIN_WRITE | level * DRAIN_LEVEL,
+                         "tape ready in cycle %d of %d, level %d" % (phase, period, level))
+                for index in range(8):
+                    run.document(place(body, 0x1000 * period + 0x100 * index), [8] * 7 + [1, 0])
     run.write(folder)
 
 

@@ -591,8 +591,13 @@ def bank_write(folder):
     run.write(folder)
 
 
+# The bank write comes first, right after the core reset, so that no other
+# patch reaches its PATCH_LATENCY_MAX read.
 def bursts(folder):
     run = Run("bursts", 13)
+    run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "close written to bank 1")
+    tokens = brackets("[[" + ",".join(["1"] * 10) + "]]")
+    run.document(place(tokens, 0x1000), [8, 8, 5, 1, 1])
     # The second document follows at once, and with 29 numbers in 8 beats its
     # end transfers cannot hold the links.
     run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, "sixteen drained closes over three beats")

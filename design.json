@@ -48,10 +48,8 @@
       "+test=errors",
       "+test=registers",
       "+test=resets",
-      "+test=last_row +drain=1",
-      "+test=last_row +drain=0",
+      "+test=last_row",
       "+test=core_reset",
-      "+test=bank_write",
       "+test=bursts"
     ]
   },

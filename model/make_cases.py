@@ -581,18 +581,10 @@ def core_reset(folder):
     run.write(folder)
 
 
-# Row 0 commits with the start of the inner array in slot 1, and its close
-# comes alone in a beat that fills no row.
-def bank_write(folder):
-    run = Run("bank_write", 12)
-    run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "close written to bank 1")
-    tokens = brackets("[[" + ",".join(["1"] * 10) + "]]")
-    run.document(place(tokens, 0x1000), [8, 8, 5, 1, 1])
-    run.write(folder)
-
-
 # The bank write comes first, right after the core reset, so that no other
-# patch reaches its PATCH_LATENCY_MAX read.
+# patch reaches its PATCH_LATENCY_MAX read. Row 0 commits with the start of
+# the inner array in slot 1, and its close comes alone in a beat that fills
+# no row.
 def bursts(folder):
     run = Run("bursts", 13)
     run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "close written to bank 1")
@@ -614,7 +606,7 @@ def bursts(folder):
 
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
         "registers": registers, "resets": resets, "stall_count": stall_count,
-        "last_row": last_row, "core_reset": core_reset, "bank_write": bank_write, "bursts": bursts}
+        "last_row": last_row, "core_reset": core_reset, "bursts": bursts}
 
 
 def main():

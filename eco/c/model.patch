@@ -321,7 +321,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  # ---------------------------------------------------------------- part flags
  RESET_BEFORE = 1 << 0
-@@ -26,13 +26,16 @@
+@@ -26,7 +26,8 @@
  ABANDON = 1 << 10
  LATENCY_EXACT = 1 << 11
  TAPE_BURSTS = 1 << 12
@@ -331,7 +331,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  REFILL_STALLS = 1 << 15
  # m_tape_tready is high in one cycle of each period, at the phase given
  TAPE_PERIOD = 1 << 16
- TAPE_PHASE = 1 << 20
+@@ -36,6 +37,8 @@
+ DRAIN_LEVEL = 1 << 25
  
  PRESSURE = ALL_PRESSURE | INPUT_GAPS
 +DRAIN_LEVEL_RESET = (m.CTRL_RESET >> 8) & 0x7F
@@ -339,7 +340,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  # ---------------------------------------------------------------- token helpers
-@@ -126,14 +129,22 @@
+@@ -129,14 +132,22 @@
          self.entries = []
          self.links = ([], [])
          self.parts = []
@@ -364,7 +365,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          self.parts.append(self.current)
          return self
  
-@@ -147,6 +158,10 @@
+@@ -150,6 +161,10 @@
          doc, number = self.core.document(tokens)
          first_beat = len(self.beats)
          beat_of_token = self.lay_out(tokens, layout, empty)
@@ -375,7 +376,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          entry_base = len(self.entries)
          position = 0
          for index, (code, _) in enumerate(tokens):
-@@ -210,9 +225,58 @@
+@@ -213,9 +228,58 @@
              self.beats.append((data, row == rows - 1))
          return beat_of_token
  
@@ -434,7 +435,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
          def dump(suffix, width, values):
              digits = (width + 3) // 4
-@@ -240,9 +304,11 @@
+@@ -243,9 +307,11 @@
                        registers["INDEX_COUNT"], registers["ENTRY_COUNT"],
                        registers["FLAGS_MUST"] | (registers["FLAGS_MAY"] << 8),
                        registers["MAX_DEPTH"], registers["MIN_SPILLS"], registers["MIN_REFILLS"],
@@ -447,7 +448,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          dump("_info.hex", 32, [len(self.beats), len(self.docs), len(self.entries),
                                 len(self.links[0]), len(self.links[1]), len(self.parts)])
          notes = ["%2d  %-40s beats %5d  docs %4d" % (index, part["note"], part["beats"], part["docs"])
-@@ -256,6 +322,22 @@
+@@ -259,6 +325,22 @@
      return brackets("[" * depth + inner + "]" * depth)
  
  
@@ -470,7 +471,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def numbers_array(count):
      return brackets("[" + ",".join(["1"] * count) + "]")
  
-@@ -382,16 +464,18 @@
+@@ -385,16 +467,18 @@
      run.document(place(brackets("[1,2]]"), 0x83000))
      run.document(place(brackets("[[6],{s:7}]"), 0x84000))
  
@@ -491,7 +492,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
-@@ -416,9 +500,10 @@
+@@ -419,9 +503,10 @@
      run.document(text_tokens(long_value, rng), "sparse", 0.15)
      run.document(place(numbers_array(4200), 0x30000), "sparse", 0.05)
  
@@ -503,7 +504,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
-@@ -444,18 +529,23 @@
+@@ -447,18 +532,23 @@
  
  def errors(folder):
      run = Run("errors", 4)
@@ -529,7 +530,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      base = 0xB00
      for singles in range(7):
          for _ in range(singles):
-@@ -464,9 +554,10 @@
+@@ -467,9 +557,10 @@
          run.document(place(brackets("[" + "1" * (21 + singles) + "]"), base))
          run.document(place(brackets("[1,1,s,1,s]"), base + 0x100))
          base += 0x200
@@ -541,7 +542,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      for carry in (0, 1):
          for pattern in range(16):
              first = [m.ARRAY_OPEN] + [m.NUMBER] * (6 + carry) + [m.COMMA] * (1 - carry)
-@@ -475,6 +566,7 @@
+@@ -478,6 +569,7 @@
              codes = first + second + [m.ARRAY_CLOSE]
              number = 16 * carry + pattern
              run.document([(code, (number << 12) | (4 * index)) for index, code in enumerate(codes)])
@@ -549,7 +550,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "two error documents, first kept")
      run.document(place(brackets("[1}"), 0x600))
      run.document(place(brackets("[1]"), 0x700))
-@@ -489,12 +581,13 @@
+@@ -492,12 +584,13 @@
      run.part(IDLE_BEFORE | READ_AFTER, "documents before the register checks")
      short_documents(run, 12)
      for level in (1, 0, 127, 120, 5):
@@ -566,7 +567,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
-@@ -505,9 +598,10 @@
+@@ -508,9 +601,10 @@
      run.part(IDLE_BEFORE | ABANDON | PRESSURE, "core reset mid-traffic")
      for _ in range(20):
          run.document(text_tokens(workload_value(rng), rng), "sparse", 0.1)
@@ -578,7 +579,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.part(IDLE_BEFORE | ABANDON | PRESSURE, "both resets mid-traffic")
      for _ in range(10):
          run.document(text_tokens(workload_value(rng), rng), "sparse", 0.1)
-@@ -524,7 +618,7 @@
+@@ -527,7 +621,7 @@
      for writes in (1, 2):
          run.part(RESET_BEFORE | IDLE_BEFORE, "DR-5 %d writes then core reset" % writes)
          short_documents(run, 1)
@@ -587,7 +588,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.document(place(numbers_array(600), 0x1000))
      for enable in (0, 1):
          run.part(RESET_BEFORE | IDLE_BEFORE, "ENABLE=%d written in core reset" % enable)
-@@ -536,8 +630,77 @@
+@@ -539,8 +633,77 @@
  
  def stall_count(folder):
      run = Run("stall_count", 7)
@@ -666,17 +667,20 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
-@@ -549,28 +712,29 @@
-     body = brackets("[[[" + ",".join(["1"] * 26) + "]]]")
-     for period in range(3, 10):
-         for phase in range(period):
--            read = READ_AFTER if period == 9 and phase == 8 else 0
-+            read = READ_AFTER | PROBE if period == 9 and phase == 8 else 0
-             run.part(IDLE_BEFORE | read | period * TAPE_PERIOD | phase * TAPE_PHASE,
-                      "tape ready in cycle %d of %d" % (phase, period))
-             for index in range(8):
-                 run.document(place(body, 0x1000 * period + 0x100 * index), [8] * 7 + [1, 0])
-+    bank_probe(run, 3, 0x20000)
+@@ -554,29 +717,31 @@
+     for level in (1, 0):
+         for period in range(3, 10):
+             for phase in range(period):
+-                read = READ_AFTER if period == 9 and phase == 8 else 0
++                read = READ_AFTER | PROBE if period == 9 and phase == 8 else 0
+                 run.part(IDLE_BEFORE | read | period * TAPE_PERIOD | phase * TAPE_PHASE
+                          | DRAIN_WRITE | level * DRAIN_LEVEL,
+-                         "tape ready in cycle %d of %d, level %d" % (phase, period, level))
++                         "tape ready in cycle %d of %d, level %d" % (phase, period, level),
++                         drain=max(level, 1))
+                 for index in range(8):
+                     run.document(place(body, 0x1000 * period + 0x100 * index), [8] * 7 + [1, 0])
++        bank_probe(run, 3, 0x20000)
      run.write(folder)
  
  
@@ -705,7 +709,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          run.document(place(numbers_array(1100), 0x10000 * (index + 1)))
      run.write(folder)
  
-@@ -593,23 +757,26 @@
+@@ -596,23 +761,25 @@
      run.document(place(brackets("[" * 16 + ",".join(["1"] * 601) + "]" * 16), 0x1000))
      run.document(place(numbers_array(29), 0x8000))
      group = "[1," * 14 + "[1" + "]" * 15
@@ -723,10 +727,9 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
 -        "registers": registers, "resets": resets, "stall_count": stall_count,
--        "last_row": last_row, "core_reset": core_reset, "bank_write": bank_write, "bursts": bursts}
+-        "last_row": last_row, "core_reset": core_reset, "bursts": bursts}
 +        "registers": registers, "resets": resets, "stall_count": stall_count, "marks": marks,
-+        "mark_resets": mark_resets, "last_row": last_row, "core_reset": core_reset, "bank_write": bank_write,
-+        "bursts": bursts}
++        "mark_resets": mark_resets, "last_row": last_row, "core_reset": core_reset, "bursts": bursts}
  
  
  def main():

@@ -9,8 +9,6 @@
 +test=resets
 +test=marks
 +test=mark_resets
-+test=last_row +drain=1
-+test=last_row +drain=0
++test=last_row
 +test=core_reset
-+test=bank_write
 +test=bursts

@@ -1,15 +1,6 @@
 diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 --- a/tb/jtb_tb.sv
 +++ b/tb/jtb_tb.sv
-@@ -11,7 +11,7 @@
-   localparam int MAX_ENTRIES = 65536;
-   localparam int MAX_DOCS    = 4096;
-   localparam int MAX_DESC    = 32768;
--  localparam int MAX_PARTS   = 64;
-+  localparam int MAX_PARTS   = 128;
- 
-   // ---------------------------------------------------------------- part flags
-   localparam int RESET_BEFORE   = 1 << 0;
 @@ -27,7 +27,8 @@
    localparam int ABANDON        = 1 << 10;
    localparam int LATENCY_EXACT  = 1 << 11;
@@ -20,7 +11,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam int REFILL_STALLS  = 1 << 15;
  
    // Bits [19:16] of a part's flags, when not 0, raise m_tape_tready in one
-@@ -45,6 +46,49 @@
+@@ -50,6 +51,49 @@
    // a bank, with no contention and no refill.
    localparam int BANK_WRITE_LATENCY = 7;
  
@@ -70,7 +61,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- tape rate
    // Cycles without a waiting descriptor or record, counted from the
    // s_idx_tlast beat of a document that needs no refill, after which its beats
-@@ -73,7 +117,7 @@
+@@ -78,7 +122,7 @@
    localparam logic [15:0] REFILL_COUNT      = 16'h0128;
    localparam logic [15:0] SPILL_COUNT       = 16'h012C;
  
@@ -79,7 +70,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    localparam logic [31:0] CTRL_RESET  = 32'h0000_4001;
    localparam logic [31:0] CTRL_FIELDS = 32'h0000_7F01;
    localparam logic [31:0] OPEN_LOADED = 32'h0000_0300;
-@@ -155,6 +199,7 @@
+@@ -160,6 +204,7 @@
  
    // ---------------------------------------------------------------- run selection
    string test_name;
@@ -87,7 +78,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    int    seed;
    int    drain_plus;
    real   clk_period;
-@@ -217,6 +262,8 @@
+@@ -222,6 +267,8 @@
    logic [67:0]  desc1_mem [0:MAX_DESC-1];
    logic [255:0] part_mem  [0:MAX_PARTS-1];
    logic [383:0] regs_mem  [0:MAX_PARTS-1];
@@ -96,7 +87,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    logic [31:0]  info_mem  [0:7];
  
    int beat_total;
-@@ -266,9 +313,17 @@
+@@ -271,9 +318,17 @@
      return int'(doc_mem[doc][92:81]);
    endfunction
  
@@ -115,7 +106,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $readmemh({stem, "_info.hex"}, info_mem);
      beat_total = int'(info_mem[0]);
      doc_total = int'(info_mem[1]);
-@@ -288,6 +343,21 @@
+@@ -293,6 +348,21 @@
      $readmemh({stem, "_desc1.hex"}, desc1_mem, 0, desc_total[1] - 1);
      $readmemh({stem, "_parts.hex"}, part_mem, 0, part_total - 1);
      $readmemh({stem, "_regs.hex"}, regs_mem, 0, part_total - 1);
@@ -137,7 +128,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int p = 0; p < part_total; p++) begin
        part_beat[p] = int'(part_mem[p][31:0]);
        part_beats[p] = int'(part_mem[p][63:32]);
-@@ -389,6 +459,22 @@
+@@ -394,6 +464,22 @@
    bit  desc_held [2];
    logic [67:0] desc_held_data [2];
  
@@ -160,7 +151,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // reset and closed-input windows
    int  core_low_cycles;
    bit  outputs_quiet;
-@@ -464,6 +550,10 @@
+@@ -469,6 +555,10 @@
        if (is_entry_class(word[36*lane+32 +: 4]))
          input_doc_entries++;
      end
@@ -171,7 +162,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (part_first_edge[part] < 0)
        part_first_edge[part] = edge_count;
      part_last_edge[part] = edge_count;
-@@ -626,6 +716,9 @@
+@@ -631,6 +721,9 @@
            fail($sformatf("document %0d record for index %0d took %0d cycles from its close",
                           tape_doc, target, latency));
        end
@@ -181,7 +172,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
        if ((part_flags[beat_part[entry_beat(base + close)]] & LATENCY_EXACT) != 0) begin
          latency_exact_checked++;
          if (latency != RECORD_LATENCY)
-@@ -817,8 +910,17 @@
+@@ -822,8 +915,17 @@
      if (s_idx_tvalid && s_idx_tready !== 1'b1 && !drive_abort && !expect_closed) begin
        stalls_since_reset++;
        part_stalls[beat_part[drive_next]]++;
@@ -199,7 +190,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
        input_accepted(drive_next);
        drive_next++;
        drive_hold = 1'b0;
-@@ -950,6 +1052,7 @@
+@@ -955,6 +1057,7 @@
      clk_cycles(1);
      rst_n = 1'b0;
      drive_abort = 1'b1;
@@ -207,7 +198,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic core_reset_end(input realtime started);
-@@ -969,7 +1072,9 @@
+@@ -974,7 +1077,9 @@
    endtask
  
    task automatic restart_at(input int part);
@@ -217,7 +208,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      drive_next = part_beat[part];
      drive_end = part_beat[part];
      drive_abort = 1'b0;
-@@ -979,6 +1084,7 @@
+@@ -984,6 +1089,7 @@
      realtime started;
      reg_cycles(1);
      reg_rst_n = 1'b0;
@@ -225,7 +216,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      started = $realtime;
      while ($realtime - started < 100.0)
        reg_cycles(1);
-@@ -995,6 +1101,31 @@
+@@ -1000,6 +1106,31 @@
      gap_percent = (flags & INPUT_GAPS) ? 25 : 0;
    endtask
  
@@ -257,7 +248,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    task automatic send_part(input int part);
      int limit;
      set_pressure(part_flags[part]);
-@@ -1005,7 +1136,7 @@
+@@ -1010,7 +1141,7 @@
      part_first_edge[part] = -1;
      part_lanes[part] = 0;
      part_stalls[part] = 0;
@@ -266,7 +257,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      limit = 20000 + 40 * part_beats[part];
      for (int i = 0; drive_next < drive_end; i++) begin
        clk_cycles(1);
-@@ -1013,6 +1144,8 @@
+@@ -1018,6 +1149,8 @@
          fail($sformatf("part %0d: input stuck at beat %0d of %0d", part, drive_next - part_beat[part],
                         part_beats[part]));
      end
@@ -275,7 +266,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    function automatic bit part_drained(input int part);
-@@ -1072,6 +1205,295 @@
+@@ -1077,6 +1210,295 @@
        check_registers(part);
    endtask
  
@@ -571,7 +562,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- core registers
    task automatic check_registers(input int part);
      logic [383:0] want;
-@@ -1100,14 +1522,15 @@
+@@ -1105,14 +1527,15 @@
          || (value[4:0] & ~(flags_must[4:0] | flags_may[4:0])) !== 5'd0)
        fail($sformatf("CORE_STATUS reads %h, expected flags %b (may add %b), input open", value,
                       flags_must[4:0], flags_may[4:0]));
@@ -591,7 +582,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      reg_read(SPILL_COUNT, value);
      if ((!want[288] && value !== 0) || value < want[255:224])
        fail($sformatf("SPILL_COUNT reads %0d, expected %s %0d", value, want[288] ? "at least" : "exactly",
-@@ -1147,6 +1570,8 @@
+@@ -1152,6 +1575,8 @@
               latency_max_seen, latency_checked);
      $display("%0d tape beats checked for the rate, %0d of them after back-pressure", rate_checked,
               rate_after_wait);
@@ -600,7 +591,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (failures > 0)
        $display("BENCH FAIL %s: %0d failures", test_name, failures);
      else
-@@ -1161,10 +1586,10 @@
+@@ -1166,10 +1591,10 @@
      run_part(0);
      cycles = part_last_edge[0] - part_first_edge[0] + 1;
      $display("FIGURE indexes_per_cycle %0.3f", real'(part_lanes[0]) / real'(cycles));
@@ -614,8 +605,8 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +      fail($sformatf("largest PATCH_LATENCY_MAX read %0d, expected 1 to 10", latency_largest));
    endtask
  
-   task automatic run_all_parts();
-@@ -1350,6 +1775,8 @@
+   task automatic write_part_drain(input int part);
+@@ -1367,6 +1792,8 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
@@ -624,7 +615,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1368,7 +1795,7 @@
+@@ -1385,7 +1812,7 @@
      part_first_edge[part] = -1;
      part_lanes[part] = 0;
      part_stalls[part] = 0;
@@ -633,7 +624,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic wait_beats(input int beat);
-@@ -1567,6 +1994,344 @@
+@@ -1584,6 +2011,345 @@
      run_part(38);
    endtask
  
@@ -975,21 +966,22 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
 +    run_part(part_total - 1);
 +  endtask
 +
-   // ---------------------------------------------------------------- last tape row
-   task automatic run_last_row();
-     int level;
-@@ -1710,7 +2475,9 @@
++
+   // ---------------------------------------------------------------- configuration after a core reset
+   // A register reset sends one update and each CTRL write taken alone one
+   // more, which sets the parity of the configuration toggle.
+@@ -1719,7 +2485,9 @@
      drive_end++;
      wait_beats(drive_end);
-     wait_drained(0);
+     wait_drained(part);
 -    reg_read(PATCH_LATENCY_MAX, value);
-+    check_marks_model(0);
++    check_marks_model(part);
 +    read_latency_idle("after the bank write", value);
-+    marks_read_part = 0;
++    marks_read_part = part;
      $display("PATCH_LATENCY_MAX reads %0d after the bank write", value);
      if (value !== BANK_WRITE_LATENCY)
        fail($sformatf("PATCH_LATENCY_MAX reads %0d, uncontended bank write is %0d", value, BANK_WRITE_LATENCY));
-@@ -1799,6 +2566,15 @@
+@@ -1810,6 +2578,15 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -1005,7 +997,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1819,6 +2595,8 @@
+@@ -1830,6 +2607,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -1014,12 +1006,12 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1842,6 +2620,8 @@
+@@ -1853,6 +2632,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();
 +      "marks": run_marks();
 +      "mark_resets": run_mark_resets();
-       "last_row": run_last_row();
        "core_reset": run_core_reset();
-       "bank_write": run_bank_write();
+       "bursts": run_bursts();
+       default: fail($sformatf("unknown test %s", test_name));

@@ -47,7 +47,10 @@
       "+test=pressure +seed=6 +drain=1",
       "+test=errors",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=last_row",
+      "+test=core_reset",
+      "+test=bursts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,6 +26,14 @@ READ_AFTER = 1 << 9
 ABANDON = 1 << 10
 LATENCY_EXACT = 1 << 11
 TAPE_BURSTS = 1 << 12
+# bits 13 and 14 are flags of the stepping C model
+REFILL_STALLS = 1 << 15
+# m_tape_tready is high in one cycle of each period, at the phase given
+TAPE_PERIOD = 1 << 16
+TAPE_PHASE = 1 << 20
+# CTRL is written before the part, with the DRAIN_LEVEL given
+DRAIN_WRITE = 1 << 24
+DRAIN_LEVEL = 1 << 25
 
 PRESSURE = ALL_PRESSURE | INPUT_GAPS
 
@@ -159,8 +167,27 @@ class Run:
         self.close_part()
         return doc
 
+    def lay_out_beats(self, tokens, counts):
+        """Put counts[b] tokens in beat b and empty lanes after them."""
+        assert sum(counts) == len(tokens) and all(0 <= count <= m.LANES for count in counts)
+        beat_of_token = []
+        position = 0
+        for row, count in enumerate(counts):
+            lanes = list(tokens[position:position + count])
+            lanes += [(m.EMPTY, self.rng.getrandbits(32)) for _ in range(m.LANES - count)]
+            beat_of_token += [len(self.beats)] * count
+            position += count
+            data = 0
+            for lane, (code, offset) in enumerate(lanes):
+                data |= ((code << 32) | (offset & m.WORD_MASK)) << (36 * lane)
+            self.beats.append((data, row == len(counts) - 1))
+        return beat_of_token
+
     def lay_out(self, tokens, layout, empty):
-        """Spread tokens over beats; returns the global beat of each token."""
+        """Spread tokens over beats; returns the global beat of each token.
+        A list as layout gives the number of tokens of each beat."""
+        if not isinstance(layout, str):
+            return self.lay_out_beats(tokens, layout)
         rng = self.rng
         beat_of_token = []
         lanes = []
@@ -517,8 +544,69 @@ def stall_count(folder):
     run.write(folder)
 
 
+# ---------------------------------------------------------------- RTL defects
+# The tape is accepted in one cycle of every 3 to 9, and each document's last
+# row is filled one beat ahead of an end beat of eight empty lanes. Every
+# period and phase runs at DRAIN_LEVEL 1, then at 0.
+def last_row(folder):
+    run = Run("last_row", 10)
+    body = brackets("[[[" + ",".join(["1"] * 26) + "]]]")
+    for level in (1, 0):
+        for period in range(3, 10):
+            for phase in range(period):
+                read = READ_AFTER if period == 9 and phase == 8 else 0
+                run.part(IDLE_BEFORE | read | period * TAPE_PERIOD | phase * TAPE_PHASE
+                         | DRAIN_WRITE | level * DRAIN_LEVEL,
+                         "tape ready in cycle %d of %d, level %d" % (phase, period, level))
+                for index in range(8):
+                    run.document(place(body, 0x1000 * period + 0x100 * index), [8] * 7 + [1, 0])
+    run.write(folder)
+
+
+# Each part is sent after a core reset with a CTRL write or a stopped reg_clk
+# around it, in the order of run_core_reset in the testbench.
+CORE_RESET_CASES = ["ENABLE 0 written in the reset, toggle at 1",
+                    "ENABLE 0 written in the reset, toggle at 0",
+                    "reg_clk stopped in the reset, toggle at 1",
+                    "reg_clk stopped in the reset, toggle at 0",
+                    "DRAIN_LEVEL 120 written in the reset, toggle at 0",
+                    "DRAIN_LEVEL 120 written in the reset, toggle at 1"]
+
+
+def core_reset(folder):
+    run = Run("core_reset", 11)
+    for index, note in enumerate(CORE_RESET_CASES):
+        run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER | DRAIN_CHECK, note)
+        run.document(place(numbers_array(1100), 0x10000 * (index + 1)))
+    run.write(folder)
+
+
+# The bank write comes first, right after the core reset, so that no other
+# patch reaches its PATCH_LATENCY_MAX read. Row 0 commits with the start of
+# the inner array in slot 1, and its close comes alone in a beat that fills
+# no row.
+def bursts(folder):
+    run = Run("bursts", 13)
+    run.part(RESET_BEFORE | IDLE_BEFORE | READ_AFTER, "close written to bank 1")
+    tokens = brackets("[[" + ",".join(["1"] * 10) + "]]")
+    run.document(place(tokens, 0x1000), [8, 8, 5, 1, 1])
+    # The second document follows at once, and with 29 numbers in 8 beats its
+    # end transfers cannot hold the links.
+    run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, "sixteen drained closes over three beats")
+    run.document(place(brackets("[" * 16 + ",".join(["1"] * 601) + "]" * 16), 0x1000))
+    run.document(place(numbers_array(29), 0x8000))
+    group = "[1," * 14 + "[1" + "]" * 15
+    run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, "forty groups of fifteen closes")
+    doc = run.document(place(brackets("[" + ",".join([group] * 40) + "]"), 0x10000))
+    assert doc.max_depth == m.STACK_WINDOW
+    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS, "128 levels, one stall a refill")
+    run.document(place(brackets("[1," * 127 + "[1" + "]" * 128), 0x20000))
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
-        "registers": registers, "resets": resets, "stall_count": stall_count}
+        "registers": registers, "resets": resets, "stall_count": stall_count,
+        "last_row": last_row, "core_reset": core_reset, "bursts": bursts}
 
 
 def main():

@@ -9,3 +9,6 @@
 +test=resets
 +test=marks
 +test=mark_resets
++test=last_row
++test=core_reset
++test=bursts

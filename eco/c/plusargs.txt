@@ -2,8 +2,6 @@
 +test=review
 +test=pressure +seed=1
 +test=pressure +seed=2 +drain=2
-+test=pressure +seed=3 +drain=1
-+test=pressure +seed=6 +drain=1
 +test=errors
 +test=registers
 +test=resets

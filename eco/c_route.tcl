@@ -154,5 +154,26 @@ dict for {name net} $changed {
     if {[$net getWire] eq "NULL"} { error "c_route: the changed net $name has no wires" }
     if {[upper_shapes $net] ne [dict get $upper_before $name]} { lappend climbed $name }
 }
-if {[llength $climbed] > 0} { error "c_route: new wires above $held_top_layer on [join $climbed {, }]" }
+# A net of B that keeps its upper wires can still be routed anew below the
+# held top layer, which changes the upper masks. The spares that it feeds are
+# listed, and the next mapping reads the net at other spares.
+if {[llength $climbed] > 0} {
+    set blocked {}
+    foreach name $climbed {
+        foreach iterm [[dict get $changed $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match spare_* [$inst getName]] && [$inst getName] ni $blocked} {
+                lappend blocked [$inst getName]
+            }
+        }
+    }
+    set message "c_route: new wires above $held_top_layer on [join $climbed {, }]"
+    if {[llength $blocked] > 0} {
+        set stream [open $reports/eco_c_excluded.txt a]
+        puts $stream [join $blocked "\n"]
+        close $stream
+        error "$message, at the inputs of [join $blocked {, }], which the next mapping leaves out"
+    }
+    error $message
+}
 write_def $build_dir/eco_routed.def

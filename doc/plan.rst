@@ -868,16 +868,16 @@ close waits at most until the first row has emptied.
 
 Records arrive faster than one a cycle only in runs of closes, from the port
 conflicts of section 9.3 and from completions whose rows have drained. The
-table gives the measured stalls of three documents at ``DRAIN_LEVEL`` 64 with
-every output ready. The last one nests 128 arrays that each hold a number
-before the inner array. Its 14 refills cost one cycle each, and the record
-buffer holds the input for 7 more, because its beats of closes make up to
-eight records each.
+table gives the stalls of three documents at ``DRAIN_LEVEL`` 64 with every
+output ready, as the bench run ``bursts`` measured them on the RTL of run r29.
+The last one nests 128 arrays that each hold a number before the inner array.
+Its 14 refills cost one cycle each, and the record buffer holds the input for 7
+more, because its beats of closes make up to eight records each.
 
 ===========================================================  ======  =======  =======
 Document                                                     Stalls  Records  Refills
 ===========================================================  ======  =======  =======
-16 opens, 601 numbers and 16 closes, then 31 numbers         0       16       0
+16 opens, 601 numbers and 16 closes, then 29 numbers         0       16       0
 40 nests of 15 arrays, each with a number before the next    0       267      0
 128 nested arrays, each with a number before the next        21      99       14
 ===========================================================  ======  =======  =======

@@ -352,18 +352,43 @@ Configuration               Verdict
 7 Known weaknesses
 ===============================================================================
 
-The weaknesses below stand in release 1.4, and the work of release 1.5 adds
-the first six. The drain defect is a pending sign-off item of release 1.5.
+The weaknesses below stand in the mended RTL and the layouts of run r29 (run
+records *d01: four RTL defects of release 1.4 and their mends* and *r29:
+layouts and sign-off of the mended RTL*). The first eight come from the work
+of release 1.5, which is not signed off.
 
-* The tape drain can send a document's last full row without
-  ``m_tape_tlast`` when a waiting record forces it out before an empty end
-  beat is registered, in releases 1.0 to 1.4 as well (run record *p01: last
-  tape beat without tlast at low drain levels*). The bench's own runs never
-  reached it. The pressure runs at seeds 3 and 6 and drain level 1 now stay in
-  the bench lists, and the bench, coverage, mutant and gate-level checks are
-  open in ``signoff/pending``. A change of the drain's early-drain term passed
-  300 seeds in a scratch copy, but it was not checked against the message
-  protocol model, whose deadlock the forced drain removes, and is not taken.
+* A document that nests past the window stalls the input more than one cycle
+  a refill when its closes come at eight a beat: the bench part of 128 nested
+  arrays stalls 21 cycles for 14 refills, because its 99 records pass the
+  record path at one a cycle. Five record rows or a second insert port on each
+  completion buffer would meet the bound, at 671 or 628 um2 of synthesized
+  area. The bursts run fails on this part, and the bench, coverage, mutant and
+  gate-level checks are open in ``signoff/pending``. The mutant check cannot
+  run while a run fails.
+* The cell area goals are missed: A 12,885.1, B 12,989.6 and the fast grade
+  13,739.0 um2 against 12,760, 12,760 and 13,400. The router took back the
+  recovery pass of A and of the grade, because it cost setup slack. A recovery
+  margin of 0 ps kept A's recovery in a copy of the stage (12,759.0 um2 at
+  +3.7 ps of flow setup slack) and is not taken. B adds about 105 um2 over its
+  A, mostly buffers behind hold delay cells whose outputs exceed B's 97 ps
+  target. On this machine the B of commit 8fdbf0c was already 0.5 um2 over.
+* A's clock insertion at SS is 352.9 ps, over the 350 ps target.
+* No C of the mended RTL was built. The contained route replaced the wires
+  above M4 of a net of B that C reads, in each of three mappings that left out
+  the spares involved, and on the B of commit 8fdbf0c the mapping that routed
+  clean missed B's transition limit on 16 pins.
+* The input now opens 27 to 34 ``clk`` edges after the core reset ends, against
+  7 before, because the core waits for an update sent after its reset.
+* The proof that mutant 106 (``t_read`` stuck at 1 in the issue term that the
+  bank buffers see) changes no output no longer holds after the buffer mend,
+  and no bench run checks the case in which it differs: an empty-document beat
+  held in the issue stage while a completion of the oldest row waits.
+* The bench parts of bursts of closes check that the input never stalls
+  (NO_STALL) instead of the lane count of 8.0 a cycle (FULL_RATE), because
+  their documents end on partial beats. Their second document holds 29 numbers
+  where 31 would let the descriptor links hold the input.
+* Stepping C's bench list leaves out the two pressure runs at drain level 1 to
+  keep to the sign-off limit of 12 runs. A and the grade still run them.
 * The router's own routed passes still time on its extraction, with the
   margins of release 1.4. Only the last transition and hold passes, the final
   SPEF and the ECO sessions read sign-off's extraction (run record *k01: the
@@ -381,9 +406,6 @@ the first six. The drain defect is a pending sign-off item of release 1.5.
 * The C ECO finds its reset gates and ID select by the structure of B's
   netlist. On the correlated B it had to look through the hold cells and the
   inverter pairs that repair placed, and a later B can need more such rules.
-  On the correlated B of run k03 the mapping passed, but the contained route
-  of the changed nets left 3 routing markers, so no C was built on the
-  correlated flow.
 
 * The flow reads hold at SRAM inputs up to 6.8 ps higher than sign-off,
   because the router's extraction reads more capacitance than sign-off's (run
@@ -399,9 +421,6 @@ the first six. The drain defect is a pending sign-off item of release 1.5.
   hook's pass added none. The release figures that rest on the router's own
   commands are listed in *Tools of the jtb flow*, section 9, and the flow has
   not been run in OpenROAD.
-* B has 18.2 um2 left under the cell-area goal of 12,760 um2, the least of the
-  three steppings, and its ECO changed 1.54% of the placed cells (1,555
-  buffers and hold cells, 33 resized drivers) against a limit of 3%.
 * Each spare cluster holds one gate of each function. C used 20 of the 553
   free logic spares, 5 of them buffers, and the north and south rows of the
   east end hold none. A later change there, or one that needs state, needs new

@@ -108,3 +108,14 @@ f14b,2026-12-25,c649b86,6_final,7.2,0.0,8.9,399,0,102989,13215.7,50.2
 k03,2026-12-25,c332f0f,6_final,16.2,0.0,10.5,427,0,101463,12651.8,48.8
 k02_d60,2026-12-25,cd7c365,6_final,19.7,0.0,11.0,191,0,101814,12641.0,48.8
 k02_d64,2026-12-25,cd7c365,6_final,17.3,0.0,10.0,335,0,100235,12546.2,48.5
+k05_base,2026-12-25,8fdbf0c,6_final,16.2,0.0,10.5,427,0,101463,12651.8,48.8
+k05_base,2026-12-25,8fdbf0c,eco_final,12.3,0.0,5.6,,0,102949,12760.5,
+r29,2026-12-25,549de3b,3_place,37.9,0.0,17.8,,,94193,12243.6,47.8
+r29,2026-12-25,549de3b,4_cts,28.1,0.0,6.6,,,98286,12733.3,49.0
+r29,2026-12-25,549de3b,5_route,26.7,0.0,7.6,285,0,100862,12882.7,49.4
+r29,2026-12-25,549de3b,6_final,29.5,0.0,8.8,285,0,100906,12885.1,49.4
+r29,2026-12-25,549de3b,eco_final,29.3,0.0,3.8,,0,102328,12989.6,
+r29x,2026-12-25,549de3b,5_2_recover,3.7,0.0,9.7,,0,101280,12759.0,49.1
+r29f,2026-12-25,549de3b,4_cts,-18.3,-44.4,-1.1,,,107083,13505.3,50.9
+r29f,2026-12-25,549de3b,5_route,11.4,0.0,8.1,412,0,110895,13737.3,51.5
+r29f,2026-12-25,549de3b,6_final,13.4,0.0,7.6,412,0,110934,13739.0,51.5

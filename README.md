@@ -11,16 +11,15 @@ ECO on the A database, and as stepping C by a metal-only functional change on
 the B database that wires spare cells of the base layers. A fast grade at
 950 MHz is a second layout of the function of A.
 
-![Floorplan of the final A layout of run r25: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
+![Floorplan of the final A layout of run r29: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
 
-The picture is drawn by `make picture` from the final A layout of run r25,
-which release 1.4 (run r27) rebuilt byte for byte.
+The picture is drawn by `make picture` from the final A layout of run r29,
+built from the mended RTL of release 1.5 in work.
 
-![Final layout of the fast grade of run f09: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
+![Final layout of the fast grade of run r29: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
 
 The fast grade's picture is drawn by `make picture-fast` from the final
-layout of run f09, which gave the figures of the signed-off run f07 at every
-stage.
+layout of the grade of run r29.
 
 ## Targets and results
 
@@ -75,37 +74,34 @@ built to B's limits: 10 ps of hold uncertainty and a 100 ps transition limit.
 Release 1.4 stands signed off as run r27 gave it: a clean `make signoff` of
 commit ede3379 ended SIGNOFF PASS on A, B, C and the fast grade, and `signoff
 run --release` passed on all four (run record *r27: release run of release
-1.4*). Its B and C also pass under the specification's own limits file of B
-and C (run record *r28: steppings B and C under their own limits file*).
+1.4*). The table of targets above is that release's. Release 1.5 is in work
+and not signed off.
 
-Release 1.5 is in work and not signed off. Since release 1.4:
+Four RTL defects of release 1.4 are mended (run record *d01: four RTL defects
+of release 1.4 and their mends*): a document's last full row that left without
+`m_tape_tlast`, a configuration copy older than the latest `CTRL` loaded after
+a core reset, a completion held in its bank buffer while its row was the oldest
+of the window, and input stalls from the record path under bursts of closes.
+The bench runs `last_row`, `core_reset` and `bursts` check them and fail on the
+old RTL. The mended RTL was laid out and signed off in run r29 (run record
+*r29: layouts and sign-off of the mended RTL*), not in a clean release run.
+Its misses are listed here and in `signoff/pending`:
 
-- The routed repair passes, the final SPEF and the B and C ECOs time on the
-  sign-off command's extraction, and the margins come from the residual
-  between the two timers on four A and four B databases: 2.5 ps of hold and
-  3% of transition on A, 2.5 ps and 97 ps on B (run record *k01: the flow
-  correlated with sign-off*). On the fast grade the flow reads input port
-  paths up to 6.7 ps above sign-off, which its margin does not cover; the
-  cause is open. The SRAM setup and hold checks carry 10%.
-  The candidate A of run k03 passed every check of the sign-off command
-  that ran on it before its whole run was stopped for lack of memory, with
-  the bench, coverage and mutant checks open (below), and every own check.
-- A functional defect was found in the tape drain, in release 1.4 as well: a
-  document's last full row can leave without `m_tape_tlast` when a waiting
-  record forces it out before an empty end beat is registered (run record
-  *p01: last tape beat without tlast at low drain levels*). The failing
-  pressure runs stay in the bench lists, and `signoff/pending` holds the
-  bench, coverage, mutant and gate-level checks open until the RTL is
-  changed. The change and its proof against the message protocol model
-  are not done.
-- The fast grade runs its bench at its own clocks, keeps its clock gates
-  (runs f09 to f11), has a spread table and a bound on the clock tree stage's
-  repair (runs f12 to f14). C's bench reads `PATCH_LATENCY_MAX` exactly
-  (run c05). The project's planted faults are sign-off fault entries.
-- C, the grade and the clean release run have not been signed off on the
-  correlated flow. On the correlated B the C mapping passed but its contained
-  route left 3 routing markers.
+| Target | Limit | Run r29 |
+|---|---|---|
+| Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | missed: 21 stalled cycles for 14 refills, from its 99 records at one a cycle |
+| Sustained throughput inside the window (bench parts of 16 drained closes over three beats and 40 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles |
+| Patch latency of an uncontended bank write | 7 cycles, at most 10 | met: 7 |
+| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: 12,885.1 / 12,989.6 / 13,739.0 um2 |
+| Clock insertion of `clk` at SS, own | at most 350 ps | missed on A: 352.9 ps |
+| Stepping C | built and signed off | not built: the contained route replaced the upper wires of a net of B in three mappings |
 
+The throughput parts check the absence of stalls (NO_STALL) rather than the
+bench's lane count (FULL_RATE), because a document of arrays and numbers alone
+has an odd token count and ends on a partial beat. On A every check of the
+sign-off command that judges the layout passed, with the bench, coverage,
+mutant and gate-level checks open on the refill bound and the goals check
+failed on the cell area; B's and the grade's verdicts are in run record r29.
 The known weaknesses are listed in the *Honesty-JTB Release Notes*, section
 7. Section 13 of the *Honesty-JTB Integration Notes* gives the open items for
 chip integration.

@@ -105,4 +105,15 @@ the mapping gave the same placement. C stays open.
 5. B and the fast grade
 =======================
 
-See the verdicts appended below when the runs ended.
+B's verdict is below.
+
+.. code-block:: text
+
+   B     SIGNOFF FAIL jtb_b (not signed off): 25 passed; failed: goals; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+
+B failed only its cell area goal (12,990 um2 of 12,760). Its setup slack is
++23.5 ps, its hold slack +1.1 ps with B's 10 ps of uncertainty, its power
+127.48 mW, and the ECO changed 1.44% of the placed cells against 3%. The frozen
+check against A passed. The function checks are open as on A. B's own target
+check missed the clock insertion of ``clk`` at SS, 353.1 ps against 350 ps, as
+on A, whose tree B keeps.

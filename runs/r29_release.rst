@@ -117,3 +117,11 @@ B failed only its cell area goal (12,990 um2 of 12,760). Its setup slack is
 check against A passed. The function checks are open as on A. B's own target
 check missed the clock insertion of ``clk`` at SS, 353.1 ps against 350 ps, as
 on A, whose tree B keeps.
+
+The fast grade's sign-off run had not ended when this record was written.
+Its checks that had ended by then passed (lock, design, size, structure,
+placement, crossings, equiv, LVS, grid, power, electrical, parasitics, slack,
+corners, IR drop, macros and routing), and bench, coverage, mutants and
+gatesim were open on the refill bound as on A. Its goals check, which reads
+the 13,739.0 um2 of cells against 13,400, and its DRC, rtl and SDC checks were
+not seen, so the grade has no verdict in this run.

@@ -601,6 +601,14 @@ def bursts(folder):
     assert doc.max_depth == m.STACK_WINDOW
     run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS, "128 levels, one stall a refill")
     run.document(place(brackets("[1," * 127 + "[1" + "]" * 128), 0x20000))
+    # Two more deep documents whose closes make records faster than the patch
+    # stream's one a cycle: the 128 starts drain behind 1,000 numbers, or stand
+    # eight entries apart, so that every close of a beat meets one bank. The run
+    # stops at the first part that misses, so these print only with +keep_going.
+    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS, "128 levels behind 1000 numbers")
+    run.document(place(brackets("[1," * 127 + "[1" + ",1" * 1000 + "]" * 128), 0x40000))
+    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS, "128 levels of eight entries")
+    run.document(place(brackets("[1,1,1,1,1,1,1," * 127 + "[1" + "]" * 128), 0x60000))
     run.write(folder)
 
 

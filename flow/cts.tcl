@@ -89,6 +89,7 @@ foreach iterm $loads {
 foreach name [lrange $trunk_nets 0 end-1] {
     assign_ndr -ndr clock_trunk -net $name
 }
+set upper_clock_nets [lrange $trunk_nets 0 end-1]
 if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
     source $::env(TRUNK_ROUTING_TCL)
 }
@@ -164,6 +165,7 @@ set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set near_master   [[ord::get_db] findMaster $sram_near_buffer]
 set index 0
 set far_pins 0
+set far_nets {}
 set taken [dict create]
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
@@ -183,7 +185,11 @@ foreach iterm $sram_clock_pins {
 
     # A far pin's two buffers start one tree level higher, beside the driver of
     # the leaf-level net, so that the pin keeps the stage count of the flops.
-    if {$far} {
+    # Where the wire from there to the macro is longer than sram_clock_far_reach,
+    # the wire costs about a stage itself, and the buffers start one level
+    # higher again.
+    set levels_up [expr {$far ? 1 : 0}]
+    for {set level 0} {$level < $levels_up} {incr level} {
         foreach other [$parent getITerms] {
             if {![$other isOutputSignal]} continue
             set upper [[$other getInst] findITerm A]
@@ -191,6 +197,10 @@ foreach iterm $sram_clock_pins {
                 set place  [[$other getInst] getLocation]
                 set parent [$upper getNet]
             }
+        }
+        lassign $place place_x place_y
+        if {$levels_up == 1 && abs($place_x - $x) + abs($place_y - $y) > $sram_clock_far_reach * $dbu} {
+            set levels_up 2
         }
     }
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_$index]
@@ -205,6 +215,7 @@ foreach iterm $sram_clock_pins {
         $near setLocation [expr {int($x - ($macro_halo + 2.0) * $dbu)}] $y
         $near setPlacementStatus PLACED
         [$near findITerm A] connect $net
+        lappend far_nets [$net getName]
         set net [odb::dbNet_create $block sram_clock_near_net_$index]
         $net setSigType CLOCK
         [$near findITerm Y] connect $net
@@ -215,6 +226,17 @@ foreach iterm $sram_clock_pins {
 }
 puts "SRAM clock pins: [llength $sram_clock_pins] on [dict size $leaves] leaf buffers, $far_pins with a buffer at the macro"
 detailed_placement
+
+# The long wire of a far pin runs from the leaf level to the macro, up to 174 um
+# in run r29, where the read clock of tape bank 6 came 10 ps after every flop
+# at 352.9 ps, over the 350 ps cap. These wires take the trunk's rule and layers.
+foreach name $far_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set upper_clock_nets $far_nets
+if {[llength $far_nets] && [info exists ::env(TRUNK_ROUTING_TCL)]} {
+    source $::env(TRUNK_ROUTING_TCL)
+}
 
 # ---------------------------------------------------------------- timing after the tree
 # Port budgets now count from the mean clock arrival, so the constraints are read again.

@@ -145,6 +145,10 @@ set clock_skew_limit   60
 set sram_clock_buffer  BUFx16f_ASAP7_75t_SL
 set sram_near_buffer   BUFx12f_ASAP7_75t_SL
 set sram_clock_reach   25.0
+# A far pin whose wire from its first buffer is longer than this starts a level
+# higher again: in run r29 the 144 um wire of tape bank 6's read clock put that
+# pin 10 ps after every flop, at 352.9 ps.
+set sram_clock_far_reach 100.0
 set sram_delay_cell    HB1xp67_ASAP7_75t_L
 # Hold is repaired to the 5 ps uncertainty of the constraints and this margin.
 # The flow's extraction reads about 11% more capacitance a net than the sign-off

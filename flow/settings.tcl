@@ -194,8 +194,13 @@ set signoff_slew_margin   3
 set signoff_repair_rounds 5
 
 # ---------------------------------------------------------------- recovery
-# Setup slack kept at SS when cells are sized down for area on the routed layout
-set recover_setup_margin 10
+# Setup slack kept at SS when cells are sized down for area on the routed layout.
+# The router takes a recovery back whole where one endpoint ends under the
+# margin: at 10 ps it did so on the A of run r29 (12,882.7 um2 kept). At 5 ps
+# the recovery of the same routed layout was kept (12,758.7 um2), and on a
+# trial A built with it the sign-off timing checks read +7.1 ps of setup at SS
+# (run r30).
+set recover_setup_margin 5
 
 # ---------------------------------------------------------------- finish
 set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

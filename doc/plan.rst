@@ -887,6 +887,18 @@ rules. Four record rows leave 3 stall cycles beyond the refills, five rows
 leave none, and so does a second insert port on each completion buffer. They
 add 323, 671 and 628 um2 to the 15,576 um2 that synthesis gives the block.
 
+The run ``bursts`` holds two deeper documents beyond the table, which it
+prints only with ``+keep_going``, since a run stops at its first miss. In the
+first, 128 nested arrays drain their starts behind 1,000 numbers, so each of
+the 128 closes makes a record; in the second, each of the 128 levels holds
+eight entries, so every close of a beat meets the same bank. Each refills 14
+times, and the input stalls 49 and 46 cycles on the RTL of run r29, and 33
+and 30 cycles on a probe copy with five record rows. Their records leave at
+one a cycle on the patch stream while the closes come at eight a beat, so the
+refill target holds on such documents only where the record path can keep
+about as many records as the document has closes past the window: up to
+1,024 at the stack depth, against 24 in the three rows now.
+
 9.5 Descriptor queues
 -------------------------------------------------------------------------------
 

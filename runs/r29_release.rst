@@ -38,12 +38,9 @@ B           +29.3       +3.8         102,328      12,989.6    12,760
 fast grade  +13.4       +7.6         110,934      13,739.0    13,400
 ==========  ==========  ===========  ===========  ==========  ============
 
-A's recovery pass after routing was taken back by the router:
-
-.. code-block:: text
-
-   [INFO RSZ-9930] The repair is taken back (WNS 14.112, TNS -0.0, area -1.0%): it saved no area, or it cost slack.
-
+A's recovery pass after routing was taken back by the router, which reported
+that it had cost slack at a worst slack of +14.1 ps and 1.0% less area (the
+router's line is filed in *Log excerpts of the tools by run*, in ``tools/``).
 So A kept its routed area, 12,882.7 um2. With the recovery setup margin at 0 ps
 in place of 10 ps, a copy of the recover stage on r29's routed A (run r29x)
 kept its recovery: 12,759.0 um2 at a flow setup slack of +3.7 ps. That setting

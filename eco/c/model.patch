@@ -709,7 +709,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          run.document(place(numbers_array(1100), 0x10000 * (index + 1)))
      run.write(folder)
  
-@@ -596,23 +761,25 @@
+@@ -596,31 +761,35 @@
      run.document(place(brackets("[" * 16 + ",".join(["1"] * 601) + "]" * 16), 0x1000))
      run.document(place(numbers_array(29), 0x8000))
      group = "[1," * 14 + "[1" + "]" * 15
@@ -722,6 +722,18 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS | PROBE, "128 levels, one stall a refill")
      run.document(place(brackets("[1," * 127 + "[1" + "]" * 128), 0x20000))
 +    bank_probe(run, 5, 0x28000)
+     # Two more deep documents whose closes make records faster than the patch
+     # stream's one a cycle: the 128 starts drain behind 1,000 numbers, or stand
+     # eight entries apart, so that every close of a beat meets one bank. The run
+     # stops at the first part that misses, so these print only with +keep_going.
+-    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS, "128 levels behind 1000 numbers")
++    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS | PROBE, "128 levels behind 1000 numbers")
+     run.document(place(brackets("[1," * 127 + "[1" + ",1" * 1000 + "]" * 128), 0x40000))
+-    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS, "128 levels of eight entries")
++    bank_probe(run, 6, 0x48000)
++    run.part(IDLE_BEFORE | READ_AFTER | REFILL_STALLS | PROBE, "128 levels of eight entries")
+     run.document(place(brackets("[1,1,1,1,1,1,1," * 127 + "[1" + "]" * 128), 0x60000))
++    bank_probe(run, 7, 0x68000)
      run.write(folder)
  
  

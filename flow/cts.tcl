@@ -165,6 +165,7 @@ set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set near_master   [[ord::get_db] findMaster $sram_near_buffer]
 set index 0
 set far_pins 0
+set middle_pins 0
 set far_nets {}
 set taken [dict create]
 foreach iterm $sram_clock_pins {
@@ -186,8 +187,8 @@ foreach iterm $sram_clock_pins {
     # A far pin's two buffers start one tree level higher, beside the driver of
     # the leaf-level net, so that the pin keeps the stage count of the flops.
     # Where the wire from there to the macro is longer than sram_clock_far_reach,
-    # the wire costs about a stage itself, and the buffers start one level
-    # higher again.
+    # the buffers start one level higher again, and a third buffer halfway down
+    # the wire keeps the stage count.
     set levels_up [expr {$far ? 1 : 0}]
     for {set level 0} {$level < $levels_up} {incr level} {
         foreach other [$parent getITerms] {
@@ -211,8 +212,21 @@ foreach iterm $sram_clock_pins {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     if {$far} {
+        set near_x [expr {int($x - ($macro_halo + 2.0) * $dbu)}]
+        if {$levels_up == 2} {
+            lassign $place place_x place_y
+            set middle [odb::dbInst_create $block $buffer_master sram_clock_middle_$index]
+            $middle setLocation [expr {($place_x + $near_x) / 2}] [expr {($place_y + $y) / 2}]
+            $middle setPlacementStatus PLACED
+            [$middle findITerm A] connect $net
+            lappend far_nets [$net getName]
+            set net [odb::dbNet_create $block sram_clock_middle_net_$index]
+            $net setSigType CLOCK
+            [$middle findITerm Y] connect $net
+            incr middle_pins
+        }
         set near [odb::dbInst_create $block $near_master sram_clock_near_$index]
-        $near setLocation [expr {int($x - ($macro_halo + 2.0) * $dbu)}] $y
+        $near setLocation $near_x $y
         $near setPlacementStatus PLACED
         [$near findITerm A] connect $net
         lappend far_nets [$net getName]
@@ -224,12 +238,12 @@ foreach iterm $sram_clock_pins {
     $iterm connect $net
     incr index
 }
-puts "SRAM clock pins: [llength $sram_clock_pins] on [dict size $leaves] leaf buffers, $far_pins with a buffer at the macro"
+puts "SRAM clock pins: [llength $sram_clock_pins] on [dict size $leaves] leaf buffers, $far_pins with a buffer at the macro, $middle_pins of them with one halfway"
 detailed_placement
 
-# The long wire of a far pin runs from the leaf level to the macro, up to 174 um
-# in run r29, where the read clock of tape bank 6 came 10 ps after every flop
-# at 352.9 ps, over the 350 ps cap. These wires take the trunk's rule and layers.
+# The long wires of the far pins, up to 174 um in run r29, where the read clock
+# of tape bank 6 came 10 ps after every flop at 352.9 ps, over the 350 ps cap,
+# take the trunk's rule and layers.
 foreach name $far_nets {
     assign_ndr -ndr clock_trunk -net $name
 }

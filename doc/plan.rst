@@ -497,6 +497,15 @@ level higher, beside the driver of the leaf-level net, and a second buffer
 beside the macro, so that the long wire carries one buffer input and the pin a
 short wire. In the release run r25, 21 of the 26 SRAM clock pins have that
 second buffer (clock tree log), and the 47 SRAM clock buffers are SLVT cells.
+The long wires run on M6 and M7 at the trunk's width and spacing. Where the
+wire from the higher buffer to the macro would be longer than 100 um, the pin's
+buffers start one level higher again and a third buffer stands halfway down
+the wire, which keeps the stage count of the flops: in run r29, before this
+rule, a 144 um wire put the read clock of tape bank 6 at 352.9 ps, and a wire
+made longer by the level alone, 223 um, broke B's 100 ps limit at the buffer
+beside the macro (run record *r30: recovery margin, far SRAM clock wires and
+release runs of the mended RTL*). In release run r31 five pins have the third
+buffer.
 
 The 50 ps hold time of the macros is met by a delay cell on each SRAM input and
 not by a clock lead. A lead built from tree buffers shrinks from the slow to
@@ -673,7 +682,7 @@ again*). The fractional-drive cells are free in synthesis and layout (section
 or more (489 clock gates with the 100 of the RTL), and runs at its highest
 effort with an area goal. In release 1.2 every repair aimed at the 95 ps
 transition target of the B ECO, and a recovery stage after routing sizes down
-cells on paths whose setup slack at SS exceeds a margin of 10 ps. Hold was
+cells on paths whose setup slack at SS exceeds a margin, then 10 ps. Hold was
 repaired with a margin of 5 ps and once more at FF alone (section 6). The goal
 was met on both steppings, at 12,607.4 um2 on A and 12,637.4 um2 on B in run
 r18. Scan flops still hold nearly half of the area, because the windows and
@@ -684,6 +693,14 @@ Release 1.3 repairs A to its own transition limit (section 10.3) and adds the
 spare cells of section 11.2, for which the goal is raised by 60 um2 to
 12,760 um2. In the release run r25 A takes 12,627.7 um2 and B 12,741.8 um2,
 18.2 um2 under the goal.
+
+The mends of the release 1.5 RTL left A at 12,885.1 um2 in run r29, where the
+router took the recovery stage back whole because one endpoint ended 0.4 ps
+under the 10 ps margin. The margin is now 5 ps, which kept the recovery of the
+same routed layout (12,758.7 um2), and in release run r31 A takes 12,747.1
+um2. B adds 101.1 um2 of buffers to it, 844 of them behind the delay cells at
+SRAM inputs (section 6), and misses the goal at 12,848.5 um2 (run record *r30:
+recovery margin, far SRAM clock wires and release runs of the mended RTL*).
 
 8.1 Cells by unit
 -------------------------------------------------------------------------------

@@ -119,3 +119,14 @@ r29x,2026-12-25,549de3b,5_2_recover,3.7,0.0,9.7,,0,101280,12759.0,49.1
 r29f,2026-12-25,549de3b,4_cts,-18.3,-44.4,-1.1,,,107083,13505.3,50.9
 r29f,2026-12-25,549de3b,5_route,11.4,0.0,8.1,412,0,110895,13737.3,51.5
 r29f,2026-12-25,549de3b,6_final,13.4,0.0,7.6,412,0,110934,13739.0,51.5
+r30a,2026-12-25,0467339,4_cts,-1.2,-1.2,6.5,,,102079,12814.1,49.2
+r30a2,2026-12-25,0467339,4_cts,-0.4,-0.4,6.1,,,97749,12704.9,48.9
+r30b,2026-12-25,0467339,5_2_recover,9.9,0.0,9.6,,0,,12758.7,
+r30b2,2026-12-25,0467339,5_2_recover,12.8,0.0,10.0,,0,,12759.6,
+r30c,2026-12-25,0467339,6_final,14.3,0.0,11.0,222,0,101018,12734.2,49.0
+r30d,2026-12-25,0467339,5_2_recover,14.0,0.0,7.8,320,0,100846,12735.0,49.0
+r30,2026-12-25,fd3fbb7,6_final,13.1,0.0,10.5,284,0,101277,12751.8,49.0
+r30f,2026-12-25,d879c5f,6_final,18.4,0.0,10.4,278,0,101132,12747.1,49.0
+r31,2026-12-26,d879c5f,6_final,18.4,0.0,10.4,278,0,101132,12747.1,49.0
+r31,2026-12-26,d879c5f,eco_final,13.0,0.0,5.4,,0,102511,12848.5,
+r31f,2026-12-26,d879c5f,6_final,16.3,0.0,7.2,408,0,112286,13782.9,51.6

@@ -22,6 +22,13 @@ DEF, netlist and SPEF of A and B of release 1.3 (run r25) byte for byte, those
 of C as in run c04 and those of the fast grade as in run f07, so the figures
 of these runs are those of release 1.4.
 
+These notes describe the views of release 1.4. The mended RTL of release 1.5
+was laid out and signed off in release run r31, which is not a release: no C
+was built on it, and its bench, B and fast grade miss targets (README, status).
+Its A, B and fast grade keep the outline, pins, macro places and power grid of
+release 1.4. What an integration of them would see differently is listed in
+section 13.
+
 The pins of the final A layout lie as below (release run r25,
 ``scripts/pin_table.py`` on its final DEF). They have not moved since release
 1.0, and B keeps every pin of A. Spans are measured along the edge from the
@@ -560,7 +567,16 @@ described.
   r25, ``make check-views``).
 * The clock insertion at SS is 328.7 ps, 21.3 ps inside the cap of 350 ps, and
   the tree varies with the netlist (run r12c reached 356.8 ps). The skew of
-  60.5 ps lies 19.5 ps inside its cap of 80 ps (section 2).
+  60.5 ps lies 19.5 ps inside its cap of 80 ps (section 2). On the mended RTL
+  of release run r31 the insertion of A and B is 346.3 ps, 3.7 ps inside the
+  cap, with 58.0 ps of skew, and the far SRAM clock pins take a third buffer
+  halfway down their wires (run record *r30: recovery margin, far SRAM clock
+  wires and release runs of the mended RTL*).
+* On the mended RTL the core input opens 27 to 34 ``clk`` edges after a core
+  reset ends, against 7 in release 1.4, because the core waits for a
+  configuration update sent after its reset (*Honesty-JTB Interface
+  Specification*, section 8.2; run record *d01: four RTL defects of release
+  1.4 and their mends*).
 * The RTL needs a SystemVerilog frontend (section 12).
 * Short documents run below 8 indexes a cycle (section 7).
 * In C a register reset during a read of a mark can lose the captured peak

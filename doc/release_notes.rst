@@ -352,31 +352,38 @@ Configuration               Verdict
 7 Known weaknesses
 ===============================================================================
 
-The weaknesses below stand in the mended RTL and the layouts of run r29 (run
-records *d01: four RTL defects of release 1.4 and their mends* and *r29:
-layouts and sign-off of the mended RTL*). The first eight come from the work
-of release 1.5, which is not signed off.
+The weaknesses below stand in the mended RTL and the layouts of release run
+r31 (run records *d01: four RTL defects of release 1.4 and their mends* and
+*r30: recovery margin, far SRAM clock wires and release runs of the mended
+RTL*). The first seven come from the work of release 1.5, which is not signed
+off.
 
 * A document that nests past the window stalls the input more than one cycle
   a refill when its closes come at eight a beat: the bench part of 128 nested
   arrays stalls 21 cycles for 14 refills, because its 99 records pass the
   record path at one a cycle. Five record rows or a second insert port on each
-  completion buffer would meet the bound, at 671 or 628 um2 of synthesized
-  area. The bursts run fails on this part, and the bench, coverage, mutant and
-  gate-level checks are open in ``signoff/pending``. The mutant check cannot
-  run while a run fails.
-* The cell area goals are missed: A 12,885.1, B 12,989.6 and the fast grade
-  13,739.0 um2 against 12,760, 12,760 and 13,400. The router took back the
-  recovery pass of A and of the grade, because it cost setup slack. A recovery
-  margin of 0 ps kept A's recovery in a copy of the stage (12,759.0 um2 at
-  +3.7 ps of flow setup slack) and is not taken. B adds about 105 um2 over its
-  A, mostly buffers behind hold delay cells whose outputs exceed B's 97 ps
-  target. On this machine the B of commit 8fdbf0c was already 0.5 um2 over.
-* A's clock insertion at SS is 352.9 ps, over the 350 ps target.
-* No C of the mended RTL was built. The contained route replaced the wires
-  above M4 of a net of B that C reads, in each of three mappings that left out
-  the spares involved, and on the B of commit 8fdbf0c the mapping that routed
-  clean missed B's transition limit on 16 pins.
+  completion buffer would meet the bound on that part, at 671 or 628 um2 of
+  synthesized area. Two deeper parts of the same run, seen with
+  ``+keep_going``, stall 49 and 46 cycles for 14 refills, and 33 and 30 with
+  five rows, because their records come faster than the patch stream's one a
+  cycle (*Honesty-JTB Specification and Plan*, section 9.4). The bursts run
+  fails, and the bench, coverage, mutant and gate-level checks are open in
+  ``signoff/pending``. The mutant check cannot run while a run fails.
+* B and the fast grade miss their cell area goals: 12,848.5 and 13,782.9 um2
+  against 12,760 and 13,400 (run r31). A meets its goal at 12,747.1 um2 with a
+  recovery margin of 5 ps, 12.9 um2 inside it. B adds 101.1 um2 of buffers to
+  its A, 844 of its 1,379 behind the delay cells at SRAM inputs, whose HB1
+  output drives the 5.6 fF pin past 100 ps at SS and has no stronger size. The
+  router took the grade's recovery after routing back, because it left four
+  endpoints under the grade's 5 ps margin; it would have saved 1.6%, which
+  still leaves the grade over its goal.
+* No C of the mended RTL was built. On the B of run r31 the contained route
+  ended clean at the first mapping, but the routed C held three pins at 109 ps
+  of transition, over B's 100 ps limit, on the enable of two clock gates that
+  an xp33 spare drives. The mapping's load estimate for that net was 0.37 fF
+  over the spare's load, and its cheapest placement, which it keeps, left it
+  unbuffered. On the B of run r29 the contained route failed in three
+  mappings.
 * The input now opens 27 to 34 ``clk`` edges after the core reset ends, against
   7 before, because the core waits for an update sent after its reset.
 * The proof that mutant 106 (``t_read`` stuck at 1 in the issue term that the

@@ -11,15 +11,15 @@ ECO on the A database, and as stepping C by a metal-only functional change on
 the B database that wires spare cells of the base layers. A fast grade at
 950 MHz is a second layout of the function of A.
 
-![Floorplan of the final A layout of run r29: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
+![Floorplan of the final A layout of release run r31: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
 
-The picture is drawn by `make picture` from the final A layout of run r29,
-built from the mended RTL of release 1.5 in work.
+The picture is drawn by `make picture` from the final A layout of release run
+r31, built from the mended RTL of release 1.5 in work.
 
-![Final layout of the fast grade of run r29: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
+![Final layout of the fast grade of release run r31: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
 
 The fast grade's picture is drawn by `make picture-fast` from the final
-layout of the grade of run r29.
+layout of the grade of release run r31.
 
 ## Targets and results
 
@@ -83,28 +83,47 @@ of release 1.4 and their mends*): a document's last full row that left without
 a core reset, a completion held in its bank buffer while its row was the oldest
 of the window, and input stalls from the record path under bursts of closes.
 The bench runs `last_row`, `core_reset` and `bursts` check them and fail on the
-old RTL. The mended RTL was laid out and signed off in run r29 (run record
-*r29: layouts and sign-off of the mended RTL*), not in a clean release run.
-Its misses are listed here and in `signoff/pending`:
+old RTL. The mended RTL was built and signed off in release run r31, `make
+signoff THREADS=3 CPUS=3-14 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit d879c5f with an empty build folder (run record *r30:
+recovery margin, far SRAM clock wires and release runs of the mended RTL*).
+The kernel stopped B's sign-off run there for lack of memory, and it was run
+again from the same checkout and build. Its misses are listed here and in
+`signoff/pending`:
 
-| Target | Limit | Run r29 |
+| Target | Limit | Release run r31 |
 |---|---|---|
-| Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | missed: 21 stalled cycles for 14 refills, from its 99 records at one a cycle |
+| Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | missed: 21 stalled cycles for 14 refills, from its 99 records at one a cycle; two deeper parts, seen with `+keep_going`, 49 and 46 for 14 |
 | Sustained throughput inside the window (bench parts of 16 drained closes over three beats and 40 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles |
 | Patch latency of an uncontended bank write | 7 cycles, at most 10 | met: 7 |
-| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: 12,885.1 / 12,989.6 / 13,739.0 um2 |
-| Clock insertion of `clk` at SS, own | at most 350 ps | missed on A: 352.9 ps |
-| Stepping C | built and signed off | not built: the contained route replaced the upper wires of a net of B in three mappings |
+| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | A met at 12,747.1 um2; B missed at 12,848.5 and the grade at 13,782.9 um2 |
+| Clock insertion of `clk` at SS, own | at most 350 ps | met on A and B: 346.3 ps, skew 58.0 ps; the grade 331.1 ps |
+| Stepping C | built and signed off | not built: the routed C held three pins at 109 ps, over B's 100 ps limit |
 
 The throughput parts check the absence of stalls (NO_STALL) rather than the
 bench's lane count (FULL_RATE), because a document of arrays and numbers alone
-has an odd token count and ends on a partial beat. On A every check of the
-sign-off command that judges the layout passed, with the bench, coverage,
-mutant and gate-level checks open on the refill bound and the goals check
-failed on the cell area; B's and the grade's verdicts are in run record r29.
-The known weaknesses are listed in the *Honesty-JTB Release Notes*, section
-7. Section 13 of the *Honesty-JTB Integration Notes* gives the open items for
-chip integration.
+has an odd token count and ends on a partial beat. The verdicts of the sign-off
+command in run r31:
+
+    A     SIGNOFF OPEN jtb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+    B     SIGNOFF FAIL jtb_b (not signed off): 25 passed; failed: goals; open: bench, coverage, mutants, gatesim
+    fast  SIGNOFF FAIL jtb_fast (not signed off): 24 passed; failed: goals; open: bench, coverage, mutants, gatesim
+
+On A every check that judges the layout passed (setup +10.4 ps at SS, hold
++10.4 ps at FF, 127.3 mW, 1.19% IR drop), and so did its own target, scan,
+reset-state and spare checks and the read-back of its views. The bench,
+coverage, mutant and gate-level checks are open on the refill bound.
+
+B and the fast grade failed only their cell area goals (B setup +3.6 ps, hold
++5.4 ps with B's 10 ps of uncertainty, 1.38% of cells changed; grade setup
++12.0 ps, hold +7.1 ps, 142.7 mW), with the same checks open as on A. Their
+area misses were added to `signoff/pending` after the run, so the run read
+them as failures.
+
+`signoff run --release` was not run, since no configuration passes. The known
+weaknesses are listed in the *Honesty-JTB Release Notes*, section 7. Section
+13 of the *Honesty-JTB Integration Notes* gives the open items for chip
+integration.
 
 ## Releases
 

@@ -150,7 +150,8 @@ figure. The kernel stopped B's sign-off run after its frozen check, for lack
 of memory, while the sign-off runs of A of r31 and of the grade of r30 and the
 C ECO of trial r30g were running beside it (section 6). B's stepping (``make
 stepping-b`` with the same settings) was run again from the same checkout and
-build at 01:02, beside A's last checks.
+build at 01:02, beside A's last checks. The make run itself ended at 02:27
+with exit status 2, from the parts of B, C and the grade.
 
 ==========  ==========  ===========  ===========  ==========  ============
 Layout      Setup (ps)  Hold (ps)    Cells        Cell area   Goal
@@ -220,8 +221,8 @@ copied from the run's checkout without the rows of C, which no run of r31
 wrote. ``runs/signoff.csv`` keeps the figures of release 1.4.
 
 The fast grade's own checks passed: the 16 targets with the grade's limits
-(clock insertion 331.1 ps), the scan shift, the reset-state simulation and the
-spare cells.
+(clock insertion 331.1 ps), the scan shift, the reset-state simulation, the
+spare cells and the read-back of its views.
 
 The cell area misses of B and the grade were listed in ``signoff/pending``
 after this run, with their figures, so its verdicts read them as failures.

@@ -25,9 +25,10 @@ of these runs are those of release 1.4.
 These notes describe the views of release 1.4. The mended RTL of release 1.5
 was laid out and signed off in release run r31, which is not a release: no C
 was built on it, and its bench, B and fast grade miss targets, as the status
-section of the README gives. Its A, B and fast grade keep the outline, pins,
-macro places and power grid of release 1.4. What an integration of them would
-see differently is listed in section 13.
+section of the README gives. Its floorplan scripts and settings are those of
+release 1.4, so its outline, pins, macro places and power grid are built as in
+release 1.4; its layouts were not compared with those of release 1.4. What an
+integration of them would see differently is listed in section 13.
 
 The pins of the final A layout lie as below (release run r25,
 ``scripts/pin_table.py`` on its final DEF). They have not moved since release

@@ -227,8 +227,8 @@ spare cells and the read-back of its views.
 The cell area misses of B and the grade were listed in ``signoff/pending``
 after this run, with their figures, so its verdicts read them as failures.
 
-CI (``.ci/run`` under ``env -i`` with HOME at a missing folder, ``THREADS=2``) ran
-on a clean clone of commit b8942d7 from 02:10 to 02:59 and passed its 10
+CI (``.ci/run`` under ``env -i`` with HOME at a missing folder, ``THREADS=2``)
+ran on a clean clone of commit b8942d7 from 02:10 to 02:59 and passed its 10
 steps. The later commits change documents, this record, a table and
 ``signoff/pending``.
 

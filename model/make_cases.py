@@ -612,9 +612,86 @@ def bursts(folder):
     run.write(folder)
 
 
+# Seven closes of drained starts stand in beat 152, and beats 153 to 160 hold
+# one close each, in lane 0 and lane 1 by turns, while the records of beat 152
+# still leave at one a cycle. A record buffer that gives each beat a row of its
+# own fills up here and stalls the input.
+ROW_CLOSES = ["],1,1,1,", "1],1,1,1"]
+RECORD_WALKS = 6
+RECORD_WALK_STEPS = 2600
+
+
+def record_rows(folder):
+    run = Run("record_rows", 12)
+
+    run.part(RESET_BEFORE | IDLE_BEFORE | NO_STALL | READ_AFTER, "seven closes, then one a beat")
+    text = "[" * 16 + ",".join(["1"] * 601) + "]" * 7
+    text += "".join(ROW_CLOSES[beat % 2] for beat in range(8)) + "]"
+    tokens = brackets(text)
+    assert len(tokens) == 8 * 161 + 1
+    doc = run.document(place(tokens, 0x1000))
+    assert not doc.error and doc.max_depth == m.STACK_WINDOW
+    run.document(place(numbers_array(29), 0x8000))
+
+    # Walks below the window size, sent back to back. Seed 12 was picked because
+    # five of its six walks stall a buffer of one row a beat.
+    for index in range(RECORD_WALKS):
+        read = READ_AFTER if index == RECORD_WALKS - 1 else 0
+        run.part(NO_STALL | read, "walk %d nesting to 16" % index)
+        tokens = random_walk(run.rng, RECORD_WALK_STEPS, m.STACK_WINDOW)
+        doc = run.document(place(tokens, 0x10000 * (index + 1)))
+        assert not doc.error and doc.max_depth <= m.STACK_WINDOW
+
+    # Fifteen closes of drained starts fill lanes 1 to 7 of beat 152 and all
+    # of beat 153. Beat 157 then closes the eight starts of entry row 79, one
+    # in each bank.
+    run.part(IDLE_BEFORE | NO_STALL, "fifteen drained closes, then eight to the banks")
+    text = "[" * 16 + ",".join(["1"] * 601) + "]" * 15
+    text += ",[[[[[[[" + "[[[[]]]," + "1,1,1,[]" + "]]]]]]]]" + ",[],1,1]"
+    tokens = brackets(text)
+    assert len(tokens) == 8 * 159
+    doc = run.document(place(tokens, 0x70000))
+    assert not doc.error and doc.max_depth == m.STACK_WINDOW
+    run.document(place(numbers_array(29), 0x78000))
+
+    run.part(IDLE_BEFORE | NO_STALL, "three hundred units of one waiting record")
+    unit = "[[[[]]],1,[[[[]]],1,1,1,1,1]]"
+    doc = run.document(place(brackets("[" + ",".join([unit] * 300) + "]"), 0x80000))
+    assert not doc.error
+
+    # Every level holds eight entries, so the closes of a beat meet one bank.
+    run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, "sixteen levels of eight entries")
+    doc = run.document(place(brackets("[1,1,1,1,1,1,1," * 15 + "[1" + "]" * 16), 0x90000))
+    assert not doc.error and doc.max_depth == m.STACK_WINDOW
+    run.write(folder)
+
+
+# Nests of fifteen arrays at full input rate, first at the DRAIN_LEVEL of
+# reset, then at five levels written to CTRL before their parts.
+RATE_DRAIN_LEVELS = [1, 8, 16, 32, 64]
+
+
+def record_rate(folder):
+    run = Run("record_rate", 14)
+
+    run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, "eighty nests of fifteen arrays")
+    group = "[1," * 14 + "[1" + "]" * 15
+    doc = run.document(place(brackets("[" + ",".join([group] * 80) + "]"), 0x10000))
+    assert not doc.error and doc.max_depth == m.STACK_WINDOW
+
+    unit = "[" * 15 + ",".join(["1"] * 16) + "]" * 15
+    for index, level in enumerate(RATE_DRAIN_LEVELS):
+        run.part(IDLE_BEFORE | NO_STALL | READ_AFTER | DRAIN_WRITE | level * DRAIN_LEVEL,
+                 "drain level %d" % level)
+        doc = run.document(place(brackets("[" + ",".join([unit] * 60) + "]"), 0x20000 * (index + 1)))
+        assert not doc.error and doc.max_depth == m.STACK_WINDOW
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
         "registers": registers, "resets": resets, "stall_count": stall_count,
-        "last_row": last_row, "core_reset": core_reset, "bursts": bursts}
+        "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
+        "record_rows": record_rows, "record_rate": record_rate}
 
 
 def main():

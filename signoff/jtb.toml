@@ -36,14 +36,15 @@ model = ["macros/fakeregfile_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
-# ---------------------------------------------------------------- long bench run
-# STALL_COUNT past bit 21 needs over two million stalled cycles, about 25 s in
-# Verilator. Kept out of the main bench, whose runs the gate-level check repeats
-# on both netlists from four starts each.
+# ---------------------------------------------------------------- runs beyond the main bench
+# The main bench holds the twelve runs that sign-off takes. STALL_COUNT past
+# bit 21 needs over two million stalled cycles, about 25 s in Verilator, and
+# the two record buffer runs came after the list was full. The gate-level check
+# repeats only the main bench, on both netlists from four starts each.
 [[extra_bench]]
 top      = "jtb_tb"
 files    = ["tb/jtb_tb.sv"]
-plusargs = ["+test=stall_count"]
+plusargs = ["+test=stall_count", "+test=record_rows", "+test=record_rate"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

@@ -709,7 +709,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          run.document(place(numbers_array(1100), 0x10000 * (index + 1)))
      run.write(folder)
  
-@@ -596,31 +761,35 @@
+@@ -596,19 +761,23 @@
      run.document(place(brackets("[" * 16 + ",".join(["1"] * 601) + "]" * 16), 0x1000))
      run.document(place(numbers_array(29), 0x8000))
      group = "[1," * 14 + "[1" + "]" * 15
@@ -737,11 +737,15 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
+@@ -689,15 +858,15 @@
+ 
+ 
  RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
 -        "registers": registers, "resets": resets, "stall_count": stall_count,
--        "last_row": last_row, "core_reset": core_reset, "bursts": bursts}
+-        "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
 +        "registers": registers, "resets": resets, "stall_count": stall_count, "marks": marks,
-+        "mark_resets": mark_resets, "last_row": last_row, "core_reset": core_reset, "bursts": bursts}
++        "mark_resets": mark_resets, "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
+         "record_rows": record_rows, "record_rate": record_rate}
  
  
  def main():

@@ -48,10 +48,10 @@ module jtb_tape #(
   output logic [7:0]          stat_latency
 );
 
-  // One row beyond STACK_WINDOW records takes the closes of consecutive
-  // beats while the head leaves at one a cycle. With two rows the siblings
-  // case of the review run loses 12 cycles.
-  localparam int RECORD_ROWS = STACK_WINDOW / 8 + 1;
+  // The record buffer has a place for the close of every window level, and
+  // its landing row takes the next beat's records behind them. The places
+  // are rounded up to a power of two for the pointers.
+  localparam int RECORD_PLACES = 2 ** $clog2(STACK_WINDOW);
 
   logic       consume;
   logic [8:0] fill_row;
@@ -424,7 +424,7 @@ module jtb_tape #(
   assign next_patch = hold ? |ev_patch_valid : (!refill_stall & match_close);
 
   jtb_tape_record #(
-    .ROWS (RECORD_ROWS)
+    .PLACES (RECORD_PLACES)
   ) u_record (
     .clk              (clk),
     .core_rst         (core_rst),

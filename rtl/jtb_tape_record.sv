@@ -3,7 +3,7 @@
 // ============================================================================
 
 module jtb_tape_record #(
-  parameter int ROWS       = 3,
+  parameter int PLACES     = 16,
   parameter int WAIT_DEPTH = 16
 ) (
   input  logic             clk,
@@ -36,42 +36,13 @@ module jtb_tape_record #(
   output logic             bypass_fresh
 );
 
-  localparam int ROW_BITS   = (ROWS > 1) ? $clog2(ROWS) : 1;
-  localparam int COUNT_BITS = $clog2(ROWS + 1);
+  localparam int PLACE_BITS = $clog2(PLACES);
+  localparam int COUNT_BITS = $clog2(PLACES + 1);
+  localparam int DEPTH      = PLACES / 8;
   localparam int WAIT_BITS  = $clog2(WAIT_DEPTH);
 
   // A record is {document, target index, entry}; the top 16 bits are zero.
   localparam int DATA_BITS = 112;
-
-  // ==========================================================================
-  // Record buffer
-  // ==========================================================================
-
-  logic [ROWS-1:0][7:0]            row_mask;
-  logic [ROWS-1:0][7:0]            row_ready;
-  logic [ROWS-1:0][7:0][8:0]       row_ticket;
-  logic [ROWS-1:0][7:0][63:0]      row_word;
-  logic [ROWS-1:0][7:0][31:0]      row_index;
-  logic [ROWS-1:0][15:0]           row_doc;
-  logic [ROW_BITS-1:0]             write_row;
-  logic [ROW_BITS-1:0]             head_row;
-  logic [COUNT_BITS-1:0]           used;
-  logic [COUNT_BITS-1:0]           used_next;
-  logic [COUNT_BITS-1:0]           used_kept;
-  logic                            write;
-  logic                            pop;
-  logic                            pop_sure;
-
-  logic [7:0]                      head_mask;
-  logic [7:0]                      head_lane;
-  logic                            head_valid;
-  logic                            head_ready;
-  logic [8:0]                      head_ticket;
-  logic [DATA_BITS-1:0]            head_record;
-  logic                            take;
-  logic                            take_sure;
-
-  assign write = |write_mask;
 
   // Target row passed: accepted_row - ticket - 1 lies in the lower half of
   // the row counter, which holds while the target is within 256 rows.
@@ -79,120 +50,266 @@ module jtb_tape_record #(
     target_accepted = (accepted - ticket - 9'd1) < 9'd256;
   endfunction
 
-  // ---------------------------------------------------------------- row contents
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic             row_clock;
-    logic             row_write;
-    logic [7:0][8:0]  stored_ticket;
-    logic [7:0][63:0] stored_word;
-    logic [7:0][31:0] stored_index;
-    logic [15:0]      stored_doc;
+  logic                  write;
+  logic                  take;
+  logic                  take_sure;
+  logic                  head_valid;
+  logic                  head_ready;
+  logic [8:0]            head_ticket;
+  logic [DATA_BITS-1:0]  head_record;
 
-    assign row_write = write & (write_row == ROW_BITS'(r));
+  assign write = |write_mask;
 
-    // The row clock opens for every consumed beat with a close, a superset of
-    // the beats with records, to keep the lane classification off the gate
-    // enable. The row at write_row is free then, because the buffer holds every
-    // beat with a close while all rows are in use.
-    jtb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_beat & (write_row == ROW_BITS'(r))),
-      .test_enable (scan_en),
-      .gated_clk   (row_clock)
-    );
+  // ==========================================================================
+  // Landing row
+  // ==========================================================================
 
-    always_ff @(posedge row_clock) begin
-      stored_ticket <= write_ticket;
-      stored_word   <= write_word;
-      stored_index  <= write_index;
-      stored_doc    <= write_doc;
+  // A consumed beat with records lands here by lane, and all its records move
+  // on to the record buffer in the next cycle, packed behind the records
+  // already there. Places are therefore counted by record and not by beat.
+  logic [7:0]            landing_mask;
+  logic [7:0]            landing_ready;
+  logic [7:0]            landing_ready_next;
+  logic [7:0][8:0]       landing_ticket;
+  logic [7:0][63:0]      landing_word;
+  logic [7:0][31:0]      landing_index;
+  logic [15:0]           landing_doc;
+  logic                  landing_valid;
+  logic                  landing_clock;
+  logic [3:0]            landing_count;
+  logic [7:0][2:0]       landing_rank;
+  logic                  move;
+
+  assign landing_valid = |landing_mask;
+
+  always_comb begin
+    landing_count = '0;
+    for (int i = 0; i < 8; i++) begin
+      landing_rank[i] = landing_count[2:0];
+      landing_count   = landing_count + {3'd0, landing_mask[i]};
     end
+  end
 
-    assign row_ticket[r] = stored_ticket;
-    assign row_word[r]   = stored_word;
-    assign row_index[r]  = stored_index;
-    assign row_doc[r]    = stored_doc;
+  // The clock opens for every consumed beat with a close, a superset of the
+  // beats with records, to keep the lane classification off the gate enable.
+  // The hold stops such a beat while the landing row cannot move on.
+  jtb_clock_gate u_landing_gate (
+    .clk         (clk),
+    .enable      (write_beat),
+    .test_enable (scan_en),
+    .gated_clk   (landing_clock)
+  );
 
-    // Ready is sticky and is checked every cycle, so it is set while the
-    // ticket is still within range of the accepted row count.
-    always_ff @(posedge clk) begin
+  always_ff @(posedge landing_clock) begin
+    landing_ticket <= write_ticket;
+    landing_word   <= write_word;
+    landing_index  <= write_index;
+    landing_doc    <= write_doc;
+  end
+
+  // Ready is sticky and is checked every cycle, so it is set while the
+  // ticket is still within range of the accepted row count.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      landing_ready_next[i] = landing_ready[i] | target_accepted(accepted_row, landing_ticket[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (write) begin
+        landing_ready[i] <= write_far[i] | target_accepted(accepted_row, write_ticket[i]);
+      end else begin
+        landing_ready[i] <= landing_ready_next[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      landing_mask <= '0;
+    end else if (write) begin
+      landing_mask <= write_mask;
+    end else if (move) begin
+      landing_mask <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // Record buffer
+  // ==========================================================================
+
+  // Place p sits in column p mod 8 at depth p / 8. The record of rank k in
+  // the landing row goes to place tail + k, so each column takes one record
+  // of the row at most.
+  logic [PLACE_BITS-1:0]           buffer_head;
+  logic [PLACE_BITS-1:0]           buffer_tail;
+  logic [COUNT_BITS-1:0]           buffer_used;
+  logic [COUNT_BITS-1:0]           buffer_used_kept;
+  logic [DEPTH-1:0][7:0][8:0]      place_ticket;
+  logic [DEPTH-1:0][7:0][63:0]     place_word;
+  logic [DEPTH-1:0][7:0][31:0]     place_index;
+  logic [DEPTH-1:0][7:0][15:0]     place_doc;
+  logic [DEPTH-1:0][7:0]           place_ready;
+  logic [DEPTH-1:0][7:0]           place_write;
+  logic [7:0][8:0]                 column_ticket;
+  logic [7:0][63:0]                column_word;
+  logic [7:0][31:0]                column_index;
+  logic [7:0]                      column_ready;
+  logic [7:0]                      column_write;
+  logic [7:0][PLACE_BITS-1:0]      column_place;
+
+  // The landing row moves whole, and only when the buffer has room for it
+  // before this cycle's take.
+  assign move = landing_valid
+              & ((COUNT_BITS + 1)'(buffer_used) + (COUNT_BITS + 1)'(landing_count) <= (COUNT_BITS + 1)'(PLACES));
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [2:0] rank;
+      rank            = 3'(c) - buffer_tail[2:0];
+      column_write[c] = move & ({1'b0, rank} < landing_count);
+      column_place[c] = buffer_tail + PLACE_BITS'(rank);
+      column_ticket[c] = '0;
+      column_word[c]   = '0;
+      column_index[c]  = '0;
+      column_ready[c]  = 1'b0;
       for (int i = 0; i < 8; i++) begin
-        if (row_write) begin
-          row_ready[r][i] <= write_far[i] | target_accepted(accepted_row, write_ticket[i]);
-        end else begin
-          row_ready[r][i] <= row_ready[r][i] | target_accepted(accepted_row, row_ticket[r][i]);
+        if (landing_mask[i] & (landing_rank[i] == rank)) begin
+          column_ticket[c] = column_ticket[c] | landing_ticket[i];
+          column_word[c]   = column_word[c]   | landing_word[i];
+          column_index[c]  = column_index[c]  | landing_index[i];
+          column_ready[c]  = column_ready[c]  | landing_ready_next[i];
         end
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (core_rst) begin
-        row_mask[r] <= '0;
-      end else if (row_write) begin
-        row_mask[r] <= write_mask;
-      end else if (take & (head_row == ROW_BITS'(r))) begin
-        row_mask[r] <= row_mask[r] & ~head_lane;
+  for (genvar d = 0; d < DEPTH; d++) begin : g_depth
+    for (genvar c = 0; c < 8; c++) begin : g_column
+      logic        place_clock;
+      logic [8:0]  stored_ticket;
+      logic [63:0] stored_word;
+      logic [31:0] stored_index;
+      logic [15:0] stored_doc;
+
+      assign place_write[d][c] = column_write[c] & (column_place[c][PLACE_BITS-1:3] == (PLACE_BITS - 3)'(d));
+
+      jtb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (place_write[d][c]),
+        .test_enable (scan_en),
+        .gated_clk   (place_clock)
+      );
+
+      always_ff @(posedge place_clock) begin
+        stored_ticket <= column_ticket[c];
+        stored_word   <= column_word[c];
+        stored_index  <= column_index[c];
+        stored_doc    <= landing_doc;
+      end
+
+      assign place_ticket[d][c] = stored_ticket;
+      assign place_word[d][c]   = stored_word;
+      assign place_index[d][c]  = stored_index;
+      assign place_doc[d][c]    = stored_doc;
+
+      always_ff @(posedge clk) begin
+        if (place_write[d][c]) begin
+          place_ready[d][c] <= column_ready[c];
+        end else begin
+          place_ready[d][c] <= place_ready[d][c] | target_accepted(accepted_row, place_ticket[d][c]);
+        end
       end
     end
   end
 
   // ---------------------------------------------------------------- head record
-  // The head row is selected one-hot, so a row number past the last row reads
-  // as empty rather than past the end of the arrays.
-  logic [ROWS-1:0] head_select;
-  logic [7:0]      head_ready_lanes;
+  // With the buffer empty the head is the lowest record of the landing row,
+  // which moves to the place at the head in the same cycle.
+  logic [7:0]           landing_lane;
+  logic [DATA_BITS-1:0] landing_record;
+  logic [8:0]           landing_head_ticket;
+  logic                 landing_head_ready;
+  logic [DATA_BITS-1:0] buffer_head_record;
+  logic [8:0]           buffer_head_ticket;
+  logic                 buffer_head_ready;
+  logic                 buffer_empty;
+
+  assign landing_lane = landing_mask & ~(landing_mask - 8'd1);
+  assign buffer_empty  = (buffer_used == '0);
 
   always_comb begin
-    head_mask        = '0;
-    head_ready_lanes = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      head_select[r]   = (head_row == ROW_BITS'(r));
-      head_mask        = head_mask | (row_mask[r] & {8{head_select[r]}});
-      head_ready_lanes = head_ready_lanes | (row_ready[r] & {8{head_select[r]}});
+    landing_record      = '0;
+    landing_head_ticket = '0;
+    for (int i = 0; i < 8; i++) begin
+      landing_record      = landing_record
+                          | ({landing_doc, landing_index[i], landing_word[i]} & {DATA_BITS{landing_lane[i]}});
+      landing_head_ticket = landing_head_ticket | (landing_ticket[i] & {9{landing_lane[i]}});
     end
   end
 
-  assign head_valid = (used != '0);
-  assign head_lane  = head_mask & ~(head_mask - 8'd1);
-  assign head_ready = |(head_lane & head_ready_lanes);
+  assign landing_head_ready = |(landing_lane & landing_ready);
 
   always_comb begin
-    head_record = '0;
-    head_ticket = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      for (int i = 0; i < 8; i++) begin
-        head_record = head_record
-                    | ({row_doc[r], row_index[r][i], row_word[r][i]}
-                       & {DATA_BITS{head_lane[i] & head_select[r]}});
-        head_ticket = head_ticket | (row_ticket[r][i] & {9{head_lane[i] & head_select[r]}});
+    buffer_head_record = '0;
+    buffer_head_ticket = '0;
+    buffer_head_ready  = 1'b0;
+    for (int d = 0; d < DEPTH; d++) begin
+      for (int c = 0; c < 8; c++) begin
+        if (buffer_head == PLACE_BITS'(d * 8 + c)) begin
+          buffer_head_record = {place_doc[d][c], place_index[d][c], place_word[d][c]};
+          buffer_head_ticket = place_ticket[d][c];
+          buffer_head_ready  = place_ready[d][c];
+        end
       end
     end
   end
-  assign pop          = take & ((head_mask & ~head_lane) == 8'd0);
-  assign pop_sure     = take_sure & ((head_mask & ~head_lane) == 8'd0);
-  assign used_next    = used + COUNT_BITS'(write) - COUNT_BITS'(pop);
-  assign used_kept    = used - COUNT_BITS'(pop_sure);
+
+  assign head_valid  = !buffer_empty | landing_valid;
+  assign head_record = buffer_empty ? landing_record : buffer_head_record;
+  assign head_ticket = buffer_empty ? landing_head_ticket : buffer_head_ticket;
+  assign head_ready  = buffer_empty ? landing_head_ready : buffer_head_ready;
+
+  // ---------------------------------------------------------------- counts and hold
+  logic [COUNT_BITS-1:0] moved;
+  logic [3:0]            write_count;
+  logic                  landing_stuck;
+  logic                  hold_after_write;
+  logic                  hold_after_idle;
+
+  assign moved            = move ? COUNT_BITS'(landing_count) : '0;
+  assign buffer_used_kept = buffer_used + moved - COUNT_BITS'(take_sure);
+  assign landing_stuck    = landing_valid & !move;
+
+  always_comb begin
+    write_count = '0;
+    for (int i = 0; i < 8; i++) begin
+      write_count = write_count + {3'd0, write_mask[i]};
+    end
+  end
+
+  // The landing row of the next cycle must move on in that cycle for a beat
+  // with a close to be taken. A covered record is not counted as leaving,
+  // which keeps the wait-list compare off this path and only holds the input
+  // early.
+  assign hold_after_write = (COUNT_BITS + 1)'(buffer_used_kept) + (COUNT_BITS + 1)'(write_count)
+                          > (COUNT_BITS + 1)'(PLACES);
+  assign hold_after_idle  = landing_stuck
+                          & ((COUNT_BITS + 1)'(buffer_used_kept) + (COUNT_BITS + 1)'(landing_count)
+                             > (COUNT_BITS + 1)'(PLACES));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      write_row <= '0;
-      head_row  <= '0;
-      used      <= '0;
-      hold      <= 1'b1;
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_used <= '0;
+      hold       <= 1'b1;
     end else begin
-      if (write) begin
-        write_row <= (write_row == ROW_BITS'(ROWS - 1)) ? '0 : write_row + ROW_BITS'(1);
-      end
-      if (pop) begin
-        head_row <= (head_row == ROW_BITS'(ROWS - 1)) ? '0 : head_row + ROW_BITS'(1);
-      end
-      used <= used_next;
-
-      // The lane classification behind write comes in at the last gate, and a
-      // covered record is not counted as leaving, which keeps the wait-list
-      // compare off this path. Both only hold the input early.
-      hold <= next_patch & ((used_kept == COUNT_BITS'(ROWS))
-                            | (write & (used_kept == COUNT_BITS'(ROWS - 1))));
+      buffer_head <= buffer_head + PLACE_BITS'(take);
+      buffer_tail <= buffer_tail + (move ? PLACE_BITS'(landing_count) : '0);
+      buffer_used <= buffer_used + moved - COUNT_BITS'(take);
+      hold       <= next_patch & (write ? hold_after_write : hold_after_idle);
     end
   end
 
@@ -467,7 +584,7 @@ module jtb_tape_record #(
       created          <= created_total;
       records_accepted <= records_accepted + {9'd0, stat_record};
       stat_record      <= accept;
-      fresh_valid      <= write & write_fresh & (used == '0);
+      fresh_valid      <= write & write_fresh & buffer_empty & !landing_valid;
     end
   end
 
@@ -475,14 +592,17 @@ module jtb_tape_record #(
   // Assertions
   // ==========================================================================
 
-  a_row_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
-    write |-> (used != COUNT_BITS'(ROWS)));
+  a_landing_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    write_beat |-> (!landing_valid || move));
 
-  a_beat_row_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
-    write_beat |-> (used != COUNT_BITS'(ROWS)));
+  a_landing_moves : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    (landing_valid && buffer_empty) |-> move);
 
-  a_sure_pop : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
-    pop_sure |-> pop);
+  a_buffer_bound : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    buffer_used <= COUNT_BITS'(PLACES));
+
+  a_sure_take : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    take_sure |-> take);
 
   a_skid_free : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     p_push |-> !p_sr_valid);

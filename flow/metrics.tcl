@@ -123,9 +123,10 @@ proc count_markers {file total} {
     return $count
 }
 
-# The router can leave markers where new nets reach the SRAM pins. The signal
-# nets named at the markers lose their wires and are routed again, twice at
-# most, and markers that remain stop the stage.
+# The router can leave markers where new nets reach the SRAM pins, and where
+# the wide wires of the far SRAM clock nets turn on M7, whose shapes must be
+# rectangles. The signal and clock nets named at the markers lose their wires
+# and are routed again, twice at most, and markers that remain stop the stage.
 proc reroute_marked {report} {
     set block [ord::get_db_block]
     set violations [count_markers $report [router_markers DRC]]
@@ -134,11 +135,11 @@ proc reroute_marked {report} {
         foreach name [marker_nets [read_markers $report]] {
             set net [$block findNet $name]
             if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set marked [$net getName] $net
             }
         }
-        if {[dict size $marked] == 0} { error "route: $report holds $violations markers but names no signal net" }
+        if {[dict size $marked] == 0} { error "route: $report holds $violations markers but names no routed net" }
         # From the second try on, every signal net of a cell at a marker is
         # routed again too, so that the router can reach the cell's pins
         # another way: a marker between a net and a flop's own pin stayed

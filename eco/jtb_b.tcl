@@ -273,8 +273,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             set sum_y [expr {$sum_y + [lindex $load 2]}]
         }
         # A delay cell is too weak for any wire, so its buffer stands beside it.
-        # Other buffers stand halfway to their loads.
-        if {[string match HB* $driver_master]} {
+        # So does the buffer of a register whose net is still over after an
+        # earlier split of this ECO, and it takes every load: in the release run
+        # r32 each further split of the far load alone left a flop's QN at
+        # 104 ps. Other buffers stand halfway to their loads.
+        set split_before 0
+        foreach load $loads {
+            set load_pin [lindex $load 0]
+            if {[lsearch -exact $added_cells [string range $load_pin 0 [expr {[string last / $load_pin] - 1}]]] >= 0} {
+                set split_before 1
+            }
+        }
+        if {[string match *DF* $driver_master] && $split_before} {
+            set far $loads
+            set location [list $driver_x $driver_y]
+        } elseif {[string match HB* $driver_master]} {
             set location [list $driver_x $driver_y]
         } else {
             set location [list [expr {($driver_x + $sum_x / [llength $far]) / 2}] \

@@ -38,7 +38,7 @@ include tools/flow.mk
 -include eco/eco.mk
 -include eco/c.mk
 
-.PHONY: all synth synth-units floorplan global spares place cts route recover hold finish views ci-flow equiv equiv-freeze early \
+.PHONY: all synth synth-units floorplan global spares place cts route recover hold finish views ci-flow equiv equiv-final equiv-freeze early \
         check-floorplan signoff stepping-a stepping-b stepping-c stepping-fast databases-bc model picture clean FORCE
 
 all: views
@@ -148,6 +148,14 @@ early: $(BUILD)/3_1_global.odb
 
 equiv: $(BUILD)/3_1_global.odb
 	$(call run_equivalence,$(BUILD)/3_1_global.v,$(BUILD)/equiv)
+
+# The final netlist against the RTL, where sign-off's register pairing cannot
+# judge it. The netlist is taken as built, so no stage runs again.
+equiv-final: EQUIV_LIBS += $(foreach group,AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz \
+                 SIMPLE_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+equiv-final:
+	test -f $(BUILD)/6_final.v
+	$(call run_equivalence,$(BUILD)/6_final.v,$(BUILD)/equiv_final)
 
 ci-flow: $(BUILD)/3_1_global.odb
 	$(MAKE) check-floorplan early

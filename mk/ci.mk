@@ -5,7 +5,7 @@
 CI_DIR    ?= $(BUILD)/ci
 CI_CHECKS ?= design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-lock ci-early
+.PHONY: ci ci-function ci-lock ci-early ci-extra-bench
 
 # ---------------------------------------------------------------- lock
 # The lock of every configuration, judged by the exit status of the sign-off
@@ -25,6 +25,13 @@ ci-lock:
 ci-function:
 	@mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/signoff-function
+
+# ---------------------------------------------------------------- extra bench runs
+# Sign-off judges the twelve runs of the main bench alone, so the record buffer
+# run that must pass is judged here. Its companion record_rate fails as a
+# listed miss and is left to make sim.
+ci-extra-bench:
+	$(MAKE) --no-print-directory sim-verilator SIM_RUNS=test=record_rows SIM_DIR=$(CI_DIR)/sim SIM_CPUS=$(CPUS)
 
 # ---------------------------------------------------------------- early sign-off runs
 # A is judged on its own global placement in ci-flow. B and C are ECOs on the
@@ -48,7 +55,7 @@ ci-early: $(BUILD)/3_1_global.odb c-sources
 ci:
 	@mkdir -p $(CI_DIR)
 	@passed=0; failed=0; \
-	for step in ci-function check-grade-design check-markers check-cell-access test-spares ci-flow ci-early equiv proofs test-eco; do \
+	for step in ci-function ci-extra-bench check-grade-design check-markers check-cell-access test-spares ci-flow ci-early equiv proofs test-eco; do \
 	    echo "==== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "==== $$step passed"; \

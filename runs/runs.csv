@@ -130,3 +130,14 @@ r30f,2026-12-25,d879c5f,6_final,18.4,0.0,10.4,278,0,101132,12747.1,49.0
 r31,2026-12-26,d879c5f,6_final,18.4,0.0,10.4,278,0,101132,12747.1,49.0
 r31,2026-12-26,d879c5f,eco_final,13.0,0.0,5.4,,0,102511,12848.5,
 r31f,2026-12-26,d879c5f,6_final,16.3,0.0,7.2,408,0,112286,13782.9,51.6
+d02e,2026-12-26,c74b7a0,3_place,22.2,0.0,20.8,,,100830,12837.7,49.3
+d02e,2026-12-26,c74b7a0,5_route,44.5,0.0,7.9,350,0,111817,13615.8,51.2
+d02e,2026-12-26,c74b7a0,6_final,24.2,0.0,10.9,350,0,112193,13513.6,51.0
+d02f,2026-12-26,2d4e391,3_place,62.6,0.0,18.9,,,97844,12663.7,48.8
+d02f,2026-12-26,2d4e391,4_cts,27.7,0.0,7.1,,,104930,13155.8,50.1
+d02f,2026-12-26,2d4e391,5_route,39.4,0.0,8.9,281,0,107251,13318.8,50.5
+r32,2026-12-26,2552e04,3_place,62.6,0.0,18.9,,,97844,12663.7,48.8
+r32,2026-12-26,2552e04,6_final,27.0,0.0,10.1,281,0,107439,13224.7,50.2
+r32f,2026-12-26,2552e04,3_place,48.2,0.0,14.0,,,100787,12960.9,49.6
+r32f,2026-12-26,2552e04,6_final,9.1,0.0,2.3,443,0,108227,13912.7,52.0
+r32b,2026-12-26,dee59cc,eco_final,27.1,0.0,5.1,,0,108911,13332.6,

@@ -11,7 +11,9 @@ gave cases R2-1 to R2-5, which changed the tape window, the port constraints
 and the resets. The third review, of the plan for stepping C, gave findings
 DR-12 to DR-16 on the spare cells and the clear-on-read marks, and the fourth,
 of the plan for the fast grade, gave findings DR-17 to DR-20 on its budgets,
-its sources, its clock gates and its power bound. Each row below gives the failing case, its severity, the fix in the
+its sources, its clock gates and its power bound. The fifth, of the record
+buffer whose places are counted by record, gave findings DR-21 to DR-25 on
+the record path. Each row below gives the failing case, its severity, the fix in the
 design or the reason for none, and the test or run that covers it. Bench runs
 are named as the testbench selects them, and a part is one case inside a run.
 The results of the bench runs are given in section 2.
@@ -45,11 +47,13 @@ The results of the bench runs are given in section 2.
        8-record buffer and a queue that takes a write every other cycle,
        costing about 14 stall cycles.
      - Medium
-     - The record buffer holds the records of ``STACK_WINDOW``/8 + 1 beats, 24
-       records at a window of 16, and passes one a cycle. Queue writes take the
-       port before reads (*Honesty-JTB Specification and Plan*, section 9.4).
+     - The record buffer holds ``STACK_WINDOW`` records behind a landing row
+       of one beat, counted by record, and passes one a cycle. Queue writes
+       take the port before reads (*Honesty-JTB Specification and Plan*,
+       section 9.4).
      - Bench run ``review``, part "DR-2 sixteen opens around 1,100 numbers",
-       with no input stall.
+       and bench run ``record_rows``, part "seven closes, then one a beat",
+       each with no input stall.
    * - DR-3
      - An empty queue, ``m_patch_tready`` high and a drained target. Eight
        stages to the buffer, a macro write, a macro read, an output buffer and
@@ -335,6 +339,59 @@ The results of the bench runs are given in section 2.
        voltage is bounded by the SLVT share, since power cannot bound it.
      - The power goal of ``signoff/jtb_fast.toml`` over the workload,
        passed at 142.4 mW in run f07 and again in the release run r27.
+   * - DR-21
+     - Fifteen drained closes in beats of 7 and 8, then a beat of eight closes
+       whose starts lie in a row committed a beat earlier, one in each bank.
+       All eight go to completion buffers, but a hold that counts the beat by
+       its closes outside staging takes it as eight records and, in the
+       review's cycle model, holds the next beat with a close for a cycle.
+     - Medium
+     - The hold counts the records of the beat being consumed exactly
+       (*Honesty-JTB Specification and Plan*, section 2.5).
+     - Bench run ``record_rows``, part "fifteen drained closes, then eight to
+       the banks", with no input stall. The RTL that counted closes did not
+       stall on it either (run record *d02: record buffer counted by
+       record*).
+   * - DR-22
+     - 80 nests of 15 arrays, each with a number before the next, at nesting
+       16. The port-conflict records target rows in the window, so each takes
+       a write and a read of the single queue port, and they arrive faster
+       than one every two cycles. The queue fills and the input stalls.
+     - High
+     - None in this release. Starts two slots apart would make no records
+       with a second insert port on each completion buffer, which is not
+       built (*Honesty-JTB Specification and Plan*, section 9.4).
+     - Bench run ``record_rate``, part "eighty nests of fifteen arrays",
+       which fails with 35 stalled cycles and is listed in
+       ``signoff/pending``.
+   * - DR-23
+     - Units that each make one waiting port-conflict record for a later row
+       than the last can need more than the 16 entries of the wait list, and
+       the plan gave no rule for a full list.
+     - Medium
+     - A waiting record that finds the list full stays at the head of the
+       record buffer until an entry leaves, which keeps order rule 1
+       (*Honesty-JTB Specification and Plan*, section 2.5).
+     - Bench run ``record_rows``, part "three hundred units of one waiting
+       record", with no input stall.
+   * - DR-24
+     - At ``DRAIN_LEVEL`` 1, a document that repeats 15 opens, 16 numbers and
+       15 closes drains every start before its close, and about two records a
+       beat arrive against one a cycle.
+     - Low
+     - None. The throughput target holds at the reset value, and the plan
+       gives the cost of low settings (*Honesty-JTB Specification and Plan*,
+       section 9.6).
+     - Bench run ``record_rate``, parts at drain levels 1, 8, 16, 32 and 64.
+       Level 1 fails and is listed in ``signoff/pending``.
+   * - DR-25
+     - A beat of eight closes whose starts share a bank makes seven
+       port-conflict records, not the four that the plan first stated.
+     - Low
+     - The plan gives up to seven (*Honesty-JTB Specification and Plan*,
+       section 9.4). The 16 places still hold them inside the window.
+     - Bench run ``record_rows``, part "sixteen levels of eight entries",
+       with no input stall.
 
 2 Results
 ===============================================================================

@@ -22,13 +22,14 @@ DEF, netlist and SPEF of A and B of release 1.3 (run r25) byte for byte, those
 of C as in run c04 and those of the fast grade as in run f07, so the figures
 of these runs are those of release 1.4.
 
-These notes describe the views of release 1.4. The mended RTL of release 1.5
-was laid out and signed off in release run r31, which is not a release: no C
-was built on it, and its bench, B and fast grade miss targets, as the status
-section of the README gives. Its floorplan scripts and settings are those of
-release 1.4, so its outline, pins, macro places and power grid are built as in
-release 1.4; its layouts were not compared with those of release 1.4. What an
-integration of them would see differently is listed in section 13.
+These notes describe the views of release 1.4. The RTL of release 1.5 was
+laid out and signed off in release runs r32 and r32b, which are not a release:
+no C was built on it, and its bench, A, B and fast grade miss targets, as the
+status section of the README gives. Its floorplan scripts and settings are
+those of release 1.4, so its outline, pins, macro places and power grid are
+built as in release 1.4. Its layouts were not compared with those of release
+1.4. What an integration of them would see differently is listed in section
+13.
 
 The pins of the final A layout lie as below (release run r25,
 ``scripts/pin_table.py`` on its final DEF). They have not moved since release
@@ -294,6 +295,12 @@ The block relies on the following.
   outputs are ready and nesting stays inside the 16-level stack window. Each
   document costs up to one partial beat, and short documents dense in strings
   and numbers are paced by the last transfers on the links.
+* Patch records pass at one a cycle, and those for tape rows still in the
+  window at one every two cycles, through the single port of the patch queue.
+  A low ``DRAIN_LEVEL`` turns more closes into records, and long runs of
+  nested arrays whose starts lie two slots apart make such records faster
+  than that, so the input then stalls (*Honesty-JTB Specification and Plan*,
+  sections 9.4 and 9.6).
 
 8 Hand-off views
 ===============================================================================
@@ -568,11 +575,14 @@ described.
   r25, ``make check-views``).
 * The clock insertion at SS is 328.7 ps, 21.3 ps inside the cap of 350 ps, and
   the tree varies with the netlist (run r12c reached 356.8 ps). The skew of
-  60.5 ps lies 19.5 ps inside its cap of 80 ps (section 2). On the mended RTL
-  of release run r31 the insertion of A and B is 346.3 ps, 3.7 ps inside the
-  cap, with 58.0 ps of skew, and the far SRAM clock pins take a third buffer
-  halfway down their wires (run record *r30: recovery margin, far SRAM clock
-  wires and release runs of the mended RTL*).
+  60.5 ps lies 19.5 ps inside its cap of 80 ps (section 2). On the RTL of
+  release 1.5 in release run r32 the insertion of A and B is 338.9 ps, 11.1
+  ps inside the cap, with 60.5 ps of skew, and the far SRAM clock pins take a
+  third buffer halfway down their wires (run record *r30: recovery margin, far
+  SRAM clock wires and release runs of the mended RTL*).
+* The cell area of release 1.5 is over the 12,760 um2 goal: 13,225 um2 in A
+  and 13,333 um2 in B (run record *r32: release run of the record buffer
+  counted by record*).
 * On the mended RTL the core input opens 27 to 34 ``clk`` edges after a core
   reset ends, against 7 in release 1.4, because the core waits for a
   configuration update sent after its reset (*Honesty-JTB Interface
@@ -583,8 +593,10 @@ described.
 * In C a register reset during a read of a mark can lose the captured peak
   (section 10).
 * The insertion of the fast grade's tree at SS is 338.5 ps, 11.5 ps inside
-  the cap (section 11).
-* The placed cell count of A is 101,232 against the first estimate of 50,000.
+  the cap (section 11). On the RTL of release 1.5 in release run r32 it is
+  361.7 ps, over the cap, with 77.0 ps of skew.
+* The placed cell count of A is 101,232 against the first estimate of 50,000,
+  and 107,439 on the RTL of release 1.5 in release run r32.
   The planned size is corrected to the measured design in the *Honesty-JTB
   Specification and Plan*, section 8.
 

@@ -159,20 +159,26 @@ drain while its completion still waits in a buffer.
 2.5 Record path, back-pressure and descriptor links
 -------------------------------------------------------------------------------
 
-Records enter a record buffer of ``STACK_WINDOW``/8 + 1 rows, each row holding
-the records of one consumed beat. The buffer feeds a patch queue of two 256x64
-macros, which hold the low and high halves of a record at one address, and
-passes one record a cycle. The macros are single-ported, and writes take the
-port before reads. When the queue is empty and the target beat of the head
-record has been accepted, the record bypasses the macros into the ``m_patch``
-output register. A record whose target beat is still in the window enters the
-queue as well. Its queue address then waits in a list of 16, and the queue is
-not read past it until the target beat has been accepted (order rule 1). A
-waiting record takes no entry when the last entry of the list still waits for
-the same or a later row, because the queue cannot be read past that entry
-before the record's own target has been accepted. The closes of one nest make
-their records in falling row order, so a nest takes one entry. An entry leaves
-the list as soon as its target beat has been accepted.
+Records enter a landing row of 8 places, which holds the records of one
+consumed beat by lane. In the next cycle the landing row moves whole into a
+record buffer of ``STACK_WINDOW`` places, where the record of rank *k* in the
+row takes the *k*-th place after the tail. Places are therefore counted by
+record and not by beat. When the buffer is empty, the lowest record of the
+landing row is the head record and can leave in that cycle. The buffer feeds a
+patch queue of two 256x64 macros, which hold the low and high halves of a
+record at one address, and passes one record a cycle. The macros are
+single-ported, and writes take the port before reads. When the queue is empty
+and the target beat of the head record has been accepted, the record bypasses
+the macros into the ``m_patch`` output register. A record whose target beat is
+still in the window enters the queue as well. Its queue address then waits in a
+list of 16, and the queue is not read past it until the target beat has been
+accepted (order rule 1). A waiting record takes no entry when the last entry of
+the list still waits for the same or a later row, because the queue cannot be
+read past that entry before the record's own target has been accepted. The
+closes of one nest make their records in falling row order, so a nest takes one
+entry. An entry leaves the list as soon as its target beat has been accepted. A
+waiting record that finds the list full stays at the head of the record buffer
+until an entry leaves.
 
 The oldest rows are drained early, whatever ``DRAIN_LEVEL`` says, while any
 record waits for its tape beat. Without this, a record held by order rule 1
@@ -192,11 +198,14 @@ before the document ends (*Tape Window Protocol Models*, section 5.3).
 
 The front end is held, and no token moves, while the window holds 124 rows or
 more, while more than 61 of the 64 places for ended documents are taken, while
-a descriptor queue cannot take a full beat, or while all record buffer rows
-are in use and the event beat of the next cycle has a close. The match stage
-shows that close one cycle ahead, so beats without a close pass a full record
-buffer. The hold is a flop, set from back-end state and the classes of the
-match stage, because it fans out to the whole front end.
+a descriptor queue cannot take a full beat, or while the event beat of the
+next cycle has a close and the landing row of that cycle could not move on.
+The match stage shows that close one cycle ahead, so beats without a close
+pass a full record buffer. The landing row moves when the buffer has room for
+all its records before the cycle's take, and the hold counts the records of
+the beat being consumed exactly. The hold is a flop, set from back-end state
+and the classes of the match stage, because it fans out to the whole front
+end.
 
 Strings and numbers are paired in tape order and the pairs alternate between
 the two links, each link with a separate queue. On valid JSON at most 4 scalars
@@ -504,7 +513,7 @@ the wire, which keeps the stage count of the flops: in run r29, before this
 rule, a 144 um wire put the read clock of tape bank 6 at 352.9 ps, and a wire
 made longer by the level alone, 223 um, broke B's 100 ps limit at the buffer
 beside the macro (run record *r30: recovery margin, far SRAM clock wires and
-release runs of the mended RTL*). In release run r31 five pins have the third
+release runs of the mended RTL*). In release run r32 five pins have the third
 buffer.
 
 The 50 ps hold time of the macros is met by a delay cell on each SRAM input and
@@ -697,10 +706,13 @@ spare cells of section 11.2, for which the goal is raised by 60 um2 to
 The mends of the release 1.5 RTL left A at 12,885.1 um2 in run r29, where the
 router took the recovery stage back whole because one endpoint ended 0.4 ps
 under the 10 ps margin. The margin is now 5 ps, which kept the recovery of the
-same routed layout (12,758.7 um2), and in release run r31 A takes 12,747.1
-um2. B adds 101.1 um2 of buffers to it, 844 of them behind the delay cells at
-SRAM inputs (section 6), and misses the goal at 12,848.5 um2 (run record *r30:
-recovery margin, far SRAM clock wires and release runs of the mended RTL*).
+same routed layout (12,758.7 um2), and in release run r31 A took 12,747.1 um2
+(run record *r30: recovery margin, far SRAM clock wires and release runs of
+the mended RTL*). The record buffer counted by record (section 9.4) adds 378.0
+um2 at synthesis, and in release run r32 A takes 13,225 um2 and misses the
+goal. B adds its transition buffers to that, many of them behind the delay
+cells at SRAM inputs (section 6), and takes 13,333 um2 (run record *r32:
+release run of the record buffer counted by record*).
 
 8.1 Cells by unit
 -------------------------------------------------------------------------------
@@ -874,47 +886,55 @@ DR-1 run at 8.0 indexes a cycle (*Honesty-JTB Design Review*, section 2).
 9.4 Record buffer
 -------------------------------------------------------------------------------
 
-The record buffer holds ``STACK_WINDOW``/8 + 1 rows of 8 records, one row for
-each consumed beat with records. Rows free in order as their records leave at
-one a cycle. The closes of all window levels can arrive within three beats
-when their starts have drained (*Honesty-JTB Design Review*, DR-2), because
-16 closes that begin in lane 1 end in lane 0 of the third beat. Their 16
-records then take all three rows. The hold of section 2.5 stops only a beat
-with a close, so the beats that follow without one still move, and a later
-close waits at most until the first row has emptied.
+The record buffer holds ``STACK_WINDOW`` records in order, behind a landing row
+of 8 places for the beat just consumed. Inside the window, a close makes a
+record from a drained start only while that start is one of the open levels,
+and a start opened later drains only after the window has taken
+``DRAIN_LEVEL`` more rows. At the default level the closes of drained starts
+therefore make at most 16 records in any 64 cycles, and the 16 places hold
+them however the closes fall into beats (*Honesty-JTB Design Review*, DR-2).
+The hold of section 2.5 counts the records of the beat being consumed, so it
+stops a beat with a close only when more than 16 records could be kept after
+the next cycle. Port-conflict records of section 9.3 add to these, up to seven
+from a beat of eight closes whose starts share a bank.
+
+Port-conflict records target rows still in the window, so each one passes
+through the patch queue, and the single port of the queue then spends a write
+and a read on it. Such records can therefore pass at no more than one every
+two cycles, and a document that makes them faster for longer than the 256
+places of the queue can absorb stalls the input inside the window. The bench
+run ``record_rate`` sends 80 nests of 15 arrays, each with a number before
+the next, and the input stalls 35 cycles for its 453 records. Removing this
+limit needs a second insert port on each completion buffer, so that starts
+two slots apart make no records, and it is not built.
 
 Records arrive faster than one a cycle only in runs of closes, from the port
 conflicts of section 9.3 and from completions whose rows have drained. The
-table gives the stalls of three documents at ``DRAIN_LEVEL`` 64 with every
-output ready, as the bench run ``bursts`` measured them on the RTL of run r29.
-The last one nests 128 arrays that each hold a number before the inner array.
-Its 14 refills cost one cycle each, and the record buffer holds the input for 7
-more, because its beats of closes make up to eight records each.
+table gives the stalls of documents at ``DRAIN_LEVEL`` 64 with every output
+ready, as the bench runs ``bursts`` and ``record_rows`` measured them on the
+RTL of run d02. The last one nests 128 arrays that each hold a number before
+the inner array, and its 14 refills cost one cycle each.
 
 ===========================================================  ======  =======  =======
 Document                                                     Stalls  Records  Refills
 ===========================================================  ======  =======  =======
 16 opens, 601 numbers and 16 closes, then 29 numbers         0       16       0
+16 opens, 601 numbers, 7 closes in a beat, then one a beat   0       16       0
+Six random documents nesting to 16 levels                    0       228      0
 40 nests of 15 arrays, each with a number before the next    0       267      0
-128 nested arrays, each with a number before the next        21      99       14
+128 nested arrays, each with a number before the next        14      92       14
 ===========================================================  ======  =======  =======
-
-Meeting the refill target on the last document needs more than a change of
-rules. Four record rows leave 3 stall cycles beyond the refills, five rows
-leave none, and so does a second insert port on each completion buffer. They
-add 323, 671 and 628 um2 to the 15,576 um2 that synthesis gives the block.
 
 The run ``bursts`` holds two deeper documents beyond the table, which it
 prints only with ``+keep_going``, since a run stops at its first miss. In the
 first, 128 nested arrays drain their starts behind 1,000 numbers, so each of
-the 128 closes makes a record; in the second, each of the 128 levels holds
+the 128 closes makes a record. In the second, each of the 128 levels holds
 eight entries, so every close of a beat meets the same bank. Each refills 14
-times, and the input stalls 49 and 46 cycles on the RTL of run r29, and 33
-and 30 cycles on a probe copy with five record rows. Their records leave at
-one a cycle on the patch stream while the closes come at eight a beat, so the
-refill target holds on such documents only where the record path can keep
-about as many records as the document has closes past the window: up to
-1,024 at the stack depth, against 24 in the three rows now.
+times, and the input stalls 49 and 46 cycles. Their records enter the patch
+queue at one a cycle through its single port, while the closes come at eight
+a beat. The refill target therefore holds on such documents only where the
+record path can keep about as many records as the document has closes past
+the window, up to 1,024 at the stack depth, against 24 places now.
 
 9.5 Descriptor queues
 -------------------------------------------------------------------------------
@@ -936,6 +956,12 @@ and a setting above 120 acts as 120. The window holds the input at 124 rows,
 which keeps room for the beat being consumed, a document end still being
 registered and a row that a blocked read has not yet taken from its banks. The
 cap of 120 keeps the drain level below that hold.
+
+The throughput target holds at the reset value. A low setting drains starts
+before their closes, which then make records, and the record path passes one
+a cycle. The bench run ``record_rate`` repeats 15 opens, 16 numbers and 15
+closes: at a setting of 1 the input stalls 862 cycles for 816 records, and at
+8, 16, 32 and 64 it runs without a stall.
 
 9.7 Patch latency
 -------------------------------------------------------------------------------

@@ -352,38 +352,39 @@ Configuration               Verdict
 7 Known weaknesses
 ===============================================================================
 
-The weaknesses below stand in the mended RTL and the layouts of release run
-r31 (run records *d01: four RTL defects of release 1.4 and their mends* and
-*r30: recovery margin, far SRAM clock wires and release runs of the mended
-RTL*). The first seven come from the work of release 1.5, which is not signed
-off.
+The weaknesses below stand in the RTL of release 1.5 and the layouts of
+release runs r32 and r32b (run records *d01: four RTL defects of release 1.4
+and their mends*, *d02: record buffer counted by record* and *r32: release run
+of the record buffer counted by record*). The first eleven come from the work of
+release 1.5, which is not signed off.
 
-* A document that nests past the window stalls the input more than one cycle
-  a refill when its closes come at eight a beat: the bench part of 128 nested
-  arrays stalls 21 cycles for 14 refills, because its 99 records pass the
-  record path at one a cycle. Five record rows or a second insert port on each
-  completion buffer would meet the bound on that part, at 671 or 628 um2 of
-  synthesized area. Two deeper parts of the same run, seen with
-  ``+keep_going``, stall 49 and 46 cycles for 14 refills, and 33 and 30 with
-  five rows, because their records come faster than the patch stream's one a
-  cycle (*Honesty-JTB Specification and Plan*, section 9.4). The bursts run
-  fails, and the bench, coverage, mutant and gate-level checks are open in
-  ``signoff/pending``. The mutant check cannot run while a run fails.
-* B and the fast grade miss their cell area goals: 12,848.5 and 13,782.9 um2
-  against 12,760 and 13,400 (run r31). A meets its goal at 12,747.1 um2 with a
-  recovery margin of 5 ps, 12.9 um2 inside it. B adds 101.1 um2 of buffers to
-  its A, 844 of its 1,379 behind the delay cells at SRAM inputs, whose HB1
-  output drives the 5.6 fF pin past 100 ps at SS and has no stronger size. The
-  router took the grade's recovery after routing back, because it left four
-  endpoints under the grade's 5 ps margin; it would have saved 1.6%, which
-  still leaves the grade over its goal.
-* No C of the mended RTL was built. On the B of run r31 the contained route
-  ended clean at the first mapping, but the routed C held three pins at 109 ps
-  of transition, over B's 100 ps limit, on the enable of two clock gates that
-  an xp33 spare drives. The mapping's load estimate for that net was 0.37 fF
-  over the spare's load, and its cheapest placement, which it keeps, left it
-  unbuffered. On the B of run r29 the contained route failed in three
-  mappings.
+* A document that nests past the window and makes records faster than one a
+  cycle stalls the input more than one cycle a refill. Two deep parts of the
+  bursts run, seen with ``+keep_going``, stall 49 and 46 cycles for 14
+  refills, because their records enter the patch queue at one a cycle through
+  its single port while their closes come at eight a beat (*Honesty-JTB
+  Specification and Plan*, section 9.4). The bursts run fails, and the bench,
+  coverage, mutant and gate-level checks are open in ``signoff/pending``.
+* A, B and the fast grade miss their cell area goals: 13,225, 13,333 and
+  13,913 um2 against 12,760, 12,760 and 13,400 (runs r32 and r32b). The
+  record buffer counted by record adds 378.0 um2 at synthesis, 8 places of
+  landing row, 16 packed places with a document number each, and the
+  crossbar that packs them. B adds its transition buffers to A, many of them
+  behind the delay cells at SRAM inputs, whose HB1 output drives the 5.6 fF
+  pin past 100 ps at SS and has no stronger size.
+* No C of the release 1.5 RTL was built. On the B of run r32b the contained
+  route of C ended, but its final check found four pins on two nets of the
+  change over B's 100 ps limit: an AOI22 spare driving a NAND2 spare at
+  119.3 ps, and a cell of B driving a spare buffer at 114.8 ps. The mapping
+  keeps the cheapest placement by its load estimate, which left both nets
+  unbuffered.
+* The fast grade of run r32 fails the sign-off command's RTL check, which
+  pairs the registers of the final netlist with those of the RTL one to one:
+  the grade's synthesis left 10 registers without an RTL partner. ``make
+  equiv-final`` proves that netlist equivalent to the RTL with registers free,
+  and the item is open in ``signoff/pending``.
+* The clock insertion of the fast grade at SS is 361.7 ps in run r32, over the
+  350 ps cap, with 77.0 ps of skew (331.1 ps in release run r31).
 * The input now opens 27 to 34 ``clk`` edges after the core reset ends, against
   7 before, because the core waits for an update sent after its reset.
 * The proof that mutant 106 (``t_read`` stuck at 1 in the issue term that the
@@ -395,7 +396,22 @@ off.
   their documents end on partial beats. Their second document holds 29 numbers
   where 31 would let the descriptor links hold the input.
 * Stepping C's bench list leaves out the two pressure runs at drain level 1 to
-  keep to the sign-off limit of 12 runs. A and the grade still run them.
+  keep to the sign-off limit of 12 runs. A and the grade still run them. It
+  also leaves out ``record_rows`` and ``record_rate``, because the C model
+  predicts uncontended latencies for drained records behind an earlier waiting
+  record of the same beat and cannot predict the ``PATCH_LATENCY_MAX`` read
+  after two of their parts (run record *d02: record buffer counted by
+  record*).
+* The runs ``record_rows`` and ``record_rate`` stand in the extra bench of
+  the sign-off configurations, because the main bench already holds the twelve
+  runs that sign-off takes. The gate-level check does not repeat them, and a
+  release does not count them.
+* Patch records for tape rows still in the window take a write and a read of
+  the single patch queue port each, so they pass at one every two cycles. The
+  ``record_rate`` run stalls the input 35 cycles on 80 nests of 15 arrays at
+  nesting 16, and 862 cycles at ``DRAIN_LEVEL`` 1, where every close makes a
+  record (*Honesty-JTB Design Review*, DR-22 and DR-24). The run fails and is
+  listed in ``signoff/pending``.
 * The router's own routed passes still time on its extraction, with the
   margins of release 1.4. Only the last transition and hold passes, the final
   SPEF and the ECO sessions read sign-off's extraction (run record *k01: the
@@ -451,51 +467,46 @@ off.
   dont_touch marks of the spares, and the sign-off routing check of C ran in
   its whole run only. A changed net of C reaches 96.4 ps of transition, over
   B's 95 ps repair target and under the 100 ps limit.
-* The fast grade leaves 184 um2 under its area goal and 14.9 ps of setup, and
-  its layout moves far on small placement changes. Regions moved by 1 um ended
-  the flow's final area between 13,459.0 and 13,894.8 um2, over the goal, and
-  one such move left the route open (run f13). The clock tree stage's setup
-  repair is capped at the area goal (run f12), and recovery takes its whole
-  change back where it costs setup slack. The layout is the same at one, two
-  and three threads and is built at three (run f14). Its end FIFO and lane
-  decode regions overlap by 2.5 um, and the one cell in the overlap is moved
-  after routing. Its two named east-end spare clusters stand on the nearest
-  free rows, because the macros leave no free row in the east end's north and
-  south rows, so that region still holds no cluster.
+* The layout of the fast grade moves far on small placement changes. On the RTL
+  of release 1.4, regions moved by 1 um ended the flow's final area between
+  13,459.0 and 13,894.8 um2, over the goal, and one such move left the route
+  open (run f13). The clock tree stage's setup repair is capped at the area
+  goal (run f12), and recovery takes its whole change back where it costs setup
+  slack. The layout is the same at one, two and three threads and is built at
+  three (run f14). Its end FIFO and lane decode regions overlap by 2.5 um, and
+  the one cell in the overlap is moved after routing. Its two named east-end
+  spare clusters stand on the nearest free rows, because the macros leave no
+  free row in the east end's north and south rows, so that region still holds
+  no cluster.
 * B and C are ECOs on the routed A and have no placement of their own, so
   the early sign-off runs of CI judge their constraints on the global
   placement of A.
 * ``make ci-lock`` fails in a checkout with no lock beside it, because the
   sign-off command then compares nothing, so it is not a step of ``make ci``.
-* The placed cell count is 101,232 against the first estimate of 50,000, with
-  ``STACK_WINDOW`` already at 16, the smallest that the design admits (run
-  record *r00: stack window and the placed cell count*). The planned size is
-  corrected to the measured design, and section 8 of the *Honesty-JTB
-  Specification and Plan* shows where the cells go.
-* The clock insertion at SS is 328.7 ps against the cap of 350 ps, and the
-  tree varies with the netlist (run r12c reached 356.8 ps).
+* The placed cell count of A is 107,439 in release run r32 (101,232 in release
+  1.4) against the first estimate of 50,000, with ``STACK_WINDOW`` already at
+  16, the smallest that the design admits (run record *r00: stack window and
+  the placed cell count*). The planned size is corrected to the measured
+  design, and section 8 of the *Honesty-JTB Specification and Plan* shows where
+  the cells go.
+* The clock insertion at SS is 338.9 ps in release run r32 against the cap of
+  350 ps, and the tree varies with the netlist (run r12c reached 356.8 ps).
 * Short documents run below 8 indexes a cycle, because each costs one partial
   beat and a last transfer on both descriptor links. The requirement covers
   sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).
-* Three mutants of the sign-off draw survive under the release bars, which
-  count the design's own bench alone (run record *r27: release run of release
-  1.4*, section 7). They are 27 (``cfg_load`` in the copy of the drain level),
-  91 (bit 21 of ``stall_count`` stuck at 0) and 106 (``t_read`` in a buffer's
-  issue term). ``make proofs`` proves 27 and 106 equivalent by a miter, 27
-  only while a register clock cycle holds a core edge and each reset lasts six
-  edges of each clock, which the interface's clocks and 100 ns reset give (run
-  record *m02: mutants 27, 91 and 106 and the grade's own clock*). The
-  sign-off count does not read these proofs. Mutant 91 is caught only by the
-  extra bench run ``stall_count``, which a release does not count, so A's
-  release control figure is 90.0%. At the grade's clock mutant 105 also
-  survives, and the grade's release control figure is 85.0% against the bar
-  of 70%.
-* The ``pressure`` run of the bench fails on the RTL at low drain levels with
-  seeds other than those of the bench's own runs: of seeds 1 to 30 at
-  ``+drain=1``, ``2`` and ``3``, 17 runs fail at 1.176 ns and 13 at 1.052 ns,
-  each on a last beat not marked last. The reset level and level 8 pass. The
-  cause has not been traced (run record *m02: mutants 27, 91 and 106 and the
-  grade's own clock*, section 7).
+* The mutant check has not run on the present RTL, because it needs every
+  bench run to pass and the bursts run fails. On the RTL of release 1.4 three
+  mutants of the draw survived under the release bars, which count the
+  design's own bench alone (run record *r27: release run of release 1.4*,
+  section 7). They were 27 (``cfg_load`` in the copy of the drain level), 91
+  (bit 21 of ``stall_count`` stuck at 0) and 106, given above. ``make proofs``
+  proves 27 equivalent by a miter, only while a register clock cycle holds a
+  core edge and each reset lasts six edges of each clock, which the
+  interface's clocks and 100 ns reset give (run record *m02: mutants 27, 91
+  and 106 and the grade's own clock*). The sign-off count does not read this
+  proof. Mutant 91 is caught only by the extra bench run ``stall_count``,
+  which a release does not count. At the grade's clock mutant 105 also
+  survived.
 * The protocol model of the messages fails as the specification first stood
   (a deadlock that the forced drain now removes in the RTL). ``make model``
   keeps that run as a listed failure (*Tape Window Protocol Models*, section

@@ -11,15 +11,15 @@ ECO on the A database, and as stepping C by a metal-only functional change on
 the B database that wires spare cells of the base layers. A fast grade at
 950 MHz is a second layout of the function of A.
 
-![Floorplan of the final A layout of release run r31: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
+![Floorplan of the final A layout of release run r32: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
 
 The picture is drawn by `make picture` from the final A layout of release run
-r31, built from the mended RTL of release 1.5 in work.
+r32, built from the RTL of release 1.5 in work.
 
-![Final layout of the fast grade of release run r31: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
+![Final layout of the fast grade of release run r32: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
 
 The fast grade's picture is drawn by `make picture-fast` from the final
-layout of the grade of release run r31.
+layout of the grade of release run r32.
 
 ## Targets and results
 
@@ -77,48 +77,65 @@ run --release` passed on all four (run record *r27: release run of release
 1.4*). The table of targets above is that release's. Release 1.5 is in work
 and not signed off.
 
-Four RTL defects of release 1.4 are mended (run record *d01: four RTL defects
-of release 1.4 and their mends*): a document's last full row that left without
-`m_tape_tlast`, a configuration copy older than the latest `CTRL` loaded after
-a core reset, a completion held in its bank buffer while its row was the oldest
-of the window, and input stalls from the record path under bursts of closes.
-The bench runs `last_row`, `core_reset` and `bursts` check them and fail on the
-old RTL. The mended RTL was built and signed off in release run r31, `make
-signoff THREADS=3 CPUS=3-14 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` from a clean
-checkout of commit d879c5f with an empty build folder (run record *r30:
-recovery margin, far SRAM clock wires and release runs of the mended RTL*).
-The kernel stopped B's sign-off run there for lack of memory, and it was run
-again from the same checkout and build. Its misses are listed here and in
-`signoff/pending`:
+The RTL of release 1.5 mends four defects of release 1.4 (run record *d01: four
+RTL defects of release 1.4 and their mends*): a document's last full row that
+left without `m_tape_tlast`, a configuration copy older than the latest `CTRL`
+loaded after a core reset, a completion held in its bank buffer while its row
+was the oldest of the window, and input stalls from the record path under
+bursts of closes. Its record buffer counts places by record, behind a landing
+row of one beat (run record *d02: record buffer counted by record*). The bench
+runs `last_row`, `core_reset`, `bursts` and `record_rows` check these and fail
+on the old RTL. The sign-off command takes twelve bench runs, so `record_rows`
+and `record_rate` stand in the extra bench of A, B and the grade, where they
+feed the coverage and mutant checks, and `make ci` judges `record_rows` in
+Verilator.
 
-| Target | Limit | Release run r31 |
+This RTL was laid out and signed off in release run r32, `make signoff
+THREADS=3 CPUS=0-11 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 2552e04 with an empty build folder (run record *r32: release
+run of the record buffer counted by record*). Its B ECO stopped on one flop's
+output at 104.4 ps, over B's 100 ps limit. Commit dee59cc mends the ECO, and
+run r32b built B from it on r32's A, whose copied build was taken as built,
+and ran B's sign-off. The misses are listed here and in `signoff/pending`:
+
+| Target | Limit | Runs r32 and r32b |
 |---|---|---|
-| Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | missed: 21 stalled cycles for 14 refills, from its 99 records at one a cycle; two deeper parts, seen with `+keep_going`, 49 and 46 for 14 |
-| Sustained throughput inside the window (bench parts of 16 drained closes over three beats and 40 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles |
+| Sustained throughput inside the window (bench parts of 16 drained closes over three beats and over ten beats, six random walks to nesting 16, 40 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles |
+| The same with 80 nests of 15 arrays, whose records target rows in the window, and at `DRAIN_LEVEL` 1 (run `record_rate`) | no stall | missed: 35 and 862 stalled cycles, from the single port of the patch queue |
+| Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | met: 14 for 14 refills; two deeper parts whose closes make a record each, seen with `+keep_going`, 49 and 46 for 14 |
 | Patch latency of an uncontended bank write | 7 cycles, at most 10 | met: 7 |
-| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | A met at 12,747.1 um2; B missed at 12,848.5 and the grade at 13,782.9 um2 |
-| Clock insertion of `clk` at SS, own | at most 350 ps | met on A and B: 346.3 ps, skew 58.0 ps; the grade 331.1 ps |
-| Stepping C | built and signed off | not built: the routed C held three pins at 109 ps, over B's 100 ps limit |
+| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: A 13,225 um2, B 13,333 um2, grade 13,913 um2 |
+| Clock insertion of `clk` at SS, own | at most 350 ps | met on A and B: 338.9 ps, skew 60.5 ps; missed on the grade: 361.7 ps, skew 77.0 ps |
+| Stepping C | built and signed off | not built: the routed C held four pins at up to 119.3 ps, over B's 100 ps limit |
 
 The throughput parts check the absence of stalls (NO_STALL) rather than the
 bench's lane count (FULL_RATE), because a document of arrays and numbers alone
 has an odd token count and ends on a partial beat. The verdicts of the sign-off
-command in run r31:
+command:
 
-    A     SIGNOFF OPEN jtb (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
-    B     SIGNOFF FAIL jtb_b (not signed off): 25 passed; failed: goals; open: bench, coverage, mutants, gatesim
-    fast  SIGNOFF FAIL jtb_fast (not signed off): 24 passed; failed: goals; open: bench, coverage, mutants, gatesim
+    A     SIGNOFF OPEN jtb (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+    B     SIGNOFF OPEN jtb_b (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, goals
+    fast  SIGNOFF FAIL jtb_fast (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
 
-On A every check that judges the layout passed (setup +10.4 ps at SS, hold
-+10.4 ps at FF, 127.3 mW, 1.19% IR drop), and so did its own target, scan,
-reset-state and spare checks and the read-back of its views. The bench,
-coverage, mutant and gate-level checks are open on the refill bound.
+On A every check that judges the layout passed (setup +29.2 ps at SS, hold
++10.1 ps at FF, 127.2 mW, 1.19% IR drop), and so did its own target, scan,
+reset-state and spare checks and the read-back of its views. The bench and
+gate-level checks are open on the bursts run's two deepest parts, the coverage
+and mutant checks also on the extra bench run `record_rate`, and the goals
+check on the cell area.
 
-B and the fast grade failed only their cell area goals (B setup +3.6 ps, hold
-+5.4 ps with B's 10 ps of uncertainty, 1.38% of cells changed; grade setup
-+12.0 ps, hold +7.1 ps, 142.7 mW), with the same checks open as on A. Their
-area misses were added to `signoff/pending` after the run, so the run read
-them as failures.
+B passed the same checks as A (setup +30.2 ps, hold +5.1 ps with B's 10 ps
+of uncertainty, 127.3 mW, 1.38% of cells changed, insertion 339.0 ps), with
+the same checks open. The fast grade passed every check that judges its
+timing and layout (setup +6.8 ps, hold +2.3 ps, 142.9 mW, 1.33% IR drop) but
+the sign-off command's RTL check, which pairs the final netlist's registers
+with the RTL's one to one: its synthesis kept 10 registers under names with
+no RTL partner, so 95 next states read as different. `make equiv-final` proves
+that final netlist equivalent to the RTL with registers free and `scan_en` at
+0, which stands in, and the item is open in `signoff/pending` as a limit of
+the command. That row was added after the run, so the run read the check as a
+failure. The grade's own target check misses the clock insertion cap at
+361.7 ps (skew 77.0 ps).
 
 `signoff run --release` was not run, since no configuration passes. The known
 weaknesses are listed in the *Honesty-JTB Release Notes*, section 7. Section
@@ -154,7 +171,9 @@ sign-off command and the project's own checks on each
     make ci
 
 It runs the function checks of the sign-off command (design, bench,
-coverage, mutants), the check of the grade's design description (`make
+coverage, mutants), the bench run `record_rows` in Verilator (`make
+ci-extra-bench`), because the sign-off bench check judges the twelve runs of
+the main bench alone, the check of the grade's design description (`make
 check-grade-design`), the reader of the router's marker reports on good and
 damaged copies, the cell access table on good and damaged marker reports
 (`make check-cell-access`), the spare cell check on generated layouts (`make
@@ -196,8 +215,9 @@ the same lock check itself. Other targets:
 | `make depth-path` / `make clock-leaves` | the spread of the depth unit and its worst `decode_reach` path at global placement and placement, and the leaf buffers of the tree that hang behind another buffer |
 | `make check-markers` | the reader of the router's marker reports on copies of real congestion and DRC reports, which must stop on each damaged copy |
 | `make equiv` / `make equiv-freeze` | the placed netlist against the RTL, and against the RTL of the freeze commit |
+| `make equiv-final` | the final netlist of a build (`BUILD`, for example `build/jtb_fast`) against the RTL, taken as built |
 | `make sim` / `make sim-verilator` | the testbench runs in the four-state simulator or in Verilator |
-| `make proofs` | SymbiYosys proofs of two mutants that no port can show, by invariant and by miter, each also run on a broken copy that must fail, and the proof of mutant 27 without each of its clock and reset assumptions (needs sby) |
+| `make proofs` | SymbiYosys proofs of the drain's issue rule, of the configuration copy after a core reset and of mutant 27 by miter, each also run on a broken copy that must fail, and the proof of mutant 27 without each of its clock and reset assumptions (needs sby) |
 | `make test-hold-scan` / `make test-hold-endpoints` | the ECO's FF corner session on a B or C database (`HOLD_SCAN_BUILD`), and the hold correlation session at FF on a final layout (`CHECK_BUILD`, or `test-hold-endpoints-fast` for the grade), each of which must time its modes; the planted faults of the sign-off configurations make a mode time nothing and see them stop |
 | `make test-eco-stop` | the B ECO on the A database with its final view held to 8 ps (`ECO_STOP_TARGET`), which must stop on its hold target and keep no B database |
 | `make early` / `make early-fast` / `make ci-early` | the sign-off command's early run of A, of the fast grade and of B, C and the grade, each on a global placement |

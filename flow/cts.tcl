@@ -260,6 +260,112 @@ set_load $shift_output_load [all_outputs]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- late clock sinks
+# A grade may name a clock arrival (cts_late_sink_arrival, in ps of this stage's
+# timer, derates included) above which the clock buffers and gates on a sink's
+# path are sized up one step (cts_late_sink_sizes) and a padding buffer there is
+# taken out, in rounds (cts_late_sink_rounds), where no sink below the cell lies
+# within cts_early_sink_margin of the earliest sink. The builder balances the
+# branches behind the clock gates coarsely: in release run r32 the grade's
+# latest pins, 361.7 ps against the 350 ps insertion cap, lay behind a BUFx4
+# leaf of eight gates (55 ps) and a BUFx4 leaf of 14 flops (48 ps) behind a
+# staging gate. A sets none, so that its signed-off tree stays as it is.
+if {[info exists cts_late_sink_arrival]} {
+    set next_size [dict create]
+    foreach {from to} $cts_late_sink_sizes {
+        foreach flavor {L SL} { dict set next_size ${from}_ASAP7_75t_$flavor ${to}_ASAP7_75t_$flavor }
+    }
+    set clock_sinks {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+        lappend clock_sinks $pin
+    }
+    # The cells of the tree above a cell, nearest first, up to the port.
+    proc tree_above {cell} {
+        global tree_cache
+        if {[dict exists $tree_cache $cell]} { return [dict get $tree_cache $cell] }
+        set input [get_pins -quiet $cell/A]
+        if {![llength $input]} { set input [get_pins -quiet $cell/CLK] }
+        set above {}
+        if {[llength $input]} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+            if {[llength $driver]} {
+                set upper [get_full_name [get_cells -of_objects $driver]]
+                set above [concat [list $upper] [tree_above $upper]]
+            }
+        }
+        dict set tree_cache $cell $above
+        return $above
+    }
+    for {set round 1} {$round <= $cts_late_sink_rounds} {incr round} {
+        # Each tree cell's earliest sink. A cell may change only where that
+        # sink stays clear of the earliest of all by cts_early_sink_margin, so
+        # that the skew does not grow from below.
+        set tree_cache [dict create]
+        set arrival [dict create]
+        set earliest [dict create]
+        set least 1e30
+        foreach pin $clock_sinks {
+            set time [get_property $pin arrival_max_rise]
+            set least [expr {min($least, $time)}]
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {![llength $driver]} continue
+            set cell [get_full_name [get_cells -of_objects $driver]]
+            dict set arrival $pin [list $time [concat [list $cell] [tree_above $cell]]]
+            foreach upper [concat [list $cell] [tree_above $cell]] {
+                if {![dict exists $earliest $upper] || [dict get $earliest $upper] > $time} { dict set earliest $upper $time }
+            }
+        }
+        set floor [expr {$least + $cts_early_sink_margin}]
+        set late 0
+        set sized [dict create]
+        set removed [dict create]
+        dict for {pin entry} $arrival {
+            lassign $entry time path
+            if {$time <= $cts_late_sink_arrival} continue
+            incr late
+            # The first buffer of the tree's own that drives a single load is
+            # taken out, since the builder adds such buffers as padding. Other
+            # buffers are sized up one step.
+            set padding_found 0
+            foreach cell $path {
+                if {[dict get $earliest $cell] < $floor} break
+                set master [get_property [get_cells $cell] ref_name]
+                set output [get_pins -quiet $cell/Y]
+                set single [expr {[llength $output] && [llength [get_pins -of_objects [get_nets -of_objects $output]]] == 2}]
+                if {!$padding_found && $single && [string match clkbuf_* $cell] && [string match BUF* $master]} {
+                    dict set removed $cell 1
+                    set padding_found 1
+                } elseif {[dict exists $next_size $master] && ![dict exists $removed $cell]} {
+                    dict set sized $cell [dict get $next_size $master]
+                }
+            }
+        }
+        puts [format "late clock sinks, round %d: %d sinks over %.1f ps, earliest %.1f ps, %d clock buffers sized up, %d taken out" \
+                  $round $late $cts_late_sink_arrival $least [dict size $sized] [dict size $removed]]
+        if {$late == 0 || [dict size $sized] + [dict size $removed] == 0} break
+        dict for {name master} $sized {
+            if {![dict exists $removed $name]} { [$block findInst $name] swapMaster [[ord::get_db] findMaster $master] }
+        }
+        dict for {name unused} $removed {
+            set inst [$block findInst $name]
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+        estimate_parasitics -placement
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # The cells that setup repair adds are counted for the stage figures, because a
 # placement that ends a few ps short can make this repair buffer and size the
 # whole design (run f06). Its buffers are mostly inverter pairs.

@@ -55,3 +55,18 @@ if {[info exists ::env(FAST_GATE_LEVER)] && $::env(FAST_GATE_LEVER) eq "1"} { so
 
 # ---------------------------------------------------------------- spread runs
 if {[info exists ::env(FAST_SPREAD)] && $::env(FAST_SPREAD) ne ""} { source flow/fast/spread.tcl }
+
+# ---------------------------------------------------------------- late clock sinks
+# The record buffer counted by record took the grade's latest clock pins to
+# 361.7 ps in release run r32, over the 350 ps insertion cap: behind the clock
+# gates of its columns the builder left a weak gate and heavy leaf nets. The
+# tree stage sizes up the buffers and gates on the paths of sinks later than
+# 335 ps in its own timer, and takes out padding buffers there, but only where
+# no sink below them lies within 25 ps of the earliest, so that the skew does
+# not grow from below (flow/cts.tcl). In trial layout f15 the routed layout
+# read its latest pin at 352.6 ps, still over the cap; a bound of 320 ps (trial
+# f16) sized 1,160 tree cells and left four routing violations (run record f15).
+set cts_late_sink_arrival 335
+set cts_late_sink_rounds  3
+set cts_early_sink_margin 25
+set cts_late_sink_sizes   {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}

@@ -28,9 +28,11 @@ tree is as before.
 
 Trials of the rule on the tree stage's database of r32's grade, in a session
 of their own, showed that sizing alone (with no floor) took the stage's latest
-arrival from 365.5 to 342.5 ps but its earliest from 295.4 to 269.0 ps, and
-that sizing the gates and leaves further made the latest later again (374.6
-ps), because a larger cell loads the net above it. The floor was kept.
+arrival from 365.5 to 342.5 ps but its earliest from 295.4 to 269.0 ps. With
+a floor of 25 ps and the gates sized up to ICGx5, the latest read 351.7 ps and
+the earliest 294.2 ps; with a floor of 15 ps, four rounds and the gates sized
+up to ICGx8DC, the latest read 374.6 ps, because a larger cell loads the net
+above it. The floor of 25 ps and sizes up to ICGx5 were taken.
 
 3. Runs
 =======

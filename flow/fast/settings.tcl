@@ -61,12 +61,13 @@ if {[info exists ::env(FAST_SPREAD)] && $::env(FAST_SPREAD) ne ""} { source flow
 # 361.7 ps in release run r32, over the 350 ps insertion cap: behind the clock
 # gates of its columns the builder left a weak gate and heavy leaf nets. The
 # tree stage sizes up the buffers and gates on the paths of sinks later than
-# 335 ps in its own timer, and takes out padding buffers there, but only where
+# 328 ps in its own timer, and takes out padding buffers there, but only where
 # no sink below them lies within 25 ps of the earliest, so that the skew does
-# not grow from below (flow/cts.tcl). In trial layout f15 the routed layout
-# read its latest pin at 352.6 ps, still over the cap; a bound of 320 ps (trial
-# f16) sized 1,160 tree cells and left four routing violations (run record f15).
-set cts_late_sink_arrival 335
+# not grow from below (flow/cts.tcl). The routed layout reads the latest pins
+# about 17 ps later than the tree stage: at a bound of 335 ps they read 352.6
+# ps (trial layout f15), at 328 ps 344.1 ps with 62.5 ps of skew (f17); at 320
+# ps the stage sized 1,160 tree cells and the route kept four violations (f16).
+set cts_late_sink_arrival 328
 set cts_late_sink_rounds  3
 set cts_early_sink_margin 25
 set cts_late_sink_sizes   {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}

@@ -37,40 +37,46 @@ above it. The floor of 25 ps and sizes up to ICGx5 were taken.
 3. Runs
 =======
 
-Both runs rebuilt the grade from an empty folder (``make fast views-fast
-FAST_BUILD=build/fast2``, three threads) with the change uncommitted on
-commit 3c3af63.
+Each run rebuilt the grade with ``make fast views-fast FAST_BUILD=build/fast2``
+at three threads, f15 from an empty folder with the change uncommitted on
+commit 3c3af63, f16 and f17 from f15's placement with only the bound changed
+(f16 on commit 3c3af63, f17 on commit a019e90). The runs are listed in the
+order of their bounds.
 
 =====  ===========  =============================================================
 Run    Bound        Result
 =====  ===========  =============================================================
 f15    335 ps       rounds: 229, 2 and 1 sinks over the bound; 34 cells sized,
                     2 taken out. Routed and finished.
+f17    328 ps       rounds: 1,172, 229 and 537 sinks over the bound; 303 cells
+                    sized, 13 taken out. Routed and finished.
 f16    320 ps       rounds: 4,473, 3,369 and 1,865 sinks over the bound; 1,160
                     cells sized, 27 taken out; the tree stage ended 5.8 ps short
                     of setup at 13,655.8 um2, and the route stopped with four
                     routing violations. Stopped.
 =====  ===========  =============================================================
 
-=================================  ==============  ==============
-Figure                             grade, r32      f15
-=================================  ==============  ==============
-Setup at 6_final (flow)            +9.1 ps         +13.1 ps
-Hold at 6_final (flow)             +2.3 ps         +7.5 ps
-Cell area at 6_final               13,912.7 um2    13,914.7 um2
-Placed cells                       108,227         108,719
-Clock insertion (own check, SS)    361.7 ps        352.6 ps
-Clock skew (own check, SS)         77.0 ps         66.5 ps
-=================================  ==============  ==============
+=================================  ==============  ==============  ==============
+Figure                             grade, r32      f15             f17
+=================================  ==============  ==============  ==============
+Setup at 6_final (flow)            +9.1 ps         +13.1 ps        +15.7 ps
+Hold at 6_final (flow)             +2.3 ps         +7.5 ps         +8.7 ps
+Cell area at 6_final               13,912.7 um2    13,914.7 um2    13,945.1 um2
+Placed cells                       108,227         108,719         108,643
+Clock insertion (own check, SS)    361.7 ps        352.6 ps        344.1 ps
+Clock skew (own check, SS)         77.0 ps         66.5 ps         62.5 ps
+=================================  ==============  ==============  ==============
 
 The latest pins of f15 are the flops of column 2, depth 1 of the record
 buffer (352.4 to 352.6 ps); the earliest is the read clock of tape bank 7
-(286.1 ps). The routed layout reads the latest pins about 17 ps later than the
-tree stage's timer did.
+(286.1 ps). The routed layout read the latest pins about 17 ps later than the
+tree stage's timer did, so f17 set the bound 7 ps lower. Its latest pins are
+the flops of column 3, depth 0 of the record buffer (344.1 ps), its earliest
+a flop of bank 0's buffer (281.7 ps), and the own target check passed all
+16 targets on it.
 
 4. Taken
 ========
 
-The bound of 335 ps is taken: f15 is better than r32's grade in every figure
-above, but its insertion is still 2.6 ps over the cap, and the own target
-check misses there. A bound between 320 and 335 ps was not tried.
+The bound of 328 ps (f17) is taken. It costs 32.4 um2 of cell area against
+r32's grade, which is over its area goal either way.

@@ -22,14 +22,13 @@ DEF, netlist and SPEF of A and B of release 1.3 (run r25) byte for byte, those
 of C as in run c04 and those of the fast grade as in run f07, so the figures
 of these runs are those of release 1.4.
 
-These notes describe the views of release 1.4. The RTL of release 1.5 was
-laid out and signed off in release runs r32 and r32b, which are not a release:
+These notes describe the views of release 1.4. The RTL of release 1.5 was laid
+out and signed off in release runs r32, r32b and r33, which are not a release:
 no C was built on it, and its bench, A, B and fast grade miss targets, as the
 status section of the README gives. Its floorplan scripts and settings are
 those of release 1.4, so its outline, pins, macro places and power grid are
 built as in release 1.4. Its layouts were not compared with those of release
-1.4. What an integration of them would see differently is listed in section
-13.
+1.4. What an integration of them would see differently is listed in section 13.
 
 The pins of the final A layout lie as below (release run r25,
 ``scripts/pin_table.py`` on its final DEF). They have not moved since release
@@ -576,13 +575,14 @@ described.
 * The clock insertion at SS is 328.7 ps, 21.3 ps inside the cap of 350 ps, and
   the tree varies with the netlist (run r12c reached 356.8 ps). The skew of
   60.5 ps lies 19.5 ps inside its cap of 80 ps (section 2). On the RTL of
-  release 1.5 in release run r32 the insertion of A and B is 338.9 ps, 11.1
-  ps inside the cap, with 60.5 ps of skew, and the far SRAM clock pins take a
+  release 1.5 in release runs r32 and r33 the insertion of A and B is 338.9
+  ps, 11.1 ps inside the cap, with 60.5 ps of skew, and the far SRAM clock pins take a
   third buffer halfway down their wires (run record *r30: recovery margin, far
   SRAM clock wires and release runs of the mended RTL*).
 * The cell area of release 1.5 is over the 12,760 um2 goal: 13,225 um2 in A
-  and 13,333 um2 in B (run record *r32: release run of the record buffer
-  counted by record*).
+  and 13,333 um2 in B (run records *r32: release run of the record buffer
+  counted by record* and *r33: release run with the grade's late clock
+  sinks*), and 13,945 um2 in the fast grade against its 13,400 um2 goal.
 * On the mended RTL the core input opens 27 to 34 ``clk`` edges after a core
   reset ends, against 7 in release 1.4, because the core waits for a
   configuration update sent after its reset (*Honesty-JTB Interface
@@ -593,10 +593,13 @@ described.
 * In C a register reset during a read of a mark can lose the captured peak
   (section 10).
 * The insertion of the fast grade's tree at SS is 338.5 ps, 11.5 ps inside
-  the cap (section 11). On the RTL of release 1.5 in release run r32 it is
-  361.7 ps, over the cap, with 77.0 ps of skew.
+  the cap (section 11). On the RTL of release 1.5 it was 361.7 ps in release
+  run r32, over the cap, with 77.0 ps of skew; the grade's tree stage now
+  sizes up the clock cells on the paths of its latest sinks, and in release
+  run r33 the insertion is 344.1 ps with 62.5 ps of skew (run record *f15:
+  the grade's late clock sinks*).
 * The placed cell count of A is 101,232 against the first estimate of 50,000,
-  and 107,439 on the RTL of release 1.5 in release run r32.
+  and 107,439 on the RTL of release 1.5 in release runs r32 and r33.
   The planned size is corrected to the measured design in the *Honesty-JTB
   Specification and Plan*, section 8.
 

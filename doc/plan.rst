@@ -1641,6 +1641,19 @@ left a register path of the drain 79.5 ps short after the tree.
 The grade builds the same layout byte for byte at one, two and three threads
 and is built at three (runs f13 and f14).
 
+The record buffer counted by record put the grade's latest clock pins behind
+the clock gates of its columns, at 361.7 ps against the 350 ps cap (release
+run r32). Once the SRAM clock pins join their leaves, the tree stage takes
+every sink later than 328 ps in its own timer (``cts_late_sink_arrival``, none
+in A) and, up its path, takes out the first buffer of the builder's that drives
+a single load and sizes the other buffers and clock gates up one step, to
+BUFx16f and ICGx5 at most, in three rounds. A cell below which some sink lies
+within 25 ps of the earliest stays as it is, so that the skew does not grow
+from below. The routed layout reads the latest pins about 17 ps later than the
+stage's timer: a bound of 335 ps left them at 352.6 ps, 328 ps at 344.1 ps
+with 62.5 ps of skew, and 320 ps sized 1,160 tree cells and left the route
+with four violations (run record *f15: the grade's late clock sinks*).
+
 12.3 Hold, transition and spare cells
 -------------------------------------------------------------------------------
 

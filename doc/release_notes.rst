@@ -353,10 +353,11 @@ Configuration               Verdict
 ===============================================================================
 
 The weaknesses below stand in the RTL of release 1.5 and the layouts of
-release runs r32 and r32b (run records *d01: four RTL defects of release 1.4
-and their mends*, *d02: record buffer counted by record* and *r32: release run
-of the record buffer counted by record*). The first eleven come from the work of
-release 1.5, which is not signed off.
+release run r33 (run records *d01: four RTL defects of release 1.4 and their
+mends*, *d02: record buffer counted by record*, *r32: release run of the
+record buffer counted by record* and *r33: release run with the grade's late
+clock sinks*). The first ten come from the work of release 1.5, which is not
+signed off.
 
 * A document that nests past the window and makes records faster than one a
   cycle stalls the input more than one cycle a refill. Two deep parts of the
@@ -366,25 +367,25 @@ release 1.5, which is not signed off.
   Specification and Plan*, section 9.4). The bursts run fails, and the bench,
   coverage, mutant and gate-level checks are open in ``signoff/pending``.
 * A, B and the fast grade miss their cell area goals: 13,225, 13,333 and
-  13,913 um2 against 12,760, 12,760 and 13,400 (runs r32 and r32b). The
+  13,945 um2 against 12,760, 12,760 and 13,400 (run r33). The
   record buffer counted by record adds 378.0 um2 at synthesis, 8 places of
   landing row, 16 packed places with a document number each, and the
   crossbar that packs them. B adds its transition buffers to A, many of them
   behind the delay cells at SRAM inputs, whose HB1 output drives the 5.6 fF
-  pin past 100 ps at SS and has no stronger size.
-* No C of the release 1.5 RTL was built. On the B of run r32b the contained
-  route of C ended, but its final check found four pins on two nets of the
-  change over B's 100 ps limit: an AOI22 spare driving a NAND2 spare at
-  119.3 ps, and a cell of B driving a spare buffer at 114.8 ps. The mapping
-  keeps the cheapest placement by its load estimate, which left both nets
-  unbuffered.
-* The fast grade of run r32 fails the sign-off command's RTL check, which
-  pairs the registers of the final netlist with those of the RTL one to one:
-  the grade's synthesis left 10 registers without an RTL partner. ``make
-  equiv-final`` proves that netlist equivalent to the RTL with registers free,
-  and the item is open in ``signoff/pending``.
-* The clock insertion of the fast grade at SS is 361.7 ps in run r32, over the
-  350 ps cap, with 77.0 ps of skew (331.1 ps in release run r31).
+  pin past 100 ps at SS and has no stronger size. The grade's sizing of its
+  late clock sinks adds 32.4 um2.
+* No C of the release 1.5 RTL was built. On the B of the record buffer layout
+  the contained route of C ends, but its final check finds four pins on two
+  nets of the change over B's 100 ps limit: an AOI22 spare driving a NAND2
+  spare at 119.3 ps, and the OAI32xp33 of B that drives the D input of
+  ``u_regs.u_port.reg_rdata[1]`` at 114.8 ps, whose nearest free spare buffer
+  stands 18.4 um away. Three mappings were tried, none within the limit (run
+  record *c06: C's spare loads on the record buffer layout*).
+* The fast grade's clock insertion at SS rests on a sizing step of the tree
+  stage that only the grade takes: without it the record buffer put its
+  latest pins at 361.7 ps (run r32), and the step's bound was set from three
+  trial layouts, one of which left the route open (run record *f15: the
+  grade's late clock sinks*).
 * The input now opens 27 to 34 ``clk`` edges after the core reset ends, against
   7 before, because the core waits for an update sent after its reset.
 * The proof that mutant 106 (``t_read`` stuck at 1 in the issue term that the
@@ -483,14 +484,15 @@ release 1.5, which is not signed off.
   placement of A.
 * ``make ci-lock`` fails in a checkout with no lock beside it, because the
   sign-off command then compares nothing, so it is not a step of ``make ci``.
-* The placed cell count of A is 107,439 in release run r32 (101,232 in release
-  1.4) against the first estimate of 50,000, with ``STACK_WINDOW`` already at
-  16, the smallest that the design admits (run record *r00: stack window and
-  the placed cell count*). The planned size is corrected to the measured
-  design, and section 8 of the *Honesty-JTB Specification and Plan* shows where
-  the cells go.
-* The clock insertion at SS is 338.9 ps in release run r32 against the cap of
-  350 ps, and the tree varies with the netlist (run r12c reached 356.8 ps).
+* The placed cell count of A is 107,439 in release runs r32 and r33 (101,232 in
+  release 1.4) against the first estimate of 50,000, with ``STACK_WINDOW``
+  already at 16, the smallest that the design admits (run record *r00: stack
+  window and the placed cell count*). The planned size is corrected to the
+  measured design, and section 8 of the *Honesty-JTB Specification and Plan*
+  shows where the cells go.
+* The clock insertion at SS is 338.9 ps in release runs r32 and r33 against the
+  cap of 350 ps, and the tree varies with the netlist (run r12c reached 356.8
+  ps).
 * Short documents run below 8 indexes a cycle, because each costs one partial
   beat and a last transfer on both descriptor links. The requirement covers
   sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).

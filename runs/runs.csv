@@ -141,3 +141,11 @@ r32,2026-12-26,2552e04,6_final,27.0,0.0,10.1,281,0,107439,13224.7,50.2
 r32f,2026-12-26,2552e04,3_place,48.2,0.0,14.0,,,100787,12960.9,49.6
 r32f,2026-12-26,2552e04,6_final,9.1,0.0,2.3,443,0,108227,13912.7,52.0
 r32b,2026-12-26,dee59cc,eco_final,27.1,0.0,5.1,,0,108911,13332.6,
+f15,2026-12-26,3c3af63,6_final,13.1,0.0,7.5,,,108719,13914.7,52.0
+f17,2026-12-26,a019e90,6_final,15.7,0.0,8.7,,,108643,13945.1,52.1
+r33,2026-12-26,dfca316,3_place,62.6,0.0,18.9,,,97844,12663.7,48.8
+r33,2026-12-26,dfca316,6_final,27.0,0.0,10.1,281,0,107439,13224.7,50.2
+r33f,2026-12-26,dfca316,3_place,48.2,0.0,14.0,,,100787,12960.9,49.6
+r33f,2026-12-26,dfca316,4_cts,-5.0,-6.2,3.3,,,104081,13624.3,51.2
+r33f,2026-12-26,dfca316,6_final,15.7,0.0,8.7,459,0,108643,13945.1,52.1
+r33b,2026-12-26,dfca316,eco_final,27.1,0.0,5.1,,0,108911,13332.6,

@@ -11,15 +11,16 @@ ECO on the A database, and as stepping C by a metal-only functional change on
 the B database that wires spare cells of the base layers. A fast grade at
 950 MHz is a second layout of the function of A.
 
-![Floorplan of the final A layout of release run r32: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
+![Floorplan of the final A layout of release run r33: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
 
 The picture is drawn by `make picture` from the final A layout of release run
-r32, built from the RTL of release 1.5 in work.
+r33, built from the RTL of release 1.5 in work (its placement and final
+figures equal those of run r32, and it draws the same picture).
 
-![Final layout of the fast grade of release run r32: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
+![Final layout of the fast grade of release run r33: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
 
 The fast grade's picture is drawn by `make picture-fast` from the final
-layout of the grade of release run r32.
+layout of the grade of release run r33.
 
 ## Targets and results
 
@@ -90,52 +91,62 @@ and `record_rate` stand in the extra bench of A, B and the grade, where they
 feed the coverage and mutant checks, and `make ci` judges `record_rows` in
 Verilator.
 
-This RTL was laid out and signed off in release run r32, `make signoff
+This RTL was laid out and signed off in release run r33, `make signoff
 THREADS=3 CPUS=0-11 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 2552e04 with an empty build folder (run record *r32: release
-run of the record buffer counted by record*). Its B ECO stopped on one flop's
-output at 104.4 ps, over B's 100 ps limit. Commit dee59cc mends the ECO, and
-run r32b built B from it on r32's A, whose copied build was taken as built,
-and ran B's sign-off. The misses are listed here and in `signoff/pending`:
+checkout of commit dfca316 with an empty build folder (run record *r33:
+release run with the grade's late clock sinks*). The recipe starts the grade's
+sign-off only once B's has ended, so its shell was stopped with A's and B's
+steppings running on, and the grade's and C's steppings were started by hand
+in the same checkout with the recipe's command lines; the record gives the
+times. Against release run r32, the grade's tree stage now sizes up the
+clock buffers and gates on the paths of its latest sinks (run record *f15:
+the grade's late clock sinks*), and the B ECO mend of run r32b is in. The
+misses are listed here and in `signoff/pending`:
 
-| Target | Limit | Runs r32 and r32b |
+| Target | Limit | Run r33 |
 |---|---|---|
 | Sustained throughput inside the window (bench parts of 16 drained closes over three beats and over ten beats, six random walks to nesting 16, 40 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles |
 | The same with 80 nests of 15 arrays, whose records target rows in the window, and at `DRAIN_LEVEL` 1 (run `record_rate`) | no stall | missed: 35 and 862 stalled cycles, from the single port of the patch queue |
 | Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | met: 14 for 14 refills; two deeper parts whose closes make a record each, seen with `+keep_going`, 49 and 46 for 14 |
 | Patch latency of an uncontended bank write | 7 cycles, at most 10 | met: 7 |
-| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: A 13,225 um2, B 13,333 um2, grade 13,913 um2 |
-| Clock insertion of `clk` at SS, own | at most 350 ps | met on A and B: 338.9 ps, skew 60.5 ps; missed on the grade: 361.7 ps, skew 77.0 ps |
-| Stepping C | built and signed off | not built: the routed C held four pins at up to 119.3 ps, over B's 100 ps limit |
+| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: A 13,225 um2, B 13,333 um2, grade 13,945 um2 |
+| Clock insertion of `clk` at SS, own | at most 350 ps | met: A 338.9 ps, skew 60.5 ps; B 339.0 ps, skew 60.6 ps; grade 344.1 ps, skew 62.5 ps (361.7 ps in run r32) |
+| Stepping C | built and signed off | not built: the routed C holds four pins at up to 119.3 ps, over B's 100 ps limit |
 
 The throughput parts check the absence of stalls (NO_STALL) rather than the
 bench's lane count (FULL_RATE), because a document of arrays and numbers alone
 has an odd token count and ends on a partial beat. The verdicts of the sign-off
 command:
 
-    A     SIGNOFF OPEN jtb (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
-    B     SIGNOFF OPEN jtb_b (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, goals
-    fast  SIGNOFF FAIL jtb_fast (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
+    A     SIGNOFF OPEN jtb (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
+    B     SIGNOFF OPEN jtb_b (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+    fast  (sign-off still running at this commit; 12 checks passed or open so far, none failed)
 
 On A every check that judges the layout passed (setup +29.2 ps at SS, hold
 +10.1 ps at FF, 127.2 mW, 1.19% IR drop), and so did its own target, scan,
 reset-state and spare checks and the read-back of its views. The bench and
 gate-level checks are open on the bursts run's two deepest parts, the coverage
 and mutant checks also on the extra bench run `record_rate`, and the goals
-check on the cell area.
+check on the cell area. A's placement, final and sign-off figures equal those
+of run r32.
 
 B passed the same checks as A (setup +30.2 ps, hold +5.1 ps with B's 10 ps
-of uncertainty, 127.3 mW, 1.38% of cells changed, insertion 339.0 ps), with
-the same checks open. The fast grade passed every check that judges its
-timing and layout (setup +6.8 ps, hold +2.3 ps, 142.9 mW, 1.33% IR drop) but
-the sign-off command's RTL check, which pairs the final netlist's registers
-with the RTL's one to one: its synthesis kept 10 registers under names with
-no RTL partner, so 95 next states read as different. `make equiv-final` proves
-that final netlist equivalent to the RTL with registers free and `scan_en` at
-0, which stands in, and the item is open in `signoff/pending` as a limit of
-the command. That row was added after the run, so the run read the check as a
-failure. The grade's own target check misses the clock insertion cap at
-361.7 ps (skew 77.0 ps).
+of uncertainty, 127.3 mW, 1.19% IR drop, 1,508 of 108,911 cells changed,
+1.38%), with the same checks open. Its figures equal those of run r32b.
+
+The fast grade's layout gives the figures of trial f17: setup +15.7 ps and
+hold +8.7 ps in the flow, 13,945 um2. Its own checks passed: all 16 targets
+with a clock insertion of 344.1 ps and 62.5 ps of skew, and the scan,
+reset-state, spare and view checks. Its sign-off had not ended at this
+commit; the checks that had ended passed (design, size, structure, equiv,
+placement, crossings, grid, LVS, power, macros, IR drop), but for coverage,
+open on its listed row.
+
+C was not built: on this B the C ECO's final check finds the same four pins
+over B's 100 ps limit as in run r32b, on the net of an AOI22 spare and on the
+D input of `u_regs.u_port.reg_rdata[1]`, whose OAI32xp33 driver has no free
+spare buffer within 18.4 um. Three mappings were tried, none within the limit
+(run record *c06: C's spare loads on the record buffer layout*).
 
 `signoff run --release` was not run, since no configuration passes. The known
 weaknesses are listed in the *Honesty-JTB Release Notes*, section 7. Section
@@ -243,7 +254,7 @@ the GDS merge and its Python module (`$PYTHON_EXE`) for the picture, Verilator,
 SymbiYosys, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`. The constraints source the sign-off command's
 `/opt/signoff/sdc.tcl` for the port budgets, and a top that reads them must
-find it there.
+find it there. Release run r33 ran version 1.6d of the sign-off command.
 
 ## Documents
 

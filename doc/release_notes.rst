@@ -385,7 +385,10 @@ signed off.
   stage that only the grade takes: without it the record buffer put its
   latest pins at 361.7 ps (run r32), and the step's bound was set from three
   trial layouts, one of which left the route open (run record *f15: the
-  grade's late clock sinks*).
+  grade's late clock sinks*). The step sized up two leaves behind a record
+  buffer column gate whose inputs then read 102.8 and 100.4 ps at SS, over
+  the grade's 100 ps limit, and the sign-off electrical check of the grade
+  fails in release run r33. The step does not look at slew.
 * The input now opens 27 to 34 ``clk`` edges after the core reset ends, against
   7 before, because the core waits for an update sent after its reset.
 * The proof that mutant 106 (``t_read`` stuck at 1 in the issue term that the

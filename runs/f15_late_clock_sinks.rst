@@ -80,3 +80,11 @@ a flop of bank 0's buffer (281.7 ps), and the own target check passed all
 
 The bound of 328 ps (f17) is taken. It costs 32.4 um2 of cell area against
 r32's grade, which is over its area goal either way.
+
+In release run r33, which rebuilt f17's layout, the sign-off electrical
+check of the grade found two clock leaf inputs behind the clock gate of
+column 3, depth 0 of the record buffer over the 100 ps limit at SS (102.8 and
+100.4 ps): the step had sized those leaves up under a BUFx16f that has no
+larger size. The own target check does not read the layout's slews, and the
+flow's repair leaves clock nets alone, so no check before sign-off saw it
+(run record *r33: release run with the grade's late clock sinks*).

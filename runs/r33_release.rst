@@ -110,10 +110,26 @@ insertion of 344.1 ps (earliest 281.7 ps) and 62.5 ps of skew at SS, 12.5% of
 SLVT cells and 3.74% of hold cell area, and the scan, reset-state and spare
 checks and the read-back of its netlist and block views.
 
-The grade's sign-off was still running at this record's commit. The checks
-that had ended by 14:49 passed (design, size, structure, equiv, placement,
-crossings, grid, LVS, power, macros, IR drop) but for coverage, open on the
-row of ``signoff/pending``.
+The grade's sign-off was still running at this record's commit. Its
+electrical check failed:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 2878 s
+          fail slew/func/SS: 2 pins over; worst clkbuf_leaf_1__017551_/A 0.1028 ns (at most 0.1), clkbuf_leaf_2__017551_/A 0.1004 ns (at most 0.1)
+          fail slew/shift/SS: 2 pins over; worst clkbuf_leaf_1__017551_/A 0.1028 ns (at most 0.1), clkbuf_leaf_2__017551_/A 0.1004 ns (at most 0.1)
+
+The net ``__017551_`` is the output of the clock gate of column 3, depth 0 of
+the record buffer, whose branch held the latest pins of trial f15. The tree
+stage sized the leaves below it up, and their larger inputs load the net of
+the BUFx16f above them, which has no larger size; the flow's repair leaves
+clock nets alone. The own target check reads the transition limit from the
+written constraints, not the slews of the layout, so it passed. The checks
+that had ended by 15:05 passed (design, size, structure, equiv, placement,
+crossings, grid, LVS, power, macros, IR drop, parasitics, slack, corners) but
+for coverage and bench, open on the rows of ``signoff/pending``. A mend, not
+built, would size a cell up only while the slew at its input, and at the
+inputs of the cells beside it, stays under the grade's limit with its margin.
 
 6. CI
 =====

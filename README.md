@@ -111,6 +111,7 @@ misses are listed here and in `signoff/pending`:
 | Patch latency of an uncontended bank write | 7 cycles, at most 10 | met: 7 |
 | Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: A 13,225 um2, B 13,333 um2, grade 13,945 um2 |
 | Clock insertion of `clk` at SS, own | at most 350 ps | met: A 338.9 ps, skew 60.5 ps; B 339.0 ps, skew 60.6 ps; grade 344.1 ps, skew 62.5 ps (361.7 ps in run r32) |
+| Transition of the grade at SS, sign-off | at most 100 ps | missed: two clock leaf buffer inputs behind a record buffer column gate, 102.8 and 100.4 ps, loaded by the leaves that the grade's tree stage sized up |
 | Stepping C | built and signed off | not built: the routed C holds four pins at up to 119.3 ps, over B's 100 ps limit |
 
 The throughput parts check the absence of stalls (NO_STALL) rather than the
@@ -120,7 +121,7 @@ command:
 
     A     SIGNOFF OPEN jtb (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
     B     SIGNOFF OPEN jtb_b (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
-    fast  (sign-off still running at this commit; 12 checks passed or open so far, none failed)
+    fast  (sign-off still running at this commit; electrical failed, coverage and bench open)
 
 On A every check that judges the layout passed (setup +29.2 ps at SS, hold
 +10.1 ps at FF, 127.2 mW, 1.19% IR drop), and so did its own target, scan,
@@ -138,9 +139,16 @@ The fast grade's layout gives the figures of trial f17: setup +15.7 ps and
 hold +8.7 ps in the flow, 13,945 um2. Its own checks passed: all 16 targets
 with a clock insertion of 344.1 ps and 62.5 ps of skew, and the scan,
 reset-state, spare and view checks. Its sign-off had not ended at this
-commit; the checks that had ended passed (design, size, structure, equiv,
-placement, crossings, grid, LVS, power, macros, IR drop), but for coverage,
-open on its listed row.
+commit. Its electrical check failed on two pins over the 100 ps transition
+limit at SS, the inputs of `clkbuf_leaf_1__017551_` (102.8 ps) and
+`clkbuf_leaf_2__017551_` (100.4 ps): the tree stage sized those leaves up,
+and their larger inputs load the net of the BUFx16f above them, which has no
+larger size. The own target check reads the limit from the constraints and
+not from the layout, so it did not see this. The other checks that had ended
+passed (design, size, structure, equiv, placement, crossings, grid, LVS,
+power, macros, IR drop, parasitics, slack, corners), but for coverage and
+bench, open on their listed rows. A mend, not built, would size a leaf up only
+while the slew at its input stays under the limit.
 
 C was not built: on this B the C ECO's final check finds the same four pins
 over B's 100 ps limit as in run r32b, on the net of an AOI22 spare and on the

@@ -36,7 +36,9 @@ At 14:22 the affinity of the grade's sign-off processes was widened to CPUs 0
 to 14, once A's had ended; the sign-off's job count stayed at three.
 
 ``runs/tables/signoff_r33.csv`` holds the figures that the sign-off command
-wrote with ``--record``. The stage figures are rows of ``runs/runs.csv``.
+wrote with ``--record`` for A and B, copied from the run's ``runs/signoff.csv``;
+the grade's had not been written at this record's commit. The stage figures
+are rows of ``runs/runs.csv``.
 
 2. A
 ====

@@ -59,6 +59,19 @@ committed.
 
 C is not built on this B. The mapping cannot reach the net ``_031385_`` within
 the limit from the spares that A's spare stage places, and its annealing does
-not settle on placements without overload once buffers are added. A spare
-cluster near the register port's read data, placed by A's spare stage, or a
-mapping that places buffers with the gates they serve, was not tried.
+not settle on placements without overload once buffers are added.
+
+One trial, c06d, laid A out from a clean clone of commit 7c86f8d with a spare
+cluster at a named site beside the register port's read data (``set
+spare_named_sites {regport_read 18.5 8.0}`` in ``flow/settings.tcl``, not
+committed), at three threads. Its final layout met setup by 21.3 ps and hold by
+10.8 ps in the flow at 13,294.0 um2 and 107,965 placed cells (r33's A: 27.0 ps,
+10.1 ps, 13,224.7 um2), but its B ECO stopped on a routing marker of its own
+route that names no signal net:
+
+::
+
+  Error: jtb_b.tcl, 427 eco: build/eco/reports/eco_route_drc_2.rpt holds 1 markers but names no signal net
+
+C was not tried on it. A mapping that places buffers with the gates they
+serve was not tried.

@@ -127,9 +127,11 @@ stage sized the leaves below it up, and their larger inputs load the net of
 the BUFx16f above them, which has no larger size; the flow's repair leaves
 clock nets alone. The own target check reads the transition limit from the
 written constraints, not the slews of the layout, so it passed. The checks
-that had ended by 15:05 passed (design, size, structure, equiv, placement,
-crossings, grid, LVS, power, macros, IR drop, parasitics, slack, corners) but
-for coverage and bench, open on the rows of ``signoff/pending``. A mend, not
+that had ended by 15:23 passed (design, size, structure, equiv, placement,
+crossings, grid, LVS, power, macros, IR drop, parasitics, slack, corners,
+routing) but for coverage, bench, mutants and gate-level simulation, open on
+the rows of ``signoff/pending``; the RTL, DRC, goals and constraint checks had
+not ended. A mend, not
 built, would size a cell up only while the slew at its input, and at the
 inputs of the cells beside it, stays under the grade's limit with its margin.
 

@@ -121,7 +121,7 @@ command:
 
     A     SIGNOFF OPEN jtb (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
     B     SIGNOFF OPEN jtb_b (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
-    fast  (sign-off still running at this commit; electrical failed, coverage and bench open)
+    fast  (sign-off still running at this commit; electrical failed; coverage, bench, mutants, gatesim open)
 
 On A every check that judges the layout passed (setup +29.2 ps at SS, hold
 +10.1 ps at FF, 127.2 mW, 1.19% IR drop), and so did its own target, scan,
@@ -146,8 +146,8 @@ and their larger inputs load the net of the BUFx16f above them, which has no
 larger size. The own target check reads the limit from the constraints and
 not from the layout, so it did not see this. The other checks that had ended
 passed (design, size, structure, equiv, placement, crossings, grid, LVS,
-power, macros, IR drop, parasitics, slack, corners), but for coverage and
-bench, open on their listed rows. A mend, not built, would size a leaf up only
+power, macros, IR drop, parasitics, slack, corners, routing), but for
+coverage, bench, mutants and gate-level simulation, open on their listed rows. A mend, not built, would size a leaf up only
 while the slew at its input stays under the limit.
 
 C was not built: on this B the C ECO's final check finds the same four pins

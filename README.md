@@ -135,20 +135,20 @@ B passed the same checks as A (setup +30.2 ps, hold +5.1 ps with B's 10 ps
 of uncertainty, 127.3 mW, 1.19% IR drop, 1,508 of 108,911 cells changed,
 1.38%), with the same checks open. Its figures equal those of run r32b.
 
-The fast grade's layout gives the figures of trial f17: setup +15.7 ps and
-hold +8.7 ps in the flow, 13,945 um2. Its own checks passed: all 16 targets
-with a clock insertion of 344.1 ps and 62.5 ps of skew, and the scan,
-reset-state, spare and view checks. Its sign-off had not ended at this
-commit. Its electrical check failed on two pins over the 100 ps transition
-limit at SS, the inputs of `clkbuf_leaf_1__017551_` (102.8 ps) and
-`clkbuf_leaf_2__017551_` (100.4 ps): the tree stage sized those leaves up,
-and their larger inputs load the net of the BUFx16f above them, which has no
-larger size. The own target check reads the limit from the constraints and
-not from the layout, so it did not see this. The other checks that had ended
-passed (design, size, structure, equiv, placement, crossings, grid, LVS,
-power, macros, IR drop, parasitics, slack, corners, routing), but for
-coverage, bench, mutants and gate-level simulation, open on their listed rows. A mend, not built, would size a leaf up only
-while the slew at its input stays under the limit.
+The fast grade's layout gives the figures of trial f17: setup +15.7 ps and hold
++8.7 ps in the flow, 13,945 um2. Its own checks passed: all 16 targets with a
+clock insertion of 344.1 ps and 62.5 ps of skew, and the scan, reset-state,
+spare and view checks. Its sign-off had not ended at this commit. Its
+electrical check failed on two pins over the 100 ps transition limit at SS, the
+inputs of `clkbuf_leaf_1__017551_` (102.8 ps) and `clkbuf_leaf_2__017551_`
+(100.4 ps): the tree stage sized those leaves up, and their larger inputs load
+the net of the BUFx16f above them, which has no larger size. The own target
+check reads the limit from the constraints and not from the layout, so it did
+not see this. The other checks that had ended passed (design, size, structure,
+equiv, placement, crossings, grid, LVS, power, macros, IR drop, parasitics,
+slack, corners, routing), but for coverage, bench, mutants and gate-level
+simulation, open on their listed rows. A mend, not built, would size a leaf up
+only while the slew at its input stays under the limit.
 
 C was not built: on this B the C ECO's final check finds the same four pins
 over B's 100 ps limit as in run r32b, on the net of an AOI22 spare and on the

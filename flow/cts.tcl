@@ -298,6 +298,7 @@ if {[info exists cts_late_sink_arrival]} {
         dict set tree_cache $cell $above
         return $above
     }
+    set frozen [dict create]
     for {set round 1} {$round <= $cts_late_sink_rounds} {incr round} {
         # Each tree cell's earliest sink. A cell may change only where that
         # sink stays clear of the earliest of all by cts_early_sink_margin, so
@@ -337,7 +338,7 @@ if {[info exists cts_late_sink_arrival]} {
                 if {!$padding_found && $single && [string match clkbuf_* $cell] && [string match BUF* $master]} {
                     dict set removed $cell 1
                     set padding_found 1
-                } elseif {[dict exists $next_size $master] && ![dict exists $removed $cell]} {
+                } elseif {[dict exists $next_size $master] && ![dict exists $removed $cell] && ![dict exists $frozen $cell]} {
                     dict set sized $cell [dict get $next_size $master]
                 }
             }
@@ -345,8 +346,12 @@ if {[info exists cts_late_sink_arrival]} {
         puts [format "late clock sinks, round %d: %d sinks over %.1f ps, earliest %.1f ps, %d clock buffers sized up, %d taken out" \
                   $round $late $cts_late_sink_arrival $least [dict size $sized] [dict size $removed]]
         if {$late == 0 || [dict size $sized] + [dict size $removed] == 0} break
+        set old_master [dict create]
         dict for {name master} $sized {
-            if {![dict exists $removed $name]} { [$block findInst $name] swapMaster [[ord::get_db] findMaster $master] }
+            if {[dict exists $removed $name]} continue
+            set inst [$block findInst $name]
+            dict set old_master $name [[$inst getMaster] getName]
+            $inst swapMaster [[ord::get_db] findMaster $master]
         }
         dict for {name unused} $removed {
             set inst [$block findInst $name]
@@ -361,6 +366,33 @@ if {[info exists cts_late_sink_arrival]} {
             odb::dbNet_destroy $output
         }
         estimate_parasitics -placement
+        # A larger cell loads the net above it. Where a pin of that net now
+        # switches slower than cts_late_sink_slew (ps, this stage's estimate),
+        # the round's sizes on the net are taken back and kept from later rounds.
+        if {[info exists cts_late_sink_slew]} {
+            set over_nets [dict create]
+            dict for {name unused} $old_master {
+                set input [get_pins -quiet $name/A]
+                if {![llength $input]} { set input [get_pins -quiet $name/CLK] }
+                if {![llength $input]} continue
+                set net [get_nets -of_objects $input]
+                foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                    if {[get_property $load slew_max] > $cts_late_sink_slew} { dict set over_nets [get_full_name $net] 1; break }
+                }
+            }
+            set reverted 0
+            dict for {name master} $old_master {
+                set input [get_pins -quiet $name/A]
+                if {![llength $input]} { set input [get_pins -quiet $name/CLK] }
+                if {![llength $input] || ![dict exists $over_nets [get_full_name [get_nets -of_objects $input]]]} continue
+                [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+                dict set frozen $name 1
+                incr reverted
+            }
+            if {$reverted} { estimate_parasitics -placement }
+            puts [format "late clock sinks, round %d: %d sizes taken back on %d nets over %.1f ps" \
+                      $round $reverted [dict size $over_nets] $cts_late_sink_slew]
+        }
     }
     detailed_placement
     estimate_parasitics -placement

@@ -70,4 +70,8 @@ if {[info exists ::env(FAST_SPREAD)] && $::env(FAST_SPREAD) ne ""} { source flow
 set cts_late_sink_arrival 328
 set cts_late_sink_rounds  3
 set cts_early_sink_margin 25
+# A round's sizes are taken back on a net whose pins then switch slower than
+# 80 ps in the tree stage's estimate: the sign-off transition limit is 100 ps,
+# and the routed leaf net of release run r33 read 102.8 ps against 88.0 ps here.
+set cts_late_sink_slew    80
 set cts_late_sink_sizes   {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}

@@ -394,19 +394,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set violations [count_markers $route_drc [router_markers DRC]]
 
     # The router can leave violations where new nets reach the SRAM pins. The
-    # signal nets named at the markers lose their wires and are routed again,
+    # signal and clock nets named at the markers lose their wires and are routed again,
     # which cleared all 238 markers of the first round of run b03b.
     for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
         set marked [dict create]
         foreach name [marker_nets [read_markers $route_drc]] {
             set net [$block findNet $name]
             if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set marked [$net getName] $net
             }
         }
         if {[dict size $marked] == 0} {
-            error "eco: $route_drc holds $violations markers but names no signal net"
+            error "eco: $route_drc holds $violations markers but names no routed signal or clock net"
         }
         puts "eco: round $round, $violations routing violations, [dict size $marked] nets routed again"
         global_route -start_incremental

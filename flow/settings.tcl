@@ -114,8 +114,11 @@ set spare_register_pattern {u_regs.*}
 # t1 (run r23), so check_spares measures the reach to the farthest cell of each
 # cluster and holds it to 25 um.
 set spare_cover        20.0
-# Further clusters at named sites {name x y}, none in A
-set spare_named_sites  {}
+# Further clusters at named sites {name x y}. Stepping C rewires the read data
+# of the register port, whose drivers stand near (18.5, 6.2) um, and the
+# nearest cluster by the rules above lay 18.4 um away, too far for a buffer
+# within B's 100 ps transition limit (run record c06).
+set spare_named_sites  {regport_read 18.5 8.0}
 
 # ---------------------------------------------------------------- electrical repair
 # Percent of the slew and capacitance limits kept in hand by every repair. A is

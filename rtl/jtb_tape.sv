@@ -117,24 +117,33 @@ module jtb_tape #(
       (ev_valid & ev_patch_valid[i]) |-> !distance[28]);
   end
 
-  // ---------------------------------------------------------------- bank patch port
-  // Each bank takes one completion a cycle past staging: the one for the
-  // committing row, else the lowest lane bound for its completion buffer.
-  // Any other completion for the bank becomes a record, as if the buffer were
-  // full, which also keeps the lane mux to one per bank.
+  // ---------------------------------------------------------------- bank patch ports
+  // Each bank takes up to two completions a cycle past staging. The first
+  // port takes the one for the committing row, else the lowest lane bound for
+  // the completion buffer. The second port takes the highest other lane bound
+  // for the buffer, so starts two slots apart make no records. Any further
+  // completion for the bank becomes a record, as if the buffer were full.
   logic [7:0][7:0]  port_want;
   logic [7:0][7:0]  port_grant;
+  logic [7:0][7:0]  second_want;
+  logic [7:0][7:0]  second_grant;
   logic [7:0]       buffer_full;
+  logic [7:0]       buffer_almost_full;
   logic [7:0]       commit_patch_write;
   logic [7:0]       insert_beat;
   logic [7:0]       insert_valid;
   logic [7:0][6:0]  insert_row;
   logic [7:0][63:0] port_word;
+  logic [7:0]       second_valid;
+  logic [7:0][6:0]  second_row;
+  logic [7:0][63:0] second_word;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic taken;
+      logic second_taken;
       logic commit_here;
+      logic second_room;
       commit_here = 1'b0;
       for (int i = 0; i < 8; i++) begin
         commit_here = commit_here | (to_commit[i] & (ev_patch_slot[i][2:0] == 3'(j)));
@@ -146,13 +155,23 @@ module jtb_tape #(
         port_grant[i][j] = port_want[i][j] & !taken;
         taken            = taken | port_want[i][j];
       end
+
+      // A commit leaves the buffer to the second port alone, which then needs
+      // one free slot rather than two.
+      second_room  = commit_here ? !buffer_full[j] : !buffer_almost_full[j];
+      second_taken = 1'b0;
+      for (int i = 7; i >= 0; i--) begin
+        second_want[i][j]  = in_window[i] & second_room & (ev_patch_slot[i][2:0] == 3'(j));
+        second_grant[i][j] = second_want[i][j] & !second_taken & !port_grant[i][j];
+        second_taken       = second_taken | second_want[i][j];
+      end
       commit_patch_write[j] = consume & commit_here;
     end
   end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      to_buffer[i] = |port_grant[i] & !to_commit[i];
+      to_buffer[i] = (|port_grant[i] & !to_commit[i]) | |second_grant[i];
       to_record[i] = ev_patch_valid[i] & !to_stage[i] & !to_commit[i] & !to_buffer[i];
     end
   end
@@ -163,11 +182,17 @@ module jtb_tape #(
       insert_valid[j] = 1'b0;
       insert_row[j]   = '0;
       port_word[j]    = '0;
+      second_valid[j] = 1'b0;
+      second_row[j]   = '0;
+      second_word[j]  = '0;
       for (int i = 0; i < 8; i++) begin
         insert_beat[j]  = insert_beat[j] | (consume & ev_patch_valid[i] & (ev_patch_slot[i][2:0] == 3'(j)));
         insert_valid[j] = insert_valid[j] | (consume & port_grant[i][j] & !to_commit[i]);
         insert_row[j]   = insert_row[j] | (ev_patch_slot[i][9:3] & {7{port_grant[i][j]}});
         port_word[j]    = port_word[j] | (ev_patch_word[i] & {64{port_grant[i][j]}});
+        second_valid[j] = second_valid[j] | (consume & second_grant[i][j]);
+        second_row[j]   = second_row[j] | (ev_patch_slot[i][9:3] & {7{second_grant[i][j]}});
+        second_word[j]  = second_word[j] | (ev_patch_word[i] & {64{second_grant[i][j]}});
       end
     end
   end
@@ -382,7 +407,11 @@ module jtb_tape #(
       .insert_fresh (clean),
       .insert_row   (insert_row[j]),
       .insert_word  (port_word[j]),
+      .second_valid (second_valid[j]),
+      .second_row   (second_row[j]),
+      .second_word  (second_word[j]),
       .full         (buffer_full[j]),
+      .almost_full  (buffer_almost_full[j]),
       .port_free    (!commit_now),
       .drain_row    (drain_row[6:0]),
       .want_row     (want_row),

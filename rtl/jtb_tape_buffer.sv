@@ -15,7 +15,11 @@ module jtb_tape_buffer #(
   input  logic        insert_fresh,
   input  logic [6:0]  insert_row,
   input  logic [63:0] insert_word,
+  input  logic        second_valid,
+  input  logic [6:0]  second_row,
+  input  logic [63:0] second_word,
   output logic        full,
+  output logic        almost_full,
 
   // ---------------------------------------------------------------- bank write
   input  logic        port_free,
@@ -42,12 +46,14 @@ module jtb_tape_buffer #(
   logic [DEPTH-1:0][63:0] entry_word;
 
   logic [DEPTH-1:0]       free_slot;
+  logic [DEPTH-1:0]       top_free_slot;
   logic [DEPTH-1:0]       insert_slot;
+  logic [DEPTH-1:0]       second_slot;
   logic [DEPTH-1:0]       take_slot;
   logic [DEPTH-1:0]       hit_slot;
   logic                   candidate_busy;
 
-  // ---------------------------------------------------------------- lowest free slot and lowest entry
+  // ---------------------------------------------------------------- free slots and lowest entry
   always_comb begin
     free_slot = '0;
     for (int k = DEPTH - 1; k >= 0; k--) begin
@@ -58,7 +64,20 @@ module jtb_tape_buffer #(
     end
   end
 
+  always_comb begin
+    top_free_slot = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (!entry_valid[k]) begin
+        top_free_slot    = '0;
+        top_free_slot[k] = 1'b1;
+      end
+    end
+  end
+
+  // The second insert takes the highest free slot. It comes with a first
+  // insert only while two slots are free, so the two never meet.
   assign insert_slot = free_slot & {DEPTH{insert_valid}};
+  assign second_slot = top_free_slot & {DEPTH{second_valid}};
 
   always_comb begin
     take_slot = '0;
@@ -70,7 +89,8 @@ module jtb_tape_buffer #(
     end
   end
 
-  assign full = &entry_valid;
+  assign full        = &entry_valid;
+  assign almost_full = full | (free_slot == top_free_slot);
 
   always_comb begin
     take_row   = '0;
@@ -110,8 +130,8 @@ module jtb_tape_buffer #(
       entry_fresh <= '0;
     end else begin
       entry_valid <= (entry_valid & ~(take_slot & {DEPTH{take}}) & ~(hit_slot & {DEPTH{read_done}}))
-                   | insert_slot;
-      entry_fresh <= insert_slot & {DEPTH{insert_fresh}};
+                   | insert_slot | second_slot;
+      entry_fresh <= (insert_slot | second_slot) & {DEPTH{insert_fresh}};
     end
   end
 
@@ -121,18 +141,19 @@ module jtb_tape_buffer #(
     logic [6:0]  stored_row;
     logic [63:0] stored_word;
 
-    // The free slot is clocked for every beat with a close in this bank, to
-    // keep the port grant off the gate enable. Only insert_slot marks it valid.
+    // Both free slots are clocked for every beat with a close in this bank, to
+    // keep the port grants off the gate enable. Only the insert slots mark
+    // them valid.
     jtb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (insert_beat & free_slot[k]),
+      .enable      (insert_beat & (free_slot[k] | top_free_slot[k])),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      stored_row  <= insert_row;
-      stored_word <= insert_word;
+      stored_row  <= second_slot[k] ? second_row : insert_row;
+      stored_word <= second_slot[k] ? second_word : insert_word;
     end
 
     assign entry_row[k]  = stored_row;
@@ -142,6 +163,12 @@ module jtb_tape_buffer #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
+
+  a_insert_room : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    (insert_valid | second_valid) |-> !full);
+
+  a_inserts_apart : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+    !(|(insert_slot & second_slot)));
 
   a_written_while_drain_idle : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     (port_free & (|entry_valid) & !want_row & !issue_valid & !read_valid) |-> take);

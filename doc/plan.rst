@@ -854,17 +854,28 @@ those cycles would land after the bank read. The buffers see the drain's
 decision without ``m_tape_tready``, which keeps the port off the take and the
 write clock gates, at the cost of holding an entry while back-pressure stops
 the issue.
-Each bank takes one completion a cycle past staging, the one for a row that
-commits in that cycle or else the one from the lowest lane. Any other
-completion for the bank in that beat, or one that finds the buffer full, goes
-to the record path, which keeps the tape correct at the cost of a record.
+Each bank takes up to two completions a cycle past staging, through two
+insert ports of its buffer. The first port takes the one for a row that
+commits in that cycle, which goes into the commit write, or else the one from
+the lowest lane. The second port takes the one from the highest other lane
+into the highest free place. It needs two free places when the first port
+inserts as well and one when the first port carries the commit, so the two
+inserts never meet in one place. Any further completion for the bank in that
+beat, or one that finds too few free places, goes to the record path, which
+keeps the tape correct at the cost of a record.
 
 Starts that lie two slots apart, as in arrays that each hold a number before
 their inner array, use every other bank. A beat of eight closes of such starts
-meets four banks twice and sends four completions to the record path. Their
-rows are still in the window, so the records wait in the patch queue (section
-2.5) and start the early drain, and later completions of the same nest can
-then find their rows drained and become records as well.
+meets four banks twice, and the second port takes the second completion of
+each. With one port these four went to the record path. Their rows were still
+in the window, so the records waited in the patch queue (section 2.5) and
+started the early drain, and later completions of the same nest then found
+their rows drained and became records as well.
+
+Entries from either port obey the same rules for the bank write and the
+read-side merge, because both ports insert only completions whose rows have
+committed and not drained, and an entry is written or merged by its row alone.
+The bank write still takes one entry a cycle, the lowest valid one.
 
 The need for places is the number of completions that a bank receives while
 their rows wait to drain, less those written in cycles without a commit. Rows
@@ -895,7 +906,7 @@ therefore make at most 16 records in any 64 cycles, and the 16 places hold
 them however the closes fall into beats (*Honesty-JTB Design Review*, DR-2).
 The hold of section 2.5 counts the records of the beat being consumed, so it
 stops a beat with a close only when more than 16 records could be kept after
-the next cycle. Port-conflict records of section 9.3 add to these, up to seven
+the next cycle. Port-conflict records of section 9.3 add to these, up to six
 from a beat of eight closes whose starts share a bank.
 
 Port-conflict records target rows still in the window, so each one passes
@@ -904,25 +915,25 @@ and a read on it. Such records can therefore pass at no more than one every
 two cycles, and a document that makes them faster for longer than the 256
 places of the queue can absorb stalls the input inside the window. The bench
 run ``record_rate`` sends 80 nests of 15 arrays, each with a number before
-the next, and the input stalls 35 cycles for its 453 records. Removing this
-limit needs a second insert port on each completion buffer, so that starts
-two slots apart make no records, and it is not built.
+the next. With one insert port on each completion buffer it made 453 records
+and stalled the input 35 cycles. With the second port of section 9.3 it makes
+1 record and runs without a stall.
 
 Records arrive faster than one a cycle only in runs of closes, from the port
 conflicts of section 9.3 and from completions whose rows have drained. The
 table gives the stalls of documents at ``DRAIN_LEVEL`` 64 with every output
 ready, as the bench runs ``bursts`` and ``record_rows`` measured them on the
-RTL of run d02. The last one nests 128 arrays that each hold a number before
-the inner array, and its 14 refills cost one cycle each.
+RTL of run d03. The last one nests 128 arrays that each hold a number before
+the inner array, and its 14 refills cost at most one cycle each.
 
 ===========================================================  ======  =======  =======
 Document                                                     Stalls  Records  Refills
 ===========================================================  ======  =======  =======
 16 opens, 601 numbers and 16 closes, then 29 numbers         0       16       0
 16 opens, 601 numbers, 7 closes in a beat, then one a beat   0       16       0
-Six random documents nesting to 16 levels                    0       228      0
-40 nests of 15 arrays, each with a number before the next    0       267      0
-128 nested arrays, each with a number before the next        14      92       14
+Six random documents nesting to 16 levels                    0       74       0
+40 nests of 15 arrays, each with a number before the next    0       1        0
+128 nested arrays, each with a number before the next        10      76       14
 ===========================================================  ======  =======  =======
 
 The run ``bursts`` holds two deeper documents beyond the table, which it
@@ -930,7 +941,7 @@ prints only with ``+keep_going``, since a run stops at its first miss. In the
 first, 128 nested arrays drain their starts behind 1,000 numbers, so each of
 the 128 closes makes a record. In the second, each of the 128 levels holds
 eight entries, so every close of a beat meets the same bank. Each refills 14
-times, and the input stalls 49 and 46 cycles. Their records enter the patch
+times, and the input stalls 49 and 40 cycles. Their records enter the patch
 queue at one a cycle through its single port, while the closes come at eight
 a beat. The refill target therefore holds on such documents only where the
 record path can keep about as many records as the document has closes past

@@ -85,6 +85,20 @@ parts 4 and 5, whose records are closes of drained starts and leave the
 record path at one a cycle. These are the listed misses, and the change was
 not meant to mend them.
 
+The sign-off command's function checks (``--only
+design,bench,coverage,mutants``) were run on eb4bde9. Design passed, and the
+bench passed 15 of its 16 items, among them the two ``pressure`` runs at drain
+level 1 that ``make sim`` leaves out:
+
+::
+
+  OPEN  bench        15 of 16 items passed, 417 s
+          fail run/test=bursts: BENCH FAIL bursts: part 4: 49 stalled cycles for 14 refills, ...
+
+Bench, coverage and mutants stay open on the failing ``bursts`` run, as listed
+in ``signoff/pending``. Coverage and mutants stop at that run, so they gave no
+figures and did not reach ``record_rate``, which still fails on part 1.
+
 The ``pressure`` runs hold the outputs back at random. The bench draws from
 one random stream for the ready choices and the idle input data, so any
 change of timing gives the run another ready sequence, and single seeds

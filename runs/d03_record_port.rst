@@ -21,7 +21,7 @@ d03a    the default bench list and ``record_rate`` and ``bursts``   d8123e5
         with ``+keep_going`` in both simulators, ``pressure`` at
         seeds 1 to 12 with and without drain level 2 in the
         two-state simulator, and synthesis
-d03b    the same on the buffers with two insert ports               eb4bde9
+d03b    the same on the buffers with two insert ports               4c14b09
 ======  ==========================================================  ==========
 
 2. Cause and change
@@ -56,7 +56,7 @@ The table gives stalled cycles and records in the two-state simulator with
 four-state simulator gave the same stalls and records on both commits.
 
 ==========================================================  ===========  ===========
-Run and part (stalls / records)                             d8123e5      eb4bde9
+Run and part (stalls / records)                             d8123e5      4c14b09
 ==========================================================  ===========  ===========
 ``record_rate`` 0, eighty nests of fifteen arrays           35 / 453     0 / 1
 ``record_rate`` 1, drain level 1                            862 / 816    862 / 816
@@ -77,16 +77,16 @@ Part 0 of ``record_rate`` now takes 4,801 indexes in 601 cycles:
 ::
 
   d8123e5  BENCH FAIL record_rate: part 0: input stalled for 35 cycles (1021.650 ns, clk edge 868)
-  eb4bde9  part 0: 4801 indexes in 601 cycles from clk edge 233, 0 stalled cycles
+  4c14b09  part 0: 4801 indexes in 601 cycles from clk edge 233, 0 stalled cycles
 
-Every run of the default list that passed on d8123e5 passes on eb4bde9 in
+Every run of the default list that passed on d8123e5 passes on 4c14b09 in
 both simulators. ``record_rate`` still fails on part 1, and ``bursts`` on
 parts 4 and 5, whose records are closes of drained starts and leave the
 record path at one a cycle. These are the listed misses, and the change was
 not meant to mend them.
 
 The sign-off command's function checks (``--only
-design,bench,coverage,mutants``) were run on eb4bde9. Design passed, and the
+design,bench,coverage,mutants``) were run on 4c14b09. Design passed, and the
 bench passed 15 of its 16 items, among them the two ``pressure`` runs at drain
 level 1 that ``make sim`` leaves out:
 
@@ -107,7 +107,7 @@ cycles, seed 2 at drain level 2 from 5,124 to 3,935). Seeds 1 to 12 are summed
 below.
 
 =========================================  ===================  ===================
-``pressure``, seeds 1 to 12                d8123e5              eb4bde9
+``pressure``, seeds 1 to 12                d8123e5              4c14b09
 =========================================  ===================  ===================
 Stalled cycles, reset drain level          41,002               41,663
 Stalled cycles, drain level 2              48,516               48,303
@@ -130,7 +130,7 @@ Synthesis figures of the block are given below.
 RTL                    Cells       Registers   Area (um2)       Clock estimate
 =====================  ==========  ==========  ===============  ===============
 d8123e5                74,317      16,350      16,047.6         missed by 10 ps
-eb4bde9                82,344      16,352      16,652.4         missed by 8 ps
+4c14b09                82,344      16,352      16,652.4         missed by 8 ps
 =====================  ==========  ==========  ===============  ===============
 
 The RTL adds a second 8-to-1 lane select of 71 bits in each bank and a 2-to-1

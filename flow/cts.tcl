@@ -298,6 +298,71 @@ if {[info exists cts_late_sink_arrival]} {
         dict set tree_cache $cell $above
         return $above
     }
+    # The net at a tree cell's clock input, and the nets among those of the
+    # given cells where an input pin switches slower than a limit.
+    proc input_pin {cell} {
+        set input [get_pins -quiet $cell/A]
+        if {![llength $input]} { set input [get_pins -quiet $cell/CLK] }
+        return $input
+    }
+    proc input_net {cell} {
+        set input [input_pin $cell]
+        if {![llength $input]} { return {} }
+        return [get_full_name [get_nets -of_objects $input]]
+    }
+    proc slow_input_nets {cells limit} {
+        set slow {}
+        foreach cell $cells {
+            set input [input_pin $cell]
+            if {![llength $input]} continue
+            set net [get_nets -of_objects $input]
+            if {[get_full_name $net] in $slow} continue
+            foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                if {[get_property $load slew_max] > $limit} { lappend slow [get_full_name $net]; break }
+            }
+        }
+        return $slow
+    }
+    # A tree buffer's net of four or more loads is split in two across its
+    # wider extent, and the far half is driven by a copy of the buffer placed
+    # at the middle of that half. A net is split once.
+    proc split_clock_net {block name} {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [string match *_split $name]} { return 0 }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $loads] < 4} { return 0 }
+        if {[$block findInst [$driver getName]_split] ne "NULL" || [$block findNet ${name}_split] ne "NULL"} { return 0 }
+        set places {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend places [list $iterm $x $y]
+        }
+        set xs [lmap place $places { lindex $place 1 }]
+        set ys [lmap place $places { lindex $place 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set places [lsort -integer -index $axis $places]
+        set far [lrange $places [expr {[llength $places] / 2}] end]
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+        set sum_x 0
+        set sum_y 0
+        foreach place $far { incr sum_x [lindex $place 1]; incr sum_y [lindex $place 2] }
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        set copy_net [odb::dbNet_create $block ${name}_split]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        foreach place $far {
+            set iterm [lindex $place 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        return 1
+    }
     set frozen [dict create]
     for {set round 1} {$round <= $cts_late_sink_rounds} {incr round} {
         # Each tree cell's earliest sink. A cell may change only where that
@@ -368,30 +433,29 @@ if {[info exists cts_late_sink_arrival]} {
         estimate_parasitics -placement
         # A larger cell loads the net above it. Where a pin of that net now
         # switches slower than cts_late_sink_slew (ps, this stage's estimate),
-        # the round's sizes on the net are taken back and kept from later rounds.
+        # the net's loads are split between its buffer and a copy of it, and
+        # where that is not enough the round's sizes on the net are taken back
+        # and kept from later rounds.
         if {[info exists cts_late_sink_slew]} {
-            set over_nets [dict create]
-            dict for {name unused} $old_master {
-                set input [get_pins -quiet $name/A]
-                if {![llength $input]} { set input [get_pins -quiet $name/CLK] }
-                if {![llength $input]} continue
-                set net [get_nets -of_objects $input]
-                foreach load [get_pins -of_objects $net -filter "direction==input"] {
-                    if {[get_property $load slew_max] > $cts_late_sink_slew} { dict set over_nets [get_full_name $net] 1; break }
-                }
+            set over_nets [slow_input_nets [dict keys $old_master] $cts_late_sink_slew]
+            set split 0
+            foreach name $over_nets {
+                if {[split_clock_net $block $name]} { incr split }
+            }
+            if {$split} {
+                estimate_parasitics -placement
+                set over_nets [slow_input_nets [dict keys $old_master] $cts_late_sink_slew]
             }
             set reverted 0
             dict for {name master} $old_master {
-                set input [get_pins -quiet $name/A]
-                if {![llength $input]} { set input [get_pins -quiet $name/CLK] }
-                if {![llength $input] || ![dict exists $over_nets [get_full_name [get_nets -of_objects $input]]]} continue
+                if {[input_net $name] ni $over_nets} continue
                 [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
                 dict set frozen $name 1
                 incr reverted
             }
             if {$reverted} { estimate_parasitics -placement }
-            puts [format "late clock sinks, round %d: %d sizes taken back on %d nets over %.1f ps" \
-                      $round $reverted [dict size $over_nets] $cts_late_sink_slew]
+            puts [format "late clock sinks, round %d: %d nets split, %d sizes taken back on %d nets over %.1f ps" \
+                      $round $split $reverted [llength $over_nets] $cts_late_sink_slew]
         }
     }
     detailed_placement

@@ -128,12 +128,14 @@ goes.
 * A commit writes the whole row to all 8 banks. A start that is still open is
   written as a placeholder.
 * A start closed after its row committed and before the row drained goes to
-  the completion buffer of its bank (``BANK_BUFFER_DEPTH`` entries). The entry
-  is written to the bank in any cycle in which no commit uses that write port
-  and the drain is not taking its row, or it is merged into the row on the
-  read side when the row drains (section 9.3).
-* A completion that finds its bank buffer full, or whose row has drained, goes
-  to the record path as a patch record.
+  the completion buffer of its bank (``BANK_BUFFER_DEPTH`` entries), which
+  takes at most two such completions a beat. The entry is written to the bank
+  in any cycle in which no commit uses that write port and the drain is not
+  taking its row, or it is merged into the row on the read side when the row
+  drains (section 9.3).
+* A completion whose row has drained, or which finds its bank buffer without
+  a free place or without a free insert port in its beat (a port-conflict
+  record, section 9.3), goes to the record path as a patch record.
 * Rows drain in order through one output register. The oldest committed row
   drains when its document has ended, when the window holds more than
   ``DRAIN_LEVEL`` rows, or early for waiting records (section 2.5). A drain
@@ -712,7 +714,10 @@ the mended RTL*). The record buffer counted by record (section 9.4) adds 378.0
 um2 at synthesis, and in release run r32 A takes 13,225 um2 and misses the
 goal. B adds its transition buffers to that, many of them behind the delay
 cells at SRAM inputs (section 6), and takes 13,333 um2 (run record *r32:
-release run of the record buffer counted by record*).
+release run of the record buffer counted by record*). The second insert port
+of the completion buffers (section 9.3) adds 8,027 cells and 604.8 um2 at
+synthesis, 16,652.4 against 16,047.6 um2 (run record *d03: second insert port
+on the completion buffers*), and takes the cell area further from the goal.
 
 8.1 Cells by unit
 -------------------------------------------------------------------------------
@@ -855,9 +860,10 @@ decision without ``m_tape_tready``, which keeps the port off the take and the
 write clock gates, at the cost of holding an entry while back-pressure stops
 the issue.
 Each bank takes up to two completions a cycle past staging, through two
-insert ports of its buffer. The first port takes the one for a row that
-commits in that cycle, which goes into the commit write, or else the one from
-the lowest lane. The second port takes the one from the highest other lane
+insert ports of its buffer. The lane select of the first port also carries
+the staging merge of a row that commits in that cycle into the commit write,
+and then inserts nothing. Otherwise the first port takes the completion from
+the lowest lane into the lowest free place. The second port takes the one from the highest other lane
 into the highest free place. It needs two free places when the first port
 inserts as well and one when the first port carries the commit, so the two
 inserts never meet in one place. Any further completion for the bank in that
@@ -906,8 +912,9 @@ therefore make at most 16 records in any 64 cycles, and the 16 places hold
 them however the closes fall into beats (*Honesty-JTB Design Review*, DR-2).
 The hold of section 2.5 counts the records of the beat being consumed, so it
 stops a beat with a close only when more than 16 records could be kept after
-the next cycle. Port-conflict records of section 9.3 add to these, up to six
-from a beat of eight closes whose starts share a bank.
+the next cycle. Port-conflict records of section 9.3 add to these, up to eight
+from a beat of eight closes whose starts share a bank, when its buffer has no
+free place.
 
 Port-conflict records target rows still in the window, so each one passes
 through the patch queue, and the single port of the queue then spends a write

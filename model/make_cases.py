@@ -688,10 +688,30 @@ def record_rate(folder):
     run.write(folder)
 
 
+# Groups of eight nests that close together, so the starts of one beat's
+# closes stand four or eight slots apart. The port-conflict records of rows
+# still in the window then come faster than one every two cycles.
+SPREAD_GROUPS = [("starts four slots apart", "[[1", 400, 48, 10),
+                 ("starts eight slots apart", "[[[[1]]", 300, 80, 12)]
+
+
+def record_spread(folder):
+    run = Run("record_spread", 15)
+
+    for index, (name, head, count, size, depth) in enumerate(SPREAD_GROUPS):
+        run.part(IDLE_BEFORE | NO_STALL | READ_AFTER, name)
+        group = (head + "],") * 7 + head + "]" + "]" * 8
+        tokens = brackets("[" + ",".join([group] * count) + "]")
+        assert len(tokens) == size * count + 1
+        doc = run.document(place(tokens, 0x100000 * (index + 1)))
+        assert not doc.error and doc.max_depth == depth
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
         "registers": registers, "resets": resets, "stall_count": stall_count,
         "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
-        "record_rows": record_rows, "record_rate": record_rate}
+        "record_rows": record_rows, "record_rate": record_rate, "record_spread": record_spread}
 
 
 def main():

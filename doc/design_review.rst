@@ -13,7 +13,8 @@ DR-12 to DR-16 on the spare cells and the clear-on-read marks, and the fourth,
 of the plan for the fast grade, gave findings DR-17 to DR-20 on its budgets,
 its sources, its clock gates and its power bound. The fifth, of the record
 buffer whose places are counted by record, gave findings DR-21 to DR-25 on
-the record path. Each row below gives the failing case, its severity, the fix in the
+the record path, and the sixth, of the second insert port of the completion
+buffers, gave findings DR-26 to DR-29. Each row below gives the failing case, its severity, the fix in the
 design or the reason for none, and the test or run that covers it. Bench runs
 are named as the testbench selects them, and a part is one case inside a run.
 The results of the bench runs are given in section 2.
@@ -358,12 +359,13 @@ The results of the bench runs are given in section 2.
        a write and a read of the single queue port, and they arrive faster
        than one every two cycles. The queue fills and the input stalls.
      - High
-     - None in this release. Starts two slots apart would make no records
-       with a second insert port on each completion buffer, which is not
-       built (*Honesty-JTB Specification and Plan*, section 9.4).
+     - Each completion buffer has a second insert port, so starts two slots
+       apart make no records (*Honesty-JTB Specification and Plan*, section
+       9.3).
      - Bench run ``record_rate``, part "eighty nests of fifteen arrays",
-       which fails with 35 stalled cycles and is listed in
-       ``signoff/pending``.
+       with no input stall and 1 record (35 stalled cycles and 453 records
+       with one port, run record *d03: second insert port on the completion
+       buffers*).
    * - DR-23
      - Units that each make one waiting port-conflict record for a later row
        than the last can need more than the 16 entries of the wait list, and
@@ -388,10 +390,62 @@ The results of the bench runs are given in section 2.
      - A beat of eight closes whose starts share a bank makes seven
        port-conflict records, not the four that the plan first stated.
      - Low
-     - The plan gives up to seven (*Honesty-JTB Specification and Plan*,
-       section 9.4). The 16 places still hold them inside the window.
+     - The plan gives the count (*Honesty-JTB Specification and Plan*,
+       section 9.4, and DR-28). The 16 places still hold them inside the
+       window.
      - Bench run ``record_rows``, part "sixteen levels of eight entries",
        with no input stall.
+   * - DR-26
+     - Groups of eight nests that close in one beat, with their starts four
+       slots apart (``[[1],`` seven times, ``[[1]``, eight closes, nesting
+       10) or eight slots apart (``[[[[1]]],`` seven times, nesting 12). A
+       committing row takes the first port of two banks, the second port
+       takes one more completion, and the other closes make port-conflict
+       records for rows still in the window, 4 every 6 cycles or 6 every 10.
+       They pass the single queue port at one every two cycles, so the queue
+       fills and the input runs at 6 to 7 indexes a cycle at every drain
+       level.
+     - High
+     - None in this release. Records for rows still in the window need a
+       path that does not spend two cycles of the single-port queue macros
+       on each, or a queue with a write and a read in every cycle.
+     - Bench run ``record_spread``, which fails: 518 stalled cycles with
+       1,601 records (6.58 indexes a cycle) for starts four slots apart and
+       448 with 1,801 records (6.96) for eight, listed in ``signoff/pending``.
+   * - DR-27
+     - The tape window rules sent every completion of a committed row to its
+       bank buffer and made records only from a full buffer or a drained row,
+       so they gave no record for a second completion of a bank in one beat,
+       or for two completions with one free place.
+     - Medium
+     - The tape window rules give port-conflict records, and the completion
+       buffer section gives the places of both ports and the staging merge
+       on the first port's lane select (*Honesty-JTB Specification and
+       Plan*, sections 2.4 and 9.3).
+     - Bench runs ``review`` and ``bursts``, which failed on the buffer's
+       assertions and on the order and tape checks when the second port was
+       granted whatever the free places (run record *d03: second insert
+       port on the completion buffers*). No part places three completions in
+       one bank at 0, 1 and 2 free places on purpose.
+   * - DR-28
+     - A beat of eight closes whose starts share a bank whose buffer has one
+       free place makes seven port-conflict records, and with no free place
+       eight, not the six that the plan gave.
+     - Low
+     - The plan gives up to eight (*Honesty-JTB Specification and Plan*,
+       section 9.4). The landing row holds eight and the hold counts them
+       exactly.
+     - Bench run ``record_rows``, part "sixteen levels of eight entries",
+       with no input stall.
+   * - DR-29
+     - The second port adds a lane select and an input select to each
+       buffer, and the plan gave no area for it against a cell area goal
+       that A already misses.
+     - Low
+     - The plan's budgets give its synthesized area, 604.8 um2 and 8,027
+       cells (*Honesty-JTB Specification and Plan*, section 8).
+     - Run record *d03: second insert port on the completion buffers*, and
+       the goals check of the release run.
 
 2 Results
 ===============================================================================

@@ -924,7 +924,10 @@ places of the queue can absorb stalls the input inside the window. The bench
 run ``record_rate`` sends 80 nests of 15 arrays, each with a number before
 the next. With one insert port on each completion buffer it made 453 records
 and stalled the input 35 cycles. With the second port of section 9.3 it makes
-1 record and runs without a stall.
+1 record and runs without a stall. Nests that close together with their starts
+four or eight slots apart still make such records faster than the port passes
+them, and the bench run ``record_spread`` stalls the input 518 and 448 cycles
+on two documents of this kind (*Honesty-JTB Design Review*, DR-26).
 
 Records arrive faster than one a cycle only in runs of closes, from the port
 conflicts of section 9.3 and from completions whose rows have drained. The

@@ -149,3 +149,5 @@ r33f,2026-12-26,dfca316,3_place,48.2,0.0,14.0,,,100787,12960.9,49.6
 r33f,2026-12-26,dfca316,4_cts,-5.0,-6.2,3.3,,,104081,13624.3,51.2
 r33f,2026-12-26,dfca316,6_final,15.7,0.0,8.7,459,0,108643,13945.1,52.1
 r33b,2026-12-26,dfca316,eco_final,27.1,0.0,5.1,,0,108911,13332.6,
+f18,2026-12-26,40038d1,6_final,26.4,0.0,8.2,,,108629,13936.3,52.0
+f19,2026-12-26,e5a16e1,6_final,14.1,0.0,8.4,,,108713,13937.2,52.0

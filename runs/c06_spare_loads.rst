@@ -57,7 +57,7 @@ committed.
 4. What is open
 ===============
 
-C is not built on this B. The mapping cannot reach the net ``_031385_`` within
+On the B of A without the named cluster, C is not built. The mapping cannot reach the net ``_031385_`` within
 the limit from the spares that A's spare stage places, and its annealing does
 not settle on placements without overload once buffers are added.
 
@@ -75,3 +75,24 @@ route that names no signal net:
 
 C was not tried on it. A mapping that places buffers with the gates they
 serve was not tried.
+
+5. Trial c07
+============
+
+The B ECO of c06d stopped on a metal spacing marker on ``sram_clock_net_24``,
+an SRAM clock net that the tree stage creates with the clock type, because
+the ECO's retry routed again only the signal nets that markers name. With
+clock nets retried as well (commit c852333), the B ECO on c06d's A ended with
+no marker after three rounds, and C was built on it with ``make c-sources
+c-cases c-synth eco-c`` at three threads. Its final check passed:
+
+::
+
+  C database under the B constraints, C parasitics
+  func   SS             21.98      23.34              0
+  func   FF            226.64       5.80              0
+  pins over 100 ps transition: 0 on 0 nets
+  20 spares used, 43 nets changed, layers V1 M2 V2 M3 V3 M4, no cell changed
+
+The named cluster at (18.5, 8.0) um was therefore committed for A (commit
+fbb52cc). C was not signed off in this trial.

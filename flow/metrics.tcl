@@ -144,12 +144,29 @@ proc reroute_marked {report} {
         # routed again too, so that the router can reach the cell's pins
         # another way: a marker between a net and a flop's own pin stayed
         # through two tries of the net alone, and through a try with the
-        # flop's nets as well.
+        # flop's nets as well. A marker that names a net alone takes the cells
+        # of that net where it joins at most four, so that the last try moves
+        # the wire's ends: a spacing marker on the M7 trunk wire of an SRAM
+        # clock stayed through three tries of the net alone.
         set cells [dict create]
         if {$retry > 1} {
             foreach marker [read_markers $report] {
+                set at_marker {}
                 foreach source [lindex $marker 1] {
-                    if {![regexp {^inst:(.+)$} $source -> name]} continue
+                    if {[regexp {^inst:(.+)$} $source -> name]} { lappend at_marker $name }
+                }
+                if {![llength $at_marker]} {
+                    foreach source [lindex $marker 1] {
+                        if {![regexp {^net:(.+)$} $source -> name]} continue
+                        set net [$block findNet $name]
+                        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+                        if {$net eq "NULL" || [llength [$net getITerms]] > 4} continue
+                        foreach iterm [$net getITerms] {
+                            if {![[[$iterm getInst] getMaster] isBlock]} { lappend at_marker [[$iterm getInst] getName] }
+                        }
+                    }
+                }
+                foreach name $at_marker {
                     set inst [$block findInst $name]
                     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
                     if {$inst eq "NULL"} continue
@@ -201,6 +218,15 @@ proc reroute_marked {report} {
                     set net [$iterm getNet]
                     if {$net ne "NULL" && ![$net isSpecial]} { dict set marked [$net getName] $net }
                 }
+            }
+
+            # A marked net with a wide rule loses it, because a marker on the
+            # trunk wire of an SRAM clock stayed at one place through three
+            # tries, the last with its driver moved.
+            dict for {name net} $marked {
+                if {[$net getNonDefaultRule] eq "NULL"} continue
+                $net setNonDefaultRule NULL
+                puts "route: $name routed again without its non-default rule"
             }
         }
         dict for {name net} $marked {

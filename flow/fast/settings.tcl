@@ -28,11 +28,9 @@ set spare_named_sites {
 }
 
 # ---------------------------------------------------------------- clock tree
-# The tree stage's setup repair may take the cell area up to the grade's goal
-# of 13,400 um2 and no further. In run f06 a region moved by 2.5 um left
-# placement 20.7 ps short, and this repair added 958.7 um2 and 19,466 buffers.
-# A cap of 13,130 um2 changed the repair of the grade itself (run f12).
-set cts_setup_area_limit 13400
+# The tree stage's setup repair runs without an area cap, as in A. The grade's
+# cells exceed its 13,400 um2 goal before this repair, and a cap at the goal
+# stops the repair with an error.
 set hold_margin        6
 set routed_hold_margin 6
 

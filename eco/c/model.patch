@@ -745,7 +745,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 -        "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
 +        "registers": registers, "resets": resets, "stall_count": stall_count, "marks": marks,
 +        "mark_resets": mark_resets, "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
-         "record_rows": record_rows, "record_rate": record_rate}
+         "record_rows": record_rows, "record_rate": record_rate, "record_spread": record_spread}
  
  
  def main():

@@ -577,14 +577,14 @@ described.
 * The clock insertion at SS is 328.7 ps, 21.3 ps inside the cap of 350 ps, and
   the tree varies with the netlist (run r12c reached 356.8 ps). The skew of
   60.5 ps lies 19.5 ps inside its cap of 80 ps (section 2). On the RTL of
-  release 1.5 in release runs r32 and r33 the insertion of A and B is 338.9
-  ps, 11.1 ps inside the cap, with 60.5 ps of skew, and the far SRAM clock pins take a
-  third buffer halfway down their wires (run record *r30: recovery margin, far
-  SRAM clock wires and release runs of the mended RTL*).
-* The cell area of release 1.5 is over the 12,760 um2 goal: 13,225 um2 in A
-  and 13,333 um2 in B (run records *r32: release run of the record buffer
-  counted by record* and *r33: release run with the grade's late clock
-  sinks*), and 13,945 um2 in the fast grade against its 13,400 um2 goal.
+  release 1.5 the far SRAM clock pins take a third buffer halfway down their
+  wires (run record *r30: recovery margin, far SRAM clock wires and release
+  runs of the mended RTL*), and the insertion is given in the item on the
+  second insert port below.
+* The cell area of release 1.5 is over the 12,760 um2 goal: 14,245 um2 in A
+  and 14,352 um2 in B in release run r36, and 15,206 um2 in the fast grade
+  against its 13,400 um2 goal (run record *r36: release run of the second
+  insert port*).
 * On the mended RTL the core input opens 27 to 34 ``clk`` edges after a core
   reset ends, against 7 in release 1.4, because the core waits for a
   configuration update sent after its reset (*Honesty-JTB Interface
@@ -594,14 +594,13 @@ described.
 * Short documents run below 8 indexes a cycle (section 7).
 * In C a register reset during a read of a mark can lose the captured peak
   (section 10).
-* The insertion of the fast grade's tree at SS is 338.5 ps, 11.5 ps inside
-  the cap (section 11). On the RTL of release 1.5 it was 361.7 ps in release
-  run r32, over the cap, with 77.0 ps of skew; the grade's tree stage now
-  sizes up the clock cells on the paths of its latest sinks, and in release
-  run r33 the insertion is 344.1 ps with 62.5 ps of skew (run record *f15:
-  the grade's late clock sinks*).
+* On the RTL with the second insert port the clock tree of A and B inserts
+  388.2 ps at SS with 89.2 ps of skew, over the 350 ps and 80 ps caps, and
+  the fast grade's 351.3 ps, with its setup missed by 8.5 ps in the flow
+  (run record *r36: release run of the second insert port*). Section 11
+  gives the tree of release 1.4.
 * The placed cell count of A is 101,232 against the first estimate of 50,000,
-  and 107,439 on the RTL of release 1.5 in release runs r32 and r33.
+  and 122,104 on the RTL of release 1.5 in release run r36.
   The planned size is corrected to the measured design in the *Honesty-JTB
   Specification and Plan*, section 8.
 

@@ -353,42 +353,58 @@ Configuration               Verdict
 ===============================================================================
 
 The weaknesses below stand in the RTL of release 1.5 and the layouts of
-release run r33 (run records *d01: four RTL defects of release 1.4 and their
-mends*, *d02: record buffer counted by record*, *r32: release run of the
-record buffer counted by record* and *r33: release run with the grade's late
-clock sinks*). The first ten come from the work of release 1.5, which is not
-signed off.
+release run r36 (run records *d01: four RTL defects of release 1.4 and their
+mends*, *d02: record buffer counted by record*, *d03: second insert port on
+the completion buffers* and *r36: release run of the second insert port*).
+The first thirteen come from the work of release 1.5, which is not signed off.
 
+* Patch records for tape rows still in the window take a write and a read of
+  the single patch queue port each, so they pass at one every two cycles.
+  Nests that close together with their starts four or eight slots apart make
+  such records faster than that at every drain level, and the run
+  ``record_spread`` stalls the input 518 and 448 cycles inside the window
+  (*Honesty-JTB Design Review*, DR-26). At ``DRAIN_LEVEL`` 1 every close makes
+  a record, and ``record_rate`` stalls the input 862 cycles (DR-24). Both runs
+  fail and are listed in ``signoff/pending``.
 * A document that nests past the window and makes records faster than one a
   cycle stalls the input more than one cycle a refill. Two deep parts of the
-  bursts run, seen with ``+keep_going``, stall 49 and 46 cycles for 14
+  bursts run, seen with ``+keep_going``, stall 49 and 40 cycles for 14
   refills, because their records enter the patch queue at one a cycle through
   its single port while their closes come at eight a beat (*Honesty-JTB
   Specification and Plan*, section 9.4). The bursts run fails, and the bench,
   coverage, mutant and gate-level checks are open in ``signoff/pending``.
-* A, B and the fast grade miss their cell area goals: 13,225, 13,333 and
-  13,945 um2 against 12,760, 12,760 and 13,400 (run r33). The
-  record buffer counted by record adds 378.0 um2 at synthesis, 8 places of
-  landing row, 16 packed places with a document number each, and the
-  crossbar that packs them. B adds its transition buffers to A, many of them
-  behind the delay cells at SRAM inputs, whose HB1 output drives the 5.6 fF
-  pin past 100 ps at SS and has no stronger size. The grade's sizing of its
-  late clock sinks adds 32.4 um2.
-* No C of the release 1.5 RTL was built. On the B of the record buffer layout
-  the contained route of C ends, but its final check finds four pins on two
-  nets of the change over B's 100 ps limit: an AOI22 spare driving a NAND2
-  spare at 119.3 ps, and the OAI32xp33 of B that drives the D input of
-  ``u_regs.u_port.reg_rdata[1]`` at 114.8 ps, whose nearest free spare buffer
-  stands 18.4 um away. Three mappings were tried, none within the limit (run
-  record *c06: C's spare loads on the record buffer layout*).
-* The fast grade's clock insertion at SS rests on a sizing step of the tree
-  stage that only the grade takes: without it the record buffer put its
-  latest pins at 361.7 ps (run r32), and the step's bound was set from three
-  trial layouts, one of which left the route open (run record *f15: the
-  grade's late clock sinks*). The step sized up two leaves behind a record
-  buffer column gate whose inputs then read 102.8 and 100.4 ps at SS, over
-  the grade's 100 ps limit, and the sign-off electrical check of the grade
-  fails in release run r33. The step does not look at slew.
+* The second insert port adds 604.8 um2 and 8,027 cells at synthesis. A,
+  B and the fast grade miss their cell area goals by more than before:
+  14,245, 14,352 and 15,206 um2 against 12,760, 12,760 and 13,400 (run r36;
+  13,225, 13,333 and 13,945 um2 in run r33). The record buffer counted by
+  record adds 378.0 um2 at synthesis. B adds its transition buffers to A.
+  The grade's tree stage setup repair, no longer capped at its area goal,
+  adds 578.7 um2.
+* The clock tree of A, and so of B, inserts 388.2 ps at SS with 89.2 ps of
+  skew on the RTL with the second insert port, over the 350 ps and 80 ps
+  caps (338.9 ps and 60.5 ps in run r33). The latest pin is the read clock
+  of tape bank 5 and the latest flops are those of staging row 1. A does not
+  take the grade's sizing of late clock sinks.
+* The fast grade does not close on this RTL: the final layout of run r36
+  misses setup by 8.5 ps in the flow, fills 55.2% of the core against the
+  54% cap, and inserts 351.3 ps of clock. Its sign-off was not run to the end.
+* The grade's tree stage sizes up the clock cells on the paths of its latest
+  sinks, splits a leaf net that then switches slower than 80 ps in its
+  estimate, and takes sizes back where that is not enough (run records *f15:
+  the grade's late clock sinks* and *f18: slew of the grade's sized clock
+  leaves*). The bound of 80 ps rests on one net of release run r33, which
+  read 88.0 ps in the tree stage and 102.8 ps routed.
+* The second insert port's room check is met only by the runs ``review`` and
+  ``bursts``; no bench part places three or more completions in one bank at
+  0, 1 and 2 free places on purpose. No bench part inserts a completion
+  through the second port in the cycle that its row is merged on the read
+  side.
+* C needs a spare cluster at a named site beside the register port's read
+  data, because the clusters of A's rules lay 18.4 um from the OAI32xp33 that
+  drives ``u_regs.u_port.reg_rdata[1]`` (run record *c06: C's spare loads on
+  the record buffer layout*). The sign-off command's RTL check fails on A and
+  C of release run r36 on register pairing, and the equivalence proofs of the
+  flow stand in (``signoff/pending``, rows ``jtb:rtl`` and ``jtb_c:rtl``).
 * The input now opens 27 to 34 ``clk`` edges after the core reset ends, against
   7 before, because the core waits for an update sent after its reset.
 * The proof that mutant 106 (``t_read`` stuck at 1 in the issue term that the
@@ -401,21 +417,17 @@ signed off.
   where 31 would let the descriptor links hold the input.
 * Stepping C's bench list leaves out the two pressure runs at drain level 1 to
   keep to the sign-off limit of 12 runs. A and the grade still run them. It
-  also leaves out ``record_rows`` and ``record_rate``, because the C model
-  predicts uncontended latencies for drained records behind an earlier waiting
-  record of the same beat and cannot predict the ``PATCH_LATENCY_MAX`` read
-  after two of their parts (run record *d02: record buffer counted by
-  record*).
-* The runs ``record_rows`` and ``record_rate`` stand in the extra bench of
-  the sign-off configurations, because the main bench already holds the twelve
-  runs that sign-off takes. The gate-level check does not repeat them, and a
-  release does not count them.
-* Patch records for tape rows still in the window take a write and a read of
-  the single patch queue port each, so they pass at one every two cycles. The
-  ``record_rate`` run stalls the input 35 cycles on 80 nests of 15 arrays at
-  nesting 16, and 862 cycles at ``DRAIN_LEVEL`` 1, where every close makes a
-  record (*Honesty-JTB Design Review*, DR-22 and DR-24). The run fails and is
-  listed in ``signoff/pending``.
+  also leaves out ``record_rows``, ``record_rate`` and ``record_spread``,
+  because the C model predicts uncontended latencies for drained records
+  behind an earlier waiting record of the same beat and cannot predict the
+  ``PATCH_LATENCY_MAX`` read after two of their parts (run record *d02:
+  record buffer counted by record*). The C model still gives each bank one
+  insert a beat and marks a completion that the second port takes as an
+  unsure record.
+* The runs ``record_rows``, ``record_rate`` and ``record_spread`` stand in
+  the extra bench of the sign-off configurations, because the main bench
+  already holds the twelve runs that sign-off takes. The gate-level check does
+  not repeat them, and a release does not count them.
 * The router's own routed passes still time on its extraction, with the
   margins of release 1.4. Only the last transition and hold passes, the final
   SPEF and the ECO sessions read sign-off's extraction (run record *k01: the

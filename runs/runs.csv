@@ -151,3 +151,9 @@ r33f,2026-12-26,dfca316,6_final,15.7,0.0,8.7,459,0,108643,13945.1,52.1
 r33b,2026-12-26,dfca316,eco_final,27.1,0.0,5.1,,0,108911,13332.6,
 f18,2026-12-26,40038d1,6_final,26.4,0.0,8.2,,,108629,13936.3,52.0
 f19,2026-12-26,e5a16e1,6_final,14.1,0.0,8.4,,,108713,13937.2,52.0
+r36,2026-12-26,eb548fc,3_place,27.0,0.0,21.0,,,111565,13616.2,51.2
+r36,2026-12-26,eb548fc,4_cts,-1.3,-1.3,6.0,,,118547,14136.0,52.5
+r36,2026-12-26,eb548fc,6_final,14.2,0.0,10.9,876,0,122104,14245.4,52.8
+r36f,2026-12-26,392cb5c,4_cts,14.3,0.0,-5.7,,,116539,14920.7,54.5
+r36f,2026-12-26,392cb5c,6_final,-8.5,-8.5,4.4,1220,0,121269,15205.8,55.2
+r36b,2026-12-26,eb548fc,eco_final,14.1,0.0,5.9,,0,123558,14352.0,

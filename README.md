@@ -11,16 +11,15 @@ ECO on the A database, and as stepping C by a metal-only functional change on
 the B database that wires spare cells of the base layers. A fast grade at
 950 MHz is a second layout of the function of A.
 
-![Floorplan of the final A layout of release run r33: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
+![Floorplan of the final A layout of release run r36: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
 
 The picture is drawn by `make picture` from the final A layout of release run
-r33, built from the RTL of release 1.5 in work (its placement and final
-figures equal those of run r32, and it draws the same picture).
+r36, built from the RTL of release 1.5 in work.
 
-![Final layout of the fast grade of release run r33: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
+![Final layout of the fast grade of release run r36: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
 
 The fast grade's picture is drawn by `make picture-fast` from the final
-layout of the grade of release run r33.
+layout of the grade of release run r36, which misses setup in the flow.
 
 ## Targets and results
 
@@ -84,77 +83,81 @@ left without `m_tape_tlast`, a configuration copy older than the latest `CTRL`
 loaded after a core reset, a completion held in its bank buffer while its row
 was the oldest of the window, and input stalls from the record path under
 bursts of closes. Its record buffer counts places by record, behind a landing
-row of one beat (run record *d02: record buffer counted by record*). The bench
-runs `last_row`, `core_reset`, `bursts` and `record_rows` check these and fail
-on the old RTL. The sign-off command takes twelve bench runs, so `record_rows`
-and `record_rate` stand in the extra bench of A, B and the grade, where they
-feed the coverage and mutant checks, and `make ci` judges `record_rows` in
-Verilator.
+row of one beat (run record *d02: record buffer counted by record*), and each
+completion buffer has a second insert port, so that nests whose starts lie two
+slots apart make no records (run record *d03: second insert port on the
+completion buffers*). The bench runs `last_row`, `core_reset`, `bursts` and
+`record_rows` check these and fail on the old RTL. The sign-off command takes
+twelve bench runs, so `record_rows`, `record_rate` and `record_spread` stand in
+the extra bench of A, B and the grade, where they feed the coverage and mutant
+checks, and `make ci` judges `record_rows` in Verilator.
 
-This RTL was laid out and signed off in release run r33, `make signoff
-THREADS=3 CPUS=0-11 SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` from a clean
-checkout of commit dfca316 with an empty build folder (run record *r33:
-release run with the grade's late clock sinks*). The recipe starts the grade's
-sign-off only once B's has ended, so its shell was stopped with A's and B's
-steppings running on, and the grade's and C's steppings were started by hand
-in the same checkout with the recipe's command lines; the record gives the
-times. Against release run r32, the grade's tree stage now sizes up the
-clock buffers and gates on the paths of its latest sinks (run record *f15:
-the grade's late clock sinks*), and the B ECO mend of run r32b is in. The
-misses are listed here and in `signoff/pending`:
+This RTL was laid out in release run r36, `make signoff THREADS=3 CPUS=0-11
+SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` from a clean checkout of commit eb548fc
+with an empty build folder (run record *r36: release run of the second insert
+port*). The grade's tree stage and stepping C's model patch failed in that run
+and were mended by commits 392cb5c and c3e8e4e, whose files were copied into
+the run's checkout; the grade and C were then built again there, and the
+steppings were started by hand with the recipe's command lines in an order
+that kept the machine's memory. The record gives each step. The results miss
+several targets, listed here and in `signoff/pending`:
 
-| Target | Limit | Run r33 |
+| Target | Limit | Run r36 |
 |---|---|---|
-| Sustained throughput inside the window (bench parts of 16 drained closes over three beats and over ten beats, six random walks to nesting 16, 40 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles |
-| The same with 80 nests of 15 arrays, whose records target rows in the window, and at `DRAIN_LEVEL` 1 (run `record_rate`) | no stall | missed: 35 and 862 stalled cycles, from the single port of the patch queue |
-| Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | met: 14 for 14 refills; two deeper parts whose closes make a record each, seen with `+keep_going`, 49 and 46 for 14 |
+| Sustained throughput inside the window (bench parts of 16 drained closes over three beats and over ten beats, six random walks to nesting 16, 40 and 80 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles (80 nests: 35 before the second port, run record d03) |
+| The same with nests that close together, their starts four or eight slots apart (run `record_spread`) | no stall | missed: 518 and 448 stalled cycles, 6.58 and 6.96 indexes a cycle, from the single port of the patch queue (*Honesty-JTB Design Review*, DR-26) |
+| The same at `DRAIN_LEVEL` 1 (run `record_rate`) | no stall | missed: 862 stalled cycles, every close making a record |
+| Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | met: 10 for 14 refills; two deeper parts whose closes make a record each, seen with `+keep_going`, 49 and 40 for 14 |
 | Patch latency of an uncontended bank write | 7 cycles, at most 10 | met: 7 |
-| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: A 13,225 um2, B 13,333 um2, grade 13,945 um2 |
-| Clock insertion of `clk` at SS, own | at most 350 ps | met: A 338.9 ps, skew 60.5 ps; B 339.0 ps, skew 60.6 ps; grade 344.1 ps, skew 62.5 ps (361.7 ps in run r32) |
-| Transition of the grade at SS, sign-off | at most 100 ps | missed: two clock leaf buffer inputs behind a record buffer column gate, 102.8 and 100.4 ps, loaded by the leaves that the grade's tree stage sized up |
-| Stepping C | built and signed off | not built: the routed C holds four pins at up to 119.3 ps, over B's 100 ps limit |
+| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: A 14,245 um2, B 14,352 um2, grade 15,206 um2 |
+| Clock insertion of `clk` at SS, own | at most 350 ps | missed: A and B 388.2 ps with 89.2 ps of skew (cap 80 ps), the latest pin the read clock of tape bank 5; grade 351.3 ps |
+| Utilization of the grade's core, own | at most 54% | missed: 55.2% |
+| Setup of the grade at SS | met | missed in the flow: -8.5 ps |
 
 The throughput parts check the absence of stalls (NO_STALL) rather than the
 bench's lane count (FULL_RATE), because a document of arrays and numbers alone
-has an odd token count and ends on a partial beat. The verdicts of the sign-off
-command:
+has an odd token count and ends on a partial beat. The state of the sign-off
+runs at this commit:
 
-    A     SIGNOFF OPEN jtb (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
-    B     SIGNOFF OPEN jtb_b (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
-    fast  (sign-off still running at this commit; electrical failed; coverage, bench, mutants, gatesim open)
+    A     sign-off still running (constraint checks); FAIL rtl; open: bench, coverage, mutants, gatesim; 17 other checks passed
+    B     sign-off not finished: the first run was killed by the kernel for memory, the second stopped for memory
+    C     sign-off still running (constraint checks); FAIL rtl; open: bench, coverage, mutants, gatesim; 18 other checks passed
+    fast  sign-off not run; the layout misses setup in the flow
 
-On A every check that judges the layout passed (setup +29.2 ps at SS, hold
-+10.1 ps at FF, 127.2 mW, 1.19% IR drop), and so did its own target, scan,
-reset-state and spare checks and the read-back of its views. The bench and
-gate-level checks are open on the bursts run's two deepest parts, the coverage
-and mutant checks also on the extra bench run `record_rate`, and the goals
-check on the cell area. A's placement, final and sign-off figures equal those
-of run r32.
+On A every check that judges the layout and has ended passed: placement,
+LVS, electrical, parasitics, slack, corners, power, IR drop, macros, routing
+and DRC. Its layout meets setup by 14.2 ps and hold by 10.9 ps in the flow
+at 14,245 um2 and 122,104 placed cells. The sign-off command's RTL check
+fails on register pairing: it leaves 47 RTL registers and 10 final-netlist
+registers without a partner and then reads 97 next states as different.
+`make equiv-final` proves the same final netlist equivalent to the RTL with
+registers free, and this own check stands in; the row `jtb:rtl` of
+`signoff/pending` gives the reason, starting with "tool:". The bench and
+gate-level checks are open on the bursts run's two deepest parts, the
+coverage and mutant checks also on the extra bench runs.
 
-B passed the same checks as A (setup +30.2 ps, hold +5.1 ps with B's 10 ps
-of uncertainty, 127.3 mW, 1.19% IR drop, 1,508 of 108,911 cells changed,
-1.38%), with the same checks open. Its figures equal those of run r32b.
+B's ECO changed 1,497 of 123,558 cells (1.21%) and meets setup by 14.1 ps and
+hold by 5.9 ps in its own view, with no pin over 100 ps. Its own checks
+passed but for the clock insertion and skew of A's tree (388.2 ps and 89.2
+ps). Its sign-off did not end: with A's and C's beside it the machine ran out
+of memory.
 
-The fast grade's layout gives the figures of trial f17: setup +15.7 ps and hold
-+8.7 ps in the flow, 13,945 um2. Its own checks passed: all 16 targets with a
-clock insertion of 344.1 ps and 62.5 ps of skew, and the scan, reset-state,
-spare and view checks. Its sign-off had not ended at this commit. Its
-electrical check failed on two pins over the 100 ps transition limit at SS, the
-inputs of `clkbuf_leaf_1__017551_` (102.8 ps) and `clkbuf_leaf_2__017551_`
-(100.4 ps): the tree stage sized those leaves up, and their larger inputs load
-the net of the BUFx16f above them, which has no larger size. The own target
-check reads the limit from the constraints and not from the layout, so it did
-not see this. The other checks that had ended passed (design, size, structure,
-equiv, placement, crossings, grid, LVS, power, macros, IR drop, parasitics,
-slack, corners, routing), but for coverage, bench, mutants and gate-level
-simulation, open on their listed rows. A mend, not built, would size a leaf up
-only while the slew at its input stays under the limit.
+C was built for the first time on the release 1.5 RTL: 20 spares and 44
+changed nets on V1 to M4, no cell changed, no pin over B's 100 ps limit, and
+both equivalence proofs passed. Its sign-off passed the frozen check and
+every layout check that has ended, and fails the RTL check as A's does (row
+`jtb_c:rtl`).
 
-C was not built: on this B the C ECO's final check finds the same four pins
-over B's 100 ps limit as in run r32b, on the net of an AOI22 spare and on the
-D input of `u_regs.u_port.reg_rdata[1]`, whose OAI32xp33 driver has no free
-spare buffer within 18.4 um. Three mappings were tried, none within the limit
-(run record *c06: C's spare loads on the record buffer layout*).
+The fast grade's layout misses setup by 8.5 ps in the flow, fills 55.2% of the
+core against the 54% cap, and inserts 351.3 ps of clock. On the RTL before
+the second insert port its tree stage, now splitting a slow leaf net, gave
+346.1 ps of insertion and no pin over 95.5 ps (trial f19, run record *f18:
+slew of the grade's sized clock leaves*).
+
+The second insert port thus costs A about 1,020 um2 of cell area and some
+49 ps of clock insertion, and takes the grade out of closure. Nests whose
+closing starts lie four or eight slots apart still stall the input through
+the single patch queue port, which the port does not mend.
 
 `signoff run --release` was not run, since no configuration passes. The known
 weaknesses are listed in the *Honesty-JTB Release Notes*, section 7. Section
@@ -262,7 +265,7 @@ the GDS merge and its Python module (`$PYTHON_EXE`) for the picture, Verilator,
 SymbiYosys, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`. The constraints source the sign-off command's
 `/opt/signoff/sdc.tcl` for the port budgets, and a top that reads them must
-find it there. Release run r33 ran version 1.6d of the sign-off command.
+find it there. Release run r36 ran version 1.6d of the sign-off command.
 
 ## Documents
 

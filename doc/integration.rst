@@ -23,9 +23,9 @@ of C as in run c04 and those of the fast grade as in run f07, so the figures
 of these runs are those of release 1.4.
 
 These notes describe the views of release 1.4. The RTL of release 1.5 was laid
-out and signed off in release runs r32, r32b and r33, which are not a release:
-no C was built on it, and its bench, A, B and fast grade miss targets, as the
-status section of the README gives. Its floorplan scripts and settings are
+out in release run r36, which is not a release: its bench, A, B and fast grade
+miss targets and its sign-off runs did not all end, as the status section of
+the README gives. Its floorplan scripts and settings are
 those of release 1.4, so its outline, pins, macro places and power grid are
 built as in release 1.4. Its layouts were not compared with those of release
 1.4. What an integration of them would see differently is listed in section 13.

@@ -499,15 +499,14 @@ The first thirteen come from the work of release 1.5, which is not signed off.
   placement of A.
 * ``make ci-lock`` fails in a checkout with no lock beside it, because the
   sign-off command then compares nothing, so it is not a step of ``make ci``.
-* The placed cell count of A is 107,439 in release runs r32 and r33 (101,232 in
+* The placed cell count of A is 122,104 in release run r36 (101,232 in
   release 1.4) against the first estimate of 50,000, with ``STACK_WINDOW``
   already at 16, the smallest that the design admits (run record *r00: stack
   window and the placed cell count*). The planned size is corrected to the
   measured design, and section 8 of the *Honesty-JTB Specification and Plan*
   shows where the cells go.
-* The clock insertion at SS is 338.9 ps in release runs r32 and r33 against the
-  cap of 350 ps, and the tree varies with the netlist (run r12c reached 356.8
-  ps).
+* The clock tree varies with the netlist: run r12c reached 356.8 ps, release
+  run r33 338.9 ps and release run r36 388.2 ps, against the cap of 350 ps.
 * Short documents run below 8 indexes a cycle, because each costs one partial
   beat and a last transfer on both descriptor links. The requirement covers
   sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).

@@ -73,12 +73,17 @@ try cleared it:
   route: sram_clock_middle_25 has no free site beside it
   route: sram_clock_net_25 routed again without its non-default rule
 
-A's sign-off had not ended at this record's commit: its constraint checks
-(exceptions, clocks, constrained, sdc) were still timing the shift mode.
-Every check that had ended passed (size, structure, design, placement, equiv,
-grid, crossings, LVS, electrical, parasitics, slack, corners, macros, power,
-routing, IR drop, DRC) but for bench, coverage, mutants and gate-level
-simulation, open on the rows of ``signoff/pending``, and the RTL check:
+A's sign-off ended at 22:30 (10,671 s):
+
+::
+
+  SIGNOFF FAIL jtb (not signed off): 22 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Every check that judges the layout passed, with setup +15.9 ps at SS, hold
++8.8 ps at FF and 127.98 mW, and so did the constraint checks. Bench,
+coverage, mutants and gate-level simulation are open on the rows of
+``signoff/pending``, the goals check on the cell area, and the RTL check
+fails:
 
 ::
 
@@ -90,7 +95,8 @@ simulation, open on the rows of ``signoff/pending``, and the RTL check:
 ``make equiv-final BUILD=build/jtb``, run by hand at 21:25 in the same
 checkout, proved the same final netlist equivalent to the RTL with registers
 free (``Verdict: EQUIVALENT``), so the failure stands as a pending row whose
-reason starts with "tool:" (``jtb:rtl``). The RTL check of run r33 passed on
+reason starts with "tool:" (``jtb:rtl``), written after the run. A's own
+checks had not ended at this record's commit. The RTL check of run r33 passed on
 the RTL before the second insert port.
 
 3. B

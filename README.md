@@ -119,20 +119,21 @@ bench's lane count (FULL_RATE), because a document of arrays and numbers alone
 has an odd token count and ends on a partial beat. The state of the sign-off
 runs at this commit:
 
-    A     sign-off still running (constraint checks); FAIL rtl; open: bench, coverage, mutants, gatesim; 17 other checks passed
+    A     SIGNOFF FAIL jtb (not signed off): 22 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
     B     sign-off not finished: the first run was killed by the kernel for memory, the second stopped for memory
     C     sign-off still running (constraint checks); FAIL rtl; open: bench, coverage, mutants, gatesim; 18 other checks passed
     fast  sign-off not run; the layout misses setup in the flow
 
-On A every check that judges the layout and has ended passed: placement,
-LVS, electrical, parasitics, slack, corners, power, IR drop, macros, routing
-and DRC. Its layout meets setup by 14.2 ps and hold by 10.9 ps in the flow
-at 14,245 um2 and 122,104 placed cells. The sign-off command's RTL check
+On A every check that judges the layout passed (setup +15.9 ps at SS, hold
++8.8 ps at FF, 128.0 mW), and so did the constraint checks. Its layout meets
+setup by 14.2 ps and hold by 10.9 ps in the flow at 14,245 um2 and 122,104
+placed cells. The sign-off command's RTL check
 fails on register pairing: it leaves 47 RTL registers and 10 final-netlist
 registers without a partner and then reads 97 next states as different.
 `make equiv-final` proves the same final netlist equivalent to the RTL with
 registers free, and this own check stands in; the row `jtb:rtl` of
-`signoff/pending` gives the reason, starting with "tool:". The bench and
+`signoff/pending`, written after the run, gives the reason, starting with
+"tool:". The bench and
 gate-level checks are open on the bursts run's two deepest parts, the
 coverage and mutant checks also on the extra bench runs.
 

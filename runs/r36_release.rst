@@ -51,6 +51,9 @@ A and B rest on the files of commit eb548fc alone: neither file read by them
 changed. The grade rests on commit 392cb5c and C on commit c3e8e4e; both
 commits change nothing that the other parts read.
 
+``runs/tables/signoff_r36.csv`` holds the figures that the sign-off command
+wrote with ``--record`` for A, copied from the run's ``runs/signoff.csv``.
+
 The steppings were started as below, each with the recipe's command line:
 
 ::

@@ -211,7 +211,7 @@ signoff: views
 stepping-a:
 	@failed=0; \
 	taskset -c $(CPUS) signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D build=$(BUILD) || failed=1; \
-	$(MAKE) --no-print-directory check-targets check-scan check-xprop check-spares CHECK_BUILD=$(BUILD) CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory -k check-targets check-scan check-xprop check-spares CHECK_BUILD=$(BUILD) CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(BUILD)/views VIEW_NAME=jtb CHECK_CPUS=$(CPUS) || failed=1; \
 	test $$failed -eq 0
 
@@ -225,14 +225,14 @@ databases-bc:
 stepping-b:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-b || failed=1; \
-	$(MAKE) --no-print-directory check-targets check-scan check-xprop check-spares $(B_CHECKS) CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory -k check-targets check-scan check-xprop check-spares $(B_CHECKS) CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_BUILD)/views VIEW_NAME=jtb_b CHECK_CPUS=$(CPUS) || failed=1; \
 	test $$failed -eq 0
 
 stepping-c:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-c || failed=1; \
-	$(MAKE) --no-print-directory check-targets check-scan check-xprop check-spares $(C_CHECKS) SPARES_FLAGS=--allow-used CHECK_CPUS=$(CPUS) || failed=1; \
+	$(MAKE) --no-print-directory -k check-targets check-scan check-xprop check-spares $(C_CHECKS) SPARES_FLAGS=--allow-used CHECK_CPUS=$(CPUS) || failed=1; \
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_C_BUILD)/views VIEW_NAME=jtb_c CHECK_CPUS=$(CPUS) || failed=1; \
 	test $$failed -eq 0
 

@@ -98,8 +98,13 @@ fails:
 ``make equiv-final BUILD=build/jtb``, run by hand at 21:25 in the same
 checkout, proved the same final netlist equivalent to the RTL with registers
 free (``Verdict: EQUIVALENT``), so the failure stands as a pending row whose
-reason starts with "tool:" (``jtb:rtl``), written after the run. A's own
-checks had not ended at this record's commit. The RTL check of run r33 passed on
+reason starts with "tool:" (``jtb:rtl``), written after the run.
+
+A's own target check missed the clock insertion (388.2 ps, earliest 299.7 ps)
+and the skew (88.5 ps) and passed the other 14 targets. As on B, make stopped
+there, so A's scan, reset-state and spare checks did not run; the read-back
+of A's netlist and block views passed. ``stepping-a`` ended with an error. The
+steppings now run these checks with ``-k`` (commit e319a4e). The RTL check of run r33 passed on
 the RTL before the second insert port.
 
 3. B
@@ -127,7 +132,8 @@ Its own checks ran on and passed all but two targets:
 The tree is A's. Its latest pin is the read clock of tape bank 5 (388.2 ps),
 its latest flops those of staging row 1, word 3 (380.9 ps), and its earliest
 pin the read clock of tape bank 3 (299.0 ps); in run r33 the tree inserted
-338.9 ps with 60.5 ps of skew. The scan, reset-state and spare checks and the
+338.9 ps with 60.5 ps of skew. The stepping's make stopped at the missed
+target check, so B's scan, reset-state and spare checks did not run; the
 read-back of B's views passed. A second stepping of B, started at 21:44, was
 stopped by hand at 21:52 with the machine down to 1 GB of free memory, to keep
 A's and C's sign-offs alive.

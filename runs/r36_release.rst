@@ -180,7 +180,9 @@ passed, and ``ci-early`` failed because the grade's early sign-off folder held
 files that the sign-off command had not written. An earlier start of
 ``make ci-early`` in a folder of the same path had been stopped for memory,
 and its timing sessions, which name that path, ran on. A clean run of
-``make ci-early`` alone on commit fddc000 started at 21:58, CI_EARLY
+``make ci-early`` alone on commit fddc000, from 21:58 under an empty
+environment but for PATH, passed (exit status 0), with the early runs of B, C
+and the grade.
 Commit eb548fc's CI run (from 18:54) had passed the same 10 steps and failed
 ``ci-early`` on the C model patch that commit c3e8e4e mends; commit 97e95e6's
 (from 17:32) passed all 11.

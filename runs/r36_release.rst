@@ -52,7 +52,7 @@ changed. The grade rests on commit 392cb5c and C on commit c3e8e4e; both
 commits change nothing that the other parts read.
 
 ``runs/tables/signoff_r36.csv`` holds the figures that the sign-off command
-wrote with ``--record`` for A, copied from the run's ``runs/signoff.csv``.
+wrote with ``--record`` for A and C, copied from the run's ``runs/signoff.csv``.
 
 The steppings were started as below, each with the recipe's command line:
 
@@ -148,10 +148,16 @@ its final check found no pin over B's 100 ps limit (setup +14.1 ps, hold
 RTL (registers free), and C's final netlist is equivalent to it register by
 register.
 
-C's sign-off had not ended at this record's commit either. Every check that
-had ended passed, the frozen check (15 of 15) among them, but for the four
-open on their rows and the RTL check, which fails as A's does (96 next states,
-the same unpaired registers; row ``jtb_c:rtl``).
+C's sign-off ended at 22:59:
+
+::
+
+  SIGNOFF FAIL jtb_c (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals; not applicable: lock, antenna, rebuilt, levels, record
+
+Every layout and constraint check passed, the frozen check (15 of 15) among
+them, with setup +14.1 ps at SS, hold +3.8 ps at FF with B's 10 ps of
+uncertainty, and 128.03 mW. The RTL check fails as A's does (96 next states,
+the same unpaired registers; row ``jtb_c:rtl``, written after the run).
 
 5. The fast grade
 =================

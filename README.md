@@ -121,7 +121,7 @@ runs at this commit:
 
     A     SIGNOFF FAIL jtb (not signed off): 22 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
     B     sign-off not finished: the first run was killed by the kernel for memory, the second stopped for memory
-    C     sign-off still running (constraint checks); FAIL rtl; open: bench, coverage, mutants, gatesim; 18 other checks passed
+    C     SIGNOFF FAIL jtb_c (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
     fast  sign-off not run; the layout misses setup in the flow
 
 On A every check that judges the layout passed (setup +15.9 ps at SS, hold
@@ -147,8 +147,9 @@ beside it the machine ran out of memory.
 C was built for the first time on the release 1.5 RTL: 20 spares and 44
 changed nets on V1 to M4, no cell changed, no pin over B's 100 ps limit, and
 both equivalence proofs passed. Its sign-off passed the frozen check and
-every layout check that has ended, and fails the RTL check as A's does (row
-`jtb_c:rtl`).
+every layout and constraint check (setup +14.1 ps, hold +3.8 ps with B's
+10 ps of uncertainty, 128.0 mW), and fails the RTL check as A's does (row
+`jtb_c:rtl`, written after the run).
 
 The fast grade's layout misses setup by 8.5 ps in the flow, fills 55.2% of the
 core against the 54% cap, and inserts 351.3 ps of clock. On the RTL before

@@ -102,9 +102,21 @@ reason starts with "tool:" (``jtb:rtl``), written after the run.
 
 A's own target check missed the clock insertion (388.2 ps, earliest 299.7 ps)
 and the skew (88.5 ps) and passed the other 14 targets. As on B, make stopped
-there, so A's scan, reset-state and spare checks did not run; the read-back
-of A's netlist and block views passed. ``stepping-a`` ended with an error. The
-steppings now run these checks with ``-k`` (commit e319a4e). The RTL check of run r33 passed on
+there, so A's scan, reset-state and spare checks did not run in the stepping;
+the read-back of A's netlist and block views passed, and ``stepping-a`` ended
+with an error. The steppings now run these checks with ``-k`` (commit
+e319a4e). From 23:03 the three checks were run by hand in the same checkout
+for A, B and C (``make -k check-scan check-xprop check-spares`` with each
+stepping's variables, ``--allow-used`` for C), and all passed:
+
+::
+
+  SCAN PASS
+  XPROP PASS
+  check_spares: pass, 0 faults
+
+C's stepping gave the same target check as B's (388.2 ps and 89.2 ps missed)
+and read its views back. The RTL check of run r33 passed on
 the RTL before the second insert port.
 
 3. B

@@ -140,9 +140,10 @@ coverage and mutant checks also on the extra bench runs.
 B's ECO changed 1,497 of 123,558 cells (1.21%) and meets setup by 14.1 ps and
 hold by 5.9 ps in its own view, with no pin over 100 ps. Its target check
 missed the clock insertion and skew of A's tree (388.2 ps and 89.2 ps), as
-A's did, and the stepping stopped there, so the scan, reset-state and spare
-checks of A and B did not run. B's sign-off did not end: with A's and C's
-beside it the machine ran out of memory.
+A's and C's did. The steppings stopped there, so the scan, reset-state and
+spare checks of A, B and C were run by hand in the same checkout after the
+sign-off runs, and passed on all three. B's sign-off did not end in the
+run: with A's and C's beside it the machine ran out of memory.
 
 C was built for the first time on the release 1.5 RTL: 20 spares and 44
 changed nets on V1 to M4, no cell changed, no pin over B's 100 ps limit, and

@@ -148,7 +148,10 @@ pin the read clock of tape bank 3 (299.0 ps); in run r33 the tree inserted
 target check, so B's scan, reset-state and spare checks did not run; the
 read-back of B's views passed. A second stepping of B, started at 21:44, was
 stopped by hand at 21:52 with the machine down to 1 GB of free memory, to keep
-A's and C's sign-offs alive.
+A's and C's sign-offs alive. A third, started alone at 22:33, had passed
+every check that had ended by 00:17 but for the four open on their rows and
+the RTL check, which fails as A's does (``FAIL rtl 4 of 6``); its constraint
+checks were still running at this record's commit.
 
 4. C
 ====
@@ -201,7 +204,10 @@ and its timing sessions, which name that path, ran on. A clean run of
 ``make ci-early`` alone on commit fddc000, from 21:58 under an empty
 environment but for PATH, passed (exit status 0), with the early runs of B, C
 and the grade.
-Commit eb548fc's CI run (from 18:54) had passed the same 10 steps and failed
+A clean clone of commit 4f16905 then ran ``.ci/run`` under ``env -i
+HOME=/nonexistent THREADS=3 CPUS=12-14`` from 23:01 to 00:17 and passed its 11
+steps (``11 passed, 0 failed``); the later commits change documents and
+records, and the steppings' ``-k`` of commit e319a4e. Commit eb548fc's CI run (from 18:54) had passed the same 10 steps and failed
 ``ci-early`` on the C model patch that commit c3e8e4e mends; commit 97e95e6's
 (from 17:32) passed all 11.
 

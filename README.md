@@ -120,7 +120,7 @@ has an odd token count and ends on a partial beat. The state of the sign-off
 runs at this commit:
 
     A     SIGNOFF FAIL jtb (not signed off): 22 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
-    B     sign-off not finished: the first run was killed by the kernel for memory, the second stopped for memory
+    B     sign-off not finished: killed for memory twice; a third run, still running, fails rtl as A's and passed the layout checks that had ended
     C     SIGNOFF FAIL jtb_c (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
     fast  sign-off not run; the layout misses setup in the flow
 

@@ -296,12 +296,13 @@ The block relies on the following.
   and numbers are paced by the last transfers on the links.
 * Patch records pass at one a cycle, and those for tape rows still in the
   window at one every two cycles, through the single port of the patch queue.
-  A low ``DRAIN_LEVEL`` turns more closes into records. Groups of nests that
-  close together with their starts four or eight slots apart make records
-  for rows in the window faster than the queue port passes them, at every
-  drain level, and the input then runs at 6.6 to 7.0 indexes a cycle inside
-  the window (*Honesty-JTB Specification and Plan*, sections 9.4 and 9.6;
-  *Honesty-JTB Design Review*, DR-26).
+  A ``DRAIN_LEVEL`` below 16 can hold the input on documents whose closes
+  make more than one record a cycle (*Honesty-JTB Interface Specification*,
+  section 7.3). Groups of nests that close together with their starts four or
+  eight slots apart make records for rows in the window faster than the queue
+  port passes them, at every drain level, and the input then runs at 6.6 to
+  7.0 indexes a cycle inside the window (*Honesty-JTB Specification and
+  Plan*, sections 9.4 and 9.6; *Honesty-JTB Design Review*, DR-26).
 
 8 Hand-off views
 ===============================================================================

@@ -396,7 +396,14 @@ Register               Bits     Field
 ``CTRL``               [0]      ENABLE, input accepted when 1
 ``CTRL``               [14:8]   DRAIN_LEVEL in rows, read back as written. The
                                 core uses 1 for 0 and 120 for any value
-                                above 120
+                                above 120. From 16 up, the reset value 64
+                                among them, the setting does not lower the
+                                input rate: the closes of drained starts
+                                then make at most 16 records in any
+                                DRAIN_LEVEL cycles, and the record path
+                                passes one a cycle. Below 16 the input can
+                                be held on documents whose closes make more
+                                than one record a cycle
 ``REG_STATUS``         [0]      CORE_IN_RESET, the core reset synchronized
                                 into ``reg_clk``, live
 ``REG_STATUS``         [1]      CONFIG_PENDING, an update not yet taken by the
@@ -697,9 +704,10 @@ ENABLE cleared within a document       The input closes once the core loads the
                                        update. The document stays open, beats
                                        already accepted are processed, and it
                                        resumes when ENABLE is 1 again.
-DRAIN_LEVEL changed during traffic     Takes effect when loaded. It changes only
+DRAIN_LEVEL changed during traffic     Takes effect when loaded. It changes
                                        which starts arrive completed and which
-                                       by record.
+                                       by record, and below 16 (section 7.3)
+                                       the input rate.
 Tape beats and patch records           Both streams run at the same time. Order
                                        rules 1 to 3 of section 5 hold, and any
                                        other order between them is free.

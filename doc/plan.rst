@@ -980,11 +980,14 @@ which keeps room for the beat being consumed, a document end still being
 registered and a row that a blocked read has not yet taken from its banks. The
 cap of 120 keeps the drain level below that hold.
 
-The throughput target holds at the reset value. A low setting drains starts
-before their closes, which then make records, and the record path passes one
-a cycle. The bench run ``record_rate`` repeats 15 opens, 16 numbers and 15
-closes: at a setting of 1 the input stalls 862 cycles for 816 records, and at
-8, 16, 32 and 64 it runs without a stall.
+A low setting drains starts before their closes, which then make records,
+and the record path passes one a cycle. A close makes a record from a drained
+start only while that start is one of the 16 open levels of the stack window,
+and a start opened later drains only after the window has taken
+``DRAIN_LEVEL`` more rows, so the closes of drained starts make at most 16
+records in any ``DRAIN_LEVEL`` cycles (section 9.4). From a setting of 16 up
+the record buffer and the record path keep pace, and the setting does not
+lower the input rate (*Honesty-JTB Interface Specification*, section 7.3).
 
 9.7 Patch latency
 -------------------------------------------------------------------------------

@@ -364,8 +364,12 @@ The first thirteen come from the work of release 1.5, which is not signed off.
   such records faster than that at every drain level, and the run
   ``record_spread`` stalls the input 518 and 448 cycles inside the window
   (*Honesty-JTB Design Review*, DR-26). At ``DRAIN_LEVEL`` 1 every close makes
-  a record, and ``record_rate`` stalls the input 862 cycles (DR-24). Both runs
-  fail and are listed in ``signoff/pending``.
+  a record, and ``record_rate`` stalls the input 862 cycles (DR-24); with ``+drain``
+  at 2, 3 to 8, 12, 16, 32, 64 and 120 it runs without a stall (RTL of commit
+  2ebb0da). The interface specification (section 7.3) keeps
+  the input rate only from 16 up, so this part of the run asks more than the
+  specification states. Both runs fail and are listed in
+  ``signoff/pending``.
 * A document that nests past the window and makes records faster than one a
   cycle stalls the input more than one cycle a refill. Two deep parts of the
   bursts run, seen with ``+keep_going``, stall 49 and 40 cycles for 14

@@ -708,10 +708,35 @@ def record_spread(folder):
     run.write(folder)
 
 
+# One nest of 128 arrays with three numbers ahead of each inner array and four
+# in the innermost, sent at the reset DRAIN_LEVEL and again at 120. Its 1025
+# tokens leave the final close alone in the last beat.
+REFILL_LEVELS = [None, 120]
+
+
+def record_refill(folder):
+    run = Run("record_refill", 16)
+    text = "[1,1,1," * 127 + "[1,1,1,1" + "]" * 128
+    tokens = brackets(text)
+    assert len(tokens) == 7 * 127 + 8 + 128
+
+    for index, level in enumerate(REFILL_LEVELS):
+        flags = IDLE_BEFORE | READ_AFTER | REFILL_STALLS
+        name = "128 levels of three numbers"
+        if level is not None:
+            flags |= DRAIN_WRITE | level * DRAIN_LEVEL
+            name = "the same at drain level %d" % level
+        run.part(flags, name)
+        doc = run.document(place(tokens, 0x100000 * (index + 1)))
+        assert not doc.error and doc.max_depth == 128
+    run.write(folder)
+
+
 RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
         "registers": registers, "resets": resets, "stall_count": stall_count,
         "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
-        "record_rows": record_rows, "record_rate": record_rate, "record_spread": record_spread}
+        "record_rows": record_rows, "record_rate": record_rate, "record_spread": record_spread,
+        "record_refill": record_refill}
 
 
 def main():

@@ -39,12 +39,12 @@ model = ["macros/fakeram_256x64.sv"]
 # ---------------------------------------------------------------- runs beyond the main bench
 # The main bench holds the twelve runs that sign-off takes. STALL_COUNT past
 # bit 21 needs over two million stalled cycles, about 25 s in Verilator, and
-# the three record buffer runs came after the list was full. The gate-level check
+# the four record path runs came after the list was full. The gate-level check
 # repeats only the main bench, on both netlists from four starts each.
 [[extra_bench]]
 top      = "jtb_tb"
 files    = ["tb/jtb_tb.sv"]
-plusargs = ["+test=stall_count", "+test=record_rows", "+test=record_rate", "+test=record_spread"]
+plusargs = ["+test=stall_count", "+test=record_rows", "+test=record_rate", "+test=record_spread", "+test=record_refill"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

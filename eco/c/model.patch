@@ -737,7 +737,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      run.write(folder)
  
  
-@@ -689,15 +858,15 @@
+@@ -733,16 +902,16 @@
  
  
  RUNS = {"workload": workload, "review": review, "pressure": pressure, "errors": errors,
@@ -745,7 +745,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 -        "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
 +        "registers": registers, "resets": resets, "stall_count": stall_count, "marks": marks,
 +        "mark_resets": mark_resets, "last_row": last_row, "core_reset": core_reset, "bursts": bursts,
-         "record_rows": record_rows, "record_rate": record_rate, "record_spread": record_spread}
+         "record_rows": record_rows, "record_rate": record_rate, "record_spread": record_spread,
+         "record_refill": record_refill}
  
  
  def main():

@@ -606,7 +606,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic write_part_drain(input int part);
-@@ -1367,6 +1792,8 @@
+@@ -1390,6 +1815,8 @@
  
    // No traffic follows the last reset of a run.
    task automatic skip_expectations();
@@ -615,7 +615,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      tape_doc = doc_total;
      desc_ptr[0] = desc_total[0];
      desc_ptr[1] = desc_total[1];
-@@ -1385,7 +1812,7 @@
+@@ -1408,7 +1835,7 @@
      part_first_edge[part] = -1;
      part_lanes[part] = 0;
      part_stalls[part] = 0;
@@ -624,7 +624,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    endtask
  
    task automatic wait_beats(input int beat);
-@@ -1584,6 +2011,345 @@
+@@ -1607,6 +2034,345 @@
      run_part(38);
    endtask
  
@@ -970,7 +970,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
    // ---------------------------------------------------------------- configuration after a core reset
    // A register reset sends one update and each CTRL write taken alone one
    // more, which sets the parity of the configuration toggle.
-@@ -1719,7 +2485,9 @@
+@@ -1742,7 +2508,9 @@
      drive_end++;
      wait_beats(drive_end);
      wait_drained(part);
@@ -981,7 +981,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      $display("PATCH_LATENCY_MAX reads %0d after the bank write", value);
      if (value !== BANK_WRITE_LATENCY)
        fail($sformatf("PATCH_LATENCY_MAX reads %0d, uncontended bank write is %0d", value, BANK_WRITE_LATENCY));
-@@ -1810,6 +2578,15 @@
+@@ -1833,6 +2601,15 @@
      monitor_paused = 1'b0;
      pause_broken = 1'b0;
      patch_first_edge = 0;
@@ -997,7 +997,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      for (int i = 0; i < 2; i++) begin
        desc_ptr[i] = 0;
        desc_held[i] = 1'b0;
-@@ -1830,6 +2607,8 @@
+@@ -1853,6 +2630,8 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -1006,7 +1006,7 @@ diff -ruN a/tb/jtb_tb.sv b/tb/jtb_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("drain=%d", drain_plus))
-@@ -1853,6 +2632,8 @@
+@@ -1877,6 +2656,8 @@
        "registers": run_registers();
        "resets": run_resets();
        "stall_count": run_stall_count();

@@ -138,6 +138,27 @@ foreach pair $serial_pairs {
 }
 puts "serial leaf stages taken out: [llength $serial_pairs]"
 
+# ---------------------------------------------------------------- root buffer at the port
+# The builder puts its root buffer on the port's net, beside the first trunk
+# buffer at the pin, and that stage of about 23 ps delays every sink. The trunk
+# buffer takes the port again.
+set port_net [[$block findBTerm clk] getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] == 1} {
+    set root [[lindex $port_loads 0] getInst]
+    set root_output [[$root findITerm Y] getNet]
+    set root_loads [lmap iterm [$root_output getITerms] { if {[$iterm getInst] eq $root} continue; set iterm }]
+    if {[string match clkbuf_* [$root getName]] && [llength $root_loads] == 1
+        && [[[lindex $root_loads 0] getInst] getName] eq "clock_trunk_0"} {
+        set root_name [$root getName]
+        [lindex $root_loads 0] disconnect
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $root_output
+        [[$block findInst clock_trunk_0] findITerm A] connect $port_net
+        puts "root buffer at the port taken out: $root_name"
+    }
+}
+
 # ---------------------------------------------------------------- SRAM clock pins on leaves
 # Each SRAM clock pin gets a buffer of its own, fed from the same net as the nearest
 # leaf buffer of the free flops, so it sits at leaf level. The pin takes 25 fF, so
@@ -269,7 +290,7 @@ estimate_parasitics -placement
 # branches behind the clock gates coarsely: in release run r32 the grade's
 # latest pins, 361.7 ps against the 350 ps insertion cap, lay behind a BUFx4
 # leaf of eight gates (55 ps) and a BUFx4 leaf of 14 flops (48 ps) behind a
-# staging gate. A sets none, so that its signed-off tree stays as it is.
+# staging gate. SRAM clock pins count as sinks too.
 if {[info exists cts_late_sink_arrival]} {
     set next_size [dict create]
     foreach {from to} $cts_late_sink_sizes {
@@ -280,6 +301,12 @@ if {[info exists cts_late_sink_arrival]} {
         if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
         lappend clock_sinks $pin
+    }
+    set sink_names [dict create]
+    foreach pin $clock_sinks { dict set sink_names [get_full_name $pin] 1 }
+    foreach iterm $sram_clock_pins {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] && ![dict exists $sink_names [get_full_name $pin]]} { lappend clock_sinks $pin }
     }
     # The cells of the tree above a cell, nearest first, up to the port.
     proc tree_above {cell} {
@@ -457,6 +484,77 @@ if {[info exists cts_late_sink_arrival]} {
             puts [format "late clock sinks, round %d: %d nets split, %d sizes taken back on %d nets over %.1f ps" \
                       $round $split $reverted [llength $over_nets] $cts_late_sink_slew]
         }
+    }
+
+    # A clock gate whose sinks stay late after sizing is moved one level up the
+    # tree, onto the input net of the buffer that drives it, where its earliest
+    # sink then stays cts_late_gate_margin clear of the earliest sink. The builder hangs gates of 60 to 130
+    # flops at the same level as single flops and then adds a buffer level
+    # behind them, so the staging and end FIFO gates of release run r36 ended
+    # about 30 ps after the mean. Latest gates go first, at most
+    # cts_late_gate_net_limit onto one net, and the gates on a net whose pins
+    # then switch slower than cts_late_sink_slew go back.
+    if {[info exists cts_late_gate_hoist] && $cts_late_gate_hoist} {
+        set tree_cache [dict create]
+        set earliest [dict create]
+        set late_paths {}
+        set least 1e30
+        foreach pin $clock_sinks {
+            set time [get_property $pin arrival_max_rise]
+            set least [expr {min($least, $time)}]
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {![llength $driver]} continue
+            set cell [get_full_name [get_cells -of_objects $driver]]
+            set path [concat [list $cell] [tree_above $cell]]
+            foreach upper $path {
+                if {![dict exists $earliest $upper] || [dict get $earliest $upper] > $time} { dict set earliest $upper $time }
+            }
+            if {$time > $cts_late_sink_arrival} { lappend late_paths [list $time $path] }
+        }
+        set floor [expr {$least + $cts_late_gate_margin}]
+        set seen [dict create]
+        set added [dict create]
+        set moves {}
+        foreach entry [lsort -real -decreasing -index 0 $late_paths] {
+            set gate ""
+            foreach cell [lindex $entry 1] {
+                if {[string match ICG* [get_property [get_cells $cell] ref_name]]} { set gate $cell; break }
+            }
+            if {$gate eq "" || [dict exists $seen $gate]} continue
+            dict set seen $gate 1
+            set clock_pin [get_pins $gate/CLK]
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
+            set driver_name [get_full_name $driver]
+            if {![string match clkbuf_* $driver_name] || ![string match BUF* [get_property $driver ref_name]]} continue
+            set stage [expr {[get_property $clock_pin arrival_max_rise] - [get_property [get_pins $driver_name/A] arrival_max_rise]}]
+            if {[dict get $earliest $gate] - $stage < $floor} continue
+            set upper_net [[[$block findInst $driver_name] findITerm A] getNet]
+            set upper_name [$upper_net getName]
+            if {[dict exists $added $upper_name] && [dict get $added $upper_name] >= $cts_late_gate_net_limit} continue
+            dict incr added $upper_name
+            set clock_iterm [[$block findInst $gate] findITerm CLK]
+            lappend moves [list $clock_iterm [$clock_iterm getNet] $upper_name]
+            $clock_iterm disconnect
+            $clock_iterm connect $upper_net
+        }
+        estimate_parasitics -placement
+        set slow {}
+        dict for {name count} $added {
+            foreach load [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+                if {[get_property $load slew_max] > $cts_late_sink_slew} { lappend slow $name; break }
+            }
+        }
+        set returned 0
+        foreach move $moves {
+            lassign $move clock_iterm lower_net upper_name
+            if {$upper_name ni $slow} continue
+            $clock_iterm disconnect
+            $clock_iterm connect $lower_net
+            incr returned
+        }
+        if {$returned} { estimate_parasitics -placement }
+        puts [format "late clock gates moved one level up: %d of %d, %d of them back on %d slow nets, floor %.1f ps" \
+                  [llength $moves] [dict size $seen] $returned [llength $slow] $floor]
     }
     detailed_placement
     estimate_parasitics -placement

@@ -153,6 +153,20 @@ set sram_clock_reach   25.0
 # pin 10 ps after every flop, at 352.9 ps.
 set sram_clock_far_reach 100.0
 set sram_delay_cell    HB1xp67_ASAP7_75t_L
+
+# Late clock sinks (flow/cts.tcl). The tree of release run r36 read 388.2 ps at
+# its latest pin after routing, against the 350 ps cap, and 389.8 ps in the tree
+# stage's own timer: the latest pins sat behind the completion buffers' gates and
+# at the far tape banks' read clocks. Cells on the paths of sinks later than the
+# bound are sized up, where no sink below them lies within 25 ps of the earliest.
+set cts_late_sink_arrival 335
+set cts_late_sink_rounds  3
+set cts_early_sink_margin 25
+set cts_late_sink_slew    80
+set cts_late_sink_sizes   {BUFx4 BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
+set cts_late_gate_hoist   1
+set cts_late_gate_net_limit 2
+set cts_late_gate_margin  10
 # Hold is repaired to the 5 ps uncertainty of the constraints and this margin.
 # The flow's extraction reads about 11% more capacitance a net than the sign-off
 # extraction, so the flow reads hold high where wires are long, most at SRAM

@@ -13,7 +13,8 @@ SIM_FILES    = $(SIM_RTL) $(wildcard macros/*.sv) $(SIM_CELLS) tb/jtb_tb.sv
 # One word a run; a slash separates its plusargs.
 SIM_RUNS    ?= test=workload test=review test=pressure/seed=1 test=pressure/seed=2/drain=2 \
                test=errors test=registers test=resets test=stall_count \
-               test=last_row test=core_reset test=bursts test=record_rows test=record_rate test=record_spread
+               test=last_row test=core_reset test=bursts test=record_rows test=record_rate test=record_spread \
+               test=record_refill
 
 # ---------------------------------------------------------------- case files
 .PHONY: cases sim sim-verilator

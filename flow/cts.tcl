@@ -591,6 +591,8 @@ if {[info exists cts_setup_area_limit]} {
     set setup_utilization [expr {100.0 * ($used_area - $area_before + $cts_setup_area_limit) / $core_area}]
     puts [format "setup repair: cell area capped at %.1f um2, %.3f%% of the core" $cts_setup_area_limit $setup_utilization]
     repair_timing -setup -max_utilization $setup_utilization
+} elseif {[info exists cts_setup_moves]} {
+    repair_timing -setup -sequence $cts_setup_moves
 } else {
     repair_timing -setup
 }

@@ -33,6 +33,15 @@ set_case_analysis 0 [get_ports scan_en]
 # ---------------------------------------------------------------- legalize
 detailed_placement
 improve_placement
+
+# Legalization can move the cells that repair placed inside a fenced region
+# far away (up to 109 um in the fast grade), so a grade may repair again on the
+# legal placement.
+if {[info exists place_repair_after_legalize] && $place_repair_after_legalize} {
+    estimate_parasitics -placement
+    repair_timing -setup -sequence $place_setup_moves {*}$place_setup_options
+    detailed_placement
+}
 check_placement -verbose
 
 # ---------------------------------------------------------------- reports

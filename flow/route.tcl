@@ -45,7 +45,11 @@ if {[file exists $reports/5_congestion.rpt]} {
 }
 
 estimate_parasitics -global_routing
-repair_timing -setup
+if {[info exists route_setup_moves]} {
+    repair_timing -setup -sequence $route_setup_moves
+} else {
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

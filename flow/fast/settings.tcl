@@ -15,6 +15,12 @@ set dont_use_cells {HB* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* *_ASAP7_75t_R}
 # pass added 5.5% of cell area for 22 ps, and legalization then lost more.
 set place_setup_moves {unbuffer swap remap clone vt_swap}
 
+# Legalization moved 300 cells of placement repair more than 10 um, up to
+# 109.2 um, out of and into fenced regions, and the grade left the placement
+# stage at -233.6 ps, which the tree stage then repaired with 550.9 um2 of
+# cells. A second repair on the legal placement ends the stage at +34.3 ps.
+set place_repair_after_legalize 1
+
 # The cone of the tape ready input stands beside its pin, because its 650 ps
 # budget leaves 367 ps of the period and the drain control lay 157 um away.
 set port_cone_ports    {m_tape_tready m_patch_tready}
@@ -28,6 +34,16 @@ set spare_named_sites {
 }
 
 # ---------------------------------------------------------------- clock tree
+# The tree stage's setup repair left with 14 clock gate enables of the tape
+# write gates failing by up to 199 ps, and its first pass sized 23,122 cells for
+# them (+436.7 um2). Without sizing moves the repair meets setup for 123.9 um2.
+set cts_setup_moves {unbuffer swap remap clone vt_swap buffer}
+
+# The same at global route, where ten failing endpoints had the repair size
+# 25,294 cells: the stage then added 440.5 um2, and 368.4 um2 without sizing
+# moves, most of it hold buffers in both cases.
+set route_setup_moves $cts_setup_moves
+
 # The tree stage's setup repair runs without an area cap, as in A. The grade's
 # cells exceed its 13,400 um2 goal before this repair, and a cap at the goal
 # stops the repair with an error.

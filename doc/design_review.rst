@@ -411,7 +411,10 @@ The results of the bench runs are given in section 2.
        on each, or a queue with a write and a read in every cycle.
      - Bench run ``record_spread``, which fails: 518 stalled cycles with
        1,601 records (6.58 indexes a cycle) for starts four slots apart and
-       448 with 1,801 records (6.96) for eight, listed in ``signoff/pending``.
+       448 with 1,801 records (6.96) for eight. Bench run ``record_refill``,
+       which fails: 128 nested arrays of three numbers stall the input 21
+       cycles for 14 refills, at ``DRAIN_LEVEL`` 64 and 120. Both are listed
+       in ``signoff/pending``.
    * - DR-27
      - The tape window rules sent every completion of a committed row to its
        bank buffer and made records only from a full buffer or a drained row,

@@ -518,6 +518,24 @@ beside the macro (run record *r30: recovery margin, far SRAM clock wires and
 release runs of the mended RTL*). In release run r32 five pins have the third
 buffer.
 
+Once the SRAM clock pins hang on their leaves, the tree stage shortens the
+late branches in three steps (``flow/cts.tcl``). The builder's root buffer on
+the port's net, which stands beside the first trunk buffer at the pin, is taken
+out, because that stage of about 23 ps delays every sink. The cells on the path
+of every sink later than 335 ps in the stage's own timer are sized up one step,
+to BUFx16f and ICGx5 at most, and a buffer of the builder's that drives a single
+load is taken out, in three rounds. A cell below which some sink lies within
+25 ps of the earliest stays as it is, so that the skew does not grow from
+below. A clock gate whose sinks are still late then moves onto the input net
+of the buffer that drives it, latest gates first, at most two onto one net, and
+only where its earliest sink stays 10 ps clear of the earliest sink of the tree.
+The gates of a net whose pins then switch slower than 80 ps go back. The
+builder hangs gates of 60 to 130 flops at the level of single flops and adds a
+buffer level behind them, so these gates and the far tape banks' read clocks
+held the latest pins: with the second insert port of section 9.3 the tree read
+388.2 ps after routing (release run r36), and 342.3 ps with the three steps
+(run record *r37: clock tree and grade closure, release run of the mends*).
+
 The 50 ps hold time of the macros is met by a delay cell on each SRAM input and
 not by a clock lead. A lead built from tree buffers shrinks from the slow to
 the fast corner, and the ECO cannot change it with the tree frozen. The hold
@@ -957,7 +975,12 @@ times, and the input stalls 49 and 40 cycles. Their records enter the patch
 queue at one a cycle through its single port, while the closes come at eight
 a beat. The refill target therefore holds on such documents only where the
 record path can keep about as many records as the document has closes past
-the window, up to 1,024 at the stack depth, against 24 places now.
+the window, up to 1,024 at the stack depth, against 24 places now. The bench
+run ``record_refill`` nests 128 arrays that each hold three numbers before the
+inner array, with four in the innermost. Its closes make 94 records, and its
+14 refills cost 21 stalled cycles, at ``DRAIN_LEVEL`` 64 and at 120 alike,
+although at 120 no row of the document drains for the level (*Honesty-JTB
+Design Review*, DR-26).
 
 9.5 Descriptor queues
 -------------------------------------------------------------------------------
@@ -1594,8 +1617,9 @@ The grade is synthesized against its own constraints and built by the flow of
 A with the settings of ``flow/fast/settings.tcl``, which the flow reads only
 where the make variable ``GRADE=fast`` names them. Every setting that the grade
 changes keeps its A value in ``flow/settings.tcl``, and the few that only a
-grade sets (the gate steps of the lever, the tree stage's area cap and the
-region offsets of the spread runs) are left unset in A. A's floorplan to
+grade sets (the gate steps of the lever, the second placement repair, the
+repair moves of the tree and route stages and the region offsets of the
+spread runs) are left unset in A. A's floorplan to
 placement databases rebuilt with the grade's scripts equal those of run r25,
 and its floorplan to clock tree databases built with the scripts of run f12
 equal those of commit 37b5e11.
@@ -1649,36 +1673,37 @@ of the plan.
    of A and is proved equivalent to it.
 
 Recovery on the routed layout keeps 5 ps of setup in hand in the grade,
-against 10 ps in A, because the routed layout met setup by about 6 ps in the
-flow's view and sign-off read 0.4 ps more than the flow on run f04. It gives
-back 252 um2.
+against 10 ps in A, because the routed layout of run f04 met setup by about
+6 ps in the flow's view and sign-off read 0.4 ps more than the flow there. On
+the RTL of release 1.5 it gives back nothing: it sizes the grade 1.8% smaller,
+leaves two endpoints failing, and the router takes the whole change back.
 
-The setup repair of the clock tree stage may take the grade's cell area up to
-its goal of 13,400 um2 and no further (``cts_setup_area_limit``, none in A).
-A placement that ends a few ps short can make that repair buffer the whole
-design: with the lane decode region moved 2.5 um west it added 958.7 um2 and
-the final layout ended at 13,966.0 um2. With the cap the same placement ended
-the repair 211.0 um2 lower and the final layout at 13,791.3 um2, still over
-the goal, because the stage's hold repair and the route stage are not capped
-(run f12). The grade's own repair stops at 12,967.7 um2, and the grade and A
-build byte for byte as before. A cap of 13,130 um2 changed the grade's own repair and
-left a register path of the drain 79.5 ps short after the tree.
+The repairs of the grade are ordered so that legalization and sizing do not
+undo them. Placement repair runs once more on the legal placement
+(``place_repair_after_legalize``), because legalization moved 300 of its cells
+more than 10 um, up to 109 um, into and out of fenced regions, and left the
+stage at -233.6 ps. The tree and route stages repair setup with the moves
+unbuffer, swap, remap, clone, VT swap and buffer, and without sizing
+(``cts_setup_moves``, ``route_setup_moves``), because their sizing pass sized
+about 23,000 cells for 14 failing clock gate enables and added 436.7 um2.
+With both the routed grade fills 54.4% of its core, against 55.0% before and
+the 54% cap (run record *r37: clock tree and grade closure, release run of the
+mends*). A cap on the tree stage's repair at the area goal stopped the repair
+once the RTL of release 1.5 had put the grade's cells over the goal, and was
+taken out.
 
 The grade builds the same layout byte for byte at one, two and three threads
 and is built at three (runs f13 and f14).
 
-The record buffer counted by record put the grade's latest clock pins behind
-the clock gates of its columns, at 361.7 ps against the 350 ps cap (release
-run r32). Once the SRAM clock pins join their leaves, the tree stage takes
-every sink later than 328 ps in its own timer (``cts_late_sink_arrival``, none
-in A) and, up its path, takes out the first buffer of the builder's that drives
-a single load and sizes the other buffers and clock gates up one step, to
-BUFx16f and ICGx5 at most, in three rounds. A cell below which some sink lies
-within 25 ps of the earliest stays as it is, so that the skew does not grow
-from below. The routed layout reads the latest pins about 17 ps later than the
-stage's timer: a bound of 335 ps left them at 352.6 ps, 328 ps at 344.1 ps
-with 62.5 ps of skew, and 320 ps sized 1,160 tree cells and left the route
-with four violations (run record *f15: the grade's late clock sinks*).
+The grade runs the late-sink steps of A's tree stage (section 6) with a bound
+of 328 ps, because its routed layout read the latest pins about 17 ps later
+than the stage's timer: a bound of 335 ps left them at 352.6 ps, 328 ps at
+344.1 ps with 62.5 ps of skew, and 320 ps sized 1,160 tree cells and left the
+route with four violations (run record *f15: the grade's late clock sinks*).
+Where a sized cell loads the net above it so that a pin switches slower than
+80 ps, the net's loads are split between its buffer and a copy of it, and
+where that is not enough the sizes go back (run record *f18: slew of the
+grade's sized clock leaves*).
 
 12.3 Hold, transition and spare cells
 -------------------------------------------------------------------------------

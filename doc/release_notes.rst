@@ -353,10 +353,11 @@ Configuration               Verdict
 ===============================================================================
 
 The weaknesses below stand in the RTL of release 1.5 and the layouts of
-release run r36 (run records *d01: four RTL defects of release 1.4 and their
+release run r37 (run records *d01: four RTL defects of release 1.4 and their
 mends*, *d02: record buffer counted by record*, *d03: second insert port on
-the completion buffers* and *r36: release run of the second insert port*).
-The first thirteen come from the work of release 1.5, which is not signed off.
+the completion buffers* and *r37: clock tree and grade closure, release run
+of the mends*). The first fourteen come from the work of release 1.5, which is
+not signed off.
 
 * Patch records for tape rows still in the window take a write and a read of
   the single patch queue port each, so they pass at one every two cycles.
@@ -375,23 +376,26 @@ The first thirteen come from the work of release 1.5, which is not signed off.
   bursts run, seen with ``+keep_going``, stall 49 and 40 cycles for 14
   refills, because their records enter the patch queue at one a cycle through
   its single port while their closes come at eight a beat (*Honesty-JTB
-  Specification and Plan*, section 9.4). The bursts run fails, and the bench,
-  coverage, mutant and gate-level checks are open in ``signoff/pending``.
+  Specification and Plan*, section 9.4). The run ``record_refill`` nests 128
+  arrays of three numbers each and stalls 21 cycles for its 14 refills, at
+  ``DRAIN_LEVEL`` 64 and 120. The bursts and ``record_refill`` runs fail, and
+  the bench, coverage, mutant and gate-level checks are open in
+  ``signoff/pending``.
 * The second insert port adds 604.8 um2 and 8,027 cells at synthesis. A,
   B and the fast grade miss their cell area goals by more than before:
-  14,245, 14,352 and 15,206 um2 against 12,760, 12,760 and 13,400 (run r36;
+  14,266, 14,371 and 14,862 um2 against 12,760, 12,760 and 13,400 (run r37;
   13,225, 13,333 and 13,945 um2 in run r33). The record buffer counted by
   record adds 378.0 um2 at synthesis. B adds its transition buffers to A.
-  The grade's tree stage setup repair, no longer capped at its area goal,
-  adds 578.7 um2.
-* The clock tree of A, and so of B, inserts 388.2 ps at SS with 89.2 ps of
-  skew on the RTL with the second insert port, over the 350 ps and 80 ps
-  caps (338.9 ps and 60.5 ps in run r33). The latest pin is the read clock
-  of tape bank 5 and the latest flops are those of staging row 1. A does not
-  take the grade's sizing of late clock sinks.
-* The fast grade does not close on this RTL: the final layout of run r36
-  misses setup by 8.5 ps in the flow, fills 55.2% of the core against the
-  54% cap, and inserts 351.3 ps of clock. Its sign-off was not run to the end.
+* The clock tree of A, and so of B and C, inserts 342.3 ps at SS with 63.7 ps
+  of skew, 7.7 ps inside the 350 ps cap, only because the tree stage now takes
+  the builder's root buffer at the port out, sizes the cells on the paths of
+  late sinks and moves late clock gates one level up (388.2 ps before, run
+  r36). The tree varies with the netlist, and the margin is small.
+* The fast grade fills 54.4% of its core against the 54% cap (own check), and
+  misses no other target of its own. Its repairs run without sizing in the
+  tree and route stages and its placement is repaired again after
+  legalization, and its recovery after routing gives back nothing. Most of
+  the area that the route stage adds is hold buffers.
 * The grade's tree stage sizes up the clock cells on the paths of its latest
   sinks, splits a leaf net that then switches slower than 80 ps in its
   estimate, and takes sizes back where that is not enough (run records *f15:
@@ -421,15 +425,16 @@ The first thirteen come from the work of release 1.5, which is not signed off.
   where 31 would let the descriptor links hold the input.
 * Stepping C's bench list leaves out the two pressure runs at drain level 1 to
   keep to the sign-off limit of 12 runs. A and the grade still run them. It
-  also leaves out ``record_rows``, ``record_rate`` and ``record_spread``,
+  also leaves out ``record_rows``, ``record_rate``, ``record_spread`` and
+  ``record_refill``,
   because the C model predicts uncontended latencies for drained records
   behind an earlier waiting record of the same beat and cannot predict the
   ``PATCH_LATENCY_MAX`` read after two of their parts (run record *d02:
   record buffer counted by record*). The C model still gives each bank one
   insert a beat and marks a completion that the second port takes as an
   unsure record.
-* The runs ``record_rows``, ``record_rate`` and ``record_spread`` stand in
-  the extra bench of the sign-off configurations, because the main bench
+* The runs ``record_rows``, ``record_rate``, ``record_spread`` and
+  ``record_refill`` stand in the extra bench of the sign-off configurations, because the main bench
   already holds the twelve runs that sign-off takes. The gate-level check does
   not repeat them, and a release does not count them.
 * The router's own routed passes still time on its extraction, with the

@@ -90,22 +90,121 @@ The grade now repairs placement once more on the legal placement
 (``place_repair_after_legalize``), and its tree and route stages repair setup
 with the moves unbuffer, swap, remap, clone, VT swap and buffer, without
 sizing (``cts_setup_moves``, ``route_setup_moves``, ``flow/fast/settings.tcl``).
-Each trial below started from the grade's own synthesis.
+Trials t37f to t37g2 ran the grade's flow from its synthesis on commit
+0ccf989, t37g1 and t37g2 with the changes of their column before they were
+committed, and t37g ran the route stage of commit a751eb8 on the tree
+database of t37g2.
 
-=================================  ==============  ==============  ==============
-Figure                             Root removed    + placement     + no sizing
-=================================  ==============  ==============  ==============
-Placement setup (ps)               -233.6          +34.3           +34.3
-Tree stage repair (um2)            +550.9          +436.7          +123.9
-Routed cell area (um2)             15,125.1        14,931.8        14,859.7
-Routed utilization                 55.0%           54.5%           54.4%
-Routed setup, flow (ps)            +24.5           +22.1           +11.2
-=================================  ==============  ==============  ==============
+=================================  ==========  ==========  ==========  ==========
+Figure                             t37f        t37g1       t37g2       t37g
+=================================  ==========  ==========  ==========  ==========
+Second placement repair            no          yes         yes         yes
+Tree stage without sizing          no          no          yes         yes
+Route stage without sizing         no          no          no          yes
+Placement setup (ps)               -233.6      +34.3       +34.3       +34.3
+Tree stage repair (um2)            +550.9      +436.7      +123.9      +123.9
+Routed cell area (um2)             15,164.8    15,125.1    14,931.8    14,859.7
+Routed utilization                 55.1%       55.0%       54.5%       54.4%
+Routed setup, flow (ps)            +24.5       +22.1       +11.2       +11.2
+=================================  ==========  ==========  ==========  ==========
 
-The first trial's final layout read 336.3 ps of insertion and 73.5 ps of
-skew, and 55.1% utilization, the only own target that it missed. The route
-stage adds most of the remaining area as hold buffers (2,248 and 1,065 in its
-two hold passes, and 435 for the margin against coupling). The recovery after
-routing gave back nothing: at a margin of 5 ps, and at 10 ps in a trial, it
-sized the grade 1.8% smaller and left two endpoints failing, and the router
-took it back whole.
+All four take the tree stage of section 1. Trial t37f's final layout read
+336.3 ps of insertion and 73.5 ps of skew, and 55.1% utilization, the only
+own target that it missed. The route stage adds most of the remaining area as
+hold buffers (2,248 and 1,065 in its two hold passes of t37g, and 435 for the
+margin against coupling). The recovery after routing gave back nothing. On
+t37f, at its margin of 5 ps and at 10 ps in a copy, it sized the grade 1.8%
+smaller, left two endpoints failing, and was taken back whole; on t37g2 it
+changed no cell.
+
+3. Release run
+==============
+
+Commit a751eb8 holds the RTL of commit 2ebb0da (the mends of run record *d01:
+four RTL defects of release 1.4 and their mends*, the record buffer counted by
+record and the second insert port), the bench run ``record_refill`` and the
+tree and grade changes above. It was laid out and signed off from a clean
+checkout with an empty build folder, from 07:57:
+
+::
+
+  make signoff THREADS=4 CPUS=0-11 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
+
+A's layout was byte for byte that of trial t37e (same final DEF and netlist).
+At 08:48 the kernel stopped B's sign-off run for lack of memory, with A's
+beside it and the grade's layout being routed; B's stepping went on to its
+own checks, which passed, and ended at 08:51 with status 2. The recipe's shell was
+stopped at 09:05 with A's stepping running on, so that the other parts could
+be started in an order that fits the machine's memory, each with the recipe's
+command line in the same checkout:
+
+::
+
+  make stepping-b    THREADS=4 CPUS=0-11 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record   (09:05)
+  make stepping-c    THREADS=4 CPUS=0-11 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record   (09:17)
+  make stepping-fast THREADS=4 CPUS=0-11 SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record   (09:35)
+  make stepping-c    THREADS=4 CPUS=0-11 SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record   (10:00)
+
+The kernel stopped C's first sign-off run at 09:32, with B's beside it; its
+``oom_score_adj`` had been raised to 500 so that B's would be kept. C's
+stepping went on to its own checks, which passed. The grade's stepping ran
+with ``oom_score_adj`` 500 and two jobs beside B's and then C's second run.
+``databases-bc`` (08:12 to 08:29) and the grade's layout (to 08:52) ran
+inside the recipe and ended with status 0. ``runs/tables/signoff_r37.csv``
+holds the figures that the sign-off command wrote with ``--record``, copied
+from the run's ``runs/signoff.csv``.
+
+3.1 A
+-----
+
+A's stepping ended at 09:11 with status 0:
+
+::
+
+  SIGNOFF OPEN jtb (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals;
+    not applicable: lock, frozen, antenna, rebuilt, levels, record
+  PASS  rtl          7 of 7 items passed, 3220 s
+          note: not a full proof: 2 of 51896 compare points rest on 20000 random cycles
+  clock insertion clk        pass   342.3 ps (min 278.6, mean 316.2, 16275 pins)   at most 350 ps
+  clock skew clk             pass   63.7 ps                                        at most 80 ps
+  check_targets: PASS (0 of 16 targets missed or unread)
+
+Setup +17.8 ps at SS and hold +7.05 ps at FF in sign-off, 128.1 mW, IR drop
+1.29% (9.06 mV, VSS). Scan shift, reset state, spares and the read-back of the
+views passed. The lock check had nothing to compare, since no lock stands
+beside the run's checkout.
+
+The RTL check passed here. The same command, run in the trial on the same
+final netlist (trial t37e, ``signoff run signoff/jtb.toml -j 4``, without
+``--record``), had left 47 RTL registers and 10 final-netlist registers
+without a partner and read 96 next states as different, as in run r36.
+``make equiv-final`` proves that netlist equivalent to the RTL with registers
+free (08:27 to 08:29). The row ``jtb:rtl`` of ``signoff/pending`` was taken
+out after the run, since nothing failed under it.
+
+3.2 B
+-----
+
+B's ECO changed 1,466 of 123,751 placed cells (1.18%): setup +17.7 ps and
+hold +3.58 ps at FF in its own view, no pin over 100 ps, and ``make
+eco-equiv`` proved B equivalent to A register by register. B's second
+stepping ended at 10:03 with status 2:
+
+::
+
+  SIGNOFF FAIL jtb_b (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
+  FAIL  rtl          4 of 6 items passed, 3127 s
+          fail registers: 96 of 16596 registers' next states differ from the RTL: stat_error_flag,
+            stat_error_flags, u_depth.token_depth[12], u_depth.token_depth[13], ...
+          note: 47 registers of the RTL have no partner: u_tape.u_record.landing_word[508], ...
+          note: 10 registers of the final netlist have no partner: u_grammar.stat_error_flag[0], ...
+
+Every other check that judges the layout or the constraints passed (setup
++25.5 ps, hold +3.59 ps with B's 10 ps, 128.2 mW). B's own checks passed:
+insertion 341.6 ps, skew 63.1 ps, scan, reset state, spares and the views.
+The unpaired RTL registers are bit 60 of each of the record buffer's eight
+landing words and the stored words behind them; the netlist's unpaired
+registers are the grammar checker's error flags, which the RTL side names by
+the nets at the top. The row ``jtb_b:rtl`` of ``signoff/pending``, written
+after the run and starting with "tool:", gives the reason, and ``make
+eco-equiv`` with ``make equiv-final`` stand in.

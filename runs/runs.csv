@@ -157,3 +157,16 @@ r36,2026-12-26,eb548fc,6_final,14.2,0.0,10.9,876,0,122104,14245.4,52.8
 r36f,2026-12-26,392cb5c,4_cts,14.3,0.0,-5.7,,,116539,14920.7,54.5
 r36f,2026-12-26,392cb5c,6_final,-8.5,-8.5,4.4,1220,0,121269,15205.8,55.2
 r36b,2026-12-26,eb548fc,eco_final,14.1,0.0,5.9,,0,123558,14352.0,
+t37a,2026-12-27,2ebb0da,4_cts,-1.3,-1.3,6.0,,,118547,14136.0,52.5
+t37b,2026-12-27,2ebb0da,4_cts,19.8,0.0,6.0,,,119073,14192.1,52.7
+t37e,2026-12-27,0ccf989,4_cts,15.5,0.0,6.0,,,119068,14191.9,52.7
+t37e,2026-12-27,0ccf989,5_route,32.3,0.0,8.0,831,0,122024,14467.0,53.4
+t37e,2026-12-27,0ccf989,5_2_recover,18.0,0.0,7.0,,0,122227,14260.2,52.8
+t37f,2026-12-27,0ccf989,4_cts,20.0,0.0,-5.8,,,116512,14886.5,54.4
+t37f,2026-12-27,0ccf989,5_route,24.5,0.0,7.0,1248,0,,15164.8,55.1
+t37g1,2026-12-27,0ccf989,3_place,34.3,0.0,14.4,,,111530,13827.2,51.8
+t37g1,2026-12-27,0ccf989,5_route,22.1,0.0,7.7,,0,,15125.1,55.0
+t37g2,2026-12-27,0ccf989,4_cts,-8.4,,-3.7,,,,14491.3,53.4
+t37g2,2026-12-27,0ccf989,5_route,11.2,0.0,7.4,,0,,14931.8,54.5
+t37g2,2026-12-27,0ccf989,5_2_recover,23.3,0.0,4.7,,0,,14938.9,54.6
+t37g,2026-12-27,a751eb8,5_route,11.2,0.0,6.2,1411,0,124954,14859.7,54.4

@@ -23,9 +23,8 @@ of C as in run c04 and those of the fast grade as in run f07, so the figures
 of these runs are those of release 1.4.
 
 These notes describe the views of release 1.4. The RTL of release 1.5 was laid
-out in release run r36, which is not a release: its bench, A, B and fast grade
-miss targets and its sign-off runs did not all end, as the status section of
-the README gives. Its floorplan scripts and settings are
+out in release run r37, which is not a release: its bench, A, B and fast grade
+miss targets, as the status section of the README gives. Its floorplan scripts and settings are
 those of release 1.4, so its outline, pins, macro places and power grid are
 built as in release 1.4. Its layouts were not compared with those of release
 1.4. What an integration of them would see differently is listed in section 13.
@@ -582,10 +581,11 @@ described.
   wires (run record *r30: recovery margin, far SRAM clock wires and release
   runs of the mended RTL*), and the insertion is given in the item on the
   second insert port below.
-* The cell area of release 1.5 is over the 12,760 um2 goal: 14,245 um2 in A
-  and 14,352 um2 in B in release run r36, and 15,206 um2 in the fast grade
-  against its 13,400 um2 goal (run record *r36: release run of the second
-  insert port*).
+* The cell area of release 1.5 is over the 12,760 um2 goal: 14,266 um2 in A
+  and 14,371 um2 in B in release run r37, and 14,862 um2 in the fast grade
+  against its 13,400 um2 goal, which fills 54.4% of its core against the 54%
+  cap (run record *r37: clock tree and grade closure, release run of the
+  mends*).
 * On the mended RTL the core input opens 27 to 34 ``clk`` edges after a core
   reset ends, against 7 in release 1.4, because the core waits for a
   configuration update sent after its reset (*Honesty-JTB Interface
@@ -596,12 +596,13 @@ described.
 * In C a register reset during a read of a mark can lose the captured peak
   (section 10).
 * On the RTL with the second insert port the clock tree of A and B inserts
-  388.2 ps at SS with 89.2 ps of skew, over the 350 ps and 80 ps caps, and
-  the fast grade's 351.3 ps, with its setup missed by 8.5 ps in the flow
-  (run record *r36: release run of the second insert port*). Section 11
+  342.3 ps at SS with 63.7 ps of skew in release run r37, 7.7 ps inside the
+  cap of 350 ps, and the fast grade's 326.5 ps with 50.7 ps. The tree stage now takes
+  out the builder's root buffer at the port and moves late clock gates one
+  level up (*Honesty-JTB Specification and Plan*, section 6). Section 11
   gives the tree of release 1.4.
 * The placed cell count of A is 101,232 against the first estimate of 50,000,
-  and 122,104 on the RTL of release 1.5 in release run r36.
+  and 122,333 on the RTL of release 1.5 in release run r37.
   The planned size is corrected to the measured design in the *Honesty-JTB
   Specification and Plan*, section 8.
 

@@ -736,8 +736,8 @@ release run of the record buffer counted by record*). The second insert port
 of the completion buffers (section 9.3) adds 8,027 cells and 604.8 um2 at
 synthesis, 16,652.4 against 16,047.6 um2 (run record *d03: second insert port
 on the completion buffers*), and takes the cell area further from the goal.
-In release run r36 A takes 14,245 um2 and B 14,352 um2 (run record *r36:
-release run of the second insert port*).
+In release run r37 A takes 14,266 um2 and B 14,371 um2 (run record *r37:
+clock tree and grade closure, release run of the mends*).
 
 8.1 Cells by unit
 -------------------------------------------------------------------------------

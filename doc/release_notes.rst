@@ -410,9 +410,13 @@ not signed off.
 * C needs a spare cluster at a named site beside the register port's read
   data, because the clusters of A's rules lay 18.4 um from the OAI32xp33 that
   drives ``u_regs.u_port.reg_rdata[1]`` (run record *c06: C's spare loads on
-  the record buffer layout*). The sign-off command's RTL check fails on A and
-  C of release run r36 on register pairing, and the equivalence proofs of the
-  flow stand in (``signoff/pending``, rows ``jtb:rtl`` and ``jtb_c:rtl``).
+  the record buffer layout*).
+* The sign-off command's RTL check fails on B and the fast grade of release
+  run r37 on register pairing (47 RTL and 10 final-netlist registers without
+  a partner), and passed A's final netlist in the same run after failing it
+  the same way in a trial run. The equivalence proofs of the flow stand in
+  (``signoff/pending``, rows ``jtb_b:rtl``, ``jtb_c:rtl`` and
+  ``jtb_fast:rtl``).
 * The input now opens 27 to 34 ``clk`` edges after the core reset ends, against
   7 before, because the core waits for an update sent after its reset.
 * The proof that mutant 106 (``t_read`` stuck at 1 in the issue term that the
@@ -434,8 +438,8 @@ not signed off.
   insert a beat and marks a completion that the second port takes as an
   unsure record.
 * The runs ``record_rows``, ``record_rate``, ``record_spread`` and
-  ``record_refill`` stand in the extra bench of the sign-off configurations, because the main bench
-  already holds the twelve runs that sign-off takes. The gate-level check does
+  ``record_refill`` stand in the extra bench of the sign-off configurations,
+  because the main bench already holds the twelve runs that sign-off takes. The gate-level check does
   not repeat them, and a release does not count them.
 * The router's own routed passes still time on its extraction, with the
   margins of release 1.4. Only the last transition and hold passes, the final
@@ -508,14 +512,15 @@ not signed off.
   placement of A.
 * ``make ci-lock`` fails in a checkout with no lock beside it, because the
   sign-off command then compares nothing, so it is not a step of ``make ci``.
-* The placed cell count of A is 122,104 in release run r36 (101,232 in
+* The placed cell count of A is 122,333 in release run r37 (101,232 in
   release 1.4) against the first estimate of 50,000, with ``STACK_WINDOW``
   already at 16, the smallest that the design admits (run record *r00: stack
   window and the placed cell count*). The planned size is corrected to the
   measured design, and section 8 of the *Honesty-JTB Specification and Plan*
   shows where the cells go.
 * The clock tree varies with the netlist: run r12c reached 356.8 ps, release
-  run r33 338.9 ps and release run r36 388.2 ps, against the cap of 350 ps.
+  run r33 338.9 ps, release run r36 388.2 ps and release run r37, with the
+  tree stage's late-branch steps, 342.3 ps, against the cap of 350 ps.
 * Short documents run below 8 indexes a cycle, because each costs one partial
   beat and a last transfer on both descriptor links. The requirement covers
   sustained traffic inside a document (*Honesty-JTB Design Review*, DR-4).

@@ -11,15 +11,15 @@ ECO on the A database, and as stepping C by a metal-only functional change on
 the B database that wires spare cells of the base layers. A fast grade at
 950 MHz is a second layout of the function of A.
 
-![Floorplan of the final A layout of release run r36: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
+![Floorplan of the final A layout of release run r37: macros by function, standard cells by unit, spare clusters, clock entry at the southwest corner](doc/layout.png)
 
 The picture is drawn by `make picture` from the final A layout of release run
-r36, built from the RTL of release 1.5 in work.
+r37, built from the RTL of release 1.5 in work.
 
-![Final layout of the fast grade of release run r36: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
+![Final layout of the fast grade of release run r37: the outline and macros of A, standard cells by unit, spare clusters](doc/layout_fast.png)
 
 The fast grade's picture is drawn by `make picture-fast` from the final
-layout of the grade of release run r36, which misses setup in the flow.
+layout of the grade of release run r37, which fills 54.4% of its core against the 54% cap.
 
 ## Targets and results
 
@@ -87,81 +87,102 @@ row of one beat (run record *d02: record buffer counted by record*), and each
 completion buffer has a second insert port, so that nests whose starts lie two
 slots apart make no records (run record *d03: second insert port on the
 completion buffers*). The bench runs `last_row`, `core_reset`, `bursts` and
-`record_rows` check these and fail on the old RTL. The sign-off command takes
-twelve bench runs, so `record_rows`, `record_rate` and `record_spread` stand in
-the extra bench of A, B and the grade, where they feed the coverage and mutant
-checks, and `make ci` judges `record_rows` in Verilator.
+`record_rows` check these and fail on the old RTL. The last of the four
+defects is mended only in part: records for tape rows still in the window pass
+the single port of the patch queue at one every two cycles, and the bench
+runs `record_spread` and `record_refill` fail on that. The sign-off command
+takes twelve bench runs, so `record_rows`, `record_rate`, `record_spread` and
+`record_refill` stand in the extra bench of A, B and the grade, where they
+feed the coverage and mutant checks, and `make ci` judges `record_rows` in
+Verilator.
 
-This RTL was laid out in release run r36, `make signoff THREADS=3 CPUS=0-11
-SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record` from a clean checkout of commit eb548fc
-with an empty build folder (run record *r36: release run of the second insert
-port*). The grade's tree stage and stepping C's model patch failed in that run
-and were mended by commits 392cb5c and c3e8e4e, whose files were copied into
-the run's checkout; the grade and C were then built again there, and the
-steppings were started by hand with the recipe's command lines in an order
-that kept the machine's memory. The record gives each step. The results miss
-several targets, listed here and in `signoff/pending`:
+The last layouts of this RTL are those of release run r37, `make signoff
+THREADS=4 CPUS=0-11 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit a751eb8 with an empty build folder (run record *r37: clock
+tree and grade closure, release run of the mends*). Its tree stage takes the
+builder's root buffer at the clock port out, sizes the cells on the paths of
+late sinks in A as in the grade, and moves late clock gates one level up the
+tree. The grade repairs its placement again after legalization and repairs
+setup without sizing in its tree and route stages. The kernel stopped B's
+first sign-off run and C's for lack of memory, with two sign-off runs beside
+each other, so the recipe's shell was stopped at 09:05 with A's stepping
+running on, and B, C and the grade were run again by hand with the recipe's
+command lines, one or two at a time; the record gives each step. The results
+miss the targets below, which `signoff/pending` lists:
 
-| Target | Limit | Run r36 |
+| Target | Limit | Run r37 |
 |---|---|---|
-| Sustained throughput inside the window (bench parts of 16 drained closes over three beats and over ten beats, six random walks to nesting 16, 40 and 80 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles (80 nests: 35 before the second port, run record d03) |
+| Sustained throughput inside the window (bench parts of 16 drained closes over three beats and over ten beats, six random walks to nesting 16, 40 and 80 nests of 15 arrays) | 8.0 indexes a cycle, no stall | met: 0 stalled cycles |
 | The same with nests that close together, their starts four or eight slots apart (run `record_spread`) | no stall | missed: 518 and 448 stalled cycles, 6.58 and 6.96 indexes a cycle, from the single port of the patch queue (*Honesty-JTB Design Review*, DR-26) |
-| The same at `DRAIN_LEVEL` 1 (run `record_rate`) | no stall | missed: 862 stalled cycles, every close making a record |
-| Refill bound (bench part of 128 nested arrays, every ready high) | at most 1 stalled cycle a refill | met: 10 for 14 refills; two deeper parts whose closes make a record each, seen with `+keep_going`, 49 and 40 for 14 |
+| The same at `DRAIN_LEVEL` 1 (run `record_rate`) | no stall | missed: 862 stalled cycles, every close making a record; the interface specification keeps the rate from a level of 16 up, and the run has no stall from 2 up |
+| Refill bound (bench part of 128 nested arrays with one number each, every ready high) | at most 1 stalled cycle a refill | met: 10 for 14 refills |
+| The same with three numbers in each array (run `record_refill`), and in the bursts run's two deeper parts seen with `+keep_going` | at most 1 stalled cycle a refill | missed: 21 for 14 refills at `DRAIN_LEVEL` 64 and 120; 49 and 40 for 14 |
 | Patch latency of an uncontended bank write | 7 cycles, at most 10 | met: 7 |
-| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: A 14,245 um2, B 14,352 um2, grade 15,206 um2 |
-| Clock insertion of `clk` at SS, own | at most 350 ps | missed: A and B 388.2 ps with 89.2 ps of skew (cap 80 ps), the latest pin the read clock of tape bank 5; grade 351.3 ps |
-| Utilization of the grade's core, own | at most 54% | missed: 55.2% |
-| Setup of the grade at SS | met | missed in the flow: -8.5 ps |
+| Standard-cell area, A / B / fast grade | 12,760 / 12,760 / 13,400 um2 | missed: A 14,266 um2, B 14,371 um2, grade 14,862 um2 |
+| Utilization of the grade's core, own | at most 54% | missed: 54.4% |
 
 The throughput parts check the absence of stalls (NO_STALL) rather than the
 bench's lane count (FULL_RATE), because a document of arrays and numbers alone
-has an odd token count and ends on a partial beat. The state of the sign-off
-runs at this commit:
+has an odd token count and ends on a partial beat. The layouts of r37 give the
+figures below, from the sign-off runs and, where marked "own", from the
+project's own checks.
 
-    A     SIGNOFF FAIL jtb (not signed off): 22 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
-    B     sign-off not finished: killed for memory twice; a third run, still running, fails rtl as A's and passed the layout checks that had ended
-    C     SIGNOFF FAIL jtb_c (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
-    fast  sign-off not run; the layout misses setup in the flow
+| Target | Limit | A | B | C | Fast grade |
+|---|---|---|---|---|---|
+| Setup slack at SS, sign-off | >= 0 | +17.8 ps | +25.5 ps | not ended | +13.0 ps |
+| Hold slack at FF, sign-off | >= 0, with 5 ps (A) or 10 ps (B, C, grade) | +7.05 ps | +3.59 ps | not ended | +6.61 ps |
+| Clock insertion and skew at SS, own | <= 350 and 80 ps | 342.3 and 63.7 ps | 341.6 and 63.1 ps | 341.6 and 63.1 ps | 326.5 and 50.7 ps |
+| Static IR drop, worst rail | < 3% | 1.29% (9.06 mV) | 1.32% (9.22 mV) | not ended | 1.12% (7.84 mV) |
+| Power over the workload (estimate) | 128.5 mW (A, B, C), 145 mW (grade) | 128.1 mW | 128.2 mW | not ended | 143.3 mW |
+| Utilization, own | at most 54% | 52.9% | 53.1% | 53.1% | 54.4%, missed |
+| SLVT share and hold buffers, own | <= 32%, < 10% of cell area | 0.9%, 3.48% | 0.9%, 3.46% | 0.9%, 3.46% | 18.3%, 3.99% |
+| B instance changes | <= 3% of placed cells | | 1.18% of 123,751 (1,466) | | |
+| C against B | no cell changed, base layers and V4 up frozen | | | 20 spares and 44 nets on V1 to M4, no cell changed; frozen check passed | |
+| Standard-cell area | 12,760 um2 (grade 13,400) | 14,266.3 um2 | 14,370.6 um2 | 14,370.6 um2 | 14,861.7 um2 |
+| Cells as placed | | 122,333 | 123,751 | 123,751 | 125,007 |
 
-On A every check that judges the layout passed (setup +15.9 ps at SS, hold
-+8.8 ps at FF, 128.0 mW), and so did the constraint checks. Its layout meets
-setup by 14.2 ps and hold by 10.9 ps in the flow at 14,245 um2 and 122,104
-placed cells. The sign-off command's RTL check
-fails on register pairing: it leaves 47 RTL registers and 10 final-netlist
-registers without a partner and then reads 97 next states as different.
-`make equiv-final` proves the same final netlist equivalent to the RTL with
-registers free, and this own check stands in; the row `jtb:rtl` of
-`signoff/pending`, written after the run, gives the reason, starting with
-"tool:". The bench and
-gate-level checks are open on the bursts run's two deepest parts, the
-coverage and mutant checks also on the extra bench runs.
+The verdicts of the sign-off runs of r37:
 
-B's ECO changed 1,497 of 123,558 cells (1.21%) and meets setup by 14.1 ps and
-hold by 5.9 ps in its own view, with no pin over 100 ps. Its target check
-missed the clock insertion and skew of A's tree (388.2 ps and 89.2 ps), as
-A's and C's did. The steppings stopped there, so the scan, reset-state and
-spare checks of A, B and C were run by hand in the same checkout after the
-sign-off runs, and passed on all three. B's sign-off did not end in the
-run: with A's and C's beside it the machine ran out of memory.
+    A     SIGNOFF OPEN jtb (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
+    B     SIGNOFF FAIL jtb_b (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
+    C     sign-off run not ended at this commit: the kernel stopped the first for memory; the second had passed every check that had ended but bench and coverage, open on their rows
+    fast  SIGNOFF FAIL jtb_fast (not signed off): 22 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
 
-C was built for the first time on the release 1.5 RTL: 20 spares and 44
-changed nets on V1 to M4, no cell changed, no pin over B's 100 ps limit, and
-both equivalence proofs passed. Its sign-off passed the frozen check and
-every layout and constraint check (setup +14.1 ps, hold +3.8 ps with B's
-10 ps of uncertainty, 128.0 mW), and fails the RTL check as A's does (row
-`jtb_c:rtl`, written after the run).
+On A every check that judges the layout passed, the RTL check among them
+(setup +17.8 ps at SS, hold +7.1 ps at FF, 128.1 mW, IR drop 1.29%), and so
+did the constraint checks. Its layout meets setup by 18.0 ps and hold by 7.0
+ps in the flow at 14,266 um2 and 122,333 placed cells, and its own checks
+passed: clock insertion 342.3 ps with 63.7 ps of skew, scan shift, reset
+state, spares and the read-back of its views. The bench and gate-level checks
+are open on the bursts run's two deepest parts, the coverage and mutant checks
+also on the extra bench runs, and the goals check on the cell area.
 
-The fast grade's layout misses setup by 8.5 ps in the flow, fills 55.2% of the
-core against the 54% cap, and inserts 351.3 ps of clock. On the RTL before
-the second insert port its tree stage, now splitting a slow leaf net, gave
-346.1 ps of insertion and no pin over 95.5 ps (trial f19, run record *f18:
-slew of the grade's sized clock leaves*).
+B's ECO changed 1,466 of 123,751 placed cells (1.18%), and `make eco-equiv`
+proved it equivalent to A register by register. Its first sign-off run was
+stopped by the kernel for memory; the second passed every check that judges
+the layout and the constraints (setup +25.5 ps, hold +3.59 ps with B's 10 ps
+of uncertainty, 128.2 mW) and failed the RTL check on register pairing: it
+leaves 47 RTL registers (bit 60 of the record buffer's landing words among
+them) and 10 final-netlist registers (the grammar checker's error flags)
+without a partner and reads 96 next states as different. The same check
+passed A's final netlist in this run and failed it, with the same registers
+unpaired, in a trial run of the same day. `make eco-equiv` and `make
+equiv-final`, which proves A's final netlist equivalent to the RTL with
+registers free, stand in; the row `jtb_b:rtl` of `signoff/pending`, written
+after the run, gives the reason, starting with "tool:". B's own checks
+passed.
 
-The second insert port thus costs A about 1,020 um2 of cell area and some
-49 ps of clock insertion, and takes the grade out of closure. Nests whose
-closing starts lie four or eight slots apart still stall the input through
-the single patch queue port, which the port does not mend.
+C was built on this B as its flow gives: 20 spares and 44 changed nets on V1 to
+M4, no cell changed, and both equivalence proofs passed. Its own checks
+passed, and its frozen check passed in its sign-off run.
+
+The fast grade fails the RTL check as B does, and `make equiv-final` proves
+its final netlist equivalent to the RTL with registers free (row
+`jtb_fast:rtl`, written after the run). Every other check that judges the
+layout and the constraints passed (setup +13.0 ps, hold +6.61 ps with 10 ps,
+143.3 mW against 145 mW). Its own checks passed but for the utilization of
+its core, 54.4% against the 54% cap: its tree inserts 326.5 ps with 50.7 ps
+of skew.
 
 `signoff run --release` was not run, since no configuration passes. The known
 weaknesses are listed in the *Honesty-JTB Release Notes*, section 7. Section
@@ -269,7 +290,7 @@ the GDS merge and its Python module (`$PYTHON_EXE`) for the picture, Verilator,
 SymbiYosys, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`. The constraints source the sign-off command's
 `/opt/signoff/sdc.tcl` for the port budgets, and a top that reads them must
-find it there. Release run r36 ran version 1.6d of the sign-off command.
+find it there. Release run r37 ran version 1.6d of the sign-off command.
 
 ## Documents
 

@@ -233,3 +233,33 @@ equiv-final BUILD=build/jtb_fast``, run in the run's checkout at 11:31,
 proves the grade's final netlist equivalent to the RTL with registers free;
 the row ``jtb_fast:rtl`` was written after the run. Scan shift, reset state
 and spares passed, the views read back, and the SLVT share is 18.3%.
+
+3.4 C
+-----
+
+C was built in ``databases-bc`` on the B of this run: 20 spares and 44
+changed nets on V1 to M4, no cell changed, no pin over 100 ps, and ``make
+c-equiv`` and ``make eco-c-equiv`` proved it equivalent. Its first stepping
+lost its sign-off run to the kernel at 09:32 and passed its own checks. The
+second stepping, with two jobs from 10:00:
+
+::
+
+  SIGNOFF OPEN jtb_c (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, rtl, goals
+  PASS  frozen       15 of 15 items passed, 299 s
+  OPEN  rtl          4 of 6 items passed, 6904 s
+          fail registers: 95 of 16596 registers' next states differ from the RTL: ...
+
+Setup +25.5 ps and hold +3.59 ps with B's 10 ps, 128.2 mW, IR drop 1.32%.
+Its RTL check failed as B's did and was open under the row ``jtb_c:rtl``,
+whose text of run r36 was brought to this run afterwards.
+
+4. What was not run
+===================
+
+``signoff run --release`` was not run, since no configuration passes. The
+lock check had nothing to compare in the run's checkout. The RTL check gave
+two verdicts on A's final netlist on one day, and its cause was not traced
+beyond the unpaired registers that it names. The grade's utilization cap and
+the record path's stalls (*Honesty-JTB Design Review*, DR-26) are not mended
+by this run.

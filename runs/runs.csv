@@ -170,3 +170,8 @@ t37g2,2026-12-27,0ccf989,4_cts,-8.4,,-3.7,,,,14491.3,53.4
 t37g2,2026-12-27,0ccf989,5_route,11.2,0.0,7.4,,0,,14931.8,54.5
 t37g2,2026-12-27,0ccf989,5_2_recover,23.3,0.0,4.7,,0,,14938.9,54.6
 t37g,2026-12-27,a751eb8,5_route,11.2,0.0,6.2,1411,0,124954,14859.7,54.4
+r37,2026-12-27,a751eb8,4_cts,15.5,0.0,6.0,,,119068,14191.9,52.7
+r37,2026-12-27,a751eb8,6_final,18.0,0.0,7.0,831,0,122333,14266.3,52.9
+r37b,2026-12-27,a751eb8,eco_final,17.7,0.0,3.6,,0,123751,14370.6,53.1
+r37f,2026-12-27,a751eb8,4_cts,-8.4,-8.4,-3.7,,,118858,14491.3,53.4
+r37f,2026-12-27,a751eb8,6_final,17.5,0.0,5.6,1411,0,125007,14861.7,54.4

@@ -129,11 +129,11 @@ project's own checks.
 
 | Target | Limit | A | B | C | Fast grade |
 |---|---|---|---|---|---|
-| Setup slack at SS, sign-off | >= 0 | +17.8 ps | +25.5 ps | not ended | +13.0 ps |
-| Hold slack at FF, sign-off | >= 0, with 5 ps (A) or 10 ps (B, C, grade) | +7.05 ps | +3.59 ps | not ended | +6.61 ps |
+| Setup slack at SS, sign-off | >= 0 | +17.8 ps | +25.5 ps | +25.5 ps | +13.0 ps |
+| Hold slack at FF, sign-off | >= 0, with 5 ps (A) or 10 ps (B, C, grade) | +7.05 ps | +3.59 ps | +3.59 ps | +6.61 ps |
 | Clock insertion and skew at SS, own | <= 350 and 80 ps | 342.3 and 63.7 ps | 341.6 and 63.1 ps | 341.6 and 63.1 ps | 326.5 and 50.7 ps |
-| Static IR drop, worst rail | < 3% | 1.29% (9.06 mV) | 1.32% (9.22 mV) | not ended | 1.12% (7.84 mV) |
-| Power over the workload (estimate) | 128.5 mW (A, B, C), 145 mW (grade) | 128.1 mW | 128.2 mW | not ended | 143.3 mW |
+| Static IR drop, worst rail | < 3% | 1.29% (9.06 mV) | 1.32% (9.22 mV) | 1.32% (9.22 mV) | 1.12% (7.84 mV) |
+| Power over the workload (estimate) | 128.5 mW (A, B, C), 145 mW (grade) | 128.1 mW | 128.2 mW | 128.2 mW | 143.3 mW |
 | Utilization, own | at most 54% | 52.9% | 53.1% | 53.1% | 54.4%, missed |
 | SLVT share and hold buffers, own | <= 32%, < 10% of cell area | 0.9%, 3.48% | 0.9%, 3.46% | 0.9%, 3.46% | 18.3%, 3.99% |
 | B instance changes | <= 3% of placed cells | | 1.18% of 123,751 (1,466) | | |
@@ -145,7 +145,7 @@ The verdicts of the sign-off runs of r37:
 
     A     SIGNOFF OPEN jtb (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals
     B     SIGNOFF FAIL jtb_b (not signed off): 23 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
-    C     sign-off run not ended at this commit: the kernel stopped the first for memory; the second had passed every check that had ended but bench and coverage, open on their rows
+    C     SIGNOFF OPEN jtb_c (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, rtl, goals
     fast  SIGNOFF FAIL jtb_fast (not signed off): 22 passed; failed: rtl; open: bench, coverage, mutants, gatesim, goals
 
 On A every check that judges the layout passed, the RTL check among them
@@ -173,8 +173,11 @@ after the run, gives the reason, starting with "tool:". B's own checks
 passed.
 
 C was built on this B as its flow gives: 20 spares and 44 changed nets on V1 to
-M4, no cell changed, and both equivalence proofs passed. Its own checks
-passed, and its frozen check passed in its sign-off run.
+M4, no cell changed, and both equivalence proofs passed. Its first sign-off
+run was stopped by the kernel for memory; the second passed the frozen check
+and every check that judges the layout and the constraints (setup +25.5 ps,
+hold +3.59 ps with B's 10 ps, 128.2 mW), and its RTL check fails as B's does,
+under the row `jtb_c:rtl`. Its own checks passed.
 
 The fast grade fails the RTL check as B does, and `make equiv-final` proves
 its final netlist equivalent to the RTL with registers free (row
